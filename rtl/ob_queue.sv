@@ -1,0 +1,50 @@
+// ----------------------------------------------------------------------------
+// ob_queue.sv  Read-word queue ahead of the symbol FIFO
+// ----------------------------------------------------------------------------
+module ob_queue (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        in_valid,
+  input  logic [32:0] in_data,
+  output logic [2:0]  count,
+  output logic        out_valid,
+  output logic [32:0] out_data,
+  input  logic        out_ready
+);
+
+  logic [32:0] entry [4];
+  logic [1:0]  write_ptr;
+  logic [1:0]  read_ptr;
+  logic        pop;
+
+  assign pop = out_valid && out_ready;
+
+  // Synchronous reset because these flops drive the symbol FIFO push; an
+  // asynchronous assertion mid-cycle would upset its pointer flops.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr <= 2'd0;
+      read_ptr  <= 2'd0;
+      count     <= 3'd0;
+    end else begin
+      if (in_valid) begin
+        write_ptr <= write_ptr + 2'd1;
+      end
+      if (pop) begin
+        read_ptr <= read_ptr + 2'd1;
+      end
+      count <= count + {2'd0, in_valid} - {2'd0, pop};
+    end
+  end
+
+  // Storage
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      entry[write_ptr] <= in_data;
+    end
+  end
+
+  assign out_valid = (count != 3'd0);
+  assign out_data  = entry[read_ptr];
+
+endmodule

@@ -1,0 +1,45 @@
+// ----------------------------------------------------------------------------
+// ob_start_fifo.sv  Frame-start word addresses, four entries
+// ----------------------------------------------------------------------------
+module ob_start_fifo (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        push,
+  input  logic [10:0] push_addr,
+  input  logic        pop,
+  output logic [10:0] head_addr,
+  output logic        empty,
+  output logic        full
+);
+
+  logic [10:0] entry [4];
+  logic [2:0]  write_ptr;
+  logic [2:0]  read_ptr;
+
+  // Pointers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ptr <= 3'd0;
+      read_ptr  <= 3'd0;
+    end else begin
+      if (push) begin
+        write_ptr <= write_ptr + 3'd1;
+      end
+      if (pop) begin
+        read_ptr <= read_ptr + 3'd1;
+      end
+    end
+  end
+
+  // Storage
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry[write_ptr[1:0]] <= push_addr;
+    end
+  end
+
+  assign head_addr = entry[read_ptr[1:0]];
+  assign empty     = (write_ptr == read_ptr);
+  assign full      = (write_ptr == {~read_ptr[2], read_ptr[1:0]});
+
+endmodule

@@ -1,0 +1,115 @@
+// ----------------------------------------------------------------------------
+// output_buffer_tb.sv  Output buffer against the model, cycle by cycle
+// ----------------------------------------------------------------------------
+`timescale 1ns / 1ps
+
+module tb;
+
+  localparam int MAX_CYCLES = 65536;
+  localparam string CASES   = "tests/cases/unit/output_buffer";
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        in_valid;
+  logic [15:0] in_data;
+  logic        in_first;
+  logic        push;
+  logic [32:0] push_data;
+  logic        push_ready;
+  logic [15:0] status_dropped;
+
+  logic [18:0] stimulus [MAX_CYCLES];
+  logic [49:0] expected [MAX_CYCLES];
+  logic [31:0] cycles   [1];
+
+  int errors;
+  int words;
+  int frames;
+  int conflicts;
+  int queue_high;
+
+  always #5 clk = ~clk;
+
+  output_buffer dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .in_valid       (in_valid),
+    .in_data        (in_data),
+    .in_first       (in_first),
+    .test_mode      (1'b0),
+    .push           (push),
+    .push_data      (push_data),
+    .push_ready     (push_ready),
+    .status_dropped (status_dropped)
+  );
+
+  // Coverage of a write held back by a read in its macro
+  always @(posedge clk) begin
+    if (rst_n && dut.alloc_ptr != dut.write_ptr && !dut.write_go) begin
+      conflicts++;
+    end
+    if (rst_n && dut.queue_count > 3'(queue_high)) begin
+      queue_high = int'(dut.queue_count);
+    end
+  end
+
+  initial begin
+    logic [49:0] want;
+
+    $readmemh({CASES, "/stimulus.hex"}, stimulus);
+    $readmemh({CASES, "/expected.hex"}, expected);
+    $readmemh({CASES, "/cycles.hex"}, cycles);
+    errors = 0;
+    words = 0;
+    frames = 0;
+    conflicts = 0;
+    queue_high = 0;
+
+    in_valid   = 1'b0;
+    in_data    = 16'd0;
+    in_first   = 1'b0;
+    push_ready = 1'b0;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+
+    // Drive on the falling edge, check ahead of the rising edge
+    for (int cycle = 0; cycle < int'(cycles[0]); cycle++) begin
+      {push_ready, in_first, in_valid, in_data} = stimulus[cycle];
+      #1;
+      want = expected[cycle];
+      if (push !== want[33] || status_dropped !== want[49:34] ||
+          (want[33] && push_data !== want[32:0])) begin
+        if (errors < 10) begin
+          $display("cycle %0d: push %b data %h dropped %0d, model push %b data %h dropped %0d",
+                   cycle, push, push_data, status_dropped, want[33], want[32:0], want[49:34]);
+        end
+        errors++;
+      end
+      if (push && push_ready) begin
+        words++;
+        if (push_data[32]) begin
+          frames++;
+        end
+      end
+      @(negedge clk);
+    end
+
+    $display("FIGURE cycles %0d words %0d frames %0d dropped %0d write_waits %0d queue_high %0d",
+             cycles[0], words, frames, status_dropped, conflicts, queue_high);
+    if (conflicts == 0) begin
+      $display("no write waited on a read in its macro");
+      errors++;
+    end
+    if (status_dropped == 16'd0) begin
+      $display("no frame was dropped");
+      errors++;
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS output_buffer");
+    end else begin
+      $error("BENCH FAIL output_buffer: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
