@@ -42,7 +42,7 @@ module output_buffer (
   logic [11:0] alloc_ptr;
   logic [11:0] write_ptr;
   logic [11:0] read_ptr;
-  logic [11:0] used;
+  logic [11:0] used_count;
   logic        buffer_full;
   logic        start_full;
   logic        start_empty;
@@ -54,8 +54,8 @@ module output_buffer (
   logic        read_first;
   logic        write_go;
 
-  assign used        = alloc_ptr - read_ptr;
-  assign buffer_full = (used == 12'h800);
+  // Words accepted and not yet read, at most 2048, so bit 11 is full
+  assign buffer_full = used_count[11];
 
   always_comb begin
     accept = 1'b0;
@@ -71,11 +71,17 @@ module output_buffer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      alloc_ptr <= 12'd0;
-      write_ptr <= 12'd0;
-      read_ptr  <= 12'd0;
-      dropping  <= 1'b0;
+      alloc_ptr  <= 12'd0;
+      write_ptr  <= 12'd0;
+      read_ptr   <= 12'd0;
+      used_count <= 12'd0;
+      dropping   <= 1'b0;
     end else begin
+      if (accept && !read_go) begin
+        used_count <= used_count + 12'd1;
+      end else if (read_go && !accept) begin
+        used_count <= used_count - 12'd1;
+      end
       if (accept) begin
         alloc_ptr <= alloc_ptr + 12'd1;
       end
