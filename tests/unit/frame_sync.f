@@ -1,0 +1,6 @@
+rtl/plheader_pattern.sv
+rtl/fs_frame_length.sv
+rtl/fs_correlator.sv
+rtl/fs_cordic.sv
+rtl/frame_sync.sv
+tests/unit/frame_sync_tb.sv
