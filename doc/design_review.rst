@@ -1,0 +1,183 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst  Review findings, fixes and the tests that cover them
+.. ----------------------------------------------------------------------------
+
+=============================
+Heze-DEMOD design review
+=============================
+
+1 Scope
+=======
+
+The plan was reviewed against the requirements before design work started, by reviewers who
+had no part in it. They worked concrete cases through the plan and reported only faults that
+they could show. A second reading of the plan and the requirements added six cases (S1 to
+S6), which were found by reading and not by running anything. Every finding that held is
+listed below with its fix and the test or run that covers it. The run names are those of the
+top-level testbench (``+test=NAME``), the unit tests under ``tests/unit`` and the stop and
+restart acceptance test.
+
+2 Findings of the first review
+==============================
+
+The table below gives each finding of the first review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - QPSK normal frame at 80 Msym/s with an 8-slot last segment: no free bank in a
+       two-bank segment buffer, about 370 symbols lost a frame.
+     - high
+     - Six macros form one 3,072-word ring in stream order. The reader releases a segment
+       once its trailing reference is known and stays 1,000 to 1,600 words behind the writer.
+     - ``frames``, ``workload``; ``carrier_recovery`` unit test
+   * - R2
+     - ``sym_first`` had no bit in the 32-bit output-buffer word, and a counter-based flag
+       slips for good after one overflow.
+     - medium
+     - Frames start on a word. A four-entry FIFO of frame-start addresses raises ``sym_first``.
+       On overflow the rest of the frame is dropped and counted.
+     - ``stall``; ``output_buffer`` unit test
+   * - R3
+     - The header-only frequency estimate is far outside the pilot interpolation range
+       (±27.1 kHz at 80 Msym/s), and pilots were never descrambled.
+     - high
+     - Frequency loop over header and pilot blocks, and pilots descrambled for the phase
+       estimate. Interpolation is enabled only inside the unambiguous range.
+     - ``offsets``; ``carrier_recovery`` unit test and model acquisition figures
+   * - R4
+     - A reset pin falling at random against a peer clock clears a FIFO pointer
+       asynchronously, and the peer reads a duplicated word.
+     - high
+     - No FIFO pointer or storage write is on an asynchronous reset. Foreign pins enter
+       through ``sync_2ff``, and each side freezes and clears at its own clock edge.
+     - ``resets``, ``min_resets``; acceptance test; ``cdc_fifo`` unit test
+   * - R5
+     - A stop request cleared before the gate closes left the FIFO sides mismatched and
+       sent 9 duplicated words.
+     - high
+     - Peers freeze without clearing and clear only after ``stopped``. A cleared request
+       unfreezes with pointers unchanged. ``stop_ack`` is four-phase.
+     - ``stops``; ``clock_control`` unit test
+   * - R6
+     - A stop waited forever on a peer held in reset or on a stalled decoder.
+     - high
+     - Peers freeze instead of draining, and a stopped or reset peer counts as acknowledged.
+     - ``stops``; ``clock_control`` unit test
+   * - R7
+     - The acceptance criteria are internal to the block, and 40 events with a full
+       re-acquisition each exceed 50,000 cycles.
+     - medium
+     - The acceptance test is a separate RTL test with a counter on ``adc_data`` and probes
+       at every FIFO push, pop and domain release.
+     - acceptance test
+   * - R8
+     - A reset pin pulsed while stopped reopened the gate and skipped the 8-cycle stretch.
+     - medium
+     - ``clock_control`` is reset only by its own pin, and its reset state is stopped, so
+       every reset exit passes through the restart path.
+     - ``stops``; ``clock_control`` unit test
+   * - R9
+     - ``presetn`` alone left the dsp domain on an old MODCOD, or reloaded defaults in
+       mid-frame.
+     - medium
+     - Configuration reload is a request and acknowledge whose two ends clear together.
+       ``presetn`` reloads the defaults into every domain.
+     - ``presetn``; ``apb_regs`` unit test
+   * - R10
+     - A dec stop or ``dec_rst_n`` cut the pass-through bus.
+     - medium
+     - ``bbf_passthrough`` is clocked ahead of the stop gate and has no reset.
+     - ``stops``, ``resets`` (``bbf_out`` checked in every run)
+   * - R11
+     - No cell meets the SRAM's 0.04 ns address and mask slew limit.
+     - high
+     - The flow reads a copy of the view without that limit, the SDC sets a max transition
+       on those pins, and each pin is driven by a strong inverter nearby.
+     - sign-off electrical check; floorplan target script
+   * - R12
+     - A dec_clk gate far from its entry pushed insertion past 3.5 ns.
+     - high
+     - Every ``clock_control`` sits at its clock's entry, and the dec tree is rooted at the
+       channel's mid-height.
+     - clock tree script; sign-off clocks check
+   * - R13
+     - The first die gave 59.5% utilization with taps and scan, not 56%.
+     - medium
+     - The core is sized from the synthesized area with taps and scan counted.
+     - floorplan target script
+   * - R14
+     - Floorplan figures disagreed with the SRAM LEF, and a met4 macro grid would short.
+     - medium
+     - Coordinates come from the LEF by script, and the macro grid is met5 only.
+     - floorplan target script; router and sign-off routing checks
+   * - R15
+     - The locked cell ceiling allows a level that no longer fits the machine.
+     - medium
+     - No change to the ceiling. ``EQ_TAPS`` keeps the synthesized count near 90,000.
+     - synthesized cell count in ``runs/``
+
+3 Findings of the second reading
+================================
+
+The second reading gave the cases below. Each was taken into the specification before the
+affected unit was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With an echo, descrambling ahead of the equalizer turns the echo coefficient into a
+       pseudo-random rotation, so LMS cannot cancel it.
+     - high
+     - Samples are stored and equalized scrambled. The scrambling rotation travels as a tag,
+       pilots are descrambled only for the phase estimate, and data is descrambled at the
+       equalizer output.
+     - ``multipath``; ``equalizer`` unit test (echo channel)
+   * - S2
+     - After a cut with an odd number of lost symbols, the packer pairs an old symbol with
+       the first symbol of the next frame, and every later frame is shifted.
+     - medium
+     - At each frame start a half-filled word is discarded and packing restarts.
+     - ``output_buffer`` unit test (odd cut); ``stops``
+   * - S3
+     - After a short adc_clk stop, or at a low symbol rate, the ring's reader and writer
+       meet in one macro with only port 0.
+     - high
+     - The writer has priority on port 0 and the reader is held in any cycle in which both
+       address the same macro.
+     - ``carrier_recovery`` unit test (held input, low rate)
+   * - S4
+     - CMA leaves the absolute phase free, and DD-LMS can settle one constellation point
+       away.
+     - high
+     - Header and pilot symbols are known and used as LMS decisions, and the phase measured
+       on them fixes the taps at the CMA to DD switch.
+     - ``equalizer`` unit test; model convergence figures
+   * - S5
+     - A dec stop withdraws or repeats a word waiting on the decoder link.
+     - high
+     - The link's output register is on the ungated dec_clk and outside the stop reset, and
+       a pending word is held until accepted.
+     - ``stops``; ``decoder_link`` unit test
+   * - S6
+     - A reset pin falling just before a push edge can corrupt a FIFO word before the peer
+       freezes, and a closed gate stops the later clear.
+     - high
+     - Gate enables and the registers feeding FIFO data and enables are outside the
+       asynchronous reset and stop through the synchronized pin. The gate closes only after
+       the FIFO side has cleared.
+     - ``min_resets``; acceptance test; ``clock_control`` unit test

@@ -1,0 +1,452 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst  Heze-DEMOD block specification
+.. ----------------------------------------------------------------------------
+
+===============================
+Heze-DEMOD block specification
+===============================
+
+1 Design
+========
+
+Heze-DEMOD is the DVB-S2X demodulator front end of a broadband satellite modem, hardened as
+one flat block named ``heze_demod`` in sky130hd. It takes two complex 10-bit samples per
+adc_clk cycle from the converter, recovers symbol timing, finds the frame, removes the
+carrier, equalizes, descrambles, and hands soft symbols to the LDPC decoder over a 32-bit
+valid/ready link. It also carries the decoder's 136-bit baseband-frame bus from the south
+edge to the north edge with a fixed latency of two dec_clk cycles.
+
+The block holds ten 2 KB SRAM macros and about 90,000 synthesized cells. There are no hardened
+partitions, so the block is timed flat. The equalizer tap count ``EQ_TAPS`` is the sizing
+parameter. It is 12 as planned, accepts 4 to 16, and is set once from the first synthesis to
+bring the synthesized count nearest 90,000 cells.
+
+The ports and registers are specified in *Heze-DEMOD interface specification*. The reset and
+clock-stop behaviour is specified in *Heze-DEMOD clocking, resets and clock stop*. Each unit
+has its own specification under ``doc/units``.
+
+2 Clocks and modes
+==================
+
+The four clocks are mutually asynchronous. Each enters on its own port, and the SDC clock
+carries the port's name. The table below gives the targets of each clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period (ns)
+     - Setup uncertainty (ns)
+     - Insertion max (ns)
+     - Stops on request
+   * - adc_clk
+     - 95 MHz
+     - 10.526
+     - 0.316
+     - 3.5
+     - yes
+   * - dsp_clk
+     - 100 MHz
+     - 10.000
+     - 0.300
+     - 4.5
+     - yes
+   * - dec_clk
+     - 110 MHz
+     - 9.091
+     - 0.273
+     - 3.5
+     - yes
+   * - pclk
+     - 50 MHz
+     - 20.000
+     - 0.600
+     - 3.5
+     - no
+
+Setup uncertainty is 3% of each period and hold uncertainty is 0.05 ns on every clock. Skew
+is at most 0.6 ns within each domain, and the registers on each clock's port paths arrive
+within 300 ps of their mean at every corner. Setup is signed off at ss 1.60 V 100 C with 5%
+on-chip variation, and hold at ss and at ff 1.95 V -40 C.
+
+Two modes are signed off. In ``func`` the clocks run as above. In ``scan_shift`` every clock
+port carries the same 25 MHz test clock (40 ns, setup uncertainty 1.2 ns), ``test_mode`` and
+``scan_en`` are 1, every domain reset is held off, the stop gates are forced open and the
+SRAM selects are held inactive. Crossings keep their ``set_max_delay`` bounds in both modes,
+and no bound exceeds 9.0 ns.
+
+3 Data path
+===========
+
+Data flows west to east. Every dsp_clk unit accepts one PL symbol (two T/2 samples) per
+cycle, so the chain has no back-pressure between the sample FIFO and the output buffer. At
+80 Msym/s the chain is busy in 80% of the dsp_clk cycles. At 190 Msps the converter delivers
+1.9 samples per dsp_clk cycle on average, so the sample path is two samples wide.
+
+Every arithmetic state update in the chain (loop filters, NCOs, delay lines, tap updates and
+symbol counters) happens only when a new symbol is accepted. Each unit's output sequence is
+therefore a function of its input sequence and configuration alone, whatever the cycle
+cadence, and the reference model is bit-exact without modelling cycles. Loop latencies are
+counted in symbols, which equal cycles at one symbol per clock.
+
+The table below lists the units in data-flow order, with the planned size at ``EQ_TAPS`` =
+12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+     - Cells (plan)
+   * - adc_capture
+     - adc_clk
+     - Input registers ahead of the sample FIFO
+     - 2,500 with the FIFO
+   * - cdc_fifo (samples)
+     - adc_clk, dsp_clk
+     - 16 x 40-bit flop FIFO, Gray pointers, freeze and clear on each side
+     - in adc_capture
+   * - timing_recovery
+     - dsp_clk
+     - Sample window, two cubic Farrow interpolators, Gardner detector, PI filter, NCO
+     - 14,000
+   * - frame_sync
+     - dsp_clk
+     - Differential correlator over the 89 terms of the known header, peak search, flywheel
+       lock, coarse frequency by CORDIC
+     - 12,000
+   * - pl_descrambler
+     - dsp_clk
+     - Symbol kind, Gold-sequence rotation and frame index of every symbol
+     - 1,000
+   * - carrier_recovery
+     - dsp_clk
+     - Frequency loop, segment ring, reference phases, phase interpolation, derotation
+     - 14,000
+   * - equalizer
+     - dsp_clk
+     - ``EQ_TAPS`` T/2-spaced complex FIR, CMA then decision-directed LMS with known symbols,
+       slicer QPSK to 32APSK, descrambling of the output
+     - 45,000
+   * - output_buffer
+     - dsp_clk
+     - Soft-symbol packing, 4-macro FIFO, frame-start address FIFO
+     - 3,000
+   * - cdc_fifo (symbols)
+     - dsp_clk, dec_clk
+     - 16 x 33-bit flop FIFO
+     - in output_buffer
+   * - decoder_link
+     - dec_clk
+     - Read side of the symbol FIFO, valid/ready link
+     - 1,000
+   * - bbf_passthrough
+     - dec_clk
+     - 136-bit bus, two flop stages without reset, ahead of the dec stop gate
+     - 600
+   * - apb_regs, config_shadow, status_snapshot
+     - pclk, dsp_clk
+     - Register file, configuration reload and status snapshot
+     - 3,500
+   * - clock_control
+     - own
+     - One for each stopping domain: stop gate, sequencer, reset synchronizer and stretch
+     - 600
+
+The loop latencies are upper bounds of the architecture. The timing loop, from an
+interpolant to the next NCO update that reaches the interpolator, is at most 12 symbols.
+LMS error-to-tap is at most 10 symbols. The NCO computes both fractional intervals and the
+sample advance for the next symbol in one cycle. MODCOD, frame type, scrambling code and
+symbol rate are programmed over APB, so the header pattern is known and no PLS decoding is
+needed. Pilots are always on.
+
+3.1 Scrambled equalization
+--------------------------
+
+The PL scrambling is not removed ahead of the equalizer. With an echo, descrambling first
+turns the echo coefficient into a pseudo-random rotation that LMS cannot follow. The stream
+is therefore stored in the segment ring and equalized scrambled. Each symbol carries its
+scrambling rotation ``rot`` (the Gold-sequence value R, the transmitter multiplied the symbol
+by j^R) as a tag. The carrier loop descrambles pilots for its estimates only. The slicer works
+on scrambled symbols, because every DVB-S2 constellation is unchanged by a 90-degree
+rotation, and the equalizer output is multiplied by j^-R before the output buffer.
+
+3.2 Absolute phase
+------------------
+
+CMA leaves the absolute phase of the taps free. Header and pilot symbols are known, so the
+equalizer uses them as LMS decisions in both phases of adaptation, and it removes the phase
+measured on them from the taps at the switch from CMA to decision-directed LMS. The details
+are in *Heze-DEMOD equalizer*.
+
+3.3 Pilot phase interpolation
+-----------------------------
+
+A segment is 16 slots and a pilot block, 16 x 90 + 36 = 1,476 symbols. The phase between two
+pilot blocks is unambiguous only while the residual frequency is within ±Rs / (2 x 1,476) =
+±Rs / 2,952, which is ±27.1 kHz at 80 Msym/s. The header estimate alone is far wider than
+that at low Es/N0, so a frequency loop over header and pilot blocks runs first, and phase
+interpolation across a segment is enabled only once the loop holds the residual inside that
+range. The acquisition time is stated in *Heze-DEMOD carrier recovery*.
+
+4 Memories
+==========
+
+All ten memories are ``sky130_sram_2kbyte_1rw1r_32x512_8`` (683.1 x 416.54 um, 0.2845 mm2),
+clocked by dsp_clk through the wrapper ``sram_512x32``. Only port 0 is used, for reads and
+writes, and port 1 is held deselected. The table below gives the two groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Macros
+     - Words
+     - Contents
+   * - Segment ring
+     - 6
+     - 3,072
+     - One PL symbol a word (two T/2 samples of 8-bit I and Q), in stream order, header and
+       pilots included
+   * - Output buffer
+     - 4
+     - 2,048
+     - Two soft symbols a word (4,096 symbols), interleaved by word address across the macros
+
+The ring double-buffers the 1,476-symbol segment. The reader releases a segment once the
+phase of its trailing reference is known and reads it at one word per clock. In service the
+reader stays more than 1,000 words behind the writer and never more than about 1,600, so the
+two never meet in one macro. Where they could meet (after a short adc_clk stop, or at a low
+symbol rate) the writer has priority on port 0 and the reader waits a cycle.
+
+In the output buffer a read and a write meet in one macro only when the pointers' low bits are
+equal, and the write then waits in a two-word holding register. Every DVB-S2 frame has an even
+number of data symbols, so a frame starts on a word. At each frame start a half-filled word is
+discarded and packing restarts, so a cut in the stream cannot shift later frames by a symbol.
+A four-entry FIFO of frame-start addresses raises ``sym_first``. When the buffer is full the
+rest of that frame is dropped and counted, and the next frame starts whole.
+
+The macros' read data arrives after the falling edge, so it is registered next to each macro
+with no logic in between. The macros have a typical Liberty view only, so every slow-corner
+figure through them is an estimate, and they carry a 10% derate.
+
+5 Crossings, resets and clock stop
+==================================
+
+Every crossing goes through one of the schemes in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+   * - adc_clk to dsp_clk samples
+     - Flop FIFO, 16 x 40 bits, Gray pointers through ``sync_2ff``
+   * - dsp_clk to dec_clk soft symbols
+     - Flop FIFO, 16 x 33 bits (32 data and first-of-frame), Gray pointers
+   * - pclk to dsp_clk, configuration
+     - Shadow registers loaded by a reload request and acknowledge, whose two ends clear
+       together
+   * - dsp_clk to pclk, status
+     - Snapshot on a request and acknowledge
+   * - Stop request, quiet, freeze acknowledge, stopped, foreign reset
+     - Single-bit levels through ``sync_2ff``
+   * - Reset pins
+     - ``reset_sync`` per domain, asynchronous assertion, synchronous release
+
+Each domain has its own reset, asserted asynchronously and released synchronously, with its
+own buffer tree. The dsp_clk reset reaches about 14,000 flops and must release within one
+10 ns cycle. This is met as recovery and removal at ss and ff with no multicycle path. The
+``reset_sync`` of each stopping domain is clocked from the same gated tree as its sinks.
+
+No crossing FIFO pointer or storage write is on an asynchronous reset, and the gate enables
+and the registers that feed FIFO data and enables stop through the synchronized pin. Any one
+of adc_clk, dsp_clk and dec_clk stops glitch-free on an APB request while the others run, and
+on restart that domain's FIFOs start empty and the domain stays in reset for 8 of its own
+cycles. The sequence, the minimum reset lengths and what a reset of one domain alone does are
+specified in *Heze-DEMOD clocking, resets and clock stop*. The note that the chip's clock
+controller follows is *Heze-DEMOD clock stop and restart note*.
+
+6 Floorplan
+===========
+
+6.1 Outline
+-----------
+
+The outline is sized from the synthesized area at 56% utilization with taps and scan flops
+counted. The plan's first figures are given below, and the outline is recomputed from the
+first synthesis and frozen with the RTL (section 10).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (mm2)
+   * - Ten SRAM macros, 10 x 683.1 x 416.54 um
+     - 2.845
+   * - Synthesized cells with scan flops
+     - 1.15
+   * - Tap cells
+     - 0.065
+   * - Sum
+     - 4.06
+   * - Core at 56%
+     - 7.25
+
+A core of about 3,180 x 2,290 um holds that area at an aspect of 1.38, within the limit of
+1.5.
+
+6.2 Placement of the macros
+---------------------------
+
+The plan of the die is shown below, north at the top.
+
+.. code-block:: text
+
+    north: pclk, APB, resets, stop_ack, test, dsp_clk              bbf_out (channel)
+    +-----------------------------------------------------------------------------+
+    |  strip ~100 um: apb_regs, dsp clock_control                                |
+    |  [A0]  gap  [A1]  gap  [A2]                |chan|  [O0]                    |
+    |                                            |    |  [O2]                    |
+    |  adc_capture  timing_recovery  frame_sync  |    |  output_buffer           | east:
+    |  adc clock_control  carrier_recovery       |    |  dec clock_control,      | dec_clk,
+    |                         equalizer          |    |  decoder_link, sym FIFO  | sym_*
+    |                                            |    |  [O3]                    |
+    |  [B0]  gap  [B1]  gap  [B2]                |chan|  [O1]                    |
+    +-----------------------------------------------------------------------------+
+    west: adc_clk, adc_data (middle)                                  south: bbf_in (channel)
+
+Ring macros 0 to 2 form the north row and 3 to 5 the south row, at least 60 um apart, with
+carrier_recovery between them. The north row sits below a strip of about 100 um that holds
+the APB logic and gives the north pins access. The south row is flush with the south core
+edge, because rows under 14 um beside a macro get no taps. The output buffer is a column at
+the east end, split by a gap of about 320 um that holds decoder_link, the symbol FIFO, the
+dec_clk ``clock_control`` and the east pins. A channel of about 210 um between the rows and
+the column carries ``bbf_in`` to ``bbf_out``. The first ``bbf_passthrough`` stage sits at the
+south end of the channel and the second at the north end, so the middle segment is a 2.3 mm
+flop-to-flop path with a full dec_clk period.
+
+Macros are placed N, FN, S or FS only, never rotated. Port 0's pins lie on the macro's bottom
+and left edges, so each macro's left or right pin edge faces a gap or the channel, never the
+core edge. Each top edge sits 0.8 um above a multiple of 6.9 um, which routed cleanly on this
+kit where 2.5 um and 3.6 um did not.
+
+6.3 Clocks at the floorplan
+---------------------------
+
+Each stopping domain's ``clock_control`` sits at its clock's entry. The dec_clk tree is rooted
+at the channel's mid-height, with an ungated branch to both ``bbf_passthrough`` stages and a
+gated branch to the rest. A dec gate in the north strip would give 3.6 to 4.4 ns of insertion
+at ss against the 3.5 ns limit.
+
+6.4 SRAM address slew
+---------------------
+
+The SRAM address and mask pins carry a 0.04 ns slew limit in the macro's Liberty that no cell
+meets (a ``buf_16`` gives 0.047 ns at ss). The flow reads a run-time copy of the view without
+that limit, the SDC sets a max transition on those pins, and each pin is driven by a strong
+inverter within about 90 um. Sign-off lists these pins with that reason.
+
+6.5 Power grid and IR drop
+--------------------------
+
+Signals route on met1 to met4, and met5 carries power only. The grid is met1 rails, met4
+straps that stop at each macro's halo, and met5 straps. Over each SRAM the grid is met5 only,
+joined by via4 to the macro's met4 supply stripes, since the macro obstructs met1 to met4. The
+supplies enter where the chip grid meets the met5 straps at the die edges.
+
+The static drop limit is 3% of the 1.8 V supply on each rail, 54 mV, with 6 mW added for each
+SRAM. This is the block's own share. The chip's grid above the block must keep its own drop
+within what remains of the chip's budget, since the drops of the levels add.
+
+7 Scan
+======
+
+Every flop is a scan flop except the first stage of each synchronizer. There are 16 chains,
+shared among the domains in proportion to their flops with at least one each. No chain crosses
+a domain or ends on a synchronizer's first stage. Chains are stitched by placement after the
+first global placement and are at most 1,600 flops long. ``scan_en`` has its own buffer tree.
+The scan ports stand in the RTL from the start, with ``scan_out`` tied low until the chains
+are stitched.
+
+8 Verification
+==============
+
+A bit-exact reference model in Python (``model/``) comes first. Its generator writes the
+stimulus and the expected link words under ``tests/cases`` and is committed beside them. The
+self-checking top-level testbench reads them, drives all four clocks at their periods, and
+compares every link word and APB read. After an event (a reset or a stop) link words are
+checked for order and integrity, since the model cannot know where the stream was cut.
+
+One run of the testbench is a sustained workload that prints ``FIGURE msym_per_s``, the
+PL-symbol rate at 190 Msps input and 80 Msym/s, which must be at least 79.8. It also gives the
+activity for power. The runs and the findings that they cover are listed in ``tb/README.rst``.
+
+The stop and restart acceptance test is the project's own RTL test under
+``tests/stop_restart``, because its criteria are internal to the block. It drives
+``adc_data`` with a counter so that every sample word is unique, makes 20 stop and restart
+events per clock at random phase in under 50,000 cycles, probes every crossing FIFO's push
+and pop and every domain's release, and checks that each popped word was pushed exactly once
+and in order since the last clear, and that the first accept comes within 32 of the restarted
+domain's cycles of release.
+
+Each unit has a bit-for-bit unit test against its model under ``tests/unit``.
+
+9 Budgets
+=========
+
+The table below lists the block's budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - Cells
+     - 90,000 synthesized (estimate), sign-off ceiling 180,000, machine fit about 150,000
+   * - Slow-corner placed timing
+     - Within 5% of each period before routing, with scan, gates, 5% OCV and uncertainty
+   * - Reset release
+     - One cycle of the domain's clock
+   * - Static IR drop
+     - 3% of the supply on each rail, with 6 mW for each SRAM
+   * - Routing
+     - Signals met1 to met4, supplies on met5
+
+The port budgets below count from the mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Clock
+     - Budget
+   * - West
+     - ``adc_data[39:0]``
+     - adc_clk
+     - input 5.8 ns (55%)
+   * - East
+     - ``sym_data[31:0]``, ``sym_first``, ``sym_valid``, ``sym_ready``
+     - dec_clk
+     - input and output 3.6 ns (40%)
+   * - South
+     - ``bbf_in[135:0]``
+     - dec_clk
+     - input 4.1 ns (45%)
+   * - North
+     - ``bbf_out[135:0]``
+     - dec_clk
+     - output 4.1 ns (45%)
+   * - North
+     - APB and ``stop_ack[2:0]``
+     - pclk
+     - input and output 8.0 ns (40%)
+
+10 Sizing and freeze
+====================
+
+The synthesized cell count, the value of ``EQ_TAPS`` chosen from it, and the outline that 56%
+utilization gives are recorded in ``runs/`` at every synthesis.
