@@ -123,6 +123,8 @@ module apb_regs (
   // --------------------------------------------------------------------------
   // Access decode
   // --------------------------------------------------------------------------
+  logic        alive;
+  logic        error;
   logic [9:0]  word_addr;
   logic        setup_phase;
   logic        write_access;
@@ -132,7 +134,7 @@ module apb_regs (
 
   assign word_addr    = paddr[11:2];
   assign setup_phase  = psel && !penable;
-  assign write_access = psel && penable && pwrite && mapped && !read_only;
+  assign write_access = psel && penable && pwrite && mapped && !read_only && alive;
 
   always_comb begin
     mapped    = 1'b1;
@@ -417,16 +419,23 @@ module apb_regs (
   // Read data and error are taken in the setup phase, so both leave on flops
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
+      alive   <= 1'b0;
       prdata  <= 32'd0;
-      pslverr <= 1'b0;
-    end else if (setup_phase) begin
-      prdata  <= pwrite ? 32'd0 : read_value;
-      pslverr <= !mapped || (pwrite && read_only);
+      error   <= 1'b0;
     end else begin
-      pslverr <= 1'b0;
+      alive <= 1'b1;
+      if (setup_phase) begin
+        prdata <= pwrite ? 32'd0 : read_value;
+        error  <= !mapped || (pwrite && read_only);
+      end else begin
+        error  <= 1'b0;
+      end
     end
   end
 
-  assign pready = 1'b1;
+  // A transfer whose setup phase fell in reset is refused, since pready
+  // cannot stall it
+  assign pslverr = error || (psel && penable && !alive);
+  assign pready  = 1'b1;
 
 endmodule

@@ -763,13 +763,16 @@ module tb;
     wait_clear(CFG_RELOAD, 90, taken);
     expect_dsp(DEFAULTS, "presetn during a stop");
 
-    // First access after presetn ends
+    // Transfers in reset are refused, the first one after it is served
     @(negedge pclk);
     presetn = 1'b0;
-    repeat (3) @(posedge pclk);
+    apb_write(FRAME_CFG, 32'h0000_0011, 1'b1);
+    apb_read(ID, data, 1'b1);
     presetn = 1'b1;
+    apb_read(ID, data, 1'b1);
     wait (pclk_rst_n == 1'b1);
     expect_read(ID, 32'h4845_5A44);
+    expect_read(FRAME_CFG, 32'h0000_0004);
 
     repeat (20) @(posedge pclk);
     if (errors == 0) begin
