@@ -1,0 +1,98 @@
+// ----------------------------------------------------------------------------
+// tr_window.sv  Sample window and symbol timing NCO
+// ----------------------------------------------------------------------------
+module tr_window (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        in_valid,
+  input  logic [39:0] in_data,
+  output logic        in_ready,
+  input  logic [24:0] step,
+  output logic        issue,
+  output logic [79:0] mid_window,
+  output logic [79:0] on_window,
+  output logic [9:0]  mid_mu,
+  output logic [9:0]  on_mu
+);
+
+  localparam int SLOTS = 8;
+  localparam int NEEDED = 6;
+
+  logic [19:0] slot [SLOTS];
+  logic [19:0] slot_next [SLOTS];
+  logic [3:0]  count;
+  logic [3:0]  count_next;
+  logic [3:0]  keep;
+  logic [23:0] mu;
+  logic [25:0] on_point;
+  logic [26:0] advance_point;
+  logic [2:0]  advance;
+  logic        pop;
+
+  // NCO
+  assign issue         = (count >= 4'(NEEDED));
+  assign on_point      = {2'b00, mu} + {1'b0, step};
+  assign advance_point = {3'b000, mu} + {1'b0, step, 1'b0};
+  assign advance       = advance_point[26:24];
+
+  // Window fill
+  assign pop        = in_valid && in_ready;
+  assign keep       = issue ? count - {1'b0, advance} : count;
+  assign count_next = pop ? keep + 4'd2 : keep;
+
+  always_comb begin
+    for (int index = 0; index < SLOTS; index++) begin
+      slot_next[index] = slot[index];
+      if (issue) begin
+        case (advance)
+          3'd2:    slot_next[index] = slot[(index + 2) % SLOTS];
+          3'd3:    slot_next[index] = slot[(index + 3) % SLOTS];
+          default: slot_next[index] = slot[(index + 4) % SLOTS];
+        endcase
+      end
+      if (pop && keep == 4'(index)) begin
+        slot_next[index] = in_data[19:0];
+      end
+      if (pop && keep == 4'(index - 1)) begin
+        slot_next[index] = in_data[39:20];
+      end
+    end
+  end
+
+  // Control state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_ready <= 1'b0;
+      count    <= 4'd0;
+      mu       <= 24'd0;
+    end else begin
+      in_ready <= 1'b1;
+      count    <= count_next;
+      if (issue) begin
+        mu <= advance_point[23:0];
+      end
+    end
+  end
+
+  // Samples
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < SLOTS; index++) begin
+      slot[index] <= slot_next[index];
+    end
+  end
+
+  // Interpolator inputs
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      mid_window <= {slot[3], slot[2], slot[1], slot[0]};
+      if (on_point[24]) begin
+        on_window <= {slot[4], slot[3], slot[2], slot[1]};
+      end else begin
+        on_window <= {slot[5], slot[4], slot[3], slot[2]};
+      end
+      mid_mu <= mu[23:14];
+      on_mu  <= on_point[23:14];
+    end
+  end
+
+endmodule

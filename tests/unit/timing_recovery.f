@@ -1,0 +1,6 @@
+rtl/tr_window.sv
+rtl/tr_farrow.sv
+rtl/tr_gardner.sv
+rtl/tr_loop_filter.sv
+rtl/timing_recovery.sv
+tests/unit/timing_recovery_tb.sv
