@@ -1,0 +1,479 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst  Heze-DEMOD ports, registers and link behaviour
+.. ----------------------------------------------------------------------------
+
+===================================
+Heze-DEMOD interface specification
+===================================
+
+1 Design
+========
+
+Heze-DEMOD takes two complex 10-bit samples per adc_clk cycle from the converter and delivers
+soft symbols to the LDPC decoder over a 32-bit valid/ready link on dec_clk. It also carries
+the decoder's 136-bit baseband-frame bus across the block on dec_clk. The host programs the
+frame type, scrambling code, symbol rate and loop gains over a 32-bit APB slave on pclk, reads
+status there, and requests the clock stops of adc_clk, dsp_clk and dec_clk there.
+
+The four clocks are mutually asynchronous. Every port belongs to one clock, and the reset pins
+are asynchronous. The reset and clock-stop behaviour of each domain is specified in
+*Heze-DEMOD clocking, resets and clock stop*. This document gives what is seen at the ports
+and registers, and it is written to be verified from.
+
+2 Ports
+=======
+
+The table below lists every port of ``heze_demod``. Data ports are sampled or launched on the
+rising edge of their clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 10 60
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``adc_clk``
+     - in
+     - 1
+     - clock
+     - Converter clock, 95 MHz. It may stop after a granted adc stop.
+   * - ``adc_data``
+     - in
+     - 40
+     - adc_clk
+     - Two complex samples ``{q1, i1, q0, i0}``, 10-bit two's complement each. Sample 0
+       (bits 19:0) is the earlier.
+   * - ``dsp_clk``
+     - in
+     - 1
+     - clock
+     - Processing clock, 100 MHz.
+   * - ``dec_clk``
+     - in
+     - 1
+     - clock
+     - Decoder clock, 110 MHz. It clocks the link and the pass-through bus.
+   * - ``sym_data``
+     - out
+     - 32
+     - dec_clk
+     - Two soft symbols ``{sym1, sym0}`` (section 5.1).
+   * - ``sym_first``
+     - out
+     - 1
+     - dec_clk
+     - ``sym0`` of this word is the first data symbol of a frame.
+   * - ``sym_valid``
+     - out
+     - 1
+     - dec_clk
+     - A word is offered on ``sym_data`` and ``sym_first``.
+   * - ``sym_ready``
+     - in
+     - 1
+     - dec_clk
+     - The decoder takes the word offered.
+   * - ``bbf_in``
+     - in
+     - 136
+     - dec_clk
+     - Baseband-frame bus from the decoder, south edge.
+   * - ``bbf_out``
+     - out
+     - 136
+     - dec_clk
+     - ``bbf_in`` delayed by two dec_clk cycles, north edge (section 6).
+   * - ``pclk``
+     - in
+     - 1
+     - clock
+     - APB clock, 50 MHz. It never stops in service.
+   * - ``paddr``
+     - in
+     - 12
+     - pclk
+     - Byte address. Bits 1:0 must be 0.
+   * - ``psel``, ``penable``, ``pwrite``
+     - in
+     - 1 each
+     - pclk
+     - APB select, enable and direction.
+   * - ``pwdata``
+     - in
+     - 32
+     - pclk
+     - Write data.
+   * - ``prdata``
+     - out
+     - 32
+     - pclk
+     - Read data, valid in the access phase of a read.
+   * - ``pready``
+     - out
+     - 1
+     - pclk
+     - Tied to 1. No transfer has a wait state.
+   * - ``pslverr``
+     - out
+     - 1
+     - pclk
+     - Transfer refused (section 3), valid in the access phase.
+   * - ``stop_ack``
+     - out
+     - 3
+     - pclk
+     - Domain stopped: bit 0 adc, bit 1 dsp, bit 2 dec. Equal to ``STOP_STATUS``.
+   * - ``adc_rst_n``, ``dsp_rst_n``, ``dec_rst_n``
+     - in
+     - 1 each
+     - async
+     - Domain resets, active low.
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB and register reset, active low.
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     - test
+     - Scan shift mode and scan enable. Both are 0 in functional mode.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16 each
+     - test
+     - Scan chain ends.
+
+3 APB transfers
+===============
+
+The slave follows APB with no wait states. ``pready`` is always 1, so every transfer takes
+exactly a setup and an access cycle, also while any domain is stopped or held in reset. A
+write takes effect at the end of its access phase. Read data is taken from the registers in
+the setup phase and is driven from a flop in the access phase, so a read returns the state of
+the cycle before its access phase.
+
+A transfer is refused with ``pslverr`` = 1 in its access phase in the cases below. A refused
+write changes nothing, and a refused read returns 0.
+
+- The address is not in the register map, or ``paddr[1:0]`` is not 0.
+- The transfer writes a read-only register.
+- The setup phase falls while the pclk domain is in reset, that is while ``presetn`` is low
+  or during the two pclk cycles of its synchronized release.
+
+Reserved bits of a register read as 0 and ignore writes. Reads have no side effects.
+
+4 Register map
+==============
+
+The registers are listed in the table below. Offsets are byte addresses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 6 14 56
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4845_5A44
+     - [31:0] block identifier
+   * - 0x004
+     - ``FRAME_CFG``
+     - RW
+     - 0x0000_0004
+     - [4:0] MODCOD (4, QPSK 1/2), [8] short frame (0)
+   * - 0x008
+     - ``SCRAMBLE``
+     - RW
+     - 0x0000_0000
+     - [17:0] PL Gold code index n
+   * - 0x00C
+     - ``SYMBOL_STEP``
+     - RW
+     - 0x0130_0000
+     - [31:0] timing NCO step, input samples per T/2 interpolant, unsigned Q8.24
+   * - 0x010
+     - ``TIMING_GAIN``
+     - RW
+     - 0x0000_0C06
+     - [3:0] proportional shift (6), [11:8] integral shift (12)
+   * - 0x014
+     - ``CARRIER_GAIN``
+     - RW
+     - 0x0000_0406
+     - [3:0] frequency loop shift (6), [11:8] phase shift (4)
+   * - 0x018
+     - ``EQ_GAIN``
+     - RW
+     - 0x1000_090A
+     - [3:0] CMA step shift (10), [11:8] LMS step shift (9), [31:16] CMA length in symbols
+       (4096)
+   * - 0x01C
+     - ``SYNC_THRESHOLD``
+     - RW
+     - 0x0000_2000
+     - [15:0] header correlator threshold
+   * - 0x020
+     - ``CFG_RELOAD``
+     - RW
+     - see 4.2
+     - Write [0] = 1 to copy the configuration into the dsp domain. Read [0] = reload
+       pending.
+   * - 0x030
+     - ``STOP_REQ``
+     - RW
+     - 0x0000_0000
+     - [0] adc, [1] dsp, [2] dec stop request
+   * - 0x034
+     - ``STOP_STATUS``
+     - RO
+     - 0x0000_0000
+     - [2:0] stopped, equal to ``stop_ack``
+   * - 0x040
+     - ``SNAPSHOT``
+     - RW
+     - 0x0000_0000
+     - Write [0] = 1 to capture the dsp status. Read [0] = capture pending.
+   * - 0x044
+     - ``STATUS``
+     - RO
+     - 0x0000_0000
+     - [0] frame lock, [1] frequency lock, [2] equalizer in decision-directed mode
+   * - 0x048
+     - ``FRAME_COUNT``
+     - RO
+     - 0x0000_0000
+     - [15:0] frames detected
+   * - 0x04C
+     - ``DROP_COUNT``
+     - RO
+     - 0x0000_0000
+     - [15:0] frames dropped by the output buffer, saturating at 0xFFFF
+   * - 0x050
+     - ``FREQ_EST``
+     - RO
+     - 0x0000_0000
+     - [15:0] carrier frequency estimate, signed
+   * - 0x054
+     - ``TIMING_ERROR``
+     - RO
+     - 0x0000_0000
+     - [15:0] timing loop error
+
+4.1 Configuration registers
+---------------------------
+
+The registers from ``FRAME_CFG`` to ``SYNC_THRESHOLD`` read back what was last written at once.
+They do not act on the dsp domain until a reload copies them there. The dsp domain works from
+its own copy, which holds the reset values while the dsp domain is in reset.
+
+4.2 Configuration reload
+------------------------
+
+Writing 1 to ``CFG_RELOAD[0]`` requests a reload. The reload takes a copy of every
+configuration register on the pclk side and passes it to the dsp domain by a four-phase
+request and acknowledge. The copy is held from the request until the acknowledge, so the dsp
+domain loads one consistent set. ``CFG_RELOAD[0]`` reads 1 from the write until the
+acknowledge has fallen again. With dsp_clk running, the dsp copy is loaded within 2 pclk and
+4 dsp_clk cycles of the write, and the bit clears within 8 pclk and 8 dsp_clk cycles of it.
+
+A reload is also requested without a write in three cases:
+
+- at the release of ``presetn``, so that the dsp domain takes the reset values,
+- when the dsp domain enters reset (by its pin or by a stop), so that the request is waiting
+  when the domain leaves reset and the domain loads the registers within 4 dsp_clk cycles of
+  its release,
+- when the dsp domain leaves reset, so that writes made while it was in reset follow.
+
+The reset value of ``CFG_RELOAD[0]`` is therefore 1, and it clears once the first reload has
+completed. Once a reload requested after the last write to a configuration register has
+completed, the dsp copy equals the registers.
+
+4.3 Status snapshot
+-------------------
+
+Writing 1 to ``SNAPSHOT[0]`` captures the dsp status (frame lock, frequency lock, equalizer
+mode and the four counts) in one dsp_clk cycle, and passes it to pclk by a four-phase request
+and acknowledge. ``SNAPSHOT[0]`` reads 1 until the acknowledge has fallen. The registers from
+``STATUS`` to ``TIMING_ERROR`` change only when a capture completes, all together, and read
+the last capture in between. They read 0 after ``presetn`` until the first capture. With
+dsp_clk running a capture completes within 8 pclk and 8 dsp_clk cycles of the write.
+
+4.4 Clock stop requests
+-----------------------
+
+Each bit of ``STOP_REQ`` requests the stop of one domain. The bit drives a request pin to that
+domain's clock control, and ``STOP_STATUS`` (and ``stop_ack``) shows the domain's stopped
+level through a two-flop synchronizer. The handshake is four-phase: the request rises, stopped
+rises when the domain is stopped, the request falls to restart it, and stopped falls when the
+domain runs again. The sequence and its timing are specified in *Heze-DEMOD clocking, resets
+and clock stop*, in its section on the stop and restart sequence.
+
+``STOP_REQ`` reads back what was written. The request pin follows the bit, with one
+exception. After the pin has fallen it rises again only when the ``STOP_STATUS`` bit reads 0
+and the pin has been low for at least 6 pclk cycles, so that a stopped level still on its way
+is seen first. A bit set in the meantime waits, and the domain stops once the previous
+restart has completed. The chip's clock controller may stop a domain's clock source once its
+``stop_ack`` bit is 1, and must run it again before it clears the request.
+
+5 Soft-symbol link
+==================
+
+5.1 Word format
+---------------
+
+A word transfers on a rising edge of dec_clk on which ``sym_valid`` and ``sym_ready`` are both
+1. While ``sym_valid`` is 1 and ``sym_ready`` is 0, ``sym_data`` and ``sym_first`` hold. The
+fields of a word are given in the table below. Each soft symbol is descrambled and carries
+8-bit two's complement I and Q, scaled so that a unit-power constellation point has a radius
+of 64 LSB (QPSK points at (±45, ±45)).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - ``sym_data[7:0]``
+     - I of ``sym0``, the earlier symbol
+   * - ``sym_data[15:8]``
+     - Q of ``sym0``
+   * - ``sym_data[23:16]``
+     - I of ``sym1``, the later symbol
+   * - ``sym_data[31:24]``
+     - Q of ``sym1``
+   * - ``sym_first``
+     - ``sym0`` is the first data symbol of a frame
+
+Only data symbols of a frame are sent, in order. Header and pilot symbols are not sent.
+
+5.2 Frames and the output buffer
+--------------------------------
+
+Soft symbols are paired into words in the dsp domain and held in an output buffer of 2,048
+words (4,096 symbols) against decoder stalls. The buffer passes words on to the dec_clk
+domain at up to one word per dsp_clk cycle. The behaviour seen at the link follows these
+rules:
+
+- Every frame starts on a word, and the word of its first data symbol has ``sym_first`` = 1.
+  No other word has it.
+- At each frame start a half-filled word of the previous frame is discarded, so a frame with
+  an odd number of data symbols (a frame cut short by a loss of lock) loses its last symbol
+  and the next frame is not shifted.
+- After a dsp reset, symbols are discarded until the first frame start.
+- When a word finds the buffer full, that word and the rest of its frame are dropped, and
+  ``DROP_COUNT`` counts one frame. The words of the frame already held are still sent.
+- A frame that starts while the buffer is full is dropped whole and counted. So is a frame
+  that starts while four frame starts are already held. That needs frames shorter than about
+  680 words, which no DVB-S2 or DVB-S2X frame is.
+- The next frame that starts with room is sent whole, from its first word.
+
+A frame is therefore sent whole, sent as a leading part ending where the buffer filled, or
+not at all. The decoder tells a cut frame by a ``sym_first`` that comes early.
+
+5.3 Link across resets and stops
+--------------------------------
+
+The link output register is on the ungated dec_clk and outside the dec stop reset. A word
+offered when a stop begins stays offered until the decoder takes it, and no new word is
+offered until the domain runs again. ``dec_rst_n`` low withdraws ``sym_valid`` at once, and
+the word offered is lost. A reset or stop of dsp_clk loses the words held in the output buffer
+and in the crossing, never duplicates one, and after it the link resumes at a frame start.
+The words in flight at each event are specified in *Heze-DEMOD clocking, resets and clock
+stop*, in its section on a reset of one domain alone.
+
+6 Pass-through bus
+==================
+
+``bbf_out`` equals ``bbf_in`` as it was two dec_clk rising edges earlier, whenever dec_clk
+runs. The two stages are clocked ahead of the dec stop gate and have no reset, so the latency
+stays exactly two cycles through a dec stop, a dec restart and a ``dec_rst_n`` pulse. After
+power-up, and after dec_clk has been stopped at its source, ``bbf_out`` is unknown until two
+dec_clk edges have passed.
+
+7 presetn alone
+===============
+
+``presetn`` resets only the pclk domain. Every register returns to its reset value,
+``STOP_REQ`` included, and the status registers read 0. A reload of the reset values into the
+dsp domain follows on its own (section 4.2). The adc and dec domains hold no configuration.
+The data path keeps running through ``presetn``, and only its configuration changes when the
+reload completes, about 8 pclk cycles after the release. Transfers made during the reset are
+refused (section 3). The minimum length of ``presetn`` and of the domain resets is specified
+in *Heze-DEMOD clocking, resets and clock stop*, in its section on reset lengths.
+
+Because ``STOP_REQ`` returns to 0, every domain stopped on request restarts once its clock
+runs, and its ``stop_ack`` bit then falls. A domain that must stay stopped has its request
+written again after ``presetn``, and it then stops again through the full sequence. The chip's
+clock controller must therefore run the clock of every stopped domain before it releases
+``presetn``.
+
+8 Where requests meet
+=====================
+
+The table below gives the outcome wherever two requests meet on one register, handshake or
+resource.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Write to a configuration register while a reload is pending
+     - The register takes the value at once and reads it back. The reload in progress carries
+       the copy taken at its start, so the new value reaches the dsp domain with the next
+       reload. No transfer stalls.
+   * - ``CFG_RELOAD`` written while a reload is pending
+     - One more reload is queued and starts when the one in progress completes. Further
+       writes before it starts are merged into it. The bit reads 1 until the last completes.
+   * - Reload requested while the dsp domain is stopped or in reset
+     - The bit reads 1 while the domain is stopped or in reset, and the dsp copy holds the
+       reset values. The reload completes after the domain's release, with the registers as
+       they are then.
+   * - dsp reset (pin or stop) during a reload
+     - The handshake waits and completes after the release. The release queues one more
+       reload.
+   * - ``SNAPSHOT`` written while a capture is pending
+     - One more capture is queued and taken after the one in progress, so the registers end
+       with status from after the second write.
+   * - Snapshot requested while the dsp domain is stopped or in reset
+     - The previous capture stays readable and ``SNAPSHOT[0]`` reads 1. The capture is taken
+       after the domain's release.
+   * - Stop requests for two or three domains in one write
+     - Each request pin rises in the same pclk cycle and each domain follows its own sequence.
+       A peer that is stopped counts as acknowledged, so every domain stops. The order in
+       which the ``stop_ack`` bits rise is free.
+   * - Stop request of a domain written 1 while its ``stop_ack`` is still 1
+     - ``STOP_REQ`` reads 1 at once. The pin stays low until the ``stop_ack`` bit has fallen
+       and the pin has been low for 6 pclk cycles, then rises (section 4.4).
+   * - Stop request cleared before the domain has stopped
+     - The domain returns to running with its crossings unchanged, and ``stop_ack`` stays 0
+       or falls after a restart, as the clocking specification gives.
+   * - ``presetn`` during a reload
+     - The reload is abandoned. After the release a reload of the reset values starts once the
+       dsp side has dropped its acknowledge.
+   * - ``presetn`` during a snapshot
+     - The capture is abandoned and the status registers read 0.
+   * - ``presetn`` while a domain is stopped
+     - ``STOP_REQ`` returns to 0 and the domain restarts once its clock runs (section 7).
+   * - APB transfer while a domain is stopped or in reset
+     - Served with no wait state. Configuration writes are held for the next reload, and
+       status reads return the last capture.
+   * - APB transfer while the pclk domain is in reset
+     - Refused with ``pslverr`` and ignored (section 3).
+   * - A read and a write in one output-buffer macro in one cycle
+     - The read goes ahead and the write waits one cycle in a two-word holding register.
+       Nothing is seen at the link, and no word is lost.
+   * - Decoder stall against a full output buffer
+     - The frame being written is cut where the buffer filled and counted in
+       ``DROP_COUNT``. Its leading part is sent when the decoder resumes, followed by the
+       next frame that found room, whole (section 5.2).
