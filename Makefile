@@ -1,0 +1,102 @@
+# ----------------------------------------------------------------------------
+# Makefile  Build of heze_demod from RTL to placement
+# ----------------------------------------------------------------------------
+
+include flow/settings.mk
+include tools/tools.mk
+
+SHELL := /bin/bash
+
+export FLOW_DIR      := build/flow
+export SDC_FUNC      := constraints/func.sdc
+export SDC_SHIFT     := constraints/scan_shift.sdc
+export RTL_FILES     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export SRAM_LIB      := $(FLOW_DIR)/views/$(notdir $(SRAM_KIT_LIB))
+export SRAM_LEF      := $(FLOW_DIR)/views/$(notdir $(SRAM_KIT_LEF))
+export SYNTH_DIR     := $(FLOW_DIR)/synth
+export SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
+
+LOG_DIR := $(FLOW_DIR)/logs
+
+.PHONY: all views synth floorplan scan pdn place picture check
+.DELETE_ON_ERROR:
+
+all: place
+
+views:     $(SRAM_LIB) $(SRAM_LEF)
+synth:     $(SYNTH_NETLIST)
+floorplan: $(FLOW_DIR)/floorplan.odb
+scan:      $(FLOW_DIR)/scan.odb
+pdn:       $(FLOW_DIR)/pdn.odb
+place:     $(FLOW_DIR)/place.odb
+
+# ============================================================================
+# Content signatures
+# ============================================================================
+
+# Each stage depends on a list of its inputs' checksums, which is rewritten
+# only when a checksum changes, so that a touched but unchanged file, or a
+# fresh checkout, rebuilds nothing.
+define sign
+	@mkdir -p $(@D)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(FLOW_DIR)/sig/views: flow/sram_views.tcl flow/settings.mk FORCE
+	$(sign)
+
+$(FLOW_DIR)/sig/synth: $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk flow/settings.mk \
+                       $(SRAM_LIB) $(SRAM_LEF) FORCE
+	$(sign)
+
+$(FLOW_DIR)/sig/floorplan: flow/floorplan.tcl flow/libraries.tcl flow/settings.mk $(SDC_FUNC) \
+                           $(SYNTH_NETLIST) FORCE
+	$(sign)
+
+$(FLOW_DIR)/sig/scan: flow/scan_swap.tcl flow/libraries.tcl flow/settings.mk $(FLOW_DIR)/floorplan.odb FORCE
+	$(sign)
+
+$(FLOW_DIR)/sig/pdn: flow/pdn.tcl flow/libraries.tcl flow/settings.mk $(FLOW_DIR)/scan.odb FORCE
+	$(sign)
+
+$(FLOW_DIR)/sig/place: flow/place.tcl flow/libraries.tcl flow/settings.mk $(SDC_FUNC) \
+                       $(FLOW_DIR)/pdn.odb FORCE
+	$(sign)
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+$(SRAM_LIB) $(SRAM_LEF) &: $(FLOW_DIR)/sig/views
+	tclsh flow/sram_views.tcl $(SRAM_KIT_LIB) $(SRAM_KIT_LEF) $(FLOW_DIR)/views
+
+$(SYNTH_NETLIST): $(FLOW_DIR)/sig/synth
+	@mkdir -p $(LOG_DIR)
+	$(SYNTH_RUN) > $(LOG_DIR)/synth.log 2>&1 || (tail -20 $(LOG_DIR)/synth.log; exit 1)
+
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/sig/floorplan
+	@mkdir -p $(LOG_DIR)
+	$(PNR_RUN) flow/floorplan.tcl > $(LOG_DIR)/floorplan.log 2>&1 || (tail -20 $(LOG_DIR)/floorplan.log; exit 1)
+
+$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/sig/scan
+	$(PNR_RUN) flow/scan_swap.tcl > $(LOG_DIR)/scan.log 2>&1 || (tail -20 $(LOG_DIR)/scan.log; exit 1)
+
+$(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/sig/pdn
+	$(PNR_RUN) flow/pdn.tcl > $(LOG_DIR)/pdn.log 2>&1 || (tail -20 $(LOG_DIR)/pdn.log; exit 1)
+
+$(FLOW_DIR)/place.odb: $(FLOW_DIR)/sig/place
+	$(PNR_RUN) flow/place.tcl > $(LOG_DIR)/place.log 2>&1 || (tail -20 $(LOG_DIR)/place.log; exit 1)
+
+# ============================================================================
+# Checks and pictures
+# ============================================================================
+
+check: $(FLOW_DIR)/place.def
+	$(PNR_RUN) scripts/check_floorplan.tcl
+
+picture: $(FLOW_DIR)/place.def
+	$(VIEWER_RUN) scripts/picture.tcl

@@ -1,0 +1,206 @@
+# ----------------------------------------------------------------------------
+# place.tcl  Placement, scan stitching and repair of heze_demod
+# ----------------------------------------------------------------------------
+
+source flow/libraries.tcl
+read_db $::env(FLOW_DIR)/pdn.odb
+read_sdc $::env(SDC_FUNC)
+
+set_wire_rc -signal -layers {met2 met3}
+set_wire_rc -clock  -layers {met3 met4}
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+set block    [ord::get_db_block]
+set db       [ord::get_db]
+set dbu      [$block getDefUnits]
+set report   $::env(FLOW_DIR)/reports
+file mkdir $report
+
+# ============================================================================
+# First global placement
+# ============================================================================
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+
+# ============================================================================
+# Scan stitching
+# ============================================================================
+
+# Clock domain of a net, traced back through clock gates and buffers to the
+# clock port that drives it
+proc clock_root {net} {
+    if {[dict exists $::roots $net]} {
+        return [dict get $::roots $net]
+    }
+    set root ""
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            set root [$bterm getName]
+        }
+    }
+    if {$root eq ""} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "OUTPUT"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set input [$inst findITerm CLK]
+            if {$input eq "NULL"} {
+                set input [$inst findITerm A]
+            }
+            if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+                set root [clock_root [$input getNet]]
+            }
+        }
+    }
+    dict set ::roots $net $root
+    return $root
+}
+
+set roots {}
+set flops {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL"} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} {
+        set clock_pin [$inst findITerm CLK_N]
+    }
+    set root [clock_root [$clock_pin getNet]]
+    if {$root eq ""} {
+        error "place: no clock port found for [$inst getName]"
+    }
+    dict lappend flops $root $inst
+}
+
+# Chains per domain, with the split that a share in proportion would give
+set chains  $::env(SCAN_CHAINS)
+set total   0
+set count   0
+dict for {clock members} $flops {
+    incr total [llength $members]
+}
+foreach {clock number} $chains {
+    if {![dict exists $flops $clock]} {
+        error "place: no scan flops on $clock"
+    }
+    incr count $number
+    set flop_count [llength [dict get $flops $clock]]
+    puts [format "place: %-8s %6d flops, %2d chains, %.1f in proportion" \
+              $clock $flop_count $number [expr {double($flop_count) * 16 / $total}]]
+}
+if {$count != 16} {
+    error "place: SCAN_CHAINS gives $count chains, not 16"
+}
+
+# Order by place
+# A domain is cut into as many vertical strips as it has chains, each with
+# the same number of flops. Within a strip the chain runs in bands of 40 um,
+# turning at the end of each band.
+proc location_order {members number} {
+    set by_x [lsort -integer -index 1 [lmap inst $members {
+        set box [$inst getBBox]
+        list $inst [$box xCenter] [$box yCenter]
+    }]]
+    set strips {}
+    set size [llength $by_x]
+    for {set strip 0} {$strip < $number} {incr strip} {
+        set first [expr {$strip * $size / $number}]
+        set last  [expr {($strip + 1) * $size / $number - 1}]
+        set band  [expr {40 * $::dbu}]
+        set keyed [lmap entry [lrange $by_x $first $last] {
+            lassign $entry inst x y
+            set row [expr {$y / $band}]
+            list $inst $row [expr {$row % 2 ? -$x : $x}]
+        }]
+        set ordered [lsort -integer -index 2 $keyed]
+        lappend strips [lmap entry [lsort -integer -index 1 $ordered] { lindex $entry 0 }]
+    }
+    return $strips
+}
+
+proc output_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block "[$inst getName]_scan_$pin"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+set chain_file [open $::env(FLOW_DIR)/scan_chains.txt w]
+set buffer_master [$db findMaster sky130_fd_sc_hd__buf_2]
+set chain 0
+foreach {clock number} $chains {
+    foreach members [location_order [dict get $flops $clock] $number] {
+        if {[llength $members] > $::env(SCAN_CHAIN_MAX)} {
+            error "place: chain $chain has [llength $members] flops"
+        }
+        set previous [$block findNet "scan_in\[$chain\]"]
+        foreach inst $members {
+            [$inst findITerm SCD] connect $previous
+            set previous [output_net $inst Q]
+        }
+
+        # The port was tied low before stitching. Its old driver is removed,
+        # with the tie cell behind it once that drives nothing else.
+        set port_net [$block findNet "scan_out\[$chain\]"]
+        foreach iterm [$port_net getITerms] {
+            set old [$iterm getInst]
+            $iterm disconnect
+            foreach input [$old getITerms] {
+                set tie_net [$input getNet]
+                if {[$input getIoType] eq "INPUT" && $tie_net ne "NULL"} {
+                    $input disconnect
+                    if {[llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+                        odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
+                        odb::dbNet_destroy $tie_net
+                    }
+                }
+            }
+            odb::dbInst_destroy $old
+        }
+        set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm X] connect $port_net
+
+        puts $chain_file [format "%2d %-8s %5d %s %s" $chain $clock [llength $members] \
+                              [[lindex $members 0] getName] [[lindex $members end] getName]]
+        incr chain
+    }
+}
+close $chain_file
+global_connect
+
+# ============================================================================
+# Placement after stitching
+# ============================================================================
+
+global_placement -incremental -density $::env(PLACE_DENSITY)
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+# ============================================================================
+# Reports at the slow corner
+# ============================================================================
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area > $report/place_area.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $report/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 > $report/place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report/place_drv.rpt
+report_wns > $report/place_summary.rpt
+report_tns >> $report/place_summary.rpt
+report_worst_slack -min >> $report/place_summary.rpt
+
+write_db  $::env(FLOW_DIR)/place.odb
+write_def $::env(FLOW_DIR)/place.def
