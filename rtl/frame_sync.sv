@@ -18,8 +18,8 @@ module frame_sync (
   output logic [15:0] status_frames
 );
 
-  localparam int DECISION_DELAY = 7;
-  localparam int OUT_DELAY      = 22;
+  localparam int DECISION_DELAY = 9;
+  localparam int OUT_DELAY      = 24;
   localparam int PRIME_COUNT    = 100;
   localparam int MISS_LIMIT     = 3;
 

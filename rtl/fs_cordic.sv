@@ -13,10 +13,10 @@ module fs_cordic (
   localparam int STEPS = 14;
   localparam int WIDTH = 19;
 
-  // atan(2^-k) in units of 2^-20 turn
-  localparam logic [19:0] ATAN [STEPS] = '{
-    20'd131072, 20'd77376, 20'd40884, 20'd20753, 20'd10417, 20'd5213, 20'd2607,
-    20'd1304,   20'd652,   20'd326,   20'd163,   20'd81,    20'd41,   20'd20
+  // atan(2^-k) in units of 2^-20 turn, padded to a power of two
+  localparam logic [19:0] ATAN [16] = '{
+    20'd131072, 20'd77376, 20'd40884, 20'd20753, 20'd10417, 20'd5213, 20'd2607, 20'd1304,
+    20'd652,    20'd326,   20'd163,   20'd81,    20'd41,    20'd20,   20'd0,    20'd0
   };
 
   logic signed [WIDTH-1:0] x;

@@ -11,23 +11,13 @@ module fs_correlator (
   output logic signed [14:0] corr_im
 );
 
-  localparam int TERMS       = 89;
-  localparam int DIFF_SHIFT  = 5;
-  localparam int DIFF_LIMIT  = 127;
-
-  // Stage k holds a sum of k terms of at most 127, so it needs 8 + clog2(k) bits.
-  function automatic int accumulator_width(input int k);
-    return 8 + $clog2(k);
-  endfunction
-
-  function automatic int accumulator_offset(input int k);
-    int offset;
-    offset = 0;
-    for (int j = 1; j < k; j++) begin
-      offset += accumulator_width(j);
-    end
-    return offset;
-  endfunction
+  localparam int TERMS      = 89;
+  localparam int DIFF_SHIFT = 5;
+  localparam int DIFF_LIMIT = 127;
+  localparam int GROUP      = 6;
+  localparam int GROUPS     = (TERMS + GROUP - 1) / GROUP;
+  localparam int BLOCK      = 4;
+  localparam int BLOCKS     = (GROUPS + BLOCK - 1) / BLOCK;
 
   function automatic logic signed [7:0] clip_term(input logic signed [16:0] value);
     logic signed [16:0] shifted;
@@ -40,9 +30,6 @@ module fs_correlator (
     end
     return shifted[7:0];
   endfunction
-
-  localparam int TOTAL_WIDTH = accumulator_offset(TERMS + 1);
-  localparam int LAST_OFFSET = accumulator_offset(TERMS);
 
   // --------------------------------------------------------------------------
   // Differential product
@@ -59,11 +46,6 @@ module fs_correlator (
   logic signed [16:0] diff_im;
   logic signed [7:0]  term_re;
   logic signed [7:0]  term_im;
-  logic signed [7:0]  term_re_pos;
-  logic signed [7:0]  term_re_neg;
-  logic signed [7:0]  term_im_pos;
-  logic signed [7:0]  term_im_neg;
-  logic        [TERMS:1] negate;
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
@@ -85,12 +67,20 @@ module fs_correlator (
   assign term_re = clip_term(diff_im);
   assign term_im = -clip_term(diff_re);
 
+  // --------------------------------------------------------------------------
+  // Term line, newest term at the top
+  // --------------------------------------------------------------------------
+  logic signed [7:0] line_re [1:TERMS];
+  logic signed [7:0] line_im [1:TERMS];
+
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      term_re_pos <= term_re;
-      term_re_neg <= -term_re;
-      term_im_pos <= term_im;
-      term_im_neg <= -term_im;
+      line_re[TERMS] <= term_re;
+      line_im[TERMS] <= term_im;
+      for (int k = 1; k < TERMS; k++) begin
+        line_re[k] <= line_re[k + 1];
+        line_im[k] <= line_im[k + 1];
+      end
     end
   end
 
@@ -98,49 +88,80 @@ module fs_correlator (
   // Term signs from the header pattern
   // --------------------------------------------------------------------------
   // The pi/2-BPSK base point alternates, so even terms carry an extra sign.
+  // A negated term is taken as its complement, and the count of negated
+  // terms is added back in the last stage.
+  logic [TERMS:1] negate;
+  logic [6:0]     negate_count;
+  logic [6:0]     ones;
+
+  always_comb begin
+    ones = '0;
+    for (int k = 1; k <= TERMS; k++) begin
+      ones = ones + 7'(negate[k]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int k = 1; k <= TERMS; k++) begin
       negate[k] <= pattern[k] ^ pattern[k - 1] ^ ((k % 2) == 0);
     end
+    negate_count <= ones;
   end
 
   // --------------------------------------------------------------------------
-  // Transposed sum, newest term on the last stage
+  // Sum of the signed terms in three stages
   // --------------------------------------------------------------------------
-  logic [TOTAL_WIDTH-1:0] sum_re;
-  logic [TOTAL_WIDTH-1:0] sum_im;
+  logic signed [7:0]  signed_re [1:TERMS];
+  logic signed [7:0]  signed_im [1:TERMS];
+  logic signed [10:0] group_re  [GROUPS];
+  logic signed [10:0] group_im  [GROUPS];
+  logic signed [12:0] block_re  [BLOCKS];
+  logic signed [12:0] block_im  [BLOCKS];
+  logic signed [10:0] group_next_re [GROUPS];
+  logic signed [10:0] group_next_im [GROUPS];
+  logic signed [12:0] block_next_re [BLOCKS];
+  logic signed [12:0] block_next_im [BLOCKS];
+  logic signed [14:0] total_re;
+  logic signed [14:0] total_im;
 
-  for (genvar k = 1; k <= TERMS; k++) begin : g_stage
-    localparam int WIDTH  = accumulator_width(k);
-    localparam int OFFSET = accumulator_offset(k);
-
-    logic signed [WIDTH-1:0] before_re;
-    logic signed [WIDTH-1:0] before_im;
-    logic signed [7:0]       add_re;
-    logic signed [7:0]       add_im;
-
-    if (k == 1) begin : g_first
-      assign before_re = '0;
-      assign before_im = '0;
-    end else begin : g_next
-      localparam int BEFORE_WIDTH  = accumulator_width(k - 1);
-      localparam int BEFORE_OFFSET = accumulator_offset(k - 1);
-      assign before_re = WIDTH'($signed(sum_re[BEFORE_OFFSET +: BEFORE_WIDTH]));
-      assign before_im = WIDTH'($signed(sum_im[BEFORE_OFFSET +: BEFORE_WIDTH]));
+  always_comb begin
+    for (int k = 1; k <= TERMS; k++) begin
+      signed_re[k] = line_re[k] ^ {8{negate[k]}};
+      signed_im[k] = line_im[k] ^ {8{negate[k]}};
     end
-
-    assign add_re = negate[k] ? term_re_neg : term_re_pos;
-    assign add_im = negate[k] ? term_im_neg : term_im_pos;
-
-    always_ff @(posedge clk) begin
-      if (in_valid) begin
-        sum_re[OFFSET +: WIDTH] <= before_re + WIDTH'(add_re);
-        sum_im[OFFSET +: WIDTH] <= before_im + WIDTH'(add_im);
+    for (int g = 0; g < GROUPS; g++) begin
+      group_next_re[g] = '0;
+      group_next_im[g] = '0;
+      for (int k = g * GROUP + 1; k <= g * GROUP + GROUP && k <= TERMS; k++) begin
+        group_next_re[g] = group_next_re[g] + 11'(signed_re[k]);
+        group_next_im[g] = group_next_im[g] + 11'(signed_im[k]);
       end
     end
+    for (int b = 0; b < BLOCKS; b++) begin
+      block_next_re[b] = '0;
+      block_next_im[b] = '0;
+      for (int g = b * BLOCK; g < b * BLOCK + BLOCK && g < GROUPS; g++) begin
+        block_next_re[b] = block_next_re[b] + 13'(group_re[g]);
+        block_next_im[b] = block_next_im[b] + 13'(group_im[g]);
+      end
+    end
+    total_re = 15'(negate_count);
+    total_im = 15'(negate_count);
+    for (int b = 0; b < BLOCKS; b++) begin
+      total_re = total_re + 15'(block_re[b]);
+      total_im = total_im + 15'(block_im[b]);
+    end
   end
 
-  assign corr_re = $signed(sum_re[LAST_OFFSET +: 15]);
-  assign corr_im = $signed(sum_im[LAST_OFFSET +: 15]);
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      group_re <= group_next_re;
+      group_im <= group_next_im;
+      block_re <= block_next_re;
+      block_im <= block_next_im;
+      corr_re  <= total_re;
+      corr_im  <= total_im;
+    end
+  end
 
 endmodule
