@@ -4,7 +4,7 @@
 
 FRACTION_BITS = 24
 FRACTION_MASK = (1 << FRACTION_BITS) - 1
-MU_BITS = 10
+MU_BITS = 8
 STEP_MIN = 1 << FRACTION_BITS
 STEP_MAX = (2 << FRACTION_BITS) - 1
 INTEGRATOR_LIMIT = 1 << 19
@@ -39,15 +39,16 @@ def pack_symbol(i_mid, q_mid, i_on, q_on):
 
 
 def farrow(x, u):
-    """Cubic Lagrange interpolant between x[1] and x[2] at u / 1024."""
+    """Cubic Lagrange interpolant between x[1] and x[2] at u / 256."""
     before, x0, x1, x2 = x
     c1 = -2 * before - 3 * x0 + 6 * x1 - x2
     c2 = 3 * before - 6 * x0 + 3 * x1
     c3 = -before + 3 * x0 - 3 * x1 + x2
     u2 = (u * u) >> 6
-    u3 = (u2 * u) >> 10
-    total = ((6 * x0) << 14) + ((c1 * u) << 4) + c2 * u2 + c3 * u3
-    return saturate((total * ONE_SIXTH + (1 << 27)) >> 28, -512, 511)
+    u3 = (u2 * u) >> 8
+    total = (((6 * x0) << 6) + ((c1 * u) >> 2) + ((c2 * u2) >> 4)
+             + ((c3 * u3) >> 4))
+    return saturate((total * ONE_SIXTH + (1 << 19)) >> 20, -512, 511)
 
 
 def farrow_complex(window, u):

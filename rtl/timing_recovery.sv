@@ -19,8 +19,8 @@ module timing_recovery (
   logic [24:0]        step;
   logic [79:0]        mid_window;
   logic [79:0]        on_window;
-  logic [9:0]         mid_mu;
-  logic [9:0]         on_mu;
+  logic [7:0]         mid_mu;
+  logic [7:0]         on_mu;
   logic signed [9:0]  mid_i;
   logic signed [9:0]  mid_q;
   logic signed [9:0]  on_i;

@@ -5,7 +5,7 @@ module tr_farrow (
   input  logic                clk,
   input  logic                enable,
   input  logic [79:0]         window,
-  input  logic [9:0]          mu,
+  input  logic [7:0]          mu,
   output logic signed [9:0]   out_i,
   output logic signed [9:0]   out_q
 );
@@ -15,25 +15,28 @@ module tr_farrow (
   logic signed [13:0] c2 [2];
   logic signed [12:0] c3 [2];
   logic signed [9:0]  x0 [2];
-  logic [9:0]         mu2;
-  logic [13:0]        mu_square;
+  logic [7:0]         mu2;
+  logic [9:0]         mu_square;
 
   // Products
-  logic signed [24:0] term1 [2];
-  logic signed [28:0] term2 [2];
+  logic signed [19:0] term1 [2];
+  logic signed [19:0] term2 [2];
   logic signed [12:0] c3_delay [2];
   logic signed [9:0]  x0_delay [2];
-  logic [13:0]        mu_cube;
+  logic [9:0]         mu_cube;
 
   // Sums
-  logic signed [30:0] partial [2];
-  logic signed [27:0] term3 [2];
-  logic signed [30:0] total [2];
+  logic signed [21:0] partial [2];
+  logic signed [19:0] term3 [2];
+  logic signed [21:0] total [2];
   logic signed [9:0]  result [2];
 
   logic signed [9:0]  sample [2][4];
-  logic [19:0]        mu_product;
-  logic [23:0]        cube_product;
+  logic [15:0]        mu_product;
+  logic [17:0]        cube_product;
+  logic signed [22:0] linear_product [2];
+  logic signed [24:0] square_product [2];
+  logic signed [23:0] cube_term [2];
 
   always_comb begin
     for (int part = 0; part < 2; part++) begin
@@ -45,6 +48,14 @@ module tr_farrow (
 
   assign mu_product   = mu * mu;
   assign cube_product = mu_square * mu2;
+
+  always_comb begin
+    for (int part = 0; part < 2; part++) begin
+      linear_product[part] = c1[part] * $signed({1'b0, mu2});
+      square_product[part] = c2[part] * $signed({1'b0, mu_square});
+      cube_term[part]      = c3_delay[part] * $signed({1'b0, mu_cube});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (enable) begin
@@ -65,31 +76,31 @@ module tr_farrow (
         x0[part] <= sample[part][1];
       end
       mu2       <= mu;
-      mu_square <= mu_product[19:6];
+      mu_square <= mu_product[15:6];
 
       // Stage 3: linear and square terms
       for (int part = 0; part < 2; part++) begin
-        term1[part]    <= c1[part] * $signed({1'b0, mu2});
-        term2[part]    <= c2[part] * $signed({1'b0, mu_square});
+        term1[part]    <= linear_product[part][21:2];
+        term2[part]    <= square_product[part][23:4];
         c3_delay[part] <= c3[part];
         x0_delay[part] <= x0[part];
       end
-      mu_cube <= cube_product[23:10];
+      mu_cube <= cube_product[17:8];
 
       // Stage 4: cube term and partial sum
       for (int part = 0; part < 2; part++) begin
-        term3[part]   <= c3_delay[part] * $signed({1'b0, mu_cube});
-        partial[part] <= (31'(x0_delay[part]) * 31'sd6 <<< 14)
-                         + (31'(term1[part]) <<< 4)
-                         + 31'(term2[part]);
+        term3[part]   <= cube_term[part][23:4];
+        partial[part] <= (22'(x0_delay[part]) * 22'sd6 <<< 6)
+                         + 22'(term1[part])
+                         + 22'(term2[part]);
       end
 
       // Stage 5: full sum
       for (int part = 0; part < 2; part++) begin
-        total[part] <= partial[part] + 31'(term3[part]);
+        total[part] <= partial[part] + 22'(term3[part]);
       end
 
-      // Stage 6: divide by 6144, round and saturate
+      // Stage 6: divide by 384, round and saturate
       for (int part = 0; part < 2; part++) begin
         result[part] <= saturate(total[part]);
       end
@@ -99,12 +110,12 @@ module tr_farrow (
   assign out_i = result[0];
   assign out_q = result[1];
 
-  // Scale by 2731 / 2^28, which is 1 / 6144 within 0.01 percent
-  function automatic logic signed [9:0] saturate(input logic signed [30:0] value);
-    logic signed [43:0] scaled;
+  // Scale by 2731 / 2^20, which is 1 / 384 within 0.01 percent
+  function automatic logic signed [9:0] saturate(input logic signed [21:0] value);
+    logic signed [35:0] scaled;
     logic signed [15:0] rounded;
-    scaled  = 44'(value) * 44'sd2731 + 44'sd134217728;
-    rounded = 16'(scaled >>> 28);
+    scaled  = 36'(value) * 36'sd2731 + 36'sd524288;
+    rounded = 16'(scaled >>> 20);
     if (rounded > 16'sd511) begin
       return 10'sd511;
     end

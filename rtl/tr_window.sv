@@ -11,8 +11,8 @@ module tr_window (
   output logic        issue,
   output logic [79:0] mid_window,
   output logic [79:0] on_window,
-  output logic [9:0]  mid_mu,
-  output logic [9:0]  on_mu
+  output logic [7:0]  mid_mu,
+  output logic [7:0]  on_mu
 );
 
   localparam int SLOTS = 8;
@@ -90,8 +90,8 @@ module tr_window (
       end else begin
         on_window <= {slot[5], slot[4], slot[3], slot[2]};
       end
-      mid_mu <= mu[23:14];
-      on_mu  <= on_point[23:14];
+      mid_mu <= mu[23:16];
+      on_mu  <= on_point[23:16];
     end
   end
 
