@@ -294,7 +294,8 @@ A reload is also requested without a write in three cases:
 - when the dsp domain leaves reset, so that writes made while it was in reset follow.
 
 The reset value of ``CFG_RELOAD[0]`` is therefore 1, and it clears once the first reload has
-completed. Once a reload requested after the last write to a configuration register has
+completed. A dsp reset edge reaches the pclk side through a two-flop synchronizer, so the bit
+reflects it from 3 pclk cycles after the edge. Once a reload requested after the last write to a configuration register has
 completed, the dsp copy equals the registers.
 
 4.3 Status snapshot

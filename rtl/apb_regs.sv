@@ -139,7 +139,7 @@ module apb_regs (
   always_comb begin
     mapped    = 1'b1;
     read_only = 1'b0;
-    unique case (word_addr)
+    case (word_addr)
       ADDR_ID,
       ADDR_STOP_STATUS,
       ADDR_STATUS,

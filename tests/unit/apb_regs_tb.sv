@@ -434,6 +434,15 @@ module tb;
     end
   endtask
 
+  task automatic pulse_presetn();
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat ($urandom_range(1, 4)) @(posedge pclk);
+    #3;
+    presetn = 1'b1;
+    wait (pclk_rst_n == 1'b1);
+  endtask
+
   // --------------------------------------------------------------------------
   // Configuration images
   // --------------------------------------------------------------------------
@@ -762,6 +771,58 @@ module tb;
     wait_stop_status(3'b000, 200);
     wait_clear(CFG_RELOAD, 90, taken);
     expect_dsp(DEFAULTS, "presetn during a stop");
+
+    // presetn after one and after two writes, then random collisions of
+    // writes, reloads, dsp resets and presetn
+    apb_write(FRAME_CFG, 32'h0000_0111);
+    apb_write(CFG_RELOAD, 32'd1);
+    wait_clear(CFG_RELOAD, 60, taken);
+    pulse_presetn();
+    wait_clear(CFG_RELOAD, 60, taken);
+    expect_dsp(DEFAULTS, "presetn after one write");
+    apb_write(FRAME_CFG, 32'h0000_0112);
+    apb_write(CFG_RELOAD, 32'd1);
+    apb_write(FRAME_CFG, 32'h0000_0013);
+    apb_write(CFG_RELOAD, 32'd1);
+    wait_clear(CFG_RELOAD, 90, taken);
+    pulse_presetn();
+    wait_clear(CFG_RELOAD, 60, taken);
+    expect_dsp(DEFAULTS, "presetn after two writes");
+
+    for (int trial = 0; trial < 40; trial++) begin
+      config_t     want;
+      int unsigned event_kind;
+      want       = random_config();
+      event_kind = $urandom_range(0, 3);
+      fork
+        begin
+          write_config(want);
+          if ($urandom_range(0, 1) == 1) begin
+            apb_write(CFG_RELOAD, 32'd1);
+          end
+          apb_write(CFG_RELOAD, 32'd1);
+        end
+        begin
+          if (event_kind == 1) begin
+            repeat ($urandom_range(0, 400)) @(posedge dsp_clk);
+            dsp_rst_n = 1'b0;
+            repeat ($urandom_range(1, 20)) @(posedge dsp_clk);
+            dsp_rst_n = 1'b1;
+          end
+        end
+      join
+
+      // The pending bit reflects a dsp reset edge after the synchronizer
+      wait (dsp_domain_rst_n == 1'b1);
+      repeat (4) @(posedge pclk);
+      if (event_kind == 2) begin
+        repeat ($urandom_range(0, 12)) @(posedge pclk);
+        pulse_presetn();
+        want = DEFAULTS;
+      end
+      wait_clear(CFG_RELOAD, 150, taken);
+      expect_dsp(want, $sformatf("random trial %0d, event %0d", trial, event_kind));
+    end
 
     // Transfers in reset are refused, the first one after it is served
     @(negedge pclk);
