@@ -6,7 +6,8 @@
 
 Each case is a stream of short PL frames after a run of random symbols,
 with noise, a carrier offset at 80 Msym/s and random idle cycles between
-input symbols.
+input symbols. With --performance it prints detection and frequency
+figures over isolated headers instead.
 """
 
 import math
@@ -21,6 +22,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import dvbs2  # noqa: E402
 from frame_sync import FrameSync  # noqa: E402
+from frame_sync import cordic_angle as frame_sync_cordic  # noqa: E402
 
 OUT_DIR = os.path.join(ROOT, "tests", "cases", "unit", "frame_sync")
 SYMBOL_RATE = 80e6
@@ -110,7 +112,52 @@ def write_case(name, modcod, short, frames, esn0_db, offset_hz, blanked, seed):
                                            sum(freqs) / max(1, len(freqs)), expected))
 
 
+def header_trials(modcod, esn0_db, offset_hz, trials, seed):
+    """Power and frequency at the header end, and the data floor, over isolated headers."""
+    rng = random.Random(seed)
+    noise_rng = np.random.default_rng(seed)
+    points = dvbs2.constellation(modcod)
+    sigma = math.sqrt(10.0 ** (-esn0_db / 10.0) / 2.0)
+    threshold = THRESHOLD << 4
+    detected = 0
+    above_floor = 0
+    floor_count = 0
+    errors = []
+    for _ in range(trials):
+        symbols = [points[rng.randrange(len(points))] for _ in range(200)]
+        symbols += dvbs2.header_symbols(modcod, True)
+        symbols += [points[rng.randrange(len(points))] for _ in range(10)]
+        symbols = np.array(symbols)
+        count = len(symbols)
+        noise = sigma * (noise_rng.standard_normal(count) + 1j * noise_rng.standard_normal(count))
+        phase = 2.0 * math.pi * offset_hz / SYMBOL_RATE * np.arange(count) + noise_rng.uniform(0, 6.3)
+        values = quantize((symbols + noise) * np.exp(1j * phase) * AMPLITUDE)
+        model = FrameSync(modcod, True, THRESHOLD)
+        for value in values:
+            model.push(to_word(value, 0))
+        end = 200 + dvbs2.HEADER_LENGTH - 1
+        if model.magnitudes[end] >= threshold:
+            detected += 1
+        floor = model.magnitudes[100:190]
+        above_floor += sum(1 for m in floor if m >= threshold)
+        floor_count += len(floor)
+        angle = frame_sync_cordic(*model.correlations[end])
+        errors.append(angle - offset_hz / SYMBOL_RATE * 65536)
+    errors = np.array(errors)
+    return detected / trials, above_floor / floor_count, errors.mean(), errors.std()
+
+
+def performance():
+    print("modcod  Es/N0 dB  detected  floor above  freq bias LSB  freq std LSB")
+    for modcod, esn0_db in ((1, -2.0), (4, 1.0), (4, 3.0), (24, 10.0), (28, 16.0)):
+        result = header_trials(modcod, esn0_db, 300e3, 400, 31)
+        print("%6d  %8.1f  %8.3f  %11.5f  %13.1f  %12.1f" % ((modcod, esn0_db) + result))
+
+
 def main():
+    if "--performance" in sys.argv:
+        performance()
+        return
     os.makedirs(OUT_DIR, exist_ok=True)
     for case in CASES:
         write_case(*case)
