@@ -14,6 +14,11 @@ class OutputBuffer:
     cycle rather than symbol by symbol."""
 
     def __init__(self):
+        self.memory = [0] * DEPTH
+        self.reset()
+
+    def reset(self):
+        """Domain reset; the macros keep their contents."""
         # packing
         self.in_frame = False
         self.half_valid = False
@@ -31,7 +36,6 @@ class OutputBuffer:
         self.dropped = 0
         self.hold = [0, 0]
         self.starts = []
-        self.memory = [0] * DEPTH
 
         # read pipeline and queue
         self.stage1 = None
@@ -120,12 +124,17 @@ class OutputBuffer:
 
         return push, push_data, dropped
 
-    def run(self, symbols, ready):
-        """symbols: per cycle None or (data, first); ready: per cycle 0 or 1.
-        Returns the per-cycle port values and the words the link accepted."""
+    def run(self, symbols, ready, resets=None):
+        """symbols: per cycle None or (data, first); ready: per cycle 0 or 1;
+        resets: per cycle 1 where rst_n is low. Returns the per-cycle port
+        values (None in a reset cycle) and the words the link accepted."""
         trace = []
         words = []
         for cycle, symbol in enumerate(symbols):
+            if resets and resets[cycle]:
+                self.reset()
+                trace.append(None)
+                continue
             valid = symbol is not None
             data, first = symbol if valid else (0, False)
             push, push_data, dropped = self.step(valid, data, first, ready[cycle])

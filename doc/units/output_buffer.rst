@@ -198,7 +198,7 @@ input symbol and the ready level of that cycle. The generator
 ``tests/cases/gen_unit_output_buffer.py`` writes the stimulus and the expected ``push``,
 ``push_data`` and ``status_dropped`` of every cycle, and also checks the model's words against a
 frame-by-frame reference that knows no cycles. The testbench ``tests/unit/output_buffer_tb.sv``
-compares every cycle. The cases are listed in the table below.
+compares every cycle except those with ``rst_n`` low, which it drives on the falling edge. The cases are listed in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -216,6 +216,9 @@ compares every cycle. The cases are listed in the table below.
      - Frame-start FIFO full, three frames dropped whole
    * - Frame of 1,001 symbols, then frames of 7, 1,200 and 1,600
      - Odd cut frames, packing restart at each frame start
+   * - ``rst_n`` low for 3 cycles in a frame with words buffered, then 200 symbols and two
+       frames
+     - Reset in mid-traffic, restart at the next frame start
 
 The results of the run are given in the table below. The same figures come from the
 simulator in two-state and four-state runs.
@@ -226,16 +229,16 @@ simulator in two-state and four-state runs.
 
    * - Figure
      - Value
-   * - Cycles compared
-     - 29,277
+   * - Cycles run
+     - 34,822
    * - Words pushed and taken
-     - 12,634
+     - 14,645
    * - Frames seen at the output
-     - 19
+     - 22
    * - Frames dropped
      - 4
    * - Cycles with a write held back by a read
-     - 517
+     - 618
    * - Highest queue fill
      - 4
 

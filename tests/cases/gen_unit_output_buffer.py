@@ -20,6 +20,17 @@ class Stimulus:
         self.rng = random.Random(seed)
         self.symbols = []
         self.ready = []
+        self.resets = []
+
+    def pad(self):
+        self.resets += [0] * (len(self.symbols) - len(self.resets))
+
+    def reset(self, cycles):
+        """Hold rst_n low, in mid-traffic when frames surround it."""
+        self.pad()
+        self.symbols += [None] * cycles
+        self.ready += [1] * cycles
+        self.resets += [1] * cycles
 
     def idle(self, cycles, ready=1):
         self.symbols += [None] * cycles
@@ -76,8 +87,18 @@ def build():
     stim.frame(1200, rate=1.0, ready_prob=0.9)
     stim.frame(1600, rate=0.6, ready_prob=0.5)
 
+    # domain reset in mid-frame with words buffered, then whole frames
+    stim.frame(3000, rate=1.0, ready_prob=0.3)
+    stim.reset(3)
+    for _ in range(200):
+        stim.symbols.append((stim.rng.getrandbits(16), False))
+        stim.ready.append(1)
+    stim.frame(1000, rate=1.0, ready_prob=0.9)
+    stim.frame(1200, rate=0.9, ready_prob=0.9)
+
     # drain
     stim.idle(300)
+    stim.pad()
     return stim
 
 
@@ -127,29 +148,42 @@ def check_order(symbols, words):
 def main():
     stim = build()
     model = OutputBuffer()
-    trace, words = model.run(stim.symbols, stim.ready)
+    trace, words = model.run(stim.symbols, stim.ready, stim.resets)
 
-    check_order(stim.symbols, words)
+    # each stretch between resets is checked on its own, since a reset cuts
+    # the frame in flight
+    first_reset = stim.resets.index(1)
+    last_reset = len(stim.resets) - 1 - stim.resets[::-1].index(1)
+    taken = [(cycle, entry[1]) for cycle, entry in enumerate(trace)
+             if entry is not None and entry[0] and stim.ready[cycle]]
+    check_order(stim.symbols[:first_reset], [w for c, w in taken if c < first_reset])
+    check_order(stim.symbols[last_reset + 1:], [w for c, w in taken if c > last_reset])
+    dropped_before_reset = trace[first_reset - 1][2]
 
     os.makedirs(OUT_DIR, exist_ok=True)
     with open(os.path.join(OUT_DIR, "stimulus.hex"), "w") as f:
         f.write(HEADER)
-        for symbol, ready in zip(stim.symbols, stim.ready):
+        for symbol, ready, held in zip(stim.symbols, stim.ready, stim.resets):
             valid = symbol is not None
             data, first = symbol if valid else (0, False)
-            value = (ready << 18) | (int(first) << 17) | (int(valid) << 16) | data
+            value = (held << 19) | (ready << 18) | (int(first) << 17) | (int(valid) << 16) | data
             f.write(f"{value:05x}\n")
     with open(os.path.join(OUT_DIR, "expected.hex"), "w") as f:
         f.write(HEADER)
-        for push, data, dropped in trace:
-            value = (dropped << 34) | (int(push) << 33) | (data if push else 0)
+        for entry in trace:
+            if entry is None:
+                f.write("0000000000000\n")
+                continue
+            push, data, dropped = entry
+            value = (1 << 50) | (dropped << 34) | (int(push) << 33) | (data if push else 0)
             f.write(f"{value:013x}\n")
     with open(os.path.join(OUT_DIR, "cycles.hex"), "w") as f:
         f.write(HEADER)
         f.write(f"{len(trace):08x}\n")
 
     firsts = sum(1 for w in words if w >> 32)
-    print(f"cycles {len(trace)} words {len(words)} frames_out {firsts} dropped {model.dropped}")
+    print(f"cycles {len(trace)} words {len(words)} frames_out {firsts} "
+          f"dropped before reset {dropped_before_reset}")
 
 
 if __name__ == "__main__":

@@ -18,8 +18,8 @@ module tb;
   logic        push_ready;
   logic [15:0] status_dropped;
 
-  logic [18:0] stimulus [MAX_CYCLES];
-  logic [49:0] expected [MAX_CYCLES];
+  logic [19:0] stimulus [MAX_CYCLES];
+  logic [50:0] expected [MAX_CYCLES];
   logic [31:0] cycles   [1];
 
   int errors;
@@ -27,6 +27,8 @@ module tb;
   int frames;
   int conflicts;
   int queue_high;
+  int dropped_high;
+  int resets;
 
   always #5 clk = ~clk;
 
@@ -54,7 +56,8 @@ module tb;
   end
 
   initial begin
-    logic [49:0] want;
+    logic [50:0] want;
+    logic        hold_reset;
 
     $readmemh({CASES, "/stimulus.hex"}, stimulus);
     $readmemh({CASES, "/expected.hex"}, expected);
@@ -64,6 +67,8 @@ module tb;
     frames = 0;
     conflicts = 0;
     queue_high = 0;
+    dropped_high = 0;
+    resets = 0;
 
     in_valid   = 1'b0;
     in_data    = 16'd0;
@@ -74,18 +79,25 @@ module tb;
 
     // Drive on the falling edge, check ahead of the rising edge
     for (int cycle = 0; cycle < int'(cycles[0]); cycle++) begin
-      {push_ready, in_first, in_valid, in_data} = stimulus[cycle];
+      {hold_reset, push_ready, in_first, in_valid, in_data} = stimulus[cycle];
+      rst_n = !hold_reset;
+      resets += int'(hold_reset);
       #1;
       want = expected[cycle];
-      if (push !== want[33] || status_dropped !== want[49:34] ||
-          (want[33] && push_data !== want[32:0])) begin
+      if (int'(status_dropped) > dropped_high) begin
+        dropped_high = int'(status_dropped);
+      end
+
+      // Reset cycles are not compared, the model restarts after them
+      if (want[50] && (push !== want[33] || status_dropped !== want[49:34] ||
+          (want[33] && push_data !== want[32:0]))) begin
         if (errors < 10) begin
           $display("cycle %0d: push %b data %h dropped %0d, model push %b data %h dropped %0d",
                    cycle, push, push_data, status_dropped, want[33], want[32:0], want[49:34]);
         end
         errors++;
       end
-      if (push && push_ready) begin
+      if (push && push_ready && rst_n) begin
         words++;
         if (push_data[32]) begin
           frames++;
@@ -94,13 +106,13 @@ module tb;
       @(negedge clk);
     end
 
-    $display("FIGURE cycles %0d words %0d frames %0d dropped %0d write_waits %0d queue_high %0d",
-             cycles[0], words, frames, status_dropped, conflicts, queue_high);
+    $display("FIGURE cycles %0d words %0d frames %0d dropped %0d write_waits %0d queue_high %0d reset_cycles %0d",
+             cycles[0], words, frames, dropped_high, conflicts, queue_high, resets);
     if (conflicts == 0) begin
       $display("no write waited on a read in its macro");
       errors++;
     end
-    if (status_dropped == 16'd0) begin
+    if (dropped_high == 0) begin
       $display("no frame was dropped");
       errors++;
     end
