@@ -29,12 +29,12 @@ SYMBOL_RATE = 80e6
 AMPLITUDE = 160.0
 THRESHOLD = 0x2000
 
-# name, modcod, short, frames, Es/N0 dB, offset Hz, blanked frames, seed
+# name, modcod, short, frames, Es/N0 dB, offset Hz, blanked frames, idle share, seed
 CASES = [
-    ("qpsk",   4,  True, 4,  3.0,  300e3,  (),        11),
-    ("apsk32", 24, True, 8,  14.0, -250e3, (),        12),
-    ("loss",   25, True, 10, 16.0, 400e3,  (3, 4, 5), 13),
-    ("lowsnr", 1,  True, 3,  -2.0, 150e3,  (),        14),
+    ("qpsk",   4,  True, 4,  3.0,  300e3,  (),        0.3, 11),
+    ("apsk32", 24, True, 8,  14.0, -250e3, (),        0.0, 12),
+    ("loss",   25, True, 10, 16.0, 400e3,  (3, 4, 5), 0.3, 13),
+    ("lowsnr", 1,  True, 3,  -2.0, 150e3,  (),        0.3, 14),
 ]
 
 LEAD_SYMBOLS = 517
@@ -53,7 +53,7 @@ def quantize(values):
     return i_part + 1j * q_part
 
 
-def build_stream(modcod, short, frames, esn0_db, offset_hz, blanked, seed):
+def build_stream(modcod, short, frames, esn0_db, offset_hz, blanked, idle, seed):
     rng = random.Random(seed)
     points = dvbs2.constellation(modcod)
     symbols = [points[rng.randrange(len(points))] for _ in range(LEAD_SYMBOLS)]
@@ -80,12 +80,12 @@ def build_stream(modcod, short, frames, esn0_db, offset_hz, blanked, seed):
     on_time = quantize(on_time)
     mid = quantize(mid)
     words = [to_word(a, b) for a, b in zip(on_time, mid)]
-    gaps = [0 if rng.random() < 0.7 else rng.randrange(1, 4) for _ in words]
+    gaps = [rng.randrange(1, 4) if rng.random() < idle else 0 for _ in words]
     return words, gaps
 
 
-def write_case(name, modcod, short, frames, esn0_db, offset_hz, blanked, seed):
-    words, gaps = build_stream(modcod, short, frames, esn0_db, offset_hz, blanked, seed)
+def write_case(name, modcod, short, frames, esn0_db, offset_hz, blanked, idle, seed):
+    words, gaps = build_stream(modcod, short, frames, esn0_db, offset_hz, blanked, idle, seed)
     model = FrameSync(modcod, short, THRESHOLD)
     outputs = [model.push(word) for word in words]
     outputs = [o for o in outputs if o is not None]

@@ -27,13 +27,13 @@ OUT_DIR = os.path.join(ROOT, "tests", "cases", "unit", "pl_descrambler")
 LEAD_SYMBOLS = 300
 
 # name, modcod, short, code n, frames, frames without a header end,
-# (frame, index) of an extra header end, seed
+# (frame, index) of an extra header end, idle share, seed
 CASES = [
-    ("qpsk_short",    4,  True,  None,   5, (2,), (4, 1000), 21),
-    ("psk8_short",    13, True,  131071, 3, (),   None,      22),
-    ("apsk16_normal", 20, False, None,   2, (),   None,      23),
-    ("apsk32_short",  26, True,  262142, 3, (),   None,      24),
-    ("qpsk_normal",   1,  False, 0,      1, (),   None,      25),
+    ("qpsk_short",    4,  True,  None,   5, (2,), (4, 1000), 0.25, 21),
+    ("psk8_short",    13, True,  131071, 3, (),   None,      0.0,  22),
+    ("apsk16_normal", 20, False, None,   2, (),   None,      0.25, 23),
+    ("apsk32_short",  26, True,  262142, 3, (),   None,      0.25, 24),
+    ("qpsk_normal",   1,  False, 0,      1, (),   None,      0.25, 25),
 ]
 
 
@@ -59,7 +59,7 @@ def build_case(modcod, short, code, frames, dropped, extra, seed):
     return code, symbols
 
 
-def write_case(name, modcod, short, code, frames, dropped, extra, seed):
+def write_case(name, modcod, short, code, frames, dropped, extra, idle, seed):
     code, symbols = build_case(modcod, short, code, frames, dropped, extra, seed)
     rng = random.Random(seed + 1000)
     model = PlDescrambler(modcod, short, code)
@@ -69,7 +69,7 @@ def write_case(name, modcod, short, code, frames, dropped, extra, seed):
     for data, hdr_end, expected in symbols:
         freq = rng.getrandbits(16)
         freq_valid = hdr_end if rng.random() < 0.8 else 0
-        gap = 0 if rng.random() < 0.75 else rng.randrange(1, 4)
+        gap = rng.randrange(1, 4) if rng.random() < idle else 0
         result = model.push(data, hdr_end, freq, freq_valid)
         if expected is not None and result["kind"] != dvbs2.KIND_UNKNOWN:
             assert (result["kind"], result["rot"]) == (expected[1], expected[2]), (name, result)

@@ -128,6 +128,13 @@ module frame_sync_tb;
     checked  = 0;
     checking = 1'b1;
 
+    // no unknown control output after reset
+    @(negedge clk);
+    if ($isunknown({out_valid, out_hdr_end, out_freq_valid, out_freq, status_lock, status_frames})) begin
+      $display("case %s: control output unknown after reset", name);
+      errors++;
+    end
+
     // stimulus
     for (int k = 0; k < input_count; k++) begin
       if ($fscanf(input_file, "%h %h\n", gap, word) != 2) begin

@@ -142,6 +142,13 @@ module pl_descrambler_tb;
     #1 rst_n = 1'b1;
     checked  = 0;
     checking = 1'b1;
+
+    // no unknown control output after reset
+    @(negedge clk);
+    if ($isunknown({out_valid, out_hdr_end, out_freq_valid, out_kind, out_rot, out_index})) begin
+      $display("case %s: control output unknown after reset", name);
+      errors++;
+    end
     sent.delete();
 
     // stimulus
