@@ -283,11 +283,13 @@ after the line and the sum stages hold only terms of real symbols, and ``out_val
 The reference is the class ``FrameSync`` in ``model/frame_sync.py``, which steps once per accepted
 symbol. The generator ``tests/cases/gen_unit_frame_sync.py`` builds short PL frames with
 ``model/dvbs2.py``, scales them to \|s\| = 160 LSB, adds noise and a carrier offset at
-80 Msym/s, quantizes to 10 bits and places 1 to 3 idle cycles before 30% of the symbols. The
-frames follow 517 random symbols, so the search starts in data. The testbench
+80 Msym/s, quantizes to 10 bits and places 1 to 3 idle cycles before 30% of the symbols,
+except in the apsk32 case, which runs at one symbol per clock. The frames follow 517 random
+symbols, so the search starts in data. The testbench
 ``tests/unit/frame_sync_tb.sv`` compares ``out_data``, ``out_hdr_end``, ``out_freq_valid``,
 ``status_lock`` and ``status_frames`` on every output symbol, and ``out_freq`` with each
-frequency. The cases are listed in the table below.
+frequency. It also fails when a control output is unknown in the first cycle after reset. The
+cases are listed in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -307,7 +309,7 @@ frequency. The cases are listed in the table below.
      - 8 x 32APSK 3/4 short
      - 14
      - -250 kHz
-     - Shortest frame length
+     - Shortest frame length, one symbol per clock
    * - loss
      - 10 x 32APSK 4/5 short, headers 3 to 5 replaced by data
      - 16
@@ -320,7 +322,8 @@ frequency. The cases are listed in the table below.
      - Lowest Es/N0
 
 Every case matches bit for bit, 121,798 output symbols in all, in Verilator and in the
-four-state simulator (see ``tools/``). A corrupted expected line makes the testbench report
+four-state simulator (see ``tools/``), and the synthesized netlist of section 9 passes the same
+testbench with the kit's cell models. A corrupted expected line makes the testbench report
 ``BENCH FAIL``. The testbench is run from the repository root with
 ``verilator --binary --timing -f tests/unit/frame_sync.f --top-module frame_sync_tb``, and the
 run takes under 2 s in either simulator.

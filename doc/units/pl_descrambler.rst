@@ -145,11 +145,12 @@ it decides nothing before its 101st symbol.
 The reference is the class ``PlDescrambler`` in ``model/pl_descrambler.py``. The generator
 ``tests/cases/gen_unit_pl_descrambler.py`` places header ends where ``frame_sync`` would give
 them, after 300 symbols of unknown position, with random data words, random frequency words
-and 1 to 3 idle cycles before 25% of the symbols. It also checks the model's kind and rotation
+and 1 to 3 idle cycles before 25% of the symbols, except in the psk8_short case, which runs at
+one symbol per clock. It also checks the model's kind and rotation
 against the frame builder of ``model/dvbs2.py``, which computes the Gold sequence by the stated
 recursions, on every frame that has its header end. The testbench
 ``tests/unit/pl_descrambler_tb.sv`` compares every output symbol, with the data checked against
-the testbench's own input. The cases are listed in the table below.
+the testbench's own input, and fails when a tag is unknown in the first cycle after reset. The cases are listed in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -166,7 +167,7 @@ the testbench's own input. The cases are listed in the table below.
    * - psk8_short
      - 3 x 8PSK 2/3 short
      - 131,071
-     - Code 2^17 - 1
+     - Code 2^17 - 1, one symbol per clock
    * - apsk16_normal
      - 2 x 16APSK 4/5 normal
      - 242,447
@@ -181,7 +182,8 @@ the testbench's own input. The cases are listed in the table below.
      - Longest frame, 22 pilot blocks
 
 Every case matches bit for bit, 137,004 output symbols in all, in Verilator and in the
-four-state simulator (see ``tools/``), and 109,949 tags agree with the frame builder. The run
+four-state simulator (see ``tools/``), and 109,949 tags agree with the frame builder. The
+synthesized netlist of section 7 passes the same testbench with the kit's cell models. The run
 takes under 1 s in either simulator.
 
 7 Synthesis
