@@ -1,0 +1,413 @@
+// ----------------------------------------------------------------------------
+// cr_estimator.sv  Reference phases, frequency loop and segment records
+// ----------------------------------------------------------------------------
+module cr_estimator (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               advance,
+  input  logic               start_valid,
+  input  logic [15:0]        start_freq,
+  input  logic               sym_valid,
+  input  logic [1:0]         sym_kind,
+  input  logic [1:0]         sym_rot,
+  input  logic [6:0]         sym_index,
+  input  logic               sym_hdr_end,
+  input  logic [11:0]        sym_addr,
+  input  logic signed [7:0]  sym_i_on,
+  input  logic signed [7:0]  sym_q_on,
+  input  logic [89:0]        header_bits,
+  input  logic [3:0]         cfg_kf,
+  input  logic [3:0]         cfg_kp,
+  output logic signed [23:0] freq,
+  output logic               freq_lock,
+  output logic               record_push,
+  output logic [11:0]        record_start,
+  output logic [10:0]        record_length,
+  output logic               record_header,
+  output logic [23:0]        record_phase,
+  output logic signed [17:0] record_slope,
+  output logic [35:0]        seed_low,
+  output logic [35:0]        seed_high
+);
+
+  localparam logic [1:0] KIND_HEADER = 2'd0;
+  localparam logic [1:0] KIND_DATA   = 2'd1;
+  localparam logic [1:0] KIND_PILOT  = 2'd2;
+
+  localparam logic [1:0] MODE_IDLE   = 2'd0;
+  localparam logic [1:0] MODE_COARSE = 2'd1;
+  localparam logic [1:0] MODE_FINE   = 2'd2;
+
+  localparam logic [5:0] STEP_ANGLE1   = 6'd16;
+  localparam logic [5:0] STEP_THETA    = 6'd31;
+  localparam logic [5:0] STEP_PHASE    = 6'd32;
+  localparam logic [5:0] STEP_DELTA    = 6'd33;
+  localparam logic [5:0] STEP_DIVIDE   = 6'd34;
+  localparam logic [5:0] STEP_QUOTIENT = 6'd59;
+  localparam logic [5:0] STEP_PRODUCT  = 6'd60;
+  localparam logic [5:0] STEP_LAST     = 6'd61;
+
+  localparam logic [10:0] LENGTH_MIN   = 11'd126;
+  localparam logic [10:0] LENGTH_LIMIT = 11'd1600;
+
+  logic consume;
+  assign consume = advance && sym_valid;
+
+  // --------------------------------------------------------------------------
+  // Known-symbol removal
+  // --------------------------------------------------------------------------
+  logic              is_header;
+  logic              is_pilot;
+  logic              known;
+  logic [6:0]        header_count;
+  logic [5:0]        pilot_count;
+  logic              header_complete;
+  logic              reacquire;
+  logic              block_first;
+  logic              block_second;
+  logic              block_last;
+  logic [1:0]        turns;
+  logic signed [8:0] value_x;
+  logic signed [8:0] value_y;
+
+  assign is_header       = sym_kind == KIND_HEADER;
+  assign is_pilot        = sym_kind == KIND_PILOT;
+  assign known           = is_header || is_pilot;
+  assign header_complete = is_header && sym_index == 7'd89 && header_count == 7'd89;
+  assign reacquire       = sym_hdr_end && !header_complete;
+
+  always_comb begin
+    if (is_pilot) begin
+      turns        = sym_rot;
+      block_first  = pilot_count == 6'd0;
+      block_second = pilot_count >= 6'd18;
+      block_last   = pilot_count == 6'd35;
+    end else begin
+      turns        = {header_bits[sym_index], sym_index[0]};
+      block_first  = sym_index == 7'd0;
+      block_second = sym_index >= 7'd45;
+      block_last   = sym_index == 7'd89;
+    end
+  end
+
+  // Multiply by j^-turns
+  always_comb begin
+    case (turns)
+      2'd0: begin
+        value_x = 9'(sym_i_on);
+        value_y = 9'(sym_q_on);
+      end
+      2'd1: begin
+        value_x = 9'(sym_q_on);
+        value_y = -9'(sym_i_on);
+      end
+      2'd2: begin
+        value_x = -9'(sym_i_on);
+        value_y = -9'(sym_q_on);
+      end
+      default: begin
+        value_x = -9'(sym_q_on);
+        value_y = 9'(sym_i_on);
+      end
+    endcase
+  end
+
+  // --------------------------------------------------------------------------
+  // Half-block sums
+  // --------------------------------------------------------------------------
+  logic signed [14:0] first_x;
+  logic signed [14:0] first_y;
+  logic signed [14:0] second_x;
+  logic signed [14:0] second_y;
+
+  always_ff @(posedge clk) begin
+    if (consume && known) begin
+      if (block_first) begin
+        first_x  <= 15'(value_x);
+        first_y  <= 15'(value_y);
+        second_x <= 15'd0;
+        second_y <= 15'd0;
+      end else if (block_second) begin
+        second_x <= second_x + 15'(value_x);
+        second_y <= second_y + 15'(value_y);
+      end else begin
+        first_x <= first_x + 15'(value_x);
+        first_y <= first_y + 15'(value_y);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Block counters and Gold capture
+  // --------------------------------------------------------------------------
+  logic [5:0]  gold_count;
+  logic [35:0] capture_low;
+  logic [35:0] capture_high;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_count <= 7'd0;
+      pilot_count  <= 6'd0;
+      gold_count   <= 6'd0;
+      capture_low  <= '0;
+      capture_high <= '0;
+    end else if (consume) begin
+      if (is_header) begin
+        header_count <= (sym_index == 7'd0) ? 7'd1 : (header_count == 7'd127) ? 7'd127 : header_count + 7'd1;
+      end else begin
+        header_count <= 7'd0;
+      end
+      if (is_pilot) begin
+        pilot_count <= (pilot_count == 6'd35) ? 6'd0 : pilot_count + 6'd1;
+      end else begin
+        pilot_count <= 6'd0;
+      end
+      if (sym_hdr_end || is_header) begin
+        gold_count <= 6'd0;
+      end else if ((sym_kind == KIND_DATA || is_pilot) && gold_count < 6'd36) begin
+        gold_count   <= gold_count + 6'd1;
+        capture_low  <= {sym_rot[0], capture_low[35:1]};
+        capture_high <= {sym_rot[1], capture_high[35:1]};
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // References and sequencer
+  // --------------------------------------------------------------------------
+  // a: last reference with its phase done, b: reference in work
+  logic        a_exists;
+  logic [11:0] a_start;
+  logic        a_header;
+  logic [15:0] a_phase;
+  logic        a_valid;
+  logic [11:0] b_start;
+  logic        b_header;
+  logic        b_valid;
+  logic [10:0] b_length;
+  logic [10:0] segment_count;
+  logic [5:0]  step;
+  logic [1:0]  mode;
+  logic [17:0] coarse_count;
+  logic [17:0] coarse_next;
+  logic [3:0]  gear;
+  logic [3:0]  header_gear;
+  logic        length_ok;
+  logic        finish;
+  logic        abort;
+  logic        interpolate;
+  logic        coarse_pilot;
+  logic        coarse_header;
+  logic        fine_update;
+
+  logic [15:0]        angle;
+  logic [15:0]        angle1;
+  logic signed [15:0] theta;
+  logic [15:0]        b_phase;
+  logic signed [15:0] delta;
+  logic [10:0]        distance;
+  logic [23:0]        quotient;
+  logic signed [17:0] slope;
+  logic signed [24:0] product;
+  logic signed [23:0] coarse_increment;
+  logic signed [23:0] fine_increment;
+  logic signed [19:0] theta_pilot;
+  logic signed [19:0] theta_header;
+  logic [15:0]        delta_magnitude;
+  logic signed [24:0] quotient_signed;
+
+  assign abort         = sym_valid && reacquire;
+  assign finish        = step == STEP_LAST && !abort;
+  assign length_ok     = b_length >= LENGTH_MIN && b_length <= LENGTH_LIMIT;
+  assign interpolate   = mode == MODE_FINE && a_valid && b_valid;
+  assign coarse_next   = coarse_count + 18'd1;
+  assign coarse_pilot  = mode == MODE_COARSE && !b_header && b_valid;
+  assign coarse_header = mode == MODE_COARSE && b_header && b_valid && gear >= 4'd3;
+  assign header_gear   = gear - 4'd2;
+  assign fine_update   = mode == MODE_FINE && a_valid && b_valid && length_ok;
+
+  cr_cordic u_cordic (
+    .clk   (clk),
+    .load  (advance && (step == 6'd1 || step == STEP_ANGLE1)),
+    .step  (advance && step != 6'd1 && step != STEP_ANGLE1 && step < STEP_THETA && step != 6'd0),
+    .in_x  (step == 6'd1 ? first_x : second_x),
+    .in_y  (step == 6'd1 ? first_y : second_y),
+    .angle (angle)
+  );
+
+  assign delta_magnitude = delta[15] ? 16'(-delta) : 16'(delta);
+
+  cr_divider u_divider (
+    .clk         (clk),
+    .load        (advance && step == STEP_DIVIDE),
+    .step        (advance && step > STEP_DIVIDE && step < STEP_QUOTIENT),
+    .numerator   ({delta_magnitude[15:0], 8'd0} + 24'(distance[10:1])),
+    .denominator (distance),
+    .quotient    (quotient)
+  );
+
+  // Gain 256/18 for a pilot half-block lag, 256/45 for a header one. The
+  // coarse shift (gear) steps up to cfg_kf as 1/n, so early blocks are averaged.
+  assign theta_pilot      = (20'(theta) <<< 4) - (20'(theta) <<< 1);
+  assign theta_header     = (20'(theta) <<< 2) + (20'(theta) <<< 1) - (20'(theta) >>> 2) - (20'(theta) >>> 4);
+  assign quotient_signed  = delta[15] ? -$signed({1'b0, quotient}) : $signed({1'b0, quotient});
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      if (step == STEP_ANGLE1) begin
+        angle1 <= angle;
+      end
+      if (step == STEP_THETA) begin
+        theta <= $signed(angle - angle1);
+      end
+      if (step == STEP_PHASE) begin
+        b_phase <= angle1 + 16'(theta >>> 1) - 16'd8192;
+      end
+      if (step == STEP_DELTA) begin
+        delta <= $signed(b_phase - a_phase);
+        if (a_header && !b_header) begin
+          distance <= b_length - 11'd27;
+        end else if (!a_header && b_header) begin
+          distance <= b_length + 11'd27;
+        end else begin
+          distance <= b_length;
+        end
+      end
+      if (step == STEP_QUOTIENT) begin
+        if (quotient_signed > 25'sd131071) begin
+          slope <= 18'sd131071;
+        end else if (quotient_signed < -25'sd131072) begin
+          slope <= -18'sd131072;
+        end else begin
+          slope <= 18'(quotient_signed);
+        end
+      end
+      if (step == STEP_PRODUCT) begin
+        product          <= slope * $signed(a_header ? 8'sd89 : 8'sd35);
+        coarse_increment <= b_header ? 24'(theta_header >>> header_gear) : 24'(theta_pilot >>> gear);
+        fine_increment   <= 24'(slope >>> cfg_kp);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_exists      <= 1'b0;
+      a_start       <= 12'd0;
+      a_header      <= 1'b1;
+      a_phase       <= 16'd0;
+      a_valid       <= 1'b0;
+      b_start       <= 12'd0;
+      b_header      <= 1'b1;
+      b_valid       <= 1'b0;
+      b_length      <= 11'd0;
+      segment_count <= 11'd0;
+      step          <= 6'd0;
+      mode          <= MODE_IDLE;
+      coarse_count  <= 18'd0;
+      gear          <= 4'd0;
+      freq          <= 24'sd0;
+    end else if (advance) begin
+
+      // Segment bookkeeping on the consumed symbol
+      if (abort) begin
+        a_exists      <= 1'b1;
+        a_start       <= (sym_addr >= 12'd89) ? sym_addr - 12'd89 : sym_addr + 12'd2983;
+        a_header      <= 1'b1;
+        a_valid       <= 1'b0;
+        segment_count <= 11'd90;
+      end else if (sym_valid && known && block_first) begin
+        b_length      <= segment_count;
+        b_start       <= sym_addr;
+        b_header      <= is_header;
+        segment_count <= 11'd1;
+      end else if (sym_valid) begin
+        segment_count <= (segment_count == 11'd2047) ? 11'd2047 : segment_count + 11'd1;
+      end
+      if (sym_valid && !reacquire && known && block_last) begin
+        b_valid <= is_pilot || header_complete;
+      end
+
+      // Sequencer
+      if (abort) begin
+        step <= 6'd0;
+      end else if (sym_valid && known && block_last) begin
+        step <= 6'd1;
+      end else if (finish) begin
+        step <= 6'd0;
+      end else if (step != 6'd0) begin
+        step <= step + 6'd1;
+      end
+
+      // Reference hand-over
+      if (finish) begin
+        a_exists <= 1'b1;
+        a_start  <= b_start;
+        a_header <= b_header;
+        a_phase  <= b_phase;
+        a_valid  <= b_valid;
+      end
+
+      // Frequency loop
+      if (mode == MODE_IDLE && start_valid) begin
+        freq         <= $signed({start_freq, 8'd0});
+        mode         <= MODE_COARSE;
+        coarse_count <= 18'd0;
+        gear         <= 4'd0;
+      end else if (finish && coarse_pilot) begin
+        freq         <= freq + coarse_increment;
+        coarse_count <= coarse_next;
+        if ((coarse_next & coarse_count) == 18'd0 && gear < cfg_kf) begin
+          gear <= gear + 4'd1;
+        end
+        if (coarse_next >= (18'd2 << cfg_kf)) begin
+          mode <= MODE_FINE;
+        end
+      end else if (finish && coarse_header) begin
+        freq <= freq + coarse_increment;
+      end else if (finish && fine_update) begin
+        freq <= freq + fine_increment;
+      end
+    end
+  end
+
+  assign freq_lock = mode == MODE_FINE;
+
+  // --------------------------------------------------------------------------
+  // Segment record
+  // --------------------------------------------------------------------------
+  logic [23:0] phase_base;
+  assign phase_base = {a_phase, 8'd0};
+
+  always_comb begin
+    record_push   = advance && finish && a_exists && length_ok;
+    record_start  = a_start;
+    record_length = b_length;
+    record_header = a_header;
+    if (interpolate) begin
+      record_phase = phase_base - 24'(product >>> 1);
+      record_slope = slope;
+    end else if (a_valid) begin
+      record_phase = phase_base;
+      record_slope = 18'sd0;
+    end else if (b_valid) begin
+      record_phase = {b_phase, 8'd0};
+      record_slope = 18'sd0;
+    end else begin
+      record_phase = 24'd0;
+      record_slope = 18'sd0;
+    end
+  end
+
+  // Seed for the reader, taken with each header record
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seed_low  <= '0;
+      seed_high <= '0;
+    end else if (record_push && a_header) begin
+      seed_low  <= capture_low;
+      seed_high <= capture_high;
+    end
+  end
+
+endmodule

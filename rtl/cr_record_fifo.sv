@@ -1,0 +1,49 @@
+// ----------------------------------------------------------------------------
+// cr_record_fifo.sv  Segment records waiting for the reader
+// ----------------------------------------------------------------------------
+module cr_record_fifo #(
+  parameter int WIDTH = 66,
+  parameter int DEPTH = 4
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic [WIDTH-1:0] head,
+  output logic             empty
+);
+
+  localparam int POINTER = $clog2(DEPTH);
+
+  logic [WIDTH-1:0]   entries [DEPTH];
+  logic [POINTER:0]   write_ptr;
+  logic [POINTER:0]   read_ptr;
+  logic               full;
+
+  assign empty = write_ptr == read_ptr;
+  assign full  = write_ptr == {~read_ptr[POINTER], read_ptr[POINTER-1:0]};
+  assign head  = entries[read_ptr[POINTER-1:0]];
+
+  // A push into a full queue is dropped; records are at least 126 symbols apart.
+  always_ff @(posedge clk) begin
+    if (push && !full) begin
+      entries[write_ptr[POINTER-1:0]] <= push_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      read_ptr  <= '0;
+    end else begin
+      if (push && !full) begin
+        write_ptr <= write_ptr + 1'b1;
+      end
+      if (pop && !empty) begin
+        read_ptr <= read_ptr + 1'b1;
+      end
+    end
+  end
+
+endmodule
