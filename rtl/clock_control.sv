@@ -173,6 +173,8 @@ module clock_control #(
   // These registers have no reset. A falling pin jumps the sequencer to
   // PIN_RESET, which holds them, so they never see an asynchronous change;
   // the synchronized pin then takes them through freeze, clear and close.
+  // The gate is opened for the clear even if it was closed, so that the
+  // sides are known to be empty at power-on and after every pin reset.
   always_comb begin
     gate_next     = gate_en;
     freeze_next   = own_freeze;
@@ -183,7 +185,7 @@ module clock_control #(
     hold_next     = hold_rst_n;
 
     if (!pin_released) begin
-      gate_next     = gate_en && !low_line[2];
+      gate_next     = !low_line[2];
       freeze_next   = 1'b1;
       clear_next    = low_line[1];
       quiet_next    = 1'b1;
