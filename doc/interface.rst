@@ -412,7 +412,9 @@ refused (section 3). The minimum length of ``presetn`` and of the domain resets 
 in *Heze-DEMOD clocking, resets and clock stop*, in its section on reset lengths.
 
 Because ``STOP_REQ`` returns to 0, every domain stopped on request restarts once its clock
-runs, and its ``stop_ack`` bit then falls. A domain that must stay stopped has its request
+runs, and its ``stop_ack`` bit then falls. ``stop_ack`` and ``STOP_STATUS`` read 0 during
+``presetn`` and show the domains' levels again 2 pclk cycles after its synchronized release.
+A stop request pin can rise no earlier than 6 pclk cycles after that release. A domain that must stay stopped has its request
 written again after ``presetn``, and it then stops again through the full sequence. The chip's
 clock controller must therefore run the clock of every stopped domain before it releases
 ``presetn``.

@@ -367,12 +367,14 @@ module apb_regs (
     end
   end
 
-  // A request rises only once the previous stop has been acknowledged low
+  // A request rises only once the previous stop has been acknowledged low.
+  // The hold-off also runs out of reset, while the stopped synchronizers
+  // still show their reset value.
   for (genvar d = 0; d < 3; d++) begin : g_stop
     always_ff @(posedge pclk or negedge rst_n) begin
       if (!rst_n) begin
         stop_req[d]     <= 1'b0;
-        stop_holdoff[d] <= 3'd0;
+        stop_holdoff[d] <= STOP_HOLDOFF;
       end else if (stop_req[d] && !stop_register[d]) begin
         stop_req[d]     <= 1'b0;
         stop_holdoff[d] <= STOP_HOLDOFF;
