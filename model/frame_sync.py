@@ -85,25 +85,24 @@ def cordic_angle(z_re, z_im):
 
 class FrameSync:
 
-    def __init__(self, modcod, short, threshold):
+    def __init__(self, modcod, short, threshold, keep_history=False):
+        self.keep_history = keep_history
         self.signs = differential_signs(modcod, short)
         self.length = dvbs2.frame_length(modcod, short)
         self.threshold = threshold << THRESHOLD_SHIFT
         self.accepted = 0
         self.previous = (0, 0)
         self.terms = []
-        self.history = []
-        self.magnitudes = []
-        self.correlations = []
+        self.magnitudes = {}
+        self.correlations = {}
         self.state = STATE_SEARCH
         self.position = 0
         self.misses = 0
         self.frames = 0
         self.lock = 0
         self.freq = 0
-        self.words = []
+        self.words = {}
         self.events = {}
-        self.status = []
 
     # ------------------------------------------------------------------------
     # Correlator for the symbol just accepted
@@ -183,18 +182,22 @@ class FrameSync:
     def push(self, word):
         m = self.accepted
         self.accepted += 1
-        self.words.append(word)
+        self.words[m] = word
         z = self._correlate(word)
-        self.correlations.append(z if z is not None else (0, 0))
-        self.magnitudes.append(self.magnitude(z) if z is not None else 0)
+        self.correlations[m] = z if z is not None else (0, 0)
+        self.magnitudes[m] = self.magnitude(z) if z is not None else 0
         if m >= PRIME_COUNT:
             self._decide(m - DECISION_DELAY)
         if m < OUT_DELAY:
             return None
         index = m - OUT_DELAY
         hdr_end, freq = self.events.pop(index, (0, None))
+        data = self.words.pop(index)
+        if not self.keep_history:
+            self.correlations.pop(index, None)
+            self.magnitudes.pop(index, None)
         if freq is not None:
             self.freq = freq
-        return {"data": self.words[index], "hdr_end": hdr_end, "freq": self.freq & 0xFFFF,
+        return {"data": data, "hdr_end": hdr_end, "freq": self.freq & 0xFFFF,
                 "freq_valid": 1 if freq is not None else 0,
                 "lock": self.lock, "frames": self.frames}

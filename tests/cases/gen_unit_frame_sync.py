@@ -132,13 +132,13 @@ def header_trials(modcod, esn0_db, offset_hz, trials, seed):
         noise = sigma * (noise_rng.standard_normal(count) + 1j * noise_rng.standard_normal(count))
         phase = 2.0 * math.pi * offset_hz / SYMBOL_RATE * np.arange(count) + noise_rng.uniform(0, 6.3)
         values = quantize((symbols + noise) * np.exp(1j * phase) * AMPLITUDE)
-        model = FrameSync(modcod, True, THRESHOLD)
+        model = FrameSync(modcod, True, THRESHOLD, keep_history=True)
         for value in values:
             model.push(to_word(value, 0))
         end = 200 + dvbs2.HEADER_LENGTH - 1
         if model.magnitudes[end] >= threshold:
             detected += 1
-        floor = model.magnitudes[100:190]
+        floor = [model.magnitudes[k] for k in range(100, 190)]
         above_floor += sum(1 for m in floor if m >= threshold)
         floor_count += len(floor)
         angle = frame_sync_cordic(*model.correlations[end])
