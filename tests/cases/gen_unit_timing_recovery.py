@@ -167,9 +167,9 @@ def lock_report(words=60000, ppm=300.0, esn0=20.0, kp=6, ki=12, seed=7):
     strobes = np.array(model.strobes) / truth["samples_per_symbol"]
     offsets = strobes + truth["origin"]
     error = offsets - np.round(offsets)
-    smoothed = np.convolve(error, np.ones(500) / 500, mode="valid")
-    outside = np.nonzero(np.abs(smoothed) > 0.05)[0]
-    settled = int(outside[-1]) + 500 if len(outside) else 500
+    smoothed = np.convolve(error[:5000], np.ones(64) / 64, mode="valid")
+    settled = int(np.nonzero(np.abs(smoothed) > 0.1)[0][-1]) + 64
+    slips = int(np.count_nonzero(np.diff(np.round(offsets)[settled:]) != 1))
     skip = len(error) // 2
     tail = error[skip:]
 
@@ -178,7 +178,7 @@ def lock_report(words=60000, ppm=300.0, esn0=20.0, kp=6, ki=12, seed=7):
     measured = np.mean(model.integrators[skip:]) / (1 << 24) / nominal * 1e6
     raw, matched = matched_filter_mer(symbols, skip)
     print(f"lock ppm={ppm:+.0f} esn0={esn0:.0f} dB kp={kp} ki={ki}: "
-          f"settled after {settled} symbols, timing error mean "
+          f"settled after {settled} symbols, {slips} slips, timing error mean "
           f"{tail.mean() * 100:+.2f} % rms {tail.std() * 100:.2f} % of T, "
           f"integrator {measured:+.0f} ppm, MER raw {raw:.1f} dB, "
           f"matched {matched:.1f} dB")
@@ -191,9 +191,10 @@ def main():
     args = parser.parse_args()
     if args.lock:
         lock_report()
-        lock_report(ppm=-500.0, esn0=10.0)
         lock_report(ppm=300.0, esn0=30.0)
         lock_report(ppm=300.0, esn0=20.0, kp=7, ki=14)
+        lock_report(ppm=-500.0, esn0=10.0)
+        lock_report(ppm=-500.0, esn0=10.0, kp=8, ki=16)
         return
     folder = pathlib.Path(__file__).resolve().parent / "unit" / \
         "timing_recovery"
