@@ -348,3 +348,5 @@ table below. The timing is the synthesis estimate of the layout.
      - +0.05 ns
    * - Latest path
      - Term sign register to a group sum
+
+An equivalence check proves the netlist equal to the RTL, with registers matched freely.

@@ -206,3 +206,5 @@ table below. The timing is the synthesis estimate of the layout.
      - +0.02 ns, with some 4.3 ns to spare in a build for speed
    * - Latest path
      - ``cfg_modcod`` through the frame length compare to the segment count
+
+An equivalence check proves the netlist equal to the RTL, with registers matched freely.
