@@ -95,8 +95,13 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/sig/place
 # Checks and pictures
 # ============================================================================
 
-check: $(FLOW_DIR)/place.def
+check: $(FLOW_DIR)/place.odb
 	$(PNR_RUN) scripts/check_floorplan.tcl
 
-picture: $(FLOW_DIR)/place.def
-	$(VIEWER_RUN) scripts/picture.tcl
+PICTURE_DEF ?= $(FLOW_DIR)/place.def
+PICTURE_PNG ?= $(FLOW_DIR)/place.png
+export PICTURE_DEF PICTURE_PNG
+
+picture: $(FLOW_DIR)/place.odb
+	$(VIEWER_RUN) scripts/picture.tcl > $(LOG_DIR)/picture.log 2>&1 || (tail -20 $(LOG_DIR)/picture.log; exit 1)
+	convert $(PICTURE_PNG) -resize 1000x -colors 16 $(PICTURE_PNG)

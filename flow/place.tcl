@@ -27,48 +27,14 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::e
 # Scan stitching
 # ============================================================================
 
-# Clock domain of a net, traced back through clock gates and buffers to the
-# clock port that drives it
-proc clock_root {net} {
-    if {[dict exists $::roots $net]} {
-        return [dict get $::roots $net]
-    }
-    set root ""
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} {
-            set root [$bterm getName]
-        }
-    }
-    if {$root eq ""} {
-        foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] ne "OUTPUT"} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set input [$inst findITerm CLK]
-            if {$input eq "NULL"} {
-                set input [$inst findITerm A]
-            }
-            if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-                set root [clock_root [$input getNet]]
-            }
-        }
-    }
-    dict set ::roots $net $root
-    return $root
-}
+source flow/clock_domains.tcl
 
-set roots {}
 set flops {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] eq "NULL"} {
         continue
     }
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL"} {
-        set clock_pin [$inst findITerm CLK_N]
-    }
-    set root [clock_root [$clock_pin getNet]]
+    set root [flop_domain $inst]
     if {$root eq ""} {
         error "place: no clock port found for [$inst getName]"
     }
