@@ -31,6 +31,9 @@ CASES = {
     "slow":    dict(words=6000, ppm=200.0, delay=0.05, esn0=25.0,
                     step=0x0180_0000, kp=6, ki=12, seed=3, gaps=True,
                     symbol_rate=SAMPLE_RATE / 3.0),
+    "full":    dict(words=4000, ppm=200.0, delay=0.6, esn0=20.0,
+                    step=0x0100_0000, kp=7, ki=14, seed=4, gaps=False,
+                    symbol_rate=SAMPLE_RATE / 2.0),
 }
 
 
@@ -158,6 +161,30 @@ def mer(points):
                            / np.mean(np.abs(error) ** 2))
 
 
+def detector_gain(esn0=60.0, seed=7):
+    """Slope of the mean Gardner error at the nominal level, per symbol."""
+    samples, truth = channel(40000, 0.0, 0.0, esn0, seed)
+    spacing = truth["samples_per_symbol"]
+    slopes = []
+    for offset in (-0.05, 0.05):
+        errors = []
+        previous = None
+        for index in range(16, 8000):
+            points = []
+            for time in ((index - truth["origin"] + offset) * spacing,
+                         (index - truth["origin"] + offset - 0.5) * spacing):
+                base = int(math.floor(time))
+                fraction = int((time - base) * (1 << tr.MU_BITS))
+                points.append(tr.farrow_complex(samples[base - 1:base + 3],
+                                                fraction))
+            if previous is not None:
+                errors.append(tr.gardner(previous, points[0], points[1]))
+            previous = points[0]
+        slopes.append(np.mean(errors) / offset)
+    print(f"detector gain {-np.mean(slopes):.0f} per symbol of timing "
+          f"error (error negative when late)")
+
+
 def lock_report(words=60000, ppm=300.0, esn0=20.0, kp=6, ki=12, seed=7):
     samples, truth = channel(2 * words, ppm, 0.37, esn0, seed)
     model = tr.TimingRecovery(0x0130_0000, kp, ki)
@@ -190,6 +217,7 @@ def main():
                         help="print the lock figures of the model")
     args = parser.parse_args()
     if args.lock:
+        detector_gain()
         lock_report()
         lock_report(ppm=300.0, esn0=30.0)
         lock_report(ppm=300.0, esn0=20.0, kp=7, ki=14)

@@ -99,6 +99,13 @@ module tb;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
 
+    // Control outputs known from the first cycle after reset
+    @(negedge clk);
+    if ($isunknown({in_ready, out_valid, status_error})) begin
+      $display("%s: control output unknown after reset", name);
+      case_errors++;
+    end
+
     for (int word = 0; word < words; word++) begin
       in_valid = 1'b0;
       repeat (int'(stimulus[word][47:40])) @(negedge clk);
@@ -132,6 +139,7 @@ module tb;
     run_case("nominal");
     run_case("offset");
     run_case("slow");
+    run_case("full");
     if (errors == 0) begin
       $display("BENCH PASS timing_recovery");
     end else begin
