@@ -237,27 +237,27 @@ module carrier_recovery (
   // Reader
   // --------------------------------------------------------------------------
   cr_reader u_reader (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .record_empty    (record_empty),
-    .record_start    (record_head[11:0]),
-    .record_length   (record_head[22:12]),
-    .record_header   (record_head[23]),
-    .record_phase    (record_head[47:24]),
-    .record_slope    (record_head[65:48]),
-    .record_pop      (record_pop),
-    .seed_low        (seed_low),
-    .seed_high       (seed_high),
-    .ring_write      (ring_write),
-    .ring_write_addr (ring_write_addr),
-    .read_issue      (read_issue),
-    .read_addr       (read_addr),
-    .read_data       (read_data),
-    .out_valid       (out_valid),
-    .out_data        (out_data),
-    .out_kind        (out_kind),
-    .out_rot         (out_rot),
-    .out_first       (out_first)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .record_empty     (record_empty),
+    .record_start     (record_head[11:0]),
+    .record_length    (record_head[22:12]),
+    .record_header    (record_head[23]),
+    .record_phase     (record_head[47:24]),
+    .record_slope     (record_head[65:48]),
+    .record_pop       (record_pop),
+    .seed_low         (seed_low),
+    .seed_high        (seed_high),
+    .ring_write       (ring_write),
+    .ring_write_macro (ring_write_addr[11:9]),
+    .read_issue       (read_issue),
+    .read_addr        (read_addr),
+    .read_data        (read_data),
+    .out_valid        (out_valid),
+    .out_data         (out_data),
+    .out_kind         (out_kind),
+    .out_rot          (out_rot),
+    .out_first        (out_first)
   );
 
 endmodule

@@ -69,7 +69,9 @@ module cr_estimator (
   logic [1:0]        turns;
   logic signed [8:0] value_x;
   logic signed [8:0] value_y;
+  logic [127:0]      header_table;
 
+  assign header_table    = {38'd0, header_bits};
   assign is_header       = sym_kind == KIND_HEADER;
   assign is_pilot        = sym_kind == KIND_PILOT;
   assign known           = is_header || is_pilot;
@@ -83,7 +85,7 @@ module cr_estimator (
       block_second = pilot_count >= 6'd18;
       block_last   = pilot_count == 6'd35;
     end else begin
-      turns        = {header_bits[sym_index], sym_index[0]};
+      turns        = {header_table[sym_index], sym_index[0]};
       block_first  = sym_index == 7'd0;
       block_second = sym_index >= 7'd45;
       block_last   = sym_index == 7'd89;

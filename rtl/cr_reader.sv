@@ -14,7 +14,7 @@ module cr_reader (
   input  logic [35:0]        seed_low,
   input  logic [35:0]        seed_high,
   input  logic               ring_write,
-  input  logic [11:0]        ring_write_addr,
+  input  logic [2:0]         ring_write_macro,
   output logic               read_issue,
   output logic [11:0]        read_addr,
   input  logic [31:0]        read_data [6],
@@ -49,7 +49,7 @@ module cr_reader (
   logic [23:0]        phase_round;
 
   // Writer has priority on a shared macro
-  assign conflict   = ring_write && ring_write_addr[11:9] == read_addr[11:9];
+  assign conflict   = ring_write && ring_write_macro == read_addr[11:9];
   assign read_issue = active && !conflict;
   assign last       = read_issue && remain == 11'd1;
   assign load       = (!active || last) && !record_empty;
@@ -151,6 +151,7 @@ module cr_reader (
   // Derotation
   // --------------------------------------------------------------------------
   logic [31:0]       word;
+  logic [31:0]       word_select;
   logic signed [8:0] cos_lookup;
   logic signed [8:0] sin_lookup;
   logic signed [8:0] cosine;
@@ -166,8 +167,17 @@ module cr_reader (
     .sine   (sin_lookup)
   );
 
+  always_comb begin
+    word_select = '0;
+    for (int macro = 0; macro < 6; macro++) begin
+      if (stage_macro[2] == 3'(macro)) begin
+        word_select = read_data[macro];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    word   <= read_data[stage_macro[2]];
+    word   <= word_select;
     cosine <= cos_lookup;
     sine   <= sin_lookup;
   end
