@@ -60,11 +60,9 @@ module clock_control #(
   logic             acked;
 
   logic             gate_en;
-  logic             own_freeze;
   logic             own_clear;
   logic             hold_rst_n;
   logic             gate_next;
-  logic             freeze_next;
   logic             clear_next;
   logic             quiet_next;
   logic             stopped_next;
@@ -177,7 +175,6 @@ module clock_control #(
   // sides are known to be empty at power-on and after every pin reset.
   always_comb begin
     gate_next     = gate_en;
-    freeze_next   = own_freeze;
     clear_next    = own_clear;
     quiet_next    = quiet;
     stopped_next  = stopped;
@@ -186,7 +183,6 @@ module clock_control #(
 
     if (!pin_released) begin
       gate_next     = !low_line[2];
-      freeze_next   = 1'b1;
       clear_next    = low_line[1];
       quiet_next    = 1'b1;
       stopped_next  = stopped || low_line[2];
@@ -196,7 +192,6 @@ module clock_control #(
       case (state)
         RUN: begin
           gate_next     = 1'b1;
-          freeze_next   = 1'b0;
           clear_next    = 1'b0;
           quiet_next    = 1'b0;
           stopped_next  = 1'b0;
@@ -205,7 +200,6 @@ module clock_control #(
         end
         QUIET: begin
           gate_next     = 1'b1;
-          freeze_next   = 1'b1;
           clear_next    = 1'b0;
           quiet_next    = 1'b1;
           stopped_next  = 1'b0;
@@ -214,7 +208,6 @@ module clock_control #(
         end
         CLEAR: begin
           gate_next     = 1'b1;
-          freeze_next   = 1'b1;
           clear_next    = 1'b1;
           quiet_next    = 1'b1;
           stopped_next  = 1'b0;
@@ -223,7 +216,6 @@ module clock_control #(
         end
         STOPPED: begin
           gate_next     = 1'b0;
-          freeze_next   = 1'b1;
           clear_next    = 1'b1;
           quiet_next    = 1'b1;
           stopped_next  = 1'b1;
@@ -232,7 +224,6 @@ module clock_control #(
         end
         RESTART: begin
           gate_next     = 1'b1;
-          freeze_next   = 1'b1;
           clear_next    = count >= CLEAR_FIRST && count <= CLEAR_LAST;
           quiet_next    = 1'b1;
           stopped_next  = 1'b1;
@@ -247,7 +238,6 @@ module clock_control #(
   always_ff @(posedge clk) begin
     low_line   <= {low_line[1:0], !pin_released};
     gate_en    <= gate_next;
-    own_freeze <= freeze_next;
     own_clear  <= clear_next;
     quiet      <= quiet_next;
     stopped    <= stopped_next;
@@ -256,8 +246,9 @@ module clock_control #(
     ack        <= quiet_seen;
   end
 
-  // Sides toward a peer that is quiet, stopped or held at its pin stay frozen
-  assign side_freeze = {PEERS{own_freeze}} | quiet_seen | stopped_seen | ~pin_seen;
+  // Quiet also freezes the domain's own sides. Sides toward a peer that is
+  // quiet, stopped or held at its pin stay frozen.
+  assign side_freeze = {PEERS{quiet}} | quiet_seen | stopped_seen | ~pin_seen;
   assign side_clear  = {PEERS{own_clear}} | stopped_seen;
 
   // ==========================================================================
