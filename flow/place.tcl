@@ -148,6 +148,52 @@ global_connect
 global_placement -incremental -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement
 repair_design
+
+# ============================================================================
+# SRAM address and mask drivers
+# ============================================================================
+
+# The macro's address and mask pins want a slew that only a strong cell right
+# beside the pin gives. Each pin gets its own buf_8 just outside the halo, kept
+# from later repair by dont_touch.
+set driver_cell  [get_lib_cells */sky130_fd_sc_hd__buf_8]
+set halo_x       [expr {$::env(MACRO_HALO_X) + 4.0}]
+set halo_y       [expr {$::env(MACRO_HALO_Y) + 4.0}]
+set sram_drivers {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {![regexp {^(addr0|wmask0)\[} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        set x [expr {[$pin xCenter] / double($dbu)}]
+        set y [expr {[$pin yCenter] / double($dbu)}]
+        if {[$pin xMin] <= [$box xMin]} {
+            set x [expr {$x - $halo_x}]
+        } elseif {[$pin xMax] >= [$box xMax]} {
+            set x [expr {$x + $halo_x}]
+        } elseif {[$pin yMin] <= [$box yMin]} {
+            set y [expr {$y - $halo_y}]
+        } else {
+            set y [expr {$y + $halo_y}]
+        }
+        set load [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        lappend sram_drivers [insert_buffer -buffer_cell $driver_cell -load_pins $load \
+                                  -location [list $x $y] -buffer_name sram_driver -net_name sram_pin]
+    }
+}
+set_dont_touch $sram_drivers
+puts "place: [llength $sram_drivers] SRAM address and mask drivers"
+
+# ============================================================================
+# Legalization
+# ============================================================================
+
+repair_design
 detailed_placement
 check_placement
 
@@ -161,8 +207,12 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_design_area > $report/place_area.rpt
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $report/place_setup.rpt
-report_checks -path_delay min -group_path_count 5 > $report/place_hold.rpt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end > $report/place_setup_ends.rpt
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} > $report/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack > $report/place_hold.rpt
+foreach clock {adc_clk dsp_clk dec_clk pclk} {
+    report_checks -path_delay max -path_group $clock -format end -group_path_count 3 >> $report/place_clocks.rpt
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report/place_drv.rpt
 report_wns > $report/place_summary.rpt
 report_tns >> $report/place_summary.rpt
