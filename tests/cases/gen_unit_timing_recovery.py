@@ -222,7 +222,7 @@ def main():
         lock_report(ppm=300.0, esn0=30.0)
         lock_report(ppm=300.0, esn0=20.0, kp=7, ki=14)
         lock_report(ppm=-500.0, esn0=10.0)
-        lock_report(ppm=-500.0, esn0=10.0, kp=8, ki=16)
+        lock_report(ppm=-500.0, esn0=10.0, kp=7, ki=14)
         return
     folder = pathlib.Path(__file__).resolve().parent / "unit" / \
         "timing_recovery"
