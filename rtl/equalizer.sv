@@ -43,7 +43,8 @@ module equalizer #(
   localparam logic [1:0] CLASS_HEADER = 2'd2;
   localparam logic [1:0] CLASS_KNOWN  = 2'd3;
 
-  localparam logic [25:0] SOF            = 26'h18D_2E82;
+  // SOF 18D2E82 with its first symbol in bit 0
+  localparam logic [31:0] SOF_BITS       = 32'h0105_D2C6;
   localparam int          PHASE_MARGIN   = 16;
   localparam logic signed [7:0] REF      = 8'sd45;
 
@@ -66,7 +67,7 @@ module equalizer #(
   tag_t        tag_in;
   logic        sof_bit;
 
-  assign sof_bit = SOF[5'd25 - header_count[4:0]];
+  assign sof_bit = SOF_BITS[header_count[4:0]];
 
   always_comb begin
     tag_in                   = '0;
@@ -280,13 +281,19 @@ module equalizer #(
     .rotator_imag      (rotator_imag)
   );
 
+  // Rotator picked a stage early; it is constant by the time DD symbols arrive
   logic signed [9:0]  rotate_real;
   logic signed [9:0]  rotate_imag;
   logic signed [20:0] rotated_real;
   logic signed [20:0] rotated_imag;
 
-  assign rotate_real  = tag_rotate.dd ? rotator_real : 10'sd256;
-  assign rotate_imag  = tag_rotate.dd ? rotator_imag : 10'sd0;
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      rotate_real <= tags[TAG_DELAY + 2].dd ? rotator_real : 10'sd256;
+      rotate_imag <= tags[TAG_DELAY + 2].dd ? rotator_imag : 10'sd0;
+    end
+  end
+
   assign rotated_real = y_fir * rotate_real - y_fir_imag * rotate_imag;
   assign rotated_imag = y_fir * rotate_imag + y_fir_imag * rotate_real;
 
@@ -412,9 +419,14 @@ module equalizer #(
   logic signed [9:0]  back_real_unit;
   logic signed [9:0]  back_imag_unit;
 
-  assign directed       = tag_error.kind_class == CLASS_KNOWN || tag_error.dd;
-  assign back_real_unit = tag_error.dd ? rotator_real : 10'sd256;
-  assign back_imag_unit = tag_error.dd ? rotator_imag : 10'sd0;
+  assign directed = tag_error.kind_class == CLASS_KNOWN || tag_error.dd;
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      back_real_unit <= tags[TAG_DELAY + 6].dd ? rotator_real : 10'sd256;
+      back_imag_unit <= tags[TAG_DELAY + 6].dd ? rotator_imag : 10'sd0;
+    end
+  end
 
   always_comb begin
     if (tag_error.kind_class == CLASS_KNOWN) begin

@@ -21,6 +21,8 @@ RUNS = [
     # modcod, frames, echo, phase, snr, mu_cma, mu_lms, cma_len
     (4, 2, 0.3, 0.2, 20.0, 10, 9, 4096),
     (4, 2, 0.3, 1.75, 20.0, 10, 9, 4096),
+    (13, 3, 0.3 * np.exp(1.1j), 0.3, 24.0, 10, 9, 4096),
+    (19, 3, 0.3 * np.exp(0.6j), 0.3, 24.0, 10, 9, 4096),
     (25, 4, 0.3 * np.exp(-0.4j), 0.3, 28.0, 10, 9, 4096),
     (25, 4, 0.3 * np.exp(-0.4j), 1.75, 28.0, 10, 9, 4096),
 ]
@@ -32,7 +34,7 @@ def mse_db(errors):
 
 def main():
     taps = int(os.environ.get("EQ_TAPS", "12"))
-    print("%-7s %-6s %-9s %-9s %-9s %-9s %s" % ("modcod", "phase", "raw dB", "first dB", "last dB", "symbols", "phase fix"))
+    print("%-7s %-6s %-6s %-9s %-9s %-9s %-9s %s" % ("modcod", "phase", "SNR", "raw dB", "first dB", "last dB", "symbols", "phase fix"))
     for modcod, frames, echo, phase, snr, mu_cma, mu_lms, cma_len in RUNS:
         stream, sent = build_stream(modcod, frames, echo, phase, snr, seed=7)
         model = Equalizer(taps, modcod, mu_cma, mu_lms, cma_len)
@@ -45,8 +47,8 @@ def main():
             on = complex(to_signed(word >> 16, 8), to_signed(word >> 24, 8)) / INPUT_RMS
             raw.append(dvbs2.rotate(on, -rot) - clean)
             equalized.append(complex(to_signed(value, 8), to_signed(value >> 8, 8)) / 64.0 - clean)
-        print("%-7d %-6.2f %-9.1f %-9.1f %-9.1f %-9d %.1f" % (
-            modcod, phase, mse_db(raw[-2000:]), mse_db(equalized[:500]), mse_db(equalized[-2000:]),
+        print("%-7d %-6.2f %-6.1f %-9.1f %-9.1f %-9.1f %-9d %.1f" % (
+            modcod, phase, snr, mse_db(raw[-2000:]), mse_db(equalized[:500]), mse_db(equalized[-2000:]),
             len(equalized), math.degrees(math.atan2(-model.rotator[1], model.rotator[0]))))
 
 

@@ -100,6 +100,7 @@ def build_stream(modcod, frames, echo, phase, snr_db, seed, lead_unknown=40):
 CASES = [
     # name, modcod, frames, echo, phase, snr, mu_cma, mu_lms, cma_len, gap probability
     ("qpsk", 4, 1, 0.3, 0.2, 20.0, 9, 8, 1500, 0.3),
+    ("psk8", 13, 1, 0.3 * np.exp(1.1j), 0.5, 24.0, 10, 9, 2000, 0.2),
     ("apsk16", 19, 1, 0.3 * np.exp(0.6j), -0.3, 24.0, 10, 9, 2000, 0.2),
     ("apsk32", 25, 1, 0.3 * np.exp(-0.4j), 1.75, 28.0, 10, 9, 2000, 0.1),
 ]

@@ -132,6 +132,7 @@ module equalizer_tb;
 
   initial begin
     run_case("qpsk");
+    run_case("psk8");
     run_case("apsk16");
     run_case("apsk32");
     if (errors == 0) begin
