@@ -218,6 +218,8 @@ def main():
     args = parser.parse_args()
     if args.lock:
         detector_gain()
+        lock_report(ppm=300.0, esn0=60.0)
+        lock_report(ppm=300.0, esn0=60.0, kp=7, ki=14)
         lock_report()
         lock_report(ppm=300.0, esn0=30.0)
         lock_report(ppm=300.0, esn0=20.0, kp=7, ki=14)

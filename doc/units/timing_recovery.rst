@@ -1,0 +1,478 @@
+.. ----------------------------------------------------------------------------
+.. timing_recovery.rst  Timing recovery unit specification
+.. ----------------------------------------------------------------------------
+
+=====================================
+Heze-DEMOD timing recovery (unit)
+=====================================
+
+1 Design
+========
+
+``timing_recovery`` takes complex samples from the read side of the sample FIFO, two per word
+at 190 Msps nominal, and delivers one symbol word per issued symbol: the on-time interpolant
+and the mid interpolant half a symbol before it. A numerically controlled oscillator (NCO)
+places both interpolants, two cubic Lagrange interpolators in Farrow form compute them, a
+Gardner detector measures the timing error, and a PI loop filter corrects the NCO step. Every
+register of the symbol path and of the loop advances only when a symbol is issued, so the
+output sequence is a function of the input sample sequence and the configuration alone. The
+unit stalls when it has too few samples and never holds back its input.
+
+The unit contains the parts listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Part
+     - Function
+   * - ``u_window`` (``tr_window``)
+     - Eight-sample window, NCO, issue decision, interpolator inputs
+   * - ``u_farrow_mid``, ``u_farrow_on`` (``tr_farrow``)
+     - Cubic Lagrange interpolation of I and Q, five register stages
+   * - ``u_gardner`` (``tr_gardner``)
+     - Gardner timing error, three register stages
+   * - ``u_loop_filter`` (``tr_loop_filter``)
+     - Proportional and integral paths, integrator, NCO step
+   * - Occupancy
+     - One valid bit per pipeline stage, ``out_valid``
+
+2 Ports
+=======
+
+The ports are listed in the table below. All are on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1 each
+     - Gated dsp_clk and dsp domain reset
+   * - ``in_valid``, ``in_data``
+     - in
+     - 1, 40
+     - Sample FIFO word ``{q1, i1, q0, i0}``, 10 bits each, sample 0 earlier
+   * - ``in_ready``
+     - out
+     - 1
+     - Pop of the sample FIFO when ``in_valid`` is also 1
+   * - ``cfg_step``
+     - in
+     - 32
+     - Nominal input samples per T/2 interpolant, unsigned Q8.24
+   * - ``cfg_kp``, ``cfg_ki``
+     - in
+     - 4, 4
+     - Right shifts of the proportional and integral paths
+   * - ``out_valid``, ``out_data``
+     - out
+     - 1, 40
+     - Symbol word ``{q_on, i_on, q_mid, i_mid}``, 10 bits each, saturated
+   * - ``status_error``
+     - out
+     - 16
+     - Loop integrator, signed (section 5.3)
+
+``out_data`` holds its last value between symbols and is not defined before the first
+``out_valid``.
+
+3 Sample window and NCO
+=======================
+
+3.1 Window
+----------
+
+The window holds up to eight samples in arrival order. Slot 0 holds sample x[b-1], where b is
+the base sample of the next symbol. A popped word appends its two samples behind the samples
+already held. The unit issues a symbol in every cycle in which the window holds at least six
+samples, and the issue removes the advance a (2, 3 or 4 samples) from the front. Because every
+issue frees at least two slots, the count never exceeds eight, and ``in_ready`` is 1 in every
+cycle from the first cycle after reset.
+
+3.2 NCO
+-------
+
+The NCO holds the fractional position μ of the mid interpolant in 24 bits and the step s in
+Q1.24. At each issue it computes both fractional intervals and the advance in the same cycle.
+
+   on-time point:  μ + s,   offset d = ⌊μ + s⌋,   μ\ :sub:`on` = frac(μ + s)
+
+   next symbol:    a = ⌊μ + 2s⌋,   μ ← frac(μ + 2s)
+
+The mid interpolant lies between x[b] and x[b+1] at μ, so it uses slots 0 to 3. The on-time
+interpolant lies between x[b+d] and x[b+d+1] at μ\ :sub:`on`, so it uses slots 1 to 4 for d = 1
+and slots 2 to 5 for d = 2. The interpolators take the top 8 bits of μ and μ\ :sub:`on`. After
+reset μ is 0 and the first symbol is placed at x[1].
+
+The step is
+
+   s = clamp(``cfg_step`` + I + P,  1.0,  2.0 - 2\ :sup:`-24`)
+
+with the integrator I and the proportional term P of section 5. The clamp keeps d at 1 or 2
+and a at 2 to 4, which the window supports. ``cfg_step`` values from 1.0 to 2.0 cover symbol
+rates from 95 Msym/s down to 47.5 Msym/s at 190 Msps. The reset value 32'h0130_0000 (1.1875)
+gives 80 Msym/s.
+
+4 Interpolator
+==============
+
+Each interpolator evaluates the cubic Lagrange polynomial through four samples
+x\ :sub:`-1`, x\ :sub:`0`, x\ :sub:`1`, x\ :sub:`2` at x\ :sub:`0` + μ, in Farrow form with the
+powers of μ computed beside the coefficients:
+
+   y = x\ :sub:`0` + c\ :sub:`1` μ + c\ :sub:`2` μ\ :sup:`2` + c\ :sub:`3` μ\ :sup:`3`
+
+   6c\ :sub:`1` = -2x\ :sub:`-1` - 3x\ :sub:`0` + 6x\ :sub:`1` - x\ :sub:`2`,
+   6c\ :sub:`2` = 3x\ :sub:`-1` - 6x\ :sub:`0` + 3x\ :sub:`1`,
+   6c\ :sub:`3` = -x\ :sub:`-1` + 3x\ :sub:`0` - 3x\ :sub:`1` + x\ :sub:`2`
+
+The fixed-point rules are given in the table below. I and Q are computed alike, and every right
+shift rounds toward minus infinity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Quantity
+     - Rule
+   * - u
+     - μ in 8 bits, unsigned (units of 2\ :sup:`-8` sample)
+   * - u\ :sub:`2`, u\ :sub:`3`
+     - u\ :sub:`2` = (u x u) >> 6 and u\ :sub:`3` = (u\ :sub:`2` x u) >> 8, 10 bits each
+       (units of 2\ :sup:`-10`)
+   * - Coefficients
+     - 6c\ :sub:`1` and 6c\ :sub:`2` in 14 bits, 6c\ :sub:`3` in 13 bits, exact
+   * - Terms
+     - (6c\ :sub:`1` x u) >> 2, (6c\ :sub:`2` x u\ :sub:`2`) >> 4, (6c\ :sub:`3` x u\ :sub:`3`) >> 4,
+       20 bits each
+   * - Sum t
+     - (6x\ :sub:`0` << 6) plus the three terms, 22 bits, in units of 1/384 LSB
+   * - Output y
+     - (t x 2731 + 2\ :sup:`19`) >> 20, saturated to -512 .. 511
+
+The factor 2731 / 2\ :sup:`20` stands for 1/384, so the gain is 1.0001. An 8-bit μ places the
+interpolant within 1/256 sample, which costs nothing measurable against the loop jitter of
+section 8.
+
+5 Timing error and loop filter
+==============================
+
+5.1 Detector
+------------
+
+The error of symbol k is
+
+   e\ :sub:`k` = Re{ (y\ :sub:`on`\ [k-1] - y\ :sub:`on`\ [k]) · conj(y\ :sub:`mid`\ [k]) },
+
+exact in 22 bits signed. y\ :sub:`on`\ [-1] is taken as 0 after reset. The error is negative when
+the strobes are late. At the nominal level (\|s\| = 160 LSB, RRC roll-off 0.2, 80 Msym/s) the
+mean error is K\ :sub:`d` τ with K\ :sub:`d` = -37,100 for a timing offset τ in symbols.
+
+5.2 PI filter
+-------------
+
+The filter acts once per symbol.
+
+   P\ :sub:`k` = (e\ :sub:`k` << 10) >> ``cfg_kp``
+
+   I\ :sub:`k` = clamp(I\ :sub:`k-1` + ((e\ :sub:`k` << 10) >> ``cfg_ki``),  -2\ :sup:`19`,  2\ :sup:`19` - 1)
+
+P and I are in units of 2\ :sup:`-24` sample per T/2 interpolant, and both are 0 after reset. A
+step change of Δs moves every later strobe by Δs / s symbols per symbol, so the loop has the
+proportional gain K\ :sub:`1` = \|K\ :sub:`d`\| 2\ :sup:`10-kp` / (2\ :sup:`24` s) and the
+integral gain K\ :sub:`2` = \|K\ :sub:`d`\| 2\ :sup:`10-ki` / (2\ :sup:`24` s). The table below
+gives these figures at s = 1.1875 and the nominal level. K\ :sub:`d` scales with the square of the
+input level, and so do the gains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 19 19 19 19
+
+   * - ``cfg_kp``
+     - ``cfg_ki``
+     - K\ :sub:`1`
+     - K\ :sub:`2`
+     - Damping
+     - B\ :sub:`n`\ T
+   * - 5
+     - 11
+     - 0.060
+     - 9.3e-4
+     - 0.98
+     - 0.019
+   * - 6 (reset)
+     - 12 (reset)
+     - 0.030
+     - 4.7e-4
+     - 0.69
+     - 0.011
+   * - 7
+     - 14
+     - 0.015
+     - 1.2e-4
+     - 0.69
+     - 0.0057
+
+Raising ``cfg_kp`` by 1 and ``cfg_ki`` by 2 halves the bandwidth at the same damping. The reset
+gains suit acquisition and Es/N0 of 15 dB and more. Below that the narrower setting avoids the
+cycle slips shown in section 8.
+
+5.3 Status
+----------
+
+``status_error`` is I\ :sub:`k` bits 19 to 4, so one LSB is 2\ :sup:`-20` sample per T/2
+interpolant. The relative rate offset between the input samples and the programmed symbol rate
+is ``status_error`` x 2\ :sup:`-20` / s, which is 0.80 ppm per LSB at s = 1.1875. A sampling clock
+fast by 300 ppm reads about +373.
+
+6 Timing
+========
+
+The register stages of a symbol are listed in the table below. Stage n of a symbol is loaded at
+the (n-1)-th issue after its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Stage
+     - Contents
+   * - 1
+     - Interpolator samples and μ, loaded at the issue of the symbol
+   * - 2
+     - Coefficients, u\ :sub:`2`
+   * - 3
+     - Linear and square terms, u\ :sub:`3`
+   * - 4
+     - Cube term, partial sum
+   * - 5
+     - Sum t
+   * - 6
+     - y\ :sub:`mid`, y\ :sub:`on` (``out_data``)
+   * - 7
+     - On-time difference
+   * - 8
+     - Products
+   * - 9
+     - Error e\ :sub:`k`
+   * - 10
+     - P\ :sub:`k`, I\ :sub:`k`
+   * - 11
+     - Step s, clamped
+
+The resulting latencies in symbols are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Path
+     - Symbols
+   * - Issue of symbol k to its ``out_data`` (``out_valid`` one cycle after issue k+5)
+     - 5
+   * - Timing loop: the step used at issue j includes the errors of symbols up to j-11
+     - 11
+   * - ``status_error`` beside ``out_data`` of symbol k shows I\ :sub:`k-4`
+     - 4
+
+Because the pipeline advances only on an issue, the last five symbols of a burst leave the unit
+when the next five are issued. The step register follows ``cfg_step`` on every cycle until the
+first error reaches the filter, so the first eleven symbols after reset use the programmed step.
+Later changes of ``cfg_step``, ``cfg_kp`` and ``cfg_ki`` take effect at the next issue.
+
+The output rate is bounded by the input, one word of two samples per cycle, so it is
+2 / (2s) symbols per cycle: 0.842 at s = 1.1875 and 1.0 at s = 1.0. At 190 Msps and 80 Msym/s
+the unit pops 0.95 words and issues 0.8 symbols per cycle on average.
+
+7 Reset
+=======
+
+The window count, μ, ``in_ready``, the stage valid bits, ``out_valid``, the previous on-time
+interpolant, P, I and the step are on the asynchronous ``rst_n``. The step resets to
+25'h130_0000. The sample slots, the interpolator and detector stages have no reset. A stage is
+read only when its valid bit is set, so no unwritten register reaches an output or the loop.
+``in_ready`` is 0 during reset and rises in the first cycle after it.
+
+8 Performance
+=============
+
+The figures in the table below come from the model alone (``gen_unit_timing_recovery.py
+--lock``). Each row runs 120,000 samples of QPSK through an RRC pulse with roll-off 0.2 at
+80 Msym/s, an initial timing offset of 0.28 T and the given sampling rate offset. The timing
+error is the strobe position against the nearest true symbol centre, measured over the second
+half of the run. A slip is a strobe that skips or repeats a symbol after lock. Settling is the
+last symbol at which the 64-symbol mean of the timing error exceeds 0.1 T in the first 5,000
+symbols. MER is measured on the on-time interpolants after an RRC matched filter applied to the
+T/2 output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 8 8 12 12 10 14 16
+
+   * - Es/N0 (dB)
+     - Offset (ppm)
+     - kp
+     - ki
+     - Settled (symbols)
+     - RMS error (% T)
+     - Slips
+     - Integrator (ppm)
+     - MER (dB)
+   * - 60
+     - +300
+     - 6
+     - 12
+     - 82
+     - 1.00
+     - 0
+     - +299
+     - 33.4
+   * - 60
+     - +300
+     - 7
+     - 14
+     - 113
+     - 0.45
+     - 0
+     - +297
+     - 35.9
+   * - 30
+     - +300
+     - 6
+     - 12
+     - 181
+     - 1.27
+     - 0
+     - +299
+     - 28.0
+   * - 20
+     - +300
+     - 6
+     - 12
+     - 208
+     - 2.79
+     - 0
+     - +298
+     - 19.2
+   * - 20
+     - +300
+     - 7
+     - 14
+     - 337
+     - 1.57
+     - 0
+     - +297
+     - 19.7
+   * - 10
+     - -500
+     - 6
+     - 12
+     - 4,608
+     - 9.30
+     - 3
+     - -495
+     - 9.1
+   * - 10
+     - -500
+     - 7
+     - 14
+     - 4,603
+     - 5.12
+     - 0
+     - -501
+     - 9.7
+
+At 10 dB the 64-symbol mean of the error still passes 0.1 T now and then after lock, so the
+settling figure of those rows reflects the jitter rather than acquisition. The mean timing
+error stays within 0.25% of T in every row. Without noise (60 dB) the MER is bounded by the
+self-noise of the detector at the reset gains and by cubic interpolation at 2.375 samples per
+symbol.
+
+9 Verification
+==============
+
+The reference is the class ``TimingRecovery`` in ``model/timing_recovery.py``, which steps once
+per issued symbol. The generator ``tests/cases/gen_unit_timing_recovery.py`` writes each case
+under ``tests/cases/unit/timing_recovery/``. The testbench ``tests/unit/timing_recovery_tb.sv``
+runs the cases in turn with a reset between them, offers each input word after the recorded
+gap, and compares ``out_data`` and ``status_error`` on every ``out_valid`` with the model. It
+also fails on a wrong symbol count and on an unknown ``in_ready``, ``out_valid`` or
+``status_error`` in the first cycle after reset. The cases are listed in the table below.
+Words in the first half of each case arrive back to back, and the testbench measures the
+output rate there. In the second half 30% of the words follow 1 to 5 idle cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 14 12 12 10 28
+
+   * - Case
+     - Rate (Msym/s)
+     - ``cfg_step``
+     - Offset (ppm)
+     - Es/N0 (dB)
+     - kp, ki
+     - Measured rate (symbols/cycle)
+   * - nominal
+     - 80
+     - 32'h0130_0000
+     - +300
+     - 20
+     - 6, 12
+     - 0.842
+   * - offset
+     - 80
+     - 32'h0130_0000
+     - -500
+     - 14
+     - 5, 11
+     - 0.842
+   * - slow
+     - 63.3
+     - 32'h0180_0000
+     - +200
+     - 25
+     - 6, 12
+     - 0.667
+   * - full
+     - 95
+     - 32'h0100_0000
+     - +200
+     - 20
+     - 7, 14
+     - 0.999 (no gaps)
+
+Every case matches bit for bit, 18,077 output symbols in all, in Verilator and in the
+four-state simulator (see ``tools/``). The synthesized netlist of section 10 passes the same
+testbench with the kit's cell models in both simulators. A corrupted expected line makes the
+testbench report ``BENCH FAIL``. The testbench is run from the repository root with
+``verilator --binary --timing -f tests/unit/timing_recovery.f --top-module tb``, and the run
+takes under 1 s in either simulator.
+
+10 Synthesis
+============
+
+Unit synthesis with the ss 100 C 1.60 V library and a 9 ns clock gives the figures in the table
+below. The timing is the synthesis estimate of the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Cells
+     - 13,990
+   * - Registers
+     - 1,381
+   * - Worst slack at 9 ns
+     - +0.03 ns
+   * - Latest path
+     - Interpolator sample register to the coefficient 6c\ :sub:`3`
+   * - Share of area
+     - Interpolators 73%, window 13%, detector 8%, loop filter 6%
