@@ -83,11 +83,19 @@ module tb;
     busy_symbols = 0;
     in_busy_half = 1'b0;
 
+    for (int index = 0; index < 6; index++) begin
+      config_words[index] = 32'd0;
+    end
     $readmemh({CASES, "/", name, "/config.hex"}, config_words);
     $readmemh({CASES, "/", name, "/input.hex"}, stimulus);
     $readmemh({CASES, "/", name, "/expected.hex"}, expected);
     words = int'(config_words[3]);
     half = int'(config_words[5]);
+    if ($isunknown(config_words[3]) || words == 0 || config_words[4] == 32'd0) begin
+      $display("%s: no vectors read", name);
+      case_errors++;
+      words = 0;
+    end
 
     @(negedge clk);
     rst_n    = 1'b0;
@@ -126,7 +134,7 @@ module tb;
       case_errors++;
     end
     $display("FIGURE %s symbols %0d errors %0d symbols_per_cycle %0.3f", name, received, case_errors,
-             real'(busy_symbols) / real'(busy_cycles));
+             busy_cycles == 0 ? 0.0 : real'(busy_symbols) / real'(busy_cycles));
     errors += case_errors;
   endtask
 
