@@ -403,7 +403,9 @@ under ``tests/cases/unit/timing_recovery/``. The testbench ``tests/unit/timing_r
 runs the cases in turn with a reset between them, offers each input word after the recorded
 gap, and compares ``out_data`` and ``status_error`` on every ``out_valid`` with the model. It
 also fails on a wrong symbol count and on an unknown ``in_ready``, ``out_valid`` or
-``status_error`` in the first cycle after reset. The cases are listed in the table below.
+``status_error`` in the first cycle after reset. Before the full offset case a first run of it
+is cut by a reset at word 2,345 while ``in_valid`` is high. The symbols before the cut are
+checked, ``in_ready`` must be 0 in the reset, and the next case must match from its start. The cases are listed in the table below.
 Words in the first half of each case arrive back to back, and the testbench measures the
 output rate there. In the second half 30% of the words follow 1 to 5 idle cycles.
 
@@ -447,7 +449,7 @@ output rate there. In the second half 30% of the words follow 1 to 5 idle cycles
      - 7, 14
      - 0.999 (no gaps)
 
-Every case matches bit for bit, 18,077 output symbols in all, in Verilator and in the
+Every case matches bit for bit, 20,044 output symbols in all, in Verilator and in the
 four-state simulator (see ``tools/``). The synthesized netlist of section 10 passes the same
 testbench with the kit's cell models in both simulators. A corrupted expected line makes the
 testbench report ``BENCH FAIL``. The testbench is run from the repository root with

@@ -73,8 +73,9 @@ module tb;
     end
   end
 
-  // Sample FIFO read side with the recorded gaps
-  task automatic run_case(input string name);
+  // Sample FIFO read side with the recorded gaps. A cut above zero asserts the
+  // reset with that word on the bus, and only the symbols before it are checked.
+  task automatic run_case(input string name, input int cut = 0);
     int words;
     int half;
     case_errors = 0;
@@ -114,6 +115,9 @@ module tb;
       case_errors++;
     end
 
+    if (cut > 0 && cut < words) begin
+      words = cut;
+    end
     for (int word = 0; word < words; word++) begin
       in_valid = 1'b0;
       repeat (int'(stimulus[word][47:40])) @(negedge clk);
@@ -125,11 +129,24 @@ module tb;
       end
       @(negedge clk);
     end
+    if (cut > 0) begin
+      in_valid = 1'b1;
+      in_data  = stimulus[words][39:0];
+      rst_n    = 1'b0;
+      @(negedge clk);
+      if (in_ready !== 1'b0) begin
+        $display("%s: in_ready during reset", name);
+        case_errors++;
+      end
+    end
     in_valid = 1'b0;
     in_busy_half = 1'b0;
     repeat (DRAIN) @(negedge clk);
 
-    if (received != int'(config_words[4])) begin
+    if (cut > 0 && (received == 0 || received >= int'(config_words[4]))) begin
+      $display("%s: %0d symbols before the cut", name, received);
+      case_errors++;
+    end else if (cut == 0 && received != int'(config_words[4])) begin
       $display("%s: %0d symbols, model %0d", name, received, config_words[4]);
       case_errors++;
     end
@@ -145,6 +162,7 @@ module tb;
     in_busy_half = 1'b0;
     config_words[4] = 32'd0;
     run_case("nominal");
+    run_case("offset", 2345);
     run_case("offset");
     run_case("slow");
     run_case("full");
