@@ -357,13 +357,24 @@ module tb;
   // --------------------------------------------------------------------------
   // APB transfers
   // --------------------------------------------------------------------------
-  task automatic apb_access(input logic [11:0] addr, input logic write, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output logic error);
+  // One master process drives the bus and checks each response, and the
+  // tasks below hand it one transfer at a time
+  logic [11:0] request_addr;
+  logic        request_write;
+  logic [31:0] request_wdata;
+  logic        request_want_error;
+  logic        request_check_data;
+  logic [31:0] request_want_data;
+  logic        request_pending = 1'b0;
+  logic [31:0] response_rdata;
+
+  always begin
+    wait (request_pending);
     @(posedge pclk);
     #1;
-    paddr   = addr;
-    pwrite  = write;
-    pwdata  = wdata;
+    paddr   = request_addr;
+    pwrite  = request_write;
+    pwdata  = request_wdata;
     psel    = 1'b1;
     penable = 1'b0;
     @(posedge pclk);
@@ -373,36 +384,43 @@ module tb;
     if (pready !== 1'b1) begin
       fail("pready low");
     end
-    rdata = prdata;
-    error = pslverr;
+    if (pslverr !== request_want_error) begin
+      fail($sformatf("%s %03h: pslverr %b, expected %b", request_write ? "write" : "read",
+                     request_addr, pslverr, request_want_error));
+    end
+    if (request_check_data && prdata !== request_want_data) begin
+      fail($sformatf("read %03h: %08h, expected %08h", request_addr, prdata, request_want_data));
+    end
+    response_rdata = prdata;
     #1;
     psel    = 1'b0;
     penable = 1'b0;
+    request_pending = 1'b0;
+  end
+
+  task automatic apb_access(input logic [11:0] addr, input logic write, input logic [31:0] wdata,
+                            input logic want_error, input logic check_data, input logic [31:0] want_data);
+    request_addr       = addr;
+    request_write      = write;
+    request_wdata      = wdata;
+    request_want_error = want_error;
+    request_check_data = check_data;
+    request_want_data  = want_data;
+    request_pending    = 1'b1;
+    wait (!request_pending);
   endtask
 
   task automatic apb_write(input logic [11:0] addr, input logic [31:0] data, input logic want_error = 1'b0);
-    logic [31:0] rdata;
-    logic        error;
-    apb_access(addr, 1'b1, data, rdata, error);
-    if (error !== want_error) begin
-      fail($sformatf("write %03h: pslverr %b, expected %b", addr, error, want_error));
-    end
+    apb_access(addr, 1'b1, data, want_error, 1'b0, 32'd0);
   endtask
 
   task automatic apb_read(input logic [11:0] addr, output logic [31:0] data, input logic want_error = 1'b0);
-    logic error;
-    apb_access(addr, 1'b0, 32'd0, data, error);
-    if (error !== want_error) begin
-      fail($sformatf("read %03h: pslverr %b, expected %b", addr, error, want_error));
-    end
+    apb_access(addr, 1'b0, 32'd0, want_error, 1'b0, 32'd0);
+    data = response_rdata;
   endtask
 
   task automatic expect_read(input logic [11:0] addr, input logic [31:0] want);
-    logic [31:0] data;
-    apb_read(addr, data);
-    if (data !== want) begin
-      fail($sformatf("read %03h: %08h, expected %08h", addr, data, want));
-    end
+    apb_access(addr, 1'b0, 32'd0, 1'b0, 1'b1, want);
   endtask
 
   // Poll a pending bit until it reads 0, returns the pclk cycles taken
@@ -549,13 +567,15 @@ module tb;
   // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
-  initial begin
-    logic [31:0] data;
-    config_t     first_config;
-    config_t     second_config;
-    int          taken;
-    time         released;
+  // Phases run one after another, each in its own process
+  int          phase = 0;
+  logic [31:0] data;
+  config_t     first_config;
+  config_t     second_config;
+  int          taken;
+  time         released;
 
+  initial begin
     paddr   = 12'd0;
     psel    = 1'b0;
     penable = 1'b0;
@@ -612,6 +632,11 @@ module tb;
       expect_read(FRAME_CFG, 32'h0000_0004);
     end
     expect_dsp(DEFAULTS, "after register tests without reload");
+    phase = 1;
+  end
+
+  initial begin
+    wait (phase == 1);
 
     // Reload
     first_config = random_config();
@@ -663,6 +688,11 @@ module tb;
     live_frames = 16'd1234;
     apb_write(SNAPSHOT, 32'd1);
     wait_clear(SNAPSHOT, 60, taken);
+    phase = 2;
+  end
+
+  initial begin
+    wait (phase == 2);
 
     // Two domains stop at once and restart
     apb_write(STOP_REQ, 32'h5);
@@ -712,6 +742,11 @@ module tb;
     apb_write(STOP_REQ, 32'h0);
     repeat (40) @(posedge pclk);
     wait_stop_status(3'b000, 200);
+    phase = 3;
+  end
+
+  initial begin
+    wait (phase == 3);
 
     // dsp reset alone reloads the current registers on its exit
     second_config = random_config();
@@ -771,6 +806,11 @@ module tb;
     wait_stop_status(3'b000, 200);
     wait_clear(CFG_RELOAD, 90, taken);
     expect_dsp(DEFAULTS, "presetn during a stop");
+    phase = 4;
+  end
+
+  initial begin
+    wait (phase == 4);
 
     // presetn after one and after two writes, then random collisions of
     // writes, reloads, dsp resets and presetn
@@ -823,6 +863,11 @@ module tb;
       wait_clear(CFG_RELOAD, 150, taken);
       expect_dsp(want, $sformatf("random trial %0d, event %0d", trial, event_kind));
     end
+    phase = 5;
+  end
+
+  initial begin
+    wait (phase == 5);
 
     // Transfers in reset are refused, the first one after it is served
     @(negedge pclk);
