@@ -398,7 +398,8 @@ symbol.
 ==============
 
 The reference is the class ``TimingRecovery`` in ``model/timing_recovery.py``, which steps once
-per issued symbol. The generator ``tests/cases/gen_unit_timing_recovery.py`` writes each case
+per issued symbol. Its ``run`` method returns every issued symbol, and the RTL has emitted all
+but the last ``OUTPUT_LATENCY`` (five) of them when its input ends. The generator ``tests/cases/gen_unit_timing_recovery.py`` writes each case
 under ``tests/cases/unit/timing_recovery/``. The testbench ``tests/unit/timing_recovery_tb.sv``
 runs the cases in turn with a reset between them, offers each input word after the recorded
 gap, and compares ``out_data`` and ``status_error`` on every ``out_valid`` with the model. It
@@ -460,7 +461,8 @@ takes under 1 s in either simulator.
 ============
 
 Unit synthesis with the ss 100 C 1.60 V library and a 9 ns clock gives the figures in the table
-below. The timing is the synthesis estimate of the layout.
+below. The timing is the synthesis estimate of the layout. The equivalence checker proves this
+netlist equal to the RTL, with registers matched freely.
 
 .. list-table::
    :header-rows: 1
