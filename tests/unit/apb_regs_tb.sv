@@ -536,11 +536,11 @@ module tb;
   // --------------------------------------------------------------------------
   // Monitors
   // --------------------------------------------------------------------------
-  logic [2:0] stop_req_last = 3'd0;
-  logic [2:0] stop_ack_last = 3'd0;
-  logic        reload_req_last = 1'b0;
-  logic [95:0] cfg_last;
-  logic [95:0] cfg_now;
+  logic [2:0]   stop_req_last   = 3'd0;
+  logic [2:0]   stop_ack_last   = 3'd0;
+  logic         reload_req_last = 1'b0;
+  logic [111:0] cfg_last;
+  logic [111:0] cfg_now;
 
   assign cfg_now = {cfg_modcod, cfg_short, cfg_gold_n, cfg_step, cfg_tr_kp, cfg_tr_ki, cfg_cr_kf,
                     cfg_cr_kp, cfg_eq_mu_cma, cfg_eq_mu_lms, cfg_eq_cma_len, cfg_fs_threshold};
