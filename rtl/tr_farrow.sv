@@ -15,7 +15,7 @@ module tr_farrow (
   logic signed [13:0] c2 [2];
   logic signed [12:0] c3 [2];
   logic signed [9:0]  x0 [2];
-  logic [7:0]         mu2;
+  logic [7:0]         mu_delay;
   logic [9:0]         mu_square;
 
   // Products
@@ -47,11 +47,11 @@ module tr_farrow (
   end
 
   assign mu_product   = mu * mu;
-  assign cube_product = mu_square * mu2;
+  assign cube_product = mu_square * mu_delay;
 
   always_comb begin
     for (int part = 0; part < 2; part++) begin
-      linear_product[part] = c1[part] * $signed({1'b0, mu2});
+      linear_product[part] = c1[part] * $signed({1'b0, mu_delay});
       square_product[part] = c2[part] * $signed({1'b0, mu_square});
       cube_term[part]      = c3_delay[part] * $signed({1'b0, mu_cube});
     end
@@ -75,7 +75,7 @@ module tr_farrow (
                     + 13'(sample[part][3]);
         x0[part] <= sample[part][1];
       end
-      mu2       <= mu;
+      mu_delay       <= mu;
       mu_square <= mu_product[15:6];
 
       // Stage 3: linear and square terms
