@@ -75,7 +75,7 @@ module tr_farrow (
                     + 13'(sample[part][3]);
         x0[part] <= sample[part][1];
       end
-      mu_delay       <= mu;
+      mu_delay  <= mu;
       mu_square <= mu_product[15:6];
 
       // Stage 3: linear and square terms
