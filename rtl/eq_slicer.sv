@@ -13,9 +13,9 @@ module eq_slicer (
   output logic signed [13:0] diff
 );
 
-  localparam logic [1:0] RING_45      = 2'd0;
   localparam logic [1:0] RING_15_45   = 2'd1;
   localparam logic [1:0] RING_0_22_45 = 2'd2;
+  localparam logic [1:0] RING_0_45    = 2'd3;
 
   // tan of the decision angles in the octant, times 256
   localparam logic [17:0] TAN_11 = 18'd51;
@@ -135,37 +135,24 @@ module eq_slicer (
   );
 
   // Header symbols are pi/2-BPSK, so they are sliced as QPSK
-  logic [33:0] qpsk_inner;
-  logic [33:0] qpsk_middle;
-  logic [33:0] qpsk_outer;
-  logic [20:0] qpsk_threshold_inner;
-  logic [20:0] qpsk_threshold_outer;
-  logic [13:0] qpsk_cma_radius;
-
-  eq_constellation u_header_table (
-    .modcod          (5'd4),
-    .inner           (qpsk_inner),
-    .middle          (qpsk_middle),
-    .outer           (qpsk_outer),
-    .threshold_inner (qpsk_threshold_inner),
-    .threshold_outer (qpsk_threshold_outer),
-    .cma_radius      (qpsk_cma_radius)
-  );
+  localparam logic [33:0] QPSK_RING       = {2'd0, 8'd64, 8'd64, 8'd0, 8'd45};
+  localparam logic [13:0] QPSK_CMA_RADIUS = 14'd4096;
 
   logic [33:0] ring;
   logic [13:0] cma_radius;
   logic        beyond_inner;
   logic        beyond_outer;
 
+  assign beyond_inner = magnitude >= data_threshold_inner;
+  assign beyond_outer = magnitude >= data_threshold_outer;
+  assign cma_radius   = header_angle ? QPSK_CMA_RADIUS : data_cma_radius;
+
   always_comb begin
-    beyond_inner = magnitude >= (header_angle ? qpsk_threshold_inner : data_threshold_inner);
-    beyond_outer = magnitude >= (header_angle ? qpsk_threshold_outer : data_threshold_outer);
-    cma_radius   = header_angle ? qpsk_cma_radius : data_cma_radius;
     if (header_angle) begin
-      ring = qpsk_inner;
-    end else if (beyond_inner && beyond_outer) begin
+      ring = QPSK_RING;
+    end else if (beyond_outer) begin
       ring = data_outer;
-    end else if (beyond_inner || beyond_outer) begin
+    end else if (beyond_inner) begin
       ring = data_middle;
     end else begin
       ring = data_inner;
@@ -186,31 +173,19 @@ module eq_slicer (
   always_comb begin
     point_u = ring_diagonal;
     point_v = ring_diagonal;
-    case (ring_kind)
-      RING_45: begin
-      end
-      RING_15_45: begin
-        if (!above_30) begin
-          point_u = ring_cos;
-          point_v = ring_sin;
-        end
-      end
-      RING_0_22_45: begin
-        if (!above_33 && above_11) begin
-          point_u = ring_cos;
-          point_v = ring_sin;
-        end else if (!above_33) begin
-          point_u = ring_zero;
-          point_v = 8'd0;
-        end
-      end
-      default: begin
-        if (!above_22) begin
-          point_u = ring_zero;
-          point_v = 8'd0;
-        end
-      end
-    endcase
+    if (ring_kind == RING_15_45 && !above_30) begin
+      point_u = ring_cos;
+      point_v = ring_sin;
+    end else if (ring_kind == RING_0_22_45 && !above_33 && above_11) begin
+      point_u = ring_cos;
+      point_v = ring_sin;
+    end else if (ring_kind == RING_0_22_45 && !above_33) begin
+      point_u = ring_zero;
+      point_v = 8'd0;
+    end else if (ring_kind == RING_0_45 && !above_22) begin
+      point_u = ring_zero;
+      point_v = 8'd0;
+    end
   end
 
   // --------------------------------------------------------------------------

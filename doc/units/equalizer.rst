@@ -451,6 +451,10 @@ frame. Both simulators print BENCH PASS, and each run takes under a second.
 The apsk32 case starts a quarter turn off and is still converging at its end. It covers the
 rotator at 90 degrees, not the final error.
 
+The same bench also passed, outside the regression, with vectors generated for 4, 5 and 16
+taps, with a random two-state start of every register of the unit, and on the synthesized
+12-tap netlist with the kit's cell models in a four-state run.
+
 8.1 Convergence
 ---------------
 
@@ -543,21 +547,21 @@ placement.
      - Area (um2)
      - Slack at 9.0 ns
    * - 4
-     - 21,045
+     - 21,040
      - 1,693
-     - 172,236
-     - 0.09 ns
+     - 171,904
+     - 0.04 ns
    * - 12
-     - 46,140
+     - 46,037
      - 3,547
-     - 384,797
-     - 0.08 ns
+     - 384,596
+     - 0.10 ns
    * - 16
-     - 58,143
+     - 59,174
      - 4,466
-     - 489,142
-     - 0.12 ns
+     - 492,106
+     - 0.14 ns
 
-Each tap adds about 3,100 cells, for its eight multipliers (four 12 x 8 for the FIR and four
+Each tap adds about 3,200 cells, for its eight multipliers (four 12 x 8 for the FIR and four
 10 x 8 for the gradient), their registers and its share of the FIR sum. The rest of the unit
-is about 8,700 cells, so the taps hold about 80% of it at 12 taps.
+is about 8,000 cells, so the taps hold about 83% of it at 12 taps.
