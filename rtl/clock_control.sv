@@ -241,9 +241,20 @@ module clock_control #(
     own_clear  <= clear_next;
     quiet      <= quiet_next;
     stopped    <= stopped_next;
-    in_reset   <= in_reset_next;
-    hold_rst_n <= hold_next;
     ack        <= quiet_seen;
+  end
+
+  // These two only reach the domain reset input and pclk, so they may follow
+  // the pin at once. A pin pulse too short for the synchronizer then still
+  // keeps the domain in reset until the restart stretch ends.
+  always_ff @(posedge clk or negedge pin_rst_n) begin
+    if (!pin_rst_n) begin
+      in_reset   <= 1'b1;
+      hold_rst_n <= 1'b0;
+    end else begin
+      in_reset   <= in_reset_next;
+      hold_rst_n <= hold_next;
+    end
   end
 
   // Quiet also freezes the domain's own sides. Sides toward a peer that is

@@ -73,9 +73,11 @@ module tb;
   int          errors;
   string       scenario = "power-on";
   bit          armed = 1'b0;
+  bit          short_pulses = 1'b0;
   int          accepted_words;
   int          stop_events [3];
   int          max_stop_cycles [3];
+  int          max_accept_cycles [3];
 
   // ==========================================================================
   // Clocks
@@ -318,7 +320,7 @@ module tb;
     if (sym_valid && sym_ready && armed) begin
       accepted_words++;
       if (link_expected.size() == 0 || {sym_first, sym_data} !== link_expected[0]) begin
-        $error("link word %h was not the next popped word", {sym_first, sym_data});
+        $error("link word %h was not the next popped word %h (%s)", {sym_first, sym_data}, link_expected.size() ? link_expected[0] : 33'h0, scenario);
         errors++;
       end else begin
         void'(link_expected.pop_front());
@@ -328,13 +330,14 @@ module tb;
         errors++;
       end
       last_accepted = {sym_first, sym_data};
-    end else if (sym_valid && !dec_pin_rst_n) begin
-      link_expected.delete();
+    end else if (!dec_pin_rst_n && u_decoder_link.loaded && sym_ready && link_expected.size() != 0) begin
+      // A word is given up, never offered, when the decoder is ready in a pin reset
+      void'(link_expected.pop_front());
     end
     if (!dec_pin_released) begin
       link_expected.delete();
     end
-    if (u_symbol_fifo.pop) begin
+    if (u_symbol_fifo.pop && dec_pin_released) begin
       link_expected.push_back(u_symbol_fifo.rdata);
     end
     link_held      = sym_valid && !sym_ready;
@@ -392,6 +395,10 @@ module tb;
       if (!peers_running(domain) || domain_quiet(domain)) return;
       sample_seen |= u_sample_fifo.push;
       symbol_seen |= u_symbol_fifo.push;
+      if (sample_seen && symbol_seen) begin
+        if (cycle + 1 > max_accept_cycles[domain]) max_accept_cycles[domain] = cycle + 1;
+        break;
+      end
     end
     if (!sample_seen || !symbol_seen) begin
       $error("domain %0d: a FIFO accepted nothing within %0d cycles of release (%s)", domain, ACCEPT_LIMIT, scenario);
@@ -403,23 +410,24 @@ module tb;
   always @(posedge u_dsp_control.rst_n_out) if (armed && !test_mode) watch_accept(1);
   always @(posedge u_dec_control.rst_n_out) if (armed && !test_mode) watch_accept(2);
 
-  // The gate closes only after the domain's own FIFO sides are cleared
+  // The gate closes only after the domain's own FIFO sides are cleared. A pin
+  // pulse too short for the pin sequence leaves that to the restart.
   always @(posedge adc_stopped) begin
-    if (armed && u_sample_fifo.wptr_bin !== 0) begin
+    if (armed && !short_pulses && u_sample_fifo.wptr_bin !== 0) begin
       $error("adc stopped with its write pointer at %0d", u_sample_fifo.wptr_bin);
       errors++;
     end
   end
 
   always @(posedge dsp_stopped) begin
-    if (armed && (u_sample_fifo.rptr_bin !== 0 || u_symbol_fifo.wptr_bin !== 0)) begin
+    if (armed && !short_pulses && (u_sample_fifo.rptr_bin !== 0 || u_symbol_fifo.wptr_bin !== 0)) begin
       $error("dsp stopped with a FIFO pointer not cleared");
       errors++;
     end
   end
 
   always @(posedge dec_stopped) begin
-    if (armed && u_symbol_fifo.rptr_bin !== 0) begin
+    if (armed && !short_pulses && u_symbol_fifo.rptr_bin !== 0) begin
       $error("dec stopped with its read pointer at %0d", u_symbol_fifo.rptr_bin);
       errors++;
     end
@@ -625,6 +633,7 @@ module tb;
     last_accepted   = '1;
     link_held       = 1'b0;
     max_stop_cycles = '{0, 0, 0};
+    max_accept_cycles = '{0, 0, 0};
     stop_events     = '{0, 0, 0};
     source_on       = 3'b111;
     adc_rst_n       = 1'b0;
@@ -655,7 +664,7 @@ module tb;
     scenario = "stop and restart";
     for (int round = 0; round < 6; round++) begin
       for (domain = 0; domain < 3; domain++) begin
-        stop_and_restart(domain, round % 2, round % 3 == 2);
+        stop_and_restart(domain, round % 3 != 0, round % 3 == 2);
         settle(100, 400);
       end
     end
@@ -780,6 +789,17 @@ module tb;
       settle(500, 800);
     end
 
+    // Pin pulses shorter than the minimum, down to a fraction of a cycle
+    scenario = "short pin pulses";
+    short_pulses = 1'b1;
+    for (int round = 0; round < 6; round++) begin
+      for (domain = 0; domain < 3; domain++) begin
+        pulse_pin(domain, $urandom_range(2, int'(reset_length(domain)) - 10));
+        settle(400, 700);
+      end
+    end
+    short_pulses = 1'b0;
+
     // A reset of one domain while another is stopping
     scenario = "reset while stopping";
     set_request(1, 1'b1);
@@ -822,6 +842,8 @@ module tb;
     $display("FIGURE stop_events adc %0d dsp %0d dec %0d", stop_events[0], stop_events[1], stop_events[2]);
     $display("FIGURE request_to_stopped_cycles adc %0d dsp %0d dec %0d",
              max_stop_cycles[0], max_stop_cycles[1], max_stop_cycles[2]);
+    $display("FIGURE release_to_accept_cycles adc %0d dsp %0d dec %0d",
+             max_accept_cycles[0], max_accept_cycles[1], max_accept_cycles[2]);
     if (errors == 0) begin
       $display("BENCH PASS clock_control");
     end else begin
