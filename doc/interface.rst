@@ -289,8 +289,8 @@ A reload is also requested without a write in three cases:
 
 - at the release of ``presetn``, so that the dsp domain takes the reset values,
 - when the dsp domain enters reset (by its pin or by a stop), so that the request is waiting
-  when the domain leaves reset and the domain loads the registers within 4 dsp_clk cycles of
-  its release,
+  when the domain leaves reset. A domain that was in reset for at least 100 ns (5 pclk cycles)
+  loads the registers within 4 dsp_clk cycles of its release,
 - when the dsp domain leaves reset, so that writes made while it was in reset follow.
 
 The reset value of ``CFG_RELOAD[0]`` is therefore 1, and it clears once the first reload has

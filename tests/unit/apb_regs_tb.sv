@@ -770,6 +770,21 @@ module tb;
     wait_clear(CFG_RELOAD, 90, taken);
     expect_dsp(first_config, "after dsp reset, reload settled");
 
+    // The shortest dsp reset (one cycle on the pin) with no write during it
+    // leaves reset with the registers loaded within 4 dsp_clk cycles
+    @(negedge dsp_clk);
+    dsp_rst_n = 1'b0;
+    @(posedge dsp_clk);
+    #1;
+    dsp_rst_n = 1'b1;
+    wait (dsp_domain_rst_n == 1'b1);
+    released = $time;
+    repeat (4) @(posedge dsp_clk);
+    #1;
+    $display("FIGURE dsp_short_reset_exit_to_config_ns %0d", $time - released);
+    expect_dsp(first_config, "4 dsp cycles after a short dsp reset");
+    wait_clear(CFG_RELOAD, 90, taken);
+
     // presetn alone: registers and dsp shadows return to their defaults
     @(negedge pclk);
     presetn = 1'b0;
