@@ -98,7 +98,9 @@ module tb;
     end
   end
 
-  // Reader held by a write into its macro, and ring distance
+  // Reader held by a write into its macro, and ring distance. A netlist has
+  // no such nets, so NETLIST leaves both counts at their start values.
+`ifndef NETLIST
   always @(posedge clk) begin
     if (rst_n && dut.u_reader.active && !dut.read_issue) begin
       holds++;
@@ -113,6 +115,7 @@ module tb;
       end
     end
   end
+`endif
 
   task automatic drive(input int symbol);
     {in_freq_valid, in_freq, in_hdr_end, in_index, in_rot, in_kind, in_data} = stimulus[symbol];

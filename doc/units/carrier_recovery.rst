@@ -1,0 +1,461 @@
+.. ----------------------------------------------------------------------------
+.. carrier_recovery.rst  Carrier recovery unit specification
+.. ----------------------------------------------------------------------------
+
+=====================================
+Heze-DEMOD carrier recovery (unit)
+=====================================
+
+1 Design
+========
+
+``carrier_recovery`` removes the carrier from the tagged symbol stream of the PL symbol
+tagger. A frequency loop drives an NCO that derotates every symbol on the way into a ring
+of six ``sram_512x32`` macros, which holds the stream in order, header and pilots included.
+Each header and each 36-symbol pilot block gives a reference phase. Once the phase of a
+segment's trailing reference is known, the reader takes the segment out of the ring at one
+word per clock, derotates it by the phase interpolated between its two references, and
+regenerates the tags. The output starts with the first header detected after reset. Every
+earlier symbol is dropped.
+
+All estimation advances on accepted input symbols only, so the output sequence, the status
+and the moment (in input symbols) at which a segment is released are functions of the
+input sequence and the configuration, whatever the cycle cadence. The reader alone works
+in cycles.
+
+The unit contains the parts listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Part
+     - Function
+   * - ``cr_write``
+     - Input registers, NCO, write derotation of both T/2 samples, ring write
+   * - ``plheader_pattern``
+     - Header sign bits of the programmed MODCOD and frame type (shared with the frame
+       synchronizer)
+   * - ``cr_estimator``
+     - Half-block sums of every reference, segment bookkeeping, sequencer with
+       ``cr_cordic`` and ``cr_divider``, frequency loop, Gold capture
+   * - ``cr_record_fifo``
+     - Four segment records waiting for the reader
+   * - ``u_ring0`` .. ``u_ring5``
+     - Segment ring, 3,072 words, with one capture flop per macro output
+   * - ``cr_reader``
+     - Segment reads, phase interpolation, tag regeneration, read derotation
+   * - ``cr_sine``, ``cr_rotator``
+     - Quarter-wave cosine table and complex derotator, used on both sides
+
+2 Ports
+=======
+
+The ports are listed in the table below. All are on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 6 10 58
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1 each
+     - Gated dsp_clk and dsp domain reset
+   * - ``in_valid``, ``in_data``
+     - in
+     - 1, 40
+     - Symbol ``{q_on, i_on, q_mid, i_mid}``, 10-bit two's complement each
+   * - ``in_kind``, ``in_rot``, ``in_index``
+     - in
+     - 2, 2, 16
+     - Tags of the symbol tagger (0 header, 1 data, 2 pilot, 3 unknown), rotation R,
+       symbol index in the frame
+   * - ``in_hdr_end``
+     - in
+     - 1
+     - Last header symbol of a detected frame
+   * - ``in_freq``, ``in_freq_valid``
+     - in
+     - 16, 1
+     - Coarse frequency of the frame synchronizer, cycles per symbol times 2^16, signed
+   * - ``cfg_modcod``, ``cfg_short``
+     - in
+     - 5, 1
+     - Programmed MODCOD and frame type, for the header pattern
+   * - ``cfg_kf``, ``cfg_kp``
+     - in
+     - 4, 4
+     - Coarse gain limit and fine gain, right shifts (section 6)
+   * - ``test_mode``
+     - in
+     - 1
+     - Deselects the ring macros in scan shift
+   * - ``out_valid``, ``out_data``
+     - out
+     - 1, 32
+     - Derotated symbol ``{q_on, i_on, q_mid, i_mid}``, 8-bit each
+   * - ``out_kind``, ``out_rot``, ``out_first``
+     - out
+     - 2, 2, 1
+     - Kind (0, 1 or 2), rotation R (0 on the header), first data symbol of a frame
+   * - ``status_freq_lock``
+     - out
+     - 1
+     - The frequency loop is in fine mode and segments are interpolated
+   * - ``status_freq``
+     - out
+     - 16
+     - Frequency estimate, cycles per symbol times 2^16, signed (``in_freq`` units)
+
+The tags of an output symbol are valid only with ``out_valid``. A kind 0 input whose
+``in_index`` is 90 or more is treated as kind 3.
+
+3 Formats and scaling
+=====================
+
+Phases are unsigned fractions of a cycle. The NCO, the reader accumulator and the segment
+records use 24 bits (2^-24 cycle), the reference phases 16 bits. Frequencies and slopes
+are signed, in 2^-24 cycle per symbol. The cosine table has 512 phases (0.70 degree) and
+amplitude 255, and a 24-bit phase ``p`` selects entry ``(p + 2^14) >> 15`` modulo 512.
+
+The derotation of a sample ``(i, q)`` by phase ``p`` is ``i' = i cos + q sin`` and
+``q' = q cos - i sin``. The rounding and widths of the two sides are given in the table
+below. Rounding adds half an LSB of the result and shifts right, and saturation limits the
+result to -128 .. 127.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 14 34
+
+   * - Side
+     - Input
+     - Shift
+     - Output
+     - Gain
+   * - Write
+     - 10 bit
+     - 10
+     - 8 bit
+     - 255/1024 (a 160 LSB input radius gives 39.8)
+   * - Read
+     - 8 bit
+     - 8
+     - 8 bit
+     - 255/256
+
+The ring word and the output word are ``{q_on, i_on, q_mid, i_mid}``. On the write side the
+mid sample is derotated at ``p - f/2`` (``f`` the NCO frequency), half a symbol earlier than
+the on-time sample at ``p``. On the read side both samples take the same phase, because the
+residual slope is below 2^-16 cycle over half a symbol.
+
+4 Write side
+============
+
+The input registers take every cycle, and each accepted symbol then moves four stages:
+NCO phase, table, products and rounding. The stages advance only when a new symbol is
+accepted, so up to four symbols stay in the pipeline while the input pauses. The NCO phase
+for a symbol is the accumulator before that symbol, and the accumulator then adds the
+frequency.
+
+The rounded symbol is written to the ring in the cycle after it reaches the last stage, at
+the address that counts the symbols modulo 3,072 from reset. The estimator takes each
+symbol at the next accepted input, four input symbols after its own.
+
+5 Reference phases
+==================
+
+The known symbol of each reference is removed by a quarter turn of the on-time sample. A
+pilot is multiplied by ``j^-R`` with its own ``in_rot``. Header symbol ``k`` with sign bit
+``b`` is multiplied by ``j^-(2b + (k mod 2))``. Both then sit near ``(1 + j)`` times the
+carrier phase. The first and second halves of a block (18 and 18 pilot symbols, 45 and 45
+header symbols) are summed into two 15-bit complex sums.
+
+After the last symbol of a block the CORDIC gives the angles ``a1`` and ``a2`` of the two
+sums (14 iterations each, 16-bit angles). The block's phase is
+``a1 + theta/2 - 1/8 cycle``, where ``theta = a2 - a1`` is the phase advance across half a
+block, and ``theta`` is also the coarse frequency error of the block. A header counts only
+if its 90 symbols arrived as kind 0 in order. The header of the first frame after reset
+arrives as kind 3, so it has no phase.
+
+6 Frequency loop
+================
+
+The loop has three modes. It starts idle with frequency 0, and the first ``in_freq_valid``
+loads ``in_freq`` (times 2^8) and enters coarse mode. Later coarse values are not used, since
+the pilot estimates are more accurate.
+
+In coarse mode every pilot block adds ``(14 theta) >> g`` to the frequency. The factor 14
+approximates 256/18 (lag of 18 symbols, 1.6% low). The gear ``g`` starts at 0 and rises by
+one each time the count of coarse updates reaches a power of two, up to ``cfg_kf``, so early
+blocks are averaged about as a running mean. Once ``g`` is 3 or more, a header adds
+``(5.6875 theta) >> (g - 2)`` (256/45 for its 45-symbol lag), a larger share because its
+estimate is four times less noisy. The loop enters fine mode after ``2^(cfg_kf + 1)`` pilot
+updates.
+
+In fine mode each pair of consecutive references with known phases adds ``s >> cfg_kp``,
+where ``s`` is the segment slope of section 7. The slope is unambiguous while the residual
+stays within Rs/2,952 (27.1 kHz at 80 Msym/s), which the coarse mode must reach first. Fine
+mode is left only by reset.
+
+The acquisition time is ``2^(cfg_kf + 1)`` pilot blocks from the first header, plus the
+65-symbol processing of the last one. For the register default ``cfg_kf = 6`` that is 128
+pilot blocks: 5.8 normal QPSK frames (2.4 ms at 80 Msym/s), 16 normal 32APSK frames or
+25.6 short QPSK frames. ``cfg_kf`` must be chosen for the lowest Es/N0 in use, because the
+coarse residual at the switch falls as the square root of the number of blocks.
+
+The model runs below start from a 500 kHz offset with Wiener phase noise of 0.002 rad per
+symbol on normal frames. They are made by ``tests/cases/cr_acquisition.py``, and the table
+gives the results (``cfg_kp = 4``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 14 14 14 14 14
+
+   * - Stream
+     - kf
+     - Lock (symbols)
+     - Lock (ms)
+     - Final error (kHz)
+     - Phase rms (deg)
+     - AWGN alone (deg)
+   * - QPSK 1/2, 1 dB
+     - 8
+     - 776,672
+     - 9.71
+     - 0.02
+     - 45.2
+     - 36.1
+   * - QPSK 1/2, 4 dB
+     - 6
+     - 195,308
+     - 2.44
+     - 0.08
+     - 30.4
+     - 25.6
+   * - 8PSK 3/4, 9 dB
+     - 5
+     - 102,914
+     - 1.29
+     - 0.45
+     - 15.1
+     - 14.4
+   * - 32APSK 9/10, 16 dB
+     - 4
+     - 54,206
+     - 0.68
+     - -0.33
+     - 11.2
+     - 6.4
+
+The phase rms is that of the output on-time samples against the sent symbols, from 3,000
+symbols after lock. The last column is the phase spread of a unit-power point in the same
+noise, so the inner APSK rings raise the measured figure above it.
+
+.. figure:: carrier_recovery_acquisition.png
+
+   Frequency error of the loop after each reference block. Dotted lines mark the switch to
+   fine mode, and the grey band is the interpolation window.
+
+.. figure:: carrier_recovery_phase.png
+
+   Phase error of the output per 1,476 symbols. Before lock each segment takes its leading
+   reference's phase alone.
+
+7 Segment records
+=================
+
+A segment runs from the first symbol of one reference block (``a``) to the first symbol of
+the next (``b``). Its record is pushed when the phase of ``b`` is known, with the fields
+listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Field
+     - Bits
+     - Meaning
+   * - start
+     - 12
+     - Ring address of the first symbol of ``a``
+   * - length
+     - 11
+     - Symbols from ``a`` to ``b`` (126 to 1,600 accepted, otherwise no record)
+   * - header
+     - 1
+     - ``a`` is a header (90-symbol block), else a pilot block (36)
+   * - phase
+     - 24
+     - Phase of the segment's first symbol
+   * - slope
+     - 18
+     - Phase step per symbol, signed
+
+The slope is ``s = round(256 d / D)``, where ``d`` is the phase of ``b`` minus that of ``a``
+as a signed 16-bit value and ``D`` is the distance between the block centres: the length,
+less 27 from a header to a pilot block and plus 27 from a pilot block to a header. The
+division is a 24-step restoring divider with ``D/2`` added for rounding, and ``s``
+saturates to 18 bits.
+
+In fine mode, with both phases known, the record phase is the phase of ``a`` extrapolated
+back from its centre, ``256 pa - (c s) >> 1``, with ``c`` 89 for a header and 35 for a
+pilot block, and the record slope is ``s``. Otherwise the slope is 0 and the phase is that
+of ``a``, or that of ``b`` where ``a`` has none (the first frame's header). The sequencer
+steps are given in the table below, one step per accepted input symbol.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Steps
+     - Work
+   * - 1 to 15
+     - CORDIC of the first half sum
+   * - 16 to 30
+     - CORDIC of the second half sum
+   * - 31 to 33
+     - ``theta``, block phase, ``d`` and ``D``
+   * - 34 to 58
+     - Division
+   * - 59 to 61
+     - Slope, record phase and loop increments, record push and frequency update
+
+Step 1 follows the input symbol that delivers the block's last symbol to the estimator,
+so a record is pushed when the 65th input symbol after the block's last symbol is
+accepted. The next block starts at least 91 symbols after a block ends, so the sequencer
+is always idle by then.
+
+8 Segment ring
+==============
+
+Ring address ``A`` (0 to 3,071) is word ``A[8:0]`` of macro ``A[11:9]``, so each macro holds
+512 consecutive symbols. The writer has priority on port 0. The reader is held in any cycle
+in which the writer writes its macro, and otherwise reads one word per clock. Each macro's
+read data is taken into its own flop at the rising edge after the falling edge that brings
+it, with no logic in between, and the word is selected from those flops one cycle later.
+
+The reader takes the next record in the cycle that issues the last read of the current
+segment, so consecutive segments are read back to back. A segment is released when the
+writer has written 62 words past ``b``'s last symbol (the 65 input symbols of section 7,
+less the write pipeline), so a reader that has caught up is at least 98 words behind the
+writer. At one symbol per clock the distance is fixed by the header segment,
+1,530 + 36 + 62 = 1,628 words, and every later record arrives before it is needed. This is
+the largest distance, and it leaves 1,444 words of the ring unused.
+
+At a rate ``r`` below one symbol per clock the reader catches up with the released data at
+the end of each segment, where the distance falls to about ``B + 62 + r L`` (``B`` the next
+block, ``L`` the segment length). At 80 Msym/s on a 100 MHz clock that is between 1,280
+and 1,330 words after a full segment, and down to 470 words after the short last segment of
+a frame (4 slots, in 16APSK normal and 32APSK short frames). Where the two meet in one
+macro the reader waits for the cycles without a write, and it still reads faster than the
+writer writes, so no word is lost and the distance grows again.
+
+The record FIFO holds four records. Records are at least 126 input symbols apart and the
+reader keeps up with the writer, so no more than two wait in service. A push into a full
+FIFO is dropped.
+
+9 Output tags
+=============
+
+The reader gives the first 90 symbols of a header segment kind 0 with rotation 0 and marks
+symbol 90 as ``out_first``. The first 36 symbols of a pilot segment are kind 2, and the rest
+of every segment is kind 1. The output stays scrambled.
+
+The rotation of the data and pilot symbols is regenerated from the tagger's own sequence.
+Both bits of R follow the recursion ``z(i+36) = z(i) + z(i+5) + z(i+10) + z(i+12) + z(i+14)
++ z(i+17) + z(i+23) + z(i+28)`` modulo 2, the product of the two Gold polynomials, whatever
+the code index. The estimator captures the first 36 rotations after each header, and the
+reader loads them with each header record and runs two 36-bit registers one step per data
+or pilot symbol.
+
+10 Limits
+=========
+
+The output of the first frame's header is derotated with the frequency in use before
+``in_freq`` arrived, so it carries the full offset. A header end that the tagger did not
+predict (a re-acquisition) drops the open segment and any block in work, and a new segment
+starts at the address 89 symbols before it, without a phase. Records already queued are
+read as they are. A block cut short by the tags leaves its segment without a record, and the
+stream recovers at the next header end. The reader reads only released segments, which
+stay in the ring as long as the distance of section 8 holds.
+
+11 Verification
+===============
+
+``tests/unit/carrier_recovery_tb.sv`` compares every output word and tag with the model
+``model/carrier_recovery.py``, counts the outputs, and checks the final ``status_freq`` and
+``status_freq_lock``. The vectors in ``tests/cases/unit/carrier_recovery/`` are written by
+``tests/cases/gen_unit_carrier_recovery.py`` from frames of ``model/dvbs2.py``, through a
+raised-cosine channel with a carrier offset, Wiener phase noise and AWGN, quantized to
+10 bits at radius 160. The stream starts inside a frame, and tags and ``in_freq`` follow
+the symbol tagger and the frame synchronizer. The cases are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 12 12 10 22
+
+   * - Case
+     - Stream
+     - Offset
+     - Es/N0
+     - kf, kp
+     - Inputs, outputs
+   * - ``short_qpsk``
+     - QPSK 1/2 short, 6 frames
+     - +400 kHz
+     - 8 dB
+     - 3, 2
+     - 50,920, 49,284
+   * - ``normal_32apsk``
+     - 32APSK 9/10 normal, 3 frames
+     - -300 kHz
+     - 16 dB
+     - 3, 3
+     - 40,714, 38,538
+   * - ``short_8psk``
+     - 8PSK 2/3 short, 3 frames
+     - +250 kHz
+     - 11 dB
+     - 2, 2
+     - 17,494, 15,678
+
+Each case locks within its stream. The testbench takes ``+case=``, ``+gap=`` (percent of
+idle input cycles, 30 by default), ``+rate=`` (one symbol every N cycles), ``+hold_at=``
+and ``+hold_length=`` (input held idle from that symbol, 1,300 cycles by default) and
+``+min_holds=`` (reader cycles held by a write that the run must reach). The runs are given
+in the table below, and each passes in Verilator and in the project's simulator in well
+under a second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 48 52
+
+   * - Plusargs
+     - Purpose
+   * - ``+case=short_qpsk``
+     - Random gaps
+   * - ``+case=normal_32apsk``
+     - Random gaps, normal frames
+   * - ``+case=short_qpsk +gap=0``
+     - One symbol per clock
+   * - ``+case=short_qpsk +gap=10 +hold_at=20000``
+     - Input held 1,300 cycles inside a segment
+   * - ``+case=short_8psk +rate=6 +hold_at=9000 +min_holds=1``
+     - Writer priority: the reader waits on the writer's macro (183 cycles)
+   * - ``+case=short_8psk +rate=10``
+     - Low symbol rate
+
+The synthesized netlist, simulated from an unknown start with the PDK's cell models and
+``+define+NETLIST`` (which drops the two internal probes, so ``+min_holds`` is not used),
+passes the first, third and fifth runs bit for bit.
+
+12 Synthesis
+============
+
+Unit synthesis at the slow corner (ss, 1.60 V, 100 C) with a 9.0 ns clock and 2 ns port
+delays gave 12,970 cells, 1,984 of them registers, and met the clock with 0.12 ns to spare
+by the synthesis estimate. The SRAM timing rests on a typical-only view and is an estimate.
