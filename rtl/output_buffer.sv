@@ -37,8 +37,7 @@ module output_buffer (
   // --------------------------------------------------------------------------
   // Pointers and admission
   // --------------------------------------------------------------------------
-  // alloc_ptr: next word accepted, write_ptr: next word written to a macro,
-  // read_ptr: next word read; all count words modulo twice the depth
+  // Word pointers modulo twice the depth
   logic [11:0] alloc_ptr;
   logic [11:0] write_ptr;
   logic [11:0] read_ptr;
@@ -54,7 +53,7 @@ module output_buffer (
   logic        read_first;
   logic        write_go;
 
-  // Words accepted and not yet read, at most 2048, so bit 11 is full
+  // At most 2048 words are accepted and not yet read, so bit 11 means full
   assign buffer_full = used_count[11];
 
   always_comb begin
@@ -111,8 +110,8 @@ module output_buffer (
   // --------------------------------------------------------------------------
   // Holding register
   // --------------------------------------------------------------------------
-  // Two words, slot chosen by address bit 0; a word waits here for at most
-  // one cycle while a read holds its macro
+  // A word waits here at most one cycle while a read holds its macro, so two
+  // slots chosen by address bit 0 are enough
   logic [31:0] hold_data [2];
 
   always_ff @(posedge clk) begin
