@@ -231,8 +231,8 @@ module apb_regs (
   // --------------------------------------------------------------------------
   // Configuration reload
   // --------------------------------------------------------------------------
-  // Four-phase handshake: the pclk copy below is loaded as the request
-  // rises and held until the acknowledge has risen and fallen again
+  // The pclk copy below is loaded as the request rises and held until the
+  // acknowledge has risen and fallen again
   logic reload_wanted;
   logic reload_start;
   logic reload_busy;
@@ -245,9 +245,9 @@ module apb_regs (
   assign reload_busy    = reload_req || reload_ack_sync;
   assign reload_start   = reload_wanted && !reload_busy;
 
-  // A reload is wanted out of reset, on every write of 1, and on each edge of
-  // the dsp reset; the entry edge has the request waiting as the domain
-  // leaves reset, the exit edge brings in writes made meanwhile
+  // A reload is also wanted out of reset and on both edges of the dsp reset.
+  // The entry edge has the request waiting as the domain leaves reset, and
+  // the exit edge brings in the writes made meanwhile.
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
       reload_wanted     <= 1'b1;
@@ -336,7 +336,7 @@ module apb_regs (
   end
 
   // The dsp side holds its copy from its acknowledge until the next request,
-  // so it is stable here when the synchronized acknowledge is seen
+  // so the copy is stable once the synchronized acknowledge is seen
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
       status_bits    <= 3'd0;

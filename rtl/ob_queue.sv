@@ -19,8 +19,8 @@ module ob_queue (
 
   assign pop = out_valid && out_ready;
 
-  // Synchronous reset because these flops drive the symbol FIFO push; an
-  // asynchronous assertion mid-cycle would upset its pointer flops.
+  // Synchronous reset, because these flops drive the symbol FIFO push and an
+  // asynchronous assertion mid-cycle would upset its pointer flops
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= 2'd0;

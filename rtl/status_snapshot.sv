@@ -48,8 +48,8 @@ module status_snapshot (
   // --------------------------------------------------------------------------
   // Captured status
   // --------------------------------------------------------------------------
-  // No reset on purpose: the pclk side copies these only on an acknowledge,
-  // and a dsp reset during the handshake must not clear a finished capture
+  // No reset, so that a dsp reset during the handshake cannot clear a
+  // finished capture. The pclk side copies these only on an acknowledge.
   always_ff @(posedge clk) begin
     if (capture) begin
       snap_frame_lock <= live_frame_lock;
