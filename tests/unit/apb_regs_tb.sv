@@ -598,6 +598,10 @@ module tb;
     if (stop_req !== 3'd0 || stop_ack !== 3'd0) begin
       fail("stop pins not idle after reset");
     end
+    if ($isunknown({prdata, pready, pslverr, cfg_now, reload_req, snap_req, stop_req, stop_ack,
+                    reload_ack, snap_ack, dsp_config()})) begin
+      fail("unknown control or data output after reset");
+    end
 
     // Read and write, field masks
     foreach (regs[k]) begin
