@@ -422,8 +422,16 @@ the symbol tagger and the frame synchronizer. The cases are listed in the table 
      - 11 dB
      - 2, 2
      - 17,494, 15,678
+   * - ``reacquire``
+     - QPSK 1/2 short, 6 frames, 1,000 symbols removed at symbol 30,000
+     - -350 kHz
+     - 10 dB
+     - 2, 2
+     - 49,920, 46,872
 
-Each case locks within its stream. The testbench takes ``+case=``, ``+gap=`` (percent of
+Each case locks within its stream. In ``reacquire`` the tagger keeps counting across the
+removed symbols, so its header and pilots are misplaced until the next header end restarts
+it, which exercises section 10. The testbench takes ``+case=``, ``+gap=`` (percent of
 idle input cycles, 30 by default), ``+rate=`` (one symbol every N cycles), ``+hold_at=``
 and ``+hold_length=`` (input held idle from that symbol, 1,300 cycles by default) and
 ``+min_holds=`` (reader cycles held by a write that the run must reach). The runs are given
@@ -448,6 +456,8 @@ under a second.
      - Writer priority: the reader waits on the writer's macro (183 cycles)
    * - ``+case=short_8psk +rate=10``
      - Low symbol rate
+   * - ``+case=reacquire``
+     - Header end at an unpredicted place
 
 The synthesized netlist, simulated from an unknown start with the PDK's cell models and
 ``+define+NETLIST`` (which drops the two internal probes, so ``+min_holds`` is not used),

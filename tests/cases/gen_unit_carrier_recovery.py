@@ -80,49 +80,54 @@ def pack10(on, mid):
 
 
 def build_stream(modcod, short, frames, offset_hz, esn0_db, phase_noise, freq_error_hz,
-                 seed, lead=700, code=0):
+                 seed, lead=700, code=0, cut=None):
     """Input tuples for the model, the clean symbols and the carrier phase.
 
-    The stream starts inside a frame. Ahead of the first header end every
-    symbol is tagged unknown; the tagger then counts frames.
+    The stream starts inside a frame. The tagger marks every symbol unknown
+    until the first header end, then counts frames from each header end it
+    sees, predicting headers in between. cut = (symbol, count) removes symbols
+    from the received stream, so the count runs wrong until the next header.
     """
     rng_data = random.Random(seed)
     rng = np.random.default_rng(seed)
+    layout = dvbs2.frame_layout(modcod, short)
+    gold = dvbs2.gold_sequence(code, len(layout) - dvbs2.HEADER_LENGTH)
     clean = []
-    kinds = []
-    rots = []
     indices = []
     for frame_number in range(frames + 1):
         frame = dvbs2.build_frame(modcod, short, code, rng_data)
+        first_index = 0
         if frame_number == 0:
             frame = frame[-lead:]
-            first_index = len(dvbs2.frame_layout(modcod, short)) - lead
-        else:
-            first_index = 0
-        for k, (symbol, kind, rot, _) in enumerate(frame):
+            first_index = len(layout) - lead
+        for k, (symbol, _, _, _) in enumerate(frame):
             clean.append(symbol)
-            kinds.append(kind)
-            rots.append(rot)
             indices.append(first_index + k)
+    if cut is not None:
+        del clean[cut[0]:cut[0] + cut[1]]
+        del indices[cut[0]:cut[0] + cut[1]]
     on, mid, phase = channel(clean, offset_hz, esn0_db, phase_noise, rng)
 
     cycles = offset_hz / SYMBOL_RATE
     tuples = []
-    locked = False
+    position = None
     for n in range(len(clean)):
         hdr_end = n >= lead and indices[n] == 89
-        if not locked:
+        if position is None:
             kind, rot, index = dvbs2.KIND_UNKNOWN, 0, 0
         else:
-            kind, rot, index = kinds[n], rots[n], indices[n]
+            kind = layout[position]
+            rot = gold[position - dvbs2.HEADER_LENGTH] if kind != dvbs2.KIND_HEADER else 0
+            index = position
+            position = (position + 1) % len(layout)
         freq_value = 0
         if hdr_end:
             estimate = cycles + rng.standard_normal() * freq_error_hz / SYMBOL_RATE
             freq_value = int(np.clip(np.round(estimate * 65536), -32768, 32767)) & 0xFFFF
-            locked = True
+            position = dvbs2.HEADER_LENGTH
         data = pack10(on[n], mid[n])
         tuples.append((data, kind, rot, index & 0xFFFF, int(hdr_end), freq_value, int(hdr_end)))
-    return tuples, clean, kinds, phase
+    return tuples, clean, None, phase
 
 
 # ----------------------------------------------------------------------------
@@ -134,12 +139,19 @@ CASES = {
     "short_qpsk":    (4, True, 6, 400e3, 8.0, 0.002, 20e3, 3, 2, 11),
     "normal_32apsk": (28, False, 3, -300e3, 16.0, 0.001, 30e3, 3, 3, 12),
     "short_8psk":    (13, True, 3, 250e3, 11.0, 0.002, 20e3, 2, 2, 23),
+    "reacquire":     (4, True, 6, -350e3, 10.0, 0.002, 20e3, 2, 2, 14),
+}
+
+# symbols removed from a case's received stream, (first, count)
+CUTS = {
+    "reacquire": (30000, 1000),
 }
 
 
 def write_case(name):
     modcod, short, frames, offset, esn0, noise, error, kf, kp, seed = CASES[name]
-    tuples, _, _, _ = build_stream(modcod, short, frames, offset, esn0, noise, error, seed)
+    tuples, _, _, _ = build_stream(modcod, short, frames, offset, esn0, noise, error, seed,
+                                   cut=CUTS.get(name))
     model, out = carrier_recovery.run(tuples, modcod, short, kf, kp)
     freq, lock = model.status()
     os.makedirs(OUTPUT_DIR, exist_ok=True)
