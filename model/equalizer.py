@@ -27,7 +27,7 @@ ROTATOR_UNIT = 256
 PHASE_BITS = 20
 PHASE_MARGIN = 16           # known symbols this close to the switch are not measured
 
-LMS_LATENCY = 10            # error of symbol m first used for symbol m+10
+LMS_LATENCY = 10            # error of FIR step m first in the taps of step m+10
 OUTPUT_LATENCY = 5          # FIR step to output register, in symbols
 
 MAG2_NEVER = (1 << 21) - 1
@@ -179,18 +179,16 @@ def slice_point(y, table):
     return unfold(point, quadrant, mirror), mag2
 
 
-def rotate(value, rot, bits=None):
+def rotate(value, rot):
     """Multiply by j^rot."""
     i, q = value
     rot &= 3
     if rot == 1:
-        i, q = -q, i
-    elif rot == 2:
-        i, q = -i, -q
-    elif rot == 3:
-        i, q = q, -i
-    if bits is not None:
-        return (wrap(i, bits), wrap(q, bits))
+        return (-q, i)
+    if rot == 2:
+        return (-i, -q)
+    if rot == 3:
+        return (q, -i)
     return (i, q)
 
 
@@ -228,7 +226,6 @@ class Equalizer:
         self.pending = []
         delay = self.centre // 2
         self.tags = [dict(cls=CLASS_NONE, kind=3, rot=0, first=0, ref=(0, 0), dd=False, measure=False)] * delay
-        self.steps = 0
 
     # input tagging
     def _tag(self, kind, rot, first):
@@ -266,7 +263,6 @@ class Equalizer:
     def _error(self, y, z, tag):
         cls = tag["cls"]
         ui, uq = self.rotator if tag["dd"] else (ROTATOR_UNIT, 0)
-        mu = self.mu_lms
         if cls == CLASS_KNOWN:
             target = tag["ref"]
         else:
@@ -279,7 +275,7 @@ class Equalizer:
         ti, tq = target
         back = ((ti * ui + tq * uq) >> ACC_SHIFT, (tq * ui - ti * uq) >> ACC_SHIFT)
         error = (back[0] - y[0], back[1] - y[1])
-        return tuple(saturate(e, ERROR_LIMIT) for e in error), mu
+        return tuple(saturate(e, ERROR_LIMIT) for e in error), self.mu_lms
 
     def _rotate_output(self, y, tag):
         if not tag["dd"]:
@@ -322,7 +318,7 @@ class Equalizer:
         self.coef = coef
 
     def step(self, word, kind, rot, first):
-        """Accept one symbol. Returns the FIR step's (y, tag) and its error."""
+        """Accept one symbol. Returns z, the tag and the error of this FIR step."""
         self.tags.append(self._tag(kind, rot, first))
         tag = self.tags.pop(0)
         samples = [(to_signed(word, 8), to_signed(word >> 8, 8)),
@@ -338,7 +334,6 @@ class Equalizer:
         self.pending.append((tag, error, mu, list(self.line)))
         if len(self.pending) == LMS_LATENCY:
             self._update(self.pending.pop(0))
-        self.steps += 1
         return z, tag, error
 
     def run(self, symbols):

@@ -242,18 +242,12 @@ module equalizer #(
     return value[10:0];
   endfunction
 
-  logic signed [10:0] y_fir;
-
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      y_fir <= clamp_y(sum_real >>> 8);
-    end
-  end
-
+  logic signed [10:0] y_fir_real;
   logic signed [10:0] y_fir_imag;
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
+      y_fir_real <= clamp_y(sum_real >>> 8);
       y_fir_imag <= clamp_y(sum_imag >>> 8);
     end
   end
@@ -275,7 +269,7 @@ module equalizer #(
     .measure           (tag_rotate.kind_class == CLASS_KNOWN && tag_rotate.measure),
     .ref_negative_real (tag_rotate.ref_negative_real),
     .ref_negative_imag (tag_rotate.ref_negative_imag),
-    .y_real            (y_fir),
+    .y_real            (y_fir_real),
     .y_imag            (y_fir_imag),
     .rotator_real      (rotator_real),
     .rotator_imag      (rotator_imag)
@@ -294,8 +288,8 @@ module equalizer #(
     end
   end
 
-  assign rotated_real = y_fir * rotate_real - y_fir_imag * rotate_imag;
-  assign rotated_imag = y_fir * rotate_imag + y_fir_imag * rotate_real;
+  assign rotated_real = y_fir_real * rotate_real - y_fir_imag * rotate_imag;
+  assign rotated_imag = y_fir_real * rotate_imag + y_fir_imag * rotate_real;
 
   logic signed [10:0] z_real;
   logic signed [10:0] z_imag;
@@ -306,7 +300,7 @@ module equalizer #(
     if (in_valid) begin
       z_real        <= clamp_y(25'(rotated_real >>> 8));
       z_imag        <= clamp_y(25'(rotated_imag >>> 8));
-      y_rotate_real <= y_fir;
+      y_rotate_real <= y_fir_real;
       y_rotate_imag <= y_fir_imag;
     end
   end
