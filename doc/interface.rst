@@ -316,7 +316,7 @@ domain's clock control, and ``STOP_STATUS`` (and ``stop_ack``) shows the domain'
 level through a two-flop synchronizer. The handshake is four-phase: the request rises, stopped
 rises when the domain is stopped, the request falls to restart it, and stopped falls when the
 domain runs again. The sequence and its timing are specified in *Heze-DEMOD clocking, resets
-and clock stop*, in its section on the stop and restart sequence.
+and clock stop*, section 5.1.
 
 ``STOP_REQ`` reads back what was written. The request pin follows the bit, with one
 exception. After the pin has fallen it rises again only when the ``STOP_STATUS`` bit reads 0
@@ -389,7 +389,7 @@ offered until the domain runs again. ``dec_rst_n`` low withdraws ``sym_valid`` a
 the word offered is lost. A reset or stop of dsp_clk loses the words held in the output buffer
 and in the crossing, never duplicates one, and after it the link resumes at a frame start.
 The words in flight at each event are specified in *Heze-DEMOD clocking, resets and clock
-stop*, in its section on a reset of one domain alone.
+stop*, section 6.
 
 6 Pass-through bus
 ==================
@@ -409,7 +409,7 @@ dsp domain follows on its own (section 4.2). The adc and dec domains hold no con
 The data path keeps running through ``presetn``, and only its configuration changes when the
 reload completes, about 8 pclk cycles after the release. Transfers made during the reset are
 refused (section 3). The minimum length of ``presetn`` and of the domain resets is specified
-in *Heze-DEMOD clocking, resets and clock stop*, in its section on reset lengths.
+in *Heze-DEMOD clocking, resets and clock stop*, section 7.
 
 Because ``STOP_REQ`` returns to 0, every domain stopped on request restarts once its clock
 runs, and its ``stop_ack`` bit then falls. ``stop_ack`` and ``STOP_STATUS`` read 0 during
@@ -460,7 +460,8 @@ resource.
        and the pin has been low for 6 pclk cycles, then rises (section 4.4).
    * - Stop request cleared before the domain has stopped
      - The domain returns to running with its crossings unchanged, and ``stop_ack`` stays 0
-       or falls after a restart, as the clocking specification gives.
+       or falls after a restart, as *Heze-DEMOD clocking, resets and clock stop*, section
+       5.2, gives.
    * - ``presetn`` during a reload
      - The reload is abandoned. After the release a reload of the reset values starts once the
        dsp side has dropped its acknowledge.
