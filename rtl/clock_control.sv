@@ -230,7 +230,9 @@ module clock_control #(
           in_reset_next = 1'b1;
           hold_next     = count >= RESET_RELEASE;
         end
-        default: ;
+        default: begin
+          hold_next     = 1'b0;
+        end
       endcase
     end
   end
@@ -244,16 +246,23 @@ module clock_control #(
     ack        <= quiet_seen;
   end
 
-  // These two only reach the domain reset input and pclk, so they may follow
-  // the pin at once. A pin pulse too short for the synchronizer then still
-  // keeps the domain in reset until the restart stretch ends.
-  always_ff @(posedge clk or negedge pin_rst_n) begin
-    if (!pin_rst_n) begin
-      in_reset   <= 1'b1;
+  // Cleared by the pin itself, so that a pulse too short for the synchronized
+  // pin still holds the domain until the restart. Its data input is 0 from
+  // the pin's fall until the restart, so the release of this reset is safe.
+  always_ff @(posedge clk or negedge rst_pin_n) begin
+    if (!rst_pin_n) begin
       hold_rst_n <= 1'b0;
     end else begin
-      in_reset   <= in_reset_next;
       hold_rst_n <= hold_next;
+    end
+  end
+
+  // Only pclk reads this level, so it may follow the pin at once
+  always_ff @(posedge clk or negedge pin_rst_n) begin
+    if (!pin_rst_n) begin
+      in_reset <= 1'b1;
+    end else begin
+      in_reset <= in_reset_next;
     end
   end
 
@@ -276,7 +285,7 @@ module clock_control #(
   // Released from the gated tree, so removal does not depend on insertion
   reset_sync u_domain_reset (
     .clk       (gclk),
-    .rst_n_in  (rst_pin_n && hold_rst_n),
+    .rst_n_in  (hold_rst_n),
     .test_mode (test_mode),
     .rst_n_out (rst_n_out)
   );
