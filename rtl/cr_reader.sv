@@ -96,21 +96,24 @@ module cr_reader (
       segment_header <= record_header;
       phase          <= record_phase;
       slope          <= record_slope;
-      if (record_header) begin
-        gold_low  <= seed_low;
-        gold_high <= seed_high;
-      end else if (read_issue) begin
-        gold_low  <= {gold_next(gold_low), gold_low[35:1]};
-        gold_high <= {gold_next(gold_high), gold_high[35:1]};
-      end
     end else if (read_issue) begin
       read_addr <= (read_addr == 12'd3071) ? 12'd0 : read_addr + 12'd1;
       position  <= position + 11'd1;
       phase     <= phase + 24'(slope);
-      if (issue_kind != KIND_HEADER) begin
-        gold_low  <= {gold_next(gold_low), gold_low[35:1]};
-        gold_high <= {gold_next(gold_high), gold_high[35:1]};
-      end
+    end
+  end
+
+  // Gold windows are reset so that a pilot segment ahead of any header is defined
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gold_low  <= '0;
+      gold_high <= '0;
+    end else if (load && record_header) begin
+      gold_low  <= seed_low;
+      gold_high <= seed_high;
+    end else if (read_issue && issue_kind != KIND_HEADER) begin
+      gold_low  <= {gold_next(gold_low), gold_low[35:1]};
+      gold_high <= {gold_next(gold_high), gold_high[35:1]};
     end
   end
 
