@@ -160,8 +160,9 @@ at every internal point after the FIR.
      - Gradient shifted left by 8, then right by the step shift (floor)
 
 All right shifts are arithmetic and round towards minus infinity. With an input at radius 40
-(for example a 10-bit stimulus at radius 160 reduced by two bits), a shift of 10 gives an effective step of
-about 6e-4 for a unit-power error and regressor, and each shift less doubles it.
+(for example a 10-bit stimulus at radius 160 reduced by two bits), a shift of 10 gives an
+effective step of about 6e-4 for a unit-power error and regressor, and each shift less
+doubles it.
 
 4 Pipeline and latencies
 ========================
@@ -183,17 +184,17 @@ a FIR step is loaded when the k-th later symbol is accepted.
    * - 2
      - Sums of four taps
    * - 3
-     - y, clamped; rotator chosen for the next stage
+     - y, clamped, and the rotator for the next stage
    * - 4
-     - z = y times rotator; phase measurement
+     - z = y times the rotator, and the phase measurement
    * - 5
-     - Output register; octant fold and squares of z
+     - Output register, octant fold and squares of z
    * - 6
      - abs(z)^2, angle comparisons
    * - 7
      - Decision, CMA radius difference
    * - 8
-     - Error and step shift
+     - Error and its step shift
    * - 9
      - Gradient products, four per tap
    * - 10
@@ -342,7 +343,7 @@ reaches stage 4. The angle of the sum is rounded to a multiple of 5.625 degrees,
 rotator is the conjugate unit vector of that angle, at radius 256. An empty sum gives 0 degrees.
 
 DD symbols are multiplied by the rotator after the FIR (stage 4), and their decisions are
-taken back by its conjugate in the error (stage 8). This is equivalent to rotating every tap
+taken back by its conjugate in the error (stage 8). This has the effect of rotating every tap
 once at the switch, without a multiplier per tap. The taps keep adapting in the frame of y, so
 the residual of up to 2.8 degrees is removed by LMS. The rotator covers any angle, so a
 quarter-turn error left by CMA is removed as well.
@@ -353,8 +354,8 @@ quarter-turn error left by CMA is removed as well.
 The taps reset to 1.0 on the centre tap and 0 elsewhere. The delay line, the counters, the
 symbol tags, the phase sum and rotator, ``out_valid``, ``out_first``, ``out_data`` and
 ``status_dd`` are on the asynchronous ``rst_n``. The FIR, slicer and error registers have no
-reset. Until they have been loaded from reset values, their tags are of class None, so they
-update no tap and give no output.
+reset. Until the first symbols after reset reach them, the tags beside them are of class
+None, so they update no tap and give no output.
 
 8 Verification
 ==============
