@@ -1,0 +1,699 @@
+.. ----------------------------------------------------------------------------
+.. clocking.rst  Clocks, resets, clock stop and crossings
+.. ----------------------------------------------------------------------------
+
+==============================================
+Heze-DEMOD clocking, resets and clock stop
+==============================================
+
+1 Design
+========
+
+Heze-DEMOD has four mutually asynchronous clocks. adc_clk, dsp_clk and dec_clk can each be
+stopped on an APB request while the others run, and each has its own reset pin. pclk never
+stops. Each stopping domain has one ``clock_control``, which runs on the domain's ungated
+clock and holds the stop gate, the stop and restart sequencer and the domain reset. Samples
+cross from adc_clk to dsp_clk, and soft symbols from dsp_clk to dec_clk, through two
+``cdc_fifo`` instances. Every other crossing is a single-bit level through ``sync_2ff``.
+
+The infrastructure contains the units listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Module
+     - Instances
+     - Function
+   * - ``clock_control``
+     - ``u_adc_control``, ``u_dsp_control``, ``u_dec_control``
+     - Stop gate, stop and restart sequencer, pin and domain resets, FIFO-side freeze and clear
+   * - ``cdc_fifo``
+     - ``u_sample_fifo`` (40 bits), ``u_symbol_fifo`` (33 bits)
+     - 16-entry flop FIFO with Gray pointers, freeze and clear on each side
+   * - ``adc_capture``
+     - ``u_adc_capture``
+     - Input registers of ``adc_data`` ahead of the sample FIFO
+   * - ``decoder_link``
+     - ``u_decoder_link``
+     - Symbol FIFO read side to the ``sym_*`` link
+   * - ``bbf_passthrough``
+     - ``u_bbf_passthrough``
+     - Two flop stages of the 136-bit bus on the ungated dec_clk
+   * - ``reset_sync``
+     - ``u_pclk_reset``, and two in each ``clock_control``
+     - Asynchronous assertion, release after two edges
+
+2 Clocks
+========
+
+The clocks and the nets that carry them at the top are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 26 38
+
+   * - Clock
+     - Frequency
+     - Period (ns)
+     - Gated net at the top
+     - Ungated loads
+   * - adc_clk
+     - 95 MHz
+     - 10.526
+     - ``adc_gclk``
+     - ``u_adc_control``
+   * - dsp_clk
+     - 100 MHz
+     - 10.000
+     - ``dsp_gclk``
+     - ``u_dsp_control``
+   * - dec_clk
+     - 110 MHz
+     - 9.091
+     - ``dec_gclk``
+     - ``u_dec_control``, ``u_decoder_link``, ``u_bbf_passthrough``
+   * - pclk
+     - 50 MHz
+     - 20.000
+     - none
+     - ``u_pclk_reset``, ``u_apb_regs``
+
+The stop gate is the latch-based ``clock_gate`` cell, so its output never glitches. Its
+enable is a register of ``clock_control`` on the ungated clock, and its test enable is
+``test_mode``.
+
+3 Units
+=======
+
+3.1 clock_control
+-----------------
+
+The ports of ``clock_control`` are listed in the table below. ``PEERS`` is 1 for adc and
+dec and 2 for dsp, whose peer 0 is adc (sample FIFO read side) and peer 1 is dec (symbol FIFO
+write side). All outputs except ``gclk``, ``rst_n_out`` and ``pin_rst_n`` are registers or
+OR terms of registers on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 8 66
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - Ungated domain clock
+   * - ``rst_pin_n``
+     - in
+     - 1
+     - The domain's reset pin
+   * - ``test_mode``
+     - in
+     - 1
+     - Opens the gate and holds both resets off
+   * - ``stop_req``
+     - in
+     - 1
+     - Stop request level from ``apb_regs`` (pclk)
+   * - ``gclk``
+     - out
+     - 1
+     - Gated clock of the domain
+   * - ``rst_n_out``
+     - out
+     - 1
+     - Domain reset, released from ``gclk``
+   * - ``pin_rst_n``
+     - out
+     - 1
+     - Pin reset on ``clk``, asserted asynchronously
+   * - ``pin_released``
+     - out
+     - 1
+     - Pin level through ``sync_2ff`` (1 when released)
+   * - ``side_freeze``, ``side_clear``
+     - out
+     - ``PEERS``
+     - Freeze and clear of the domain's FIFO side toward each peer
+   * - ``quiet``, ``stopped``
+     - out
+     - 1 each
+     - Levels to the peers; ``stopped`` also goes to ``apb_regs``
+   * - ``in_reset``
+     - out
+     - 1
+     - The domain is held in reset (used for dsp by ``apb_regs``)
+   * - ``ack``
+     - out
+     - ``PEERS``
+     - Freeze acknowledge to each peer
+   * - ``peer_quiet``, ``peer_stopped``, ``peer_ack``, ``peer_rst_n``
+     - in
+     - ``PEERS`` each
+     - The same levels from each peer, and the peer's reset pin
+
+The sequencer has six states, listed in the table below, with the values that its
+registers take in each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 10 10 10 12 36
+
+   * - State
+     - Gate
+     - quiet
+     - Clear
+     - stopped
+     - Reset held
+     - Leaves when
+   * - ``RUN``
+     - open
+     - 0
+     - 0
+     - 0
+     - no
+     - the request is seen
+   * - ``QUIET``
+     - open
+     - 1
+     - 0
+     - 0
+     - no
+     - the request falls (to ``RUN``), or 9 cycles have passed and every peer acknowledges
+   * - ``CLEAR``
+     - open
+     - 1
+     - 1
+     - 0
+     - no
+     - after one cycle
+   * - ``STOPPED``
+     - closed
+     - 1
+     - 1
+     - 1
+     - yes
+     - the request is seen low
+   * - ``RESTART``
+     - open
+     - 1
+     - cycles 4 to 7
+     - 1
+     - cycles 0 to 6
+     - after 9 cycles
+   * - ``PIN_RESET``
+     - held
+     - held
+     - held
+     - held
+     - yes
+     - the pin reset is released (to ``STOPPED``)
+
+The gate, quiet, clear and stopped registers have no reset. While the synchronized pin is
+low they are driven by the pin sequence of section 6, and otherwise by the state. The state
+register is reset by the pin through ``u_pin_reset`` to ``PIN_RESET``, in which every one of
+those registers keeps its value, so an asynchronous state change never reaches a register
+that has no reset. The reset-hold register is cleared by the pin itself and the in-reset
+register is set by ``pin_rst_n``, because they reach only the domain reset synchronizer and
+pclk. The reset-hold register's input is 0 from the fall of the pin until the restart, so the
+release of its clear never meets a change of data.
+
+3.2 cdc_fifo
+------------
+
+``cdc_fifo`` holds 16 words of ``WIDTH`` bits in flops. Each side has a 5-bit binary and a
+Gray pointer, and the Gray pointer crosses through five ``sync_2ff`` with no reset. Neither
+the pointers nor the storage are on any reset. A side that is frozen takes no push or pop and
+holds its pointers. A side that is cleared sets its pointers to zero at its next edge. A word
+is written when ``push_valid`` and ``push_ready`` are 1 at a write edge, and read when
+``pop_valid`` and ``pop_ready`` are 1 at a read edge, with ``rdata`` the word at the read
+pointer. ``push_ready`` is low when the FIFO is full or the write side is frozen, and
+``pop_valid`` is low when it is empty or the read side is frozen.
+
+3.3 adc_capture, decoder_link and bbf_passthrough
+-------------------------------------------------
+
+``adc_capture`` registers ``adc_data`` on ``adc_gclk`` every cycle and offers it to the
+sample FIFO when the adc side is not frozen. It has no reset. The converter cannot wait, so a
+sample that meets a full or frozen FIFO is dropped; the dsp side reads faster than the adc
+side writes.
+
+``decoder_link`` pops the symbol FIFO into an output register on the ungated dec_clk. A word
+is loaded when the FIFO offers one and the register is empty or its word is being taken.
+The register is outside the stop reset, so a word offered when a dec or dsp stop begins stays
+offered until the decoder takes it, and the frozen FIFO offers no new word after quiet. The
+dec pin reset takes ``sym_valid`` low at once, and the synchronized pin empties the register.
+
+``bbf_passthrough`` has two flop stages on the ungated dec_clk and no reset, so ``bbf_out``
+follows ``bbf_in`` by exactly two dec_clk cycles whenever dec_clk runs, through a dec stop,
+a dec restart and a ``dec_rst_n`` pulse.
+
+4 Reset tree
+============
+
+Every domain reset is asserted asynchronously and released synchronously. The resets of
+each domain are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 30 46
+
+   * - Domain
+     - Pin
+     - Synchronizer (clock)
+     - Loads
+   * - adc
+     - ``adc_rst_n``
+     - ``u_adc_control.u_pin_reset`` (adc_clk)
+     - Sequencer state, stop request synchronizer
+   * - adc
+     - ``adc_rst_n``
+     - ``u_adc_control.u_domain_reset`` (``adc_gclk``)
+     - None in this design; its release marks the adc release
+   * - dsp
+     - ``dsp_rst_n``
+     - ``u_dsp_control.u_pin_reset`` (dsp_clk)
+     - Sequencer state, stop request synchronizer
+   * - dsp
+     - ``dsp_rst_n``
+     - ``u_dsp_control.u_domain_reset`` (``dsp_gclk``)
+     - Every dsp unit, ``config_shadow`` and ``status_snapshot`` (about 14,000 flops)
+   * - dec
+     - ``dec_rst_n``
+     - ``u_dec_control.u_pin_reset`` (dec_clk)
+     - Sequencer state, stop request synchronizer, ``sym_valid``
+   * - dec
+     - ``dec_rst_n``
+     - ``u_dec_control.u_domain_reset`` (``dec_gclk``)
+     - None in this design; its release marks the dec release
+   * - pclk
+     - ``presetn``
+     - ``u_pclk_reset`` (pclk)
+     - ``apb_regs``
+
+The domain reset synchronizer takes the sequencer's reset-hold register, which the pin clears
+at once and a stop takes low, so that both assert the domain reset. A pin pulse too short for
+the pin synchronizer therefore still holds the domain in reset until the restart stretch
+ends. It is clocked from the gated tree, as its loads
+are, so that removal at the fast corner does not depend on the root-to-sink insertion. The
+FIFO sides, the gate enable, the ``adc_capture`` registers and the link output register are
+outside the domain reset and stop through the synchronized pin instead.
+
+5 Stop and restart
+==================
+
+5.1 Sequence
+------------
+
+A domain D is stopped when its ``STOP_REQ`` bit is written to 1, and restarted when the bit
+is written to 0, as the interface specification describes. The sequence is given in the
+table below. Cycle numbers count D's own rising edges from the last edge before the request
+pin changes, and the second figure is the latest case of the synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - D edge
+     - Event
+   * - 0
+     - The request pin rises on a pclk edge.
+   * - 3 to 4
+     - D sees the request and enters ``QUIET``.
+   * - 4 to 5
+     - ``quiet`` rises and D's own FIFO sides freeze. The word in hand is the one at that
+       edge, since a push or pop completes within one cycle.
+   * - peer
+     - Each peer sees ``quiet`` within 3 of its cycles, freezes its side toward D at once
+       and raises ``ack`` one cycle later. D sees the acknowledge 2 to 3 of its cycles after
+       that.
+   * - 13 to 14
+     - D enters ``CLEAR`` if every peer acknowledges. A peer that is stopped, or in reset
+       (whose ``stopped`` is then 1), counts as acknowledged.
+   * - 15 to 16
+     - D's FIFO sides are cleared on this gated edge, which is the last one. The gate
+       closes, the domain reset is asserted and ``stopped`` rises.
+   * - peer
+     - Each peer sees ``stopped`` within 3 of its cycles, clears its side toward D and stays
+       frozen.
+   * - pclk
+     - ``stop_ack`` rises 2 to 3 pclk cycles after ``stopped``. The source of D may now stop.
+
+D trusts an acknowledge only from the ninth cycle after ``quiet`` rises. That is the longest
+time for a peer to see ``quiet`` and for its answer to come back (3 of D's cycles and 4 of the
+slowest peer's, 7.6 of D's cycles at most), so an acknowledge or a ``stopped`` level still in
+flight from before the request is never taken for a new one. With every clock running the
+request to ``stopped`` time is 16 of D's cycles in the tests below.
+
+To restart, the clock controller runs the source of D again and clears the request. The
+restart is given in the table below, with cycles counted as before from the fall of the
+request pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - D edge
+     - Event
+   * - 3 to 4
+     - D sees the request low and enters ``RESTART``.
+   * - 5 to 6
+     - First gated edge. The domain reset stays asserted.
+   * - 9 to 12
+     - D's FIFO sides are cleared once more, one edge later in the latest case. Every peer
+       is frozen then, because ``stopped`` has been high for at least 6 of D's cycles.
+   * - 13 to 14
+     - Release. ``rst_n_out`` rises after this edge, which is the ninth gated edge with the
+       reset asserted, so the domain is held in reset for 8 of its cycles with the clock
+       running. ``quiet`` and ``stopped`` fall and D's sides unfreeze at the same edge.
+   * - peer
+     - Each peer sees ``stopped`` low within 3 of its cycles and unfreezes.
+   * - pclk
+     - ``stop_ack`` falls 2 to 3 pclk cycles after ``stopped``.
+
+Every FIFO of D is empty at the release. A FIFO of D accepts its first word at most 7 of D's
+cycles after the release in the tests below, against a limit of 32, when the peers and (for
+dec) the adc domain run and D is not asked to stop again.
+
+5.2 Requests that meet
+----------------------
+
+The outcome of a request that meets another event is given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Outcome
+   * - Request cleared in ``QUIET`` (before step 4)
+     - D returns to ``RUN``. ``quiet`` falls, D and its peers unfreeze with their pointers
+       unchanged, and no word is lost.
+   * - Request cleared in ``CLEAR``
+     - D completes the stop and restarts at once through ``RESTART``.
+   * - Request set again in ``RESTART``
+     - D completes the restart, then stops again through the whole sequence.
+   * - Request set again 40 ns after it was cleared
+     - As the two cases above, depending on the state that the clear met. ``apb_regs``
+       holds a new rise of the pin until ``STOP_STATUS`` reads 0.
+   * - A peer is stopped, with its source off or not
+     - The peer's ``stopped`` acknowledges, so D stops. D keeps its side toward the peer
+       frozen until the peer is released.
+   * - A peer is held at its reset pin
+     - The peer's ``stopped`` is 1 from 7 of its cycles after its pin falls, and acknowledges.
+   * - Two or three domains stop at once
+     - Each acknowledges the other's ``quiet`` and each stops. Each restarts on its own, and
+       a side stays frozen until both of its domains are released.
+   * - ``sym_ready`` held low
+     - The stop does not depend on the decoder. A word offered on the link stays offered
+       through the stop.
+   * - D's pin pulsed while D is stopped with its source off
+     - Nothing moves without a clock. When the source runs again, D is in ``STOPPED``
+       with its gate closed and passes through ``RESTART`` when the request is low.
+
+6 Reset of one domain alone
+===========================
+
+A reset of D by its pin, with every clock running, follows the table below. Cycles count D's
+edges from the last edge before the pin falls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - D edge
+     - Event
+   * - 0
+     - The pin falls. The domain reset and ``pin_rst_n`` are asserted at once, and for dec
+       ``sym_valid`` falls.
+   * - peer
+     - Each peer sees the pin through ``sync_2ff`` and freezes its side toward D within 3 of
+       its cycles.
+   * - 3 to 4
+     - ``quiet`` rises and D's own sides freeze. ``adc_capture`` stops offering samples.
+   * - 6 to 7
+     - D's sides are cleared on this gated edge, the last one. The gate closes (it is opened
+       for the clear if it was closed) and ``stopped`` rises.
+   * - peer
+     - Each peer sees ``stopped``, clears its side toward D and stays frozen.
+   * - pin rise + 15 to 16
+     - After the pin rises, D passes ``STOPPED`` and ``RESTART`` as in section 5.1 and is
+       released. The peers unfreeze when they see ``stopped`` low.
+
+Words in flight are lost and never duplicated or corrupted. The words lost at each reset are
+given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset
+     - Words lost
+   * - ``adc_rst_n``
+     - The samples in the sample FIFO, and those at the adc port from 3 to 4 adc cycles after
+       the pin falls until the release. dsp keeps running on what it holds.
+   * - ``dsp_rst_n``
+     - The samples in the sample FIFO, every symbol in the dsp units and the output buffer,
+       and the words in the symbol FIFO. A word already offered on the link stays offered.
+       The adc side drops samples until the dsp release.
+   * - ``dec_rst_n``
+     - The words in the symbol FIFO and the word offered on the link. The output buffer
+       holds its words, and drops frames if it fills, until the dec release.
+   * - ``presetn``
+     - No data. The stop requests fall, so every stopped domain restarts once its clock runs.
+
+While a domain is held at its pin, its ``stopped`` level reads 1 in ``STOP_STATUS`` and
+``stop_ack``, from 7 of its cycles after the pin falls until its release. No port accepts a
+transfer while the logic behind it is in reset. ``sym_valid`` falls with ``dec_rst_n``. The
+sample FIFO takes no sample from the third or fourth adc edge after ``adc_rst_n`` falls, and
+the samples written before that are cleared at the sixth or seventh edge. A word that the link
+register loads in those first dec cycles is never offered and is cleared too.
+
+7 Reset lengths
+===============
+
+A reset pin must stay low until every peer has seen D's ``stopped`` rise, so that each peer
+stays frozen without a gap from the pin's fall to D's release. ``stopped`` rises at most 7 of
+D's cycles after the pin falls. A peer sees it at most 3 of its cycles later, and sees the
+pin rise no sooner than 2 of its cycles after the rise. The pin length L must therefore meet
+L + 2 P >= 7 D + 3 P, that is L >= 7 D + P, with D the own period and P the slowest peer's.
+The specified minimum is 10 of the domain's own cycles, which covers this with every clock at
+its nominal period. The minimum lengths are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 20 38
+
+   * - Pin
+     - 7 D + P (ns)
+     - Minimum
+     - Release after the rise
+   * - ``adc_rst_n``
+     - 73.7 + 10.0 = 83.7
+     - 10 adc_clk cycles, 105.3 ns
+     - 15 to 16 adc_clk cycles
+   * - ``dsp_rst_n``
+     - 70.0 + 10.5 = 80.5
+     - 10 dsp_clk cycles, 100.0 ns
+     - 15 to 16 dsp_clk cycles
+   * - ``dec_rst_n``
+     - 63.6 + 10.0 = 73.6
+     - 10 dec_clk cycles, 90.9 ns
+     - 15 to 16 dec_clk cycles
+   * - ``presetn``
+     - none
+     - 2 pclk cycles, 40.0 ns
+     - 2 pclk cycles
+
+The dsp domain stays in reset for at least 22 dsp_clk cycles after its pin falls (220 ns),
+which ``apb_regs`` sees through its synchronizer and answers with a reload. ``presetn``
+clears no handshake that it must wait for, because the reload request waits for the dsp
+acknowledge to fall before it rises again.
+
+A pulse shorter than the minimum, even one that the pin synchronizer misses, still resets the
+domain through ``PIN_RESET``, ``STOPPED`` and ``RESTART``. The peers then freeze on D's
+``stopped`` and D clears its sides during ``RESTART``, so no word is duplicated or corrupted.
+In that case ``stopped`` rises before D's sides are cleared, and a peer that missed the pin
+may have moved words that are then lost. Such pulses are tested, but only the minimum lengths
+are specified.
+
+8 Crossings
+===========
+
+Every crossing of the design is listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Signal
+     - From, to
+     - Scheme
+   * - Samples
+     - adc, dsp
+     - ``u_sample_fifo``, Gray pointers through ``sync_2ff``
+   * - Soft symbols
+     - dsp, dec
+     - ``u_symbol_fifo``, Gray pointers through ``sync_2ff``
+   * - ``stop_req[2:0]``
+     - pclk, each domain
+     - ``sync_2ff`` in ``clock_control``, reset value 1 so that a domain coming out of a
+       pin reset stays stopped until it sees the real level
+   * - ``quiet``, ``stopped``, ``ack``
+     - each domain, its peers
+     - ``sync_2ff`` in the peer's ``clock_control``
+   * - Reset pins
+     - pin, own domain and peers
+     - ``reset_sync`` in the own domain, ``sync_2ff`` in each peer
+   * - ``stopped`` and dsp ``in_reset``
+     - each domain, pclk
+     - ``sync_2ff`` in ``apb_regs``
+   * - Configuration and status
+     - pclk and dsp
+     - Reload and snapshot handshakes of ``apb_regs``, described in the interface
+       specification
+
+9 Probe names
+=============
+
+The stop and restart acceptance test probes the names in the table below, under the
+instance of ``heze_demod``. They are kept stable. A push or pop counts at the rising edge of
+the gated clock of its side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 16 42
+
+   * - Name
+     - Clock
+     - Meaning
+   * - ``u_sample_fifo.push``, ``u_sample_fifo.wdata``
+     - ``adc_gclk``
+     - Sample word written
+   * - ``u_sample_fifo.pop``, ``u_sample_fifo.rdata``
+     - ``dsp_gclk``
+     - Sample word read
+   * - ``u_sample_fifo.wclear``, ``u_sample_fifo.rclear``
+     - ``adc_gclk``, ``dsp_gclk``
+     - Side cleared at this edge
+   * - ``u_symbol_fifo.push``, ``u_symbol_fifo.wdata``
+     - ``dsp_gclk``
+     - Symbol word written
+   * - ``u_symbol_fifo.pop``, ``u_symbol_fifo.rdata``
+     - ``dec_gclk``
+     - Symbol word read
+   * - ``u_symbol_fifo.wclear``, ``u_symbol_fifo.rclear``
+     - ``dsp_gclk``, ``dec_gclk``
+     - Side cleared at this edge
+   * - ``u_adc_control.rst_n_out``, ``u_dsp_control.rst_n_out``, ``u_dec_control.rst_n_out``
+     - gated clock
+     - Domain release on the rising edge
+   * - ``u_adc_control.stopped``, ``u_dsp_control.stopped``, ``u_dec_control.stopped``
+     - own clock
+     - Domain stopped
+   * - ``adc_gclk``, ``dsp_gclk``, ``dec_gclk``
+     - none
+     - Gated clocks
+
+10 Scan shift
+=============
+
+With ``test_mode`` at 1 every gate is open, both reset synchronizers of each
+``clock_control`` and ``u_pclk_reset`` hold their outputs high, and the SRAM wrappers
+deselect their macros. The sequencers and FIFOs then shift like any other flops.
+
+11 Verification
+===============
+
+Each unit test prints ``BENCH PASS`` or ``BENCH FAIL`` and runs in the simulator and in
+Verilator (``--binary --timing``, started with ``+verilator+rand+reset+2``). The tests are
+listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Test
+     - Checks
+   * - ``tests/unit/cdc_fifo_tb.sv``
+     - Random clock ratios and traffic, 40 rounds of freeze alone or freeze and clear in
+       either order, every word read in order exactly once since the last clear, fill of
+       exactly 16, no push or pop while frozen
+   * - ``tests/unit/clock_control_tb.sv``
+     - Three domains with both FIFOs, a counter on the samples and the decoder link. Power-on
+       with pins released in random order, 18 stops per domain (half with the source off,
+       some with the pin pulsed while off), the request cleared after 1 to 12 pclk cycles,
+       set, clear and set 40 ns apart, the request raised again after an acknowledge, a
+       stop with each peer held in reset, with a peer stopped with its source off and with
+       ``sym_ready`` low, two and three domains at once, each reset alone and all together
+       at minimum length, pin pulses from 2 ns to just under the minimum, a reset during a
+       stop, and scan shift
+   * - ``tests/unit/decoder_link_tb.sv``
+     - dec stops with ``sym_ready`` low, the held word taken during or after the stop, dsp
+       stops with ``sym_ready`` low, dec and dsp pin resets. No word repeated, withdrawn,
+       changed or skipped without a clear, and none loaded after quiet or in reset
+
+In ``clock_control_tb`` every pushed and popped word of both FIFOs is checked against a
+scoreboard that is emptied at each clear, every release is checked for empty FIFOs and a
+first accept within 32 cycles, and every stop for cleared pointers, a closed gate and the
+stretch of exactly 9 gated edges. Results over eight seeds are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Result
+   * - ``cdc_fifo_tb``
+     - PASS, 1,460 to 2,030 words per run
+   * - ``clock_control_tb``
+     - PASS, 4,240 to 4,370 link words and 23 adc, 26 dsp and 24 dec stops per run
+   * - ``decoder_link_tb``
+     - PASS, about 1,070 link words, 10 words held across a stop per run
+   * - Request to ``stopped``
+     - 16 cycles for each domain
+   * - Release to first accept
+     - 3 adc, 7 dsp, 5 dec cycles at most
+
+Each check was seen to fail on a seeded fault: a side that ignores its peer's hold, a peer
+that does not clear on ``stopped``, a gate left open in ``STOPPED``, a short stretch, an
+acknowledge that ignores ``stopped``, no clear during ``RESTART``, an unqualified
+``sym_valid``, a link that overwrites its word, and a FIFO without freeze or with a binary
+pointer. Three faults pass every seed: trusting the acknowledge at once, clearing D's sides at
+once after a pin reset, and a reset-hold register without its pin clear. Each needs a race
+that the random phases do not reach (the last one a metastable sample), and each stays
+covered only by the derivations in sections 3.1, 5.1 and 7.
+
+12 Synthesis
+============
+
+The units were synthesized alone for the ss corner at 1.60 V and 100 C with a 9.0 ns clock.
+The results are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Unit
+     - Cells
+     - Flops
+     - Slack (ns)
+   * - ``clock_control`` (1 peer)
+     - 88
+     - 33
+     - 3.61
+   * - ``clock_control`` (2 peers)
+     - 100
+     - 42
+     - 3.62
+   * - ``cdc_fifo`` (40 bits)
+     - 1,992
+     - 680
+     - 2.28
+   * - ``cdc_fifo`` (33 bits)
+     - 1,687
+     - 568
+     - 2.77
