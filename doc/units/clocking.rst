@@ -702,5 +702,5 @@ An equivalence check proved the netlists of ``clock_control`` (1 peer) and ``cdc
 bits) equal to the RTL, with registers matched freely. The FIFO check has two clocks, so
 glitches and crossings are not part of it. A four-state simulation of the top shows every
 ``clock_control`` register, both FIFOs' pointers, ``sym_valid`` and ``stop_ack`` known once
-the pins have been low for 110 ns with the clocks running, and the domains released 300 ns
-later.
+the pins have been low for 110 ns with the clocks running, and every domain released within
+300 ns of the pins' release.
