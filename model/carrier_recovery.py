@@ -1,10 +1,6 @@
 # ----------------------------------------------------------------------------
 # carrier_recovery.py  Bit-exact model of the carrier recovery
 # ----------------------------------------------------------------------------
-"""Write side steps once per accepted input symbol, as the RTL does, so the
-frequency loop and the segment records land on the same symbol. The reader
-is modelled without time: its output is the records' segments in order."""
-
 import os
 import sys
 
@@ -163,6 +159,11 @@ class Record:
 
 
 class CarrierRecovery:
+    """The write side steps once per accepted input symbol, as the RTL does, so
+    the frequency loop and the segment records land on the same symbol. The
+    reader is modelled without time: its output is the records' segments in
+    order."""
+
     def __init__(self, modcod=4, short=False, kf=6, kp=4):
         self.modcod = modcod
         self.short = short

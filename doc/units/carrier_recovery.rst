@@ -461,11 +461,14 @@ under a second.
 
 The synthesized netlist, simulated from an unknown start with the PDK's cell models and
 ``+define+NETLIST`` (which drops the two internal probes, so ``+min_holds`` is not used),
-passes the first, third and fifth runs bit for bit.
+passes the first, third, fifth and last runs bit for bit.
 
 12 Synthesis
 ============
 
 Unit synthesis at the slow corner (ss, 1.60 V, 100 C) with a 9.0 ns clock and 2 ns port
-delays gave 12,970 cells, 1,984 of them registers, and met the clock with 0.12 ns to spare
-by the synthesis estimate. The SRAM timing rests on a typical-only view and is an estimate.
+delays gave 12,702 cells, 1,984 of them registers, and met the clock with 0.05 ns to spare
+by the synthesis estimate, which trades spare time for area (a build for speed was
+estimated at 2.3 ns to spare). The latest path runs from the reader's selected word through
+a multiplier of the read rotator. The SRAM timing rests on a typical-only view and is an
+estimate.

@@ -44,7 +44,7 @@ def phase_errors(out, clean):
 
 def run(name):
     modcod, esn0, kf, kp, frames, error = RUNS[name]
-    stream, clean, _, _ = build_stream(modcod, False, frames, OFFSET, esn0, 0.002, error, seed=5)
+    stream, clean, _ = build_stream(modcod, False, frames, OFFSET, esn0, 0.002, error, seed=5)
     model, out = cr.run(stream, modcod, False, kf, kp)
     trace = np.array([(item[0], item[5], item[6]) for item in model.trace], dtype=float)
     numbers, errors = phase_errors(out, clean)

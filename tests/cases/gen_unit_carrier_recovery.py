@@ -81,7 +81,7 @@ def pack10(on, mid):
 
 def build_stream(modcod, short, frames, offset_hz, esn0_db, phase_noise, freq_error_hz,
                  seed, lead=700, code=0, cut=None):
-    """Input tuples for the model, the clean symbols and the carrier phase.
+    """Input tuples for the model, the sent symbols and the carrier phase.
 
     The stream starts inside a frame. The tagger marks every symbol unknown
     until the first header end, then counts frames from each header end it
@@ -127,7 +127,7 @@ def build_stream(modcod, short, frames, offset_hz, esn0_db, phase_noise, freq_er
             position = dvbs2.HEADER_LENGTH
         data = pack10(on[n], mid[n])
         tuples.append((data, kind, rot, index & 0xFFFF, int(hdr_end), freq_value, int(hdr_end)))
-    return tuples, clean, None, phase
+    return tuples, clean, phase
 
 
 # ----------------------------------------------------------------------------
@@ -150,7 +150,7 @@ CUTS = {
 
 def write_case(name):
     modcod, short, frames, offset, esn0, noise, error, kf, kp, seed = CASES[name]
-    tuples, _, _, _ = build_stream(modcod, short, frames, offset, esn0, noise, error, seed,
+    tuples, _, _ = build_stream(modcod, short, frames, offset, esn0, noise, error, seed,
                                    cut=CUTS.get(name))
     model, out = carrier_recovery.run(tuples, modcod, short, kf, kp)
     freq, lock = model.status()
