@@ -415,9 +415,25 @@ the table below.
      - 10, 9
      - 2,000
      - 0.1
+   * - dd_start
+     - 31
+     - 0.2
+     - 0.1
+     - 30
+     - 12, 11
+     - 10
+     - 0.5
+   * - large_steps
+     - 0
+     - 0.5
+     - -2.5
+     - 8
+     - 3, 2
+     - 300
+     - 0.3
 
 The results are given in the table below. Each case has 40 symbols of kind 3 ahead of the
-frame. Both simulators print BENCH PASS, and each run takes under a second.
+frame, and MODCODs 0 and 31 are sent as MODCOD 1 and 28. Both simulators print BENCH PASS, and each run takes under a second.
 
 .. list-table::
    :header-rows: 1
@@ -448,13 +464,27 @@ frame. Both simulators print BENCH PASS, and each run takes under a second.
      - 3,232
      - 0
      - 2.3, -11.9
+   * - dd_start
+     - 3,442
+     - 3,232
+     - 0
+     - -7.7, -7.4
+   * - large_steps
+     - 8,410
+     - 8,092
+     - 0
+     - 9.0, 9.2
 
 The apsk32 case starts a quarter turn off and is still converging at its end. It covers the
-rotator at 90 degrees, not the final error.
+rotator at 90 degrees, not the final error. The last two cases cover paths, not convergence.
+dd_start runs in DD mode from the first symbol with an empty phase sum (rotator at 0 degrees)
+and MODCOD 31 read as 32APSK 9/10. large_steps saturates the error on most symbols and drives
+the taps to the edge of their range, where they wrap.
 
 The same bench also passed, outside the regression, with vectors generated for 4, 5 and 16
 taps, with a random two-state start of every register of the unit, and on the synthesized
-12-tap netlist with the kit's cell models in a four-state run.
+12-tap netlist with the kit's cell models in a four-state run. The equivalence checker proved
+that netlist equal to the RTL, with registers matched freely after reset.
 
 8.1 Convergence
 ---------------

@@ -79,8 +79,10 @@ def build_stream(modcod, frames, echo, phase, snr_db, seed, lead_unknown=40):
         kinds.append(3)
         rots.append(0)
         firsts.append(0)
+    # codes 0 and 29 to 31 are sent as their nearest defined MODCOD
+    sent_modcod = min(max(modcod, 1), 28)
     for _ in range(frames):
-        frame = dvbs2.build_frame(modcod, True, 0, rng_frames)
+        frame = dvbs2.build_frame(sent_modcod, True, 0, rng_frames)
         seen_data = False
         for symbol, kind, rot, _ in frame:
             symbols.append(symbol)
@@ -103,6 +105,8 @@ CASES = [
     ("psk8", 13, 1, 0.3 * np.exp(1.1j), 0.5, 24.0, 10, 9, 2000, 0.2),
     ("apsk16", 19, 1, 0.3 * np.exp(0.6j), -0.3, 24.0, 10, 9, 2000, 0.2),
     ("apsk32", 25, 1, 0.3 * np.exp(-0.4j), 1.75, 28.0, 10, 9, 2000, 0.1),
+    ("dd_start", 31, 1, 0.2, 0.1, 30.0, 12, 11, 10, 0.5),
+    ("large_steps", 0, 1, 0.5, -2.5, 8.0, 3, 2, 300, 0.3),
 ]
 
 TAPS = int(os.environ.get("EQ_TAPS", "12"))

@@ -135,6 +135,8 @@ module equalizer_tb;
     run_case("psk8");
     run_case("apsk16");
     run_case("apsk32");
+    run_case("dd_start");
+    run_case("large_steps");
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
