@@ -176,10 +176,12 @@ rotation, and the equalizer output is multiplied by j^-R before the output buffe
 3.2 Absolute phase
 ------------------
 
-CMA leaves the absolute phase of the taps free. Header and pilot symbols are known, so the
-equalizer uses them as LMS decisions in both phases of adaptation, and it removes the phase
-measured on them from the taps at the switch from CMA to decision-directed LMS. The details
-are in *Heze-DEMOD equalizer*.
+CMA leaves the absolute phase of the taps free. Pilot symbols and the SOF part of each header
+are known, so the equalizer uses them as LMS decisions in both phases of adaptation. Before
+the switch from CMA to decision-directed LMS, the phase of the output is measured on the
+known symbols. At the switch it is removed by a rotator on the FIR output, whose conjugate
+also turns the decisions back for the error. This acts as one rotation of every tap without a
+multiplier per tap. The details are in *Heze-DEMOD equalizer (unit)*.
 
 3.3 Pilot phase interpolation
 -----------------------------
@@ -189,7 +191,7 @@ pilot blocks is unambiguous only while the residual frequency is within ±Rs / (
 ±Rs / 2,952, which is ±27.1 kHz at 80 Msym/s. The header estimate alone is far wider than
 that at low Es/N0, so a frequency loop over header and pilot blocks runs first, and phase
 interpolation across a segment is enabled only once the loop holds the residual inside that
-range. The acquisition time is stated in *Heze-DEMOD carrier recovery*.
+range. The acquisition time is stated in *Heze-DEMOD carrier recovery (unit)*.
 
 4 Memories
 ==========
