@@ -1,0 +1,102 @@
+# ----------------------------------------------------------------------------
+# chain.py  Bit-exact model of the whole demodulator chain
+# ----------------------------------------------------------------------------
+"""ADC words in, link words {first, sym1, sym0} out.
+
+Every dsp unit advances on valid, so the units are chained symbol by
+symbol without cycles. The output buffer alone is cycle-based: it is run
+with the decoder always ready, where it drops nothing, and its words then
+do not depend on the cadence of its input.
+"""
+
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import carrier_recovery  # noqa: E402
+import equalizer  # noqa: E402
+import frame_sync  # noqa: E402
+import output_buffer  # noqa: E402
+import pl_descrambler  # noqa: E402
+import timing_recovery  # noqa: E402
+
+EQ_TAPS = 12
+FLUSH_CYCLES = 64
+
+
+def default_config():
+    """APB reset values, as the dsp shadows hold them after a reload."""
+    return dict(modcod=4, short=False, gold_n=0, step=0x0130_0000, tr_kp=6, tr_ki=12,
+                cr_kf=6, cr_kp=4, eq_mu_cma=10, eq_mu_lms=9, eq_cma_len=4096,
+                fs_threshold=0x2000)
+
+
+# ----------------------------------------------------------------------------
+# Units
+# ----------------------------------------------------------------------------
+def timing(words, config):
+    model = timing_recovery.TimingRecovery(config["step"], config["tr_kp"], config["tr_ki"])
+    symbols, _ = model.run(words)
+    return symbols
+
+
+def framing(symbols, config):
+    model = frame_sync.FrameSync(config["modcod"], config["short"], config["fs_threshold"])
+    out = []
+    for word in symbols:
+        result = model.push(word)
+        if result is not None:
+            out.append(result)
+    return out
+
+
+def tagging(framed, config):
+    model = pl_descrambler.PlDescrambler(config["modcod"], config["short"], config["gold_n"])
+    out = []
+    for entry in framed:
+        result = model.push(entry["data"], entry["hdr_end"], entry["freq"], entry["freq_valid"])
+        if result is not None:
+            out.append(result)
+    return out
+
+
+def carrier(tagged, config):
+    model = carrier_recovery.CarrierRecovery(config["modcod"], config["short"],
+                                             config["cr_kf"], config["cr_kp"])
+    for entry in tagged:
+        model.push(entry["data"], entry["kind"], entry["rot"], entry["index"],
+                   entry["hdr_end"], entry["freq"], entry["freq_valid"])
+    return model.read()
+
+
+def equalize(recovered, config, taps):
+    model = equalizer.Equalizer(taps, config["modcod"], config["eq_mu_cma"],
+                                config["eq_mu_lms"], config["eq_cma_len"])
+    return model.run([(data, kind, rot, first) for data, kind, rot, first, _ in recovered])
+
+
+def buffer(soft):
+    model = output_buffer.OutputBuffer()
+    symbols = [(data, bool(first)) for data, first in soft] + [None] * FLUSH_CYCLES
+    _, words = model.run(symbols, [1] * len(symbols))
+    return words
+
+
+# ----------------------------------------------------------------------------
+# Whole chain
+# ----------------------------------------------------------------------------
+def run(words, config=None, taps=EQ_TAPS, trace=None):
+    """Link words for the ADC words, from reset."""
+    if config is None:
+        config = default_config()
+    symbols = timing(words, config)
+    framed = framing(symbols, config)
+    tagged = tagging(framed, config)
+    recovered = carrier(tagged, config)
+    soft = equalize(recovered, config, taps)
+    link = buffer(soft)
+    if trace is not None:
+        trace.update(symbols=symbols, framed=framed, tagged=tagged, recovered=recovered,
+                     soft=soft, link=link)
+    return link

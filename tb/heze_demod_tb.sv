@@ -1,0 +1,1147 @@
+// ----------------------------------------------------------------------------
+// heze_demod_tb.sv  Self-checking top-level testbench of Heze-DEMOD
+// ----------------------------------------------------------------------------
+`timescale 1ns/1ps
+
+module heze_demod_tb;
+
+  import heze_tb_pkg::*;
+
+  // ==========================================================================
+  // Reset and release timing of the interface specification
+  // ==========================================================================
+
+  // adc_clk edge after adc_rst_n rises whose adc_data is the first word pushed.
+  // The release is 15 to 16 cycles after the pin. The pin rises mid-cycle here,
+  // so the synchronizer always gives the later figure.
+  localparam int ADC_FIRST_SAMPLE_EDGE = 16;
+
+  // First pclk edge after presetn rises that takes a setup phase
+  localparam int APB_FIRST_SETUP_EDGE = 3;
+
+  // Minimum reset lengths in cycles of the domain's own clock
+  localparam int ADC_RESET_MIN  = 10;
+  localparam int DSP_RESET_MIN  = 10;
+  localparam int DEC_RESET_MIN  = 10;
+  localparam int PCLK_RESET_MIN = 2;
+
+  // adc_clk edges run after the last stimulus word before the source stops
+  localparam int ADC_TAIL_EDGES = 6;
+
+  // Stop acknowledge bound, in pclk cycles from the STOP_REQ write
+  localparam int STOP_ACK_LIMIT = 60;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  localparam real ADC_PERIOD_NS  = 10.526;
+  localparam real DEC_PERIOD_NS  = 9.091;
+  localparam real PCLK_PERIOD_NS = 20.0;
+
+  real dsp_period_ns = 10.0;
+
+  logic adc_clk = 1'b0;
+  logic dsp_clk = 1'b0;
+  logic dec_clk = 1'b0;
+  logic pclk    = 1'b0;
+
+  bit adc_source_on = 1'b1;
+  bit dsp_source_on = 1'b1;
+  bit dec_source_on = 1'b1;
+
+  // ==========================================================================
+  // Pins
+  // ==========================================================================
+  logic         adc_rst_n = 1'b0;
+  logic         dsp_rst_n = 1'b0;
+  logic         dec_rst_n = 1'b0;
+  logic         presetn   = 1'b0;
+
+  logic [39:0]  adc_data  = '0;
+
+  logic [31:0]  sym_data;
+  logic         sym_first;
+  logic         sym_valid;
+  logic         sym_ready = 1'b0;
+
+  logic [135:0] bbf_in    = '0;
+  logic [135:0] bbf_out;
+
+  logic [11:0]  paddr     = '0;
+  logic         psel      = 1'b0;
+  logic         penable   = 1'b0;
+  logic         pwrite    = 1'b0;
+  logic [31:0]  pwdata    = '0;
+  logic [31:0]  prdata;
+  logic         pready;
+  logic         pslverr;
+
+  logic [2:0]   stop_ack;
+
+  logic         test_mode = 1'b0;
+  logic         scan_en   = 1'b0;
+  logic [15:0]  scan_in   = '0;
+  logic [15:0]  scan_out;
+
+  heze_demod dut (
+    .adc_clk   (adc_clk),
+    .adc_data  (adc_data),
+    .dsp_clk   (dsp_clk),
+    .dec_clk   (dec_clk),
+    .sym_data  (sym_data),
+    .sym_first (sym_first),
+    .sym_valid (sym_valid),
+    .sym_ready (sym_ready),
+    .bbf_in    (bbf_in),
+    .bbf_out   (bbf_out),
+    .pclk      (pclk),
+    .paddr     (paddr),
+    .psel      (psel),
+    .penable   (penable),
+    .pwrite    (pwrite),
+    .pwdata    (pwdata),
+    .prdata    (prdata),
+    .pready    (pready),
+    .pslverr   (pslverr),
+    .stop_ack  (stop_ack),
+    .adc_rst_n (adc_rst_n),
+    .dsp_rst_n (dsp_rst_n),
+    .dec_rst_n (dec_rst_n),
+    .presetn   (presetn),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // ==========================================================================
+  // Random numbers and reporting
+  // ==========================================================================
+  int unsigned random_state = 32'h2545_F491;
+  int          error_count  = 0;
+  string       test_name    = "workload";
+  int unsigned seed         = 1;
+
+  function automatic int unsigned random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int unsigned random_below(int unsigned limit);
+    return random_word() % limit;
+  endfunction
+
+  function automatic real now_ns();
+    return $realtime;
+  endfunction
+
+  task automatic finish_run();
+    $display("SUMMARY test=%s seed=%0d errors=%0d words=%0d frames=%0d cuts=%0d lost_words=%0d",
+             test_name, seed, error_count, sb_words, sb_frames, sb_cuts, sb_lost_words);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+    #(1.0e9);
+  endtask
+
+  task automatic fail(input string message);
+    error_count++;
+    $display("ERROR %0.1f ns: %s", now_ns(), message);
+    if (error_count >= 20) begin
+      finish_run();
+    end
+  endtask
+
+  // ==========================================================================
+  // Clock generators
+  // ==========================================================================
+
+  // A stopped source holds its clock low
+  initial begin
+    #(0.1 + random_below(1000) / 100.0);
+    forever begin
+      #(ADC_PERIOD_NS / 2.0);
+      if (adc_source_on || adc_clk) adc_clk = ~adc_clk;
+    end
+  end
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", dsp_period_ns)) begin
+      dsp_period_ns = 10.0;
+    end
+    #(0.3 + random_below(1000) / 100.0);
+    forever begin
+      #(dsp_period_ns / 2.0);
+      if (dsp_source_on || dsp_clk) dsp_clk = ~dsp_clk;
+    end
+  end
+
+  initial begin
+    #(0.7 + random_below(900) / 100.0);
+    forever begin
+      #(DEC_PERIOD_NS / 2.0);
+      if (dec_source_on || dec_clk) dec_clk = ~dec_clk;
+    end
+  end
+
+  initial begin
+    #(1.1 + random_below(1900) / 100.0);
+    forever begin
+      #(PCLK_PERIOD_NS / 2.0);
+      pclk = ~pclk;
+    end
+  end
+
+  // ==========================================================================
+  // APB master
+  // ==========================================================================
+
+  // Signals change on the falling edge, so no access races the DUT's flops
+  task automatic apb_access(input logic [11:0] address, input bit write, input logic [31:0] data,
+                            output logic [31:0] read_data, output logic error);
+    @(negedge pclk);
+    paddr   = address;
+    pwrite  = write;
+    pwdata  = data;
+    psel    = 1'b1;
+    penable = 1'b0;
+    @(negedge pclk);
+    penable = 1'b1;
+    #(PCLK_PERIOD_NS / 4.0);
+    if (pready !== 1'b1) begin
+      fail($sformatf("pready is %b in the access phase at 0x%03h", pready, address));
+    end
+    read_data = prdata;
+    error     = pslverr;
+    @(negedge pclk);
+    psel    = 1'b0;
+    penable = 1'b0;
+    pwrite  = 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data,
+                           input bit expect_error = 1'b0);
+    logic [31:0] ignored;
+    logic        error;
+    apb_access(address, 1'b1, data, ignored, error);
+    if (error !== expect_error) begin
+      fail($sformatf("write 0x%03h: pslverr %b, expected %b", address, error, expect_error));
+    end
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data,
+                          input bit expect_error = 1'b0);
+    logic error;
+    apb_access(address, 1'b0, '0, data, error);
+    if (error !== expect_error) begin
+      fail($sformatf("read 0x%03h: pslverr %b, expected %b", address, error, expect_error));
+    end
+    if ($isunknown(data)) begin
+      fail($sformatf("read 0x%03h: prdata unknown", address));
+    end
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected,
+                            input logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("read 0x%03h = 0x%08h, expected 0x%08h (mask 0x%08h)", address, data, expected, mask));
+    end
+  endtask
+
+  task automatic wait_reload_done();
+    logic [31:0] data;
+    for (int poll = 0; poll < 200; poll++) begin
+      apb_read(REG_CFG_RELOAD, data);
+      if (!data[0]) return;
+    end
+    fail("CFG_RELOAD stays pending");
+  endtask
+
+  task automatic snapshot();
+    logic [31:0] data;
+    apb_write(REG_SNAPSHOT, 32'h1);
+    for (int poll = 0; poll < 200; poll++) begin
+      apb_read(REG_SNAPSHOT, data);
+      if (!data[0]) return;
+    end
+    fail("SNAPSHOT stays pending");
+  endtask
+
+  // ==========================================================================
+  // Register checks
+  // ==========================================================================
+
+  task automatic check_register_defaults();
+    apb_expect(REG_ID, ID_VALUE);
+    for (int k = 0; k < CONFIG_COUNT; k++) begin
+      apb_expect(CONFIG_ADDR[k], CONFIG_RESET[k]);
+    end
+    apb_expect(REG_STOP_REQ, 32'h0);
+  endtask
+
+  task automatic check_status_cleared();
+    apb_expect(REG_STATUS, 32'h0);
+    apb_expect(REG_FRAME_COUNT, 32'h0);
+    apb_expect(REG_DROP_COUNT, 32'h0);
+    apb_expect(REG_FREQ_EST, 32'h0);
+    apb_expect(REG_TIMING_ERROR, 32'h0);
+  endtask
+
+  // presetn at its minimum length, then a write whose setup phase falls on the
+  // first edge that takes one, or on the edge before it, which must be refused
+  task automatic pulse_presetn(input bit too_early);
+    @(posedge pclk);
+    #(1.3);
+    presetn = 1'b0;
+    repeat (PCLK_RESET_MIN) @(posedge pclk);
+    #(1.3);
+    presetn = 1'b1;
+    if (too_early) begin
+      repeat (APB_FIRST_SETUP_EDGE - 2) @(posedge pclk);
+      apb_write(REG_SCRAMBLE, 32'h0000_0155, 1'b1);
+    end else begin
+      repeat (APB_FIRST_SETUP_EDGE - 1) @(posedge pclk);
+      apb_write(REG_SCRAMBLE, 32'h0000_0155);
+    end
+    apb_expect(REG_SCRAMBLE, too_early ? 32'h0 : 32'h0000_0155);
+    apb_write(REG_SCRAMBLE, 32'h0);
+    check_register_defaults();
+    check_status_cleared();
+  endtask
+
+  task automatic check_register_access();
+    logic [31:0] data;
+    logic [31:0] value;
+
+    // read-only and unmapped
+    apb_write(REG_ID, 32'hFFFF_FFFF, 1'b1);
+    apb_expect(REG_ID, ID_VALUE);
+    apb_write(REG_STOP_STATUS, 32'h7, 1'b1);
+    apb_write(REG_STATUS, 32'h7, 1'b1);
+    apb_write(REG_DROP_COUNT, 32'hFFFF, 1'b1);
+    apb_read(12'h024, data, 1'b1);
+    if (data !== 32'h0) fail($sformatf("unmapped 0x024 reads 0x%08h", data));
+    apb_read(12'hFFC, data, 1'b1);
+    if (data !== 32'h0) fail($sformatf("unmapped 0xFFC reads 0x%08h", data));
+    apb_write(12'h100, 32'h1234_5678, 1'b1);
+
+    // configuration read back, then defaults restored
+    for (int k = 0; k < CONFIG_COUNT; k++) begin
+      value = random_word();
+      apb_write(CONFIG_ADDR[k], value);
+      apb_expect(CONFIG_ADDR[k], value & CONFIG_MASK[k]);
+      apb_write(CONFIG_ADDR[k], CONFIG_RESET[k]);
+    end
+  endtask
+
+  // ==========================================================================
+  // Case files
+  // ==========================================================================
+  logic [39:0] stimulus [STIMULUS_MAX];
+  logic [32:0] expected [EXPECTED_MAX];
+  logic [31:0] case_meta [8];
+  logic [43:0] case_writes [WRITES_MAX];
+
+  string case_name;
+  int    stimulus_count;
+  int    expected_count;
+  int    frame_symbols;
+  int    data_symbols;
+  int    write_count;
+
+  task automatic load_case(input string name);
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+    case_name = name;
+    for (int k = 0; k < 8; k++) case_meta[k] = '0;
+    $readmemh({folder, "meta.hex"}, case_meta);
+    stimulus_count = case_meta[0];
+    expected_count = case_meta[1];
+    frame_symbols  = case_meta[2];
+    data_symbols   = case_meta[3];
+    write_count    = case_meta[4];
+    if (stimulus_count == 0 || stimulus_count > STIMULUS_MAX || expected_count > EXPECTED_MAX
+        || data_symbols == 0 || write_count > WRITES_MAX) begin
+      fail($sformatf("case %s: missing or bad meta.hex", name));
+      finish_run();
+    end
+    $readmemh({folder, "adc.hex"}, stimulus, 0, stimulus_count - 1);
+    if (expected_count > 0) begin
+      $readmemh({folder, "link.hex"}, expected, 0, expected_count - 1);
+    end
+    if (write_count > 0) begin
+      $readmemh({folder, "config.hex"}, case_writes, 0, write_count - 1);
+    end
+    $display("CASE %s: %0d adc words, %0d link words, frame %0d symbols, %0d data symbols",
+             name, stimulus_count, expected_count, frame_symbols, data_symbols);
+  endtask
+
+  // ==========================================================================
+  // Stimulus driver
+  // ==========================================================================
+  bit stimulus_cyclic  = 1'b0;
+  bit stimulus_running = 1'b0;
+  bit stimulus_done    = 1'b0;
+  bit stimulus_halt    = 1'b0;
+  int stimulus_index   = 0;
+
+  // The first word is lined up with the documented release of the adc domain.
+  // adc_data changes on the falling edge, so every rising edge samples a settled word.
+  task automatic drive_stimulus();
+    int edge_count;
+    stimulus_running = 1'b1;
+    stimulus_done    = 1'b0;
+    stimulus_halt    = 1'b0;
+    @(posedge adc_rst_n);
+    edge_count = 0;
+    while (edge_count < ADC_FIRST_SAMPLE_EDGE - 1) begin
+      @(posedge adc_clk);
+      edge_count++;
+    end
+    stimulus_index = 0;
+    forever begin
+      if (stimulus_index >= stimulus_count) begin
+        if (!stimulus_cyclic) break;
+        stimulus_index = 0;
+      end
+      @(negedge adc_clk);
+      adc_data = stimulus[stimulus_index];
+      @(posedge adc_clk);
+      stimulus_index++;
+      if (stimulus_halt) break;
+    end
+    @(negedge adc_clk);
+    adc_data = '0;
+    repeat (ADC_TAIL_EDGES) @(posedge adc_clk);
+    if (!stimulus_cyclic) begin
+      adc_source_on = 1'b0;
+    end
+    stimulus_running = 1'b0;
+    stimulus_done    = 1'b1;
+  endtask
+
+  // Random words between cases, so a word taken too early cannot pass
+  always @(negedge adc_clk) begin
+    if (!stimulus_running) adc_data = {random_word(), random_word()};
+  end
+
+  // ==========================================================================
+  // Link scoreboard
+  // ==========================================================================
+  typedef enum int { MODE_EXACT, MODE_CUT, MODE_FREE } compare_mode_t;
+
+  localparam int RESYNC_WORDS = 6;
+
+  compare_mode_t sb_mode = MODE_EXACT;
+  bit            sb_active = 1'b0;
+  bit            sb_cut_allowed = 1'b0;
+  bit            sb_drops_allowed = 1'b0;
+  bit            sb_started = 1'b0;
+  int            sb_short_frames = 0;
+  int            sb_pointer = 0;
+  int            sb_frame_length = 0;
+  int            sb_words = 0;
+  int            sb_case_words = 0;
+  int            sb_frames = 0;
+  int            sb_cuts = 0;
+  int            sb_lost_words = 0;
+  int            sb_dropped_frames = 0;
+  logic [32:0]   sb_pending [$];
+  real           sb_first_time [$];
+  int            sb_first_word [$];
+
+  function automatic bit is_frame_start(input int index);
+    return expected[index][32];
+  endfunction
+
+  task automatic sb_begin_case();
+    sb_mode           = MODE_EXACT;
+    sb_active         = 1'b1;
+    sb_cut_allowed    = 1'b0;
+    sb_started        = 1'b0;
+    sb_short_frames   = 0;
+    sb_pointer        = 0;
+    sb_frame_length   = 0;
+    sb_case_words     = 0;
+    sb_pending.delete();
+    sb_first_time.delete();
+    sb_first_word.delete();
+  endtask
+
+  // An event may cut the stream; dsp-side events leave nothing to compare
+  // After a dsp-side event the chain may cut frames until it has found the
+  // next header and refilled its segment ring, so three frames may end short
+  task automatic sb_event(input bit free);
+    $display("EVENT %0.1f ns: %s, after %0d words", now_ns(), free ? "stream restarts" : "stream cut", sb_words);
+    sb_short_frames = free ? 3 : 1;
+    if (free) begin
+      sb_mode = MODE_FREE;
+      sb_pending.delete();
+    end else if (sb_mode == MODE_EXACT) begin
+      sb_cut_allowed = 1'b1;
+    end
+  endtask
+
+  task automatic sb_resolve();
+    int size;
+    int found;
+    size  = sb_pending.size();
+    found = -1;
+    for (int q = sb_pointer; q + size <= expected_count && found < 0; q++) begin
+      bit same;
+      same = 1'b1;
+      for (int k = 0; k < size && same; k++) begin
+        if (expected[q + k] !== sb_pending[k]) same = 1'b0;
+      end
+      if (same && (!sb_drops_allowed || q == sb_pointer || is_frame_start(q) || sb_short_frames > 0)) begin
+        found = q;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("%0d words after a cut at word %0d are not in the expected stream (first %09h)",
+                     size, sb_pointer, sb_pending[0]));
+      sb_mode = MODE_FREE;
+    end else begin
+      if (found > sb_pointer) begin
+        int affected;
+        affected = 1;
+        for (int q = sb_pointer + 1; q < found; q++) begin
+          if (is_frame_start(q)) affected++;
+        end
+        sb_cuts++;
+        sb_lost_words += found - sb_pointer;
+        sb_dropped_frames += affected;
+        $display("CUT %0.1f ns: %0d words skipped at word %0d, %0d frames touched",
+                 now_ns(), found - sb_pointer, sb_pointer, affected);
+      end
+      sb_pointer = found + size;
+      sb_mode    = MODE_EXACT;
+      sb_cut_allowed = sb_drops_allowed;
+    end
+    sb_pending.delete();
+  endtask
+
+  task automatic sb_word(input logic [32:0] word);
+    sb_words++;
+    sb_case_words++;
+
+    // framing
+    if (word[32]) begin
+      if (sb_started && sb_short_frames == 0 && !sb_drops_allowed && sb_frame_length != data_symbols / 2) begin
+        fail($sformatf("frame of %0d words ended, expected %0d", sb_frame_length, data_symbols / 2));
+      end
+      if (sb_started && sb_short_frames > 0) sb_short_frames--;
+      sb_started        = 1'b1;
+      sb_frame_length   = 1;
+      sb_frames++;
+      sb_first_time.push_back(now_ns());
+      sb_first_word.push_back(sb_case_words);
+    end else begin
+      if (!sb_started && sb_mode != MODE_FREE && sb_short_frames == 0) begin
+        fail($sformatf("word %09h before the first sym_first of the case", word));
+      end
+      sb_frame_length++;
+      if (sb_started && sb_frame_length > data_symbols / 2) begin
+        fail($sformatf("frame longer than %0d words (duplicate or missing sym_first)", data_symbols / 2));
+        sb_started = 1'b0;
+      end
+    end
+
+    // content
+    case (sb_mode)
+      MODE_EXACT: begin
+        if (sb_pointer < expected_count && word === expected[sb_pointer]) begin
+          sb_pointer++;
+        end else if (sb_cut_allowed) begin
+          sb_mode = MODE_CUT;
+          sb_pending.push_back(word);
+        end else if (sb_pointer >= expected_count) begin
+          fail($sformatf("word %0d (%09h) beyond the %0d expected", sb_pointer, word, expected_count));
+          sb_pointer++;
+        end else begin
+          fail($sformatf("word %0d is %09h, expected %09h", sb_pointer, word, expected[sb_pointer]));
+          sb_pointer++;
+        end
+      end
+      MODE_CUT: begin
+        sb_pending.push_back(word);
+        if (sb_pending.size() >= RESYNC_WORDS) sb_resolve();
+      end
+      default: ;
+    endcase
+  endtask
+
+  task automatic sb_flush();
+    if (sb_mode == MODE_CUT && sb_pending.size() > 0) sb_resolve();
+  endtask
+
+  // ==========================================================================
+  // Link monitor and sym_ready
+  // ==========================================================================
+  typedef enum int { READY_ALWAYS, READY_RANDOM, READY_LOW } ready_mode_t;
+
+  ready_mode_t ready_mode = READY_ALWAYS;
+  int unsigned ready_percent = 100;
+  bit          held_valid = 1'b0;
+  logic [32:0] held_word;
+  int          dec_reset_quiet = 0;
+
+  always @(posedge dec_clk) begin
+    logic [32:0] word;
+    word = {sym_first, sym_data};
+
+    // a word offered and not taken is held unchanged until accepted
+    if (!dec_rst_n) dec_reset_quiet = 4;
+    else if (dec_reset_quiet > 0) dec_reset_quiet--;
+    if (held_valid && dec_reset_quiet == 0) begin
+      if (sym_valid !== 1'b1) fail("sym_valid withdrawn before the word was accepted");
+      else if (word !== held_word) fail($sformatf("held word changed from %09h to %09h", held_word, word));
+    end
+    held_valid = sym_valid === 1'b1 && !sym_ready;
+    held_word  = word;
+
+    if (sym_valid === 1'b1 && sym_ready) begin
+      if ($isunknown(word)) fail("unknown link word accepted");
+      else if (sb_active) sb_word(word);
+    end
+
+    case (ready_mode)
+      READY_ALWAYS: sym_ready <= 1'b1;
+      READY_RANDOM: sym_ready <= random_below(100) < ready_percent;
+      default:      sym_ready <= 1'b0;
+    endcase
+  end
+
+  // ==========================================================================
+  // Pass-through bus
+  // ==========================================================================
+  logic [135:0] bbf_seen [2];
+  int           bbf_edges  = 0;
+  int           bbf_checks = 0;
+
+  // bbf_out at an edge equals bbf_in at the edge two before
+  always @(posedge dec_clk) begin
+    if (bbf_edges >= 2) begin
+      bbf_checks++;
+      if (bbf_out !== bbf_seen[1]) begin
+        fail($sformatf("bbf_out %034h, expected %034h", bbf_out, bbf_seen[1]));
+      end
+    end
+    bbf_seen[1] = bbf_seen[0];
+    bbf_seen[0] = bbf_in;
+    if (bbf_edges < 2) bbf_edges++;
+    bbf_in <= {random_word()[7:0], random_word(), random_word(), random_word(), random_word()};
+  end
+
+  // ==========================================================================
+  // Waiting helpers
+  // ==========================================================================
+
+  task automatic wait_words(input int count, input real limit_us, input string what);
+    int target;
+    real start;
+    target = sb_words + count;
+    start  = now_ns();
+    while (sb_words < target) begin
+      @(posedge pclk);
+      if (now_ns() - start > limit_us * 1000.0) begin
+        fail($sformatf("%s: %0d of %0d link words within %0.0f us", what, sb_words - target + count,
+                       count, limit_us));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_frames(input int count, input real limit_us, input string what);
+    int target;
+    real start;
+    target = sb_frames + count;
+    start  = now_ns();
+    while (sb_frames < target) begin
+      @(posedge pclk);
+      if (now_ns() - start > limit_us * 1000.0) begin
+        fail($sformatf("%s: %0d of %0d frames within %0.0f us", what, sb_frames - target + count,
+                       count, limit_us));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_stop_ack(input int domain, input bit level, output int cycles);
+    cycles = 0;
+    while (stop_ack[domain] !== level) begin
+      @(posedge pclk);
+      cycles++;
+      if (cycles > STOP_ACK_LIMIT * 20) begin
+        fail($sformatf("stop_ack[%0d] not %b after %0d pclk cycles", domain, level, cycles));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_domains_running();
+    int cycles;
+    wait_stop_ack(1, 1'b0, cycles);
+    wait_stop_ack(2, 1'b0, cycles);
+  endtask
+
+  // ==========================================================================
+  // Case sequence
+  // ==========================================================================
+
+  task automatic write_case_config();
+    for (int k = 0; k < write_count; k++) begin
+      apb_write(case_writes[k][43:32], case_writes[k][31:0]);
+    end
+    for (int k = 0; k < write_count; k++) begin
+      apb_expect(case_writes[k][43:32], case_writes[k][31:0]);
+    end
+    apb_write(REG_CFG_RELOAD, 32'h1);
+    wait_reload_done();
+  endtask
+
+  // The adc domain is released last, so the chain sees the file from word 0
+  task automatic begin_case(input string name, input bit cyclic);
+    load_case(name);
+    adc_source_on   = 1'b1;
+    stimulus_cyclic = cyclic;
+    write_case_config();
+    wait_domains_running();
+    sb_begin_case();
+    fork
+      drive_stimulus();
+    join_none
+    @(negedge adc_clk);
+    #(1.0);
+    adc_rst_n = 1'b1;
+  endtask
+
+  task automatic drain_case(input real limit_us);
+    real start;
+    wait (stimulus_done);
+    start = now_ns();
+    while (sb_mode != MODE_FREE && sb_pointer < expected_count) begin
+      @(posedge pclk);
+      if (now_ns() - start > limit_us * 1000.0) break;
+    end
+    #(4000.0);
+    sb_flush();
+    if (sb_mode != MODE_FREE && sb_pointer < expected_count) begin
+      fail($sformatf("case %s: %0d of %0d link words arrived", case_name, sb_pointer, expected_count));
+    end
+    $display("CASE %s done: %0d words, %0d frames compared, %0d cuts", case_name, sb_case_words,
+             sb_first_time.size(), sb_cuts);
+    sb_active = 1'b0;
+  endtask
+
+  // All domains back to reset before the next case
+  task automatic reset_domains();
+    stimulus_halt = 1'b1;
+    wait (!stimulus_running);
+    adc_rst_n = 1'b0;
+    dsp_rst_n = 1'b0;
+    dec_rst_n = 1'b0;
+    adc_source_on = 1'b1;
+    #(40.0 * ADC_PERIOD_NS);
+    dsp_rst_n = 1'b1;
+    dec_rst_n = 1'b1;
+  endtask
+
+  task automatic run_case(input string name, input real limit_us);
+    begin_case(name, 1'b0);
+    drain_case(limit_us);
+    reset_domains();
+  endtask
+
+  task automatic power_on(input real length_ns);
+    #(length_ns);
+    presetn   = 1'b1;
+    dsp_rst_n = 1'b1;
+    dec_rst_n = 1'b1;
+    repeat (APB_FIRST_SETUP_EDGE - 1) @(posedge pclk);
+    check_register_defaults();
+    check_status_cleared();
+  endtask
+
+  // ==========================================================================
+  // Domain events
+  // ==========================================================================
+
+  task automatic pulse_reset(input int domain, input int cycles);
+    case (domain)
+      0: begin adc_rst_n = 1'b0; repeat (cycles) @(posedge adc_clk); #(1.3); adc_rst_n = 1'b1; end
+      1: begin dsp_rst_n = 1'b0; repeat (cycles) @(posedge dsp_clk); #(1.3); dsp_rst_n = 1'b1; end
+      2: begin dec_rst_n = 1'b0; repeat (cycles) @(posedge dec_clk); #(1.3); dec_rst_n = 1'b1; end
+      default: begin presetn = 1'b0; repeat (cycles) @(posedge pclk); #(1.3); presetn = 1'b1; end
+    endcase
+  endtask
+
+  task automatic stop_domain(input int domain, output int cycles);
+    logic [31:0] request;
+    apb_read(REG_STOP_REQ, request);
+    apb_write(REG_STOP_REQ, request | (32'h1 << domain));
+    wait_stop_ack(domain, 1'b1, cycles);
+    if (cycles > STOP_ACK_LIMIT) begin
+      fail($sformatf("stop of domain %0d acknowledged after %0d pclk cycles", domain, cycles));
+    end
+    apb_expect(REG_STOP_STATUS, 32'h1 << domain, 32'h1 << domain);
+  endtask
+
+  task automatic restart_domain(input int domain);
+    logic [31:0] request;
+    int          cycles;
+    apb_read(REG_STOP_REQ, request);
+    apb_write(REG_STOP_REQ, request & ~(32'h1 << domain));
+    wait_stop_ack(domain, 1'b0, cycles);
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  task automatic test_workload();
+    real rate;
+    real span_ns;
+    int  span_words;
+    int  frames;
+    ready_mode    = READY_RANDOM;
+    ready_percent = 90;
+    begin_case("workload_16apsk", 1'b0);
+    drain_case(400.0);
+    frames = sb_first_time.size();
+    if (frames < 3) begin
+      fail($sformatf("workload: %0d frames, at least 3 are needed for the rate", frames));
+      return;
+    end
+    span_ns    = sb_first_time[frames - 1] - sb_first_time[0];
+    span_words = sb_first_word[frames - 1] - sb_first_word[0];
+    rate = 2.0 * span_words / span_ns * 1000.0 * frame_symbols / data_symbols;
+    $display("FIGURE msym_per_s %0.2f", rate);
+    $display("workload: %0d frames, %0d words in %0.1f ns", frames - 1, span_words, span_ns);
+    if (rate < 79.8) fail($sformatf("PL symbol rate %0.2f Msym/s is below 79.8", rate));
+    snapshot();
+    apb_expect(REG_DROP_COUNT, 32'h0, 32'hFFFF);
+  endtask
+
+  task automatic test_frames(input string names [$]);
+    ready_mode    = READY_RANDOM;
+    ready_percent = 70;
+    foreach (names[k]) run_case(names[k], 400.0);
+  endtask
+
+  task automatic test_stalls();
+    logic [31:0] data;
+    sb_drops_allowed = 1'b1;
+    ready_mode = READY_ALWAYS;
+    begin_case("stall_32apsk", 1'b0);
+    sb_cut_allowed = 1'b1;
+    wait_words(300, 300.0, "stalls before the stall");
+
+    // hold the decoder off long enough to overflow 4,096 symbols
+    ready_mode = READY_LOW;
+    #(80000.0);
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    #(20000.0);
+    ready_mode = READY_ALWAYS;
+    drain_case(300.0);
+    snapshot();
+    apb_read(REG_DROP_COUNT, data);
+    $display("stalls: DROP_COUNT %0d, frames missing at the link %0d", data[15:0], sb_dropped_frames);
+    if (sb_dropped_frames == 0) fail("the stall dropped no frame");
+    if (data[15:0] != sb_dropped_frames) begin
+      fail($sformatf("DROP_COUNT %0d, the link lost %0d frames", data[15:0], sb_dropped_frames));
+    end
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    ready_mode = READY_ALWAYS;
+    begin_case("events_32apsk", 1'b1);
+    wait_words(400, 300.0, "resets before the first event");
+
+    // dec reset alone: the dsp chain keeps its words, so the stream resumes after a cut
+    sb_event(1'b0);
+    pulse_reset(2, DEC_RESET_MIN);
+    wait_words(400, 200.0, "words after the dec reset");
+
+    // adc reset alone
+    sb_event(1'b1);
+    pulse_reset(0, ADC_RESET_MIN);
+    wait_frames(2, 400.0, "frames after the adc reset");
+
+    // dsp reset alone
+    pulse_reset(1, DSP_RESET_MIN);
+    wait_frames(2, 400.0, "frames after the dsp reset");
+
+    // presetn alone, with an access in the first cycle after it, and one a cycle early
+    pulse_presetn(1'b1);
+    pulse_presetn(1'b0);
+    write_case_config();
+    wait_frames(2, 400.0, "frames after presetn");
+
+    stimulus_halt = 1'b1;
+    wait (!stimulus_running);
+    sb_active = 1'b0;
+  endtask
+
+  task automatic test_min_resets();
+    ready_mode = READY_ALWAYS;
+    begin_case("events_32apsk", 1'b1);
+    wait_words(200, 300.0, "minimum resets before the first event");
+
+    // dec resets over every phase of a symbol FIFO transfer
+    for (int phase = 0; phase < 16; phase++) begin
+      sb_event(1'b0);
+      @(posedge dsp_clk);
+      #(phase * dsp_period_ns / 4.0);
+      pulse_reset(2, DEC_RESET_MIN);
+      wait_words(40, 100.0, "words after a minimum dec reset");
+    end
+
+    // adc and dsp resets over every phase of a sample FIFO transfer
+    sb_event(1'b1);
+    for (int phase = 0; phase < 16; phase++) begin
+      @(posedge adc_clk);
+      #(phase * ADC_PERIOD_NS / 4.0);
+      pulse_reset(phase % 2, phase % 2 == 0 ? ADC_RESET_MIN : DSP_RESET_MIN);
+      #(600.0);
+    end
+    wait_frames(2, 400.0, "frames after the minimum adc and dsp resets");
+
+    // every pin together at its minimum length
+    fork
+      pulse_reset(0, ADC_RESET_MIN);
+      pulse_reset(1, DSP_RESET_MIN);
+      pulse_reset(2, DEC_RESET_MIN);
+      pulse_reset(3, PCLK_RESET_MIN);
+    join
+    repeat (APB_FIRST_SETUP_EDGE - 2) @(posedge pclk);
+    check_register_defaults();
+    write_case_config();
+    wait_frames(2, 400.0, "frames after all resets together");
+
+    stimulus_halt = 1'b1;
+    wait (!stimulus_running);
+    sb_active = 1'b0;
+  endtask
+
+  task automatic test_presetn();
+    logic [31:0] frames_before;
+    logic [31:0] frames_after;
+    int          words_before;
+    ready_mode = READY_ALWAYS;
+
+    // one write of FRAME_CFG, then presetn: the block returns to the default MODCOD
+    begin_case("events_32apsk", 1'b1);
+    wait_frames(2, 400.0, "presetn before the first pulse");
+    for (int writes = 1; writes <= 2; writes++) begin
+      if (writes == 2) begin
+        write_case_config();
+        wait_frames(1, 400.0, "frames after the second configuration");
+        apb_write(REG_FRAME_CFG, 32'h0000_0112);
+        apb_write(REG_CFG_RELOAD, 32'h1);
+        wait_reload_done();
+        write_case_config();
+        wait_frames(1, 400.0, "frames after two MODCOD writes");
+      end
+      sb_event(1'b1);
+      pulse_presetn(1'b0);
+      wait_reload_done();
+
+      // frames in flight drain, then the default MODCOD finds no header of this stream
+      #(3.0 * frame_symbols * 12.5);
+      snapshot();
+      apb_read(REG_FRAME_COUNT, frames_before);
+      words_before = sb_words;
+      #(2.0 * frame_symbols * 12.5);
+      snapshot();
+      apb_read(REG_FRAME_COUNT, frames_after);
+      if (frames_after[15:0] != frames_before[15:0] || sb_words != words_before) begin
+        fail($sformatf("after presetn (%0d MODCOD writes) the stream still runs on the old MODCOD: frames %0d to %0d, words %0d to %0d",
+                       writes, frames_before[15:0], frames_after[15:0], words_before, sb_words));
+      end
+    end
+
+    // the configuration written again brings the stream back
+    write_case_config();
+    wait_frames(2, 400.0, "frames after the configuration is written again");
+    stimulus_halt = 1'b1;
+    wait (!stimulus_running);
+    sb_active = 1'b0;
+  endtask
+
+  task automatic test_stops();
+    int cycles;
+    ready_mode = READY_ALWAYS;
+    begin_case("events_32apsk", 1'b1);
+    wait_words(300, 300.0, "stops before the first stop");
+
+    // dec stop and restart with the source kept running: bbf_out keeps its latency
+    sb_event(1'b0);
+    stop_domain(2, cycles);
+    $display("stops: dec stop acknowledged in %0d pclk cycles", cycles);
+    #(2000.0);
+    restart_domain(2);
+    wait_words(300, 200.0, "words after the dec restart");
+
+    // dec stop with the source stopped and restarted, then a dec reset pulse in traffic
+    sb_event(1'b0);
+    stop_domain(2, cycles);
+    dec_source_on = 1'b0;
+    #(1500.0);
+    dec_source_on = 1'b1;
+    #(200.0);
+    restart_domain(2);
+    wait_words(300, 200.0, "words after the dec restart with its source stopped");
+    sb_event(1'b0);
+    pulse_reset(2, DEC_RESET_MIN + 7);
+    wait_words(300, 200.0, "words after the dec reset");
+
+    // dsp stop with the decoder stalled
+    ready_mode = READY_LOW;
+    #(3000.0);
+    sb_event(1'b1);
+    stop_domain(1, cycles);
+    $display("stops: dsp stop with sym_ready low acknowledged in %0d pclk cycles", cycles);
+    restart_domain(1);
+    ready_mode = READY_ALWAYS;
+    wait_frames(2, 400.0, "frames after the dsp stop with the decoder stalled");
+
+    // dsp stop with each peer held in reset
+    sb_event(1'b1);
+    dec_rst_n = 1'b0;
+    stop_domain(1, cycles);
+    $display("stops: dsp stop with dec in reset acknowledged in %0d pclk cycles", cycles);
+    dec_rst_n = 1'b1;
+    restart_domain(1);
+    sb_event(1'b1);
+    adc_rst_n = 1'b0;
+    stop_domain(1, cycles);
+    $display("stops: dsp stop with adc in reset acknowledged in %0d pclk cycles", cycles);
+    adc_rst_n = 1'b1;
+    restart_domain(1);
+    adc_rst_n = 1'b1;
+    wait_frames(2, 400.0, "frames after the stops with a peer in reset");
+
+    // each domain's reset pin pulsed while it is stopped with its source off
+    for (int domain = 0; domain < 3; domain++) begin
+      sb_event(1'b1);
+      stop_domain(domain, cycles);
+      case (domain)
+        0: adc_source_on = 1'b0;
+        1: dsp_source_on = 1'b0;
+        default: dec_source_on = 1'b0;
+      endcase
+      #(300.0);
+      case (domain)
+        0: begin adc_rst_n = 1'b0; #(50.0); adc_rst_n = 1'b1; end
+        1: begin dsp_rst_n = 1'b0; #(50.0); dsp_rst_n = 1'b1; end
+        default: begin dec_rst_n = 1'b0; #(50.0); dec_rst_n = 1'b1; end
+      endcase
+      #(300.0);
+      apb_expect(REG_STOP_STATUS, 32'h1 << domain, 32'h1 << domain);
+      adc_source_on = 1'b1;
+      dsp_source_on = 1'b1;
+      dec_source_on = 1'b1;
+      #(200.0);
+      restart_domain(domain);
+    end
+    wait_frames(2, 400.0, "frames after the reset pins pulsed while stopped");
+
+    stimulus_halt = 1'b1;
+    wait (!stimulus_running);
+    sb_active = 1'b0;
+  endtask
+
+  task automatic test_stop_cancel();
+    int          cycles;
+    logic [31:0] request;
+    ready_mode = READY_ALWAYS;
+    begin_case("events_32apsk", 1'b1);
+    wait_words(300, 300.0, "stop_cancel before the first request");
+
+    // a request cleared after 0 to 11 pclk cycles lands on each step of the sequence
+    for (int domain = 2; domain >= 0; domain--) begin
+      if (domain < 2) sb_event(1'b1);
+      for (int delay = 0; delay < 12; delay++) begin
+        if (domain == 2) sb_event(1'b0);
+        apb_write(REG_STOP_REQ, 32'h1 << domain);
+        repeat (delay) @(posedge pclk);
+        apb_write(REG_STOP_REQ, 32'h0);
+        wait_stop_ack(domain, 1'b0, cycles);
+        if (domain == 2) wait_words(60, 100.0, "words after a cancelled dec stop");
+      end
+    end
+
+    // set, clear and set 40 ns apart, then the stop completes
+    for (int domain = 0; domain < 3; domain++) begin
+      apb_write(REG_STOP_REQ, 32'h1 << domain);
+      apb_write(REG_STOP_REQ, 32'h0);
+      apb_write(REG_STOP_REQ, 32'h1 << domain);
+      wait_stop_ack(domain, 1'b1, cycles);
+      apb_read(REG_STOP_REQ, request);
+      restart_domain(domain);
+    end
+    wait_frames(2, 400.0, "frames after the cancelled stops");
+
+    stimulus_halt = 1'b1;
+    wait (!stimulus_running);
+    sb_active = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+  initial begin
+    string names [$];
+    real   watchdog_us;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    random_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
+    if (random_state == 0) random_state = 1;
+    $display("heze_demod_tb: test %s, seed %0d", test_name, seed);
+
+    watchdog_us = 2000.0;
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog: test %s still running after %0.0f us", test_name, watchdog_us));
+        finish_run();
+      end
+    join_none
+
+    if (test_name == "min_resets") power_on(ADC_RESET_MIN * ADC_PERIOD_NS + 20.0);
+    else power_on(200.0);
+    check_register_access();
+
+    case (test_name)
+      "workload":      test_workload();
+      "frames_short":  begin names = '{"short_qpsk", "short_8psk", "short_16apsk", "short_32apsk"}; test_frames(names); end
+      "frames_psk":    begin names = '{"normal_qpsk", "normal_8psk"}; test_frames(names); end
+      "frames_apsk":   begin names = '{"normal_16apsk", "normal_32apsk"}; test_frames(names); end
+      "fullrate":      begin names = '{"fullrate_8psk"}; test_frames(names); end
+      "offsets":       begin names = '{"offset_qpsk_low", "offset_32apsk_high"}; test_frames(names); end
+      "stalls":        test_stalls();
+      "resets":        test_resets();
+      "min_resets":    test_min_resets();
+      "presetn":       test_presetn();
+      "stops":         test_stops();
+      "stop_cancel":   test_stop_cancel();
+      default:         fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (bbf_checks == 0) fail("bbf_out was never checked");
+    $display("bbf_out checked on %0d dec_clk edges", bbf_checks);
+    finish_run();
+  end
+
+endmodule
