@@ -90,14 +90,13 @@ set_max_transition 0.5 [current_design]
 
 # Each bound is 80% of the faster period of the pair, capped at 9.0 ns, so
 # that the bits of a Gray pointer settle well inside one destination cycle.
+# adc_clk and dec_clk share no crossing.
 foreach {from to bound} {
     adc_clk dsp_clk 8.0
-    adc_clk dec_clk 7.0
     adc_clk pclk    8.0
     dsp_clk adc_clk 8.0
     dsp_clk dec_clk 7.0
     dsp_clk pclk    8.0
-    dec_clk adc_clk 7.0
     dec_clk dsp_clk 7.0
     dec_clk pclk    7.0
     pclk    adc_clk 8.0

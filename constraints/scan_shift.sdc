@@ -45,52 +45,20 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1r
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 
 # ============================================================================
-# Scan chains
+# Ports
 # ============================================================================
 
-source /opt/signoff/sdc.tcl
+set inputs [get_ports {adc_data* sym_ready bbf_in* paddr* psel penable pwrite pwdata* scan_in*}]
 
-# Chains never cross a domain, so each scan port is timed against the clock
-# of its own chain. The split follows SCAN_CHAINS in the flow settings, and
-# the two must change together.
-foreach {clock first last} {
-    adc_clk  0  0
-    dsp_clk  1 13
-    dec_clk 14 14
-    pclk    15 15
-} {
-    set outside [at_mean_arrival $clock]
-    for {set chain $first} {$chain <= $last} {incr chain} {
-        set_input_delay  {*}$outside -max 16.0 [get_ports "scan_in\[$chain\]"]
-        set_input_delay  {*}$outside -min  0.0 [get_ports "scan_in\[$chain\]"]
-        set_output_delay {*}$outside -max 16.0 [get_ports "scan_out\[$chain\]"]
-        set_output_delay {*}$outside -min  0.0 [get_ports "scan_out\[$chain\]"]
-    }
-}
-
-# ============================================================================
-# Functional ports, timed as in the functional mode
-# ============================================================================
-
-set outside [at_mean_arrival adc_clk]
-set_input_delay {*}$outside -max 5.8 [get_ports adc_data*]
-set_input_delay {*}$outside -min 0.0 [get_ports adc_data*]
-
-set outside [at_mean_arrival dec_clk]
-set dec_inputs  [get_ports {sym_ready bbf_in*}]
-set dec_outputs [get_ports {sym_data* sym_first sym_valid bbf_out*}]
-set_input_delay  {*}$outside -max 4.1 $dec_inputs
-set_input_delay  {*}$outside -min 0.0 $dec_inputs
-set_output_delay {*}$outside -max 4.1 $dec_outputs
-set_output_delay {*}$outside -min 0.0 $dec_outputs
-
-set outside [at_mean_arrival pclk]
-set apb_inputs  [get_ports {paddr* psel penable pwrite pwdata*}]
-set apb_outputs [get_ports {prdata* pready pslverr stop_ack*}]
-set_input_delay  {*}$outside -max 8.0 $apb_inputs
-set_input_delay  {*}$outside -min 0.0 $apb_inputs
-set_output_delay {*}$outside -max 8.0 $apb_outputs
-set_output_delay {*}$outside -min 0.0 $apb_outputs
+# The specification gives no port budget in shift, so every data port,
+# scan_in and scan_out among them, is bounded instead. 9.0 ns is the longest
+# bound that the limits allow and leaves the tester most of the 40 ns period.
+set_max_delay 9.0 -from $inputs
+set_max_delay 9.0 -to [all_outputs]
+# Without a budget the ports have no hold relation to the tester
+set_false_path -hold -from $inputs
+# Outputs have no hold relation either
+set_false_path -hold -to [all_outputs]
 
 # ============================================================================
 # Slew limit
@@ -108,14 +76,13 @@ set_max_transition 0.5 [current_design]
 
 # The functional bounds stay, 80% of the faster functional period of the
 # pair, so that shift timing never hides a crossing that the function needs.
+# adc_clk and dec_clk share no crossing.
 foreach {from to bound} {
     adc_clk dsp_clk 8.0
-    adc_clk dec_clk 7.0
     adc_clk pclk    8.0
     dsp_clk adc_clk 8.0
     dsp_clk dec_clk 7.0
     dsp_clk pclk    8.0
-    dec_clk adc_clk 7.0
     dec_clk dsp_clk 7.0
     dec_clk pclk    7.0
     pclk    adc_clk 8.0
