@@ -230,6 +230,55 @@ set_io_pin_constraint \
 place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 20
 
 # ============================================================================
+# Regions
+# ============================================================================
+
+# Cells of a unit that must sit at one place are kept in a box there. Other
+# cells may share the box.
+proc region {name pattern x0 y0 x1 y1} {
+    set region [odb::dbRegion_create $::block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set members 0
+    foreach inst [$::block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            $region addInst $inst
+            incr members
+        }
+    }
+    if {$members == 0} {
+        error "floorplan: region $name: no instance matches $pattern"
+    }
+    puts [format "floorplan: region %-12s %5d cells in %.1f %.1f %.1f %.1f" $name $members \
+              [expr {$x0 / double($::dbu)}] [expr {$y0 / double($::dbu)}] \
+              [expr {$x1 / double($::dbu)}] [expr {$y1 / double($::dbu)}]]
+}
+
+proc pin_center {name} {
+    set box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
+    return [list [$box xCenter] [$box yCenter]]
+}
+
+# bbf stages at the two ends of the channel, so that the middle segment is
+# one flop-to-flop path up the channel
+region bbf_south $::env(BBF_SOUTH_STAGE) $channel_x0 $core_y0 $x_column [expr {$core_y0 + $channel_end}]
+region bbf_north $::env(BBF_NORTH_STAGE) $channel_x0 [expr {$core_y1 - $channel_end}] $x_column $core_y1
+
+# Each clock_control at its clock's entry. The dec_clk tree is rooted at the
+# channel's mid-height, at the west end of the column gap that holds the dec
+# pins, since the channel itself is kept free.
+set control [um $::env(CONTROL_BOX)]
+lassign [pin_center adc_clk] x y
+region adc_control u_adc_control.* $core_x0 [expr {$y - $control / 2}] \
+    [expr {$core_x0 + $control}] [expr {$y + $control / 2}]
+lassign [pin_center dsp_clk] x y
+region dsp_control u_dsp_control.* [expr {$x - $control / 2}] [expr {$core_y1 - $control}] \
+    [expr {$x + $control / 2}] $core_y1
+set middle [expr {($column_gap_y0 + $y_obuf2) / 2}]
+region dec_control u_dec_control.* $x_column [expr {$middle - $control / 2}] \
+    [expr {$x_column + $control}] [expr {$middle + $control / 2}]
+
+# ============================================================================
 # Taps
 # ============================================================================
 

@@ -210,6 +210,7 @@ report_design_area > $report/place_area.rpt
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end > $report/place_setup_ends.rpt
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} > $report/place_setup.rpt
 report_checks -path_delay min -group_path_count 5 -sort_by_slack > $report/place_hold.rpt
+file delete $report/place_clocks.rpt
 foreach clock {adc_clk dsp_clk dec_clk pclk} {
     report_checks -path_delay max -path_group $clock -format end -group_path_count 3 >> $report/place_clocks.rpt
 }

@@ -16,8 +16,9 @@ if {$scan_en eq "NULL"} {
 
 # Swap by rebuilding
 # The scan twin has two pins more, so the master cannot be swapped in place.
-# Each flop is rebuilt under its own name with its nets, and the scan enable
-# is joined now. The scan data pins are stitched after global placement.
+# Each flop is rebuilt under its own name with its nets and floorplan region,
+# and the scan enable is joined now. The scan data pins are stitched after
+# global placement.
 set swapped 0
 set plain   0
 foreach inst [$block getInsts] {
@@ -41,8 +42,12 @@ foreach inst [$block getInsts] {
             lappend nets [[$iterm getMTerm] getName] $net
         }
     }
+    set region [$inst getRegion]
     odb::dbInst_destroy $inst
     set scan_inst [odb::dbInst_create $block $twin $name]
+    if {$region ne "NULL"} {
+        $region addInst $scan_inst
+    }
     foreach {pin net} $nets {
         [$scan_inst findITerm $pin] connect $net
     }

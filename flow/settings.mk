@@ -45,6 +45,9 @@ export MACRO_HALO_X     := 4.6
 export MACRO_HALO_Y     := 5.44
 export CHANNEL_END      := 80
 export TAP_DISTANCE     := 14
+export CONTROL_BOX      := 120
+export BBF_SOUTH_STAGE  := u_bbf_passthrough.south_stage*
+export BBF_NORTH_STAGE  := u_bbf_passthrough.bbf_out*
 
 # ============================================================================
 # Scan
