@@ -5,7 +5,55 @@
 
 module heze_demod_tb;
 
-  import heze_tb_pkg::*;
+  // ==========================================================================
+  // Register offsets
+  // ==========================================================================
+  localparam logic [11:0] REG_ID             = 12'h000;
+  localparam logic [11:0] REG_FRAME_CFG      = 12'h004;
+  localparam logic [11:0] REG_SCRAMBLE       = 12'h008;
+  localparam logic [11:0] REG_SYMBOL_STEP    = 12'h00C;
+  localparam logic [11:0] REG_TIMING_GAIN    = 12'h010;
+  localparam logic [11:0] REG_CARRIER_GAIN   = 12'h014;
+  localparam logic [11:0] REG_EQ_GAIN        = 12'h018;
+  localparam logic [11:0] REG_SYNC_THRESHOLD = 12'h01C;
+  localparam logic [11:0] REG_CFG_RELOAD     = 12'h020;
+  localparam logic [11:0] REG_STOP_REQ       = 12'h030;
+  localparam logic [11:0] REG_STOP_STATUS    = 12'h034;
+  localparam logic [11:0] REG_SNAPSHOT       = 12'h040;
+  localparam logic [11:0] REG_STATUS         = 12'h044;
+  localparam logic [11:0] REG_FRAME_COUNT    = 12'h048;
+  localparam logic [11:0] REG_DROP_COUNT     = 12'h04C;
+  localparam logic [11:0] REG_FREQ_EST       = 12'h050;
+  localparam logic [11:0] REG_TIMING_ERROR   = 12'h054;
+
+  // ==========================================================================
+  // Configuration registers: reset values and writable bits
+  // ==========================================================================
+  localparam int CONFIG_COUNT = 7;
+
+  localparam logic [11:0] CONFIG_ADDR [CONFIG_COUNT] = '{
+    REG_FRAME_CFG, REG_SCRAMBLE, REG_SYMBOL_STEP, REG_TIMING_GAIN,
+    REG_CARRIER_GAIN, REG_EQ_GAIN, REG_SYNC_THRESHOLD
+  };
+
+  localparam logic [31:0] CONFIG_RESET [CONFIG_COUNT] = '{
+    32'h0000_0004, 32'h0000_0000, 32'h0130_0000, 32'h0000_0C06,
+    32'h0000_0406, 32'h1000_090A, 32'h0000_2000
+  };
+
+  localparam logic [31:0] CONFIG_MASK [CONFIG_COUNT] = '{
+    32'h0000_011F, 32'h0003_FFFF, 32'hFFFF_FFFF, 32'h0000_0F0F,
+    32'h0000_0F0F, 32'hFFFF_0F0F, 32'h0000_FFFF
+  };
+
+  localparam logic [31:0] ID_VALUE = 32'h4845_5A44;
+
+  // ==========================================================================
+  // Case storage
+  // ==========================================================================
+  localparam int STIMULUS_MAX = 131072;
+  localparam int EXPECTED_MAX = 65536;
+  localparam int WRITES_MAX   = 16;
 
   // ==========================================================================
   // Reset and release timing of the interface specification
@@ -35,6 +83,7 @@ module heze_demod_tb;
   // Clocks
   // ==========================================================================
   localparam real ADC_PERIOD_NS  = 10.526;
+  real            adc_period_ns  = ADC_PERIOD_NS;
   localparam real DEC_PERIOD_NS  = 9.091;
   localparam real PCLK_PERIOD_NS = 20.0;
 
@@ -165,7 +214,7 @@ module heze_demod_tb;
   initial begin
     #(0.1 + random_below(1000) / 100.0);
     forever begin
-      #(ADC_PERIOD_NS / 2.0);
+      #(adc_period_ns / 2.0);
       if (adc_source_on || adc_clk) adc_clk = ~adc_clk;
     end
   end
@@ -355,6 +404,10 @@ module heze_demod_tb;
   int    frame_symbols;
   int    data_symbols;
   int    write_count;
+  int    frames_sent;
+  real   case_adc_period_ns;
+  real   case_symbol_rate;
+  real   case_pl_rate;
 
   task automatic load_case(input string name);
     string folder;
@@ -367,6 +420,9 @@ module heze_demod_tb;
     frame_symbols  = case_meta[2];
     data_symbols   = case_meta[3];
     write_count    = case_meta[4];
+    frames_sent    = case_meta[5];
+    case_adc_period_ns = case_meta[6] == 0 ? ADC_PERIOD_NS : 1.0e6 / case_meta[6];
+    case_symbol_rate   = case_meta[7] / 1000.0;
     if (stimulus_count == 0 || stimulus_count > STIMULUS_MAX || expected_count > EXPECTED_MAX
         || data_symbols == 0 || write_count > WRITES_MAX) begin
       fail($sformatf("case %s: missing or bad meta.hex", name));
@@ -453,6 +509,7 @@ module heze_demod_tb;
   int            sb_cuts = 0;
   int            sb_lost_words = 0;
   int            sb_dropped_frames = 0;
+  int            sb_whole_frames = 0;
   logic [32:0]   sb_pending [$];
   real           sb_first_time [$];
   int            sb_first_word [$];
@@ -470,6 +527,7 @@ module heze_demod_tb;
     sb_pointer        = 0;
     sb_frame_length   = 0;
     sb_case_words     = 0;
+    sb_whole_frames   = 0;
     sb_pending.delete();
     sb_first_time.delete();
     sb_first_word.delete();
@@ -537,6 +595,7 @@ module heze_demod_tb;
       if (sb_started && sb_short_frames == 0 && !sb_drops_allowed && sb_frame_length != data_symbols / 2) begin
         fail($sformatf("frame of %0d words ended, expected %0d", sb_frame_length, data_symbols / 2));
       end
+      if (sb_started && sb_frame_length == data_symbols / 2) sb_whole_frames++;
       if (sb_started && sb_short_frames > 0) sb_short_frames--;
       sb_started        = 1'b1;
       sb_frame_length   = 1;
@@ -696,23 +755,26 @@ module heze_demod_tb;
   // Case sequence
   // ==========================================================================
 
-  task automatic write_case_config();
+  task automatic write_case_config(input bit reload = 1'b1);
     for (int k = 0; k < write_count; k++) begin
       apb_write(case_writes[k][43:32], case_writes[k][31:0]);
     end
     for (int k = 0; k < write_count; k++) begin
       apb_expect(case_writes[k][43:32], case_writes[k][31:0]);
     end
-    apb_write(REG_CFG_RELOAD, 32'h1);
-    wait_reload_done();
+    if (reload) begin
+      apb_write(REG_CFG_RELOAD, 32'h1);
+      wait_reload_done();
+    end
   endtask
 
   // The adc domain is released last, so the chain sees the file from word 0
-  task automatic begin_case(input string name, input bit cyclic);
+  task automatic begin_case(input string name, input bit cyclic, input bit reload = 1'b1);
     load_case(name);
+    adc_period_ns   = case_adc_period_ns;
     adc_source_on   = 1'b1;
     stimulus_cyclic = cyclic;
-    write_case_config();
+    write_case_config(reload);
     wait_domains_running();
     sb_begin_case();
     fork
@@ -736,8 +798,31 @@ module heze_demod_tb;
     if (sb_mode != MODE_FREE && sb_pointer < expected_count) begin
       fail($sformatf("case %s: %0d of %0d link words arrived", case_name, sb_pointer, expected_count));
     end
-    $display("CASE %s done: %0d words, %0d frames compared, %0d cuts", case_name, sb_case_words,
-             sb_first_time.size(), sb_cuts);
+    if (sb_started && sb_frame_length == data_symbols / 2) sb_whole_frames++;
+
+    // every frame sent must reach the link whole, unless a stall dropped it
+    if (!sb_drops_allowed && sb_whole_frames < frames_sent) begin
+      fail($sformatf("case %s: %0d of %0d frames reached the link whole", case_name, sb_whole_frames,
+                     frames_sent));
+    end
+    // PL symbol rate over whole frames, from the first to the last frame start
+    case_pl_rate = 0.0;
+    if (sb_first_time.size() >= 3) begin
+      int  frames;
+      real span_ns;
+      frames  = sb_first_time.size();
+      span_ns = sb_first_time[frames - 1] - sb_first_time[0];
+      case_pl_rate = 2.0 * (sb_first_word[frames - 1] - sb_first_word[0]) / span_ns * 1000.0
+                     * frame_symbols / data_symbols;
+      $display("RATE %s: %0.2f Msym/s at the link, %0.2f Msym/s sent", case_name, case_pl_rate,
+               case_symbol_rate);
+      if (!sb_drops_allowed && case_pl_rate < 0.995 * case_symbol_rate) begin
+        fail($sformatf("case %s: %0.2f Msym/s at the link, below the %0.2f Msym/s sent", case_name,
+                       case_pl_rate, case_symbol_rate));
+      end
+    end
+    $display("CASE %s done: %0d words, %0d frame starts, %0d whole frames of %0d sent, %0d cuts", case_name,
+             sb_case_words, sb_first_time.size(), sb_whole_frames, frames_sent, sb_cuts);
     sb_active = 1'b0;
   endtask
 
@@ -806,26 +891,15 @@ module heze_demod_tb;
   // Tests
   // ==========================================================================
 
+  // The rate counts data symbols between the first and last frame start and
+  // scales them by the PL frame length over its data symbols
   task automatic test_workload();
-    real rate;
-    real span_ns;
-    int  span_words;
-    int  frames;
     ready_mode    = READY_RANDOM;
     ready_percent = 90;
     begin_case("workload_16apsk", 1'b0);
     drain_case(400.0);
-    frames = sb_first_time.size();
-    if (frames < 3) begin
-      fail($sformatf("workload: %0d frames, at least 3 are needed for the rate", frames));
-      return;
-    end
-    span_ns    = sb_first_time[frames - 1] - sb_first_time[0];
-    span_words = sb_first_word[frames - 1] - sb_first_word[0];
-    rate = 2.0 * span_words / span_ns * 1000.0 * frame_symbols / data_symbols;
-    $display("FIGURE msym_per_s %0.2f", rate);
-    $display("workload: %0d frames, %0d words in %0.1f ns", frames - 1, span_words, span_ns);
-    if (rate < 79.8) fail($sformatf("PL symbol rate %0.2f Msym/s is below 79.8", rate));
+    $display("FIGURE msym_per_s %0.2f", case_pl_rate);
+    if (case_pl_rate < 79.8) fail($sformatf("PL symbol rate %0.2f Msym/s is below 79.8", case_pl_rate));
     snapshot();
     apb_expect(REG_DROP_COUNT, 32'h0, 32'hFFFF);
   endtask
@@ -933,49 +1007,38 @@ module heze_demod_tb;
     sb_active = 1'b0;
   endtask
 
+  // The reload that a case normally requests is left out here, so only
+  // presetn can bring the dsp copy back to the defaults
   task automatic test_presetn();
-    logic [31:0] frames_before;
-    logic [31:0] frames_after;
-    int          words_before;
-    ready_mode = READY_ALWAYS;
+    ready_mode    = READY_RANDOM;
+    ready_percent = 80;
 
-    // one write of FRAME_CFG, then presetn: the block returns to the default MODCOD
-    begin_case("events_32apsk", 1'b1);
-    wait_frames(2, 400.0, "presetn before the first pulse");
-    for (int writes = 1; writes <= 2; writes++) begin
-      if (writes == 2) begin
-        write_case_config();
-        wait_frames(1, 400.0, "frames after the second configuration");
-        apb_write(REG_FRAME_CFG, 32'h0000_0112);
-        apb_write(REG_CFG_RELOAD, 32'h1);
-        wait_reload_done();
-        write_case_config();
-        wait_frames(1, 400.0, "frames after two MODCOD writes");
-      end
-      sb_event(1'b1);
-      pulse_presetn(1'b0);
-      wait_reload_done();
+    // one MODCOD write, presetn, then a stream at the defaults
+    apb_write(REG_FRAME_CFG, 32'h0000_011C);
+    apb_write(REG_CFG_RELOAD, 32'h1);
+    wait_reload_done();
+    pulse_presetn(1'b0);
+    wait_reload_done();
+    begin_case("default_qpsk", 1'b0, 1'b0);
 
-      // frames in flight drain, then the default MODCOD finds no header of this stream
-      #(3.0 * frame_symbols * 12.5);
-      snapshot();
-      apb_read(REG_FRAME_COUNT, frames_before);
-      words_before = sb_words;
-      #(2.0 * frame_symbols * 12.5);
-      snapshot();
-      apb_read(REG_FRAME_COUNT, frames_after);
-      if (frames_after[15:0] != frames_before[15:0] || sb_words != words_before) begin
-        fail($sformatf("after presetn (%0d MODCOD writes) the stream still runs on the old MODCOD: frames %0d to %0d, words %0d to %0d",
-                       writes, frames_before[15:0], frames_after[15:0], words_before, sb_words));
-      end
-    end
+    // presetn in mid-traffic with the defaults in place changes nothing
+    wait_words(3000, 600.0, "presetn before the pulse in traffic");
+    pulse_presetn(1'b0);
+    drain_case(600.0);
+    reset_domains();
 
-    // the configuration written again brings the stream back
-    write_case_config();
-    wait_frames(2, 400.0, "frames after the configuration is written again");
-    stimulus_halt = 1'b1;
-    wait (!stimulus_running);
-    sb_active = 1'b0;
+    // two MODCOD writes, presetn, then the same stream again
+    wait_domains_running();
+    apb_write(REG_FRAME_CFG, 32'h0000_0118);
+    apb_write(REG_CFG_RELOAD, 32'h1);
+    wait_reload_done();
+    apb_write(REG_FRAME_CFG, 32'h0000_011C);
+    apb_write(REG_CFG_RELOAD, 32'h1);
+    wait_reload_done();
+    pulse_presetn(1'b0);
+    wait_reload_done();
+    begin_case("default_qpsk", 1'b0, 1'b0);
+    drain_case(600.0);
   endtask
 
   task automatic test_stops();

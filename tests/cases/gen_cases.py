@@ -8,7 +8,7 @@
     link.hex    expected link words {first, sym1, sym0}
     config.hex  APB writes {address[11:0], data[31:0]} before the case
     meta.hex    adc words, link words, PL symbols and data symbols a frame,
-                APB writes
+                APB writes, whole frames sent, adc_clk and symbol rate in kHz
 
 Usage: gen_cases.py [CASE ...]   (all cases without arguments)
 """
@@ -54,11 +54,13 @@ REG_EQ_GAIN = 0x018
 # Cases
 # ----------------------------------------------------------------------------
 def case(modcod, short, frames, symbol_rate=80e6, sample_rate=SAMPLE_RATE, freq_hz=300e3, echo=(0.2, 1.0, 0.8),
-         delay=0.31, ppm=40.0, code=0, cma_len=None, seed=1, lead=600):
+         delay=0.31, ppm=40.0, code=0, cma_len=None, seed=1, lead=600, esn0_db=None):
+    if esn0_db is None:
+        esn0_db = ESN0_DB[modcod]
     return dict(modcod=modcod, short=short, frames=frames, symbol_rate=symbol_rate,
                 sample_rate=sample_rate,
                 freq_hz=freq_hz, echo=echo, delay=delay, ppm=ppm, code=code,
-                cma_len=cma_len, seed=seed, lead=lead)
+                cma_len=cma_len, seed=seed, lead=lead, esn0_db=esn0_db)
 
 
 CASES = {
@@ -71,10 +73,11 @@ CASES = {
     "normal_8psk":        case(17, False, 1, freq_hz=-280e3, code=9, seed=32),
     "normal_16apsk":      case(23, False, 1, freq_hz=220e3, code=262142, seed=33),
     "normal_32apsk":      case(28, False, 1, freq_hz=-450e3, code=12, seed=34),
-    "fullrate_8psk":      case(14, True, 2, symbol_rate=100e6, sample_rate=210e6, ppm=-40.0,
-                               freq_hz=200e3, code=2, seed=41),
+    "fullrate_8psk":      case(17, True, 3, symbol_rate=99.98e6, sample_rate=199.96e6, ppm=-40.0,
+                               freq_hz=200e3, code=2, seed=41, esn0_db=14.0),
     "offset_qpsk_low":    case(1, True, 2, freq_hz=480e3, code=4, seed=51),
     "offset_32apsk_high": case(28, True, 3, freq_hz=-470e3, code=6, cma_len=1024, seed=52),
+    "default_qpsk":       case(4, False, 1, freq_hz=250e3, echo=(0.1, 1.0, 0.8), seed=81, esn0_db=12.0),
     "stall_32apsk":       case(26, True, 5, freq_hz=120e3, code=8, seed=61),
     "events_32apsk":      case(27, True, 6, freq_hz=-150e3, code=10, seed=71),
 }
@@ -135,7 +138,7 @@ def channel(spec, symbols, rng_np):
     gain, lag, phase = spec["echo"]
     signal = signal + gain * np.exp(1j * phase) * shape(symbols, times - lag)
     signal = signal * np.exp(2j * np.pi * spec["freq_hz"] * n / spec["sample_rate"] + 0.4j)
-    esn0 = 10.0 ** (ESN0_DB[spec["modcod"]] / 10.0)
+    esn0 = 10.0 ** (spec["esn0_db"] / 10.0)
     sigma = math.sqrt(samples_per_symbol / esn0 / 2.0)
     noise = sigma * (rng_np.standard_normal(count) + 1j * rng_np.standard_normal(count))
     values = (signal + noise) * AMPLITUDE
@@ -162,7 +165,8 @@ def register_writes(spec):
     config = chain.default_config()
     writes = []
     frame_cfg = (spec["modcod"] & 0x1F) | ((1 if spec["short"] else 0) << 8)
-    writes.append((REG_FRAME_CFG, frame_cfg))
+    if frame_cfg != 0x004:
+        writes.append((REG_FRAME_CFG, frame_cfg))
     config["modcod"] = spec["modcod"]
     config["short"] = spec["short"]
     if spec["code"]:
@@ -196,7 +200,8 @@ def generate(name, spec):
     i_part, q_part = channel(spec, symbols, rng_np)
     words = pack_words(i_part, q_part)
     writes, config = register_writes(spec)
-    link = chain.run(words, config)
+    trace = {}
+    link = chain.run(words, config, trace=trace)
 
     folder = os.path.join(ROOT, "tests", "cases", name)
     os.makedirs(folder, exist_ok=True)
@@ -205,11 +210,15 @@ def generate(name, spec):
     write_hex(os.path.join(folder, "config.hex"), [(a << 32) | v for a, v in writes], 11)
     frame = dvbs2.frame_length(spec["modcod"], spec["short"])
     data = dvbs2.slot_count(spec["modcod"], spec["short"]) * dvbs2.SLOT_LENGTH
-    write_hex(os.path.join(folder, "meta.hex"), [len(words), len(link), frame, data, len(writes)], 8)
+    meta = [len(words), len(link), frame, data, len(writes), spec["frames"],
+            int(round(spec["sample_rate"] / 2e3)), int(round(spec["symbol_rate"] / 1e3))]
+    write_hex(os.path.join(folder, "meta.hex"), meta, 8)
     firsts = sum(1 for word in link if word >> 32)
     clipped = np.mean((np.abs(i_part) > FULL_SCALE - 1) | (np.abs(q_part) > FULL_SCALE - 1))
-    print("%-20s %6d adc words %6d link words %2d frames, clipped %.4f"
-          % (name, len(words), len(link), firsts, clipped))
+    headers = [k for k, entry in enumerate(trace["framed"]) if entry["hdr_end"]]
+    spacing = [b - a - frame for a, b in zip(headers, headers[1:])]
+    print("%-20s %6d adc words %6d link words %2d frames, clipped %.4f, header spacing error %s"
+          % (name, len(words), len(link), firsts, clipped, spacing))
     return len(link)
 
 
