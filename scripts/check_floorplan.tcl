@@ -290,7 +290,8 @@ dict for {domain count} $domain_flops {
     incr scan_total $count
 }
 
-# Scan data pins and ports on a net, looked for through repair buffers
+# Scan data pins and ports on a net, looked for through the buffers and
+# inverters that repair puts in
 proc scan_loads {net} {
     set found {}
     foreach bterm [$net getBTerms] {
@@ -303,10 +304,11 @@ proc scan_loads {net} {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "SCD"} {
             lappend found $inst
-        } elseif {[regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]]} {
-            set out [[$inst findITerm X] getNet]
-            if {$out ne "NULL"} {
-                lappend found {*}[scan_loads $out]
+        } elseif {[regexp {__(buf|bufbuf|clkbuf|inv|clkinv|dlygate|dlymetal)[0-9a-z]*_} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                    lappend found {*}[scan_loads [$output getNet]]
+                }
             }
         }
     }
