@@ -1,0 +1,433 @@
+// ----------------------------------------------------------------------------
+// stop_restart_tb.sv  Clock stop and restart acceptance test
+// ----------------------------------------------------------------------------
+`timescale 1ns/1ps
+
+module stop_restart_tb;
+
+  // ==========================================================================
+  // Limits
+  // ==========================================================================
+  localparam int  EVENTS_PER_CLOCK = 20;
+  localparam int  CYCLE_LIMIT      = 50000;
+  localparam int  ACCEPT_LIMIT     = 32;
+  localparam int  STIMULUS_MAX     = 131072;
+  localparam real ADC_PERIOD_NS    = 10.526;
+  localparam real DSP_PERIOD_NS    = 10.0;
+  localparam real DEC_PERIOD_NS    = 9.091;
+  localparam real PCLK_PERIOD_NS   = 20.0;
+
+  localparam logic [11:0] REG_STOP_REQ    = 12'h030;
+  localparam logic [11:0] REG_STOP_STATUS = 12'h034;
+
+  // ==========================================================================
+  // Clocks and pins
+  // ==========================================================================
+  logic adc_clk = 1'b0;
+  logic dsp_clk = 1'b0;
+  logic dec_clk = 1'b0;
+  logic pclk    = 1'b0;
+
+  bit source_on [3] = '{1'b1, 1'b1, 1'b1};
+
+  logic         adc_rst_n = 1'b0;
+  logic         dsp_rst_n = 1'b0;
+  logic         dec_rst_n = 1'b0;
+  logic         presetn   = 1'b0;
+  logic [39:0]  adc_data  = '0;
+  logic [31:0]  sym_data;
+  logic         sym_first;
+  logic         sym_valid;
+  logic         sym_ready = 1'b1;
+  logic [135:0] bbf_out;
+  logic [11:0]  paddr     = '0;
+  logic         psel      = 1'b0;
+  logic         penable   = 1'b0;
+  logic         pwrite    = 1'b0;
+  logic [31:0]  pwdata    = '0;
+  logic [31:0]  prdata;
+  logic         pready;
+  logic         pslverr;
+  logic [2:0]   stop_ack;
+  logic [15:0]  scan_out;
+
+  heze_demod dut (
+    .adc_clk   (adc_clk),
+    .adc_data  (adc_data),
+    .dsp_clk   (dsp_clk),
+    .dec_clk   (dec_clk),
+    .sym_data  (sym_data),
+    .sym_first (sym_first),
+    .sym_valid (sym_valid),
+    .sym_ready (sym_ready),
+    .bbf_in    ('0),
+    .bbf_out   (bbf_out),
+    .pclk      (pclk),
+    .paddr     (paddr),
+    .psel      (psel),
+    .penable   (penable),
+    .pwrite    (pwrite),
+    .pwdata    (pwdata),
+    .prdata    (prdata),
+    .pready    (pready),
+    .pslverr   (pslverr),
+    .stop_ack  (stop_ack),
+    .adc_rst_n (adc_rst_n),
+    .dsp_rst_n (dsp_rst_n),
+    .dec_rst_n (dec_rst_n),
+    .presetn   (presetn),
+    .test_mode (1'b0),
+    .scan_en   (1'b0),
+    .scan_in   ('0),
+    .scan_out  (scan_out)
+  );
+
+  // ==========================================================================
+  // Random numbers and reporting
+  // ==========================================================================
+  int unsigned random_state = 32'h6C07_8965;
+  int          error_count  = 0;
+
+  function automatic int unsigned random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int unsigned random_below(int unsigned limit);
+    return random_word() % limit;
+  endfunction
+
+  task automatic fail(input string message);
+    error_count++;
+    $display("ERROR %0.1f ns: %s", $realtime, message);
+  endtask
+
+  // ==========================================================================
+  // Clock generators
+  // ==========================================================================
+  initial begin
+    #(0.2 + random_below(1000) / 100.0);
+    forever begin
+      #(ADC_PERIOD_NS / 2.0);
+      if (source_on[0] || adc_clk) adc_clk = ~adc_clk;
+    end
+  end
+
+  initial begin
+    #(0.5 + random_below(1000) / 100.0);
+    forever begin
+      #(DSP_PERIOD_NS / 2.0);
+      if (source_on[1] || dsp_clk) dsp_clk = ~dsp_clk;
+    end
+  end
+
+  initial begin
+    #(0.8 + random_below(900) / 100.0);
+    forever begin
+      #(DEC_PERIOD_NS / 2.0);
+      if (source_on[2] || dec_clk) dec_clk = ~dec_clk;
+    end
+  end
+
+  initial begin
+    #(1.1 + random_below(1900) / 100.0);
+    forever begin
+      #(PCLK_PERIOD_NS / 2.0);
+      pclk = ~pclk;
+    end
+  end
+
+  // ==========================================================================
+  // Sample stream with a counter in the low bits
+  // ==========================================================================
+
+  // A recorded DVB-S2 stream keeps frames flowing to the symbol FIFO. The low
+  // four bits of each of the four fields carry a 16-bit counter, so no two
+  // sample words are equal over the test.
+  logic [39:0] stimulus [STIMULUS_MAX];
+  logic [31:0] stimulus_meta [8];
+  int          stimulus_count;
+  int          stimulus_index = 0;
+  int unsigned sample_counter = 0;
+
+  always @(negedge adc_clk) begin
+    logic [39:0] word;
+    word = stimulus[stimulus_index];
+    word[3:0]   = sample_counter[3:0];
+    word[13:10] = sample_counter[7:4];
+    word[23:20] = sample_counter[11:8];
+    word[33:30] = sample_counter[15:12];
+    adc_data = word;
+    sample_counter++;
+    stimulus_index = stimulus_index + 1 == stimulus_count ? 0 : stimulus_index + 1;
+  end
+
+  // ==========================================================================
+  // APB master
+  // ==========================================================================
+  task automatic apb_access(input logic [11:0] address, input bit write, input logic [31:0] data,
+                            output logic [31:0] read_data);
+    @(negedge pclk);
+    paddr   = address;
+    pwrite  = write;
+    pwdata  = data;
+    psel    = 1'b1;
+    penable = 1'b0;
+    @(negedge pclk);
+    penable = 1'b1;
+    #(PCLK_PERIOD_NS / 4.0);
+    read_data = prdata;
+    if (pslverr !== 1'b0) fail($sformatf("pslverr at 0x%03h", address));
+    @(negedge pclk);
+    psel    = 1'b0;
+    penable = 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    apb_access(address, 1'b1, data, ignored);
+  endtask
+
+  // ==========================================================================
+  // FIFO scoreboards
+  // ==========================================================================
+
+  // Each FIFO keeps the words pushed since its write side was last cleared.
+  // A pop must take the oldest of them; older ones may only be skipped once a
+  // clear has been seen since the last pop, because a clear loses the words
+  // in flight. A word that was popped before, or never pushed since the
+  // write-side clear, is never found and fails.
+  typedef struct {
+    string       name;
+    logic [39:0] words [$];
+    bit          clear_seen;
+    int          pushes;
+    int          pops;
+    int          lost;
+    int          clears;
+  } board_t;
+
+  board_t boards [2];
+
+  initial begin
+    boards[0].name = "sample FIFO";
+    boards[1].name = "symbol FIFO";
+  end
+
+  task automatic board_push(input int index, input logic [39:0] word);
+    boards[index].words.push_back(word);
+    boards[index].pushes++;
+  endtask
+
+  task automatic board_write_clear(input int index);
+    boards[index].lost += boards[index].words.size();
+    boards[index].words.delete();
+    boards[index].clear_seen = 1'b1;
+    boards[index].clears++;
+  endtask
+
+  task automatic board_read_clear(input int index);
+    boards[index].clear_seen = 1'b1;
+  endtask
+
+  task automatic board_pop(input int index, input logic [39:0] word);
+    int found;
+    boards[index].pops++;
+    found = -1;
+    if (boards[index].words.size() > 0 && boards[index].words[0] === word) begin
+      found = 0;
+    end else if (boards[index].clear_seen) begin
+      foreach (boards[index].words[k]) begin
+        if (found < 0 && boards[index].words[k] === word) found = k;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("%s: popped %010h, not the next word pushed since the last clear (%0d held)",
+                     boards[index].name, word, boards[index].words.size()));
+      return;
+    end
+    boards[index].lost += found;
+    repeat (found + 1) void'(boards[index].words.pop_front());
+    boards[index].clear_seen = 1'b0;
+  endtask
+
+  // Probes at the gated edges of each side
+  always @(posedge dut.adc_gclk) begin
+    if (dut.u_sample_fifo.push) board_push(0, dut.u_sample_fifo.wdata);
+    if (dut.u_sample_fifo.wclear) board_write_clear(0);
+  end
+
+  always @(posedge dut.dsp_gclk) begin
+    if (dut.u_sample_fifo.pop) board_pop(0, dut.u_sample_fifo.rdata);
+    if (dut.u_sample_fifo.rclear) board_read_clear(0);
+    if (dut.u_symbol_fifo.push) board_push(1, {7'd0, dut.u_symbol_fifo.wdata});
+    if (dut.u_symbol_fifo.wclear) board_write_clear(1);
+  end
+
+  always @(posedge dut.dec_gclk) begin
+    if (dut.u_symbol_fifo.pop) board_pop(1, {7'd0, dut.u_symbol_fifo.rdata});
+    if (dut.u_symbol_fifo.rclear) board_read_clear(1);
+  end
+
+  // ==========================================================================
+  // Release and first accept
+  // ==========================================================================
+
+  // After each release the domain's own FIFO sides must take data within
+  // ACCEPT_LIMIT of its cycles. A write side accepts when push_ready is high,
+  // a read side when it is not frozen.
+  int  accept_wait [3] = '{-1, -1, -1};
+  int  accept_worst [3] = '{0, 0, 0};
+  int  releases [3] = '{0, 0, 0};
+  bit  released_before [3] = '{1'b0, 1'b0, 1'b0};
+
+  function automatic bit domain_accepts(input int domain);
+    case (domain)
+      0:       return dut.u_sample_fifo.push_ready;
+      1:       return !dut.u_sample_fifo.rfreeze && dut.u_symbol_fifo.push_ready;
+      default: return !dut.u_symbol_fifo.rfreeze;
+    endcase
+  endfunction
+
+  task automatic accept_step(input int domain, input bit release_now);
+    if (release_now) begin
+      accept_wait[domain] = 0;
+      releases[domain]++;
+    end
+    if (accept_wait[domain] >= 0) begin
+      if (domain_accepts(domain)) begin
+        if (accept_wait[domain] > accept_worst[domain]) accept_worst[domain] = accept_wait[domain];
+        accept_wait[domain] = -1;
+      end else if (accept_wait[domain] >= ACCEPT_LIMIT) begin
+        fail($sformatf("domain %0d accepts no data %0d cycles after its release", domain, ACCEPT_LIMIT));
+        accept_wait[domain] = -1;
+      end else begin
+        accept_wait[domain]++;
+      end
+    end
+  endtask
+
+  logic [2:0] release_seen = '0;
+
+  always @(posedge adc_clk) begin
+    accept_step(0, dut.u_adc_control.rst_n_out && !release_seen[0]);
+    release_seen[0] = dut.u_adc_control.rst_n_out;
+  end
+
+  always @(posedge dsp_clk) begin
+    accept_step(1, dut.u_dsp_control.rst_n_out && !release_seen[1]);
+    release_seen[1] = dut.u_dsp_control.rst_n_out;
+  end
+
+  always @(posedge dec_clk) begin
+    accept_step(2, dut.u_dec_control.rst_n_out && !release_seen[2]);
+    release_seen[2] = dut.u_dec_control.rst_n_out;
+  end
+
+  // ==========================================================================
+  // Stop and restart
+  // ==========================================================================
+  int dsp_cycles = 0;
+
+  always @(posedge dsp_clk) dsp_cycles++;
+
+  task automatic wait_ack(input int domain, input bit level);
+    for (int cycle = 0; cycle < 400; cycle++) begin
+      if (stop_ack[domain] === level) return;
+      @(posedge pclk);
+    end
+    fail($sformatf("stop_ack[%0d] not %b after 400 pclk cycles", domain, level));
+  endtask
+
+  // One event: a stop at a random phase, the source off for a while in half
+  // of them, then the restart
+  task automatic stop_and_restart(input int domain);
+    #(random_below(40000) / 100.0);
+    apb_write(REG_STOP_REQ, 32'h1 << domain);
+    wait_ack(domain, 1'b1);
+    if (random_below(2) == 1) begin
+      source_on[domain] = 1'b0;
+      #(50.0 + random_below(20000) / 100.0);
+      source_on[domain] = 1'b1;
+    end
+    #(random_below(10000) / 100.0);
+    apb_write(REG_STOP_REQ, 32'h0);
+    wait_ack(domain, 1'b0);
+    #(200.0 + random_below(60000) / 100.0);
+  endtask
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+  initial begin
+    int unsigned seed;
+    int          order [$];
+
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    random_state = 32'h6C07_8965 ^ (seed * 32'h9E37_79B9);
+    if (random_state == 0) random_state = 1;
+
+    stimulus_meta[0] = 0;
+    $readmemh("tests/cases/events_32apsk/meta.hex", stimulus_meta);
+    stimulus_count = stimulus_meta[0];
+    if (stimulus_count == 0 || stimulus_count > STIMULUS_MAX) begin
+      $display("ERROR: no stimulus in tests/cases/events_32apsk");
+      $display("STOP_RESTART FAIL");
+      $finish;
+    end
+    $readmemh("tests/cases/events_32apsk/adc.hex", stimulus, 0, stimulus_count - 1);
+
+    // power-on, then the 32APSK 8/9 configuration of the stream
+    #(200.0);
+    presetn   = 1'b1;
+    dsp_rst_n = 1'b1;
+    dec_rst_n = 1'b1;
+    adc_rst_n = 1'b1;
+    #(200.0);
+    apb_write(12'h004, 32'h0000_011B);
+    apb_write(12'h008, 32'd10);
+    apb_write(12'h020, 32'h1);
+
+    // symbols reach the symbol FIFO before the dec events
+    for (int wait_us = 0; wait_us < 300 && boards[1].pushes < 600; wait_us++) #(1000.0);
+    if (boards[1].pushes == 0) fail("no symbol reached the symbol FIFO, so its checks could not run");
+
+    // dec events first while symbols flow, then adc and dsp events mixed
+    for (int k = 0; k < EVENTS_PER_CLOCK; k++) stop_and_restart(2);
+    for (int k = 0; k < EVENTS_PER_CLOCK; k++) begin
+      order.push_back(0);
+      order.push_back(1);
+    end
+    order.shuffle();
+    foreach (order[k]) stop_and_restart(order[k]);
+    #(2000.0);
+
+    // results
+    $display("stop_restart: seed %0d, %0d dsp_clk cycles, %0d sample words", seed, dsp_cycles, sample_counter);
+    foreach (boards[k]) begin
+      $display("%s: %0d pushed, %0d popped, %0d lost at %0d clears", boards[k].name, boards[k].pushes,
+               boards[k].pops, boards[k].lost, boards[k].clears);
+    end
+    $display("releases adc %0d, dsp %0d, dec %0d", releases[0], releases[1], releases[2]);
+    $display("worst accept latency after release: adc %0d, dsp %0d, dec %0d cycles", accept_worst[0],
+             accept_worst[1], accept_worst[2]);
+    foreach (releases[k]) begin
+      if (releases[k] < EVENTS_PER_CLOCK) fail($sformatf("domain %0d released %0d times", k, releases[k]));
+    end
+    if (dsp_cycles >= CYCLE_LIMIT) fail($sformatf("%0d dsp_clk cycles, limit %0d", dsp_cycles, CYCLE_LIMIT));
+    if (sample_counter >= 65536) fail("the sample counter wrapped, so words may repeat");
+    if (error_count == 0) $display("STOP_RESTART PASS");
+    else $display("STOP_RESTART FAIL");
+    $finish;
+  end
+
+  initial begin
+    #(600000.0);
+    fail("watchdog");
+    $display("STOP_RESTART FAIL");
+    $finish;
+  end
+
+endmodule
