@@ -141,6 +141,34 @@ foreach inst $macros {
     pass [format "%-36s %-4s pins %-12s top %.2f um" $name $orient [join [lsort [dict keys $sides]] ,] [um [$box yMax]]]
 }
 
+# Address and mask pins need a strong driver close by
+set far 0
+set farthest 0
+foreach inst $macros {
+    foreach iterm [$inst getITerms] {
+        if {![regexp {^(addr0|wmask0)\[} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        foreach driver [[$iterm getNet] getITerms] {
+            if {[$driver getIoType] ne "OUTPUT"} {
+                continue
+            }
+            set box [[$driver getInst] getBBox]
+            set distance [expr {abs([$box xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter])}]
+            set farthest [expr {max($farthest, $distance)}]
+            if {$distance > 90 * $dbu} {
+                incr far
+            }
+        }
+    }
+}
+if {$far > 0} {
+    fail "$far SRAM address or mask pins driven from over 90 um"
+} else {
+    pass [format "SRAM address and mask drivers within %.1f um" [um $farthest]]
+}
+
 # ============================================================================
 # Keep-outs
 # ============================================================================
