@@ -14,8 +14,8 @@ set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
-proc um {value} {
-    return [expr {round($value * $::dbu)}]
+proc to_dbu {microns} {
+    return [expr {round($microns * $::dbu)}]
 }
 
 proc area_um2 {master} {
@@ -79,16 +79,16 @@ puts [format "floorplan: macros %.0f um2, cells %.0f um2, scan %.0f um2, taps %.
 
 # Width from the macro rows: three ring macros with two gaps, the bbf channel
 # and the output-buffer column. Height from the area.
-set ring_gap [expr {round([um $::env(RING_GAP)] / double($site_w)) * $site_w}]
-set channel  [expr {round([um $::env(CHANNEL_WIDTH)] / double($site_w)) * $site_w}]
+set ring_gap [expr {round([to_dbu $::env(RING_GAP)] / double($site_w)) * $site_w}]
+set channel  [expr {round([to_dbu $::env(CHANNEL_WIDTH)] / double($site_w)) * $site_w}]
 set core_w   [expr {4 * $sram_w + 2 * $ring_gap + $channel}]
-set core_h   [expr {int(ceil([um $core_area] * double($dbu) / $core_w / $row_h)) * $row_h}]
+set core_h   [expr {int(ceil([to_dbu $core_area] * double($dbu) / $core_w / $row_h)) * $row_h}]
 
-set grid     [um $::env(MACRO_GRID)]
-set offset   [um $::env(MACRO_GRID_OFFSET)]
-set strip    [um $::env(NORTH_STRIP)]
-set pair_gap [um $::env(COLUMN_PAIR_GAP)]
-set min_h    [expr {4 * $sram_h + [um $::env(COLUMN_GAP)] + 2 * $pair_gap + $strip + 3 * $grid}]
+set grid     [to_dbu $::env(MACRO_GRID)]
+set offset   [to_dbu $::env(MACRO_GRID_OFFSET)]
+set strip    [to_dbu $::env(NORTH_STRIP)]
+set pair_gap [to_dbu $::env(COLUMN_PAIR_GAP)]
+set min_h    [expr {4 * $sram_h + [to_dbu $::env(COLUMN_GAP)] + 2 * $pair_gap + $strip + 3 * $grid}]
 if {$core_h < $min_h} {
     set core_h [expr {int(ceil(double($min_h) / $row_h)) * $row_h}]
     puts "floorplan: the column sets the height, so utilization ends below target"
@@ -103,7 +103,7 @@ if {$aspect > $::env(ASPECT_MAX)} {
 # is least is taken within ten rows of the margin.
 set macro_y0 0
 set best $grid
-set first_row [expr {int(ceil(double([um $::env(CORE_MARGIN)]) / $row_h))}]
+set first_row [expr {int(ceil(double([to_dbu $::env(CORE_MARGIN)]) / $row_h))}]
 for {set row $first_row} {$row < $first_row + 10} {incr row} {
     set edge [expr {$row * $row_h}]
     set lift [expr {(($offset - $edge - $sram_h) % $grid + $grid) % $grid}]
@@ -113,7 +113,7 @@ for {set row $first_row} {$row < $first_row + 10} {incr row} {
         set macro_y0 [expr {$edge + $lift}]
     }
 }
-set core_x0 [expr {int(ceil(double([um $::env(CORE_MARGIN)]) / $site_w)) * $site_w}]
+set core_x0 [expr {int(ceil(double([to_dbu $::env(CORE_MARGIN)]) / $site_w)) * $site_w}]
 set core_x1 [expr {$core_x0 + $core_w}]
 set core_y1 [expr {$core_y0 + $core_h}]
 set die_x1  [expr {$core_x1 + $core_x0}]
@@ -184,7 +184,7 @@ set y_obuf2 [expr {[grid_below [expr {$y_obuf0 - $pair_gap}]] - $sram_h}]
 set y_obuf1 $macro_y0
 set y_obuf3 [expr {[grid_above [expr {$y_obuf1 + 2 * $sram_h + $pair_gap}]] - $sram_h}]
 set column_gap [expr {$y_obuf2 - $y_obuf3 - $sram_h}]
-if {$column_gap < [um $::env(COLUMN_GAP)]} {
+if {$column_gap < [to_dbu $::env(COLUMN_GAP)]} {
     error [format "floorplan: column gap %.1f um under %s" [expr {$column_gap / double($dbu)}] $::env(COLUMN_GAP)]
 }
 
@@ -201,7 +201,7 @@ place_sram *u_obuf1.u_macro MX $x_column $y_obuf1
 # global placement out of it but for the two bbf stages at its ends, and
 # leaves room for the repeaters of the middle segment.
 set channel_x0  [expr {$x_ring2 + $sram_w}]
-set channel_end [um $::env(CHANNEL_END)]
+set channel_end [to_dbu $::env(CHANNEL_END)]
 set keep_out [odb::dbBlockage_create $block $channel_x0 [expr {$core_y0 + $channel_end}] \
                   $x_column [expr {$core_y1 - $channel_end}]]
 $keep_out setSoft
@@ -226,7 +226,7 @@ set_io_pin_constraint -pin_names {bbf_out*} -region [span top $channel_x0 $x_col
 set_io_pin_constraint \
     -pin_names {pclk paddr* psel penable pwrite pwdata* prdata* pready pslverr stop_ack*
                 dsp_clk adc_rst_n dsp_rst_n dec_rst_n presetn test_mode scan_en scan_in* scan_out*} \
-    -region [span top [um 100] [um 2200]]
+    -region [span top {*}[lmap edge $::env(NORTH_PIN_SPAN) {to_dbu $edge}]]
 place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 20
 
 # ============================================================================
@@ -267,7 +267,7 @@ region bbf_north $::env(BBF_NORTH_STAGE) $channel_x0 [expr {$core_y1 - $channel_
 # Each clock_control at its clock's entry. The dec_clk tree is rooted at the
 # channel's mid-height, at the west end of the column gap that holds the dec
 # pins, since the channel itself is kept free.
-set control [um $::env(CONTROL_BOX)]
+set control [to_dbu $::env(CONTROL_BOX)]
 lassign [pin_center adc_clk] x y
 region adc_control u_adc_control.* $core_x0 [expr {$y - $control / 2}] \
     [expr {$core_x0 + $control}] [expr {$y + $control / 2}]

@@ -44,6 +44,7 @@ export MACRO_GRID_OFFSET := 0.8
 export MACRO_HALO_X     := 4.6
 export MACRO_HALO_Y     := 5.44
 export CHANNEL_END      := 80
+export NORTH_PIN_SPAN   := 100 2200
 export TAP_DISTANCE     := 14
 export CONTROL_BOX      := 120
 export BBF_SOUTH_STAGE  := u_bbf_passthrough.south_stage*

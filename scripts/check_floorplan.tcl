@@ -24,7 +24,7 @@ proc pass {text} {
     puts "pass  $text"
 }
 
-proc um {value} {
+proc microns {value} {
     return [expr {$value / double($::dbu)}]
 }
 
@@ -57,7 +57,7 @@ set aspect [expr {double([$die dx]) / [$die dy]}]
 if {$aspect < 1.0 / $::env(ASPECT_MAX) || $aspect > $::env(ASPECT_MAX)} {
     fail [format "aspect %.2f over %s" $aspect $::env(ASPECT_MAX)]
 } else {
-    pass [format "die %.1f x %.1f um, aspect %.2f" [um [$die dx]] [um [$die dy]] $aspect]
+    pass [format "die %.1f x %.1f um, aspect %.2f" [microns [$die dx]] [microns [$die dy]] $aspect]
 }
 
 # ============================================================================
@@ -114,7 +114,7 @@ foreach inst $macros {
         fail "$name lies outside the core"
     }
     if {(([$box yMax] - $offset) % $grid + $grid) % $grid != 0} {
-        fail [format "%s top edge %.3f um is off the %s um grid" $name [um [$box yMax]] $::env(MACRO_GRID)]
+        fail [format "%s top edge %.3f um is off the %s um grid" $name [microns [$box yMax]] $::env(MACRO_GRID)]
     }
 
     # Edges that carry the pins of port 0, the one in use. Port 1 is tied off.
@@ -135,10 +135,10 @@ foreach inst $macros {
     foreach side [dict keys $sides] {
         set free [clearance $box $side]
         if {$free < $min_gap} {
-            fail [format "%s %s pin edge faces %.1f um of room" $name $side [um $free]]
+            fail [format "%s %s pin edge faces %.1f um of room" $name $side [microns $free]]
         }
     }
-    pass [format "%-36s %-4s pins %-12s top %.2f um" $name $orient [join [lsort [dict keys $sides]] ,] [um [$box yMax]]]
+    pass [format "%-36s %-4s pins %-12s top %.2f um" $name $orient [join [lsort [dict keys $sides]] ,] [microns [$box yMax]]]
 }
 
 # Address and mask pins need a strong driver close by
@@ -166,7 +166,7 @@ foreach inst $macros {
 if {$far > 0} {
     fail "$far SRAM address or mask pins driven from over 90 um"
 } else {
-    pass [format "SRAM address and mask drivers within %.1f um" [um $farthest]]
+    pass [format "SRAM address and mask drivers within %.1f um" [microns $farthest]]
 }
 
 # ============================================================================
@@ -202,11 +202,11 @@ if {[llength $channel] != 1} {
     fail "[llength $channel] soft blockages, expected the channel alone"
 } else {
     set box [lindex $channel 0]
-    set width [um [$box dx]]
+    set width [microns [$box dx]]
     if {abs($width - $::env(CHANNEL_WIDTH)) > 1.0} {
         fail [format "channel keep-out %.1f um wide, not %s" $width $::env(CHANNEL_WIDTH)]
     } else {
-        pass [format "channel keep-out %.1f um wide, %.1f um high" $width [um [$box dy]]]
+        pass [format "channel keep-out %.1f um wide, %.1f um high" $width [microns [$box dy]]]
     }
 }
 
@@ -216,14 +216,14 @@ if {[llength $channel] != 1} {
 
 set channel_x0 [expr {[lindex $channel 0] ne "" ? [[lindex $channel 0] xMin] : 0}]
 set channel_x1 [expr {[lindex $channel 0] ne "" ? [[lindex $channel 0] xMax] : 0}]
-set north_x1   [expr {round(2200 * $dbu)}]
+lassign [lmap edge $::env(NORTH_PIN_SPAN) {expr {round($edge * $dbu)}}] north_x0 north_x1
 foreach {pattern side low high} [list \
         {adc_clk adc_data*}                                     west  0           [$die dy] \
         {dec_clk sym_*}                                         east  0           [$die dy] \
         {bbf_in*}                                               south $channel_x0 $channel_x1 \
         {bbf_out*}                                              north $channel_x0 $channel_x1 \
         {pclk paddr* psel penable pwrite pwdata* prdata* pready pslverr stop_ack* dsp_clk
-         *rst_n presetn test_mode scan_en scan_in* scan_out*}   north 0           $north_x1] {
+         *rst_n presetn test_mode scan_en scan_in* scan_out*}   north $north_x0   $north_x1] {
     set wrong 0
     set count 0
     foreach bterm [$block getBTerms] {
@@ -323,7 +323,7 @@ dict for {domain count} $domain_flops {
 proc scan_loads {net} {
     set found {}
     foreach bterm [$net getBTerms] {
-        lappend found [$bterm getName]
+        lappend found port [$bterm getName]
     }
     foreach iterm [$net getITerms] {
         if {[$iterm getIoType] ne "INPUT"} {
@@ -331,7 +331,7 @@ proc scan_loads {net} {
         }
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "SCD"} {
-            lappend found $inst
+            lappend found flop $inst
         } elseif {[regexp {__(buf|bufbuf|clkbuf|inv|clkinv|dlygate|dlymetal)[0-9a-z]*_} [[$inst getMaster] getName]]} {
             foreach output [$inst getITerms] {
                 if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
@@ -351,10 +351,10 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set reaches_port 0
     while {$net ne "NULL" && $length <= $scan_total} {
         set next ""
-        foreach load [scan_loads $net] {
-            if {$load eq "scan_out\[$chain\]"} {
+        foreach {kind load} [scan_loads $net] {
+            if {$kind eq "port" && $load eq "scan_out\[$chain\]"} {
                 set reaches_port 1
-            } elseif {[string match "_*" $load]} {
+            } elseif {$kind eq "flop"} {
                 set next $load
             }
         }
