@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# libraries.tcl  Views, constraints and wire values of every stage
+# libraries.tcl  Timing views and cell choice of every stage
 # ----------------------------------------------------------------------------
 
 set_thread_count $::env(PNR_THREADS)

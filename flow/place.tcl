@@ -20,6 +20,8 @@ file mkdir $report
 # First global placement
 # ============================================================================
 
+# A tie cell abutting some cells breaks the kit's npc.2 rule, so each one
+# keeps a site free on both sides.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
@@ -59,6 +61,11 @@ foreach {clock number} $chains {
 }
 if {$count != 16} {
     error "place: SCAN_CHAINS gives $count chains, not 16"
+}
+foreach clock [dict keys $flops] {
+    if {![dict exists $chains $clock]} {
+        error "place: scan flops on $clock, which SCAN_CHAINS leaves out"
+    }
 }
 
 # Order by place
