@@ -162,7 +162,8 @@ repair_design
 
 # The macro's address and mask pins want a slew that only a strong cell right
 # beside the pin gives. Each pin gets its own buf_8 just outside the halo, kept
-# from later repair by dont_touch.
+# from later repair by dont_touch. Pins tied to a constant do not switch and
+# are left alone.
 set driver_cell  [get_lib_cells */sky130_fd_sc_hd__buf_8]
 set halo_x       [expr {$::env(MACRO_HALO_X) + 4.0}]
 set halo_y       [expr {$::env(MACRO_HALO_Y) + 4.0}]
@@ -174,6 +175,15 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     foreach iterm [$inst getITerms] {
         if {![regexp {^(addr0|wmask0)\[} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set constant 0
+        foreach driver [[$iterm getNet] getITerms] {
+            if {[$driver getIoType] eq "OUTPUT" && [[[$driver getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+                set constant 1
+            }
+        }
+        if {$constant} {
             continue
         }
         set pin [$iterm getBBox]

@@ -67,6 +67,10 @@ with a data enable (sedfxtp_1), whose setup time is 0.97 ns, so the path keeps
 8.73 ns of the period for logic. The miss is 2.7% of the period, inside the
 architecture's 5% at placement, and setup repair follows the clock tree.
 
+The 130 SRAM drivers included 40 that buffered pins tied to a constant
+(RSZ-9918). A later run leaves those pins alone and places 90 drivers, with
+the same slack figures.
+
 4. Not checked
 ==============
 
