@@ -88,8 +88,9 @@ set_max_transition 0.5 [current_design]
 # Crossings between the four asynchronous clocks
 # ============================================================================
 
-# Each bound is 80% of the faster period of the pair, capped at 9.0 ns, so
-# that the bits of a Gray pointer settle well inside one destination cycle.
+# Each bound is 80% of the faster period of the pair, rounded down to a whole
+# nanosecond, so that the bits of a Gray pointer and the words that a pointer
+# or handshake qualifies settle well inside one cycle of either clock.
 # adc_clk and dec_clk share no crossing.
 foreach {from to bound} {
     adc_clk dsp_clk 8.0

@@ -75,7 +75,8 @@ set_max_transition 0.5 [current_design]
 # ============================================================================
 
 # The functional bounds stay, 80% of the faster functional period of the
-# pair, so that shift timing never hides a crossing that the function needs.
+# pair rounded down to a whole nanosecond, so that shift timing never hides a
+# crossing that the function needs.
 # adc_clk and dec_clk share no crossing.
 foreach {from to bound} {
     adc_clk dsp_clk 8.0
