@@ -71,10 +71,16 @@ The 130 SRAM drivers included 40 that buffered pins tied to a constant
 (RSZ-9918). A later run leaves those pins alone and places 90 drivers, with
 the same slack figures.
 
+A global route of the placed database on met1 to met4, made by hand outside
+the flow and before any clock tree, ended without overflow, at 14.7% of the
+tracks (met2 18.8%, met3 19.3%). Its tightest spot was the channel's east edge
+beside the lower left corner of u_obuf2, at 116% of what detailed routing can
+fill, with 0.4% of the die above 100%.
+
 4. Not checked
 ==============
 
 No clock tree is built, so hold, removal and the port budgets, which count
-from the mean clock arrival, are not yet meaningful. Global routing, and with
-it overflow, has not been run. The SRAM timing rests on the typical view and
+from the mean clock arrival, are not yet meaningful. The global route above
+is no part of the flow and routed the unbuffered clock nets as signals. The SRAM timing rests on the typical view and
 is an estimate.

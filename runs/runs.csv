@@ -3,5 +3,5 @@ pdn_macro_grid,pdn,placeholder carrier_recovery,80404,,,,,,,,pdn_macro_grid.rst
 trial_regions_before,place,placeholder carrier_recovery,,55,-0.34,-12.00,-0.07,,,,trial_regions.rst
 trial_regions_after,place,placeholder carrier_recovery,79620,55,-0.62,-24.39,-0.10,,,3888769,trial_regions.rst
 early_scan_shift,place,placeholder carrier_recovery,79620,55,,,,,,,early_scan_shift.rst
-place_full,place,complete,90734,56.8,-0.27,-2.36,-0.11,,,4024444,place_full.rst
+place_full,place,complete,90734,56.8,-0.27,-2.36,-0.11,0,,4024444,place_full.rst
 check_rotated,place,complete,90734,56.8,,,,,,,check_rotated.rst
