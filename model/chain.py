@@ -35,19 +35,25 @@ def default_config():
 # ----------------------------------------------------------------------------
 # Units
 # ----------------------------------------------------------------------------
-def timing(words, config):
+def timing(words, config, status):
     model = timing_recovery.TimingRecovery(config["step"], config["tr_kp"], config["tr_ki"])
-    symbols, _ = model.run(words)
-    return symbols
+    symbols, errors = model.run(words)
+
+    # The unit holds its last symbols until later ones are issued
+    kept = max(0, len(symbols) - timing_recovery.OUTPUT_LATENCY)
+    status["timing"] = errors[kept - 1] if kept else 0
+    return symbols[:kept]
 
 
-def framing(symbols, config):
+def framing(symbols, config, status):
     model = frame_sync.FrameSync(config["modcod"], config["short"], config["fs_threshold"])
     out = []
     for word in symbols:
         result = model.push(word)
         if result is not None:
             out.append(result)
+    status["frames"] = model.frames
+    status["lock"] = model.lock
     return out
 
 
@@ -61,19 +67,22 @@ def tagging(framed, config):
     return out
 
 
-def carrier(tagged, config):
+def carrier(tagged, config, status):
     model = carrier_recovery.CarrierRecovery(config["modcod"], config["short"],
                                              config["cr_kf"], config["cr_kp"])
     for entry in tagged:
         model.push(entry["data"], entry["kind"], entry["rot"], entry["index"],
                    entry["hdr_end"], entry["freq"], entry["freq_valid"])
+    status["freq"], status["freq_lock"] = model.status()
     return model.read()
 
 
-def equalize(recovered, config, taps):
+def equalize(recovered, config, taps, status):
     model = equalizer.Equalizer(taps, config["modcod"], config["eq_mu_cma"],
                                 config["eq_mu_lms"], config["eq_cma_len"])
-    return model.run([(data, kind, rot, first) for data, kind, rot, first, _ in recovered])
+    soft = model.run([(data, kind, rot, first) for data, kind, rot, first, _ in recovered])
+    status["dd"] = int(model.dd)
+    return soft
 
 
 def buffer(soft):
@@ -87,16 +96,18 @@ def buffer(soft):
 # Whole chain
 # ----------------------------------------------------------------------------
 def run(words, config=None, taps=EQ_TAPS, trace=None):
-    """Link words for the ADC words, from reset."""
+    """Link words for the ADC words, from reset. trace, if given, receives
+    each unit's output and the status that the block shows at the end."""
     if config is None:
         config = default_config()
-    symbols = timing(words, config)
-    framed = framing(symbols, config)
+    status = {}
+    symbols = timing(words, config, status)
+    framed = framing(symbols, config, status)
     tagged = tagging(framed, config)
-    recovered = carrier(tagged, config)
-    soft = equalize(recovered, config, taps)
+    recovered = carrier(tagged, config, status)
+    soft = equalize(recovered, config, taps, status)
     link = buffer(soft)
     if trace is not None:
         trace.update(symbols=symbols, framed=framed, tagged=tagged, recovered=recovered,
-                     soft=soft, link=link)
+                     soft=soft, link=link, status=status)
     return link

@@ -73,8 +73,9 @@ module heze_demod_tb;
   localparam int DEC_RESET_MIN  = 10;
   localparam int PCLK_RESET_MIN = 2;
 
-  // adc_clk edges run after the last stimulus word before the source stops
-  localparam int ADC_TAIL_EDGES = 6;
+  // adc_capture offers a word one edge after it samples it, so the source
+  // stops one edge after the last word and nothing beyond the file is pushed
+  localparam int ADC_TAIL_EDGES = 1;
 
   // Stop acknowledge bound, in pclk cycles from the STOP_REQ write
   localparam int STOP_ACK_LIMIT = 60;
@@ -395,7 +396,7 @@ module heze_demod_tb;
   // ==========================================================================
   logic [39:0] stimulus [STIMULUS_MAX];
   logic [32:0] expected [EXPECTED_MAX];
-  logic [31:0] case_meta [8];
+  logic [31:0] case_meta [12];
   logic [43:0] case_writes [WRITES_MAX];
 
   string case_name;
@@ -413,7 +414,7 @@ module heze_demod_tb;
     string folder;
     folder = {"tests/cases/", name, "/"};
     case_name = name;
-    for (int k = 0; k < 8; k++) case_meta[k] = '0;
+    for (int k = 0; k < 12; k++) case_meta[k] = '0;
     $readmemh({folder, "meta.hex"}, case_meta);
     stimulus_count = case_meta[0];
     expected_count = case_meta[1];
@@ -510,6 +511,7 @@ module heze_demod_tb;
   int            sb_lost_words = 0;
   int            sb_dropped_frames = 0;
   int            sb_whole_frames = 0;
+  int            sb_events = 0;
   logic [32:0]   sb_pending [$];
   real           sb_first_time [$];
   int            sb_first_word [$];
@@ -528,6 +530,7 @@ module heze_demod_tb;
     sb_frame_length   = 0;
     sb_case_words     = 0;
     sb_whole_frames   = 0;
+    sb_events         = 0;
     sb_pending.delete();
     sb_first_time.delete();
     sb_first_word.delete();
@@ -539,6 +542,7 @@ module heze_demod_tb;
   task automatic sb_event(input bit free);
     $display("EVENT %0.1f ns: %s, after %0d words", now_ns(), free ? "stream restarts" : "stream cut", sb_words);
     sb_short_frames = free ? 3 : 1;
+    sb_events++;
     if (free) begin
       sb_mode = MODE_FREE;
       sb_pending.delete();
@@ -820,6 +824,14 @@ module heze_demod_tb;
         fail($sformatf("case %s: %0.2f Msym/s at the link, below the %0.2f Msym/s sent", case_name,
                        case_pl_rate, case_symbol_rate));
       end
+    end
+    // status of a case run without events, as the model ends it
+    if (sb_events == 0) begin
+      snapshot();
+      apb_expect(REG_STATUS, case_meta[8]);
+      apb_expect(REG_FRAME_COUNT, case_meta[9]);
+      apb_expect(REG_FREQ_EST, case_meta[10]);
+      apb_expect(REG_TIMING_ERROR, case_meta[11]);
     end
     $display("CASE %s done: %0d words, %0d frame starts, %0d whole frames of %0d sent, %0d cuts", case_name,
              sb_case_words, sb_first_time.size(), sb_whole_frames, frames_sent, sb_cuts);

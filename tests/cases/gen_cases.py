@@ -8,7 +8,8 @@
     link.hex    expected link words {first, sym1, sym0}
     config.hex  APB writes {address[11:0], data[31:0]} before the case
     meta.hex    adc words, link words, PL symbols and data symbols a frame,
-                APB writes, whole frames sent, adc_clk and symbol rate in kHz
+                APB writes, whole frames sent, adc_clk and symbol rate in kHz,
+                STATUS, FRAME_COUNT, FREQ_EST and TIMING_ERROR at the end
 
 Usage: gen_cases.py [CASE ...]   (all cases without arguments)
 """
@@ -212,6 +213,9 @@ def generate(name, spec):
     data = dvbs2.slot_count(spec["modcod"], spec["short"]) * dvbs2.SLOT_LENGTH
     meta = [len(words), len(link), frame, data, len(writes), spec["frames"],
             int(round(spec["sample_rate"] / 2e3)), int(round(spec["symbol_rate"] / 1e3))]
+    status = trace["status"]
+    meta += [status["lock"] | (status["freq_lock"] << 1) | (status["dd"] << 2),
+             status["frames"], status["freq"], status["timing"]]
     write_hex(os.path.join(folder, "meta.hex"), meta, 8)
     firsts = sum(1 for word in link if word >> 32)
     clipped = np.mean((np.abs(i_part) > FULL_SCALE - 1) | (np.abs(q_part) > FULL_SCALE - 1))
