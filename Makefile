@@ -105,3 +105,4 @@ export PICTURE_DEF PICTURE_PNG
 picture: $(FLOW_DIR)/place.odb
 	$(VIEWER_RUN) scripts/picture.tcl > $(LOG_DIR)/picture.log 2>&1 || (tail -20 $(LOG_DIR)/picture.log; exit 1)
 	convert $(PICTURE_PNG) -resize 1000x -colors 16 $(PICTURE_PNG)
+include tests/tests.mk

@@ -2,7 +2,7 @@
 # ----------------------------------------------------------------------------
 # run_units.sh  Build and run every unit testbench
 # ----------------------------------------------------------------------------
-# Usage: tests/run_units.sh [verilator|poppy] [UNIT...]
+# Usage: tests/run_units.sh [verilator|fourstate] [UNIT...]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -33,8 +33,8 @@ for unit in "${units[@]}"; do
         && "$out/$unit.obj/$top"
       } >"$log" 2>&1
       ;;
-    poppy)
-      poppy sim -f "tests/unit/$unit.f" --top "$top" --seed 1 >"$log" 2>&1
+    fourstate)
+      tools/simulate.sh "tests/unit/$unit.f" "$top" 1 >"$log" 2>&1
       ;;
     *)
       echo "unknown simulator: $simulator"

@@ -1,0 +1,53 @@
+# ----------------------------------------------------------------------------
+# tests.mk  Test and CI targets
+# ----------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/heze_demod.toml
+
+.PHONY: ci test ci-units-verilator ci-units-fourstate ci-acceptance ci-acceptance-fault \
+        ci-xcheck ci-bench ci-flow ci-floorplan-check ci-early
+
+# The README's test command
+test ci:
+	tests/ci.sh
+
+# ============================================================================
+# Simulation
+# ============================================================================
+
+ci-units-verilator:
+	tests/run_units.sh verilator
+
+ci-units-fourstate:
+	tests/run_units.sh fourstate
+
+ci-acceptance:
+	tests/stop_restart/run.sh 1 2 3
+
+# The broken FIFO clear must make the acceptance test fail
+ci-acceptance-fault:
+	! tests/stop_restart/run.sh --patch tests/faults/fifo_clear.patch 1
+
+ci-xcheck:
+	tools/simulate.sh tests/xcheck/xcheck.f xcheck_tb 1 > build/ci/xcheck.sim.log 2>&1; \
+	  status=$$?; tail -n 20 build/ci/xcheck.sim.log; exit $$status
+
+# ============================================================================
+# Sign-off groups run on every landing
+# ============================================================================
+
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_bench
+
+ci-early: $(FLOW_DIR)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def --out build/signoff/ci_early
+
+# ============================================================================
+# Flow
+# ============================================================================
+
+ci-flow:
+	$(MAKE) place
+
+ci-floorplan-check:
+	$(MAKE) check
