@@ -5,3 +5,4 @@ trial_regions_after,place,placeholder carrier_recovery,79620,55,-0.62,-24.39,-0.
 early_scan_shift,place,placeholder carrier_recovery,79620,55,,,,,,,early_scan_shift.rst
 place_full,place,complete,90734,56.8,-0.27,-2.36,-0.11,0,,4024444,place_full.rst
 check_rotated,place,complete,90734,56.8,,,,,,,check_rotated.rst
+sizing,synth,complete,90734,,,,,,,,sizing.rst
