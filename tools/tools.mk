@@ -25,6 +25,9 @@ PNR_RUN       = $(PNR) -exit
 SIM          := poppy
 EQUIV        := eqcheck
 
+# Gate-level runs take the kit's zero-delay models, so timing checks are off
+SIM_NETLIST   = $(SIM) sim -nospecify --threads 4 --build-threads 4 --seed 1
+
 # ============================================================================
 # Pictures
 # ============================================================================
