@@ -77,8 +77,13 @@ module heze_demod_tb;
   // stops one edge after the last word and nothing beyond the file is pushed
   localparam int ADC_TAIL_EDGES = 1;
 
-  // Stop acknowledge bound, in pclk cycles from the STOP_REQ write
-  localparam int STOP_ACK_LIMIT = 60;
+  // Stop acknowledge bound in pclk cycles from the STOP_REQ write: 16 cycles
+  // of the slowest domain (8.4 pclk), 3 for the synchronizer, and 6 for the
+  // hold-off after a previous request fell, rounded up
+  localparam int STOP_ACK_LIMIT = 24;
+
+  // A dec event loses at most the symbol FIFO and the word on the link
+  localparam int CUT_LIMIT = 17;
 
   // ==========================================================================
   // Clocks
@@ -268,7 +273,10 @@ module heze_demod_tb;
     end
     read_data = prdata;
     error     = pslverr;
-    @(negedge pclk);
+
+    // Idle just after the completing edge, so back-to-back calls are 40 ns apart
+    @(posedge pclk);
+    #(1.0);
     psel    = 1'b0;
     penable = 1'b0;
     pwrite  = 1'b0;
@@ -381,6 +389,9 @@ module heze_demod_tb;
     apb_read(12'hFFC, data, 1'b1);
     if (data !== 32'h0) fail($sformatf("unmapped 0xFFC reads 0x%08h", data));
     apb_write(12'h100, 32'h1234_5678, 1'b1);
+    apb_read(12'h005, data, 1'b1);
+    apb_write(12'h006, 32'h0000_0011, 1'b1);
+    apb_expect(REG_FRAME_CFG, CONFIG_RESET[0]);
 
     // configuration read back, then defaults restored
     for (int k = 0; k < CONFIG_COUNT; k++) begin
@@ -579,6 +590,9 @@ module heze_demod_tb;
         end
         sb_cuts++;
         sb_lost_words += found - sb_pointer;
+        if (!sb_drops_allowed && found - sb_pointer > CUT_LIMIT) begin
+          fail($sformatf("%0d words lost at a cut, at most %0d may be", found - sb_pointer, CUT_LIMIT));
+        end
         sb_dropped_frames += affected;
         $display("CUT %0.1f ns: %0d words skipped at word %0d, %0d frames touched",
                  now_ns(), found - sb_pointer, sb_pointer, affected);
@@ -1054,7 +1068,9 @@ module heze_demod_tb;
   endtask
 
   task automatic test_stops();
-    int cycles;
+    int          cycles;
+    logic [32:0] held_before_stop;
+    logic [31:0] data;
     ready_mode = READY_ALWAYS;
     begin_case("events_32apsk", 1'b1);
     wait_words(300, 300.0, "stops before the first stop");
@@ -1066,6 +1082,21 @@ module heze_demod_tb;
     #(2000.0);
     restart_domain(2);
     wait_words(300, 200.0, "words after the dec restart");
+
+    // dec stop with a word waiting on the link: it stays offered through the stop
+    ready_mode = READY_LOW;
+    #(500.0);
+    held_before_stop = {sym_first, sym_data};
+    if (sym_valid !== 1'b1) fail("no word offered with sym_ready low before the dec stop");
+    sb_event(1'b0);
+    stop_domain(2, cycles);
+    #(1000.0);
+    if (sym_valid !== 1'b1 || {sym_first, sym_data} !== held_before_stop) begin
+      fail("the word offered before the dec stop was not held through it");
+    end
+    restart_domain(2);
+    ready_mode = READY_ALWAYS;
+    wait_words(300, 200.0, "words after the dec stop with sym_ready low");
 
     // dec stop with the source stopped and restarted, then a dec reset pulse in traffic
     sb_event(1'b0);
@@ -1130,6 +1161,43 @@ module heze_demod_tb;
       restart_domain(domain);
     end
     wait_frames(2, 400.0, "frames after the reset pins pulsed while stopped");
+
+    // a snapshot and a reload wait while dsp is stopped and complete after it
+    sb_event(1'b1);
+    stop_domain(1, cycles);
+    apb_write(REG_SNAPSHOT, 32'h1);
+    apb_write(REG_CFG_RELOAD, 32'h1);
+    #(2000.0);
+    apb_expect(REG_SNAPSHOT, 32'h1, 32'h1);
+    apb_expect(REG_CFG_RELOAD, 32'h1, 32'h1);
+    restart_domain(1);
+    wait_reload_done();
+    for (int poll = 0; poll < 200; poll++) begin
+      apb_read(REG_SNAPSHOT, data);
+      if (!data[0]) break;
+    end
+    if (data[0]) fail("SNAPSHOT still pending after the dsp restart");
+    wait_frames(2, 400.0, "frames after the snapshot and reload in a dsp stop");
+
+    // adc and dec stop together and restart together
+    sb_event(1'b1);
+    apb_write(REG_STOP_REQ, 32'h5);
+    wait_stop_ack(0, 1'b1, cycles);
+    wait_stop_ack(2, 1'b1, cycles);
+    if (cycles > STOP_ACK_LIMIT) fail($sformatf("stop of adc and dec together took %0d pclk cycles", cycles));
+    apb_expect(REG_STOP_STATUS, 32'h5, 32'h7);
+    apb_write(REG_STOP_REQ, 32'h0);
+    wait_stop_ack(0, 1'b0, cycles);
+    wait_stop_ack(2, 1'b0, cycles);
+    wait_frames(2, 400.0, "frames after adc and dec stopped together");
+
+    // presetn during a dec stop clears the request, so dec restarts
+    sb_event(1'b1);
+    stop_domain(2, cycles);
+    pulse_presetn(1'b0);
+    wait_stop_ack(2, 1'b0, cycles);
+    write_case_config();
+    wait_frames(2, 400.0, "frames after presetn in a dec stop");
 
     stimulus_halt = 1'b1;
     wait (!stimulus_running);
