@@ -107,3 +107,4 @@ picture: $(FLOW_DIR)/place.odb
 	convert $(PICTURE_PNG) -resize 1000x -colors 16 $(PICTURE_PNG)
 include tests/tests.mk
 include tests/scan/scan.mk
+include tools/eqcheck.mk

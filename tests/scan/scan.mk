@@ -2,18 +2,20 @@
 # scan.mk  Scan shift simulation of the stitched netlist
 # ----------------------------------------------------------------------------
 
-DFT_DIR       := build/dft
-PLACE_NETLIST := $(DFT_DIR)/place/$(DESIGN_TOP).v
+DFT_DIR         := build/dft
+NETLIST_STAGE   ?= place
+STAGE_NETLIST   := $(DFT_DIR)/$(NETLIST_STAGE)/$(DESIGN_TOP).v
+SCAN_CHAIN_LIST := $(FLOW_DIR)/scan_chains.txt
 
-.PHONY: place-netlist scan-sim
+.PHONY: stage-netlist scan-sim
 
-place-netlist: $(PLACE_NETLIST)
+stage-netlist: $(STAGE_NETLIST)
 
-# The placed database is the first one with stitched chains
-$(PLACE_NETLIST): $(FLOW_DIR)/place.odb scripts/write_netlist.tcl
+# Netlist of any stage database from placement on, where the chains exist
+$(DFT_DIR)/%/$(DESIGN_TOP).v: $(FLOW_DIR)/%.odb scripts/write_netlist.tcl
 	@mkdir -p $(DFT_DIR)/logs
 	NETLIST_DB=$< NETLIST_FILE=$@ PNR_THREADS=4 $(PNR_RUN) scripts/write_netlist.tcl \
-	    > $(DFT_DIR)/logs/place_netlist.log 2>&1 || (tail -20 $(DFT_DIR)/logs/place_netlist.log; exit 1)
+	    > $(DFT_DIR)/logs/netlist_$*.log 2>&1 || (tail -20 $(DFT_DIR)/logs/netlist_$*.log; exit 1)
 
-scan-sim: $(PLACE_NETLIST)
-	SIMULATOR="$(SIM_NETLIST)" tests/scan/run.sh $(PLACE_NETLIST) $(FLOW_DIR)/scan_chains.txt
+scan-sim: $(STAGE_NETLIST)
+	SIMULATOR="$(SIM_NETLIST)" tests/scan/run.sh $(STAGE_NETLIST) $(SCAN_CHAIN_LIST)
