@@ -199,6 +199,7 @@ module heze_demod_tb;
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
+      $error("%0d errors in test %s", error_count, test_name);
     end
     $finish;
     #(1.0e9);
