@@ -6,3 +6,5 @@ early_scan_shift,place,placeholder carrier_recovery,79620,55,,,,,,,early_scan_sh
 place_full,place,complete,90734,56.8,-0.27,-2.36,-0.11,0,,4024444,place_full.rst
 check_rotated,place,complete,90734,56.8,,,,,,,check_rotated.rst
 sizing,synth,complete,90734,,,,,,,,sizing.rst
+scan_shift_place,place,complete,90734,,,,,,,,scan_shift_place.rst
+equivalence_place,place,complete,90734,,,,,,,,equivalence_place.rst
