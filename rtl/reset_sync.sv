@@ -8,11 +8,16 @@ module reset_sync (
   output logic rst_n_out
 );
 
+  logic clear_n;
   logic stage1;
   logic stage2;
 
-  always_ff @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
+  // Scan shift blocks the clear, because a scan flop may drive rst_n_in and
+  // would otherwise wipe the next flop of its chain
+  assign clear_n = rst_n_in | test_mode;
+
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
       stage1 <= 1'b0;
       stage2 <= 1'b0;
     end else begin
