@@ -675,9 +675,15 @@ module heze_demod_tb;
     logic [32:0] word;
     word = {sym_first, sym_data};
 
-    // a word offered and not taken is held unchanged until accepted
-    if (!dec_rst_n) dec_reset_quiet = 4;
+    // nothing is offered from the dec pin's fall until 14 cycles after its rise,
+    // one cycle ahead of the earliest release
+    if (!dec_rst_n) dec_reset_quiet = 14;
     else if (dec_reset_quiet > 0) dec_reset_quiet--;
+    if (dec_reset_quiet > 0 && sym_valid !== 1'b0 && sb_active) begin
+      fail("sym_valid is not 0 while the dec domain is in reset");
+    end
+
+    // a word offered and not taken is held unchanged until accepted
     if (held_valid && dec_reset_quiet == 0) begin
       if (sym_valid !== 1'b1) fail("sym_valid withdrawn before the word was accepted");
       else if (word !== held_word) fail($sformatf("held word changed from %09h to %09h", held_word, word));
@@ -1271,7 +1277,11 @@ module heze_demod_tb;
       "workload":      test_workload();
       "frames_short":  begin names = '{"short_qpsk", "short_8psk", "short_16apsk", "short_32apsk"}; test_frames(names); end
       "frames_psk":    begin names = '{"normal_qpsk", "normal_8psk"}; test_frames(names); end
-      "frames_apsk":   begin names = '{"normal_16apsk", "normal_32apsk"}; test_frames(names); end
+      "frames_apsk":   begin
+        names = '{"normal_16apsk", "normal_32apsk", "short_16apsk_45", "short_16apsk_56", "short_16apsk_89",
+                  "short_32apsk_45"};
+        test_frames(names);
+      end
       "fullrate":      begin names = '{"fullrate_8psk"}; test_frames(names); end
       "offsets":       begin names = '{"offset_qpsk_low", "offset_32apsk_high"}; test_frames(names); end
       "stalls":        test_stalls();
