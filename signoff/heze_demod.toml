@@ -35,8 +35,8 @@ model = ["tb/models/sram_macro_model.sv"]
 # ----------------------------------------------------------------------------
 
 [[timing.macro_pin]]
-name   = ["*u_macro/addr0*", "*u_macro/wmask0*"]
-reason = "the SRAM view sets 0.04 ns on its address and mask pins, which no kit cell meets at the slow corner (a buf_16 gives 0.047 ns); each pin is driven from a strong cell beside the macro and held to the SDC's 0.5 ns"
+name   = ["*u_macro/addr0*", "*u_macro/wmask0*", "*u_macro/addr1*"]
+reason = "the SRAM view sets 0.04 ns on its address and mask pins, which no kit cell meets at the slow corner (a buf_16 gives 0.047 ns); each switching pin is driven from a strong cell beside the macro, port 1 is tied off, and every one of these pins is held to the SDC's 0.5 ns"
 
 # ----------------------------------------------------------------------------
 # Scan
