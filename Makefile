@@ -106,5 +106,6 @@ picture: $(FLOW_DIR)/place.odb
 	$(VIEWER_RUN) scripts/picture.tcl > $(LOG_DIR)/picture.log 2>&1 || (tail -20 $(LOG_DIR)/picture.log; exit 1)
 	convert $(PICTURE_PNG) -resize 1000x -colors 16 $(PICTURE_PNG)
 include tests/tests.mk
+include flow/backend.mk
 include tests/scan/scan.mk
 include tools/eqcheck.mk

@@ -1,0 +1,136 @@
+# ----------------------------------------------------------------------------
+# backend.mk  Clock tree, routing, ECO, final and hand-off stages
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Settings
+# ============================================================================
+
+# Corners and extraction
+export FAST_LIB              := $(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+export RULES_DIR             := $(PDK_ROOT)/sky130A/libs.tech/openlane
+export EXTRACTION_RULES_SLOW := $(RULES_DIR)/rules.openrcx.sky130A.max.calibre
+export EXTRACTION_RULES      := ss $(EXTRACTION_RULES_SLOW) \
+                                ff $(RULES_DIR)/rules.openrcx.sky130A.min.calibre
+
+# Clock tree and repair
+export CTS_ROOT_BUFFER       := sky130_fd_sc_hd__clkbuf_16
+export CTS_BUFFERS           := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CTS_CLUSTER_SIZE      := 24
+export CTS_CLUSTER_DIAMETER  := 60
+export CTS_MAX_SKEW          := 0.35
+export PORT_BUFFER           := sky130_fd_sc_hd__buf_4
+export RESET_SOURCES         := u_adc_control.u_pin_reset u_dsp_control.u_pin_reset \
+                                u_dsp_control.u_domain_reset u_dec_control.u_pin_reset u_pclk_reset
+export RESET_TREE_LEAF       := 16
+export RESET_TREE_FANOUT     := 6
+export RESET_TREE_TOP        := 4
+export RESET_TREE_LEAF_BUFFER     := sky130_fd_sc_hd__buf_4
+export RESET_TREE_BUFFER          := sky130_fd_sc_hd__buf_8
+export RESET_TREE_BUFFER_INVERTED := sky130_fd_sc_hd__inv_8
+export SETUP_MARGIN          := 0.05
+export HOLD_MARGIN           := 0.05
+
+# Routing
+export ROUTE_ADJUSTMENT      := met1 0.45 met2 0.35 met3 0.2 met4 0.15
+export DIODE_CELL            := sky130_fd_sc_hd__diode_2
+export ROUTE_WNS_FLOOR       := -0.3
+export ROUTE_ITERATIONS      := 64
+
+# Final
+export FILL_CELLS            := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 \
+                                sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+export FINAL_SOURCE          := $(FLOW_DIR)/eco.odb
+GDS_TECH                     := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+GDS_CELLS                    := $(KIT_DIR)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+                                $(KIT_DIR)/sky130_sram_macros/gds/$(SRAM_NAME).gds
+
+# Clock targets of the specification
+export CLOCK_INSERTION_MAX   ?= adc_clk 3.5 dsp_clk 4.5 dec_clk 3.5 pclk 3.5
+export CLOCK_SKEW_MAX        ?= 0.6
+export PORT_SPREAD_MAX       ?= 0.3
+
+FLOW_HOME  ?= /opt/orfs/flow
+EXPORT_RUN  = openroad -no_splash -exit
+FINAL     := $(FLOW_DIR)/final
+HANDOFF   := $(FLOW_DIR)/handoff
+
+.PHONY: cts route eco final handoff check_clocks layout_picture
+
+cts:     $(FLOW_DIR)/cts.odb
+route:   $(FLOW_DIR)/route.odb
+eco:     $(FLOW_DIR)/eco.odb
+final:   $(FINAL)/heze_demod.odb $(FINAL)/heze_demod.gds
+handoff: final $(HANDOFF)/heze_demod_ss.lib $(HANDOFF)/heze_demod_ff.lib
+
+# ============================================================================
+# Content signatures
+# ============================================================================
+
+$(FLOW_DIR)/sig/cts: flow/cts.tcl flow/reset_trees.tcl flow/corners.tcl flow/backend.mk $(SDC_FUNC) $(FLOW_DIR)/place.odb FORCE
+	$(sign)
+
+$(FLOW_DIR)/sig/route: flow/route.tcl flow/corners.tcl flow/backend.mk $(SDC_FUNC) $(FLOW_DIR)/cts.odb FORCE
+	$(sign)
+
+$(FLOW_DIR)/sig/eco: flow/eco.tcl flow/corners.tcl flow/backend.mk $(SDC_FUNC) $(FLOW_DIR)/route.odb FORCE
+	$(sign)
+
+$(FLOW_DIR)/sig/final: flow/final.tcl flow/export.tcl flow/gds.py flow/corners.tcl flow/backend.mk \
+                       $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_DIR)/eco.odb FORCE
+	$(sign)
+
+$(FLOW_DIR)/sig/liberty: flow/liberty.tcl flow/backend.mk $(SDC_FUNC) $(FINAL)/heze_demod.odb FORCE
+	$(sign)
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/sig/cts
+	$(PNR_RUN) flow/cts.tcl > $(LOG_DIR)/cts.log 2>&1 || (tail -20 $(LOG_DIR)/cts.log; exit 1)
+
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/sig/route
+	$(PNR_RUN) flow/route.tcl > $(LOG_DIR)/route.log 2>&1 || (tail -20 $(LOG_DIR)/route.log; exit 1)
+
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/sig/eco
+	$(PNR_RUN) flow/eco.tcl > $(LOG_DIR)/eco.log 2>&1 || (tail -20 $(LOG_DIR)/eco.log; exit 1)
+
+# The layout tool's own database stays as final.odb. Sign-off opens a copy
+# in OpenROAD's schema, rebuilt from the DEF.
+$(FINAL)/heze_demod.odb $(FINAL)/heze_demod.gds &: $(FLOW_DIR)/sig/final
+	$(PNR_RUN) flow/final.tcl > $(LOG_DIR)/final.log 2>&1 || (tail -20 $(LOG_DIR)/final.log; exit 1)
+	$(EXPORT_RUN) flow/export.tcl > $(LOG_DIR)/export.log 2>&1 || (tail -20 $(LOG_DIR)/export.log; exit 1)
+	klayout -zz -r flow/gds.py -rd def_file=$(FINAL)/heze_demod.def -rd out_file=$(FINAL)/heze_demod.gds \
+	    -rd tech_file=$(GDS_TECH) -rd lef_files="$(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF))" \
+	    -rd gds_files="$(GDS_CELLS)" > $(LOG_DIR)/gds.log 2>&1 || (tail -20 $(LOG_DIR)/gds.log; exit 1)
+
+# ============================================================================
+# Hand-off timing models
+# ============================================================================
+
+# The model's constraints leave out the driving cells, which name the slow
+# library in both corners
+$(HANDOFF)/model.sdc: $(SDC_FUNC)
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(HANDOFF)/heze_demod_%.lib: $(FLOW_DIR)/sig/liberty $(HANDOFF)/model.sdc
+	MODEL_CORNER=$* MODEL_LIB=$(if $(filter ss,$*),$(SLOW_LIB),$(FAST_LIB)) \
+	    $(PNR_RUN) flow/liberty.tcl > $(LOG_DIR)/liberty_$*.log 2>&1 || (tail -20 $(LOG_DIR)/liberty_$*.log; exit 1)
+
+# ============================================================================
+# Checks and pictures
+# ============================================================================
+
+# Limits may be tightened on the command line, for example CLOCK_SKEW_MAX=0.01
+check_clocks: $(FINAL)/heze_demod.odb
+	CHECK_DB=$(FLOW_DIR)/final.odb \
+	CHECK_SPEF="ss $(HANDOFF)/heze_demod_ss.spef ff $(HANDOFF)/heze_demod_ff.spef" \
+	    $(PNR_RUN) scripts/check_clocks.tcl 2>&1 | tee $(LOG_DIR)/check_clocks.log | grep -v '^\[INFO\|^read \|^wrote '; \
+	    exit $${PIPESTATUS[0]}
+
+layout_picture: $(FINAL)/heze_demod.odb
+	PICTURE_DEF=$(FINAL)/heze_demod.def PICTURE_PNG=doc/layout.png \
+	    $(VIEWER_RUN) scripts/picture.tcl > $(LOG_DIR)/layout_picture.log 2>&1 || (tail -20 $(LOG_DIR)/layout_picture.log; exit 1)
+	convert doc/layout.png -resize 1000x -colors 16 doc/layout.png

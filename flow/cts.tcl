@@ -1,0 +1,290 @@
+# ----------------------------------------------------------------------------
+# cts.tcl  Clock trees, reset trees and timing repair
+# ----------------------------------------------------------------------------
+
+source flow/corners.tcl
+read_db $::env(FLOW_DIR)/place.odb
+read_sdc $::env(SDC_FUNC)
+
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+set report $::env(FLOW_DIR)/reports
+file mkdir $report
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDefUnits]
+
+proc is_buffer {master} {
+    return [regexp {__(buf|clkbuf|inv|clkinv|dlygate|clkdlybuf)[^_]*_} [$master getName]]
+}
+
+# ============================================================================
+# Port buffers
+# ============================================================================
+
+# Every switching port meets a buffer first, so that its load and the slew
+# inside do not depend on the logic behind it. Clock ports are left to the
+# tree builder.
+set port_buffer [$db findMaster $::env(PORT_BUFFER)]
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set added 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set direction [$bterm getIoType]
+    set logic 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            if {$direction eq "OUTPUT" && ![is_buffer $master]} {
+                set logic 1
+            }
+            continue
+        }
+        incr loads
+        if {$direction eq "INPUT" && ![is_buffer $master]} {
+            set logic 1
+        }
+    }
+    if {$direction eq "OUTPUT" && $loads > 0} {
+        set logic 1
+    }
+    if {!$logic} {
+        continue
+    }
+
+    set name   [regsub -all {[\[\]]} [$bterm getName] _]
+    set buffer [odb::dbInst_create $block $port_buffer "port_buffer_$name"]
+    set inner  [odb::dbNet_create $block "port_net_$name"]
+    if {$direction eq "INPUT"} {
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $inner
+    } else {
+        $bterm disconnect
+        $bterm connect $inner
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $inner
+    }
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr added
+}
+puts "cts: $added port buffers"
+
+# ============================================================================
+# SRAM tie cells
+# ============================================================================
+
+# The macro holds its address pins to 0.04 ns of slew, which a tie cell meets
+# only right beside the pin. Each constant pin on a shared tie net, or behind
+# a buffer of one, gets a tie cell of its own.
+set tie_master [$db findMaster sky130_fd_sc_hd__conb_1]
+set halo_x     [expr {round(($::env(MACRO_HALO_X) + 2.0) * $dbu)}]
+set halo_y     [expr {round(($::env(MACRO_HALO_Y) + 2.0) * $dbu)}]
+
+# Constant of a net as HI or LO, traced back through buffers and inverters
+proc tie_value {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT"} {
+            continue
+        }
+        set inst   [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master getName] eq "sky130_fd_sc_hd__conb_1"} {
+            return [[$iterm getMTerm] getName]
+        }
+        if {![is_buffer $master]} {
+            return ""
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return ""
+        }
+        set value [tie_value [$input getNet]]
+        if {$value ne "" && [regexp {__(inv|clkinv)_} [$master getName]]} {
+            set value [expr {$value eq "HI" ? "LO" : "HI"}]
+        }
+        return $value
+    }
+    return ""
+}
+
+set ties 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set value [tie_value $net]
+        if {$value eq ""} {
+            continue
+        }
+        set private 0
+        foreach other [$net getITerms] {
+            if {[$other getIoType] eq "OUTPUT" && [llength [$net getITerms]] == 2
+                && [[[$other getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+                set private 1
+            }
+        }
+        if {$private} {
+            continue
+        }
+        set tie [odb::dbInst_create $block $tie_master "sram_tie_$ties"]
+        set own [odb::dbNet_create $block "sram_tie_net_$ties"]
+        $iterm disconnect
+        $iterm connect $own
+        [$tie findITerm $value] connect $own
+        set pin [$iterm getBBox]
+        set x [$pin xCenter]
+        set y [$pin yCenter]
+        if {[$pin xMin] <= [$box xMin]} {
+            set x [expr {$x - $halo_x - [$tie_master getWidth]}]
+        } elseif {[$pin xMax] >= [$box xMax]} {
+            set x [expr {$x + $halo_x}]
+        } elseif {[$pin yMin] <= [$box yMin]} {
+            set y [expr {$y - $halo_y - [$tie_master getHeight]}]
+        } else {
+            set y [expr {$y + $halo_y}]
+        }
+        $tie setLocation $x $y
+        $tie setPlacementStatus PLACED
+        incr ties
+    }
+}
+
+# Buffers and tie cells left without loads are removed
+set removed 1
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || !([is_buffer $master] || [$master getName] eq "sky130_fd_sc_hd__conb_1")} {
+            continue
+        }
+        set used 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm getIoType] eq "OUTPUT" && $net ne "NULL"
+                && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+                set used 1
+            }
+        }
+        if {!$used} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                    $iterm disconnect
+                    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+                        odb::dbNet_destroy $net
+                    }
+                }
+            }
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+}
+puts "cts: $ties SRAM tie cells"
+
+# ============================================================================
+# Reset and scan enable trees
+# ============================================================================
+
+# The buffer chains that repair left on these nets are replaced by trees
+# built from the locations of their loads
+source flow/reset_trees.tcl
+global_connect
+detailed_placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+foreach net $tree_roots {
+    tree_hold $net
+}
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+
+# Each tree starts at its port. The stop gates of clock_control sit at the
+# clock entries, so the gated branches are built behind them and balanced
+# against the ungated ones (the dec_clk branch to the bbf stages, the
+# sequencers and the port registers of the link).
+estimate_parasitics -placement
+clock_tree_synthesis \
+    -root_buf                     $::env(CTS_ROOT_BUFFER) \
+    -buf_list                     $::env(CTS_BUFFERS) \
+    -sink_clustering_size         $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -max_skew                     $::env(CTS_MAX_SKEW)
+
+# Port budgets count from the mean clock arrival at the port registers, so
+# the constraints are read again once the tree exists.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+estimate_parasitics -placement
+
+report_clock_latency > $report/cts_latency_built.rpt
+report_clock_skew -setup >> $report/cts_latency_built.rpt
+
+# Recovery and removal are timed against the propagated clocks from here on
+# and repaired with the data paths
+repair_design
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_design
+repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN)
+detailed_placement
+check_placement
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+estimate_parasitics -placement
+report_design_area
+foreach corner {ss ff} {
+    puts [format "cts: %s setup WNS %.3f TNS %.2f, hold WNS %.3f TNS %.2f" $corner \
+              [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+              [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+}
+
+report_clock_latency > $report/cts_latency.rpt
+report_clock_skew -setup >> $report/cts_latency.rpt
+report_clock_skew -hold  >> $report/cts_latency.rpt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end > $report/cts_setup_ends.rpt
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} > $report/cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -corner ff > $report/cts_hold_ff.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -corner ss > $report/cts_hold_ss.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report/cts_drv.rpt
+report_check_types -recovery -removal -violators > $report/cts_reset.rpt
+
+write_db  $::env(FLOW_DIR)/cts.odb
+write_def $::env(FLOW_DIR)/cts.def
