@@ -1212,22 +1212,43 @@ module heze_demod_tb;
   endtask
 
   task automatic test_stop_cancel();
-    int          cycles;
-    logic [31:0] request;
+    int cycles;
     ready_mode = READY_ALWAYS;
     begin_case("events_32apsk", 1'b1);
     wait_words(300, 300.0, "stop_cancel before the first request");
 
-    // a request cleared after 0 to 11 pclk cycles lands on each step of the sequence
+    // A request cleared after 0 to 11 pclk cycles lands on each step of the
+    // sequence. A dec request cleared before the stop completes (stop_ack never
+    // rises) must lose no word; adc and dsp drop converter samples while frozen.
     for (int domain = 2; domain >= 0; domain--) begin
       if (domain < 2) sb_event(1'b1);
       for (int delay = 0; delay < 12; delay++) begin
+        int cuts_before;
+        bit stopped_seen;
         if (domain == 2) sb_event(1'b0);
+        cuts_before  = sb_cuts;
+        stopped_seen = 1'b0;
         apb_write(REG_STOP_REQ, 32'h1 << domain);
-        repeat (delay) @(posedge pclk);
+        repeat (delay) begin
+          @(posedge pclk);
+          stopped_seen |= stop_ack[domain];
+        end
         apb_write(REG_STOP_REQ, 32'h0);
+        repeat (40) begin
+          @(posedge pclk);
+          stopped_seen |= stop_ack[domain];
+        end
         wait_stop_ack(domain, 1'b0, cycles);
-        if (domain == 2) wait_words(60, 100.0, "words after a cancelled dec stop");
+        if (stopped_seen) begin
+          $display("stop_cancel: domain %0d request cleared after %0d pclk cycles, the stop completed",
+                   domain, delay);
+        end else begin
+          $display("stop_cancel: domain %0d request cleared after %0d pclk cycles, cancelled", domain, delay);
+        end
+        if (domain == 2) begin
+          wait_words(60, 100.0, "words after a cancelled dec stop");
+          if (!stopped_seen && sb_cuts != cuts_before) fail("a dec request cancelled before the stop lost words");
+        end
       end
     end
 
@@ -1237,7 +1258,7 @@ module heze_demod_tb;
       apb_write(REG_STOP_REQ, 32'h0);
       apb_write(REG_STOP_REQ, 32'h1 << domain);
       wait_stop_ack(domain, 1'b1, cycles);
-      apb_read(REG_STOP_REQ, request);
+      apb_expect(REG_STOP_REQ, 32'h1 << domain);
       restart_domain(domain);
     end
     wait_frames(2, 400.0, "frames after the cancelled stops");
