@@ -26,7 +26,8 @@ proc is_buffer {master} {
 
 # Every switching port meets a buffer first, so that its load and the slew
 # inside do not depend on the logic behind it. Clock ports are left to the
-# tree builder.
+# tree builder. The buffers are dont_touch because setup repair would
+# otherwise take them out again on the APB paths.
 set port_buffer [$db findMaster $::env(PORT_BUFFER)]
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -85,6 +86,7 @@ foreach bterm [$block getBTerms] {
     set y [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
     incr added
 }
 puts "cts: $added port buffers"
@@ -219,7 +221,7 @@ source flow/reset_trees.tcl
 global_connect
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 detailed_placement
 foreach net $tree_roots {
     tree_hold $net
@@ -252,14 +254,14 @@ report_clock_skew -setup >> $report/cts_latency_built.rpt
 
 # Recovery and removal are timed against the propagated clocks from here on
 # and repaired with the data paths
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 
 # ============================================================================
 # Timing repair
 # ============================================================================
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN)
 detailed_placement
 check_placement

@@ -62,7 +62,7 @@ foreach inst [$block getInsts] {
 # ============================================================================
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN)
 

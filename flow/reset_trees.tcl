@@ -95,19 +95,22 @@ proc tree_groups {points size} {
 }
 
 # Builds a tree from the root net to the given load pins and returns the
-# number of cells and levels
+# number of cells and levels. Its cells are dont_touch from the start, since
+# repair would size them down before the wires are known.
 proc tree_build {root leaves name} {
     set points [lmap iterm $leaves { tree_point $iterm }]
-    set cells  0
-    set level  0
-    set size   $::env(RESET_TREE_LEAF)
-    set master [$::tree_db findMaster $::env(RESET_TREE_LEAF_BUFFER)]
+    set cells   0
+    set level   0
+    set created {}
+    set size    $::env(RESET_TREE_LEAF)
+    set master  [$::tree_db findMaster $::env(RESET_TREE_LEAF_BUFFER)]
     while {[llength $points] > $::env(RESET_TREE_TOP)} {
         set next {}
         foreach group [tree_groups $points $size] {
             set x [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 0 }]] / double([llength $group]))}]
             set y [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / double([llength $group]))}]
             set buffer [odb::dbInst_create $::tree_block $master "${name}_${level}_$cells"]
+            lappend created $buffer
             set net    [odb::dbNet_create $::tree_block "${name}_net_${level}_$cells"]
             [$buffer findITerm X] connect $net
             foreach point $group {
@@ -125,6 +128,9 @@ proc tree_build {root leaves name} {
     }
     foreach point $points {
         [lindex $point 2] connect $root
+    }
+    foreach buffer $created {
+        $buffer setDoNotTouch 1
     }
     return [list $cells $level]
 }
@@ -144,6 +150,7 @@ proc tree_rebuild {net name near} {
         [$inverter findITerm A] connect $net
         [$inverter findITerm Y] connect $inverted
         lappend ::tree_roots $inverted
+        $inverter setDoNotTouch 1
         $inverter setLocation {*}$near
         $inverter setPlacementStatus PLACED
         lassign [tree_build $inverted $odd ${name}_n] odd_cells odd_levels
@@ -215,6 +222,7 @@ set leaves [tree_strip [$port getNet] 0]
 [$root_buffer findITerm A] connect [$port getNet]
 [$root_buffer findITerm X] connect $root_net
 lappend tree_roots [$port getNet] $root_net
+$root_buffer setDoNotTouch 1
 $root_buffer setLocation {*}$near
 $root_buffer setPlacementStatus PLACED
 foreach leaf $leaves {

@@ -24,7 +24,7 @@ foreach {layer share} $::env(ROUTE_ADJUSTMENT) {
 }
 
 # Without -allow_congestion an overflow stops the stage here
-global_route -congestion_report_file $report/route_congestion.rpt
+global_route -verbose -congestion_report_file $report/route_congestion.rpt
 
 # ============================================================================
 # Timing repair on global routes
@@ -35,7 +35,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN)
 detailed_placement
