@@ -408,7 +408,7 @@ module heze_demod_tb;
   // ==========================================================================
   logic [39:0] stimulus [STIMULUS_MAX];
   logic [32:0] expected [EXPECTED_MAX];
-  logic [31:0] case_meta [12];
+  logic [31:0] case_meta [16];
   logic [43:0] case_writes [WRITES_MAX];
 
   string case_name;
@@ -426,7 +426,7 @@ module heze_demod_tb;
     string folder;
     folder = {"tests/cases/", name, "/"};
     case_name = name;
-    for (int k = 0; k < 12; k++) case_meta[k] = '0;
+    for (int k = 0; k < 16; k++) case_meta[k] = '0;
     $readmemh({folder, "meta.hex"}, case_meta);
     stimulus_count = case_meta[0];
     expected_count = case_meta[1];

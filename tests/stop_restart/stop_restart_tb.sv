@@ -147,7 +147,7 @@ module stop_restart_tb;
   // four bits of each of the four fields carry a 16-bit counter, so no two
   // sample words are equal over the test.
   logic [39:0] stimulus [STIMULUS_MAX];
-  logic [31:0] stimulus_meta [8];
+  logic [31:0] stimulus_meta [16];
   int          stimulus_count;
   int          stimulus_index = 0;
   int unsigned sample_counter = 0;

@@ -81,7 +81,7 @@ module xcheck_tb;
   // Stimulus
   // ==========================================================================
   logic [39:0] stimulus [STIMULUS_MAX];
-  logic [31:0] stimulus_meta [8];
+  logic [31:0] stimulus_meta [16];
   int          stimulus_count = 1;
   int          stimulus_index = 0;
 
