@@ -217,8 +217,11 @@ module heze_demod_tb;
   // Clock generators
   // ==========================================================================
 
-  // A stopped source holds its clock low
+  // Start phases follow the seed. A stopped source holds its clock low.
+  bit seeded = 1'b0;
+
   initial begin
+    wait (seeded);
     #(0.1 + random_below(1000) / 100.0);
     forever begin
       #(adc_period_ns / 2.0);
@@ -230,6 +233,7 @@ module heze_demod_tb;
     if (!$value$plusargs("period_ns=%f", dsp_period_ns)) begin
       dsp_period_ns = 10.0;
     end
+    wait (seeded);
     #(0.3 + random_below(1000) / 100.0);
     forever begin
       #(dsp_period_ns / 2.0);
@@ -238,6 +242,7 @@ module heze_demod_tb;
   end
 
   initial begin
+    wait (seeded);
     #(0.7 + random_below(900) / 100.0);
     forever begin
       #(DEC_PERIOD_NS / 2.0);
@@ -246,6 +251,7 @@ module heze_demod_tb;
   end
 
   initial begin
+    wait (seeded);
     #(1.1 + random_below(1900) / 100.0);
     forever begin
       #(PCLK_PERIOD_NS / 2.0);
@@ -1279,6 +1285,7 @@ module heze_demod_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     random_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
     if (random_state == 0) random_state = 1;
+    seeded = 1'b1;
     $display("heze_demod_tb: test %s, seed %0d", test_name, seed);
 
     watchdog_us = 2000.0;

@@ -107,7 +107,12 @@ module stop_restart_tb;
   // ==========================================================================
   // Clock generators
   // ==========================================================================
+
+  // Start phases follow the seed
+  bit seeded = 1'b0;
+
   initial begin
+    wait (seeded);
     #(0.2 + random_below(1000) / 100.0);
     forever begin
       #(ADC_PERIOD_NS / 2.0);
@@ -116,6 +121,7 @@ module stop_restart_tb;
   end
 
   initial begin
+    wait (seeded);
     #(0.5 + random_below(1000) / 100.0);
     forever begin
       #(DSP_PERIOD_NS / 2.0);
@@ -124,6 +130,7 @@ module stop_restart_tb;
   end
 
   initial begin
+    wait (seeded);
     #(0.8 + random_below(900) / 100.0);
     forever begin
       #(DEC_PERIOD_NS / 2.0);
@@ -132,6 +139,7 @@ module stop_restart_tb;
   end
 
   initial begin
+    wait (seeded);
     #(1.1 + random_below(1900) / 100.0);
     forever begin
       #(PCLK_PERIOD_NS / 2.0);
@@ -368,6 +376,7 @@ module stop_restart_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     random_state = 32'h6C07_8965 ^ (seed * 32'h9E37_79B9);
     if (random_state == 0) random_state = 1;
+    seeded = 1'b1;
 
     stimulus_meta[0] = 0;
     $readmemh("tests/cases/events_32apsk/meta.hex", stimulus_meta);
@@ -407,7 +416,7 @@ module stop_restart_tb;
     // results
     $display("stop_restart: seed %0d, %0d dsp_clk cycles, %0d sample words", seed, dsp_cycles, sample_counter);
     foreach (boards[k]) begin
-      $display("%s: %0d pushed, %0d popped, %0d lost at %0d clears", boards[k].name, boards[k].pushes,
+      $display("%s: %0d pushed, %0d popped, %0d lost, %0d write-side clear edges", boards[k].name, boards[k].pushes,
                boards[k].pops, boards[k].lost, boards[k].clears);
     end
     $display("releases adc %0d, dsp %0d, dec %0d", releases[0], releases[1], releases[2]);
