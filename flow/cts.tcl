@@ -227,6 +227,14 @@ foreach net $tree_roots {
     tree_hold $net
 }
 
+# Every signal port must still reach a cell after the edits above
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] == 0} {
+        error "cts: port [$bterm getName] reaches no cell"
+    }
+}
+
 # ============================================================================
 # Clock trees
 # ============================================================================

@@ -24,6 +24,17 @@ proc tree_output {inst} {
     return "NULL"
 }
 
+# A repeater that drives a port, such as the scan_out buffer behind a chain
+# that ends on a synchronizer, is a load of the tree and stays
+proc tree_inner {inst} {
+    set out [tree_output $inst]
+    if {![tree_repeater $inst] || $out eq "NULL" || [$out getNet] eq "NULL"
+        || [llength [[$out getNet] getBTerms]] > 0} {
+        return "NULL"
+    }
+    return [$out getNet]
+}
+
 # Removes the buffers and inverters behind a net and returns its true loads,
 # each with the number of inversions on its way (0 or 1)
 proc tree_strip {net parity} {
@@ -32,16 +43,13 @@ proc tree_strip {net parity} {
         if {[$iterm getIoType] ne "INPUT"} {
             continue
         }
-        set inst [$iterm getInst]
-        set out  [tree_output $inst]
-        if {[tree_repeater $inst] && $out ne "NULL" && [$out getNet] ne "NULL"} {
+        set inst  [$iterm getInst]
+        set inner [tree_inner $inst]
+        if {$inner ne "NULL"} {
             set next [expr {[tree_inverter $inst] ? 1 - $parity : $parity}]
-            set inner [$out getNet]
             lappend leaves {*}[tree_strip $inner $next]
             odb::dbInst_destroy $inst
-            if {[llength [$inner getBTerms]] == 0} {
-                odb::dbNet_destroy $inner
-            }
+            odb::dbNet_destroy $inner
         } else {
             $iterm disconnect
             lappend leaves [list $iterm $parity]
@@ -56,10 +64,9 @@ proc tree_count {net} {
         if {[$iterm getIoType] ne "INPUT"} {
             continue
         }
-        set inst [$iterm getInst]
-        set out  [tree_output $inst]
-        if {[tree_repeater $inst] && $out ne "NULL" && [$out getNet] ne "NULL"} {
-            incr count [tree_count [$out getNet]]
+        set inner [tree_inner [$iterm getInst]]
+        if {$inner ne "NULL"} {
+            incr count [tree_count $inner]
         } else {
             incr count
         }
@@ -166,11 +173,11 @@ proc tree_rebuild {net name near} {
 proc tree_hold {net} {
     $net setDoNotTouch 1
     foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set out  [tree_output $inst]
-        if {[$iterm getIoType] eq "INPUT" && [tree_repeater $inst] && $out ne "NULL" && [$out getNet] ne "NULL"} {
+        set inst  [$iterm getInst]
+        set inner [tree_inner $inst]
+        if {[$iterm getIoType] eq "INPUT" && $inner ne "NULL"} {
             $inst setDoNotTouch 1
-            tree_hold [$out getNet]
+            tree_hold $inner
         }
     }
 }
