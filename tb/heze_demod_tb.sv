@@ -859,6 +859,7 @@ module heze_demod_tb;
       apb_expect(REG_FRAME_COUNT, case_meta[9]);
       apb_expect(REG_FREQ_EST, case_meta[10]);
       apb_expect(REG_TIMING_ERROR, case_meta[11]);
+      if (case_meta[12][0]) apb_expect(REG_STATUS, 32'h2, 32'h2);
     end
     $display("CASE %s done: %0d words, %0d frame starts, %0d whole frames of %0d sent, %0d cuts", case_name,
              sb_case_words, sb_first_time.size(), sb_whole_frames, frames_sent, sb_cuts);

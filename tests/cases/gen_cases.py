@@ -9,7 +9,8 @@
     config.hex  APB writes {address[11:0], data[31:0]} before the case
     meta.hex    adc words, link words, PL symbols and data symbols a frame,
                 APB writes, whole frames sent, adc_clk and symbol rate in kHz,
-                STATUS, FRAME_COUNT, FREQ_EST and TIMING_ERROR at the end
+                STATUS, FRAME_COUNT, FREQ_EST and TIMING_ERROR at the end, and 1
+                where the case must end in frequency lock
 
 Usage: gen_cases.py [CASE ...]   (all cases without arguments)
 """
@@ -48,6 +49,7 @@ ESN0_DB = {1: -2.35, 2: -1.24, 3: -0.30, 4: 1.00, 5: 2.23, 6: 3.10, 7: 4.03, 8: 
 REG_FRAME_CFG = 0x004
 REG_SCRAMBLE = 0x008
 REG_SYMBOL_STEP = 0x00C
+REG_CARRIER_GAIN = 0x014
 REG_EQ_GAIN = 0x018
 
 
@@ -55,13 +57,14 @@ REG_EQ_GAIN = 0x018
 # Cases
 # ----------------------------------------------------------------------------
 def case(modcod, short, frames, symbol_rate=80e6, sample_rate=SAMPLE_RATE, freq_hz=300e3, echo=(0.2, 1.0, 0.8),
-         delay=0.31, ppm=40.0, code=0, cma_len=None, seed=1, lead=600, esn0_db=None):
+         delay=0.31, ppm=40.0, code=0, cma_len=None, seed=1, lead=600, esn0_db=None,
+         cr_kf=None, lock=False):
     if esn0_db is None:
         esn0_db = ESN0_DB[modcod]
     return dict(modcod=modcod, short=short, frames=frames, symbol_rate=symbol_rate,
                 sample_rate=sample_rate,
                 freq_hz=freq_hz, echo=echo, delay=delay, ppm=ppm, code=code,
-                cma_len=cma_len, seed=seed, lead=lead, esn0_db=esn0_db)
+                cma_len=cma_len, seed=seed, lead=lead, esn0_db=esn0_db, cr_kf=cr_kf, lock=lock)
 
 
 CASES = {
@@ -81,7 +84,8 @@ CASES = {
     "fullrate_8psk":      case(17, True, 3, symbol_rate=99.98e6, sample_rate=199.96e6, ppm=-40.0,
                                freq_hz=200e3, code=2, seed=41, esn0_db=14.0),
     "offset_qpsk_low":    case(1, True, 2, freq_hz=480e3, code=4, seed=51),
-    "offset_32apsk_high": case(28, True, 3, freq_hz=-470e3, code=6, cma_len=1024, seed=52),
+    "offset_32apsk_high": case(28, True, 20, freq_hz=-470e3, code=6, cma_len=1024, seed=52,
+                               cr_kf=4, lock=True),
     "default_qpsk":       case(4, False, 1, freq_hz=250e3, echo=(0.1, 1.0, 0.8), seed=81, esn0_db=12.0),
     "stall_32apsk":       case(26, True, 5, freq_hz=120e3, code=8, seed=61),
     "events_32apsk":      case(27, True, 6, freq_hz=-150e3, code=10, seed=71),
@@ -104,7 +108,7 @@ def symbol_stream(spec, rng):
         symbols += [entry[0] for entry in frame]
     tail = dvbs2.HEADER_LENGTH + 16 * dvbs2.SLOT_LENGTH + dvbs2.PILOT_LENGTH + 200
     symbols += [entry[0] for entry in frames[-1][:tail]]
-    return np.array(symbols, dtype=complex)
+    return np.array(symbols, dtype=complex), frames
 
 
 def rrc(t, beta):
@@ -181,11 +185,43 @@ def register_writes(spec):
     if step != config["step"]:
         writes.append((REG_SYMBOL_STEP, step))
         config["step"] = step
+    if spec["cr_kf"] is not None:
+        writes.append((REG_CARRIER_GAIN, (config["cr_kp"] << 8) | spec["cr_kf"]))
+        config["cr_kf"] = spec["cr_kf"]
     if spec["cma_len"] is not None:
         value = (spec["cma_len"] << 16) | (config["eq_mu_lms"] << 8) | config["eq_mu_cma"]
         writes.append((REG_EQ_GAIN, value))
         config["eq_cma_len"] = spec["cma_len"]
     return writes, config
+
+
+# ----------------------------------------------------------------------------
+# Link quality
+# ----------------------------------------------------------------------------
+def signed8(value):
+    return value - 256 if value & 0x80 else value
+
+
+def frame_mer(link, frames, spec):
+    """MER in dB of the last whole link frame against the frame sent in the
+    same place, with points at radius 64; None without a whole frame."""
+    data = dvbs2.slot_count(spec["modcod"], spec["short"]) * dvbs2.SLOT_LENGTH
+    received = []
+    for word in link:
+        if word >> 32:
+            received.append([])
+        if received:
+            for shift in (0, 16):
+                received[-1].append(complex(signed8((word >> shift) & 0xFF),
+                                            signed8((word >> (shift + 8)) & 0xFF)))
+    points = np.array(dvbs2.constellation(spec["modcod"])) * 64.0
+    whole = [k for k, frame in enumerate(received) if len(frame) == data and k < len(frames)]
+    if not whole:
+        return None
+    last = whole[-1]
+    sent = points[[entry[3] for entry in frames[last] if entry[1] == dvbs2.KIND_DATA]]
+    error = np.array(received[last]) - sent
+    return round(10.0 * math.log10(np.mean(np.abs(sent) ** 2) / np.mean(np.abs(error) ** 2)), 1)
 
 
 # ----------------------------------------------------------------------------
@@ -201,7 +237,7 @@ def write_hex(path, values, digits):
 def generate(name, spec):
     rng = random.Random(spec["seed"])
     rng_np = np.random.default_rng(spec["seed"])
-    symbols = symbol_stream(spec, rng)
+    symbols, frames = symbol_stream(spec, rng)
     i_part, q_part = channel(spec, symbols, rng_np)
     words = pack_words(i_part, q_part)
     writes, config = register_writes(spec)
@@ -219,14 +255,15 @@ def generate(name, spec):
             int(round(spec["sample_rate"] / 2e3)), int(round(spec["symbol_rate"] / 1e3))]
     status = trace["status"]
     meta += [status["lock"] | (status["freq_lock"] << 1) | (status["dd"] << 2),
-             status["frames"], status["freq"], status["timing"]]
+             status["frames"], status["freq"], status["timing"], int(spec["lock"])]
     write_hex(os.path.join(folder, "meta.hex"), meta, 8)
     firsts = sum(1 for word in link if word >> 32)
     clipped = np.mean((np.abs(i_part) > FULL_SCALE - 1) | (np.abs(q_part) > FULL_SCALE - 1))
     headers = [k for k, entry in enumerate(trace["framed"]) if entry["hdr_end"]]
     spacing = [b - a - frame for a, b in zip(headers, headers[1:])]
-    print("%-20s %6d adc words %6d link words %2d frames, clipped %.4f, header spacing error %s"
-          % (name, len(words), len(link), firsts, clipped, spacing))
+    print("%-20s %6d adc words %6d link words %2d frames, clipped %.4f, header spacing error %s, "
+          "MER of the last whole frame %s"
+          % (name, len(words), len(link), firsts, clipped, spacing, frame_mer(link, frames, spec)))
     return len(link)
 
 
