@@ -39,6 +39,15 @@ name   = ["*u_macro/addr0*", "*u_macro/wmask0*", "*u_macro/addr1*"]
 reason = "the SRAM view sets 0.04 ns on its address and mask pins, which no kit cell meets at the slow corner (a buf_16 gives 0.047 ns); each switching pin is driven from a strong cell beside the macro, port 1 is tied off, and every one of these pins is held to the SDC's 0.5 ns"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["pready"]
+reason = "the register file answers every access in one cycle, so pready is tied high"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
@@ -47,3 +56,44 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# Listed before the reset entry of the same pin, so that it takes this register
+[[crossing]]
+scheme = "other"
+from   = ["dsp_rst_n"]
+to     = ["u_dsp_control.hold_rst_n"]
+reason = "the pin clears the reset-hold register asynchronously so that a pulse too short to pass the synchronizer still resets the domain; the register is set again only by synchronous logic after u_pin_reset releases, so its release is synchronous"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_adc_control.ack", "u_adc_control.quiet", "u_adc_control.stopped", "u_apb_regs.reload_req", "u_apb_regs.snap_req", "u_apb_regs.stop_req", "u_config_shadow.reload_ack", "u_dec_control.ack", "u_dec_control.quiet", "u_dec_control.stopped", "u_dsp_control.ack", "u_dsp_control.in_reset", "u_dsp_control.quiet", "u_dsp_control.stopped", "u_sample_fifo.rptr_gray", "u_sample_fifo.wptr_gray", "u_symbol_fifo.rptr_gray", "u_symbol_fifo.wptr_gray"]
+reason = "single-bit levels of the stop, reload and snapshot handshakes, and the Gray pointers of the two crossing FIFOs, each through sync_2ff"
+
+[[crossing]]
+scheme = "reset"
+from   = ["adc_rst_n", "dsp_rst_n", "dec_rst_n", "presetn"]
+reason = "reset pins, asserted asynchronously; each reaches its own reset_sync and the peers' pin synchronizers only"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_sample_fifo.storage", "u_symbol_fifo.storage"]
+reason = "FIFO words, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.cfg_tr_kp", "u_apb_regs.cfg_tr_ki", "u_apb_regs.cfg_step", "u_apb_regs.cfg_short", "u_apb_regs.cfg_modcod", "u_apb_regs.cfg_gold_n", "u_apb_regs.cfg_fs_threshold", "u_apb_regs.cfg_eq_mu_lms", "u_apb_regs.cfg_eq_mu_cma", "u_apb_regs.cfg_eq_cma_len", "u_apb_regs.cfg_cr_kp", "u_apb_regs.cfg_cr_kf"]
+reason = "configuration held stable in pclk while the reload request is up; the shadows load on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_status_snapshot.snap_dropped", "u_status_snapshot.snap_eq_dd", "u_status_snapshot.snap_frame_lock", "u_status_snapshot.snap_frames", "u_status_snapshot.snap_freq", "u_status_snapshot.snap_freq_lock", "u_status_snapshot.snap_timing"]
+reason = "status held stable in dsp_clk after the snapshot; the APB copy loads on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "static"
+from   = ["test_mode"]
+reason = "held at 0 in the functional mode and at 1 in scan shift"
