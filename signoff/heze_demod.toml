@@ -70,7 +70,7 @@ reason = "the pin clears the reset-hold register asynchronously so that a pulse 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_adc_control.ack", "u_adc_control.quiet", "u_adc_control.stopped", "u_apb_regs.reload_req", "u_apb_regs.snap_req", "u_apb_regs.stop_req", "u_config_shadow.reload_ack", "u_dec_control.ack", "u_dec_control.quiet", "u_dec_control.stopped", "u_dsp_control.ack", "u_dsp_control.in_reset", "u_dsp_control.quiet", "u_dsp_control.stopped", "u_sample_fifo.rptr_gray", "u_sample_fifo.wptr_gray", "u_symbol_fifo.rptr_gray", "u_symbol_fifo.wptr_gray"]
+from   = ["u_adc_control.ack", "u_adc_control.quiet", "u_adc_control.stopped", "u_apb_regs.reload_req", "u_apb_regs.snap_req", "u_apb_regs.stop_req", "u_config_shadow.reload_ack", "u_dec_control.ack", "u_dec_control.quiet", "u_dec_control.stopped", "u_dsp_control.ack", "u_dsp_control.in_reset", "u_dsp_control.quiet", "u_dsp_control.stopped", "u_sample_fifo.rptr_gray", "u_sample_fifo.wptr_gray", "u_status_snapshot.snap_ack", "u_symbol_fifo.rptr_gray", "u_symbol_fifo.wptr_gray"]
 reason = "single-bit levels of the stop, reload and snapshot handshakes, and the Gray pointers of the two crossing FIFOs, each through sync_2ff"
 
 [[crossing]]
