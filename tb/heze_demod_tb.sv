@@ -1305,7 +1305,10 @@ module heze_demod_tb;
     case (test_name)
       "workload":      test_workload();
       "frames_short":  begin names = '{"short_qpsk", "short_8psk", "short_16apsk", "short_32apsk"}; test_frames(names); end
-      "frames_psk":    begin names = '{"normal_qpsk", "normal_8psk"}; test_frames(names); end
+      "frames_psk":    begin
+        names = '{"normal_qpsk", "normal_8psk", "short_qpsk_clean", "short_8psk_clean"};
+        test_frames(names);
+      end
       "frames_apsk":   begin
         names = '{"normal_16apsk", "normal_32apsk", "short_16apsk_45", "short_16apsk_56", "short_16apsk_89",
                   "short_32apsk_45"};

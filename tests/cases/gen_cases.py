@@ -77,6 +77,8 @@ CASES = {
     "short_16apsk_56":    case(21, True, 2, freq_hz=330e3, code=16, cma_len=1024, seed=26),
     "short_16apsk_89":    case(22, True, 2, freq_hz=-200e3, code=17, cma_len=1024, seed=27),
     "short_32apsk_45":    case(25, True, 2, freq_hz=410e3, code=18, cma_len=1024, seed=28),
+    "short_qpsk_clean":   case(4, True, 2, freq_hz=210e3, code=19, seed=29, esn0_db=12.0),
+    "short_8psk_clean":   case(13, True, 2, freq_hz=-260e3, code=20, seed=30, esn0_db=14.0),
     "normal_qpsk":        case(11, False, 1, freq_hz=350e3, code=5, seed=31),
     "normal_8psk":        case(17, False, 1, freq_hz=-280e3, code=9, seed=32),
     "normal_16apsk":      case(23, False, 1, freq_hz=220e3, code=262142, seed=33),
