@@ -8,3 +8,8 @@ check_rotated,place,complete,90734,56.8,,,,,,,check_rotated.rst
 sizing,synth,complete,90734,,,,,,,,sizing.rst
 scan_shift_place,place,complete,90734,,,,,,,,scan_shift_place.rst
 equivalence_place,place,complete,90734,,,,,,,,equivalence_place.rst
+route_estimates,final,complete,90734,,-0.644,-27.26,-0.005,0,0,,route_estimates.rst
+route_first,final,complete,90734,,0.190,0.00,0.043,0,0,,route_first.rst
+reset_trees,cts,complete,90734,,-1.204,-107.27,0.052,,,,reset_trees.rst
+route_final,final,complete,90734,58.9,0.273,0.00,0.077,0,0,4175332,route_final.rst
+check_clocks_bad,final,complete,90734,58.9,,,,,,,check_clocks_bad.rst
