@@ -956,7 +956,7 @@ module heze_demod_tb;
     ready_mode = READY_ALWAYS;
     begin_case("stall_32apsk", 1'b0);
     sb_cut_allowed = 1'b1;
-    wait_words(300, 300.0, "stalls before the stall");
+    wait_words(300, 300.0, "words before the decoder stall");
 
     // hold the decoder off long enough to overflow 4,096 symbols
     ready_mode = READY_LOW;
@@ -968,7 +968,7 @@ module heze_demod_tb;
     drain_case(300.0);
     snapshot();
     apb_read(REG_DROP_COUNT, data);
-    $display("stalls: DROP_COUNT %0d, frames missing at the link %0d", data[15:0], sb_dropped_frames);
+    $display("stall: DROP_COUNT %0d, frames missing at the link %0d", data[15:0], sb_dropped_frames);
     if (sb_dropped_frames == 0) fail("the stall dropped no frame");
     if (data[15:0] != sb_dropped_frames) begin
       fail($sformatf("DROP_COUNT %0d, the link lost %0d frames", data[15:0], sb_dropped_frames));
@@ -1316,7 +1316,7 @@ module heze_demod_tb;
       end
       "fullrate":      begin names = '{"fullrate_8psk"}; test_frames(names); end
       "offsets":       begin names = '{"offset_qpsk_low", "offset_32apsk_high"}; test_frames(names); end
-      "stalls":        test_stalls();
+      "stall":         test_stalls();
       "resets":        test_resets();
       "min_resets":    test_min_resets();
       "presetn":       test_presetn();
