@@ -62,7 +62,7 @@ cts:     $(FLOW_DIR)/cts.odb
 route:   $(FLOW_DIR)/route.odb
 eco:     $(FLOW_DIR)/eco.odb
 final:   $(FINAL)/heze_demod.odb $(FINAL)/heze_demod.gds
-handoff: final $(HANDOFF)/heze_demod_ss.lib $(HANDOFF)/heze_demod_ff.lib
+handoff: final $(HANDOFF)/heze_demod.gds $(HANDOFF)/heze_demod_ss.lib $(HANDOFF)/heze_demod_ff.lib
 
 # ============================================================================
 # Content signatures
@@ -109,6 +109,10 @@ $(FINAL)/heze_demod.odb $(FINAL)/heze_demod.gds &: $(FLOW_DIR)/sig/final
 # ============================================================================
 # Hand-off timing models
 # ============================================================================
+
+$(HANDOFF)/heze_demod.gds: $(FINAL)/heze_demod.gds
+	@mkdir -p $(@D)
+	cp $< $@
 
 # The model's constraints leave out the driving cells, which name the slow
 # library in both corners

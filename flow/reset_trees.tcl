@@ -220,9 +220,10 @@ foreach source $::env(RESET_SOURCES) {
 
 set port [$tree_block findBTerm scan_en]
 set pin  [[lindex [$port getBPins] 0] getBBox]
-set core [$tree_block getCoreArea]
-set near [list [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax] - 10000)}] \
-               [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax] - 10000)}]]
+set core  [$tree_block getCoreArea]
+set inset [expr {10 * [$tree_block getDefUnits]}]
+set near  [list [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax] - $inset)}] \
+                [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax] - $inset)}]]
 set root_buffer [odb::dbInst_create $tree_block [$tree_db findMaster $::env(RESET_TREE_BUFFER)] scan_en_root]
 set root_net    [odb::dbNet_create $tree_block scan_en_root_net]
 set leaves [tree_strip [$port getNet] 0]
