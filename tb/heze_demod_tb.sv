@@ -329,14 +329,18 @@ module heze_demod_tb;
     fail("CFG_RELOAD stays pending");
   endtask
 
-  task automatic snapshot();
+  task automatic wait_snapshot_done();
     logic [31:0] data;
-    apb_write(REG_SNAPSHOT, 32'h1);
     for (int poll = 0; poll < 200; poll++) begin
       apb_read(REG_SNAPSHOT, data);
       if (!data[0]) return;
     end
     fail("SNAPSHOT stays pending");
+  endtask
+
+  task automatic snapshot();
+    apb_write(REG_SNAPSHOT, 32'h1);
+    wait_snapshot_done();
   endtask
 
   // ==========================================================================
@@ -407,6 +411,17 @@ module heze_demod_tb;
       apb_expect(CONFIG_ADDR[k], value & CONFIG_MASK[k]);
       apb_write(CONFIG_ADDR[k], CONFIG_RESET[k]);
     end
+
+    // a second reload and a second snapshot queue behind the first
+    apb_write(REG_CFG_RELOAD, 32'h1);
+    apb_write(REG_CFG_RELOAD, 32'h1);
+    apb_expect(REG_CFG_RELOAD, 32'h1, 32'h1);
+    wait_reload_done();
+    apb_write(REG_SNAPSHOT, 32'h1);
+    apb_write(REG_SNAPSHOT, 32'h1);
+    apb_expect(REG_SNAPSHOT, 32'h1, 32'h1);
+    wait_snapshot_done();
+    check_status_cleared();
   endtask
 
   // ==========================================================================
@@ -1075,6 +1090,20 @@ module heze_demod_tb;
     apb_write(REG_FRAME_CFG, 32'h0000_011C);
     apb_write(REG_CFG_RELOAD, 32'h1);
     wait_reload_done();
+    pulse_presetn(1'b0);
+    wait_reload_done();
+    begin_case("default_qpsk", 1'b0, 1'b0);
+    drain_case(600.0);
+    reset_domains();
+
+    // presetn during a snapshot and during a reload: both are abandoned, and
+    // the reload of the reset values that follows reaches the dsp domain
+    wait_domains_running();
+    apb_write(REG_SNAPSHOT, 32'h1);
+    pulse_presetn(1'b0);
+    wait_reload_done();
+    apb_write(REG_FRAME_CFG, 32'h0000_011C);
+    apb_write(REG_CFG_RELOAD, 32'h1);
     pulse_presetn(1'b0);
     wait_reload_done();
     begin_case("default_qpsk", 1'b0, 1'b0);
