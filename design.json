@@ -100,7 +100,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=frames_short +seed=1",
+      "+test=frames_psk +seed=1",
+      "+test=frames_apsk +seed=1",
+      "+test=fullrate +seed=1",
+      "+test=offsets +seed=1",
+      "+test=stall +seed=2",
+      "+test=resets +seed=1",
+      "+test=min_resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=presetn +seed=1",
+      "+test=stops +seed=1",
+      "+test=stop_cancel +seed=1"
     ]
   },
   "spec": "doc/specification.rst",
