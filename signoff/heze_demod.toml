@@ -5,10 +5,15 @@ include = "signoff/heze_demod.limits.toml"
 design  = "design.json"
 patience = 3
 
+# A run may judge a frozen copy of the layout with -D layout=FOLDER
+[vars]
+layout = "build/flow/final"
+netlist = "build/flow/synth"
+
 [files]
-synth = "build/flow/synth/heze_demod.v"
-odb   = "build/flow/final/heze_demod.odb"
-gds   = "build/flow/final/heze_demod.gds"
+synth = "$netlist/heze_demod.v"
+odb   = "$layout/heze_demod.odb"
+gds   = "$layout/heze_demod.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
