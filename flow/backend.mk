@@ -20,6 +20,7 @@ export CTS_CLUSTER_SIZE      := 24
 export CTS_CLUSTER_DIAMETER  := 60
 export CTS_MAX_SKEW          := 0.35
 export PORT_BUFFER           := sky130_fd_sc_hd__buf_4
+export SRAM_TIE_OFFSET       := 12
 export RESET_SOURCES         := u_adc_control.u_pin_reset u_dsp_control.u_pin_reset \
                                 u_dsp_control.u_domain_reset u_dec_control.u_pin_reset u_pclk_reset
 export RESET_TREE_LEAF       := 16
@@ -29,7 +30,7 @@ export RESET_TREE_LEAF_BUFFER     := sky130_fd_sc_hd__buf_4
 export RESET_TREE_BUFFER          := sky130_fd_sc_hd__buf_8
 export RESET_TREE_BUFFER_INVERTED := sky130_fd_sc_hd__inv_8
 export SLEW_MARGIN           := 10
-export SETUP_MARGIN          := 0.05
+export SETUP_MARGIN          := 0.15
 export HOLD_MARGIN           := 0.05
 
 # Routing
@@ -89,6 +90,7 @@ $(FLOW_DIR)/sig/liberty: flow/liberty.tcl flow/backend.mk $(SDC_FUNC) $(FINAL)/h
 # ============================================================================
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/sig/cts
+	@mkdir -p $(LOG_DIR)
 	$(PNR_RUN) flow/cts.tcl > $(LOG_DIR)/cts.log 2>&1 || (tail -20 $(LOG_DIR)/cts.log; exit 1)
 
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/sig/route

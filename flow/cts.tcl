@@ -96,11 +96,34 @@ puts "cts: $added port buffers"
 # ============================================================================
 
 # The macro holds its address pins to 0.04 ns of slew, which a tie cell meets
-# only right beside the pin. Each constant pin on a shared tie net, or behind
-# a buffer of one, gets a tie cell of its own.
+# only close to the pin. Each constant pin on a shared tie net, or behind a
+# buffer of one, gets a tie cell of its own. The ties stand one row of cells
+# further out than the drivers of the switching pins, so that legalization
+# does not push those drivers away.
 set tie_master [$db findMaster sky130_fd_sc_hd__conb_1]
-set halo_x     [expr {round(($::env(MACRO_HALO_X) + 2.0) * $dbu)}]
-set halo_y     [expr {round(($::env(MACRO_HALO_Y) + 2.0) * $dbu)}]
+set halo_x     [expr {round(($::env(MACRO_HALO_X) + $::env(SRAM_TIE_OFFSET)) * $dbu)}]
+set halo_y     [expr {round(($::env(MACRO_HALO_Y) + $::env(SRAM_TIE_OFFSET)) * $dbu)}]
+
+# The drivers that placement put beside the address and mask pins keep their
+# places from here on
+set drivers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![regexp {^(addr0|wmask0)\[} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach driver [[$iterm getNet] getITerms] {
+            if {[$driver getIoType] eq "OUTPUT" && [[$driver getInst] isDoNotTouch]} {
+                [$driver getInst] setPlacementStatus FIRM
+                incr drivers
+            }
+        }
+    }
+}
+puts "cts: $drivers SRAM pin drivers held in place"
 
 # Constant of a net as HI or LO, traced back through buffers and inverters
 proc tie_value {net} {
