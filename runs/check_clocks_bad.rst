@@ -11,9 +11,9 @@ Run check_clocks_bad: check on bad input
 ======
 
 The clock target check (``make check_clocks``) was run on the final layout of
-route_final with the skew limit tightened to 0.01 ns on the command line
+route_ports with the skew limit tightened to 0.01 ns on the command line
 (``CLOCK_SKEW_MAX=0.01``), to show that it fails on a miss. The layout and the
-other limits were as in route_final.
+other limits were as in route_ports.
 
 2. Result
 =========

@@ -47,7 +47,7 @@ The clock tree stage now gives every constant SRAM input on a shared net its
 own conb_1 just outside the halo, and removes the buffers and ties left
 without loads (42 pins). It puts a buf_4 on every port whose net meets logic
 (243 ports). A later run found that setup repair took some of these buffers
-out again, so they are dont_touch (run route_final).
+out again, so they are dont_touch (run route_ports).
 
 5. Not checked
 ==============
