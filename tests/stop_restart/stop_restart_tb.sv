@@ -101,7 +101,7 @@ module stop_restart_tb;
 
   task automatic fail(input string message);
     error_count++;
-    $display("ERROR %0.1f ns: %s", $realtime, message);
+    if (error_count <= 20) $display("ERROR %0.1f ns: %s", $realtime, message);
   endtask
 
   // ==========================================================================
@@ -428,7 +428,7 @@ module stop_restart_tb;
     if (dsp_cycles >= CYCLE_LIMIT) fail($sformatf("%0d dsp_clk cycles, limit %0d", dsp_cycles, CYCLE_LIMIT));
     if (sample_counter >= 65536) fail("the sample counter wrapped, so words may repeat");
     if (error_count == 0) $display("STOP_RESTART PASS");
-    else $display("STOP_RESTART FAIL");
+    else $display("STOP_RESTART FAIL: %0d errors", error_count);
     $finish;
   end
 
