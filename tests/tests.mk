@@ -5,7 +5,7 @@
 SIGNOFF_CONFIG := signoff/heze_demod.toml
 
 .PHONY: ci test ci-units-verilator ci-units-fourstate ci-acceptance ci-acceptance-fault \
-        ci-xcheck ci-bench ci-flow ci-floorplan-check ci-early
+        ci-xcheck ci-bench ci-flow ci-route-check ci-clock-check ci-floorplan-check ci-early
 
 # The README's test command
 test ci:
@@ -47,7 +47,25 @@ ci-early: $(FLOW_DIR)/place.odb
 # ============================================================================
 
 ci-flow:
-	$(MAKE) place
+	$(MAKE) final
+
+ci-route-check: ci-flow
+	tests/check_route.py $(FLOW_DIR)
+
+ci-clock-check:
+	$(MAKE) check_clocks
 
 ci-floorplan-check:
 	$(MAKE) check
+
+# ============================================================================
+# Routed netlist: scan chains and equivalence with the RTL
+# ============================================================================
+
+.PHONY: ci-scan-sim ci-eqcheck
+
+ci-scan-sim:
+	$(MAKE) scan-sim NETLIST_STAGE=final
+
+ci-eqcheck:
+	$(MAKE) eqcheck NETLIST_STAGE=final
