@@ -746,7 +746,7 @@ module heze_demod_tb;
   end
 
   // ==========================================================================
-  // Waiting helpers
+  // Waits with time limits
   // ==========================================================================
 
   task automatic wait_words(input int count, input real limit_us, input string what);
