@@ -38,7 +38,15 @@ module decoder_link (
 
   always_ff @(posedge clk) begin
     if (load) begin
-      sym_data  <= fifo_data[31:0];
+      sym_data <= fifo_data[31:0];
+    end
+  end
+
+  // sym_first is a control output, so it is cleared with the link and never unknown
+  always_ff @(posedge clk) begin
+    if (!pin_released) begin
+      sym_first <= 1'b0;
+    end else if (load) begin
       sym_first <= fifo_data[32];
     end
   end

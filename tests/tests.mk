@@ -29,7 +29,7 @@ ci-acceptance-fault:
 	! tests/stop_restart/run.sh --patch tests/faults/fifo_clear.patch 1
 
 ci-xcheck:
-	tools/simulate.sh tests/xcheck/xcheck.f xcheck_tb 1 > build/ci/xcheck.sim.log 2>&1; \
+	mkdir -p build/ci; tools/simulate.sh tests/xcheck/xcheck.f xcheck_tb 1 > build/ci/xcheck.sim.log 2>&1; \
 	  status=$$?; tail -n 20 build/ci/xcheck.sim.log; exit $$status
 
 # ============================================================================
