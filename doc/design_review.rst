@@ -37,7 +37,7 @@ The table below gives each finding of the first review.
      - high
      - Six macros form one 3,072-word ring in stream order. The reader releases a segment
        once its trailing reference is known and stays 1,000 to 1,600 words behind the writer.
-     - ``frames``, ``workload``; ``carrier_recovery`` unit test
+     - ``frames_short``, ``frames_psk``, ``frames_apsk``, ``fullrate``, ``workload``; ``carrier_recovery`` unit test
    * - R2
      - ``sym_first`` had no bit in the 32-bit output-buffer word, and a counter-based flag
        slips for good after one overflow.
@@ -65,7 +65,7 @@ The table below gives each finding of the first review.
      - high
      - Peers freeze without clearing and clear only after ``stopped``. A cleared request
        unfreezes with pointers unchanged. ``stop_ack`` is four-phase.
-     - ``stops``; ``clock_control`` unit test
+     - ``stop_cancel``; ``clock_control`` unit test
    * - R6
      - A stop waited forever on a peer held in reset or on a stalled decoder.
      - high
@@ -95,7 +95,7 @@ The table below gives each finding of the first review.
      - A dec stop or ``dec_rst_n`` cut the pass-through bus.
      - medium
      - ``bbf_passthrough`` is clocked ahead of the stop gate and has no reset.
-     - ``stops``, ``resets`` (``bbf_out`` checked in every run)
+     - ``stops``, ``resets`` (``bbf_out`` is checked on every dec_clk edge of every run)
    * - R11
      - No cell meets the SRAM's 0.04 ns address and mask slew limit.
      - high
@@ -146,13 +146,13 @@ affected unit was written.
      - Samples are stored and equalized scrambled. The scrambling rotation travels as a tag,
        pilots are descrambled only for the phase estimate, and data is descrambled at the
        equalizer output.
-     - ``multipath``; ``equalizer`` unit test (echo channel)
+     - every compared run (each case carries an echo of 0.2); ``equalizer`` unit test (echo channel)
    * - S2
      - After a cut with an odd number of lost symbols, the packer pairs an old symbol with
        the first symbol of the next frame, and every later frame is shifted.
      - medium
      - At each frame start a half-filled word is discarded and packing restarts.
-     - ``output_buffer`` unit test (odd cut); ``stops``
+     - ``output_buffer`` unit test (odd cut); in the top-level bench only through the model
    * - S3
      - After a short adc_clk stop, or at a low symbol rate, the ring's reader and writer
        meet in one macro with only port 0.
@@ -180,4 +180,4 @@ affected unit was written.
      - Gate enables and the registers feeding FIFO data and enables are outside the
        asynchronous reset and stop through the synchronized pin. The gate closes only after
        the FIFO side has cleared.
-     - ``min_resets``; acceptance test; ``clock_control`` unit test
+     - ``min_resets``; acceptance test; four-state reset check; ``clock_control`` unit test
