@@ -75,10 +75,28 @@ foreach bterm [$block getBTerms] {
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $inner
     } else {
+        # The net that carries the port's name must end up on the buffer's
+        # output, or the netlist writer joins both sides by an assign and
+        # closes a loop. A net that reaches several ports is renamed once,
+        # and each further port gets a new net and a buffer of its own.
+        set port_name [$bterm getName]
         $bterm disconnect
-        $bterm connect $inner
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $inner
+        if {[$net getName] eq $port_name} {
+            $net rename "port_net_$name"
+            odb::dbNet_destroy $inner
+            set inner $net
+            set outer [odb::dbNet_create $block $port_name]
+        } else {
+            set outer [odb::dbNet_create $block $port_name]
+            if {$outer eq "NULL"} {
+                error "cts: net $port_name exists apart from its port"
+            }
+            odb::dbNet_destroy $inner
+            set inner $net
+        }
+        $bterm connect $outer
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm X] connect $outer
     }
     set pin [[lindex [$bterm getBPins] 0] getBBox]
     set core [$block getCoreArea]
