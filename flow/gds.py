@@ -27,10 +27,12 @@ stream_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResol
 for gds in gds_files.split():
     layout.read(gds, stream_options)
 
-# Library cells that the design does not use are dropped
+# Library cells that the design does not use are dropped. Pruning keeps
+# the children that the design shares with a dropped cell, since the cell
+# library's spare cell macro holds inv_2, conb_1, nand2_2 and nor2_2.
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
-        layout.delete_cell_rec(cell.cell_index())
+        layout.prune_cell(cell.cell_index(), -1)
 
 missing = []
 for cell in layout.each_cell():
