@@ -38,6 +38,11 @@ set macros     {}
 set cells      {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+
+    # Fill and decap cells of the final layout are not logic
+    if {[$master getType] eq "CORE_SPACER"} {
+        continue
+    }
     set used_area [expr {$used_area + double([$master getWidth]) * [$master getHeight]}]
     if {[$master isBlock]} {
         lappend macros $inst
