@@ -74,29 +74,29 @@ foreach bterm [$block getBTerms] {
         }
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $inner
-    } else {
-        # The net that carries the port's name must end up on the buffer's
-        # output, or the netlist writer joins both sides by an assign and
-        # closes a loop. A net that reaches several ports is renamed once,
-        # and each further port gets a new net and a buffer of its own.
-        set port_name [$bterm getName]
-        $bterm disconnect
-        if {[$net getName] eq $port_name} {
-            $net rename "port_net_$name"
-            odb::dbNet_destroy $inner
-            set inner $net
-            set outer [odb::dbNet_create $block $port_name]
-        } else {
-            set outer [odb::dbNet_create $block $port_name]
-            if {$outer eq "NULL"} {
-                error "cts: net $port_name exists apart from its port"
-            }
-            odb::dbNet_destroy $inner
-            set inner $net
+    } elseif {[$net getName] eq [$bterm getName]} {
+        # The port keeps the net of its own name, and the logic moves onto
+        # the inner net. Were the port moved instead, the netlist writer
+        # would join both nets of that name by an assign and close a loop.
+        # Other ports on the same net go to the inner net and get their
+        # own buffers when their turn comes.
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
         }
-        $bterm connect $outer
+        foreach other [$net getBTerms] {
+            if {$other ne $bterm} {
+                $other disconnect
+                $other connect $inner
+            }
+        }
         [$buffer findITerm A] connect $inner
-        [$buffer findITerm X] connect $outer
+        [$buffer findITerm X] connect $net
+    } else {
+        $bterm disconnect
+        $bterm connect $inner
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $inner
     }
     set pin [[lindex [$bterm getBPins] 0] getBBox]
     set core [$block getCoreArea]
