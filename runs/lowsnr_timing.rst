@@ -1,0 +1,153 @@
+.. ----------------------------------------------------------------------------
+.. lowsnr_timing.rst  Timing loop slips at the lowest Es/N0
+.. ----------------------------------------------------------------------------
+
+==========================================
+Timing loop slips at the lowest Es/N0
+==========================================
+
+1 Failure
+=========
+
+The testbench runs ``frames_short`` and ``offsets`` fail at the lowest QPSK and 8PSK Es/N0.
+The link words equal the model, but frames are lost, because timing recovery slips symbols
+between headers. The cause was found in the model alone (``model/timing_recovery.py``),
+with the stimulus of ``tests/cases/gen_cases.py``. No design file has been changed yet.
+
+2 Diagnosis
+===========
+
+The Gardner detector works on the interpolants of the unfiltered samples, so at 2.375
+samples per symbol the noise of the whole 190 MHz band reaches it. At -2.35 dB the
+noise-by-noise term dominates. The measured detector figures are given in the table below
+(60,000 symbols, loop open, 2,000 ppm sweep).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Es/N0 (dB)
+     - Error std (units of e)
+     - S-curve peak (units of e)
+   * - -2.35 (QPSK)
+     - 96,600
+     - about 4,500
+   * - 5.50 (8PSK)
+     - 33,900
+     - about 5,000
+   * - 12.0 (QPSK)
+     - 21,300
+     - about 5,000
+
+The slope at the zero crossing is about 29,000 per symbol with the echo of the cases. A
+jitter of 0.07 T at -2.35 dB therefore needs a loop bandwidth B\ :sub:`n`\ T of about 3e-4,
+which is ``cfg_kp`` 11 and an integral shift of 22 at a damping of 0.7. The integral field of
+``TIMING_GAIN`` has 4 bits, so the narrowest loop that can be programmed with a useful
+damping is near kp 8, ki 15 (B\ :sub:`n`\ T about 0.005).
+
+A second fault shows only in loops narrower than the register allows. The integral
+increment ``(e << 10) >> ki`` rounds toward minus infinity, which adds a mean of -0.5 LSB
+to the integrator at every symbol. The loop can cancel it only with a mean error of
+2\ :sup:`ki-11`, which is 2,048 at ki 22 and 8,192 at ki 24, beyond the S-curve peak. The
+integrator then runs away and the strobes slip continuously, at 12 dB as well.
+
+3 Model results
+===============
+
+The table below counts the runs with a slip after the first header (symbol 600) in
+``short_qpsk`` and ``offset_qpsk_low``, each run about 19,000 symbols. The rows with
+rounding to nearest use the case seed and seven more seeds of each case (16 runs), the rows
+with floor fewer seeds, as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 22 50
+
+   * - kp
+     - ki
+     - Integral rounding
+     - Runs with slips
+   * - 6
+     - 12
+     - floor
+     - 8 of 8 (case seed and 3 more)
+   * - 8
+     - 15
+     - floor
+     - 8 of 8 (case seed and 3 more)
+   * - 8
+     - 15
+     - round to nearest
+     - 16 of 16, 50 to 280 slips
+   * - 9
+     - 15
+     - round to nearest
+     - 16 of 16
+   * - 11
+     - 22
+     - floor
+     - 5 of 12 (case seed and 5 more)
+   * - 12
+     - 24
+     - floor
+     - 12 of 12 (integrator runaway)
+   * - 10
+     - 20
+     - round to nearest
+     - 8 of 16
+   * - 10
+     - 21
+     - round to nearest
+     - 5 of 16
+   * - 11
+     - 22
+     - round to nearest
+     - 0 of 16
+   * - 12
+     - 24
+     - round to nearest
+     - 0 of 16
+   * - 13
+     - 26
+     - round to nearest
+     - 0 of 16
+
+The 8PSK case at 5.5 dB is free of slips at kp 7, ki 14 and at kp 8, ki 15 with the present
+rounding. A gear shift that starts from the programmed gains and narrows by one in kp and two
+in ki at 32 to 4,096 symbols failed in 13 to 16 of 16 QPSK runs, even from kp 8, ki 15. At
+-2.35 dB any wide phase drives the integrator hundreds of ppm away, and the narrow loop never
+pulls it back. A narrow loop from reset acquires the 0.31 T offset and 40 ppm of the cases
+without a slip.
+
+4 Fix proposed
+==============
+
+The loop filter should round the integral increment to nearest, and the integral path must
+reach a shift of at least 22. Because the testbench checks the reset value 0x0000_0C06 and
+the writable mask 0x0000_0F0F of ``TIMING_GAIN``, neither the reset value nor the field width
+can change. The integral shift must therefore be counted from a smaller preshift of the
+error, or derived from both fields, and software must program the gains by MODCOD (kp 11 and
+an integral shift of 22 for QPSK 1/4, kp 7 and 14 or narrower for 8PSK 3/5). Either change
+alters the meaning of the ``TIMING_GAIN`` integral field, so it must be agreed for the
+interface specification before the RTL, the model, the unit vectors and every case are
+regenerated.
+
+5 Sign-off bench before the fix
+===============================
+
+The bench stage of sign-off, run at the commit before this record, gives the lines below.
+
+.. code-block:: text
+
+   fail run/test=frames_short,seed=1: BENCH FAIL, after: ERROR 138331.7 ns: frame of 3600 words ended, expected 4050
+   fail run/test=offsets,seed=1: BENCH FAIL, after: ERROR 246312.7 ns: case offset_qpsk_low: 1 of 2 frames reached the link whole
+   figures: bench_msym_per_s=80.01
+
+6 Not done
+==========
+
+No RTL, model, vector or case has been changed, so ``frames_short`` and ``offsets`` still
+fail, and sign-off still cannot judge coverage or mutants. The unit tests, the stop and
+restart test and unit synthesis were not rerun. Frame synchronizer detection at -2.35 dB
+(0.835 per header in the unit figures) and the carrier recovery handling of a late header
+were not studied, because the slips account for the lost frames.
