@@ -280,13 +280,19 @@ if {$::env(SIGNAL_LAYERS) ne "met1-met4"} {
     pass "signal layers met1-met4"
 }
 set high_wires 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
-    if {[$net isSpecial]} {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
         continue
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL" && [regexp {met5} [odb::dbWire_getShapes $wire]]} {
-        incr high_wires
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getName] eq "met5"} {
+            incr high_wires
+            break
+        }
     }
 }
 if {$high_wires > 0} {
@@ -337,7 +343,7 @@ proc scan_loads {net} {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "SCD"} {
             lappend found flop $inst
-        } elseif {[regexp {__(buf|bufbuf|clkbuf|inv|clkinv|dlygate|dlymetal)[0-9a-z]*_} [[$inst getMaster] getName]]} {
+        } elseif {[regexp {__(buf|bufbuf|clkbuf|clkdlybuf|inv|clkinv|dlygate|dlymetal)[0-9a-z]*_} [[$inst getMaster] getName]]} {
             foreach output [$inst getITerms] {
                 if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
                     lappend found {*}[scan_loads [$output getNet]]
