@@ -62,6 +62,13 @@ def gardner(on_previous, on, mid):
             + (on_previous[1] - on[1]) * mid[1])
 
 
+def round_shift(value, shift):
+    """Right shift rounded to nearest, ties toward plus infinity."""
+    if shift == 0:
+        return value
+    return (value + (1 << (shift - 1))) >> shift
+
+
 class TimingRecovery:
     """One output symbol for each NCO issue, in issue order."""
 
@@ -116,7 +123,7 @@ class TimingRecovery:
             on_previous = on
             widened = error << ERROR_PRESHIFT
             proportionals.append(widened >> self.kp)
-            integrator = saturate(integrator + (widened >> self.ki),
+            integrator = saturate(integrator + round_shift(widened, self.ki),
                                   -INTEGRATOR_LIMIT, INTEGRATOR_LIMIT - 1)
             integrators.append(integrator)
 

@@ -17,7 +17,7 @@ module apb_regs (
   output logic [17:0] cfg_gold_n,
   output logic [31:0] cfg_step,
   output logic [3:0]  cfg_tr_kp,
-  output logic [3:0]  cfg_tr_ki,
+  output logic [4:0]  cfg_tr_ki,
   output logic [3:0]  cfg_cr_kf,
   output logic [3:0]  cfg_cr_kp,
   output logic [3:0]  cfg_eq_mu_cma,
@@ -70,7 +70,7 @@ module apb_regs (
   localparam logic [17:0] RESET_GOLD_N    = 18'd0;
   localparam logic [31:0] RESET_STEP      = 32'h0130_0000;
   localparam logic [3:0]  RESET_TR_KP     = 4'd6;
-  localparam logic [3:0]  RESET_TR_KI     = 4'd12;
+  localparam logic [4:0]  RESET_TR_KI     = 5'd12;
   localparam logic [3:0]  RESET_CR_KF     = 4'd6;
   localparam logic [3:0]  RESET_CR_KP     = 4'd4;
   localparam logic [3:0]  RESET_MU_CMA    = 4'd10;
@@ -172,7 +172,7 @@ module apb_regs (
   logic [17:0] reg_gold_n;
   logic [31:0] reg_step;
   logic [3:0]  reg_tr_kp;
-  logic [3:0]  reg_tr_ki;
+  logic [4:0]  reg_tr_ki;
   logic [3:0]  reg_cr_kf;
   logic [3:0]  reg_cr_kp;
   logic [3:0]  reg_mu_cma;
@@ -208,7 +208,7 @@ module apb_regs (
         end
         ADDR_TIMING_GAIN: begin
           reg_tr_kp <= pwdata[3:0];
-          reg_tr_ki <= pwdata[11:8];
+          reg_tr_ki <= pwdata[12:8];
         end
         ADDR_CARRIER_GAIN: begin
           reg_cr_kf <= pwdata[3:0];
@@ -398,7 +398,7 @@ module apb_regs (
       ADDR_FRAME_CFG:      read_value = {23'd0, reg_short, 3'd0, reg_modcod};
       ADDR_SCRAMBLE:       read_value = {14'd0, reg_gold_n};
       ADDR_SYMBOL_STEP:    read_value = reg_step;
-      ADDR_TIMING_GAIN:    read_value = {20'd0, reg_tr_ki, 4'd0, reg_tr_kp};
+      ADDR_TIMING_GAIN:    read_value = {19'd0, reg_tr_ki, 4'd0, reg_tr_kp};
       ADDR_CARRIER_GAIN:   read_value = {20'd0, reg_cr_kp, 4'd0, reg_cr_kf};
       ADDR_EQ_GAIN:        read_value = {reg_cma_len, 4'd0, reg_mu_lms, 4'd0, reg_mu_cma};
       ADDR_SYNC_THRESHOLD: read_value = {16'd0, reg_threshold};

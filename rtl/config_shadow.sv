@@ -11,7 +11,7 @@ module config_shadow (
   input  logic [17:0] cfg_gold_n,
   input  logic [31:0] cfg_step,
   input  logic [3:0]  cfg_tr_kp,
-  input  logic [3:0]  cfg_tr_ki,
+  input  logic [4:0]  cfg_tr_ki,
   input  logic [3:0]  cfg_cr_kf,
   input  logic [3:0]  cfg_cr_kp,
   input  logic [3:0]  cfg_eq_mu_cma,
@@ -23,7 +23,7 @@ module config_shadow (
   output logic [17:0] dsp_gold_n,
   output logic [31:0] dsp_step,
   output logic [3:0]  dsp_tr_kp,
-  output logic [3:0]  dsp_tr_ki,
+  output logic [4:0]  dsp_tr_ki,
   output logic [3:0]  dsp_cr_kf,
   output logic [3:0]  dsp_cr_kp,
   output logic [3:0]  dsp_eq_mu_cma,
@@ -38,7 +38,7 @@ module config_shadow (
   localparam logic [17:0] RESET_GOLD_N    = 18'd0;
   localparam logic [31:0] RESET_STEP      = 32'h0130_0000;
   localparam logic [3:0]  RESET_TR_KP     = 4'd6;
-  localparam logic [3:0]  RESET_TR_KI     = 4'd12;
+  localparam logic [4:0]  RESET_TR_KI     = 5'd12;
   localparam logic [3:0]  RESET_CR_KF     = 4'd6;
   localparam logic [3:0]  RESET_CR_KP     = 4'd4;
   localparam logic [3:0]  RESET_MU_CMA    = 4'd10;

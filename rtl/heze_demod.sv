@@ -134,7 +134,7 @@ module heze_demod #(
   logic [17:0] cfg_gold_n;
   logic [31:0] cfg_step;
   logic [3:0]  cfg_tr_kp;
-  logic [3:0]  cfg_tr_ki;
+  logic [4:0]  cfg_tr_ki;
   logic [3:0]  cfg_cr_kf;
   logic [3:0]  cfg_cr_kp;
   logic [3:0]  cfg_eq_mu_cma;
@@ -150,7 +150,7 @@ module heze_demod #(
   logic [17:0] dsp_gold_n;
   logic [31:0] dsp_step;
   logic [3:0]  dsp_tr_kp;
-  logic [3:0]  dsp_tr_ki;
+  logic [4:0]  dsp_tr_ki;
   logic [3:0]  dsp_cr_kf;
   logic [3:0]  dsp_cr_kp;
   logic [3:0]  dsp_eq_mu_cma;

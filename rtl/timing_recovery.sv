@@ -9,7 +9,7 @@ module timing_recovery (
   output logic        in_ready,
   input  logic [31:0] cfg_step,
   input  logic [3:0]  cfg_kp,
-  input  logic [3:0]  cfg_ki,
+  input  logic [4:0]  cfg_ki,
   output logic        out_valid,
   output logic [39:0] out_data,
   output logic [15:0] status_error

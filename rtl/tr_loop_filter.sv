@@ -9,20 +9,20 @@ module tr_loop_filter (
   input  logic signed [21:0] error,
   input  logic [31:0]        cfg_step,
   input  logic [3:0]         cfg_kp,
-  input  logic [3:0]         cfg_ki,
+  input  logic [4:0]         cfg_ki,
   output logic [24:0]        step,
   output logic signed [19:0] integrator
 );
 
   localparam logic signed [33:0] STEP_MIN = 34'sh100_0000;
   localparam logic signed [33:0] STEP_MAX = 34'sh1FF_FFFF;
-  localparam logic signed [31:0] INTEGRATOR_MAX = 32'sh7_FFFF;
-  localparam logic signed [31:0] INTEGRATOR_MIN = -32'sh8_0000;
+  localparam logic signed [33:0] INTEGRATOR_MAX = 34'sh7_FFFF;
+  localparam logic signed [33:0] INTEGRATOR_MIN = -34'sh8_0000;
 
   logic signed [31:0] widened;
   logic signed [31:0] proportional_next;
-  logic signed [31:0] integral_increment;
-  logic signed [31:0] integrator_sum;
+  logic signed [32:0] integral_halves;
+  logic signed [33:0] integrator_sum;
   logic signed [19:0] integrator_next;
   logic signed [31:0] proportional;
   logic signed [33:0] step_sum;
@@ -32,8 +32,13 @@ module tr_loop_filter (
   // Error scaled by 2^10 ahead of the gain shifts
   assign widened            = 32'(error) <<< 10;
   assign proportional_next  = widened >>> cfg_kp;
-  assign integral_increment = widened >>> cfg_ki;
-  assign integrator_sum     = 32'(integrator) + integral_increment;
+
+  // The integral step is rounded to nearest. The error is shifted by one less
+  // than cfg_ki and the last bit enters as a carry, because a floor shift
+  // biases the integrator by -0.5 LSB per symbol and narrow loops run away.
+  assign integral_halves    = (33'(widened) <<< 1) >>> cfg_ki;
+  assign integrator_sum     = 34'(integrator) + 34'(integral_halves >>> 1)
+                              + 34'(integral_halves[0]);
 
   always_comb begin
     if (integrator_sum > INTEGRATOR_MAX) begin

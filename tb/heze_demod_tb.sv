@@ -42,7 +42,7 @@ module heze_demod_tb;
   };
 
   localparam logic [31:0] CONFIG_MASK [CONFIG_COUNT] = '{
-    32'h0000_011F, 32'h0003_FFFF, 32'hFFFF_FFFF, 32'h0000_0F0F,
+    32'h0000_011F, 32'h0003_FFFF, 32'hFFFF_FFFF, 32'h0000_1F0F,
     32'h0000_0F0F, 32'hFFFF_0F0F, 32'h0000_FFFF
   };
 

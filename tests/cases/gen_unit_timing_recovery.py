@@ -34,6 +34,8 @@ CASES = {
     "full":    dict(words=4000, ppm=200.0, delay=0.6, esn0=20.0,
                     step=0x0100_0000, kp=7, ki=14, seed=4, gaps=False,
                     symbol_rate=SAMPLE_RATE / 2.0),
+    "narrow":  dict(words=8000, ppm=40.0, delay=0.31, esn0=-2.35,
+                    step=0x0130_0000, kp=11, ki=22, seed=5, gaps=True),
 }
 
 
@@ -225,6 +227,7 @@ def main():
         lock_report(ppm=300.0, esn0=20.0, kp=7, ki=14)
         lock_report(ppm=-500.0, esn0=10.0)
         lock_report(ppm=-500.0, esn0=10.0, kp=7, ki=14)
+        lock_report(ppm=40.0, esn0=-2.35, kp=11, ki=22)
         return
     folder = pathlib.Path(__file__).resolve().parent / "unit" / \
         "timing_recovery"

@@ -129,7 +129,7 @@ module tb;
   logic [17:0] cfg_gold_n;
   logic [31:0] cfg_step;
   logic [3:0]  cfg_tr_kp;
-  logic [3:0]  cfg_tr_ki;
+  logic [4:0]  cfg_tr_ki;
   logic [3:0]  cfg_cr_kf;
   logic [3:0]  cfg_cr_kp;
   logic [3:0]  cfg_eq_mu_cma;
@@ -142,7 +142,7 @@ module tb;
   logic [17:0] dsp_gold_n;
   logic [31:0] dsp_step;
   logic [3:0]  dsp_tr_kp;
-  logic [3:0]  dsp_tr_ki;
+  logic [4:0]  dsp_tr_ki;
   logic [3:0]  dsp_cr_kf;
   logic [3:0]  dsp_cr_kp;
   logic [3:0]  dsp_eq_mu_cma;
@@ -332,7 +332,7 @@ module tb;
     '{FRAME_CFG,      1'b1, 32'h0000_011F, 32'h0000_0004},
     '{SCRAMBLE,       1'b1, 32'h0003_FFFF, 32'h0000_0000},
     '{SYMBOL_STEP,    1'b1, 32'hFFFF_FFFF, 32'h0130_0000},
-    '{TIMING_GAIN,    1'b1, 32'h0000_0F0F, 32'h0000_0C06},
+    '{TIMING_GAIN,    1'b1, 32'h0000_1F0F, 32'h0000_0C06},
     '{CARRIER_GAIN,   1'b1, 32'h0000_0F0F, 32'h0000_0406},
     '{EQ_GAIN,        1'b1, 32'hFFFF_0F0F, 32'h1000_090A},
     '{SYNC_THRESHOLD, 1'b1, 32'h0000_FFFF, 32'h0000_2000},
@@ -470,7 +470,7 @@ module tb;
     logic [17:0] gold_n;
     logic [31:0] step;
     logic [3:0]  tr_kp;
-    logic [3:0]  tr_ki;
+    logic [4:0]  tr_ki;
     logic [3:0]  cr_kf;
     logic [3:0]  cr_kp;
     logic [3:0]  mu_cma;
@@ -489,7 +489,7 @@ module tb;
     c.gold_n      = 18'($urandom);
     c.step        = $urandom;
     c.tr_kp       = 4'($urandom);
-    c.tr_ki       = 4'($urandom);
+    c.tr_ki       = 5'($urandom);
     c.cr_kf       = 4'($urandom);
     c.cr_kp       = 4'($urandom);
     c.mu_cma      = 4'($urandom);
@@ -503,7 +503,7 @@ module tb;
     apb_write(FRAME_CFG, {23'd0, c.short_frame, 3'd0, c.modcod});
     apb_write(SCRAMBLE, {14'd0, c.gold_n});
     apb_write(SYMBOL_STEP, c.step);
-    apb_write(TIMING_GAIN, {20'd0, c.tr_ki, 4'd0, c.tr_kp});
+    apb_write(TIMING_GAIN, {19'd0, c.tr_ki, 4'd0, c.tr_kp});
     apb_write(CARRIER_GAIN, {20'd0, c.cr_kp, 4'd0, c.cr_kf});
     apb_write(EQ_GAIN, {c.cma_len, 4'd0, c.mu_lms, 4'd0, c.mu_cma});
     apb_write(SYNC_THRESHOLD, {16'd0, c.threshold});

@@ -16,7 +16,7 @@ module tb;
   logic        in_ready;
   logic [31:0] cfg_step;
   logic [3:0]  cfg_kp;
-  logic [3:0]  cfg_ki;
+  logic [4:0]  cfg_ki;
   logic        out_valid;
   logic [39:0] out_data;
   logic [15:0] status_error;
@@ -104,7 +104,7 @@ module tb;
     in_data  = 40'd0;
     cfg_step = config_words[0];
     cfg_kp   = config_words[1][3:0];
-    cfg_ki   = config_words[2][3:0];
+    cfg_ki   = config_words[2][4:0];
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
 
@@ -166,6 +166,7 @@ module tb;
     run_case("offset");
     run_case("slow");
     run_case("full");
+    run_case("narrow");
     if (errors == 0) begin
       $display("BENCH PASS timing_recovery");
     end else begin
