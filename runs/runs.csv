@@ -17,3 +17,4 @@ sram_drivers,final,complete,90734,58.6,0.045,0.00,0.060,0,0,4157655,sram_drivers
 route_final,final,complete,90734,59.4,0.268,0.00,0.064,0,0,4210793,route_final.rst
 check_route_bad,final,complete,90734,,,,,,,,check_route_bad.rst
 signoff_first,signoff,complete,90265,,0.191,0.00,0.053,0,0,,signoff_first.rst
+signoff_flowfix,signoff,complete,,59.1,,,,,,4187762,signoff_flowfix.rst
