@@ -204,7 +204,7 @@ The registers are listed in the table below. Offsets are byte addresses.
      - ``TIMING_GAIN``
      - RW
      - 0x0000_0C06
-     - [3:0] proportional shift (6), [11:8] integral shift (12)
+     - [3:0] proportional shift (6), [12:8] integral shift (12)
    * - 0x014
      - ``CARRIER_GAIN``
      - RW
@@ -274,6 +274,32 @@ The registers are listed in the table below. Offsets are byte addresses.
 The registers from ``FRAME_CFG`` to ``SYNC_THRESHOLD`` read back what was last written at once.
 They do not act on the dsp domain until a reload copies them there. The dsp domain works from
 its own copy, which holds the reset values while the dsp domain is in reset.
+
+The timing loop gains in ``TIMING_GAIN`` depend on the MODCOD and the Es/N0. Software should
+write the values of the table below with ``FRAME_CFG``, before the reload that starts a
+MODCOD. The reset gains are too wide for the QPSK rates below 1 dB, where the timing loop
+slips symbols between headers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - MODCOD
+     - Es/N0 (dB)
+     - ``TIMING_GAIN``
+     - kp, ki
+   * - 1 to 3 (QPSK 1/4, 1/3, 2/5)
+     - below 1
+     - 0x0000_160B
+     - 11, 22
+   * - 12 (8PSK 3/5)
+     - 5.5
+     - 0x0000_0E07
+     - 7, 14
+   * - all others
+     - 1 and more
+     - 0x0000_0C06
+     - 6, 12
 
 4.2 Configuration reload
 ------------------------

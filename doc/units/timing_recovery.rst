@@ -68,7 +68,7 @@ The ports are listed in the table below. All are on ``clk``.
      - Nominal input samples per T/2 interpolant, unsigned Q8.24
    * - ``cfg_kp``, ``cfg_ki``
      - in
-     - 4, 4
+     - 4, 5
      - Right shifts of the proportional and integral paths
    * - ``out_valid``, ``out_data``
      - out
@@ -181,7 +181,13 @@ The filter acts once per symbol.
 
    P\ :sub:`k` = (e\ :sub:`k` << 10) >> ``cfg_kp``
 
-   I\ :sub:`k` = clamp(I\ :sub:`k-1` + ((e\ :sub:`k` << 10) >> ``cfg_ki``),  -2\ :sup:`19`,  2\ :sup:`19` - 1)
+   I\ :sub:`k` = clamp(I\ :sub:`k-1` + (((e\ :sub:`k` << 10) + h) >> ``cfg_ki``),  -2\ :sup:`19`,  2\ :sup:`19` - 1)
+
+with h = 2\ :sup:`ki-1` for ``cfg_ki`` of 1 and more and h = 0 at 0, so the integral step is
+rounded to nearest. A floor shift would add a mean of -0.5 LSB a symbol, which a narrow loop can
+only cancel with a mean error of 2\ :sup:`ki-11`. At ``cfg_ki`` 22 that lies beyond the peak of
+the detector S-curve, and the integrator runs away. The sum is formed in 34 bits, so no bit of
+the error is lost before the rounding at any shift up to 31.
 
 P and I are in units of 2\ :sup:`-24` sample per T/2 interpolant, and both are 0 after reset. A
 step change of Δs moves every later strobe by Δs / s symbols per symbol, so the loop has the
@@ -218,10 +224,47 @@ input level, and so do the gains.
      - 1.2e-4
      - 0.69
      - 0.0057
+   * - 11
+     - 22
+     - 9.3e-4
+     - 4.6e-7
+     - 0.69
+     - 3.6e-4
 
 Raising ``cfg_kp`` by 1 and ``cfg_ki`` by 2 halves the bandwidth at the same damping. The reset
 gains suit acquisition and Es/N0 of 15 dB and more. Below that the narrower setting avoids the
 cycle slips shown in section 8.
+
+5.4 Recommended gains
+---------------------
+
+Software sets the gains by MODCOD before a reload, as the table below gives. The detector
+noise at 2.375 samples per symbol grows fast below 1 dB, and at -2.35 dB a jitter of 0.07 T
+needs B\ :sub:`n`\ T near 3e-4. A loop that narrow still acquires the 0.3 T offset and 40 ppm
+of the top-level cases from reset. It should not be started wide and narrowed later, because a
+wide phase at -2.35 dB pushes the integrator hundreds of ppm away and the narrow loop does not
+pull it back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - MODCOD
+     - Es/N0 (dB)
+     - ``cfg_kp``
+     - ``cfg_ki``
+   * - 1 to 3 (QPSK 1/4, 1/3, 2/5)
+     - below 1
+     - 11
+     - 22
+   * - 12 (8PSK 3/5)
+     - 5.5
+     - 7
+     - 14
+   * - all others
+     - 1 and more
+     - 6
+     - 12
 
 5.3 Status
 ----------
@@ -449,8 +492,15 @@ output rate there. In the second half 30% of the words follow 1 to 5 idle cycles
      - 20
      - 7, 14
      - 0.999 (no gaps)
+   * - narrow
+     - 80
+     - 32'h0130_0000
+     - +40
+     - -2.35
+     - 11, 22
+     - 0.842
 
-Every case matches bit for bit, 20,044 output symbols in all, in Verilator and in the
+Every case matches bit for bit, 26,774 output symbols in all, in Verilator and in the
 four-state simulator (see ``tools/``). The synthesized netlist of section 10 passes the same
 testbench with the kit's cell models in both simulators. A corrupted expected line makes the
 testbench report ``BENCH FAIL``. The testbench is run from the repository root with
@@ -471,12 +521,12 @@ netlist equal to the RTL, with registers matched freely.
    * - Figure
      - Value
    * - Cells
-     - 13,990
+     - 14,005
    * - Registers
      - 1,381
    * - Worst slack at 9 ns
-     - +0.03 ns
+     - +0.002 ns
    * - Latest path
-     - Interpolator sample register to the coefficient 6c\ :sub:`3`
+     - Window sample register to the coefficient c\ :sub:`1` of the on-time interpolator
    * - Share of area
      - Interpolators 73%, window 13%, detector 8%, loop filter 6%
