@@ -61,13 +61,15 @@ record       error    no row in ``runs/signoff.csv`` yet
 3. Diagnosis and fixes
 ======================
 
-Three faults of the flow explain most of the failures. The clock-tree stage buffered each
-output port that met logic directly, and on ``prdata`` bits whose register bits are shared
-this joined a buffer's output back to its own input, so the final netlist differed from the
-synthesized one (structure, equiv, rtl, gatesim, power and ir). The GDS was not built from the
-same cell placement as the sign-off database (lvs, and part of drc). Two hold buffers on the
-pass-through bus were left 19 ps over the slew limit. Each is fixed in the flow scripts, and
-the fix is recorded in its own run record.
+Three faults of the flow explain most of the failures. The clock-tree stage moved each
+output port that met logic directly onto a new net behind a buffer, and left the logic on the
+old net, which kept the port's name. Where that net also fed internal loads (the read-back of
+``prdata``), the netlist joined the port back to the buffer's input, which made a loop and a
+second driver (structure, equiv, rtl, gatesim, power and ir). The GDS merge deleted the kit's
+spare-cell macro with its children, and with them every instance of ``inv_2``, ``conb_1``,
+``nand2_2`` and ``nor2_2`` (lvs, and part of drc). Hold repair keeps no slew margin and left
+two pins 19 ps over the limit (electrical). The fixes and their results are in
+``signoff_flowfix.rst``.
 
 The two bench misses are a weakness of the design, not of the flow. At the lowest Es/N0 of
 QPSK and 8PSK the timing loop slips symbols, frame synchronization misses headers, and
