@@ -45,9 +45,9 @@ ESN0_DB = {1: -2.35, 2: -1.24, 3: -0.30, 4: 1.00, 5: 2.23, 6: 3.10, 7: 4.03, 8: 
            17: 10.98, 18: 8.97, 19: 10.21, 20: 11.03, 21: 11.61, 22: 12.89, 23: 13.13,
            24: 12.73, 25: 13.64, 26: 14.28, 27: 15.69, 28: 16.05}
 
-# Timing loop gains (kp, ki) by MODCOD, the recommended table of the interface
-# specification; other MODCODs keep the reset gains
-TIMING_GAINS = {1: (11, 22), 2: (11, 22), 3: (11, 22), 12: (7, 14)}
+# Timing loop gains (kp, ki) below each Es/N0 (dB), as the interface specification
+# recommends
+TIMING_GAINS = [(1.0, (11, 22)), (7.0, (7, 14)), (math.inf, (6, 12))]
 
 # APB offsets
 REG_FRAME_CFG = 0x004
@@ -192,11 +192,12 @@ def register_writes(spec):
     if step != config["step"]:
         writes.append((REG_SYMBOL_STEP, step))
         config["step"] = step
-    if spec["modcod"] in TIMING_GAINS:
-        kp, ki = TIMING_GAINS[spec["modcod"]]
-        writes.append((REG_TIMING_GAIN, (ki << 8) | kp))
-        config["tr_kp"] = kp
-        config["tr_ki"] = ki
+
+    # Written in every case because the registers keep the previous case's gains
+    kp, ki = next(gains for below, gains in TIMING_GAINS if spec["esn0_db"] < below)
+    writes.append((REG_TIMING_GAIN, (ki << 8) | kp))
+    config["tr_kp"] = kp
+    config["tr_ki"] = ki
     if spec["cr_kf"] is not None:
         writes.append((REG_CARRIER_GAIN, (config["cr_kp"] << 8) | spec["cr_kf"]))
         config["cr_kf"] = spec["cr_kf"]
