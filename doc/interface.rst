@@ -275,29 +275,29 @@ The registers from ``FRAME_CFG`` to ``SYNC_THRESHOLD`` read back what was last w
 They do not act on the dsp domain until a reload copies them there. The dsp domain works from
 its own copy, which holds the reset values while the dsp domain is in reset.
 
-The timing loop gains in ``TIMING_GAIN`` depend on the MODCOD and the Es/N0. Software should
-write the values of the table below with ``FRAME_CFG``, before the reload that starts a
-MODCOD. The reset gains are too wide for the QPSK rates below 1 dB, where the timing loop
-slips symbols between headers.
+The timing loop gains in ``TIMING_GAIN`` depend on the Es/N0 of the MODCOD in use. Software
+should write the values of the table below with ``FRAME_CFG``, before the reload that starts a
+MODCOD. The reset gains are too wide below 7 dB, where the timing loop slips symbols between
+headers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 20 40 22 18
 
-   * - MODCOD
-     - Es/N0 (dB)
+   * - Es/N0 (dB)
+     - MODCOD at their threshold
      - ``TIMING_GAIN``
      - kp, ki
-   * - 1 to 3 (QPSK 1/4, 1/3, 2/5)
-     - below 1
+   * - below 1
+     - 1 to 3
      - 0x0000_160B
      - 11, 22
-   * - 12 (8PSK 3/5)
-     - 5.5
+   * - 1 to 7
+     - 4 to 13
      - 0x0000_0E07
      - 7, 14
-   * - all others
-     - 1 and more
+   * - 7 and more
+     - 14 to 28
      - 0x0000_0C06
      - 6, 12
 

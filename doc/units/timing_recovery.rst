@@ -231,40 +231,8 @@ input level, and so do the gains.
      - 0.69
      - 3.6e-4
 
-Raising ``cfg_kp`` by 1 and ``cfg_ki`` by 2 halves the bandwidth at the same damping. The reset
-gains suit acquisition and Es/N0 of 15 dB and more. Below that the narrower setting avoids the
-cycle slips shown in section 8.
-
-5.4 Recommended gains
----------------------
-
-Software sets the gains by MODCOD before a reload, as the table below gives. The detector
-noise at 2.375 samples per symbol grows fast below 1 dB, and at -2.35 dB a jitter of 0.07 T
-needs B\ :sub:`n`\ T near 3e-4. A loop that narrow still acquires the 0.3 T offset and 40 ppm
-of the top-level cases from reset. It should not be started wide and narrowed later, because a
-wide phase at -2.35 dB pushes the integrator hundreds of ppm away and the narrow loop does not
-pull it back.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - MODCOD
-     - Es/N0 (dB)
-     - ``cfg_kp``
-     - ``cfg_ki``
-   * - 1 to 3 (QPSK 1/4, 1/3, 2/5)
-     - below 1
-     - 11
-     - 22
-   * - 12 (8PSK 3/5)
-     - 5.5
-     - 7
-     - 14
-   * - all others
-     - 1 and more
-     - 6
-     - 12
+Raising ``cfg_kp`` by 1 and ``cfg_ki`` by 2 halves the bandwidth at the same damping. The gains
+recommended for each Es/N0 are given in section 5.4, and the slips of wider loops in section 8.
 
 5.3 Status
 ----------
@@ -273,6 +241,40 @@ pull it back.
 interpolant. The relative rate offset between the input samples and the programmed symbol rate
 is ``status_error`` x 2\ :sup:`-20` / s, which is 0.80 ppm per LSB at s = 1.1875. A sampling clock
 fast by 300 ppm reads about +373.
+
+5.4 Recommended gains
+---------------------
+
+Software sets the gains by the Es/N0 of the MODCOD in use, before the reload that starts it, as
+the table below gives. The detector noise at 2.375 samples per symbol grows fast at low Es/N0,
+and at -2.35 dB a jitter of 0.07 T needs B\ :sub:`n`\ T near 3e-4. A loop that narrow still
+acquires the 0.3 T offset and 40 ppm of the top-level cases from reset. It should not be
+started wide and narrowed later, because a wide phase at -2.35 dB pushes the integrator hundreds
+of ppm away and the narrow loop does not pull it back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 46 16 16
+
+   * - Es/N0 (dB)
+     - MODCOD at their threshold
+     - ``cfg_kp``
+     - ``cfg_ki``
+   * - below 1
+     - 1 to 3 (QPSK 1/4, 1/3, 2/5)
+     - 11
+     - 22
+   * - 1 to 7
+     - 4 to 13 (QPSK 1/2 to 9/10, 8PSK 3/5 and 2/3)
+     - 7
+     - 14
+   * - 7 and more
+     - 14 to 28
+     - 6
+     - 12
+
+In the model the reset gains slip at 6.4 dB (QPSK 9/10). The middle row lost a header of the
+8PSK case at 14 dB, 2.0 samples per symbol and -40 ppm, so it is kept below 7 dB.
 
 6 Timing
 ========
