@@ -151,3 +151,102 @@ fail, and sign-off still cannot judge coverage or mutants. The unit tests, the s
 restart test and unit synthesis were not rerun. Frame synchronizer detection at -2.35 dB
 (0.835 per header in the unit figures) and the carrier recovery handling of a late header
 were not studied, because the slips account for the lost frames.
+
+7 Fix
+=====
+
+The loop filter now rounds the integral increment to nearest. The error, scaled by 2\ :sup:`10`,
+is shifted right by one less than ``cfg_ki`` into 33 bits, and the bit shifted last enters the
+integrator sum as a carry. The sum is formed in 34 bits, so no bit of the error is lost at any
+shift up to 31. The model applies the same rule and the unit vectors match bit for bit.
+
+The integral field of ``TIMING_GAIN`` is widened to bits 12 to 8 (shift 0 to 31). The reset
+value stays 0x0000_0C06 and the writable mask becomes 0x0000_1F0F. ``cfg_ki`` of timing
+recovery, ``cfg_tr_ki`` of the register block and the shadow, and ``dsp_tr_ki`` are 5 bits
+wide.
+
+The gains are set by Es/N0, as the table below gives. Every top-level case writes
+``TIMING_GAIN`` from this table, because the testbench resets only the data domains between
+cases and the registers keep the gains of the previous case. The first version wrote the gains
+only for QPSK 1/4 and 8PSK 3/5, and ``short_16apsk`` then ran with the gains of ``short_8psk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Es/N0 (dB)
+     - Cases
+     - kp, ki
+   * - below 1
+     - ``short_qpsk``, ``offset_qpsk_low``
+     - 11, 22
+   * - 1 to 7
+     - ``short_8psk``, ``normal_qpsk``
+     - 7, 14
+   * - 7 and more
+     - all others
+     - 6, 12
+
+``normal_qpsk`` (QPSK 9/10 at 6.42 dB) lost its frame at the reset gains once the floor bias was
+removed. At 7, 14 the model frames it without a header spacing error. ``fullrate_8psk`` (14 dB,
+2.0 samples per symbol) lost a header at 7, 14 in the model, so the middle band ends at 7 dB.
+
+8 Sign-off bench after the fix
+==============================
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   FAIL  bench        17 of 18 items passed, 29 s
+           fail run/test=offsets,seed=1: BENCH FAIL, after: ERROR 246386.3 ns: case offset_qpsk_low: 1 of 2 frames reached the link whole
+   figures: bench_msym_per_s=80.01
+
+The table below compares the two bench runs and the quick unit synthesis of timing recovery
+(slow corner, 9 ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Before
+     - After
+   * - Bench runs passed
+     - 10 of 12
+     - 11 of 12
+   * - ``frames_short``
+     - fail, 3,600 of 4,050 words
+     - pass
+   * - ``offsets``
+     - fail, 1 of 2 frames
+     - fail, 1 of 2 frames
+   * - Timing recovery cells
+     - 13,990
+     - 14,005
+   * - Worst slack at 9 ns
+     - +0.03 ns
+     - +0.002 ns
+
+The unit tests pass in both simulators (10 of 10 each), including the new ``narrow`` case
+(-2.35 dB, +40 ppm, kp 11, ki 22, 6,730 symbols). The stop and restart test passes for seeds 1,
+2 and 3, and the X check passes.
+
+9 Remaining failure
+===================
+
+``offset_qpsk_low`` still delivers one frame of two. Timing now holds in this case: the model
+issues 19,093 strobes for 19,093.1 symbol periods of input, and the 1,000-symbol means of the integrator stay between
+0 and -93 ppm. The loss is in frame synchronization. The first header is found at symbol 688
+and the synchronizer enters verification. At the predicted second header the largest
+correlation magnitude is 115,721, below the threshold of 131,072, so the synchronizer returns
+to search. The flywheel bridges misses only in lock, not in verification. A noise peak of
+163,445 at symbol 11,839 is then taken as a header, and the case ends before it can be
+verified. This agrees with the detection probability of 0.835 per header at -2.35 dB. A fix
+belongs to the frame synchronizer (for example a second chance in verification, or a lower
+threshold at the lowest MODCODs) and was not attempted.
+
+Coverage, mutants and the gate-level runs of sign-off were not run, and the unit netlist was
+not checked with the equivalence checker beyond the proof of synthesis itself. The gain bands
+rest on the model runs of the cases at their own seeds. The 1 dB and 7 dB boundaries were not
+swept in Es/N0, and QPSK 1/2 at 1 dB was not simulated.

@@ -18,3 +18,4 @@ route_final,final,complete,90734,59.4,0.268,0.00,0.064,0,0,4210793,route_final.r
 check_route_bad,final,complete,90734,,,,,,,,check_route_bad.rst
 signoff_first,signoff,complete,90265,,0.191,0.00,0.053,0,0,,signoff_first.rst
 signoff_flowfix,signoff,complete,,59.1,,,,,,4187762,signoff_flowfix.rst
+lowsnr_timing,bench,complete,,,,,,,,,lowsnr_timing.rst
