@@ -229,24 +229,27 @@ The table below compares the two bench runs and the quick unit synthesis of timi
      - +0.002 ns
 
 The unit tests pass in both simulators (10 of 10 each), including the new ``narrow`` case
-(-2.35 dB, +40 ppm, kp 11, ki 22, 6,730 symbols). The stop and restart test passes for seeds 1,
+(-2.35 dB, +40 ppm, kp 11, ki 22, 6,730 symbols). In the lock figures of the model (120,000
+samples at -2.35 dB and +40 ppm) kp 11, ki 22 gives no slip, an RMS timing error of 5.3% of T
+and an integrator at +39 ppm. kp 7, ki 14 slips 1,213 times with the integrator at +17,165 ppm. The stop and restart test passes for seeds 1,
 2 and 3, and the X check passes.
 
 9 Remaining failure
 ===================
 
 ``offset_qpsk_low`` still delivers one frame of two. Timing now holds in this case: the model
-issues 19,093 strobes for 19,093.1 symbol periods of input, and the 1,000-symbol means of the integrator stay between
-0 and -93 ppm. The loss is in frame synchronization. The first header is found at symbol 688
-and the synchronizer enters verification. At the predicted second header the largest
-correlation magnitude is 115,721, below the threshold of 131,072, so the synchronizer returns
-to search. The flywheel bridges misses only in lock, not in verification. A noise peak of
-163,445 at symbol 11,839 is then taken as a header, and the case ends before it can be
-verified. This agrees with the detection probability of 0.835 per header at -2.35 dB. A fix
-belongs to the frame synchronizer (for example a second chance in verification, or a lower
+issues 19,093 strobes for 19,093.1 symbol periods of input, and the 1,000-symbol means of the
+integrator stay between 0 and -93 ppm. The loss is in frame synchronization. The first header
+is found at symbol 688 and the synchronizer enters verification. At the predicted second header
+the largest correlation magnitude is 115,721, below the threshold of 131,072, so the
+synchronizer returns to search. The flywheel bridges misses only in lock, not in verification.
+A noise peak of 163,445 at symbol 11,839 is then taken as a header, and the case ends before it
+can be verified. This agrees with the detection probability of 0.835 per header at -2.35 dB. A
+fix belongs to the frame synchronizer (for example a second chance in verification, or a lower
 threshold at the lowest MODCODs) and was not attempted.
 
-Coverage, mutants and the gate-level runs of sign-off were not run, and the unit netlist was
-not checked with the equivalence checker beyond the proof of synthesis itself. The gain bands
+The synthesized timing recovery netlist was proved equal to the RTL by the equivalence checker
+(registers matched freely). Coverage, mutants and the gate-level runs of sign-off were not run.
+The gain bands
 rest on the model runs of the cases at their own seeds. The 1 dB and 7 dB boundaries were not
 swept in Es/N0, and QPSK 1/2 at 1 dB was not simulated.

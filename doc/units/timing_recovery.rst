@@ -432,10 +432,30 @@ T/2 output.
      - 0
      - -501
      - 9.7
+   * - -2.35
+     - +40
+     - 7
+     - 14
+     - not settled
+     - 29.4
+     - 1,213
+     - +17,165
+     - 2.9
+   * - -2.35
+     - +40
+     - 11
+     - 22
+     - 5,000
+     - 5.27
+     - 0
+     - +39
+     - 3.0
 
 At 10 dB the 64-symbol mean of the error still passes 0.1 T now and then after lock, so the
-settling figure of those rows reflects the jitter rather than acquisition. The mean timing
-error stays within 0.25% of T in every row. Without noise (60 dB) the MER is bounded by the
+settling figure of those rows reflects the jitter rather than acquisition. The same holds for
+kp 11, ki 22 at -2.35 dB, which tracks the offset to within 1 ppm without a slip. At kp 7,
+ki 14 the integrator runs away and the strobes slip throughout. The mean timing
+error stays within 0.25% of T in every row without slips. Without noise (60 dB) the MER is bounded by the
 self-noise of the detector at the reset gains and by cubic interpolation at 2.375 samples per
 symbol.
 
