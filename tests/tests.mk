@@ -69,3 +69,16 @@ ci-scan-sim:
 
 ci-eqcheck:
 	$(MAKE) eqcheck NETLIST_STAGE=final
+
+# ============================================================================
+# Whole sign-off, outside CI
+# ============================================================================
+
+.PHONY: signoff
+
+# The command's whole run, then the project's own checks of what it does not measure
+signoff: final handoff
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/heze_demod; \
+	  status=$$?; \
+	  tests/ci.sh acceptance xcheck route-check clock-check floorplan-check scan-sim eqcheck || status=1; \
+	  exit $$status
