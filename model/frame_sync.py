@@ -17,7 +17,7 @@ THRESHOLD_SHIFT = 4     # cfg_threshold weight on |z|^2
 DECISION_DELAY = 9      # symbols from a header end to its decision
 OUT_DELAY = 24          # symbols from input to output
 PRIME_COUNT = 100       # symbols before the first decision
-MISS_LIMIT = 3          # consecutive misses that drop lock
+MISS_LIMIT = 3          # consecutive misses that end verify or lock
 CORDIC_STEPS = 14
 CORDIC_GUARD = 2        # extra low bits of x and y
 ANGLE_FRACTION = 4      # extra low bits of the angle accumulator
@@ -150,14 +150,18 @@ class FrameSync:
             if peak:
                 emit = hit = restart = True
                 self.state = STATE_VERIFY
+                self.misses = 0
         elif self.state == STATE_VERIFY:
             if predicted:
                 if above:
                     emit = hit = restart = True
                     self.state = STATE_LOCK
                     self.misses = 0
-                else:
+                elif self.misses + 1 >= MISS_LIMIT:
                     self.state = STATE_SEARCH
+                else:
+                    emit = restart = True
+                    self.misses += 1
         else:
             if predicted:
                 if above:

@@ -144,9 +144,10 @@ module frame_sync (
     case (state)
       SEARCH: begin
         if (peak) begin
-          emit       = 1'b1;
-          hit        = 1'b1;
-          state_next = VERIFY;
+          emit        = 1'b1;
+          hit         = 1'b1;
+          state_next  = VERIFY;
+          misses_next = '0;
         end
       end
       VERIFY: begin
@@ -156,8 +157,11 @@ module frame_sync (
             hit         = 1'b1;
             state_next  = LOCK;
             misses_next = '0;
-          end else begin
+          end else if (misses == 2'(MISS_LIMIT - 1)) begin
             state_next = SEARCH;
+          end else begin
+            emit        = 1'b1;
+            misses_next = misses + 2'd1;
           end
         end
       end

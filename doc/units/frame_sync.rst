@@ -163,7 +163,10 @@ symbol at which it reaches the frame length L of the programmed MODCOD and type 
      - predicted end, above(n)
      - Header end with frequency, frame counted, go to LOCK
    * - VERIFY
-     - predicted end, not above(n)
+     - predicted end, not above(n), first or second miss
+     - Header end without frequency (flywheel), miss counted
+   * - VERIFY
+     - predicted end, not above(n), third miss in a row
      - Go to SEARCH, no header end
    * - LOCK
      - predicted end, above(n)
@@ -175,10 +178,46 @@ symbol at which it reaches the frame length L of the programmed MODCOD and type 
      - predicted end, not above(n), third miss in a row
      - Go to SEARCH, no header end
 
-Detections away from the predicted end are ignored in VERIFY and LOCK. Every header end
-restarts the position count. ``status_lock`` is 1 in LOCK, so lock is declared on the second
-header found at the predicted distance and dropped on the third consecutive miss. Header ends
-are at least 3,402 symbols apart in every state.
+Detections away from the predicted end are ignored in VERIFY and LOCK, so a candidate under
+verification is never replaced by a later search peak before it has failed three times. The
+miss count is cleared on entry to VERIFY and on every detected header. Every header end
+restarts the position count. ``status_lock`` is 1 in LOCK, so lock is declared on the first
+header found at a multiple of the frame length from the candidate, and dropped on the third
+consecutive miss. Header ends are at least 3,402 symbols apart in every state.
+
+The thresholds and miss counts of the three states are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 22 28
+
+   * - State
+     - Threshold on P(n)
+     - Position
+     - Misses bridged
+   * - SEARCH
+     - 16 x ``cfg_threshold``, local maximum
+     - any
+     - none
+   * - VERIFY
+     - 16 x ``cfg_threshold``
+     - predicted end
+     - 2 (``MISS_LIMIT`` - 1)
+   * - LOCK
+     - 16 x ``cfg_threshold``
+     - predicted end
+     - 2 (``MISS_LIMIT`` - 1)
+
+Verification bridges misses because the detection rate at the lowest Es/N0 is 0.835 per header.
+A true candidate then fails verification with a probability of 0.165\ :sup:`3` = 0.0045 instead
+of 0.165. A false candidate reaches LOCK only if above(n) holds at one of its three predicted
+ends, which at the floor rate of 1.1e-4 bounds a false lock to 3.3e-4 per false candidate. The
+cost is acquisition time. A false candidate holds the synchronizer for three frame lengths and
+emits two flywheel header ends before the search resumes. In 400,000 QPSK data symbols at -2 dB
+without a header (``gen_unit_frame_sync.py --performance``), the model takes 12 false candidates
+and never locks, and it is in SEARCH for 28% of the symbols. A header that arrives in such
+noise can therefore be found up to three frame lengths late. From 1 dB upwards the floor is 0
+and no false candidate arises.
 
 The detection figures in the table below come from the model over 400 isolated short-frame
 headers per row, at a 300 kHz offset and the reset threshold (``gen_unit_frame_sync.py
@@ -227,7 +266,7 @@ holds.
      - 29
 
 At the lowest Es/N0 a lower threshold raises the detection rate at the cost of false peaks in
-SEARCH, which the VERIFY state then rejects one frame later.
+SEARCH, which the VERIFY state then rejects after three frame lengths.
 
 5 Frequency estimate
 ====================
@@ -311,17 +350,18 @@ cases are listed in the table below.
      - -250 kHz
      - Shortest frame length, one symbol per clock
    * - loss
-     - 10 x 32APSK 4/5 short, headers 3 to 5 replaced by data
+     - 12 x 32APSK 4/5 short, headers 1 to 3 and 7 to 9 replaced by data
      - 16
      - +400 kHz
-     - Two flywheel header ends, lock lost, search and lock again
+     - Two flywheel header ends and a third miss in VERIFY and in LOCK, search, verify
+       and lock again
    * - lowsnr
      - 3 x QPSK 1/4 short
      - -2
      - +150 kHz
      - Lowest Es/N0
 
-Every case matches bit for bit, 121,798 output symbols in all, in Verilator and in the
+Every case matches bit for bit, 128,602 output symbols in all, in Verilator and in the
 four-state simulator (see ``tools/``), and the synthesized netlist of section 9 passes the same
 testbench with the kit's cell models. A corrupted expected line makes the testbench report
 ``BENCH FAIL``. The testbench is run from the repository root with
@@ -341,12 +381,14 @@ table below. The timing is the synthesis estimate of the layout.
    * - Figure
      - Value
    * - Cells
-     - 12,527
+     - 12,428
    * - Registers
      - 3,317
    * - Worst slack at 9 ns
-     - +0.05 ns
+     - +0.007 ns
    * - Latest path
-     - Term sign register to a group sum
+     - Squared correlation register to the power sum
 
-An equivalence check proves the netlist equal to the RTL, with registers matched freely.
+The slack is small because synthesis trades spare time for area at a met clock. Its estimate
+for a build for speed leaves some 2.7 ns. An equivalence check proves the netlist equal to the
+RTL, with registers matched freely.

@@ -7,7 +7,8 @@
 Each case is a stream of short PL frames after a run of random symbols,
 with noise, a carrier offset at 80 Msym/s and random idle cycles between
 input symbols. With --performance it prints detection and frequency
-figures over isolated headers instead.
+figures over isolated headers, and false candidates over data without a
+header, instead.
 """
 
 import math
@@ -22,6 +23,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import dvbs2  # noqa: E402
 from frame_sync import FrameSync  # noqa: E402
+from frame_sync import STATE_LOCK, STATE_SEARCH, STATE_VERIFY  # noqa: E402
 from frame_sync import cordic_angle as frame_sync_cordic  # noqa: E402
 
 OUT_DIR = os.path.join(ROOT, "tests", "cases", "unit", "frame_sync")
@@ -31,10 +33,10 @@ THRESHOLD = 0x2000
 
 # name, modcod, short, frames, Es/N0 dB, offset Hz, blanked frames, idle share, seed
 CASES = [
-    ("qpsk",   4,  True, 4,  3.0,  300e3,  (),        0.3, 11),
-    ("apsk32", 24, True, 8,  14.0, -250e3, (),        0.0, 12),
-    ("loss",   25, True, 10, 16.0, 400e3,  (3, 4, 5), 0.3, 13),
-    ("lowsnr", 1,  True, 3,  -2.0, 150e3,  (),        0.3, 14),
+    ("qpsk",   4,  True, 4,  3.0,  300e3,  (),                 0.3, 11),
+    ("apsk32", 24, True, 8,  14.0, -250e3, (),                 0.0, 12),
+    ("loss",   25, True, 12, 16.0, 400e3,  (1, 2, 3, 7, 8, 9), 0.3, 13),
+    ("lowsnr", 1,  True, 3,  -2.0, 150e3,  (),                 0.3, 14),
 ]
 
 LEAD_SYMBOLS = 517
@@ -147,11 +149,37 @@ def header_trials(modcod, esn0_db, offset_hz, trials, seed):
     return detected / trials, above_floor / floor_count, errors.mean(), errors.std()
 
 
+def noise_run(modcod, esn0_db, count, seed):
+    """False candidates, false locks and the share of SEARCH over data without a header."""
+    rng = random.Random(seed)
+    noise_rng = np.random.default_rng(seed)
+    points = dvbs2.constellation(modcod)
+    symbols = np.array([points[rng.randrange(len(points))] for _ in range(count)])
+    sigma = math.sqrt(10.0 ** (-esn0_db / 10.0) / 2.0)
+    noise = sigma * (noise_rng.standard_normal(count) + 1j * noise_rng.standard_normal(count))
+    values = quantize((symbols + noise) * AMPLITUDE)
+    model = FrameSync(modcod, True, THRESHOLD)
+    candidates = 0
+    locks = 0
+    searching = 0
+    state = model.state
+    for value in values:
+        model.push(to_word(value, 0))
+        candidates += state == STATE_SEARCH and model.state == STATE_VERIFY
+        locks += state != STATE_LOCK and model.state == STATE_LOCK
+        searching += model.state == STATE_SEARCH
+        state = model.state
+    return candidates, locks, searching / count
+
+
 def performance():
     print("modcod  Es/N0 dB  detected  floor above  freq bias LSB  freq std LSB")
     for modcod, esn0_db in ((1, -2.0), (4, 1.0), (4, 3.0), (24, 10.0), (28, 16.0)):
         result = header_trials(modcod, esn0_db, 300e3, 400, 31)
         print("%6d  %8.1f  %8.3f  %11.5f  %13.1f  %12.1f" % ((modcod, esn0_db) + result))
+    print("modcod  Es/N0 dB  symbols  false candidates  false locks  share in search")
+    result = noise_run(1, -2.0, 400000, 5)
+    print("%6d  %8.1f  %7d  %15d  %11d  %15.3f" % ((1, -2.0, 400000) + result))
 
 
 def main():
