@@ -253,3 +253,123 @@ The synthesized timing recovery netlist was proved equal to the RTL by the equiv
 The gain bands
 rest on the model runs of the cases at their own seeds. The 1 dB and 7 dB boundaries were not
 swept in Es/N0, and QPSK 1/2 at 1 dB was not simulated.
+
+10 Frame synchronizer fix
+=========================
+
+The powers at the header ends of ``offset_qpsk_low`` were read from the model and are given in
+the table below. The threshold is 131,072 (``cfg_threshold`` 16'h2000) and the frame length
+8,370 symbols.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Header end (symbol)
+     - Power P
+     - Decision before the fix
+   * - 688
+     - 141,245
+     - Peak in SEARCH, go to VERIFY
+   * - 9,058
+     - 73,384
+     - Miss in VERIFY, go to SEARCH
+   * - 17,428
+     - 25,700
+     - Not reached, a noise peak of 163,445 at 11,839 was taken
+
+The second and third headers lie below the threshold, and the third lies far below the noise
+peaks of the case. A lower threshold at the predicted end would not have accepted it without
+also accepting the floor, so verification now bridges misses as lock does. At a predicted end
+that is not above the threshold, VERIFY emits a flywheel header end without frequency and counts
+a miss, and only the third miss in a row returns to SEARCH. The miss count is cleared on entry
+to VERIFY, since a loss of lock leaves it at two. Peaks away from the predicted end are still
+ignored, so a candidate is never replaced by a search peak before it has failed. The model and
+``frame_sync.sv`` make the same change, and no register changes.
+
+A true candidate at 0.835 detection per header now fails verification with a probability of
+0.0045 instead of 0.165. A false candidate reaches lock with at most 3.3e-4 at the floor rate of
+1.1e-4, and it holds the synchronizer for three frame lengths with two flywheel header ends
+before the search resumes. The table below gives the model on 400,000 QPSK data symbols at -2 dB
+without a header.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Before
+     - After
+   * - False candidates
+     - 26
+     - 12
+   * - False locks
+     - 0
+     - 0
+   * - Header ends emitted
+     - 26
+     - 35
+   * - Symbols in SEARCH
+     - 46%
+     - 28%
+
+The rule and these figures are in *Heze-DEMOD frame synchronizer (unit)*, section 4.
+
+The ``loss`` unit case now blanks headers 1 to 3 and 7 to 9 of 12 frames, so it takes two
+flywheel ends and a third miss in VERIFY as well as in LOCK. No other unit vector changed. Of
+the top-level cases only ``offset_qpsk_low`` changed, and every case keeps a header spacing
+error of zero in the model.
+
+11 Results after the frame synchronizer fix
+===========================================
+
+The bench stage of sign-off gives the lines below.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        18 of 18 items passed, 34 s
+   figures: bench_msym_per_s=80.01
+   CASE offset_qpsk_low done: 8816 words, 3 frame starts, 2 whole frames of 2 sent, 0 cuts
+
+The table below compares the runs before and after the change. Unit synthesis is at the slow
+corner and 9 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Before
+     - After
+   * - Bench runs passed
+     - 11 of 12
+     - 12 of 12
+   * - ``offsets``
+     - fail, 1 of 2 frames
+     - pass, 2 of 2 frames
+   * - Frame synchronizer unit test, output symbols
+     - 121,798
+     - 128,602, pass in both simulators
+   * - Frame synchronizer cells
+     - 12,527
+     - 12,428
+   * - Worst slack at 9 ns
+     - +0.05 ns
+     - +0.007 ns
+
+The latest path moved from the term sign registers to the power sum, so the state logic is not
+on it. The slack is small because synthesis trades spare time for area at a met clock. The
+netlist was proved equal to the RTL (registers matched freely), and it passes the unit testbench
+with the kit's cell models. The descrambler unit test, the stop and restart test (seeds 1, 2 and
+3) and the X check pass.
+
+12 Not checked
+==============
+
+Coverage, mutants, the gate-level runs and the layout stages of sign-off were not run. The
+acquisition time with a true header behind a false candidate was not measured, and the noise
+run is too short to measure a false lock rate near 3.3e-4 per candidate. The earlier diagnosis
+gave 115,721 as the largest power near the second header, where the model gives 73,384 at the
+predicted end. The difference was not traced, and the fix holds for either figure.

@@ -19,3 +19,4 @@ check_route_bad,final,complete,90734,,,,,,,,check_route_bad.rst
 signoff_first,signoff,complete,90265,,0.191,0.00,0.053,0,0,,signoff_first.rst
 signoff_flowfix,signoff,complete,,59.1,,,,,,4187762,signoff_flowfix.rst
 lowsnr_timing,bench,complete,,,,,,,,,lowsnr_timing.rst
+lowsnr_framesync,bench,complete,,,,,,,,,lowsnr_timing.rst
