@@ -37,7 +37,7 @@ ci-xcheck:
 # ============================================================================
 
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_bench
 
 ci-early: $(FLOW_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def --out build/signoff/ci_early
