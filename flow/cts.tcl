@@ -284,6 +284,22 @@ foreach bterm [$block getBTerms] {
 # clock entries, so the gated branches are built behind them and balanced
 # against the ungated ones (the dec_clk branch to the bbf stages, the
 # sequencers and the port registers of the link).
+
+# The floorplan's boxes are released before the trees are built. The tree
+# builder keeps its own cells out of any box, so the delay chain of the
+# ungated dsp_clk branch zigzagged across the 120 um control box and came
+# out about a nanosecond late, and the gated tree was padded to follow it.
+# The members are held FIRM while the trees are built, since the builder
+# would otherwise move the stop gates out of their boxes.
+set members {}
+foreach region [$block getRegions] {
+    lappend members {*}[$region getRegionInsts]
+    odb::dbRegion_destroy $region
+}
+foreach inst $members {
+    $inst setPlacementStatus FIRM
+}
+
 estimate_parasitics -placement
 clock_tree_synthesis \
     -root_buf                     $::env(CTS_ROOT_BUFFER) \
@@ -291,6 +307,9 @@ clock_tree_synthesis \
     -sink_clustering_size         $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -max_skew                     $::env(CTS_MAX_SKEW)
+foreach inst $members {
+    $inst setPlacementStatus PLACED
+}
 
 # Port budgets count from the mean clock arrival at the port registers, so
 # the constraints are read again once the tree exists.

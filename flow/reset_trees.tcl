@@ -2,9 +2,10 @@
 # reset_trees.tcl  Buffer trees of the domain resets and scan_en
 # ----------------------------------------------------------------------------
 
-set tree_block [ord::get_db_block]
-set tree_db    [ord::get_db]
-set tree_roots {}
+set tree_block    [ord::get_db_block]
+set tree_db       [ord::get_db]
+set tree_roots    {}
+set tree_branches {}
 
 proc tree_repeater {inst} {
     return [expr {![$inst isDoNotTouch]
@@ -142,13 +143,43 @@ proc tree_build {root leaves name} {
     return [list $cells $level]
 }
 
+# Gives each scan data input among the loads a cell of its own on the root
+# net and returns the other loads. A chain that passes a synchronizer reads
+# its output, and hold repair can pad only a net that is not held.
+proc tree_branch_scan {net leaves name} {
+    set rest {}
+    foreach leaf $leaves {
+        lassign $leaf iterm parity
+        if {[[$iterm getMTerm] getName] ne "SCD"} {
+            lappend rest $leaf
+            continue
+        }
+        set master [expr {$parity ? $::env(RESET_TREE_BUFFER_INVERTED) : $::env(RESET_TREE_LEAF_BUFFER)}]
+        set count  [llength $::tree_branches]
+        set cell   [odb::dbInst_create $::tree_block [$::tree_db findMaster $master] "${name}_scan_$count"]
+        set branch [odb::dbNet_create $::tree_block "${name}_scan_net_$count"]
+        foreach input [$cell getITerms] {
+            if {[$input getIoType] eq "INPUT" && [$input getSigType] eq "SIGNAL"} {
+                $input connect $net
+            }
+        }
+        [tree_output $cell] connect $branch
+        $iterm connect $branch
+        $cell setLocation {*}[lrange [tree_point $iterm] 0 1]
+        $cell setPlacementStatus PLACED
+        lappend ::tree_branches $cell
+    }
+    return $rest
+}
+
 # Rebuilds the tree behind a net, with an inverter at the root for the loads
 # that took the other polarity
 proc tree_rebuild {net name near} {
     lappend ::tree_roots $net
     set leaves [tree_strip $net 0]
-    set even   [lmap leaf $leaves { expr {[lindex $leaf 1] == 0 ? [lindex $leaf 0] : [continue]} }]
-    set odd    [lmap leaf $leaves { expr {[lindex $leaf 1] == 1 ? [lindex $leaf 0] : [continue]} }]
+    set loads  [tree_branch_scan $net $leaves $name]
+    set even   [lmap leaf $loads { expr {[lindex $leaf 1] == 0 ? [lindex $leaf 0] : [continue]} }]
+    set odd    [lmap leaf $loads { expr {[lindex $leaf 1] == 1 ? [lindex $leaf 0] : [continue]} }]
     lassign [tree_build $net $even $name] cells levels
     if {[llength $odd]} {
         set inverter [odb::dbInst_create $::tree_block \
@@ -175,7 +206,7 @@ proc tree_hold {net} {
     foreach iterm [$net getITerms] {
         set inst  [$iterm getInst]
         set inner [tree_inner $inst]
-        if {[$iterm getIoType] eq "INPUT" && $inner ne "NULL"} {
+        if {[$iterm getIoType] eq "INPUT" && $inner ne "NULL" && $inst ni $::tree_branches} {
             $inst setDoNotTouch 1
             tree_hold $inner
         }
@@ -233,6 +264,7 @@ lappend tree_roots [$port getNet] $root_net
 $root_buffer setDoNotTouch 1
 $root_buffer setLocation {*}$near
 $root_buffer setPlacementStatus PLACED
+set leaves [tree_branch_scan $root_net $leaves scan_en]
 foreach leaf $leaves {
     if {[lindex $leaf 1]} {
         error "reset_trees: scan_en reaches [[[lindex $leaf 0] getInst] getName] inverted"
@@ -240,3 +272,4 @@ foreach leaf $leaves {
 }
 lassign [tree_build $root_net [lmap leaf $leaves { lindex $leaf 0 }] scan_en_tree] cells levels
 puts [format "reset_trees: %-28s %6d loads, %4d cells, %d levels" scan_en [llength $leaves] $cells $levels]
+puts "reset_trees: [llength $tree_branches] scan data inputs on branches of their own"
