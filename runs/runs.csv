@@ -20,3 +20,4 @@ signoff_first,signoff,complete,90265,,0.191,0.00,0.053,0,0,,signoff_first.rst
 signoff_flowfix,signoff,complete,,59.1,,,,,,4187762,signoff_flowfix.rst
 lowsnr_timing,bench,complete,,,,,,,,,lowsnr_timing.rst
 lowsnr_framesync,bench,complete,,,,,,,,,lowsnr_timing.rst
+dsp_clock_entry,final,complete,,59,0.338,0.00,0.062,0,0,4186053,dsp_clock_entry.rst
