@@ -80,6 +80,15 @@ u_pin_sync.stage2 SCD hold, ss/ff  -0.204 / -0.122 ns  +1.06 / +0.31 ns
 Design area                        4,170,852 um2       4,186,053 um2
 =================================  ==================  ==================
 
+The slack group of sign-off passed on the final database, where the hold
+miss had been -0.161 ns at ss and -0.096 ns at ff. The lines below are from
+its output.
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 265 s
+   figures: period_ns=10 setup_slack_ns=0.45565 hold_slack_ns=0.067842
+
 The other clocks stay within their limits (adc_clk 1.853 ns, dec_clk 2.177
 ns and pclk 1.220 ns of insertion at ss). The route check passes with no
 router, antenna or unrouted fault, and every floorplan target is met.
@@ -87,8 +96,7 @@ router, antenna or unrouted fault, and every floorplan target is met.
 5. Not checked
 ==============
 
-Sign-off was not run on this layout, so the slack figures of the scan hop
-are the flow's own, and the scan shift mode was not timed apart. Without the
-regions, resizing and legalization after the tree left ten control cells up
-to one cell width or one row past their box edges. The stop gates kept their
-places.
+Only the slack group of sign-off was run on this layout. Its other groups,
+the clocks group among them, were not. Without the regions, resizing and
+legalization after the tree left ten control cells up to one cell width or
+one row past their box edges. The stop gates kept their places.
