@@ -450,5 +450,38 @@ The port budgets below count from the mean clock arrival at the port registers.
 10 Sizing and freeze
 ====================
 
-The synthesized cell count, the value of ``EQ_TAPS`` chosen from it, and the outline that 56%
-utilization gives are recorded in ``runs/`` at every synthesis.
+The first synthesis of the complete RTL gave 90,734 cells at ``EQ_TAPS`` = 12, the count
+nearest 90,000 of any tap count (about 3,200 cells a tap), so ``EQ_TAPS`` stays at 12. The
+record is ``runs/sizing.rst``.
+
+The RTL is frozen at commit b0d1d4e. Later changes to it follow the ECO procedure of the
+requirements, with the change as a patch and a sign-off configuration of its own. The outline
+that the frozen RTL gives is derived in the table below, from the synthesis of that RTL and
+the flow's floorplan script, which sizes the core from the synthesized area at 56%
+utilization with taps and scan flops counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Synthesized cells
+     - 90,742
+   * - Synthesized cell area, without the SRAMs
+     - 0.944 mm2, 1.03 mm2 with scan flops
+   * - SRAM macros
+     - 2.845 mm2
+   * - Die
+     - 3,219.54 x 2,278.72 um (7.336 mm2, aspect 1.41)
+   * - Core
+     - 3,182.74 x 2,227.68 um (7.090 mm2, aspect 1.43)
+   * - Utilization at the floorplan, with taps and scan flops
+     - 55.6%
+   * - Utilization after placement
+     - 56.8%
+
+The core is 0.4 points under 56% at the floorplan because the output-buffer column (four
+macros, the 320 um gap, two 60 um spacings and the north strip) sets the core height. The
+floorplan of section 6 was derived again by the script for this outline, and its targets
+(macro rows and column, channel, keep-outs, pin sides, orientations, top edges on the
+6.9 um grid) are checked on every placement by ``scripts/check_floorplan.tcl``.
