@@ -63,6 +63,10 @@ Open:
 - DRC: 14 markers of npc.2 (npc spacing) remain. The placement padding of `conb_1`, the
   usual cause on this kit, is set before every legalization, so the cells that abut have still
   to be found.
+- Coverage passes at 99.0% of lines and 98.2% of branches, but the 15 lines and branches
+  that no run reaches are not yet each answered by a test or a written exclusion.
+- drc, lvs, power, ir, gatesim and mutants were not run again on the layout after the tree
+  fix. The next `make signoff` does that.
 - The IR figure feeds each rail at every met5 pin of the block. The plan's feed at the die
   edges, where the chip grid meets the met5 straps, is not modelled, so the figure is
   optimistic.
