@@ -108,4 +108,4 @@ picture: $(FLOW_DIR)/place.odb
 include tests/tests.mk
 include flow/backend.mk
 include tests/scan/scan.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk

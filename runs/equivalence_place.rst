@@ -28,12 +28,12 @@ figures.
 ======================================  ===========  =========  ===========
 Netlist                                 Verdict      Wall time  Peak memory
 ======================================  ===========  =========  ===========
-Placed (``make eqcheck``)               equivalent   156 s      1.5 GB
-Synthesized (``make eqcheck-synth``)    equivalent   131 s      1.5 GB
+Placed (``make equivalence``)               equivalent   156 s      1.5 GB
+Synthesized (``make equivalence-synth``)    equivalent   131 s      1.5 GB
 Placed, two outputs swapped             different    93 s       0.9 GB
 ======================================  ===========  =========  ===========
 
-A repeat of ``make eqcheck`` on the same netlist took 122 s.
+A repeat of ``make equivalence`` on the same netlist took 122 s.
 
 The last row is a copy of the placed netlist in which the drivers of
 ``sym_data[0]`` and ``sym_data[1]`` were swapped by hand. The check reported

@@ -15,7 +15,7 @@ changes below, in a worktree of its own, and sign-off ran the groups that
 failed in run signoff_first for reasons of the flow
 (``signoff run signoff/heze_demod.toml --only structure,equiv,electrical,lvs,gatesim -j 8``,
 20 min). The final netlist was also proved against the RTL by the equivalence
-checker (``make eqcheck NETLIST_STAGE=final``, 254 s, equivalent with
+checker (``make equivalence NETLIST_STAGE=final``, 254 s, equivalent with
 ``scan_en`` and ``test_mode`` at 0), and ``tests/check_route.py`` passed all
 its items.
 

@@ -62,13 +62,13 @@ ci-floorplan-check:
 # Routed netlist: scan chains and equivalence with the RTL
 # ============================================================================
 
-.PHONY: ci-scan-sim ci-eqcheck
+.PHONY: ci-scan-sim ci-equivalence
 
 ci-scan-sim:
 	$(MAKE) scan-sim NETLIST_STAGE=final
 
-ci-eqcheck:
-	$(MAKE) eqcheck NETLIST_STAGE=final
+ci-equivalence:
+	$(MAKE) equivalence NETLIST_STAGE=final
 
 # ============================================================================
 # Whole sign-off, outside CI
@@ -80,5 +80,5 @@ ci-eqcheck:
 signoff: final handoff
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/heze_demod; \
 	  status=$$?; \
-	  tests/ci.sh acceptance xcheck route-check clock-check floorplan-check scan-sim eqcheck || status=1; \
+	  tests/ci.sh acceptance xcheck route-check clock-check floorplan-check scan-sim equivalence || status=1; \
 	  exit $$status
