@@ -66,7 +66,10 @@ equiv          pass                   pass
 4. Still open
 =============
 
-The 14 npc.2 markers were not traced to their cells. The placement padding of ``conb_1``,
-the usual cause on this kit, is already set before every legalization. The six mutant
+Three of the 14 npc.2 markers were traced in the final DEF. Each sits where an ``and2_0``
+abuts a neighbour (``buf_1``, ``and2_1``, ``o21ai_1``, ``nand2_1``), for example ``_088407_``
+at (941.62, 1672.80), and none at a ``conb_1``, which is already padded before every
+legalization. Padding ``and2_0`` the same way is the next fix; it was not made, because a
+DRC run to show it could not finish in this session. The six mutant
 survivors need better tests. Neither was run again after the tree fix, and drc, lvs, power,
 ir and gatesim were not run on the rebuilt layout.

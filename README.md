@@ -60,9 +60,9 @@ Open:
 
 - Mutants: 80% of the 30 drawn over all modules are caught, against 85%. The six survivors
   are listed in `signoff/pending` and need better tests.
-- DRC: 14 markers of npc.2 (npc spacing) remain. The placement padding of `conb_1`, the
-  usual cause on this kit, is set before every legalization, so the cells that abut have still
-  to be found.
+- DRC: 14 markers of npc.2 (npc spacing) remain. Those traced sit where an `and2_0` abuts a
+  neighbour. `conb_1`, the usual cause on this kit, is already padded, and padding `and2_0`
+  the same way is the next fix.
 - Coverage passes at 99.0% of lines and 98.2% of branches, but the 15 lines and branches
   that no run reaches are not yet each answered by a test or a written exclusion.
 - drc, lvs, power, ir, gatesim and mutants were not run again on the layout after the tree
