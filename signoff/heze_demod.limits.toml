@@ -145,3 +145,8 @@ output_ns = [0.0, 8.0]
 [[goal]]
 figure = "bench_msym_per_s"
 min    = 79.8
+
+# Outline frozen with the RTL: 56% starting utilization gives a 3,219.54 x 2,278.72 um die
+[[goal]]
+figure = "die_area_um2"
+max    = 7340000
