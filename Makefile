@@ -13,6 +13,7 @@ export SDC_SHIFT     := constraints/scan_shift.sdc
 export RTL_FILES     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export SRAM_LIB      := $(FLOW_DIR)/views/$(notdir $(SRAM_KIT_LIB))
 export SRAM_LEF      := $(FLOW_DIR)/views/$(notdir $(SRAM_KIT_LEF))
+export NPC_CELLS     := $(FLOW_DIR)/views/npc_cells.txt
 export SYNTH_DIR     := $(FLOW_DIR)/synth
 export SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 
@@ -23,7 +24,7 @@ LOG_DIR := $(FLOW_DIR)/logs
 
 all: place
 
-views:     $(SRAM_LIB) $(SRAM_LEF)
+views:     $(SRAM_LIB) $(SRAM_LEF) $(NPC_CELLS)
 synth:     $(SYNTH_NETLIST)
 floorplan: $(FLOW_DIR)/floorplan.odb
 scan:      $(FLOW_DIR)/scan.odb
@@ -49,6 +50,9 @@ FORCE:
 $(FLOW_DIR)/sig/views: flow/sram_views.tcl flow/settings.mk FORCE
 	$(sign)
 
+$(FLOW_DIR)/sig/npc_cells: flow/npc_cells.py $(CELL_GDS) FORCE
+	$(sign)
+
 $(FLOW_DIR)/sig/synth: $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk flow/settings.mk \
                        $(SRAM_LIB) $(SRAM_LEF) FORCE
 	$(sign)
@@ -63,8 +67,8 @@ $(FLOW_DIR)/sig/scan: flow/scan_swap.tcl flow/libraries.tcl flow/settings.mk $(F
 $(FLOW_DIR)/sig/pdn: flow/pdn.tcl flow/libraries.tcl flow/settings.mk $(FLOW_DIR)/scan.odb FORCE
 	$(sign)
 
-$(FLOW_DIR)/sig/place: flow/place.tcl flow/libraries.tcl flow/settings.mk $(SDC_FUNC) \
-                       $(FLOW_DIR)/pdn.odb FORCE
+$(FLOW_DIR)/sig/place: flow/place.tcl flow/libraries.tcl flow/padding.tcl flow/settings.mk $(SDC_FUNC) \
+                       $(NPC_CELLS) $(FLOW_DIR)/pdn.odb FORCE
 	$(sign)
 
 # ============================================================================
@@ -73,6 +77,9 @@ $(FLOW_DIR)/sig/place: flow/place.tcl flow/libraries.tcl flow/settings.mk $(SDC_
 
 $(SRAM_LIB) $(SRAM_LEF) &: $(FLOW_DIR)/sig/views
 	tclsh flow/sram_views.tcl $(SRAM_KIT_LIB) $(SRAM_KIT_LEF) $(FLOW_DIR)/views
+
+$(NPC_CELLS): $(FLOW_DIR)/sig/npc_cells
+	klayout -zz -r flow/npc_cells.py -rd gds_file=$(CELL_GDS) -rd out_file=$@
 
 $(SYNTH_NETLIST): $(FLOW_DIR)/sig/synth
 	@mkdir -p $(LOG_DIR)

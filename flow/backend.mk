@@ -69,13 +69,13 @@ handoff: final $(HANDOFF)/heze_demod.gds $(HANDOFF)/heze_demod_ss.lib $(HANDOFF)
 # Content signatures
 # ============================================================================
 
-$(FLOW_DIR)/sig/cts: flow/cts.tcl flow/reset_trees.tcl flow/corners.tcl flow/backend.mk $(SDC_FUNC) $(FLOW_DIR)/place.odb FORCE
+$(FLOW_DIR)/sig/cts: flow/cts.tcl flow/padding.tcl $(NPC_CELLS) flow/reset_trees.tcl flow/corners.tcl flow/backend.mk $(SDC_FUNC) $(FLOW_DIR)/place.odb FORCE
 	$(sign)
 
-$(FLOW_DIR)/sig/route: flow/route.tcl flow/corners.tcl flow/backend.mk $(SDC_FUNC) $(FLOW_DIR)/cts.odb FORCE
+$(FLOW_DIR)/sig/route: flow/route.tcl flow/padding.tcl $(NPC_CELLS) flow/corners.tcl flow/backend.mk $(SDC_FUNC) $(FLOW_DIR)/cts.odb FORCE
 	$(sign)
 
-$(FLOW_DIR)/sig/eco: flow/eco.tcl flow/corners.tcl flow/backend.mk $(SDC_FUNC) $(FLOW_DIR)/route.odb FORCE
+$(FLOW_DIR)/sig/eco: flow/eco.tcl flow/padding.tcl $(NPC_CELLS) flow/corners.tcl flow/backend.mk $(SDC_FUNC) $(FLOW_DIR)/route.odb FORCE
 	$(sign)
 
 $(FLOW_DIR)/sig/final: flow/final.tcl flow/export.tcl flow/gds.py flow/corners.tcl flow/backend.mk \

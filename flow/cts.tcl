@@ -7,7 +7,7 @@ read_db $::env(FLOW_DIR)/place.odb
 read_sdc $::env(SDC_FUNC)
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source flow/padding.tcl
 
 set report $::env(FLOW_DIR)/reports
 file mkdir $report

@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source flow/padding.tcl
 
 set block  [ord::get_db_block]
 set eco    $::env(FLOW_DIR)/eco

@@ -20,9 +20,7 @@ file mkdir $report
 # First global placement
 # ============================================================================
 
-# A tie cell abutting some cells breaks the kit's npc.2 rule, so each one
-# keeps a site free on both sides.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source flow/padding.tcl
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
 # ============================================================================

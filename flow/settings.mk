@@ -10,6 +10,7 @@ export PDK_ROOT          ?= /opt/pdk
 export KIT_DIR           := $(PDK_ROOT)/sky130A/libs.ref
 export TECH_LEF          := $(KIT_DIR)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 export CELL_LEF          := $(KIT_DIR)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+export CELL_GDS          := $(KIT_DIR)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 export SLOW_LIB          := $(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 export SRAM_NAME         := sky130_sram_2kbyte_1rw1r_32x512_8
 export SRAM_KIT_LIB      := $(KIT_DIR)/sky130_sram_macros/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
