@@ -53,6 +53,48 @@ add_pdn_connect -grid sram -layers {met4 met5}
 
 pdngen
 
+# ============================================================================
+# Supply pins at the strap ends
+# ============================================================================
+
+# The chip grid meets the met5 straps at the west and east die edges, so each
+# strap is a pin only over its last few microns at either end. Fed there,
+# the static drop includes the length of the straps.
+set block [ord::get_db_block]
+set pin_length [expr {round($::env(SUPPLY_PIN_LENGTH) * [$block getDefUnits])}]
+set die [$block getDieArea]
+foreach net_name [list $power $ground] {
+    set bterm [$block findBTerm $net_name]
+    set straps {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend straps [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        odb::dbBPin_destroy $bpin
+    }
+    # Each strap comes as its whole length and two squares at its ends
+    set ends 0
+    foreach strap $straps {
+        lassign $strap layer x_min y_min x_max y_max
+        if {$x_min != [$die xMin] && $x_max != [$die xMax]} {
+            error "pdn: $net_name pin at y $y_min touches no die edge"
+        }
+        if {$x_min != [$die xMin] || $x_max != [$die xMax]} {
+            continue
+        }
+        foreach {x_from x_to} [list $x_min [expr {$x_min + $pin_length}] [expr {$x_max - $pin_length}] $x_max] {
+            set bpin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $bpin $layer $x_from $y_min $x_to $y_max
+            $bpin setPlacementStatus FIRM
+            incr ends
+        }
+    }
+    if {$ends == 0} {
+        error "pdn: no $net_name strap reaches both die edges"
+    }
+    puts "pdn: $net_name pins at $ends strap ends"
+}
+
 check_power_grid -net $power
 check_power_grid -net $ground
 

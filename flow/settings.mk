@@ -69,6 +69,7 @@ export STRAP_MET4_WIDTH  := 1.6
 export STRAP_MET4_PITCH  := 55.2
 export STRAP_MET5_WIDTH  := 1.6
 export STRAP_MET5_PITCH  := 55.2
+export SUPPLY_PIN_LENGTH := 10
 
 # ============================================================================
 # Placement
