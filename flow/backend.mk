@@ -30,7 +30,8 @@ export RESET_TREE_LEAF_BUFFER     := sky130_fd_sc_hd__buf_4
 export RESET_TREE_BUFFER          := sky130_fd_sc_hd__buf_8
 export RESET_TREE_BUFFER_INVERTED := sky130_fd_sc_hd__inv_8
 export SLEW_MARGIN           := 10
-export SETUP_MARGIN          := 0.15
+export CAP_MARGIN            := 10
+export SETUP_MARGIN          := 0.35
 export HOLD_MARGIN           := 0.05
 
 # Routing

@@ -62,13 +62,13 @@ foreach inst [$block getInsts] {
 # ============================================================================
 
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN)
 
 # Hold repair keeps no slew margin, so a hold buffer on a long net can end
 # over the limit at ss. Repair again with the margin after it.
-repair_design -slew_margin $::env(SLEW_MARGIN)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 # Only new and resized cells are legalized, so that the rest of the routing
 # stays where it is

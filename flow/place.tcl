@@ -151,6 +151,14 @@ global_connect
 # ============================================================================
 
 global_placement -incremental -density $::env(PLACE_DENSITY)
+
+# Tie cells
+# A constant is not timed here, so repair buffered a tie net shared by loads
+# 700 um apart, and sign-off found the buffered net's slew over the limit.
+# Each constant pin gets a tie cell of its own beside it.
+repair_tie_fanout -separation $::env(TIE_SEPARATION) sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout -separation $::env(TIE_SEPARATION) sky130_fd_sc_hd__conb_1/HI
+
 estimate_parasitics -placement
 repair_design
 

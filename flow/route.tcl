@@ -35,13 +35,13 @@ report_worst_slack -max
 report_worst_slack -min
 
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN)
 
 # Hold repair keeps no slew margin, so a hold buffer on a long net can end
 # over the limit at ss. Repair again with the margin after it.
-repair_design -slew_margin $::env(SLEW_MARGIN)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $report/route_congestion.rpt
 

@@ -77,6 +77,7 @@ export SUPPLY_PIN_LENGTH := 10
 
 export PLACE_DENSITY     := 0.62
 export PLACE_SEED        := 1
+export TIE_SEPARATION    := 0
 export PNR_THREADS       := 8
 export PNR_DONT_USE      := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*
 export SIGNAL_LAYERS     := met1-met4

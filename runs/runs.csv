@@ -23,3 +23,6 @@ lowsnr_framesync,bench,complete,,,,,,,,,lowsnr_timing.rst
 dsp_clock_entry,final,complete,,59,0.338,0.00,0.062,0,0,4186053,dsp_clock_entry.rst
 signoff_final,signoff,frozen RTL,90732,56.8,0.303,0.00,-0.161,0,14,,signoff_final.rst
 npc_padding,final,frozen RTL,,,,,,0,0,,npc_padding.rst
+ir_feed,final,frozen RTL,,,,,,,,,ir_feed.rst
+placement_review,place,frozen RTL,,57,,,,,,4024634,placement_review.rst
+tie_nets,final,frozen RTL,,59,0.657,0.00,0.084,0,,4209295,tie_nets.rst
