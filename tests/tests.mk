@@ -76,9 +76,12 @@ ci-equivalence:
 
 .PHONY: signoff
 
-# The command's whole run, then the project's own checks of what it does not measure
+# The command's whole run, then the project's own checks of what it does not measure.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: final handoff
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/heze_demod; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/heze_demod; \
 	  status=$$?; \
 	  tests/ci.sh acceptance xcheck route-check clock-check floorplan-check scan-sim equivalence || status=1; \
 	  exit $$status
