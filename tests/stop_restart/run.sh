@@ -33,8 +33,9 @@ mkdir -p "$build"
 sources=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" \
   | sed "s#rtl/#$rtl/#g")
 
+# Unoptimized C++ builds in under a minute; an optimized build takes about five
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
-  --top stop_restart_tb -Mdir "$build/obj" -o stop_restart \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --top stop_restart_tb -Mdir "$build/obj" -o stop_restart \
   -f tests/stop_restart/stop_restart.f $sources > "$build/verilator.log" 2>&1 \
   || { tail -20 "$build/verilator.log"; exit 1; }
 

@@ -175,6 +175,10 @@ module stop_restart_tb;
   // ==========================================================================
   // APB master
   // ==========================================================================
+
+  // pclk edge that completes the last access
+  real write_edge_ns = 0.0;
+
   task automatic apb_access(input logic [11:0] address, input bit write, input logic [31:0] data,
                             output logic [31:0] read_data);
     @(negedge pclk);
@@ -185,6 +189,7 @@ module stop_restart_tb;
     penable = 1'b0;
     @(negedge pclk);
     penable = 1'b1;
+    write_edge_ns = $realtime + PCLK_PERIOD_NS / 2.0;
     #(PCLK_PERIOD_NS / 4.0);
     read_data = prdata;
     if (pslverr !== 1'b0) fail($sformatf("pslverr at 0x%03h", address));
@@ -210,6 +215,7 @@ module stop_restart_tb;
   typedef struct {
     string       name;
     logic [39:0] words [$];
+    logic [39:0] cleared [$];
     bit          clear_seen;
     int          pushes;
     int          pops;
@@ -231,6 +237,7 @@ module stop_restart_tb;
 
   task automatic board_write_clear(input int index);
     boards[index].lost += boards[index].words.size();
+    if (boards[index].words.size() > 0) boards[index].cleared = boards[index].words;
     boards[index].words.delete();
     boards[index].clear_seen = 1'b1;
     boards[index].clears++;
@@ -251,9 +258,16 @@ module stop_restart_tb;
         if (found < 0 && boards[index].words[k] === word) found = k;
       end
     end
+    // A word pushed before the last clear was still in flight: the side was
+    // cleared while its far side could pop
     if (found < 0) begin
-      fail($sformatf("%s: popped %010h, not the next word pushed since the last clear (%0d held)",
-                     boards[index].name, word, boards[index].words.size()));
+      string kind;
+      kind = "a stale or corrupt word";
+      foreach (boards[index].cleared[k]) begin
+        if (boards[index].cleared[k] === word) kind = "a word in flight at the clear";
+      end
+      fail($sformatf("%s: popped %010h, not the next word pushed since the last clear (%0d held, %s)",
+                     boards[index].name, word, boards[index].words.size(), kind));
       return;
     end
     boards[index].lost += found;
@@ -335,6 +349,87 @@ module stop_restart_tb;
   end
 
   // ==========================================================================
+  // Stop acknowledge timing
+  // ==========================================================================
+
+  // Earliest acknowledge in pclk cycles from the write's edge. The request pin
+  // rises one pclk cycle after that edge, the domain's stopped register on the
+  // 15th edge of its clock after the pin, and stop_ack two pclk edges later.
+  // A domain that takes a peer's acknowledge before its 9-cycle wait answers
+  // at least one pclk cycle sooner, even with every peer running.
+  function automatic int stop_ack_earliest(input int domain);
+    real period;
+    period = domain == 0 ? ADC_PERIOD_NS : domain == 1 ? DSP_PERIOD_NS : DEC_PERIOD_NS;
+    return int'($floor(14.0 * period / PCLK_PERIOD_NS)) + 3;
+  endfunction
+
+  int stop_ack_fastest [3] = '{1000, 1000, 1000};
+  int stop_ack_slowest [3] = '{0, 0, 0};
+
+  // Polled every nanosecond, so the pclk edge of the rise is known exactly.
+  // Only for a request that rises at once, with no earlier stop still seen.
+  task automatic wait_stop_timed(input int domain);
+    real written;
+    int  cycles;
+    written = write_edge_ns;
+    while (stop_ack[domain] !== 1'b1) begin
+      #(1.0);
+      if ($realtime - written > 400 * PCLK_PERIOD_NS) begin
+        fail($sformatf("stop_ack[%0d] not 1 after 400 pclk cycles", domain));
+        return;
+      end
+    end
+    cycles = int'($floor(($realtime - written + 0.5) / PCLK_PERIOD_NS));
+    if (cycles < stop_ack_fastest[domain]) stop_ack_fastest[domain] = cycles;
+    if (cycles > stop_ack_slowest[domain]) stop_ack_slowest[domain] = cycles;
+    if (cycles < stop_ack_earliest(domain)) begin
+      fail($sformatf("stop_ack[%0d] rose %0d pclk cycles after the write, before the earliest %0d", domain,
+                     cycles, stop_ack_earliest(domain)));
+    end
+  endtask
+
+  // ==========================================================================
+  // Domain reset at the pin's fall
+  // ==========================================================================
+
+  // The pin clears the reset hold directly, so the domain reset is asserted
+  // before the next edge of any clock, even for a pulse that every
+  // synchronizer misses
+  function automatic logic domain_reset_n(input int domain);
+    case (domain)
+      0:       return dut.u_adc_control.rst_n_out;
+      1:       return dut.u_dsp_control.rst_n_out;
+      default: return dut.u_dec_control.rst_n_out;
+    endcase
+  endfunction
+
+  task automatic check_reset_at_fall(input int domain);
+    #(0.01);
+    if (domain_reset_n(domain) !== 1'b0) begin
+      fail($sformatf("domain %0d reset not asserted 10 ps after its pin fell", domain));
+    end
+  endtask
+
+  always @(negedge adc_rst_n) if (seeded) check_reset_at_fall(0);
+  always @(negedge dsp_rst_n) if (seeded) check_reset_at_fall(1);
+  always @(negedge dec_rst_n) if (seeded) check_reset_at_fall(2);
+
+  task automatic pulse_pin(input int domain, input real width_ns);
+    case (domain)
+      0:       begin adc_rst_n = 1'b0; #(width_ns); adc_rst_n = 1'b1; end
+      1:       begin dsp_rst_n = 1'b0; #(width_ns); dsp_rst_n = 1'b1; end
+      default: begin dec_rst_n = 1'b0; #(width_ns); dec_rst_n = 1'b1; end
+    endcase
+  endtask
+
+  // The domain restarts on its own after a pin pulse, 16 of its cycles after
+  // the pin rises at most
+  task automatic expect_released(input int domain, input string what);
+    #(400.0);
+    if (domain_reset_n(domain) !== 1'b1) fail($sformatf("domain %0d not released 400 ns after %s", domain, what));
+  endtask
+
+  // ==========================================================================
   // Stop and restart
   // ==========================================================================
   int dsp_cycles = 0;
@@ -354,7 +449,7 @@ module stop_restart_tb;
   task automatic stop_and_restart(input int domain);
     #(random_below(40000) / 100.0);
     apb_write(REG_STOP_REQ, 32'h1 << domain);
-    wait_ack(domain, 1'b1);
+    wait_stop_timed(domain);
     if (random_below(2) == 1) begin
       source_on[domain] = 1'b0;
       #(50.0 + random_below(20000) / 100.0);
@@ -367,8 +462,78 @@ module stop_restart_tb;
   endtask
 
   // ==========================================================================
+  // Directed events
+  // ==========================================================================
+
+  // Pulses shorter than a period, which the peers' pin synchronizers often
+  // miss. The peer then freezes only on the domain's quiet, so a side cleared
+  // before quiet shows the peer a moved pointer and it pops a stale word.
+  task automatic short_pulses(input int domain, input int count);
+    for (int k = 0; k < count; k++) begin
+      #(random_below(2000) / 100.0);
+      pulse_pin(domain, 0.5 + random_below(350) / 100.0);
+      expect_released(domain, "a short pulse");
+      #(random_below(30000) / 100.0);
+    end
+  endtask
+
+  // A stop while its peers are stopped, whose stopped levels acknowledge at
+  // once, and two domains stopped while their common peer is
+  task automatic stops_with_peers_stopped();
+    apb_write(REG_STOP_REQ, 32'h5);
+    wait_stop_timed(0);
+    wait_stop_timed(2);
+    apb_write(REG_STOP_REQ, 32'h7);
+    wait_stop_timed(1);
+    apb_write(REG_STOP_REQ, 32'h0);
+    for (int domain = 0; domain < 3; domain++) wait_ack(domain, 1'b0);
+    #(400.0);
+
+    apb_write(REG_STOP_REQ, 32'h2);
+    wait_stop_timed(1);
+    apb_write(REG_STOP_REQ, 32'h7);
+    wait_stop_timed(0);
+    wait_stop_timed(2);
+    apb_write(REG_STOP_REQ, 32'h0);
+    for (int domain = 0; domain < 3; domain++) wait_ack(domain, 1'b0);
+    #(400.0);
+  endtask
+
+  // Each pin pulsed at its minimum length while the domain is stopped with
+  // its clock running, then the restart
+  task automatic resets_in_stops();
+    real period [3] = '{ADC_PERIOD_NS, DSP_PERIOD_NS, DEC_PERIOD_NS};
+    for (int domain = 0; domain < 3; domain++) begin
+      apb_write(REG_STOP_REQ, 32'h1 << domain);
+      wait_stop_timed(domain);
+      #(random_below(10000) / 100.0);
+      pulse_pin(domain, 10.0 * period[domain] + random_below(1000) / 100.0);
+      #(200.0);
+      apb_write(REG_STOP_REQ, 32'h0);
+      wait_ack(domain, 1'b0);
+      #(300.0);
+    end
+  endtask
+
+  task automatic directed_events();
+    int pushes;
+
+    // dsp first while symbols flow, so that the dec side has words to lose
+    pushes = boards[1].pushes;
+    for (int wait_us = 0; wait_us < 300 && boards[1].pushes < pushes + 200; wait_us++) #(1000.0);
+    if (boards[1].pushes < pushes + 200) fail("symbols did not flow again before the directed dsp pulse");
+    short_pulses(1, 1);
+    short_pulses(2, 6);
+    short_pulses(0, 16);
+    stops_with_peers_stopped();
+    resets_in_stops();
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
+  int random_cycles = 0;
+
   initial begin
     int unsigned seed;
     int          order [$];
@@ -412,9 +577,15 @@ module stop_restart_tb;
     order.shuffle();
     foreach (order[k]) stop_and_restart(order[k]);
     #(2000.0);
+    random_cycles = dsp_cycles;
+
+    // short pulses, stops with stopped peers and resets in a stop
+    directed_events();
+    #(2000.0);
 
     // results
-    $display("stop_restart: seed %0d, %0d dsp_clk cycles, %0d sample words", seed, dsp_cycles, sample_counter);
+    $display("stop_restart: seed %0d, %0d dsp_clk cycles (%0d for the random events), %0d sample words", seed,
+             dsp_cycles, random_cycles, sample_counter);
     foreach (boards[k]) begin
       $display("%s: %0d pushed, %0d popped, %0d lost, %0d write-side clear edges", boards[k].name, boards[k].pushes,
                boards[k].pops, boards[k].lost, boards[k].clears);
@@ -422,10 +593,13 @@ module stop_restart_tb;
     $display("releases adc %0d, dsp %0d, dec %0d", releases[0], releases[1], releases[2]);
     $display("worst accept latency after release: adc %0d, dsp %0d, dec %0d cycles", accept_worst[0],
              accept_worst[1], accept_worst[2]);
+    $display("stop acknowledge after the write: adc %0d to %0d, dsp %0d to %0d, dec %0d to %0d pclk cycles",
+             stop_ack_fastest[0], stop_ack_slowest[0], stop_ack_fastest[1], stop_ack_slowest[1],
+             stop_ack_fastest[2], stop_ack_slowest[2]);
     foreach (releases[k]) begin
       if (releases[k] < EVENTS_PER_CLOCK) fail($sformatf("domain %0d released %0d times", k, releases[k]));
     end
-    if (dsp_cycles >= CYCLE_LIMIT) fail($sformatf("%0d dsp_clk cycles, limit %0d", dsp_cycles, CYCLE_LIMIT));
+    if (random_cycles >= CYCLE_LIMIT) fail($sformatf("%0d dsp_clk cycles, limit %0d", random_cycles, CYCLE_LIMIT));
     if (sample_counter >= 65536) fail("the sample counter wrapped, so words may repeat");
     if (error_count == 0) $display("STOP_RESTART PASS");
     else $display("STOP_RESTART FAIL: %0d errors", error_count);
