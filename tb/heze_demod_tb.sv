@@ -1110,6 +1110,80 @@ module heze_demod_tb;
     drain_case(600.0);
   endtask
 
+  // Earliest stop_ack in pclk cycles from the write's edge. The request pin
+  // rises one pclk cycle after that edge, the domain's stopped register on the
+  // 15th edge of its clock after the pin, and two pclk flops follow.
+  function automatic int stop_ack_earliest(input int domain);
+    real period;
+    period = domain == 0 ? adc_period_ns : domain == 1 ? dsp_period_ns : DEC_PERIOD_NS;
+    return int'($floor(14.0 * period / PCLK_PERIOD_NS)) + 3;
+  endfunction
+
+  // stop_ack is polled every nanosecond, so the pclk edge of its rise is known
+  // exactly, and the dsp_clk edges up to it are counted. The request pin must
+  // rise at once, so the domain must have been running for 8 pclk cycles.
+  task automatic timed_stop(input logic [31:0] request, input int domain, output int cycles,
+                            output int dsp_edges);
+    real written;
+    bit  dsp_last;
+    apb_write(REG_STOP_REQ, request);
+    written   = now_ns() - 1.0;
+    dsp_edges = 0;
+    dsp_last  = dsp_clk;
+    while (stop_ack[domain] !== 1'b1) begin
+      #(1.0);
+      if (dsp_clk && !dsp_last) dsp_edges++;
+      dsp_last = dsp_clk;
+      if (now_ns() - written > 40 * STOP_ACK_LIMIT * PCLK_PERIOD_NS) begin
+        fail($sformatf("stop_ack[%0d] not 1 after %0d pclk cycles", domain, 40 * STOP_ACK_LIMIT));
+        break;
+      end
+    end
+    cycles = int'($floor((now_ns() - written + 0.5) / PCLK_PERIOD_NS));
+    if (cycles < stop_ack_earliest(domain)) begin
+      fail($sformatf("stop of domain %0d acknowledged %0d pclk cycles after the write, before the earliest %0d",
+                     domain, cycles, stop_ack_earliest(domain)));
+    end
+  endtask
+
+  // A stop whose peers acknowledge at once still takes its 9-cycle wait, and
+  // an adc stop waits for the dsp acknowledge however slow dsp_clk runs
+  task automatic test_stop_timing();
+    int  cycles;
+    int  dsp_edges;
+    real dsp_nominal_ns;
+
+    // dsp alone, then dsp while adc and dec are stopped
+    sb_event(1'b1);
+    timed_stop(32'h2, 1, cycles, dsp_edges);
+    $display("stops: dsp stop acknowledged %0d pclk cycles after the write", cycles);
+    restart_domain(1);
+    #(1000.0);
+    apb_write(REG_STOP_REQ, 32'h5);
+    wait_stop_ack(0, 1'b1, cycles);
+    wait_stop_ack(2, 1'b1, cycles);
+    timed_stop(32'h7, 1, cycles, dsp_edges);
+    $display("stops: dsp stop with adc and dec stopped acknowledged %0d pclk cycles after the write", cycles);
+    apb_write(REG_STOP_REQ, 32'h0);
+    for (int domain = 0; domain < 3; domain++) wait_stop_ack(domain, 1'b0, cycles);
+    #(1000.0);
+
+    // adc with dsp_clk at 5 MHz: dsp needs three of its edges to see quiet
+    // and answer, so the 9-cycle wait alone would acknowledge too early
+    dsp_nominal_ns = dsp_period_ns;
+    dsp_period_ns  = 200.0;
+    #(500.0);
+    timed_stop(32'h1, 0, cycles, dsp_edges);
+    $display("stops: adc stop with dsp_clk at 5 MHz acknowledged after %0d pclk cycles and %0d dsp_clk edges",
+             cycles, dsp_edges);
+    if (dsp_edges < 3) fail($sformatf("adc stop acknowledged after %0d dsp_clk edges, before dsp could answer",
+                                      dsp_edges));
+    dsp_period_ns = dsp_nominal_ns;
+    #(1000.0);
+    restart_domain(0);
+    wait_frames(2, 400.0, "frames after the timed stops");
+  endtask
+
   task automatic test_stops();
     int          cycles;
     logic [32:0] held_before_stop;
@@ -1241,6 +1315,8 @@ module heze_demod_tb;
     wait_stop_ack(2, 1'b0, cycles);
     write_case_config();
     wait_frames(2, 400.0, "frames after presetn in a dec stop");
+
+    test_stop_timing();
 
     stimulus_halt = 1'b1;
     wait (!stimulus_running);
