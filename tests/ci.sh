@@ -11,7 +11,7 @@ mkdir -p "$out"
 
 # Steps in order; each is a make target
 all_steps=(units-verilator units-fourstate acceptance acceptance-fault xcheck
-           bench flow route-check clock-check floorplan-check early scan-sim equivalence)
+           bench bench-fault flow route-check clock-check floorplan-check early scan-sim equivalence)
 steps=("$@")
 [ ${#steps[@]} -eq 0 ] && steps=("${all_steps[@]}")
 

@@ -5,7 +5,7 @@
 SIGNOFF_CONFIG := signoff/heze_demod.toml
 
 .PHONY: ci test ci-units-verilator ci-units-fourstate ci-acceptance ci-acceptance-fault \
-        ci-xcheck ci-bench ci-flow ci-route-check ci-clock-check ci-floorplan-check ci-early
+        ci-xcheck ci-bench ci-bench-fault ci-flow ci-route-check ci-clock-check ci-floorplan-check ci-early
 
 # The README's test command
 test ci:
@@ -24,9 +24,26 @@ ci-units-fourstate:
 ci-acceptance:
 	tests/stop_restart/run.sh 1 2 3
 
-# The broken FIFO clear must make the acceptance test fail
+# Every seeded fault of the FIFOs and the clock controller must make the
+# acceptance test fail
+ACCEPTANCE_FAULTS := fifo_clear ack_at_once clear_at_pin clear_at_synchronized_pin hold_without_pin
+
 ci-acceptance-fault:
-	! tests/stop_restart/run.sh --patch tests/faults/fifo_clear.patch 1
+	@mkdir -p build/ci
+	@status=0; for fault in $(ACCEPTANCE_FAULTS); do \
+	  if tests/stop_restart/run.sh --patch tests/faults/$$fault.patch 1 > build/ci/fault_$$fault.log 2>&1; \
+	  then echo "$$fault: passes, not caught"; status=1; \
+	  else echo "$$fault: caught, $$(grep -c '^ERROR' build/ci/fault_$$fault.log) errors shown"; fi; \
+	done; exit $$status
+
+# The surviving sign-off mutants must make the bench's stops run fail
+BENCH_FAULTS := mutant06_dsp_ack_wait mutant27_adc_ack_sync
+
+ci-bench-fault:
+	@status=0; for fault in $(BENCH_FAULTS); do \
+	  if tests/run_bench.sh --patch tests/faults/$$fault.patch "+test=stops +seed=1"; \
+	  then echo "$$fault: passes, not caught"; status=1; else echo "$$fault: caught"; fi; \
+	done; exit $$status
 
 ci-xcheck:
 	mkdir -p build/ci; tools/simulate.sh tests/xcheck/xcheck.f xcheck_tb 1 > build/ci/xcheck.sim.log 2>&1; \
