@@ -348,6 +348,13 @@ slowest peer's, 7.6 of D's cycles at most), so an acknowledge or a ``stopped`` l
 flight from before the request is never taken for a new one. With every clock running the
 request to ``stopped`` time is 16 of D's cycles in the tests below.
 
+``stop_ack`` of a stop requested with every clock running therefore rises no sooner than
+floor(14 D / 20 ns) + 3 pclk cycles after the edge that completes the ``STOP_REQ`` write,
+with D the own period. The request pin rises one pclk cycle after that edge, ``stopped``
+rises on D's 15th edge after the pin, and two pclk flops follow. This gives 10 cycles for adc
+and dsp and 9 for dec, and every peer's clock must give three edges (the two synchronizer
+flops and the acknowledge register) between the write and ``stop_ack``.
+
 To restart, the clock controller runs the source of D again and clears the request. The
 restart is given in the table below, with cycles counted as before from the fall of the
 request pin.
@@ -590,7 +597,7 @@ the gated clock of its side.
      - Side cleared at this edge
    * - ``u_adc_control.rst_n_out``, ``u_dsp_control.rst_n_out``, ``u_dec_control.rst_n_out``
      - gated clock
-     - Domain release on the rising edge
+     - Domain reset, low from the pin's fall at once, released on the rising edge
    * - ``u_adc_control.stopped``, ``u_dsp_control.stopped``, ``u_dec_control.stopped``
      - own clock
      - Domain stopped
@@ -635,6 +642,18 @@ listed in the table below.
      - dec stops with ``sym_ready`` low, the held word taken during or after the stop, dsp
        stops with ``sym_ready`` low, dec and dsp pin resets. No word repeated, withdrawn,
        changed or skipped without a clear, and none loaded after quiet or in reset
+   * - ``tests/stop_restart/stop_restart_tb.sv``
+     - The acceptance test at the top level: 20 stop and restart events per clock at random
+       phases, then directed events. One dsp, 6 dec and 24 adc pin pulses of 0.5 to 4 ns,
+       stops of dsp while adc and dec are stopped and of adc and dec while dsp is stopped, and
+       each pin pulsed at its minimum length in a stop. Both FIFOs against a scoreboard at
+       the probes of section 9, every stop acknowledge against its earliest pclk edge
+       (section 5.1), the domain reset 10 ps after every pin fall, and a first accept within
+       32 cycles of every release
+   * - ``tb/heze_demod_tb.sv``, run ``stops``
+     - At the ports only. Besides the stops of the bench's own description, a dsp stop alone
+       and one while adc and dec are stopped against the earliest acknowledge, and an adc stop
+       with dsp_clk slowed to 5 MHz, whose acknowledge must follow three dsp_clk edges
 
 In ``clock_control_tb`` every pushed and popped word of both FIFOs is checked against a
 scoreboard that is emptied at each clear, every release is checked for empty FIFOs and a
@@ -662,10 +681,95 @@ Each check was seen to fail on a seeded fault: a side that ignores its peer's ho
 that does not clear on ``stopped``, a gate left open in ``STOPPED``, a short stretch, an
 acknowledge that ignores ``stopped``, no clear during ``RESTART``, an unqualified
 ``sym_valid``, a link that overwrites its word, and a FIFO without freeze or with a binary
-pointer. Three faults pass every seed: trusting the acknowledge at once, clearing D's sides at
-once after a pin reset, and a reset-hold register without its pin clear. Each needs a race
-that the random phases do not reach (the last one a metastable sample), and each stays
-covered only by the derivations in sections 3.1, 5.1 and 7.
+pointer.
+
+11.1 Faults of the sequencer
+----------------------------
+
+Faults of the waits and resets of ``clock_control``, and the two mutants of the same logic
+that survived the last sign-off, are kept as patches in ``tests/faults/``. Each is
+caught by the test given in the table below, and each test passes without it. The acceptance
+test figures are for seed 1, and ``tests/ci.sh`` applies every patch in its
+``acceptance-fault`` and ``bench-fault`` steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 16 30
+
+   * - Patch
+     - Change
+     - Caught by
+     - Failure
+   * - ``ack_at_once``
+     - Every domain leaves ``QUIET`` on the first acknowledge, without the 9-cycle wait
+     - Acceptance test
+     - 69 errors, one for every stop: dec acknowledged 7 or 8 pclk cycles after the write,
+       earliest 9
+   * - ``mutant06_dsp_ack_wait``
+     - Sign-off mutant 6, the same for dsp alone (line 144 stuck at 1 in
+       ``u_dsp_control``)
+     - Bench, ``stops``
+     - dsp acknowledged after 8 pclk cycles, and after 5 with adc and dec stopped,
+       earliest 10
+   * - ``mutant27_adc_ack_sync``
+     - Sign-off mutant 27, adc takes the dsp acknowledge as always 1
+       (``u_adc_control.g_peer[0].u_ack_sync.stage1`` stuck at 1)
+     - Bench, ``stops``
+     - adc acknowledged after one dsp_clk edge with dsp_clk at 5 MHz
+   * - ``clear_at_pin``
+     - D's sides are cleared while its pin reset is asserted, from the pin's fall
+     - Acceptance test, unit test
+     - 104 errors from the first short pulse on: words in flight and stale words popped by dec
+       and dsp
+   * - ``clear_at_synchronized_pin``
+     - D's sides are cleared from the first cycle in which its synchronized pin is low
+     - Acceptance test, unit test
+     - 2 to 8 errors over seeds 1 to 8 at the short adc pulses: words in flight popped by dsp
+       after the adc side was cleared
+   * - ``hold_without_pin``
+     - The reset-hold register has no clear from the pin
+     - Acceptance test
+     - 31 errors, one for every short pulse: the domain reset not asserted 10 ps after the
+       fall
+
+Five of these patches change nothing in the data at the ports, so the tests catch them
+through timing or the probes of section 9. The reasons are given below, because they also
+bound what any port test can see.
+
+The acknowledge wait and the acknowledge itself guard against two levels that reach a peer
+through separate synchronizers in the wrong order. In zero-delay simulation that cannot
+happen. D clears its sides at least two of its edges after ``quiet`` rises, and the peer
+takes both ``quiet`` and D's pointers through two flops on its own clock, so it sees
+``quiet`` no later than the moved pointer and is frozen when the pointer arrives. A peer that
+is stopped or held at its pin is frozen already. The data therefore never depends on the
+wait or the acknowledge, and ``ack_at_once``, mutant 6 and mutant 27 show at the ports only in
+the time of ``stop_ack``. Both tests check that time against the earliest pclk edge of section
+5.1, which the design meets exactly. Trusting the acknowledge at once makes each stop 3 to 5
+of D's cycles shorter with every clock running, and 9 cycles shorter when the peers are
+stopped. Mutant 27 changes nothing while dsp_clk runs at 100 MHz, because the dsp
+acknowledge reaches adc within 5 adc cycles of ``quiet``, before the wait ends. It shows only
+when three dsp_clk periods exceed about six adc_clk periods, so the bench slows dsp_clk to
+5 MHz for one adc stop. That frequency is not a specified operating point. It stands for a
+peer whose answer is late, which the sequencer must wait for at any frequency.
+
+Clearing D's sides from the pin's fall (``clear_at_pin``) moves D's pointers one edge before
+``quiet`` rises when the pulse is too short for the peer's pin synchronizer. The peer then sees
+a moved pointer while it runs and pops stale words, which for a dsp pulse reach
+``sym_data``. Clearing from the synchronized pin (``clear_at_synchronized_pin``) moves the
+pointers at least one edge after ``quiet`` rises, so the peer is frozen before it sees them. The words
+that the peer pops between the clear and its freeze are the words in flight, which it pops in
+the design as well, and the ports see the same data. The acceptance test catches this form
+because its scoreboard allows no pop of a word written before the last clear of the write
+side, which is the rule that a side is cleared only when its far side is frozen.
+
+Without the pin's clear of the reset hold (``hold_without_pin``) the domain reset follows the
+pin at the next edge of D's clock instead of at once, because the pin clears the sequencer to
+``PIN_RESET``, which takes the hold low on that edge. Only the dsp domain reset has loads. The
+dsp units then see one more edge out of reset, which can move one more symbol into the symbol
+FIFO or take one more sample. Those words are in flight at a reset, so the link still carries
+a whole prefix of the model's stream, and no port check can tell the fault from a pin that
+fell one cycle later. The acceptance test therefore checks ``rst_n_out`` at the probe, 10 ps
+after every pin fall.
 
 12 Synthesis
 ============

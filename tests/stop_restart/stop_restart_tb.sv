@@ -524,7 +524,7 @@ module stop_restart_tb;
     if (boards[1].pushes < pushes + 200) fail("symbols did not flow again before the directed dsp pulse");
     short_pulses(1, 1);
     short_pulses(2, 6);
-    short_pulses(0, 16);
+    short_pulses(0, 24);
     stops_with_peers_stopped();
     resets_in_stops();
   endtask
