@@ -116,13 +116,14 @@ $(HANDOFF)/heze_demod.gds: $(FINAL)/heze_demod.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The model's constraints leave out the driving cells, which name the slow
-# library in both corners
-$(HANDOFF)/model.sdc: $(SDC_FUNC)
-	@mkdir -p $(@D)
-	grep -v set_driving_cell $< > $@
+# The model's constraints are the hand-off SDC without the driving cells,
+# which name the slow library in both corners. Earlier builds left a copy in
+# the hand-off folder that sources the installed helper, so it is removed.
+$(FINAL)/model.sdc: $(FINAL)/heze_demod.odb
+	grep -v set_driving_cell $(HANDOFF)/heze_demod_func.sdc > $@
+	rm -f $(HANDOFF)/model.sdc
 
-$(HANDOFF)/heze_demod_%.lib: $(FLOW_DIR)/sig/liberty $(HANDOFF)/model.sdc
+$(HANDOFF)/heze_demod_%.lib: $(FLOW_DIR)/sig/liberty $(FINAL)/model.sdc
 	MODEL_CORNER=$* MODEL_LIB=$(if $(filter ss,$*),$(SLOW_LIB),$(FAST_LIB)) \
 	    $(PNR_RUN) flow/liberty.tcl > $(LOG_DIR)/liberty_$*.log 2>&1 || (tail -20 $(LOG_DIR)/liberty_$*.log; exit 1)
 

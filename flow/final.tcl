@@ -62,11 +62,3 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report/f
 report_check_types -recovery -removal -violators > $report/final_reset.rpt
 report_clock_skew -setup > $report/final_skew.rpt
 report_clock_skew -hold >> $report/final_skew.rpt
-
-# ============================================================================
-# Constraints of both modes
-# ============================================================================
-
-write_sdc $handoff/heze_demod_func.sdc
-read_sdc -mode scan_shift $::env(SDC_SHIFT)
-write_sdc -mode scan_shift $handoff/heze_demod_scan_shift.sdc

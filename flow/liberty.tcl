@@ -10,9 +10,10 @@ read_liberty $::env(MODEL_LIB)
 read_liberty $::env(SRAM_LIB)
 read_db $::env(FLOW_DIR)/final.odb
 
-# The constraints without the driving cells, which name the slow library
+# The hand-off constraints without the driving cells, which name the slow
+# library
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_DIR)/handoff/model.sdc
+read_sdc $::env(FLOW_DIR)/final/model.sdc
 read_spef $::env(FLOW_DIR)/handoff/heze_demod_$corner.spef
 
 write_timing_model -library_name heze_demod_$corner -cell_name heze_demod \
