@@ -117,7 +117,7 @@ $(HANDOFF)/heze_demod.gds: $(FINAL)/heze_demod.gds
 	cp $< $@
 
 # The model's constraints are the hand-off SDC without the driving cells,
-# which name the slow library in both corners. Earlier builds left a copy in
+# which the model would count into every arc. Earlier builds left a copy in
 # the hand-off folder that sources the installed helper, so it is removed.
 $(FINAL)/model.sdc: $(FINAL)/heze_demod.odb
 	grep -v set_driving_cell $(HANDOFF)/heze_demod_func.sdc > $@
@@ -126,6 +126,27 @@ $(FINAL)/model.sdc: $(FINAL)/heze_demod.odb
 $(HANDOFF)/heze_demod_%.lib: $(FLOW_DIR)/sig/liberty $(FINAL)/model.sdc
 	MODEL_CORNER=$* MODEL_LIB=$(if $(filter ss,$*),$(SLOW_LIB),$(FAST_LIB)) \
 	    $(PNR_RUN) flow/liberty.tcl > $(LOG_DIR)/liberty_$*.log 2>&1 || (tail -20 $(LOG_DIR)/liberty_$*.log; exit 1)
+
+# ============================================================================
+# Hand-off read-back
+# ============================================================================
+
+# Each view is read once with the open tools, the SRAM by the kit's own
+# Liberty. Every step runs, and the target fails at the end if one found a
+# mismatch or could not run.
+READ_DIR          := $(FLOW_DIR)/handoff_read
+export READ_LIBS_ss := $(SLOW_LIB) $(SRAM_KIT_LIB)
+export READ_LIBS_ff := $(FAST_LIB) $(SRAM_KIT_LIB)
+export READ_THREADS := 4
+
+.PHONY: handoff-read handoff-read-faults
+handoff-read: handoff
+	scripts/read_handoff.sh $(HANDOFF) $(LOG_DIR)/final.log $(READ_DIR) 2>&1 | tee $(READ_DIR).log; \
+	    exit $${PIPESTATUS[0]}
+
+# Faulty copies of the views, which every step must reject
+handoff-read-faults: handoff
+	scripts/read_handoff_faults.sh $(HANDOFF) $(LOG_DIR)/final.log $(FLOW_DIR)/handoff_faults
 
 # ============================================================================
 # Checks and pictures
