@@ -22,3 +22,4 @@ lowsnr_timing,bench,complete,,,,,,,,,lowsnr_timing.rst
 lowsnr_framesync,bench,complete,,,,,,,,,lowsnr_timing.rst
 dsp_clock_entry,final,complete,,59,0.338,0.00,0.062,0,0,4186053,dsp_clock_entry.rst
 signoff_final,signoff,frozen RTL,90732,56.8,0.303,0.00,-0.161,0,14,,signoff_final.rst
+handoff_views,handoff,frozen RTL,,,0.338,0.00,0.058,,,,handoff_views.rst

@@ -1,0 +1,248 @@
+..
+   ----------------------------------------------------------------------------
+   handoff_views.rst  Hand-off views read back once
+   ----------------------------------------------------------------------------
+
+================================================
+Run handoff_views: hand-off views read back
+================================================
+
+1. Run
+======
+
+This is ``make handoff-read`` (8 threads for the flow, 4 for each timing
+session) on a clean build of the frozen RTL. The target builds the hand-off
+set and reads every view once with the open tools, each in a session of its
+own: the LEF, GDS and netlist ports with KLayout's Python module
+(``scripts/read_lef_gds.py``), each mode's SDC with the netlist, SPEF and the
+kit's Liberty in OpenSTA (``scripts/read_handoff.tcl``), and both timing
+models in OpenSTA and plain Python (``scripts/read_handoff_model.tcl`` and
+``.py``). ``scripts/read_handoff.sh`` runs the steps, and the logs stand in
+``build/flow/handoff_read/``. The figures below are those of the layout as it
+stood at this run, and the target is rerun on the final database.
+
+The target ended with exit 1 on the mismatches of sections 4 and 5. The lines
+below are its summary.
+
+.. code-block:: text
+
+   pass  hand-off SDC has no source line and no outside path
+   FAIL  GDS top cell has 1 shapes on 15/0, a layer outside the kit's metals
+   FAIL  met2: obstruction covers 396 pin shapes (26.89 um2)
+   FAIL  met3: obstruction covers 77 pin shapes (18.48 um2)
+   FAIL  met5: obstruction covers the supply pins (100% of the area obstructed)
+   read_handoff_model: 0 mismatches
+   FAIL setup +0.000 ns, hold +0.024 ns  func ss read back against the flow's final report
+   FAIL setup +0.043 ns, hold -0.004 ns  func ff read back against the flow's final report
+
+2. Constraints
+==============
+
+The functional constraints source the installed helper that picks the
+reference register of each port budget. Before this run the hand-off SDC of
+each mode was written by the layout tool right after reading the constraints
+in the final stage, and three faults came with it. Its reference registers
+were picked before extraction, when that session saw no wire. Its 250
+``set_driving_cell`` lines named the slow library, so a session that loaded
+only the fast library stopped at the first of them (``Error 115: library
+'sky130_fd_sc_hd__ss_100C_1v60' not found``). The model constraints
+(``model.sdc``) stood in the hand-off folder with their ``source`` line.
+
+The export step now reads both modes' constraints in OpenROAD on the
+extracted SPEF of both corners and writes them with ``write_sdc``, so each
+budget keeps the register nearest the mean arrival at both corners and the
+file holds only plain commands. The timing models read the functional SDC
+without its driving cells from ``build/flow/final/model.sdc``, still one
+corner a session. The check below found nothing in either SDC.
+
+.. code-block:: text
+
+   $ grep -n 'source\|/opt/\|/work/\|/var/\|/home/\|/root/\|/tmp/' \
+         build/flow/handoff/heze_demod_func.sdc build/flow/handoff/heze_demod_scan_shift.sdc
+   $ echo $?
+   1
+
+The following table gives the reference registers of the port budgets.
+
+========  ===================================================  ===================================================
+Clock     Picked before extraction (previous SDC)              Picked on both corners' SPEF (hand-off SDC)
+========  ===================================================  ===================================================
+adc_clk   ``u_sample_fifo.storage[0][11]``                     ``u_sample_fifo.storage[4][2]``
+dec_clk   ``u_bbf_passthrough.south_stage[0]``                 ``u_decoder_link.sym_data[15]``
+pclk      ``u_apb_regs.cfg_eq_cma_len[6]``                     ``u_apb_regs.prdata[17]``
+========  ===================================================  ===================================================
+
+3. Ports and layers
+===================
+
+The LEF, the netlist and the GDS agree on every port. The LEF has 473 signal
+pins and the supply pins VDD and VSS, the netlist 473 port bits in 10 buses
+and 18 single ports, with the same names, directions and bus widths. Each
+signal pin is one rectangle on the outline, and each lies under a GDS label of
+the same name on the same layer, with its pin shape (datatype 16) equal to the
+LEF rectangle. The outlines agree at 3219.54 x 2278.72 um. The sides follow
+the die plan of the specification, as the table below shows.
+
+=====  ======  ====  ==================================================================
+Side   Layer   Pins  Ports
+=====  ======  ====  ==================================================================
+West   met3      41  ``adc_clk``, ``adc_data[39:0]``
+East   met3      36  ``dec_clk``, ``sym_data[31:0]``, ``sym_first``, ``sym_valid``,
+                     ``sym_ready``
+South  met2     136  ``bbf_in[135:0]``
+North  met2     260  ``bbf_out[135:0]``, APB, ``pclk``, ``dsp_clk``, the four resets,
+                     ``stop_ack[2:0]``, ``test_mode``, ``scan_en``, ``scan_in[15:0]``,
+                     ``scan_out[15:0]``
+=====  ======  ====  ==================================================================
+
+VDD and VSS have 120 rectangles each, all on met5, and their union equals the
+GDS's met5 pin shapes (412,101 um2 each way, no difference).
+
+4. Obstructions and layers
+==========================
+
+The following table gives the LEF's obstructions over the block's area.
+
+======  ==========  =================  ===============================
+Layer   Obstructed  Open, not a pin    Obstruction over pins
+======  ==========  =================  ===============================
+li1     100%        0                  none
+met1    100%        0                  none
+met2    100%        0                  396 signal pins, 26.89 um2
+met3    100%        0                  77 signal pins, 18.48 um2
+met4    100%        0                  none
+met5    100%        0                  VDD and VSS, 412,101 um2
+======  ==========  =================  ===============================
+
+met1 to met4 are obstructed over the whole area, but the pins are not cut out
+of it, and met5 is obstructed as well, over the supply straps. The cause is
+``write_abstract_lef -bloat_occupied_layers`` in the final stage, which writes
+one rectangle of the outline on every layer that holds a shape, met5 among
+them. A router that honours an obstruction over a pin of the same layer can
+reach neither the edge pins nor the straps, and the chip's grid cannot run
+met5 over the block. The abstract needs the pins cut out on met2 and met3 and
+met5 left open apart from the straps.
+
+The GDS's top cell holds one box on layer 15/0, a layer outside the kit's
+map. It is the soft placement blockage of the bbf channel (x 2307.82 to
+2518.04 um, y 112.64 to 2180.32 um), which KLayout's DEF reader turns into a
+shape when the GDS is streamed. Turning placement blockages off in that
+reader drops it.
+
+5. Timing read back
+===================
+
+Each mode's hand-off SDC was read with the netlist, the SPEF of the corner
+and the kit's Liberty (the SRAM by its own typical view) in a fresh OpenSTA
+session for each corner. Every net with a load was annotated. The 986 drivers
+without parasitics drive nothing: unused adder outputs, the SRAMs' second read
+port and unused tie and antenna cell outputs. The following table gives the
+worst slacks in ns against the final stage's report.
+
+==========  ======  ==============  ==============  ==============  ==============
+Mode        Corner  Setup, read     Setup, final    Hold, read      Hold, final
+==========  ======  ==============  ==============  ==============  ==============
+func        ss      +0.338          +0.338          +0.367          +0.343
+func        ff      +3.094          +3.051          +0.058          +0.062
+scan_shift  ss      +1.772          not reported    +0.622          not reported
+scan_shift  ff      +3.705          not reported    +0.141          not reported
+==========  ======  ==============  ==============  ==============  ==============
+
+Setup at ss agrees to the ps. Hold at ss reads 24 ps better, on the bbf_in
+paths into ``u_bbf_passthrough.south_stage``, and hold at ff 4 ps worse on the
+same paths. Both come from the dec_clk reference register. The one picked on
+the extracted parasitics (``u_decoder_link.sym_data[15]``) is clocked 24 ps
+later at ss (1.951 against 1.927 ns, early) and 4 ps earlier at ff than the
+one picked before extraction. The previous SDC, written again from the same
+database and read the same way, gave +0.338 and +0.343 ns at ss,
+exactly the final report.
+
+Setup at ff reads 43 ps better. Its worst path is ``penable`` to ``pslverr``
+through the APB logic. The final stage times both corners in one session with
+the driving cells bound to the slow library, so at ff that input was driven by
+the slow ``buf_4``. The previous SDC without the library name gave +3.094 ns
+at ff, as the hand-off SDC does. The final report's ff figures of input paths
+are therefore pessimistic, and its port-path figures at both corners rest on
+reference registers picked without wires.
+
+The flow reports no scan_shift figure, so those rows have nothing to compare.
+
+6. Timing models
+================
+
+Both models were read back by OpenSTA and by a plain Liberty reader. Each has
+483 pins (473 bits and 10 buses) and the arcs of the following table, the
+same at both corners.
+
+==========================  =====  ================================================
+Arc                         Count  Ports
+==========================  =====  ================================================
+Setup, rising clock           256  every input but the clocks, 224 data bits and
+                                   32 groups at the resets, ``test_mode``,
+                                   ``scan_en`` and ``scan_in``
+Hold, rising clock            224  the 224 data input bits
+Clock to output               444  222 outputs, an early and a late group each
+Combinational                   6  ``psel`` and ``penable`` to ``pslverr``,
+                                   ``test_mode`` to ``sym_valid``
+Clock period, pulse width       8  the four clocks
+Clock tree path                 8  the four clocks, early and late
+==========================  =====  ================================================
+
+Every data port has its arcs against the clock of its port delay in the
+hand-off SDC: setup and hold at the 224 input bits, clock-to-output at the
+222 output bits. ``pready`` is tied to 1 (``same_signal : "1"``) and has no
+arc, as expected. Each output's fast clock-to-output is below its slow one, so
+the models were not mixed between corners. The following table gives the
+ranges over each group's tables in ns.
+
+==========  ==================  ==================  ===================  ===================
+Ports       Setup ss            Hold ss             Clock to output ss   Clock to output ff
+==========  ==================  ==================  ===================  ===================
+adc_data    -1.008 to -0.203    0.655 to 1.316      -                    -
+bbf_in      -1.432 to -0.417    0.912 to 1.760      -                    -
+sym_ready   0.932 to 1.512      0.968 to 1.492      -                    -
+APB inputs  -0.363 to 6.139     -1.693 to 0.642     -                    -
+bbf_out     -                   -                   2.787 to 6.751       1.004 to 2.173
+sym_data    -                   -                   2.857 to 6.997       1.024 to 2.231
+prdata      -                   -                   1.800 to 5.926       0.630 to 1.848
+stop_ack    -                   -                   1.946 to 5.859       0.670 to 1.810
+==========  ==================  ==================  ===================  ===================
+
+7. Check of the read-back
+=========================
+
+``make handoff-read-faults`` copies the views with six planted faults and runs
+the same read-back on them. It failed each as the table below shows.
+
+======================================================  =====================================================================
+Fault                                                   Message
+======================================================  =====================================================================
+``sym_valid`` dropped from the LEF                      ``port sym_valid of the netlist has no LEF pin``
+``adc_clk`` pin moved from met3 to met4 in the LEF      ``adc_clk: LEF met4 (0,1433630;800,1433930) not under its GDS label``
+The helper sourced in the functional SDC                ``hand-off SDC sources a file or names a path``
+Every clock 0.1 ns faster                               ``FAIL setup -0.100 ns ... func ss``
+Setup arc of ``adc_data[0]`` dropped from the ss model  ``ss: adc_data[0] lacks setup_rising against adc_clk``
+ff model replaced by the ss one                         ``222 outputs have an ff clock-to-output up to the ss one``
+======================================================  =====================================================================
+
+8. Open items
+=============
+
+The following mismatches are open. The layout and its writers were left as
+they are.
+
+* The LEF obstructions cover the signal pins on met2 and met3 and all of met5
+  with the supply pins (section 4).
+* The GDS carries the bbf channel's placement blockage on layer 15/0
+  (section 4).
+* The final stage's figures differ from the hand-off views by up to 24 ps in
+  hold and 43 ps in setup (section 5).
+* The LEF names the supplies VDD and VSS, while the integration notes give
+  ``vccd1`` and ``vssd1``.
+* ``make final`` rewrites the LEF, netlist, SPEF and SDC in the hand-off folder
+  but not the GDS or the models, which only ``make handoff`` renews. A
+  hand-off folder left that way failed the LEF against GDS check on 452 of
+  473 pins.
+
+The models cover the functional mode only, and every slow-corner figure
+through the SRAMs rests on their typical view. The read-back is not run in CI.
