@@ -28,7 +28,7 @@ write_db $::env(FLOW_DIR)/final/heze_demod.odb
 # The port budgets source an installed helper that picks each budget's
 # reference register from the clock arrivals. They are read here on the
 # extracted parasitics of both corners, and write_sdc keeps only the plain
-# commands that result, so the hand-off SDC reads no file of its own.
+# commands that result, so the hand-off SDC sources nothing.
 set handoff $::env(FLOW_DIR)/handoff
 foreach corner {ss ff} {
     read_spef -corner $corner $handoff/heze_demod_$corner.spef
