@@ -118,7 +118,7 @@ $(HANDOFF)/heze_demod.gds: $(FINAL)/heze_demod.gds
 
 # The model's constraints are the hand-off SDC without the driving cells,
 # which the model would count into every arc. Earlier builds left a copy in
-# the hand-off folder that sources the installed helper, so it is removed.
+# the hand-off folder that sources the installed budget procedures, so it is removed.
 $(FINAL)/model.sdc: $(FINAL)/heze_demod.odb
 	grep -v set_driving_cell $(HANDOFF)/heze_demod_func.sdc > $@
 	rm -f $(HANDOFF)/model.sdc

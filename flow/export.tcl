@@ -25,7 +25,7 @@ write_db $::env(FLOW_DIR)/final/heze_demod.odb
 # Constraints of both modes
 # ============================================================================
 
-# The port budgets source an installed helper that picks each budget's
+# The port budgets source installed procedures that pick each budget's
 # reference register from the clock arrivals. They are read here on the
 # extracted parasitics of both corners, and write_sdc keeps only the plain
 # commands that result, so the hand-off SDC sources nothing.

@@ -38,7 +38,7 @@ below are its summary.
 2. Constraints
 ==============
 
-The functional constraints source the installed helper that picks the
+The functional constraints source the installed procedures that pick the
 reference register of each port budget. Before this run the hand-off SDC of
 each mode was written by the layout tool right after reading the constraints
 in the final stage, and three faults came with it. Its reference registers
@@ -219,7 +219,7 @@ Fault                                                   Message
 ======================================================  =====================================================================
 ``sym_valid`` dropped from the LEF                      ``port sym_valid of the netlist has no LEF pin``
 ``adc_clk`` pin moved from met3 to met4 in the LEF      ``adc_clk: LEF met4 (0,1433630;800,1433930) not under its GDS label``
-The helper sourced in the functional SDC                ``hand-off SDC sources a file or names a path``
+The procedures sourced in the functional SDC             ``hand-off SDC sources a file or names a path``
 Every clock 0.1 ns faster                               ``FAIL setup -0.100 ns ... func ss``
 Setup arc of ``adc_data[0]`` dropped from the ss model  ``ss: adc_data[0] lacks setup_rising against adc_clk``
 ff model replaced by the ss one                         ``222 outputs have an ff clock-to-output up to the ss one``

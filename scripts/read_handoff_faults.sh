@@ -30,7 +30,7 @@ text = text.replace(pin.group(0), pin.group(0).replace("LAYER met3 ;\n        RE
 open(sys.argv[2], "w").write(text)
 EOF
 
-# SDC: the helper sourced again, every clock 0.1 ns faster
+# SDC: the budget procedures sourced again, every clock 0.1 ns faster
 {
     echo "source /opt/signoff/sdc.tcl"
     awk '/^create_clock/ { for (i = 1; i < NF; i++) if ($i == "-period") $(i + 1) = sprintf("%.4f", $(i + 1) - 0.1) }
@@ -75,7 +75,7 @@ while IFS='|' read -r fault pattern; do
 done <<'EOF'
 sym_valid pin dropped from the LEF|port sym_valid of the netlist has no LEF pin
 adc_clk pin moved to met4|adc_clk: LEF met4
-helper sourced in the SDC|FAIL  hand-off SDC sources a file
+budget procedures sourced in the SDC|FAIL  hand-off SDC sources a file
 clocks 0.1 ns faster|^FAIL setup
 setup arc of adc_data\[0\] dropped|ss: adc_data\[0\] lacks setup_rising
 ff model with ss clock-to-output|outputs have an ff clock-to-output
