@@ -26,3 +26,4 @@ npc_padding,final,frozen RTL,,,,,,0,0,,npc_padding.rst
 ir_feed,final,frozen RTL,,,,,,,,,ir_feed.rst
 placement_review,place,frozen RTL,,57,,,,,,4024634,placement_review.rst
 tie_nets,final,frozen RTL,,59,0.657,0.00,0.084,0,,4209295,tie_nets.rst
+handoff_views,handoff,frozen RTL,,,0.338,0.00,0.058,,,,handoff_views.rst
