@@ -17,6 +17,9 @@ options = technology.load_layout_options
 options.lefdef_config.lef_files = lef_files.split()
 options.lefdef_config.macro_resolution_mode = 1
 
+# Placement blockages guide the placer only and have no mask layer
+options.lefdef_config.produce_placement_blockages = False
+
 layout = db.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
