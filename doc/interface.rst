@@ -110,7 +110,8 @@ rising edge of their clock.
      - out
      - 32
      - pclk
-     - Read data, valid in the access phase of a read.
+     - Read data, valid in the access phase of a read and held until the next setup phase
+       (section 3).
    * - ``pready``
      - out
      - 1
@@ -120,7 +121,7 @@ rising edge of their clock.
      - out
      - 1
      - pclk
-     - Transfer refused (section 3), valid in the access phase.
+     - Transfer refused (section 3), in the access phase only.
    * - ``stop_ack``
      - out
      - 3
@@ -154,7 +155,9 @@ The slave follows APB with no wait states. ``pready`` is always 1, so every tran
 exactly a setup and an access cycle, also while any domain is stopped or held in reset. A
 write takes effect at the end of its access phase. Read data is taken from the registers in
 the setup phase and is driven from a flop in the access phase, so a read returns the state of
-the cycle before its access phase.
+the cycle before its access phase. ``prdata`` then holds the read data until the setup phase
+of the next transfer, the setup phase of a write sets it to 0, and ``presetn`` clears it.
+``pslverr`` is 0 in every cycle outside an access phase.
 
 A transfer is refused with ``pslverr`` = 1 in its access phase in the cases below. A refused
 write changes nothing, and a refused read returns 0.

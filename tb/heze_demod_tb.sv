@@ -344,6 +344,42 @@ module heze_demod_tb;
   endtask
 
   // ==========================================================================
+  // APB outputs in every pclk cycle
+  // ==========================================================================
+
+  // Outside the cycle after a setup edge, pslverr is 0 and prdata holds. The
+  // first check after presetn falls is skipped, since the reset clears prdata.
+  bit          apb_setup_edge  = 1'b0;
+  bit          apb_write_edge  = 1'b0;
+  bit          apb_reset_seen  = 1'b1;
+  logic [31:0] apb_prdata_last = '0;
+  int          apb_idle_checks = 0;
+
+  always @(negedge presetn) apb_reset_seen = 1'b1;
+
+  always @(posedge pclk) begin
+    apb_setup_edge = psel && !penable;
+    apb_write_edge = psel && !penable && pwrite;
+  end
+
+  always @(negedge pclk) begin
+    if (presetn === 1'b1 && !apb_reset_seen) begin
+      if (apb_write_edge && prdata !== 32'h0) begin
+        fail($sformatf("prdata 0x%08h after the setup edge of a write, expected 0", prdata));
+      end
+      if (!apb_setup_edge) begin
+        apb_idle_checks++;
+        if (prdata !== apb_prdata_last) begin
+          fail($sformatf("prdata changed from 0x%08h to 0x%08h outside a setup edge", apb_prdata_last, prdata));
+        end
+        if (pslverr !== 1'b0) fail($sformatf("pslverr is %b outside an access phase", pslverr));
+      end
+    end
+    apb_reset_seen  = presetn !== 1'b1;
+    apb_prdata_last = prdata;
+  end
+
+  // ==========================================================================
   // Register checks
   // ==========================================================================
 
@@ -967,15 +1003,29 @@ module heze_demod_tb;
 
   task automatic test_stalls();
     logic [31:0] data;
+    int          drops_read;
+    real         stall_start;
     sb_drops_allowed = 1'b1;
     ready_mode = READY_ALWAYS;
     begin_case("stall_32apsk", 1'b0);
     sb_cut_allowed = 1'b1;
     wait_words(300, 300.0, "words before the decoder stall");
 
-    // hold the decoder off long enough to overflow 4,096 symbols
-    ready_mode = READY_LOW;
-    #(80000.0);
+    // hold the decoder off long enough to overflow 4,096 symbols, with
+    // DROP_COUNT read every 2 us, so each drop is seen on its own
+    ready_mode  = READY_LOW;
+    drops_read  = 0;
+    stall_start = now_ns();
+    while (now_ns() - stall_start < 80000.0) begin
+      snapshot();
+      apb_read(REG_DROP_COUNT, data);
+      if (data[15:0] < drops_read || data[15:0] > drops_read + 1) begin
+        fail($sformatf("DROP_COUNT went from %0d to %0d in 2 us", drops_read, data[15:0]));
+      end
+      drops_read = data[15:0];
+      #(2000.0);
+    end
+    $display("stall: DROP_COUNT %0d at the end of the stall", drops_read);
     ready_mode = READY_RANDOM;
     ready_percent = 50;
     #(20000.0);
@@ -1340,7 +1390,7 @@ module heze_demod_tb;
       end
       "frames_apsk":   begin
         names = '{"normal_16apsk", "normal_32apsk", "short_16apsk_45", "short_16apsk_56", "short_16apsk_89",
-                  "short_32apsk_45"};
+                  "short_32apsk_45", "short_32apsk_29"};
         test_frames(names);
       end
       "fullrate":      begin names = '{"fullrate_8psk"}; test_frames(names); end
@@ -1356,6 +1406,8 @@ module heze_demod_tb;
 
     if (bbf_checks == 0) fail("bbf_out was never checked");
     $display("bbf_out checked on %0d dec_clk edges", bbf_checks);
+    if (apb_idle_checks == 0) fail("prdata and pslverr were never checked outside a transfer");
+    $display("prdata and pslverr checked in %0d pclk cycles outside a transfer", apb_idle_checks);
     finish_run();
   end
 

@@ -82,6 +82,8 @@ CASES = {
     "short_16apsk_56":    case(21, True, 2, freq_hz=330e3, code=16, cma_len=1024, seed=26),
     "short_16apsk_89":    case(22, True, 2, freq_hz=-200e3, code=17, cma_len=1024, seed=27),
     "short_32apsk_45":    case(25, True, 2, freq_hz=410e3, code=18, cma_len=1024, seed=28),
+    "short_32apsk_29":    case(29, True, 2, symbol_rate=55e6, freq_hz=-340e3, code=14, cma_len=1524, seed=35,
+                               lead=3028, esn0_db=16.05),
     "short_qpsk_clean":   case(4, True, 2, freq_hz=210e3, code=19, seed=29, esn0_db=12.0),
     "short_8psk_clean":   case(13, True, 2, freq_hz=-260e3, code=20, seed=30, esn0_db=14.0),
     "normal_qpsk":        case(11, False, 1, freq_hz=350e3, code=5, seed=31),
@@ -102,15 +104,26 @@ CASES = {
 # ----------------------------------------------------------------------------
 # Symbols
 # ----------------------------------------------------------------------------
+def build_frame(modcod, short, code, rng):
+    """A PL frame; MODCOD 29 to 31 carry the 32APSK 9/10 points of MODCOD 28
+    under their own header, as the hardware treats them."""
+    if modcod <= 28:
+        return dvbs2.build_frame(modcod, short, code, rng)
+    frame = dvbs2.build_frame(28, short, code, rng)
+    header = dvbs2.header_symbols(modcod, short)
+    return [(header[k],) + entry[1:] for k, entry in enumerate(frame[:dvbs2.HEADER_LENGTH])] \
+        + frame[dvbs2.HEADER_LENGTH:]
+
+
 def symbol_stream(spec, rng):
     """Lead-in data, whole frames, then the next header and one segment."""
     modcod = spec["modcod"]
     short = spec["short"]
-    points = dvbs2.constellation(modcod)
+    points = dvbs2.constellation(min(modcod, 28))
     symbols = [points[rng.randrange(len(points))] for _ in range(spec["lead"])]
     frames = []
     for _ in range(spec["frames"] + 1):
-        frames.append(dvbs2.build_frame(modcod, short, spec["code"], rng))
+        frames.append(build_frame(modcod, short, spec["code"], rng))
     for frame in frames[:-1]:
         symbols += [entry[0] for entry in frame]
     tail = dvbs2.HEADER_LENGTH + 16 * dvbs2.SLOT_LENGTH + dvbs2.PILOT_LENGTH + 200
@@ -227,7 +240,7 @@ def frame_mer(link, frames, spec):
             for shift in (0, 16):
                 received[-1].append(complex(signed8((word >> shift) & 0xFF),
                                             signed8((word >> (shift + 8)) & 0xFF)))
-    points = np.array(dvbs2.constellation(spec["modcod"])) * 64.0
+    points = np.array(dvbs2.constellation(min(spec["modcod"], 28))) * 64.0
     whole = [k for k, frame in enumerate(received) if len(frame) == data and k < len(frames)]
     if not whole:
         return None
