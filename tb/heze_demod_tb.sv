@@ -554,8 +554,10 @@ module heze_demod_tb;
   endtask
 
   // Random words between cases, so a word taken too early cannot pass
+  bit adc_quiet = 1'b0;
+
   always @(negedge adc_clk) begin
-    if (!stimulus_running) adc_data = {random_word(), random_word()};
+    if (!stimulus_running) adc_data = adc_quiet ? '0 : {random_word(), random_word()};
   end
 
   // ==========================================================================
@@ -1066,8 +1068,34 @@ module heze_demod_tb;
     write_case_config();
     wait_frames(2, 400.0, "frames after presetn");
 
+    // Signal lost while the first header after a dsp reset is verified: the
+    // stream turns to zeros when that frame starts at the link, a frame before
+    // the second header. Three headers are missed and the search then runs for
+    // more than 65,535 symbols, so FRAME_COUNT stays 1 and frame lock 0.
+    sb_event(1'b1);
+    pulse_reset(1, DSP_RESET_MIN);
+    wait_frames(1, 400.0, "frame start after the dsp reset before the signal loss");
+    adc_quiet     = 1'b1;
     stimulus_halt = 1'b1;
     wait (!stimulus_running);
+    #(1000000.0);
+    snapshot();
+    apb_expect(REG_FRAME_COUNT, 32'h1);
+    apb_expect(REG_STATUS, 32'h0, 32'h1);
+
+    // Random words with SYNC_THRESHOLD 0: every local power peak is a header,
+    // so frame synchronization locks and counts frames
+    sb_event(1'b1);
+    adc_quiet = 1'b0;
+    apb_write(REG_SYNC_THRESHOLD, 32'h0);
+    apb_write(REG_CFG_RELOAD, 32'h1);
+    wait_reload_done();
+    #(150000.0);
+    snapshot();
+    apb_read(REG_FRAME_COUNT, data);
+    $display("resets: FRAME_COUNT %0d on random words with SYNC_THRESHOLD 0", data[15:0]);
+    if (data[15:0] < 3) fail($sformatf("FRAME_COUNT %0d on random words with SYNC_THRESHOLD 0", data[15:0]));
+    apb_expect(REG_STATUS, 32'h1, 32'h1);
     sb_active = 1'b0;
   endtask
 
@@ -1368,7 +1396,7 @@ module heze_demod_tb;
     seeded = 1'b1;
     $display("heze_demod_tb: test %s, seed %0d", test_name, seed);
 
-    watchdog_us = 2000.0;
+    watchdog_us = test_name == "resets" ? 3000.0 : 2000.0;
     fork
       begin
         #(watchdog_us * 1000.0);
