@@ -344,6 +344,42 @@ module heze_demod_tb;
   endtask
 
   // ==========================================================================
+  // APB outputs in every pclk cycle
+  // ==========================================================================
+
+  // Outside the cycle after a setup edge, pslverr is 0 and prdata holds. The
+  // first check after presetn falls is skipped, since the reset clears prdata.
+  bit          apb_setup_edge  = 1'b0;
+  bit          apb_write_edge  = 1'b0;
+  bit          apb_reset_seen  = 1'b1;
+  logic [31:0] apb_prdata_last = '0;
+  int          apb_idle_checks = 0;
+
+  always @(negedge presetn) apb_reset_seen = 1'b1;
+
+  always @(posedge pclk) begin
+    apb_setup_edge = psel && !penable;
+    apb_write_edge = psel && !penable && pwrite;
+  end
+
+  always @(negedge pclk) begin
+    if (presetn === 1'b1 && !apb_reset_seen) begin
+      if (apb_write_edge && prdata !== 32'h0) begin
+        fail($sformatf("prdata 0x%08h after the setup edge of a write, expected 0", prdata));
+      end
+      if (!apb_setup_edge) begin
+        apb_idle_checks++;
+        if (prdata !== apb_prdata_last) begin
+          fail($sformatf("prdata changed from 0x%08h to 0x%08h outside a setup edge", apb_prdata_last, prdata));
+        end
+        if (pslverr !== 1'b0) fail($sformatf("pslverr is %b outside an access phase", pslverr));
+      end
+    end
+    apb_reset_seen  = presetn !== 1'b1;
+    apb_prdata_last = prdata;
+  end
+
+  // ==========================================================================
   // Register checks
   // ==========================================================================
 
@@ -518,8 +554,10 @@ module heze_demod_tb;
   endtask
 
   // Random words between cases, so a word taken too early cannot pass
+  bit adc_quiet = 1'b0;
+
   always @(negedge adc_clk) begin
-    if (!stimulus_running) adc_data = {random_word(), random_word()};
+    if (!stimulus_running) adc_data = adc_quiet ? '0 : {random_word(), random_word()};
   end
 
   // ==========================================================================
@@ -967,15 +1005,29 @@ module heze_demod_tb;
 
   task automatic test_stalls();
     logic [31:0] data;
+    int          drops_read;
+    real         stall_start;
     sb_drops_allowed = 1'b1;
     ready_mode = READY_ALWAYS;
     begin_case("stall_32apsk", 1'b0);
     sb_cut_allowed = 1'b1;
     wait_words(300, 300.0, "words before the decoder stall");
 
-    // hold the decoder off long enough to overflow 4,096 symbols
-    ready_mode = READY_LOW;
-    #(80000.0);
+    // hold the decoder off long enough to overflow 4,096 symbols, with
+    // DROP_COUNT read every 2 us, so each drop is seen on its own
+    ready_mode  = READY_LOW;
+    drops_read  = 0;
+    stall_start = now_ns();
+    while (now_ns() - stall_start < 80000.0) begin
+      snapshot();
+      apb_read(REG_DROP_COUNT, data);
+      if (data[15:0] < drops_read || data[15:0] > drops_read + 1) begin
+        fail($sformatf("DROP_COUNT went from %0d to %0d in 2 us", drops_read, data[15:0]));
+      end
+      drops_read = data[15:0];
+      #(2000.0);
+    end
+    $display("stall: DROP_COUNT %0d at the end of the stall", drops_read);
     ready_mode = READY_RANDOM;
     ready_percent = 50;
     #(20000.0);
@@ -1016,8 +1068,34 @@ module heze_demod_tb;
     write_case_config();
     wait_frames(2, 400.0, "frames after presetn");
 
+    // Signal lost while the first header after a dsp reset is verified: the
+    // stream turns to zeros when that frame starts at the link, a frame before
+    // the second header. Three headers are missed and the search then runs for
+    // more than 65,535 symbols, so FRAME_COUNT stays 1 and frame lock 0.
+    sb_event(1'b1);
+    pulse_reset(1, DSP_RESET_MIN);
+    wait_frames(1, 400.0, "frame start after the dsp reset before the signal loss");
+    adc_quiet     = 1'b1;
     stimulus_halt = 1'b1;
     wait (!stimulus_running);
+    #(1000000.0);
+    snapshot();
+    apb_expect(REG_FRAME_COUNT, 32'h1);
+    apb_expect(REG_STATUS, 32'h0, 32'h1);
+
+    // Random words with SYNC_THRESHOLD 0: every local power peak is a header,
+    // so frame synchronization locks and counts frames
+    sb_event(1'b1);
+    adc_quiet = 1'b0;
+    apb_write(REG_SYNC_THRESHOLD, 32'h0);
+    apb_write(REG_CFG_RELOAD, 32'h1);
+    wait_reload_done();
+    #(150000.0);
+    snapshot();
+    apb_read(REG_FRAME_COUNT, data);
+    $display("resets: FRAME_COUNT %0d on random words with SYNC_THRESHOLD 0", data[15:0]);
+    if (data[15:0] < 3) fail($sformatf("FRAME_COUNT %0d on random words with SYNC_THRESHOLD 0", data[15:0]));
+    apb_expect(REG_STATUS, 32'h1, 32'h1);
     sb_active = 1'b0;
   endtask
 
@@ -1394,7 +1472,7 @@ module heze_demod_tb;
     seeded = 1'b1;
     $display("heze_demod_tb: test %s, seed %0d", test_name, seed);
 
-    watchdog_us = 2000.0;
+    watchdog_us = test_name == "resets" ? 3000.0 : 2000.0;
     fork
       begin
         #(watchdog_us * 1000.0);
@@ -1416,7 +1494,7 @@ module heze_demod_tb;
       end
       "frames_apsk":   begin
         names = '{"normal_16apsk", "normal_32apsk", "short_16apsk_45", "short_16apsk_56", "short_16apsk_89",
-                  "short_32apsk_45"};
+                  "short_32apsk_45", "short_32apsk_29"};
         test_frames(names);
       end
       "fullrate":      begin names = '{"fullrate_8psk"}; test_frames(names); end
@@ -1432,6 +1510,8 @@ module heze_demod_tb;
 
     if (bbf_checks == 0) fail("bbf_out was never checked");
     $display("bbf_out checked on %0d dec_clk edges", bbf_checks);
+    if (apb_idle_checks == 0) fail("prdata and pslverr were never checked outside a transfer");
+    $display("prdata and pslverr checked in %0d pclk cycles outside a transfer", apb_idle_checks);
     finish_run();
   end
 
