@@ -9,68 +9,185 @@ Heze-DEMOD integration notes
 1 Hand-off views
 ================
 
-``make handoff`` builds every view of the block from a clean checkout into
-``build/flow/handoff``. The views are listed in the table below.
+``heze_demod`` is one flat hard block with four asynchronous clocks, four reset pins, one
+supply pair and 16 scan chains. ``make handoff`` builds every view of the block from a clean
+checkout into ``build/flow/handoff``. The views are listed in the table below.
 
 .. list-table::
    :header-rows: 1
+   :widths: 40 60
 
    * - File
      - Contents
    * - ``heze_demod.gds``
      - Layout, merged with the kit's cell and SRAM layouts, pins on datatypes 16 and 20
    * - ``heze_demod.lef``
-     - Abstract of the block (outline, pins, obstructions on met1 to met4)
+     - Abstract of the block (outline, pins and obstructions)
    * - ``heze_demod.v``
      - Routed netlist with scan stitched
    * - ``heze_demod_ss.lib``, ``heze_demod_ff.lib``
-     - Timing models at ss 1.60 V 100 C and ff 1.95 V -40 C, written one corner a session
+     - Timing models at ss 1.60 V 100 C and ff 1.95 V -40 C
    * - ``heze_demod_ss.spef``, ``heze_demod_ff.spef``
      - Parasitics of the routed block at max and min RC
    * - ``heze_demod_func.sdc``, ``heze_demod_scan_shift.sdc``
-     - Constraints of the two modes
+     - Constraints of the functional and scan shift modes
 
-The SRAM macros have a typical view only, so every slow-corner figure through them is an
-estimate. The chip must merge the kit's SRAM layout and hold the block's SRAMs to the same
-derate (10% on the macro arcs).
+The figures in sections 2, 3, 5 and 6 come from a build. They are written into
+``doc/generated`` by a script (section 8) and are replaced from the release run.
 
-2 Clocks
+2 Pins
+======
+
+Signal pins sit on all four edges. The table below gives each pin group by edge with its
+layer and its position along the edge, measured from the die's lower-left corner (x on the
+north and south edges, y on the east and west edges). Every pin, with its own position, is
+listed in annex A.
+
+.. include:: generated/pins.rst
+
+The APB, reset, test and scan pins share the north edge with ``bbf_out``. ``bbf_in`` enters
+on the south edge at the same x as ``bbf_out``, so the decoder's bus crosses the block in its
+channel.
+
+3 Clocks
 ========
 
 Each clock enters on its own pin, and the block's trees start at those pins. The four clocks
 are asynchronous to each other, and every crossing inside the block is bounded by
-``set_max_delay`` in both modes. The chip's clock tree sees the insertion delays measured by
-``make check_clocks`` (``scripts/check_clocks.tcl``), which are recorded in ``runs/``.
+``set_max_delay`` in both modes. The insertion delay and skew of each clock at both corners,
+as the project's clock script (``make check_clocks``) measures them on the routed block with
+extracted parasitics, are given in the table below. Insertion is the latest arrival at a
+register or SRAM clock pin, and skew is the spread of the sinks' mean arrivals.
+
+.. include:: generated/clocks.rst
 
 The port budgets count from the mean clock arrival at the block's port registers, not from
-the clock pin. The timing models include that arrival, so the chip's timing of the block's
-ports must use the models, or the SDC with the block's parasitics.
+the clock pin. The timing models include that arrival, so the chip must time the block's
+ports with the models, or with the SDC and the block's parasitics.
 
-adc_clk, dsp_clk and dec_clk may stop only through the sequence in *Heze-DEMOD clock stop and
-restart note*. pclk must run whenever a stop or restart is requested.
+adc_clk, dsp_clk and dec_clk may stop only through the sequence of *Heze-DEMOD clock stop and
+restart note*. pclk must run whenever a stop or a restart is requested.
 
-3 Resets
+4 Resets
 ========
 
-The four reset pins are asynchronous and active low. Each must be held for at least its
-minimum length, given in *Heze-DEMOD clocking, resets and clock stop*, with every clock
-running. A reset of one domain alone is allowed in traffic and loses only the words in
-flight.
+The four reset pins are asynchronous and active low. Each must stay low for at least the time
+in the table below with its clock running, also at power-on, where the pins may be released
+in any order.
 
-4 Scan
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 20 30
+
+   * - Pin
+     - Resets
+     - Minimum low time
+     - Released after the rise
+   * - ``adc_rst_n``
+     - adc_clk domain
+     - 10 adc_clk cycles, 105.3 ns
+     - 15 to 16 adc_clk cycles
+   * - ``dsp_rst_n``
+     - dsp_clk domain
+     - 10 dsp_clk cycles, 100.0 ns
+     - 15 to 16 dsp_clk cycles
+   * - ``dec_rst_n``
+     - dec_clk domain
+     - 10 dec_clk cycles, 90.9 ns
+     - 15 to 16 dec_clk cycles
+   * - ``presetn``
+     - APB registers (pclk)
+     - 2 pclk cycles, 40.0 ns
+     - 2 pclk cycles
+
+A reset of one domain alone is allowed in traffic and loses only the words in flight. The
+derivation of the lengths and the words lost are given in *Heze-DEMOD clocking, resets and
+clock stop*, sections 6 and 7.
+
+5 Scan
 ======
 
-In scan shift ``test_mode`` and ``scan_en`` are 1, every clock pin carries the same 25 MHz
-test clock, and the reset pins must be held high. The block has 16 chains, from
-``scan_in[i]`` to ``scan_out[i]``. Their lengths and the domains they serve are written by
-the flow to ``build/flow/scan_chains.txt``. ``make scan-sim`` shifts a pattern through every
-chain of the routed netlist.
+The scan shift mode is set by the pin levels in the table below.
 
-5 Power
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Pin
+     - Level in scan shift
+   * - ``test_mode``
+     - 1. Opens every stop gate, holds every domain reset off and holds the SRAM selects
+       inactive.
+   * - ``scan_en``
+     - 1. Every scan flop takes its scan input.
+   * - ``adc_clk``, ``dsp_clk``, ``dec_clk``, ``pclk``
+     - One 25 MHz test clock (40 ns) on all four
+   * - ``adc_rst_n``, ``dsp_rst_n``, ``dec_rst_n``, ``presetn``
+     - 1
+   * - Other inputs
+     - Any level
+
+Both test pins are 0 in functional mode. Every flop is on a chain except the first stage of
+each synchronizer, and no chain crosses a domain. The chains are given in the table below,
+with the clock domain and the number of flops of each.
+
+.. include:: generated/scan_chains.rst
+
+``make scan-sim`` shifts a pattern through every chain of the routed netlist.
+
+6 Power
 =======
 
-The block's supplies are ``vccd1`` and ``vssd1``. Signals use met1 to met4, and the block's
-met5 straps are its supply pins. The chip's grid must join them from above. The static drop
-inside the block is held to 3% of the supply at the workload's power with 6 mW for each SRAM.
-That is the block's own share: the chip's grid must keep the drop from its pads to the met5
-straps within what remains of the chip's budget, since the two add.
+The block has one supply pair, ``VDD`` and ``VSS``, which also feeds the SRAMs' ``vccd1``
+and ``vssd1``. Signals route on met1 to met4, and met5 carries only the block's horizontal
+supply straps (1.6 um wide at a 55.2 um pitch). The supply pins are the ends of those straps
+at the die's east and west edges, and the table below counts them by edge.
+
+.. include:: generated/supply_pins.rst
+
+The chip's grid must meet the met5 straps at their ends on both edges, because the abstract
+obstructs met5 over the die and the supplies enter nowhere else. The block's share of the
+IR budget is 3% of the 1.8 V supply on each rail, 54 mV, at the workload's power with 6 mW for
+each SRAM. The drop measured by sign-off with the supplies fed at the strap ends is given in
+the table below.
+
+.. include:: generated/ir_drop.rst
+
+The chip's grid must keep the drop from its pads to the strap ends within what remains of the
+chip's budget, since the drops of the two levels add.
+
+7 SRAM views and derate
+=======================
+
+The ten SRAMs (``sky130_sram_2kbyte_1rw1r_32x512_8``) have a typical Liberty view only, so
+every figure on a path through them at either corner, in the block's models and
+in section 3, is an estimate. The block's constraints derate the SRAM arcs by 10% (0.90 early,
+1.10 late), twice the 5% on every other cell and net. The chip must keep that derate on the
+macros when it times the block flat, and must merge the kit's SRAM layout into the GDS.
+
+8 Generated figures
+===================
+
+The tables of sections 2, 3, 5 and 6 and of annex A are written by ``scripts/doc_tables.py``
+from the hand-off LEF, the clock script's report (``build/flow/logs/check_clocks.log``), the
+scan chain list (``build/flow/scan_chains.txt``) and the report of a sign-off run that holds
+the ir check. Each table names the run and the files it was made from, with a checksum of
+each. After the release run they are written again with the command below and committed.
+
+.. code-block:: text
+
+    scripts/doc_tables.py --run signoff_release --ir-report NAME
+
+The script reads every input before it writes anything, and stops without writing on a missing
+file, an unreadable line, a pin on no edge or a clock report older than the LEF. Run on the
+truncated clock report kept in ``scripts/doc_tables_faults/truncated_clocks``, it stops with
+``unparsed line 'adc_clk  ss  730  1.917  3.500  0.073  0.'`` and exit status 1. The tables
+now in ``doc/generated`` come from a development layout, whose clock report predates its LEF
+(generated with ``--allow-stale``, which each table then states).
+
+Annex A Pin list
+================
+
+Every signal pin of the LEF is given in the table below, ordered by edge and position.
+
+.. include:: generated/pin_list.rst
