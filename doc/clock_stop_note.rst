@@ -2,108 +2,157 @@
 .. clock_stop_note.rst  Stop and restart steps for the chip clock controller
 .. ----------------------------------------------------------------------------
 
-=============================================
+======================================
 Heze-DEMOD clock stop and restart note
-=============================================
+======================================
 
 1 Design
 ========
 
 Heze-DEMOD can stop adc_clk, dsp_clk or dec_clk while the other clocks run. The chip's clock
-controller asks for a stop over APB, waits for the acknowledge, and may then stop the clock at
-its source. The block closes its own glitch-free gate first, so the domain sees no edge after
-the acknowledge. pclk must run whenever a request or an acknowledge is to change. The full
-sequence is specified in *Heze-DEMOD clocking, resets and clock stop*, section 5.
-
-The register and pins used are listed in the table below.
+controller asks for the stop of a domain D over APB and waits for D's ``stop_ack`` bit. The
+block then has closed its own glitch-free gate, so D sees no edge after the acknowledge, and
+the controller may stop D's clock at its source. pclk runs throughout. The register and pins
+that the controller uses are listed in the table below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 32 68
 
    * - Register or pin
      - Use
    * - ``STOP_REQ`` (0x030)
-     - Bits [0] adc, [1] dsp, [2] dec. 1 requests the stop, 0 the restart.
+     - Bit 0 adc, bit 1 dsp, bit 2 dec. 1 requests the stop, 0 the restart.
    * - ``STOP_STATUS`` (0x034), ``stop_ack[2:0]``
-     - The same bits: 1 while the domain is stopped, or held at its reset pin.
-   * - ``adc_rst_n``, ``dsp_rst_n``, ``dec_rst_n``
-     - Domain reset pins, active low.
+     - The same three bits, 1 while the domain is stopped or held at its reset pin
    * - ``presetn``
-     - APB and register reset, active low.
+     - APB and register reset, active low. It clears ``STOP_REQ``.
 
-2 Stop
-======
+2 Stop and restart
+==================
 
-The steps of a stop of domain D are as follows.
-
-1. Read ``STOP_REQ`` and write it back with D's bit set, so that the other bits keep their
-   values.
-2. Wait for ``stop_ack`` bit D (or ``STOP_STATUS``) to read 1. With every clock running it
-   rises within 0.4 us of the write: up to 7 pclk cycles before the request leaves the
-   register, 16 cycles of D for the sequence, and 3 pclk cycles back.
-3. D's clock source may now stop. It must stop without a runt pulse, because D's clock
-   control still runs on the ungated clock, and for dec so do the decoder link and the
-   pass-through bus.
-
-While dec is stopped at its source, ``bbf_out`` does not change, and a word offered on the
-decoder link stays offered. Stopping dec does not depend on the decoder taking it.
-
-3 Restart
-=========
-
-The steps of a restart of D are as follows.
-
-1. Run D's clock source again, with full-width pulses from the first edge.
-2. Write ``STOP_REQ`` with D's bit cleared.
-3. Wait for ``stop_ack`` bit D to read 0, within 0.4 us. D has then been held in reset for 8
-   of its cycles, its crossing FIFOs are empty, and it takes data again.
-
-A new stop of D may be written at once. The block holds it until ``stop_ack`` bit D reads 0
-and then stops D through the whole sequence. A request cleared before the acknowledge
-returns D to running and loses no data.
-
-4 Resets and presetn while stopped
-==================================
-
-The outcome of each reset that meets a stopped domain is given in the table below.
+The controller stops and restarts D with the steps in the table below. The cycle counts are
+those of the RTL with every clock at its nominal period. The last column names the tests
+that check each step: the stop and restart acceptance test, the top-level testbench runs
+(``+test=NAME``) and the unit tests under ``tests/unit``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 64
+   :widths: 6 34 34 26
+
+   * - Step
+     - Controller
+     - Block and ``stop_ack`` bit D
+     - Covered by
+   * - 1
+     - Reads ``STOP_REQ`` and writes it back with bit D set, so the other bits keep their
+       values.
+     - Bit D reads 0. The request pin to D rises within 7 pclk cycles of the write (at once
+       unless a restart of D has just ended), D freezes its FIFO sides and its peers freeze
+       theirs toward D.
+     - ``stops`` (read and write back); ``apb_regs`` unit test; acceptance test
+   * - 2
+     - Waits for bit D to read 1, keeping D's source running.
+     - Bit D rises at most 16 of D's cycles after the pin, plus 2 to 3 pclk cycles, so at
+       most 0.4 us after the write. D's sides are cleared, its gate is closed and its reset is
+       asserted.
+     - ``clock_control`` unit test (16 cycles); ``stops`` (24 pclk cycles); acceptance test
+   * - 3
+     - May stop D's source, low after a whole high phase.
+     - Bit D stays 1. For dec, a word offered on the link stays offered and ``bbf_out``
+       holds.
+     - Acceptance test and ``clock_control`` unit test (source off in half the stops);
+       ``stops``
+   * - 4
+     - Runs D's source again, with whole pulses from the first edge.
+     - Bit D stays 1. D's gate stays closed.
+     - Acceptance test; ``clock_control`` unit test
+   * - 5
+     - Reads ``STOP_REQ`` and writes it back with bit D cleared.
+     - Bit D stays 1 while D runs its restart. D's gate opens, its sides are cleared again
+       and its reset is held for 8 of its cycles with the clock running.
+     - ``clock_control`` unit test (reset over exactly 9 gated edges); acceptance test
+   * - 6
+     - Waits for bit D to read 0.
+     - Bit D falls within 0.4 us of the write. D's FIFOs are empty and D takes data within
+       32 of its cycles (at most 7 in the tests).
+     - Acceptance test (every word once and in order, first accept within 32 cycles)
+
+A stop of D may be written again at once after step 5. The block holds the request pin low
+until bit D reads 0 and the pin has been low for 6 pclk cycles, then stops D through the whole
+sequence. A request cleared before bit D rises returns D to running, with no word lost if
+the clear came before D's sides were cleared, and bit D either stays 0 or rises and falls.
+Stops of two or three domains may be requested in one write, and each domain stops and
+restarts on its own. A reload or a snapshot requested while dsp is stopped completes after
+its restart.
+
+3 Rules
+=======
+
+The controller must keep to the rules in the table below, whose breach the block cannot
+detect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 40 24
+
+   * - Never
+     - Because
+     - Covered by
+   * - Stop D's source before bit D reads 1
+     - D's sides are cleared and its gate closed only at the end of the sequence, so an
+       early stop leaves words in flight that can be read twice.
+     - Not tested; every test waits for bit D
+   * - Clear ``STOP_REQ`` bit D while D's source is off
+     - The restart and its 0.4 us bound count D's own cycles, so bit D stays 1 until the
+       source runs.
+     - Not tested; the tests always restart the source first
+   * - Give D a runt pulse when stopping or starting its source
+     - D's clock control, and for dec the link register and the pass-through stages, run on
+       the ungated clock.
+     - Not testable in RTL simulation
+   * - Stop pclk while a request or a ``stop_ack`` bit is to change
+     - Every handshake passes through pclk synchronizers.
+     - Not tested
+   * - Take bit D = 1 as a granted stop while ``STOP_REQ`` bit D is 0
+     - Bit D is also 1 from 7 of D's cycles after ``adc_rst_n``, ``dsp_rst_n`` or
+       ``dec_rst_n`` falls until D's release.
+     - Not tested at ``STOP_STATUS``
+   * - Release ``presetn`` with a stopped domain's source off
+     - ``presetn`` clears ``STOP_REQ``, so the domain restarts as soon as its source runs.
+       Write ``STOP_REQ`` again for a domain that must stay stopped.
+     - ``stops`` (``presetn`` in a dec stop); ``apb_regs`` unit test
+
+``stop_ack`` reads 0 while ``presetn`` is low and for 2 pclk cycles after its synchronized
+release, whatever the domains' state.
+
+4 Resets that meet a stop
+=========================
+
+The outcome of each reset that meets a stop of D is given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
 
    * - Case
      - Outcome
-   * - D's pin pulsed with its source off
-     - Allowed. D stays stopped with its gate closed. After the source runs again D restarts
-       only when its request is cleared, through the 8-cycle reset.
+     - Covered by
+   * - D's pin pulsed while D is stopped with its source off
+     - D stays stopped with its gate closed. When its source runs again, D restarts only once
+       its request is cleared, through the 8-cycle reset.
+     - ``stops``; ``clock_control`` unit test
    * - D's pin low when its source runs again
-     - D runs its pin reset, in which the gate passes three edges with the domain reset
-       asserted so that the FIFO sides are cleared, and stays stopped until the pin is high
-       and the request is clear. It is released at most 16 of its cycles after the later of
-       the two.
+     - D runs its pin reset, in which the gate passes edges with the domain reset asserted so
+       that the FIFO sides are cleared, and stays stopped until the pin is high and the
+       request clear. It is released 15 to 16 of its cycles after the later of the two.
+     - Not tested as such; the unit test releases the pin before the source returns
    * - A peer's pin low while D stops
-     - D stops. A domain held at its pin counts as acknowledged.
-   * - ``presetn``
-     - ``STOP_REQ`` returns to 0, so every stopped domain restarts as soon as its clock runs.
-       Run the clock of every stopped domain before releasing ``presetn``, and write
-       ``STOP_REQ`` again for a domain that must stay stopped.
+     - D stops, because a peer held at its pin counts as acknowledged.
+     - ``clock_control`` unit test (peer in reset, reset while stopping); ``stops``
+   * - ``presetn`` while D is stopped
+     - ``STOP_REQ`` returns to 0 and D restarts once its clock runs (section 3).
+     - ``stops``; ``apb_regs`` unit test
 
-Each reset pin must be held low for at least the length in the table below, with the
-domain's clock running. This also holds at power-on, where the pins may then be released in
-any order.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Pin
-     - Minimum low time
-   * - ``adc_rst_n``
-     - 10 adc_clk cycles, 105.3 ns
-   * - ``dsp_rst_n``
-     - 10 dsp_clk cycles, 100.0 ns
-   * - ``dec_rst_n``
-     - 10 dec_clk cycles, 90.9 ns
-   * - ``presetn``
-     - 2 pclk cycles, 40.0 ns
+The minimum reset lengths are given in *Heze-DEMOD integration notes*, section 4, and the
+full sequence in *Heze-DEMOD clocking, resets and clock stop*, section 5.
