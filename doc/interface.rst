@@ -448,8 +448,14 @@ clock controller must therefore run the clock of every stopped domain before it 
 8 Where requests meet
 =====================
 
-The table below gives the outcome wherever two requests meet on one register, handshake or
-resource.
+The outcome wherever two requests meet on one register, handshake or resource is given in the
+tables below. Where the order is free, the outcome does not depend on it.
+
+8.1 Registers and handshakes
+----------------------------
+
+The cases of the register file, the configuration reload and the status snapshot are given
+in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -461,26 +467,73 @@ resource.
      - The register takes the value at once and reads it back. The reload in progress carries
        the copy taken at its start, so the new value reaches the dsp domain with the next
        reload. No transfer stalls.
+   * - Write to a configuration register in the pclk cycle in which a reload starts
+     - The reload carries the value from before the write. The new value reaches the dsp
+       domain with the next reload, which a configuration write does not request by itself.
    * - ``CFG_RELOAD`` written while a reload is pending
      - One more reload is queued and starts when the one in progress completes. Further
        writes before it starts are merged into it. The bit reads 1 until the last completes.
+   * - ``CFG_RELOAD`` written, or a dsp reset edge seen, in the cycle in which a queued reload
+       starts
+     - Merged into the reload that starts, which copies the registers as they are after
+       every earlier write.
    * - Reload requested while the dsp domain is stopped or in reset
      - The bit reads 1 while the domain is stopped or in reset, and the dsp copy holds the
-       reset values. The reload completes after the domain's release, with the registers as
-       they are then.
+       reset values. The reload completes after the domain's release, and the release queues
+       one more with the registers as they are then.
    * - dsp reset (pin or stop) during a reload
      - The handshake waits and completes after the release. The release queues one more
        reload.
    * - ``SNAPSHOT`` written while a capture is pending
      - One more capture is queued and taken after the one in progress, so the registers end
-       with status from after the second write.
+       with status from after the second write. A write in the cycle in which a queued
+       capture starts is merged into it.
    * - Snapshot requested while the dsp domain is stopped or in reset
      - The previous capture stays readable and ``SNAPSHOT[0]`` reads 1. The capture is taken
        after the domain's release.
+   * - dsp reset (pin or stop) during a capture
+     - A capture already taken is kept, since the captured status has no reset. Otherwise
+       the capture is taken after the release.
+   * - Read of a status register in the cycle in which a capture completes
+     - The read returns the previous capture. All status registers change on one edge, so
+       reads of several of them return one capture when ``SNAPSHOT[0]`` reads 0 before them
+       and no ``SNAPSHOT`` write comes between them.
+   * - Read of ``CFG_RELOAD``, ``SNAPSHOT`` or ``STOP_STATUS`` as the hardware changes it
+     - The read returns the value of the cycle before its access phase (section 3).
+   * - ``presetn`` during a reload
+     - The reload is abandoned. After the release a reload of the reset values starts once the
+       dsp side has dropped its acknowledge.
+   * - ``presetn`` during a snapshot
+     - The capture is abandoned and the status registers read 0.
+   * - APB transfer while a domain is stopped or in reset
+     - Served with no wait state. Configuration writes are held for the next reload, and
+       status reads return the last capture.
+   * - APB transfer while the pclk domain is in reset
+     - Refused with ``pslverr`` and ignored (section 3).
+
+8.2 Clock stops and resets
+--------------------------
+
+The cases of the stop requests and of the resets that meet them are given in the table
+below. *Heze-DEMOD clock stop and restart note* gives the same cases in the order that the
+chip's clock controller meets them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
    * - Stop requests for two or three domains in one write
-     - Each request pin rises in the same pclk cycle and each domain follows its own sequence.
-       A peer that is stopped counts as acknowledged, so every domain stops. The order in
-       which the ``stop_ack`` bits rise is free.
+     - Each request pin rises in the same pclk cycle, unless a restart of that domain has just
+       ended (section 4.4), and each domain follows its own sequence. A peer that is stopped
+       counts as acknowledged, so every domain stops. The order in which the ``stop_ack``
+       bits rise is free.
+   * - Stop requests for two domains in writes a few cycles apart
+     - As in one write. Each domain freezes its sides toward the other, and the order in
+       which they stop is free.
+   * - ``STOP_REQ`` bit written 1 while it is already 1
+     - Nothing changes. The stop in progress continues, or the domain stays stopped.
    * - Stop request of a domain written 1 while its ``stop_ack`` is still 1
      - ``STOP_REQ`` reads 1 at once. The pin stays low until the ``stop_ack`` bit has fallen
        and the pin has been low for 6 pclk cycles, then rises (section 4.4).
@@ -488,22 +541,44 @@ resource.
      - The domain returns to running with its crossings unchanged, and ``stop_ack`` stays 0
        or falls after a restart, as *Heze-DEMOD clocking, resets and clock stop*, section
        5.2, gives.
-   * - ``presetn`` during a reload
-     - The reload is abandoned. After the release a reload of the reset values starts once the
-       dsp side has dropped its acknowledge.
-   * - ``presetn`` during a snapshot
-     - The capture is abandoned and the status registers read 0.
-   * - ``presetn`` while a domain is stopped
-     - ``STOP_REQ`` returns to 0 and the domain restarts once its clock runs (section 7).
-   * - APB transfer while a domain is stopped or in reset
-     - Served with no wait state. Configuration writes are held for the next reload, and
-       status reads return the last capture.
-   * - APB transfer while the pclk domain is in reset
-     - Refused with ``pslverr`` and ignored (section 3).
+   * - dsp stop requested while a reload or a capture is pending
+     - The stop does not wait for the handshake. The reload or capture completes after the
+       dsp restart, as for a dsp reset above.
+   * - A domain's reset pin while that domain stops or is stopped
+     - The domain stops, or stays stopped with its gate closed, and leaves only through the
+       restart with its 8-cycle reset, once its pin is high and its request is clear.
+   * - A peer's reset pin while a domain stops
+     - The peer held at its pin counts as acknowledged, so the domain stops.
+   * - ``presetn`` while a stop is in progress or a domain is stopped
+     - ``STOP_REQ`` returns to 0. A domain still in ``QUIET`` returns to running, and a
+       domain further on completes its stop and restarts once its clock runs (section 7).
+
+8.3 Memories and data path
+--------------------------
+
+The cases of the SRAMs, the crossing FIFOs and the link are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Segment ring writer and reader in one SRAM in one cycle
+     - The writer has port 0, and the reader waits that cycle. No word is lost, and nothing is
+       seen at the ports. In service the reader stays 1,000 to 1,600 words behind the writer,
+       so the two meet only after a short adc_clk stop or at a low symbol rate.
    * - A read and a write in one output-buffer macro in one cycle
      - The read goes ahead and the write waits one cycle in a two-word holding register.
        Nothing is seen at the link, and no word is lost.
+   * - Push and pop of a crossing FIFO close together
+     - The order is free. Each side sees the other's pointer through its synchronizer, so a
+       word is popped only after its push is complete.
    * - Decoder stall against a full output buffer
      - The frame being written is cut where the buffer filled and counted in
        ``DROP_COUNT``. Its leading part is sent when the decoder resumes, followed by the
        next frame that found room, whole (section 5.2).
+   * - ``sym_ready`` high while a dec stop closes the gate
+     - The link register runs on the ungated dec_clk, so the word offered is taken on the
+       first edge with ``sym_ready`` high, during the stop or after it. It is never sent
+       twice, and no new word is offered until dec runs again (section 5.3).
