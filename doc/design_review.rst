@@ -9,13 +9,16 @@ Heze-DEMOD design review
 1 Scope
 =======
 
-The plan was reviewed against the requirements before design work started, by reviewers who
-had no part in it. They worked concrete cases through the plan and reported only faults that
-they could show. A second reading of the plan and the requirements added six cases (S1 to
-S6), which were found by reading and not by running anything. Every finding that held is
-listed below with its fix and the test or run that covers it. The run names are those of the
-top-level testbench (``+test=NAME``), the unit tests under ``tests/unit`` and the stop and
-restart acceptance test.
+The plan was checked against the requirements before design work started, by working
+concrete cases through it, and only faults that a case could show were kept. A second reading
+of the plan and the requirements added six cases (S1 to S6), found by reading and not by
+running anything. Every finding that held is listed below with its fix and the test or run
+that covers it.
+
+The tests are named as follows. A top-level testbench run is given by its ``+test`` name
+(``stops``, for example), a unit test by its unit under ``tests/unit``, and the stop and
+restart acceptance test (``tests/stop_restart``) by that name. A run record is given by its
+title. Where no test covers a finding, or covers it only outside CI, the table says so.
 
 2 Findings of the first review
 ==============================
@@ -37,21 +40,24 @@ The table below gives each finding of the first review.
      - high
      - Six macros form one 3,072-word ring in stream order. The reader releases a segment
        once its trailing reference is known and stays 1,000 to 1,600 words behind the writer.
-     - ``frames_short``, ``frames_psk``, ``frames_apsk``, ``fullrate``, ``workload``; ``carrier_recovery`` unit test
+     - ``frames_short``, ``frames_psk`` (normal QPSK at 80 Msym/s), ``frames_apsk``,
+       ``fullrate``, ``workload``; ``carrier_recovery`` unit test
    * - R2
      - ``sym_first`` had no bit in the 32-bit output-buffer word, and a counter-based flag
        slips for good after one overflow.
      - medium
      - Frames start on a word. A four-entry FIFO of frame-start addresses raises ``sym_first``.
        On overflow the rest of the frame is dropped and counted.
-     - ``stall``; ``output_buffer`` unit test
+     - ``stall``; ``output_buffer`` unit test (nine short frames in a stall fill the
+       frame-start FIFO)
    * - R3
      - The header-only frequency estimate is far outside the pilot interpolation range
        (±27.1 kHz at 80 Msym/s), and pilots were never descrambled.
      - high
      - Frequency loop over header and pilot blocks, and pilots descrambled for the phase
        estimate. Interpolation is enabled only inside the unambiguous range.
-     - ``offsets``; ``carrier_recovery`` unit test and model acquisition figures
+     - ``offsets``; ``carrier_recovery`` unit test. The acquisition figures of
+       ``tests/cases/cr_acquisition.py`` are plots of the model and pass or fail nothing.
    * - R4
      - A reset pin falling at random against a peer clock clears a FIFO pointer
        asynchronously, and the peer reads a duplicated word.
@@ -65,31 +71,32 @@ The table below gives each finding of the first review.
      - high
      - Peers freeze without clearing and clear only after ``stopped``. A cleared request
        unfreezes with pointers unchanged. ``stop_ack`` is four-phase.
-     - ``stop_cancel``; ``clock_control`` unit test
+     - ``stop_cancel``; ``clock_control`` unit test (request cleared at each step)
    * - R6
      - A stop waited forever on a peer held in reset or on a stalled decoder.
      - high
      - Peers freeze instead of draining, and a stopped or reset peer counts as acknowledged.
-     - ``stops``; ``clock_control`` unit test
+     - ``stops``; ``clock_control`` unit test (peer in reset, ``sym_ready`` low)
    * - R7
      - The acceptance criteria are internal to the block, and 40 events with a full
        re-acquisition each exceed 50,000 cycles.
      - medium
      - The acceptance test is a separate RTL test with a counter on ``adc_data`` and probes
        at every FIFO push, pop and domain release.
-     - acceptance test
+     - Acceptance test, which fails on its kept fault ``tests/faults/fifo_clear.patch`` in CI
    * - R8
      - A reset pin pulsed while stopped reopened the gate and skipped the 8-cycle stretch.
      - medium
      - ``clock_control`` is reset only by its own pin, and its reset state is stopped, so
        every reset exit passes through the restart path.
-     - ``stops``; ``clock_control`` unit test
+     - ``stops``; ``clock_control`` unit test (pin pulsed with the source off)
    * - R9
      - ``presetn`` alone left the dsp domain on an old MODCOD, or reloaded defaults in
        mid-frame.
      - medium
      - Configuration reload is a request and acknowledge whose two ends clear together.
-       ``presetn`` reloads the defaults into every domain.
+       ``presetn`` reloads the defaults into the dsp domain, the only one that holds
+       configuration.
      - ``presetn``; ``apb_regs`` unit test
    * - R10
      - A dec stop or ``dec_rst_n`` cut the pass-through bus.
@@ -101,23 +108,25 @@ The table below gives each finding of the first review.
      - high
      - The flow reads a copy of the view without that limit, the SDC sets a max transition
        on those pins, and each pin is driven by a strong inverter nearby.
-     - sign-off electrical check; floorplan target script
+     - Floorplan check (``make check``, in CI); *Run sram_drivers: drivers beside the pins*
    * - R12
      - A dec_clk gate far from its entry pushed insertion past 3.5 ns.
      - high
      - Every ``clock_control`` sits at its clock's entry, and the dec tree is rooted at the
        channel's mid-height.
-     - clock tree script; sign-off clocks check
+     - *Run dsp_clock_entry: dsp_clk tree and a scan hop*; clock check (``make check_clocks``,
+       in CI), seen failing in *Run check_clocks_bad: check on bad input*
    * - R13
      - The first die gave 59.5% utilization with taps and scan, not 56%.
      - medium
      - The core is sized from the synthesized area with taps and scan counted.
-     - floorplan target script
+     - Floorplan check (``make check``, in CI); *Run place_full: complete placement*
    * - R14
      - Floorplan figures disagreed with the SRAM LEF, and a met4 macro grid would short.
      - medium
      - Coordinates come from the LEF by script, and the macro grid is met5 only.
-     - floorplan target script; router and sign-off routing checks
+     - Floorplan check, seen failing in *Run check_rotated: check on bad input*; *Run
+       pdn_macro_grid: SRAM grid*
    * - R15
      - The locked cell ceiling allows a level that no longer fits the machine.
      - medium
@@ -138,7 +147,7 @@ affected unit was written.
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - *Run sizing: EQ_TAPS from the cell count*
    * - S1
      - With an echo, descrambling ahead of the equalizer turns the echo coefficient into a
        pseudo-random rotation, so LMS cannot cancel it.
@@ -146,27 +155,32 @@ affected unit was written.
      - Samples are stored and equalized scrambled. The scrambling rotation travels as a tag,
        pilots are descrambled only for the phase estimate, and data is descrambled at the
        equalizer output.
-     - every compared run (each case carries an echo of 0.2); ``equalizer`` unit test (echo channel)
+     - Every compared run (each case carries an echo); ``equalizer`` unit test (echo of 0.3 in
+       every case)
    * - S2
      - After a cut with an odd number of lost symbols, the packer pairs an old symbol with
        the first symbol of the next frame, and every later frame is shifted.
      - medium
      - At each frame start a half-filled word is discarded and packing restarts.
-     - ``output_buffer`` unit test (odd cut); in the top-level bench only through the model
+     - ``output_buffer`` unit test (odd-length frame cut short); in the top-level bench only
+       through the model and the framing check
    * - S3
      - After a short adc_clk stop, or at a low symbol rate, the ring's reader and writer
        meet in one macro with only port 0.
      - high
      - The writer has priority on port 0 and the reader is held in any cycle in which both
        address the same macro.
-     - ``carrier_recovery`` unit test (held input, low rate)
+     - ``carrier_recovery`` unit test, but only in the hand runs with ``+rate=6 +hold_at=9000
+       +min_holds=1`` (reader held 183 cycles) and ``+rate=10``. CI runs the default case, in
+       which the reader is never held, so CI does not cover it.
    * - S4
      - CMA leaves the absolute phase free, and DD-LMS can settle one constellation point
        away.
      - high
      - Header and pilot symbols are known and used as LMS decisions, and the phase measured
        on them fixes the taps at the CMA to DD switch.
-     - ``equalizer`` unit test; model convergence figures
+     - ``equalizer`` unit test (channel phase from -2.5 to 1.75 rad). The convergence figures
+       of ``tests/cases/eq_convergence.py`` are plots of the model and pass or fail nothing.
    * - S5
      - A dec stop withdraws or repeats a word waiting on the decoder link.
      - high
@@ -180,4 +194,5 @@ affected unit was written.
      - Gate enables and the registers feeding FIFO data and enables are outside the
        asynchronous reset and stop through the synchronized pin. The gate closes only after
        the FIFO side has cleared.
-     - ``min_resets``; acceptance test; four-state reset check; ``clock_control`` unit test
+     - ``min_resets``; acceptance test; four-state reset check (``tests/xcheck``);
+       ``clock_control`` unit test
