@@ -50,28 +50,28 @@ that check each step: the stop and restart acceptance test, the top-level testbe
      - Bit D reads 0. The request pin to D rises within 7 pclk cycles of the write (at once
        unless a restart of D has just ended), D freezes its FIFO sides and its peers freeze
        theirs toward D.
-     - ``stops`` (read and write back); ``apb_regs`` unit test; acceptance test
+     - ``stops`` (read and write back), ``apb_regs`` unit test, acceptance test
    * - 2
      - Waits for bit D to read 1, keeping D's source running.
      - Bit D rises at most 16 of D's cycles after the pin, plus 2 to 3 pclk cycles, so at
        most 0.4 us after the write. D's sides are cleared, its gate is closed and its reset is
        asserted.
-     - ``clock_control`` unit test (16 cycles); ``stops`` (24 pclk cycles); acceptance test
+     - ``clock_control`` unit test (16 cycles), ``stops`` (24 pclk cycles), acceptance test
    * - 3
      - May stop D's source, low after a whole high phase.
      - Bit D stays 1. For dec, a word offered on the link stays offered and ``bbf_out``
        holds.
-     - Acceptance test and ``clock_control`` unit test (source off in half the stops);
+     - Acceptance test and ``clock_control`` unit test (source off in half the stops),
        ``stops``
    * - 4
      - Runs D's source again, with whole pulses from the first edge.
      - Bit D stays 1. D's gate stays closed.
-     - Acceptance test; ``clock_control`` unit test
+     - Acceptance test, ``clock_control`` unit test
    * - 5
      - Reads ``STOP_REQ`` and writes it back with bit D cleared.
      - Bit D stays 1 while D runs its restart. D's gate opens, its sides are cleared again
        and its reset is held for 8 of its cycles with the clock running.
-     - ``clock_control`` unit test (reset over exactly 9 gated edges); acceptance test
+     - ``clock_control`` unit test (reset over exactly 9 gated edges), acceptance test
    * - 6
      - Waits for bit D to read 0.
      - Bit D falls within 0.4 us of the write. D's FIFOs are empty and D takes data within
@@ -102,11 +102,11 @@ detect.
    * - Stop D's source before bit D reads 1
      - D's sides are cleared and its gate closed only at the end of the sequence, so an
        early stop leaves words in flight that can be read twice.
-     - Not tested; every test waits for bit D
+     - Not tested, since every test waits for bit D
    * - Clear ``STOP_REQ`` bit D while D's source is off
      - The restart and its 0.4 us bound count D's own cycles, so bit D stays 1 until the
        source runs.
-     - Not tested; the tests always restart the source first
+     - Not tested, since the tests always restart the source first
    * - Give D a runt pulse when stopping or starting its source
      - D's clock control, and for dec the link register and the pass-through stages, run on
        the ungated clock.
@@ -121,7 +121,7 @@ detect.
    * - Release ``presetn`` with a stopped domain's source off
      - ``presetn`` clears ``STOP_REQ``, so the domain restarts as soon as its source runs.
        Write ``STOP_REQ`` again for a domain that must stay stopped.
-     - ``stops`` (``presetn`` in a dec stop); ``apb_regs`` unit test
+     - ``stops`` (``presetn`` in a dec stop), ``apb_regs`` unit test
 
 ``stop_ack`` reads 0 while ``presetn`` is low and for 2 pclk cycles after its synchronized
 release, whatever the domains' state.
@@ -141,18 +141,18 @@ The outcome of each reset that meets a stop of D is given in the table below.
    * - D's pin pulsed while D is stopped with its source off
      - D stays stopped with its gate closed. When its source runs again, D restarts only once
        its request is cleared, through the 8-cycle reset.
-     - ``stops``; ``clock_control`` unit test
+     - ``stops``, ``clock_control`` unit test
    * - D's pin low when its source runs again
      - D runs its pin reset, in which the gate passes edges with the domain reset asserted so
        that the FIFO sides are cleared, and stays stopped until the pin is high and the
        request clear. It is released 15 to 16 of its cycles after the later of the two.
-     - Not tested as such; the unit test releases the pin before the source returns
+     - Not tested as such, since the unit test releases the pin before the source returns
    * - A peer's pin low while D stops
      - D stops, because a peer held at its pin counts as acknowledged.
-     - ``clock_control`` unit test (peer in reset, reset while stopping); ``stops``
+     - ``clock_control`` unit test (peer in reset, reset while stopping), ``stops``
    * - ``presetn`` while D is stopped
      - ``STOP_REQ`` returns to 0 and D restarts once its clock runs (section 3).
-     - ``stops``; ``apb_regs`` unit test
+     - ``stops``, ``apb_regs`` unit test
 
 The minimum reset lengths are given in *Heze-DEMOD integration notes*, section 4, and the
 full sequence in *Heze-DEMOD clocking, resets and clock stop*, section 5.

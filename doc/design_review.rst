@@ -35,20 +35,20 @@ The table below gives each finding of the first review.
      - Fix
      - Covered by
    * - R1
-     - QPSK normal frame at 80 Msym/s with an 8-slot last segment: no free bank in a
-       two-bank segment buffer, about 370 symbols lost a frame.
+     - QPSK normal frame at 80 Msym/s with an 8-slot last segment. A two-bank segment
+       buffer has no free bank, and about 370 symbols are lost in each frame.
      - high
      - Six macros form one 3,072-word ring in stream order. The reader releases a segment
        once its trailing reference is known and stays 1,000 to 1,600 words behind the writer.
      - ``frames_short``, ``frames_psk`` (normal QPSK at 80 Msym/s), ``frames_apsk``,
-       ``fullrate``, ``workload``; ``carrier_recovery`` unit test
+       ``fullrate``, ``workload``, ``carrier_recovery`` unit test
    * - R2
      - ``sym_first`` had no bit in the 32-bit output-buffer word, and a counter-based flag
        slips for good after one overflow.
      - medium
      - Frames start on a word. A four-entry FIFO of frame-start addresses raises ``sym_first``.
        On overflow the rest of the frame is dropped and counted.
-     - ``stall``; ``output_buffer`` unit test (nine short frames in a stall fill the
+     - ``stall``, ``output_buffer`` unit test (nine short frames in a stall fill the
        frame-start FIFO)
    * - R3
      - The header-only frequency estimate is far outside the pilot interpolation range
@@ -56,7 +56,7 @@ The table below gives each finding of the first review.
      - high
      - Frequency loop over header and pilot blocks, and pilots descrambled for the phase
        estimate. Interpolation is enabled only inside the unambiguous range.
-     - ``offsets``; ``carrier_recovery`` unit test. The acquisition figures of
+     - ``offsets``, ``carrier_recovery`` unit test. The acquisition figures of
        ``tests/cases/cr_acquisition.py`` are plots of the model and pass or fail nothing.
    * - R4
      - A reset pin falling at random against a peer clock clears a FIFO pointer
@@ -64,19 +64,19 @@ The table below gives each finding of the first review.
      - high
      - No FIFO pointer or storage write is on an asynchronous reset. Foreign pins enter
        through ``sync_2ff``, and each side freezes and clears at its own clock edge.
-     - ``resets``, ``min_resets``; acceptance test; ``cdc_fifo`` unit test
+     - ``resets``, ``min_resets``, acceptance test, ``cdc_fifo`` unit test
    * - R5
      - A stop request cleared before the gate closes left the FIFO sides mismatched and
        sent 9 duplicated words.
      - high
      - Peers freeze without clearing and clear only after ``stopped``. A cleared request
        unfreezes with pointers unchanged. ``stop_ack`` is four-phase.
-     - ``stop_cancel``; ``clock_control`` unit test (request cleared at each step)
+     - ``stop_cancel``, ``clock_control`` unit test (request cleared at each step)
    * - R6
      - A stop waited forever on a peer held in reset or on a stalled decoder.
      - high
      - Peers freeze instead of draining, and a stopped or reset peer counts as acknowledged.
-     - ``stops``; ``clock_control`` unit test (peer in reset, ``sym_ready`` low)
+     - ``stops``, ``clock_control`` unit test (peer in reset, ``sym_ready`` low)
    * - R7
      - The acceptance criteria are internal to the block, and 40 events with a full
        re-acquisition each exceed 50,000 cycles.
@@ -89,7 +89,7 @@ The table below gives each finding of the first review.
      - medium
      - ``clock_control`` is reset only by its own pin, and its reset state is stopped, so
        every reset exit passes through the restart path.
-     - ``stops``; ``clock_control`` unit test (pin pulsed with the source off)
+     - ``stops``, ``clock_control`` unit test (pin pulsed with the source off)
    * - R9
      - ``presetn`` alone left the dsp domain on an old MODCOD, or reloaded defaults in
        mid-frame.
@@ -97,7 +97,7 @@ The table below gives each finding of the first review.
      - Configuration reload is a request and acknowledge whose two ends clear together.
        ``presetn`` reloads the defaults into the dsp domain, the only one that holds
        configuration.
-     - ``presetn``; ``apb_regs`` unit test
+     - ``presetn``, ``apb_regs`` unit test
    * - R10
      - A dec stop or ``dec_rst_n`` cut the pass-through bus.
      - medium
@@ -108,24 +108,24 @@ The table below gives each finding of the first review.
      - high
      - The flow reads a copy of the view without that limit, the SDC sets a max transition
        on those pins, and each pin is driven by a strong inverter nearby.
-     - Floorplan check (``make check``, in CI); *Run sram_drivers: drivers beside the pins*
+     - Floorplan check (``make check``, in CI), *Run sram_drivers: drivers beside the pins*
    * - R12
      - A dec_clk gate far from its entry pushed insertion past 3.5 ns.
      - high
      - Every ``clock_control`` sits at its clock's entry, and the dec tree is rooted at the
        channel's mid-height.
-     - *Run dsp_clock_entry: dsp_clk tree and a scan hop*; clock check (``make check_clocks``,
+     - *Run dsp_clock_entry: dsp_clk tree and a scan hop*, clock check (``make check_clocks``,
        in CI), seen failing in *Run check_clocks_bad: check on bad input*
    * - R13
      - The first die gave 59.5% utilization with taps and scan, not 56%.
      - medium
      - The core is sized from the synthesized area with taps and scan counted.
-     - Floorplan check (``make check``, in CI); *Run place_full: complete placement*
+     - Floorplan check (``make check``, in CI), *Run place_full: complete placement*
    * - R14
      - Floorplan figures disagreed with the SRAM LEF, and a met4 macro grid would short.
      - medium
      - Coordinates come from the LEF by script, and the macro grid is met5 only.
-     - Floorplan check, seen failing in *Run check_rotated: check on bad input*; *Run
+     - Floorplan check, seen failing in *Run check_rotated: check on bad input*, *Run
        pdn_macro_grid: SRAM grid*
    * - R15
      - The locked cell ceiling allows a level that no longer fits the machine.
@@ -155,14 +155,14 @@ affected unit was written.
      - Samples are stored and equalized scrambled. The scrambling rotation travels as a tag,
        pilots are descrambled only for the phase estimate, and data is descrambled at the
        equalizer output.
-     - Every compared run (each case carries an echo); ``equalizer`` unit test (echo of 0.3 in
+     - Every compared run (each case carries an echo), ``equalizer`` unit test (echo of 0.3 in
        every case)
    * - S2
      - After a cut with an odd number of lost symbols, the packer pairs an old symbol with
        the first symbol of the next frame, and every later frame is shifted.
      - medium
      - At each frame start a half-filled word is discarded and packing restarts.
-     - ``output_buffer`` unit test (odd-length frame cut short); in the top-level bench only
+     - ``output_buffer`` unit test (odd-length frame cut short), in the top-level bench only
        through the model and the framing check
    * - S3
      - After a short adc_clk stop, or at a low symbol rate, the ring's reader and writer
@@ -186,7 +186,7 @@ affected unit was written.
      - high
      - The link's output register is on the ungated dec_clk and outside the stop reset, and
        a pending word is held until accepted.
-     - ``stops``; ``decoder_link`` unit test
+     - ``stops``, ``decoder_link`` unit test
    * - S6
      - A reset pin falling just before a push edge can corrupt a FIFO word before the peer
        freezes, and a closed gate stops the later clear.
@@ -194,5 +194,5 @@ affected unit was written.
      - Gate enables and the registers feeding FIFO data and enables are outside the
        asynchronous reset and stop through the synchronized pin. The gate closes only after
        the FIFO side has cleared.
-     - ``min_resets``; acceptance test; four-state reset check (``tests/xcheck``);
+     - ``min_resets``, acceptance test, four-state reset check (``tests/xcheck``),
        ``clock_control`` unit test

@@ -31,7 +31,7 @@ rising edge of their clock.
    :widths: 18 6 6 10 60
 
    * - Port
-     - Dir
+     - Direction
      - Width
      - Clock
      - Meaning
@@ -125,7 +125,7 @@ rising edge of their clock.
      - out
      - 3
      - pclk
-     - Domain stopped: bit 0 adc, bit 1 dsp, bit 2 dec. Equal to ``STOP_STATUS``.
+     - Stopped levels of adc (bit 0), dsp (bit 1) and dec (bit 2), equal to ``STOP_STATUS``
    * - ``adc_rst_n``, ``dsp_rst_n``, ``dec_rst_n``
      - in
      - 1 each

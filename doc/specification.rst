@@ -152,7 +152,7 @@ The table below lists the units in data-flow order, with the planned size at ``E
      - 3,500
    * - clock_control
      - own
-     - One for each stopping domain: stop gate, sequencer, reset synchronizer and stretch
+     - Stop gate, sequencer, reset synchronizer and stretch of each stopping domain
      - 600
 
 The loop latencies are upper bounds of the architecture. The timing loop, from an
@@ -384,7 +384,7 @@ checked for order and integrity, since the model cannot know where the stream wa
 
 One run of the testbench is a sustained workload that prints ``FIGURE msym_per_s``, the
 PL-symbol rate at 190 Msps input and 80 Msym/s, which must be at least 79.8. It also gives the
-activity for power. The runs and the findings that they cover are listed in ``tb/README.rst``.
+activity for power. The runs and the findings that they cover are listed in *Heze-DEMOD top-level testbench*.
 
 The stop and restart acceptance test is the project's own RTL test under
 ``tests/stop_restart``, because its criteria are internal to the block. It drives
@@ -452,7 +452,7 @@ The port budgets below count from the mean clock arrival at the port registers.
 
 The first synthesis of the complete RTL gave 90,734 cells at ``EQ_TAPS`` = 12, the count
 nearest 90,000 of any tap count (about 3,200 cells a tap), so ``EQ_TAPS`` stays at 12. The
-record is ``runs/sizing.rst``.
+record is *Run sizing: EQ_TAPS from the cell count*.
 
 The RTL is frozen at commit b0d1d4e. During closure the RTL may still change where a
 report, a review finding or a failing test calls for it, and the commit and its run record

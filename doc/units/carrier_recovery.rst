@@ -58,7 +58,7 @@ The ports are listed in the table below. All are on ``clk``.
    :widths: 26 6 10 58
 
    * - Port
-     - Dir
+     - Direction
      - Width
      - Meaning
    * - ``clk``, ``rst_n``
@@ -203,8 +203,8 @@ mode is left only by reset.
 
 The acquisition time is ``2^(cfg_kf + 1)`` pilot blocks from the first header, plus the
 65-symbol processing of the last one. For the register default ``cfg_kf = 6`` that is 128
-pilot blocks: 5.8 normal QPSK frames (2.4 ms at 80 Msym/s), 16 normal 32APSK frames or
-25.6 short QPSK frames. ``cfg_kf`` must be chosen for the lowest Es/N0 in use, because the
+pilot blocks, which is 5.8 normal QPSK frames (2.4 ms at 80 Msym/s), 16 normal 32APSK frames
+or 25.6 short QPSK frames. ``cfg_kf`` must be chosen for the lowest Es/N0 in use, because the
 coarse residual at the switch falls as the square root of the number of blocks.
 
 The model runs below start from a 500 kHz offset with Wiener phase noise of 0.002 rad per
@@ -296,8 +296,8 @@ listed in the table below.
      - Phase step per symbol, signed
 
 The slope is ``s = round(256 d / D)``, where ``d`` is the phase of ``b`` minus that of ``a``
-as a signed 16-bit value and ``D`` is the distance between the block centres: the length,
-less 27 from a header to a pilot block and plus 27 from a pilot block to a header. The
+as a signed 16-bit value and ``D`` is the distance between the block centres, which is the
+length less 27 from a header to a pilot block and plus 27 from a pilot block to a header. The
 division is a 24-step restoring divider with ``D/2`` added for rounding, and ``s``
 saturates to 18 bits.
 
@@ -453,7 +453,7 @@ under a second.
    * - ``+case=short_qpsk +gap=10 +hold_at=20000``
      - Input held 1,300 cycles inside a segment
    * - ``+case=short_8psk +rate=6 +hold_at=9000 +min_holds=1``
-     - Writer priority: the reader waits on the writer's macro (183 cycles)
+     - Writer priority, with the reader held on the writer's macro (183 cycles)
    * - ``+case=short_8psk +rate=10``
      - Low symbol rate
    * - ``+case=reacquire``

@@ -55,7 +55,7 @@ The ports are listed in the table below. All are on ``clk``.
    :widths: 22 6 8 64
 
    * - Port
-     - Dir
+     - Direction
      - Width
      - Meaning
    * - ``clk``, ``rst_n``

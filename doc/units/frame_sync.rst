@@ -49,7 +49,7 @@ The ports are listed in the table below. All are on ``clk``.
    :widths: 24 6 8 62
 
    * - Port
-     - Dir
+     - Direction
      - Width
      - Meaning
    * - ``clk``, ``rst_n``

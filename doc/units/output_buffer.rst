@@ -46,7 +46,7 @@ The ports are listed in the table below. All are on ``clk``.
    :widths: 20 6 8 66
 
    * - Port
-     - Dir
+     - Direction
      - Width
      - Meaning
    * - ``clk``, ``rst_n``

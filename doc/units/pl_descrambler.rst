@@ -26,7 +26,7 @@ The ports are listed in the table below. All are on ``clk``.
    :widths: 26 6 8 60
 
    * - Port
-     - Dir
+     - Direction
      - Width
      - Meaning
    * - ``clk``, ``rst_n``

@@ -10,8 +10,8 @@ Heze-DEMOD timing recovery (unit)
 ========
 
 ``timing_recovery`` takes complex samples from the read side of the sample FIFO, two per word
-at 190 Msps nominal, and delivers one symbol word per issued symbol: the on-time interpolant
-and the mid interpolant half a symbol before it. A numerically controlled oscillator (NCO)
+at 190 Msps nominal, and delivers one symbol word per issued symbol, holding the on-time
+interpolant and the mid interpolant half a symbol before it. A numerically controlled oscillator (NCO)
 places both interpolants, two cubic Lagrange interpolators in Farrow form compute them, a
 Gardner detector measures the timing error, and a PI loop filter corrects the NCO step. Every
 register of the symbol path and of the loop advances only when a symbol is issued, so the
@@ -47,7 +47,7 @@ The ports are listed in the table below. All are on ``clk``.
    :widths: 24 6 8 62
 
    * - Port
-     - Dir
+     - Direction
      - Width
      - Meaning
    * - ``clk``, ``rst_n``
@@ -321,7 +321,7 @@ The resulting latencies in symbols are given in the table below.
      - Symbols
    * - Issue of symbol k to its ``out_data`` (``out_valid`` one cycle after issue k+5)
      - 5
-   * - Timing loop: the step used at issue j includes the errors of symbols up to j-11
+   * - Timing loop, from the errors of symbols up to j-11 to the step used at issue j
      - 11
    * - ``status_error`` beside ``out_data`` of symbol k shows I\ :sub:`k-4`
      - 4
@@ -332,7 +332,7 @@ first error reaches the filter, so the first eleven symbols after reset use the 
 Later changes of ``cfg_step``, ``cfg_kp`` and ``cfg_ki`` take effect at the next issue.
 
 The output rate is bounded by the input, one word of two samples per cycle, so it is
-2 / (2s) symbols per cycle: 0.842 at s = 1.1875 and 1.0 at s = 1.0. At 190 Msps and 80 Msym/s
+2 / (2s) symbols per cycle, which is 0.842 at s = 1.1875 and 1.0 at s = 1.0. At 190 Msps and 80 Msym/s
 the unit pops 0.95 words and issues 0.8 symbols per cycle on average.
 
 7 Reset
