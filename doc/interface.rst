@@ -17,8 +17,7 @@ status there, and requests the clock stops of adc_clk, dsp_clk and dec_clk there
 
 The four clocks are mutually asynchronous. Every port belongs to one clock, and the reset pins
 are asynchronous. The reset and clock-stop behaviour of each domain is specified in
-*Heze-DEMOD clocking, resets and clock stop*. This document gives what is seen at the ports
-and registers, and it is written to be verified from.
+*Heze-DEMOD clocking, resets and clock stop*.
 
 2 Ports
 =======
@@ -321,8 +320,8 @@ A reload is also requested without a write in three cases:
 
 The reset value of ``CFG_RELOAD[0]`` is therefore 1, and it clears once the first reload has
 completed. A dsp reset edge reaches the pclk side through a two-flop synchronizer, so the bit
-reflects it from 3 pclk cycles after the edge. Once a reload requested after the last write to a configuration register has
-completed, the dsp copy equals the registers.
+reflects it from 3 pclk cycles after the edge. Once a reload requested after the last write to
+a configuration register has completed, the dsp copy equals the registers.
 
 4.3 Status snapshot
 -------------------
@@ -439,11 +438,11 @@ in *Heze-DEMOD clocking, resets and clock stop*, section 7.
 
 Because ``STOP_REQ`` returns to 0, every domain stopped on request restarts once its clock
 runs, and its ``stop_ack`` bit then falls. ``stop_ack`` and ``STOP_STATUS`` read 0 during
-``presetn`` and show the domains' levels again 2 pclk cycles after its synchronized release.
-A stop request pin can rise no earlier than 6 pclk cycles after that release. A domain that must stay stopped has its request
-written again after ``presetn``, and it then stops again through the full sequence. The chip's
-clock controller must therefore run the clock of every stopped domain before it releases
-``presetn``.
+``presetn`` and show the domains' levels again 2 pclk cycles after its synchronized release. A
+stop request pin can rise no earlier than 6 pclk cycles after that release. A domain that must
+stay stopped has its request written again after ``presetn``, and it then stops again through
+the full sequence. The chip's clock controller must therefore run the clock of every stopped
+domain before it releases ``presetn``.
 
 8 Where requests meet
 =====================

@@ -384,7 +384,8 @@ checked for order and integrity, since the model cannot know where the stream wa
 
 One run of the testbench is a sustained workload that prints ``FIGURE msym_per_s``, the
 PL-symbol rate at 190 Msps input and 80 Msym/s, which must be at least 79.8. It also gives the
-activity for power. The runs and the findings that they cover are listed in *Heze-DEMOD top-level testbench*.
+activity for power. The runs and the findings that they cover are listed in *Heze-DEMOD
+top-level testbench*.
 
 The stop and restart acceptance test is the project's own RTL test under
 ``tests/stop_restart``, because its criteria are internal to the block. It drives

@@ -433,7 +433,8 @@ the table below.
      - 0.3
 
 The results are given in the table below. Each case has 40 symbols of kind 3 ahead of the
-frame, and MODCODs 0 and 31 are sent as MODCOD 1 and 28. Both simulators print BENCH PASS, and each run takes under a second.
+frame, and MODCODs 0 and 31 are sent as MODCOD 1 and 28. Both simulators print BENCH PASS, and
+each run takes under a second.
 
 .. list-table::
    :header-rows: 1

@@ -303,32 +303,32 @@ The CORDIC needs 15 cycles from its start to a stable angle. A symbol takes at l
 cycle, so the angle is ready when the header end leaves the delay line, whatever the input
 cadence. ``out_valid`` follows ``in_valid`` by one cycle from the 25th accepted symbol on.
 
-Configuration is taken as a static input. A change of ``cfg_modcod`` or ``cfg_short`` reaches the
-term signs one cycle later and is fully in effect once 89 new terms have entered. A frame
+Configuration is taken as a static input. A change of ``cfg_modcod`` or ``cfg_short`` reaches
+the term signs one cycle later and is fully in effect once 89 new terms have entered. A frame
 length that shrinks below the position count makes the next symbol a predicted end.
 
 7 Reset
 =======
 
 The state, miss count, position count, frame count, start-up count, the header and frequency
-tags, ``out_valid``, ``out_freq`` and the CORDIC control are on the asynchronous ``rst_n``. The term
-line, sums, powers and delay line have no reset. Decisions start at the 101st accepted symbol,
-after the line and the sum stages hold only terms of real symbols, and ``out_valid`` starts at the
-25th, so no unwritten datapath register reaches an output or a decision.
+tags, ``out_valid``, ``out_freq`` and the CORDIC control are on the asynchronous ``rst_n``.
+The term line, sums, powers and delay line have no reset. Decisions start at the 101st
+accepted symbol, after the line and the sum stages hold only terms of real symbols, and
+``out_valid`` starts at the 25th, so no unwritten datapath register reaches an output or a
+decision.
 
 8 Verification
 ==============
 
-The reference is the class ``FrameSync`` in ``model/frame_sync.py``, which steps once per accepted
-symbol. The generator ``tests/cases/gen_unit_frame_sync.py`` builds short PL frames with
-``model/dvbs2.py``, scales them to \|s\| = 160 LSB, adds noise and a carrier offset at
-80 Msym/s, quantizes to 10 bits and places 1 to 3 idle cycles before 30% of the symbols,
-except in the apsk32 case, which runs at one symbol per clock. The frames follow 517 random
-symbols, so the search starts in data. The testbench
-``tests/unit/frame_sync_tb.sv`` compares ``out_data``, ``out_hdr_end``, ``out_freq_valid``,
-``status_lock`` and ``status_frames`` on every output symbol, and ``out_freq`` with each
-frequency. It also fails when a control output is unknown in the first cycle after reset. The
-cases are listed in the table below.
+The reference is the class ``FrameSync`` in ``model/frame_sync.py``, which steps once per
+accepted symbol. The generator ``tests/cases/gen_unit_frame_sync.py`` builds short PL frames
+with ``model/dvbs2.py``, scales them to \|s\| = 160 LSB, adds noise and a carrier offset at 80
+Msym/s, quantizes to 10 bits and places 1 to 3 idle cycles before 30% of the symbols, except
+in the apsk32 case, which runs at one symbol per clock. The frames follow 517 random symbols,
+so the search starts in data. The testbench ``tests/unit/frame_sync_tb.sv`` compares
+``out_data``, ``out_hdr_end``, ``out_freq_valid``, ``status_lock`` and ``status_frames`` on
+every output symbol, and ``out_freq`` with each frequency. It also fails when a control output
+is unknown in the first cycle after reset. The cases are listed in the table below.
 
 .. list-table::
    :header-rows: 1

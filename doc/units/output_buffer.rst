@@ -192,13 +192,14 @@ each is written before a valid flag or pointer selects it.
 10 Verification
 ===============
 
-The reference is the cycle-exact model ``OutputBuffer`` in ``model/output_buffer.py``. The drops
-depend on the cycles in which ``push_ready`` is low, so the model steps once per cycle with the
-input symbol and the ready level of that cycle. The generator
+The reference is the cycle-exact model ``OutputBuffer`` in ``model/output_buffer.py``. The
+drops depend on the cycles in which ``push_ready`` is low, so the model steps once per cycle
+with the input symbol and the ready level of that cycle. The generator
 ``tests/cases/gen_unit_output_buffer.py`` writes the stimulus and the expected ``push``,
-``push_data`` and ``status_dropped`` of every cycle, and also checks the model's words against a
-frame-by-frame reference that knows no cycles. The testbench ``tests/unit/output_buffer_tb.sv``
-compares every cycle except those with ``rst_n`` low, which it drives on the falling edge. The cases are listed in the table below.
+``push_data`` and ``status_dropped`` of every cycle, and also checks the model's words against
+a frame-by-frame reference that knows no cycles. The testbench
+``tests/unit/output_buffer_tb.sv`` compares every cycle except those with ``rst_n`` low, which
+it drives on the falling edge. The cases are listed in the table below.
 
 .. list-table::
    :header-rows: 1

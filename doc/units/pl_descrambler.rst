@@ -83,8 +83,8 @@ Every output is registered and follows its input symbol by one cycle. ``out_hdr_
 A frame of L symbols is the 90-symbol header followed by S slots of 90 data symbols, with a
 block of 36 pilots after every 16 slots when more slots follow. The count therefore runs in
 segments of 1,476 symbols after the header, of which the first 1,440 are data and the rest
-pilots. L comes from the same table as in ``frame_sync``. Each accepted symbol is tagged as given
-in the table below, in order of priority.
+pilots. L comes from the same table as in ``frame_sync``. Each accepted symbol is tagged as
+given in the table below, in order of priority.
 
 .. list-table::
    :header-rows: 1
@@ -132,12 +132,12 @@ within 40 cycles and no change detector is needed. The start state is reset to c
 5 Reset
 =======
 
-``out_valid``, ``out_hdr_end``, ``out_freq_valid``, the tags, the frame-known flag, the segment
-count, both Gold states, the start state and the pass count are on the asynchronous ``rst_n``.
-``out_data``, ``out_freq`` and the square-and-multiply registers have no reset. The first two only
-reach the outputs with ``out_valid``, and the last are loaded at the start of each pass. The
-first header end must come at least 40 cycles after reset, which ``frame_sync`` meets because
-it decides nothing before its 101st symbol.
+``out_valid``, ``out_hdr_end``, ``out_freq_valid``, the tags, the frame-known flag, the
+segment count, both Gold states, the start state and the pass count are on the asynchronous
+``rst_n``. ``out_data``, ``out_freq`` and the square-and-multiply registers have no reset. The
+first two only reach the outputs with ``out_valid``, and the last are loaded at the start of
+each pass. The first header end must come at least 40 cycles after reset, which ``frame_sync``
+meets because it decides nothing before its 101st symbol.
 
 6 Verification
 ==============
@@ -146,11 +146,11 @@ The reference is the class ``PlDescrambler`` in ``model/pl_descrambler.py``. The
 ``tests/cases/gen_unit_pl_descrambler.py`` places header ends where ``frame_sync`` would give
 them, after 300 symbols of unknown position, with random data words, random frequency words
 and 1 to 3 idle cycles before 25% of the symbols, except in the psk8_short case, which runs at
-one symbol per clock. It also checks the model's kind and rotation
-against the frame builder of ``model/dvbs2.py``, which computes the Gold sequence by the stated
-recursions, on every frame that has its header end. The testbench
-``tests/unit/pl_descrambler_tb.sv`` compares every output symbol, with the data checked against
-the testbench's own input, and fails when a tag is unknown in the first cycle after reset. The cases are listed in the table below.
+one symbol per clock. It also checks the model's kind and rotation against the frame builder
+of ``model/dvbs2.py``, which computes the Gold sequence by the stated recursions, on every
+frame that has its header end. The testbench ``tests/unit/pl_descrambler_tb.sv`` compares
+every output symbol, with the data checked against the testbench's own input, and fails when a
+tag is unknown in the first cycle after reset. The cases are listed in the table below.
 
 .. list-table::
    :header-rows: 1

@@ -11,12 +11,13 @@ Heze-DEMOD timing recovery (unit)
 
 ``timing_recovery`` takes complex samples from the read side of the sample FIFO, two per word
 at 190 Msps nominal, and delivers one symbol word per issued symbol, holding the on-time
-interpolant and the mid interpolant half a symbol before it. A numerically controlled oscillator (NCO)
-places both interpolants, two cubic Lagrange interpolators in Farrow form compute them, a
-Gardner detector measures the timing error, and a PI loop filter corrects the NCO step. Every
-register of the symbol path and of the loop advances only when a symbol is issued, so the
-output sequence is a function of the input sample sequence and the configuration alone. The
-unit stalls when it has too few samples and never holds back its input.
+interpolant and the mid interpolant half a symbol before it. A numerically controlled
+oscillator (NCO) places both interpolants, two cubic Lagrange interpolators in Farrow form
+compute them, a Gardner detector measures the timing error, and a PI loop filter corrects the
+NCO step. Every register of the symbol path and of the loop advances only when a symbol is
+issued, so the output sequence is a function of the input sample sequence and the
+configuration alone. The unit stalls when it has too few samples and never holds back its
+input.
 
 The unit contains the parts listed in the table below.
 
@@ -170,9 +171,9 @@ The error of symbol k is
 
    e\ :sub:`k` = Re{ (y\ :sub:`on`\ [k-1] - y\ :sub:`on`\ [k]) · conj(y\ :sub:`mid`\ [k]) },
 
-exact in 22 bits signed. y\ :sub:`on`\ [-1] is taken as 0 after reset. The error is negative when
-the strobes are late. At the nominal level (\|s\| = 160 LSB, RRC roll-off 0.2, 80 Msym/s) the
-mean error is K\ :sub:`d` τ with K\ :sub:`d` = -37,100 for a timing offset τ in symbols.
+exact in 22 bits signed. y\ :sub:`on`\ [-1] is taken as 0 after reset. The error is negative
+when the strobes are late. At the nominal level (\|s\| = 160 LSB, RRC roll-off 0.2, 80 Msym/s)
+the mean error is K\ :sub:`d` τ with K\ :sub:`d` = -37,100 for a timing offset τ in symbols.
 
 5.2 PI filter
 -------------
@@ -189,12 +190,12 @@ only cancel with a mean error of 2\ :sup:`ki-11`. At ``cfg_ki`` 22 that lies bey
 the detector S-curve, and the integrator runs away. The sum is formed in 34 bits, so no bit of
 the error is lost before the rounding at any shift up to 31.
 
-P and I are in units of 2\ :sup:`-24` sample per T/2 interpolant, and both are 0 after reset. A
-step change of Δs moves every later strobe by Δs / s symbols per symbol, so the loop has the
+P and I are in units of 2\ :sup:`-24` sample per T/2 interpolant, and both are 0 after reset.
+A step change of Δs moves every later strobe by Δs / s symbols per symbol, so the loop has the
 proportional gain K\ :sub:`1` = \|K\ :sub:`d`\| 2\ :sup:`10-kp` / (2\ :sup:`24` s) and the
-integral gain K\ :sub:`2` = \|K\ :sub:`d`\| 2\ :sup:`10-ki` / (2\ :sup:`24` s). The table below
-gives these figures at s = 1.1875 and the nominal level. K\ :sub:`d` scales with the square of the
-input level, and so do the gains.
+integral gain K\ :sub:`2` = \|K\ :sub:`d`\| 2\ :sup:`10-ki` / (2\ :sup:`24` s). The table
+below gives these figures at s = 1.1875 and the nominal level. K\ :sub:`d` scales with the
+square of the input level, and so do the gains.
 
 .. list-table::
    :header-rows: 1
@@ -239,8 +240,8 @@ recommended for each Es/N0 are given in section 5.4, and the slips of wider loop
 
 ``status_error`` is I\ :sub:`k` bits 19 to 4, so one LSB is 2\ :sup:`-20` sample per T/2
 interpolant. The relative rate offset between the input samples and the programmed symbol rate
-is ``status_error`` x 2\ :sup:`-20` / s, which is 0.80 ppm per LSB at s = 1.1875. A sampling clock
-fast by 300 ppm reads about +373.
+is ``status_error`` x 2\ :sup:`-20` / s, which is 0.80 ppm per LSB at s = 1.1875. A sampling
+clock fast by 300 ppm reads about +373.
 
 5.4 Recommended gains
 ---------------------
@@ -331,8 +332,8 @@ when the next five are issued. The step register follows ``cfg_step`` on every c
 first error reaches the filter, so the first eleven symbols after reset use the programmed step.
 Later changes of ``cfg_step``, ``cfg_kp`` and ``cfg_ki`` take effect at the next issue.
 
-The output rate is bounded by the input, one word of two samples per cycle, so it is
-2 / (2s) symbols per cycle, which is 0.842 at s = 1.1875 and 1.0 at s = 1.0. At 190 Msps and 80 Msym/s
+The output rate is bounded by the input, one word of two samples per cycle, so it is 2 / (2s)
+symbols per cycle, which is 0.842 at s = 1.1875 and 1.0 at s = 1.0. At 190 Msps and 80 Msym/s
 the unit pops 0.95 words and issues 0.8 symbols per cycle on average.
 
 7 Reset
@@ -453,27 +454,29 @@ T/2 output.
 
 At 10 dB the 64-symbol mean of the error still passes 0.1 T now and then after lock, so the
 settling figure of those rows reflects the jitter rather than acquisition. The same holds for
-kp 11, ki 22 at -2.35 dB, which tracks the offset to within 1 ppm without a slip. At kp 7,
-ki 14 the integrator runs away and the strobes slip throughout. The mean timing
-error stays within 0.25% of T in every row without slips. Without noise (60 dB) the MER is bounded by the
+kp 11, ki 22 at -2.35 dB, which tracks the offset to within 1 ppm without a slip. At kp 7, ki
+14 the integrator runs away and the strobes slip throughout. The mean timing error stays
+within 0.25% of T in every row without slips. Without noise (60 dB) the MER is bounded by the
 self-noise of the detector at the reset gains and by cubic interpolation at 2.375 samples per
 symbol.
 
 9 Verification
 ==============
 
-The reference is the class ``TimingRecovery`` in ``model/timing_recovery.py``, which steps once
-per issued symbol. Its ``run`` method returns every issued symbol, and the RTL has emitted all
-but the last ``OUTPUT_LATENCY`` (five) of them when its input ends. The generator ``tests/cases/gen_unit_timing_recovery.py`` writes each case
-under ``tests/cases/unit/timing_recovery/``. The testbench ``tests/unit/timing_recovery_tb.sv``
-runs the cases in turn with a reset between them, offers each input word after the recorded
-gap, and compares ``out_data`` and ``status_error`` on every ``out_valid`` with the model. It
-also fails on a wrong symbol count and on an unknown ``in_ready``, ``out_valid`` or
+The reference is the class ``TimingRecovery`` in ``model/timing_recovery.py``, which steps
+once per issued symbol. Its ``run`` method returns every issued symbol, and the RTL has
+emitted all but the last ``OUTPUT_LATENCY`` (five) of them when its input ends. The generator
+``tests/cases/gen_unit_timing_recovery.py`` writes each case under
+``tests/cases/unit/timing_recovery/``. The testbench ``tests/unit/timing_recovery_tb.sv`` runs
+the cases in turn with a reset between them, offers each input word after the recorded gap,
+and compares ``out_data`` and ``status_error`` on every ``out_valid`` with the model. It also
+fails on a wrong symbol count and on an unknown ``in_ready``, ``out_valid`` or
 ``status_error`` in the first cycle after reset. Before the full offset case a first run of it
 is cut by a reset at word 2,345 while ``in_valid`` is high. The symbols before the cut are
-checked, ``in_ready`` must be 0 in the reset, and the next case must match from its start. The cases are listed in the table below.
+checked, ``in_ready`` must be 0 in the reset, and the next case must match from its start.
 Words in the first half of each case arrive back to back, and the testbench measures the
-output rate there. In the second half 30% of the words follow 1 to 5 idle cycles.
+output rate there. In the second half 30% of the words follow 1 to 5 idle cycles. The cases
+are listed in the table below.
 
 .. list-table::
    :header-rows: 1
