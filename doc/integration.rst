@@ -181,9 +181,16 @@ each. After the release run they are written again with the command below and co
 The script reads every input before it writes anything, and stops without writing on a missing
 file, an unreadable line, a pin on no edge or a clock report older than the LEF. Run on the
 truncated clock report kept in ``scripts/doc_tables_faults/truncated_clocks``, it stops with
-``unparsed line 'adc_clk  ss  730  1.917  3.500  0.073  0.'`` and exit status 1. The tables
-now in ``doc/generated`` come from a development layout, whose clock report predates its LEF
-(generated with ``--allow-stale``, which each table then states).
+exit status 1 and the message below.
+
+.. code-block:: text
+
+    doc_tables: scripts/doc_tables_faults/truncated_clocks/flow/logs/check_clocks.log: unparsed
+    line 'adc_clk  ss        730     1.917   3.500   0.073   0.'
+
+The tables now in ``doc/generated`` come from a development build taken while its layout was
+being rebuilt. Its clock report predates its LEF, so they were written with ``--allow-stale``,
+which the clock table states, and the IR table comes from the sign-off run that it names.
 
 Annex A Pin list
 ================

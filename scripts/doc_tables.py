@@ -2,12 +2,7 @@
 # ----------------------------------------------------------------------------
 # doc_tables.py  Build figures for the integration notes
 # ----------------------------------------------------------------------------
-"""Write the tables of doc/generated from the outputs of one build.
-
-Usage: scripts/doc_tables.py --run NAME [--build DIR] [--out DIR] [--ir-report NAME | --skip ir]
-
-NAME is the run that made the build, as its record in runs/ names it.
-"""
+"""Write the tables of doc/generated from the outputs of one build."""
 
 import argparse
 import hashlib
@@ -82,8 +77,7 @@ def parse_lef(path):
             x0, y0, x1, y1 = map(float, words[1:5])
             whole = x0 <= 0 and y0 <= 0 and x1 >= width - EDGE_TOLERANCE and y1 >= height - EDGE_TOLERANCE
             obstructions[layer] = obstructions.get(layer, False) or whole
-    pins["__obstructions__"] = obstructions
-    return width, height, pins
+    return width, height, pins, obstructions
 
 
 def pin_side(shape, width, height):
@@ -109,7 +103,7 @@ def signal_pins(width, height, pins):
     """One row per pin: side, layer and the centre along its edge, in um."""
     rows = []
     for name, pin in pins.items():
-        if name == "__obstructions__" or pin["use"] in ("POWER", "GROUND"):
+        if pin["use"] in ("POWER", "GROUND"):
             continue
         if len(pin["shapes"]) != 1:
             raise InputError(f"pin {name} has {len(pin['shapes'])} shapes, one expected")
@@ -146,7 +140,7 @@ def group_buses(rows):
 def supply_pins(width, height, pins):
     rows = []
     for name, pin in pins.items():
-        if name == "__obstructions__" or pin["use"] not in ("POWER", "GROUND"):
+        if pin["use"] not in ("POWER", "GROUND"):
             continue
         places = {"west": [], "east": [], "across": [], "inside": []}
         layers = set()
@@ -285,7 +279,7 @@ def write(out_dir, name, sources, run, body):
     (out_dir / name).write_text(head + body + tail)
 
 
-def pin_tables(out_dir, lef, run, width, height, pins):
+def pin_tables(out_dir, lef, run, width, height, pins, obstructions):
     sources = [lef]
     rows = signal_pins(width, height, pins)
 
@@ -313,7 +307,6 @@ def pin_tables(out_dir, lef, run, width, height, pins):
     straps = sorted({y for row in supplies for y in row["west"] + row["east"] + row["across"]})
     body += (f"\nThe die is {width:.2f} x {height:.2f} um. The strap centres lie from "
              f"y = {straps[0]:.2f} to {straps[-1]:.2f} um.\n") if straps else ""
-    obstructions = pins["__obstructions__"]
     whole = [layer for layer, covers in obstructions.items() if covers]
     partial = [layer for layer, covers in obstructions.items() if not covers]
     if whole:
@@ -375,7 +368,7 @@ def ir_table(out_dir, signoff_dir, run, skip, chosen):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--run", required=True)
+    parser.add_argument("--run", required=True, help="the run that made the build, as runs/ names it")
     parser.add_argument("--build", default="build", type=Path)
     parser.add_argument("--out", default="doc/generated", type=Path)
     parser.add_argument("--skip", action="append", default=[], choices=["ir"])
@@ -391,7 +384,7 @@ def main():
 
     # Every input is read before anything is written
     try:
-        width, height, pins = parse_lef(lef)
+        width, height, pins, obstructions = parse_lef(lef)
         signal_pins(width, height, pins)
         supply_pins(width, height, pins)
         parse_clocks(clocks)
@@ -406,7 +399,7 @@ def main():
         return 1
 
     args.out.mkdir(parents=True, exist_ok=True)
-    pin_tables(args.out, lef, args.run, width, height, pins)
+    pin_tables(args.out, lef, args.run, width, height, pins, obstructions)
     clock_table(args.out, clocks, args.run, stale)
     scan_table(args.out, chains, args.run)
     ir_table(args.out, args.build / "signoff", args.run, "ir" in args.skip, args.ir_report)
