@@ -140,7 +140,7 @@ with the clock domain and the number of flops of each.
 
 The block has one supply pair, ``VDD`` and ``VSS``, which also feeds the SRAMs' ``vccd1``
 and ``vssd1``. Signals route on met1 to met4, and met5 carries only the block's horizontal
-supply straps (1.6 um wide at a 55.2 um pitch). The supply pins are the ends of those straps
+supply straps, 1.6 um wide, with those of each net at a 55.2 um pitch. The supply pins are the ends of those straps
 at the die's east and west edges, and the table below counts them by edge.
 
 .. include:: generated/supply_pins.rst
