@@ -79,6 +79,7 @@ $(SRAM_LIB) $(SRAM_LEF) &: $(FLOW_DIR)/sig/views
 	tclsh flow/sram_views.tcl $(SRAM_KIT_LIB) $(SRAM_KIT_LEF) $(FLOW_DIR)/views
 
 $(NPC_CELLS): $(FLOW_DIR)/sig/npc_cells
+	@mkdir -p $(@D)
 	klayout -zz -r flow/npc_cells.py -rd gds_file=$(CELL_GDS) -rd out_file=$@
 
 $(SYNTH_NETLIST): $(FLOW_DIR)/sig/synth
