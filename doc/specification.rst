@@ -458,11 +458,10 @@ record is *Run sizing: EQ_TAPS from the cell count*.
 The RTL is frozen at commit b0d1d4e. During closure the RTL may still change where a
 report, a review finding or a failing test calls for it, and the commit and its run record
 give that reason. The ECO procedure of the requirements, with the change as a patch and a
-sign-off configuration of its own, applies to a change asked for as an ECO after release. The
-outline
-that the frozen RTL gives is derived in the table below, from the synthesis of that RTL and
-the flow's floorplan script, which sizes the core from the synthesized area at 56%
-utilization with taps and scan flops counted.
+sign-off configuration of its own, applies to a change asked for as an ECO after release.
+The outline that the frozen RTL gives is derived in the table below, from the synthesis of
+that RTL and the flow's floorplan script, which sizes the core from the synthesized area at
+56% utilization with taps and scan flops counted.
 
 .. list-table::
    :header-rows: 1

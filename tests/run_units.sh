@@ -32,6 +32,18 @@ for unit in "${units[@]}"; do
           --Mdir "$out/$unit.obj" -o "$top" -f "tests/unit/$unit.f" \
         && "$out/$unit.obj/$top"
       } >"$log" 2>&1
+      status=$?
+
+      # Directed cases of a unit, one line of plusargs each
+      if [ $status -eq 0 ] && [ -f "tests/unit/$unit.runs" ]; then
+        while read -r plusargs; do
+          [ -z "$plusargs" ] && continue
+          echo "run: $plusargs" >>"$log"
+          # shellcheck disable=SC2086
+          "$out/$unit.obj/$top" $plusargs >>"$log" 2>&1 || status=1
+        done <"tests/unit/$unit.runs"
+      fi
+      (exit $status)
       ;;
     fourstate)
       tools/simulate.sh "tests/unit/$unit.f" "$top" 1 >"$log" 2>&1
