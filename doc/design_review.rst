@@ -170,9 +170,9 @@ affected unit was written.
      - high
      - The writer has priority on port 0 and the reader is held in any cycle in which both
        address the same macro.
-     - ``carrier_recovery`` unit test, but only in the hand runs with ``+rate=6 +hold_at=9000
-       +min_holds=1`` (reader held 183 cycles) and ``+rate=10``. CI runs the default case, in
-       which the reader is never held, so CI does not cover it.
+     - ``carrier_recovery`` unit test, directed case ``+case=short_8psk +rate=6 +hold_at=9000
+       +min_holds=1`` (reader held 183 cycles), which ``tests/run_units.sh`` runs in CI after
+       the default case. It fails when the reader is never held.
    * - S4
      - CMA leaves the absolute phase free, and DD-LMS can settle one constellation point
        away.
