@@ -233,12 +233,13 @@ they are.
 
 * The LEF obstructions cover the signal pins on met2 and met3 and all of met5
   with the supply pins (section 4).
-* The GDS carries the bbf channel's placement blockage on layer 15/0
-  (section 4).
+* The GDS carried the bbf channel's placement blockage on layer 15/0
+  (section 4). Closed: the GDS merge now leaves placement blockages out
+  (section 9).
 * The final stage's figures differ from the hand-off views by up to 24 ps in
   hold and 43 ps in setup (section 5).
-* The LEF names the supplies VDD and VSS, while the integration notes give
-  ``vccd1`` and ``vssd1``.
+* The LEF names the supplies VDD and VSS, while the integration notes gave
+  ``vccd1`` and ``vssd1``. Closed: the notes now give VDD and VSS.
 * ``make final`` rewrites the LEF, netlist, SPEF and SDC in the hand-off folder
   but not the GDS or the models, which only ``make handoff`` renews. A
   hand-off folder left that way failed the LEF against GDS check on 452 of
@@ -246,3 +247,37 @@ they are.
 
 The models cover the functional mode only, and every slow-corner figure
 through the SRAMs rests on their typical view. The read-back is not run in CI.
+
+9. Release build
+================
+
+The read-back was run again on the build of the whole sign-off run
+(runs/signoff_release.rst), a clean checkout of commit 2b91157, after the
+supply pins were cut to the strap ends and placement blockages were left out
+of the GDS. The figures above are of the earlier layout. The summary lines of
+that run are below.
+
+.. code-block:: text
+
+   pass  hand-off SDC has no source line and no outside path
+   FAIL  met2: obstruction covers 396 pin shapes (26.89 um2)
+   FAIL  met3: obstruction covers 77 pin shapes (18.48 um2)
+   FAIL  met5: obstruction covers the supply pins (100% of the area obstructed)
+   read_lef_gds: 3 mismatches
+   read_handoff_model: 0 mismatches
+   read_handoff: func ss setup WNS 0.453 TNS 0.00, hold WNS 0.427 TNS 0.00
+   read_handoff: func ff setup WNS 3.095 TNS 0.00, hold WNS 0.091 TNS 0.00
+   read_handoff: scan_shift ss setup WNS 1.997 TNS 0.00, hold WNS 0.602 TNS 0.00
+   read_handoff: scan_shift ff setup WNS 3.506 TNS 0.00, hold WNS 0.131 TNS 0.00
+   FAIL setup +0.000 ns, hold -0.012 ns  func ss read back against the flow's final report
+   FAIL setup +0.046 ns, hold +0.000 ns  func ff read back against the flow's final report
+
+The sides and pin counts are those of section 3. VDD and VSS now have 80
+rectangles each on met5, 10 um at each end of the 40 straps of each net, and
+the LEF's and the GDS's supply pin areas agree (2,560 um2 each, no
+difference). The GDS has no shape outside the kit's layers. The obstructions
+and the differences from the final report remain as in sections 4 and 5, and
+stand in signoff/pending under ``handoff-read``. An abstract with exact
+obstructions instead of the outline was written once as a trial and came to
+108 MB, which is why the bloated form was kept. The sign-off timing of the same
+layout, with its own extraction, gave +0.657 ns setup and +0.084 ns hold.

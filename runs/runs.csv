@@ -27,3 +27,5 @@ ir_feed,final,frozen RTL,,,,,,,,,ir_feed.rst
 placement_review,place,frozen RTL,,57,,,,,,4024634,placement_review.rst
 tie_nets,final,frozen RTL,,59,0.657,0.00,0.084,0,,4209295,tie_nets.rst
 handoff_views,handoff,frozen RTL,,,0.338,0.00,0.058,,,,handoff_views.rst
+handoff_views_release,handoff,frozen RTL,,,0.453,0.00,0.091,,,,handoff_views.rst
+signoff_release,signoff,frozen RTL,90732,59.4,0.657,0.00,0.084,0,0,,signoff_release.rst
