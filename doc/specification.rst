@@ -363,6 +363,11 @@ The static drop limit is 3% of the 1.8 V supply on each rail, 54 mV, with 6 mW a
 SRAM. This is the block's own share. The chip's grid above the block must keep its own drop
 within what remains of the chip's budget, since the drops of the levels add.
 
+The block pins are the last 10 um of each met5 strap at the west and east die edges, 40 a
+rail, so the drop includes the straps' length. In the release run (*Run signoff_release*)
+the worst drop is 21.9 mV (1.22%) on VDD and 21.7 mV (1.20%) on VSS, both at x 1,501 um,
+halfway between the feeding edges, which leaves 32 mV of the block's share unused.
+
 7 Scan
 ======
 
@@ -488,3 +493,28 @@ macros, the 320 um gap, two 60 um spacings and the north strip) sets the core he
 floorplan of section 6 was derived again by the script for this outline, and its targets
 (macro rows and column, channel, keep-outs, pin sides, orientations, top edges on the
 6.9 um grid) are checked on every placement by ``scripts/check_floorplan.tcl``.
+
+The release run (*Run signoff_release: whole sign-off, SIGNOFF PASS*, commit 2b91157) gives
+the routed figures in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Synthesized cells, as sign-off counts them
+     - 90,732 (13,302 registers)
+   * - Placed cells with taps, fill excluded
+     - 136,865
+   * - Cell area after routing
+     - 1.294 mm2, 59.4% of the core with the SRAMs
+   * - Setup and hold slack, every mode and corner
+     - +0.657 ns and +0.084 ns
+   * - dsp_clk insertion and skew at ss
+     - 3.951 ns and 0.272 ns, against 4.5 ns and 0.6 ns
+   * - Power at the typical corner, workload run
+     - 280.8 mW, 87.8 mW of it in the SRAMs
+   * - Static drop, worst rail
+     - 21.9 mV (1.22%), against 54 mV
+   * - Signal wire length
+     - 4.65 m on met1 to met4
