@@ -507,13 +507,13 @@ the routed figures in the table below.
    * - Placed cells with taps, fill excluded
      - 136,865
    * - Cell area after routing
-     - 1.294 mm2, 59.4% of the core with the SRAMs
+     - 1.294 mm2, at a utilization of 59.4% as sign-off counts it
    * - Setup and hold slack, every mode and corner
      - +0.657 ns and +0.084 ns
    * - dsp_clk insertion and skew at ss
      - 3.951 ns and 0.272 ns, against 4.5 ns and 0.6 ns
    * - Power at the typical corner, workload run
-     - 280.8 mW, 87.8 mW of it in the SRAMs
+     - 280.8 mW, 87.8 mW of it macro power
    * - Static drop, worst rail
      - 21.9 mV (1.22%), against 54 mV
    * - Signal wire length
