@@ -29,3 +29,4 @@ tie_nets,final,frozen RTL,,59,0.657,0.00,0.084,0,,4209295,tie_nets.rst
 handoff_views,handoff,frozen RTL,,,0.338,0.00,0.058,,,,handoff_views.rst
 handoff_views_release,handoff,frozen RTL,,,0.453,0.00,0.091,,,,handoff_views.rst
 signoff_release,signoff,frozen RTL,90732,59.4,0.657,0.00,0.084,0,0,,signoff_release.rst
+release_1_0,signoff,release 1.0,90732,59.4,0.657,0.00,0.084,0,0,,release_1_0.rst

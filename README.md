@@ -14,68 +14,71 @@ two dec_clk cycles. Four asynchronous clocks (adc_clk 95 MHz, dsp_clk 100 MHz, d
 
 <img src="doc/layout.png" alt="Routed heze_demod" width="480">
 
-The routed block of commit c0f6b3b: ring macros in two rows, the output-buffer column at the
-east end, and the pass-through channel between them.
+The routed block of the release run (commit 2b91157): ring macros in two rows, the
+output-buffer column at the east end, and the pass-through channel between them.
 
-**The block is not signed off.** The last whole sign-off run ends in SIGNOFF FAIL, with the
-misses listed below and in `signoff/pending`. The RTL is frozen at commit b0d1d4e.
+**Release 1.0 is signed off.** The whole sign-off run of commit 2b91157, from a clean checkout
+with `make signoff`, ends in SIGNOFF PASS, and the project's own checks pass
+(`runs/signoff_release.rst`). The release run with the release bars (`signoff run signoff/heze_demod.toml --release`) on that build, at commit 992d2cd (tag `v1.0`, which adds only the recorded figures), also ends in SIGNOFF PASS (`runs/release_1_0.rst`).
 
 ## Targets and results
 
-The figures come from the whole sign-off run `signoff_final` of commit b3b65fc (frozen RTL),
-built from a clean checkout with `make final` (`runs/signoff_final.rst`), except the rows
-marked (*), which come from the sign-off slack and electrical groups and the project's clock
-script on clean builds of commits 8609013 and c0f6b3b, after the clock and reset tree fix
-(`runs/dsp_clock_entry.rst`, `runs/signoff_final.rst`).
+Every figure below comes from the whole sign-off run `signoff_release` of commit 2b91157
+(`runs/signoff_release.rst`, figures in `runs/signoff.csv`), with the clock figures from the
+project's clock script in the same run.
 
 | Target | Limit | Result |
 |---|---|---|
-| Synthesized cells | 90,000 planned, 180,000 ceiling | 90,742 (`EQ_TAPS` = 12) |
-| Setup slack, ss 1.60 V 100 C, 5% OCV, both modes (*) | at least 0 | +0.456 ns |
-| Hold slack, ss and ff, both modes (*) | at least 0 | +0.068 ns |
+| Synthesized cells | 90,000 planned, 180,000 ceiling | 90,732 (`EQ_TAPS` = 12) |
+| Setup slack, ss 1.60 V 100 C, 5% OCV, both modes | at least 0 | +0.657 ns |
+| Hold slack, ss and ff, both modes | at least 0 | +0.084 ns |
 | Recovery and removal, every reset pin, ss and ff | at least 0, one cycle | met (slack group) |
-| dsp_clk insertion / skew at ss (*) | 4.5 ns / 0.6 ns | 3.931 ns / 0.240 ns |
-| adc_clk, dec_clk, pclk insertion at ss (*) | 3.5 ns | 1.853, 2.177, 1.220 ns |
-| Port registers around their mean arrival, every corner | 300 ps | pass (sign-off clocks check) |
-| Static IR drop, each rail | 3% | 0.07% (fed at every met5 pin; see open items) |
+| dsp_clk insertion / skew at ss | 4.5 ns / 0.6 ns | 3.951 ns / 0.272 ns |
+| adc_clk, dec_clk, pclk insertion at ss | 3.5 ns | 1.906, 2.226, 1.310 ns |
+| Port registers around their mean arrival, every corner | 300 ps | pass, worst 54 ps (dec_clk) |
+| Static IR drop, each rail, fed at the strap ends | 3% (54 mV) | 1.22% (21.9 mV) |
 | Throughput, sustained workload | 79.8 Msym/s | 80.01 Msym/s |
-| Utilization at placement / aspect | 56% / 1.5 | 56.8% / 1.43 (core) |
+| Die area (outline frozen with the RTL) / core aspect | 7,340,000 um2 / 1.5 | 7,336,430 um2 / 1.43 |
 | Bench runs on RTL, synthesized and final netlists | all pass | 12 of 12, gatesim 24 of 24 |
-| Coverage of lines and branches | 90% | pass |
-| Mutants caught, all modules / control | 85% / 70% | **80%** (24 of 30) / pass |
+| Coverage of lines and branches | 90% | 100% / 100%, with 10 written exclusions |
+| Mutants caught, all modules / control | 85% / 70% | 93.3% (28 of 30) / 85% (17 of 20) |
 | Router DRC, antennas, opens and shorts | none | none |
-| KLayout DRC | no marker | **14 npc.2 markers** |
+| KLayout DRC | no marker | none |
 | LVS | clean | clean |
-| Stop and restart acceptance test | 20 events per clock, under 50,000 cycles, first accept within 32 cycles | pass, worst accept 3 cycles |
+| Power, typical corner, workload | none set | 280.8 mW |
+| Stop and restart acceptance test | 20 events per clock, under 50,000 cycles, first accept within 32 cycles | pass |
 
 ## Closed and open
 
-Closed in the last whole run (25 checks): design, size, bench, coverage, gatesim, structure,
-crossings, equiv, rtl, placement, macros, grid, routing, antenna, power (277.9 mW), ir, lvs,
-corners, parasitics, clocks, electrical, sdc, constrained, exceptions and goals. The slack group failed there on
-one hold endpoint (the dsp reset root's scan branch, -0.161 ns); the tree fix of commit
-8609013 closed it, and the slack group passes on the rebuilt layout (*).
+Closed: every check of the sign-off command (29 pass; frozen, rebuilt, levels, faults and
+record have nothing to judge here), and the project's own scripts: the stop and restart
+acceptance test with its seven seeded faults, the four-state reset check, the route, clock
+and floorplan checks, the scan shift simulation of all 16 chains and the equivalence check of
+the routed netlist. The fixes of this closure are recorded in `runs/npc_padding.rst`,
+`runs/tie_nets.rst`, `runs/ir_feed.rst` and `runs/placement_review.rst`.
 
-Open:
+Open, and weaknesses that are known:
 
-- Mutants: 80% of the 30 drawn over all modules are caught, against 85%. The six survivors
-  are listed in `signoff/pending` and need better tests.
-- DRC: 14 markers of npc.2 (npc spacing) remain. Those traced sit where an `and2_0` abuts a
-  neighbour. `conb_1`, the usual cause on this kit, is already padded, and padding `and2_0`
-  the same way is the next fix.
-- Coverage passes at 99.0% of lines and 98.2% of branches, but the 15 lines and branches
-  that no run reaches are not yet each answered by a test or a written exclusion.
-- drc, lvs, power, ir, gatesim and mutants were not run again on the layout after the tree
-  fix. The next `make signoff` does that.
-- The IR figure feeds each rail at every met5 pin of the block. The plan's feed at the die
-  edges, where the chip grid meets the met5 straps, is not modelled, so the figure is
-  optimistic.
-- Every slow-corner figure through the SRAMs rests on their typical-only view and is an
-  estimate.
-- Three seeded faults of the clock controller (trusting a peer acknowledge at once, clearing a
-  domain's FIFO sides as soon as its pin falls, and dropping the pin's direct clear of the
-  reset hold) pass every test. They rest on the derivations in *Heze-DEMOD clocking, resets
-  and clock stop*.
+- The hand-off abstract is bloated to the outline on every layer it uses, so its
+  obstructions cover the 473 signal pins on met2 and met3 and the supply pins on met5. The
+  project's read-back (`make handoff-read`, not in CI) fails on this, and it stands in
+  `signoff/pending` under `handoff-read`. The flow's own final report also differs from the
+  hand-off read-back by 46 ps of ff setup and 12 ps of ss hold (`runs/handoff_views.rst`).
+- Five mutants survive (8 and 12 over all modules, 99, 100 and 105 in control logic). Each is
+  argued unreachable from the ports in *Heze-DEMOD top-level testbench*, section 7; only 8 has
+  a proof.
+- Ten coverage points are excluded with written reasons (testbench section 8). The slope
+  clamps of `cr_estimator` (lines 279 and 281) are reachable by a frame-type reload in
+  traffic, which no run makes.
+- Five of the seeded clock-controller faults and mutants show at the ports only as a
+  `stop_ack` that comes too early, or at internal probes of the acceptance test. Mutant 27
+  shows only with dsp_clk slowed to 5 MHz in one stop of the bench, which is not a specified
+  operating point (*Heze-DEMOD clocking, resets and clock stop*, section 11.1).
+- Every figure through the SRAMs (timing, power, IR drop) rests on their typical-only views
+  and is an estimate. The equivalence of the routed netlist with the RTL in sign-off is not a
+  full proof for 2,892 of 40,704 compare points, which rest on 20,000 random cycles.
+- The static drop assumes ideal supplies at the strap ends, and current density is not
+  checked.
 - `presetn` clears the stop requests, so a domain stopped by APB restarts once its clock runs
   (*Heze-DEMOD interface specification*, section 7).
 
@@ -88,10 +91,11 @@ in `$PDK_ROOT`. Everything generated goes to `build/`, which is never committed.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test command (`tests/ci.sh`): unit tests in both simulators, the stop and restart acceptance test and its broken-clear fault, the four-state reset check, sign-off lock, design, bench, coverage and mutants, the flow through routing with its route, clock and floorplan checks, early sign-off, the scan shift simulation and the equivalence check of the routed netlist; it ends with a passed/failed count |
+| `make test` | The CI test command (`tests/ci.sh`): unit tests in both simulators, the stop and restart acceptance test and its seeded faults, the four-state reset check, sign-off lock, design, bench, coverage and mutants, the bench on the two seeded clock-controller mutants, the flow through routing with its route, clock and floorplan checks, early sign-off, the scan shift simulation and the equivalence check of the routed netlist; it ends with a passed/failed count |
 | `make final` | RTL to the routed database and GDS (`build/flow/final/`), every stage saved |
 | `make handoff` | GDS, LEF, netlist, SPEF, Liberty and SDC of both modes (`build/flow/handoff/`) |
-| `make signoff` | A full build, the whole sign-off run and the project's own checks, outside CI |
+| `make signoff` | A full build, the whole sign-off run and the project's own checks, outside CI (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make handoff-read` | Reads every hand-off view back with the open tools (`runs/handoff_views.rst`), outside CI |
 
 ## Documents
 
