@@ -138,7 +138,10 @@ The surviving mutants are 8 and 12 over all modules and 99, 100 and 105 in
 control logic, each answered in the testbench document; only 8 has a proof.
 The hand-off read-back (runs/handoff_views.rst) is not part of the target and
 lists three obstruction mismatches of the abstract, which stand in
-signoff/pending under ``handoff-read``. The last CI run before this record,
-on the landing of commit 5a218fe, passed in 916 s against the aim of 30
-minutes; the CI of this landing adds the bench-fault step and the directed
-carrier_recovery case.
+signoff/pending under ``handoff-read``. The last landed CI run before this record,
+on commit 5a218fe, passed in 916 s against the aim of 30 minutes. The CI of
+this landing adds the bench-fault step, more seeded faults of the acceptance
+test and the directed carrier_recovery case. Its entry point ``.ci/run``, run
+from a fresh clone of commit 000a4e8 with an empty HOME and an empty build
+folder, passed 14 of 14 steps in 19 min 13 s (bench 316 s, flow 256 s,
+equivalence 225 s, early sign-off 159 s).
