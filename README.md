@@ -87,7 +87,9 @@ Open, and weaknesses that are known:
 The project needs the installed sign-off command `signoff`, the synthesis, layout,
 simulation and equivalence tools described in [tools/README.rst](tools/README.rst),
 OpenROAD, KLayout, Verilator, Python 3 with NumPy, and the sky130A PDK with its SRAM macros
-in `$PDK_ROOT`. Everything generated goes to `build/`, which is never committed.
+in `$PDK_ROOT`. `signoff` is the project's sign-off, and only its verdict SIGNOFF PASS counts
+as signed off. The unit picture of the placement (`scripts/unit_picture.py`) also needs
+Matplotlib. Everything generated goes to `build/`, which is never committed.
 
 | Command | What it does |
 |---|---|
