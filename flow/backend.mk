@@ -63,8 +63,9 @@ HANDOFF   := $(FLOW_DIR)/handoff
 cts:     $(FLOW_DIR)/cts.odb
 route:   $(FLOW_DIR)/route.odb
 eco:     $(FLOW_DIR)/eco.odb
-final:   $(FINAL)/heze_demod.odb $(FINAL)/heze_demod.gds
-handoff: final $(HANDOFF)/heze_demod.gds $(HANDOFF)/heze_demod_ss.lib $(HANDOFF)/heze_demod_ff.lib
+final:   $(FINAL)/heze_demod.odb $(FINAL)/heze_demod.gds $(LOG_DIR)/final_timing.log
+handoff: final $(HANDOFF)/heze_demod.gds $(HANDOFF)/heze_demod.lef \
+         $(HANDOFF)/heze_demod_ss.lib $(HANDOFF)/heze_demod_ff.lib
 
 # ============================================================================
 # Content signatures
@@ -81,6 +82,12 @@ $(FLOW_DIR)/sig/eco: flow/eco.tcl flow/padding.tcl $(NPC_CELLS) flow/corners.tcl
 
 $(FLOW_DIR)/sig/final: flow/final.tcl flow/export.tcl flow/gds.py flow/corners.tcl flow/backend.mk \
                        $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_DIR)/eco.odb FORCE
+	$(sign)
+
+$(FLOW_DIR)/sig/final_timing: flow/final_timing.tcl flow/backend.mk $(FINAL)/heze_demod.odb FORCE
+	$(sign)
+
+$(FLOW_DIR)/sig/abstract: flow/abstract.tcl $(FINAL)/heze_demod.odb FORCE
 	$(sign)
 
 $(FLOW_DIR)/sig/liberty: flow/liberty.tcl flow/backend.mk $(SDC_FUNC) $(FINAL)/heze_demod.odb FORCE
@@ -109,9 +116,27 @@ $(FINAL)/heze_demod.odb $(FINAL)/heze_demod.gds &: $(FLOW_DIR)/sig/final
 	    -rd tech_file=$(GDS_TECH) -rd lef_files="$(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF))" \
 	    -rd gds_files="$(GDS_CELLS)" > $(LOG_DIR)/gds.log 2>&1 || (tail -20 $(LOG_DIR)/gds.log; exit 1)
 
+# Each mode and corner is timed in a session of its own on the hand-off
+# constraints and parasitics
+TIMING_RUNS := $(foreach mode,func scan_shift,$(foreach corner,ss ff,$(mode)_$(corner)))
+
+$(LOG_DIR)/final_timing_%.log: $(FLOW_DIR)/sig/final_timing
+	TIMING_MODE=$(patsubst %_$(lastword $(subst _, ,$*)),%,$*) TIMING_CORNER=$(lastword $(subst _, ,$*)) \
+	TIMING_LIB=$(if $(filter %_ss,$*),$(SLOW_LIB),$(FAST_LIB)) TIMING_THREADS=4 \
+	    $(EXPORT_RUN) flow/final_timing.tcl > $@.tmp 2>&1 || (tail -20 $@.tmp; exit 1)
+	mv $@.tmp $@
+
+$(LOG_DIR)/final_timing.log: $(foreach run,$(TIMING_RUNS),$(LOG_DIR)/final_timing_$(run).log)
+	grep -h '^final: ' $^ > $@
+	cat $@
+
 # ============================================================================
-# Hand-off timing models
+# Hand-off abstract and timing models
 # ============================================================================
+
+$(HANDOFF)/heze_demod.lef: $(FLOW_DIR)/sig/abstract
+	ABSTRACT_LEF=$@ $(PNR_RUN) flow/abstract.tcl > $(LOG_DIR)/abstract.log 2>&1 || (tail -20 $(LOG_DIR)/abstract.log; exit 1)
+	grep '^abstract:' $(LOG_DIR)/abstract.log
 
 $(HANDOFF)/heze_demod.gds: $(FINAL)/heze_demod.gds
 	@mkdir -p $(@D)
@@ -142,12 +167,12 @@ export READ_THREADS := 4
 
 .PHONY: handoff-read handoff-read-faults
 handoff-read: handoff
-	scripts/read_handoff.sh $(HANDOFF) $(LOG_DIR)/final.log $(READ_DIR) 2>&1 | tee $(READ_DIR).log; \
+	scripts/read_handoff.sh $(HANDOFF) $(LOG_DIR)/final_timing.log $(READ_DIR) 2>&1 | tee $(READ_DIR).log; \
 	    exit $${PIPESTATUS[0]}
 
 # Faulty copies of the views, which every step must reject
 handoff-read-faults: handoff
-	scripts/read_handoff_faults.sh $(HANDOFF) $(LOG_DIR)/final.log $(FLOW_DIR)/handoff_faults
+	scripts/read_handoff_faults.sh $(HANDOFF) $(LOG_DIR)/final_timing.log $(FLOW_DIR)/handoff_faults
 
 # ============================================================================
 # Checks and pictures

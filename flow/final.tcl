@@ -30,11 +30,11 @@ check_antennas -report_file $report/final_antenna.rpt
 report_design_area
 
 # ============================================================================
-# Netlist and abstract
+# Netlists
 # ============================================================================
 
 write_verilog $handoff/heze_demod.v
-write_abstract_lef -bloat_occupied_layers $handoff/heze_demod.lef
+write_verilog -include_pwr_gnd $handoff/heze_demod_pwr.v
 
 # ============================================================================
 # Parasitics per corner
@@ -45,20 +45,3 @@ foreach {corner rules} $::env(EXTRACTION_RULES) {
     extract_parasitics -ext_model_file $rules
     write_spef $handoff/heze_demod_$corner.spef
 }
-foreach {corner rules} $::env(EXTRACTION_RULES) {
-    read_spef -corner $corner $handoff/heze_demod_$corner.spef
-}
-
-foreach corner {ss ff} {
-    puts [format "final: %s setup WNS %.3f TNS %.2f, hold WNS %.3f TNS %.2f" $corner \
-              [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-              [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
-}
-report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end > $report/final_setup_ends.rpt
-report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} > $report/final_setup.rpt
-report_checks -path_delay min -group_path_count 5 -sort_by_slack -corner ff > $report/final_hold_ff.rpt
-report_checks -path_delay min -group_path_count 5 -sort_by_slack -corner ss > $report/final_hold_ss.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report/final_drv.rpt
-report_check_types -recovery -removal -violators > $report/final_reset.rpt
-report_clock_skew -setup > $report/final_skew.rpt
-report_clock_skew -hold >> $report/final_skew.rpt

@@ -2,7 +2,7 @@
 # ----------------------------------------------------------------------------
 # read_handoff.sh  Every hand-off view read back once
 # ----------------------------------------------------------------------------
-# Run: scripts/read_handoff.sh HANDOFF_DIR FINAL_LOG OUT_DIR
+# Run: scripts/read_handoff.sh HANDOFF_DIR FINAL_TIMING_LOG OUT_DIR
 # Env: READ_LIBS_ss, READ_LIBS_ff, READ_THREADS, PYTHON_EXE
 
 handoff=$1
@@ -49,23 +49,25 @@ for mode in func scan_shift; do
     done
 done
 
-# Functional slack against the flow's final report, within 5 ps
+# Slack of each mode and corner against the flow's final report, within 5 ps
 tolerance=0.005
-for corner in ss ff; do
-    flow=$(grep "^final: $corner setup" "$final_log")
-    read_back=$(grep '^read_handoff: func .* setup' "$out"/timing_func_$corner.log)
-    if [ -z "$flow" ] || [ -z "$read_back" ]; then
-        echo "FAIL  func $corner: no figure to compare"
-        status=1
-        continue
-    fi
-    read -r flow_setup flow_hold <<< "$(sed -E 's/.*setup WNS (\S+) .*hold WNS (\S+) .*/\1 \2/' <<< "$flow")"
-    read -r read_setup read_hold <<< "$(sed -E 's/.*setup WNS (\S+) .*hold WNS (\S+) .*/\1 \2/' <<< "$read_back")"
-    verdict=$(awk -v a="$flow_setup" -v b="$read_setup" -v c="$flow_hold" -v d="$read_hold" -v t=$tolerance \
-        'BEGIN { s = b - a; h = d - c; printf "%s setup %+.3f ns, hold %+.3f ns", \
-                 (s > t || s < -t || h > t || h < -t) ? "FAIL" : "pass", s, h }')
-    echo "$verdict  func $corner read back against the flow's final report"
-    [[ $verdict == FAIL* ]] && status=1
+for mode in func scan_shift; do
+    for corner in ss ff; do
+        flow=$(grep "^final: $mode $corner setup" "$final_log")
+        read_back=$(grep "^read_handoff: $mode $corner setup" "$out"/timing_${mode}_$corner.log)
+        if [ -z "$flow" ] || [ -z "$read_back" ]; then
+            echo "FAIL  $mode $corner: no figure to compare"
+            status=1
+            continue
+        fi
+        read -r flow_setup flow_hold <<< "$(sed -E 's/.*setup WNS (\S+) .*hold WNS (\S+) .*/\1 \2/' <<< "$flow")"
+        read -r read_setup read_hold <<< "$(sed -E 's/.*setup WNS (\S+) .*hold WNS (\S+) .*/\1 \2/' <<< "$read_back")"
+        verdict=$(awk -v a="$flow_setup" -v b="$read_setup" -v c="$flow_hold" -v d="$read_hold" -v t=$tolerance \
+            'BEGIN { s = b - a; h = d - c; printf "%s setup %+.3f ns, hold %+.3f ns", \
+                     (s > t || s < -t || h > t || h < -t) ? "FAIL" : "pass", s, h }')
+        echo "$verdict  $mode $corner read back against the flow's final report"
+        [[ $verdict == FAIL* ]] && status=1
+    done
 done
 
 exit $status

@@ -44,14 +44,15 @@ def read(path):
     return path.read_text(errors="replace")
 
 
-# Slack per corner
+# Slack per mode and corner
 final_log = read(flow / "logs" / "final.log")
-corners = re.findall(r"^final: (\S+) setup WNS (\S+) TNS (\S+), hold WNS (\S+) TNS (\S+)", final_log, re.M)
-if not corners:
-    judge("route_setup", False, "no slack line in the final log")
-for corner, setup, setup_tns, hold, hold_tns in corners:
-    judge("route_setup", float(setup) >= 0, f"{corner} setup WNS {setup} ns, TNS {setup_tns} ns")
-    judge("route_hold", float(hold) >= 0, f"{corner} hold WNS {hold} ns, TNS {hold_tns} ns")
+timing_log = read(flow / "logs" / "final_timing.log")
+runs = re.findall(r"^final: (\S+) (\S+) setup WNS (\S+) TNS (\S+), hold WNS (\S+) TNS (\S+)", timing_log, re.M)
+if len(runs) != 4:
+    judge("route_setup", False, f"{len(runs)} slack lines in the final timing log, 4 expected")
+for mode, corner, setup, setup_tns, hold, hold_tns in runs:
+    judge("route_setup", float(setup) >= 0, f"{mode} {corner} setup WNS {setup} ns, TNS {setup_tns} ns")
+    judge("route_hold", float(hold) >= 0, f"{mode} {corner} hold WNS {hold} ns, TNS {hold_tns} ns")
 
 # Router and antenna checks of the final database
 drc = re.findall(r"check_drc: (\d+) violations", final_log)

@@ -1,0 +1,34 @@
+# ----------------------------------------------------------------------------
+# final_timing.tcl  Final timing of one mode and corner
+# ----------------------------------------------------------------------------
+
+# One corner a session, so that each corner's driving cells come from its own
+# library. The constraints are the hand-off SDC of the mode, whose port budgets
+# were referred to registers picked on the extracted parasitics. This runs in
+# the open timer that sign-off uses, because the layout tool's timer gives a
+# port-to-port path no common-path credit for the derated latency of the
+# reference register (0.046 ns on penable to pslverr at ff).
+set mode   $::env(TIMING_MODE)
+set corner $::env(TIMING_CORNER)
+set_thread_count $::env(TIMING_THREADS)
+read_liberty $::env(TIMING_LIB)
+read_liberty $::env(SRAM_LIB)
+read_db $::env(FLOW_DIR)/final/heze_demod.odb
+
+read_spef $::env(FLOW_DIR)/handoff/heze_demod_$corner.spef
+read_sdc $::env(FLOW_DIR)/handoff/heze_demod_$mode.sdc
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+set report $::env(FLOW_DIR)/reports/final_${mode}_$corner
+puts [format "final: %s %s setup WNS %.3f TNS %.2f, hold WNS %.3f TNS %.2f" $mode $corner \
+          [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end > ${report}_setup_ends.rpt
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} > ${report}_setup.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack > ${report}_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > ${report}_drv.rpt
+report_check_types -recovery -removal -violators > ${report}_reset.rpt
+report_clock_skew -setup > ${report}_skew.rpt
+report_clock_skew -hold >> ${report}_skew.rpt
