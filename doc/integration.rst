@@ -22,15 +22,58 @@ checkout into ``build/flow/handoff``. The views are listed in the table below.
    * - ``heze_demod.gds``
      - Layout, merged with the kit's cell and SRAM layouts, pins on datatypes 16 and 20
    * - ``heze_demod.lef``
-     - Abstract of the block (outline, pins and obstructions)
+     - Abstract of the block (outline, pins with antenna figures, obstructions)
    * - ``heze_demod.v``
-     - Routed netlist with scan stitched
+     - Routed netlist with scan stitched, without supply connections
+   * - ``heze_demod_pwr.v``
+     - The same netlist with the supply connections of every cell and the ports ``VDD`` and
+       ``VSS``
    * - ``heze_demod_ss.lib``, ``heze_demod_ff.lib``
      - Timing models at ss 1.60 V 100 C and ff 1.95 V -40 C
    * - ``heze_demod_ss.spef``, ``heze_demod_ff.spef``
      - Parasitics of the routed block at max and min RC
    * - ``heze_demod_func.sdc``, ``heze_demod_scan_shift.sdc``
      - Constraints of the functional and scan shift modes
+
+Each step of the chip's flow takes the views given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Chip step
+     - Views
+   * - Floorplan, routing and the chip's grid
+     - ``heze_demod.lef`` with the kit's technology LEF
+   * - Antenna check of the chip's wires
+     - The antenna figures of ``heze_demod.lef``
+   * - Timing with the block as a cell
+     - ``heze_demod_ss.lib`` and ``heze_demod_ff.lib``
+   * - Flat timing across the block
+     - ``heze_demod.v``, the SPEF of the corner and the SDC of the mode, with the kit's Liberty
+   * - Gate-level simulation and equivalence
+     - ``heze_demod.v`` with the kit's cell models
+   * - LVS
+     - ``heze_demod_pwr.v`` and ``heze_demod.gds``
+   * - DRC and the GDS merge
+     - ``heze_demod.gds`` with the kit's SRAM layout
+
+The abstract is written from the routed database by query. On li1 and met1 to met4 the block
+is obstructed, except that each signal pin is left open on its own layer, widened by the
+layer's minimum spacing on every side inside the outline (0.14 um on met2, 0.30 um on met3).
+The opening around a met2 pin is therefore 0.42 um wide and 0.625 um deep, and around a met3
+pin 1.1 um deep and 0.9 um wide, so that a wire of minimum width reaches the pin from outside
+the outline. The routed block keeps every other net at least that far from the pin, so the
+opening hides no metal of another net. On met5 the abstract holds the supply pins at the strap
+ends (section 6) and an obstruction along the rest of each strap, and the space between the
+straps is open. Each signal pin carries the gate area (``ANTENNAGATEAREA``) and the diffusion
+area (``ANTENNADIFFAREA``) that its net reaches inside the block, summed from the kit's cell
+views of every cell pin on the net. An input's gate area is that of its port buffer, and its
+diffusion area is that of an antenna diode where the flow placed one. An output's diffusion
+area is that of its driver. The abstract gives no partial metal areas. The block's own wire from
+each pin inward passed the block's antenna check, but a chip check that reads the abstract
+does not add it to the chip's wire on the same net. ``make
+handoff-read`` checks the abstract against the GDS and the netlists (*Run release_1_1*).
 
 The figures in sections 2, 3, 5 and 6 come from a build. They are written into
 ``doc/generated`` by a script (section 8) and are replaced from the release run.
@@ -145,8 +188,9 @@ at the die's east and west edges, and the table below counts them by edge.
 
 .. include:: generated/supply_pins.rst
 
-The chip's grid must meet the met5 straps at their ends on both edges, because the abstract
-obstructs met5 over the die and the supplies enter nowhere else. The block's share of the
+The chip's grid must meet the met5 straps at their ends on both edges, because the supplies
+enter nowhere else. The abstract obstructs each strap between its two pins, and the chip may
+route met5 in the space between the straps. The block's share of the
 IR budget is 3% of the 1.8 V supply on each rail, 54 mV, at the workload's power with 6 mW for
 each SRAM. The drop measured by sign-off with the supplies fed at the strap ends is given in
 the table below.
