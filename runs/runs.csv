@@ -13,8 +13,8 @@ route_first,final,complete,90734,,0.190,0.00,0.043,0,0,,route_first.rst
 reset_trees,cts,complete,90734,,-1.204,-107.27,0.052,,,,reset_trees.rst
 route_ports,final,complete,90734,58.9,0.273,0.00,0.077,0,0,4175332,route_ports.rst
 check_clocks_bad,final,complete,90734,58.9,,,,,,,check_clocks_bad.rst
-sram_drivers,final,complete,90734,58.6,0.045,0.00,0.060,0,0,4157655,sram_drivers.rst
-route_final,final,complete,90734,59.4,0.268,0.00,0.064,0,0,4210793,route_final.rst
+sram_drivers,final,complete,90734,58.6,0.048,0.00,0.060,0,0,4157655,sram_drivers.rst
+route_final,final,complete,90734,59.4,0.270,0.00,0.064,0,0,4210793,route_final.rst
 check_route_bad,final,complete,90734,,,,,,,,check_route_bad.rst
 signoff_first,signoff,complete,90265,,0.191,0.00,0.053,0,0,,signoff_first.rst
 signoff_flowfix,signoff,complete,,59.1,,,,,,4187762,signoff_flowfix.rst
