@@ -45,6 +45,12 @@ output-buffer column needs (four macros, the 320 um gap, two 60 um pair gaps
 and the north strip), so the column sets the height and the floorplan starts
 at 55.6%.
 
+The area of the table of runs (runs/runs.csv) is the design area as placement
+reports it, which counts the standard cells and the SRAM macros, and the
+utilization is that area as a share of the core. The cell area above comes
+from synthesis and leaves the macros out, so it is not the figure of the
+table.
+
 3. Worst paths
 ==============
 
@@ -76,6 +82,10 @@ the flow and before any clock tree, ended without overflow, at 14.7% of the
 tracks (met2 18.8%, met3 19.3%). Its tightest spot was the channel's east edge
 beside the lower left corner of u_obuf2, at 116% of what detailed routing can
 fill, with 0.4% of the die above 100%.
+
+The overflow of 0 in the table is that of this hand-made global route, since
+the flow itself ended at detailed placement. Nothing was routed in detail, so
+the run has no DRC count.
 
 4. Not checked
 ==============

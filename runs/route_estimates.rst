@@ -60,3 +60,9 @@ Router violations               0               0
 The fast corner's repair still estimates with the slow rules, which is
 pessimistic for setup and slightly optimistic for hold. The extracted ff
 figure above is the judge. Sign-off was not run on this layout.
+
+The row of this run in the table of runs holds the Before column, and the
+After column is the layout of run route_first. The DRC count of the table is
+the router's violation count for a run of the flow and the number of DRC
+markers for a run of sign-off. The utilization and design area of these
+layouts were not written down.
