@@ -28,3 +28,7 @@ cells that lay beside the macro. The lines below are from its output.
    check_floorplan: 2 failures in build/flow/bad/rotated.odb
 
 On the unchanged database the same check passes every item.
+
+The check gives no slack, routing or area figure, and the rotated copy was
+neither placed nor routed again. Its row holds none of these, and the figures
+of the database stand in the row of run place_full.

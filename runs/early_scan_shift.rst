@@ -53,3 +53,7 @@ placement       pass               pass
 
 An early run judges no slack, no clock latency and no reference pin of a port
 budget. The full sign-off run has not been made.
+
+The run judged the unrouted trial placement of run trial_regions, and its
+row has no slack, overflow or DRC count for that reason. No area of the
+placement was kept in this record.

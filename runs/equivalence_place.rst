@@ -48,3 +48,6 @@ looks for no glitch on a clock or reset and judges no crossing, which are left
 to the crossing check of sign-off. An unknown of the RTL (the default arm of a
 case statement) may take any value in the netlist. Power-up state is free.
 The netlists after the clock tree and routing have not been checked yet.
+
+The check gives no slack, routing or area figure, so the row of this run
+holds only the cell count.

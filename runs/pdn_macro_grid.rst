@@ -58,3 +58,6 @@ check_power_grid VSS          fails, 10 parts   connected
 Static IR drop is not judged before routing. The met5 pitch over the SRAMs is
 now that of the core grid (55.2 um), which gives about eight straps of each
 supply over each macro.
+
+The run stopped at the grid check, before placement, and has no slack,
+overflow or DRC count. Its utilization and design area were not written down.

@@ -88,3 +88,8 @@ The labels of unnamed cells come from the nets, not from synthesis, so a cell
 that serves two units is shown in the colour of the one with more
 neighbours. The picture is of the placed database; the routed layout is
 shown in doc/layout.png.
+
+The script reads cell positions alone, and the slack of the placement was
+not kept, so the row has no timing figure. The placed database was not
+routed and has no overflow or DRC count. The 1.18 mm2 of section 3 is the
+area of the standard cells alone, not the design area of the table of runs.

@@ -103,3 +103,6 @@ between the domains' trees and the scan enable's buffer tree are not judged
 here. Capture, the SRAM selects in test mode and the functional outputs in
 shift are not checked. The simulation must be repeated on the netlist of the
 clock tree and of routing.
+
+The simulation gives no slack, routing or area figure, so the row of this run
+holds only the cell count.

@@ -50,3 +50,7 @@ u_dsp_control             1566-2625, 1216-1420      2204-2248, 2160-2225
 
 The clock trees are not built yet, so insertion delay and skew from these
 places are still to be measured.
+
+Both runs ended at detailed placement, so neither has an overflow or a DRC
+count. The cell count and the design area of the first run were not written
+down.
