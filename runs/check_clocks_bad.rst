@@ -34,3 +34,7 @@ output.
 ==============
 
 The insertion and port-spread limits were not tightened in this run.
+
+The run read the layout of route_ports and gave only the clock figures above.
+Its row holds no slack, overflow, DRC count or area, which stand in the row
+of run route_ports.

@@ -28,3 +28,7 @@ build every item passed.
    FAIL  route_drc       router check 3 violations
    FAIL  route_unrouted  1 unrouted nets, such as _000001_
    route check: 3 failed, 0 listed as open
+
+The slack and violation figures above were written into the copy by hand,
+and the check reports no area or overflow. The row of this run therefore
+holds none of them.

@@ -281,3 +281,8 @@ stand in signoff/pending under ``handoff-read``. An abstract with exact
 obstructions instead of the outline was written once as a trial and came to
 108 MB, which is why the bloated form was kept. The sign-off timing of the same
 layout, with its own extraction, gave +0.657 ns setup and +0.084 ns hold.
+
+In the table of runs, handoff_views holds the read-back of section 5 and
+handoff_views_release that of this section, each with the functional setup
+at ss and hold at ff as read from the hand-off views, not the final stage's
+report. The read-back gives no utilization, overflow, DRC count or area.

@@ -67,3 +67,7 @@ needs no change. The drop assumes ideal supplies at the strap ends, so the
 chip grid's own drop up to the block edge comes on top of it. Current density
 in the straps and vias was not checked; the sign-off command does not judge
 it and the specification states no limit for it.
+
+Only the power and ir groups of sign-off were run on this layout, so the row
+of this run holds no slack, overflow, DRC count or area. The record keeps the
+drop figures alone.

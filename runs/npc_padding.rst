@@ -74,3 +74,7 @@ The row for npc.2 was removed from signoff/pending. The padding moved cells,
 and the layout of this run then failed sign-off's slew and capacitance
 checks on one tie net and one SRAM output; runs/tie_nets.rst gives that.
 Density was not checked by the deck, as the report notes.
+
+Only the drc group of sign-off was run, so the row of this run has no slack,
+and the design area of the layout was not kept. Its DRC count is the number
+of markers of the sign-off deck, not a router count.

@@ -76,3 +76,7 @@ Hold WNS, ff                  +0.052 ns       +0.051 ns
 
 The trees are not balanced for skew, which recovery and removal do not need.
 Removal at ff is met with the tree's own delay and was not margined further.
+
+The row of this run holds the figures before the fix. The run ended at the
+clock tree stage, so it has no overflow or DRC count, and its utilization and
+design area were not written down.

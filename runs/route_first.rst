@@ -54,3 +54,8 @@ out again, so they are dont_touch (run route_ports).
 
 The other sign-off groups (routing, antenna, drc, lvs, power and ir) were not
 run.
+
+The row of this run in the table of runs holds the flow's extracted figures
+(setup +0.190 ns at ss, hold +0.043 ns at ff, from the After column of run
+route_estimates), not the sign-off figures of section 2. The utilization and
+design area of the layout were not written down.

@@ -80,3 +80,8 @@ Design area                      not kept      not kept      4,209,295 um2 (59%)
 The clock script (``make check_clocks``) passes on pad3: dsp_clk insertion
 3.951 ns at ss (limit 4.5) with 0.272 ns of skew, and every other clock under
 2.3 ns.
+
+The row of this run in the table of runs holds pad3, with the setup and hold
+of sign-off (+0.657 ns, +0.084 ns) rather than those of the flow. The drc
+group was not run and the router's violation count was not written down, so
+the row has no DRC count.
