@@ -16,7 +16,7 @@ check_clocks_bad,final,complete,90734,58.9,,,,,,,check_clocks_bad.rst
 sram_drivers,final,complete,90734,58.6,0.048,0.00,0.060,0,0,4157655,sram_drivers.rst
 route_final,final,complete,90734,59.4,0.270,0.00,0.064,0,0,4210793,route_final.rst
 check_route_bad,final,complete,90734,,,,,,,,check_route_bad.rst
-signoff_first,signoff,complete,90265,,0.191,0.00,0.053,0,0,,signoff_first.rst
+signoff_first,signoff,complete,90265,,0.191,0.00,0.053,0,,,signoff_first.rst
 signoff_flowfix,signoff,complete,,59.1,,,,,,4187762,signoff_flowfix.rst
 lowsnr_timing,bench,complete,,,,,,,,,lowsnr_timing.rst
 lowsnr_framesync,bench,complete,,,,,,,,,lowsnr_timing.rst

@@ -58,6 +58,12 @@ drc          fail     the same GDS mismatch, and hvtp.1/2, nwell.1/2a, li.6 and 
 record       error    no row in ``runs/signoff.csv`` yet
 ===========  =======  ===============================================================
 
+The drc check failed on the GDS mismatch and on markers of the rules named
+above, and the lines kept here do not give their number. The table of runs
+therefore leaves the DRC count of this run empty. The routing check's lack of
+router markers is a different figure and does not stand in for it. The record
+keeps no utilization or area of this build.
+
 3. Diagnosis and fixes
 ======================
 
