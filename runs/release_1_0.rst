@@ -45,3 +45,7 @@ abstract's obstructions cover its pins, and the flow's final report differs
 from the hand-off read-back by up to 46 ps (runs/handoff_views.rst). The
 survivors, exclusions and estimates listed in runs/signoff_release.rst,
 section 5, stand as they are there.
+
+As in run signoff_release, the figures give a cell area without the taps and
+the SRAMs and no macro area, so the design area of the table of runs is
+empty for this run.

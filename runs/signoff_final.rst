@@ -73,3 +73,9 @@ legalization. Padding ``and2_0`` the same way is the next fix; it was not made, 
 DRC run to show it could not finish in this session. The six mutant
 survivors need better tests. Neither was run again after the tree fix, and drc, lvs, power,
 ir and gatesim were not run on the rebuilt layout.
+
+The figures that this run recorded were committed to ``runs/signoff.csv`` with this record
+(commit b5e2fb6) and later replaced by those of run signoff_release. They give a cell area of
+1.25561e+06 um2, which leaves out the taps and the SRAMs, and no macro area. The design area,
+which is the area of the table of runs, cannot be formed from them, so that cell of this run
+is empty.

@@ -91,3 +91,9 @@ the final netlist (a frame of 3,600 words where 4,050 were expected, and
 bench of run signoff_first too, so they come from the design and not from
 the layout. The other groups of sign-off (slack, clocks, drc, power and ir
 among them) were not run on this layout.
+
+The row of a sign-off run takes its figures from the sign-off report, and
+this run's report holds no slack and no DRC count because those groups were
+not run. The row therefore leaves setup, hold and the DRC count empty, and
+the flow's slack stands only in the table of section 6. The global route's
+figures of this build were not written down.

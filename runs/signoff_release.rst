@@ -72,6 +72,11 @@ applicable checks have nothing to judge in this configuration (no frozen
 design, no committed view, no hardened sub-block, no listed fault), and
 record wrote the figures rather than compare them.
 
+The cell area of the figures (1,294,055 um2) leaves out the taps and the
+SRAMs, and the lines kept here give no macro area. The design area, which is
+the area of the table of runs, cannot be formed from them, so that cell of
+this run is empty.
+
 3. The project's own checks
 ===========================
 
