@@ -46,8 +46,8 @@ and the north strip), so the column sets the height and the floorplan starts
 at 55.6%.
 
 The area of the table of runs (runs/runs.csv) is the design area as placement
-reports it, which counts the standard cells and the SRAM macros, and the
-utilization is that area as a share of the core. The cell area above comes
+reports it, which counts every standard cell, taps included, and the SRAM
+macros, and the utilization is that area as a share of the core. The cell area above comes
 from synthesis and leaves the macros out, so it is not the figure of the
 table.
 
