@@ -124,10 +124,13 @@ Mutants, all / control         80% / 70%           93.3% / 85%
 Lines / branches covered       99.0% / 98.2%       100% / 100%, 10 exclusions
 Power, typical corner          277.9 mW            280.8 mW
 Static drop, worst rail        0.07%, every pin    1.22% (21.9 mV), strap ends
-Cell area                      not recorded        1,294,055 um2
+Cell area                      1.25561e+06 um2     1,294,055 um2
 Utilization, final             not recorded        59.4%
-Wire length                    not recorded        4,645,681 um
+Wire length                    4.62848e+06 um      4,645,681 um
 =============================  ==================  ==================
+
+The cell area and wire length of b3b65fc are those it wrote to
+runs/signoff.csv, as committed in b5e2fb6, at the precision of that file.
 
 The fixes in between are recorded in runs/npc_padding.rst,
 runs/tie_nets.rst and runs/ir_feed.rst, the mutant and coverage answers in
