@@ -213,6 +213,12 @@ class CarrierRecovery:
         self.records = []
         self.trace = []
 
+    def configure(self, modcod, short):
+        """A reload of MODCOD and frame type, which set the header pattern."""
+        self.modcod = modcod
+        self.short = short
+        self.header_bits = dvbs2.header_pattern(modcod, short)
+
     # ------------------------------------------------------------------------
     # Write side, one accepted symbol
     # ------------------------------------------------------------------------

@@ -45,10 +45,12 @@ def timing(words, config, status):
     return symbols[:kept]
 
 
-def framing(symbols, config, status):
+def framing(symbols, config, status, reload):
     model = frame_sync.FrameSync(config["modcod"], config["short"], config["fs_threshold"])
     out = []
-    for word in symbols:
+    for number, word in enumerate(symbols):
+        if reload is not None and number == reload[0]:
+            model.configure(config["modcod"], reload[1])
         result = model.push(word)
         if result is not None:
             out.append(result)
@@ -57,20 +59,24 @@ def framing(symbols, config, status):
     return out
 
 
-def tagging(framed, config):
+def tagging(framed, config, reload):
     model = pl_descrambler.PlDescrambler(config["modcod"], config["short"], config["gold_n"])
     out = []
-    for entry in framed:
+    for number, entry in enumerate(framed):
+        if reload is not None and number == reload[0] - frame_sync.OUT_DELAY:
+            model.configure(config["modcod"], reload[1])
         result = model.push(entry["data"], entry["hdr_end"], entry["freq"], entry["freq_valid"])
         if result is not None:
             out.append(result)
     return out
 
 
-def carrier(tagged, config, status):
+def carrier(tagged, config, status, reload):
     model = carrier_recovery.CarrierRecovery(config["modcod"], config["short"],
                                              config["cr_kf"], config["cr_kp"])
-    for entry in tagged:
+    for number, entry in enumerate(tagged):
+        if reload is not None and number == reload[0] - frame_sync.OUT_DELAY:
+            model.configure(config["modcod"], reload[1])
         model.push(entry["data"], entry["kind"], entry["rot"], entry["index"],
                    entry["hdr_end"], entry["freq"], entry["freq_valid"])
     status["freq"], status["freq_lock"] = model.status()
@@ -95,16 +101,22 @@ def buffer(soft):
 # ----------------------------------------------------------------------------
 # Whole chain
 # ----------------------------------------------------------------------------
-def run(words, config=None, taps=EQ_TAPS, trace=None):
+def run(words, config=None, taps=EQ_TAPS, trace=None, reload=None):
     """Link words for the ADC words, from reset. trace, if given, receives
-    each unit's output and the status that the block shows at the end."""
+    each unit's output and the status that the block shows at the end.
+
+    reload, if given, is (symbol, short): a reload of the frame type alone.
+    frame_sync takes it before its input symbol number symbol, and the tagger
+    and the carrier recovery before the symbol that they take in the same
+    cycle, OUT_DELAY symbols earlier. The equalizer does not use the frame
+    type. The reload must fall where no decision depends on its exact symbol."""
     if config is None:
         config = default_config()
     status = {}
     symbols = timing(words, config, status)
-    framed = framing(symbols, config, status)
-    tagged = tagging(framed, config)
-    recovered = carrier(tagged, config, status)
+    framed = framing(symbols, config, status, reload)
+    tagged = tagging(framed, config, reload)
+    recovered = carrier(tagged, config, status, reload)
     soft = equalize(recovered, config, taps, status)
     link = buffer(soft)
     if trace is not None:

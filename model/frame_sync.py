@@ -104,6 +104,13 @@ class FrameSync:
         self.words = {}
         self.events = {}
 
+    def configure(self, modcod, short):
+        """A reload of MODCOD and frame type. The correlation takes the new
+        signs at once, where the hardware changes them term by term over the
+        next 89 symbols."""
+        self.signs = differential_signs(modcod, short)
+        self.length = dvbs2.frame_length(modcod, short)
+
     # ------------------------------------------------------------------------
     # Correlator for the symbol just accepted
     # ------------------------------------------------------------------------

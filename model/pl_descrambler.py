@@ -25,6 +25,10 @@ class PlDescrambler:
         self.x_state = dvbs2.X_INIT
         self.y_state = dvbs2.Y_INIT
 
+    def configure(self, modcod, short):
+        """A reload of MODCOD and frame type."""
+        self.length = dvbs2.frame_length(modcod, short)
+
     def push(self, data, hdr_end, freq, freq_valid):
         rot = 0
         if hdr_end:
