@@ -465,7 +465,7 @@ module heze_demod_tb;
   // ==========================================================================
   logic [39:0] stimulus [STIMULUS_MAX];
   logic [32:0] expected [EXPECTED_MAX];
-  logic [31:0] case_meta [16];
+  logic [31:0] case_meta [32];
   logic [43:0] case_writes [WRITES_MAX];
 
   string case_name;
@@ -475,6 +475,11 @@ module heze_demod_tb;
   int    data_symbols;
   int    write_count;
   int    frames_sent;
+  int    reload_word;
+  int    reload_frame_cfg;
+  int    reload_frame_symbols;
+  int    reload_data_symbols;
+  int    reload_frames;
   real   case_adc_period_ns;
   real   case_symbol_rate;
   real   case_pl_rate;
@@ -483,7 +488,7 @@ module heze_demod_tb;
     string folder;
     folder = {"tests/cases/", name, "/"};
     case_name = name;
-    for (int k = 0; k < 16; k++) case_meta[k] = '0;
+    for (int k = 0; k < 32; k++) case_meta[k] = '0;
     $readmemh({folder, "meta.hex"}, case_meta);
     stimulus_count = case_meta[0];
     expected_count = case_meta[1];
@@ -493,6 +498,11 @@ module heze_demod_tb;
     frames_sent    = case_meta[5];
     case_adc_period_ns = case_meta[6] == 0 ? ADC_PERIOD_NS : 1.0e6 / case_meta[6];
     case_symbol_rate   = case_meta[7] / 1000.0;
+    reload_word          = case_meta[13];
+    reload_frame_cfg     = case_meta[14];
+    reload_frame_symbols = case_meta[15];
+    reload_data_symbols  = case_meta[16];
+    reload_frames        = case_meta[17];
     if (stimulus_count == 0 || stimulus_count > STIMULUS_MAX || expected_count > EXPECTED_MAX
         || data_symbols == 0 || write_count > WRITES_MAX) begin
       fail($sformatf("case %s: missing or bad meta.hex", name));
@@ -508,6 +518,18 @@ module heze_demod_tb;
     $display("CASE %s: %0d adc words, %0d link words, frame %0d symbols, %0d data symbols",
              name, stimulus_count, expected_count, frame_symbols, data_symbols);
   endtask
+
+  // Frames from reload_frames on, counted from the case's first frame start,
+  // are of the type that the reload sets
+  function automatic int frame_data_symbols(input int frame);
+    if (reload_frames > 0 && frame >= reload_frames) return reload_data_symbols;
+    return data_symbols;
+  endfunction
+
+  function automatic int frame_pl_symbols(input int frame);
+    if (reload_frames > 0 && frame >= reload_frames) return reload_frame_symbols;
+    return frame_symbols;
+  endfunction
 
   // ==========================================================================
   // Stimulus driver
@@ -525,6 +547,7 @@ module heze_demod_tb;
     stimulus_running = 1'b1;
     stimulus_done    = 1'b0;
     stimulus_halt    = 1'b0;
+    stimulus_index   = 0;
     @(posedge adc_rst_n);
     edge_count = 0;
     while (edge_count < ADC_FIRST_SAMPLE_EDGE - 1) begin
@@ -670,10 +693,12 @@ module heze_demod_tb;
 
     // framing
     if (word[32]) begin
-      if (sb_started && sb_short_frames == 0 && !sb_drops_allowed && sb_frame_length != data_symbols / 2) begin
-        fail($sformatf("frame of %0d words ended, expected %0d", sb_frame_length, data_symbols / 2));
+      int ended;
+      ended = frame_data_symbols(sb_first_time.size() - 1) / 2;
+      if (sb_started && sb_short_frames == 0 && !sb_drops_allowed && sb_frame_length != ended) begin
+        fail($sformatf("frame of %0d words ended, expected %0d", sb_frame_length, ended));
       end
-      if (sb_started && sb_frame_length == data_symbols / 2) sb_whole_frames++;
+      if (sb_started && sb_frame_length == ended) sb_whole_frames++;
       if (sb_started && sb_short_frames > 0) sb_short_frames--;
       sb_started        = 1'b1;
       sb_frame_length   = 1;
@@ -685,8 +710,9 @@ module heze_demod_tb;
         fail($sformatf("word %09h before the first sym_first of the case", word));
       end
       sb_frame_length++;
-      if (sb_started && sb_frame_length > data_symbols / 2) begin
-        fail($sformatf("frame longer than %0d words (duplicate or missing sym_first)", data_symbols / 2));
+      if (sb_started && sb_frame_length > frame_data_symbols(sb_first_time.size() - 1) / 2) begin
+        fail($sformatf("frame longer than %0d words (duplicate or missing sym_first)",
+                       frame_data_symbols(sb_first_time.size() - 1) / 2));
         sb_started = 1'b0;
       end
     end
@@ -852,6 +878,17 @@ module heze_demod_tb;
     end
   endtask
 
+  // Frame-type reload in traffic, written once the adc word of the case has
+  // been played. The case places it where its exact cycle does not matter.
+  task automatic reload_in_traffic();
+    wait (stimulus_running && stimulus_index >= reload_word);
+    apb_write(REG_FRAME_CFG, reload_frame_cfg);
+    apb_write(REG_CFG_RELOAD, 32'h1);
+    wait_reload_done();
+    $display("RELOAD %0.1f ns: FRAME_CFG 0x%08h from adc word %0d", now_ns(), reload_frame_cfg,
+             reload_word);
+  endtask
+
   // The adc domain is released last, so the chain sees the file from word 0
   task automatic begin_case(input string name, input bit cyclic, input bit reload = 1'b1);
     load_case(name);
@@ -864,6 +901,11 @@ module heze_demod_tb;
     fork
       drive_stimulus();
     join_none
+    if (reload_word > 0) begin
+      fork
+        reload_in_traffic();
+      join_none
+    end
     @(negedge adc_clk);
     #(1.0);
     adc_rst_n = 1'b1;
@@ -882,7 +924,9 @@ module heze_demod_tb;
     if (sb_mode != MODE_FREE && sb_pointer < expected_count) begin
       fail($sformatf("case %s: %0d of %0d link words arrived", case_name, sb_pointer, expected_count));
     end
-    if (sb_started && sb_frame_length == data_symbols / 2) sb_whole_frames++;
+    if (sb_started && sb_frame_length == frame_data_symbols(sb_first_time.size() - 1) / 2) begin
+      sb_whole_frames++;
+    end
 
     // every frame sent must reach the link whole, unless a stall dropped it
     if (!sb_drops_allowed && sb_whole_frames < frames_sent) begin
@@ -894,10 +938,15 @@ module heze_demod_tb;
     if (sb_first_time.size() >= 3) begin
       int  frames;
       real span_ns;
-      frames  = sb_first_time.size();
-      span_ns = sb_first_time[frames - 1] - sb_first_time[0];
-      case_pl_rate = 2.0 * (sb_first_word[frames - 1] - sb_first_word[0]) / span_ns * 1000.0
-                     * frame_symbols / data_symbols;
+      real pl_symbols;
+      frames     = sb_first_time.size();
+      span_ns    = sb_first_time[frames - 1] - sb_first_time[0];
+      pl_symbols = 0.0;
+      for (int k = 0; k + 1 < frames; k++) begin
+        pl_symbols += 2.0 * (sb_first_word[k + 1] - sb_first_word[k]) * frame_pl_symbols(k)
+                      / frame_data_symbols(k);
+      end
+      case_pl_rate = pl_symbols / span_ns * 1000.0;
       $display("RATE %s: %0.2f Msym/s at the link, %0.2f Msym/s sent", case_name, case_pl_rate,
                case_symbol_rate);
       if (!sb_drops_allowed && case_pl_rate < 0.995 * case_symbol_rate) begin
@@ -1494,7 +1543,7 @@ module heze_demod_tb;
       end
       "frames_apsk":   begin
         names = '{"normal_16apsk", "normal_32apsk", "short_16apsk_45", "short_16apsk_56", "short_16apsk_89",
-                  "short_32apsk_45", "short_32apsk_29"};
+                  "short_32apsk_45", "reload_32apsk", "short_32apsk_29"};
         test_frames(names);
       end
       "fullrate":      begin names = '{"fullrate_8psk"}; test_frames(names); end

@@ -10,7 +10,10 @@
     meta.hex    adc words, link words, PL symbols and data symbols a frame,
                 APB writes, whole frames sent, adc_clk and symbol rate in kHz,
                 STATUS, FRAME_COUNT, FREQ_EST and TIMING_ERROR at the end, and 1
-                where the case must end in frequency lock
+                where the case must end in frequency lock; a case with a
+                frame-type reload adds the adc word at which the reload is
+                written, the FRAME_CFG value, PL and data symbols a frame of
+                the second type, and the frames sent before it
 
 Usage: gen_cases.py [CASE ...]   (all cases without arguments)
 """
@@ -63,13 +66,14 @@ REG_EQ_GAIN = 0x018
 # ----------------------------------------------------------------------------
 def case(modcod, short, frames, symbol_rate=80e6, sample_rate=SAMPLE_RATE, freq_hz=300e3, echo=(0.2, 1.0, 0.8),
          delay=0.31, ppm=40.0, code=0, cma_len=None, seed=1, lead=600, esn0_db=None,
-         cr_kf=None, lock=False):
+         cr_kf=None, lock=False, reload_after=None):
     if esn0_db is None:
         esn0_db = ESN0_DB[modcod]
     return dict(modcod=modcod, short=short, frames=frames, symbol_rate=symbol_rate,
                 sample_rate=sample_rate,
                 freq_hz=freq_hz, echo=echo, delay=delay, ppm=ppm, code=code,
-                cma_len=cma_len, seed=seed, lead=lead, esn0_db=esn0_db, cr_kf=cr_kf, lock=lock)
+                cma_len=cma_len, seed=seed, lead=lead, esn0_db=esn0_db, cr_kf=cr_kf, lock=lock,
+                reload_after=reload_after)
 
 
 CASES = {
@@ -98,7 +102,17 @@ CASES = {
     "default_qpsk":       case(4, False, 1, freq_hz=250e3, echo=(0.1, 1.0, 0.8), seed=81, esn0_db=12.0),
     "stall_32apsk":       case(26, True, 5, freq_hz=120e3, code=8, seed=61),
     "events_32apsk":      case(27, True, 6, freq_hz=-150e3, code=10, seed=71),
+    "reload_32apsk":      case(25, True, 3, freq_hz=180e3, code=21, cma_len=1024, seed=91,
+                               reload_after=2),
 }
+
+# Frame-type reload in traffic. The sender changes frame type after
+# reload_after frames, and the block is reloaded inside the data of the first
+# frame of the new type, RELOAD_OFFSET symbols after its header. Anywhere in
+# RELOAD_OFFSET +- RELOAD_SPAN the link words are the same, which the generator
+# checks, so the exact cycle of the reload does not matter.
+RELOAD_OFFSET = 1600
+RELOAD_SPAN = 400
 
 
 # ----------------------------------------------------------------------------
@@ -115,14 +129,20 @@ def build_frame(modcod, short, code, rng):
         + frame[dvbs2.HEADER_LENGTH:]
 
 
+def frame_types(spec):
+    """Frame type (short) of every frame sent, the trailing one included."""
+    after = spec["reload_after"]
+    return [spec["short"] if after is None or k < after else not spec["short"]
+            for k in range(spec["frames"] + 1)]
+
+
 def symbol_stream(spec, rng):
     """Lead-in data, whole frames, then the next header and one segment."""
     modcod = spec["modcod"]
-    short = spec["short"]
     points = dvbs2.constellation(min(modcod, 28))
     symbols = [points[rng.randrange(len(points))] for _ in range(spec["lead"])]
     frames = []
-    for _ in range(spec["frames"] + 1):
+    for short in frame_types(spec):
         frames.append(build_frame(modcod, short, spec["code"], rng))
     for frame in frames[:-1]:
         symbols += [entry[0] for entry in frame]
@@ -221,6 +241,32 @@ def register_writes(spec):
     return writes, config
 
 
+def reload_point(spec):
+    """Symbol number of the reload in the sent stream, and the adc word that
+    carries it."""
+    lengths = [dvbs2.frame_length(spec["modcod"], short) for short in frame_types(spec)]
+    symbol = spec["lead"] + sum(lengths[:spec["reload_after"]]) + dvbs2.HEADER_LENGTH - 1 + RELOAD_OFFSET
+    samples_per_symbol = spec["sample_rate"] / spec["symbol_rate"]
+    sample = (symbol - spec["delay"]) * samples_per_symbol / (1.0 + spec["ppm"] * 1e-6)
+    return symbol, int(sample) // 2
+
+
+def chain_with_reload(words, config, spec, trace):
+    """Link words with the case's reload, the same with it moved by
+    RELOAD_SPAN either way."""
+    if spec["reload_after"] is None:
+        return chain.run(words, config, trace=trace)
+    symbol, _ = reload_point(spec)
+    short = not spec["short"]
+    link = chain.run(words, config, trace=trace, reload=(symbol, short))
+    for moved in (symbol - RELOAD_SPAN, symbol + RELOAD_SPAN):
+        other = {}
+        if chain.run(words, config, trace=other, reload=(moved, short)) != link \
+                or other["status"] != trace["status"]:
+            raise SystemExit("reload at symbol %d changes the link words" % moved)
+    return link
+
+
 # ----------------------------------------------------------------------------
 # Link quality
 # ----------------------------------------------------------------------------
@@ -231,7 +277,7 @@ def signed8(value):
 def frame_mer(link, frames, spec):
     """MER in dB of the last whole link frame against the frame sent in the
     same place, with points at radius 64; None without a whole frame."""
-    data = dvbs2.slot_count(spec["modcod"], spec["short"]) * dvbs2.SLOT_LENGTH
+    data = dvbs2.slot_count(spec["modcod"], frame_types(spec)[-1]) * dvbs2.SLOT_LENGTH
     received = []
     for word in link:
         if word >> 32:
@@ -268,7 +314,7 @@ def generate(name, spec):
     words = pack_words(i_part, q_part)
     writes, config = register_writes(spec)
     trace = {}
-    link = chain.run(words, config, trace=trace)
+    link = chain_with_reload(words, config, spec, trace)
 
     folder = os.path.join(ROOT, "tests", "cases", name)
     os.makedirs(folder, exist_ok=True)
@@ -282,11 +328,19 @@ def generate(name, spec):
     status = trace["status"]
     meta += [status["lock"] | (status["freq_lock"] << 1) | (status["dd"] << 2),
              status["frames"], status["freq"], status["timing"], int(spec["lock"])]
+    types = frame_types(spec)
+    if spec["reload_after"] is not None:
+        _, reload_word = reload_point(spec)
+        meta += [reload_word, (spec["modcod"] & 0x1F) | (int(types[-1]) << 8),
+                 dvbs2.frame_length(spec["modcod"], types[-1]),
+                 dvbs2.slot_count(spec["modcod"], types[-1]) * dvbs2.SLOT_LENGTH,
+                 spec["reload_after"]]
     write_hex(os.path.join(folder, "meta.hex"), meta, 8)
     firsts = sum(1 for word in link if word >> 32)
     clipped = np.mean((np.abs(i_part) > FULL_SCALE - 1) | (np.abs(q_part) > FULL_SCALE - 1))
     headers = [k for k, entry in enumerate(trace["framed"]) if entry["hdr_end"]]
-    spacing = [b - a - frame for a, b in zip(headers, headers[1:])]
+    lengths = [dvbs2.frame_length(spec["modcod"], short) for short in types]
+    spacing = [b - a - length for a, b, length in zip(headers, headers[1:], lengths)]
     print("%-20s %6d adc words %6d link words %2d frames, clipped %.4f, header spacing error %s, "
           "MER of the last whole frame %s"
           % (name, len(words), len(link), firsts, clipped, spacing, frame_mer(link, frames, spec)))
