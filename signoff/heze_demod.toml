@@ -115,7 +115,7 @@ reason = "header symbols arrive only at indices 0 to 89 and index 0 restarts the
 [[coverage.exclude]]
 module = "cr_estimator"
 text   = ["quotient_signed > 25'sd131071", "quotient_signed < -25'sd131072"]
-reason = "the slope clamps need a segment under 37 symbols; tagged segments are 126 symbols or longer, and a shorter one arises only when a frame-type reload in traffic places a predicted header inside a pilot block, which the bench does not do"
+reason = "the clamps need a divider distance under 64 symbols, and the distance is at least 423, so the quotient is at most 19,831. The tagger counts from the last header end, so a predicted header starts on a slot boundary of that count, never inside a pilot block, whatever frame type a reload sets (the bench reloads in traffic in reload_32apsk), and a header end elsewhere aborts the open segment. The shortest segment is a pilot block and four slots, 396 symbols"
 
 [[coverage.exclude]]
 module = "cr_sine"

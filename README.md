@@ -67,9 +67,10 @@ Open, and weaknesses that are known:
 - Five mutants survive (8 and 12 over all modules, 99, 100 and 105 in control logic). Each is
   argued unreachable from the ports in *Heze-DEMOD top-level testbench*, section 7; only 8 has
   a proof.
-- Ten coverage points are excluded with written reasons (testbench section 8). The slope
-  clamps of `cr_estimator` (lines 279 and 281) are reachable by a frame-type reload in
-  traffic, which no run makes.
+- Ten coverage points are excluded with written reasons (testbench section 8), which rest on
+  arguments about the RTL. The slope clamps of `cr_estimator` (lines 279 and 281) stay
+  unreached with a frame-type reload in traffic, which `frames_apsk` makes, because the
+  tagger never shortens a segment below 396 symbols.
 - Five of the seeded clock-controller faults and mutants show at the ports only as a
   `stop_ack` that comes too early, or at internal probes of the acceptance test. Mutant 27
   shows only with dsp_clk slowed to 5 MHz in one stop of the bench, which is not a specified
