@@ -1,22 +1,30 @@
 # ----------------------------------------------------------------------------
-# read_lef_gds.py  Hand-off abstract against layout and netlist ports
+# read_lef_gds.py  Hand-off abstract against layout and kit rules
 # ----------------------------------------------------------------------------
 # Run: $PYTHON_EXE scripts/read_lef_gds.py HANDOFF_DIR [TOP]
+# Env: TECH_LEF (default from PDK_ROOT)
 
+import os
 import re
 import sys
 from collections import Counter, defaultdict
 
 import klayout.db as db
 
+from lef_views import read_layer_rules, read_macros
+
 handoff = sys.argv[1]
 top_name = sys.argv[2] if len(sys.argv) > 2 else "heze_demod"
+pdk_root = os.environ.get("PDK_ROOT", "/opt/pdk")
+tech_lef = os.environ.get("TECH_LEF",
+                          f"{pdk_root}/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef")
 
-# sky130 metals: GDS layer, pin and label datatypes
+# sky130 metals: GDS layer, drawing, pin and label datatypes
 METALS = {"li1": 67, "met1": 68, "met2": 69, "met3": 70, "met4": 71, "met5": 72}
+DRAWING_DATATYPE = 20
 PIN_DATATYPE = 16
 LABEL_DATATYPE = 5
-OBSTRUCTED = ["met1", "met2", "met3", "met4"]
+SIGNAL_LAYERS = ["li1", "met1", "met2", "met3", "met4"]
 SUPPLY_LAYER = "met5"
 
 faults = []
@@ -27,47 +35,34 @@ def fault(text):
     print("FAIL  " + text)
 
 
+def finish():
+    print(f"read_lef_gds: {len(faults)} mismatches")
+    sys.exit(1 if faults else 0)
+
+
+# ============================================================================
+# Kit rules
+# ============================================================================
+
+rules = read_layer_rules(tech_lef)
+for layer in SIGNAL_LAYERS:
+    rule = rules.get(layer, {})
+    if rule.get("width") is None or rule.get("spacing") is None:
+        fault(f"{layer}: no minimum width and spacing read from {tech_lef}")
+if faults:
+    finish()
+print("rules: " + ", ".join(f"{layer} width {rules[layer]['width']} spacing {rules[layer]['spacing']}"
+                            for layer in SIGNAL_LAYERS))
+
 # ============================================================================
 # LEF
 # ============================================================================
 
-def read_lef(path):
-    macro = {"pins": {}, "obs": defaultdict(list), "size": None}
-    pin = None
-    layer = None
-    section = None
-    with open(path) as lef:
-        for line in lef:
-            words = line.split()
-            if not words:
-                continue
-            key = words[0]
-            if key == "SIZE":
-                macro["size"] = (float(words[1]), float(words[3]))
-            elif key == "PIN":
-                pin = {"direction": None, "use": "SIGNAL", "shapes": []}
-                macro["pins"][words[1]] = pin
-                section = "pin"
-            elif key == "DIRECTION" and section == "pin":
-                pin["direction"] = words[1]
-            elif key == "USE" and section == "pin":
-                pin["use"] = words[1]
-            elif key == "OBS":
-                section = "obs"
-            elif key == "LAYER":
-                layer = words[1]
-            elif key == "RECT":
-                box = tuple(float(value) for value in words[1:5])
-                if section == "pin":
-                    pin["shapes"].append((layer, box))
-                elif section == "obs":
-                    macro["obs"][layer].append(box)
-            elif key == "END" and len(words) > 1 and section == "pin" and words[1] in macro["pins"]:
-                section = None
-    return macro
-
-
-lef = read_lef(f"{handoff}/{top_name}.lef")
+lef_path = f"{handoff}/{top_name}.lef"
+lef = read_macros(lef_path).get(top_name)
+if lef is None or lef["size"] is None:
+    fault(f"{lef_path} has no macro {top_name} with a size")
+    finish()
 width, height = lef["size"]
 signal_pins = {name: pin for name, pin in lef["pins"].items() if pin["use"] in ("SIGNAL", "CLOCK")}
 supply_pins = {name: pin for name, pin in lef["pins"].items() if pin["use"] in ("POWER", "GROUND")}
@@ -146,7 +141,7 @@ for name, pin in sorted(signal_pins.items()):
         where = side(box)
         if where == "inside":
             fault(f"{name}: LEF shape on {layer} does not reach the outline")
-        if layer not in OBSTRUCTED:
+        if layer not in SIGNAL_LAYERS:
             fault(f"{name}: pin on {layer}, a signal layer expected")
         placement[(where, layer)] += 1
         groups[name.split("[")[0]][(where, layer)] += 1
@@ -245,35 +240,120 @@ for layer, datatype in stray:
     fault(f"GDS top cell has {count} shapes on {layer}/{datatype}, a layer outside the kit's metals")
 
 # ============================================================================
-# Obstructions
+# Pin openings on li1 to met4
 # ============================================================================
 
-area = db.Region(db.Box(0, 0, round(width / dbu), round(height / dbu)))
-pins_by_layer = defaultdict(db.Region)
-for name, pin in lef["pins"].items():
-    for layer, box in pin["shapes"]:
-        pins_by_layer[layer].insert(to_box(box))
+outline_box = db.Box(0, 0, round(width / dbu), round(height / dbu))
+outline_region = db.Region(outline_box)
 
-print("obstructions:")
-print(f"  {'layer':<6} {'obstructed':>12} {'open':>10} {'over pins':>10}")
-for layer in ["li1"] + OBSTRUCTED + [SUPPLY_LAYER]:
-    blocked = db.Region()
+
+def um2(region):
+    return region.area() * dbu * dbu
+
+
+def obstructions(layer):
+    region = db.Region()
     for box in lef["obs"].get(layer, []):
-        blocked.insert(to_box(box))
-    blocked.merge()
-    open_area = (area - blocked - pins_by_layer[layer]).merged()
-    covered_pins = (blocked & pins_by_layer[layer]).merged()
-    share = blocked.area() / area.area() * 100
-    print(f"  {layer:<6} {share:>11.2f}% {open_area.area() * dbu * dbu:>8.1f}um2 "
-          f"{covered_pins.area() * dbu * dbu:>8.2f}um2")
-    if layer in OBSTRUCTED:
-        if not open_area.is_empty():
-            fault(f"{layer}: {open_area.area() * dbu * dbu:.1f} um2 of the area is neither obstructed nor pin")
-        if not covered_pins.is_empty():
-            fault(f"{layer}: obstruction covers {covered_pins.count()} pin shapes "
-                  f"({covered_pins.area() * dbu * dbu:.2f} um2)")
-    elif layer == SUPPLY_LAYER and not covered_pins.is_empty():
-        fault(f"{layer}: obstruction covers the supply pins ({share:.0f}% of the area obstructed)")
+        region.insert(to_box(box))
+    return region.merged()
 
-print(f"read_lef_gds: {len(faults)} mismatches")
-sys.exit(1 if faults else 0)
+
+def gds_metal(layer, box, datatypes):
+    region = db.Region()
+    for datatype in datatypes:
+        index = layout.find_layer(METALS[layer], datatype)
+        if index is not None:
+            region.insert(top.begin_shapes_rec_touching(index, box))
+    region.remove_properties()
+    return region.merged()
+
+
+# Each pin's opening is its shape widened by the layer's spacing and clipped
+# to the outline. The GDS metal that overlaps an opening must all belong to
+# the pin, so the rest of the routed block is hidden only where obstructed.
+# Net names come in as shape properties and would keep a via from merging
+# with its wire, so they are removed first.
+table = []
+for layer in SIGNAL_LAYERS:
+    spacing = round(rules[layer]["spacing"] / dbu)
+    min_width = round(rules[layer]["width"] / dbu)
+    blocked = obstructions(layer)
+    openings = db.Region()
+    crowded = []
+    crowded_area = 0.0
+    hidden = []
+    hidden_area = 0.0
+    for name, pin in sorted(signal_pins.items()):
+        for pin_layer, box in pin["shapes"]:
+            if pin_layer != layer:
+                continue
+            shape = to_box(box)
+            opening = shape.enlarged(spacing, spacing) & outline_box
+            openings.insert(opening)
+            if min(shape.width(), shape.height()) < min_width:
+                fault(f"{name}: {layer} pin {min(shape.width(), shape.height()) * dbu:.3f} um wide, "
+                      f"below the minimum width {rules[layer]['width']} um")
+            inside = blocked & db.Region(opening)
+            if not inside.is_empty():
+                crowded.append(name)
+                crowded_area += um2(inside)
+            foreign = (gds_metal(layer, opening, (DRAWING_DATATYPE, PIN_DATATYPE))
+                       .overlapping(db.Region(opening)).not_interacting(db.Region(shape)))
+            if not foreign.is_empty():
+                hidden.append(name)
+                hidden_area += um2(foreign & db.Region(opening))
+    if crowded:
+        fault(f"{layer}: obstruction within the {rules[layer]['spacing']} um spacing of {len(crowded)} pins "
+              f"({crowded_area:.2f} um2), {' '.join(crowded[:4])}")
+    if hidden:
+        fault(f"{layer}: {len(hidden)} openings hold GDS metal not connected to their pin "
+              f"({hidden_area:.3f} um2), {' '.join(hidden[:4])}")
+    loose = outline_region - blocked - openings
+    if not loose.is_empty():
+        spot = loose.bbox()
+        fault(f"{layer}: {um2(loose):.3f} um2 open away from every pin, "
+              f"within ({spot.left * dbu:.3f}, {spot.bottom * dbu:.3f}; {spot.right * dbu:.3f}, {spot.top * dbu:.3f})")
+    table.append((layer, len(lef["obs"].get(layer, [])), um2(blocked) / um2(outline_region) * 100,
+                  um2(outline_region - blocked), um2(loose), openings.count()))
+
+# ============================================================================
+# Supply layer
+# ============================================================================
+
+# met5 is open between the straps. Each strap is obstructed but for its
+# supply pins, so obstructions and pins together cover exactly the GDS's
+# met5 drawing, vias included.
+blocked = obstructions(SUPPLY_LAYER)
+over_pins = blocked & supply_lef
+if not over_pins.is_empty():
+    fault(f"{SUPPLY_LAYER}: obstruction over the supply pins ({um2(over_pins):.1f} um2)")
+drawn_index = layout.find_layer(METALS[SUPPLY_LAYER], DRAWING_DATATYPE)
+if drawn_index is None:
+    fault(f"GDS has no {SUPPLY_LAYER} drawing")
+    finish()
+drawn = db.Region(top.begin_shapes_rec(drawn_index))
+drawn.remove_properties()
+drawn.merge()
+covered = (blocked + supply_lef).merged()
+extra = covered - drawn
+missing = drawn - covered
+print(f"supply layer: GDS {SUPPLY_LAYER} {um2(drawn):.0f} um2, LEF obstruction and pins {um2(covered):.0f} um2, "
+      f"LEF only {um2(extra):.1f} um2, GDS only {um2(missing):.1f} um2")
+if not extra.is_empty():
+    fault(f"{SUPPLY_LAYER}: {um2(extra):.1f} um2 obstructed or pin where the GDS has no {SUPPLY_LAYER}")
+if not missing.is_empty():
+    fault(f"{SUPPLY_LAYER}: {um2(missing):.1f} um2 of GDS {SUPPLY_LAYER} in {missing.count()} pieces "
+          f"neither obstructed nor pin")
+table.append((SUPPLY_LAYER, len(lef["obs"].get(SUPPLY_LAYER, [])), um2(blocked) / um2(outline_region) * 100,
+              um2(outline_region - blocked), um2(outline_region - covered), supply_lef.count()))
+
+# ============================================================================
+# Summary
+# ============================================================================
+
+print(f"obstructions ({os.path.getsize(lef_path) / 1e3:.0f} kB LEF):")
+print(f"  {'layer':<6} {'rects':>6} {'obstructed':>11} {'open um2':>12} {'no pin um2':>12} {'pins':>5}")
+for layer, rects, share, open_area, loose_area, pins in table:
+    print(f"  {layer:<6} {rects:>6} {share:>10.3f}% {open_area:>12.1f} {loose_area:>12.3f} {pins:>5}")
+
+finish()
