@@ -10,9 +10,11 @@ from collections import defaultdict
 # Macros
 # ============================================================================
 
-# A pin keeps its direction, use, shapes and antenna figures. Antenna lines
-# are summed per pin, because the kit may give one line per layer. A number
-# that does not parse stops the reader with an exception.
+# A pin keeps its direction, use, shapes and antenna figures. The kit and
+# the routable abstract give one antenna figure a pin. Where one is given
+# per layer (the 1.0 abstract), each counts the area reached up to that
+# layer, so the largest is kept. A number that does not parse stops the
+# reader with an exception.
 def read_macros(path):
     macros = {}
     macro = pin = layer = section = None
@@ -32,7 +34,7 @@ def read_macros(path):
                 macro["size"] = (float(words[1]), float(words[3]))
             elif key == "PIN":
                 pin = {"direction": None, "use": "SIGNAL", "shapes": [], "model": None,
-                       "gate": None, "diffusion": None}
+                       "gate": None, "gate_model": None, "diffusion": None}
                 macro["pins"][words[1]] = pin
                 section = "pin"
             elif key == "OBS":
@@ -54,9 +56,10 @@ def read_macros(path):
             elif section == "pin" and key == "ANTENNAMODEL":
                 pin["model"] = words[1]
             elif section == "pin" and key == "ANTENNAGATEAREA":
-                pin["gate"] = (pin["gate"] or 0.0) + float(words[1])
+                pin["gate"] = max(pin["gate"] or 0.0, float(words[1]))
+                pin["gate_model"] = pin["model"]
             elif section == "pin" and key == "ANTENNADIFFAREA":
-                pin["diffusion"] = (pin["diffusion"] or 0.0) + float(words[1])
+                pin["diffusion"] = max(pin["diffusion"] or 0.0, float(words[1]))
             elif key == "END" and len(words) == 1:
                 if section == "obs":
                     section = None

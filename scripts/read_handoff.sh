@@ -24,9 +24,15 @@ else
     echo "pass  hand-off SDC has no source line and no outside path"
 fi
 
-# Abstract, layout and ports
+# Abstract against layout and kit rules
 "$python" scripts/read_lef_gds.py "$handoff" > "$out"/lef_gds.log 2>&1 || status=1
-grep '^FAIL\|^read_lef_gds:' "$out"/lef_gds.log || { echo "FAIL  read_lef_gds did not finish"; status=1; }
+grep '^FAIL\|^read_lef_gds:' "$out"/lef_gds.log
+grep -q '^read_lef_gds:' "$out"/lef_gds.log || { echo "FAIL  read_lef_gds did not finish"; status=1; }
+
+# Netlist ports, antenna figures and supply connections
+python3 scripts/read_netlists.py "$handoff" > "$out"/netlists.log 2>&1 || status=1
+grep '^FAIL\|^read_netlists:' "$out"/netlists.log
+grep -q '^read_netlists:' "$out"/netlists.log || { echo "FAIL  read_netlists did not finish"; status=1; }
 
 # Timing models
 python3 scripts/read_handoff_model.py "$handoff" > "$out"/model.log 2>&1 || status=1

@@ -73,7 +73,7 @@ while IFS='|' read -r fault pattern; do
         missed=1
     fi
 done <<'EOF'
-sym_valid pin dropped from the LEF|port sym_valid of the netlist has no LEF pin
+sym_valid pin dropped from the LEF|port sym_valid of heze_demod.v has no LEF pin
 adc_clk pin moved to met4|adc_clk: LEF met4
 budget procedures sourced in the SDC|FAIL  hand-off SDC sources a file
 clocks 0.1 ns faster|^FAIL setup

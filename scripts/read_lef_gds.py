@@ -5,7 +5,6 @@
 # Env: TECH_LEF (default from PDK_ROOT)
 
 import os
-import re
 import sys
 from collections import Counter, defaultdict
 
@@ -68,51 +67,6 @@ signal_pins = {name: pin for name, pin in lef["pins"].items() if pin["use"] in (
 supply_pins = {name: pin for name, pin in lef["pins"].items() if pin["use"] in ("POWER", "GROUND")}
 print(f"lef: {top_name} {width} x {height} um, {len(signal_pins)} signal pins, "
       f"supply pins {' '.join(sorted(supply_pins))}")
-
-# ============================================================================
-# Netlist ports
-# ============================================================================
-
-# Port declarations come first in the written netlist, so reading stops at
-# the first line after them
-ports = {}
-buses = {}
-declaration = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?([\w$]+)\s*;")
-with open(f"{handoff}/{top_name}.v") as netlist:
-    started = False
-    for line in netlist:
-        match = declaration.match(line)
-        if match:
-            started = True
-            direction, msb, lsb, name = match.groups()
-            direction = direction.upper()
-            if msb is None:
-                ports[name] = direction
-            else:
-                low, high = sorted((int(msb), int(lsb)))
-                buses[name] = high - low + 1
-                for bit in range(low, high + 1):
-                    ports[f"{name}[{bit}]"] = direction
-        elif started and line.strip() and not line.strip().startswith("//"):
-            break
-print(f"netlist: {len(ports)} port bits, {len(buses)} buses")
-
-# ============================================================================
-# Names, directions and bus widths
-# ============================================================================
-
-for name in sorted(set(ports) - set(signal_pins)):
-    fault(f"port {name} of the netlist has no LEF pin")
-for name in sorted(set(signal_pins) - set(ports)):
-    fault(f"LEF pin {name} is no port of the netlist")
-for name in sorted(set(ports) & set(signal_pins)):
-    if ports[name] != signal_pins[name]["direction"]:
-        fault(f"{name}: netlist {ports[name]}, LEF {signal_pins[name]['direction']}")
-
-lef_buses = Counter(name.split("[")[0] for name in signal_pins if "[" in name)
-for bus, count in sorted(buses.items()):
-    if lef_buses.get(bus) != count:
-        fault(f"bus {bus}: netlist {count} bits, LEF {lef_buses.get(bus, 0)}")
 
 # ============================================================================
 # Sides and layers
