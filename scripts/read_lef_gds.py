@@ -123,7 +123,7 @@ layout.read(f"{handoff}/{top_name}.gds")
 top = layout.cell(top_name)
 if top is None:
     fault(f"GDS has no cell {top_name}")
-    sys.exit(1)
+    finish()
 dbu = layout.dbu
 
 
