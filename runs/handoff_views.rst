@@ -281,3 +281,133 @@ stand in signoff/pending under ``handoff-read``. An abstract with exact
 obstructions instead of the outline was written once as a trial and came to
 108 MB, which is why the bloated form was kept. The sign-off timing of the same
 layout, with its own extraction, gave +0.657 ns setup and +0.084 ns hold.
+
+10. Routable abstract
+=====================
+
+The read-back was extended for the routable abstract written by
+``flow/abstract.tcl`` and for the power netlist ``heze_demod_pwr.v``, which
+ties every cell's supply pins to VDD and VSS for LVS at the chip level. It was
+run on a sample hand-off of the release layout that holds the routable
+abstract and both netlists (``/var/cache/heze-demod/handoff_sample``), and on
+the release 1.0 views with the bloated abstract and no power netlist
+(``/var/cache/heze-demod/handoff_1_0``). The GDS, SPEF, SDC and models of the
+two folders are the same files.
+
+``scripts/read_lef_gds.py`` now takes the minimum width and spacing of li1 and
+met1 to met4 from the technology LEF and stops with a failure if it cannot
+read them. The new ``scripts/read_netlists.py`` reads both netlists in full,
+and ``scripts/read_handoff.sh`` runs it after the abstract's step. The
+following table gives the checks that replace the obstruction totals of
+section 4.
+
+==================  =============================================================
+Views               Check
+==================  =============================================================
+li1, met1 to met4   No obstruction within the layer's spacing of a signal pin, and
+                    every pin at least the minimum width and on the outline
+li1, met1 to met4   Nothing open but the pins widened by the spacing
+GDS, pin layers     Every drawing or pin shape that overlaps an opening, through
+                    the whole hierarchy, merges with the pin
+met5                No obstruction over a supply pin, and obstructions and supply
+                    pins together equal the GDS's met5 drawing
+Antenna figures     Gate and diffusion area of each signal pin equal to the sum
+                    over the cell pins on its net in the kit's cell LEF, within
+                    1e-4 um2, a gate area on every input and a diffusion area on
+                    every output
+Netlist ports       Names, directions and bus widths of both netlists against
+                    the LEF, VDD and VSS as inout in the power netlist only
+Supply ties         Every POWER pin of the kit's cell and SRAM LEFs on VDD and
+                    every GROUND pin on VSS, and the same instances, cells and
+                    signal connections in both netlists
+==================  =============================================================
+
+The first read of the sample flagged the openings of ``sym_data[5]``,
+``sym_data[8]`` and ``sym_first``, where a via's met3 pad did not merge with
+the pin's wire. The GDS carries each shape's net name as a property, and
+shapes with different properties stay apart when merged. The properties are
+now removed before the merge, and the three openings hold only their pins'
+metal.
+
+The summary lines of both runs are below.
+
+.. code-block:: text
+
+   handoff_sample
+   read_lef_gds: 0 mismatches
+   antenna: 473 of 473 pins agree within 0.0001 um2
+   power netlist: 589858 instances, 0 supply pins off their supply
+   read_netlists: 0 mismatches
+
+   handoff_1_0
+   FAIL  met2: obstruction within the 0.14 um spacing of 396 pins (103.95 um2), adc_rst_n bbf_in[0] bbf_in[100] bbf_in[101]
+   FAIL  met3: obstruction within the 0.3 um spacing of 77 pins (76.23 um2), adc_clk adc_data[0] adc_data[10] adc_data[11]
+   FAIL  met5: obstruction over the supply pins (2560.0 um2)
+   FAIL  met5: 6924329.1 um2 obstructed or pin where the GDS has no met5
+   read_lef_gds: 4 mismatches
+   FAIL  heze_demod_pwr.v missing
+   antenna: 473 of 473 pins agree within 0.0001 um2
+   read_netlists: 1 mismatches
+
+The following table compares the two abstracts.
+
+======  ==========================  ==========================
+Layer   Routable abstract (154 kB)  Bloated abstract (233 kB)
+======  ==========================  ==========================
+li1     1 rect, 100%                1 rect, 100%
+met1    1 rect, 100%                1 rect, 100%
+met2    399 rects, 104.0 um2 open   1 rect, 396 pins covered
+met3    80 rects, 76.2 um2 open     1 rect, 77 pins covered
+met4    1 rect, 100%                1 rect, 100%
+met5    80 rects, 5.58%             1 rect, 100%
+======  ==========================  ==========================
+
+The open area of the routable abstract on met2 and met3 is exactly the pins
+widened by the spacing, and its met5 obstructions with the supply pins equal
+the GDS's met5 drawing (412,101 um2). The following table gives example pins
+with the cells summed on their nets.
+
+===============  ====================  ==========  ===============
+Pin              Cells on the net      Gate, um2   Diffusion, um2
+===============  ====================  ==========  ===============
+``adc_clk``      clkbuf_16 (A)         0.8520      -
+``bbf_in[113]``  buf_4 (A), diode_2    0.6822      0.4347
+``sym_valid``    inv_6 (Y)             -           1.3365
+``prdata[0]``    inv_1 (Y)             -           0.4290
+``stop_ack[0]``  inv_1 (Y)             -           0.4290
+===============  ====================  ==========  ===============
+
+The 1.0 abstract gives its antenna figures per layer. Each counts the gate
+area reached up to that layer, so the reader keeps the largest, and those
+figures agree with the netlist as well.
+
+``make handoff-read-faults`` was run on a copy of the sample hand-off with the
+1.0 abstract as the bloated one. The sample has no flow log, so the release
+1.0 ``final.log.txt`` was given to let the timing comparison run. Every fault
+was caught, and the faults added are those of the table below.
+
+==============================================  ==================================================================
+Fault                                           Message
+==============================================  ==================================================================
+Obstruction over ``bbf_in[0]`` on met2          ``met2: obstruction within the 0.14 um spacing of 1 pins``
+Opening of ``bbf_in[10]`` widened into block    ``met2: 0.367 um2 open away from every pin``
+First met5 strap left unobstructed              ``met5: 5119.3 um2 of GDS met5 in 1 pieces neither obstructed nor pin``
+met3 box in the opening of ``adc_data[0]``      ``met3: 1 openings hold GDS metal not connected to their pin``
+Gate area of ``adc_data[1]`` raised by 0.1 um2  ``adc_data[1]: LEF gate 0.3475 ..., netlist gate 0.2475``
+VDD dropped from the power netlist's ports      ``LEF pin VDD is no port of heze_demod_pwr.v``
+VPWR of one flip-flop left open                 ``1 supply pins not tied to their supply in the power netlist``
+Bloated 1.0 abstract in place of the routable   ``met2: obstruction within the 0.14 um spacing of 396 pins``
+==============================================  ==================================================================
+
+On the clean sample the abstract and netlist steps pass. Its timing against
+the 1.0 log differs as in section 9 (ss hold -0.012 ns, ff setup +0.046 ns).
+
+The following items were not checked.
+
+* ``make handoff-read`` on a build still reads the bloated abstract, because
+  ``flow/abstract.tcl`` is not yet part of the flow.
+* No port net of the sample reaches an SRAM, so that failure was seen only on
+  a small test netlist, as were a declaration that does not parse and
+  differing instances between the netlists.
+* The power netlist was not run through LVS, and the routable abstract was
+  not routed to at the chip level.

@@ -30,3 +30,4 @@ handoff_views,handoff,frozen RTL,,,0.338,0.00,0.058,,,,handoff_views.rst
 handoff_views_release,handoff,frozen RTL,,,0.453,0.00,0.091,,,,handoff_views.rst
 signoff_release,signoff,frozen RTL,90732,59.4,0.657,0.00,0.084,0,0,,signoff_release.rst
 release_1_0,signoff,release 1.0,90732,59.4,0.657,0.00,0.084,0,0,,release_1_0.rst
+handoff_views_routable,handoff,frozen RTL,,,0.453,0.00,0.091,,,,handoff_views.rst
