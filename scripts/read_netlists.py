@@ -44,9 +44,8 @@ def fault_group(what, names):
 lef = read_macros(f"{handoff}/{top_name}.lef")[top_name]
 pins = lef["pins"]
 signal_pins = {name: pin for name, pin in pins.items() if pin["use"] in ("SIGNAL", "CLOCK")}
-kit = read_macros(cell_lef)
-kit.update(read_macros(sram_lef))
-cell_macros = set(read_macros(cell_lef))
+cell_macros = read_macros(cell_lef)
+kit = {**cell_macros, **read_macros(sram_lef)}
 
 netlists = {}
 for view in (f"{top_name}.v", f"{top_name}_pwr.v"):
