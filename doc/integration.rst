@@ -220,7 +220,7 @@ each. After the release run they are written again with the command below and co
 
 .. code-block:: text
 
-    scripts/doc_tables.py --run signoff_release --ir-report NAME
+    scripts/doc_tables.py --run RUN --ir-report NAME
 
 The script reads every input before it writes anything, and stops without writing on a missing
 file, an unreadable line, a pin on no edge or a clock report older than the LEF. Run on the
@@ -232,9 +232,8 @@ exit status 1 and the message below.
     doc_tables: scripts/doc_tables_faults/truncated_clocks/flow/logs/check_clocks.log: unparsed
     line 'adc_clk  ss        730     1.917   3.500   0.073   0.'
 
-The tables now in ``doc/generated`` come from a development build taken while its layout was
-being rebuilt. Its clock report predates its LEF, so they were written with ``--allow-stale``,
-which the clock table states, and the IR table comes from the sign-off run that it names.
+The tables now in ``doc/generated`` come from the build of release 1.1 (*Run release_1_1*),
+a clean checkout of commit f00ebb0, and the IR table from its whole sign-off run.
 
 Annex A Pin list
 ================

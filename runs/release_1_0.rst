@@ -13,8 +13,10 @@ Run release_1_0: release bars, PASS
 ``signoff run signoff/heze_demod.toml --release -j 8`` was run on the build of
 the whole sign-off run (runs/signoff_release.rst), in the same clean clone,
 after that run's figures were committed to runs/signoff.csv as commit 992d2cd.
-The build is that of commit 2b91157; commit 992d2cd adds only the recorded
-figures, and it is tagged v1.0. The release bars allow nothing open, count
+The build is that of commit 2b91157, and commit 992d2cd adds only the recorded
+figures. A tag v1.0 was set on 992d2cd in that clone, but a tag does not travel
+with the branch, so the repository holds none, and the README's table of
+releases names the commits instead. The release bars allow nothing open, count
 only the main bench for coverage and mutants, and compare the figures with
 runs/signoff.csv. The run took about 41 minutes.
 
