@@ -14,18 +14,29 @@ two dec_clk cycles. Four asynchronous clocks (adc_clk 95 MHz, dsp_clk 100 MHz, d
 
 <img src="doc/layout.png" alt="Routed heze_demod" width="480">
 
-The routed block of the release run (commit 2b91157): ring macros in two rows, the
-output-buffer column at the east end, and the pass-through channel between them.
+The routed block of release 1.1 (commit f00ebb0): ring macros in two rows, the output-buffer
+column at the east end, and the pass-through channel between them.
 
-**Release 1.0 is signed off.** The whole sign-off run of commit 2b91157, from a clean checkout
-with `make signoff`, ends in SIGNOFF PASS, and the project's own checks pass
-(`runs/signoff_release.rst`). The release run with the release bars (`signoff run signoff/heze_demod.toml --release`) on that build, at commit 992d2cd (tag `v1.0`, which adds only the recorded figures), also ends in SIGNOFF PASS (`runs/release_1_0.rst`).
+## Releases
+
+Each release is given in the table below with the commit that its figures come from, its
+sign-off runs and their verdict.
+
+| Release | Figures from commit | Sign-off runs | Verdict | What changed |
+|---|---|---|---|---|
+| 1.0 | 2b91157, built from a clean checkout; 992d2cd adds only the recorded figures | `signoff_release` (`make signoff`), `release_1_0` (`--release`) | SIGNOFF PASS in both | First sign-off |
+| 1.1 | f00ebb0, built from a clean checkout | `release_1_1` (`make signoff`, `make handoff-read`, `--release`) | SIGNOFF PASS in both; read-back passes | Routable abstract with antenna figures, netlist with supply connections, final timing per mode and corner; same layout as 1.0 |
+
+Release 1.1 changes no RTL and no layout. Its routed DEF equals, byte for byte, a rebuild of
+the 1.0 flow, and its sign-off figures equal those of 1.0. Only the hand-off views, the flow's final reports, the tests and the records differ
+(`runs/release_1_1.rst`).
 
 ## Targets and results
 
-Every figure below comes from the whole sign-off run `signoff_release` of commit 2b91157
-(`runs/signoff_release.rst`, figures in `runs/signoff.csv`), with the clock figures from the
-project's clock script in the same run.
+Every figure below comes from the whole sign-off run of release 1.1 (`make signoff` in run
+`release_1_1`, a clean checkout of commit f00ebb0, `runs/release_1_1.rst`, figures in
+`runs/signoff.csv`), with the clock figures from the project's clock script in the same run.
+They equal those of release 1.0, whose layout is the same.
 
 | Target | Limit | Result |
 |---|---|---|
@@ -54,23 +65,27 @@ Closed: every check of the sign-off command (29 pass; frozen, rebuilt, levels, f
 record have nothing to judge here), and the project's own scripts: the stop and restart
 acceptance test with its seven seeded faults, the four-state reset check, the route, clock
 and floorplan checks, the scan shift simulation of all 16 chains and the equivalence check of
-the routed netlist. The fixes of this closure are recorded in `runs/npc_padding.rst`,
+the routed netlist. `signoff/pending` is empty. The hand-off read-back (`make handoff-read`)
+passes on the views of release 1.1: the abstract leaves every signal pin open with its
+layer's spacing and obstructs met5 only along the straps, its antenna figures agree with
+sums taken from the netlist and the kit's cell views, both netlists have the LEF's ports,
+and the flow's final report agrees with the read-back in both modes at both corners
+(`runs/release_1_1.rst`). The fixes of the 1.0 closure are recorded in `runs/npc_padding.rst`,
 `runs/tie_nets.rst`, `runs/ir_feed.rst` and `runs/placement_review.rst`.
 
 Open, and weaknesses that are known:
 
-- The hand-off abstract is bloated to the outline on every layer it uses, so its
-  obstructions cover the 473 signal pins on met2 and met3 and the supply pins on met5. The
-  project's read-back (`make handoff-read`, not in CI) fails on this, and it stands in
-  `signoff/pending` under `handoff-read`. The flow's own final report also differs from the
-  hand-off read-back by 46 ps of ff setup and 12 ps of ss hold (`runs/handoff_views.rst`).
+- The abstract gives no partial metal areas, so the chip's antenna check does not add the
+  block's own wire behind a pin. No chip-level router has been run on the abstract, and the
+  power netlist has not been through an LVS run of its own. The read-back is not in CI.
 - Five mutants survive (8 and 12 over all modules, 99, 100 and 105 in control logic). Each is
   argued unreachable from the ports in *Heze-DEMOD top-level testbench*, section 7; only 8 has
   a proof.
 - Ten coverage points are excluded with written reasons (testbench section 8), which rest on
   arguments about the RTL. The slope clamps of `cr_estimator` (lines 279 and 281) stay
   unreached with a frame-type reload in traffic, which `frames_apsk` makes, because the
-  tagger never shortens a segment below 396 symbols.
+  tagger never shortens a segment below 396 symbols (`runs/reload_clamps.rst`). Only an RTL
+  change could reach them.
 - Five of the seeded clock-controller faults and mutants show at the ports only as a
   `stop_ack` that comes too early, or at internal probes of the acceptance test. Mutant 27
   shows only with dsp_clk slowed to 5 MHz in one stop of the bench, which is not a specified
@@ -82,6 +97,8 @@ Open, and weaknesses that are known:
   checked.
 - `presetn` clears the stop requests, so a domain stopped by APB restarts once its clock runs
   (*Heze-DEMOD interface specification*, section 7).
+- Most layout rows of `runs/runs.csv` from before release 1.1 lack overflow, DRC count or area,
+  because those runs' logs were not kept; each record says which figures it lacks.
 
 ## Building and testing
 
@@ -96,9 +113,9 @@ Matplotlib. Everything generated goes to `build/`, which is never committed.
 |---|---|
 | `make test` | The CI test command (`tests/ci.sh`): unit tests in both simulators, the stop and restart acceptance test and its seeded faults, the four-state reset check, sign-off lock, design, bench, coverage and mutants, the bench on the two seeded clock-controller mutants, the flow through routing with its route, clock and floorplan checks, early sign-off, the scan shift simulation and the equivalence check of the routed netlist; it ends with a passed/failed count |
 | `make final` | RTL to the routed database and GDS (`build/flow/final/`), every stage saved |
-| `make handoff` | GDS, LEF, netlist, SPEF, Liberty and SDC of both modes (`build/flow/handoff/`) |
+| `make handoff` | GDS, LEF abstract, both netlists, SPEF, Liberty and SDC of both modes (`build/flow/handoff/`) |
 | `make signoff` | A full build, the whole sign-off run and the project's own checks, outside CI (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make handoff-read` | Reads every hand-off view back with the open tools (`runs/handoff_views.rst`), outside CI |
+| `make handoff-read` | Reads every hand-off view back with the open tools (`runs/handoff_views.rst`, `runs/release_1_1.rst`), outside CI |
 
 ## Documents
 
