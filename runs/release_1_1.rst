@@ -106,7 +106,13 @@ as below.
    read_lef_gds: 4 mismatches
 
 The planted faults of ``make handoff-read-faults`` are listed in *Run
-handoff_views*, section 10. That target was not run again on this build.
+handoff_views*, section 10. That target was not run again on this build. The
+comparison with the final report failed on the 1.0 build, whose final report
+still came from the two-corner session (``FAIL setup +0.046 ns, hold +0.000 ns
+func ff``). The route check of CI, which now reads the final timing log, failed
+on a copy of that log cut to three lines with one hold figure made negative
+(``3 slack lines in the final timing log, 4 expected`` and ``func ff hold WNS
+-0.010 ns``).
 
 4. Antenna figures
 ==================

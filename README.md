@@ -28,8 +28,8 @@ sign-off runs and their verdict.
 | 1.1 | f00ebb0, built from a clean checkout | `release_1_1` (`make signoff`, `make handoff-read`, `--release`) | SIGNOFF PASS in both; read-back passes | Routable abstract with antenna figures, netlist with supply connections, final timing per mode and corner; same layout as 1.0 |
 
 Release 1.1 changes no RTL and no layout. Its routed DEF equals, byte for byte, a rebuild of
-the 1.0 flow, and its sign-off figures equal those of 1.0. Only the hand-off views, the flow's final reports, the tests and the records differ
-(`runs/release_1_1.rst`).
+the 1.0 flow, and its sign-off figures equal those of 1.0. Only the hand-off views, the
+flow's final reports, the tests and the records differ (`runs/release_1_1.rst`).
 
 ## Targets and results
 
