@@ -33,3 +33,4 @@ release_1_0,signoff,release 1.0,90732,59.4,0.657,0.00,0.084,0,0,,release_1_0.rst
 reload_clamps,bench,release 1.0,,,,,,,,,reload_clamps.rst
 handoff_views_routable,handoff,frozen RTL,,,0.453,0.00,0.091,,,,handoff_views.rst
 release_1_1,signoff,release 1.1,90732,59.4,0.657,0.00,0.084,127,0,4209295,release_1_1.rst
+power_1_1,signoff,release 1.1,90732,59.4,0.657,0.00,0.084,127,0,4209295,power_1_1.rst
