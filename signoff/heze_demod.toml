@@ -36,6 +36,16 @@ lef   = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sram_macro_model.sv"]
 
 # ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+
+# Release 1.2 draws at least 10% less than the 280.8 mW of release 1.1 on the
+# same workload run
+[[goal]]
+figure = "power_mw"
+max    = 252.7
+
+# ----------------------------------------------------------------------------
 # Timing cases
 # ----------------------------------------------------------------------------
 
