@@ -253,6 +253,57 @@ while {$removed} {
 puts "cts: $ties SRAM tie cells"
 
 # ============================================================================
+# Group clock gates
+# ============================================================================
+
+# A gate below a stop gate drives one group of registers or one SRAM. It is
+# moved to the centre of the clock pins that it drives, so that its branch of
+# the tree starts next to its group and the gate takes the place of a tree
+# level. The stop gates, which take their clock from the port and may drive
+# other gates, keep their boxes.
+proc is_clock_gate {inst} {
+    return [regexp {__sdlclkp_} [[$inst getMaster] getName]]
+}
+
+set moved 0
+foreach inst [$block getInsts] {
+    if {![is_clock_gate $inst]} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    set clock [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || $clock eq "NULL" || [llength [$clock getBTerms]] > 0} {
+        continue
+    }
+    set sum_x  0
+    set sum_y  0
+    set pins   0
+    set nested 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        if {[is_clock_gate [$iterm getInst]]} {
+            set nested 1
+            break
+        }
+        set box [$iterm getBBox]
+        incr sum_x [$box xCenter]
+        incr sum_y [$box yCenter]
+        incr pins
+    }
+    if {$nested || $pins == 0} {
+        continue
+    }
+    set master [$inst getMaster]
+    $inst setLocation [expr {$sum_x / $pins - [$master getWidth] / 2}] \
+        [expr {$sum_y / $pins - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    incr moved
+}
+puts "cts: $moved group clock gates placed at their groups"
+
+# ============================================================================
 # Reset and scan enable trees
 # ============================================================================
 

@@ -32,3 +32,33 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > ${report}
 report_check_types -recovery -removal -violators > ${report}_reset.rpt
 report_clock_skew -setup > ${report}_skew.rpt
 report_clock_skew -hold >> ${report}_skew.rpt
+
+# ============================================================================
+# Clock gate enables
+# ============================================================================
+
+# The enable of each gate is checked against the gate's own clock, which
+# arrives ahead of its registers' clock
+set gate_pins {}
+foreach cell [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*" *] {
+    lappend gate_pins [get_pins [get_full_name $cell]/GATE]
+}
+if {[llength $gate_pins] == 0} {
+    error "final: no clock gate found"
+}
+set worst [dict create max "" min ""]
+foreach delay {max min} {
+    foreach path [find_timing_paths -to $gate_pins -path_delay $delay -group_path_count 1 -sort_by_slack] {
+        set slack [get_property $path slack]
+        if {[dict get $worst $delay] eq "" || $slack < [dict get $worst $delay]} {
+            dict set worst $delay $slack
+        }
+    }
+    if {[dict get $worst $delay] eq ""} {
+        error "final: no $delay path to a clock gate enable"
+    }
+}
+puts [format "final: %s %s gate enables %d, setup WNS %.3f, hold WNS %.3f" $mode $corner \
+          [llength $gate_pins] [dict get $worst max] [dict get $worst min]]
+report_checks -path_delay max -to $gate_pins -group_path_count 5 -sort_by_slack > ${report}_gates.rpt
+report_checks -path_delay min -to $gate_pins -group_path_count 5 -sort_by_slack >> ${report}_gates.rpt
