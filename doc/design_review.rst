@@ -147,7 +147,7 @@ affected unit was written.
      - Failing case
      - Severity
      - Fix
-     - *Run sizing: EQ_TAPS from the cell count*
+     - Covered by
    * - S1
      - With an echo, descrambling ahead of the equalizer turns the echo coefficient into a
        pseudo-random rotation, so LMS cannot cancel it.
@@ -196,3 +196,66 @@ affected unit was written.
        the FIFO side has cleared.
      - ``min_resets``, acceptance test, four-state reset check (``tests/xcheck``),
        ``clock_control`` unit test
+
+4 Findings of the clock gating review
+=====================================
+
+The clock gating plan of release 1.2 (specification, section 2.1) was checked against the
+requirements, the release 1.1 RTL, its register list with enables and its timing reports,
+by working cases through it, before the gates were written. Nothing was run for the review.
+Each finding below was taken into the plan, and the table gives the test or run that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - One gate for a group whose registers load on several enables. In the output queue
+       every entry would load on each write, so after a decoder stall with two words queued
+       the oldest word is overwritten and the link loses or repeats words. In the carrier
+       estimator the first angle would reload at every step, and the derotation is wrong.
+     - high
+     - A gate's enable is exactly the release 1.1 enable of every register behind it, so a
+       unit gets one gate for each enable net.
+     - ``stall``, ``output_buffer`` and ``carrier_recovery`` unit tests, equivalence of the
+       synthesized netlist with that of release 1.1
+   * - G2
+     - The timing recovery group was counted with 100 window slots that load on other
+       enables, also on a pop while no interpolant is issued. Under the interpolant gate
+       their writes after each dsp release would be lost.
+     - low
+     - Groups are built from the enable nets of the netlist, and the window slots stay on
+       the free clock. The plan's count and saving were corrected.
+     - ``timing_recovery`` unit test, ``resets``, acceptance test
+   * - G3
+     - Two enables are not register outputs or short decodes: the carrier records' enable,
+       from the estimator's segment-length compare (1.50 ns of slack to the enable pin in
+       release 1.1), and the output buffer macro selects, from pointer compares (1.95 ns).
+       The gate's earlier clock and shorter setup leave about 1.0 and 1.2 ns.
+     - low
+     - Both are named in the plan's enable budget. The sample FIFO gates are closed by the
+       freeze of the write side, not by a reset, and the plan says so.
+     - Gate enable checks in the final timing of both modes at ss and ff, and sign-off
+       timing
+   * - G4
+     - The plan's power text took 5.0 uW for an idle enable flop where the run measured
+       4.36 uW, explained the 0.73 duty by the sample rate instead of the run's traffic, and
+       gave the macros' saving without saying that it rests on the typical-only SRAM view.
+     - low
+     - The estimate was redone on the run's figure (about 42 mW), and the macro figure is
+       marked as an estimate. The target is judged by the sign-off power run.
+     - Sign-off power run of release 1.2
+   * - G5
+     - ``scan_en`` was unused by the RTL in release 1.1. Once it reaches the gates' test
+       enables in three stopping domains, the crossing check takes it as an asynchronous
+       input, since the functional constraints bound it without case analysis.
+     - low
+     - ``scan_en`` is listed with ``test_mode`` as a static input in the sign-off
+       configuration.
+     - Sign-off crossings check

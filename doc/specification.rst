@@ -82,10 +82,12 @@ and no bound exceeds 9.0 ns.
 Below the stop gates, groups of registers that load on one enable, and each SRAM macro, are
 clocked through a gate of their own. The gate is the ``clock_gate`` wrapper, a latch-based
 cell whose output never glitches, with the group's enable on its gate input and ``scan_en``
-on its test enable. Under a gate the registers lose their own enable and load on every edge
-of the gated clock, so synthesis maps plain scan flops where release 1.1 had enable flops.
-The power of release 1.1 by unit and by enable, from which the groups were chosen, is in
-*Run power_1_1: power of release 1.1 by unit*. The groups are listed in the table below.
+on its test enable. A gate's enable is exactly the enable that every register behind it had
+in release 1.1, so a unit whose registers load on several enables gets one gate for each.
+Under a gate the registers lose their own enable and load on every edge of the gated clock,
+and synthesis maps plain scan flops where release 1.1 had enable flops. The power of
+release 1.1 by unit and by enable, from which the groups were chosen, is in *Run power_1_1:
+power of release 1.1 by unit*. The groups are listed in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -97,7 +99,7 @@ The power of release 1.1 by unit and by enable, from which the groups were chose
      - Enable duty
    * - SRAM macro clock pins
      - Macro select
-     - 10
+     - 1 per macro
      - 10 macros
      - 0.17 to 0.25
    * - Frame sync correlator and pipeline
@@ -110,10 +112,10 @@ The power of release 1.1 by unit and by enable, from which the groups were chose
      - 1 per tap and stage
      - 2,185
      - 0.70
-   * - Timing recovery Farrow filters, window and Gardner detector
-     - Interpolant valid (a register)
+   * - Timing recovery Farrow filters, window output and Gardner detector
+     - Window count of at least 6 (a decode of a register)
      - 1 per unit
-     - 1,170
+     - 1,070
      - 0.73
    * - Crossing FIFO storage
      - Entry written (push and write pointer)
@@ -121,21 +123,23 @@ The power of release 1.1 by unit and by enable, from which the groups were chose
      - 1,128
      - 0.02 and 0.06
    * - Carrier recovery records, estimator and writer
-     - Record written, segment event, input valid
-     - 1 per group
+     - Record written, each estimator step, input valid
+     - 1 per enable
      - 844
      - 0.00 to 0.73
    * - Output buffer queue and start FIFO, status snapshot
      - Entry written, snapshot request
-     - 1 per group
+     - 1 per enable
      - 243
      - 0.00 to 0.08
 
 A group is worth a gate from 8 registers. The gate (``sdlclkp_4``) takes 0.028 pJ a cycle on
-its clock pin, 2.8 uW at 100 MHz, and an enable flop behind a gate saves 2.1 uW at a duty
-of 0.73 and 5.0 uW at a duty near 0. Registers whose enable is true in more than 90% of
+its clock pin, 2.8 uW at 100 MHz, and an enable flop behind a gate saves 1.8 uW at a duty
+of 0.73 and 4.4 uW at a duty near 0. Registers whose enable is true in more than 90% of
 cycles, registers without an enable, the APB and configuration registers on pclk, the
-pass-through bus and the synchronizers and stop control stay on the free clock.
+pass-through bus and the synchronizers and stop control stay on the free clock. The
+savings are estimated at about 20 mW in the registers and 22 mW in the macros, whose figure
+rests on the typical-only SRAM view, against the 28.1 mW that a 10% saving needs.
 
 Each gate is placed next to its group and takes the place of one level of the tree. The tree
 is built from the port through the stop gate, then through the new gates, and the gated and
@@ -144,31 +148,39 @@ output takes 0.44 to 0.54 ns, against 0.34 to 0.40 ns for the ``clkbuf_8`` that 
 replaces. dsp_clk had 3.951 ns of insertion in release 1.1 against the 4.5 ns limit, so the
 gates may cost up to 0.55 ns of insertion there, and a gate that added a level (about
 0.5 ns) instead of replacing one would use nearly all of it. Insertion and skew are counted
-over every register sink, gated or not, by the project's clock check.
+over every register sink, gated or not, by the project's clock script.
 
 A gate's clock arrives ahead of its registers' clock by the delay of the tree below it,
-about 0.6 to 0.9 ns at ss, and its latch needs the enable before that earlier edge. The
-enable therefore has less than a period. Every enable in the table is a register output or
-a decode of a write pointer and a push, and no enable comes from the equalizer's decision
-and error logic, whose path from the slicer decision to the LMS error was the worst of
-release 1.1 (+0.657 ns at ss). The gates' enable checks are timed in both modes at both
-corners like any setup and hold check.
+about 0.6 to 0.9 ns at ss, and its latch needs the enable 0.42 to 0.47 ns before that
+earlier edge, against 0.85 to 0.90 ns for the enable pin of a ``sedfxtp`` flop. An enable
+therefore has 0.0 to 0.5 ns less than it had in release 1.1. Most enables are register
+outputs or short decodes and had 2 ns or more of slack. Two had less: the carrier recovery
+records' enable, from the estimator's segment-length compare (1.50 ns in release 1.1, about
+1.0 ns expected), and the output buffer macro selects, from pointer compares (1.95 ns, about
+1.2 ns expected). No enable comes from the equalizer's decision and error logic, whose path
+from the slicer decision to the LMS error was the worst of release 1.1 (+0.657 ns at ss in
+sign-off), and that path ends on the error register, which becomes a plain flop with a
+shorter setup. The gates' enable checks are timed in both modes at both corners like any
+setup and hold check.
 
 In scan shift ``scan_en`` is 1 and opens every new gate, while ``test_mode`` opens the stop
 gates as before, so every scan flop sees each shift edge. The gate's enable logic is not
-scanned. In scan capture ``scan_en`` is 0 and the gates follow their functional enables.
+scanned. In scan capture ``scan_en`` is 0 and the gates follow their functional enables. In
+the functional mode ``scan_en`` is a static input held at 0.
 
 The gates have no reset. While a domain is held in reset, and during the 8 cycles of a
-restart, each enable comes from a register that the domain reset clears (a valid flag, a
-push or a request), so every gate of that domain stays closed, and the registers behind it
-hold their values as the enable flops did. No register behind a gate needs an edge while the
-domain is in reset. Every register that a restart must clear synchronously (the crossing
-FIFO pointers and the FIFO clear logic, the reset synchronizers and the stop control) and
-every register behind a port that must refuse transfers in reset (the FIFO full and empty
-flags, the link's valid and ready) stays on the free clock, and the registers with an
-asynchronous reset are cleared by it whether their gate is open or not. An SRAM macro gets
-an edge in every cycle in which it is selected, and its read data after the falling edge of
-that cycle, so its outputs change only in the cycles in which they changed in release 1.1.
+restart, each dsp_clk and dec_clk enable comes from a register that the domain reset clears
+(a valid flag, a push or a request), so every gate of those domains stays closed, and the
+registers behind it hold their values as the enable flops did. The sample FIFO's entry gates
+in adc_clk are closed by the freeze of the write side, which holds the push low. No register
+behind a gate needs an edge while the domain is in reset. Every register that a restart must
+clear synchronously (the crossing FIFO pointers and the FIFO clear logic, the reset
+synchronizers and the stop control) and every register behind a port that must refuse
+transfers in reset (the FIFO full and empty flags, the link's valid and ready) stays on the
+free clock, and the registers with an asynchronous reset are cleared by it whether their
+gate is open or not. An SRAM macro gets an edge in every cycle in which it is selected, and
+its read data after the falling edge of that cycle, so its outputs change only in the cycles
+in which they changed in release 1.1.
 
 3 Data path
 ===========

@@ -103,23 +103,25 @@ All                 552 / 2.72  1,383 / 7.12 7,181 / 45.06 26 / 0.14      4,160 
 ==================  ==========  ===========  ============  =============  =============
 
 The half class is almost entirely the symbol pipeline, whose registers load
-on the symbol valid. At 190 Msps in and two samples a symbol the pipeline
-carries a symbol in 73% of dsp_clk cycles, so its enables are true 70 to 73%
-of the time.
+on the symbol valid. In service the pipeline carries 80 Msym/s, a symbol in
+80% of dsp_clk cycles. Over the whole run its enables are true 70 to 73% of
+the time, because traffic fills about 91% of the 262.9 us.
 
 5. Rows that decide the plan
 ============================
 
-An enable flop (sedfxtp_1) takes 0.050 pJ of internal energy at each clock
-cycle whether or not it loads, 5.0 uW at 100 MHz, and the run gave 4.36 uW
-for one that held still. A plain scan flop (sdfxtp_1) takes 0.040 pJ. Behind a
-gate that is open for a fraction d of the cycles, a register therefore goes
-from about 5.0 uW to 4.0 d uW: 2.1 uW saved at d = 0.73 and 5.0 uW at d = 0.
-The tree cells behind a gate stop with it, which this estimate leaves out.
+An enable flop (sedfxtp_1) takes 0.050 pJ of internal energy on its clock pin
+at each cycle whether or not it loads, and the run gave 4.36 uW at 100 MHz for
+one that held still. A plain scan flop (sdfxtp_1) takes 0.040 pJ, 80% of that.
+Behind a gate that is open for a fraction d of the cycles, a register
+therefore goes from about 4.4 uW to 3.5 d uW: 1.8 uW saved at d = 0.73 and
+4.4 uW at d = 0. The tree cells behind a gate stop with it, which this
+estimate leaves out, and each gate takes about 2.8 uW of its own.
 
-The SRAM macros' clock pins are the largest single item. The macro's view
-charges 13.8 pJ on each edge of clk0 whether or not the macro is selected,
-2.76 mW per macro at 100 MHz. The run gave the following selects.
+The SRAM macros' clock pins are the largest single item. The macro's view,
+which is typical only, charges 13.8 pJ on each edge of clk0 whether or not the
+macro is selected, 2.76 mW per macro at 100 MHz. The run gave the following
+selects, and the savings below are estimates on that view.
 
 ===============================  ==========  ============  =================
 Macros                           Selected    Clock power   Saved if gated
@@ -129,32 +131,38 @@ u_output_buffer.u_obuf0 to 3     17%         4 x 2.76 mW   9.2 mW
 ===============================  ==========  ============  =================
 
 The register groups that decide the plan are listed below, with the estimate
-above.
+above. A group is the set of registers on one enable net of the netlist, so
+a unit with several enables has several groups and several gates.
 
-====================================  ==========  =====  ======================  ========
-Group                                 Registers   Duty   Enable                  Saved
-====================================  ==========  =====  ======================  ========
-u_frame_sync.u_correlator             1,976       0.73   input symbol valid      4.1 mW
-u_frame_sync pipeline                 1,200       0.73   input symbol valid      2.5 mW
-u_equalizer taps (12)                 1,824       0.70   input symbol valid      4.0 mW
-u_equalizer top and slicer            361         0.70   input symbol valid      0.8 mW
-u_timing_recovery Farrow (2)          768         0.73   interpolant valid       1.6 mW
-u_timing_recovery window, Gardner     402         0.73   interpolant valid       0.8 mW
-u_sample_fifo storage (16 entries)    600         0.06   entry written           2.8 mW
-u_symbol_fifo storage (16 entries)    528         0.02   entry written           2.6 mW
-u_carrier_recovery records            264         0.00   record written          1.3 mW
-u_carrier_recovery estimator          246         0.01   segment events          1.2 mW
-u_carrier_recovery writer             334         0.73   input symbol valid      0.7 mW
-u_output_buffer queue, start FIFO     176         0.06   entry written           0.8 mW
-u_status_snapshot                     67          0.00   snapshot request        0.3 mW
-====================================  ==========  =====  ======================  ========
+==========================================  ==========  =====  ========
+Group                                       Registers   Duty   Saved
+==========================================  ==========  =====  ========
+u_frame_sync.u_correlator                   1,976       0.73   3.6 mW
+u_frame_sync pipeline                       1,200       0.73   2.2 mW
+u_equalizer taps (12)                       1,824       0.70   3.5 mW
+u_equalizer FIR output and slicer           361         0.70   0.7 mW
+u_timing_recovery Farrow filters (2)        768         0.73   1.4 mW
+u_timing_recovery window output, Gardner    302         0.73   0.6 mW
+u_sample_fifo storage (16 entries)          600         0.06   2.5 mW
+u_symbol_fifo storage (16 entries)          528         0.02   2.3 mW
+u_carrier_recovery records (4 enables)      264         0.00   1.2 mW
+u_carrier_recovery estimator (10 enables)   246         0.01   1.1 mW
+u_carrier_recovery writer                   334         0.73   0.6 mW
+u_output_buffer queue, start FIFO           176         0.06   0.7 mW
+u_status_snapshot                           67          0.00   0.3 mW
+==========================================  ==========  =====  ========
 
-Together with the macros these come to about 46 mW before the gates' own
-power and the margin below, against the 28.1 mW that a 10% saving needs.
-Groups left out: the 4,160 registers without an enable pin (their enable, if
-any, is in logic and the registers load most cycles), the APB and
-configuration registers on pclk (0.8 mW in all), the bbf pass-through, whose
-two stages load every dec_clk cycle, and the synchronizers and stop control.
+The symbol pipeline's groups load on the input valid of their unit, a
+register, except the timing recovery's, whose enable is the window count
+decode (count of at least 6). The 140 other window slots load on seven other
+enables, also on a pop while no interpolant is issued, and stay on the free
+clock. The registers come to about 20.4 mW and the macros to about 21.7 mW
+(an estimate on the typical view), about 42 mW in all before the gates' own
+power, against the 28.1 mW that a 10% saving needs. Groups left out: the
+4,160 registers without an enable pin (their enable, if any, is in logic and
+the registers load most cycles), the APB and configuration registers on pclk
+(0.8 mW in all), the bbf pass-through, whose two stages load every dec_clk
+cycle, and the synchronizers and stop control.
 
 6. Reproducing
 ==============
