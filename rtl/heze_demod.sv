@@ -283,6 +283,7 @@ module heze_demod #(
   timing_recovery u_timing_recovery (
     .clk          (dsp_gclk),
     .rst_n        (dsp_rst_n_domain),
+    .scan_en      (scan_en),
     .in_valid     (sample_pop_valid),
     .in_data      (sample_pop_data),
     .in_ready     (sample_pop_ready),

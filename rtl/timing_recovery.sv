@@ -4,6 +4,7 @@
 module timing_recovery (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [39:0] in_data,
   output logic        in_ready,
@@ -33,6 +34,7 @@ module timing_recovery (
   tr_window u_window (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .in_valid   (in_valid),
     .in_data    (in_data),
     .in_ready   (in_ready),
@@ -46,27 +48,30 @@ module timing_recovery (
 
   // Interpolators
   tr_farrow u_farrow_mid (
-    .clk    (clk),
-    .enable (issue),
-    .window (mid_window),
-    .mu     (mid_mu),
-    .out_i  (mid_i),
-    .out_q  (mid_q)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (issue),
+    .window  (mid_window),
+    .mu      (mid_mu),
+    .out_i   (mid_i),
+    .out_q   (mid_q)
   );
 
   tr_farrow u_farrow_on (
-    .clk    (clk),
-    .enable (issue),
-    .window (on_window),
-    .mu     (on_mu),
-    .out_i  (on_i),
-    .out_q  (on_q)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (issue),
+    .window  (on_window),
+    .mu      (on_mu),
+    .out_i   (on_i),
+    .out_q   (on_q)
   );
 
   // Timing error and loop
   tr_gardner u_gardner (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .enable   (issue),
     .in_valid (stage_valid[6]),
     .mid_i    (mid_i),

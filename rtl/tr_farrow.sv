@@ -3,6 +3,7 @@
 // ----------------------------------------------------------------------------
 module tr_farrow (
   input  logic                clk,
+  input  logic                scan_en,
   input  logic                enable,
   input  logic [79:0]         window,
   input  logic [7:0]          mu,
@@ -57,53 +58,60 @@ module tr_farrow (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (enable) begin
+  // Pipeline clock on an issue
+  logic clk_enable;
 
-      // Stage 2: Farrow coefficients scaled by six
-      for (int part = 0; part < 2; part++) begin
-        c1[part] <= -14'(sample[part][0]) * 14'sd2
-                    - 14'(sample[part][1]) * 14'sd3
-                    + 14'(sample[part][2]) * 14'sd6
-                    - 14'(sample[part][3]);
-        c2[part] <= 14'(sample[part][0]) * 14'sd3
-                    - 14'(sample[part][1]) * 14'sd6
-                    + 14'(sample[part][2]) * 14'sd3;
-        c3[part] <= -13'(sample[part][0])
-                    + 13'(sample[part][1]) * 13'sd3
-                    - 13'(sample[part][2]) * 13'sd3
-                    + 13'(sample[part][3]);
-        x0[part] <= sample[part][1];
-      end
-      mu_delay  <= mu;
-      mu_square <= mu_product[15:6];
+  clock_gate u_enable_gate (
+    .clk     (clk),
+    .en      (enable),
+    .test_en (scan_en),
+    .gclk    (clk_enable)
+  );
 
-      // Stage 3: linear and square terms
-      for (int part = 0; part < 2; part++) begin
-        term1[part]    <= linear_product[part][21:2];
-        term2[part]    <= square_product[part][23:4];
-        c3_delay[part] <= c3[part];
-        x0_delay[part] <= x0[part];
-      end
-      mu_cube <= cube_product[17:8];
+  always_ff @(posedge clk_enable) begin
+    // Stage 2: Farrow coefficients scaled by six
+    for (int part = 0; part < 2; part++) begin
+      c1[part] <= -14'(sample[part][0]) * 14'sd2
+                  - 14'(sample[part][1]) * 14'sd3
+                  + 14'(sample[part][2]) * 14'sd6
+                  - 14'(sample[part][3]);
+      c2[part] <= 14'(sample[part][0]) * 14'sd3
+                  - 14'(sample[part][1]) * 14'sd6
+                  + 14'(sample[part][2]) * 14'sd3;
+      c3[part] <= -13'(sample[part][0])
+                  + 13'(sample[part][1]) * 13'sd3
+                  - 13'(sample[part][2]) * 13'sd3
+                  + 13'(sample[part][3]);
+      x0[part] <= sample[part][1];
+    end
+    mu_delay  <= mu;
+    mu_square <= mu_product[15:6];
 
-      // Stage 4: cube term and partial sum
-      for (int part = 0; part < 2; part++) begin
-        term3[part]   <= cube_term[part][23:4];
-        partial[part] <= (22'(x0_delay[part]) * 22'sd6 <<< 6)
-                         + 22'(term1[part])
-                         + 22'(term2[part]);
-      end
+    // Stage 3: linear and square terms
+    for (int part = 0; part < 2; part++) begin
+      term1[part]    <= linear_product[part][21:2];
+      term2[part]    <= square_product[part][23:4];
+      c3_delay[part] <= c3[part];
+      x0_delay[part] <= x0[part];
+    end
+    mu_cube <= cube_product[17:8];
 
-      // Stage 5: full sum
-      for (int part = 0; part < 2; part++) begin
-        total[part] <= partial[part] + 22'(term3[part]);
-      end
+    // Stage 4: cube term and partial sum
+    for (int part = 0; part < 2; part++) begin
+      term3[part]   <= cube_term[part][23:4];
+      partial[part] <= (22'(x0_delay[part]) * 22'sd6 <<< 6)
+                       + 22'(term1[part])
+                       + 22'(term2[part]);
+    end
 
-      // Stage 6: divide by 384, round and saturate
-      for (int part = 0; part < 2; part++) begin
-        result[part] <= saturate(total[part]);
-      end
+    // Stage 5: full sum
+    for (int part = 0; part < 2; part++) begin
+      total[part] <= partial[part] + 22'(term3[part]);
+    end
+
+    // Stage 6: divide by 384, round and saturate
+    for (int part = 0; part < 2; part++) begin
+      result[part] <= saturate(total[part]);
     end
   end
 

@@ -4,6 +4,7 @@
 module tr_gardner (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               enable,
   input  logic               in_valid,
   input  logic signed [9:0]  mid_i,
@@ -33,22 +34,29 @@ module tr_gardner (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (enable) begin
+  // Pipeline clock on an issue
+  logic clk_enable;
 
-      // Stage 7: on-time difference
-      difference_i <= 11'(previous_i) - 11'(on_i);
-      difference_q <= 11'(previous_q) - 11'(on_q);
-      mid_delay_i  <= mid_i;
-      mid_delay_q  <= mid_q;
+  clock_gate u_enable_gate (
+    .clk     (clk),
+    .en      (enable),
+    .test_en (scan_en),
+    .gclk    (clk_enable)
+  );
 
-      // Stage 8: products with the mid interpolant
-      product_i <= difference_i * mid_delay_i;
-      product_q <= difference_q * mid_delay_q;
+  always_ff @(posedge clk_enable) begin
+    // Stage 7: on-time difference
+    difference_i <= 11'(previous_i) - 11'(on_i);
+    difference_q <= 11'(previous_q) - 11'(on_q);
+    mid_delay_i  <= mid_i;
+    mid_delay_q  <= mid_q;
 
-      // Stage 9: real part
-      error <= 22'(product_i) + 22'(product_q);
-    end
+    // Stage 8: products with the mid interpolant
+    product_i <= difference_i * mid_delay_i;
+    product_q <= difference_q * mid_delay_q;
+
+    // Stage 9: real part
+    error <= 22'(product_i) + 22'(product_q);
   end
 
 endmodule

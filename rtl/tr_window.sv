@@ -4,6 +4,7 @@
 module tr_window (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [39:0] in_data,
   output logic        in_ready,
@@ -81,18 +82,26 @@ module tr_window (
     end
   end
 
+  // Issue clock
+  logic clk_issue;
+
+  clock_gate u_issue_gate (
+    .clk     (clk),
+    .en      (issue),
+    .test_en (scan_en),
+    .gclk    (clk_issue)
+  );
+
   // Interpolator inputs
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      mid_window <= {slot[3], slot[2], slot[1], slot[0]};
-      if (on_point[24]) begin
-        on_window <= {slot[4], slot[3], slot[2], slot[1]};
-      end else begin
-        on_window <= {slot[5], slot[4], slot[3], slot[2]};
-      end
-      mid_mu <= mu[23:16];
-      on_mu  <= on_point[23:16];
+  always_ff @(posedge clk_issue) begin
+    mid_window <= {slot[3], slot[2], slot[1], slot[0]};
+    if (on_point[24]) begin
+      on_window <= {slot[4], slot[3], slot[2], slot[1]};
+    end else begin
+      on_window <= {slot[5], slot[4], slot[3], slot[2]};
     end
+    mid_mu <= mu[23:16];
+    on_mu  <= on_point[23:16];
   end
 
 endmodule

@@ -37,6 +37,7 @@ module tb;
   timing_recovery dut (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .in_valid     (in_valid),
     .in_data      (in_data),
     .in_ready     (in_ready),
