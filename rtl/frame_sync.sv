@@ -4,6 +4,7 @@
 module frame_sync (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [39:0] in_data,
   input  logic [4:0]  cfg_modcod,
@@ -28,6 +29,18 @@ module frame_sync (
     VERIFY = 2'd1,
     LOCK   = 2'd2
   } sync_state_t;
+
+  // --------------------------------------------------------------------------
+  // Symbol clock
+  // --------------------------------------------------------------------------
+  logic clk_valid;
+
+  clock_gate u_valid_gate (
+    .clk     (clk),
+    .en      (in_valid),
+    .test_en (scan_en),
+    .gclk    (clk_valid)
+  );
 
   // --------------------------------------------------------------------------
   // Configuration
@@ -55,6 +68,7 @@ module frame_sync (
 
   fs_correlator u_correlator (
     .clk      (clk),
+    .scan_en  (scan_en),
     .in_valid (in_valid),
     .in_re    ($signed(in_data[29:22])),
     .in_im    ($signed(in_data[39:32])),
@@ -84,20 +98,18 @@ module frame_sync (
   assign product_re = short_re * short_re;
   assign product_im = short_im * short_im;
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      square_re  <= product_re;
-      square_im  <= product_im;
-      power_next <= square_re + square_im;
-      power_now  <= power_next;
-      power_last <= power_now;
-      held_re[0] <= corr_re;
-      held_im[0] <= corr_im;
-      held_re[1] <= held_re[0];
-      held_im[1] <= held_im[0];
-      held_re[2] <= held_re[1];
-      held_im[2] <= held_im[1];
-    end
+  always_ff @(posedge clk_valid) begin
+    square_re  <= product_re;
+    square_im  <= product_im;
+    power_next <= square_re + square_im;
+    power_now  <= power_next;
+    power_last <= power_now;
+    held_re[0] <= corr_re;
+    held_im[0] <= corr_im;
+    held_re[1] <= held_re[0];
+    held_im[1] <= held_im[0];
+    held_re[2] <= held_re[1];
+    held_im[2] <= held_im[1];
   end
 
   // --------------------------------------------------------------------------
@@ -231,14 +243,12 @@ module frame_sync (
   logic [OUT_DELAY:DECISION_DELAY] freq_tag;
   logic        out_enable;
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      delay_line[0] <= in_data;
-      for (int k = 1; k < OUT_DELAY; k++) begin
-        delay_line[k] <= delay_line[k - 1];
-      end
-      out_data <= delay_line[OUT_DELAY - 1];
+  always_ff @(posedge clk_valid) begin
+    delay_line[0] <= in_data;
+    for (int k = 1; k < OUT_DELAY; k++) begin
+      delay_line[k] <= delay_line[k - 1];
     end
+    out_data <= delay_line[OUT_DELAY - 1];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

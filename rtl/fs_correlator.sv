@@ -3,6 +3,7 @@
 // ----------------------------------------------------------------------------
 module fs_correlator (
   input  logic               clk,
+  input  logic               scan_en,
   input  logic               in_valid,
   input  logic signed [7:0]  in_re,
   input  logic signed [7:0]  in_im,
@@ -32,6 +33,18 @@ module fs_correlator (
   endfunction
 
   // --------------------------------------------------------------------------
+  // Symbol clock
+  // --------------------------------------------------------------------------
+  logic clk_valid;
+
+  clock_gate u_valid_gate (
+    .clk     (clk),
+    .en      (in_valid),
+    .test_en (scan_en),
+    .gclk    (clk_valid)
+  );
+
+  // --------------------------------------------------------------------------
   // Differential product
   // --------------------------------------------------------------------------
   logic signed [7:0]  current_re;
@@ -47,17 +60,15 @@ module fs_correlator (
   logic signed [7:0]  term_re;
   logic signed [7:0]  term_im;
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      current_re  <= in_re;
-      current_im  <= in_im;
-      previous_re <= current_re;
-      previous_im <= current_im;
-      product_rr  <= current_re * previous_re;
-      product_ii  <= current_im * previous_im;
-      product_ir  <= current_im * previous_re;
-      product_ri  <= current_re * previous_im;
-    end
+  always_ff @(posedge clk_valid) begin
+    current_re  <= in_re;
+    current_im  <= in_im;
+    previous_re <= current_re;
+    previous_im <= current_im;
+    product_rr  <= current_re * previous_re;
+    product_ii  <= current_im * previous_im;
+    product_ir  <= current_im * previous_re;
+    product_ri  <= current_re * previous_im;
   end
 
   assign diff_re = 17'(product_rr) + 17'(product_ii);
@@ -73,14 +84,12 @@ module fs_correlator (
   logic signed [7:0] line_re [1:TERMS];
   logic signed [7:0] line_im [1:TERMS];
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      line_re[TERMS] <= term_re;
-      line_im[TERMS] <= term_im;
-      for (int k = 1; k < TERMS; k++) begin
-        line_re[k] <= line_re[k + 1];
-        line_im[k] <= line_im[k + 1];
-      end
+  always_ff @(posedge clk_valid) begin
+    line_re[TERMS] <= term_re;
+    line_im[TERMS] <= term_im;
+    for (int k = 1; k < TERMS; k++) begin
+      line_re[k] <= line_re[k + 1];
+      line_im[k] <= line_im[k + 1];
     end
   end
 
@@ -153,15 +162,13 @@ module fs_correlator (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      group_re <= group_next_re;
-      group_im <= group_next_im;
-      block_re <= block_next_re;
-      block_im <= block_next_im;
-      corr_re  <= total_re;
-      corr_im  <= total_im;
-    end
+  always_ff @(posedge clk_valid) begin
+    group_re <= group_next_re;
+    group_im <= group_next_im;
+    block_re <= block_next_re;
+    block_im <= block_next_im;
+    corr_re  <= total_re;
+    corr_im  <= total_im;
   end
 
 endmodule

@@ -298,6 +298,7 @@ module heze_demod #(
   frame_sync u_frame_sync (
     .clk            (dsp_gclk),
     .rst_n          (dsp_rst_n_domain),
+    .scan_en        (scan_en),
     .in_valid       (tr_valid),
     .in_data        (tr_data),
     .cfg_modcod     (dsp_modcod),

@@ -23,6 +23,7 @@ module frame_sync_tb;
   frame_sync dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .in_valid       (in_valid),
     .in_data        (in_data),
     .cfg_modcod     (cfg_modcod),
