@@ -316,6 +316,7 @@ module heze_demod #(
   pl_descrambler u_pl_descrambler (
     .clk            (dsp_gclk),
     .rst_n          (dsp_rst_n_domain),
+    .scan_en        (scan_en),
     .in_valid       (fs_valid),
     .in_data        (fs_data),
     .in_hdr_end     (fs_hdr_end),

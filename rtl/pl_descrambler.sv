@@ -4,6 +4,7 @@
 module pl_descrambler (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [39:0] in_data,
   input  logic        in_hdr_end,
@@ -191,11 +192,19 @@ module pl_descrambler (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      out_data <= in_data;
-      out_freq <= in_freq;
-    end
+  // Symbol clock
+  logic clk_valid;
+
+  clock_gate u_valid_gate (
+    .clk     (clk),
+    .en      (in_valid),
+    .test_en (scan_en),
+    .gclk    (clk_valid)
+  );
+
+  always_ff @(posedge clk_valid) begin
+    out_data <= in_data;
+    out_freq <= in_freq;
   end
 
 endmodule

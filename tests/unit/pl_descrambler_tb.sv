@@ -27,6 +27,7 @@ module pl_descrambler_tb;
   pl_descrambler dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .in_valid       (in_valid),
     .in_data        (in_data),
     .in_hdr_end     (in_hdr_end),
