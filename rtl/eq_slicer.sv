@@ -3,6 +3,7 @@
 // ----------------------------------------------------------------------------
 module eq_slicer (
   input  logic               clk,
+  input  logic               scan_en,
   input  logic               advance,
   input  logic signed [10:0] z_real,
   input  logic signed [10:0] z_imag,
@@ -22,6 +23,19 @@ module eq_slicer (
   localparam logic [17:0] TAN_22 = 18'd106;
   localparam logic [17:0] TAN_30 = 18'd148;
   localparam logic [17:0] TAN_33 = 18'd171;
+
+  // --------------------------------------------------------------------------
+  // Symbol clock
+  // --------------------------------------------------------------------------
+
+  logic clk_advance;
+
+  clock_gate u_advance_gate (
+    .clk     (clk),
+    .en      (advance),
+    .test_en (scan_en),
+    .gclk    (clk_advance)
+  );
 
   // --------------------------------------------------------------------------
   // Fold into the first octant
@@ -69,16 +83,14 @@ module eq_slicer (
   logic [19:0] square_imag;
   logic        header_fold;
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      quadrant_fold <= quadrant_next;
-      mirror_fold   <= v_next > u_next;
-      a_fold        <= (v_next > u_next) ? v_next[9:0] : u_next[9:0];
-      b_fold        <= (v_next > u_next) ? u_next[9:0] : v_next[9:0];
-      square_real   <= square_real_next[19:0];
-      square_imag   <= square_imag_next[19:0];
-      header_fold   <= header;
-    end
+  always_ff @(posedge clk_advance) begin
+    quadrant_fold <= quadrant_next;
+    mirror_fold   <= v_next > u_next;
+    a_fold        <= (v_next > u_next) ? v_next[9:0] : u_next[9:0];
+    b_fold        <= (v_next > u_next) ? u_next[9:0] : v_next[9:0];
+    square_real   <= square_real_next[19:0];
+    square_imag   <= square_imag_next[19:0];
+    header_fold   <= header;
   end
 
   // --------------------------------------------------------------------------
@@ -100,17 +112,15 @@ module eq_slicer (
   logic        above_33;
   logic        header_angle;
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      quadrant_angle <= quadrant_fold;
-      mirror_angle   <= mirror_fold;
-      magnitude      <= 21'(square_real) + 21'(square_imag);
-      above_11       <= b_scaled >= a_wide * TAN_11;
-      above_22       <= b_scaled >= a_wide * TAN_22;
-      above_30       <= b_scaled >= a_wide * TAN_30;
-      above_33       <= b_scaled >= a_wide * TAN_33;
-      header_angle   <= header_fold;
-    end
+  always_ff @(posedge clk_advance) begin
+    quadrant_angle <= quadrant_fold;
+    mirror_angle   <= mirror_fold;
+    magnitude      <= 21'(square_real) + 21'(square_imag);
+    above_11       <= b_scaled >= a_wide * TAN_11;
+    above_22       <= b_scaled >= a_wide * TAN_22;
+    above_30       <= b_scaled >= a_wide * TAN_30;
+    above_33       <= b_scaled >= a_wide * TAN_33;
+    header_angle   <= header_fold;
   end
 
   // --------------------------------------------------------------------------
@@ -224,17 +234,15 @@ module eq_slicer (
 
   assign radius_error = $signed({8'd0, cma_radius}) - $signed({1'b0, magnitude});
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      decision_real <= unfold_real;
-      decision_imag <= unfold_imag;
-      if (radius_error > 22'sd8191) begin
-        diff <= 14'sd8191;
-      end else if (radius_error < -22'sd8191) begin
-        diff <= -14'sd8191;
-      end else begin
-        diff <= radius_error[13:0];
-      end
+  always_ff @(posedge clk_advance) begin
+    decision_real <= unfold_real;
+    decision_imag <= unfold_imag;
+    if (radius_error > 22'sd8191) begin
+      diff <= 14'sd8191;
+    end else if (radius_error < -22'sd8191) begin
+      diff <= -14'sd8191;
+    end else begin
+      diff <= radius_error[13:0];
     end
   end
 

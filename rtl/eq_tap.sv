@@ -6,6 +6,7 @@ module eq_tap #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               advance,
   input  logic               update,
   input  logic [15:0]        sample,
@@ -21,6 +22,19 @@ module eq_tap #(
 
   logic signed [23:0] tap_real;
   logic signed [23:0] tap_imag;
+
+  // --------------------------------------------------------------------------
+  // Symbol clock
+  // --------------------------------------------------------------------------
+
+  logic clk_advance;
+
+  clock_gate u_advance_gate (
+    .clk     (clk),
+    .en      (advance),
+    .test_en (scan_en),
+    .gclk    (clk_advance)
+  );
 
   // --------------------------------------------------------------------------
   // FIR products
@@ -46,13 +60,11 @@ module eq_tap #(
   assign product_iq_next = coef_real * sample_imag;
   assign product_qi_next = coef_imag * sample_real;
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      product_ii <= product_ii_next;
-      product_qq <= product_qq_next;
-      product_iq <= product_iq_next;
-      product_qi <= product_qi_next;
-    end
+  always_ff @(posedge clk_advance) begin
+    product_ii <= product_ii_next;
+    product_qq <= product_qq_next;
+    product_iq <= product_iq_next;
+    product_qi <= product_qi_next;
   end
 
   // --------------------------------------------------------------------------
@@ -80,13 +92,11 @@ module eq_tap #(
   logic signed [17:0] gradient_qi;
   logic signed [17:0] gradient_iq;
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      gradient_ii <= gradient_ii_next;
-      gradient_qq <= gradient_qq_next;
-      gradient_qi <= gradient_qi_next;
-      gradient_iq <= gradient_iq_next;
-    end
+  always_ff @(posedge clk_advance) begin
+    gradient_ii <= gradient_ii_next;
+    gradient_qq <= gradient_qq_next;
+    gradient_qi <= gradient_qi_next;
+    gradient_iq <= gradient_iq_next;
   end
 
   // --------------------------------------------------------------------------

@@ -6,6 +6,7 @@ module equalizer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [31:0] in_data,
   input  logic [1:0]  in_kind,
@@ -57,6 +58,19 @@ module equalizer #(
     logic       dd;
     logic       measure;
   } tag_t;
+
+  // --------------------------------------------------------------------------
+  // Symbol clock
+  // --------------------------------------------------------------------------
+
+  logic clk_valid;
+
+  clock_gate u_valid_gate (
+    .clk     (clk),
+    .en      (in_valid),
+    .test_en (scan_en),
+    .gclk    (clk_valid)
+  );
 
   // --------------------------------------------------------------------------
   // Input tagging
@@ -174,6 +188,7 @@ module equalizer #(
     ) u_tap (
       .clk        (clk),
       .rst_n      (rst_n),
+      .scan_en    (scan_en),
       .advance    (in_valid),
       .update     (update),
       .sample     (line[k]),
@@ -211,12 +226,10 @@ module equalizer #(
   logic signed [22:0] group_real [GROUPS];
   logic signed [22:0] group_imag [GROUPS];
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      for (int g = 0; g < GROUPS; g++) begin
-        group_real[g] <= group_real_next[g];
-        group_imag[g] <= group_imag_next[g];
-      end
+  always_ff @(posedge clk_valid) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_real[g] <= group_real_next[g];
+      group_imag[g] <= group_imag_next[g];
     end
   end
 
@@ -245,11 +258,9 @@ module equalizer #(
   logic signed [10:0] y_fir_real;
   logic signed [10:0] y_fir_imag;
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      y_fir_real <= clamp_y(sum_real >>> 8);
-      y_fir_imag <= clamp_y(sum_imag >>> 8);
-    end
+  always_ff @(posedge clk_valid) begin
+    y_fir_real <= clamp_y(sum_real >>> 8);
+    y_fir_imag <= clamp_y(sum_imag >>> 8);
   end
 
   // --------------------------------------------------------------------------
@@ -281,11 +292,9 @@ module equalizer #(
   logic signed [20:0] rotated_real;
   logic signed [20:0] rotated_imag;
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      rotate_real <= tags[TAG_DELAY + 2].dd ? rotator_real : 10'sd256;
-      rotate_imag <= tags[TAG_DELAY + 2].dd ? rotator_imag : 10'sd0;
-    end
+  always_ff @(posedge clk_valid) begin
+    rotate_real <= tags[TAG_DELAY + 2].dd ? rotator_real : 10'sd256;
+    rotate_imag <= tags[TAG_DELAY + 2].dd ? rotator_imag : 10'sd0;
   end
 
   assign rotated_real = y_fir_real * rotate_real - y_fir_imag * rotate_imag;
@@ -296,13 +305,11 @@ module equalizer #(
   logic signed [10:0] y_rotate_real;
   logic signed [10:0] y_rotate_imag;
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      z_real        <= clamp_y(25'(rotated_real >>> 8));
-      z_imag        <= clamp_y(25'(rotated_imag >>> 8));
-      y_rotate_real <= y_fir_real;
-      y_rotate_imag <= y_fir_imag;
-    end
+  always_ff @(posedge clk_valid) begin
+    z_real        <= clamp_y(25'(rotated_real >>> 8));
+    z_imag        <= clamp_y(25'(rotated_imag >>> 8));
+    y_rotate_real <= y_fir_real;
+    y_rotate_imag <= y_fir_imag;
   end
 
   // --------------------------------------------------------------------------
@@ -371,6 +378,7 @@ module equalizer #(
 
   eq_slicer u_slicer (
     .clk           (clk),
+    .scan_en       (scan_en),
     .advance       (in_valid),
     .z_real        (z_real),
     .z_imag        (z_imag),
@@ -388,15 +396,13 @@ module equalizer #(
   logic signed [10:0] y_slice_real;
   logic signed [10:0] y_slice_imag;
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      y_output_real <= y_rotate_real;
-      y_output_imag <= y_rotate_imag;
-      y_angle_real  <= y_output_real;
-      y_angle_imag  <= y_output_imag;
-      y_slice_real  <= y_angle_real;
-      y_slice_imag  <= y_angle_imag;
-    end
+  always_ff @(posedge clk_valid) begin
+    y_output_real <= y_rotate_real;
+    y_output_imag <= y_rotate_imag;
+    y_angle_real  <= y_output_real;
+    y_angle_imag  <= y_output_imag;
+    y_slice_real  <= y_angle_real;
+    y_slice_imag  <= y_angle_imag;
   end
 
   // --------------------------------------------------------------------------
@@ -415,11 +421,9 @@ module equalizer #(
 
   assign directed = tag_error.kind_class == CLASS_KNOWN || tag_error.dd;
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      back_real_unit <= tags[TAG_DELAY + 6].dd ? rotator_real : 10'sd256;
-      back_imag_unit <= tags[TAG_DELAY + 6].dd ? rotator_imag : 10'sd0;
-    end
+  always_ff @(posedge clk_valid) begin
+    back_real_unit <= tags[TAG_DELAY + 6].dd ? rotator_real : 10'sd256;
+    back_imag_unit <= tags[TAG_DELAY + 6].dd ? rotator_imag : 10'sd0;
   end
 
   always_comb begin
@@ -459,19 +463,17 @@ module equalizer #(
     return value[9:0];
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      if (directed) begin
-        error_real <= clamp_error(directed_real);
-        error_imag <= clamp_error(directed_imag);
-        mu_error   <= cfg_mu_lms;
-      end else begin
-        error_real <= clamp_error(20'(blind_real >>> 12));
-        error_imag <= clamp_error(20'(blind_imag >>> 12));
-        mu_error   <= cfg_mu_cma;
-      end
-      mu_gradient <= mu_error;
+  always_ff @(posedge clk_valid) begin
+    if (directed) begin
+      error_real <= clamp_error(directed_real);
+      error_imag <= clamp_error(directed_imag);
+      mu_error   <= cfg_mu_lms;
+    end else begin
+      error_real <= clamp_error(20'(blind_real >>> 12));
+      error_imag <= clamp_error(20'(blind_imag >>> 12));
+      mu_error   <= cfg_mu_cma;
     end
+    mu_gradient <= mu_error;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

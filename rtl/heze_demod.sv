@@ -363,6 +363,7 @@ module heze_demod #(
   equalizer #(.TAPS(EQ_TAPS)) u_equalizer (
     .clk         (dsp_gclk),
     .rst_n       (dsp_rst_n_domain),
+    .scan_en     (scan_en),
     .in_valid    (cr_valid),
     .in_data     (cr_data),
     .in_kind     (cr_kind),

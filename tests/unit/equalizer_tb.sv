@@ -32,6 +32,7 @@ module equalizer_tb;
   ) u_dut (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (1'b0),
     .in_valid    (in_valid),
     .in_data     (in_data),
     .in_kind     (in_kind),
