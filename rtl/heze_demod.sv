@@ -283,6 +283,7 @@ module heze_demod #(
   timing_recovery u_timing_recovery (
     .clk          (dsp_gclk),
     .rst_n        (dsp_rst_n_domain),
+    .scan_en      (scan_en),
     .in_valid     (sample_pop_valid),
     .in_data      (sample_pop_data),
     .in_ready     (sample_pop_ready),
@@ -297,6 +298,7 @@ module heze_demod #(
   frame_sync u_frame_sync (
     .clk            (dsp_gclk),
     .rst_n          (dsp_rst_n_domain),
+    .scan_en        (scan_en),
     .in_valid       (tr_valid),
     .in_data        (tr_data),
     .cfg_modcod     (dsp_modcod),
@@ -314,6 +316,7 @@ module heze_demod #(
   pl_descrambler u_pl_descrambler (
     .clk            (dsp_gclk),
     .rst_n          (dsp_rst_n_domain),
+    .scan_en        (scan_en),
     .in_valid       (fs_valid),
     .in_data        (fs_data),
     .in_hdr_end     (fs_hdr_end),
@@ -360,6 +363,7 @@ module heze_demod #(
   equalizer #(.TAPS(EQ_TAPS)) u_equalizer (
     .clk         (dsp_gclk),
     .rst_n       (dsp_rst_n_domain),
+    .scan_en     (scan_en),
     .in_valid    (cr_valid),
     .in_data     (cr_data),
     .in_kind     (cr_kind),
