@@ -102,21 +102,26 @@ module equalizer_tb;
     checking = 1'b1;
     @(posedge clk);
 
+    // Inputs change 1 ns after the edge. Driven on the edge itself, they race the
+    // unit's latch-based clock gates in Verilator, which then see the new valid.
+    #1;
     for (int n = 0; n < symbols; n++) begin
       for (int idle = 0; idle < int'(stimulus[n][47:44]); idle++) begin
-        in_valid <= 1'b0;
-        in_data  <= $urandom;
-        in_kind  <= 2'($urandom);
+        in_valid = 1'b0;
+        in_data  = $urandom;
+        in_kind  = 2'($urandom);
         @(posedge clk);
+        #1;
       end
-      in_valid <= 1'b1;
-      in_first <= stimulus[n][40];
-      in_rot   <= stimulus[n][37:36];
-      in_kind  <= stimulus[n][33:32];
-      in_data  <= stimulus[n][31:0];
+      in_valid = 1'b1;
+      in_first = stimulus[n][40];
+      in_rot   = stimulus[n][37:36];
+      in_kind  = stimulus[n][33:32];
+      in_data  = stimulus[n][31:0];
       @(posedge clk);
+      #1;
     end
-    in_valid <= 1'b0;
+    in_valid = 1'b0;
     repeat (20) @(posedge clk);
     checking = 1'b0;
 
