@@ -17,6 +17,7 @@ module carrier_recovery (
   input  logic [3:0]  cfg_kf,
   input  logic [3:0]  cfg_kp,
   input  logic        test_mode,
+  input  logic        scan_en,
   output logic        out_valid,
   output logic [31:0] out_data,
   output logic [1:0]  out_kind,
@@ -168,7 +169,8 @@ module carrier_recovery (
     .addr      (macro_write[0] ? ring_write_addr[8:0] : read_addr[8:0]),
     .wdata     (ring_write_data),
     .rdata     (macro_rdata[0]),
-    .test_mode (test_mode)
+    .test_mode (test_mode),
+    .scan_en   (scan_en)
   );
 
   sram_512x32 u_ring1 (
@@ -179,7 +181,8 @@ module carrier_recovery (
     .addr      (macro_write[1] ? ring_write_addr[8:0] : read_addr[8:0]),
     .wdata     (ring_write_data),
     .rdata     (macro_rdata[1]),
-    .test_mode (test_mode)
+    .test_mode (test_mode),
+    .scan_en   (scan_en)
   );
 
   sram_512x32 u_ring2 (
@@ -190,7 +193,8 @@ module carrier_recovery (
     .addr      (macro_write[2] ? ring_write_addr[8:0] : read_addr[8:0]),
     .wdata     (ring_write_data),
     .rdata     (macro_rdata[2]),
-    .test_mode (test_mode)
+    .test_mode (test_mode),
+    .scan_en   (scan_en)
   );
 
   sram_512x32 u_ring3 (
@@ -201,7 +205,8 @@ module carrier_recovery (
     .addr      (macro_write[3] ? ring_write_addr[8:0] : read_addr[8:0]),
     .wdata     (ring_write_data),
     .rdata     (macro_rdata[3]),
-    .test_mode (test_mode)
+    .test_mode (test_mode),
+    .scan_en   (scan_en)
   );
 
   sram_512x32 u_ring4 (
@@ -212,7 +217,8 @@ module carrier_recovery (
     .addr      (macro_write[4] ? ring_write_addr[8:0] : read_addr[8:0]),
     .wdata     (ring_write_data),
     .rdata     (macro_rdata[4]),
-    .test_mode (test_mode)
+    .test_mode (test_mode),
+    .scan_en   (scan_en)
   );
 
   sram_512x32 u_ring5 (
@@ -223,7 +229,8 @@ module carrier_recovery (
     .addr      (macro_write[5] ? ring_write_addr[8:0] : read_addr[8:0]),
     .wdata     (ring_write_data),
     .rdata     (macro_rdata[5]),
-    .test_mode (test_mode)
+    .test_mode (test_mode),
+    .scan_en   (scan_en)
   );
 
   // Read data arrives after the falling edge and is taken straight into a flop

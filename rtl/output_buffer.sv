@@ -8,6 +8,7 @@ module output_buffer (
   input  logic [15:0] in_data,
   input  logic        in_first,
   input  logic        test_mode,
+  input  logic        scan_en,
   output logic        push,
   output logic [32:0] push_data,
   input  logic        push_ready,
@@ -179,7 +180,8 @@ module output_buffer (
     .addr      (macro_row[0]),
     .wdata     (macro_wdata),
     .rdata     (macro_rdata[0]),
-    .test_mode (test_mode)
+    .test_mode (test_mode),
+    .scan_en   (scan_en)
   );
 
   sram_512x32 u_obuf1 (
@@ -190,7 +192,8 @@ module output_buffer (
     .addr      (macro_row[1]),
     .wdata     (macro_wdata),
     .rdata     (macro_rdata[1]),
-    .test_mode (test_mode)
+    .test_mode (test_mode),
+    .scan_en   (scan_en)
   );
 
   sram_512x32 u_obuf2 (
@@ -201,7 +204,8 @@ module output_buffer (
     .addr      (macro_row[2]),
     .wdata     (macro_wdata),
     .rdata     (macro_rdata[2]),
-    .test_mode (test_mode)
+    .test_mode (test_mode),
+    .scan_en   (scan_en)
   );
 
   sram_512x32 u_obuf3 (
@@ -212,7 +216,8 @@ module output_buffer (
     .addr      (macro_row[3]),
     .wdata     (macro_wdata),
     .rdata     (macro_rdata[3]),
-    .test_mode (test_mode)
+    .test_mode (test_mode),
+    .scan_en   (scan_en)
   );
 
   // Read data settles after the falling edge, so it goes straight into a

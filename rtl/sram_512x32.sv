@@ -9,19 +9,32 @@ module sram_512x32 (
   input  logic [8:0]  addr,
   input  logic [31:0] wdata,
   output logic [31:0] rdata,
-  input  logic        test_mode
+  input  logic        test_mode,
+  input  logic        scan_en
 );
 
   logic select_n;
   logic write_n;
+  logic clk_select;
 
   // Scan shift holds the macro deselected
   assign select_n = ~(cs & ~test_mode);
   assign write_n  = ~we;
 
+  // Macro clock, selected cycles only
+  // The macro charges every clk0 edge, selected or not. A deselected edge
+  // only clears its pending read, and dout0 moves only on the falling edge
+  // that follows a selected read, so the dropped edges leave dout0 as it was.
+  clock_gate u_select_gate (
+    .clk     (clk),
+    .en      (~select_n),
+    .test_en (scan_en),
+    .gclk    (clk_select)
+  );
+
   // Port 1 is held deselected; rdata arrives after the falling edge
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-    .clk0   (clk),
+    .clk0   (clk_select),
     .csb0   (select_n),
     .web0   (write_n),
     .wmask0 (wmask),

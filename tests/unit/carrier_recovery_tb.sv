@@ -69,6 +69,7 @@ module tb;
     .cfg_kf           (cfg_kf),
     .cfg_kp           (cfg_kp),
     .test_mode        (1'b0),
+    .scan_en          (1'b0),
     .out_valid        (out_valid),
     .out_data         (out_data),
     .out_kind         (out_kind),

@@ -39,6 +39,7 @@ module tb;
     .in_data        (in_data),
     .in_first       (in_first),
     .test_mode      (1'b0),
+    .scan_en        (1'b0),
     .push           (push),
     .push_data      (push_data),
     .push_ready     (push_ready),
