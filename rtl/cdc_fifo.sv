@@ -18,7 +18,10 @@ module cdc_fifo #(
   input  logic             rclear,
   output logic             pop_valid,
   input  logic             pop_ready,
-  output logic [WIDTH-1:0] rdata
+  output logic [WIDTH-1:0] rdata,
+
+  // Test
+  input  logic             scan_en
 );
 
   localparam int DEPTH      = 16;
@@ -62,9 +65,19 @@ module cdc_fifo #(
     end
   end
 
-  always_ff @(posedge wclk) begin
-    if (push) begin
-      storage[wptr_bin[ADDR_WIDTH-1:0]] <= wdata;
+  // One clock gate per entry
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic clk_entry;
+
+    clock_gate u_entry_gate (
+      .clk     (wclk),
+      .en      (push && wptr_bin[ADDR_WIDTH-1:0] == ADDR_WIDTH'(entry)),
+      .test_en (scan_en),
+      .gclk    (clk_entry)
+    );
+
+    always_ff @(posedge clk_entry) begin
+      storage[entry] <= wdata;
     end
   end
 

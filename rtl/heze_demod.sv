@@ -273,7 +273,8 @@ module heze_demod #(
     .rclear     (dsp_clear[0]),
     .pop_valid  (sample_pop_valid),
     .pop_ready  (sample_pop_ready),
-    .rdata      (sample_pop_data)
+    .rdata      (sample_pop_data),
+    .scan_en    (scan_en)
   );
 
   // ==========================================================================
@@ -406,7 +407,8 @@ module heze_demod #(
     .rclear     (dec_clear),
     .pop_valid  (symbol_pop_valid),
     .pop_ready  (symbol_pop_ready),
-    .rdata      (symbol_pop_data)
+    .rdata      (symbol_pop_data),
+    .scan_en    (scan_en)
   );
 
   decoder_link u_decoder_link (

@@ -46,7 +46,8 @@ module tb;
     .rclear     (rclear),
     .pop_valid  (pop_valid),
     .pop_ready  (pop_ready),
-    .rdata      (rdata)
+    .rdata      (rdata),
+    .scan_en    (1'b0)
   );
 
   // ==========================================================================

@@ -200,7 +200,8 @@ module tb;
     .rclear     (dsp_clear[0]),
     .pop_valid  (sample_pop_valid),
     .pop_ready  (sample_pop_ready),
-    .rdata      (sample_pop_data)
+    .rdata      (sample_pop_data),
+    .scan_en    (1'b0)
   );
 
   // The dsp chain is a straight relay from one FIFO to the other
@@ -218,7 +219,8 @@ module tb;
     .rclear     (dec_clear),
     .pop_valid  (symbol_pop_valid),
     .pop_ready  (symbol_pop_ready),
-    .rdata      (symbol_pop_data)
+    .rdata      (symbol_pop_data),
+    .scan_en    (1'b0)
   );
 
   decoder_link u_decoder_link (

@@ -127,7 +127,8 @@ module tb;
     .rclear     (dec_clear),
     .pop_valid  (fifo_valid),
     .pop_ready  (fifo_ready),
-    .rdata      (fifo_data)
+    .rdata      (fifo_data),
+    .scan_en    (1'b0)
   );
 
   decoder_link u_decoder_link (
