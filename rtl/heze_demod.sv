@@ -509,6 +509,7 @@ module heze_demod #(
   status_snapshot u_status_snapshot (
     .clk             (dsp_gclk),
     .rst_n           (dsp_rst_n_domain),
+    .scan_en         (scan_en),
     .snap_req        (snap_req),
     .snap_ack        (snap_ack),
     .live_frame_lock (fs_status_lock),

@@ -4,6 +4,7 @@
 module status_snapshot (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        snap_req,
   output logic        snap_ack,
   input  logic        live_frame_lock,
@@ -48,18 +49,26 @@ module status_snapshot (
   // --------------------------------------------------------------------------
   // Captured status
   // --------------------------------------------------------------------------
+  logic clk_capture;
+
+  // Clocked on a capture only
+  clock_gate u_capture_gate (
+    .clk     (clk),
+    .en      (capture),
+    .test_en (scan_en),
+    .gclk    (clk_capture)
+  );
+
   // No reset, so that a dsp reset during the handshake cannot clear a
   // finished capture. The pclk side copies these only on an acknowledge.
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      snap_frame_lock <= live_frame_lock;
-      snap_freq_lock  <= live_freq_lock;
-      snap_eq_dd      <= live_eq_dd;
-      snap_frames     <= live_frames;
-      snap_dropped    <= live_dropped;
-      snap_freq       <= live_freq;
-      snap_timing     <= live_timing;
-    end
+  always_ff @(posedge clk_capture) begin
+    snap_frame_lock <= live_frame_lock;
+    snap_freq_lock  <= live_freq_lock;
+    snap_eq_dd      <= live_eq_dd;
+    snap_frames     <= live_frames;
+    snap_dropped    <= live_dropped;
+    snap_freq       <= live_freq;
+    snap_timing     <= live_timing;
   end
 
 endmodule

@@ -254,6 +254,7 @@ module tb;
   status_snapshot u_status_snapshot (
     .clk             (dsp_gclk),
     .rst_n           (dsp_domain_rst_n),
+    .scan_en         (1'b0),
     .snap_req        (snap_req),
     .snap_ack        (snap_ack),
     .live_frame_lock (live_frame_lock),
