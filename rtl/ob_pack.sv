@@ -4,6 +4,7 @@
 module ob_pack (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [15:0] in_data,
   input  logic        in_first,
@@ -16,6 +17,8 @@ module ob_pack (
   logic        half_valid;
   logic        half_first;
   logic [15:0] half_data;
+  logic        clk_half;
+  logic        clk_word;
 
   // Pairing state
   always_ff @(posedge clk or negedge rst_n) begin
@@ -45,14 +48,29 @@ module ob_pack (
     end
   end
 
+  // First symbol of a pair
+  clock_gate u_half_gate (
+    .clk     (clk),
+    .en      (in_valid && (in_first || !half_valid)),
+    .test_en (scan_en),
+    .gclk    (clk_half)
+  );
+
+  // Second symbol, word complete
+  clock_gate u_word_gate (
+    .clk     (clk),
+    .en      (in_valid && in_frame && !in_first && half_valid),
+    .test_en (scan_en),
+    .gclk    (clk_word)
+  );
+
   // Symbol data
-  always_ff @(posedge clk) begin
-    if (in_valid && (in_first || !half_valid)) begin
-      half_data <= in_data;
-    end
-    if (in_valid && in_frame && !in_first && half_valid) begin
-      word_data <= {in_data, half_data};
-    end
+  always_ff @(posedge clk_half) begin
+    half_data <= in_data;
+  end
+
+  always_ff @(posedge clk_word) begin
+    word_data <= {in_data, half_data};
   end
 
 endmodule

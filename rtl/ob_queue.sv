@@ -4,6 +4,7 @@
 module ob_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [32:0] in_data,
   output logic [2:0]  count,
@@ -37,10 +38,19 @@ module ob_queue (
     end
   end
 
-  // Storage
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      entry[write_ptr] <= in_data;
+  // Storage, one clock gate per entry
+  for (genvar index = 0; index < 4; index++) begin : g_entry
+    logic clk_entry;
+
+    clock_gate u_entry_gate (
+      .clk     (clk),
+      .en      (in_valid && write_ptr == 2'(index)),
+      .test_en (scan_en),
+      .gclk    (clk_entry)
+    );
+
+    always_ff @(posedge clk_entry) begin
+      entry[index] <= in_data;
     end
   end
 

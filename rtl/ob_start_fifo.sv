@@ -4,6 +4,7 @@
 module ob_start_fifo (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        push,
   input  logic [10:0] push_addr,
   input  logic        pop,
@@ -31,10 +32,19 @@ module ob_start_fifo (
     end
   end
 
-  // Storage
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_ptr[1:0]] <= push_addr;
+  // Storage, one clock gate per entry
+  for (genvar index = 0; index < 4; index++) begin : g_entry
+    logic clk_entry;
+
+    clock_gate u_entry_gate (
+      .clk     (clk),
+      .en      (push && write_ptr[1:0] == 2'(index)),
+      .test_en (scan_en),
+      .gclk    (clk_entry)
+    );
+
+    always_ff @(posedge clk_entry) begin
+      entry[index] <= push_addr;
     end
   end
 

@@ -27,6 +27,7 @@ module output_buffer (
   ob_pack u_pack (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .in_valid   (in_valid),
     .in_data    (in_data),
     .in_first   (in_first),
@@ -127,6 +128,7 @@ module output_buffer (
   ob_start_fifo u_start_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (accept && word_first),
     .push_addr (alloc_ptr[10:0]),
     .pop       (read_go && read_first),
@@ -254,6 +256,7 @@ module output_buffer (
   ob_queue u_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (stage2_valid),
     .in_data   ({stage2_first, capture_rdata[stage2_macro]}),
     .count     (queue_count),
