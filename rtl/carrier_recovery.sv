@@ -52,6 +52,7 @@ module carrier_recovery (
   cr_write u_write (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .in_valid      (in_valid),
     .in_data       (in_data),
     .in_kind       (in_kind),

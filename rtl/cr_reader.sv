@@ -187,7 +187,6 @@ module cr_reader (
 
   cr_rotator #(.WIDTH(8), .SHIFT(8)) u_mid_rotator (
     .clk      (clk),
-    .enable   (1'b1),
     .in_real  (word[7:0]),
     .in_imag  (word[15:8]),
     .cosine   (cosine),
@@ -198,7 +197,6 @@ module cr_reader (
 
   cr_rotator #(.WIDTH(8), .SHIFT(8)) u_on_rotator (
     .clk      (clk),
-    .enable   (1'b1),
     .in_real  (word[23:16]),
     .in_imag  (word[31:24]),
     .cosine   (cosine),

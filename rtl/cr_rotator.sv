@@ -6,7 +6,6 @@ module cr_rotator #(
   parameter int SHIFT = 10
 ) (
   input  logic                    clk,
-  input  logic                    enable,
   input  logic signed [WIDTH-1:0] in_real,
   input  logic signed [WIDTH-1:0] in_imag,
   input  logic signed [8:0]       cosine,
@@ -29,12 +28,10 @@ module cr_rotator #(
 
   // Products
   always_ff @(posedge clk) begin
-    if (enable) begin
-      real_cos <= in_real * cosine;
-      imag_sin <= in_imag * sine;
-      imag_cos <= in_imag * cosine;
-      real_sin <= in_real * sine;
-    end
+    real_cos <= in_real * cosine;
+    imag_sin <= in_imag * sine;
+    imag_cos <= in_imag * cosine;
+    real_sin <= in_real * sine;
   end
 
   // Sums, rounded half up
@@ -54,10 +51,8 @@ module cr_rotator #(
   endfunction
 
   always_ff @(posedge clk) begin
-    if (enable) begin
-      out_real <= saturate(round_real);
-      out_imag <= saturate(round_imag);
-    end
+    out_real <= saturate(round_real);
+    out_imag <= saturate(round_imag);
   end
 
 endmodule

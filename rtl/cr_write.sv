@@ -4,6 +4,7 @@
 module cr_write (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               in_valid,
   input  logic [39:0]        in_data,
   input  logic [1:0]         in_kind,
@@ -75,6 +76,19 @@ module cr_write (
   assign start_freq  = input_freq;
 
   // --------------------------------------------------------------------------
+  // Symbol clock
+  // --------------------------------------------------------------------------
+  logic clk_advance;
+
+  // Symbol cycles only
+  clock_gate u_advance_gate (
+    .clk     (clk),
+    .en      (advance),
+    .test_en (scan_en),
+    .gclk    (clk_advance)
+  );
+
+  // --------------------------------------------------------------------------
   // NCO
   // --------------------------------------------------------------------------
   logic [23:0] nco_phase;
@@ -86,10 +100,10 @@ module cr_write (
   assign on_round  = nco_phase + 24'h004000;
   assign mid_round = mid_phase + 24'h004000;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_advance or negedge rst_n) begin
     if (!rst_n) begin
       nco_phase <= 24'd0;
-    end else if (advance) begin
+    end else begin
       nco_phase <= nco_phase + 24'(freq);
     end
   end
@@ -103,26 +117,24 @@ module cr_write (
   logic [6:0]      stage_index   [STAGES:1];
   logic            stage_hdr_end [STAGES:1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_advance or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
-    end else if (advance) begin
+    end else begin
       stage_valid <= {stage_valid[STAGES-1:1], 1'b1};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      stage_kind[1]    <= input_kind;
-      stage_rot[1]     <= input_rot;
-      stage_index[1]   <= input_index;
-      stage_hdr_end[1] <= input_hdr_end;
-      for (int stage = 2; stage <= STAGES; stage++) begin
-        stage_kind[stage]    <= stage_kind[stage-1];
-        stage_rot[stage]     <= stage_rot[stage-1];
-        stage_index[stage]   <= stage_index[stage-1];
-        stage_hdr_end[stage] <= stage_hdr_end[stage-1];
-      end
+  always_ff @(posedge clk_advance) begin
+    stage_kind[1]    <= input_kind;
+    stage_rot[1]     <= input_rot;
+    stage_index[1]   <= input_index;
+    stage_hdr_end[1] <= input_hdr_end;
+    for (int stage = 2; stage <= STAGES; stage++) begin
+      stage_kind[stage]    <= stage_kind[stage-1];
+      stage_rot[stage]     <= stage_rot[stage-1];
+      stage_index[stage]   <= stage_index[stage-1];
+      stage_hdr_end[stage] <= stage_hdr_end[stage-1];
     end
   end
 
@@ -144,17 +156,15 @@ module cr_write (
   logic signed [7:0] i_mid;
   logic signed [7:0] q_mid;
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      data1     <= input_data;
-      on_index  <= on_round[23:15];
-      mid_index <= mid_round[23:15];
-      data2     <= data1;
-      on_cos    <= on_cos_lookup;
-      on_sin    <= on_sin_lookup;
-      mid_cos   <= mid_cos_lookup;
-      mid_sin   <= mid_sin_lookup;
-    end
+  always_ff @(posedge clk_advance) begin
+    data1     <= input_data;
+    on_index  <= on_round[23:15];
+    mid_index <= mid_round[23:15];
+    data2     <= data1;
+    on_cos    <= on_cos_lookup;
+    on_sin    <= on_sin_lookup;
+    mid_cos   <= mid_cos_lookup;
+    mid_sin   <= mid_sin_lookup;
   end
 
   cr_sine u_on_sine (
@@ -170,8 +180,7 @@ module cr_write (
   );
 
   cr_rotator #(.WIDTH(10), .SHIFT(10)) u_mid_rotator (
-    .clk      (clk),
-    .enable   (advance),
+    .clk      (clk_advance),
     .in_real  (data2[9:0]),
     .in_imag  (data2[19:10]),
     .cosine   (mid_cos),
@@ -181,8 +190,7 @@ module cr_write (
   );
 
   cr_rotator #(.WIDTH(10), .SHIFT(10)) u_on_rotator (
-    .clk      (clk),
-    .enable   (advance),
+    .clk      (clk_advance),
     .in_real  (data2[29:20]),
     .in_imag  (data2[39:30]),
     .cosine   (on_cos),
