@@ -100,6 +100,7 @@ module carrier_recovery (
   cr_estimator u_estimator (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .advance       (advance),
     .start_valid   (start_valid),
     .start_freq    (start_freq),

@@ -3,6 +3,7 @@
 // ----------------------------------------------------------------------------
 module cr_cordic (
   input  logic               clk,
+  input  logic               scan_en,
   input  logic               load,
   input  logic               step,
   input  logic signed [14:0] in_x,
@@ -17,6 +18,7 @@ module cr_cordic (
   logic signed [16:0] x_shifted;
   logic signed [16:0] y_shifted;
   logic [15:0]        arctangent;
+  logic               clk_iterate;
 
   // round(atan(2^-i) / 2 pi * 2^16)
   always_comb begin
@@ -41,8 +43,16 @@ module cr_cordic (
   assign x_shifted = x >>> iteration;
   assign y_shifted = y >>> iteration;
 
+  // Load and iterations only
+  clock_gate u_iterate_gate (
+    .clk     (clk),
+    .en      (load || step),
+    .test_en (scan_en),
+    .gclk    (clk_iterate)
+  );
+
   // Left half-plane is turned by half a cycle first
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_iterate) begin
     if (load) begin
       iteration <= 4'd0;
       if (in_x < 0) begin
@@ -54,7 +64,7 @@ module cr_cordic (
         y <= 17'(in_y);
         z <= 16'h0000;
       end
-    end else if (step) begin
+    end else begin
       iteration <= iteration + 4'd1;
       if (!y[16]) begin
         x <= x + y_shifted;

@@ -4,6 +4,7 @@
 module cr_estimator (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               advance,
   input  logic               start_valid,
   input  logic [15:0]        start_freq,
@@ -121,21 +122,28 @@ module cr_estimator (
   logic signed [14:0] first_y;
   logic signed [14:0] second_x;
   logic signed [14:0] second_y;
+  logic               clk_sum;
 
-  always_ff @(posedge clk) begin
-    if (consume && known) begin
-      if (block_first) begin
-        first_x  <= 15'(value_x);
-        first_y  <= 15'(value_y);
-        second_x <= 15'd0;
-        second_y <= 15'd0;
-      end else if (block_second) begin
-        second_x <= second_x + 15'(value_x);
-        second_y <= second_y + 15'(value_y);
-      end else begin
-        first_x <= first_x + 15'(value_x);
-        first_y <= first_y + 15'(value_y);
-      end
+  // Known symbols only
+  clock_gate u_sum_gate (
+    .clk     (clk),
+    .en      (consume && known),
+    .test_en (scan_en),
+    .gclk    (clk_sum)
+  );
+
+  always_ff @(posedge clk_sum) begin
+    if (block_first) begin
+      first_x  <= 15'(value_x);
+      first_y  <= 15'(value_y);
+      second_x <= 15'd0;
+      second_y <= 15'd0;
+    end else if (block_second) begin
+      second_x <= second_x + 15'(value_x);
+      second_y <= second_y + 15'(value_y);
+    end else begin
+      first_x <= first_x + 15'(value_x);
+      first_y <= first_y + 15'(value_y);
     end
   end
 
@@ -229,18 +237,20 @@ module cr_estimator (
   assign fine_update   = mode == MODE_FINE && a_valid && b_valid && length_ok;
 
   cr_cordic u_cordic (
-    .clk   (clk),
-    .load  (advance && (step == 6'd1 || step == STEP_ANGLE1)),
-    .step  (advance && step != 6'd1 && step != STEP_ANGLE1 && step < STEP_THETA && step != 6'd0),
-    .in_x  (step == 6'd1 ? first_x : second_x),
-    .in_y  (step == 6'd1 ? first_y : second_y),
-    .angle (angle)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (advance && (step == 6'd1 || step == STEP_ANGLE1)),
+    .step    (advance && step != 6'd1 && step != STEP_ANGLE1 && step < STEP_THETA && step != 6'd0),
+    .in_x    (step == 6'd1 ? first_x : second_x),
+    .in_y    (step == 6'd1 ? first_y : second_y),
+    .angle   (angle)
   );
 
   assign delta_magnitude = delta[15] ? 16'(-delta) : 16'(delta);
 
   cr_divider u_divider (
     .clk         (clk),
+    .scan_en     (scan_en),
     .load        (advance && step == STEP_DIVIDE),
     .step        (advance && step > STEP_DIVIDE && step < STEP_QUOTIENT),
     .numerator   ({delta_magnitude[15:0], 8'd0} + 24'(distance[10:1])),
@@ -254,42 +264,93 @@ module cr_estimator (
   assign theta_header     = (20'(theta) <<< 2) + (20'(theta) <<< 1) - (20'(theta) >>> 2) - (20'(theta) >>> 4);
   assign quotient_signed  = delta[15] ? -$signed({1'b0, quotient}) : $signed({1'b0, quotient});
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      if (step == STEP_ANGLE1) begin
-        angle1 <= angle;
-      end
-      if (step == STEP_THETA) begin
-        theta <= $signed(angle - angle1);
-      end
-      if (step == STEP_PHASE) begin
-        b_phase <= angle1 + 16'(theta >>> 1) - 16'd8192;
-      end
-      if (step == STEP_DELTA) begin
-        delta <= $signed(b_phase - a_phase);
-        if (a_header && !b_header) begin
-          distance <= b_length - 11'd27;
-        end else if (!a_header && b_header) begin
-          distance <= b_length + 11'd27;
-        end else begin
-          distance <= b_length;
-        end
-      end
-      if (step == STEP_QUOTIENT) begin
-        if (quotient_signed > 25'sd131071) begin
-          slope <= 18'sd131071;
-        end else if (quotient_signed < -25'sd131072) begin
-          slope <= -18'sd131072;
-        end else begin
-          slope <= 18'(quotient_signed);
-        end
-      end
-      if (step == STEP_PRODUCT) begin
-        product          <= slope * $signed(a_header ? 8'sd89 : 8'sd35);
-        coarse_increment <= b_header ? 24'(theta_header >>> header_gear) : 24'(theta_pilot >>> gear);
-        fine_increment   <= 24'(slope >>> cfg_kp);
-      end
+  // Step results, each clocked in its own step
+  logic clk_angle1;
+  logic clk_theta;
+  logic clk_phase;
+  logic clk_delta;
+  logic clk_slope;
+  logic clk_product;
+
+  clock_gate u_angle1_gate (
+    .clk     (clk),
+    .en      (advance && step == STEP_ANGLE1),
+    .test_en (scan_en),
+    .gclk    (clk_angle1)
+  );
+
+  clock_gate u_theta_gate (
+    .clk     (clk),
+    .en      (advance && step == STEP_THETA),
+    .test_en (scan_en),
+    .gclk    (clk_theta)
+  );
+
+  clock_gate u_phase_gate (
+    .clk     (clk),
+    .en      (advance && step == STEP_PHASE),
+    .test_en (scan_en),
+    .gclk    (clk_phase)
+  );
+
+  clock_gate u_delta_gate (
+    .clk     (clk),
+    .en      (advance && step == STEP_DELTA),
+    .test_en (scan_en),
+    .gclk    (clk_delta)
+  );
+
+  clock_gate u_slope_gate (
+    .clk     (clk),
+    .en      (advance && step == STEP_QUOTIENT),
+    .test_en (scan_en),
+    .gclk    (clk_slope)
+  );
+
+  clock_gate u_product_gate (
+    .clk     (clk),
+    .en      (advance && step == STEP_PRODUCT),
+    .test_en (scan_en),
+    .gclk    (clk_product)
+  );
+
+  always_ff @(posedge clk_angle1) begin
+    angle1 <= angle;
+  end
+
+  always_ff @(posedge clk_theta) begin
+    theta <= $signed(angle - angle1);
+  end
+
+  always_ff @(posedge clk_phase) begin
+    b_phase <= angle1 + 16'(theta >>> 1) - 16'd8192;
+  end
+
+  always_ff @(posedge clk_delta) begin
+    delta <= $signed(b_phase - a_phase);
+    if (a_header && !b_header) begin
+      distance <= b_length - 11'd27;
+    end else if (!a_header && b_header) begin
+      distance <= b_length + 11'd27;
+    end else begin
+      distance <= b_length;
     end
+  end
+
+  always_ff @(posedge clk_slope) begin
+    if (quotient_signed > 25'sd131071) begin
+      slope <= 18'sd131071;
+    end else if (quotient_signed < -25'sd131072) begin
+      slope <= -18'sd131072;
+    end else begin
+      slope <= 18'(quotient_signed);
+    end
+  end
+
+  always_ff @(posedge clk_product) begin
+    product          <= slope * $signed(a_header ? 8'sd89 : 8'sd35);
+    coarse_increment <= b_header ? 24'(theta_header >>> header_gear) : 24'(theta_pilot >>> gear);
+    fine_increment   <= 24'(slope >>> cfg_kp);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
