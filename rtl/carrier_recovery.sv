@@ -82,6 +82,7 @@ module carrier_recovery (
   // Estimation
   // --------------------------------------------------------------------------
   logic [89:0]        header_bits;
+  logic               record_slot;
   logic               record_push;
   logic [11:0]        push_start;
   logic [10:0]        push_length;
@@ -117,6 +118,7 @@ module carrier_recovery (
     .cfg_kp        (cfg_kp),
     .freq          (freq),
     .freq_lock     (status_freq_lock),
+    .record_slot   (record_slot),
     .record_push   (record_push),
     .record_start  (push_start),
     .record_length (push_length),
@@ -139,6 +141,8 @@ module carrier_recovery (
   cr_record_fifo #(.WIDTH(RECORD_WIDTH), .DEPTH(4)) u_records (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .push_slot (record_slot),
     .push      (record_push),
     .push_data ({push_slope, push_phase, push_header, push_length, push_start}),
     .pop       (record_pop),

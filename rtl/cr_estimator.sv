@@ -21,6 +21,7 @@ module cr_estimator (
   input  logic [3:0]         cfg_kp,
   output logic signed [23:0] freq,
   output logic               freq_lock,
+  output logic               record_slot,
   output logic               record_push,
   output logic [11:0]        record_start,
   output logic [10:0]        record_length,
@@ -441,6 +442,9 @@ module cr_estimator (
   // --------------------------------------------------------------------------
   logic [23:0] phase_base;
   assign phase_base = {a_phase, 8'd0};
+
+  // A record is pushed only in the last step, which gates the record queue
+  assign record_slot = advance && step == STEP_LAST;
 
   always_comb begin
     record_push   = advance && finish && a_exists && length_ok;

@@ -7,6 +7,8 @@ module cr_record_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             push_slot,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -26,9 +28,22 @@ module cr_record_fifo #(
   assign head  = entries[read_ptr[POINTER-1:0]];
 
   // A push into a full queue is dropped; records are at least 126 symbols apart.
-  always_ff @(posedge clk) begin
-    if (push && !full) begin
-      entries[write_ptr[POINTER-1:0]] <= push_data;
+  // Each entry is clocked in the push slots that address it. The push itself
+  // is too deep a cone for a gate enable, so it stays as the flops' enable.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic clk_entry;
+
+    clock_gate u_entry_gate (
+      .clk     (clk),
+      .en      (push_slot && write_ptr[POINTER-1:0] == POINTER'(entry)),
+      .test_en (scan_en),
+      .gclk    (clk_entry)
+    );
+
+    always_ff @(posedge clk_entry) begin
+      if (push && !full) begin
+        entries[entry] <= push_data;
+      end
     end
   end
 
