@@ -21,10 +21,9 @@ module sram_512x32 (
   assign select_n = ~(cs & ~test_mode);
   assign write_n  = ~we;
 
-  // Macro clock, selected cycles only
-  // The macro charges every clk0 edge, selected or not. A deselected edge
-  // only clears its pending read, and dout0 moves only on the falling edge
-  // that follows a selected read, so the dropped edges leave dout0 as it was.
+  // The macro draws power on every clk0 edge, so it is clocked in selected
+  // cycles only. A deselected edge would only clear its pending read, and
+  // dout0 moves only on the falling edge after a selected read.
   clock_gate u_select_gate (
     .clk     (clk),
     .en      (~select_n),
