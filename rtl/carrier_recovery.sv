@@ -17,6 +17,7 @@ module carrier_recovery (
   input  logic [3:0]  cfg_kf,
   input  logic [3:0]  cfg_kp,
   input  logic        test_mode,
+  input  logic        scan_en,
   output logic        out_valid,
   output logic [31:0] out_data,
   output logic [1:0]  out_kind,
@@ -51,6 +52,7 @@ module carrier_recovery (
   cr_write u_write (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .in_valid      (in_valid),
     .in_data       (in_data),
     .in_kind       (in_kind),
@@ -80,6 +82,7 @@ module carrier_recovery (
   // Estimation
   // --------------------------------------------------------------------------
   logic [89:0]        header_bits;
+  logic               record_slot;
   logic               record_push;
   logic [11:0]        push_start;
   logic [10:0]        push_length;
@@ -98,6 +101,7 @@ module carrier_recovery (
   cr_estimator u_estimator (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .advance       (advance),
     .start_valid   (start_valid),
     .start_freq    (start_freq),
@@ -114,6 +118,7 @@ module carrier_recovery (
     .cfg_kp        (cfg_kp),
     .freq          (freq),
     .freq_lock     (status_freq_lock),
+    .record_slot   (record_slot),
     .record_push   (record_push),
     .record_start  (push_start),
     .record_length (push_length),
@@ -136,6 +141,8 @@ module carrier_recovery (
   cr_record_fifo #(.WIDTH(RECORD_WIDTH), .DEPTH(4)) u_records (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .push_slot (record_slot),
     .push      (record_push),
     .push_data ({push_slope, push_phase, push_header, push_length, push_start}),
     .pop       (record_pop),
@@ -168,7 +175,8 @@ module carrier_recovery (
     .addr      (macro_write[0] ? ring_write_addr[8:0] : read_addr[8:0]),
     .wdata     (ring_write_data),
     .rdata     (macro_rdata[0]),
-    .test_mode (test_mode)
+    .test_mode (test_mode),
+    .scan_en   (scan_en)
   );
 
   sram_512x32 u_ring1 (
@@ -179,7 +187,8 @@ module carrier_recovery (
     .addr      (macro_write[1] ? ring_write_addr[8:0] : read_addr[8:0]),
     .wdata     (ring_write_data),
     .rdata     (macro_rdata[1]),
-    .test_mode (test_mode)
+    .test_mode (test_mode),
+    .scan_en   (scan_en)
   );
 
   sram_512x32 u_ring2 (
@@ -190,7 +199,8 @@ module carrier_recovery (
     .addr      (macro_write[2] ? ring_write_addr[8:0] : read_addr[8:0]),
     .wdata     (ring_write_data),
     .rdata     (macro_rdata[2]),
-    .test_mode (test_mode)
+    .test_mode (test_mode),
+    .scan_en   (scan_en)
   );
 
   sram_512x32 u_ring3 (
@@ -201,7 +211,8 @@ module carrier_recovery (
     .addr      (macro_write[3] ? ring_write_addr[8:0] : read_addr[8:0]),
     .wdata     (ring_write_data),
     .rdata     (macro_rdata[3]),
-    .test_mode (test_mode)
+    .test_mode (test_mode),
+    .scan_en   (scan_en)
   );
 
   sram_512x32 u_ring4 (
@@ -212,7 +223,8 @@ module carrier_recovery (
     .addr      (macro_write[4] ? ring_write_addr[8:0] : read_addr[8:0]),
     .wdata     (ring_write_data),
     .rdata     (macro_rdata[4]),
-    .test_mode (test_mode)
+    .test_mode (test_mode),
+    .scan_en   (scan_en)
   );
 
   sram_512x32 u_ring5 (
@@ -223,7 +235,8 @@ module carrier_recovery (
     .addr      (macro_write[5] ? ring_write_addr[8:0] : read_addr[8:0]),
     .wdata     (ring_write_data),
     .rdata     (macro_rdata[5]),
-    .test_mode (test_mode)
+    .test_mode (test_mode),
+    .scan_en   (scan_en)
   );
 
   // Read data arrives after the falling edge and is taken straight into a flop

@@ -273,7 +273,8 @@ module heze_demod #(
     .rclear     (dsp_clear[0]),
     .pop_valid  (sample_pop_valid),
     .pop_ready  (sample_pop_ready),
-    .rdata      (sample_pop_data)
+    .rdata      (sample_pop_data),
+    .scan_en    (scan_en)
   );
 
   // ==========================================================================
@@ -351,6 +352,7 @@ module heze_demod #(
     .cfg_kf           (dsp_cr_kf),
     .cfg_kp           (dsp_cr_kp),
     .test_mode        (test_mode),
+    .scan_en          (scan_en),
     .out_valid        (cr_valid),
     .out_data         (cr_data),
     .out_kind         (cr_kind),
@@ -386,6 +388,7 @@ module heze_demod #(
     .in_data        (eq_data),
     .in_first       (eq_first),
     .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .push           (symbol_push_valid),
     .push_data      (symbol_push_data),
     .push_ready     (symbol_push_ready),
@@ -408,7 +411,8 @@ module heze_demod #(
     .rclear     (dec_clear),
     .pop_valid  (symbol_pop_valid),
     .pop_ready  (symbol_pop_ready),
-    .rdata      (symbol_pop_data)
+    .rdata      (symbol_pop_data),
+    .scan_en    (scan_en)
   );
 
   decoder_link u_decoder_link (
@@ -509,6 +513,7 @@ module heze_demod #(
   status_snapshot u_status_snapshot (
     .clk             (dsp_gclk),
     .rst_n           (dsp_rst_n_domain),
+    .scan_en         (scan_en),
     .snap_req        (snap_req),
     .snap_ack        (snap_ack),
     .live_frame_lock (fs_status_lock),

@@ -8,6 +8,7 @@ module output_buffer (
   input  logic [15:0] in_data,
   input  logic        in_first,
   input  logic        test_mode,
+  input  logic        scan_en,
   output logic        push,
   output logic [32:0] push_data,
   input  logic        push_ready,
@@ -26,6 +27,7 @@ module output_buffer (
   ob_pack u_pack (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .in_valid   (in_valid),
     .in_data    (in_data),
     .in_first   (in_first),
@@ -126,6 +128,7 @@ module output_buffer (
   ob_start_fifo u_start_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (accept && word_first),
     .push_addr (alloc_ptr[10:0]),
     .pop       (read_go && read_first),
@@ -179,7 +182,8 @@ module output_buffer (
     .addr      (macro_row[0]),
     .wdata     (macro_wdata),
     .rdata     (macro_rdata[0]),
-    .test_mode (test_mode)
+    .test_mode (test_mode),
+    .scan_en   (scan_en)
   );
 
   sram_512x32 u_obuf1 (
@@ -190,7 +194,8 @@ module output_buffer (
     .addr      (macro_row[1]),
     .wdata     (macro_wdata),
     .rdata     (macro_rdata[1]),
-    .test_mode (test_mode)
+    .test_mode (test_mode),
+    .scan_en   (scan_en)
   );
 
   sram_512x32 u_obuf2 (
@@ -201,7 +206,8 @@ module output_buffer (
     .addr      (macro_row[2]),
     .wdata     (macro_wdata),
     .rdata     (macro_rdata[2]),
-    .test_mode (test_mode)
+    .test_mode (test_mode),
+    .scan_en   (scan_en)
   );
 
   sram_512x32 u_obuf3 (
@@ -212,7 +218,8 @@ module output_buffer (
     .addr      (macro_row[3]),
     .wdata     (macro_wdata),
     .rdata     (macro_rdata[3]),
-    .test_mode (test_mode)
+    .test_mode (test_mode),
+    .scan_en   (scan_en)
   );
 
   // Read data settles after the falling edge, so it goes straight into a
@@ -249,6 +256,7 @@ module output_buffer (
   ob_queue u_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (stage2_valid),
     .in_data   ({stage2_first, capture_rdata[stage2_macro]}),
     .count     (queue_count),
