@@ -110,8 +110,8 @@ reason = "status held stable in dsp_clk after the snapshot; the APB copy loads o
 
 [[crossing]]
 scheme = "static"
-from   = ["test_mode"]
-reason = "held at 0 in the functional mode and at 1 in scan shift"
+from   = ["test_mode", "scan_en"]
+reason = "held at 0 in the functional mode and at 1 in scan shift; scan_en reaches the test enables of the group clock gates and the scan flops"
 
 # ----------------------------------------------------------------------------
 # Coverage
