@@ -53,6 +53,10 @@ The ports are listed in the table below. All are on ``clk``.
      - in
      - 1 each
      - Gated dsp_clk and dsp domain reset
+   * - ``scan_en``
+     - in
+     - 1
+     - Opens every clock gate of the unit in scan shift
    * - ``in_valid``, ``in_data``, ``in_first``
      - in
      - 1, 16, 1
