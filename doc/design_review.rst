@@ -239,8 +239,10 @@ it.
        release 1.1), and the output buffer macro selects, from pointer compares (1.95 ns).
        The gate's earlier clock and shorter setup leave about 1.0 and 1.2 ns.
      - low
-     - Both are named in the plan's enable budget. The sample FIFO gates are closed by the
-       freeze of the write side, not by a reset, and the plan says so.
+     - The records' gate opens on the estimator's last step, a decode of its step register,
+       and the entries keep the push as their own enable. The macro selects are named in the
+       plan's enable budget. The sample FIFO gates are closed by the freeze of the write
+       side, not by a reset, and the plan says so.
      - Gate enable checks in the final timing of both modes at ss and ff, and sign-off
        timing
    * - G4

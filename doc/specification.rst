@@ -141,27 +141,33 @@ pass-through bus and the synchronizers and stop control stay on the free clock. 
 savings are estimated at about 20 mW in the registers and 22 mW in the macros, whose figure
 rests on the typical-only SRAM view, against the 28.1 mW that a 10% saving needs.
 
-Each gate is placed next to its group and takes the place of one level of the tree. The tree
-is built from the port through the stop gate, then through the new gates, and the gated and
-free branches are balanced at the root. At ss a ``sdlclkp_4`` with 20 to 50 fF on its
-output takes 0.44 to 0.54 ns, against 0.34 to 0.40 ns for the ``clkbuf_8`` that it
-replaces. dsp_clk had 3.951 ns of insertion in release 1.1 against the 4.5 ns limit, so the
-gates may cost up to 0.55 ns of insertion there, and a gate that added a level (about
-0.5 ns) instead of replacing one would use nearly all of it. Insertion and skew are counted
-over every register sink, gated or not, by the project's clock script.
+Each gate takes the place of the leaf buffer of its registers. The clock tree stage cuts each
+group by location into clusters of at most 20 registers within 150 um of half-perimeter,
+halving the group across its longer side until every part fits, and copies the gate once for
+each cluster. Each copy shares the gate's clock, enable and test enable, is placed at the
+centre of its cluster and drives it directly, and the tree is then built from the port
+through the stop gate to the copies and the free registers, balanced across both. An SRAM's
+gate drives its clock pin alone. At ss a ``sdlclkp_4`` with 20 to 50 fF on its output takes
+0.44 to 0.54 ns, against 0.34 to 0.40 ns for the ``clkbuf_8`` that it replaces. dsp_clk had
+3.951 ns of insertion in release 1.1 against the 4.5 ns limit, so the gates may cost up to
+0.55 ns of insertion there. A single gate per group, hooked at the leaf level with the
+builder's own root and leaf buffers behind it, added two levels and took dsp_clk to
+4.558 ns (*Run gates_1_2: clock gates in the layout*). Insertion and skew are counted over
+every register sink, gated or not, by the project's clock script.
 
-A gate's clock arrives ahead of its registers' clock by the delay of the tree below it,
-about 0.6 to 0.9 ns at ss, and its latch needs the enable 0.42 to 0.47 ns before that
-earlier edge, against 0.85 to 0.90 ns for the enable pin of a ``sedfxtp`` flop. An enable
-therefore has 0.0 to 0.5 ns less than it had in release 1.1. Most enables are register
-outputs or short decodes and had 2 ns or more of slack. Two had less: the carrier recovery
-records' enable, from the estimator's segment-length compare (1.50 ns in release 1.1, about
-1.0 ns expected), and the output buffer macro selects, from pointer compares (1.95 ns, about
-1.2 ns expected). No enable comes from the equalizer's decision and error logic, whose path
-from the slicer decision to the LMS error was the worst of release 1.1 (+0.657 ns at ss in
-sign-off), and that path ends on the error register, which becomes a plain flop with a
-shorter setup. The gates' enable checks are timed in both modes at both corners like any
-setup and hold check.
+A gate's clock arrives ahead of its registers' clock by the gate's own delay, about 0.4 to
+0.5 ns at ss, and its latch needs the enable 0.42 to 0.47 ns before that earlier edge,
+against 0.85 to 0.90 ns for the enable pin of a ``sedfxtp`` flop. An enable therefore has
+about as much time as it had in release 1.1, at most 0.1 ns less. Most enables are register
+outputs or short pointer decodes and had 2 ns or more of slack. The carrier recovery records
+load on a push that passes the estimator's segment-length compares (1.50 ns of slack in
+release 1.1), so their gate opens on the estimator's last step, a decode of its step
+register, and the entries keep the push as their own enable. The output buffer macro
+selects come from pointer compares and had 1.95 ns. No enable comes from the equalizer's
+decision and error logic, whose path from the slicer decision to the LMS error was the worst
+of release 1.1 (+0.657 ns at ss in sign-off), and that path ends on the error register,
+which becomes a plain flop with a shorter setup. The gates' enable checks are timed in both
+modes at both corners like any setup and hold check.
 
 In scan shift ``scan_en`` is 1 and opens every new gate, while ``test_mode`` opens the stop
 gates as before, so every scan flop sees each shift edge. The gate's enable logic is not

@@ -19,6 +19,10 @@ export CTS_BUFFERS           := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbu
 export CTS_CLUSTER_SIZE      := 24
 export CTS_CLUSTER_DIAMETER  := 60
 export CTS_MAX_SKEW          := 0.35
+# Registers that one copy of a group clock gate drives, and their largest
+# half-perimeter in um
+export CTS_GATE_CLUSTER      := 20
+export CTS_GATE_SPAN         := 150
 export PORT_BUFFER           := sky130_fd_sc_hd__buf_4
 export SRAM_TIE_OFFSET       := 12
 export RESET_SOURCES         := u_adc_control.u_pin_reset u_dsp_control.u_pin_reset \

@@ -256,52 +256,101 @@ puts "cts: $ties SRAM tie cells"
 # Group clock gates
 # ============================================================================
 
-# A gate below a stop gate drives one group of registers or one SRAM. It is
-# moved to the centre of the clock pins that it drives, so that its branch of
-# the tree starts next to its group and the gate takes the place of a tree
-# level. The stop gates, which take their clock from the port and may drive
-# other gates, keep their boxes.
+# A gate below a stop gate drives one group of registers or one SRAM. Behind a
+# gate the tree builder adds a root buffer and leaf buffers, so a gate hooked
+# at the leaf level of the tree added two levels to its registers, and the
+# whole tree was padded to match (dsp_clk insertion 4.56 ns against 4.5).
+# Each gate is therefore copied once for every cluster of at most
+# CTS_GATE_CLUSTER registers within CTS_GATE_SPAN of half-perimeter, cut from
+# the group by halving it across its longer side, and each copy
+# is placed at the centre of its cluster and drives it directly, as a leaf
+# buffer would. The copies share the gate's clock, enable and test enable.
 proc is_clock_gate {inst} {
     return [regexp {__sdlclkp_} [[$inst getMaster] getName]]
 }
 
-set moved 0
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [$box xCenter] [$box yCenter]]
+}
+
+# Clusters by recursive halving across the longer side of their box
+proc bisect {sinks most span} {
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] == 1 || ([llength $sinks] <= $most && $wide + $tall <= $span)} {
+        return [list $sinks]
+    }
+    set sorted [lsort -integer -index [expr {$wide >= $tall ? 0 : 1}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $most $span] \
+                   [bisect [lrange $sorted $half end] $most $span]]
+}
+
+set gate_master [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
+set cluster_max $::env(CTS_GATE_CLUSTER)
+set span_max    [expr {round($::env(CTS_GATE_SPAN) * $dbu)}]
+set leaf_gates  {}
+set groups 0
 foreach inst [$block getInsts] {
     if {![is_clock_gate $inst]} {
         continue
     }
-    set net [[$inst findITerm GCLK] getNet]
+    set net   [[$inst findITerm GCLK] getNet]
     set clock [[$inst findITerm CLK] getNet]
     if {$net eq "NULL" || $clock eq "NULL" || [llength [$clock getBTerms]] > 0} {
         continue
     }
-    set sum_x  0
-    set sum_y  0
-    set pins   0
-    set nested 0
+    set sinks {}
     foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] ne "INPUT"} {
-            continue
+        if {[$iterm getIoType] eq "INPUT"} {
+            lappend sinks [list {*}[pin_centre $iterm] $iterm]
         }
-        if {[is_clock_gate [$iterm getInst]]} {
-            set nested 1
-            break
-        }
-        set box [$iterm getBBox]
-        incr sum_x [$box xCenter]
-        incr sum_y [$box yCenter]
-        incr pins
     }
-    if {$nested || $pins == 0} {
+    if {[llength $sinks] == 0} {
         continue
     }
-    set master [$inst getMaster]
-    $inst setLocation [expr {$sum_x / $pins - [$master getWidth] / 2}] \
-        [expr {$sum_y / $pins - [$master getHeight] / 2}]
-    $inst setPlacementStatus PLACED
-    incr moved
+    incr groups
+
+    set chunks [bisect $sinks $cluster_max $span_max]
+    set enable [[$inst findITerm GATE] getNet]
+    set test   [[$inst findITerm SCE] getNet]
+    $inst swapMaster $gate_master
+    set index 0
+    foreach chunk $chunks {
+        if {$index == 0} {
+            set copy $inst
+            set out  $net
+        } else {
+            set copy [odb::dbInst_create $block $gate_master "[$inst getName]_copy$index"]
+            set out  [odb::dbNet_create $block "[$net getName]_copy$index"]
+            [$copy findITerm CLK] connect $clock
+            [$copy findITerm GATE] connect $enable
+            [$copy findITerm SCE] connect $test
+            [$copy findITerm GCLK] connect $out
+            foreach sink $chunk {
+                set iterm [lindex $sink 2]
+                $iterm disconnect
+                $iterm connect $out
+            }
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach sink $chunk {
+            incr sum_x [lindex $sink 0]
+            incr sum_y [lindex $sink 1]
+        }
+        set n [llength $chunk]
+        $copy setLocation [expr {$sum_x / $n - [$gate_master getWidth] / 2}] \
+            [expr {$sum_y / $n - [$gate_master getHeight] / 2}]
+        $copy setPlacementStatus PLACED
+        lappend leaf_gates $copy $out
+        incr index
+    }
 }
-puts "cts: $moved group clock gates placed at their groups"
+puts "cts: $groups group clock gates, [expr {[llength $leaf_gates] / 2}] gates at the leaves after copying"
 
 # ============================================================================
 # Reset and scan enable trees
@@ -351,6 +400,11 @@ foreach inst $members {
     $inst setPlacementStatus FIRM
 }
 
+# The tree builder leaves the gates and their clusters as they are
+foreach {copy out} $leaf_gates {
+    $copy setDoNotTouch 1
+    $out setDoNotTouch 1
+}
 estimate_parasitics -placement
 clock_tree_synthesis \
     -root_buf                     $::env(CTS_ROOT_BUFFER) \
@@ -360,6 +414,10 @@ clock_tree_synthesis \
     -max_skew                     $::env(CTS_MAX_SKEW)
 foreach inst $members {
     $inst setPlacementStatus PLACED
+}
+foreach {inst net} $leaf_gates {
+    $inst setDoNotTouch 0
+    $net setDoNotTouch 0
 }
 
 # Port budgets count from the mean clock arrival at the port registers, so
