@@ -34,3 +34,5 @@ reload_clamps,bench,release 1.0,,,,,,,,,reload_clamps.rst
 handoff_views_routable,handoff,frozen RTL,,,0.453,0.00,0.091,,,,handoff_views.rst
 release_1_1,signoff,release 1.1,90732,59.4,0.657,0.00,0.084,127,0,4209295,release_1_1.rst
 power_1_1,signoff,release 1.1,90732,59.4,0.657,0.00,0.084,127,0,4209295,power_1_1.rst
+gates_1_2_single,final,release 1.2 gated,87765,,0.575,0.00,0.095,,,,gates_1_2.rst
+gates_1_2_copies,final,release 1.2 gated,87765,57,0.401,0.00,0.065,93,0,4063955,gates_1_2.rst
