@@ -23,10 +23,11 @@
 #   most of the clock pins below it;
 # - a logic cell's domain is the one that most of its neighbours hold, seeded
 #   by the registers' clock domains.
-# Enable: the DE pin of an enable flop, traced back through buffers and
+# Enable: the DE pin of an enable flop, or the gate input of the group clock
+# gate that drives a plain flop's clock pin, traced back through buffers and
 # inverters to the net that drives it; its duty is the fraction of the
-# workload for which the enable was true. Flops without a DE pin have their
-# enable, if any, in logic ahead of D, and are listed as "no enable pin".
+# workload for which the enable was true. Other flops have their enable, if
+# any, in logic ahead of D, and are listed as "no enable pin".
 # A register's clock power is estimated as its internal power; the figure
 # that a gate could save is that times (1 - duty), before the gate's own
 # power and the tree cells that it also stops are counted.
@@ -211,9 +212,19 @@ for name, master in cells.items():
         if d is None:
             sys.exit("power_breakdown: no activity on %s.DE" % name)
         root = ("!" if polarity < 0 else "") + root
+    gated = False
+    if "DE" not in pins and "CLK" in pins and pins["CLK"] in net_driver:
+        gate, _ = net_driver[pins["CLK"]]
+        gate_clock = pins_of[gate].get("CLK")
+        if "sdlclkp" in cells[gate] and gate_clock in net_driver:
+            gated = True
+            root, polarity = enable_root(pins_of[gate]["GATE"])
+            d = duty.get(gate + ".GATE")
+            if d is None:
+                sys.exit("power_breakdown: no activity on %s.GATE" % gate)
     internal, switching, leakage, total, _ = power[name]
     registers.append(dict(name=name, cell=short(master), unit=unit.get(name, "(top)"),
-                          domain=domain.get(name, "(none)"), enable=root, duty=d,
+                          domain=domain.get(name, "(none)"), enable=root, duty=d, gated=gated,
                           internal=internal, total=total))
 
 
@@ -279,29 +290,32 @@ for name, master in cells.items():
     count_unit[domain.get(name, "(none)") if cat != "physical" else "(physical)"] += 1
 table("by clock domain (mW)", by_domain)
 
-print("registers by enable class: count / internal mW / estimated gateable mW")
+gated = [r for r in registers if r["gated"]]
+print("registers behind group clock gates: %d, internal %.2f mW" % (len(gated), sum(r["internal"] for r in gated) * 1e3))
+print()
+print("registers by enable class: count / internal mW / estimated gateable mW (nothing further for registers already behind a gate)")
 print("%-22s" % "unit" + "".join(" %24s" % c for c in CLASSES))
 units = sorted({r["unit"] for r in registers})
 for u in units:
     line = "%-22s" % u
     for c in CLASSES:
         rs = [r for r in registers if r["unit"] == u and enable_class(r["duty"]) == c]
-        gate = sum(r["internal"] * (1 - r["duty"]) for r in rs if r["duty"] is not None) * 1e3
+        gate = sum(r["internal"] * (1 - r["duty"]) for r in rs if r["duty"] is not None and not r["gated"]) * 1e3
         line += " %24s" % ("%d/%.2f/%.2f" % (len(rs), sum(r["internal"] for r in rs) * 1e3, gate))
     print(line)
 line = "%-22s" % "all"
 for c in CLASSES:
     rs = [r for r in registers if enable_class(r["duty"]) == c]
-    gate = sum(r["internal"] * (1 - r["duty"]) for r in rs if r["duty"] is not None) * 1e3
+    gate = sum(r["internal"] * (1 - r["duty"]) for r in rs if r["duty"] is not None and not r["gated"]) * 1e3
     line += " %24s" % ("%d/%.2f/%.2f" % (len(rs), sum(r["internal"] for r in rs) * 1e3, gate))
 print(line)
 print()
 
 groups = collections.defaultdict(list)
 for r in registers:
-    if r["duty"] is not None:
+    if r["duty"] is not None and not r["gated"]:
         groups[(r["unit"], r["domain"], r["enable"])].append(r)
-print("enable groups of 8 registers or more, by estimated gateable power")
+print("enable groups of 8 registers or more not behind a gate, by estimated gateable power")
 print("%-20s %-8s %-34s %5s %7s %9s %9s" % ("unit", "domain", "enable net", "regs", "duty", "int_mW", "gate_mW"))
 ranked = sorted(groups.items(), key=lambda kv: -sum(r["internal"] * (1 - r["duty"]) for r in kv[1]))
 for (u, dm, en), rs in ranked:
@@ -315,8 +329,8 @@ for (u, dm, en), rs in ranked:
 if out_csv:
     with open(out_csv, "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["register", "cell", "unit", "domain", "enable", "duty", "internal_mw", "total_mw"])
+        writer.writerow(["register", "cell", "unit", "domain", "gated", "enable", "duty", "internal_mw", "total_mw"])
         for r in sorted(registers, key=lambda r: r["name"]):
-            writer.writerow([r["name"], r["cell"], r["unit"], r["domain"], r["enable"],
+            writer.writerow([r["name"], r["cell"], r["unit"], r["domain"], int(r["gated"]), r["enable"],
                              "" if r["duty"] is None else "%.6f" % r["duty"],
                              "%.5f" % (r["internal"] * 1e3), "%.5f" % (r["total"] * 1e3)])
