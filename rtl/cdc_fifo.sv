@@ -28,7 +28,7 @@ module cdc_fifo #(
   localparam int ADDR_WIDTH = 4;
   localparam int PTR_WIDTH  = ADDR_WIDTH + 1;
 
-  logic [WIDTH-1:0]     storage [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] storage;
 
   logic [PTR_WIDTH-1:0] wptr_bin;
   logic [PTR_WIDTH-1:0] wptr_gray;

@@ -18,7 +18,7 @@ module cr_record_fifo #(
 
   localparam int POINTER = $clog2(DEPTH);
 
-  logic [WIDTH-1:0]   entries [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] entries;
   logic [POINTER:0]   write_ptr;
   logic [POINTER:0]   read_ptr;
   logic               full;

@@ -13,7 +13,7 @@ module ob_queue (
   input  logic        out_ready
 );
 
-  logic [32:0] entry [4];
+  logic [3:0][32:0] entry;
   logic [1:0]  write_ptr;
   logic [1:0]  read_ptr;
   logic        pop;

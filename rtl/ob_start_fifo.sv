@@ -13,7 +13,7 @@ module ob_start_fifo (
   output logic        full
 );
 
-  logic [10:0] entry [4];
+  logic [3:0][10:0] entry;
   logic [2:0]  write_ptr;
   logic [2:0]  read_ptr;
 
