@@ -223,8 +223,9 @@ it.
      - high
      - A gate's enable is exactly the release 1.1 enable of every register behind it, so a
        unit gets one gate for each enable net.
-     - ``stall``, ``output_buffer`` and ``carrier_recovery`` unit tests, equivalence of the
-       synthesized netlist with that of release 1.1
+     - ``stall``, ``output_buffer`` and ``carrier_recovery`` unit tests. The equivalence of
+       the synthesized netlist with that of release 1.1, gates taken as enables, covers it
+       only as far as it decides (*Run release_1_2*, section 3)
    * - G2
      - The timing recovery group was counted with 100 window slots that load on other
        enables, also on a pop while no interpolant is issued. Under the interpolant gate

@@ -142,7 +142,7 @@ savings are estimated at about 20 mW in the registers and 22 mW in the macros, w
 rests on the typical-only SRAM view, against the 28.1 mW that a 10% saving needs.
 
 Each gate takes the place of the leaf buffer of its registers. The clock tree stage cuts each
-group by location into clusters of at most 20 registers within 150 um of half-perimeter,
+group by location into clusters of at most 8 registers within 60 um of half-perimeter,
 halving the group across its longer side until every part fits, and copies the gate once for
 each cluster. Each copy shares the gate's clock, enable and test enable, is placed at the
 centre of its cluster and drives it directly, and the tree is then built from the port

@@ -20,9 +20,9 @@ export CTS_CLUSTER_SIZE      := 24
 export CTS_CLUSTER_DIAMETER  := 60
 export CTS_MAX_SKEW          := 0.35
 # Registers that one copy of a group clock gate drives, and their largest
-# half-perimeter in um
-export CTS_GATE_CLUSTER      := 20
-export CTS_GATE_SPAN         := 150
+# half-perimeter in um, which is the diameter of the tree's own leaf clusters
+export CTS_GATE_CLUSTER      := 8
+export CTS_GATE_SPAN         := 60
 export PORT_BUFFER           := sky130_fd_sc_hd__buf_4
 export SRAM_TIE_OFFSET       := 12
 export RESET_SOURCES         := u_adc_control.u_pin_reset u_dsp_control.u_pin_reset \
