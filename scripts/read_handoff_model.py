@@ -194,7 +194,10 @@ for corner in corners:
 # ============================================================================
 
 # Each model is written in a session of its own, so the fast model's
-# clock-to-output must be shorter than the slow one's on every output
+# clock-to-output must be shorter than the slow one's on every output. The
+# shortest values are compared, since the tables of the two corners end at
+# different loads, and a fast model written with the slow delays has its
+# shortest value at the slow one's.
 slower = []
 for name, pin in sorted(models["ss"].items()):
     slow = [value for _, kind, _, values in pin["arcs"] if kind == "rising_edge" for value in values]
@@ -202,10 +205,10 @@ for name, pin in sorted(models["ss"].items()):
     if not slow or fast_pin is None:
         continue
     fast = [value for _, kind, _, values in fast_pin["arcs"] if kind == "rising_edge" for value in values]
-    if fast and max(fast) >= min(slow):
-        slower.append(f"{name} (ff up to {max(fast):.3f} ns, ss from {min(slow):.3f} ns)")
+    if fast and min(fast) >= min(slow):
+        slower.append(f"{name} (ff from {min(fast):.3f} ns, ss from {min(slow):.3f} ns)")
 if slower:
-    fault(f"{len(slower)} outputs have an ff clock-to-output up to the ss one: {', '.join(slower[:3])}")
+    fault(f"{len(slower)} outputs have an ff clock-to-output as short as the ss one: {', '.join(slower[:3])}")
 else:
     print("every output's ff clock-to-output is below its ss one")
 
