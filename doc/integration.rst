@@ -162,7 +162,7 @@ The scan shift mode is set by the pin levels in the table below.
      - 1. Opens every stop gate, holds every domain reset off and holds the SRAM selects
        inactive.
    * - ``scan_en``
-     - 1. Every scan flop takes its scan input.
+     - 1. Every scan flop takes its scan input, and every group clock gate is open.
    * - ``adc_clk``, ``dsp_clk``, ``dec_clk``, ``pclk``
      - One 25 MHz test clock (40 ns) on all four
    * - ``adc_rst_n``, ``dsp_rst_n``, ``dec_rst_n``, ``presetn``
@@ -232,8 +232,8 @@ exit status 1 and the message below.
     doc_tables: scripts/doc_tables_faults/truncated_clocks/flow/logs/check_clocks.log: unparsed
     line 'adc_clk  ss        730     1.917   3.500   0.073   0.'
 
-The tables now in ``doc/generated`` come from the build of release 1.1 (*Run release_1_1*),
-a clean checkout of commit f00ebb0, and the IR table from its whole sign-off run.
+The tables now in ``doc/generated`` come from the build of release 1.2 (*Run release_1_2*),
+a clean checkout of commit a8b3438, and the IR table from its whole sign-off run.
 
 Annex A Pin list
 ================

@@ -606,8 +606,9 @@ floorplan of section 6 was derived again by the script for this outline, and its
 (macro rows and column, channel, keep-outs, pin sides, orientations, top edges on the
 6.9 um grid) are checked on every placement by ``scripts/check_floorplan.tcl``.
 
-The release run (*Run signoff_release: whole sign-off, SIGNOFF PASS*, commit 2b91157) gives
-the routed figures in the table below.
+The whole sign-off run of release 1.2 (*Run release_1_2: clock gating, power 237.1 mW*,
+commit a8b3438) gives the routed figures in the table below, with those of release 1.1 in
+parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -615,18 +616,18 @@ the routed figures in the table below.
    * - Item
      - Figure
    * - Synthesized cells, as sign-off counts them
-     - 90,732 (13,302 registers)
+     - 87,755 (90,732), with 13,302 registers
    * - Placed cells with taps, fill excluded
-     - 136,865
+     - 124,349 (136,865)
    * - Cell area after routing
-     - 1.294 mm2, at a utilization of 59.4% as sign-off counts it
+     - 1.208 mm2 (1.294 mm2), at a utilization of 58.2% (59.4%) as sign-off counts it
    * - Setup and hold slack, every mode and corner
-     - +0.657 ns and +0.084 ns
+     - +0.736 ns and +0.077 ns (+0.657 ns and +0.084 ns)
    * - dsp_clk insertion and skew at ss
-     - 3.951 ns and 0.272 ns, against 4.5 ns and 0.6 ns
+     - 4.308 ns and 0.286 ns (3.951 ns and 0.272 ns), against 4.5 ns and 0.6 ns
    * - Power at the typical corner, workload run
-     - 280.8 mW, 87.8 mW of it macro power
+     - 237.1 mW (280.8 mW), 66.0 mW (87.8 mW) of it macro power
    * - Static drop, worst rail
-     - 21.9 mV (1.22%), against 54 mV
+     - 20.0 mV (21.9 mV), 1.11% (1.22%), against 54 mV
    * - Signal wire length
-     - 4.65 m on met1 to met4
+     - 4.41 m (4.65 m) on met1 to met4

@@ -14,7 +14,7 @@ two dec_clk cycles. Four asynchronous clocks (adc_clk 95 MHz, dsp_clk 100 MHz, d
 
 <img src="doc/layout.png" alt="Routed heze_demod" width="480">
 
-The routed block of release 1.1 (commit f00ebb0): ring macros in two rows, the output-buffer
+The routed block of release 1.2 (commit a8b3438): ring macros in two rows, the output-buffer
 column at the east end, and the pass-through channel between them.
 
 ## Releases
@@ -26,61 +26,94 @@ sign-off runs and their verdict.
 |---|---|---|---|---|
 | 1.0 | 2b91157, built from a clean checkout; 992d2cd adds only the recorded figures | `signoff_release` (`make signoff`), `release_1_0` (`--release`) | SIGNOFF PASS in both | First sign-off |
 | 1.1 | f00ebb0, built from a clean checkout | `release_1_1` (`make signoff`, `make handoff-read`, `--release`) | SIGNOFF PASS in both; read-back passes | Routable abstract with antenna figures, netlist with supply connections, final timing per mode and corner; same layout as 1.0 |
+| 1.2 | a8b3438, built from a clean checkout; the commits after it add the recorded figures and records | `release_1_2` (`make signoff`, `make handoff-read`, `--release`) | SIGNOFF PASS in both; own scripts 6 of 7 (the routed netlist's own proof is undecided and listed); read-back passes after a correction of its own | Clock gating: 89 hand-written group gates and one per SRAM, copied at the leaves of the tree; power 280.8 to 237.1 mW |
 
-Release 1.1 changes no RTL and no layout. Its routed DEF equals, byte for byte, a rebuild of
-the 1.0 flow, and its sign-off figures equal those of 1.0. Only the hand-off views, the
-flow's final reports, the tests and the records differ (`runs/release_1_1.rst`).
+Release 1.2 gates the clocks of the registers that load on one enable, and of each SRAM
+macro on its select (*Heze-DEMOD block specification*, section 2.1). Its power on the locked
+workload is 237.1 mW against 280.8 mW, 15.6% less. Release 1.1 is rebuilt from its own
+commit: a clone checked out at f00ebb0 gives it with `make signoff`, and
+`make release-netlist` in any checkout builds only its synthesized netlist under
+`build/release/1.1` from `git archive f00ebb0`.
 
 ## Targets and results
 
-Every figure below comes from the whole sign-off run of release 1.1 (`make signoff` in run
-`release_1_1`, a clean checkout of commit f00ebb0, `runs/release_1_1.rst`, figures in
+Every figure below comes from the whole sign-off run of release 1.2 (`make signoff` in run
+`release_1_2`, a clean checkout of commit a8b3438, `runs/release_1_2.rst`, figures in
 `runs/signoff.csv`), with the clock figures from the project's clock script in the same run.
-They equal those of release 1.0, whose layout is the same.
+Release 1.1's figure is given where it differs.
 
-| Target | Limit | Result |
+| Target | Limit | Result (release 1.1) |
 |---|---|---|
-| Synthesized cells | 90,000 planned, 180,000 ceiling | 90,732 (`EQ_TAPS` = 12) |
-| Setup slack, ss 1.60 V 100 C, 5% OCV, both modes | at least 0 | +0.657 ns |
-| Hold slack, ss and ff, both modes | at least 0 | +0.084 ns |
+| Synthesized cells | 90,000 planned, 180,000 ceiling | 87,755 (90,732), `EQ_TAPS` = 12 |
+| Setup slack, ss 1.60 V 100 C, 5% OCV, both modes | at least 0 | +0.736 ns (+0.657 ns) |
+| Hold slack, ss and ff, both modes | at least 0 | +0.077 ns (+0.084 ns) |
 | Recovery and removal, every reset pin, ss and ff | at least 0, one cycle | met (slack group) |
-| dsp_clk insertion / skew at ss | 4.5 ns / 0.6 ns | 3.951 ns / 0.272 ns |
-| adc_clk, dec_clk, pclk insertion at ss | 3.5 ns | 1.906, 2.226, 1.310 ns |
-| Port registers around their mean arrival, every corner | 300 ps | pass, worst 54 ps (dec_clk) |
-| Static IR drop, each rail, fed at the strap ends | 3% (54 mV) | 1.22% (21.9 mV) |
+| dsp_clk insertion / skew at ss, every register sink, gated or not | 4.5 ns / 0.6 ns | 4.308 / 0.286 ns (3.951 / 0.272 ns) |
+| adc_clk, dec_clk, pclk insertion at ss | 3.5 ns | 2.314, 2.362, 1.259 ns (1.906, 2.226, 1.310 ns) |
+| Clock slew at the registers, tt | 150 ps | 95 ps |
+| Port registers around their mean arrival, every corner | 300 ps | pass, worst 97 ps (dec_clk) |
+| Static IR drop, each rail, fed at the strap ends | 3% (54 mV) | 1.11% (20.0 mV) (1.22%) |
+| Power, typical corner, whole workload run | at most 252.7 mW (10% below 280.8) | 237.1 mW (280.8 mW) |
 | Throughput, sustained workload | 79.8 Msym/s | 80.01 Msym/s |
 | Die area (outline frozen with the RTL) / core aspect | 7,340,000 um2 / 1.5 | 7,336,430 um2 / 1.43 |
 | Bench runs on RTL, synthesized and final netlists | all pass | 12 of 12, gatesim 24 of 24 |
-| Coverage of lines and branches | 90% | 100% / 100%, with 10 written exclusions |
+| Coverage of lines and branches | 90% | 100% / 99.86% (100% / 100%), with 10 written exclusions |
 | Mutants caught, all modules / control | 85% / 70% | 93.3% (28 of 30) / 85% (17 of 20) |
 | Router DRC, antennas, opens and shorts | none | none |
 | KLayout DRC | no marker | none |
 | LVS | clean | clean |
-| Power, typical corner, workload | none set | 280.8 mW |
 | Stop and restart acceptance test | 20 events per clock, under 50,000 cycles, first accept within 32 cycles | pass |
+
+The power went down by 43.7 mW: 26.2 mW in the registers, 21.8 mW in the SRAM clock pins
+(an estimate on their typical-only view) and 7.2 mW in the logic, against 11.5 mW more in
+the clock cells, of which most is the 2,200 copies of the group gates
+(`runs/release_1_2.rst`, section 4).
 
 ## Closed and open
 
-Closed: every check of the sign-off command (29 pass; frozen, rebuilt, levels, faults and
-record have nothing to judge here), and the project's own scripts: the stop and restart
-acceptance test with its seven seeded faults, the four-state reset check, the route, clock
-and floorplan checks, the scan shift simulation of all 16 chains and the equivalence check of
-the routed netlist. `signoff/pending` is empty. The hand-off read-back (`make handoff-read`)
-passes on the views of release 1.1: the abstract leaves every signal pin open with its
-layer's spacing and obstructs met5 only along the straps, its antenna figures agree with
-sums taken from the netlist and the kit's cell views, both netlists have the LEF's ports,
-and the flow's final report agrees with the read-back in both modes at both corners
-(`runs/release_1_1.rst`). The fixes of the 1.0 closure are recorded in `runs/npc_padding.rst`,
-`runs/tie_nets.rst`, `runs/ir_feed.rst` and `runs/placement_review.rst`.
+Release 1.2 is not signed off in full: the sign-off command passes, but one of the
+project's own scripts does not (below).
+
+Closed: every check of the sign-off command on release 1.2 (29 pass, power within the
+252.7 mW goal; frozen, rebuilt, levels, faults and record have nothing to judge here), and
+these project scripts of the same run: the stop and restart acceptance test, the four-state
+reset check, the route, clock and floorplan checks and the scan shift simulation of all 16
+chains. The seeded faults of the acceptance test and the bench are still caught on the gated
+RTL, and every unit test passes in both simulators. The hand-off read-back passes on the
+views of release 1.2 once its corner comparison was corrected (`runs/release_1_2.rst`,
+section 1). The plan of the clock gates and its review are in *Heze-DEMOD block
+specification*, section 2.1, and *Heze-DEMOD design review*, section 4.
 
 Open, and weaknesses that are known:
 
+- The project's own proof of the routed netlist against the RTL ends undecided after 3,600 s
+  on 20 compare points of the equalizer's LMS error cone, and finds no partner for the copies
+  of the group clock gates, so `make signoff` ends with 6 of its 7 own scripts passing. It
+  is listed in `signoff/pending`, and CI gives it 1,200 s. The sign-off command proves the
+  routed netlist equal to the synthesized one in full.
+- The equivalence of the release 1.2 synthesized netlist with that of release 1.1, gates taken
+  as enables (`make equivalence-release`), decides every compare point but the 20 bits of the
+  equalizer's LMS error register, which stay undecided after 7,200 s, so the target fails
+  and is in neither CI nor `make signoff` (`tools/README.rst`, section 7). Sign-off's proofs
+  of the RTL against its netlists and the locked bench stand in.
+- The clock tree builder's latency moved by up to 1 ns with small changes of its inputs
+  (`runs/gates_1_2.rst`, section 5). The settings kept leave 0.19 ns of dsp_clk insertion,
+  but a later change of the netlist can move it again, so the clock script decides.
+- The 2,200 copies of the group gates take about 11.5 mW of clock power more than the
+  release 1.1 tree. Copies of 20 registers drew 222.8 mW but missed the clock slew limit.
+- One branch is newly unreached: the else of the record queue's push under its entry gate
+  (`cr_record_fifo`, line 44), which needs an estimator last step without a push. The locked
+  bench makes none, and coverage stays above its limit (99.86% of branches).
+- The testbench document names the surviving mutants by their release 1.1 numbers (8, 12,
+  99, 100, 105). The same five survive in release 1.2 as 10, 14, 95, 96 and 102; the
+  document is locked with the bench and was not renumbered.
 - The abstract gives no partial metal areas, so the chip's antenna check does not add the
   block's own wire behind a pin. No chip-level router has been run on the abstract, and the
   power netlist has not been through an LVS run of its own. The read-back is not in CI.
-- Five mutants survive (8 and 12 over all modules, 99, 100 and 105 in control logic). Each is
-  argued unreachable from the ports in *Heze-DEMOD top-level testbench*, section 7; only 8 has
-  a proof.
+- Five mutants survive (10 and 14 over all modules, 95, 96 and 102 in control logic, numbered
+  8, 12, 99, 100 and 105 in release 1.1). Each is argued unreachable from the ports in
+  *Heze-DEMOD top-level testbench*, section 7; one more, drawn over all modules, is proved
+  equivalent by the sign-off command.
 - Ten coverage points are excluded with written reasons (testbench section 8), which rest on
   arguments about the RTL. The slope clamps of `cr_estimator` (lines 279 and 281) stay
   unreached with a frame-type reload in traffic, which `frames_apsk` makes, because the
@@ -90,9 +123,11 @@ Open, and weaknesses that are known:
   `stop_ack` that comes too early, or at internal probes of the acceptance test. Mutant 27
   shows only with dsp_clk slowed to 5 MHz in one stop of the bench, which is not a specified
   operating point (*Heze-DEMOD clocking, resets and clock stop*, section 11.1).
-- Every figure through the SRAMs (timing, power, IR drop) rests on their typical-only views
-  and is an estimate. The equivalence of the routed netlist with the RTL in sign-off is not a
-  full proof for 2,892 of 40,704 compare points, which rest on 20,000 random cycles.
+- Every figure through the SRAMs (timing, power, IR drop, and the 21.8 mW that their clock
+  gates save) rests on their typical-only views and is an estimate. The sign-off command
+  proves the routed netlist equal to the synthesized one in full, and the synthesized one
+  equal to the RTL for 10,461 of 13,313 register next states, the rest resting on 64 random
+  runs of 20,000 cycles.
 - The static drop assumes ideal supplies at the strap ends, and current density is not
   checked.
 - `presetn` clears the stop requests, so a domain stopped by APB restarts once its clock runs
