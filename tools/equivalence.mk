@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 
 EQCHECK_DIR    := build/dft/eq
-EQCHECK_WALL_S ?= 3600
+EQUIVALENCE_WALL_S ?= 3600
+EQCHECK_WALL_S ?= $(EQUIVALENCE_WALL_S)
 export EQCHECK_WALL_S
 
 .PHONY: equivalence equivalence-synth release-netlist equivalence-release equivalence-release-fault
