@@ -60,12 +60,10 @@ its 3,600 s budget.
    floorplan-check    PASS     1 s
    scan-sim           PASS     3 s
    equivalence        FAIL  3595 s
-   Verdict: INCONCLUSIVE (exit 2): budget-exhausted 20 compare points are not decided
-   diagnosis: registers without partner (clock gates): candidate
-     u_carrier_recovery.u_estimator.u_angle1_gate.u_cell_copy1, ... and 252 more
-   diagnosis: 2139 registers have no partner
 
-The 20 undecided points are cones of about 10,400 gates over 71 inputs, the equalizer's LMS
+The proof ended undecided after its budget, with 20 compare points not decided and the
+copies of the group gates and 2,139 registers without a partner (the equivalence tool's lines
+are kept in ``tools/logs``). The 20 undecided points are cones of about 10,400 gates over 71 inputs, the equalizer's LMS
 error cone as the synthesized netlist has it, and the copies of the group gates that the
 clock tree stage makes have no partner in the RTL, which has one gate for each group. A run
 that took the gates as enables (1,200 s) ended the same way. The miss is listed in
@@ -133,14 +131,8 @@ setup and 0.368 ns of hold slack in the flow's final timing (func at ss, and at 
 release 1.1, rebuilt from commit f00ebb0, taking the gates as enables (``tools/README.rst``,
 section 7). It did not end with a verdict. On the RTL before its storage arrays were packed,
 with the default budget of 3,600 s, and on the RTL of commit a8b3438 with 7,200 s, every
-compare point was decided but the 20 bits of the equalizer's LMS error register.
-
-.. code-block:: text
-
-   diagnosis: not decided (budget-exhausted): u_equalizer.error_real[0]$_DFFE_PP_:data
-     (7598 gates over 70 inputs and registers), ... and 16 more
-   Verdict: INCONCLUSIVE (exit 2): budget-exhausted 20 compare points are not decided
-   eqcheck wall 7194.08 s, peak 4787012 KB
+compare point was decided but the 20 bits of the equalizer's LMS error register, and the
+longer run took 7,194 s and 4.8 GB. The tool's lines are kept in ``tools/logs``.
 
 Each of the 20 is a cone of multiplier logic that synthesis built differently in the two
 releases, once the enable multiplexer behind it was gone. A planted fault (a gate enabled by

@@ -86,10 +86,10 @@ ci-scan-sim:
 
 # The routed netlist's proof is a listed miss since the group clock gates are
 # copied in the layout, so CI gives it a shorter budget
-CI_EQCHECK_WALL_S ?= 1200
+CI_EQUIVALENCE_WALL_S ?= 1200
 
 ci-equivalence:
-	$(MAKE) equivalence NETLIST_STAGE=final EQCHECK_WALL_S=$(CI_EQCHECK_WALL_S) || tests/pending_listed.sh equivalence
+	$(MAKE) equivalence NETLIST_STAGE=final EQUIVALENCE_WALL_S=$(CI_EQUIVALENCE_WALL_S) || tests/pending_listed.sh equivalence
 
 # ============================================================================
 # Whole sign-off, outside CI
