@@ -26,7 +26,8 @@ that the controller uses are listed in the table below.
    * - ``STOP_STATUS`` (0x034), ``stop_ack[2:0]``
      - The same three bits, 1 while the domain is stopped or held at its reset pin
    * - ``presetn``
-     - APB and register reset, active low. It clears ``STOP_REQ``.
+     - APB and register reset, active low. From release 1.3 it leaves ``STOP_REQ``, the
+       request pins and ``stop_ack`` as they are.
 
 2 Stop and restart
 ==================
@@ -118,13 +119,22 @@ detect.
      - Bit D is also 1 from 7 of D's cycles after ``adc_rst_n``, ``dsp_rst_n`` or
        ``dec_rst_n`` falls until D's release.
      - Not tested at ``STOP_STATUS``
-   * - Release ``presetn`` with a stopped domain's source off
-     - ``presetn`` clears ``STOP_REQ``, so the domain restarts as soon as its source runs.
-       Write ``STOP_REQ`` again for a domain that must stay stopped.
-     - ``stops`` (``presetn`` in a dec stop), ``apb_regs`` unit test
+   * - Hold all four reset pins low together unless a power-up reset is meant
+     - The overlap of every pin resets the stop state, so ``STOP_REQ`` reads 0 afterwards and
+       every domain restarts once its source runs.
+     - Acceptance test (power-up), four-state reset check
 
-``stop_ack`` reads 0 while ``presetn`` is low and for 2 pclk cycles after its synchronized
-release, whatever the domains' state.
+From release 1.3 ``presetn`` alone needs no step of the controller. ``STOP_REQ`` and the request
+pins keep their values, a stop in progress completes, a stopped domain stays stopped with its
+gate closed, and ``stop_ack`` shows the stopped levels through ``presetn`` and after it. The
+controller may therefore release ``presetn`` with the source of a stopped domain off. APB
+transfers are refused while ``presetn`` is low, so a step that writes ``STOP_REQ`` waits for
+its release.
+
+Release 1.2.1 and earlier clear ``STOP_REQ`` at ``presetn``, and ``stop_ack`` reads 0 while
+``presetn`` is low and for 2 pclk cycles after its synchronized release. With those releases the
+controller must run the source of every stopped domain before it releases ``presetn``, and write
+``STOP_REQ`` again for a domain that has to stay stopped.
 
 4 Resets that meet a stop
 =========================
@@ -150,9 +160,17 @@ The outcome of each reset that meets a stop of D is given in the table below.
    * - A peer's pin low while D stops
      - D stops, because a peer held at its pin counts as acknowledged.
      - ``clock_control`` unit test (peer in reset, reset while stopping), ``stops``
-   * - ``presetn`` while D is stopped
-     - ``STOP_REQ`` returns to 0 and D restarts once its clock runs (section 3).
-     - ``stops``, ``apb_regs`` unit test
+   * - ``presetn`` alone in any step from 1 to 6
+     - Nothing changes for D. Its request and its ``stop_ack`` bit keep their levels, and the
+       step in progress completes (section 3).
+     - Acceptance test (``presetn`` in each phase of a stop and a restart of each domain),
+       ``apb_regs`` unit test, ``stops``
+   * - ``presetn`` with D's pin low
+     - D runs its pin reset and, with its request set, stays stopped with its gate closed.
+     - Acceptance test, ``apb_regs`` unit test
+   * - Every reset pin low together
+     - ``STOP_REQ`` returns to 0 and D restarts once its clock runs and its pin is high.
+     - Acceptance test (power-up), four-state reset check
 
 The minimum reset lengths are given in *Heze-DEMOD integration notes*, section 4, and the
 full sequence in *Heze-DEMOD clocking, resets and clock stop*, section 5.

@@ -147,6 +147,10 @@ A reset of one domain alone is allowed in traffic and loses only the words in fl
 derivation of the lengths and the words lost are given in *Heze-DEMOD clocking, resets and
 clock stop*, sections 6 and 7.
 
+From release 1.3 the clock stop requests are reset only when all four pins are low together for
+at least 2 pclk cycles (40 ns), as at power-on. ``presetn`` alone keeps them, so a domain
+stopped on request stays stopped through it.
+
 5 Scan
 ======
 

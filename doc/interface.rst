@@ -135,7 +135,7 @@ rising edge of their clock.
      - in
      - 1
      - async
-     - APB and register reset, active low.
+     - APB and register reset, active low. It leaves the clock stop state (section 4.4).
    * - ``test_mode``, ``scan_en``
      - in
      - 1 each
@@ -232,12 +232,12 @@ The registers are listed in the table below. Offsets are byte addresses.
    * - 0x030
      - ``STOP_REQ``
      - RW
-     - 0x0000_0000
+     - 0x0000_0000 at power-up (4.4)
      - [0] adc, [1] dsp, [2] dec stop request
    * - 0x034
      - ``STOP_STATUS``
      - RO
-     - 0x0000_0000
+     - 0x0000_0000 at power-up (4.4)
      - [2:0] stopped, equal to ``stop_ack``
    * - 0x040
      - ``SNAPSHOT``
@@ -353,6 +353,20 @@ is seen first. A bit set in the meantime waits, and the domain stops once the pr
 restart has completed. The chip's clock controller may stop a domain's clock source once its
 ``stop_ack`` bit is 1, and must run it again before it clears the request.
 
+The stop state is ``STOP_REQ``, the three request pins with their hold-off counts, and the
+synchronizers of the stopped levels behind ``STOP_STATUS`` and ``stop_ack``. From release 1.3
+it is reset only by a power-up reset, in which ``adc_rst_n``, ``dsp_rst_n``, ``dec_rst_n`` and
+``presetn`` are all low at the same time. ``presetn`` alone, or together with one or two of the
+domain reset pins, leaves it as it is (section 7). After a power-up reset ``STOP_REQ`` reads 0
+and no domain is stopped on request.
+
+A request is cleared only by an APB write of its bit or by a power-up reset. A domain's own reset
+pin leaves the request set, so a domain that is reset while stopped stays stopped with its gate
+closed and restarts only when its bit is written to 0. The request belongs to the chip's clock
+controller, which may reset a domain while its clock source is off. A pin that cleared the
+request would restart that domain as soon as its source ran again, without the controller asking
+for it.
+
 5 Soft-symbol link
 ==================
 
@@ -431,21 +445,27 @@ dec_clk edges have passed.
 7 presetn alone
 ===============
 
-``presetn`` resets only the pclk domain. Every register returns to its reset value,
-``STOP_REQ`` included, and the status registers read 0. A reload of the reset values into the
-dsp domain follows on its own (section 4.2). The adc and dec domains hold no configuration.
-The data path keeps running through ``presetn``, and only its configuration changes when the
-reload completes, about 8 pclk cycles after the release. Transfers made during the reset are
-refused (section 3). The minimum length of ``presetn`` and of the domain resets is specified
-in *Heze-DEMOD clocking, resets and clock stop*, section 7.
+``presetn`` resets the pclk domain except for the clock stop state. Every other register returns
+to its reset value, and the status registers read 0. A reload of the reset values into the dsp
+domain follows on its own (section 4.2). The adc and dec domains hold no configuration. The data
+path keeps running through ``presetn``, and only its configuration changes when the reload
+completes, about 8 pclk cycles after the release. Transfers made during the reset are refused
+(section 3), so ``STOP_REQ`` cannot be written then. The minimum length of ``presetn`` and of
+the domain resets is specified in *Heze-DEMOD clocking, resets and clock stop*, section 7.
 
-Because ``STOP_REQ`` returns to 0, every domain stopped on request restarts once its clock
-runs, and its ``stop_ack`` bit then falls. ``stop_ack`` and ``STOP_STATUS`` read 0 during
-``presetn`` and show the domains' levels again 2 pclk cycles after its synchronized release. A
-stop request pin can rise no earlier than 6 pclk cycles after that release. A domain that must
-stay stopped has its request written again after ``presetn``, and it then stops again through
-the full sequence. The chip's clock controller must therefore run the clock of every stopped
-domain before it releases ``presetn``.
+From release 1.3 the stop state of every domain is kept through ``presetn``. ``STOP_REQ`` and
+each request pin keep their values, a domain stopped on request stays stopped with its gate
+closed, a stop in progress completes, and a running domain keeps running. ``stop_ack`` and
+``STOP_STATUS`` show the stopped levels during ``presetn`` and after it without a gap, and the
+first transfer served after the release reads or writes ``STOP_REQ`` as before the reset. The
+chip's clock controller need not run a stopped clock before it releases ``presetn``. A reload
+requested by ``presetn`` while dsp is stopped completes after the dsp restart (section 8.1).
+
+Release 1.2.1 and earlier clear ``STOP_REQ`` and the request pins at ``presetn``, and
+``stop_ack`` and ``STOP_STATUS`` read 0 during ``presetn`` and for 2 pclk cycles after its
+synchronized release. A domain stopped on request then restarts once its clock runs, so with
+those releases the chip's clock controller must run the clock of every stopped domain before it
+releases ``presetn``, and must write ``STOP_REQ`` again for a domain that has to stay stopped.
 
 8 Where requests meet
 =====================
@@ -551,9 +571,23 @@ chip's clock controller meets them.
        restart with its 8-cycle reset, once its pin is high and its request is clear.
    * - A peer's reset pin while a domain stops
      - The peer held at its pin counts as acknowledged, so the domain stops.
-   * - ``presetn`` while a stop is in progress or a domain is stopped
-     - ``STOP_REQ`` returns to 0. A domain still in ``QUIET`` returns to running, and a
-       domain further on completes its stop and restarts once its clock runs (section 7).
+   * - ``presetn`` alone while a stop is in progress or a domain is stopped
+     - ``STOP_REQ`` and the request pin keep their values. The stop completes, or the domain
+       stays stopped with its gate closed, and its ``stop_ack`` bit stays 1 through the reset
+       (section 7).
+   * - ``presetn`` alone while a restart is in progress or a stop waits for its hold-off
+     - The restart completes and the ``stop_ack`` bit falls at its end. A request written
+       before the reset rises once the hold-off has run out, as without the reset.
+   * - ``STOP_REQ`` written in the cycle in which ``presetn`` falls
+     - The write may take effect or be lost. Software must not write ``STOP_REQ`` as it
+       asserts ``presetn``.
+   * - ``presetn`` together with one or two domain reset pins
+     - The stop state is kept. Each domain whose pin is low runs its pin reset, then stays
+       stopped if its request is set or restarts if it is clear.
+   * - Every reset pin low together, as at power-up
+     - ``STOP_REQ`` and the request pins return to 0, and ``stop_ack`` reads 0 while every
+       pin is low. After the release no domain is stopped on request, and each runs once its
+       own pin is released. Until then its ``STOP_STATUS`` bit is 1, as for any pin reset.
 
 8.3 Memories and data path
 --------------------------

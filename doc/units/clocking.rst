@@ -41,7 +41,7 @@ The infrastructure contains the units listed in the table below.
      - ``u_bbf_passthrough``
      - Two flop stages of the 136-bit bus on the ungated dec_clk
    * - ``reset_sync``
-     - ``u_pclk_reset``, and two in each ``clock_control``
+     - ``u_pclk_reset``, ``u_stop_reset``, and two in each ``clock_control``
      - Asynchronous assertion, release after two edges
 
 2 Clocks
@@ -77,7 +77,7 @@ The clocks and the nets that carry them at the top are listed in the table below
      - 50 MHz
      - 20.000
      - none
-     - ``u_pclk_reset``, ``u_apb_regs``
+     - ``u_pclk_reset``, ``u_stop_reset``, ``u_apb_regs``
 
 The stop gate is the latch-based ``clock_gate`` cell, so its output never glitches. Its
 enable is a register of ``clock_control`` on the ungated clock, and its test enable is
@@ -292,7 +292,11 @@ each domain are listed in the table below.
    * - pclk
      - ``presetn``
      - ``u_pclk_reset`` (pclk)
-     - ``apb_regs``
+     - ``apb_regs`` except the stop state
+   * - pclk
+     - All four pins together
+     - ``u_stop_reset`` (pclk)
+     - Stop state of ``apb_regs`` (section 4.1)
 
 The domain reset synchronizer takes the sequencer's reset-hold register, which the pin clears
 at once and a stop takes low, so that both assert the domain reset. A pin pulse too short for
@@ -301,6 +305,61 @@ ends. It is clocked from the gated tree, as its loads
 are, so that removal at the fast corner does not depend on the root-to-sink insertion. The
 FIFO sides, the gate enable, the ``adc_capture`` registers and the link output register are
 outside the domain reset and stop through the synchronized pin instead.
+
+4.1 Stop state reset
+--------------------
+
+From release 1.3 the stop state of ``apb_regs`` has a reset of its own, ``stop_rst_n``, from
+``u_stop_reset``. The input of that synchronizer is the OR of ``adc_rst_n``, ``dsp_rst_n``,
+``dec_rst_n`` and ``presetn``, so it is asserted only while all four pins are low, as at
+power-up, and released on pclk two edges after the first pin rises. The stop state consists of
+the registers in the table below. Every other register of ``apb_regs`` stays on
+``pclk_rst_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Register
+     - Flops
+     - Function
+   * - ``stop_register``
+     - 3
+     - ``STOP_REQ``
+   * - ``stop_req``
+     - 3
+     - Request pins to the three ``clock_control``
+   * - ``stop_holdoff``
+     - 9
+     - Hold-off count of each request pin, reset value 6
+   * - ``g_sync_stopped[0..2].u_sync_stopped``
+     - 6
+     - Synchronizers of the stopped levels, ``STOP_STATUS`` and ``stop_ack``
+
+The OR is one positive-unate function in which each pin enters once, so its output cannot fall
+while any pin stays high, whatever the other pins do. It falls only when all four are low. A
+pulse shorter than the overlap of section 7 can only arise where one pin rises just as the last
+one falls, and that overlap rule excludes it. The reset is released from the second flop of
+``u_stop_reset`` on pclk, so the recovery and removal of the 21 flops are timed on pclk as
+those on ``pclk_rst_n`` are, and the paths from the pins through the OR to the synchronizer are
+bounded like every other reset pin path. Scan shift holds ``stop_rst_n`` high, as it holds
+``pclk_rst_n``.
+
+One path crosses from ``pclk_rst_n`` into the stop state. The write enable of ``STOP_REQ``
+includes the ``alive`` register, which ``presetn`` clears at once, so a ``STOP_REQ`` write whose
+access phase meets the fall of ``presetn`` changes the data input of ``stop_register`` without
+regard to pclk. The bits then take the old or the new value, after a settling time that the
+next pclk cycle covers in the same way as a synchronizer's first stage. The chip must not write
+``STOP_REQ`` in the cycle in which it asserts ``presetn``. No other input of the stop state
+comes from a register on ``pclk_rst_n``.
+
+Because the request pins and the hold-off counts are kept, ``presetn`` alone changes nothing in
+any ``clock_control``. While ``presetn`` is low no write reaches ``STOP_REQ``, but the request
+logic keeps running on pclk, so a request pin that was due to rise after its hold-off rises as
+it would have without the reset.
+
+In release 1.2.1 and earlier the stop state is on ``pclk_rst_n`` with the rest of
+``apb_regs``, so ``presetn`` clears every request and holds ``stop_ack`` at 0.
 
 5 Stop and restart
 ==================
@@ -420,6 +479,9 @@ The outcome of a request that meets another event is given in the table below.
    * - D's pin pulsed while D is stopped with its source off
      - Nothing moves without a clock. When the source runs again, D is in ``STOPPED``
        with its gate closed and passes through ``RESTART`` when the request is low.
+   * - ``presetn`` alone in any phase of a stop or a restart of D
+     - From release 1.3 D does not see it. The request pin keeps its level, so the stop or
+       restart runs on as without the reset (section 4.1).
 
 6 Reset of one domain alone
 ===========================
@@ -470,7 +532,8 @@ given in the table below.
      - The words in the symbol FIFO and the word offered on the link. The output buffer
        holds its words, and drops frames if it fills, until the dec release.
    * - ``presetn``
-     - No data. The stop requests fall, so every stopped domain restarts once its clock runs.
+     - No data. From release 1.3 the stop requests are kept, so a stopped domain stays stopped
+       (section 4.1).
 
 While a domain is held at its pin, its ``stopped`` level reads 1 in ``STOP_STATUS`` and
 ``stop_ack``, from 7 of its cycles after the pin falls until its release. No port accepts a
@@ -514,6 +577,15 @@ its nominal period. The minimum lengths are given in the table below.
      - none
      - 2 pclk cycles, 40.0 ns
      - 2 pclk cycles
+   * - All four pins together
+     - none
+     - 2 pclk cycles of overlap, 40.0 ns
+     - Stop state 2 pclk cycles after the first pin rises
+
+From release 1.3 the stop state is reset only when all four pins overlap. The overlap must last
+at least 2 pclk cycles, the minimum of ``presetn``, so that ``u_stop_reset`` sees a whole clear
+pulse and not a runt where one pin rises as the last one falls. The other lengths do not change.
+``presetn`` alone no longer clears a request, so no stopped clock has to run around it.
 
 The dsp domain stays in reset for at least 22 dsp_clk cycles after its pin falls (220 ns),
 which ``apb_regs`` sees through its synchronizer and answers with a reload. ``presetn``
@@ -557,7 +629,7 @@ Every crossing of the design is listed in the table below.
      - ``reset_sync`` in the own domain, ``sync_2ff`` in each peer
    * - ``stopped`` and dsp ``in_reset``
      - each domain, pclk
-     - ``sync_2ff`` in ``apb_regs``
+     - ``sync_2ff`` in ``apb_regs``, those of ``stopped`` on ``stop_rst_n`` from release 1.3
    * - Configuration and status
      - pclk and dsp
      - Reload and snapshot handshakes of ``apb_regs``, described in the interface
@@ -604,6 +676,9 @@ the gated clock of its side.
    * - ``adc_gclk``, ``dsp_gclk``, ``dec_gclk``
      - none
      - Gated clocks
+   * - ``u_apb_regs.stop_req``
+     - pclk
+     - Request pins of adc (bit 0), dsp (bit 1) and dec (bit 2)
 
 10 Scan shift
 =============
@@ -637,7 +712,8 @@ listed in the table below.
        stop with each peer held in reset, with a peer stopped with its source off and with
        ``sym_ready`` low, two and three domains at once, each reset alone and all together
        at minimum length, pin pulses from 2 ns to just under the minimum, a reset during a
-       stop, and scan shift
+       stop, and scan shift. From release 1.3 also a request held through the domain's own
+       pin reset, and every pin low while the requests fall
    * - ``tests/unit/decoder_link_tb.sv``
      - dec stops with ``sym_ready`` low, the held word taken during or after the stop, dsp
        stops with ``sym_ready`` low, dec and dsp pin resets. No word repeated, withdrawn,
@@ -649,11 +725,15 @@ listed in the table below.
        each pin pulsed at its minimum length in a stop. Both FIFOs against a scoreboard at
        the probes of section 9, every stop acknowledge against its earliest pclk edge
        (section 5.1), the domain reset 10 ps after every pin fall, and a first accept within
-       32 cycles of every release
+       32 cycles of every release. From release 1.3 also the ``presetn`` events of section 11.2
+   * - ``tests/unit/apb_regs_tb.sv``
+     - From release 1.3, the ``presetn`` events of section 11.2 against stand-ins of the three
+       ``clock_control``
    * - ``tb/heze_demod_tb.sv``, run ``stops``
      - At the ports only. Besides the stops of the bench's own description, a dsp stop alone
        and one while adc and dec are stopped against the earliest acknowledge, and an adc stop
-       with dsp_clk slowed to 5 MHz, whose acknowledge must follow three dsp_clk edges
+       with dsp_clk slowed to 5 MHz, whose acknowledge must follow three dsp_clk edges. From
+       release 1.3 ``presetn`` in a dec stop leaves dec stopped until its bit is written 0
 
 In ``clock_control_tb`` every pushed and popped word of both FIFOs is checked against a
 scoreboard that is emptied at each clear, every release is checked for empty FIFOs and a
@@ -687,7 +767,9 @@ pointer.
 ----------------------------
 
 Faults of the waits and resets of ``clock_control``, and the two mutants of the same logic
-that survived the last sign-off, are kept as patches in ``tests/faults/``. Each is
+that survived the last sign-off, are kept as patches in ``tests/faults/``. The three faults of
+the release 1.3 stop state reset are kept in ``eco/faults/`` and apply to the release 1.3
+RTL. Each is
 caught by the test given in the table below, and each test passes without it. The acceptance
 test figures are for seed 1, and ``tests/ci.sh`` applies every patch in its
 ``acceptance-fault`` and ``bench-fault`` steps.
@@ -730,7 +812,21 @@ test figures are for seed 1, and ``tests/ci.sh`` applies every patch in its
      - The reset-hold register has no clear from the pin
      - Acceptance test
      - 31 errors, one for every short pulse: the domain reset not asserted 10 ps after the
-       fall
+       fall (34 with the ``presetn`` events of release 1.3)
+   * - ``presetn_clears_stop``
+     - From release 1.3, the whole stop state on ``pclk_rst_n`` again, as in release 1.2.1
+     - Acceptance test
+     - 211 errors: ``STOP_REQ`` read 0 in the first transfer after ``presetn``, and the
+       domain restarted
+   * - ``stop_ack_on_presetn``
+     - From release 1.3, the stopped synchronizers alone on ``pclk_rst_n``
+     - Acceptance test
+     - 170 errors: ``stop_ack`` 0 during ``presetn`` while the domain is stopped
+   * - ``pins_on_presetn``
+     - From release 1.3, the request pins and hold-off counts alone on ``pclk_rst_n``
+     - Acceptance test
+     - 55 errors: a request pin fell with its ``STOP_REQ`` bit still 1, and the domain
+       restarted across ``presetn``
 
 Five of these patches change nothing in the data at the ports, so the tests catch them
 through timing or the probes of section 9. The reasons are given below, because they also
@@ -770,6 +866,40 @@ FIFO or take one more sample. Those words are in flight at a reset, so the link 
 a whole prefix of the model's stream, and no port check can tell the fault from a pin that
 fell one cycle later. The acceptance test therefore checks ``rst_n_out`` at the probe, 10 ps
 after every pin fall.
+
+11.2 presetn and the stop state
+-------------------------------
+
+From release 1.3 the acceptance test and the ``apb_regs`` unit test pulse ``presetn`` alone
+in each phase of a stop and of a restart of each domain: as the request pin rises, in
+``QUIET`` and ``CLEAR``, while stopped (in the acceptance test also with the source off), in
+``RESTART``, and with a new request waiting for its hold-off. The acceptance test also pulses
+it with dsp stopped and with every domain running in traffic. Both tests pulse ``presetn``
+together with each domain's pin, stopped and running, and end with a power-up reset, in which
+every pin falls and rises in random order while every domain is stopped on request. The first
+transfer after every ``presetn`` has its setup phase on the third pclk edge after the release,
+the first that takes one.
+
+In every pclk cycle outside a power-up reset both tests check that no request pin falls while
+its ``STOP_REQ`` bit is 1, and that ``stop_ack`` equals each domain's stopped level once that
+level has held for six pclk edges in the acceptance test and four in the unit test. After each
+``presetn`` they check ``STOP_REQ``, that a stopped domain stayed stopped and a running one
+running, and after the power-up reset that the pins and APB outputs are known, ``STOP_REQ``
+reads 0 and every domain runs. The results are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Test
+     - Result
+   * - Acceptance test, seeds 1 to 3
+     - PASS, 54 ``presetn`` pulses and about 48,000 stop state checks per seed, first accept
+       at most 9 adc, 3 dsp and 7 dec cycles after a release
+   * - ``apb_regs`` unit test, both simulators
+     - PASS, 15,000 to 17,000 stop state checks
+   * - The same two tests on the release 1.2.1 RTL
+     - FAIL, at the first ``presetn`` in a stop
 
 12 Synthesis
 ============

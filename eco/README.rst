@@ -1,0 +1,204 @@
+.. ----------------------------------------------------------------------------
+.. README.rst  Release 1.3 stop state change and its checks
+.. ----------------------------------------------------------------------------
+
+=============================================
+Heze-DEMOD release 1.3 stop state change
+=============================================
+
+1 Change
+========
+
+Release 1.3 keeps the clock stop state through ``presetn``. The stop state is ``STOP_REQ``,
+the three request pins with their hold-off counts, and the synchronizers of the stopped
+levels behind ``STOP_STATUS`` and ``stop_ack``. It moves from ``pclk_rst_n`` to a reset of
+its own, ``stop_rst_n``, which a new ``reset_sync`` (``u_stop_reset``) on pclk takes from the
+OR of the four reset pins. It is therefore asserted only while every pin is low, as at
+power-up, and released two pclk edges after the first pin rises. Every other register of the
+pclk domain stays on ``pclk_rst_n``, so transfers during ``presetn`` are still refused and
+the configuration, reload, snapshot and status logic reset as before. The behaviour is
+specified in *Heze-DEMOD interface specification*, sections 4.4, 7 and 8.2, and in
+*Heze-DEMOD clocking, resets and clock stop*, sections 4.1 and 7.
+
+A request is cleared only by an APB write of its bit or by the power-up reset. A domain's
+own reset pin leaves its request set, because the request belongs to the chip's clock
+controller, which may reset a domain while its source is off. ``clock_control`` already
+keeps a requested stop through a pin reset (its request synchronizer resets to 1), so it is
+not changed. No minimum reset length changes. The power-up reset needs the four pins low
+together for at least 2 pclk cycles (40 ns), the minimum of ``presetn``.
+
+The OR is positive-unate with each pin entering once, so it cannot fall while any pin stays
+high. The release of ``stop_rst_n`` comes from the second flop of ``u_stop_reset`` on pclk,
+so the recovery and removal of its 21 loads are timed on pclk like those of ``pclk_rst_n``.
+The pin paths into the OR fall under the constraints that already bound every reset pin.
+
+2 Registers and size
+====================
+
+The registers that change are listed in the table below. None changes its data input, the
+function of its cell or its reset value. Each only moves its clear or set pin to the new net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 8 48
+
+   * - Register
+     - Flops
+     - Change
+   * - ``u_apb_regs.stop_register[2:0]``
+     - 3
+     - Clear from ``stop_rst_n``
+   * - ``u_apb_regs.stop_req[2:0]``
+     - 3
+     - Clear from ``stop_rst_n``
+   * - ``u_apb_regs.stop_holdoff[0..2][2:0]``
+     - 9
+     - Clear (bit 0) or set (bits 1 and 2) from ``stop_rst_n``
+   * - ``u_apb_regs.g_sync_stopped[0..2].u_sync_stopped.stage1``, ``stage2``
+     - 6
+     - Clear from ``stop_rst_n``
+   * - ``u_stop_reset.stage1``, ``stage2``
+     - 2
+     - New, on pclk, cleared by the OR of the pins unless ``test_mode`` is 1
+
+Synthesis of the patched copy (``make eco-synth``) against that of the worktree (``make
+synth``), with the same script, gives the figures in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2.1 RTL
+     - Release 1.3 RTL
+   * - Registers
+     - 13,302
+     - 13,304
+   * - Flops on ``pclk_rst_n`` in ``u_apb_regs``
+     - 359
+     - 338
+   * - Flops on ``stop_rst_n``
+     - none
+     - 21
+   * - Clear cone of ``u_stop_reset``
+     - none
+     - one 4-input NOR and one 2-input NAND (5 inputs, with ``test_mode``)
+   * - Cells
+     - 87,765
+     - 86,605
+
+The cell totals differ by 1,160, far more than the change, because each run of synthesis
+structures the data path differently. On the routed database the change is the two new
+flops, the two gates of the clear cone, the gate that holds ``stop_rst_n`` off in scan
+shift and a reset buffer if the 21 loads need one, with the 21 clear and set pins moved.
+
+3 Files
+=======
+
+The change is kept as three patches and a make include, listed in the table below. The
+worktree's ``rtl/``, ``tests/`` and ``tb/`` are not changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Contents
+   * - ``rtl.patch``
+     - ``heze_demod.sv`` (the OR, ``u_stop_reset``, the new port connection) and
+       ``apb_regs.sv`` (``stop_rst_n`` port, stop state on it)
+   * - ``tests.patch``
+     - ``presetn`` events in the acceptance test, the ``apb_regs`` unit test (and its
+       ``clock_control`` stand-in with a request synchronizer that resets to 1) and the
+       ``clock_control`` unit test, and a ``presetn`` in a dec stop and the request pins in
+       the four-state reset check
+   * - ``bench.patch``
+     - The top-level testbench's ``presetn`` in a dec stop expects dec to stay stopped
+   * - ``faults/*.patch``
+     - Three seeded faults of the change, on top of the patched RTL
+   * - ``eco.mk``
+     - Targets ``eco-src``, ``eco-units``, ``eco-acceptance``, ``eco-acceptance-fault``,
+       ``eco-xcheck``, ``eco-bench``, ``eco-synth``, ``eco-base`` and the aggregate
+       ``eco-tests``
+   * - ``base_rtl_run.txt``
+     - Summary of the new tests on the release 1.2.1 RTL, written by ``make eco-base``
+
+Each target copies ``rtl/``, ``tests/``, ``tb/``, ``tools/`` and ``design.json`` to
+``build/eco/src`` (``build/eco/base`` for ``eco-base``, ``build/eco/synth/src`` for
+``eco-synth``) and applies its patches there with no fuzz, so a patch that no longer applies
+stops the target.
+
+4 Runs
+======
+
+The runs on the patched copy are given in the table below. ``make eco-tests`` ran all but
+the last in 7 min 26 s, and ``make eco-base`` was run on its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Target
+     - Result
+     - Lines from the logs
+   * - ``eco-units``
+     - PASS
+     - ``unit apb_regs (verilator): PASS``, ``unit clock_control (verilator): PASS``, the same
+       in the four-state simulator, ``FIGURE stop_state_checks 15333`` (17001 four-state)
+   * - ``eco-acceptance``, seeds 1 to 3
+     - PASS
+     - ``presetn: 54 pulses, 48033 stop state checks`` (47946 and 47850 for seeds 2 and 3),
+       ``STOP_RESTART PASS``
+   * - ``eco-acceptance-fault``
+     - PASS
+     - Every fault caught: ``fifo_clear`` (1256 errors), ``ack_at_once`` (69),
+       ``clear_at_pin`` (104), ``clear_at_synchronized_pin`` (5), ``hold_without_pin`` (34),
+       and the new ``presetn_clears_stop`` (211), ``stop_ack_on_presetn`` (170) and
+       ``pins_on_presetn`` (55)
+   * - ``eco-xcheck``
+     - PASS
+     - ``xcheck: 1617 link words taken``, ``XCHECK PASS``
+   * - ``eco-bench`` (runs ``stops`` and ``presetn``)
+     - PASS
+     - ``presetn PASS``, ``stops PASS``
+   * - ``eco-synth``
+     - PASS
+     - ``registers 13304``
+   * - ``eco-base``
+     - FAIL as required
+     - See ``base_rtl_run.txt``. The ``apb_regs`` unit test, the acceptance test, the
+       four-state reset check and the bench run ``stops`` fail on the release 1.2.1 RTL,
+       the first at ``stop_req[1] fell with STOP_REQ[1] still 1``
+
+The new faults show as follows. With the whole stop state on ``pclk_rst_n`` the first read
+after ``presetn`` returns 0 and a stopping domain never acknowledges. With only the stopped
+synchronizers on it ``stop_ack`` reads 0 through ``presetn`` while the domain stays stopped.
+With only the request pins on it the pin falls while ``STOP_REQ`` still reads 1, and the
+domain restarts and stops again.
+
+5 Open items
+============
+
+The items below were not done or not checked.
+
+- The change has not been made on the routed database, and the sign-off command has not
+  been run on it. Recovery and removal of ``stop_rst_n`` are argued in section 1, not
+  reported.
+- ``u_stop_reset.stage2`` must be stitched into the pclk scan chain, as every flop except the
+  first stage of a synchronizer is. Scan of the patched design was not simulated.
+- No equivalence check was run between the patched RTL and its netlist.
+- The write enable of ``STOP_REQ`` still includes ``alive``, a register on ``pclk_rst_n``, so
+  a write whose access phase meets the fall of ``presetn`` reaches ``stop_register`` without
+  regard to pclk. This reset-domain crossing is argued and ruled out for the chip in
+  *Heze-DEMOD clocking, resets and clock stop*, section 4.1, not removed, and it is not
+  simulated.
+- A pin overlap shorter than 2 pclk cycles is not specified and not tested, and the
+  absence of a glitch on ``stop_rst_n`` rests on the structure of the OR alone.
+- The acceptance test runs in Verilator only, as before. The four-state run covers the
+  power-up reset and one ``presetn`` in a dec stop.
+- The ``clock_control`` unit test additions pass on the release 1.2.1 RTL as well, because
+  ``clock_control`` does not change. They check the behaviour that the change relies on.
+- On the base RTL the ``apb_regs`` unit test is built without its ``stop_rst_n``
+  connection, which that RTL lacks.
+- Of the bench runs only ``stops`` and ``presetn`` were run on the patched RTL, and the bench
+  faults were not run.

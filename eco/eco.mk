@@ -1,0 +1,127 @@
+# ----------------------------------------------------------------------------
+# eco.mk  Release 1.3 stop state change, checked on a patched copy
+# ----------------------------------------------------------------------------
+
+ECO_DIR       := build/eco
+ECO_SRC       := $(ECO_DIR)/src
+ECO_BASE      := $(ECO_DIR)/base
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_PATCHES   := eco/rtl.patch eco/tests.patch eco/bench.patch
+ECO_SEEDS     := 1 2 3
+
+# Seeded faults of the new stop state reset, applied on top of the patched RTL
+ECO_FAULTS    := presetn_clears_stop stop_ack_on_presetn pins_on_presetn
+
+.PHONY: eco-tests eco-src eco-units eco-acceptance eco-acceptance-fault eco-xcheck eco-bench \
+        eco-synth eco-base
+
+eco-tests: eco-units eco-acceptance eco-acceptance-fault eco-xcheck eco-bench eco-synth
+
+# ============================================================================
+# Copies
+# ============================================================================
+
+# A fresh copy of what the tests read. Each patch must apply whole and
+# without fuzz, or the copy is refused.
+define eco_copy
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r rtl tests tb tools design.json $(1)/
+	@for patch_file in $(2); do \
+	  patch -d $(1) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -s < $$patch_file \
+	    || { echo "eco: $$patch_file does not apply"; exit 1; }; \
+	done
+	@if find $(1) -name '*.rej' | grep -q .; then echo "eco: rejected hunks in $(1)"; exit 1; fi
+endef
+
+eco-src:
+	$(call eco_copy,$(ECO_SRC),$(ECO_PATCHES))
+
+# ============================================================================
+# Tests on the patched copy
+# ============================================================================
+
+eco-units: eco-src
+	@cd $(ECO_SRC) && status=0; \
+	  tests/run_units.sh verilator apb_regs clock_control || status=1; \
+	  tests/run_units.sh fourstate apb_regs clock_control || status=1; \
+	  exit $$status
+
+eco-acceptance: eco-src
+	cd $(ECO_SRC) && tests/stop_restart/run.sh $(ECO_SEEDS)
+
+# Every fault of the acceptance list and every fault of the change must make
+# the acceptance test fail on the patched RTL
+eco-acceptance-fault: eco-src
+	@mkdir -p $(ECO_DIR)/faults
+	@status=0; \
+	for fault in $(ACCEPTANCE_FAULTS) $(ECO_FAULTS); do \
+	  patch_file=tests/faults/$$fault.patch; \
+	  [ -f $$patch_file ] || patch_file=eco/faults/$$fault.patch; \
+	  log=$(CURDIR)/$(ECO_DIR)/faults/$$fault.log; \
+	  if (cd $(ECO_SRC) && tests/stop_restart/run.sh --patch $(CURDIR)/$$patch_file 1) > $$log 2>&1; \
+	  then echo "$$fault: passes, not caught"; status=1; \
+	  elif ! grep -q '^STOP_RESTART FAIL' $$log; then echo "$$fault: did not run, see $$log"; status=1; \
+	  else echo "$$fault: caught, $$(grep -c '^ERROR' $$log) errors shown"; fi; \
+	done; exit $$status
+
+eco-xcheck: eco-src
+	@cd $(ECO_SRC) && mkdir -p build/ci; \
+	  tools/simulate.sh tests/xcheck/xcheck.f xcheck_tb 1 > build/ci/xcheck.sim.log 2>&1; \
+	  status=$$?; tail -n 20 build/ci/xcheck.sim.log; \
+	  grep -q '^XCHECK PASS' build/ci/xcheck.sim.log || status=1; exit $$status
+
+# The bench's runs that meet presetn, with the bench patch. Both runs must
+# be reported, so that a run missing from the bench's list fails.
+eco-bench: eco-src
+	@mkdir -p $(ECO_DIR)
+	cd $(ECO_SRC) && tests/faults/run_fault.sh stops presetn | tee $(CURDIR)/$(ECO_DIR)/bench.txt; \
+	  status=$${PIPESTATUS[0]}; \
+	  [ "$$(grep -cE '^(stops|presetn) +PASS' $(CURDIR)/$(ECO_DIR)/bench.txt)" = 2 ] || status=1; \
+	  exit $$status
+
+# ============================================================================
+# Synthesis of the patched RTL
+# ============================================================================
+
+# A copy of its own, so that the tests may renew theirs meanwhile
+eco-synth: $(SRAM_LIB) $(SRAM_LEF)
+	$(call eco_copy,$(ECO_SYNTH_DIR)/src,eco/rtl.patch)
+	SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_THREADS=4 RTL_FILES="$(addprefix $(ECO_SYNTH_DIR)/src/,$(RTL_FILES))" \
+	  $(SYNTH_RUN) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1)
+	@test -s $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v || { echo "eco: no netlist in $(ECO_SYNTH_DIR)"; exit 1; }
+
+# ============================================================================
+# New tests on the base RTL
+# ============================================================================
+
+# The new tests run once on the unpatched RTL and must fail there. The base
+# RTL has no stop_rst_n port, so the apb_regs bench copy leaves that one
+# connection out and builds. The summary is kept as eco/base_rtl_run.txt.
+eco-base:
+	$(call eco_copy,$(ECO_BASE),eco/tests.patch eco/bench.patch)
+	sed -i '/\.stop_rst_n *(stop_rst_n),/d' $(ECO_BASE)/tests/unit/apb_regs_tb.sv
+	@cd $(ECO_BASE) && status=0; { \
+	  echo "New tests on the base RTL, from make eco-base"; \
+	  echo; \
+	  if tests/run_units.sh verilator apb_regs > build-apb_regs.txt 2>&1; \
+	  then echo "apb_regs unit test: PASS, not caught"; status=1; \
+	  else echo "apb_regs unit test: FAIL, as expected"; fi; \
+	  grep -E '^[0-9]+ ns: |BENCH FAIL' build/tests/units/verilator/apb_regs.log | head -n 8 | sed 's/^/    /'; \
+	  if tests/stop_restart/run.sh 1 > build-acceptance.txt 2>&1; \
+	  then echo "acceptance test, seed 1: PASS, not caught"; status=1; \
+	  else echo "acceptance test, seed 1: FAIL, as expected"; fi; \
+	  grep -E '^ERROR|^presetn|^STOP_RESTART' build/stop_restart/seed_1.log | head -n 12 | sed 's/^/    /'; \
+	  if tools/simulate.sh tests/xcheck/xcheck.f xcheck_tb 1 > build-xcheck.txt 2>&1 \
+	     && grep -q '^XCHECK PASS' build-xcheck.txt; \
+	  then echo "four-state reset check: PASS, not caught"; status=1; \
+	  else echo "four-state reset check: FAIL, as expected"; fi; \
+	  grep -E '^ERROR|XCHECK' build-xcheck.txt | head -n 4 | sed 's/^/    /'; \
+	  if tests/faults/run_fault.sh stops > build-bench.txt 2>&1; \
+	  then echo "bench run stops: PASS, not caught"; status=1; \
+	  else echo "bench run stops: FAIL, as expected"; fi; \
+	  sed 's/^/    /' build-bench.txt | head -n 4; \
+	  if tests/run_units.sh verilator clock_control > build-clock_control.txt 2>&1; \
+	  then echo "clock_control unit test: PASS (clock_control is not changed)"; \
+	  else echo "clock_control unit test: FAIL"; status=1; fi; \
+	} > summary.txt; cat summary.txt; cp summary.txt $(CURDIR)/eco/base_rtl_run.txt; exit $$status

@@ -130,8 +130,9 @@ Open, and weaknesses that are known:
   runs of 20,000 cycles.
 - The static drop assumes ideal supplies at the strap ends, and current density is not
   checked.
-- `presetn` clears the stop requests, so a domain stopped by APB restarts once its clock runs
-  (*Heze-DEMOD interface specification*, section 7).
+- In release 1.2.1 and earlier `presetn` clears the stop requests, so a domain stopped by APB
+  restarts once its clock runs. Release 1.3 keeps them through `presetn` and clears them only
+  when every reset pin is low together (*Heze-DEMOD interface specification*, section 7).
 - Most layout rows of `runs/runs.csv` from before release 1.1 lack overflow, DRC count or area,
   because those runs' logs were not kept; each record says which figures it lacks.
 
@@ -151,6 +152,7 @@ Matplotlib. Everything generated goes to `build/`, which is never committed.
 | `make handoff` | GDS, LEF abstract, both netlists, SPEF, Liberty and SDC of both modes (`build/flow/handoff/`) |
 | `make signoff` | A full build, the whole sign-off run and the project's own checks, outside CI (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make handoff-read` | Reads every hand-off view back with the open tools (`runs/handoff_views.rst`, `runs/release_1_1.rst`), outside CI |
+| `make eco-tests` | The release 1.3 stop state change (`eco/README.rst`) on a patched copy in `build/eco/src`: unit tests of `apb_regs` and `clock_control` in both simulators, the acceptance test and every seeded fault, the four-state reset check and the bench runs `stops` and `presetn`; `make eco-synth` synthesizes the patched RTL and `make eco-base` runs the new tests on the unpatched RTL, where they must fail |
 
 ## Documents
 
