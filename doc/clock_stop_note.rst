@@ -24,7 +24,8 @@ that the controller uses are listed in the table below.
    * - ``STOP_REQ`` (0x030)
      - Bit 0 adc, bit 1 dsp, bit 2 dec. 1 requests the stop, 0 the restart.
    * - ``STOP_STATUS`` (0x034), ``stop_ack[2:0]``
-     - The same three bits, 1 while the domain is stopped or held at its reset pin
+     - The same three bits, 1 while the domain is stopped or held at its reset pin, and 0
+       while all four reset pins are low (section 3)
    * - ``presetn``
      - APB and register reset, active low. From release 1.3 it leaves ``STOP_REQ``, the
        request pins and ``stop_ack`` as they are.
@@ -76,7 +77,7 @@ that check each step: the stop and restart acceptance test, the top-level testbe
    * - 6
      - Waits for bit D to read 0.
      - Bit D falls within 0.4 us of the write. D's FIFOs are empty and D takes data within
-       32 of its cycles (at most 7 in the tests).
+       32 of its cycles (at most 10 in the tests).
      - Acceptance test (every word once and in order, first accept within 32 cycles)
 
 A stop of D may be written again at once after step 5. The block holds the request pin low
@@ -119,14 +120,30 @@ detect.
      - Bit D is also 1 from 7 of D's cycles after ``adc_rst_n``, ``dsp_rst_n`` or
        ``dec_rst_n`` falls until D's release.
      - Not tested at ``STOP_STATUS``
+   * - Use bit D after power-on before D's clock has given 7 edges with D's pin low
+     - D's stopped level has no reset, so bit D is unknown until 3 pclk cycles after that
+       seventh edge. The controller ignores it until then.
+     - Not tested
    * - Hold all four reset pins low together unless a power-up reset is meant
-     - The overlap of every pin resets the stop state, so ``STOP_REQ`` reads 0 afterwards and
-       every domain restarts once its source runs.
-     - Acceptance test (power-up), four-state reset check
+     - Any overlap of the four pins resets the stop state, so ``STOP_REQ`` reads 0 afterwards
+       and every domain restarts once its source runs. An overlap shorter than 2 pclk cycles
+       (40 ns) may leave the stop state partly reset.
+     - Acceptance test (power-up). The short overlap is not tested.
+   * - Release a reset pin at power-on before all four have been low together for 40 ns
+     - The stop state is never reset, so ``STOP_REQ`` and the request pins power up unknown
+       and a domain may stop with no request written.
+     - Four-state reset check (power-on without the overlap, which must show the unknown
+       state)
+   * - Rely on a ``STOP_REQ`` write whose access phase ends at the first or second pclk edge
+       after ``presetn`` falls
+     - The write may take effect although ``pslverr`` reads 1 (*Heze-DEMOD interface
+       specification*, section 8.2). Read ``STOP_REQ`` after every ``presetn``.
+     - Acceptance test (a write ending at each edge from one before to three after the fall)
 
 From release 1.3 ``presetn`` alone needs no step of the controller. ``STOP_REQ`` and the request
 pins keep their values, a stop in progress completes, a stopped domain stays stopped with its
-gate closed, and ``stop_ack`` shows the stopped levels through ``presetn`` and after it. The
+gate closed, and ``stop_ack`` shows the stopped levels through ``presetn`` and after it. While all
+four reset pins are low, ``stop_ack`` reads 0, although every domain is held at its pin. The
 controller may therefore release ``presetn`` with the source of a stopped domain off. APB
 transfers are refused while ``presetn`` is low, so a step that writes ``STOP_REQ`` waits for
 its release.
@@ -164,10 +181,13 @@ The outcome of each reset that meets a stop of D is given in the table below.
      - Nothing changes for D. Its request and its ``stop_ack`` bit keep their levels, and the
        step in progress completes (section 3).
      - Acceptance test (``presetn`` in each phase of a stop and a restart of each domain),
-       ``apb_regs`` unit test, ``stops``
+       ``apb_regs`` unit test, and ``stops`` for step 3 of a dec stop
    * - ``presetn`` with D's pin low
-     - D runs its pin reset and, with its request set, stays stopped with its gate closed.
-     - Acceptance test, ``apb_regs`` unit test
+     - D runs its pin reset. With its clock running, the gate passes 2 to 3 edges with the
+       domain reset asserted, so that its sides are cleared, then closes. With its request
+       set, D then stays stopped.
+     - Acceptance test, ``clock_control`` unit test (request held through a pin reset). The
+       ``apb_regs`` unit test checks only the request and ``stop_ack``.
    * - Every reset pin low together
      - ``STOP_REQ`` returns to 0 and D restarts once its clock runs and its pin is high.
      - Acceptance test (power-up), four-state reset check

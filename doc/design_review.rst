@@ -262,3 +262,92 @@ it.
      - ``scan_en`` is listed with ``test_mode`` as a static input in the sign-off
        configuration.
      - Sign-off crossings check
+
+5 Findings of the release 1.3 stop state review
+===============================================
+
+The release 1.3 change, in which ``presetn`` alone keeps the clock stop state, was given to an
+independent review after its documents, RTL patch and tests were written. The review read the
+documents and the patched RTL and simulated the ``apb_regs`` block with its three
+``clock_control`` and both pclk reset synchronizers. Each finding and its fix are given in the
+table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - dec stopped, then all four pins low together for 8 ns. The stop state is reset and dec
+       restarts, although the documents said that requests are kept below a 40 ns overlap.
+     - medium
+     - Any overlap resets the stop state. An overlap under 40 ns is not allowed and may leave
+       it partly reset, and 40 ns is the power-up minimum. The integration notes now state
+       the note's rule, and the interface adds the short overlap to its cases.
+     - Not tested, because RTL simulation does not model a runt at the clear pins
+   * - E2
+     - Power-on with presetn low and the domain pins high, which fall together only after
+       presetn has risen. The stop state is never reset, ``STOP_REQ`` reads unknown and
+       every domain stays stopped with no request written.
+     - medium
+     - The integration notes' reset table requires all four pins low together for 40 ns at
+       power-on before any is released, and the other documents say so.
+     - Four-state reset check, power-on without the overlap, which passes only if the stop
+       state reads unknown and fails on the release 1.2.1 RTL
+   * - E3
+     - adc_clk absent at power-up with adc_rst_n held low. ``stopped`` has no reset, so
+       ``stop_ack[0]`` and ``STOP_STATUS`` bit 0 read unknown, as in release 1.2.1.
+     - medium
+     - Documents only. The bit is specified as unknown until D's clock has given 7 edges with
+       D's pin low, and the controller ignores it until then. Reporting ``in_reset`` as well
+       would take more than one gate, because ``in_reset`` of adc and dec has no load and is
+       not in the netlist.
+     - Not tested
+   * - E4
+     - A ``STOP_REQ`` write whose access phase meets the fall of ``presetn`` reaches
+       ``stop_register`` through ``alive`` without regard to pclk. A metastable bit can
+       drop the request pin while ``STOP_REQ`` settles to 1.
+     - medium
+     - The write enable takes ``stop_writable``, a new flop that copies ``pclk_rst_n`` one
+       pclk edge late, in place of ``alive``. A write ending at the first pclk edge after the
+       fall takes effect, one ending at the second may, and later writes are refused.
+     - Acceptance test (a write ending at each edge from one before to three after the
+       fall, both ways, in each domain), seeded fault ``stop_write_on_alive``
+   * - E5
+     - dec stopped, presetn with dec_rst_n. The gate passes 3 edges in the pin reset, where
+       the documents said it stays closed.
+     - low
+     - The documents give the 2 to 3 edges with the domain reset asserted, then the closed
+       gate.
+     - Acceptance test, ``clock_control`` unit test
+   * - E6
+     - ``STOP_STATUS`` was given a reset value and was said to show the levels through
+       ``presetn`` without a gap, but it reads 0 while all pins are low, 1 for a domain
+       still held after power-up, and 0 when read during ``presetn``.
+     - low
+     - ``STOP_STATUS`` is given as the stopped levels with no reset value, and only
+       ``stop_ack`` is without a gap.
+     - Acceptance test, ``apb_regs`` unit test
+   * - E7
+     - The first accept after a release was still given as at most 7 cycles, and the scan
+       shift section did not name ``u_stop_reset``.
+     - low
+     - Figures updated to those of the current tests, and ``u_stop_reset`` added.
+     - Acceptance test, seeds 1 to 3
+   * - E8
+     - Two covered-by entries could not check what they covered: the ``apb_regs`` unit test
+       for the gate, and ``stops`` for ``presetn`` in every step.
+     - low
+     - Both entries corrected.
+     - Not applicable
+
+The review also worked the following cases, and each held: ``presetn`` alone in every phase of
+a stop and of a restart of each domain, with a stopped domain's source off, with one or two
+domain pins in either order, a domain pin alone, the power-up reset with clocks running or with
+pclk absent, transfers during ``presetn`` and in the first cycles after it, ``presetn`` while
+dsp is stopped, the two pclk resets released one edge apart, the timing of the reset paths,
+and the OR of the pins, which cannot fall while any pin stays high.

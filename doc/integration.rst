@@ -142,14 +142,21 @@ in any order.
      - APB registers (pclk)
      - 2 pclk cycles, 40.0 ns
      - 2 pclk cycles
+   * - All four together
+     - Clock stop state, at power-on only
+     - 40.0 ns with all four low, before any pin is released
+     - 2 pclk cycles after the first pin rises
 
 A reset of one domain alone is allowed in traffic and loses only the words in flight. The
 derivation of the lengths and the words lost are given in *Heze-DEMOD clocking, resets and
 clock stop*, sections 6 and 7.
 
-From release 1.3 the clock stop requests are reset only when all four pins are low together for
-at least 2 pclk cycles (40 ns), as at power-on. ``presetn`` alone keeps them, so a domain
-stopped on request stays stopped through it.
+From release 1.3 the clock stop state is reset only while all four pins are low together. At
+power-on every pin must be low, with pclk running, for the overlap in the table above before
+the first one is released, or the stop requests power up unknown. Outside power-on the four
+pins must never be low together unless a power-up reset is meant, since any overlap clears the
+stop requests and one shorter than 40 ns may clear them only in part. ``presetn`` alone, or with
+one or two domain pins, keeps them, so a domain stopped on request stays stopped through it.
 
 5 Scan
 ======

@@ -159,7 +159,8 @@ of the next transfer, the setup phase of a write sets it to 0, and ``presetn`` c
 ``pslverr`` is 0 in every cycle outside an access phase.
 
 A transfer is refused with ``pslverr`` = 1 in its access phase in the cases below. A refused
-write changes nothing, and a refused read returns 0.
+write changes nothing, except a ``STOP_REQ`` write that meets the fall of ``presetn`` (section
+8.2), and a refused read returns 0.
 
 - The address is not in the register map, or ``paddr[1:0]`` is not 0.
 - The transfer writes a read-only register.
@@ -237,7 +238,7 @@ The registers are listed in the table below. Offsets are byte addresses.
    * - 0x034
      - ``STOP_STATUS``
      - RO
-     - 0x0000_0000 at power-up (4.4)
+     - Stopped levels (4.4)
      - [2:0] stopped, equal to ``stop_ack``
    * - 0x040
      - ``SNAPSHOT``
@@ -356,13 +357,23 @@ restart has completed. The chip's clock controller may stop a domain's clock sou
 The stop state is ``STOP_REQ``, the three request pins with their hold-off counts, and the
 synchronizers of the stopped levels behind ``STOP_STATUS`` and ``stop_ack``. From release 1.3
 it is reset only by a power-up reset, in which ``adc_rst_n``, ``dsp_rst_n``, ``dec_rst_n`` and
-``presetn`` are all low at the same time. ``presetn`` alone, or together with one or two of the
-domain reset pins, leaves it as it is (section 7). After a power-up reset ``STOP_REQ`` reads 0
-and no domain is stopped on request.
+``presetn`` are all low at the same time. Any such overlap resets it. A power-up reset holds
+the overlap for at least 40 ns before any pin is released, as *Heze-DEMOD integration notes*,
+section 4, requires, and a shorter overlap is not allowed (section 8.2). ``presetn`` alone, or
+together with one or two of the domain reset pins, leaves the stop state as it is (section 7).
+After a power-up reset ``STOP_REQ`` reads 0 and no domain is stopped on request.
+
+``STOP_STATUS`` has no reset value of its own. It reads 0 while all four pins are low, and after
+the release each bit shows its domain's stopped level, so it reads 1 for a domain still held at
+its pin or in its restart. A domain's stopped level has no reset, so while the domain's pin is
+low and its clock has not yet given 7 edges since power-on the bit is unknown, and it reads 1
+from 3 pclk cycles after the seventh edge. Software and the chip's clock controller ignore the
+bit until then.
 
 A request is cleared only by an APB write of its bit or by a power-up reset. A domain's own reset
-pin leaves the request set, so a domain that is reset while stopped stays stopped with its gate
-closed and restarts only when its bit is written to 0. The request belongs to the chip's clock
+pin leaves the request set, so a domain that is reset while stopped stays stopped and restarts
+only when its bit is written to 0. With its clock running, the gate passes 2 to 3 edges with
+the domain reset asserted during the pin reset, so that its FIFO sides are cleared, then closes. The request belongs to the chip's clock
 controller, which may reset a domain while its clock source is off. A pin that cleared the
 request would restart that domain as soon as its source ran again, without the controller asking
 for it.
@@ -455,9 +466,10 @@ the domain resets is specified in *Heze-DEMOD clocking, resets and clock stop*, 
 
 From release 1.3 the stop state of every domain is kept through ``presetn``. ``STOP_REQ`` and
 each request pin keep their values, a domain stopped on request stays stopped with its gate
-closed, a stop in progress completes, and a running domain keeps running. ``stop_ack`` and
-``STOP_STATUS`` show the stopped levels during ``presetn`` and after it without a gap, and the
-first transfer served after the release reads or writes ``STOP_REQ`` as before the reset. The
+closed, a stop in progress completes, and a running domain keeps running. ``stop_ack`` shows the
+stopped levels during ``presetn`` and after it without a gap. A read of ``STOP_STATUS`` during
+``presetn`` is refused and returns 0 (section 3), and the first transfer served after the release
+reads ``STOP_STATUS`` or reads or writes ``STOP_REQ`` as before the reset. The
 chip's clock controller need not run a stopped clock before it releases ``presetn``. A reload
 requested by ``presetn`` while dsp is stopped completes after the dsp restart (section 8.1).
 
@@ -578,16 +590,28 @@ chip's clock controller meets them.
    * - ``presetn`` alone while a restart is in progress or a stop waits for its hold-off
      - The restart completes and the ``stop_ack`` bit falls at its end. A request written
        before the reset rises once the hold-off has run out, as without the reset.
-   * - ``STOP_REQ`` written in the cycle in which ``presetn`` falls
-     - The write may take effect or be lost. Software must not write ``STOP_REQ`` as it
-       asserts ``presetn``.
+   * - ``STOP_REQ`` written as ``presetn`` falls, with edge 1 the first pclk edge after the
+       fall
+     - A write whose access phase ends at edge 1 takes effect, although ``pslverr`` reads 1.
+       One that ends at edge 2 may take effect, and ``STOP_REQ`` then holds either the old or
+       the written value. A write that ends at edge 3 or later is refused with no effect. The
+       request pins follow ``STOP_REQ`` as usual, so software reads ``STOP_REQ`` after every
+       ``presetn``.
    * - ``presetn`` together with one or two domain reset pins
-     - The stop state is kept. Each domain whose pin is low runs its pin reset, then stays
+     - The stop state is kept. Each domain whose pin is low runs its pin reset, in which the
+       gate passes 2 to 3 edges with the domain reset asserted if its clock runs, then stays
        stopped if its request is set or restarts if it is clear.
-   * - Every reset pin low together, as at power-up
+   * - Every reset pin low together for at least 40 ns, as at power-up
      - ``STOP_REQ`` and the request pins return to 0, and ``stop_ack`` reads 0 while every
        pin is low. After the release no domain is stopped on request, and each runs once its
-       own pin is released. Until then its ``STOP_STATUS`` bit is 1, as for any pin reset.
+       own pin is released. Until then its ``STOP_STATUS`` bit is 1, as for any pin reset,
+       once its clock has given 7 edges (section 4.4).
+   * - Every reset pin low together for less than 40 ns
+     - Not allowed. The stop state is reset at once, or where the overlap is a runt only
+       partly reset, so a stopped domain may restart and ``STOP_REQ`` may read any value.
+   * - A power-on in which a pin is released before all four have been low together
+     - Not allowed. The stop state is never reset, so ``STOP_REQ``, the request pins and
+       ``STOP_STATUS`` power up unknown and a domain may stop with no request written.
 
 8.3 Memories and data path
 --------------------------

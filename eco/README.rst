@@ -25,7 +25,16 @@ own reset pin leaves its request set, because the request belongs to the chip's 
 controller, which may reset a domain while its source is off. ``clock_control`` already
 keeps a requested stop through a pin reset (its request synchronizer resets to 1), so it is
 not changed. No minimum reset length changes. The power-up reset needs the four pins low
-together for at least 2 pclk cycles (40 ns), the minimum of ``presetn``.
+together for at least 2 pclk cycles (40 ns), the minimum of ``presetn``, before any pin is
+released. Any overlap resets the stop state, and a shorter one is not allowed.
+
+The write enable of ``STOP_REQ`` takes a new flop, ``stop_writable``, in place of ``alive``.
+``alive`` is cleared at once by ``presetn``, and ``stop_writable`` copies ``pclk_rst_n`` one pclk
+edge late, so the stop state sees the fall of ``presetn`` only on a pclk edge. A write whose
+access phase ends at the first pclk edge after the fall takes effect with ``pslverr`` at 1, one
+that ends at the second may take effect, and later ones are refused. On the release the flop
+rises at the same edge as ``alive``. It has no reset, so that a ``stop_rst_n`` released one edge
+after ``pclk_rst_n`` cannot delay it.
 
 The OR is positive-unate with each pin entering once, so it cannot fall while any pin stays
 high. The release of ``stop_rst_n`` comes from the second flop of ``u_stop_reset`` on pclk,
@@ -35,8 +44,10 @@ The pin paths into the OR fall under the constraints that already bound every re
 2 Registers and size
 ====================
 
-The registers that change are listed in the table below. None changes its data input, the
-function of its cell or its reset value. Each only moves its clear or set pin to the new net.
+The registers that change are listed in the table below. Except for ``stop_register``, whose
+write enable changes, none changes its data input, the function of its cell or its reset value,
+and each only moves its clear or set pin to the new net. In all, 21 registers change and 3 flops
+are new.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +58,7 @@ function of its cell or its reset value. Each only moves its clear or set pin to
      - Change
    * - ``u_apb_regs.stop_register[2:0]``
      - 3
-     - Clear from ``stop_rst_n``
+     - Clear from ``stop_rst_n``, write enable on ``stop_writable`` in place of ``alive``
    * - ``u_apb_regs.stop_req[2:0]``
      - 3
      - Clear from ``stop_rst_n``
@@ -60,6 +71,9 @@ function of its cell or its reset value. Each only moves its clear or set pin to
    * - ``u_stop_reset.stage1``, ``stage2``
      - 2
      - New, on pclk, cleared by the OR of the pins unless ``test_mode`` is 1
+   * - ``u_apb_regs.stop_writable``
+     - 1
+     - New, on pclk, no reset, data input ``pclk_rst_n``
 
 Synthesis of the patched copy (``make eco-synth``) against that of the worktree (``make
 synth``), with the same script, gives the figures in the table below.
@@ -73,7 +87,7 @@ synth``), with the same script, gives the figures in the table below.
      - Release 1.3 RTL
    * - Registers
      - 13,302
-     - 13,304
+     - 13,305
    * - Flops on ``pclk_rst_n`` in ``u_apb_regs``
      - 359
      - 338
@@ -85,12 +99,15 @@ synth``), with the same script, gives the figures in the table below.
      - one 4-input NOR and one 2-input NAND (5 inputs, with ``test_mode``)
    * - Cells
      - 87,765
-     - 86,605
+     - 87,760
 
-The cell totals differ by 1,160, far more than the change, because each run of synthesis
+The cell totals differ by 5 and earlier runs of the patch differed by 1,160, far more than the
+change, because each run of synthesis
 structures the data path differently. On the routed database the change is the two new
 flops, the two gates of the clear cone, the gate that holds ``stop_rst_n`` off in scan
-shift and a reset buffer if the 21 loads need one, with the 21 clear and set pins moved.
+shift and a reset buffer if the 21 loads need one, with the 21 clear and set pins moved. The
+enable of ``stop_register`` adds ``stop_writable`` and one AND gate in place of the ``alive``
+term of its decode.
 
 3 Files
 =======
@@ -108,14 +125,15 @@ worktree's ``rtl/``, ``tests/`` and ``tb/`` are not changed.
      - ``heze_demod.sv`` (the OR, ``u_stop_reset``, the new port connection) and
        ``apb_regs.sv`` (``stop_rst_n`` port, stop state on it)
    * - ``tests.patch``
-     - ``presetn`` events in the acceptance test, the ``apb_regs`` unit test (and its
-       ``clock_control`` stand-in with a request synchronizer that resets to 1) and the
-       ``clock_control`` unit test, and a ``presetn`` in a dec stop and the request pins in
-       the four-state reset check
+     - ``presetn`` events in the acceptance test (with ``STOP_REQ`` writes that meet the
+       fall of ``presetn``), the ``apb_regs`` unit test (and its ``clock_control`` stand-in
+       with a request synchronizer that resets to 1) and the ``clock_control`` unit test, and
+       in the four-state reset check a ``presetn`` in a dec stop, the request pins and a
+       power-on without the four-pin overlap (``+without_overlap``)
    * - ``bench.patch``
      - The top-level testbench's ``presetn`` in a dec stop expects dec to stay stopped
    * - ``faults/*.patch``
-     - Three seeded faults of the change, on top of the patched RTL
+     - Four seeded faults of the change, on top of the patched RTL
    * - ``eco.mk``
      - Targets ``eco-src``, ``eco-units``, ``eco-acceptance``, ``eco-acceptance-fault``,
        ``eco-xcheck``, ``eco-bench``, ``eco-synth``, ``eco-base`` and the aggregate
@@ -132,7 +150,8 @@ stops the target.
 ======
 
 The runs on the patched copy are given in the table below. ``make eco-tests`` ran all but
-the last in 7 min 26 s, and ``make eco-base`` was run on its own.
+the last in 7 min 26 s, and ``make eco-base`` was run on its own, both after the review's
+fixes.
 
 .. list-table::
    :header-rows: 1
@@ -147,55 +166,96 @@ the last in 7 min 26 s, and ``make eco-base`` was run on its own.
        in the four-state simulator, ``FIGURE stop_state_checks 15333`` (17001 four-state)
    * - ``eco-acceptance``, seeds 1 to 3
      - PASS
-     - ``presetn: 54 pulses, 48033 stop state checks`` (47946 and 47850 for seeds 2 and 3),
+     - ``presetn: 84 pulses, 54327 stop state checks`` (54357 and 54267 for seeds 2 and 3),
+       ``worst accept latency after release: adc 10, dsp 2, dec 8 cycles`` (seed 2),
        ``STOP_RESTART PASS``
    * - ``eco-acceptance-fault``
      - PASS
-     - Every fault caught: ``fifo_clear`` (1256 errors), ``ack_at_once`` (69),
-       ``clear_at_pin`` (104), ``clear_at_synchronized_pin`` (5), ``hold_without_pin`` (34),
-       and the new ``presetn_clears_stop`` (211), ``stop_ack_on_presetn`` (170) and
-       ``pins_on_presetn`` (55)
+     - Every fault caught: ``fifo_clear`` (1458 errors), ``ack_at_once`` (69),
+       ``clear_at_pin`` (106), ``clear_at_synchronized_pin`` (5), ``hold_without_pin`` (34),
+       and the new ``presetn_clears_stop`` (347), ``stop_ack_on_presetn`` (282),
+       ``pins_on_presetn`` (70) and ``stop_write_on_alive`` (6, ``STOP_REQ write 0 edges
+       from presetn's fall: 000, expected 001``)
    * - ``eco-xcheck``
      - PASS
-     - ``xcheck: 1617 link words taken``, ``XCHECK PASS``
+     - ``xcheck: 1617 link words taken``, ``XCHECK PASS``, and in the second run ``xcheck
+       without overlap: STOP_REQ 0x0000000X, request pins xxx, stop_ack 111, pslverr 0``,
+       ``XCHECK WITHOUT OVERLAP PASS``
    * - ``eco-bench`` (runs ``stops`` and ``presetn``)
      - PASS
      - ``presetn PASS``, ``stops PASS``
    * - ``eco-synth``
      - PASS
-     - ``registers 13304``
+     - ``87760 cells, 13305 of them registers``
    * - ``eco-base``
      - FAIL as required
-     - See ``base_rtl_run.txt``. The ``apb_regs`` unit test, the acceptance test, the
-       four-state reset check and the bench run ``stops`` fail on the release 1.2.1 RTL,
-       the first at ``stop_req[1] fell with STOP_REQ[1] still 1``
+     - See ``base_rtl_run.txt``. The ``apb_regs`` unit test, the acceptance test, both
+       four-state runs and the bench run ``stops`` fail on the release 1.2.1 RTL, the first
+       at ``stop_req[1] fell with STOP_REQ[1] still 1``, the power-on without the overlap at
+       ``STOP_REQ 0x00000000, request pins 000``
 
 The new faults show as follows. With the whole stop state on ``pclk_rst_n`` the first read
 after ``presetn`` returns 0 and a stopping domain never acknowledges. With only the stopped
 synchronizers on it ``stop_ack`` reads 0 through ``presetn`` while the domain stays stopped.
 With only the request pins on it the pin falls while ``STOP_REQ`` still reads 1, and the
-domain restarts and stops again.
+domain restarts and stops again. With the ``STOP_REQ`` write enable on ``alive`` again, a
+write whose access phase ends at the first pclk edge after the fall of ``presetn`` is lost.
 
-5 Open items
+5 Changes after review
+======================
+
+An independent review found eight faults, none of them high. The fixes are given in the table
+below, and *Heze-DEMOD design review*, section 5, records them with their tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - No.
+     - Fix
+   * - E1
+     - Documents. Any overlap of the four pins resets the stop state, one under 40 ns is not
+       allowed and may leave it partly reset, and the integration notes state the note's rule.
+   * - E2
+     - Documents and the four-state reset check. All four pins low together for 40 ns at
+       power-on before any is released, and a run without that overlap that must read the
+       stop state unknown.
+   * - E3
+     - Documents. A domain's ``STOP_STATUS`` bit is unknown until its clock has given 7 edges
+       with its pin low. Not fixed in RTL, because ``in_reset`` of adc and dec has no load and
+       is not in the netlist, so the fix would be more than one gate.
+   * - E4
+     - RTL, ``stop_writable`` (section 1), the outcome of a write that meets the fall of
+       ``presetn``, a test of a write ending at each edge around the fall, and the fault
+       ``stop_write_on_alive``.
+   * - E5 to E8
+     - Documents: the gate during a pin reset with ``presetn``, ``STOP_STATUS`` after power-up
+       and during ``presetn``, the accept figures and scan shift, and two covered-by entries.
+
+6 Open items
 ============
 
 The items below were not done or not checked.
 
 - The change has not been made on the routed database, and the sign-off command has not
   been run on it. Recovery and removal of ``stop_rst_n`` are argued in section 1, not
-  reported.
-- ``u_stop_reset.stage2`` must be stitched into the pclk scan chain, as every flop except the
-  first stage of a synchronizer is. Scan of the patched design was not simulated.
-- No equivalence check was run between the patched RTL and its netlist.
-- The write enable of ``STOP_REQ`` still includes ``alive``, a register on ``pclk_rst_n``, so
-  a write whose access phase meets the fall of ``presetn`` reaches ``stop_register`` without
-  regard to pclk. This reset-domain crossing is argued and ruled out for the chip in
-  *Heze-DEMOD clocking, resets and clock stop*, section 4.1, not removed, and it is not
+  reported, and the crossing check has not seen ``stop_writable``, which samples the fall
+  of ``pclk_rst_n`` with ``stop_register`` as its second stage.
+- ``u_stop_reset.stage2`` and ``stop_writable`` must be stitched into the pclk scan chain, as
+  every flop except the first stage of a synchronizer is. Scan of the patched design was not
   simulated.
-- A pin overlap shorter than 2 pclk cycles is not specified and not tested, and the
-  absence of a glitch on ``stop_rst_n`` rests on the structure of the OR alone.
-- The acceptance test runs in Verilator only, as before. The four-state run covers the
-  power-up reset and one ``presetn`` in a dec stop.
+- No equivalence check was run between the patched RTL and its netlist.
+- A write that ends at the second pclk edge after the fall of ``presetn`` gives the old value
+  in every run, because no simulation here places the fall within a flop's setup time. The
+  new value at that edge is specified, not seen. The writes around the fall are in the
+  acceptance test only, not in the ``apb_regs`` unit test.
+- A pin overlap shorter than 2 pclk cycles is not allowed and not tested, because RTL
+  simulation does not model a runt at the clear pins. The absence of a glitch on
+  ``stop_rst_n`` rests on the structure of the OR alone.
+- The unknown ``STOP_STATUS`` bit of a domain whose clock has not run since power-on is
+  specified but not tested.
+- The acceptance test runs in Verilator only, as before. The four-state runs cover the
+  power-up reset, one ``presetn`` in a dec stop and the power-on without the overlap.
 - The ``clock_control`` unit test additions pass on the release 1.2.1 RTL as well, because
   ``clock_control`` does not change. They check the behaviour that the change relies on.
 - On the base RTL the ``apb_regs`` unit test is built without its ``stop_rst_n``

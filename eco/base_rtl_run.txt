@@ -24,7 +24,10 @@ acceptance test, seed 1: FAIL, as expected
     ERROR 209411.7 ns: request pin 0 fell with its STOP_REQ bit still 1
 four-state reset check: FAIL, as expected
     ERROR 64650.0 ns: stop_ack 000 after presetn in a dec stop, expected 100
-    ERROR: tests/xcheck/xcheck_tb.sv:204: XCHECK FAIL: 1 errors
+    ERROR: tests/xcheck/xcheck_tb.sv:257: XCHECK FAIL: 1 errors
+four-state power-on without the overlap: FAIL, as expected
+    xcheck without overlap: STOP_REQ 0x00000000, request pins 000, stop_ack 000, pslverr 0
+    ERROR: tests/xcheck/xcheck_tb.sv:193: XCHECK WITHOUT OVERLAP FAIL: the stop state is known after a power-on without the overlap
 bench run stops: FAIL, as expected
     stops        FAIL  ERROR 489895.3 ns: read 0x030 = 0x00000000, expected 0x00000004 (mask 0xffffffff) ERROR 490894.3 ns: stop_ack 000 after presetn in a dec stop, expected 100 
 clock_control unit test: PASS (clock_control is not changed)

@@ -10,7 +10,7 @@ ECO_PATCHES   := eco/rtl.patch eco/tests.patch eco/bench.patch
 ECO_SEEDS     := 1 2 3
 
 # Seeded faults of the new stop state reset, applied on top of the patched RTL
-ECO_FAULTS    := presetn_clears_stop stop_ack_on_presetn pins_on_presetn
+ECO_FAULTS    := presetn_clears_stop stop_ack_on_presetn pins_on_presetn stop_write_on_alive
 
 .PHONY: eco-tests eco-src eco-units eco-acceptance eco-acceptance-fault eco-xcheck eco-bench \
         eco-synth eco-base
@@ -65,11 +65,17 @@ eco-acceptance-fault: eco-src
 	  else echo "$$fault: caught, $$(grep -c '^ERROR' $$log) errors shown"; fi; \
 	done; exit $$status
 
+# The second run powers on without the four-pin overlap, which is not
+# allowed, and passes only if the stop state reads unknown
 eco-xcheck: eco-src
 	@cd $(ECO_SRC) && mkdir -p build/ci; \
 	  tools/simulate.sh tests/xcheck/xcheck.f xcheck_tb 1 > build/ci/xcheck.sim.log 2>&1; \
 	  status=$$?; tail -n 20 build/ci/xcheck.sim.log; \
-	  grep -q '^XCHECK PASS' build/ci/xcheck.sim.log || status=1; exit $$status
+	  grep -q '^XCHECK PASS' build/ci/xcheck.sim.log || status=1; \
+	  tools/simulate.sh tests/xcheck/xcheck.f xcheck_tb 1 +without_overlap > build/ci/xcheck_without_overlap.log 2>&1 \
+	    || status=1; \
+	  tail -n 3 build/ci/xcheck_without_overlap.log; \
+	  grep -q '^XCHECK WITHOUT OVERLAP PASS' build/ci/xcheck_without_overlap.log || status=1; exit $$status
 
 # The bench's runs that meet presetn, with the bench patch. Both runs must
 # be reported, so that a run missing from the bench's list fails.
@@ -117,6 +123,11 @@ eco-base:
 	  then echo "four-state reset check: PASS, not caught"; status=1; \
 	  else echo "four-state reset check: FAIL, as expected"; fi; \
 	  grep -E '^ERROR|XCHECK' build-xcheck.txt | head -n 4 | sed 's/^/    /'; \
+	  if tools/simulate.sh tests/xcheck/xcheck.f xcheck_tb 1 +without_overlap > build-xcheck-overlap.txt 2>&1 \
+	     && grep -q '^XCHECK WITHOUT OVERLAP PASS' build-xcheck-overlap.txt; \
+	  then echo "four-state power-on without the overlap: PASS, not caught"; status=1; \
+	  else echo "four-state power-on without the overlap: FAIL, as expected"; fi; \
+	  grep -E '^xcheck without|XCHECK' build-xcheck-overlap.txt | head -n 2 | sed 's/^/    /'; \
 	  if tests/faults/run_fault.sh stops > build-bench.txt 2>&1; \
 	  then echo "bench run stops: PASS, not caught"; status=1; \
 	  else echo "bench run stops: FAIL, as expected"; fi; \

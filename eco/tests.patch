@@ -1,5 +1,5 @@
 diff --git a/tests/stop_restart/stop_restart_tb.sv b/tests/stop_restart/stop_restart_tb.sv
-index 3105ede..1151ebf 100644
+index 3105ede..25b3ff7 100644
 --- a/tests/stop_restart/stop_restart_tb.sv
 +++ b/tests/stop_restart/stop_restart_tb.sv
 @@ -20,6 +20,11 @@ module stop_restart_tb;
@@ -88,7 +88,7 @@ index 3105ede..1151ebf 100644
    // ==========================================================================
    // Stop and restart
    // ==========================================================================
-@@ -515,6 +577,227 @@ module stop_restart_tb;
+@@ -515,6 +577,300 @@ module stop_restart_tb;
      end
    endtask
  
@@ -297,9 +297,82 @@ index 3105ede..1151ebf 100644
 +    #(2000.0);
 +  endtask
 +
++  // A STOP_REQ write of one domain's bit whose last edge falls from one edge
++  // before to three edges after the first pclk edge after presetn's fall.
++  // At that first edge the write takes effect though pslverr reads 1, at the
++  // second it may, and later it is refused with no effect.
++  task automatic write_meets_presetn(input int domain, input bit set, input int offset);
++    logic [2:0] previous;
++    logic [2:0] written;
++    logic [2:0] outcome;
++    logic       refused;
++    previous = stop_written;
++    written  = set ? previous | 3'(1 << domain) : previous & ~3'(1 << domain);
++    @(posedge pclk);
++    fork
++      begin
++        #(3.5 * PCLK_PERIOD_NS);
++        paddr   = REG_STOP_REQ;
++        pwrite  = 1'b1;
++        pwdata  = {29'd0, written};
++        psel    = 1'b1;
++        penable = 1'b0;
++        #(PCLK_PERIOD_NS);
++        penable = 1'b1;
++        #(PCLK_PERIOD_NS / 2.0 - 0.1);
++        refused = pslverr;
++        @(posedge pclk);
++        #(0.1);
++        outcome = dut.u_apb_regs.stop_register;
++        stop_written = outcome;
++        @(negedge pclk);
++        psel    = 1'b0;
++        penable = 1'b0;
++      end
++      begin
++        #((4.0 - offset + 0.02 + random_below(96) / 100.0) * PCLK_PERIOD_NS);
++        presetn = 1'b0;
++        presetn_pulses++;
++        repeat (PCLK_RESET_MIN + random_below(3)) @(posedge pclk);
++      end
++    join
++    @(posedge pclk);
++    #(1.3);
++    presetn = 1'b1;
++
++    if (refused !== (offset >= 0)) begin
++      fail($sformatf("STOP_REQ write %0d edges from presetn's fall: pslverr %b", offset, refused));
++    end
++    if (offset <= 0 && outcome !== written) begin
++      fail($sformatf("STOP_REQ write %0d edges from presetn's fall: %b, expected %b", offset, outcome, written));
++    end
++    if (offset == 1 && outcome !== written && outcome !== previous) begin
++      fail($sformatf("STOP_REQ write 1 edge from presetn's fall: %b, neither %b nor %b", outcome, previous, written));
++    end
++    if (offset >= 2 && outcome !== previous) begin
++      fail($sformatf("STOP_REQ write %0d edges from presetn's fall: %b, expected %b", offset, outcome, previous));
++    end
++
++    repeat (APB_FIRST_SETUP_EDGE - 1) @(posedge pclk);
++    apb_expect(REG_STOP_REQ, {29'd0, outcome});
++    wait_ack(domain, outcome[domain]);
++    write_stream_config();
++    apb_write(REG_STOP_REQ, 32'h0);
++    wait_ack(domain, 1'b0);
++    #(200.0 + random_below(20000) / 100.0);
++  endtask
++
 +  task automatic presetn_events();
 +    int pushes;
 +    for (int domain = 0; domain < 3; domain++) presetn_in_phases(domain);
++    for (int domain = 0; domain < 3; domain++) begin
++      for (int offset = -1; offset <= 3; offset++) begin
++        write_meets_presetn(domain, 1'b1, offset);
++        apb_write(REG_STOP_REQ, 32'h1 << domain);
++        wait_ack(domain, 1'b1);
++        write_meets_presetn(domain, 1'b0, offset);
++      end
++    end
 +    apb_write(REG_STOP_REQ, 32'h2);
 +    wait_ack(1, 1'b1);
 +    presetn_in_traffic();
@@ -316,7 +389,7 @@ index 3105ede..1151ebf 100644
    task automatic directed_events();
      int pushes;
  
-@@ -583,6 +866,11 @@ module stop_restart_tb;
+@@ -583,6 +939,11 @@ module stop_restart_tb;
      directed_events();
      #(2000.0);
  
@@ -328,7 +401,7 @@ index 3105ede..1151ebf 100644
      // results
      $display("stop_restart: seed %0d, %0d dsp_clk cycles (%0d for the random events), %0d sample words", seed,
               dsp_cycles, random_cycles, sample_counter);
-@@ -596,6 +884,7 @@ module stop_restart_tb;
+@@ -596,6 +957,7 @@ module stop_restart_tb;
      $display("stop acknowledge after the write: adc %0d to %0d, dsp %0d to %0d, dec %0d to %0d pclk cycles",
               stop_ack_fastest[0], stop_ack_slowest[0], stop_ack_fastest[1], stop_ack_slowest[1],
               stop_ack_fastest[2], stop_ack_slowest[2]);
@@ -731,9 +804,22 @@ index ba2195c..0419621 100644
      scenario = "scan shift";
      test_mode = 1'b1;
 diff --git a/tests/xcheck/xcheck_tb.sv b/tests/xcheck/xcheck_tb.sv
-index 7f79e84..b0748ae 100644
+index 7f79e84..cc4cc01 100644
 --- a/tests/xcheck/xcheck_tb.sv
 +++ b/tests/xcheck/xcheck_tb.sv
+@@ -24,9 +24,9 @@ module xcheck_tb;
+   always #(DEC_PERIOD_NS / 2.0) dec_clk = ~dec_clk;
+   always #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
+ 
+-  logic         adc_rst_n = 1'b0;
+-  logic         dsp_rst_n = 1'b0;
+-  logic         dec_rst_n = 1'b0;
++  logic         adc_rst_n;
++  logic         dsp_rst_n;
++  logic         dec_rst_n;
+   logic         presetn   = 1'b0;
+   logic [39:0]  adc_data  = '0;
+   logic [31:0]  sym_data;
 @@ -119,6 +119,7 @@ module xcheck_tb;
        if ($isunknown(pready)) fail("pready is unknown");
        if ($isunknown(pslverr)) fail("pslverr is unknown");
@@ -742,7 +828,71 @@ index 7f79e84..b0748ae 100644
      end
    end
  
-@@ -180,10 +181,17 @@ module xcheck_tb;
+@@ -151,10 +152,63 @@ module xcheck_tb;
+     penable = 1'b0;
+   endtask
+ 
++  // ==========================================================================
++  // Power-on without the overlap
++  // ==========================================================================
++  // The domain pins start high, so the four pins are never low together,
++  // which the integration notes do not allow. The stop state is then never
++  // reset, and this run passes only if it reads unknown.
++  task automatic power_on_without_overlap();
++    logic [31:0] stop_request;
++    #(100.0);
++    presetn = 1'b1;
++    #(100.0);
++    adc_rst_n = 1'b0;
++    dsp_rst_n = 1'b0;
++    dec_rst_n = 1'b0;
++    #(120.0);
++    adc_rst_n = 1'b1;
++    dsp_rst_n = 1'b1;
++    dec_rst_n = 1'b1;
++    #(1000.0);
++
++    @(negedge pclk);
++    paddr   = 12'h030;
++    pwrite  = 1'b0;
++    psel    = 1'b1;
++    penable = 1'b0;
++    @(negedge pclk);
++    penable = 1'b1;
++    #(PCLK_PERIOD_NS / 4.0);
++    stop_request = prdata;
++    @(negedge pclk);
++    psel    = 1'b0;
++    penable = 1'b0;
++
++    $display("xcheck without overlap: STOP_REQ 0x%08h, request pins %b, stop_ack %b, pslverr %b",
++             stop_request, dut.u_apb_regs.stop_req, stop_ack, pslverr);
++    if ($isunknown(stop_request[2:0]) && $isunknown(dut.u_apb_regs.stop_req) && !$isunknown(pslverr)) begin
++      $display("XCHECK WITHOUT OVERLAP PASS: stop state unknown, as specified");
++    end else begin
++      $error("XCHECK WITHOUT OVERLAP FAIL: the stop state is known after a power-on without the overlap");
++    end
++  endtask
++
+   // ==========================================================================
+   // Main sequence
+   // ==========================================================================
+   initial begin
++    if ($test$plusargs("without_overlap")) begin
++      adc_rst_n = 1'b1;
++      dsp_rst_n = 1'b1;
++      dec_rst_n = 1'b1;
++      power_on_without_overlap();
++      $finish;
++    end
++    adc_rst_n = 1'b0;
++    dsp_rst_n = 1'b0;
++    dec_rst_n = 1'b0;
++
+     $readmemh("tests/cases/events_32apsk/meta.hex", stimulus_meta);
+     stimulus_count = stimulus_meta[0] > STIMULUS_MAX ? STIMULUS_MAX : stimulus_meta[0];
+     $readmemh("tests/cases/events_32apsk/adc.hex", stimulus, 0, stimulus_count - 1);
+@@ -180,10 +234,17 @@ module xcheck_tb;
      apb_write(12'h040, 32'h1);
      for (int address = 0; address <= 12'h058; address += 4) apb_read(address[11:0]);
  

@@ -335,23 +335,51 @@ the registers in the table below. Every other register of ``apb_regs`` stays on
    * - ``g_sync_stopped[0..2].u_sync_stopped``
      - 6
      - Synchronizers of the stopped levels, ``STOP_STATUS`` and ``stop_ack``
+   * - ``stop_writable``
+     - 1
+     - Write enable of ``STOP_REQ``, a copy of ``pclk_rst_n`` one pclk edge later. It has no
+       reset and is not counted among the 21 flops below.
 
 The OR is one positive-unate function in which each pin enters once, so its output cannot fall
-while any pin stays high, whatever the other pins do. It falls only when all four are low. A
-pulse shorter than the overlap of section 7 can only arise where one pin rises just as the last
-one falls, and that overlap rule excludes it. The reset is released from the second flop of
+while any pin stays high, whatever the other pins do. It falls only when all four are low, and
+because ``u_stop_reset`` clears at once, any overlap of the four pins resets the stop state,
+however short. An overlap shorter than the 2 pclk cycles of section 7 is not allowed, since a
+runt at the 21 clear pins may reset only some of them. The reset is released from the second flop of
 ``u_stop_reset`` on pclk, so the recovery and removal of the 21 flops are timed on pclk as
 those on ``pclk_rst_n`` are, and the paths from the pins through the OR to the synchronizer are
 bounded like every other reset pin path. Scan shift holds ``stop_rst_n`` high, as it holds
 ``pclk_rst_n``.
 
-One path crosses from ``pclk_rst_n`` into the stop state. The write enable of ``STOP_REQ``
-includes the ``alive`` register, which ``presetn`` clears at once, so a ``STOP_REQ`` write whose
-access phase meets the fall of ``presetn`` changes the data input of ``stop_register`` without
-regard to pclk. The bits then take the old or the new value, after a settling time that the
-next pclk cycle covers in the same way as a synchronizer's first stage. The chip must not write
-``STOP_REQ`` in the cycle in which it asserts ``presetn``. No other input of the stop state
+The write enable of ``STOP_REQ`` does not use ``alive``, which ``presetn`` clears at once and
+which would change the data input of ``stop_register`` without regard to pclk. It uses
+``stop_writable`` instead, a flop on pclk whose input is ``pclk_rst_n``. That flop sees the
+fall of ``pclk_rst_n`` on a pclk edge, and ``stop_register`` behind it is the second stage, so
+the request pins and hold-off counts only ever see a settled ``STOP_REQ``. On the release
+``stop_writable`` rises at the same edge as ``alive``, because both follow ``pclk_rst_n`` by one
+edge, so the first write served after ``presetn`` lands as before. It has no reset, because
+after a power-up reset in which ``presetn`` rises first, ``stop_rst_n`` may be released one
+edge after ``pclk_rst_n``, and a flop on it would then miss the first write. Its value is known
+from the first pclk edge of the power-up reset, while ``stop_rst_n`` still holds the stop state.
+
+A ``STOP_REQ`` write that meets the fall of ``presetn`` therefore has the outcome given in the
+table below, with edge 1 the first pclk edge after the fall. No other input of the stop state
 comes from a register on ``pclk_rst_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Last edge of the access phase
+     - Outcome
+   * - Before edge 1
+     - Served as usual.
+   * - Edge 1
+     - ``pslverr`` reads 1, because ``alive`` has fallen, but the write takes effect.
+   * - Edge 2
+     - ``pslverr`` reads 1. The write takes effect only if ``presetn`` fell within the setup
+       time of edge 1, so ``STOP_REQ`` holds the old or the written value.
+   * - Edge 3 and later
+     - Refused, with no effect, until the first transfer served after the release.
 
 Because the request pins and the hold-off counts are kept, ``presetn`` alone changes nothing in
 any ``clock_control``. While ``presetn`` is low no write reaches ``STOP_REQ``, but the request
@@ -440,7 +468,7 @@ request pin.
    * - pclk
      - ``stop_ack`` falls 2 to 3 pclk cycles after ``stopped``.
 
-Every FIFO of D is empty at the release. A FIFO of D accepts its first word at most 7 of D's
+Every FIFO of D is empty at the release. A FIFO of D accepts its first word at most 10 of D's
 cycles after the release in the tests below, against a limit of 32, when the peers and (for
 dec) the adc domain run and D is not asked to stop again.
 
@@ -536,7 +564,11 @@ given in the table below.
        (section 4.1).
 
 While a domain is held at its pin, its ``stopped`` level reads 1 in ``STOP_STATUS`` and
-``stop_ack``, from 7 of its cycles after the pin falls until its release. No port accepts a
+``stop_ack``, from 7 of its cycles after the pin falls until its release. ``stopped`` has no
+reset, so a domain whose clock has not yet given 7 edges with its pin low since power-on has
+an unknown level, and its bit is unknown until 3 pclk cycles after the seventh edge. While all
+four pins are low, ``stop_ack`` reads 0 for every domain, because ``u_stop_reset`` clears the
+stopped synchronizers. No port accepts a
 transfer while the logic behind it is in reset. ``sym_valid`` falls with ``dec_rst_n``. The
 sample FIFO takes no sample from the third or fourth adc edge after ``adc_rst_n`` falls, and
 the samples written before that are cleared at the sixth or seventh edge. A word that the link
@@ -582,10 +614,14 @@ its nominal period. The minimum lengths are given in the table below.
      - 2 pclk cycles of overlap, 40.0 ns
      - Stop state 2 pclk cycles after the first pin rises
 
-From release 1.3 the stop state is reset only when all four pins overlap. The overlap must last
-at least 2 pclk cycles, the minimum of ``presetn``, so that ``u_stop_reset`` sees a whole clear
-pulse and not a runt where one pin rises as the last one falls. The other lengths do not change.
-``presetn`` alone no longer clears a request, so no stopped clock has to run around it.
+From release 1.3 the stop state is reset only when all four pins overlap, and any overlap
+resets it (section 4.1). A power-up reset holds the overlap for at least 2 pclk cycles with pclk
+running, the minimum of ``presetn``. A shorter overlap is not allowed, because a runt at the
+clear pins may leave the stop state partly reset, and outside power-up the four pins must never
+be low together. At power-on the overlap must come before any pin is released. Without it the
+stop state is never reset, so ``STOP_REQ`` and the request pins power up unknown and a domain
+may stop with no request written. The other lengths do not change. ``presetn`` alone no longer
+clears a request, so no stopped clock has to run around it.
 
 The dsp domain stays in reset for at least 22 dsp_clk cycles after its pin falls (220 ns),
 which ``apb_regs`` sees through its synchronizer and answers with a reload. ``presetn``
@@ -684,7 +720,7 @@ the gated clock of its side.
 =============
 
 With ``test_mode`` at 1 every gate is open, both reset synchronizers of each
-``clock_control`` and ``u_pclk_reset`` hold their outputs high, and the SRAM wrappers
+``clock_control``, ``u_pclk_reset`` and ``u_stop_reset`` hold their outputs high, and the SRAM wrappers
 deselect their macros. The sequencers and FIFOs then shift like any other flops.
 
 11 Verification
@@ -767,10 +803,9 @@ pointer.
 ----------------------------
 
 Faults of the waits and resets of ``clock_control``, and the two mutants of the same logic
-that survived the last sign-off, are kept as patches in ``tests/faults/``. The three faults of
-the release 1.3 stop state reset are kept in ``eco/faults/`` and apply to the release 1.3
-RTL. Each is
-caught by the test given in the table below, and each test passes without it. The acceptance
+that survived the last sign-off, are kept as patches in ``tests/faults/``. The four faults of
+the release 1.3 stop state are kept in ``eco/faults/`` and apply to the release 1.3 RTL. Each
+is caught by the test given in the table below, and each test passes without it. The acceptance
 test figures are for seed 1, and ``tests/ci.sh`` applies every patch in its
 ``acceptance-fault`` and ``bench-fault`` steps.
 
@@ -816,17 +851,23 @@ test figures are for seed 1, and ``tests/ci.sh`` applies every patch in its
    * - ``presetn_clears_stop``
      - From release 1.3, the whole stop state on ``pclk_rst_n`` again, as in release 1.2.1
      - Acceptance test
-     - 211 errors: ``STOP_REQ`` read 0 in the first transfer after ``presetn``, and the
+     - 347 errors: ``STOP_REQ`` read 0 in the first transfer after ``presetn``, and the
        domain restarted
    * - ``stop_ack_on_presetn``
      - From release 1.3, the stopped synchronizers alone on ``pclk_rst_n``
      - Acceptance test
-     - 170 errors: ``stop_ack`` 0 during ``presetn`` while the domain is stopped
+     - 282 errors: ``stop_ack`` 0 during ``presetn`` while the domain is stopped
    * - ``pins_on_presetn``
      - From release 1.3, the request pins and hold-off counts alone on ``pclk_rst_n``
      - Acceptance test
-     - 55 errors: a request pin fell with its ``STOP_REQ`` bit still 1, and the domain
+     - 70 errors: a request pin fell with its ``STOP_REQ`` bit still 1, and the domain
        restarted across ``presetn``
+   * - ``stop_write_on_alive``
+     - From release 1.3, the ``STOP_REQ`` write enable on ``alive`` again, in place of
+       ``stop_writable``
+     - Acceptance test
+     - 6 errors, one for each write whose access phase ends at the first pclk edge after
+       the fall of ``presetn``: the write did not take effect
 
 Five of these patches change nothing in the data at the ports, so the tests catch them
 through timing or the probes of section 9. The reasons are given below, because they also
@@ -880,6 +921,13 @@ every pin falls and rises in random order while every domain is stopped on reque
 transfer after every ``presetn`` has its setup phase on the third pclk edge after the release,
 the first that takes one.
 
+The acceptance test also writes one domain's ``STOP_REQ`` bit, to 1 while the domain runs and
+to 0 while it is stopped, with ``presetn`` falling at a random point of each of the five pclk
+cycles from the one that ends three edges before the write's last edge to the one just after it. It checks
+``pslverr``, the value of ``STOP_REQ`` against the table of section 4.1, the first read after
+the release and the domain's ``stop_ack``. A fall within a flop's setup time is not simulated,
+so the second edge gives the old value in every run.
+
 In every pclk cycle outside a power-up reset both tests check that no request pin falls while
 its ``STOP_REQ`` bit is 1, and that ``stop_ack`` equals each domain's stopped level once that
 level has held for six pclk edges in the acceptance test and four in the unit test. After each
@@ -894,12 +942,15 @@ reads 0 and every domain runs. The results are given in the table below.
    * - Test
      - Result
    * - Acceptance test, seeds 1 to 3
-     - PASS, 54 ``presetn`` pulses and about 48,000 stop state checks per seed, first accept
-       at most 9 adc, 3 dsp and 7 dec cycles after a release
+     - PASS, 84 ``presetn`` pulses and about 54,300 stop state checks per seed, first accept
+       at most 10 adc, 3 dsp and 8 dec cycles after a release
    * - ``apb_regs`` unit test, both simulators
      - PASS, 15,000 to 17,000 stop state checks
    * - The same two tests on the release 1.2.1 RTL
      - FAIL, at the first ``presetn`` in a stop
+   * - Four-state reset check, power-on without the four-pin overlap
+     - PASS, ``STOP_REQ`` reads 0x0000000X and the request pins xxx as specified. On the
+       release 1.2.1 RTL it fails, since every value is known there.
 
 12 Synthesis
 ============
