@@ -3,8 +3,11 @@
 # eqcheck.sh  Equivalence of a flow netlist with the RTL
 # ----------------------------------------------------------------------------
 # Usage: tools/eqcheck.sh NETLIST RUN_DIR
-# Writes the reference, a copy of the netlist without the scan outputs and
-# the job file under RUN_DIR, then runs eqcheck there. Exits as eqcheck does.
+# The proof runs in two jobs. The first proves the synthesized netlist
+# ($SYNTH_NETLIST) against the RTL, guided by the synthesis stages in
+# $SYNTH_STAGES. The second proves NETLIST against the synthesized netlist,
+# register by register, and is left out when NETLIST is the synthesized one.
+# Exits 0 when every job that ran exits 0, else with the first other status.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -12,24 +15,21 @@ cd "$root"
 
 netlist=$1
 run_dir=$2
-[ -f "$netlist" ] || { echo "eqcheck.sh: $netlist not found" >&2; exit 5; }
+for file in "$netlist" "$SYNTH_NETLIST" "$SYNTH_STAGES/hints.lec"; do
+  [ -f "$file" ] || { echo "eqcheck.sh: $file not found" >&2; exit 5; }
+done
+layout_step=1
+[ "$(realpath "$netlist")" = "$(realpath "$SYNTH_NETLIST")" ] && layout_step=0
 
 # eqcheck refuses paths through a symbolic link, and build/ is one
-mkdir -p "$run_dir/in"
+mkdir -p "$run_dir"
 run_dir=$(realpath "$run_dir")
-inputs=$run_dir/in
-rm -f "$inputs"/*
 slow_lib=$(realpath "$SLOW_LIB")
 sram_lib=$(realpath "$SRAM_LIB")
 
-# Reference without the scan outputs
-gatesyn ref --top "$DESIGN_TOP" --lib "$slow_lib" --lib "$sram_lib" \
-  --remove-port scan_out --findings "$inputs/findings.txt" --threads 4 \
-  -o "$inputs/ref.v" $RTL_FILES > "$run_dir/ref.log" 2>&1 \
-  || { tail -20 "$run_dir/ref.log" >&2; exit 4; }
-
 # Netlist copy without the scan outputs
-python3 - "$netlist" "$inputs/netlist.v" "$DESIGN_TOP" <<'PYTHON'
+strip_scan_out() {
+  python3 - "$1" "$2" "$DESIGN_TOP" <<'PYTHON'
 import re
 import sys
 
@@ -45,32 +45,97 @@ if count != 1:
     sys.exit("eqcheck.sh: no scan_out declaration in " + source)
 open(target, "w").write(text)
 PYTHON
+}
 
-# Job
+# Job keys of both steps
 # Every clock is listed, so the control rule is off: glitches and crossings
-# are left to the crossing check. An x of the RTL (default arms of case
-# statements) may take any value.
-cat > "$run_dir/job.yaml" <<JOB
-input_paths:
-  - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/netlist.v', 'in/ref.v.boxes']
+# are left to the crossing check.
+common_keys() {
+  cat <<JOB
 verilog_design1_top: '$DESIGN_TOP'
 verilog_design2_top: '$DESIGN_TOP'
 liberty_files: ['$slow_lib', '$sram_lib']
-mode: replace
-golden_x: dont_care
-coarse_cells: true
 clock: ['adc_clk', 'dsp_clk', 'dec_clk', 'pclk']
 control_rule: off
 constants: {scan_en: 0, test_mode: 0}
-threads: 4
+threads: ${EQCHECK_THREADS:-4}
 budget_wall_s: ${EQCHECK_WALL_S:-3600}
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 JOB
+}
 
-cd "$run_dir"
+run_job() {
+  local step=$1
+  local status=0
+  (cd "$run_dir/$step" &&
+     /usr/bin/time -f "eqcheck wall %e s, peak %M KB" eqcheck --config job.yaml > run.log 2>&1) || status=$?
+  echo "# $step"
+  summary=$(grep -m 3 'Found difference' "$run_dir/$step/run.log"; \
+            grep -E 'diagnosis|Verdict|wall .* s, peak' "$run_dir/$step/run.log") || true
+  if [ -n "$summary" ]; then echo "$summary"; else tail -20 "$run_dir/$step/run.log"; fi
+  return $status
+}
+
+# ============================================================================
+# Step 1: synthesized netlist against the RTL
+# ============================================================================
+
+# The reference has no scan outputs. The stages lead from the reference to
+# the netlist and are only hints: nothing in them is taken as proved. An x of
+# the RTL (default arms of case statements) may take any value.
+rtl_dir=$run_dir/rtl
+inputs=$rtl_dir/in
+rm -rf "$inputs"
+mkdir -p "$inputs"
+gatesyn ref --top "$DESIGN_TOP" --lib "$slow_lib" --lib "$sram_lib" \
+  --remove-port scan_out --findings "$inputs/findings.txt" --threads 4 \
+  -o "$inputs/ref.v" $RTL_FILES > "$rtl_dir/ref.log" 2>&1 \
+  || { tail -20 "$rtl_dir/ref.log" >&2; exit 4; }
+strip_scan_out "$SYNTH_NETLIST" "$inputs/netlist.v"
+cp -r "$SYNTH_STAGES" "$inputs/stages"
+
+{
+  cat <<JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/netlist.v', 'in/ref.v.boxes']
+mode: replace
+golden_x: dont_care
+coarse_cells: true
+hints: ['in/stages']
+JOB
+  common_keys
+} > "$rtl_dir/job.yaml"
+
 status=0
-/usr/bin/time -f "eqcheck wall %e s, peak %M KB" eqcheck --config job.yaml > run.log 2>&1 || status=$?
-grep -E 'Verdict|wall .* s, peak' run.log || tail -20 run.log
-exit $status
+run_job rtl || status=$?
+[ $status -ne 0 ] && exit $status
+[ $layout_step -eq 0 ] && exit 0
+
+# ============================================================================
+# Step 2: layout netlist against the synthesized netlist
+# ============================================================================
+
+# Registers pair one to one by name. The layout copies each group clock gate
+# once per cluster of registers, so copies of a gate are taken to power up
+# alike, and a kit clock gate may stand for the enable of its registers.
+layout_dir=$run_dir/layout
+inputs=$layout_dir/in
+rm -rf "$inputs"
+mkdir -p "$inputs"
+strip_scan_out "$SYNTH_NETLIST" "$inputs/golden.v"
+strip_scan_out "$netlist" "$inputs/candidate.v"
+
+{
+  cat <<JOB
+input_paths: ['in/golden.v', 'in/candidate.v']
+registers: paired
+mode: strict
+clock_gates: as_enables
+cloned_gates: allow
+JOB
+  common_keys
+} > "$layout_dir/job.yaml"
+
+run_job layout

@@ -3,18 +3,32 @@
 # ----------------------------------------------------------------------------
 
 EQCHECK_DIR    := build/dft/eq
+export SYNTH_STAGES := $(SYNTH_DIR)/stages
 EQUIVALENCE_WALL_S ?= 3600
 EQCHECK_WALL_S ?= $(EQUIVALENCE_WALL_S)
 export EQCHECK_WALL_S
 
-.PHONY: equivalence equivalence-synth release-netlist equivalence-release equivalence-release-fault
+.PHONY: equivalence equivalence-synth equivalence-fault release-netlist equivalence-release \
+        equivalence-release-fault
 
 # Last netlist of the flow, by default the placed one
-equivalence: $(STAGE_NETLIST)
+equivalence: $(STAGE_NETLIST) $(SYNTH_NETLIST)
 	tools/eqcheck.sh $< $(EQCHECK_DIR)/$(NETLIST_STAGE)
 
 equivalence-synth: $(SYNTH_NETLIST)
 	tools/eqcheck.sh $< $(EQCHECK_DIR)/synth
+
+# The same proof on a copy of the netlist in which one register of the
+# equalizer's LMS error takes the data of its neighbour. Only exit 1 passes.
+FAULT_REGISTER := u_equalizer.error_real[3]
+FAULT_SOURCE   := u_equalizer.error_real[4]
+FAULT_NETLIST  := $(EQCHECK_DIR)/fault_netlist/$(DESIGN_TOP).v
+
+equivalence-fault: $(STAGE_NETLIST) $(SYNTH_NETLIST)
+	mkdir -p $(dir $(FAULT_NETLIST))
+	python3 scripts/plant_netlist_fault.py $< $(FAULT_NETLIST) '$(FAULT_REGISTER)' '$(FAULT_SOURCE)'
+	status=0; tools/eqcheck.sh $(FAULT_NETLIST) $(EQCHECK_DIR)/fault || status=$$?; \
+	[ $$status -eq 1 ] || { echo "equivalence-fault: exit $$status, where 1 was expected"; exit 1; }
 
 # ============================================================================
 # Release netlist

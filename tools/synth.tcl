@@ -28,7 +28,8 @@ set_design_rules -same_polarity
 read_sdc -read_dir /opt/signoff $env(SDC_FUNC)
 
 # Build
-synthesize
+# The inner stages guide the equivalence proof and leave the netlist as it is
+synthesize -stages $out_dir/stages
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cells.rpt
 report_design_area > $out_dir/area.rpt
