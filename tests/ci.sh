@@ -15,21 +15,54 @@ all_steps=(units-verilator units-fourstate acceptance acceptance-fault xcheck
 steps=("$@")
 [ ${#steps[@]} -eq 0 ] && steps=("${all_steps[@]}")
 
+# The sign-off bench group (bench, coverage and mutants) is the longest step
+# and shares no file with the flow, so it runs beside the other steps. The
+# thread counts of the two add up to the machine's cores.
+background=(bench)
+
 passed=0
 failed=0
 failures=()
-for step in "${steps[@]}"; do
-  start=$(date +%s)
-  if make --no-print-directory "ci-$step" >"$out/$step.log" 2>&1; then
-    result=PASS
+
+report() {
+  local step=$1
+  local status=$2
+  local seconds=$3
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
+    printf '%-18s %s  %4d s\n' "$step" PASS "$seconds"
   else
-    result=FAIL
     failed=$((failed + 1))
     failures+=("$step")
+    printf '%-18s %s  %4d s\n' "$step" FAIL "$seconds"
+    tail -n 15 "$out/$step.log" | sed 's/^/    /'
   fi
-  printf '%-18s %s  %4d s\n' "$step" "$result" "$(( $(date +%s) - start ))"
-  [ "$result" = FAIL ] && tail -n 15 "$out/$step.log" | sed 's/^/    /'
+}
+
+# Background steps
+declare -A pids starts
+for step in "${steps[@]}"; do
+  if [[ " ${background[*]} " == *" $step "* ]]; then
+    starts[$step]=$(date +%s)
+    make --no-print-directory "ci-$step" >"$out/$step.log" 2>&1 &
+    pids[$step]=$!
+    echo "$step: started beside the other steps"
+  fi
+done
+
+# Steps in order
+for step in "${steps[@]}"; do
+  [ -n "${pids[$step]:-}" ] && continue
+  start=$(date +%s)
+  status=0
+  make --no-print-directory "ci-$step" >"$out/$step.log" 2>&1 || status=$?
+  report "$step" "$status" $(( $(date +%s) - start ))
+done
+
+for step in "${!pids[@]}"; do
+  status=0
+  wait "${pids[$step]}" || status=$?
+  report "$step" "$status" $(( $(date +%s) - ${starts[$step]} ))
 done
 
 [ $failed -gt 0 ] && echo "failed steps: ${failures[*]}"

@@ -53,8 +53,12 @@ ci-xcheck:
 # Sign-off groups run on every landing
 # ============================================================================
 
+# The group runs beside the flow in CI (tests/ci.sh), so its jobs and the
+# layout tool's threads together fill the machine's 15 cores
+CI_BENCH_JOBS ?= 7
+
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_BENCH_JOBS) --out build/signoff/ci_bench
 
 ci-early: $(FLOW_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def --out build/signoff/ci_early
@@ -79,17 +83,19 @@ ci-floorplan-check:
 # Routed netlist: scan chains and equivalence with the RTL
 # ============================================================================
 
-.PHONY: ci-scan-sim ci-equivalence
+.PHONY: ci-scan-sim ci-equivalence ci-equivalence-fault
 
 ci-scan-sim:
 	$(MAKE) scan-sim NETLIST_STAGE=final
 
-# The routed netlist's proof is a listed miss since the group clock gates are
-# copied in the layout, so CI gives it a shorter budget
+# Each of the proof's two jobs gets this budget
 CI_EQUIVALENCE_WALL_S ?= 1200
 
 ci-equivalence:
-	$(MAKE) equivalence NETLIST_STAGE=final EQUIVALENCE_WALL_S=$(CI_EQUIVALENCE_WALL_S) || tests/pending_listed.sh equivalence
+	$(MAKE) equivalence NETLIST_STAGE=final EQUIVALENCE_WALL_S=$(CI_EQUIVALENCE_WALL_S)
+
+ci-equivalence-fault:
+	$(MAKE) equivalence-fault NETLIST_STAGE=final EQUIVALENCE_WALL_S=$(CI_EQUIVALENCE_WALL_S)
 
 # ============================================================================
 # Whole sign-off, outside CI
@@ -104,5 +110,6 @@ SIGNOFF_FLAGS ?=
 signoff: final handoff
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/heze_demod; \
 	  status=$$?; \
-	  tests/ci.sh acceptance xcheck route-check clock-check floorplan-check scan-sim equivalence || status=1; \
+	  tests/ci.sh acceptance xcheck route-check clock-check floorplan-check scan-sim equivalence \
+	    equivalence-fault || status=1; \
 	  exit $$status
