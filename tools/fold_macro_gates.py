@@ -10,6 +10,7 @@ GATE_CELL = re.compile(r"sky130_fd_sc_hd__s?dlclkp_\d+$")
 BUFFER_CELL = re.compile(r"sky130_fd_sc_hd__(clk)?buf_\d+$")
 INSTANCE = re.compile(r"^  (\S+) (\\\S+ |[A-Za-z_][\w$]*) \(\n(.*?)\n  \);\n", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
+ASSIGN = re.compile(r"^  assign (\\\S+ |[A-Za-z_][\w$]*) = (\\\S+ |[A-Za-z_][\w$]*);$", re.M)
 
 
 def spelled(net):
@@ -55,6 +56,10 @@ def main():
     gates = {cell["pins"]["GCLK"]: cell for cell in instances if GATE_CELL.search(cell["cell"])}
     buffers = {cell["pins"]["X"]: cell["pins"]["A"]
                for cell in instances if BUFFER_CELL.search(cell["cell"])}
+    # A reference of the RTL joins nets by plain assigns, which are read as
+    # buffers
+    for alias, net in ASSIGN.findall(text):
+        buffers.setdefault(alias.strip(), net.strip())
     macros = [cell for cell in instances if cell["cell"] == macro]
     if not macros:
         sys.exit("fold_macro_gates.py: no %s in %s" % (macro, source))
@@ -132,7 +137,9 @@ def main():
     text = replaced(text, edits)
 
     # New nets and cells
-    first = INSTANCE.search(text).start()
+    # The new wires go before the first declaration, since a reference's
+    # parameter lists would match an instance
+    first = re.search(r"^\s*(wire|input|output)\s", text, re.M).start()
     text = text[:first] + "".join("  wire %s;\n" % wire for wire in wires) + text[first:]
     text = re.sub(r"^endmodule", lambda _: "".join(cells) + "endmodule", text, count=1, flags=re.M)
     open(target, "w").write(text)
