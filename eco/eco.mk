@@ -13,7 +13,8 @@ ECO_SEEDS     := 1 2 3
 ECO_FAULTS    := presetn_clears_stop stop_ack_on_presetn pins_on_presetn stop_write_on_alive
 
 .PHONY: eco-tests eco-src eco-units eco-acceptance eco-acceptance-fault eco-xcheck eco-bench \
-        eco-synth eco-base
+        eco-synth eco-base eco-changes eco-layout eco-final eco-handoff eco-scan eco-equivalence \
+        eco-changes-fault
 
 eco-tests: eco-units eco-acceptance eco-acceptance-fault eco-xcheck eco-bench eco-synth
 
@@ -34,8 +35,15 @@ define eco_copy
 	@if find $(1) -name '*.rej' | grep -q .; then echo "eco: rejected hunks in $(1)"; exit 1; fi
 endef
 
+# The design's description for sign-off names the sources of the copy. The
+# bench still runs from the project's root, so its data folders stay as they are.
 eco-src:
 	$(call eco_copy,$(ECO_SRC),$(ECO_PATCHES))
+	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	  prefix = sys.argv[1] + "/"; \
+	  design["files"] = [prefix + name for name in design["files"]]; \
+	  design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_SRC) $(ECO_DIR)/design.json
 
 # ============================================================================
 # Tests on the patched copy
@@ -136,3 +144,96 @@ eco-base:
 	  then echo "clock_control unit test: PASS (clock_control is not changed)"; \
 	  else echo "clock_control unit test: FAIL"; status=1; fi; \
 	} > summary.txt; cat summary.txt; cp summary.txt $(CURDIR)/eco/base_rtl_run.txt; exit $$status
+
+# ============================================================================
+# Change on the routed database
+# ============================================================================
+
+ECO_FLOW_DIR      := $(ECO_DIR)/flow
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
+ECO_FINAL         := $(ECO_FLOW_DIR)/final
+ECO_HANDOFF       := $(ECO_FLOW_DIR)/handoff
+ECO_LOG_DIR       := $(ECO_FLOW_DIR)/logs
+
+# The start is the database that the base flow's final stage read, with the
+# parasitics that its timing repair extracted from it
+export ECO_START      := $(FLOW_DIR)/eco.odb
+export ECO_START_SPEF := $(FLOW_DIR)/eco/repaired
+export ECO_CHAINS     := $(SCAN_CHAIN_LIST)
+export ECO_EDITS      := $(ECO_FLOW_DIR)/edits.txt
+export ECO_FLOW_DIR
+
+# The base flow's final-stage scripts, pointed at the change's folder
+ECO_STAGE = FLOW_DIR=$(ECO_FLOW_DIR)
+
+# Cones that differ between the two synthesized netlists, as edits of the
+# start database. The start's own netlist tells which gates it still has.
+eco-changes: eco-synth
+	@mkdir -p $(ECO_LOG_DIR)
+	NETLIST_DB=$(ECO_START) NETLIST_FILE=$(ECO_FLOW_DIR)/start.v PNR_THREADS=4 $(PNR_RUN) scripts/write_netlist.tcl \
+	    > $(ECO_LOG_DIR)/start_netlist.log 2>&1 || (tail -20 $(ECO_LOG_DIR)/start_netlist.log; exit 1)
+	python3 eco/cone_changes.py $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(SLOW_LIB) --macro-liberty $(SRAM_LIB) \
+	    --layout $(ECO_FLOW_DIR)/start.v --report $(ECO_FLOW_DIR)/cone_changes.txt --edits $(ECO_EDITS)
+
+# A register that takes the data of its neighbour must show as a change
+eco-changes-fault: eco-synth
+	@mkdir -p $(ECO_FLOW_DIR)/fault
+	python3 scripts/plant_netlist_fault.py $(SYNTH_NETLIST) $(ECO_FLOW_DIR)/fault/base.v \
+	    'u_equalizer.error_real[3]' 'u_equalizer.error_real[4]'
+	python3 eco/cone_changes.py $(ECO_FLOW_DIR)/fault/base.v $(SYNTH_NETLIST) $(SLOW_LIB) --macro-liberty $(SRAM_LIB) \
+	    --layout $(FLOW_DIR)/handoff/$(DESIGN_TOP).v --report $(ECO_FLOW_DIR)/fault/cone_changes.txt \
+	    --edits $(ECO_FLOW_DIR)/fault/edits.txt
+	grep -q 'u_equalizer.error_real\[3\] D:' $(ECO_FLOW_DIR)/fault/cone_changes.txt || \
+	    { echo "eco-changes-fault: the moved data pin was not found"; exit 1; }
+	@echo "eco-changes-fault: the moved data pin was found"
+
+eco-layout: eco-changes
+	$(PNR_RUN) eco/eco_layout.tcl > $(ECO_LOG_DIR)/eco_layout.log 2>&1 || (tail -20 $(ECO_LOG_DIR)/eco_layout.log; exit 1)
+	grep '^eco_layout:' $(ECO_LOG_DIR)/eco_layout.log
+
+eco-final:
+	$(ECO_STAGE) FINAL_SOURCE=$(ECO_FLOW_DIR)/eco_layout.odb $(PNR_RUN) flow/final.tcl \
+	    > $(ECO_LOG_DIR)/final.log 2>&1 || (tail -20 $(ECO_LOG_DIR)/final.log; exit 1)
+	$(ECO_STAGE) $(EXPORT_RUN) flow/export.tcl > $(ECO_LOG_DIR)/export.log 2>&1 || (tail -20 $(ECO_LOG_DIR)/export.log; exit 1)
+	klayout -zz -r flow/gds.py -rd def_file=$(ECO_FINAL)/heze_demod.def -rd out_file=$(ECO_FINAL)/heze_demod.gds \
+	    -rd tech_file=$(GDS_TECH) -rd lef_files="$(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF))" \
+	    -rd gds_files="$(GDS_CELLS)" > $(ECO_LOG_DIR)/gds.log 2>&1 || (tail -20 $(ECO_LOG_DIR)/gds.log; exit 1)
+	@status=0; for run in $(TIMING_RUNS); do \
+	  corner=$${run##*_}; mode=$${run%_*}; \
+	  lib=$(SLOW_LIB); [ $$corner = ff ] && lib=$(FAST_LIB); \
+	  $(ECO_STAGE) TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_LIB=$$lib TIMING_THREADS=4 \
+	    $(EXPORT_RUN) flow/final_timing.tcl > $(ECO_LOG_DIR)/final_timing_$$run.log 2>&1 || status=1; \
+	done; grep -h '^final: ' $(ECO_LOG_DIR)/final_timing_*.log | tee $(ECO_LOG_DIR)/final_timing.log; exit $$status
+
+eco-handoff:
+	cp $(ECO_FINAL)/heze_demod.gds $(ECO_HANDOFF)/heze_demod.gds
+	$(ECO_STAGE) ABSTRACT_LEF=$(ECO_HANDOFF)/heze_demod.lef $(PNR_RUN) flow/abstract.tcl \
+	    > $(ECO_LOG_DIR)/abstract.log 2>&1 || (tail -20 $(ECO_LOG_DIR)/abstract.log; exit 1)
+	grep -v set_driving_cell $(ECO_HANDOFF)/heze_demod_func.sdc > $(ECO_FINAL)/model.sdc
+	@for corner in ss ff; do \
+	  lib=$(SLOW_LIB); [ $$corner = ff ] && lib=$(FAST_LIB); \
+	  $(ECO_STAGE) MODEL_CORNER=$$corner MODEL_LIB=$$lib $(PNR_RUN) flow/liberty.tcl \
+	    > $(ECO_LOG_DIR)/liberty_$$corner.log 2>&1 || { tail -20 $(ECO_LOG_DIR)/liberty_$$corner.log; exit 1; }; \
+	done
+	ls $(ECO_HANDOFF)
+
+# ============================================================================
+# Scan and equivalence of the changed layout
+# ============================================================================
+
+ECO_NETLIST := $(DFT_DIR)/eco_final/$(DESIGN_TOP).v
+
+$(ECO_NETLIST): $(ECO_FLOW_DIR)/final.odb scripts/write_netlist.tcl
+	@mkdir -p $(DFT_DIR)/logs
+	NETLIST_DB=$< NETLIST_FILE=$@ PNR_THREADS=4 $(PNR_RUN) scripts/write_netlist.tcl \
+	    > $(DFT_DIR)/logs/netlist_eco_final.log 2>&1 || (tail -20 $(DFT_DIR)/logs/netlist_eco_final.log; exit 1)
+
+# Every chain of the changed netlist, by the chain list that the change wrote
+eco-scan: $(ECO_NETLIST)
+	SIMULATOR="$(SIM_NETLIST)" tests/scan/run.sh $(ECO_NETLIST) $(ECO_FLOW_DIR)/scan_chains.txt
+
+# The routed netlist against the patched RTL, through the patched synthesis
+eco-equivalence: $(ECO_NETLIST)
+	SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) SYNTH_STAGES=$(ECO_SYNTH_DIR)/stages \
+	RTL_FILES="$(addprefix $(ECO_SYNTH_DIR)/src/,$(RTL_FILES))" \
+	    tools/eqcheck.sh $(ECO_NETLIST) $(EQCHECK_DIR)/eco_final

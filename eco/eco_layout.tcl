@@ -1,0 +1,688 @@
+# ----------------------------------------------------------------------------
+# eco_layout.tcl  Functional change on the routed database
+# ----------------------------------------------------------------------------
+
+source flow/corners.tcl
+read_db $::env(ECO_START)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+source flow/padding.tcl
+
+set db     [ord::get_db]
+set block  [ord::get_db_block]
+set dbu    [[$db getTech] getDbUnitsPerMicron]
+set out    $::env(ECO_FLOW_DIR)
+set report $out/reports
+file mkdir $report
+
+# The start's own parasitics, so that repair sees the old nets as routed
+foreach corner {ss ff} {
+    read_spef -corner $corner $::env(ECO_START_SPEF)_$corner.spef
+}
+puts [format "eco_layout: start  setup WNS %.3f at ss, hold WNS %.3f" [worst_slack -max -corner ss] \
+          [expr {min([worst_slack -min -corner ss], [worst_slack -min -corner ff])}]]
+
+set cells {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
+}
+
+# ============================================================================
+# Edit helpers
+# ============================================================================
+
+# Every net whose pins change is kept, so that its wires are routed again and
+# a net left without loads is swept
+set touched {}
+
+proc find_inst {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco_layout: no instance $name in the database"
+    }
+    return $inst
+}
+
+proc attach {inst pin net} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "eco_layout: [$inst getName] has no pin $pin"
+    }
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        dict set ::touched [$old getName] $old
+        $iterm disconnect
+    }
+    if {$net ne "NULL"} {
+        # The reset trees are dont_touch, and a new pin may still join them
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        $iterm connect $net
+        $net setDoNotTouch $held
+        dict set ::touched [$net getName] $net
+    }
+}
+
+proc output_net {inst pin name} {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] ne "NULL"} {
+        return [$iterm getNet]
+    }
+    set net_name [db_name $name]
+    for {set index 1} {[$::block findNet $net_name] ne "NULL"} {incr index} {
+        set net_name "[db_name $name]_eco$index"
+    }
+    set net [odb::dbNet_create $::block $net_name]
+    $iterm connect $net
+    dict set ::touched $net_name $net
+    return $net
+}
+
+# Names are kept as the database keeps those read from Verilog
+proc db_name {name} {
+    return [string map {\[ \\\[ \] \\\]} $name]
+}
+
+proc location {inst} {
+    set box [$inst getBBox]
+    return [list [$box xCenter] [$box yCenter]]
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc is_buffer {inst} {
+    return [regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+# ============================================================================
+# New cells and their output nets
+# ============================================================================
+
+set edits_file [open $::env(ECO_EDITS)]
+set edits [lmap line [split [read $edits_file] "\n"] {
+    if {[string trim $line] eq ""} continue
+    regexp -all -inline {\S+} $line
+}]
+close $edits_file
+
+# New registers take their scan twin, as the base flow swapped them, except
+# for synchronizer first stages
+set plain_rule "(^|\\.)$::env(SCAN_PLAIN_STAGE)(\\$|$)"
+set new_cells {}
+set new_registers {}
+foreach edit $edits {
+    lassign $edit kind name master
+    if {$kind ni {register cell}} {
+        continue
+    }
+    if {$kind eq "register" && ![regexp $plain_rule $name]
+        && [regexp {^(sky130_fd_sc_hd__)(e?df.*)$} $master -> prefix base]} {
+        set master "${prefix}s$base"
+    }
+    set cell_master [$db findMaster $master]
+    if {$cell_master eq "NULL"} {
+        error "eco_layout: no master $master"
+    }
+    if {[$block findInst $name] ne "NULL"} {
+        error "eco_layout: $name is already in the database"
+    }
+    set name [db_name $name]
+    set inst [odb::dbInst_create $block $cell_master $name]
+    dict set new_cells $name $inst
+    if {$kind eq "register"} {
+        lappend new_registers $inst
+    }
+}
+foreach edit $edits {
+    lassign $edit kind name pin net_name
+    if {$kind eq "output"} {
+        output_net [find_inst $name] $pin $net_name
+    }
+}
+puts "eco_layout: [dict size $new_cells] cells created, [llength $new_registers] of them registers"
+
+# ============================================================================
+# Connections
+# ============================================================================
+
+# Ports, constants and clocks are joined once the new cells have a place
+set deferred {}
+foreach edit $edits {
+    set kind [lindex $edit 0]
+    switch -- $kind {
+        connect - reconnect {
+            lassign $edit kind name pin source
+            set inst [find_inst $name]
+            switch -- $source {
+                net {
+                    set net [$block findNet [lindex $edit 4]]
+                    if {$net eq "NULL"} {
+                        error "eco_layout: no net [lindex $edit 4]"
+                    }
+                    attach $inst $pin $net
+                }
+                register {
+                    set driver [find_inst [lindex $edit 4]]
+                    attach $inst $pin [output_net $driver [lindex $edit 5] "[lindex $edit 4]_[lindex $edit 5]"]
+                }
+                layout {
+                    set net [$block findNet [db_name [lindex $edit 4]]]
+                    if {$net eq "NULL"} {
+                        set net [$block findNet [lindex $edit 4]]
+                    }
+                    if {$net eq "NULL"} {
+                        error "eco_layout: no net [lindex $edit 4] in the database"
+                    }
+                    attach $inst $pin $net
+                }
+                port - constant {
+                    attach $inst $pin NULL
+                    lappend deferred [list $inst $pin $source [lindex $edit 4]]
+                }
+                default {
+                    error "eco_layout: source $source not understood"
+                }
+            }
+        }
+        clock {
+            set inst [find_inst [lindex $edit 1]]
+            attach $inst [lindex $edit 2] NULL
+            lappend deferred [list $inst [lindex $edit 2] clock [lrange $edit 3 end]]
+        }
+        drive {
+            error "eco_layout: an output port changes its cone, which this stage does not carry"
+        }
+    }
+}
+
+# Old registers that the patched netlist lacks
+set removed 0
+foreach edit $edits {
+    if {[lindex $edit 0] eq "remove"} {
+        set inst [find_inst [lindex $edit 1]]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                dict set touched [[$iterm getNet] getName] [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        incr removed
+    }
+}
+
+# ============================================================================
+# Places of the new cells
+# ============================================================================
+
+# A new cell goes to the middle of the placed cells that read its outputs, or
+# of those that drive it where nothing reads it. Cells of a new chain are
+# placed from their loads backwards, one round at a time, and a cell waits
+# while a new cell that it drives has no place yet.
+set places {}
+for {set round 0} {$round < 20 && [dict size $places] < [dict size $new_cells]} {incr round} {
+    set found {}
+    dict for {name inst} $new_cells {
+        if {[dict exists $places $name]} {
+            continue
+        }
+        set loads {}
+        set drivers {}
+        set waiting 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour eq $inst} {
+                    continue
+                }
+                set neighbour_name [$neighbour getName]
+                if {[dict exists $places $neighbour_name]} {
+                    set point [dict get $places $neighbour_name]
+                } elseif {![dict exists $new_cells $neighbour_name]} {
+                    set point [location $neighbour]
+                } else {
+                    if {[$iterm isOutputSignal]} {
+                        set waiting 1
+                    }
+                    continue
+                }
+                if {[$iterm isOutputSignal]} {
+                    lappend loads $point
+                } elseif {[$other isOutputSignal]} {
+                    lappend drivers $point
+                }
+            }
+        }
+        if {$waiting} {
+            continue
+        }
+        set points [expr {[llength $loads] ? $loads : $drivers}]
+        if {[llength $points]} {
+            set x 0
+            set y 0
+            foreach point $points {
+                set x [expr {$x + [lindex $point 0]}]
+                set y [expr {$y + [lindex $point 1]}]
+            }
+            dict set found $name [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+        }
+    }
+    set places [dict merge $places $found]
+    if {[dict size $found] == 0} {
+        break
+    }
+}
+dict for {name inst} $new_cells {
+    if {![dict exists $places $name]} {
+        error "eco_layout: $name has no placed neighbour"
+    }
+}
+
+# ============================================================================
+# Ports, constants and clocks
+# ============================================================================
+
+# A port is taken from the buffer on its net nearest to the new pin, so that
+# the port keeps only buffers as loads
+set tie_master [$db findMaster sky130_fd_sc_hd__conb_1]
+set ties 0
+foreach item $deferred {
+    lassign $item inst pin kind value
+    set here [dict get $places [$inst getName]]
+    switch -- $kind {
+        port {
+            set bterm [$block findBTerm $value]
+            if {$bterm eq "NULL"} {
+                error "eco_layout: no port $value"
+            }
+            set net  [$bterm getNet]
+            set best ""
+            foreach iterm [$net getITerms] {
+                set buffer [$iterm getInst]
+                if {![is_buffer $buffer]} {
+                    continue
+                }
+                set span [distance [location $buffer] $here]
+                if {$best eq "" || $span < [lindex $best 0]} {
+                    set best [list $span [[$buffer findITerm X] getNet]]
+                }
+            }
+            attach $inst $pin [expr {$best eq "" ? $net : [lindex $best 1]}]
+        }
+        constant {
+            set tie [odb::dbInst_create $block $tie_master "eco_tie_[incr ties]"]
+            dict set new_cells [$tie getName] $tie
+            dict set places [$tie getName] $here
+            attach $inst $pin [output_net $tie [expr {$value ? "HI" : "LO"}] "eco_tie_net_$ties"]
+        }
+        clock {
+            set best ""
+            foreach {peer peer_pin} $value {
+                set peer_inst [$block findInst $peer]
+                if {$peer_inst eq "NULL" || [[$peer_inst findITerm $peer_pin] getNet] eq "NULL"} {
+                    continue
+                }
+                set span [distance [location $peer_inst] $here]
+                if {$best eq "" || $span < [lindex $best 0]} {
+                    set best [list $span $peer_inst $peer_pin]
+                }
+            }
+            if {$best eq ""} {
+                error "eco_layout: no placed register shares the clock of [$inst getName]"
+            }
+            lassign $best span peer_inst peer_pin
+            attach $inst $pin [[$peer_inst findITerm $peer_pin] getNet]
+        }
+    }
+}
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+# A new scan flop goes into its chain just ahead of the nearest scan flop on
+# the same clock, and takes that flop's scan enable
+set scan_en [$block findNet scan_en]
+set stitched 0
+foreach inst $new_registers {
+    if {[$inst findITerm SCD] eq "NULL"} {
+        continue
+    }
+    set here [dict get $places [$inst getName]]
+    set clock_net [[$inst findITerm CLK] getNet]
+    set best ""
+    foreach edit $edits {
+        if {[lindex $edit 0] ne "clock" || [lindex $edit 1] ne [$inst getName]} {
+            continue
+        }
+        foreach {peer peer_pin} [lrange $edit 3 end] {
+            set peer_inst [$block findInst $peer]
+            if {$peer_inst eq "NULL" || [$peer_inst findITerm SCD] eq "NULL"} {
+                continue
+            }
+            set span [distance [location $peer_inst] $here]
+            if {$best eq "" || $span < [lindex $best 0]} {
+                set best [list $span $peer_inst]
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "eco_layout: no scan flop on the clock of [$inst getName]"
+    }
+    set next [lindex $best 1]
+    set chain_net [[$next findITerm SCD] getNet]
+    attach $inst SCD $chain_net
+    attach $inst SCE [[$next findITerm SCE] getNet]
+    attach $next SCD [output_net $inst Q "[$inst getName]_scan_Q"]
+    puts "eco_layout: [$inst getName] stitched ahead of [$next getName]"
+    incr stitched
+}
+
+# Each chain is walked from its scan input through the buffers and inverters
+# that repair put in, and the chain list is written again
+proc chain_members {chain} {
+    set members {}
+    set net [[$::block findBTerm "scan_in\[$chain\]"] getNet]
+    set end [[$::block findBTerm "scan_out\[$chain\]"] getNet]
+    while {$net ne $end} {
+        set next ""
+        set front [list $net]
+        set seen {}
+        while {$next eq "" && [llength $front]} {
+            set current [lindex $front 0]
+            set front [lrange $front 1 end]
+            if {[dict exists $seen $current]} {
+                continue
+            }
+            dict set seen $current 1
+            if {$current eq $end} {
+                set next $end
+                break
+            }
+            foreach iterm [$current getITerms] {
+                set inst [$iterm getInst]
+                if {[[$iterm getMTerm] getName] eq "SCD"} {
+                    set next $inst
+                    break
+                }
+                if {[$iterm isInputSignal]
+                    && [regexp {__(buf|clkbuf|inv|clkinv|dlygate|dlymetal|clkdlybuf)} [[$inst getMaster] getName]]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend front [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+        if {$next eq ""} {
+            error "eco_layout: chain $chain breaks after [llength $members] flops"
+        }
+        if {$next eq $end} {
+            break
+        }
+        lappend members $next
+        set net [[$next findITerm Q] getNet]
+    }
+    return $members
+}
+
+set chain_list [open $::env(ECO_CHAINS)]
+set chain_lines [split [string trim [read $chain_list]] "\n"]
+close $chain_list
+set chain_file [open $out/scan_chains.txt w]
+foreach line $chain_lines {
+    lassign $line chain clock
+    set members [chain_members $chain]
+    puts $chain_file [format "%2d %-8s %5d %s %s" $chain $clock [llength $members] \
+                          [[lindex $members 0] getName] [[lindex $members end] getName]]
+}
+close $chain_file
+
+# ============================================================================
+# Sweep
+# ============================================================================
+
+# A cell whose outputs nothing reads any more is removed, and so on back
+# through its inputs. Antenna diodes do not count as readers.
+proc readers {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![is_diode [$iterm getInst]]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc is_diode {inst} {
+    return [string match *__diode_* [[$inst getMaster] getName]]
+}
+
+set swept   0
+set pending [dict values $touched]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[catch {$net getName}] || [$net isSpecial] || [readers $net] > 0} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[is_diode $inst]} {
+            odb::dbInst_destroy $inst
+            incr swept
+            continue
+        }
+        if {[$master isSequential] || [$master getType] ne "CORE" || ![$iterm isOutputSignal]} {
+            continue
+        }
+        set read 0
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [readers [$output getNet]] > 0} {
+                set read 1
+            }
+        }
+        if {$read} {
+            continue
+        }
+        foreach input [$inst getITerms] {
+            set input_net [$input getNet]
+            if {$input_net ne "NULL" && ![$input_net isSpecial] && [$input isInputSignal]} {
+                dict set touched [$input_net getName] $input_net
+                lappend pending $input_net
+            }
+        }
+        dict unset new_cells [$inst getName]
+        odb::dbInst_destroy $inst
+        incr swept
+    }
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        dict unset touched [$net getName]
+        odb::dbNet_destroy $net
+    }
+}
+puts "eco_layout: $removed registers removed, $swept cells swept"
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+# Every start cell is locked while the new ones are legalized beside their
+# loads, then set back to placed
+proc legalize {} {
+    set locked {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::cells $name]
+            && [lindex [dict get $::cells $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+}
+
+dict for {name inst} $new_cells {
+    lassign [dict get $places $name] x y
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
+global_connect
+legalize
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# Only what the change needs. Timing is repaired only where the change left a
+# path short of the base flow's margin, because repair_timing -hold also pads
+# endpoints anywhere in the block that meet hold narrowly (RSZ-9495).
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set setup_worst [worst_slack -max -corner ss]
+set hold_worst  [expr {min([worst_slack -min -corner ss], [worst_slack -min -corner ff])}]
+puts [format "eco_layout: edited setup WNS %.3f at ss, hold WNS %.3f" $setup_worst $hold_worst]
+if {$setup_worst < $::env(SETUP_MARGIN)} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+}
+if {$hold_worst < $::env(HOLD_MARGIN)} {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+}
+legalize
+
+# Wires of every touched net, and of every net on a new, resized or moved
+# cell, are routed again
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set box  [$inst getBBox]
+    if {[dict exists $cells $name]
+        && [dict get $cells $name] eq [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco_layout: [dict size $touched] nets routed again"
+global_route -end_incremental
+
+detailed_route -output_drc $report/eco_layout_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+
+# A new load far from an old driver only shows its slew once routed, so the
+# routed change is extracted and repaired once more
+foreach {corner rules} $::env(EXTRACTION_RULES) {
+    extract_parasitics -ext_model_file $rules
+    write_spef $out/routed_$corner.spef
+}
+foreach {corner rules} $::env(EXTRACTION_RULES) {
+    read_spef -corner $corner $out/routed_$corner.spef
+}
+set routed_cells {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict set routed_cells [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
+}
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+legalize
+set repaired {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[dict exists $routed_cells [$inst getName]]
+        && [dict get $routed_cells [$inst getName]] eq [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set repaired [$net getName] $net
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $repaired {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco_layout: [dict size $repaired] nets routed again after the routed repair"
+global_route -end_incremental
+if {[dict size $repaired]} {
+    detailed_route -output_drc $report/eco_layout_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+}
+set antennas [ant::antenna_violation_count]
+
+# Long rerouted nets can break the antenna rules again
+if {$antennas > 0} {
+    puts "eco_layout: $antennas antenna violations after routing, diodes added"
+    global_route -start_incremental
+    repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 30
+    legalize
+    global_route -end_incremental
+    detailed_route -output_drc $report/eco_layout_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+}
+check_antennas -report_file $report/eco_layout_antenna.rpt
+set antennas [ant::antenna_violation_count]
+set markers  [detailed_route_num_drvs]
+
+# ============================================================================
+# Result
+# ============================================================================
+
+set added 0
+set moved 0
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name]} {
+        incr added
+        puts "eco_layout: added $name [[$inst getMaster] getName]"
+        continue
+    }
+    set box [$inst getBBox]
+    lassign [dict get $cells $name] master x y
+    if {$master ne [[$inst getMaster] getName]} {
+        incr resized
+        puts "eco_layout: resized $name $master to [[$inst getMaster] getName]"
+    }
+    if {$x != [$box xMin] || $y != [$box yMin]} {
+        incr moved
+    }
+}
+set gone 0
+dict for {name value} $cells {
+    if {[$block findInst $name] eq "NULL"} {
+        incr gone
+    }
+}
+puts "eco_layout: cells added $added, removed $gone, resized $resized, moved $moved"
+puts "eco_layout: $markers router violations, $antennas antenna violations"
+
+if {$markers > 0 || $antennas > 0} {
+    error "eco_layout: the routed change is not clean"
+}
+write_db  $out/eco_layout.odb
+write_def $out/eco_layout.def
