@@ -5,7 +5,7 @@
 # Usage: tools/eqcheck.sh NETLIST RUN_DIR
 # The proof runs in two jobs. The first proves the synthesized netlist
 # ($SYNTH_NETLIST) against the RTL, guided by the synthesis stages in
-# $SYNTH_STAGES. The second proves NETLIST against the synthesized netlist,
+# $SYNTH_STAGES (one folder, or several parted by spaces). The second proves NETLIST against the synthesized netlist,
 # register by register, and is left out when NETLIST is the synthesized one.
 # Exits 0 when every job that ran exits 0, else with the first other status.
 set -euo pipefail
@@ -15,7 +15,9 @@ cd "$root"
 
 netlist=$1
 run_dir=$2
-for file in "$netlist" "$SYNTH_NETLIST" "$SYNTH_STAGES/hints.lec"; do
+stage_dirs=($SYNTH_STAGES)
+[ ${#stage_dirs[@]} -gt 0 ] || { echo "eqcheck.sh: SYNTH_STAGES is empty" >&2; exit 5; }
+for file in "$netlist" "$SYNTH_NETLIST" "${stage_dirs[@]/%//hints.lec}"; do
   [ -f "$file" ] || { echo "eqcheck.sh: $file not found" >&2; exit 5; }
 done
 layout_step=1
@@ -93,7 +95,15 @@ gatesyn ref --top "$DESIGN_TOP" --lib "$slow_lib" --lib "$sram_lib" \
   -o "$inputs/ref.v" $RTL_FILES > "$rtl_dir/ref.log" 2>&1 \
   || { tail -20 "$rtl_dir/ref.log" >&2; exit 4; }
 strip_scan_out "$SYNTH_NETLIST" "$inputs/netlist.v"
-cp -r "$SYNTH_STAGES" "$inputs/stages"
+
+# A netlist edited after synthesis takes the stages of both runs that it
+# stems from, so that the unchanged cones follow the first and the change
+# the second
+hints=()
+for index in "${!stage_dirs[@]}"; do
+  cp -r "${stage_dirs[$index]}" "$inputs/stages_$index"
+  hints+=("'in/stages_$index'")
+done
 
 {
   cat <<JOB
@@ -103,7 +113,7 @@ input_paths:
 mode: replace
 golden_x: dont_care
 coarse_cells: true
-hints: ['in/stages']
+hints: [$(IFS=,; echo "${hints[*]}")]
 JOB
   common_keys
 } > "$rtl_dir/job.yaml"

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 EQCHECK_DIR    := build/dft/eq
+EQUIVALENCE_RUN := tools/eqcheck.sh
 export SYNTH_STAGES := $(SYNTH_DIR)/stages
 EQUIVALENCE_WALL_S ?= 3600
 EQCHECK_WALL_S ?= $(EQUIVALENCE_WALL_S)
@@ -13,10 +14,10 @@ export EQCHECK_WALL_S
 
 # Last netlist of the flow, by default the placed one
 equivalence: $(STAGE_NETLIST) $(SYNTH_NETLIST)
-	tools/eqcheck.sh $< $(EQCHECK_DIR)/$(NETLIST_STAGE)
+	$(EQUIVALENCE_RUN) $< $(EQCHECK_DIR)/$(NETLIST_STAGE)
 
 equivalence-synth: $(SYNTH_NETLIST)
-	tools/eqcheck.sh $< $(EQCHECK_DIR)/synth
+	$(EQUIVALENCE_RUN) $< $(EQCHECK_DIR)/synth
 
 # The same proof on a copy of the netlist in which one register of the
 # equalizer's LMS error takes the data of its neighbour. Only exit 1 passes.
@@ -27,7 +28,7 @@ FAULT_NETLIST  := $(EQCHECK_DIR)/fault_netlist/$(DESIGN_TOP).v
 equivalence-fault: $(STAGE_NETLIST) $(SYNTH_NETLIST)
 	mkdir -p $(dir $(FAULT_NETLIST))
 	python3 scripts/plant_netlist_fault.py $< $(FAULT_NETLIST) '$(FAULT_REGISTER)' '$(FAULT_SOURCE)'
-	status=0; tools/eqcheck.sh $(FAULT_NETLIST) $(EQCHECK_DIR)/fault || status=$$?; \
+	status=0; $(EQUIVALENCE_RUN) $(FAULT_NETLIST) $(EQCHECK_DIR)/fault || status=$$?; \
 	[ $$status -eq 1 ] || { echo "equivalence-fault: exit $$status, where 1 was expected"; exit 1; }
 
 # ============================================================================
