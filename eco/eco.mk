@@ -14,7 +14,7 @@ ECO_FAULTS    := presetn_clears_stop stop_ack_on_presetn pins_on_presetn stop_wr
 
 .PHONY: eco-tests eco-src eco-units eco-acceptance eco-acceptance-fault eco-xcheck eco-bench \
         eco-synth eco-base eco-changes eco-layout eco-final eco-handoff eco-scan eco-equivalence \
-        eco-changes-fault
+        eco-changes-fault eco-synth-edits eco-equivalence-fault
 
 eco-tests: eco-units eco-acceptance eco-acceptance-fault eco-xcheck eco-bench eco-synth
 
@@ -232,8 +232,42 @@ $(ECO_NETLIST): $(ECO_FLOW_DIR)/final.odb scripts/write_netlist.tcl
 eco-scan: $(ECO_NETLIST)
 	SIMULATOR="$(SIM_NETLIST)" tests/scan/run.sh $(ECO_NETLIST) $(ECO_FLOW_DIR)/scan_chains.txt
 
-# The routed netlist against the patched RTL, through the patched synthesis
+# The base's synthesized netlist with the same cone edits as the layout. It
+# must agree with the patched synthesis at every end point, which the cone
+# comparison shows as exit 3.
+ECO_EDITED_DIR     := $(ECO_FLOW_DIR)/synth_edits
+ECO_EDITED_NETLIST := $(ECO_EDITED_DIR)/$(DESIGN_TOP).v
+
+eco-synth-edits: $(ECO_SYNTH_NETLIST)
+	@mkdir -p $(ECO_EDITED_DIR)
+	python3 eco/cone_changes.py $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(SLOW_LIB) --macro-liberty $(SRAM_LIB) \
+	    --layout $(SYNTH_NETLIST) --report $(ECO_EDITED_DIR)/cone_changes.txt --edits $(ECO_EDITED_DIR)/edits.txt
+	python3 eco/apply_edits.py $(SYNTH_NETLIST) $(ECO_EDITED_DIR)/edits.txt $(ECO_EDITED_NETLIST) $(SLOW_LIB) \
+	    --macro-liberty $(SRAM_LIB)
+	@status=0; python3 eco/cone_changes.py $(ECO_EDITED_NETLIST) $(ECO_SYNTH_NETLIST) $(SLOW_LIB) \
+	    --macro-liberty $(SRAM_LIB) --layout $(ECO_EDITED_NETLIST) --report $(ECO_EDITED_DIR)/against_patched.txt \
+	    --edits $(ECO_EDITED_DIR)/against_patched_edits.txt > $(ECO_EDITED_DIR)/against_patched.log 2>&1 || status=$$?; \
+	  [ $$status -eq 3 ] || { cat $(ECO_EDITED_DIR)/against_patched.log; \
+	    echo "eco-synth-edits: the edited netlist differs from the patched synthesis"; exit 1; }
+	@echo "eco-synth-edits: the edited netlist agrees with the patched synthesis at every end point"
+
+# The routed netlist against the patched RTL, through the edited netlist.
+# The first job is guided by the stages of both synthesis runs.
+ECO_PROOF = SYNTH_NETLIST=$(ECO_EDITED_NETLIST) SYNTH_STAGES="$(SYNTH_DIR)/stages $(ECO_SYNTH_DIR)/stages" \
+	RTL_FILES="$(addprefix $(ECO_SYNTH_DIR)/src/,$(RTL_FILES))" $(EQUIVALENCE_RUN)
+
 eco-equivalence: $(ECO_NETLIST)
-	SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) SYNTH_STAGES=$(ECO_SYNTH_DIR)/stages \
-	RTL_FILES="$(addprefix $(ECO_SYNTH_DIR)/src/,$(RTL_FILES))" \
-	    tools/eqcheck.sh $(ECO_NETLIST) $(EQCHECK_DIR)/eco_final
+	@test -s $(ECO_EDITED_NETLIST) || { echo "eco-equivalence: run make eco-synth-edits first"; exit 1; }
+	$(ECO_PROOF) $(ECO_NETLIST) $(EQCHECK_DIR)/eco_final
+
+# A stop_register bit that takes its neighbour's data in the routed netlist.
+# Only exit 1 passes.
+ECO_FAULT_NETLIST := $(EQCHECK_DIR)/eco_fault_netlist/$(DESIGN_TOP).v
+
+eco-equivalence-fault: $(ECO_NETLIST)
+	@test -s $(ECO_EDITED_NETLIST) || { echo "eco-equivalence-fault: run make eco-synth-edits first"; exit 1; }
+	mkdir -p $(dir $(ECO_FAULT_NETLIST))
+	python3 scripts/plant_netlist_fault.py $(ECO_NETLIST) $(ECO_FAULT_NETLIST) \
+	    'u_apb_regs.stop_register[0]' 'u_apb_regs.stop_register[1]'
+	status=0; $(ECO_PROOF) $(ECO_FAULT_NETLIST) $(EQCHECK_DIR)/eco_fault || status=$$?; \
+	[ $$status -eq 1 ] || { echo "eco-equivalence-fault: exit $$status, where 1 was expected"; exit 1; }

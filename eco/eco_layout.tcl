@@ -522,9 +522,7 @@ puts "eco_layout: $removed registers removed, $swept cells swept"
 proc legalize {} {
     set locked {}
     foreach inst [$::block getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::cells $name]
-            && [lindex [dict get $::cells $name] 0] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::cells [$inst getName]]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -534,6 +532,46 @@ proc legalize {} {
         $inst setPlacementStatus PLACED
     }
     check_placement
+}
+
+# Repair may change only the nets that the change touched, and only by new
+# buffers and the sizes of new cells. Every start cell and every other net is
+# held as dont_touch for the call. Touched nets that the start holds (the
+# reset trees) are freed for it, so that a far new load can get a buffer.
+proc within_change {script} {
+    set held_cells {}
+    foreach inst [$::block getInsts] {
+        if {[dict exists $::cells [$inst getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held_cells $inst
+        }
+    }
+    set held_nets {}
+    set freed_nets {}
+    foreach net [$::block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set open [dict exists $::touched [$net getName]]
+        if {!$open && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held_nets $net
+        } elseif {$open && [$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend freed_nets $net
+        }
+    }
+    puts "eco_layout: repair open to [dict size $::touched] nets, [llength $freed_nets] of them freed, [llength $held_cells] cells held"
+    uplevel 1 $script
+    foreach inst $held_cells {
+        $inst setDoNotTouch 0
+    }
+    foreach net $held_nets {
+        $net setDoNotTouch 0
+    }
+    foreach net $freed_nets {
+        catch {$net setDoNotTouch 1}
+    }
 }
 
 dict for {name inst} $new_cells {
@@ -553,15 +591,19 @@ legalize
 # path short of the base flow's margin, because repair_timing -hold also pads
 # endpoints anywhere in the block that meet hold narrowly (RSZ-9495).
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+within_change {
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+}
 set setup_worst [worst_slack -max -corner ss]
 set hold_worst  [expr {min([worst_slack -min -corner ss], [worst_slack -min -corner ff])}]
 puts [format "eco_layout: edited setup WNS %.3f at ss, hold WNS %.3f" $setup_worst $hold_worst]
-if {$setup_worst < $::env(SETUP_MARGIN)} {
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-}
-if {$hold_worst < $::env(HOLD_MARGIN)} {
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+within_change {
+    if {$setup_worst < $::env(SETUP_MARGIN)} {
+        repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_cell_moves
+    }
+    if {$hold_worst < $::env(HOLD_MARGIN)} {
+        repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_cell_moves
+    }
 }
 legalize
 
@@ -606,7 +648,9 @@ foreach inst [$block getInsts] {
     dict set routed_cells [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
 }
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+within_change {
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+}
 legalize
 set repaired {}
 foreach inst [$block getInsts] {
@@ -639,7 +683,9 @@ set antennas [ant::antenna_violation_count]
 if {$antennas > 0} {
     puts "eco_layout: $antennas antenna violations after routing, diodes added"
     global_route -start_incremental
-    repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 30
+    within_change {
+        repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 30
+    }
     legalize
     global_route -end_incremental
     detailed_route -output_drc $report/eco_layout_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
@@ -670,12 +716,14 @@ foreach inst [$block getInsts] {
     }
     if {$x != [$box xMin] || $y != [$box yMin]} {
         incr moved
+        puts "eco_layout: moved $name"
     }
 }
 set gone 0
 dict for {name value} $cells {
     if {[$block findInst $name] eq "NULL"} {
         incr gone
+        puts "eco_layout: removed $name [lindex $value 0]"
     }
 }
 puts "eco_layout: cells added $added, removed $gone, resized $resized, moved $moved"

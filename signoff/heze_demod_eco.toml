@@ -20,13 +20,15 @@ gds   = "$layout/heze_demod.gds"
 # ----------------------------------------------------------------------------
 
 # The start is the routed database that the release 1.2 final stage read.
-# Every start cell is locked while the new cells are legalized, so nothing
-# of the start may move.
+# Every start cell is locked during placement and held during repair, so no
+# start cell moves or changes size. Seven start gates are removed: they drove
+# only the old data inputs of stop_register, whose write enable the change
+# replaces, and are swept with them.
 [frozen]
 start  = "build/flow/eco.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = []
-reason = "no exception is needed: the change adds cells and moves no start cell"
+except = ["_110083_", "_110084_", "_110085_", "_110086_", "_110087_", "_110612_", "_121112_"]
+reason = "gates of the old STOP_REQ write enable, left with no reader once stop_register takes the enable on stop_writable, and swept"
 
 # ----------------------------------------------------------------------------
 # Modes
