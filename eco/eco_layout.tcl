@@ -293,7 +293,9 @@ dict for {name inst} $new_cells {
 # A port is taken from the buffer on its net nearest to the new pin, so that
 # the port keeps only buffers as loads
 set tie_master [$db findMaster sky130_fd_sc_hd__conb_1]
+set port_buffer_master [$db findMaster sky130_fd_sc_hd__buf_2]
 set ties 0
+set port_buffers 0
 foreach item $deferred {
     lassign $item inst pin kind value
     set here [dict get $places [$inst getName]]
@@ -315,7 +317,17 @@ foreach item $deferred {
                     set best [list $span [[$buffer findITerm X] getNet]]
                 }
             }
-            attach $inst $pin [expr {$best eq "" ? $net : [lindex $best 1]}]
+            # A port read only through inverters (pwdata[0]) gets a buffer of
+            # its own beside them, because every port must meet a buffer first
+            if {$best eq ""} {
+                set buffer [odb::dbInst_create $block $port_buffer_master "eco_port_buffer_[incr port_buffers]"]
+                dict set new_cells [$buffer getName] $buffer
+                set first_load [[lindex [$net getITerms] 0] getInst]
+                dict set places [$buffer getName] [location $first_load]
+                attach $buffer A $net
+                set best [list 0 [output_net $buffer X "eco_port_net_$port_buffers"]]
+            }
+            attach $inst $pin [lindex $best 1]
         }
         constant {
             set tie [odb::dbInst_create $block $tie_master "eco_tie_[incr ties]"]
