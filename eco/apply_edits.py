@@ -61,9 +61,12 @@ def main():
         cell, name, connections = match.groups()
         pins = {}
         for pin, raw in CONNECTION.findall(connections):
-            pins[pin] = raw.strip()
-            if raw.strip():
-                raw_of.setdefault(clean(raw), raw.strip())
+            raw = raw.strip()
+            if raw.startswith("\\"):
+                raw += " "
+            pins[pin] = raw
+            if raw:
+                raw_of.setdefault(clean(raw), raw)
         instances[clean(name)] = [cell, pins]
         order.append(clean(name))
     first = INSTANCE.search(text)
