@@ -39,3 +39,4 @@ gates_1_2_copies,final,release 1.2 gated,87765,57,0.401,0.00,0.065,93,0,4063955,
 release_1_2,signoff,release 1.2,87755,58,0.736,0.00,0.077,87,0,4122936,release_1_2.rst
 clock_trunk_final,final,release 1.2 gated,,,0.450,0.00,0.088,,,,clock_trunk.rst
 clock_trunk_earlier,final,release 1.2 gated (earlier placement),,,0.652,0.00,0.090,,,,clock_trunk.rst
+release_1_2_1,signoff,release 1.2.1,87755,58,0.736,0.00,0.077,87,0,4122936,release_1_2_1.rst

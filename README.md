@@ -14,8 +14,9 @@ two dec_clk cycles. Four asynchronous clocks (adc_clk 95 MHz, dsp_clk 100 MHz, d
 
 <img src="doc/layout.png" alt="Routed heze_demod" width="480">
 
-The routed block of release 1.2 (commit a8b3438): ring macros in two rows, the output-buffer
-column at the east end, and the pass-through channel between them.
+The routed block of releases 1.2 and 1.2.1, whose layouts are equal (commit abee5c7): ring
+macros in two rows, the output-buffer column at the east end, and the pass-through channel
+between them.
 
 ## Releases
 
@@ -27,20 +28,23 @@ sign-off runs and their verdict.
 | 1.0 | 2b91157, built from a clean checkout; 992d2cd adds only the recorded figures | `signoff_release` (`make signoff`), `release_1_0` (`--release`) | SIGNOFF PASS in both | First sign-off |
 | 1.1 | f00ebb0, built from a clean checkout | `release_1_1` (`make signoff`, `make handoff-read`, `--release`) | SIGNOFF PASS in both; read-back passes | Routable abstract with antenna figures, netlist with supply connections, final timing per mode and corner; same layout as 1.0 |
 | 1.2 | a8b3438, built from a clean checkout; the commits after it add the recorded figures and records | `release_1_2` (`make signoff`, `make handoff-read`, `--release`) | SIGNOFF PASS in both; own scripts 6 of 7 (the routed netlist's own proof is undecided and listed); read-back passes after a correction of its own | Clock gating: 89 hand-written group gates and one per SRAM, copied at the leaves of the tree; power 280.8 to 237.1 mW |
+| 1.2.1 | abee5c7, built from a clean checkout | `release_1_2_1` (`make signoff`, `make handoff-read`, `--release`) | SIGNOFF PASS in both; own scripts 8 of 8; read-back passes | The routed netlist proved equal to its RTL in two jobs, with a planted fault that must fail; same RTL and layout as 1.2 |
 
 Release 1.2 gates the clocks of the registers that load on one enable, and of each SRAM
 macro on its select (*Heze-DEMOD block specification*, section 2.1). Its power on the locked
-workload is 237.1 mW against 280.8 mW, 15.6% less. Release 1.1 is rebuilt from its own
-commit: a clone checked out at f00ebb0 gives it with `make signoff`, and
+workload is 237.1 mW against 280.8 mW, 15.6% less. Release 1.2.1 adds the proof of its
+routed netlist and changes no RTL, constraint or layout script, so its layout equals that of
+release 1.2 byte for byte. Release 1.2.1 is rebuilt from its own commit: a clone checked out
+at abee5c7 gives it with `make signoff`. Release 1.1 is rebuilt the same way from f00ebb0, and
 `make release-netlist` in any checkout builds only its synthesized netlist under
 `build/release/1.1` from `git archive f00ebb0`.
 
 ## Targets and results
 
-Every figure below comes from the whole sign-off run of release 1.2 (`make signoff` in run
-`release_1_2`, a clean checkout of commit a8b3438, `runs/release_1_2.rst`, figures in
+Every figure below comes from the whole sign-off run of release 1.2.1 (`make signoff` in run
+`release_1_2_1`, a clean checkout of commit abee5c7, `runs/release_1_2_1.rst`, figures in
 `runs/signoff.csv`), with the clock figures from the project's clock script in the same run.
-Release 1.1's figure is given where it differs.
+They equal those of release 1.2. Release 1.1's figure is given where it differs.
 
 | Target | Limit | Result (release 1.1) |
 |---|---|---|
@@ -71,47 +75,44 @@ the clock cells, of which most is the 2,200 copies of the group gates
 
 ## Closed and open
 
-Release 1.2 is not signed off in full: the sign-off command passes, but one of the
-project's own scripts does not (below).
+Release 1.2.1 is signed off: the sign-off command gives SIGNOFF PASS in `make signoff` and in
+the release run, and every one of the project's own scripts passes (`runs/release_1_2_1.rst`).
 
-Closed: every check of the sign-off command on release 1.2 (29 pass, power within the
-252.7 mW goal; frozen, rebuilt, levels, faults and record have nothing to judge here), and
-these project scripts of the same run: the stop and restart acceptance test, the four-state
-reset check, the route, clock and floorplan checks and the scan shift simulation of all 16
-chains. The seeded faults of the acceptance test and the bench are still caught on the gated
-RTL, and every unit test passes in both simulators. The hand-off read-back passes on the
-views of release 1.2 once its corner comparison was corrected (`runs/release_1_2.rst`,
-section 1). The plan of the clock gates and its review are in *Heze-DEMOD block
-specification*, section 2.1, and *Heze-DEMOD design review*, section 4.
+Closed: every check of the sign-off command on release 1.2.1 (29 pass, power within the
+252.7 mW goal; frozen, rebuilt, levels, faults and record have nothing to judge in
+`make signoff`), and these project scripts of the same run: the stop and restart acceptance
+test, the four-state reset check, the route, clock and floorplan checks, the scan shift
+simulation of all 16 chains, the proof of the routed netlist against the RTL in two jobs,
+and the planted fault that this proof must fail on. The hand-off read-back passes on the
+views of release 1.2.1. The seeded faults of the acceptance test and the bench are caught on
+the gated RTL, and every unit test passes in both simulators. The plan of the clock gates
+and its review are in *Heze-DEMOD block specification*, section 2.1, and *Heze-DEMOD design
+review*, section 4. `signoff/pending` is empty.
 
 Open, and weaknesses that are known:
 
-- The project's own proof of the routed netlist against the RTL ends undecided after 3,600 s
-  on 20 compare points of the equalizer's LMS error cone, and finds no partner for the copies
-  of the group clock gates, so `make signoff` ends with 6 of its 7 own scripts passing. It
-  is listed in `signoff/pending`, and CI gives it 1,200 s. The sign-off command proves the
-  routed netlist equal to the synthesized one in full.
-- The equivalence of the release 1.2 synthesized netlist with that of release 1.1, gates taken
-  as enables (`make equivalence-release`), decides every compare point but the 20 bits of the
-  equalizer's LMS error register, which stay undecided after 7,200 s, so the target fails
-  and is in neither CI nor `make signoff` (`tools/README.rst`, section 7). Sign-off's proofs
-  of the RTL against its netlists and the locked bench stand in.
-- The clock tree builder's latency moved by up to 1 ns with small changes of its inputs
-  (`runs/gates_1_2.rst`, section 5). The settings kept leave 0.19 ns of dsp_clk insertion,
-  but a later change of the netlist can move it again, so the clock script decides.
+- The equivalence of the release 1.2 synthesized netlist with that of release 1.1, gates
+  taken as enables (`make equivalence-release`), leaves the 20 bits of the equalizer's LMS
+  error registers `error_real` and `error_imag` undecided. The job of release 1.2 and three
+  attempts on other grounds ended so (`runs/equivalence_1_2_1.rst`, section 3), so the
+  target fails and is in neither CI nor `make signoff`. The project's proofs of the RTL
+  against its netlists and the locked bench on the RTL and netlists of both releases stand in.
+- The clock tree builder places the branch buffers of its upper dsp_clk levels where its
+  clustering puts them, so the latest paths run 2 to 2.9 times the direct distance and the
+  insertion moves with the placement (`runs/clock_trunk.rst`). A trunk of the stage's own was
+  tried and reached 4.266 ns, against the 4.2 ns asked, with 0.47 ns between two placements,
+  so it was not taken into the flow. Release 1.2.1 keeps 0.192 ns of dsp_clk insertion
+  margin, and the clock script decides each layout.
 - The 2,200 copies of the group gates take about 11.5 mW of clock power more than the
   release 1.1 tree. Copies of 20 registers drew 222.8 mW but missed the clock slew limit.
 - One branch is newly unreached: the else of the record queue's push under its entry gate
   (`cr_record_fifo`, line 44), which needs an estimator last step without a push. The locked
   bench makes none, and coverage stays above its limit (99.86% of branches).
-- The testbench document names the surviving mutants by their release 1.1 numbers (8, 12,
-  99, 100, 105). The same five survive in release 1.2 as 10, 14, 95, 96 and 102; the
-  document is locked with the bench and was not renumbered.
 - The abstract gives no partial metal areas, so the chip's antenna check does not add the
   block's own wire behind a pin. No chip-level router has been run on the abstract, and the
   power netlist has not been through an LVS run of its own. The read-back is not in CI.
 - Five mutants survive (10 and 14 over all modules, 95, 96 and 102 in control logic, numbered
-  8, 12, 99, 100 and 105 in release 1.1). Each is argued unreachable from the ports in
+  8, 12, 99, 100 and 105 in release 1.1, as the testbench document now gives). Each is argued unreachable from the ports in
   *Heze-DEMOD top-level testbench*, section 7; one more, drawn over all modules, is proved
   equivalent by the sign-off command.
 - Ten coverage points are excluded with written reasons (testbench section 8), which rest on
@@ -131,8 +132,11 @@ Open, and weaknesses that are known:
 - The static drop assumes ideal supplies at the strap ends, and current density is not
   checked.
 - In release 1.2.1 and earlier `presetn` clears the stop requests, so a domain stopped by APB
-  restarts once its clock runs. Release 1.3 keeps them through `presetn` and clears them only
-  when every reset pin is low together (*Heze-DEMOD interface specification*, section 7).
+  restarts once its clock runs. Release 1.3, which keeps them through `presetn` and clears
+  them only when every reset pin is low together (*Heze-DEMOD interface specification*,
+  section 7), is in progress and not released. Its documents, review (*Heze-DEMOD design
+  review*, section 5), RTL and test patches and their tests are in place (`eco/README.rst`);
+  the ECO on the routed database and its sign-off configuration are not yet through their runs.
 - Most layout rows of `runs/runs.csv` from before release 1.1 lack overflow, DRC count or area,
   because those runs' logs were not kept; each record says which figures it lacks.
 
