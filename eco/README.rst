@@ -137,7 +137,16 @@ worktree's ``rtl/``, ``tests/`` and ``tb/`` are not changed.
    * - ``eco.mk``
      - Targets ``eco-src``, ``eco-units``, ``eco-acceptance``, ``eco-acceptance-fault``,
        ``eco-xcheck``, ``eco-bench``, ``eco-synth``, ``eco-base`` and the aggregate
-       ``eco-tests``
+       ``eco-tests``, and for the routed database ``eco-changes``, ``eco-changes-fault``,
+       ``eco-layout``, ``eco-final``, ``eco-handoff``, ``eco-scan``, ``eco-synth-edits``,
+       ``eco-equivalence`` and ``eco-equivalence-fault``
+   * - ``cone_changes.py``
+     - Changed register cones between two synthesized netlists, written as edits
+   * - ``eco_layout.tcl``
+     - The edits made on the routed database, with placement, repair and routing of the
+       change alone
+   * - ``apply_edits.py``
+     - The same edits made on the base's synthesized netlist, for the proof
    * - ``base_rtl_run.txt``
      - Summary of the new tests on the release 1.2.1 RTL, written by ``make eco-base``
 
@@ -232,19 +241,71 @@ below, and *Heze-DEMOD design review*, section 5, records them with their tests.
      - Documents: the gate during a pin reset with ``presetn``, ``STOP_STATUS`` after power-up
        and during ``presetn``, the accept figures and scan shift, and two covered-by entries.
 
-6 Open items
+6 Change on the routed database
+===============================
+
+The change is made on the database that the release 1.2 final stage read
+(``build/flow/eco.odb``), in ``build/eco``. ``make eco-layout`` finds the changed cones,
+copies them in, places each new cell at the middle of its loads and routes only the nets
+whose pins changed. ``make eco-final`` then runs the base's final, export and timing scripts
+on the result. The sign-off configuration is ``signoff/heze_demod_eco.toml``.
+
+No start cell may move or change size. Every start cell is locked in each placement and
+held as dont_touch in each repair, together with every net that the change did not touch,
+so repair can only add buffers on the touched nets and size the new cells. A port that the
+start reads only through an inverter gets a new buffer beside it, because every port must
+meet a buffer first. Seven start gates that drove only the old data inputs of
+``stop_register`` are removed, and the frozen check lists them as exceptions.
+
+The new scan flops ``stop_writable`` and ``u_stop_reset.stage2`` are stitched into pclk
+chain 15, each ahead of the nearest pclk scan flop, and ``u_stop_reset.stage1`` stays out
+of the chains as a synchronizer's first stage.
+
+The routed netlist is proved against the patched RTL in two jobs. ``make eco-synth-edits``
+applies the layout's edits to the base's synthesized netlist and checks that the result
+agrees with the patched synthesis at every end point. The first job proves the patched
+RTL against that netlist, guided by the stages of both synthesis runs, and the second
+proves it against the routed netlist with registers paired. A resynthesized netlist
+differs from the base's by about 1,160 cells from run-to-run variation alone, so the
+routed netlist is not compared with it directly. ``make eco-equivalence-fault`` moves the
+data pin of ``stop_register[0]`` onto the data net of ``stop_register[1]`` in the routed
+netlist and passes only when the proof ends with exit 1.
+
+The results are recorded in *Run eco_1_3*. The size of the change is given in the table
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - ECO
+     - Goal
+   * - Cells added
+     - 34
+     - 30 at most, missed
+   * - Cells removed
+     - 7
+     - 10 at most
+   * - Cells moved or resized
+     - 0
+     - 0
+   * - Nets rerouted
+     - 106
+     - 120 at most
+
+7 Open items
 ============
 
 The items below were not done or not checked.
 
-- The change has not been made on the routed database, and the sign-off command has not
-  been run on it. Recovery and removal of ``stop_rst_n`` are argued in section 1, not
-  reported, and the crossing check has not seen ``stop_writable``, which samples the fall
-  of ``pclk_rst_n`` with ``stop_register`` as its second stage.
-- ``u_stop_reset.stage2`` and ``stop_writable`` must be stitched into the pclk scan chain, as
-  every flop except the first stage of a synchronizer is. Scan of the patched design was not
-  simulated.
-- No equivalence check was run between the patched RTL and its netlist.
+- The layout adds 34 cells against a goal of 30, because repair after routing added 14
+  buffers on the touched nets where 4 were allowed.
+- The worst hold slack of the layout, 0.034 ns at the fast corner on the removal check of a
+  ``stop_rst_n`` load, meets sign-off but lies under the flow's hold margin of 0.05 ns.
+- The sign-off command has been run on the layout only by groups, and the crossing check
+  has not seen ``stop_writable``, which samples the fall of ``pclk_rst_n`` with
+  ``stop_register`` as its second stage.
 - A write that ends at the second pclk edge after the fall of ``presetn`` gives the old value
   in every run, because no simulation here places the fall within a flop's setup time. The
   new value at that edge is specified, not seen. The writes around the fall are in the
