@@ -258,16 +258,16 @@ ECO_PROOF = SYNTH_NETLIST=$(ECO_EDITED_NETLIST) SYNTH_STAGES="$(SYNTH_DIR)/stage
 
 eco-equivalence: $(ECO_NETLIST)
 	@test -s $(ECO_EDITED_NETLIST) || { echo "eco-equivalence: run make eco-synth-edits first"; exit 1; }
-	$(ECO_PROOF) $(ECO_NETLIST) $(EQCHECK_DIR)/eco_final
+	$(ECO_PROOF) $(ECO_NETLIST) $(EQUIVALENCE_DIR)/eco_final
 
 # A stop_register bit that takes its neighbour's data in the routed netlist.
 # Only exit 1 passes.
-ECO_FAULT_NETLIST := $(EQCHECK_DIR)/eco_fault_netlist/$(DESIGN_TOP).v
+ECO_FAULT_NETLIST := $(EQUIVALENCE_DIR)/eco_fault_netlist/$(DESIGN_TOP).v
 
 eco-equivalence-fault: $(ECO_NETLIST)
 	@test -s $(ECO_EDITED_NETLIST) || { echo "eco-equivalence-fault: run make eco-synth-edits first"; exit 1; }
 	mkdir -p $(dir $(ECO_FAULT_NETLIST))
 	python3 scripts/plant_netlist_fault.py $(ECO_NETLIST) $(ECO_FAULT_NETLIST) \
 	    'u_apb_regs.stop_register[0]' 'u_apb_regs.stop_register[1]'
-	status=0; $(ECO_PROOF) $(ECO_FAULT_NETLIST) $(EQCHECK_DIR)/eco_fault || status=$$?; \
+	status=0; $(ECO_PROOF) $(ECO_FAULT_NETLIST) $(EQUIVALENCE_DIR)/eco_fault || status=$$?; \
 	[ $$status -eq 1 ] || { echo "eco-equivalence-fault: exit $$status, where 1 was expected"; exit 1; }
