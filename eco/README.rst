@@ -303,6 +303,9 @@ The items below were not done or not checked.
   buffers on the touched nets where 4 were allowed.
 - The worst hold slack of the layout, 0.034 ns at the fast corner on the removal check of a
   ``stop_rst_n`` load, meets sign-off but lies under the flow's hold margin of 0.05 ns.
+- The sign-off check equiv, against the resynthesized netlist, leaves the 20 bits of the
+  equalizer's LMS error registers undecided after 1,871 s and so fails. The proof through
+  the edited netlist passes.
 - The sign-off command has been run on the layout only by groups, and the crossing check
   has not seen ``stop_writable``, which samples the fall of ``pclk_rst_n`` with
   ``stop_register`` as its second stage.
