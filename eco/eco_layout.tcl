@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
 }
 
 # ============================================================================
-# Edit helpers
+# Edit procedures
 # ============================================================================
 
 # Every net whose pins change is kept, so that its wires are routed again and
