@@ -28,8 +28,17 @@ set_design_rules -same_polarity
 read_sdc -read_dir /opt/signoff $env(SDC_FUNC)
 
 # Build
-# The inner stages guide the equivalence proof and leave the netlist as it is
-synthesize -stages $out_dir/stages
+# The inner stages guide the equivalence proof and leave the netlist as it is.
+# SYNTH_LIKE may name the operator choices of an earlier run, so that a small
+# change of the RTL is built as that run built the rest (the release 1.3 ECO);
+# the flow leaves it unset, and choices.txt is only a report, so the flow's
+# netlist is the same with or without these lines.
+set like_run {}
+if {[info exists env(SYNTH_LIKE)] && $env(SYNTH_LIKE) ne ""} {
+  set like_run [list -like $env(SYNTH_LIKE)]
+}
+synthesize -stages $out_dir/stages {*}$like_run
+report_choices > $out_dir/choices.txt
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cells.rpt
 report_design_area > $out_dir/area.rpt
