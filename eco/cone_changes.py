@@ -26,6 +26,10 @@ from collections import defaultdict
 
 WIDTH = 16384
 MASK = (1 << WIDTH) - 1
+
+# An old net that random patterns match is compared on every pattern of its
+# leaves when they are this few
+EXACT_LEAVES = 20
 CLOCK_PINS = {"CLK", "CLK_N", "GATE", "GATE_N"}
 
 
@@ -214,6 +218,62 @@ class Netlist:
                 stack.pop()
         return values
 
+    def cone_leaves(self, net, limit):
+        """Leaves of a net's cone other than constants, or None beyond limit"""
+        leaves = set()
+        seen = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            leaf = self.leaf(current)
+            if leaf is not None:
+                if leaf[0] != "constant":
+                    leaves.add(leaf)
+                    if len(leaves) > limit:
+                        return None
+                continue
+            name, _ = self.driver[current]
+            cell, pins = self.instances[name]
+            for pin, input_net in pins.items():
+                if self.cells[cell]["pins"].get(pin, ("input",))[0] != "output":
+                    stack.append(input_net)
+        return leaves
+
+    def evaluate_net(self, net, leaf_value, mask):
+        """Value of one net from its cone alone, at the width of mask"""
+        values = {}
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in values:
+                stack.pop()
+                continue
+            leaf = self.leaf(current)
+            if leaf is not None:
+                values[current] = leaf_value(leaf)
+                stack.pop()
+                continue
+            name, pin = self.driver[current]
+            cell, pins = self.instances[name]
+            waiting = [input_net for input_pin, input_net in pins.items()
+                       if self.cells[cell]["pins"].get(input_pin, ("input",))[0] != "output"
+                       and input_net not in values]
+            if waiting:
+                if len(stack) > 4 * len(self.driver):
+                    sys.exit(f"cone_changes.py: combinational loop through {current}")
+                stack.extend(waiting)
+                continue
+            key = (cell, pin)
+            if key not in FUNCTIONS:
+                FUNCTIONS[key] = compile_function(self.cells[cell]["pins"][pin][1])
+            arguments = {input_pin: values.get(input_net, 0) for input_pin, input_net in pins.items()}
+            values[current] = FUNCTIONS[key](arguments, MASK=mask)
+            stack.pop()
+        return values[net]
+
     def cone(self, net):
         """Combinational instances in the fan-in of a net"""
         seen = set()
@@ -253,6 +313,33 @@ class Netlist:
                 cell, pins = self.instances[name]
                 stack += [out for pin, out in pins.items() if kind["pins"].get(pin, ("input",))[0] == "output"]
         return reached
+
+
+FUNCTIONS = {}
+
+
+def exactly_equal(first, first_net, second, second_net):
+    """Both nets compared on every pattern of their leaves, or None if there are too many"""
+    first_leaves = first.cone_leaves(first_net, EXACT_LEAVES)
+    second_leaves = second.cone_leaves(second_net, EXACT_LEAVES)
+    if first_leaves is None or second_leaves is None:
+        return None
+    leaves = sorted(first_leaves | second_leaves, key=repr)
+    if len(leaves) > EXACT_LEAVES:
+        return None
+    size = 1 << len(leaves)
+    mask = (1 << size) - 1
+    index = {leaf: position for position, leaf in enumerate(leaves)}
+
+    # Leaf i takes the i-th column of the truth table
+    def value(leaf):
+        if leaf[0] == "constant":
+            return mask if leaf[1] == "1" else 0
+        block = 1 << index[leaf]
+        unit = ((1 << block) - 1) << block
+        return unit * (mask // ((1 << (2 * block)) - 1))
+
+    return first.evaluate_net(first_net, value, mask) == second.evaluate_net(second_net, value, mask)
 
 
 def leaf_value(leaf):
@@ -353,6 +440,7 @@ def main():
             leaves.setdefault(digest(new_values[net]), f"register {name} {leaf[2]}")
 
     edits = []
+    reuse_verdicts = {True: 0, False: 0, None: 0}
     copied = {}
     copied_nets = {}
 
@@ -368,10 +456,15 @@ def main():
             sys.exit(f"cone_changes.py: net {net} of the patched cone is undriven")
         # A net that reads a new register is always copied: random patterns
         # may not reach it, and no old net can compute it
+        # Random patterns rarely meet an address decode, so a match is
+        # refuted on every pattern of its leaves where they are few enough
         if net not in new_tainted:
             match = reusable.get(digest(new_values[net]))
             if match is not None:
-                return f"layout {match}"
+                verdict = exactly_equal(new, net, layout, match)
+                reuse_verdicts[verdict] += 1
+                if verdict is not False:
+                    return f"layout {match}"
             match = leaves.get(digest(new_values[net]))
             if match is not None:
                 return match
@@ -446,6 +539,9 @@ def main():
         report.write(f"patched   {arguments.new}: {len(new.instances)} cells, {len(new.registers)} registers and macros\n")
         report.write(f"registers changed {len(changed_registers)}, new {len(added)}, removed {len(removed)}\n")
         report.write(f"end points changed {len(changed)}\n")
+        report.write(f"old nets matched by random patterns: {reuse_verdicts[True]} reused and confirmed on "
+                     f"every pattern, {reuse_verdicts[None]} reused on random patterns alone (over "
+                     f"{EXACT_LEAVES} leaves), {reuse_verdicts[False]} refuted and copied\n")
         report.write(f"cells of the changed cones: base {len(old_cone)}, patched {len(new_cone)}, copied {len(copied)}\n")
         report.write("\nchanged end points\n")
         for point in changed:

@@ -12,6 +12,7 @@ ECO_SEEDS     := 1 2 3
 # Seeded faults of the new stop state reset, applied on top of the patched RTL
 ECO_FAULTS    := presetn_clears_stop stop_ack_on_presetn pins_on_presetn stop_write_on_alive
 
+.PHONY: eco-handoff-read eco-route-check eco-flow
 .PHONY: eco-tests eco-src eco-units eco-acceptance eco-acceptance-fault eco-xcheck eco-bench \
         eco-synth eco-base eco-changes eco-layout eco-final eco-handoff eco-scan eco-equivalence \
         eco-changes-fault eco-synth-edits eco-equivalence-fault
@@ -99,9 +100,13 @@ eco-bench: eco-src
 # ============================================================================
 
 # A copy of its own, so that the tests may renew theirs meanwhile
-eco-synth: $(SRAM_LIB) $(SRAM_LEF)
+# The run follows the operator choices of the base's synthesis, so that the
+# logic that the change does not reach is built as the routed database has it
+# and the sign-off check of the layout against this netlist can pair it.
+eco-synth: $(SRAM_LIB) $(SRAM_LEF) $(SYNTH_NETLIST)
 	$(call eco_copy,$(ECO_SYNTH_DIR)/src,eco/rtl.patch)
-	SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_THREADS=4 RTL_FILES="$(addprefix $(ECO_SYNTH_DIR)/src/,$(RTL_FILES))" \
+	@test -s $(SYNTH_DIR)/choices.txt || { echo "eco-synth: no operator choices in $(SYNTH_DIR)"; exit 1; }
+	SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_THREADS=4 SYNTH_LIKE=$(abspath $(SYNTH_DIR)/choices.txt) RTL_FILES="$(addprefix $(ECO_SYNTH_DIR)/src/,$(RTL_FILES))" \
 	  $(SYNTH_RUN) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1)
 	@test -s $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v || { echo "eco: no netlist in $(ECO_SYNTH_DIR)"; exit 1; }
 
@@ -271,3 +276,17 @@ eco-equivalence-fault: $(ECO_NETLIST)
 	    'u_apb_regs.stop_register[0]' 'u_apb_regs.stop_register[1]'
 	status=0; $(ECO_PROOF) $(ECO_FAULT_NETLIST) $(EQUIVALENCE_DIR)/eco_fault || status=$$?; \
 	[ $$status -eq 1 ] || { echo "eco-equivalence-fault: exit $$status, where 1 was expected"; exit 1; }
+
+# The hand-off views of the change, read back as the base's are
+eco-handoff-read: eco-handoff
+	scripts/read_handoff.sh $(ECO_HANDOFF) $(ECO_LOG_DIR)/final_timing.log $(ECO_FLOW_DIR)/handoff_read 2>&1 \
+	    | tee $(ECO_FLOW_DIR)/handoff_read.log; exit $${PIPESTATUS[0]}
+
+# Router, antenna and slack figures of the changed layout
+eco-route-check:
+	tests/check_route.py $(ECO_FLOW_DIR)
+
+# The whole change on the routed database, from the base's final stage
+eco-flow: final
+	$(MAKE) eco-layout
+	$(MAKE) eco-final

@@ -11,14 +11,19 @@ mkdir -p "$out"
 
 # Steps in order; each is a make target
 all_steps=(units-verilator units-fourstate acceptance acceptance-fault xcheck
-           bench bench-fault flow route-check clock-check floorplan-check early scan-sim equivalence)
+           bench bench-fault flow route-check clock-check floorplan-check early scan-sim equivalence
+           eco-bench eco-flow eco-route-check eco-equivalence)
 steps=("$@")
 [ ${#steps[@]} -eq 0 ] && steps=("${all_steps[@]}")
 
 # The sign-off bench group (bench, coverage and mutants) is the longest step
 # and shares no file with the flow, so it runs beside the other steps. The
 # thread counts of the two add up to the machine's cores.
-background=(bench)
+background=(bench eco-bench)
+
+# The release 1.3 bench group starts with the change's layout, when the base
+# bench group is nearly through, so that the cores are not oversubscribed
+declare -A start_with=([eco-bench]=eco-flow)
 
 passed=0
 failed=0
@@ -41,18 +46,31 @@ report() {
 
 # Background steps
 declare -A pids starts
+start_background() {
+  local step=$1
+  starts[$step]=$(date +%s)
+  make --no-print-directory "ci-$step" >"$out/$step.log" 2>&1 &
+  pids[$step]=$!
+  echo "$step: started beside the other steps"
+}
+
 for step in "${steps[@]}"; do
   if [[ " ${background[*]} " == *" $step "* ]]; then
-    starts[$step]=$(date +%s)
-    make --no-print-directory "ci-$step" >"$out/$step.log" 2>&1 &
-    pids[$step]=$!
-    echo "$step: started beside the other steps"
+    after=${start_with[$step]:-}
+    if [ -z "$after" ] || [[ " ${steps[*]} " != *" $after "* ]]; then
+      start_background "$step"
+    fi
   fi
 done
 
 # Steps in order
 for step in "${steps[@]}"; do
-  [ -n "${pids[$step]:-}" ] && continue
+  [[ " ${background[*]} " == *" $step "* ]] && continue
+  for waiting in "${!start_with[@]}"; do
+    if [ "${start_with[$waiting]}" = "$step" ] && [[ " ${steps[*]} " == *" $waiting "* ]]; then
+      start_background "$waiting"
+    fi
+  done
   start=$(date +%s)
   status=0
   make --no-print-directory "ci-$step" >"$out/$step.log" 2>&1 || status=$?

@@ -2,7 +2,8 @@
 # tests.mk  Test and CI targets
 # ----------------------------------------------------------------------------
 
-SIGNOFF_CONFIG := signoff/heze_demod.toml
+SIGNOFF_CONFIG     := signoff/heze_demod.toml
+ECO_SIGNOFF_CONFIG := signoff/heze_demod_eco.toml
 
 .PHONY: ci test ci-units-verilator ci-units-fourstate ci-acceptance ci-acceptance-fault \
         ci-xcheck ci-bench ci-bench-fault ci-flow ci-route-check ci-clock-check ci-floorplan-check ci-early
@@ -98,6 +99,43 @@ ci-equivalence-fault:
 	$(MAKE) equivalence-fault NETLIST_STAGE=final EQUIVALENCE_WALL_S=$(CI_EQUIVALENCE_WALL_S)
 
 # ============================================================================
+# Release 1.3 change on the routed database
+# ============================================================================
+
+.PHONY: ci-eco-flow ci-eco-route-check ci-eco-equivalence ci-eco-bench ci-eco-tests ci-eco-scan \
+        ci-eco-equivalence-fault ci-eco-changes-fault
+
+ci-eco-flow:
+	$(MAKE) eco-flow
+
+ci-eco-route-check:
+	$(MAKE) eco-route-check
+
+# The edited synthesized netlist, then both jobs of the proof
+ci-eco-equivalence:
+	$(MAKE) eco-synth-edits
+	$(MAKE) eco-equivalence EQUIVALENCE_WALL_S=$(CI_EQUIVALENCE_WALL_S)
+
+ci-eco-bench:
+	$(MAKE) eco-src
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(CI_ECO_BENCH_JOBS) --out build/signoff/ci_eco_bench
+
+CI_ECO_BENCH_JOBS ?= 4
+
+ci-eco-tests:
+	$(MAKE) eco-tests
+
+ci-eco-scan:
+	$(MAKE) eco-scan
+
+ci-eco-equivalence-fault:
+	$(MAKE) eco-synth-edits
+	$(MAKE) eco-equivalence-fault EQUIVALENCE_WALL_S=$(CI_EQUIVALENCE_WALL_S)
+
+ci-eco-changes-fault:
+	$(MAKE) eco-changes-fault
+
+# ============================================================================
 # Whole sign-off, outside CI
 # ============================================================================
 
@@ -112,4 +150,17 @@ signoff: final handoff
 	  status=$$?; \
 	  tests/ci.sh acceptance xcheck route-check clock-check floorplan-check scan-sim equivalence \
 	    equivalence-fault || status=1; \
+	  $(MAKE) signoff-eco || status=1; \
+	  exit $$status
+
+# Release 1.3: the change on the routed database, then its own configuration
+# and the change's own scripts
+.PHONY: signoff-eco
+signoff-eco: final handoff
+	$(MAKE) eco-flow
+	$(MAKE) eco-handoff eco-src
+	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/heze_demod_eco; \
+	  status=$$?; \
+	  tests/ci.sh eco-tests eco-route-check eco-scan eco-equivalence eco-equivalence-fault eco-changes-fault \
+	    || status=1; \
 	  exit $$status
