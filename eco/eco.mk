@@ -181,12 +181,12 @@ eco-changes: eco-synth
 	    --layout $(ECO_FLOW_DIR)/start.v --report $(ECO_FLOW_DIR)/cone_changes.txt --edits $(ECO_EDITS)
 
 # A register that takes the data of its neighbour must show as a change
-eco-changes-fault: eco-synth
+eco-changes-fault: $(SYNTH_NETLIST)
 	@mkdir -p $(ECO_FLOW_DIR)/fault
 	python3 scripts/plant_netlist_fault.py $(SYNTH_NETLIST) $(ECO_FLOW_DIR)/fault/base.v \
 	    'u_equalizer.error_real[3]' 'u_equalizer.error_real[4]'
 	python3 eco/cone_changes.py $(ECO_FLOW_DIR)/fault/base.v $(SYNTH_NETLIST) $(SLOW_LIB) --macro-liberty $(SRAM_LIB) \
-	    --layout $(FLOW_DIR)/handoff/$(DESIGN_TOP).v --report $(ECO_FLOW_DIR)/fault/cone_changes.txt \
+	    --layout $(SYNTH_NETLIST) --report $(ECO_FLOW_DIR)/fault/cone_changes.txt \
 	    --edits $(ECO_FLOW_DIR)/fault/edits.txt
 	grep -q 'u_equalizer.error_real\[3\] D:' $(ECO_FLOW_DIR)/fault/cone_changes.txt || \
 	    { echo "eco-changes-fault: the moved data pin was not found"; exit 1; }
