@@ -85,7 +85,7 @@ Total power                                      237.08 mW            237.08 mW
 Mutants caught, all modules / control            28 of 30 / 17 of 20  28 of 30 / 17 of 20
 Own scripts of ``make signoff``                  6 of 7               8 of 8
 Own proof of the routed netlist                  undecided, 3,600 s   exit 0, 39 s
-CI                                               4,784 s              not measured
+CI                                               4,784 s              739 s (12 min 19 s)
 ===============================================  ===================  ===================
 
 The same five mutants survive (10 and 14 over all modules, 95, 96 and 102 in control logic),
@@ -102,4 +102,10 @@ The release keeps 0.192 ns of insertion margin, and larger gate copies were not 
 Release 1.2 against release 1.1 (``make equivalence-release``) stays undecided on the 20
 bits of the LMS error registers after three further attempts, and is listed.
 
-The CI time of release 1.2.1 was not measured when this record was written.
+The CI time was measured after this record was first written, by ``.ci/run`` with an empty
+HOME in a fresh clone of 43b9295, which holds the 1.2.1 design with the release 1.3 ECO work
+beside it (the ECO steps were not yet in CI). It passed 14 steps with none failed in 12 min
+19 s. The sign-off bench group ran beside the flow and took 738 s, which sets the total. The
+flow took 366 s, early sign-off 131 s, the bench on the seeded mutants 68 s, the acceptance
+faults 47 s and the routed netlist's proof 40 s. The ECO layout of release 1.3 ran on the
+same machine at the time.
