@@ -76,7 +76,8 @@ are new.
      - New, on pclk, no reset, data input ``pclk_rst_n``
 
 Synthesis of the patched copy (``make eco-synth``) against that of the worktree (``make
-synth``), with the same script, gives the figures in the table below.
+synth``), with the same script, gives the figures in the table below. The patched run follows
+the operator choices that the base run wrote (*Heze-DEMOD flow tools*, section 4).
 
 .. list-table::
    :header-rows: 1
@@ -99,11 +100,13 @@ synth``), with the same script, gives the figures in the table below.
      - one 4-input NOR and one 2-input NAND (5 inputs, with ``test_mode``)
    * - Cells
      - 87,765
-     - 87,760
+     - 89,210 (87,760 without the base run's choices)
 
-The cell totals differ by 5 and earlier runs of the patch differed by 1,160, far more than the
-change, because each run of synthesis
-structures the data path differently. On the routed database the change is the two new
+The cell totals differ far more than the change. Without the base run's choices the patched
+run built the data path anew, and the sign-off equivalence check could not pair the
+equalizer's products of the two netlists (*Run eco_1_3*, section 3). With them 428 of 446
+operators are built as in the base run, and the netlist is larger because operators held to
+an earlier form are not resized to the new one. On the routed database the change is the two new
 flops, the two gates of the clear cone, the gate that holds ``stop_rst_n`` off in scan
 shift and a reset buffer if the 21 loads need one, with the 21 clear and set pins moved. The
 enable of ``stop_register`` adds ``stop_writable`` and one AND gate in place of the ``alive``
@@ -138,8 +141,11 @@ worktree's ``rtl/``, ``tests/`` and ``tb/`` are not changed.
      - Targets ``eco-src``, ``eco-units``, ``eco-acceptance``, ``eco-acceptance-fault``,
        ``eco-xcheck``, ``eco-bench``, ``eco-synth``, ``eco-base`` and the aggregate
        ``eco-tests``, and for the routed database ``eco-changes``, ``eco-changes-fault``,
-       ``eco-layout``, ``eco-final``, ``eco-handoff``, ``eco-scan``, ``eco-synth-edits``,
-       ``eco-equivalence`` and ``eco-equivalence-fault``
+       ``eco-layout``, ``eco-final``, ``eco-flow`` (both, after the base's final stage),
+       ``eco-route-check``, ``eco-handoff``, ``eco-handoff-read``, ``eco-scan``,
+       ``eco-synth-edits``, ``eco-equivalence`` and ``eco-equivalence-fault``. ``make
+       signoff-eco``, which ``make signoff`` runs after the base, builds the change, runs the
+       sign-off command on ``signoff/heze_demod_eco.toml`` and then the change's own scripts
    * - ``cone_changes.py``
      - Changed register cones between two synthesized netlists, written as edits
    * - ``eco_layout.tcl``
@@ -261,18 +267,24 @@ The new scan flops ``stop_writable`` and ``u_stop_reset.stage2`` are stitched in
 chain 15, each ahead of the nearest pclk scan flop, and ``u_stop_reset.stage1`` stays out
 of the chains as a synchronizer's first stage.
 
+The cone comparison reuses a net of the old cone where the patched cone computes the same,
+so the copy stops where the logic is unchanged. A net that random patterns match is reused
+only once every pattern of the joint leaves confirms it, up to 20 leaves, and is copied where
+a pattern refutes it. Above 20 leaves the match rests on random patterns, and the report counts
+such nets.
+
 The routed netlist is proved against the patched RTL in two jobs. ``make eco-synth-edits``
 applies the layout's edits to the base's synthesized netlist and checks that the result
 agrees with the patched synthesis at every end point. The first job proves the patched
 RTL against that netlist, guided by the stages of both synthesis runs, and the second
-proves it against the routed netlist with registers paired. A resynthesized netlist
-differs from the base's by about 1,160 cells from run-to-run variation alone, so the
-routed netlist is not compared with it directly. ``make eco-equivalence-fault`` moves the
+proves it against the routed netlist with registers paired. The sign-off command compares
+the routed netlist with the patched synthesis directly (check equiv). ``make
+eco-equivalence-fault`` moves the
 data pin of ``stop_register[0]`` onto the data net of ``stop_register[1]`` in the routed
 netlist and passes only when the proof ends with exit 1.
 
-The results are recorded in *Run eco_1_3*. The size of the change is given in the table
-below.
+The layouts and their checks are recorded in *Run eco_1_3*, and the release run in *Release
+1.3*. The size of the change as the layout script counts it is given in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -282,7 +294,7 @@ below.
      - ECO
      - Goal
    * - Cells added
-     - 34
+     - 33
      - 30 at most, missed
    * - Cells removed
      - 7
@@ -291,7 +303,7 @@ below.
      - 0
      - 0
    * - Nets rerouted
-     - 106
+     - see *Release 1.3*
      - 120 at most
 
 7 Open items
@@ -299,16 +311,15 @@ below.
 
 The items below were not done or not checked.
 
-- The layout adds 34 cells against a goal of 30, because repair after routing added 14
-  buffers on the touched nets where 4 were allowed.
-- The worst hold slack of the layout, 0.034 ns at the fast corner on the removal check of a
+- The layout adds 33 cells against a goal of 30, because repair added 13 buffers on the
+  touched nets where 4 were allowed. The goal was set before the first layout and was not
+  raised.
+- The worst hold slack of the layout, 0.041 ns at the fast corner on the removal check of a
   ``stop_rst_n`` load, meets sign-off but lies under the flow's hold margin of 0.05 ns.
-- The sign-off check equiv, against the resynthesized netlist, leaves the 20 bits of the
-  equalizer's LMS error registers undecided after 1,871 s and so fails. The proof through
-  the edited netlist passes.
-- The sign-off command has been run on the layout only by groups, and the crossing check
-  has not seen ``stop_writable``, which samples the fall of ``pclk_rst_n`` with
-  ``stop_register`` as its second stage.
+- The cone comparison judges unchanged end points, and reused nets of more than 20 leaves,
+  on random patterns alone. A change met only on rare patterns, such as one address, would
+  be left out of the edits, and only the proofs and the sign-off checks would find it, as
+  they found the wrong ``stop_register[2]`` of layout B (*Run eco_1_3*, section 3).
 - A write that ends at the second pclk edge after the fall of ``presetn`` gives the old value
   in every run, because no simulation here places the fall within a flop's setup time. The
   new value at that edge is specified, not seen. The writes around the fall are in the

@@ -151,11 +151,12 @@ Matplotlib. Everything generated goes to `build/`, which is never committed.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test command (`tests/ci.sh`): unit tests in both simulators, the stop and restart acceptance test and its seeded faults, the four-state reset check, sign-off lock, design, bench, coverage and mutants, the bench on the two seeded clock-controller mutants, the flow through routing with its route, clock and floorplan checks, early sign-off, the scan shift simulation and the equivalence check of the routed netlist; it ends with a passed/failed count |
+| `make test` | The CI test command (`tests/ci.sh`): unit tests in both simulators, the stop and restart acceptance test and its seeded faults, the four-state reset check, sign-off lock, design, bench, coverage and mutants, the bench on the two seeded clock-controller mutants, the flow through routing with its route, clock and floorplan checks, early sign-off, the scan shift simulation and the equivalence check of the routed netlist, and for release 1.3 the change on the routed database, its route check, its proof and the sign-off groups lock, design and bench of `signoff/heze_demod_eco.toml`; it ends with a passed/failed count |
 | `make final` | RTL to the routed database and GDS (`build/flow/final/`), every stage saved |
 | `make handoff` | GDS, LEF abstract, both netlists, SPEF, Liberty and SDC of both modes (`build/flow/handoff/`) |
-| `make signoff` | A full build, the whole sign-off run and the project's own checks, outside CI (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | A full build, the whole sign-off run and the project's own checks, then the release 1.3 change on the routed database with its own sign-off run (`signoff/heze_demod_eco.toml`) and scripts, outside CI (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make handoff-read` | Reads every hand-off view back with the open tools (`runs/handoff_views.rst`, `runs/release_1_1.rst`), outside CI |
+| `make eco-flow`, `make eco-handoff-read` | The release 1.3 change on the routed database of the base (`build/eco/flow/final/`), and the read-back of its hand-off views |
 | `make eco-tests` | The release 1.3 stop state change (`eco/README.rst`) on a patched copy in `build/eco/src`: unit tests of `apb_regs` and `clock_control` in both simulators, the acceptance test and every seeded fault, the four-state reset check and the bench runs `stops` and `presetn`; `make eco-synth` synthesizes the patched RTL and `make eco-base` runs the new tests on the unpatched RTL, where they must fail |
 
 ## Documents
