@@ -105,8 +105,8 @@ the operator choices that the base run wrote (*Heze-DEMOD flow tools*, section 4
 The cell totals differ far more than the change. Without the base run's choices the patched
 run built the data path anew, and the sign-off equivalence check could not pair the
 equalizer's products of the two netlists (*Run eco_1_3*, section 3). With them 428 of 446
-operators are built as in the base run, and the netlist is larger because operators held to
-an earlier form are not resized to the new one. On the routed database the change is the two new
+operators are built as in the base run, but the LMS error cones still differ from the base's
+and the check still leaves them undecided. On the routed database the change is the two new
 flops, the two gates of the clear cone, the gate that holds ``stop_rst_n`` off in scan
 shift and a reset buffer if the 21 loads need one, with the 21 clear and set pins moved. The
 enable of ``stop_register`` adds ``stop_writable`` and one AND gate in place of the ``alive``
@@ -316,6 +316,10 @@ The items below were not done or not checked.
   raised.
 - The worst hold slack of the layout, 0.041 ns at the fast corner on the removal check of a
   ``stop_rst_n`` load, meets sign-off but lies under the flow's hold margin of 0.05 ns.
+- The sign-off check equiv leaves the 20 bits of the equalizer's LMS error registers
+  undecided against the patched synthesis, with and without the base run's operator
+  choices, and stays in ``signoff/pending``. The project's proof through the edited netlist
+  passes both jobs and stands in.
 - The cone comparison judges unchanged end points, and reused nets of more than 20 leaves,
   on random patterns alone. A change met only on rare patterns, such as one address, would
   be left out of the edits, and only the proofs and the sign-off checks would find it, as

@@ -46,8 +46,8 @@ below.
 A   as the base's, by the same script           ERROR, 20 of 13,316 registers undecided   1,871 s
                                                 (the LMS error bits of the equalizer)
 B   following the base run's operator choices   FAIL, ``u_apb_regs.stop_register[2]``     3,967 s
-                                                differs; every other register decided
-C   as B, every reused net confirmed on all     see section 6
+                                                differs, and the same 20 bits undecided
+C   as B, every reused net confirmed on all     ERROR, the same 20 bits undecided         2,243 s
     patterns of its leaves
 ==  ==========================================  ========================================  =======
 
@@ -56,8 +56,15 @@ In A the resynthesis built the unchanged equalizer anew. The cone of ``error_rea
 two forms of its products. The synthesis script now writes the operator choices of each run
 and, for the patched copy alone, follows those of the base run (*Heze-DEMOD flow tools*,
 section 4). The base netlist is the same byte for byte (MD5 3819856632c5), so the database
-of release 1.2.1 is rebuilt as before. In B, 428 of 446 operators followed the base run, and
-the check decided every LMS error bit.
+of release 1.2.1 is rebuilt as before. In B, 428 of 446 operators followed the base run, but
+the cone of ``error_real[9]`` still has 1,104 cells against the base's 1,233, and the check
+left the same 20 bits undecided. The summary line of B named only the register that
+differs, and ``points.txt`` in the check's folder lists the 20 undecided bits beside it. The
+first reading of B took it as deciding them, and the commits up to 7fa5b37 say so wrongly.
+
+The layout's logic in these cones is the base's, which the change does not reach, and the
+project's two-job proof through the edited netlist decides them (section 5). The check stays
+open in ``signoff/pending`` with that proof standing in.
 
 B also showed a fault of the cone copy. The new data input of ``stop_register[2]`` reused
 the old net ``_031314_``, the NAND of the register and the old write enable, which holds
