@@ -284,7 +284,7 @@ data pin of ``stop_register[0]`` onto the data net of ``stop_register[1]`` in th
 netlist and passes only when the proof ends with exit 1.
 
 The layouts and their checks are recorded in *Run eco_1_3*, and the release run in *Release
-1.3*. The size of the change as the layout script counts it is given in the table below.
+1.3: stop state kept through presetn*. The size of the change as the layout script counts it is given in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -303,7 +303,7 @@ The layouts and their checks are recorded in *Run eco_1_3*, and the release run 
      - 0
      - 0
    * - Nets rerouted
-     - see *Release 1.3*
+     - 102 (sign-off count)
      - 120 at most
 
 7 Open items

@@ -154,7 +154,11 @@ On layout B the first job ended with exit 1 at ``prdata[2]``, the read of the fa
 6. Sign-off
 ===========
 
-The release run of section 6 is recorded in *Release 1.3*.
+Layout C was judged in the clean-clone run of *Release 1.3: stop state kept through
+presetn*. The sign-off command gave 28 checks passed, equiv undecided on the same 20 bits
+after 2,243 s, and cells_added 33 against 30. It counted 7 cells removed, none moved or
+resized and 102 nets rerouted, with power at 237.09 mW and the worst hold slack at
+0.036 ns.
 
 7. Not checked
 ==============
