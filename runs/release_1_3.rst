@@ -37,7 +37,7 @@ ECO stage (``make eco-flow``)                   built                       abou
 Sign-off command, ``heze_demod_eco``            SIGNOFF FAIL, 28 passed     44 min
 Own scripts of the change (6)                   6 passed                    17 min 45 s
 Read-back of the change's hand-off views        pass                        3 min 5 s
-Release run of ``heze_demod_eco``               not run                     
+Release run of ``heze_demod_eco``               SIGNOFF FAIL, 29 passed     45 min 15 s
 CI, fresh clone, empty HOME                     18 passed, 0 failed         27 min 15 s
 ==============================================  ==========================  ============
 
@@ -57,6 +57,19 @@ equiv left the 20 LMS error bits of the equalizer undecided against the patched 
 
 The verdict reads "open: goals" because the cells_added row was in ``signoff/pending`` when
 the run started. The equiv row was added after it.
+
+The release run (``--release``) was started once ``runs/signoff.csv`` held the change's
+figures (commit e4c6a01, pulled into the clone), beside the change's own scripts. It passed
+the record (16 of 16) and failed the same two items, because a release counts a listed item
+as failed.
+
+.. code-block:: text
+
+   ERROR equiv        5 of 6 items passed, 2135 s
+   FAIL  goals        6 of 7 items passed, 0 s
+           fail cells_added: 33 (at most 30) [open: ...]
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL heze_demod_eco (not signed off): 29 passed; failed: equiv, goals
 
 The base's routed DEF equals that of release 1.2.1 byte for byte (MD5 85fcd0fc), and so does
 its synthesized netlist (MD5 38198566), so every base figure is that of release 1.2.1. The
