@@ -168,6 +168,11 @@ export ECO_CHAINS     := $(SCAN_CHAIN_LIST)
 export ECO_EDITS      := $(ECO_FLOW_DIR)/edits.txt
 export ECO_FLOW_DIR
 
+# A new cell whose output net spans more than these lengths (um, half
+# perimeter at the planned places) takes size 2 or 4 of its kind before repair
+export ECO_SIZE_2     := 40
+export ECO_SIZE_4     := 100
+
 # The base flow's final-stage scripts, pointed at the change's folder
 ECO_STAGE = FLOW_DIR=$(ECO_FLOW_DIR)
 

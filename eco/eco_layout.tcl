@@ -54,7 +54,10 @@ proc attach {inst pin net} {
     set old [$iterm getNet]
     if {$old ne "NULL"} {
         dict set ::touched [$old getName] $old
+        set held [$old isDoNotTouch]
+        $old setDoNotTouch 0
         $iterm disconnect
+        $old setDoNotTouch $held
     }
     if {$net ne "NULL"} {
         # The reset trees are dont_touch, and a new pin may still join them
@@ -286,12 +289,261 @@ dict for {name inst} $new_cells {
     }
 }
 
+# ----------------------------------------------------------------------------
+# Taps on old signals
+# ----------------------------------------------------------------------------
+
+# An old signal reaches the block through buffers, and every net of its buffer
+# tree carries the same value. A new input takes the net of that tree whose
+# nearest old pin lies closest, so that the start's drivers, which repair may
+# not change, see as little new wire as can be. Nets on a port keep only
+# buffers as loads, and nets on new cells are left out.
+proc is_start {inst} {
+    return [expr {![dict exists $::new_cells [$inst getName]] && [dict exists $::cells [$inst getName]]}]
+}
+
+proc buffer_tree {net} {
+    set key [$net getName]
+    if {[dict exists $::trees $key]} {
+        return [dict get $::trees $key]
+    }
+    set seen  [dict create]
+    set front [list $net]
+    while {[llength $front]} {
+        set current [lindex $front 0]
+        set front [lrange $front 1 end]
+        if {[dict exists $seen [$current getName]]} {
+            continue
+        }
+        dict set seen [$current getName] $current
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            if {![is_start $inst] || ![is_buffer $inst]} {
+                continue
+            }
+            foreach other [$inst getITerms] {
+                set other_net [$other getNet]
+                if {$other_net ne "NULL" && ![$other_net isSpecial]} {
+                    lappend front $other_net
+                }
+            }
+        }
+    }
+    set members {}
+    dict for {name member} $seen {
+        if {[llength [$member getBTerms]] == 0} {
+            lappend members $member
+        }
+    }
+    foreach name [dict keys $seen] {
+        dict set ::trees $name $members
+    }
+    return $members
+}
+
+# The net of the tree and its old pin nearest to a point
+proc nearest_tap {net point} {
+    set best ""
+    foreach member [buffer_tree $net] {
+        foreach iterm [$member getITerms] {
+            set inst [$iterm getInst]
+            if {![is_start $inst]} {
+                continue
+            }
+            set span [distance [location $inst] $point]
+            if {$best eq "" || $span < [lindex $best 0]} {
+                set best [list $span $member [location $inst]]
+            }
+        }
+    }
+    return $best
+}
+
+# The old signal on an input pin of a new cell, as a net of the start, or the
+# port of a deferred connection; empty where a new cell drives the pin
+proc old_signal {inst iterm} {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+        if {[$net isSpecial]} {
+            return ""
+        }
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                return [expr {[is_start [$other getInst]] ? $net : ""}]
+            }
+        }
+        return [expr {[llength [$net getBTerms]] ? $net : ""}]
+    }
+    set key [list [$inst getName] [[$iterm getMTerm] getName]]
+    if {[dict exists $::deferred_ports $key]} {
+        return [[$::block findBTerm [dict get $::deferred_ports $key]] getNet]
+    }
+    return ""
+}
+
+# ----------------------------------------------------------------------------
+# Places against the old signals
+# ----------------------------------------------------------------------------
+
+# Each new cell is placed against the pins it is wired to: the other pins of
+# nets that new cells drive, and the old pins of the buffer tree of each old
+# signal that it reads. A cell that reads old signals stands on a pin of one
+# of their trees, the one with the least wire to the other trees (each
+# weighted above all the rest together) and then to its new neighbours; a
+# cell that reads none moves to the middle of its neighbours, a little at a
+# time, so that a chain drifts as a whole towards its taps. A long wire
+# then hangs on a new driver, which may be sized, rather than on an old one.
+proc tree_points {net} {
+    set members [buffer_tree $net]
+    set key [[lindex $members 0] getName]
+    if {![dict exists $::tree_points $key]} {
+        set points {}
+        foreach member $members {
+            foreach iterm [$member getITerms] {
+                if {[is_start [$iterm getInst]]} {
+                    lappend points [location [$iterm getInst]]
+                }
+            }
+        }
+        dict set ::tree_points $key [lsort -unique $points]
+    }
+    return [dict get $::tree_points $key]
+}
+
+proc nearest_span {points point} {
+    set best ""
+    foreach other $points {
+        set span [distance $other $point]
+        if {$best eq "" || $span < $best} {
+            set best $span
+        }
+    }
+    return $best
+}
+
+set trees [dict create]
+set tree_points [dict create]
+set deferred_ports [dict create]
+foreach item $deferred {
+    lassign $item inst pin kind value
+    if {$kind eq "port"} {
+        dict set deferred_ports [list [$inst getName] $pin] $value
+    }
+}
+for {set pass 0} {$pass < 60} {incr pass} {
+    set shift 0
+    dict for {name inst} $new_cells {
+        set here [dict get $places $name]
+        set neighbours {}
+        set old_trees {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                set signal [old_signal $inst $iterm]
+                if {$signal ne ""} {
+                    if {[llength [buffer_tree $signal]]} {
+                        lappend old_trees [tree_points $signal]
+                    }
+                    continue
+                }
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour eq $inst} {
+                    continue
+                }
+                if {[$iterm isInputSignal] && ![$other isOutputSignal]} {
+                    continue
+                }
+                lappend neighbours [expr {[dict exists $places [$neighbour getName]]
+                                          ? [dict get $places [$neighbour getName]] : [location $neighbour]}]
+            }
+        }
+        if {[llength $old_trees]} {
+            set weight [expr {[llength $neighbours] + 1}]
+            set best ""
+            foreach candidate [lsort -unique [concat {*}$old_trees]] {
+                set cost 0
+                foreach points $old_trees {
+                    set cost [expr {$cost + $weight * [nearest_span $points $candidate]}]
+                }
+                foreach point $neighbours {
+                    set cost [expr {$cost + [distance $point $candidate]}]
+                }
+                if {$best eq "" || $cost < [lindex $best 0]} {
+                    set best [list $cost $candidate]
+                }
+            }
+            set point [lindex $best 1]
+        } elseif {[llength $neighbours]} {
+            set x 0
+            set y 0
+            foreach point $neighbours {
+                set x [expr {$x + [lindex $point 0]}]
+                set y [expr {$y + [lindex $point 1]}]
+            }
+            set point [list [expr {$x / [llength $neighbours]}] [expr {$y / [llength $neighbours]}]]
+        } else {
+            continue
+        }
+        set shift [expr {$shift + [distance $point $here]}]
+        dict set places $name $point
+    }
+    if {$shift == 0} {
+        break
+    }
+}
+puts "eco_layout: places settled after [expr {$pass + 1}] passes"
+
+# Old signals are taken from the nearest net of their buffer trees
+set retapped 0
+dict for {name inst} $new_cells {
+    set here [dict get $places $name]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        set signal [old_signal $inst $iterm]
+        if {$signal eq ""} {
+            continue
+        }
+        set tap [nearest_tap $signal $here]
+        if {$tap ne "" && [lindex $tap 1] ne $net} {
+            attach $inst [[$iterm getMTerm] getName] [lindex $tap 1]
+            incr retapped
+        }
+    }
+}
+puts "eco_layout: $retapped inputs moved to a nearer net of their buffer tree"
+dict for {name inst} $new_cells {
+    set here [dict get $places $name]
+    set spans {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set signal [old_signal $inst $iterm]
+        if {$signal ne ""} {
+            set tap [nearest_tap $signal $here]
+            if {$tap ne ""} {
+                lappend spans "[[$iterm getMTerm] getName]=[expr {[lindex $tap 0] / $dbu}]"
+            }
+        }
+    }
+    puts [format "eco_layout: place %s %.0f %.0f, old inputs at %s" $name \
+              [expr {[lindex $here 0] / double($dbu)}] [expr {[lindex $here 1] / double($dbu)}] $spans]
+}
+
 # ============================================================================
 # Ports, constants and clocks
 # ============================================================================
 
-# A port is taken from the buffer on its net nearest to the new pin, so that
-# the port keeps only buffers as loads
+# A port is taken from the net of its buffer tree nearest to the new pin, so
+# that the port keeps only buffers as loads
 set tie_master [$db findMaster sky130_fd_sc_hd__conb_1]
 set port_buffer_master [$db findMaster sky130_fd_sc_hd__buf_2]
 set ties 0
@@ -306,17 +558,7 @@ foreach item $deferred {
                 error "eco_layout: no port $value"
             }
             set net  [$bterm getNet]
-            set best ""
-            foreach iterm [$net getITerms] {
-                set buffer [$iterm getInst]
-                if {![is_buffer $buffer]} {
-                    continue
-                }
-                set span [distance [location $buffer] $here]
-                if {$best eq "" || $span < [lindex $best 0]} {
-                    set best [list $span [[$buffer findITerm X] getNet]]
-                }
-            }
+            set best [nearest_tap $net $here]
             # A port read only through inverters (pwdata[0]) gets a buffer of
             # its own beside them, because every port must meet a buffer first
             if {$best eq ""} {
@@ -586,6 +828,41 @@ proc within_change {script} {
     }
 }
 
+# A new cell that drives a long new wire takes a stronger size of its kind
+# before repair, so that repair need not buffer a wire that a new driver can
+# carry. The length is the half perimeter of the net's pins at their places.
+set sized 0
+dict for {name inst} $new_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach other [$net getITerms] {
+            set member [$other getInst]
+            set point [expr {[dict exists $places [$member getName]]
+                             ? [dict get $places [$member getName]] : [location $member]}]
+            lappend xs [lindex $point 0]
+            lappend ys [lindex $point 1]
+        }
+        set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                           + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+        set size [expr {$length > $::env(ECO_SIZE_4) ? 4 : ($length > $::env(ECO_SIZE_2) ? 2 : 0)}]
+        set master_name [[$inst getMaster] getName]
+        if {$size && [regexp {^(.*_)([0-9]+)$} $master_name -> stem current] && $current < $size} {
+            set stronger [$db findMaster $stem$size]
+            if {$stronger ne "NULL"} {
+                $inst swapMaster $stronger
+                incr sized
+                puts [format "eco_layout: %s drives %.0f um, %s to %s" $name $length $master_name $stem$size]
+            }
+        }
+    }
+}
+puts "eco_layout: $sized new cells sized for their wires"
+
 dict for {name inst} $new_cells {
     lassign [dict get $places $name] x y
     set master [$inst getMaster]
@@ -659,6 +936,7 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     dict set routed_cells [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
 }
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report/eco_routed_drv.rpt
 global_route -start_incremental
 within_change {
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
