@@ -252,8 +252,9 @@ below, and *Heze-DEMOD design review*, section 5, records them with their tests.
 
 The change is made on the database that the release 1.2 final stage read
 (``build/flow/eco.odb``), in ``build/eco``. ``make eco-layout`` finds the changed cones,
-copies them in, places each new cell at the middle of its loads and routes only the nets
-whose pins changed. ``make eco-final`` then runs the base's final, export and timing scripts
+copies them in, places each new cell on the buffer tree of the old signals that it reads
+(or at the middle of its new neighbours), takes each old signal from the nearest net of its
+tree, sizes new cells that drive long wires, and routes only the nets whose pins changed. ``make eco-final`` then runs the base's final, export and timing scripts
 on the result. The sign-off configuration is ``signoff/heze_demod_eco.toml``.
 
 No start cell may move or change size. Every start cell is locked in each placement and
@@ -294,8 +295,8 @@ The layouts and their checks are recorded in *Run eco_1_3*, and the release run 
      - ECO
      - Goal
    * - Cells added
-     - 33
-     - 30 at most, missed
+     - 25
+     - 30 at most
    * - Cells removed
      - 7
      - 10 at most
@@ -303,19 +304,23 @@ The layouts and their checks are recorded in *Run eco_1_3*, and the release run 
      - 0
      - 0
    * - Nets rerouted
-     - 102 (sign-off count)
+     - 84 (sign-off count)
      - 120 at most
+
+These are the counts of layout D (*Run eco_1_3*, section 5). Layout C, whose new cells stood
+at the middle of their loads, added 33 cells and rerouted 102 nets.
 
 7 Open items
 ============
 
 The items below were not done or not checked.
 
-- The layout adds 33 cells against a goal of 30, because repair added 13 buffers on the
-  touched nets where 4 were allowed. The goal was set before the first layout and was not
-  raised.
-- The worst hold slack of the layout, 0.041 ns at the fast corner on the removal check of a
-  ``stop_rst_n`` load, meets sign-off but lies under the flow's hold margin of 0.05 ns.
+- Repair still adds 5 buffers, one more than the goal's allowance of 4, within the goal of
+  30 cells: two at the old driver of a reset pin 370 um from the OR of the pins, one behind
+  the OR, one splitting ``stop_rst_n`` and one on the 335 um wire from the decode to the
+  ``STOP_REQ`` registers.
+- The sizes of new cells follow the planned length of their nets alone (40 and 100 um),
+  not a timing of the nets; a new cell of size 4 on a short wire would not be sized down.
 - The sign-off check equiv leaves the 20 bits of the equalizer's LMS error registers
   undecided against the patched synthesis, with and without the base run's operator
   choices, and stays in ``signoff/pending``. The project's proof through the edited netlist

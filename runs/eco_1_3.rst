@@ -63,7 +63,7 @@ differs, and ``points.txt`` in the check's folder lists the 20 undecided bits be
 first reading of B took it as deciding them, and the commits up to 7fa5b37 say so wrongly.
 
 The layout's logic in these cones is the base's, which the change does not reach, and the
-project's two-job proof through the edited netlist decides them (section 5). The check stays
+project's two-job proof through the edited netlist decides them (section 6). The check stays
 open in ``signoff/pending`` with that proof standing in.
 
 B also showed a fault of the cone copy. The new data input of ``stop_register[2]`` reused
@@ -83,12 +83,12 @@ and the report counts such nets (none in C).
    0 reused on random patterns alone (over 20 leaves), 1 refuted and copied
    cells of the changed cones: base 62, patched 82, copied 16
 
-4. Result
-=========
+4. Result of layout C
+=====================
 
 The size of the change as the layout script counts it, for layout C, is given in the table
 below against the goals that were set before the first run. The sign-off command's counts
-are in section 6.
+are in section 7.
 
 =================  ==========  =====  ==========================================
 Figure             Layout C    Goal   Verdict
@@ -126,7 +126,91 @@ The worst hold slack is the removal check of a new ``stop_rst_n`` load at the fa
 It meets sign-off but lies under the flow's hold margin of 0.05 ns, so the script ran no hold
 repair (it saw 0.055 ns before routing).
 
-5. Scan and proof
+5. Layout D: new cells at the trees of the old signals
+======================================================
+
+Cause
+-----
+
+The buffers of layout C were read from its routed database, net by net. Each new cell had
+been placed at the middle of its loads, so the new gates that read old signals sat beside
+the registers that they feed, and the old signals came to them over long wires:
+
+- The decode of ``STOP_REQ`` stood beside ``stop_register`` (y = 1,924 um), 330 to 342 um
+  from the port buffers of ``paddr``, ``penable``, ``psel`` and ``pwrite``, and 168 to
+  185 um from the other decode nets that it reads.
+- The clear gate of ``u_stop_reset`` took ``test_mode`` from a net 490 um away, where the
+  buffer tree of ``test_mode`` has a net 162 um away, and ``stop_writable`` took
+  ``pclk_rst_n`` 135 um away, where its tree has a net 9 um away.
+- The OR of the four reset pins stood beside the stop reset flops, 332 to 599 um from three
+  of the pins.
+
+Repair may not resize a start cell, and the design limit of 0.5 ns of slew (0.45 ns with the
+flow's margin of 10%) at the slow corner made it put a buffer on each such old net.
+
+Fix
+---
+
+The layout script now places and joins the new cells as follows
+(``eco/eco_layout.tcl``, commit 838cc42).
+
+- Every net behind the start's buffers carries the same value as the net before them. A new
+  input that reads an old signal takes the net of that signal's buffer tree whose nearest
+  old pin lies closest; a port is taken the same way, from the nets behind its buffer.
+- A new cell that reads old signals stands on an old pin of one of their trees: the pin
+  with the least wire to the other trees, each weighted above all its new neighbours
+  together, and then to those neighbours. A new cell that reads none moves to the middle of
+  its neighbours, pass by pass, so that a chain drifts as a whole towards its taps. The
+  long wires then hang on new drivers.
+- A new cell whose output net spans more than 40 um at these places takes size 2 of its
+  kind, and more than 100 um size 4, before repair (``ECO_SIZE_2``, ``ECO_SIZE_4`` in
+  ``eco/eco.mk``).
+
+Result
+------
+
+In the working build, with the files of commit 838cc42 and 8 threads, the layout script
+moved 6 inputs to nearer nets of their trees and sized 4 new cells (the OR that drives
+``stop_rst_n``, the decode's AND, NAND and NOR). Repair after routing found 5 slew
+violations and added 5 buffers: one splits the 21 clear pins of ``stop_rst_n`` (0.77 ns
+before), two stand at the old driver of a reset pin net that reaches the OR over 370 um, one
+follows the OR, and one drives the 335 um wire from the decode to the ``STOP_REQ``
+registers. No hold repair ran. The script counted the figures in the table below.
+
+=================  ==========  ==========  =====  ========
+Figure             Layout C    Layout D    Goal   Verdict
+=================  ==========  ==========  =====  ========
+cells_added        33          25          30     met
+cells_removed      7           7           10     met
+cells_resized      0           0           none
+cells_moved        0           0           0      met
+=================  ==========  ==========  =====  ========
+
+The slack of the final timing stage of layout D, with the base's for comparison, is given
+in the table below.
+
+=============================  ========  ========
+Slack (ns)                     Base      Layout D
+=============================  ========  ========
+func ss, setup / hold          0.605     0.605
+                               0.346     0.254
+func ff, setup / hold          3.096     3.089
+                               0.086     0.072
+scan_shift ss, setup / hold    1.628     1.524
+                               0.485     0.485
+scan_shift ff, setup / hold    3.549     3.519
+                               0.105     0.105
+=============================  ========  ========
+
+``signoff run signoff/heze_demod_eco.toml --only
+frozen,goals,placement,routing,antenna,slack,electrical,clocks,rtl`` on that build passed
+frozen, placement, routing, antenna, slack, electrical, clocks and rtl. goals passed
+cells_added (25 of at most 30), cells_removed (7), cells_moved (0) and nets_rerouted (84 of
+at most 120), and could not judge power_mw and bench_msym_per_s, whose checks were left out
+of that run. The worst slacks were 0.736 ns of setup and 0.067 ns of hold. The route check
+and the flush of all 16 scan chains passed on the same build.
+
+6. Scan and proof
 =================
 
 The two new scan flops, ``stop_writable`` and ``u_stop_reset.stage2``, join pclk chain 15,
@@ -151,7 +235,7 @@ registers paired
 On layout B the first job ended with exit 1 at ``prdata[2]``, the read of the faulty
 ``stop_register[2]``.
 
-6. Sign-off
+7. Sign-off
 ===========
 
 Layout C was judged in the clean-clone run of *Release 1.3: stop state kept through
@@ -160,7 +244,15 @@ after 2,243 s, and cells_added 33 against 30. It counted 7 cells removed, none m
 resized and 102 nets rerouted, with power at 237.09 mW and the worst hold slack at
 0.036 ns.
 
-7. Not checked
+Layout D was judged in the second clean-clone run of that record, from commit 39e4bb3. The
+sign-off command gave SIGNOFF OPEN with 29 checks passed and equiv, the listed item, undecided
+on the same 20 bits after 2,162 s. It counted 25 cells added, 7 removed, none moved or
+resized and 84 nets rerouted, with power at 237.09 mW, the worst setup slack at 0.736 ns and
+the worst hold slack at 0.067 ns, and every goal passed. The release run failed equiv alone,
+with 30 checks passed and the record at 16 of 16. The layout equals the one of the working
+build (DEF MD5 1d1af553).
+
+8. Not checked
 ==============
 
 The cone copy confirms reused nets exhaustively only up to 20 leaves. The end points that it

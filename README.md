@@ -29,7 +29,7 @@ sign-off runs and their verdict.
 | 1.1 | f00ebb0, built from a clean checkout | `release_1_1` (`make signoff`, `make handoff-read`, `--release`) | SIGNOFF PASS in both; read-back passes | Routable abstract with antenna figures, netlist with supply connections, final timing per mode and corner; same layout as 1.0 |
 | 1.2 | a8b3438, built from a clean checkout; the commits after it add the recorded figures and records | `release_1_2` (`make signoff`, `make handoff-read`, `--release`) | SIGNOFF PASS in both; own scripts 6 of 7 (the routed netlist's own proof is undecided and listed); read-back passes after a correction of its own | Clock gating: 89 hand-written group gates and one per SRAM, copied at the leaves of the tree; power 280.8 to 237.1 mW |
 | 1.2.1 | abee5c7, built from a clean checkout | `release_1_2_1` (`make signoff`, `make handoff-read`, `--release`) | SIGNOFF PASS in both; own scripts 8 of 8; read-back passes | The routed netlist proved equal to its RTL in two jobs, with a planted fault that must fail; same RTL and layout as 1.2 |
-| 1.3, not signed off | 7822b77 for the base and 7fa5b37 for the change, built from a clean checkout; later commits add records | `release_1_3` (`make signoff` with `signoff/heze_demod.toml` and `signoff/heze_demod_eco.toml`, the read-back of the change's views, `--release` of `heze_demod_eco`) | Base SIGNOFF PASS; `heze_demod_eco` SIGNOFF FAIL, 28 passed, equiv undecided on 20 LMS error bits and cells_added 33 against 30 (both listed); release run SIGNOFF FAIL on the same two, record 16 of 16; own scripts of both pass; read-back of the change's views passes | The stop state is kept through `presetn`, as an ECO on the routed database of 1.2.1 (`eco/README.rst`) |
+| 1.3, not signed off | 39e4bb3, built from a clean checkout; later commits add records | `release_1_3` (`make signoff` with `signoff/heze_demod.toml` and `signoff/heze_demod_eco.toml`, the read-back of the change's views, `--release` of `heze_demod_eco`) | Base SIGNOFF PASS; `heze_demod_eco` SIGNOFF OPEN, 29 passed, equiv undecided on 20 LMS error bits (listed); release run SIGNOFF FAIL on equiv alone, 30 passed, goals and record 16 of 16 pass; own scripts of both pass; read-back of the change's views passes | The stop state is kept through `presetn`, as an ECO on the routed database of 1.2.1 (`eco/README.rst`) |
 
 Release 1.2 gates the clocks of the registers that load on one enable, and of each SRAM
 macro on its select (*Heze-DEMOD block specification*, section 2.1). Its power on the locked
@@ -90,9 +90,10 @@ and the planted fault that this proof must fail on. The hand-off read-back passe
 views of release 1.2.1. The seeded faults of the acceptance test and the bench are caught on
 the gated RTL, and every unit test passes in both simulators. The plan of the clock gates
 and its review are in *Heze-DEMOD block specification*, section 2.1, and *Heze-DEMOD design
-review*, section 4. `signoff/pending` holds only the two rows of release 1.3. CI passed 18
+review*, section 4. `signoff/pending` holds only the equiv row of release 1.3. CI passed 18
 steps with none failed in 27 min 15 s from a fresh clone of e92a4d6 with an empty HOME, beside
-the release 1.3 sign-off run on the same machine (`runs/release_1_3.rst`).
+the first release 1.3 sign-off run on the same machine (`runs/release_1_3.rst`, section 4);
+it has not been run by hand on the later commits.
 
 Open, and weaknesses that are known:
 
@@ -140,15 +141,18 @@ Open, and weaknesses that are known:
   restarts once its clock runs. Release 1.3 keeps them through `presetn` and clears them only
   when every reset pin is low together (*Heze-DEMOD interface specification*, section 7). It
   is built as an ECO on the routed database of 1.2.1 and is not signed off
-  (`runs/release_1_3.rst`, `runs/eco_1_3.rst`). Its configuration `heze_demod_eco` passes 28
-  checks, and two items stay in `signoff/pending`. The check equiv leaves the 20 LMS error
-  bits of the equalizer undecided against the patched synthesis, which builds their products
-  otherwise than the base synthesis that the layout keeps, and the project's two-job proof
-  through the edited netlist (both jobs exit 0, planted fault exit 1) stands in. The change
-  adds 33 cells against the goal of 30, because repair buffers 13 touched nets where 4 were
-  allowed. The new tests, faults, scan shift of all 16 chains and the read-back of the
-  change's views pass. The cone copy judges unchanged end points on random patterns, so
-  only the proofs would find a change met on rare patterns.
+  (`runs/release_1_3.rst`, `runs/eco_1_3.rst`, figures from a clean clone of 39e4bb3). Its
+  configuration `heze_demod_eco` passes 29 checks, its goals among them (25 cells added
+  against at most 30, 7 removed, none moved, 84 nets rerouted, 237.09 mW), and the check
+  equiv stays in `signoff/pending`: it leaves the 20 LMS error bits of the equalizer
+  undecided against the patched synthesis, which builds their products otherwise than the
+  base synthesis that the layout keeps. The project's two-job proof through the edited
+  netlist (both jobs exit 0, planted fault exit 1) stands in. The new tests, faults, scan
+  shift of all 16 chains and the read-back of the change's views pass. The cone copy judges
+  unchanged end points on random patterns, so only the proofs would find a change met on
+  rare patterns. The first job of the change's proof ended in 200 s and 232 s in the two
+  clean runs, but had not ended after 2,640 s when run beside a sign-off run, so its time is
+  not steady under load.
 - Most layout rows of `runs/runs.csv` from before release 1.1 lack overflow, DRC count or area,
   because those runs' logs were not kept; each record says which figures it lacks.
 
