@@ -878,7 +878,7 @@ legalize
 
 # Only what the change needs. Timing is repaired only where the change left a
 # path short of the base flow's margin, because repair_timing -hold also pads
-# endpoints anywhere in the block that meet hold narrowly (RSZ-9495).
+# endpoints anywhere in the block that meet hold narrowly.
 global_route -start_incremental
 within_change {
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
