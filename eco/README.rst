@@ -323,8 +323,11 @@ The items below were not done or not checked.
   not a timing of the nets; a new cell of size 4 on a short wire would not be sized down.
 - The sign-off check equiv leaves the 20 bits of the equalizer's LMS error registers
   undecided against the patched synthesis, with and without the base run's operator
-  choices, and stays in ``signoff/pending``. The project's proof through the edited netlist
-  passes both jobs and stands in.
+  choices, at four times the patience, and against a second run that builds all 446
+  operators as the base run did. Every change of the RTL that was tried makes synthesis
+  draw the cells of those cones anew, while the layout must keep the base's (*Run eco_1_3*,
+  section 8). The item stays in ``signoff/pending`` as a 'tool:' row, and the project's
+  proof through the edited netlist passes both jobs and stands in.
 - The cone comparison judges unchanged end points, and reused nets of more than 20 leaves,
   on random patterns alone. A change met only on rare patterns, such as one address, would
   be left out of the edits, and only the proofs and the sign-off checks would find it, as

@@ -252,7 +252,56 @@ the worst hold slack at 0.067 ns, and every goal passed. The release run failed 
 with 30 checks passed and the record at 16 of 16. The layout equals the one of the working
 build (DEF MD5 1d1af553).
 
-8. Not checked
+8. The equiv check after release 1.3
+====================================
+
+After the release run, two runs of the sign-off command on the working build of commit
+7bd21fd, whose layout is the clean clone's (DEF MD5 1d1af553), asked whether more time or
+a synthesis closer to the base decides the 20 bits. Each ran ``--only equiv`` with an
+``--out`` of its own, one at a time on an otherwise idle machine.
+
+=====================================================  ===============================  =======
+Run                                                    equiv verdict                    Time
+=====================================================  ===============================  =======
+Patience 12 in place of 3: a copy of                   OPEN, the same 20 bits           2,834 s
+``signoff/heze_demod_eco.toml`` under ``build/``       undecided; the prover's log
+with only that line changed                            ends after about 46 minutes
+``files.synth`` the variant ``full_change_rekeyed``    OPEN, the same 20 bits           1,863 s
+of ``make like-probe`` (netlist MD5 5e20a9a15d6a),     undecided
+given as ``-D netlist=...``
+=====================================================  ===============================  =======
+
+.. code-block:: text
+
+   sed 's/^patience = 3/patience = 12/' signoff/heze_demod_eco.toml > build/eq_probe.toml
+   signoff run build/eq_probe.toml --only equiv --out build/signoff/eq_p12
+   make like-probe
+   signoff run signoff/heze_demod_eco.toml -D netlist=build/probe/like/full_change_rekeyed \
+       --only equiv --out build/signoff/eq_rekeyed
+
+The second run read a copy of that netlist with the same MD5 from another folder. At patience
+3 the prover is stopped after about 31 minutes; at 12 it ended by itself after about 46, and
+the 20 bits stayed undecided, so time is not what it lacks.
+
+``make like-probe`` (*Heze-DEMOD flow tools*, section 4) shows why the patched synthesis
+cannot give the layout's cones back. The base RTL, synthesized after its own operator choices,
+gives the base netlist byte for byte. Every change tried draws the cells of the LMS error
+cones anew: the change itself, each of its parts, and one flop on the write enable of the
+scrambler seed register, which shares no logic with the equalizer. A second run that builds
+all 446 operators as the base run did (``full_change_rekeyed``) still draws them anew, with
+1,278 gates in the cone of ``error_real[9]`` against the base's 1,390 by the probe's count.
+Registers far from the change, in the frame synchronizer's CORDIC and the Farrow filter, get
+other cones as well; the check decides those, but not the LMS error bits.
+
+The layout must keep the base synthesis's cells there: the database of release 1.2.1 is
+frozen, and the change may add at most 30 cells, against some 1,300 gates in each of these
+cones. No resynthesis of a changed RTL that was tried builds them so, and the check's prover
+does not decide them against any of them, with four times the patience too. The item is
+therefore listed in ``signoff/pending`` as one that the command cannot serve, with the
+project's two-job proof through the edited netlist standing in (section 6). The probes are
+not checks and are in neither CI nor ``make signoff``.
+
+9. Not checked
 ==============
 
 The cone copy confirms reused nets exhaustively only up to 20 leaves. The end points that it

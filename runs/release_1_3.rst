@@ -42,6 +42,10 @@ Release run of ``heze_demod_eco``               SIGNOFF FAIL, 30 passed     55 m
 The change's configuration passed every check but equiv, which is listed in
 ``signoff/pending``: it left the 20 LMS error bits of the equalizer undecided against the
 patched synthesis (*Run eco_1_3*, section 3). The goals, cells_added among them, passed.
+Later runs on the working build, with four times the patience and against a synthesis that
+follows all of the base run's operator choices, left the same 20 bits undecided, and the
+row now starts with 'tool:' (*Run eco_1_3*, section 8); the figures of this record are
+unchanged.
 
 .. code-block:: text
 

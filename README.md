@@ -90,7 +90,8 @@ and the planted fault that this proof must fail on. The hand-off read-back passe
 views of release 1.2.1. The seeded faults of the acceptance test and the bench are caught on
 the gated RTL, and every unit test passes in both simulators. The plan of the clock gates
 and its review are in *Heze-DEMOD block specification*, section 2.1, and *Heze-DEMOD design
-review*, section 4. `signoff/pending` holds only the equiv row of release 1.3. CI passed 18
+review*, section 4. `signoff/pending` holds only the equiv row of release 1.3, a 'tool:' row
+(see below). CI passed 18
 steps with none failed in 27 min 15 s from a fresh clone of e92a4d6 with an empty HOME, beside
 the first release 1.3 sign-off run on the same machine (`runs/release_1_3.rst`, section 4);
 it has not been run by hand on the later commits.
@@ -144,10 +145,14 @@ Open, and weaknesses that are known:
   (`runs/release_1_3.rst`, `runs/eco_1_3.rst`, figures from a clean clone of 39e4bb3). Its
   configuration `heze_demod_eco` passes 29 checks, its goals among them (25 cells added
   against at most 30, 7 removed, none moved, 84 nets rerouted, 237.09 mW), and the check
-  equiv stays in `signoff/pending`: it leaves the 20 LMS error bits of the equalizer
-  undecided against the patched synthesis, which builds their products otherwise than the
-  base synthesis that the layout keeps. The project's two-job proof through the edited
-  netlist (both jobs exit 0, planted fault exit 1) stands in. The new tests, faults, scan
+  equiv stays in `signoff/pending` as a 'tool:' row: the sign-off command cannot decide the
+  20 LMS error bits of the equalizer against the patched synthesis. The layout must keep the
+  base synthesis's cells in those cones, every change of the RTL that was tried makes
+  synthesis draw them anew (`make like-probe`, *Heze-DEMOD flow tools*, section 4), and the
+  check left them undecided with four times the patience and against a synthesis that
+  follows all 446 operator choices of the base run (`runs/eco_1_3.rst`, section 8, runs on
+  the working build of 7bd21fd). The project's two-job proof through the edited netlist
+  (both jobs exit 0, planted fault exit 1) stands in. The new tests, faults, scan
   shift of all 16 chains and the read-back of the change's views pass. The cone copy judges
   unchanged end points on random patterns, so only the proofs would find a change met on
   rare patterns. The first job of the change's proof ended in 200 s and 232 s in the two
