@@ -131,7 +131,10 @@ Script                        Result  Time    Lines from the logs
 The first job of ``eco-equivalence`` ended in 200 s and 232 s in the two clean-clone runs.
 In the working build, started beside a sign-off run, the same job on the same inputs had
 not ended after 2,640 s and was stopped; the job's time is not steady under load, and its
-budget is 3,600 s.
+budget is 3,600 s. Run again on the working build on 2026-12-25, the job ended in 375 s on an
+otherwise idle machine and in 390 s beside twelve busy threads on the 15 cores, so load on
+the cores alone does not explain the stop; its cause is not known, and the memory that the
+sign-off run beside it held was not recorded.
 
 4. Earlier run of release 1.3
 =============================

@@ -157,7 +157,8 @@ Open, and weaknesses that are known:
   unchanged end points on random patterns, so only the proofs would find a change met on
   rare patterns. The first job of the change's proof ended in 200 s and 232 s in the two
   clean runs, but had not ended after 2,640 s when run beside a sign-off run, so its time is
-  not steady under load.
+  not steady under load. Run again on the working build it ended in 375 s alone and in 390 s
+  beside twelve busy threads, so the cause of that stop is not known.
 - Most layout rows of `runs/runs.csv` from before release 1.1 lack overflow, DRC count or area,
   because those runs' logs were not kept; each record says which figures it lacks.
 
