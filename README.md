@@ -91,10 +91,10 @@ views of release 1.2.1. The seeded faults of the acceptance test and the bench a
 the gated RTL, and every unit test passes in both simulators. The plan of the clock gates
 and its review are in *Heze-DEMOD block specification*, section 2.1, and *Heze-DEMOD design
 review*, section 4. `signoff/pending` holds only the equiv row of release 1.3, a 'tool:' row
-(see below). CI passed 18
-steps with none failed in 27 min 15 s from a fresh clone of e92a4d6 with an empty HOME, beside
-the first release 1.3 sign-off run on the same machine (`runs/release_1_3.rst`, section 4);
-it has not been run by hand on the later commits.
+(see below). CI passed 18 steps with none failed in 23 min 33 s from a fresh clone of 8eea7bc
+with an empty HOME, on an otherwise idle machine; the later commits change only the README.
+Its routed and changed layouts equal those of the release 1.3 run (DEF MD5 85fcd0fc and
+1d1af553).
 
 Open, and weaknesses that are known:
 
