@@ -74,6 +74,8 @@ module heze_demod #(
   logic        dec_clear;
 
   logic        pclk_rst_n;
+  logic        any_pin_released;
+  logic        stop_rst_n;
   logic [2:0]  stop_req;
 
   // Sample FIFO
@@ -178,6 +180,18 @@ module heze_demod #(
     .rst_n_in  (presetn),
     .test_mode (test_mode),
     .rst_n_out (pclk_rst_n)
+  );
+
+  // The stop requests outlive presetn and are cleared only while every reset
+  // pin is low, as at power-up. Each pin enters this OR once, so it cannot
+  // fall while any pin stays high and needs no synchronizing of its own.
+  assign any_pin_released = presetn | adc_rst_n | dsp_rst_n | dec_rst_n;
+
+  reset_sync u_stop_reset (
+    .clk       (pclk),
+    .rst_n_in  (any_pin_released),
+    .test_mode (test_mode),
+    .rst_n_out (stop_rst_n)
   );
 
   // The adc and dec domain resets have no sinks: their FIFO sides and port
@@ -442,6 +456,7 @@ module heze_demod #(
   apb_regs u_apb_regs (
     .pclk             (pclk),
     .rst_n            (pclk_rst_n),
+    .stop_rst_n       (stop_rst_n),
     .paddr            (paddr),
     .psel             (psel),
     .penable          (penable),
