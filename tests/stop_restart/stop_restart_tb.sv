@@ -20,6 +20,11 @@ module stop_restart_tb;
   localparam logic [11:0] REG_STOP_REQ    = 12'h030;
   localparam logic [11:0] REG_STOP_STATUS = 12'h034;
 
+  // presetn at its minimum length, and the first pclk edge after its release
+  // that takes a setup phase
+  localparam int PCLK_RESET_MIN       = 2;
+  localparam int APB_FIRST_SETUP_EDGE = 3;
+
   // ==========================================================================
   // Clocks and pins
   // ==========================================================================
@@ -198,9 +203,19 @@ module stop_restart_tb;
     penable = 1'b0;
   endtask
 
+  // STOP_REQ as last written, cleared with every reset pin low
+  logic [2:0] stop_written = '0;
+
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
     logic [31:0] ignored;
     apb_access(address, 1'b1, data, ignored);
+    if (address == REG_STOP_REQ) stop_written = data[2:0];
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] want);
+    logic [31:0] data;
+    apb_access(address, 1'b0, 32'h0, data);
+    if (data !== want) fail($sformatf("read 0x%03h: 0x%08h, expected 0x%08h", address, data, want));
   endtask
 
   // ==========================================================================
@@ -430,6 +445,53 @@ module stop_restart_tb;
   endtask
 
   // ==========================================================================
+  // Stop state across resets
+  // ==========================================================================
+
+  // A request pin falls only after its STOP_REQ bit is written 0, and
+  // stop_ack follows each stopped level that has held for six pclk edges,
+  // through presetn as well. Both hold except just after every pin was low.
+  logic [5:0] all_low_seen = '1;
+  logic [5:0] stopped_seen [3];
+  logic [2:0] request_last = '0;
+  int         stopped_rises [3] = '{0, 0, 0};
+  int         stopped_falls [3] = '{0, 0, 0};
+  int         stop_state_checks = 0;
+
+  function automatic logic [2:0] stopped_levels();
+    return {dut.u_dec_control.stopped, dut.u_dsp_control.stopped, dut.u_adc_control.stopped};
+  endfunction
+
+  always @(posedge pclk) begin
+    logic       all_low;
+    logic [2:0] levels;
+    all_low = !(presetn || adc_rst_n || dsp_rst_n || dec_rst_n);
+    levels  = stopped_levels();
+    if (all_low) stop_written = '0;
+    if (seeded && !all_low && all_low_seen == '0) begin
+      for (int d = 0; d < 3; d++) begin
+        if (request_last[d] && !dut.u_apb_regs.stop_req[d] && stop_written[d]) begin
+          fail($sformatf("request pin %0d fell with its STOP_REQ bit still 1", d));
+        end
+        if (stopped_seen[d] == '1 && stop_ack[d] !== 1'b1) begin
+          fail($sformatf("stop_ack[%0d] is %b while domain %0d is stopped", d, stop_ack[d], d));
+        end
+        if (stopped_seen[d] == '0 && stop_ack[d] !== 1'b0) begin
+          fail($sformatf("stop_ack[%0d] is %b while domain %0d runs", d, stop_ack[d], d));
+        end
+        stop_state_checks++;
+      end
+    end
+    for (int d = 0; d < 3; d++) begin
+      if (levels[d] === 1'b1 && stopped_seen[d][0] === 1'b0) stopped_rises[d]++;
+      if (levels[d] === 1'b0 && stopped_seen[d][0] === 1'b1) stopped_falls[d]++;
+      stopped_seen[d] = {stopped_seen[d][4:0], levels[d]};
+    end
+    all_low_seen = {all_low_seen[4:0], all_low};
+    request_last = dut.u_apb_regs.stop_req;
+  end
+
+  // ==========================================================================
   // Stop and restart
   // ==========================================================================
   int dsp_cycles = 0;
@@ -515,6 +577,300 @@ module stop_restart_tb;
     end
   endtask
 
+  // ==========================================================================
+  // presetn events
+  // ==========================================================================
+
+  task automatic write_stream_config();
+    apb_write(12'h004, 32'h0000_011B);
+    apb_write(12'h008, 32'd10);
+    apb_write(12'h020, 32'h1);
+  endtask
+
+  // presetn from a random phase, then the first transfer whose setup phase is
+  // taken, at the third pclk edge after the release
+  int presetn_pulses = 0;
+
+  task automatic presetn_then_access(input logic [11:0] address, input bit write, input logic [31:0] data,
+                                     input bit check, input logic [31:0] want);
+    logic [31:0] read_data;
+    #(random_below(2000) / 100.0);
+    presetn = 1'b0;
+    presetn_pulses++;
+    repeat (PCLK_RESET_MIN + random_below(3)) @(posedge pclk);
+    #(1.3);
+    presetn = 1'b1;
+    repeat (APB_FIRST_SETUP_EDGE - 1) @(posedge pclk);
+    apb_access(address, write, data, read_data);
+    if (write && address == REG_STOP_REQ) stop_written = data[2:0];
+    if (check && read_data !== want) begin
+      fail($sformatf("first read of 0x%03h after presetn: 0x%08h, expected 0x%08h", address, read_data, want));
+    end
+  endtask
+
+  // The domain keeps its stopped level for a while after presetn
+  task automatic expect_held(input int domain, input bit level, input int falls, input int rises);
+    repeat (40) @(posedge pclk);
+    if (stop_ack[domain] !== level) fail($sformatf("stop_ack[%0d] not %b after presetn", domain, level));
+    if (stopped_falls[domain] != falls) fail($sformatf("domain %0d restarted across presetn", domain));
+    if (stopped_rises[domain] != rises) fail($sformatf("domain %0d stopped across presetn", domain));
+  endtask
+
+  // presetn alone in each phase of a stop and of a restart of one domain
+  task automatic presetn_in_phases(input int domain);
+    logic [31:0] bit_d;
+    int          falls;
+    int          rises;
+    bit_d = 32'h1 << domain;
+
+    // request pin rising, quiet, clear and stopped
+    for (int delay = 0; delay <= 12; delay += 3) begin
+      apb_write(REG_STOP_REQ, bit_d);
+      repeat (delay) @(posedge pclk);
+      falls = stopped_falls[domain];
+      presetn_then_access(REG_STOP_REQ, 1'b0, 32'h0, 1'b1, bit_d);
+      wait_ack(domain, 1'b1);
+      expect_held(domain, 1'b1, falls, stopped_rises[domain]);
+      write_stream_config();
+      apb_write(REG_STOP_REQ, 32'h0);
+      wait_ack(domain, 1'b0);
+      #(200.0 + random_below(30000) / 100.0);
+    end
+
+    // stopped with its source off across presetn, and a restart written in
+    // the first transfer after it
+    apb_write(REG_STOP_REQ, bit_d);
+    wait_ack(domain, 1'b1);
+    source_on[domain] = 1'b0;
+    falls = stopped_falls[domain];
+    presetn_then_access(REG_STOP_STATUS, 1'b0, 32'h0, 1'b1, bit_d);
+    #(100.0 + random_below(20000) / 100.0);
+    source_on[domain] = 1'b1;
+    expect_held(domain, 1'b1, falls, stopped_rises[domain]);
+    presetn_then_access(REG_STOP_REQ, 1'b1, 32'h0, 1'b0, 32'h0);
+    wait_ack(domain, 1'b0);
+    write_stream_config();
+    #(200.0 + random_below(30000) / 100.0);
+
+    // restart in progress
+    for (int delay = 0; delay <= 9; delay += 3) begin
+      apb_write(REG_STOP_REQ, bit_d);
+      wait_ack(domain, 1'b1);
+      #(random_below(5000) / 100.0);
+      apb_write(REG_STOP_REQ, 32'h0);
+      repeat (delay) @(posedge pclk);
+      rises = stopped_rises[domain];
+      presetn_then_access(REG_STOP_REQ, 1'b0, 32'h0, 1'b1, 32'h0);
+      wait_ack(domain, 1'b0);
+      expect_held(domain, 1'b0, stopped_falls[domain], rises);
+      write_stream_config();
+      #(200.0 + random_below(30000) / 100.0);
+    end
+
+    // a new request waiting for the hold-off after a restart
+    apb_write(REG_STOP_REQ, bit_d);
+    wait_ack(domain, 1'b1);
+    apb_write(REG_STOP_REQ, 32'h0);
+    apb_write(REG_STOP_REQ, bit_d);
+    presetn_then_access(REG_STOP_REQ, 1'b0, 32'h0, 1'b1, bit_d);
+    for (int cycle = 0; cycle < 400 && dut.u_apb_regs.stop_req[domain] !== 1'b1; cycle++) @(posedge pclk);
+    if (dut.u_apb_regs.stop_req[domain] !== 1'b1) fail($sformatf("request pin %0d did not rise after presetn", domain));
+    wait_ack(domain, 1'b1);
+    write_stream_config();
+    apb_write(REG_STOP_REQ, 32'h0);
+    wait_ack(domain, 1'b0);
+    #(300.0);
+  endtask
+
+  // presetn while one domain is stopped and the others carry traffic, and
+  // presetn with every domain running
+  task automatic presetn_in_traffic();
+    int falls [3];
+    int rises [3];
+    for (int k = 0; k < 6; k++) begin
+      foreach (falls[d]) begin
+        falls[d] = stopped_falls[d];
+        rises[d] = stopped_rises[d];
+      end
+      #(random_below(100000) / 100.0);
+      presetn_then_access(REG_STOP_REQ, 1'b0, 32'h0, 1'b1, {29'd0, stop_written});
+      write_stream_config();
+      #(500.0);
+      for (int d = 0; d < 3; d++) begin
+        if (stopped_falls[d] != falls[d] || stopped_rises[d] != rises[d]) begin
+          fail($sformatf("domain %0d changed its stopped level across presetn in traffic", d));
+        end
+      end
+    end
+  endtask
+
+  // presetn together with the domain's own pin, stopped and running
+  task automatic presetn_with_pin(input int domain);
+    real period [3] = '{ADC_PERIOD_NS, DSP_PERIOD_NS, DEC_PERIOD_NS};
+    logic [31:0] bit_d;
+    int          falls;
+    bit_d = 32'h1 << domain;
+    for (int stopped = 1; stopped >= 0; stopped--) begin
+      if (stopped) begin
+        apb_write(REG_STOP_REQ, bit_d);
+        wait_ack(domain, 1'b1);
+      end
+      falls = stopped_falls[domain];
+      fork
+        presetn_then_access(REG_STOP_REQ, 1'b0, 32'h0, 1'b1, stopped ? bit_d : 32'h0);
+        begin
+          #(random_below(4000) / 100.0);
+          pulse_pin(domain, 10.0 * period[domain] + random_below(3000) / 100.0);
+        end
+      join
+      if (stopped) begin
+        #(400.0);
+        expect_held(domain, 1'b1, falls, stopped_rises[domain]);
+        apb_expect(REG_STOP_REQ, bit_d);
+        apb_write(REG_STOP_REQ, 32'h0);
+      end else begin
+        expect_released(domain, "presetn with its pin");
+      end
+      wait_ack(domain, 1'b0);
+      write_stream_config();
+      #(300.0 + random_below(30000) / 100.0);
+    end
+  endtask
+
+  // Every pin low together with every domain stopped on request, falling and
+  // rising in random order: the requests are cleared and every domain runs
+  task automatic power_up_reset();
+    int order [$] = '{0, 1, 2, 3};
+    apb_write(REG_STOP_REQ, 32'h7);
+    for (int d = 0; d < 3; d++) wait_ack(d, 1'b1);
+    #(random_below(10000) / 100.0);
+    order.shuffle();
+    foreach (order[k]) begin
+      case (order[k])
+        0:       adc_rst_n = 1'b0;
+        1:       dsp_rst_n = 1'b0;
+        2:       dec_rst_n = 1'b0;
+        default: presetn   = 1'b0;
+      endcase
+      #(random_below(3000) / 100.0);
+    end
+    #(0.1);
+    if (dut.u_apb_regs.stop_req !== 3'b000 || stop_ack !== 3'b000) begin
+      fail($sformatf("request pins %b, stop_ack %b with every reset pin low", dut.u_apb_regs.stop_req, stop_ack));
+    end
+    #(120.0 + random_below(5000) / 100.0);
+    order.shuffle();
+    foreach (order[k]) begin
+      case (order[k])
+        0:       adc_rst_n = 1'b1;
+        1:       dsp_rst_n = 1'b1;
+        2:       dec_rst_n = 1'b1;
+        default: presetn   = 1'b1;
+      endcase
+      #(random_below(5000) / 100.0);
+    end
+    repeat (APB_FIRST_SETUP_EDGE + 1) @(posedge pclk);
+    if ($isunknown({dut.u_apb_regs.stop_req, stop_ack, prdata, pslverr, pready})) begin
+      fail("unknown request pin or APB output after the power-up reset");
+    end
+    apb_expect(REG_STOP_REQ, 32'h0);
+    for (int d = 0; d < 3; d++) wait_ack(d, 1'b0);
+    for (int d = 0; d < 3; d++) begin
+      if (domain_reset_n(d) !== 1'b1) fail($sformatf("domain %0d not released after the power-up reset", d));
+    end
+    write_stream_config();
+    #(2000.0);
+  endtask
+
+  // A STOP_REQ write of one domain's bit whose last edge falls from one edge
+  // before to three edges after the first pclk edge after presetn's fall.
+  // At that first edge the write takes effect though pslverr reads 1, at the
+  // second it may, and later it is refused with no effect.
+  task automatic write_meets_presetn(input int domain, input bit set, input int offset);
+    logic [2:0] previous;
+    logic [2:0] written;
+    logic [2:0] outcome;
+    logic       refused;
+    previous = stop_written;
+    written  = set ? previous | 3'(1 << domain) : previous & ~3'(1 << domain);
+    @(posedge pclk);
+    fork
+      begin
+        #(3.5 * PCLK_PERIOD_NS);
+        paddr   = REG_STOP_REQ;
+        pwrite  = 1'b1;
+        pwdata  = {29'd0, written};
+        psel    = 1'b1;
+        penable = 1'b0;
+        #(PCLK_PERIOD_NS);
+        penable = 1'b1;
+        #(PCLK_PERIOD_NS / 2.0 - 0.1);
+        refused = pslverr;
+        @(posedge pclk);
+        #(0.1);
+        outcome = dut.u_apb_regs.stop_register;
+        stop_written = outcome;
+        @(negedge pclk);
+        psel    = 1'b0;
+        penable = 1'b0;
+      end
+      begin
+        #((4.0 - offset + 0.02 + random_below(96) / 100.0) * PCLK_PERIOD_NS);
+        presetn = 1'b0;
+        presetn_pulses++;
+        repeat (PCLK_RESET_MIN + random_below(3)) @(posedge pclk);
+      end
+    join
+    @(posedge pclk);
+    #(1.3);
+    presetn = 1'b1;
+
+    if (refused !== (offset >= 0)) begin
+      fail($sformatf("STOP_REQ write %0d edges from presetn's fall: pslverr %b", offset, refused));
+    end
+    if (offset <= 0 && outcome !== written) begin
+      fail($sformatf("STOP_REQ write %0d edges from presetn's fall: %b, expected %b", offset, outcome, written));
+    end
+    if (offset == 1 && outcome !== written && outcome !== previous) begin
+      fail($sformatf("STOP_REQ write 1 edge from presetn's fall: %b, neither %b nor %b", outcome, previous, written));
+    end
+    if (offset >= 2 && outcome !== previous) begin
+      fail($sformatf("STOP_REQ write %0d edges from presetn's fall: %b, expected %b", offset, outcome, previous));
+    end
+
+    repeat (APB_FIRST_SETUP_EDGE - 1) @(posedge pclk);
+    apb_expect(REG_STOP_REQ, {29'd0, outcome});
+    wait_ack(domain, outcome[domain]);
+    write_stream_config();
+    apb_write(REG_STOP_REQ, 32'h0);
+    wait_ack(domain, 1'b0);
+    #(200.0 + random_below(20000) / 100.0);
+  endtask
+
+  task automatic presetn_events();
+    int pushes;
+    for (int domain = 0; domain < 3; domain++) presetn_in_phases(domain);
+    for (int domain = 0; domain < 3; domain++) begin
+      for (int offset = -1; offset <= 3; offset++) begin
+        write_meets_presetn(domain, 1'b1, offset);
+        apb_write(REG_STOP_REQ, 32'h1 << domain);
+        wait_ack(domain, 1'b1);
+        write_meets_presetn(domain, 1'b0, offset);
+      end
+    end
+    apb_write(REG_STOP_REQ, 32'h2);
+    wait_ack(1, 1'b1);
+    presetn_in_traffic();
+    apb_write(REG_STOP_REQ, 32'h0);
+    wait_ack(1, 1'b0);
+    presetn_in_traffic();
+    for (int domain = 0; domain < 3; domain++) presetn_with_pin(domain);
+    pushes = boards[1].pushes;
+    power_up_reset();
+    for (int wait_us = 0; wait_us < 200 && boards[1].pushes < pushes + 100; wait_us++) #(1000.0);
+    if (boards[1].pushes < pushes + 100) fail("symbols did not flow again after the power-up reset");
+  endtask
+
   task automatic directed_events();
     int pushes;
 
@@ -583,6 +939,11 @@ module stop_restart_tb;
     directed_events();
     #(2000.0);
 
+    // presetn in each phase of a stop and a restart, with the domain's pin,
+    // in traffic, and a power-up reset with every domain stopped
+    presetn_events();
+    #(2000.0);
+
     // results
     $display("stop_restart: seed %0d, %0d dsp_clk cycles (%0d for the random events), %0d sample words", seed,
              dsp_cycles, random_cycles, sample_counter);
@@ -596,6 +957,7 @@ module stop_restart_tb;
     $display("stop acknowledge after the write: adc %0d to %0d, dsp %0d to %0d, dec %0d to %0d pclk cycles",
              stop_ack_fastest[0], stop_ack_slowest[0], stop_ack_fastest[1], stop_ack_slowest[1],
              stop_ack_fastest[2], stop_ack_slowest[2]);
+    $display("presetn: %0d pulses, %0d stop state checks", presetn_pulses, stop_state_checks);
     foreach (releases[k]) begin
       if (releases[k] < EVENTS_PER_CLOCK) fail($sformatf("domain %0d released %0d times", k, releases[k]));
     end

@@ -4,7 +4,8 @@
 `timescale 1ns / 1ps
 
 // Stand-in for one clock_control: stop sequence, 8-cycle restart stretch,
-// reset state stopped, gate enable latched while the clock is low
+// reset state stopped, gate enable latched while the clock is low. The
+// request synchronizer resets to 1, so a pin reset keeps a requested stop.
 module tb_stop_responder (
   input  logic clk,
   input  logic pin_rst_n,
@@ -25,8 +26,8 @@ module tb_stop_responder (
 
   always_ff @(posedge clk or negedge pin_rst_n) begin
     if (!pin_rst_n) begin
-      request_meta <= 1'b0;
-      request      <= 1'b0;
+      request_meta <= 1'b1;
+      request      <= 1'b1;
       state        <= HALTED;
       count        <= 4'd0;
       stopped      <= 1'b1;
@@ -104,12 +105,21 @@ module tb;
   always #4.545 dec_clk = ~dec_clk;
 
   logic pclk_rst_n;
+  logic stop_rst_n;
 
   reset_sync u_pclk_reset (
     .clk       (pclk),
     .rst_n_in  (presetn),
     .test_mode (1'b0),
     .rst_n_out (pclk_rst_n)
+  );
+
+  // As at the top: every reset pin low together
+  reset_sync u_stop_reset (
+    .clk       (pclk),
+    .rst_n_in  (presetn | adc_rst_n | dsp_rst_n | dec_rst_n),
+    .test_mode (1'b0),
+    .rst_n_out (stop_rst_n)
   );
 
   // --------------------------------------------------------------------------
@@ -183,6 +193,7 @@ module tb;
   apb_regs dut (
     .pclk             (pclk),
     .rst_n            (pclk_rst_n),
+    .stop_rst_n       (stop_rst_n),
     .paddr            (paddr),
     .psel             (psel),
     .penable          (penable),
@@ -368,6 +379,7 @@ module tb;
   logic [31:0] request_want_data;
   logic        request_pending = 1'b0;
   logic [31:0] response_rdata;
+  logic [2:0]  stop_written = 3'd0;
 
   always begin
     wait (request_pending);
@@ -393,6 +405,9 @@ module tb;
       fail($sformatf("read %03h: %08h, expected %08h", request_addr, prdata, request_want_data));
     end
     response_rdata = prdata;
+    if (request_write && request_addr == STOP_REQ && pslverr === 1'b0) begin
+      stop_written = request_wdata[2:0];
+    end
     #1;
     psel    = 1'b0;
     penable = 1'b0;
@@ -545,6 +560,41 @@ module tb;
 
   assign cfg_now = {cfg_modcod, cfg_short, cfg_gold_n, cfg_step, cfg_tr_kp, cfg_tr_ki, cfg_cr_kf,
                     cfg_cr_kp, cfg_eq_mu_cma, cfg_eq_mu_lms, cfg_eq_cma_len, cfg_fs_threshold};
+
+  // Every reset pin low within the last six pclk edges. A pin may move on a
+  // pclk edge, so the release is taken one edge late.
+  logic [5:0] all_low_seen = 6'h3F;
+  logic [3:0] stopped_seen [3];
+  int         stop_state_checks = 0;
+
+  always @(posedge pclk) begin
+    logic all_low;
+    all_low = !(presetn || adc_rst_n || dsp_rst_n || dec_rst_n);
+    if (all_low) begin
+      stop_written = 3'd0;
+    end
+    if (!all_low && all_low_seen == 6'd0) begin
+      for (int d = 0; d < 3; d++) begin
+        // a request pin falls only after its bit is written 0
+        if (stop_req_last[d] && !stop_req[d] && stop_written[d]) begin
+          fail($sformatf("stop_req[%0d] fell with STOP_REQ[%0d] still 1", d, d));
+        end
+        // stop_ack follows a stopped level that has held for four edges,
+        // through presetn as well
+        if (stopped_seen[d] == 4'hF && stop_ack[d] !== 1'b1) begin
+          fail($sformatf("stop_ack[%0d] is %b while domain %0d is stopped", d, stop_ack[d], d));
+        end
+        if (stopped_seen[d] == 4'h0 && stop_ack[d] !== 1'b0) begin
+          fail($sformatf("stop_ack[%0d] is %b while domain %0d runs", d, stop_ack[d], d));
+        end
+        stop_state_checks++;
+      end
+    end
+    all_low_seen <= {all_low_seen[4:0], all_low};
+    for (int d = 0; d < 3; d++) begin
+      stopped_seen[d] <= {stopped_seen[d][2:0], stopped[d]};
+    end
+  end
 
   always @(posedge pclk) begin
     if (pclk_rst_n) begin
@@ -815,14 +865,19 @@ module tb;
     wait_clear(CFG_RELOAD, 60, taken);
     expect_dsp(DEFAULTS, "presetn during a reload");
 
-    // presetn during a stop clears the request and the domain restarts
+    // presetn during a stop keeps the request, and the domain stays stopped
+    // with the reload of the defaults waiting for its restart
     apb_write(STOP_REQ, 32'h2);
     wait_stop_status(3'b010, 200);
     presetn = 1'b0;
     repeat (3) @(posedge pclk);
     presetn = 1'b1;
     repeat (3) @(posedge pclk);
-    expect_read(STOP_REQ, 32'h0);
+    expect_read(STOP_REQ, 32'h2);
+    repeat (40) @(posedge pclk);
+    wait_stop_status(3'b010, 3);
+    expect_read(CFG_RELOAD, 32'd1);
+    apb_write(STOP_REQ, 32'h0);
     wait_stop_status(3'b000, 200);
     wait_clear(CFG_RELOAD, 90, taken);
     expect_dsp(DEFAULTS, "presetn during a stop");
@@ -886,8 +941,201 @@ module tb;
     phase = 5;
   end
 
+  // --------------------------------------------------------------------------
+  // presetn and the stop state
+  // --------------------------------------------------------------------------
+  // presetn at a random pclk phase for 1 to 4 cycles, then the first transfer
+  // whose setup phase is taken: its setup edge is the third pclk edge after
+  // the release, the one at which alive rises
+  task automatic presetn_then_access(input logic [11:0] addr, input logic write, input logic [31:0] wdata,
+                                     input logic check_data, input logic [31:0] want);
+    #($urandom_range(0, 19));
+    presetn = 1'b0;
+    repeat ($urandom_range(1, 4)) @(posedge pclk);
+    #($urandom_range(1, 9));
+    presetn = 1'b1;
+    repeat (2) @(posedge pclk);
+    #1;
+    paddr   = addr;
+    pwrite  = write;
+    pwdata  = wdata;
+    psel    = 1'b1;
+    penable = 1'b0;
+    @(posedge pclk);
+    #1;
+    penable = 1'b1;
+    @(posedge pclk);
+    if (pslverr !== 1'b0) begin
+      fail($sformatf("first transfer after presetn to %03h refused", addr));
+    end
+    if (check_data && prdata !== want) begin
+      fail($sformatf("first read of %03h after presetn: %08h, expected %08h", addr, prdata, want));
+    end
+    if (write && addr == STOP_REQ && pslverr === 1'b0) begin
+      stop_written = wdata[2:0];
+    end
+    #1;
+    psel    = 1'b0;
+    penable = 1'b0;
+  endtask
+
+  // presetn alone in each phase of a stop and of a restart of each domain
+  task automatic presetn_in_phases(input int domain);
+    logic [31:0] bit_d;
+    bit_d = 32'h1 << domain;
+
+    // while the request pin rises and the domain stops
+    for (int delay = 0; delay < 12; delay += 3) begin
+      apb_write(STOP_REQ, bit_d);
+      repeat (delay) @(posedge pclk);
+      presetn_then_access(STOP_REQ, 1'b0, 32'd0, 1'b1, bit_d);
+      wait_stop_status(bit_d[2:0], 200);
+      apb_write(STOP_REQ, 32'h0);
+      wait_stop_status(3'b000, 200);
+    end
+
+    // stopped, with the first transfer a read and then a write
+    apb_write(STOP_REQ, bit_d);
+    wait_stop_status(bit_d[2:0], 200);
+    presetn_then_access(STOP_STATUS, 1'b0, 32'd0, 1'b1, bit_d);
+    repeat (40) @(posedge pclk);
+    wait_stop_status(bit_d[2:0], 3);
+    presetn_then_access(STOP_REQ, 1'b1, 32'h0, 1'b0, 32'd0);
+    wait_stop_status(3'b000, 200);
+    expect_read(STOP_REQ, 32'h0);
+
+    // while it restarts, and with a new request waiting for the hold-off
+    for (int delay = 0; delay < 12; delay += 3) begin
+      apb_write(STOP_REQ, bit_d);
+      wait_stop_status(bit_d[2:0], 200);
+      apb_write(STOP_REQ, 32'h0);
+      repeat (delay) @(posedge pclk);
+      presetn_then_access(STOP_REQ, 1'b0, 32'd0, 1'b1, 32'h0);
+      wait_stop_status(3'b000, 200);
+    end
+    apb_write(STOP_REQ, bit_d);
+    wait_stop_status(bit_d[2:0], 200);
+    apb_write(STOP_REQ, 32'h0);
+    apb_write(STOP_REQ, bit_d);
+    presetn_then_access(STOP_REQ, 1'b0, 32'd0, 1'b1, bit_d);
+    for (int cycle = 0; cycle < 200 && stop_req[domain] !== 1'b1; cycle++) @(posedge pclk);
+    if (stop_req[domain] !== 1'b1) begin
+      fail($sformatf("stop_req[%0d] did not rise after the hold-off across presetn", domain));
+    end
+    wait_stop_status(bit_d[2:0], 200);
+    apb_write(STOP_REQ, 32'h0);
+    wait_stop_status(3'b000, 200);
+    wait_clear(CFG_RELOAD, 200, taken);
+  endtask
+
+  // presetn with the domain's own pin, in either order
+  task automatic presetn_with_pin(input int domain);
+    logic [31:0] bit_d;
+    bit_d = 32'h1 << domain;
+    apb_write(STOP_REQ, bit_d);
+    wait_stop_status(bit_d[2:0], 200);
+    fork
+      begin
+        presetn = 1'b0;
+        repeat ($urandom_range(2, 6)) @(posedge pclk);
+        presetn = 1'b1;
+      end
+      begin
+        #($urandom_range(0, 60));
+        case (domain)
+          0:       begin adc_rst_n = 1'b0; #($urandom_range(110, 200)); adc_rst_n = 1'b1; end
+          1:       begin dsp_rst_n = 1'b0; #($urandom_range(110, 200)); dsp_rst_n = 1'b1; end
+          default: begin dec_rst_n = 1'b0; #($urandom_range(110, 200)); dec_rst_n = 1'b1; end
+        endcase
+      end
+    join
+    wait (pclk_rst_n == 1'b1);
+    expect_read(STOP_REQ, bit_d);
+    repeat (60) @(posedge pclk);
+    wait_stop_status(bit_d[2:0], 3);
+    apb_write(STOP_REQ, 32'h0);
+    wait_stop_status(3'b000, 200);
+
+    // running domain: its pin reset ends in a restart
+    fork
+      begin
+        presetn = 1'b0;
+        repeat ($urandom_range(2, 6)) @(posedge pclk);
+        presetn = 1'b1;
+      end
+      begin
+        #($urandom_range(0, 60));
+        case (domain)
+          0:       begin adc_rst_n = 1'b0; #($urandom_range(110, 200)); adc_rst_n = 1'b1; end
+          1:       begin dsp_rst_n = 1'b0; #($urandom_range(110, 200)); dsp_rst_n = 1'b1; end
+          default: begin dec_rst_n = 1'b0; #($urandom_range(110, 200)); dec_rst_n = 1'b1; end
+        endcase
+      end
+    join
+    wait (pclk_rst_n == 1'b1);
+    expect_read(STOP_REQ, 32'h0);
+    wait_stop_status(3'b000, 200);
+    wait_clear(CFG_RELOAD, 200, taken);
+  endtask
+
+  // Every pin low together, falling and rising in random order, with every
+  // domain stopped on request
+  task automatic power_up_reset();
+    int order [4] = '{0, 1, 2, 3};
+    apb_write(STOP_REQ, 32'h7);
+    wait_stop_status(3'b111, 200);
+    order.shuffle();
+    foreach (order[k]) begin
+      case (order[k])
+        0:       adc_rst_n = 1'b0;
+        1:       dsp_rst_n = 1'b0;
+        2:       dec_rst_n = 1'b0;
+        default: presetn   = 1'b0;
+      endcase
+      #($urandom_range(0, 30));
+    end
+    #1;
+    if (stop_req !== 3'd0 || stop_ack !== 3'd0) begin
+      fail($sformatf("stop_req %b, stop_ack %b with every reset pin low", stop_req, stop_ack));
+    end
+    repeat (8) @(posedge pclk);
+    order.shuffle();
+    foreach (order[k]) begin
+      case (order[k])
+        0:       adc_rst_n = 1'b1;
+        1:       dsp_rst_n = 1'b1;
+        2:       dec_rst_n = 1'b1;
+        default: presetn   = 1'b1;
+      endcase
+      #($urandom_range(0, 150));
+    end
+    wait (pclk_rst_n == 1'b1);
+    repeat (2) @(posedge pclk);
+    if ($isunknown({stop_req, stop_ack, prdata, pslverr})) begin
+      fail("unknown stop pin or APB output after the power-up reset");
+    end
+    if (stop_req !== 3'd0) begin
+      fail($sformatf("stop_req %b after the power-up reset", stop_req));
+    end
+    expect_read(STOP_REQ, 32'h0);
+    wait_stop_status(3'b000, 200);
+    wait_clear(CFG_RELOAD, 200, taken);
+    expect_dsp(DEFAULTS, "after the power-up reset");
+  endtask
+
   initial begin
     wait (phase == 5);
+    for (int domain = 0; domain < 3; domain++) begin
+      presetn_in_phases(domain);
+      presetn_with_pin(domain);
+    end
+    power_up_reset();
+    $display("FIGURE stop_state_checks %0d", stop_state_checks);
+    phase = 6;
+  end
+
+  initial begin
+    wait (phase == 6);
 
     // Transfers in reset are refused, the first one after it is served
     @(negedge pclk);

@@ -816,6 +816,49 @@ module tb;
       errors++;
     end
 
+    // A request held through the domain's own pin reset with the source
+    // running, as presetn together with that pin leaves it
+    scenario = "request held through a pin reset";
+    for (domain = 0; domain < 3; domain++) begin
+      set_request(domain, 1'b1);
+      wait_stopped(domain, 200);
+      stop_events[domain]++;
+      settle(0, 100);
+      pulse_pin(domain, reset_length(domain) + $urandom_range(0, 40));
+      expect_gate_closed(domain, 40);
+      if (!domain_stopped(domain) || domain_reset(domain) !== 1'b0) begin
+        $error("domain %0d left stopped after a pin reset with its request held", domain);
+        errors++;
+      end
+      restart(domain);
+      settle(300, 500);
+    end
+
+    // Every domain stopped on request, then every pin low while the requests
+    // fall, as the power-up reset clears them: every domain comes up running
+    scenario = "requests cleared with every pin low";
+    for (domain = 0; domain < 3; domain++) set_request(domain, 1'b1);
+    for (domain = 0; domain < 3; domain++) wait_stopped(domain, 200);
+    adc_rst_n = 1'b0;
+    dsp_rst_n = 1'b0;
+    dec_rst_n = 1'b0;
+    settle(0, 40);
+    stop_req = 3'b000;
+    settle(120, 200);
+    dec_rst_n = 1'b1;
+    settle(0, 60);
+    adc_rst_n = 1'b1;
+    settle(0, 60);
+    dsp_rst_n = 1'b1;
+    settle(400, 500);
+    for (domain = 0; domain < 3; domain++) begin
+      if (domain_stopped(domain) || domain_reset(domain) !== 1'b1) begin
+        $error("domain %0d not running after the requests fell in reset", domain);
+        errors++;
+      end
+    end
+    settle(300, 500);
+
     // Scan shift opens every gate and holds every domain reset off
     scenario = "scan shift";
     test_mode = 1'b1;

@@ -24,9 +24,9 @@ module xcheck_tb;
   always #(DEC_PERIOD_NS / 2.0) dec_clk = ~dec_clk;
   always #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
 
-  logic         adc_rst_n = 1'b0;
-  logic         dsp_rst_n = 1'b0;
-  logic         dec_rst_n = 1'b0;
+  logic         adc_rst_n;
+  logic         dsp_rst_n;
+  logic         dec_rst_n;
   logic         presetn   = 1'b0;
   logic [39:0]  adc_data  = '0;
   logic [31:0]  sym_data;
@@ -119,6 +119,7 @@ module xcheck_tb;
       if ($isunknown(pready)) fail("pready is unknown");
       if ($isunknown(pslverr)) fail("pslverr is unknown");
       if ($isunknown(stop_ack)) fail("stop_ack is unknown");
+      if ($isunknown(dut.u_apb_regs.stop_req)) fail("a stop request pin is unknown");
     end
   end
 
@@ -152,9 +153,62 @@ module xcheck_tb;
   endtask
 
   // ==========================================================================
+  // Power-on without the overlap
+  // ==========================================================================
+  // The domain pins start high, so the four pins are never low together,
+  // which the integration notes do not allow. The stop state is then never
+  // reset, and this run passes only if it reads unknown.
+  task automatic power_on_without_overlap();
+    logic [31:0] stop_request;
+    #(100.0);
+    presetn = 1'b1;
+    #(100.0);
+    adc_rst_n = 1'b0;
+    dsp_rst_n = 1'b0;
+    dec_rst_n = 1'b0;
+    #(120.0);
+    adc_rst_n = 1'b1;
+    dsp_rst_n = 1'b1;
+    dec_rst_n = 1'b1;
+    #(1000.0);
+
+    @(negedge pclk);
+    paddr   = 12'h030;
+    pwrite  = 1'b0;
+    psel    = 1'b1;
+    penable = 1'b0;
+    @(negedge pclk);
+    penable = 1'b1;
+    #(PCLK_PERIOD_NS / 4.0);
+    stop_request = prdata;
+    @(negedge pclk);
+    psel    = 1'b0;
+    penable = 1'b0;
+
+    $display("xcheck without overlap: STOP_REQ 0x%08h, request pins %b, stop_ack %b, pslverr %b",
+             stop_request, dut.u_apb_regs.stop_req, stop_ack, pslverr);
+    if ($isunknown(stop_request[2:0]) && $isunknown(dut.u_apb_regs.stop_req) && !$isunknown(pslverr)) begin
+      $display("XCHECK WITHOUT OVERLAP PASS: stop state unknown, as specified");
+    end else begin
+      $error("XCHECK WITHOUT OVERLAP FAIL: the stop state is known after a power-on without the overlap");
+    end
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
   initial begin
+    if ($test$plusargs("without_overlap")) begin
+      adc_rst_n = 1'b1;
+      dsp_rst_n = 1'b1;
+      dec_rst_n = 1'b1;
+      power_on_without_overlap();
+      $finish;
+    end
+    adc_rst_n = 1'b0;
+    dsp_rst_n = 1'b0;
+    dec_rst_n = 1'b0;
+
     $readmemh("tests/cases/events_32apsk/meta.hex", stimulus_meta);
     stimulus_count = stimulus_meta[0] > STIMULUS_MAX ? STIMULUS_MAX : stimulus_meta[0];
     $readmemh("tests/cases/events_32apsk/adc.hex", stimulus, 0, stimulus_count - 1);
@@ -180,10 +234,17 @@ module xcheck_tb;
     apb_write(12'h040, 32'h1);
     for (int address = 0; address <= 12'h058; address += 4) apb_read(address[11:0]);
 
-    // traffic, then a dec stop and restart with the checks running
+    // traffic, then a dec stop and restart with the checks running, and
+    // presetn alone in the stop, which leaves dec stopped
     #(60000.0);
     apb_write(12'h030, 32'h4);
     #(1000.0);
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (3) @(posedge pclk);
+    presetn = 1'b1;
+    #(400.0);
+    if (stop_ack !== 3'b100) fail($sformatf("stop_ack %b after presetn in a dec stop, expected 100", stop_ack));
     apb_write(12'h030, 32'h0);
     #(4000.0);
     apb_write(12'h040, 32'h1);
