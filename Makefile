@@ -117,4 +117,3 @@ include tests/tests.mk
 include flow/backend.mk
 include tests/scan/scan.mk
 include tools/equivalence.mk
-include eco/eco.mk

@@ -11,19 +11,15 @@ mkdir -p "$out"
 
 # Steps in order; each is a make target
 all_steps=(units-verilator units-fourstate acceptance acceptance-fault xcheck
-           bench bench-fault flow route-check clock-check floorplan-check early scan-sim equivalence
-           eco-bench eco-flow eco-route-check eco-equivalence)
+           bench bench-fault flow route-check clock-check floorplan-check early scan-sim equivalence)
 steps=("$@")
 [ ${#steps[@]} -eq 0 ] && steps=("${all_steps[@]}")
 
 # The sign-off bench group (bench, coverage and mutants) is the longest step
 # and shares no file with the flow, so it runs beside the other steps. The
 # thread counts of the two add up to the machine's cores.
-background=(bench eco-bench)
-
-# The release 1.3 bench group starts with the change's layout, when the base
-# bench group is nearly through, so that the cores are not oversubscribed
-declare -A start_with=([eco-bench]=eco-flow)
+background=(bench)
+declare -A start_with=()
 
 passed=0
 failed=0

@@ -2,8 +2,7 @@
 # tests.mk  Test and CI targets
 # ----------------------------------------------------------------------------
 
-SIGNOFF_CONFIG     := signoff/heze_demod.toml
-ECO_SIGNOFF_CONFIG := signoff/heze_demod_eco.toml
+SIGNOFF_CONFIG := signoff/heze_demod.toml
 
 .PHONY: ci test ci-units-verilator ci-units-fourstate ci-acceptance ci-acceptance-fault \
         ci-xcheck ci-bench ci-bench-fault ci-flow ci-route-check ci-clock-check ci-floorplan-check ci-early
@@ -25,9 +24,10 @@ ci-units-fourstate:
 ci-acceptance:
 	tests/stop_restart/run.sh 1 2 3
 
-# Every seeded fault of the FIFOs and the clock controller must make the
-# acceptance test fail
-ACCEPTANCE_FAULTS := fifo_clear ack_at_once clear_at_pin clear_at_synchronized_pin hold_without_pin
+# Every seeded fault of the FIFOs, the clock controller and the stop state
+# must make the acceptance test fail
+ACCEPTANCE_FAULTS := fifo_clear ack_at_once clear_at_pin clear_at_synchronized_pin hold_without_pin \
+                     presetn_clears_stop stop_ack_on_presetn pins_on_presetn stop_write_on_alive
 
 ci-acceptance-fault:
 	@mkdir -p build/ci
@@ -46,9 +46,17 @@ ci-bench-fault:
 	  then echo "$$fault: passes, not caught"; status=1; else echo "$$fault: caught"; fi; \
 	done; exit $$status
 
+# The second run powers on without the four-pin overlap, which is not
+# allowed, and passes only if the stop state reads unknown
 ci-xcheck:
-	mkdir -p build/ci; tools/simulate.sh tests/xcheck/xcheck.f xcheck_tb 1 > build/ci/xcheck.sim.log 2>&1; \
-	  status=$$?; tail -n 20 build/ci/xcheck.sim.log; exit $$status
+	@mkdir -p build/ci; status=0; \
+	  tools/simulate.sh tests/xcheck/xcheck.f xcheck_tb 1 > build/ci/xcheck.sim.log 2>&1 || status=1; \
+	  tail -n 20 build/ci/xcheck.sim.log; \
+	  grep -q '^XCHECK PASS' build/ci/xcheck.sim.log || status=1; \
+	  tools/simulate.sh tests/xcheck/xcheck.f xcheck_tb 1 +without_overlap > build/ci/xcheck_without_overlap.log 2>&1 \
+	    || status=1; \
+	  tail -n 3 build/ci/xcheck_without_overlap.log; \
+	  grep -q '^XCHECK WITHOUT OVERLAP PASS' build/ci/xcheck_without_overlap.log || status=1; exit $$status
 
 # ============================================================================
 # Sign-off groups run on every landing
@@ -99,43 +107,6 @@ ci-equivalence-fault:
 	$(MAKE) equivalence-fault NETLIST_STAGE=final EQUIVALENCE_WALL_S=$(CI_EQUIVALENCE_WALL_S)
 
 # ============================================================================
-# Release 1.3 change on the routed database
-# ============================================================================
-
-.PHONY: ci-eco-flow ci-eco-route-check ci-eco-equivalence ci-eco-bench ci-eco-tests ci-eco-scan \
-        ci-eco-equivalence-fault ci-eco-changes-fault
-
-ci-eco-flow:
-	$(MAKE) eco-flow
-
-ci-eco-route-check:
-	$(MAKE) eco-route-check
-
-# The edited synthesized netlist, then both jobs of the proof
-ci-eco-equivalence:
-	$(MAKE) eco-synth-edits
-	$(MAKE) eco-equivalence EQUIVALENCE_WALL_S=$(CI_EQUIVALENCE_WALL_S)
-
-ci-eco-bench:
-	$(MAKE) eco-src
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(CI_ECO_BENCH_JOBS) --out build/signoff/ci_eco_bench
-
-CI_ECO_BENCH_JOBS ?= 4
-
-ci-eco-tests:
-	$(MAKE) eco-tests
-
-ci-eco-scan:
-	$(MAKE) eco-scan
-
-ci-eco-equivalence-fault:
-	$(MAKE) eco-synth-edits
-	$(MAKE) eco-equivalence-fault EQUIVALENCE_WALL_S=$(CI_EQUIVALENCE_WALL_S)
-
-ci-eco-changes-fault:
-	$(MAKE) eco-changes-fault
-
-# ============================================================================
 # Whole sign-off, outside CI
 # ============================================================================
 
@@ -148,19 +119,6 @@ SIGNOFF_FLAGS ?=
 signoff: final handoff
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/heze_demod; \
 	  status=$$?; \
-	  tests/ci.sh acceptance xcheck route-check clock-check floorplan-check scan-sim equivalence \
-	    equivalence-fault || status=1; \
-	  $(MAKE) signoff-eco || status=1; \
-	  exit $$status
-
-# Release 1.3: the change on the routed database, then its own configuration
-# and the change's own scripts
-.PHONY: signoff-eco
-signoff-eco: final handoff
-	$(MAKE) eco-flow
-	$(MAKE) eco-handoff eco-src
-	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/heze_demod_eco; \
-	  status=$$?; \
-	  tests/ci.sh eco-tests eco-route-check eco-scan eco-equivalence eco-equivalence-fault eco-changes-fault \
-	    || status=1; \
+	  tests/ci.sh acceptance acceptance-fault xcheck bench-fault route-check clock-check floorplan-check \
+	    scan-sim equivalence equivalence-fault || status=1; \
 	  exit $$status

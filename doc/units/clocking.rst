@@ -803,9 +803,8 @@ pointer.
 ----------------------------
 
 Faults of the waits and resets of ``clock_control``, and the two mutants of the same logic
-that survived the last sign-off, are kept as patches in ``tests/faults/``. The four faults of
-the release 1.3 stop state are kept in ``eco/faults/`` and apply to the release 1.3 RTL. Each
-is caught by the test given in the table below, and each test passes without it. The acceptance
+that survived the last sign-off, are kept as patches in ``tests/faults/``, with the four faults
+of the stop state that is kept through ``presetn``. Each is caught by the test given in the table below, and each test passes without it. The acceptance
 test figures are for seed 1, and ``tests/ci.sh`` applies every patch in its
 ``acceptance-fault`` and ``bench-fault`` steps.
 
