@@ -71,23 +71,3 @@ equivalence-release-fault: $(RELEASE_NETLIST) $(SRAM_LIB)
 	status=0; tools/eqcheck_release.sh --close-one-gate $(RELEASE_NETLIST) $(RELEASE_NETLIST) \
 	  $(EQCHECK_DIR)/release_fault || status=$$?; \
 	[ $$status -eq 1 ] || { echo "equivalence-release-fault: exit $$status, where 1 was expected"; exit 1; }
-
-# ============================================================================
-# How far the patched synthesis follows the base run (release 1.3)
-# ============================================================================
-
-# Each variant is the base RTL with one part of the change, or another small
-# change, synthesized after the base run's operator choices; the last one
-# takes the base choices under the keys of its first run too
-# (tools/README.rst, section 4). A probe, not a check: it is in neither CI nor
-# make signoff.
-LIKE_PROBE_DIR := build/probe/like
-LIKE_PROBES    := base full_change:eco/rtl.patch full_change_rekeyed:eco/rtl.patch:rekey \
-                  sync_only:tools/probes/sync_only.patch \
-                  stop_reset_only:tools/probes/stop_reset_only.patch \
-                  write_gate_only:tools/probes/write_gate_only.patch \
-                  unrelated_flop:tools/probes/unrelated_flop.patch
-
-.PHONY: like-probe
-like-probe: $(SRAM_LIB) $(SRAM_LEF) $(SYNTH_NETLIST)
-	tools/like_probe.sh $(LIKE_PROBE_DIR) $(SYNTH_DIR)/choices.txt $(LIKE_PROBES)
