@@ -576,6 +576,17 @@ The RTL is frozen at commit b0d1d4e. During closure the RTL may still change whe
 report, a review finding or a failing test calls for it, and the commit and its run record
 give that reason. The ECO procedure of the requirements, with the change as a patch and a
 sign-off configuration of its own, applies to a change asked for as an ECO after release.
+
+Release 1.3 made one such change on the routed database of release 1.2.1: the clock stop
+state is kept through ``presetn`` and is cleared only when every reset pin is low together
+(*Heze-DEMOD interface specification*, section 7). The stop requests belong to the chip's
+clock controller, which may reset the APB side while a source is off, and a ``presetn`` that
+cleared them restarted a stopped domain once its clock ran. That layout had to keep the base
+synthesis's cells, so the sign-off equivalence check could not pair the equalizer's LMS error
+cones with a synthesis of the changed RTL. Release 1.4 carries the change in its RTL, which
+equals the patched copy that release 1.3 synthesized, and builds the layout from the
+synthesis of that RTL with the same flow, floorplan and scripts, so that the layout is judged
+against its own synthesis.
 The outline that the frozen RTL gives is derived in the table below, from the synthesis of
 that RTL and the flow's floorplan script, which sizes the core from the synthesized area at
 56% utilization with taps and scan flops counted.
