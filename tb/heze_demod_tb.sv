@@ -233,6 +233,7 @@ module heze_demod_tb;
     if (!$value$plusargs("period_ns=%f", dsp_period_ns)) begin
       dsp_period_ns = 10.0;
     end
+    $display("heze_demod_tb: dsp_clk period %0.3f ns", dsp_period_ns);
     wait (seeded);
     #(0.3 + random_below(1000) / 100.0);
     forever begin
@@ -1047,6 +1048,22 @@ module heze_demod_tb;
     apb_expect(REG_DROP_COUNT, 32'h0, 32'hFFFF);
   endtask
 
+  // The 110 MHz speed grade: the workload's frames, channel and ready pattern
+  // at 88 Msym/s, with dsp_clk at 9.091 ns and the other clocks unchanged
+  task automatic test_workload_110();
+    if (dsp_period_ns < 9.0 || dsp_period_ns > 9.182) begin
+      fail($sformatf("dsp_clk period %0.3f ns, this run needs 9.091 ns", dsp_period_ns));
+    end
+    ready_mode    = READY_RANDOM;
+    ready_percent = 90;
+    begin_case("workload_16apsk_88", 1'b0);
+    drain_case(400.0);
+    $display("FIGURE msym_per_s_110 %0.2f", case_pl_rate);
+    if (case_pl_rate < 87.8) fail($sformatf("PL symbol rate %0.2f Msym/s is below 87.8", case_pl_rate));
+    snapshot();
+    apb_expect(REG_DROP_COUNT, 32'h0, 32'hFFFF);
+  endtask
+
   task automatic test_frames(input string names [$]);
     ready_mode    = READY_RANDOM;
     ready_percent = 70;
@@ -1540,6 +1557,7 @@ module heze_demod_tb;
 
     case (test_name)
       "workload":      test_workload();
+      "workload_110":  test_workload_110();
       "frames_short":  begin names = '{"short_qpsk", "short_8psk", "short_16apsk", "short_32apsk"}; test_frames(names); end
       "frames_psk":    begin
         names = '{"normal_qpsk", "normal_8psk", "short_qpsk_clean", "short_8psk_clean"};

@@ -78,6 +78,8 @@ def case(modcod, short, frames, symbol_rate=80e6, sample_rate=SAMPLE_RATE, freq_
 
 CASES = {
     "workload_16apsk":    case(19, True, 4, freq_hz=150e3, code=1000, cma_len=1024, seed=11),
+    "workload_16apsk_88": case(19, True, 4, symbol_rate=88e6, freq_hz=150e3, code=1000, cma_len=1024,
+                               seed=11),
     "short_qpsk":         case(1, True, 2, freq_hz=420e3, code=0, seed=21),
     "short_8psk":         case(12, True, 2, freq_hz=-310e3, code=77, cma_len=2048, seed=22),
     "short_16apsk":       case(18, True, 2, freq_hz=260e3, code=3, cma_len=2048, seed=23),
