@@ -101,6 +101,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
+      "+test=workload_110 +seed=1 +period_ns=9.091",
       "+test=frames_short +seed=1",
       "+test=frames_psk +seed=1",
       "+test=frames_apsk +seed=1",
