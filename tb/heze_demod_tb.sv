@@ -482,6 +482,8 @@ module heze_demod_tb;
   int    reload_frame_symbols;
   int    reload_data_symbols;
   int    reload_frames;
+  int    short_frames;
+  int    short_frames_left;
   real   case_adc_period_ns;
   real   case_symbol_rate;
   real   case_pl_rate;
@@ -505,6 +507,8 @@ module heze_demod_tb;
     reload_frame_symbols = case_meta[15];
     reload_data_symbols  = case_meta[16];
     reload_frames        = case_meta[17];
+    short_frames         = case_meta[18];
+    short_frames_left    = short_frames;
     if (stimulus_count == 0 || stimulus_count > STIMULUS_MAX || expected_count > EXPECTED_MAX
         || data_symbols == 0 || write_count > WRITES_MAX) begin
       fail($sformatf("case %s: missing or bad meta.hex", name));
@@ -698,7 +702,12 @@ module heze_demod_tb;
       int ended;
       ended = frame_data_symbols(sb_first_time.size() - 1) / 2;
       if (sb_started && sb_short_frames == 0 && !sb_drops_allowed && sb_frame_length != ended) begin
-        fail($sformatf("frame of %0d words ended, expected %0d", sb_frame_length, ended));
+        if (short_frames_left > 0) begin
+          short_frames_left--;
+          $display("SHORT %0.1f ns: frame of %0d words, as the case gives", now_ns(), sb_frame_length);
+        end else begin
+          fail($sformatf("frame of %0d words ended, expected %0d", sb_frame_length, ended));
+        end
       end
       if (sb_started && sb_frame_length == ended) sb_whole_frames++;
       if (sb_started && sb_short_frames > 0) sb_short_frames--;
@@ -930,8 +939,9 @@ module heze_demod_tb;
       sb_whole_frames++;
     end
 
-    // every frame sent must reach the link whole, unless a stall dropped it
-    if (!sb_drops_allowed && sb_whole_frames < frames_sent) begin
+    // every frame sent must reach the link whole, unless a stall dropped it or
+    // the model itself ends it short
+    if (!sb_drops_allowed && sb_whole_frames < frames_sent - short_frames) begin
       fail($sformatf("case %s: %0d of %0d frames reached the link whole", case_name, sb_whole_frames,
                      frames_sent));
     end
@@ -951,7 +961,7 @@ module heze_demod_tb;
       case_pl_rate = pl_symbols / span_ns * 1000.0;
       $display("RATE %s: %0.2f Msym/s at the link, %0.2f Msym/s sent", case_name, case_pl_rate,
                case_symbol_rate);
-      if (!sb_drops_allowed && case_pl_rate < 0.995 * case_symbol_rate) begin
+      if (!sb_drops_allowed && short_frames == 0 && case_pl_rate < 0.995 * case_symbol_rate) begin
         fail($sformatf("case %s: %0.2f Msym/s at the link, below the %0.2f Msym/s sent", case_name,
                        case_pl_rate, case_symbol_rate));
       end
@@ -1569,7 +1579,7 @@ module heze_demod_tb;
         test_frames(names);
       end
       "fullrate":      begin names = '{"fullrate_8psk"}; test_frames(names); end
-      "offsets":       begin names = '{"offset_qpsk_low", "offset_32apsk_high"}; test_frames(names); end
+      "offsets":       begin names = '{"offset_qpsk_low", "offset_32apsk_high", "jump_32apsk"}; test_frames(names); end
       "stall":         test_stalls();
       "resets":        test_resets();
       "min_resets":    test_min_resets();

@@ -13,7 +13,9 @@
                 where the case must end in frequency lock; a case with a
                 frame-type reload adds the adc word at which the reload is
                 written, the FRAME_CFG value, PL and data symbols a frame of
-                the second type, and the frames sent before it
+                the second type, and the frames sent before it; a case with a
+                header jump adds, after those five, the frames that the model
+                ends short
 
 Usage: gen_cases.py [CASE ...]   (all cases without arguments)
 """
@@ -66,14 +68,14 @@ REG_EQ_GAIN = 0x018
 # ----------------------------------------------------------------------------
 def case(modcod, short, frames, symbol_rate=80e6, sample_rate=SAMPLE_RATE, freq_hz=300e3, echo=(0.2, 1.0, 0.8),
          delay=0.31, ppm=40.0, code=0, cma_len=None, seed=1, lead=600, esn0_db=None,
-         cr_kf=None, lock=False, reload_after=None):
+         cr_kf=None, lock=False, reload_after=None, jump=None):
     if esn0_db is None:
         esn0_db = ESN0_DB[modcod]
     return dict(modcod=modcod, short=short, frames=frames, symbol_rate=symbol_rate,
                 sample_rate=sample_rate,
                 freq_hz=freq_hz, echo=echo, delay=delay, ppm=ppm, code=code,
                 cma_len=cma_len, seed=seed, lead=lead, esn0_db=esn0_db, cr_kf=cr_kf, lock=lock,
-                reload_after=reload_after)
+                reload_after=reload_after, jump=jump)
 
 
 CASES = {
@@ -106,7 +108,16 @@ CASES = {
     "events_32apsk":      case(27, True, 6, freq_hz=-150e3, code=10, seed=71),
     "reload_32apsk":      case(25, True, 3, freq_hz=180e3, code=21, cma_len=1024, seed=91,
                                reload_after=2),
+    "jump_32apsk":        case(27, True, 4, freq_hz=230e3, code=22, cma_len=1024, seed=92, cr_kf=6,
+                               jump=(1, 61)),
 }
+
+# Header jump. jump = (frame, symbols) sends that many random data symbols
+# ahead of the frame, so every later header comes late by as many symbols.
+# Frame synchronization misses three predicted headers and finds the next one
+# late. With 61 symbols the estimator's last step on the third predicted
+# header meets the abort of the late header end, so that segment gets no
+# record and its frame reaches the link short.
 
 # Frame-type reload in traffic. The sender changes frame type after
 # reload_after frames, and the block is reloaded inside the data of the first
@@ -146,7 +157,10 @@ def symbol_stream(spec, rng):
     frames = []
     for short in frame_types(spec):
         frames.append(build_frame(modcod, short, spec["code"], rng))
-    for frame in frames[:-1]:
+    jump_frame, jump_symbols = spec["jump"] or (None, 0)
+    for number, frame in enumerate(frames[:-1]):
+        if number == jump_frame:
+            symbols += [points[rng.randrange(len(points))] for _ in range(jump_symbols)]
         symbols += [entry[0] for entry in frame]
     tail = dvbs2.HEADER_LENGTH + 16 * dvbs2.SLOT_LENGTH + dvbs2.PILOT_LENGTH + 200
     symbols += [entry[0] for entry in frames[-1][:tail]]
@@ -298,6 +312,18 @@ def frame_mer(link, frames, spec):
     return round(10.0 * math.log10(np.mean(np.abs(sent) ** 2) / np.mean(np.abs(error) ** 2)), 1)
 
 
+def short_frames(link, data):
+    """Frames at the link, the last one aside, that hold fewer than data
+    symbols."""
+    lengths = []
+    for word in link:
+        if word >> 32:
+            lengths.append(0)
+        if lengths:
+            lengths[-1] += 1
+    return sum(1 for length in lengths[:-1] if 2 * length != data)
+
+
 # ----------------------------------------------------------------------------
 # Output
 # ----------------------------------------------------------------------------
@@ -337,6 +363,8 @@ def generate(name, spec):
                  dvbs2.frame_length(spec["modcod"], types[-1]),
                  dvbs2.slot_count(spec["modcod"], types[-1]) * dvbs2.SLOT_LENGTH,
                  spec["reload_after"]]
+    if spec["jump"] is not None:
+        meta += [0] * (18 - len(meta)) + [short_frames(link, data)]
     write_hex(os.path.join(folder, "meta.hex"), meta, 8)
     firsts = sum(1 for word in link if word >> 32)
     clipped = np.mean((np.abs(i_part) > FULL_SCALE - 1) | (np.abs(q_part) > FULL_SCALE - 1))
