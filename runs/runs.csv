@@ -45,3 +45,4 @@ eco_1_3_b,signoff,release 1.3 (ECO layout B),89200,58,0.736,0.00,0.036,,0,,eco_1
 release_1_3_base,signoff,release 1.2.1 (base of release 1.3),87755,58,0.736,0.00,0.077,87,0,4122936,release_1_3.rst
 release_1_3_eco,signoff,release 1.3 (ECO layout C),89200,58,0.736,0.00,0.036,,0,4123158,release_1_3.rst
 release_1_3_eco_d,signoff,release 1.3 (ECO layout D),89200,58,0.736,0.00,0.067,,0,,release_1_3.rst
+bench_110,bench,9f78564,,,,,,,,,bench_110.rst
