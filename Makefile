@@ -117,3 +117,4 @@ include tests/tests.mk
 include flow/backend.mk
 include tests/scan/scan.mk
 include tools/equivalence.mk
+include flow/trial.mk
