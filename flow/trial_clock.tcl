@@ -184,24 +184,33 @@ proc unit_of {name} {
 report_checks -path_delay max -path_group dsp_clk -group_path_count $path_count -sort_by_slack \
     -format full_clock -fields {fanout cap} -digits 3 > ${report}_dsp_paths_full.rpt
 
-# CRPR and setup time are read back from the full report, one path an endpoint
+# Clock edges, CRPR and setup time are read back from the full report, one
+# path an endpoint. An SRAM launches its read data on the falling edge.
 set channel [open ${report}_dsp_paths_full.rpt]
 set full [read $channel]
 close $channel
 set checks {}
 foreach block [lrange [split [string map [list "\nStartpoint: " "\x01"] "\n$full"] \x01] 1 end] {
     regexp {Endpoint: (\S+)} $block -> instance
-    set crpr 0.0
-    set setup 0.0
+    lassign {rising rising 0.0 0.0} launch_edge capture_edge crpr setup
+    regexp {^\S+\s+\((rising|falling) edge} $block -> launch_edge
+    regexp {Endpoint: \S+\s+\((rising|falling) edge} $block -> capture_edge
     regexp -line {^\s+(-?[0-9.]+)\s+\S+\s+clock reconvergence pessimism} $block -> crpr
     regexp -line {^\s+(-?[0-9.]+)\s+\S+\s+library setup time} $block -> setup
-    dict set checks $instance [list $crpr $setup]
+    dict set checks $instance [list $launch_edge $capture_edge $crpr $setup]
+}
+
+# Arrival of an edge at a clock pin, and the same less the edge's own time
+proc clock_arrival {pin delay edge} {
+    set arrival [get_property $pin arrival_${delay}_[expr {$edge eq "falling" ? "fall" : "rise"}]]
+    set offset [expr {$edge eq "falling" ? [get_property [get_clocks dsp_clk] period] / 2.0 : 0.0}]
+    return [list $arrival [expr {$arrival - $offset}]]
 }
 
 set channel [open ${report}_dsp_paths.rpt w]
 puts $channel "mode $mode, corner $corner, dsp_clk period $dsp_period ns, the $path_count worst dsp_clk setup endpoints"
 puts $channel "Cells counts the cells after the launching register. Cell delay includes its clock to output."
-puts $channel "Launch and capture are the clock arrivals at the two registers, before the period and CRPR."
+puts $channel "Launch and capture are the clock arrivals at the two registers, less the edge's time, before CRPR."
 puts $channel "Clock is launch less capture less CRPR, what the tree costs the path."
 puts $channel "A path from a port starts at 0, and its cell delay holds the port's input delay.\n"
 puts $channel [format "%3s %8s %5s %7s %7s %7s %7s %6s %6s %6s  %-18s %-18s %s" "#" "Slack" "Cells" "Cell" "Wire" \
@@ -209,16 +218,20 @@ puts $channel [format "%3s %8s %5s %7s %7s %7s %7s %6s %6s %6s  %-18s %-18s %s" 
 set index 0
 foreach path $paths {
     lassign $path slack start end capture_pin points
-    set launch_pin [launch_clock_pin $start]
-    set launch 0.0
-    if {$launch_pin ne ""} {
-        set launch [get_property $launch_pin arrival_max_rise]
+    lassign {rising rising 0.0 0.0} launch_edge capture_edge crpr setup
+    if {[dict exists $checks [file dirname $end]]} {
+        lassign [dict get $checks [file dirname $end]] launch_edge capture_edge crpr setup
     }
-    set capture [get_property [get_pins $capture_pin] arrival_min_rise]
+    set launch_pin [launch_clock_pin $start]
+    lassign {0.0 0.0} start_time launch
+    if {$launch_pin ne ""} {
+        lassign [clock_arrival $launch_pin max $launch_edge] start_time launch
+    }
+    lassign [clock_arrival [get_pins $capture_pin] min $capture_edge] capture_time capture
     set cell 0.0
     set wire 0.0
     set cells -1
-    set previous $launch
+    set previous $start_time
     foreach {direction arrival} $points {
         if {$direction eq "output"} {
             set cell [expr {$cell + $arrival - $previous}]
@@ -227,10 +240,6 @@ foreach path $paths {
             set wire [expr {$wire + $arrival - $previous}]
         }
         set previous $arrival
-    }
-    lassign {0.0 0.0} crpr setup
-    if {[dict exists $checks [file dirname $end]]} {
-        lassign [dict get $checks [file dirname $end]] crpr setup
     }
     incr index
     puts $channel [format "%3d %8.3f %5d %7.3f %7.3f %7.3f %7.3f %6.3f %6.3f %6.3f  %-18s %-18s %s" $index $slack \
