@@ -141,6 +141,8 @@ puts $channel "\nThe crossings are the dsp_clk part of the group path delay, und
 puts $channel "Recovery and removal are the group asynchronous, split by capture clock."
 close $channel
 
+report_check_types -min_pulse_width -min_period -digits 3 > ${report}_pulse.rpt
+report_check_types -min_pulse_width -min_period -violators -digits 3 >> ${report}_pulse.rpt
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 3 > ${report}_setup.rpt
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3 > ${report}_hold.rpt
 
