@@ -180,6 +180,7 @@ Matplotlib. Everything generated goes to `build/`, which is never committed.
 | `make handoff-read` | Reads every hand-off view back with the open tools (`runs/handoff_views.rst`, `runs/release_1_1.rst`), outside CI |
 | `make eco-flow`, `make eco-handoff-read` | The release 1.3 change on the routed database of the base (`build/eco/flow/final/`), and the read-back of its hand-off views |
 | `make eco-tests` | The release 1.3 stop state change (`eco/README.rst`) on a patched copy in `build/eco/src`: unit tests of `apb_regs` and `clock_control` in both simulators, the acceptance test and every seeded fault, the four-state reset check and the bench runs `stops` and `presetn`; `make eco-synth` synthesizes the patched RTL and `make eco-base` runs the new tests on the unpatched RTL, where they must fail |
+| `make trial-110` | Times a routed database (`TRIAL_FLOW_DIR`, default `build/flow`) in both modes at ss and ff with dsp_clk at 9.091 ns and its crossings bounded at 7.0 ns, and once at 10.000 ns, which must give the flow's own dsp_clk slack again (`build/trial_110/`, `runs/trial_110.rst`), outside CI |
 
 ## Documents
 
