@@ -105,7 +105,6 @@
       "+test=frames_short +seed=1",
       "+test=frames_psk +seed=1",
       "+test=frames_apsk +seed=1",
-      "+test=fullrate +seed=1",
       "+test=offsets +seed=1",
       "+test=stall +seed=2",
       "+test=resets +seed=1",

@@ -1570,7 +1570,7 @@ module heze_demod_tb;
       "workload_110":  test_workload_110();
       "frames_short":  begin names = '{"short_qpsk", "short_8psk", "short_16apsk", "short_32apsk"}; test_frames(names); end
       "frames_psk":    begin
-        names = '{"normal_qpsk", "normal_8psk", "short_qpsk_clean", "short_8psk_clean"};
+        names = '{"normal_qpsk", "normal_8psk", "short_qpsk_clean", "short_8psk_clean", "fullrate_8psk"};
         test_frames(names);
       end
       "frames_apsk":   begin
