@@ -217,6 +217,14 @@ proc span {edge from to} {
 set between_rows_y0 [expr {$macro_y0 + $sram_h}]
 set column_gap_y0   [expr {$y_obuf3 + $sram_h}]
 
+# dsp_clk enters above the gap between ring macros 1 and 2, which lies over
+# the centroid of its loads, so that its tree drops through the gap into the
+# core. Left to the pin placer, the pin moved with each netlist, and one
+# above ring macro 2 cost 1.2 ns of insertion round the macro.
+set dsp_clk_x [expr {($x_ring2 - $ring_gap / 2) / double($dbu)}]
+place_pin -pin_name dsp_clk -layer met2 -location [list $dsp_clk_x [expr {$die_y1 / double($dbu)}]] \
+    -pin_size {0.14 0.485} -force_to_die_boundary
+
 set_io_pin_constraint -pin_names {adc_clk adc_data*} \
     -region [span left $between_rows_y0 $y_north]
 set_io_pin_constraint -pin_names {dec_clk sym_data* sym_first sym_valid sym_ready} \
