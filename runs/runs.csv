@@ -46,4 +46,4 @@ release_1_3_base,signoff,release 1.2.1 (base of release 1.3),87755,58,0.736,0.00
 release_1_3_eco,signoff,release 1.3 (ECO layout C),89200,58,0.736,0.00,0.036,,0,4123158,release_1_3.rst
 release_1_3_eco_d,signoff,release 1.3 (ECO layout D),89200,58,0.736,0.00,0.067,,0,,release_1_3.rst
 bench_110,bench,9f78564,,,,,,,,,bench_110.rst
-trial_110,final,release 1.4 (working build),,,-0.365,-47.90,0.074,,,,trial_110.rst
+trial_110,final,release 1.4 (working build),,,-0.523,-271.10,0.088,,,,trial_110.rst

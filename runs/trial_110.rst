@@ -10,34 +10,38 @@ Run trial_110: dsp_clk at 110 MHz
 1. Design
 =========
 
-The routed database of release 1.4, working build (DEF MD5
-``d6faa6dc2eb6a22cba521e4f066a38b0``), was timed unchanged with dsp_clk at 9.091 ns
-(110 MHz) in place of 10.000 ns. Nothing in the design, its constraints or the flow was
-changed. The trial answers the release 1.4 item "Trial at 110 MHz".
+The routed database of release 1.4, working build of commit 582bdff (DEF MD5
+``b26030820de4bca1cc4e77b94fe2499e``), was timed unchanged with dsp_clk at 9.091 ns (110 MHz)
+in place of 10.000 ns. In this build the dsp_clk pin is fixed above the gap between ring
+macros 1 and 2 (*Heze-DEMOD block specification*, section 6.3). The clock check of the build
+gives 4.349 ns of dsp_clk insertion and 0.358 ns of skew at ss, and the flow's final timing
+gives func ss setup +0.320 ns and ff hold +0.088 ns. This record first timed the build before
+the pin fix (DEF MD5 ``d6faa6dc``), with a worst dsp_clk slack of -0.365 ns, and those figures
+were superseded by the fix. Nothing in the design, its constraints or the flow was changed for
+the trial, which answers the release 1.4 item "Trial at 110 MHz".
 
-``make trial-110`` (``flow/trial.mk``, ``flow/trial_clock.tcl``, commit 48d3a65) ran with
-``TRIAL_FLOW_DIR`` set to the flow folder of that build. Each mode and corner is one session
-of the open timer that the flow's final timing uses, with the same libraries, the hand-off
-SPEF of the corner and the hand-off SDC of the mode, on 4 threads. The overrides are applied
-after the hand-off SDC. Five sessions (func and scan_shift at ss and ff, and func at ss with
-the period unchanged) took 3 min 46 s. The reports are in ``build/trial_110/``, one folder a
-session.
+``make trial-110`` (``flow/trial.mk`` and ``flow/trial_clock.tcl`` as of commit 582bdff) ran
+with ``TRIAL_FLOW_DIR`` set to the flow folder of that build. Each mode and corner is one
+session of the open timer that the flow's final timing uses, with the same libraries, the
+hand-off SPEF of the corner and the hand-off SDC of the mode, on 4 threads. The overrides are
+applied after the hand-off SDC. Five sessions (func and scan_shift at ss and ff, and func at ss
+with the period unchanged) took 3 min 28 s. The reports are in ``build/trial_110/``, one folder
+a session, and ``inputs.md5`` holds the checksums of the DEF, the database, the SPEF and the SDC
+files that were read.
 
 2. Constraints in effect
 ========================
 
-In func the dsp_clk period is 9.091 ns and its setup uncertainty 0.273 ns (3% of the
-period), and the hold uncertainty stays 0.050 ns. Every crossing to or from dsp_clk is
-bounded by the rule of the functional constraints, 80% of the faster period of the pair
-rounded down to a whole nanosecond, which gives 7.0 ns for all six. The bounds
-between dsp_clk and adc_clk or pclk move from 8.0 to 7.0 ns, and those between dsp_clk and
-dec_clk stay at 7.0 ns. scan_shift keeps its 40 ns test clock and its uncertainty, but its
-crossing bounds follow the functional periods, so they become 7.0 ns as well. Every other
-clock and constraint is as handed off.
+In func the dsp_clk period is 9.091 ns and its setup uncertainty 0.273 ns (3% of the period),
+and the hold uncertainty stays 0.050 ns. Every crossing to or from dsp_clk is bounded by the
+rule of the functional constraints, 80% of the faster period of the pair rounded down to a
+whole nanosecond, which gives 7.0 ns for all six. The bounds between dsp_clk and adc_clk or
+pclk move from 8.0 to 7.0 ns, and those between dsp_clk and dec_clk stay at 7.0 ns. scan_shift
+keeps its 40 ns test clock and its uncertainty, but its crossing bounds follow the functional
+periods, so they become 7.0 ns as well. Every other clock and constraint is as handed off.
 
-The timer wrote its constraints back after the overrides (``trial_constraints.sdc``), and
-the report ``func_ss/trial_overrides.rpt`` gives the lines below, with the crossing path
-from adc_clk to dsp_clk that meets the new bound.
+The timer wrote its constraints back after the overrides, and ``func_ss/trial_overrides.rpt``
+gives the lines below, with the adc_clk to dsp_clk crossing that meets the new bound.
 
 .. code-block:: text
 
@@ -51,151 +55,66 @@ from adc_clk to dsp_clk that meets the new bound.
    set_max_delay -ignore_clock_latency -from [get_clocks {dec_clk}] -to [get_clocks {dsp_clk}] 7.0000
    set_max_delay -ignore_clock_latency -from [get_clocks {pclk}] -to [get_clocks {dsp_clk}] 7.0000
    dsp_clk                   9.09        0.00      4.55
-   Startpoint: u_sample_fifo.storage[552]$_DFF_P_
-   Endpoint: u_timing_recovery.u_window.slot[3][12]$_DFFE_PP_
+   Startpoint: u_sample_fifo.storage[527]$_DFF_P_
+   Endpoint: u_timing_recovery.u_window.slot[3][7]$_DFFE_PP_
       7.000    7.000   max_delay
-               1.712   slack (MET)
-
-The dsp_clk setup paths of section 4 are captured at 9.091 ns with 0.273 ns of
-uncertainty.
+     -0.923    6.077   library setup time
+               1.356   slack (MET)
 
 3. Worst slack per clock
 ========================
 
-The table below gives the worst setup and hold slack of each path group in func, in ns. The
-setup column counts the failing endpoints and their total negative slack where there are
-any.
+The table below gives the worst setup and hold slack of each path group in func, in ns, from
+``trial_slack.rpt`` of ``func_ss`` and ``func_ff``. Recovery and removal are split by the
+clock of the reset pin.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Path group
-     - Setup, ss
-     - Hold, ss
-     - Setup, ff
-     - Hold, ff
-   * - adc_clk
-     - +2.844
-     - +0.491
-     - +3.927
-     - +0.098
-   * - dsp_clk
-     - **-0.365**, 508 endpoints, TNS -47.899
-     - +0.524
-     - +3.084
-     - +0.113
-   * - dec_clk
-     - +1.171
-     - +0.507
-     - +3.764
-     - +0.113
-   * - pclk
-     - +2.479
-     - +0.459
-     - +3.075
-     - +0.089
-   * - path delay (crossings and port bounds)
-     - +1.434
-     - none
-     - +5.565
-     - none
-   * - recovery / removal, adc_clk
-     - +9.366
-     - +0.262
-     - +9.925
-     - +0.074
-   * - recovery / removal, dsp_clk
-     - +1.954
-     - +0.772
-     - +6.407
-     - +0.262
-   * - recovery / removal, dec_clk
-     - +7.867
-     - +0.346
-     - +8.491
-     - +0.110
-   * - recovery / removal, pclk
-     - +17.128
-     - +0.394
-     - +18.599
-     - +0.120
+===========================  =========================================  ========  =========  ========
+Path group                   Setup, ss                                  Hold, ss  Setup, ff  Hold, ff
+===========================  =========================================  ========  =========  ========
+adc_clk                      +2.914                                     +0.483    +3.954     +0.088
+dsp_clk                      **-0.523**, 1,284 endpoints, TNS -271.104  +0.521    +3.108     +0.120
+dec_clk                      +0.320                                     +0.475    +3.413     +0.106
+pclk                         +2.347                                     +0.473    +3.027     +0.090
+path delay                   +1.356                                     none      +5.464     none
+recovery / removal, adc_clk  +9.119                                     +0.497    +9.816     +0.121
+recovery / removal, dsp_clk  +1.340                                     +0.475    +6.186     +0.119
+recovery / removal, dec_clk  +7.538                                     +0.585    +8.350     +0.197
+recovery / removal, pclk     +16.169                                    +0.306    +18.306    +0.096
+===========================  =========================================  ========  =========  ========
 
 Only dsp_clk setup at ss fails. Hold does not depend on the period of a clock that times
-against itself, and the crossings have no hold check, so every hold and removal figure equals
-that of the release timing at 10.000 ns. The worst of the path delay group is a scan output
-under its 9.0 ns bound (``u_timing_recovery.u_loop_filter.integrator[8]`` to
-``scan_out[6]``). The six dsp_clk crossings are given in the table below, at ss and ff under
-7.0 ns and at ss under the hand-off bounds for comparison.
+against itself, and the crossings have no hold check, so the ss hold and removal figures equal
+those of the session at 10.000 ns, and the worst hold at ff is the flow's own +0.088 ns. The
+dec_clk figure is the flow's worst func ss setup, at the ``sym_valid`` output, since its period
+is not changed by the trial. The worst of the path delay group at both corners is the adc_clk
+to dsp_clk crossing. The six dsp_clk crossings are given in the table below, at ss and ff under
+7.0 ns and at ss under the hand-off bounds (session ``check_10.000``) for comparison.
 
-.. list-table::
-   :header-rows: 1
+==================  =======================  ==========  ==========
+Crossing            Hand-off bound, ss (ns)  7.0 ns, ss  7.0 ns, ff
+==================  =======================  ==========  ==========
+adc_clk to dsp_clk  +2.356 (8.0)             +1.356      +5.464
+dsp_clk to adc_clk  +4.760 (8.0)             +3.760      +5.969
+dsp_clk to dec_clk  +3.498 (7.0)             +3.498      +5.862
+dsp_clk to pclk     +5.689 (8.0)             +4.689      +6.319
+dec_clk to dsp_clk  +3.347 (7.0)             +3.347      +5.817
+pclk to dsp_clk     +5.367 (8.0)             +4.367      +6.213
+==================  =======================  ==========  ==========
 
-   * - Crossing
-     - Hand-off bound, ss (ns)
-     - 7.0 ns, ss
-     - 7.0 ns, ff
-   * - adc_clk to dsp_clk
-     - +2.712 (8.0)
-     - +1.712
-     - +5.565
-   * - dsp_clk to adc_clk
-     - +3.839 (8.0)
-     - +2.839
-     - +5.643
-   * - dsp_clk to dec_clk
-     - +3.196 (7.0)
-     - +3.196
-     - +5.746
-   * - dsp_clk to pclk
-     - +5.854 (8.0)
-     - +4.854
-     - +6.384
-   * - dec_clk to dsp_clk
-     - +3.838 (7.0)
-     - +3.838
-     - +5.964
-   * - pclk to dsp_clk
-     - +4.930 (8.0)
-     - +3.930
-     - +6.131
+scan_shift passes at both corners, as the table below gives. Its crossings equal those of func
+at the same corner, because the bounds ignore clock latency and the data paths are the same.
+The worst of its path delay group at ff is the ``dec_rst_n`` input under its port bound. The
+domain resets are held off in shift, so it has no recovery or removal check.
 
-scan_shift passes at both corners, as the table below gives. Its crossings equal those of
-func at the same corner, because the bounds ignore clock latency and the data paths are the
-same. The domain resets are held off in shift, so it has no recovery or removal check.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Path group
-     - Setup, ss
-     - Hold, ss
-     - Setup, ff
-     - Hold, ff
-   * - adc_clk
-     - +3.569
-     - +0.620
-     - +3.751
-     - +0.146
-   * - dsp_clk
-     - +7.393
-     - +0.524
-     - +5.099
-     - +0.113
-   * - dec_clk
-     - +3.645
-     - +0.717
-     - +3.818
-     - +0.169
-   * - pclk
-     - +1.323
-     - +0.734
-     - +5.867
-     - +0.179
-   * - path delay
-     - +1.434
-     - none
-     - +4.319
-     - none
+==========  =========  ========  =========  ========
+Path group  Setup, ss  Hold, ss  Setup, ff  Hold, ff
+==========  =========  ========  =========  ========
+adc_clk     +3.498     +0.596    +3.720     +0.125
+dsp_clk     +6.450     +0.521    +4.762     +0.120
+dec_clk     +3.861     +0.668    +3.877     +0.165
+pclk        +1.352     +0.744    +5.991     +0.189
+path delay  +1.356     none      +4.458     none
+==========  =========  ========  =========  ========
 
 The SRAM clock pins meet their minimum period of 1.956 ns with 7.135 ns to spare
 (``func_ss/trial_pulse.rpt``). The timer reports no pulse width check.
@@ -204,285 +123,126 @@ The SRAM clock pins meet their minimum period of 1.956 ns with 7.135 ns to spare
 ----------------------------
 
 The same script with the period left at 10.000 ns (``check_10.000``) gives a worst dsp_clk
-setup of +0.517 ns at ss in func. The flow's final timing of the same database gives +0.52 ns
-for dsp_clk in ``reports/final_func_ss_setup_ends.rpt`` and ``setup WNS 0.517`` for the
-whole of func at ss in ``logs/final_timing.log``, so the trial's sessions read the database
-as the flow does. ``make trial-110`` fails unless the two agree within 0.0055 ns, the
-rounding of the two reports.
+setup of +0.359 ns at ss in func. The flow's final timing of the same database gives +0.36 ns
+for dsp_clk in ``reports/final_func_ss_setup_ends.rpt``, so the trial's sessions read the
+database as the flow does. The ``setup WNS 0.320`` of ``logs/final_timing.log`` is the dec_clk
+output above, not dsp_clk. ``make trial-110`` fails unless the two dsp_clk figures agree within
+0.0055 ns, the rounding of the two reports.
 
 .. code-block:: text
 
-   trial: func ss dsp_clk 10.000, dsp_clk setup 0.517 failing 0 TNS 0.000, hold 0.524 failing 0
-   trial-110-check: PASS, dsp_clk setup at 10.000 ns 0.517, flow report 0.52
+   trial: func ss dsp_clk 10.000, dsp_clk setup 0.359 failing 0 TNS 0.000, hold 0.521 failing 0
+   trial-110-check: PASS, dsp_clk setup at 10.000 ns 0.359, flow report 0.36
 
-The check was seen to fail on a wrong input. Run as ``make trial-110-check`` with
-``TRIAL_CHECK_REPORT`` set to the fast-corner report of the same database, whose worst
-dsp_clk endpoint is an SRAM read at +3.51 ns, it printed the line below and exited with an
-error.
+The check was seen to fail on a wrong input. Run as ``make trial-110-check`` on a copy of the
+session's slack report, with ``TRIAL_CHECK_REPORT`` set to the fast-corner report of the same
+database (worst dsp_clk endpoint +3.54 ns), it printed the line below and exited with an error.
 
 .. code-block:: text
 
-   trial-110-check: FAIL, dsp_clk setup at 10.000 ns 0.517, flow report 3.51
+   trial-110-check: FAIL, dsp_clk setup at 10.000 ns 0.359, flow report 3.54
+
+The table below compares the two func ss sessions. The worst dsp_clk setup and the reset
+recovery both move by the 0.909 ns of period less the 0.027 ns of uncertainty that it gives
+back, 0.882 ns, and the crossing moves by the 1.0 ns of its bound.
+
+================================  =========  ========
+Figure, func ss                   10.000 ns  9.091 ns
+================================  =========  ========
+dsp_clk setup (ns)                +0.359     -0.523
+Failing dsp_clk endpoints         0          1,284
+dsp_clk TNS (ns)                  0.000      -271.104
+dsp_clk reset recovery (ns)       +2.222     +1.340
+adc_clk to dsp_clk crossing (ns)  +2.356     +1.356
+================================  =========  ========
 
 4. Worst dsp_clk setup paths
 ============================
 
 The 20 worst dsp_clk endpoints at ss in func are given below by unit, from
 ``func_ss/trial_dsp_paths.rpt``. Start and end point lie in the same unit on every path, so
-each path is listed under that unit, with register names relative to it and without their
-cell suffix. Cells counts the cells after the launching register, buffers included. Cell
-delay holds the clock-to-output of the launching register, and the load of each wire shows in
-the delay of its driver, so the wire delay is small. Launch and capture are the late and
-early clock arrivals at the two registers, with the 5% derates.
+register names are relative to that unit and given without their cell suffix. Cells counts the
+cells after the launching register, buffers included. Cell delay holds the clock-to-output of
+the launching register, and the load of each wire shows in the delay of its driver, so the wire
+delay is small. Launch and capture are the late and early clock arrivals at the two registers,
+with the 5% derates, and Setup is the library setup time of the capturing register. All
+figures are in ns.
 
-The table below gives the 12 paths of ``u_equalizer``.
+The table below gives the 8 paths of ``u_equalizer``.
 
-.. list-table::
-   :header-rows: 1
+==  =================================  ==================================  ======  =====  =====  =====  ======  =======  =====
+#   Start point                        End point                           Slack   Cells  Cell   Wire   Launch  Capture  Setup
+==  =================================  ==================================  ======  =====  =====  =====  ======  =======  =====
+3   ``error_real[1]``                  ``g_tap[2].u_tap.gradient_iq[16]``  -0.487  23     8.674  0.029  4.319   3.913    0.448
+5   ``g_tap[3].u_tap.gradient_ii[0]``  ``g_tap[3].u_tap.tap_real[23]``     -0.478  32     8.473  0.010  4.276   3.828    0.655
+11  ``g_tap[10].u_tap.tap_real[18]``   ``g_tap[10].u_tap.product_iq[18]``  -0.466  23     8.802  0.013  4.305   3.828    0.294
+13  ``line[6][1]``                     ``g_tap[6].u_tap.product_ii[18]``   -0.464  24     8.617  0.010  4.198   3.825    0.448
+14  ``error_imag[1]``                  ``g_tap[3].u_tap.gradient_qi[16]``  -0.464  22     8.560  0.030  4.283   3.814    0.453
+15  ``line[1][1]``                     ``g_tap[1].u_tap.product_qi[19]``   -0.463  24     8.752  0.022  4.224   3.841    0.290
+16  ``g_tap[5].u_tap.gradient_iq[1]``  ``g_tap[5].u_tap.tap_imag[23]``     -0.462  37     8.252  0.013  4.264   3.752    0.669
+18  ``line[0][9]``                     ``g_tap[0].u_tap.product_qq[18]``   -0.457  24     8.720  0.012  4.174   3.771    0.446
+==  =================================  ==================================  ======  =====  =====  =====  ======  =======  =====
 
-   * - #
-     - Start point
-     - End point
-     - Slack (ns)
-     - Cells
-     - Cell (ns)
-     - Wire (ns)
-     - Launch (ns)
-     - Capture (ns)
-   * - 1
-     - ``y_slice_real[1]``
-     - ``error_real[6]``
-     - -0.365
-     - 26
-     - 8.458
-     - 0.013
-     - 5.327
-     - 4.767
-   * - 2
-     - ``y_fir_real[1]``
-     - ``u_phase.sum_imag[19]``
-     - -0.337
-     - 29
-     - 8.146
-     - 0.026
-     - 5.263
-     - 4.756
-   * - 4
-     - ``rotate_real[2]``
-     - ``z_real[1]``
-     - -0.328
-     - 35
-     - 8.485
-     - 0.015
-     - 5.239
-     - 4.748
-   * - 5
-     - ``tags[10][8]``
-     - ``error_real[1]``
-     - -0.318
-     - 38
-     - 8.510
-     - 0.017
-     - 5.169
-     - 4.752
-   * - 6
-     - ``u_phase.a_fold[7]``
-     - ``u_phase.sector[2]``
-     - -0.307
-     - 28
-     - 8.001
-     - 0.016
-     - 5.340
-     - 4.670
-   * - 8
-     - ``y_slice_real[1]``
-     - ``error_real[7]``
-     - -0.278
-     - 25
-     - 8.376
-     - 0.014
-     - 5.327
-     - 4.771
-   * - 9
-     - ``tags[10][8]``
-     - ``error_imag[6]``
-     - -0.277
-     - 30
-     - 8.642
-     - 0.013
-     - 5.169
-     - 4.767
-   * - 10
-     - ``u_phase.a_fold[7]``
-     - ``u_phase.sector[1]``
-     - -0.274
-     - 28
-     - 8.046
-     - 0.015
-     - 5.340
-     - 4.753
-   * - 12
-     - ``y_fir_real[7]``
-     - ``z_real[6]``
-     - -0.272
-     - 35
-     - 8.384
-     - 0.030
-     - 5.332
-     - 4.734
-   * - 14
-     - ``y_slice_real[1]``
-     - ``error_real[5]``
-     - -0.269
-     - 25
-     - 8.300
-     - 0.014
-     - 5.327
-     - 4.752
-   * - 16
-     - ``y_slice_real[1]``
-     - ``error_real[3]``
-     - -0.263
-     - 25
-     - 8.359
-     - 0.014
-     - 5.327
-     - 4.767
-   * - 18
-     - ``y_fir_real[1]``
-     - ``u_phase.sum_real[19]``
-     - -0.259
-     - 27
-     - 8.068
-     - 0.026
-     - 5.263
-     - 4.756
+The table below gives the 6 paths of ``u_timing_recovery``.
 
-The table below gives the 7 paths of ``u_timing_recovery``.
+==  =============================  =============================  ======  =====  =====  =====  ======  =======  =====
+#   Start point                    End point                      Slack   Cells  Cell   Wire   Launch  Capture  Setup
+==  =============================  =============================  ======  =====  =====  =====  ======  =======  =====
+2   ``u_farrow_mid.mu_delay[2]``   ``u_farrow_mid.term1[0][17]``  -0.500  24     8.722  0.016  4.276   3.887    0.442
+6   ``u_farrow_mid.total[1][2]``   ``u_farrow_mid.result[1][8]``  -0.475  26     8.646  0.007  4.301   3.827    0.456
+7   ``u_window.mid_window[30]``    ``u_farrow_mid.c3[1][12]``     -0.472  22     8.764  0.006  4.197   3.871    0.445
+17  ``u_farrow_mid.mu_square[2]``  ``u_farrow_mid.term2[1][19]``  -0.457  25     8.727  0.011  4.304   3.881    0.441
+19  ``u_farrow_on.mu_square[2]``   ``u_farrow_on.term2[1][18]``   -0.452  22     8.683  0.011  4.173   3.778    0.464
+20  ``u_farrow_mid.total[1][2]``   ``u_farrow_mid.result[1][5]``  -0.451  26     8.656  0.008  4.301   3.858    0.452
+==  =============================  =============================  ======  =====  =====  =====  ======  =======  =====
 
-.. list-table::
-   :header-rows: 1
+The table below gives the 4 paths of ``u_frame_sync`` and the 2 paths of
+``u_carrier_recovery``.
 
-   * - #
-     - Start point
-     - End point
-     - Slack (ns)
-     - Cells
-     - Cell (ns)
-     - Wire (ns)
-     - Launch (ns)
-     - Capture (ns)
-   * - 3
-     - ``u_loop_filter.step[0]``
-     - ``u_window.slot[2][18]``
-     - -0.336
-     - 32
-     - 7.907
-     - 0.042
-     - 5.331
-     - 4.779
-   * - 7
-     - ``u_gardner.mid_delay_q[1]``
-     - ``u_gardner.product_q[13]``
-     - -0.284
-     - 20
-     - 8.446
-     - 0.011
-     - 5.329
-     - 4.817
-   * - 11
-     - ``u_loop_filter.step[0]``
-     - ``u_window.slot[2][19]``
-     - -0.273
-     - 31
-     - 7.819
-     - 0.043
-     - 5.331
-     - 4.779
-   * - 13
-     - ``u_loop_filter.step[0]``
-     - ``u_window.slot[2][11]``
-     - -0.272
-     - 32
-     - 7.903
-     - 0.045
-     - 5.331
-     - 4.842
-   * - 15
-     - ``u_farrow_mid.total[1][2]``
-     - ``u_farrow_mid.result[1][4]``
-     - -0.266
-     - 26
-     - 8.319
-     - 0.007
-     - 5.291
-     - 4.756
-   * - 17
-     - ``u_farrow_mid.mu_cube[2]``
-     - ``u_farrow_mid.term3[0][15]``
-     - -0.262
-     - 25
-     - 8.335
-     - 0.012
-     - 5.285
-     - 4.781
-   * - 19
-     - ``u_farrow_mid.mu_cube[2]``
-     - ``u_farrow_mid.term3[0][14]``
-     - -0.259
-     - 26
-     - 8.353
-     - 0.012
-     - 5.285
-     - 4.796
-
-The one path of ``u_frame_sync`` is number 20, from ``u_correlator.product_ri[3]`` to
-``u_correlator.line_re[89][3]``, at -0.254 ns with 20 cells, 8.301 ns of cells, 0.007 ns of
-wire, and clock arrivals of 5.320 and 4.734 ns.
+==  ===========================  =======================================  ======  =====  =====  =====  ======  =======  =====
+#   Start point                  End point                                Slack   Cells  Cell   Wire   Launch  Capture  Setup
+==  ===========================  =======================================  ======  =====  =====  =====  ======  =======  =====
+1   ``u_cordic.step[2]``         ``u_cordic.y[18]``                       -0.523  28     8.381  0.010  4.168   3.844    0.916
+4   ``u_correlator.negate[62]``  ``u_correlator.group_im[10][9]``         -0.486  17     8.721  0.014  4.172   3.831    0.465
+9   ``u_correlator.negate[7]``   ``u_correlator.group_im[1][9]``          -0.468  16     8.813  0.017  4.158   3.873    0.444
+10  ``u_correlator.negate[40]``  ``u_correlator.group_im[6][9]``          -0.467  18     8.852  0.016  4.163   3.884    0.445
+8   ``u_reader.sine[2]``         ``u_reader.u_mid_rotator.real_sin[16]``  -0.470  23     8.642  0.009  4.204   3.821    0.470
+12  ``u_write.mid_cos[1]``       ``u_write.u_mid_rotator.imag_cos[17]``   -0.464  21     8.720  0.009  4.307   3.869    0.445
+==  ===========================  =======================================  ======  =====  =====  =====  ======  =======  =====
 
 The worst path ends as below (``func_ss/trial_dsp_paths_full.rpt``). Its launch and capture
-branches part after ``clkbuf_5_5_0__000642_``, and the rest of the tree, about 2 ns on each
-side, is derated against the path.
+branches part after ``clkbuf_5_10_0__000642_``, and the rest of the tree, about 1.1 ns on each
+side, is derated against the path. The shift amount ``step`` reaches the two shifters through
+three inverters and buffers, 1.1 ns after its clock-to-output, and the capturing register is a
+scan flop with a data enable, whose setup is twice that of the plain scan flops of the other
+paths.
 
 .. code-block:: text
 
-        2    0.093    0.413    3.331 ^ clkbuf_5_5_0__000642_/X (sky130_fd_sc_hd__clkbuf_16)
-        5    0.013    0.429    5.326 ^ u_equalizer.u_valid_gate.u_cell_copy77/GCLK (sky130_fd_sc_hd__sdlclkp_4)
-        5    0.057    0.929    6.256 ^ u_equalizer.y_slice_real[1]$_DFF_P_/Q (sky130_fd_sc_hd__sdfxtp_4)
-                      0.000   13.798 v u_equalizer.error_real[6]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_2)
-        2    0.093    0.374   12.104 ^ clkbuf_5_5_0__000642_/X (sky130_fd_sc_hd__clkbuf_16)
-                      0.000   13.858 ^ u_equalizer.error_real[6]$_DFF_P_/CLK (sky130_fd_sc_hd__sdfxtp_2)
-                     -0.273   13.585   clock uncertainty
-                      0.317   13.902   clock reconvergence pessimism
-                     -0.469   13.433   library setup time
-                              -0.365   slack (VIOLATED)
+     3    0.073    0.366    3.047 ^ clkbuf_5_10_0__000642_/X (sky130_fd_sc_hd__clkbuf_16)
+     4    0.021    0.380    4.167 ^ clkbuf_leaf_167__000642_/X (sky130_fd_sc_hd__clkbuf_4)
+     2    0.008    0.767    4.935 v u_frame_sync.u_cordic.step[2]$_DFFE_PP0P_/Q (sky130_fd_sc_hd__sdfrtp_1)
+    10    0.045    0.480    5.690 ^ rebuffer29257/X (sky130_fd_sc_hd__clkbuf_4)
+    12    0.039    0.349    6.040 v rebuffer2101/Y (sky130_fd_sc_hd__clkinv_2)
+                   0.000   12.559 v u_frame_sync.u_cordic.y[18]$_DFFE_PP_/D (sky130_fd_sc_hd__sedfxtp_1)
+     3    0.073    0.332   11.848 ^ clkbuf_5_10_0__000642_/X (sky130_fd_sc_hd__clkbuf_16)
+                   0.000   12.935 ^ u_frame_sync.u_cordic.y[18]$_DFFE_PP_/CLK (sky130_fd_sc_hd__sedfxtp_1)
+                  -0.273   12.662   clock uncertainty
+                   0.290   12.952   clock reconvergence pessimism
+                  -0.916   12.036   library setup time
+                           -0.523   slack (VIOLATED)
 
-The 508 failing endpoints lie in four units, as the table below gives
+The 1,284 failing endpoints lie in four units, as the table below gives
 (``func_ss/trial_dsp_failing.rpt``).
 
-.. list-table::
-   :header-rows: 1
-
-   * - Unit
-     - Failing endpoints
-     - Worst (ns)
-     - Registers with most endpoints
-   * - ``u_equalizer``
-     - 235
-     - -0.365
-     - ``g_tap.u_tap.tap_imag`` 51, ``tap_real`` 39, ``product_qq`` 23
-   * - ``u_timing_recovery``
-     - 191
-     - -0.336
-     - ``u_window.slot`` 92, ``u_farrow_mid.result`` 14, ``u_farrow_on.result`` 14
-   * - ``u_carrier_recovery``
-     - 43
-     - -0.200
-     - rotator outputs of ``u_reader`` and ``u_write``, ``u_estimator``
-   * - ``u_frame_sync``
-     - 39
-     - -0.254
-     - ``u_correlator.group_im`` 13, ``group_re`` 9
+======================  =======  ==========  ============================================================================
+Unit                    Failing  Worst (ns)  Registers with most endpoints
+======================  =======  ==========  ============================================================================
+``u_equalizer``         758      -0.487      ``g_tap.u_tap.tap_imag`` 110, ``tap_real`` 97, ``product_iq`` 64
+``u_timing_recovery``   316      -0.500      ``u_window.slot`` 118, ``u_farrow_mid.result`` 19, ``u_farrow_on.result`` 18
+``u_frame_sync``        121      -0.523      ``u_correlator.group_re`` 41, ``group_im`` 39, ``block_im`` 10
+``u_carrier_recovery``  89       -0.470      products and outputs of the four rotators 79, ``u_estimator`` 10
+======================  =======  ==========  ============================================================================
 
 5. dsp_clk reset release
 ========================
@@ -490,137 +250,142 @@ The 508 failing endpoints lie in four units, as the table below gives
 The dsp_clk domain reset is released by ``u_dsp_control.u_domain_reset`` and reaches 2,225
 reset pins through its buffer tree. The pin reset synchronizer and the hold register of the
 clock controller drive 12 more. The remaining registers of the domain have no asynchronous
-reset. The
-table below gives the recovery slack at 9.091 ns by source (``func_ss/trial_reset.rpt`` and
-``func_ff/trial_reset.rpt``).
+reset. The table below gives the recovery slack at 9.091 ns by source (``trial_reset.rpt`` of
+``func_ss`` and ``func_ff``).
 
-.. list-table::
-   :header-rows: 1
+=======================================  ==========  =================  =================
+Source                                   Reset pins  Recovery, ss (ns)  Recovery, ff (ns)
+=======================================  ==========  =================  =================
+``u_dsp_control.u_domain_reset.stage2``  2,225       +1.340             +6.186
+``u_dsp_control.hold_rst_n``             2           +6.252             +7.970
+``u_dsp_control.u_pin_reset.stage2``     10          +7.680             +8.409
+=======================================  ==========  =================  =================
 
-   * - Source
-     - Reset pins
-     - Recovery, ss (ns)
-     - Recovery, ff (ns)
-   * - ``u_dsp_control.u_domain_reset.stage2``
-     - 2,225
-     - +1.954
-     - +6.407
-   * - ``u_dsp_control.hold_rst_n``
-     - 2
-     - +5.480
-     - +7.688
-   * - ``u_dsp_control.u_pin_reset.stage2``
-     - 10
-     - +7.371
-     - +8.306
-
-The release therefore completes within one 9.091 ns cycle with 1.954 ns to spare, against
-2.836 ns at 10.000 ns. The latest reset pin is ``u_equalizer.g_tap[2].u_tap.tap_imag[16]``,
-23 cells behind the synchronizer, as the lines below give.
+The release therefore completes within one 9.091 ns cycle with 1.340 ns to spare, against
+2.222 ns at 10.000 ns. The latest reset pin is ``u_config_shadow.dsp_tr_kp[2]``, 26 cells
+behind the synchronizer, as the lines below give.
 
 .. code-block:: text
 
-      0.000    5.342 ^ u_dsp_control.u_domain_reset.stage2$_DFF_PP0_/CLK (sky130_fd_sc_hd__sdfrtp_1)
-      0.713    6.055 ^ u_dsp_control.u_domain_reset.stage2$_DFF_PP0_/Q (sky130_fd_sc_hd__sdfrtp_1)
-      0.003   12.102 ^ u_equalizer.g_tap[2].u_tap.tap_imag[16]$_DFFE_PP0P_/RESET_B (sky130_fd_sc_hd__sdfrtp_2)
-      0.000   13.749 ^ u_equalizer.g_tap[2].u_tap.tap_imag[16]$_DFFE_PP0P_/CLK (sky130_fd_sc_hd__sdfrtp_2)
-      0.353   14.056   library recovery time
-               1.954   slack (MET)
+      0.000    4.169 ^ u_dsp_control.u_domain_reset.stage2$_DFF_PP0_/CLK (sky130_fd_sc_hd__sdfrtp_1)
+      0.662    4.831 ^ u_dsp_control.u_domain_reset.stage2$_DFF_PP0_/Q (sky130_fd_sc_hd__sdfrtp_1)
+      0.001   11.726 ^ u_config_shadow.dsp_tr_kp[2]$_DFFE_PP1P_/SET_B (sky130_fd_sc_hd__sdfstp_2)
+      0.000   12.876 ^ u_config_shadow.dsp_tr_kp[2]$_DFFE_PP1P_/CLK (sky130_fd_sc_hd__sdfstp_2)
+      0.297   13.065   library recovery time
+               1.340   slack (MET)
 
-Removal does not depend on the period and stays at +0.772 ns (ss) and +0.262 ns (ff).
+Removal does not depend on the period and stays at +0.475 ns (ss) and +0.119 ns (ff).
 
 6. Fixes by group
 =================
 
-The clock tree is common to every group. The launch arrivals of the 20 paths lie between
-5.17 and 5.34 ns and the capture arrivals between 4.67 and 4.84 ns. After the common-path
-credit the tree costs each path from -0.03 to 0.44 ns (0.27 ns on the mean), almost all of it
-the 5% derates on the branches that launch and capture do not share. This is as much as the
-violations, so a tree that parts later for registers that talk to each other, or that
-inserts less, would recover most of the slack. The cells are mostly carry chains of
-``fa_1`` and ``fa_2`` at 0.7 to 1.1 ns each, so sizing by the flow's repair at a 9.091 ns
-target is the second means. Logic only needs to change where the tree and sizing leave a
-path short. No path lost time on wires (0.05 ns at most), so placement alone does not fix
-any group.
+No path loses more than 0.03 ns on wires, so placement alone fixes none of them. The clock tree
+costs each of the 20 paths from -0.03 to 0.35 ns after the common-path credit, 0.14 ns on the
+mean (the ``Clock`` column of the report), so none of them would pass even at no cost from the
+tree. The tree also has only 0.151 ns left under the 4.5 ns insertion limit, so capture
+branches can hardly be made later. The flow's repair ran against 10.000 ns and stopped with
+dsp_clk at +0.359 ns, so nothing has been sized for 9.091 ns. Sizing by that repair at a
+9.091 ns target is therefore the first means. Of the 67 full adders on the 20 paths, 49 are
+``fa_1``, whose carry takes 0.93 ns on the mean against 0.77 ns for ``fa_2``. The second means
+is a copy of each launching register that drives many multipliers, loaded with the same value
+in the same cycle and placed with its own loads. On paths 1, 2, 3 and 11 the inverters and
+buffers behind such a register take 0.9 to 1.4 ns. Logic is restructured only where
+these leave a path short.
 
 Every restructuring proposed below keeps the cycle behaviour at the ports, so it moves logic
-within a stage or between the stages of one loop and adds no register. The bounds of
-*Heze-DEMOD block specification*, section 3, stay. The timing loop uses 11 of its 12 symbols
-(*Heze-DEMOD timing recovery (unit)*, section 6), but one more stage would change the output
-sequence and is not a fix of this kind. The LMS loop uses all of its 10 symbols, from the FIR
-products to the tap update (*Heze-DEMOD equalizer (unit)*, section 4), and the NCO must
-compute the fractional intervals and the advance in one cycle. The groups and their fixes are
-given in the table below.
+within a stage or between the stages of one loop and adds no register stage. The bounds of
+*Heze-DEMOD block specification*, section 3, stay: the timing loop at most 12 symbols, LMS
+error to tap at most 10, and the NCO's intervals and advance in one cycle. The timing loop uses
+11 of its 12 symbols (*Heze-DEMOD timing recovery (unit)*, section 6), but one more stage would
+change ``out_data`` by a symbol and is not a fix of this kind. The LMS loop uses all of its 10
+symbols, from the FIR products to the tap update (*Heze-DEMOD equalizer (unit)*, section 4).
+In the frame synchronizer the CORDIC angle must be stable 15 cycles after its start, and a
+header end reaches its decision 9 symbols later and ``out_hdr_end`` 15 symbols after that
+(*Heze-DEMOD frame synchronizer (unit)*, section 6), so neither the CORDIC nor the correlator
+may take a cycle more. The groups and their fixes
+are given in the table below.
 
 .. list-table::
    :header-rows: 1
+   :widths: 22 10 10 8 16 34
 
    * - Unit, group
      - Paths
+     - Failing
      - Worst (ns)
      - Loop
      - Fix
-   * - ``u_equalizer``, LMS error (stage 8)
-     - 1, 5, 8, 9, 14, 16
-     - -0.365
-     - LMS, at its bound of 10
-     - Clock tree, sizing. Then logic within stage 8: the product of the CMA error and the
-       back rotation of the target in parallel, with the known-symbol target selected after
-       the multiplication, and the clamp decided from the top bits beside the sum
-   * - ``u_equalizer``, phase measurement (``u_phase``)
-     - 2, 6, 10, 18
-     - -0.337
-     - Not in the LMS loop. The leaky sum is a recurrence of one cycle
-     - Clock tree, sizing. Then logic: the leaky sum as one carry-save level and one adder,
-       with its negations as carry-ins, and the eight sector comparisons decoded as a
-       thermometer code instead of a priority chain
-   * - ``u_equalizer``, output rotator (stage 4)
-     - 4, 12
-     - -0.328
-     - LMS, at its bound of 10
-     - Clock tree, sizing. Then logic within stage 4: the four partial products of the
-       complex multiplication summed in one tree, with the clamp from the top bits
-   * - ``u_timing_recovery``, NCO and window
-     - 3, 11, 13
-     - -0.336
-     - Timing loop and the NCO in one cycle
-     - Clock tree, sizing. Then logic within the cycle: the window shifts and counts for
-       advances of 2, 3 and 4 formed in parallel and selected at the end by the top bits of
-       μ + 2s, which a carry-select adder gives early. No register may be added
-   * - ``u_timing_recovery``, Gardner product
-     - 7
-     - -0.284
+   * - ``u_frame_sync``, CORDIC iteration
+     - 1
+     - 11
+     - -0.523
+     - None, but the angle must be stable 15 cycles after the start
+     - Logic within the cycle. ``x`` and ``y`` are loaded on every cycle, since only ``turn``
+       is read after the last iteration, so their enable flops (0.916 ns of setup at every
+       size) become plain scan flops (about 0.45 ns). A one-hot shift select register that
+       moves one place each iteration beside ``step`` spares the shifters its decoding and
+       fanout. Then sizing
+   * - ``u_frame_sync``, correlator group sums
+     - 4, 9, 10
+     - 80
+     - -0.486
+     - None, but the header position reaches the ports
+     - Sizing of the seven full adders in series (5.7 to 5.9 ns). Then logic within the stage:
+       the six signed terms reduced in a carry-save tree with one fast 11-bit adder
+   * - ``u_timing_recovery``, Farrow interpolators
+     - 2, 6, 7, 17, 19, 20
+     - 163
+     - -0.500
      - Timing loop, 11 of 12
-     - Clock tree, sizing. Then logic between stages: the product kept in carry-save form
-       and finished in the error sum of the next stage, if that stage has the room
-   * - ``u_timing_recovery``, Farrow interpolator
-     - 15, 17, 19
-     - -0.266
-     - Timing loop, 11 of 12
-     - Clock tree, sizing. Then logic between stages 4 to 6: the divide by 384 as a
-       multiplication by a constant with the same rounding, and part of it moved into
-       stage 5, which holds one addition only
-   * - ``u_frame_sync``, correlator
-     - 20
-     - -0.254
-     - None
-     - Clock tree, sizing. Then logic: the conjugate product's sum into the term
-       quantization within its stage. The header position reaches the ports, so no stage
-       may be added here either
+     - Sizing (paths 7, 17 and 19 hold two to five full adders), and copies of ``mu_delay``
+       and ``mu_square`` for I and Q. Then logic between
+       stages 5 and 6: the multiplication by 2731 as a constant carry-save tree, with its first
+       levels moved into stage 5, which holds one addition only, and the last adder, rounding
+       and saturation left in stage 6
+   * - ``u_equalizer``, gradient products (stage 9)
+     - 3, 14
+     - 200
+     - -0.487
+     - LMS, at its bound of 10
+     - Copies of ``error_real`` and ``error_imag`` in stage 8, one pair for every three taps,
+       since the buffering of ``error_real`` alone takes 1.4 ns on path 3. Then sizing
+   * - ``u_equalizer``, tap update (stage 10)
+     - 5, 16
+     - 207
+     - -0.478
+     - LMS, at its bound of 10
+     - Sizing. Then logic between stages 9 and 10: each gradient sum formed in stage 9 as one
+       multiply-add in a single carry-save tree, if the error copies leave room there, so that
+       stage 10 holds the step shift and the accumulation only
+   * - ``u_equalizer``, FIR products (stage 1)
+     - 11, 13, 15, 18
+     - 233
+     - -0.466
+     - LMS, at its bound of 10
+     - Sizing, first of the launching registers (``tap_real[18]`` is an ``sdfrtp_1`` driving
+       nine loads). Then copies of the coefficient bits 23 to 12 for the second multiplier of
+       each tap
+   * - ``u_carrier_recovery``, rotator products
+     - 8, 12
+     - 79
+     - -0.470
+     - None, but the write side's four stages and the reader's cycles are specified
+     - Sizing, and copies of the sine and cosine registers for each of the two rotators that
+       share them
 
-The 43 failing endpoints of ``u_carrier_recovery`` (at most -0.200 ns) are not among the 20
-and were not analysed.
+The other failing endpoints are not among the 20 and were only counted: the equalizer's stages
+2 to 8 (118, at most -0.447 ns), the timing recovery window and NCO (118, -0.341 ns), its loop
+filter and Gardner detector (35, -0.345 ns), the carrier recovery estimator (10, -0.415 ns) and
+the rest of the frame synchronizer (30, -0.427 ns). The NCO must keep its one cycle, so sizing
+is the only fix open to the window.
 
 7. Not checked
 ==============
 
-No fix was tried, so none of the proposals has been timed, and whether the clock tree and
-sizing alone close dsp_clk at 9.091 ns is not known. The flow was not run at the new period.
-The clock arrivals of section 6 suggest that the dsp_clk tree of this build inserts more
-than the 4.5 ns that the specification allows at ss, but the project's clock script was not
-run on it. The scan_shift crossing bounds were set to 7.0 ns on the reading that shift keeps
-the functional bounds. Slew, capacitance and fanout limits do not depend on the period and
-were not reported again. The room in the Gardner error stage and the bit-exactness of the
-proposed divide were not checked against the model. Every figure through the SRAMs rests on
-their typical-only views. The script was developed on the release 1.2.1 database, and those
-runs are not part of this record.
+No fix was tried, so none of the proposals has been timed, and whether sizing and register
+copies alone close dsp_clk at 9.091 ns is not known. The gains quoted above are read off the
+delays of the report. The flow was not run at the new period. The room in equalizer stage 9
+and the bit-exactness of the moved multiply-add and constant multiplication were not checked
+against the model. The scan_shift crossing bounds were set to 7.0 ns on the reading that shift
+keeps the functional bounds. Slew, capacitance and fanout limits do not depend on the period
+and were not reported again. Every figure through the SRAMs rests on their typical-only views.
