@@ -243,8 +243,8 @@ exit status 1 and the message below.
     doc_tables: scripts/doc_tables_faults/truncated_clocks/flow/logs/check_clocks.log: unparsed
     line 'adc_clk  ss        730     1.917   3.500   0.073   0.'
 
-The tables now in ``doc/generated`` come from the build of release 1.2 (*Run release_1_2*),
-a clean checkout of commit a8b3438, and the IR table from its whole sign-off run.
+The tables now in ``doc/generated`` come from the build of release 1.4 (*Run release_1_4*),
+a clean checkout of commit 582bdff, and the IR table from its whole sign-off run.
 
 Annex A Pin list
 ================
