@@ -193,10 +193,11 @@ design check alone. The groups are listed in the table below.
      - all modules 93.3% (28 of 30, one more proved equivalent), control 85% (17 of 20)
 
 Sign-off allows a bench twelve runs, and ``design.json`` already held twelve, so adding
-``workload_110`` makes the design check fail. This is left open and is not in a pending
-list. It can be closed by merging two runs or dropping one, which changes existing runs, or
-by keeping ``workload_110`` out of ``design.json`` and running it with
-``tests/run_bench.sh``.
+``workload_110`` made the design check fail at e5836a9. Commit 0987163 closes it: the
+full-rate case, which ran alone as ``+test=fullrate``, plays as the last case of
+``frames_psk``, whose run passed at 10 and 9.091 ns with it. The whole sign-off run of
+release 1.4 (``make signoff`` in a clean clone of 582bdff) passes design (14 of 14 items)
+and bench (18 of 18) with twelve runs (*Run release_1_4*).
 
 5. Mutants and the record queue
 ===============================
