@@ -47,3 +47,5 @@ release_1_3_eco,signoff,release 1.3 (ECO layout C),89200,58,0.736,0.00,0.036,,0,
 release_1_3_eco_d,signoff,release 1.3 (ECO layout D),89200,58,0.736,0.00,0.067,,0,,release_1_3.rst
 bench_110,bench,9f78564,,,,,,,,,bench_110.rst
 trial_110,final,release 1.4 (working build),,,-0.523,-271.10,0.088,,,,trial_110.rst
+release_1_4_pin_free,signoff groups,release 1.4 (dsp_clk pin left to the placer),87750,58,0.669,0.00,0.069,,0,,release_1_4.rst
+release_1_4,signoff,release 1.4,87750,58,0.297,0.00,0.084,,0,,release_1_4.rst
