@@ -18,7 +18,7 @@ gives 4.349 ns of dsp_clk insertion and 0.358 ns of skew at ss, and the flow's f
 gives func ss setup +0.320 ns and ff hold +0.088 ns. This record first timed the build before
 the pin fix (DEF MD5 ``d6faa6dc``), with a worst dsp_clk slack of -0.365 ns, and those figures
 were superseded by the fix. Nothing in the design, its constraints or the flow was changed for
-the trial, which answers the release 1.4 item "Trial at 110 MHz".
+the trial, which measures how far release 1.4 is from a dsp_clk of 110 MHz.
 
 ``make trial-110`` (``flow/trial.mk`` and ``flow/trial_clock.tcl`` as of commit 582bdff) ran
 with ``TRIAL_FLOW_DIR`` set to the flow folder of that build. Each mode and corner is one
