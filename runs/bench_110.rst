@@ -323,6 +323,16 @@ The document follows in its cases, checks, runs, mutants and coverage sections.
 ``tests/cases/gen_cases.py`` gains the two cases, the header jump and the count of short
 frames, and the other cases' files are generated unchanged. ``design.json`` gains the run.
 
+Commit 0987163 then adds ``fullrate_8psk`` to the case list of ``frames_psk`` (line 1573)
+and takes ``+test=fullrate`` out of ``design.json``, so that the bench keeps twelve runs.
+Against dc7a82c the release 1.4 bench gives:
+
+.. code-block:: text
+
+    tb/README.rst       | 175 +++++++++++++++++++++++++++++++++++-----------------
+    tb/heze_demod_tb.sv |  40 ++++++++++--
+    2 files changed, 154 insertions(+), 61 deletions(-)
+
 7. Not run
 ==========
 
