@@ -646,3 +646,9 @@ parentheses.
      - 20.0 mV (21.9 mV), 1.11% (1.22%), against 54 mV
    * - Signal wire length
      - 4.41 m (4.65 m) on met1 to met4
+
+Release 1.4, built from the synthesis of the changed RTL with the dsp_clk pin of section 6.3,
+gives 87,750 synthesized cells, +0.297 ns of setup and +0.084 ns of hold slack, 4.349 ns of
+dsp_clk insertion with 0.358 ns of skew, 231.8 mW on the workload, an 18.9 mV (1.05%) worst
+drop and 4.27 m of signal wire (*Run release_1_4: stop state change in the RTL, full flow*,
+section 3).
