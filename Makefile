@@ -8,7 +8,10 @@ include tools/tools.mk
 SHELL := /bin/bash
 
 export FLOW_DIR      := build/flow
-export SDC_FUNC      := constraints/func.sdc
+# The flow closes the layout at the faster dsp_clk grade, and the hand-off
+# gives the functional constraints of both grades
+export SDC_FUNC      := constraints/func_110.sdc
+export SDC_FUNC_100  := constraints/func.sdc
 export SDC_SHIFT     := constraints/scan_shift.sdc
 export RTL_FILES     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export SRAM_LIB      := $(FLOW_DIR)/views/$(notdir $(SRAM_KIT_LIB))
@@ -19,7 +22,7 @@ export SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 
 LOG_DIR := $(FLOW_DIR)/logs
 
-.PHONY: all views synth floorplan scan pdn place picture check
+.PHONY: all views synth floorplan scan pdn place picture check constraints constraints-check
 .DELETE_ON_ERROR:
 
 all: place
@@ -98,6 +101,18 @@ $(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/sig/pdn
 
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/sig/place
 	$(PNR_RUN) flow/place.tcl > $(LOG_DIR)/place.log 2>&1 || (tail -20 $(LOG_DIR)/place.log; exit 1)
+
+# ============================================================================
+# Constraints of the 110 MHz grade
+# ============================================================================
+
+# Generated from func.sdc; constraints-check fails if the committed copy is not
+# what the generator gives
+constraints:
+	python3 scripts/grade_sdc.py $(SDC_FUNC_100) 9.091 $(SDC_FUNC)
+
+constraints-check:
+	python3 scripts/grade_sdc.py --check $(SDC_FUNC_100) 9.091 $(SDC_FUNC)
 
 # ============================================================================
 # Checks and pictures

@@ -85,7 +85,7 @@ $(FLOW_DIR)/sig/eco: flow/eco.tcl flow/padding.tcl $(NPC_CELLS) flow/corners.tcl
 	$(sign)
 
 $(FLOW_DIR)/sig/final: flow/final.tcl flow/export.tcl flow/gds.py flow/corners.tcl flow/backend.mk \
-                       $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_DIR)/eco.odb FORCE
+                       $(SDC_FUNC) $(SDC_FUNC_100) $(SDC_SHIFT) $(FLOW_DIR)/eco.odb FORCE
 	$(sign)
 
 $(FLOW_DIR)/sig/final_timing: flow/final_timing.tcl flow/backend.mk $(FINAL)/heze_demod.odb FORCE
@@ -121,8 +121,9 @@ $(FINAL)/heze_demod.odb $(FINAL)/heze_demod.gds &: $(FLOW_DIR)/sig/final
 	    -rd gds_files="$(GDS_CELLS)" > $(LOG_DIR)/gds.log 2>&1 || (tail -20 $(LOG_DIR)/gds.log; exit 1)
 
 # Each mode and corner is timed in a session of its own on the hand-off
-# constraints and parasitics
-TIMING_RUNS := $(foreach mode,func scan_shift,$(foreach corner,ss ff,$(mode)_$(corner)))
+# constraints and parasitics; func is the 100 MHz grade and func_110 the
+# 110 MHz grade
+TIMING_RUNS := $(foreach mode,func func_110 scan_shift,$(foreach corner,ss ff,$(mode)_$(corner)))
 
 $(LOG_DIR)/final_timing_%.log: $(FLOW_DIR)/sig/final_timing
 	TIMING_MODE=$(patsubst %_$(lastword $(subst _, ,$*)),%,$*) TIMING_CORNER=$(lastword $(subst _, ,$*)) \

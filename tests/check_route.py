@@ -6,7 +6,7 @@
 
 Reads the route and final logs and the final DEF of the flow, and fails on a router
 violation, an antenna violation, an unrouted net, or negative setup or hold slack at a
-corner, unless signoff/pending lists the item under its key (route_setup, route_hold,
+corner, unless tb/pending lists the item under its key (route_setup, route_hold,
 route_drc, route_antenna, route_unrouted). A missing log or an unparsed figure fails.
 """
 import re
@@ -14,7 +14,7 @@ import sys
 from pathlib import Path
 
 flow = Path(sys.argv[1] if len(sys.argv) > 1 else "build/flow")
-pending_file = Path("signoff/pending")
+pending_file = Path("tb/pending")
 pending = set()
 if pending_file.exists():
     for line in pending_file.read_text().splitlines():
@@ -29,7 +29,7 @@ def judge(key, ok, text):
     if ok:
         print(f"PASS  {key:15s} {text}")
     elif key in pending:
-        print(f"OPEN  {key:15s} {text} (listed in signoff/pending)")
+        print(f"OPEN  {key:15s} {text} (listed in tb/pending)")
         listed.append(key)
     else:
         print(f"FAIL  {key:15s} {text}")
