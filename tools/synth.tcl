@@ -37,7 +37,12 @@ set like_run {}
 if {[info exists env(SYNTH_LIKE)] && $env(SYNTH_LIKE) ne ""} {
   set like_run [list -like $env(SYNTH_LIKE)]
 }
-synthesize -stages $out_dir/stages {*}$like_run
+# SYNTH_EFFORT sets the search effort (low, medium, high or max)
+set effort medium
+if {[info exists env(SYNTH_EFFORT)] && $env(SYNTH_EFFORT) ne ""} {
+  set effort $env(SYNTH_EFFORT)
+}
+synthesize -stages $out_dir/stages -effort $effort {*}$like_run
 report_choices > $out_dir/choices.txt
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cells.rpt
