@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# export.tcl  Final database and stand-alone constraints of every mode and grade
+# export.tcl  Final database and stand-alone constraints of both modes
 # ----------------------------------------------------------------------------
 
 set_thread_count $::env(PNR_THREADS)
@@ -37,10 +37,6 @@ foreach corner {ss ff} {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC_100)
 write_sdc -no_timestamp $handoff/heze_demod_func.sdc
-
-read_sdc -mode func_110 $::env(SDC_FUNC)
-set_mode func_110
-write_sdc -no_timestamp $handoff/heze_demod_func_110.sdc
 
 read_sdc -mode scan_shift $::env(SDC_SHIFT)
 set_mode scan_shift

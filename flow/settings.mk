@@ -24,6 +24,9 @@ export TAP_CELL          := sky130_fd_sc_hd__tapvpwrvgnd_1
 
 export DESIGN_TOP        := heze_demod
 export SYNTH_THREADS     := 8
+# At 9.091 ns the higher effort gave 91,050 cells against 93,391 and a routed
+# worst setup of +0.427 ns against +0.386 ns at ss
+export SYNTH_EFFORT      := high
 export SYNTH_DONT_USE    := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* \
                             sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*
 

@@ -15,7 +15,8 @@ status=0
 
 # Constraints stand alone
 grep -n 'source\|/opt/\|/work/\|/var/\|/home/\|/root/\|/tmp/' \
-    "$handoff"/heze_demod_func.sdc "$handoff"/heze_demod_scan_shift.sdc > "$out"/sdc_grep.log
+    "$handoff"/heze_demod_func.sdc "$handoff"/heze_demod_func_110.sdc "$handoff"/heze_demod_scan_shift.sdc \
+    > "$out"/sdc_grep.log
 if [ -s "$out"/sdc_grep.log ]; then
     echo "FAIL  hand-off SDC sources a file or names a path"
     cat "$out"/sdc_grep.log
@@ -44,7 +45,7 @@ for corner in ss ff; do
 done
 
 # Timing of each mode and corner in a fresh session
-for mode in func scan_shift; do
+for mode in func func_110 scan_shift; do
     for corner in ss ff; do
         libs=READ_LIBS_$corner
         HANDOFF=$handoff READ_MODE=$mode READ_CORNER=$corner READ_LIBS=${!libs} \
@@ -57,7 +58,7 @@ done
 
 # Slack of each mode and corner against the flow's final report, within 5 ps
 tolerance=0.005
-for mode in func scan_shift; do
+for mode in func func_110 scan_shift; do
     for corner in ss ff; do
         flow=$(grep "^final: $mode $corner setup" "$final_log")
         read_back=$(grep "^read_handoff: $mode $corner setup" "$out"/timing_${mode}_$corner.log)

@@ -10,8 +10,8 @@ out=build/ci
 mkdir -p "$out"
 
 # Steps in order; each is a make target
-all_steps=(units-verilator units-fourstate acceptance acceptance-fault xcheck
-           bench bench-fault flow route-check clock-check floorplan-check early scan-sim equivalence)
+all_steps=(constraints units-verilator units-fourstate acceptance acceptance-fault xcheck
+           bench bench-110 bench-fault flow route-check clock-check floorplan-check early scan-sim equivalence)
 steps=("$@")
 [ ${#steps[@]} -eq 0 ] && steps=("${all_steps[@]}")
 

@@ -2,10 +2,12 @@
 # tests.mk  Test and CI targets
 # ----------------------------------------------------------------------------
 
-SIGNOFF_CONFIG := signoff/heze_demod.toml
+SIGNOFF_CONFIG     := signoff/heze_demod.toml
+SIGNOFF_CONFIG_110 := signoff/heze_demod_110.toml
 
 .PHONY: ci test ci-units-verilator ci-units-fourstate ci-acceptance ci-acceptance-fault \
-        ci-xcheck ci-bench ci-bench-fault ci-flow ci-route-check ci-clock-check ci-floorplan-check ci-early
+        ci-xcheck ci-bench ci-bench-110 ci-bench-fault ci-flow ci-route-check ci-clock-check ci-floorplan-check \
+        ci-early ci-constraints
 
 # The README's test command
 test ci:
@@ -69,8 +71,16 @@ CI_BENCH_JOBS ?= 7
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_BENCH_JOBS) --out build/signoff/ci_bench
 
+# The 110 MHz grade reads the same sources, so coverage and mutants run once
+ci-bench-110:
+	signoff run $(SIGNOFF_CONFIG_110) --only lock,design,bench -j 8 --out build/signoff/ci_bench_110
+
 ci-early: $(FLOW_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def --out build/signoff/ci_early
+	signoff run $(SIGNOFF_CONFIG_110) --early $(FLOW_DIR)/place.def --out build/signoff/ci_early_110
+
+ci-constraints:
+	$(MAKE) --no-print-directory constraints-check
 
 # ============================================================================
 # Flow
@@ -112,13 +122,15 @@ ci-equivalence-fault:
 
 .PHONY: signoff
 
-# The command's whole run, then the project's own checks of what it does not measure.
+# The command's whole run of each grade, then the project's own checks of what it does not measure.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
+# Both grades judge the one build, each in a run of its own.
 signoff: final handoff
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/heze_demod; \
 	  status=$$?; \
+	  signoff run $(SIGNOFF_CONFIG_110) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/heze_demod_110 || status=1; \
 	  tests/ci.sh acceptance acceptance-fault xcheck bench-fault route-check clock-check floorplan-check \
 	    scan-sim equivalence equivalence-fault || status=1; \
 	  exit $$status
