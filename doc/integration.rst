@@ -32,8 +32,12 @@ checkout into ``build/flow/handoff``. The views are listed in the table below.
      - Timing models at ss 1.60 V 100 C and ff 1.95 V -40 C
    * - ``heze_demod_ss.spef``, ``heze_demod_ff.spef``
      - Parasitics of the routed block at max and min RC
-   * - ``heze_demod_func.sdc``, ``heze_demod_scan_shift.sdc``
-     - Constraints of the functional and scan shift modes
+   * - ``heze_demod_func.sdc``
+     - Constraints of the functional mode, 100 MHz grade (dsp_clk 10.000 ns)
+   * - ``heze_demod_func_110.sdc``
+     - Constraints of the functional mode, 110 MHz grade (dsp_clk 9.091 ns)
+   * - ``heze_demod_scan_shift.sdc``
+     - Constraints of the scan shift mode, the same in both grades
 
 Each step of the chip's flow takes the views given in the table below.
 
@@ -103,6 +107,15 @@ extracted parasitics, are given in the table below. Insertion is the latest arri
 register or SRAM clock pin, and skew is the spread of the sinks' mean arrivals.
 
 .. include:: generated/clocks.rst
+
+The block is one layout signed off in two dsp_clk grades (*Heze-DEMOD block specification*,
+section 2.2). A chip that runs dsp_clk at 100 MHz times the block with
+``heze_demod_func.sdc``, and a chip that runs it at 110 MHz with ``heze_demod_func_110.sdc``.
+The two differ only in the dsp_clk period, its setup uncertainty and the bounds of the
+crossings to and from dsp_clk. Both grades use ``heze_demod_scan_shift.sdc``, the same GDS,
+LEF, netlists and SPEF, and the same timing models. The models are written with the 100 MHz
+grade's constraints, and their arcs hold the delays of the port paths, which do not depend on
+the dsp_clk period.
 
 The port budgets count from the mean clock arrival at the block's port registers, not from
 the clock pin. The timing models include that arrival, so the chip must time the block's

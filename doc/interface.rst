@@ -49,7 +49,7 @@ rising edge of their clock.
      - in
      - 1
      - clock
-     - Processing clock, 100 MHz.
+     - Processing clock, 100 MHz in the 100 MHz grade and 110 MHz in the 110 MHz grade.
    * - ``dec_clk``
      - in
      - 1

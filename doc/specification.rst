@@ -188,6 +188,50 @@ gate is open or not. An SRAM macro gets an edge in every cycle in which it is se
 its read data after the falling edge of that cycle, so its outputs change only in the cycles
 in which they changed in release 1.1.
 
+2.2 dsp_clk grades
+------------------
+
+The block is signed off in two grades of dsp_clk from one layout. The 100 MHz grade is that
+of the table above. The 110 MHz grade runs dsp_clk at 9.091 ns with a setup uncertainty of
+0.273 ns (3% of the period) and keeps every other clock, port budget, mode, corner and
+limit. At one symbol per dsp_clk cycle the 110 MHz grade serves 88 Msym/s on the sustained
+workload, as the 100 MHz grade serves 80. The function, the cycle behaviour at the ports and
+the latency of every loop are the same in both grades.
+
+Every crossing is bounded by 80% of the faster period of its clock pair, rounded down to a
+whole nanosecond, so that the bits of a Gray pointer and the words that a pointer or
+handshake qualifies settle well inside one cycle of either clock. adc_clk and dec_clk share
+no crossing. The bounds of both grades are given in the table below, in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pair (either direction)
+     - 100 MHz grade
+     - 110 MHz grade
+   * - adc_clk and dsp_clk
+     - 8.0
+     - 7.0
+   * - dsp_clk and pclk
+     - 8.0
+     - 7.0
+   * - dsp_clk and dec_clk
+     - 7.0
+     - 7.0
+   * - adc_clk and pclk
+     - 8.0
+     - 8.0
+   * - dec_clk and pclk
+     - 7.0
+     - 7.0
+
+The dsp_clk reset is released within one dsp_clk period in both grades, with no multicycle
+path, and scan shift is the same in both. The functional constraints of the 100 MHz grade are
+``constraints/func.sdc``. Those of the 110 MHz grade, ``constraints/func_110.sdc``, are
+generated from them by ``scripts/grade_sdc.py`` (``make constraints``), which changes only the
+dsp_clk period, its uncertainty and the bounds by the rule above. The flow closes the layout
+at 9.091 ns, and both grades are judged on that layout.
+
 3 Data path
 ===========
 
