@@ -132,4 +132,3 @@ include tests/tests.mk
 include flow/backend.mk
 include tests/scan/scan.mk
 include tools/equivalence.mk
-include flow/trial.mk

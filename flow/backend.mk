@@ -195,3 +195,26 @@ layout_picture: $(FINAL)/heze_demod.odb
 	PICTURE_DEF=$(FINAL)/heze_demod.def PICTURE_PNG=doc/layout.png \
 	    $(VIEWER_RUN) scripts/picture.tcl > $(LOG_DIR)/layout_picture.log 2>&1 || (tail -20 $(LOG_DIR)/layout_picture.log; exit 1)
 	convert doc/layout.png -resize 1000x -colors 16 doc/layout.png
+
+# ============================================================================
+# Slack by path group and unit
+# ============================================================================
+
+# Each mode and corner in a session of its own on the hand-off constraints
+# and parasitics, with the worst dsp_clk paths grouped by unit
+GROUPS_DIR  ?= $(FLOW_DIR)/path_groups
+GROUPS_RUNS := func_110_ss func_110_ff func_ss scan_shift_ss scan_shift_ff
+
+.PHONY: path-groups
+path-groups: $(FINAL)/heze_demod.odb
+	rm -rf $(GROUPS_DIR)
+	@for run in $(GROUPS_RUNS); do \
+	  mode=$${run%_*}; corner=$${run##*_}; out=$(GROUPS_DIR)/$$run; \
+	  lib=$(SLOW_LIB); if [ $$corner = ff ]; then lib=$(FAST_LIB); fi; \
+	  mkdir -p $$out; \
+	  GROUPS_MODE=$$mode GROUPS_CORNER=$$corner GROUPS_OUT=$$out GROUPS_THREADS=4 GROUPS_FLOW_DIR=$(FLOW_DIR) \
+	  GROUPS_LIB=$$lib GROUPS_SRAM_LIB=$(SRAM_LIB) \
+	      $(EXPORT_RUN) flow/path_groups.tcl > $$out/session.log 2>&1 || { tail -20 $$out/session.log; exit 1; }; \
+	  grep -h '^groups: ' $$out/session.log >> $(GROUPS_DIR)/groups.log; \
+	done
+	cat $(GROUPS_DIR)/groups.log

@@ -1,40 +1,21 @@
 # ----------------------------------------------------------------------------
-# trial_clock.tcl  Routed timing of one mode and corner at a new dsp_clk
+# path_groups.tcl  Routed slack by path group and unit, one mode and corner
 # ----------------------------------------------------------------------------
 
-set mode   $::env(TRIAL_MODE)
-set corner $::env(TRIAL_CORNER)
-set flow   $::env(TRIAL_FLOW_DIR)
-set out    $::env(TRIAL_OUT)
+set mode   $::env(GROUPS_MODE)
+set corner $::env(GROUPS_CORNER)
+set flow   $::env(GROUPS_FLOW_DIR)
+set out    $::env(GROUPS_OUT)
 file mkdir $out
 
-set_thread_count $::env(TRIAL_THREADS)
-read_liberty $::env(TRIAL_LIB)
-read_liberty $::env(TRIAL_SRAM_LIB)
+set_thread_count $::env(GROUPS_THREADS)
+read_liberty $::env(GROUPS_LIB)
+read_liberty $::env(GROUPS_SRAM_LIB)
 read_db $flow/final/heze_demod.odb
 read_spef $flow/handoff/heze_demod_$corner.spef
 read_sdc $flow/handoff/heze_demod_$mode.sdc
 
-# ============================================================================
-# dsp_clk overrides
-# ============================================================================
-
-# Functional periods. The shift mode keeps its 40 ns test clock, but its
-# crossing bounds are derived from these periods as in the functional mode.
-set period [dict create adc_clk 10.526 dsp_clk $::env(TRIAL_DSP_PERIOD) dec_clk 9.091 pclk 20.000]
-set dsp_period [dict get $period dsp_clk]
-set dsp_setup_uncertainty [format %.3f [expr {0.03 * $dsp_period}]]
-
-# Redefined by its own name, the clock keeps its propagation, the exceptions
-# that name it and its old uncertainty, so the uncertainty is set again
-if {$mode eq "func"} {
-    create_clock -name dsp_clk -period $dsp_period [get_ports dsp_clk]
-    set_clock_uncertainty -setup $dsp_setup_uncertainty [get_clocks dsp_clk]
-    set_clock_uncertainty -hold 0.050 [get_clocks dsp_clk]
-}
-
-# A bound on the same clock pair replaces the hand-off bound instead of
-# adding a second one
+set dsp_period [get_property [get_clocks dsp_clk] period]
 set crossings {}
 foreach {from to} {
     adc_clk dsp_clk
@@ -44,38 +25,9 @@ foreach {from to} {
     dec_clk dsp_clk
     pclk    dsp_clk
 } {
-    set faster [expr {min([dict get $period $from], [dict get $period $to])}]
-    set bound [format %.1f [expr {floor(0.8 * $faster + 1e-6)}]]
-    # Crossing through a synchronizer, Gray pointer or handshake: bounded, not clocked
-    set_max_delay $bound -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
-    lappend crossings $from $to $bound
+    lappend crossings $from $to ""
 }
-
-# ============================================================================
-# Constraints in effect
-# ============================================================================
-
-set report $out/trial
-write_sdc -no_timestamp ${report}_constraints.sdc
-
-set channel [open ${report}_constraints.sdc]
-set sdc_lines [split [string map [list "\\\n" ""] [read $channel]] \n]
-close $channel
-
-set channel [open ${report}_overrides.rpt w]
-puts $channel "mode $mode, corner $corner, dsp_clk period $dsp_period ns in the functional mode"
-puts $channel "\nClocks and dsp_clk bounds as written back by the timer:"
-foreach line $sdc_lines {
-    if {[regexp {^(create_clock|set_clock_uncertainty)} $line]
-        || ([string match "set_max_delay -ignore_clock_latency*" $line] && [string match "*dsp_clk*" $line])} {
-        puts $channel "  [regsub -all {\s+} $line { }]"
-    }
-}
-close $channel
-report_clock_properties >> ${report}_overrides.rpt
-foreach {from to bound} $crossings {
-    report_checks -path_delay max -from [get_clocks $from] -to [get_clocks $to] -digits 3 >> ${report}_overrides.rpt
-}
+set report $out/groups
 
 # ============================================================================
 # Worst slack per path group
@@ -126,14 +78,14 @@ foreach clock $clocks {
 }
 
 set channel [open ${report}_slack.rpt w]
-puts $channel "mode $mode, corner $corner, dsp_clk period $dsp_period ns in the functional mode\n"
+puts $channel "mode $mode, corner $corner, dsp_clk period $dsp_period ns\n"
 puts $channel [format "%-22s %10s %8s %10s %10s %8s" "Path group" "Setup" "Failing" "TNS" "Hold" "Failing"]
 puts $channel [string repeat - 73]
 foreach row $rows {
     lassign $row group setup setup_failing setup_total hold hold_failing
     puts $channel [format "%-22s %10s %8d %10.3f %10s %8d" $group [slack_text $setup] $setup_failing \
                        $setup_total [slack_text $hold] $hold_failing]
-    puts [format "trial: %s %s dsp_clk %s, %s setup %s failing %d TNS %.3f, hold %s failing %d" \
+    puts [format "groups: %s %s dsp_clk %s, %s setup %s failing %d TNS %.3f, hold %s failing %d" \
               $mode $corner $dsp_period $group [slack_text $setup] $setup_failing $setup_total \
               [slack_text $hold] $hold_failing]
 }
@@ -299,7 +251,7 @@ puts $channel [string repeat - 72]
 dict for {source figures} $sources {
     lassign $figures least count
     puts $channel [format "%-50s %10d %10.3f" $source $count $least]
-    puts [format "trial: %s %s dsp_clk %s, reset release from %s, %d endpoints, recovery %.3f" \
+    puts [format "groups: %s %s dsp_clk %s, reset release from %s, %d endpoints, recovery %.3f" \
               $mode $corner $dsp_period $source $count $least]
 }
 puts $channel ""
