@@ -123,7 +123,7 @@
   "flow": {
     "config": "flow/settings.mk",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/func_110.sdc"
     ]
   },
   "goal": {

@@ -35,6 +35,8 @@ foreach clock [all_clocks] {
         lappend clock_ports [get_full_name $source]
     }
 }
+# scan_en gets a buffer tree of its own further down
+set tree_ports {scan_en}
 set added 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -44,6 +46,7 @@ foreach bterm [$block getBTerms] {
     set direction [$bterm getIoType]
     set logic 0
     set loads 0
+    set first_cells {}
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
         if {[$iterm getIoType] eq "OUTPUT"} {
@@ -56,11 +59,22 @@ foreach bterm [$block getBTerms] {
         if {$direction eq "INPUT" && ![is_buffer $master]} {
             set logic 1
         }
+        lappend first_cells [$iterm getInst]
     }
     if {$direction eq "OUTPUT" && $loads > 0} {
         set logic 1
     }
+    if {[$bterm getName] in $tree_ports} {
+        continue
+    }
+
+    # The buffers that placement put behind an input are kept. At 9.091 ns
+    # repair took out the only buffer on adc_rst_n, which left the port on an
+    # inverter and a synchronizer flop.
     if {!$logic} {
+        foreach cell $first_cells {
+            $cell setDoNotTouch 1
+        }
         continue
     }
 

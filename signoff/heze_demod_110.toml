@@ -21,5 +21,5 @@ sdc  = ["constraints/scan_shift.sdc"]
 
 # The workload played with dsp_clk at 9.091 ns
 [power]
-workload = "test=workload_110"
+workload = "test=workload_110,seed=1,period_ns=9.091"
 
