@@ -144,7 +144,8 @@ foreach inst [$block getInsts] {
         continue
     }
     foreach iterm [$inst getITerms] {
-        if {![regexp {^(addr0|wmask0)\[} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        if {![regexp {^(addr0|wmask0|din0)\[|^(csb0|web0)$} [[$iterm getMTerm] getName]]
+            || [$iterm getNet] eq "NULL"} {
             continue
         }
         foreach driver [[$iterm getNet] getITerms] {

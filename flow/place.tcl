@@ -163,14 +163,21 @@ estimate_parasitics -placement
 repair_design
 
 # ============================================================================
-# SRAM address and mask drivers
+# SRAM input drivers
 # ============================================================================
 
 # The macro's address and mask pins want a slew that only a strong cell right
 # beside the pin gives. Each pin gets its own buf_8 just outside the halo, kept
 # from later repair by dont_touch. Pins tied to a constant do not switch and
 # are left alone.
+#
+# The data and select pins get a buf_4 there too. The router brought a long
+# met4 wire onto din0[18] of one macro, whose small gate area broke the
+# side-area antenna ratio in the sign-off check (7,382 against 4,408), while
+# the layout tool's own check read 800 on the same pin. A driver beside each
+# pin keeps the pin's wire short.
 set driver_cell  [get_lib_cells */sky130_fd_sc_hd__buf_8]
+set data_cell    [get_lib_cells */sky130_fd_sc_hd__buf_4]
 set halo_x       [expr {$::env(MACRO_HALO_X) + 4.0}]
 set halo_y       [expr {$::env(MACRO_HALO_Y) + 4.0}]
 set sram_drivers {}
@@ -180,9 +187,11 @@ foreach inst [$block getInsts] {
     }
     set box [$inst getBBox]
     foreach iterm [$inst getITerms] {
-        if {![regexp {^(addr0|wmask0)\[} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        set pin_name [[$iterm getMTerm] getName]
+        if {![regexp {^(addr0|wmask0|din0)\[|^(csb0|web0)$} $pin_name] || [$iterm getNet] eq "NULL"} {
             continue
         }
+        set cell [expr {[regexp {^(addr0|wmask0)\[} $pin_name] ? $driver_cell : $data_cell}]
         set constant 0
         foreach driver [[$iterm getNet] getITerms] {
             if {[$driver getIoType] eq "OUTPUT" && [[[$driver getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
@@ -205,12 +214,12 @@ foreach inst [$block getInsts] {
             set y [expr {$y + $halo_y}]
         }
         set load [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-        lappend sram_drivers [insert_buffer -buffer_cell $driver_cell -load_pins $load \
+        lappend sram_drivers [insert_buffer -buffer_cell $cell -load_pins $load \
                                   -location [list $x $y] -buffer_name sram_driver -net_name sram_pin]
     }
 }
 set_dont_touch $sram_drivers
-puts "place: [llength $sram_drivers] SRAM address and mask drivers"
+puts "place: [llength $sram_drivers] SRAM input drivers"
 
 # ============================================================================
 # Legalization
