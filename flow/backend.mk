@@ -23,6 +23,20 @@ export CTS_MAX_SKEW          := 0.35
 # half-perimeter in um, which is the diameter of the tree's own leaf clusters
 export CTS_GATE_CLUSTER      := 8
 export CTS_GATE_SPAN         := 60
+# Upper dsp_clk tree: taps of at most CLOCK_TAP_LOADS loads within a unit,
+# loads over CLOCK_TAP_REACH um from their unit's nearest tap go to the
+# nearest tap, and up to CLOCK_ROOT_TAPS neighbouring taps share a root.
+# A tap CLOCK_DELAY_STEP ns or more before the latest tap gets a delay cell,
+# in at most CLOCK_DELAY_ROUNDS rounds.
+export CLOCK_UPPER           := dsp_clk
+export CLOCK_TAP_BUFFER      := sky130_fd_sc_hd__clkbuf_16
+export CLOCK_TAP_LOADS       := 400
+export CLOCK_TAP_MIN         := 60
+export CLOCK_TAP_REACH       := 400
+export CLOCK_ROOT_TAPS       := 3
+export CLOCK_DELAY_CELL      := sky130_fd_sc_hd__clkbuf_2
+export CLOCK_DELAY_STEP      := 0.2
+export CLOCK_DELAY_ROUNDS    := 5
 export PORT_BUFFER           := sky130_fd_sc_hd__buf_4
 export SRAM_TIE_OFFSET       := 12
 export RESET_SOURCES         := u_adc_control.u_pin_reset u_dsp_control.u_pin_reset \
@@ -75,7 +89,7 @@ handoff: final $(HANDOFF)/heze_demod.gds $(HANDOFF)/heze_demod.lef \
 # Content signatures
 # ============================================================================
 
-$(FLOW_DIR)/sig/cts: flow/cts.tcl flow/padding.tcl $(NPC_CELLS) flow/reset_trees.tcl flow/corners.tcl flow/backend.mk $(SDC_FUNC) $(FLOW_DIR)/place.odb FORCE
+$(FLOW_DIR)/sig/cts: flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/padding.tcl $(NPC_CELLS) flow/reset_trees.tcl flow/corners.tcl flow/backend.mk $(SDC_FUNC) $(FLOW_DIR)/place.odb FORCE
 	$(sign)
 
 $(FLOW_DIR)/sig/route: flow/route.tcl flow/padding.tcl $(NPC_CELLS) flow/corners.tcl flow/backend.mk $(SDC_FUNC) $(FLOW_DIR)/cts.odb FORCE

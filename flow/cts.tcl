@@ -400,6 +400,10 @@ foreach inst $members {
     $inst setPlacementStatus FIRM
 }
 
+# dsp_clk gets its upper tree from the floorplan, down to one tap per unit
+# or part of a unit, before the builder builds below the taps
+source flow/clock_trunk.tcl
+
 # The tree builder leaves the gates and their clusters as they are
 foreach {copy out} $leaf_gates {
     $copy setDoNotTouch 1
@@ -412,6 +416,7 @@ clock_tree_synthesis \
     -sink_clustering_size         $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -max_skew                     $::env(CTS_MAX_SKEW)
+source flow/clock_balance.tcl
 foreach inst $members {
     $inst setPlacementStatus PLACED
 }
