@@ -49,3 +49,6 @@ bench_110,bench,9f78564,,,,,,,,,bench_110.rst
 trial_110,final,release 1.4 (working build),,,-0.523,-271.10,0.088,,,,trial_110.rst
 release_1_4_pin_free,signoff groups,release 1.4 (dsp_clk pin left to the placer),87750,58,0.669,0.00,0.069,,0,,release_1_4.rst
 release_1_4,signoff,release 1.4,87750,58,0.297,0.00,0.084,,0,,release_1_4.rst
+clock_upper_seed1,final,110 MHz flow (working build),,,0.524,0.00,0.082,,,,clock_upper.rst
+clock_upper_seed2,final,110 MHz flow (working build),,,0.362,0.00,0.084,,,,clock_upper.rst
+clock_upper_medium,final,110 MHz flow (working build medium effort),,,0.356,0.00,0.090,,,,clock_upper.rst
