@@ -28,7 +28,10 @@ export CTS_GATE_SPAN         := 60
 # nearest tap, and up to CLOCK_ROOT_TAPS neighbouring taps share a root.
 # A tap CLOCK_DELAY_STEP ns or more before the latest tap gets a delay cell,
 # in at most CLOCK_DELAY_ROUNDS rounds.
-export CLOCK_UPPER           := dsp_clk
+# Off in release 1.5: on the release placement the balanced taps ended 0.69
+# to 0.88 ns apart once routed (runs/clock_upper.rst, section 5), over the
+# 0.6 ns skew limit, so the builder builds the whole tree. dsp_clk turns it on.
+export CLOCK_UPPER           :=
 export CLOCK_TAP_BUFFER      := sky130_fd_sc_hd__clkbuf_16
 export CLOCK_TAP_LOADS       := 400
 export CLOCK_TAP_MIN         := 60

@@ -416,8 +416,12 @@ foreach inst $members {
 }
 
 # dsp_clk gets its upper tree from the floorplan, down to one tap per unit
-# or part of a unit, before the builder builds below the taps
-source flow/clock_trunk.tcl
+# or part of a unit, before the builder builds below the taps. An empty
+# CLOCK_UPPER leaves the whole tree to the builder.
+set upper_tree [expr {$::env(CLOCK_UPPER) ne ""}]
+if {$upper_tree} {
+    source flow/clock_trunk.tcl
+}
 
 # The tree builder leaves the gates and their clusters as they are
 foreach {copy out} $leaf_gates {
@@ -431,7 +435,9 @@ clock_tree_synthesis \
     -sink_clustering_size         $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -max_skew                     $::env(CTS_MAX_SKEW)
-source flow/clock_balance.tcl
+if {$upper_tree} {
+    source flow/clock_balance.tcl
+}
 foreach inst $members {
     $inst setPlacementStatus PLACED
 }
