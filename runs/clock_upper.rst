@@ -168,11 +168,50 @@ first trials at the clock tree stage on the medium-effort placement also showed 
 root driving all taps reaches them at 2.1 ns, and that the builder adds a root buffer behind a tap on some
 placements only, which the removal above handles.
 
-5. Not checked
+5. The release placement
+========================
+
+Release 1.5 also puts a buffer beside every switching data and select pin of each SRAM
+(``flow/place.tcl``), which moved the placement. On that placement (place DEF of commit
+17a8288 with the ``h_cts`` scripts merged, fc4528d) the kept version failed the skew limit,
+and two variants with fewer taps a root failed it too. Each was run from the clock tree stage
+through final timing; the figures are from ``scripts/check_clocks.tcl`` and the flow's final
+timing. The following table gives them beside the builder's own tree on the same placement.
+
+==================================  ===============  ================  =====================
+Tree, release placement             dsp_clk ss (ns)  func_110 setup    Result
+==================================  ===============  ================  =====================
+Taps by unit, 3 a root (kept)       3.912 / 0.878    +0.173 ns         FAIL skew
+Taps by unit, 2 a root              3.922 / 0.685    +0.414 ns         FAIL skew
+Taps by unit, 1 a root              4.295 / 0.777    +0.303 ns         FAIL skew
+Builder's whole tree                4.072 / 0.261    +0.351 ns         pass
+==================================  ===============  ================  =====================
+
+On the first row the tap means lay between 3.25 and 3.52 ns at ss once routed, except for
+two taps at 3.85 and 3.82 ns (``u_equalizer_2`` and ``u_pl_descrambler_0``). Both had
+received delay cells on the placement estimate. The root of ``u_equalizer_2`` drove 0.516 pF
+of trunk to three taps, with a slew of 0.78 ns at its far end, so its delay cell took
+0.68 ns against about 0.17 ns on the estimate. The worst dsp_clk paths then ran from a late
+tap to an early one with 0.77 to 0.85 ns of clock skew against them and 0.087 ns of CRPR
+credit, and func_110 setup fell to +0.173 ns.
+
+.. code-block:: text
+
+   clock_balance: round 1, 23 branches, means 2.441 to 3.204 ns, aim 3.204, 6 delay cells
+   dsp_clk  ss      11866     3.912   4.500   0.878   0.600         0  0.000   0.300  FAIL skew
+   dsp_clk  ss      11866     4.072   4.500   0.261   0.600         0  0.000   0.300  pass
+
+The designed tree balances its taps on placement estimates, which miss the routed trunks by
+up to 0.6 ns, and its roots drive long trunks with no repeater. Release 1.5 therefore leaves
+it off (``CLOCK_UPPER`` empty in ``flow/backend.mk``) and keeps the builder's whole tree. A
+tree that holds on every placement needs repeaters on the trunks and a balance measured on
+routed clock nets.
+
+6. Not checked
 ==============
 
-No sign-off run was made, so the clock slew limit at tt (150 ps), the router and antenna
-checks of sign-off and the power were not checked on the new tree. The skew margin of 0.06 to
+No sign-off run was made on a layout with the designed tree, so the clock slew limit at tt
+(150 ps), the router and antenna checks of sign-off and the power were not checked on it. The skew margin of 0.06 to
 0.14 ns is smaller than that of the stock tree. Setup is 0.03 ns lower on the medium-effort
 build, and a grouping of roots that keeps the paths of the worst units under one root, which
 would win back CRPR credit, was not found within the skew limit. The slack of the path from ``test_mode`` to ``sym_valid`` moved between 0.28 and 2.0 ns

@@ -52,3 +52,7 @@ release_1_4,signoff,release 1.4,87750,58,0.297,0.00,0.084,,0,,release_1_4.rst
 clock_upper_seed1,final,110 MHz flow (working build),,,0.524,0.00,0.082,,,,clock_upper.rst
 clock_upper_seed2,final,110 MHz flow (working build),,,0.362,0.00,0.084,,,,clock_upper.rst
 clock_upper_medium,final,110 MHz flow (working build medium effort),,,0.356,0.00,0.090,,,,clock_upper.rst
+clock_upper_release_3,final,110 MHz flow (release placement with 3 taps a root),,,0.173,0.00,0.096,,,,clock_upper.rst
+clock_upper_release_2,final,110 MHz flow (release placement with 2 taps a root),,,0.414,0.00,0.081,,,,clock_upper.rst
+clock_upper_release_1,final,110 MHz flow (release placement with 1 tap a root),,,0.303,0.00,0.096,,,,clock_upper.rst
+rtl_110_timing_recovery,final,timing recovery trial on the 110 MHz flow,89889,,0.340,0.00,0.093,,,,release_1_5.rst
