@@ -48,8 +48,12 @@ def read(path):
 final_log = read(flow / "logs" / "final.log")
 timing_log = read(flow / "logs" / "final_timing.log")
 runs = re.findall(r"^final: (\S+) (\S+) setup WNS (\S+) TNS (\S+), hold WNS (\S+) TNS (\S+)", timing_log, re.M)
-if len(runs) != 4:
-    judge("route_setup", False, f"{len(runs)} slack lines in the final timing log, 4 expected")
+expected = {(mode, corner) for mode in ("func", "func_110", "scan_shift") for corner in ("ss", "ff")}
+found = [(mode, corner) for mode, corner, *_ in runs]
+if len(found) != len(expected) or set(found) != expected:
+    missing = sorted(expected - set(found))
+    judge("route_setup", False, f"{len(found)} slack lines in the final timing log, one for each of "
+          f"{len(expected)} modes and corners expected" + (f", none for {missing}" if missing else ""))
 for mode, corner, setup, setup_tns, hold, hold_tns in runs:
     judge("route_setup", float(setup) >= 0, f"{mode} {corner} setup WNS {setup} ns, TNS {setup_tns} ns")
     judge("route_hold", float(hold) >= 0, f"{mode} {corner} hold WNS {hold} ns, TNS {hold_tns} ns")
