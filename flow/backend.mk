@@ -25,9 +25,12 @@ export CTS_GATE_CLUSTER      := 8
 export CTS_GATE_SPAN         := 60
 # Upper dsp_clk tree: taps of at most CLOCK_TAP_LOADS loads within a unit,
 # loads over CLOCK_TAP_REACH um from their unit's nearest tap go to the
-# nearest tap, and up to CLOCK_ROOT_TAPS neighbouring taps share a root.
-# A tap CLOCK_DELAY_STEP ns or more before the latest tap gets a delay cell,
-# in at most CLOCK_DELAY_ROUNDS rounds.
+# nearest tap, and up to CLOCK_ROOT_TAPS neighbouring taps within
+# CLOCK_ROOT_SPAN um of half-perimeter share a trunk, repeated every
+# CLOCK_REPEATER_SPAN um at most. At the clock tree stage a tap
+# CLOCK_DELAY_STEP ns or more before the latest tap gets a delay cell, in at
+# most CLOCK_DELAY_ROUNDS rounds. At the ECO stage a tap CLOCK_ROUTED_STEP ns
+# or more early gets a delay cell for every CLOCK_DELAY_TIME ns.
 # Off in release 1.5: on the release placement the balanced taps ended 0.69
 # to 0.88 ns apart once routed (runs/clock_upper.rst, section 5), over the
 # 0.6 ns skew limit, so the builder builds the whole tree. dsp_clk turns it on.
@@ -37,9 +40,13 @@ export CLOCK_TAP_LOADS       := 400
 export CLOCK_TAP_MIN         := 60
 export CLOCK_TAP_REACH       := 400
 export CLOCK_ROOT_TAPS       := 3
+export CLOCK_ROOT_SPAN       := 700
+export CLOCK_REPEATER_SPAN   := 800
 export CLOCK_DELAY_CELL      := sky130_fd_sc_hd__clkbuf_2
 export CLOCK_DELAY_STEP      := 0.2
 export CLOCK_DELAY_ROUNDS    := 5
+export CLOCK_ROUTED_STEP     := 0.1
+export CLOCK_DELAY_TIME      := 0.18
 export PORT_BUFFER           := sky130_fd_sc_hd__buf_4
 export SRAM_TIE_OFFSET       := 12
 export RESET_SOURCES         := u_adc_control.u_pin_reset u_dsp_control.u_pin_reset \
@@ -92,13 +99,13 @@ handoff: final $(HANDOFF)/heze_demod.gds $(HANDOFF)/heze_demod.lef \
 # Content signatures
 # ============================================================================
 
-$(FLOW_DIR)/sig/cts: flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/padding.tcl $(NPC_CELLS) flow/reset_trees.tcl flow/corners.tcl flow/backend.mk $(SDC_FUNC) $(FLOW_DIR)/place.odb FORCE
+$(FLOW_DIR)/sig/cts: flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/clock_branches.tcl flow/padding.tcl $(NPC_CELLS) flow/reset_trees.tcl flow/corners.tcl flow/backend.mk $(SDC_FUNC) $(FLOW_DIR)/place.odb FORCE
 	$(sign)
 
 $(FLOW_DIR)/sig/route: flow/route.tcl flow/padding.tcl $(NPC_CELLS) flow/corners.tcl flow/backend.mk $(SDC_FUNC) $(FLOW_DIR)/cts.odb FORCE
 	$(sign)
 
-$(FLOW_DIR)/sig/eco: flow/eco.tcl flow/padding.tcl $(NPC_CELLS) flow/corners.tcl flow/backend.mk $(SDC_FUNC) $(FLOW_DIR)/route.odb FORCE
+$(FLOW_DIR)/sig/eco: flow/eco.tcl flow/clock_balance_routed.tcl flow/clock_branches.tcl flow/padding.tcl $(NPC_CELLS) flow/corners.tcl flow/backend.mk $(SDC_FUNC) $(FLOW_DIR)/route.odb FORCE
 	$(sign)
 
 $(FLOW_DIR)/sig/final: flow/final.tcl flow/export.tcl flow/export_grade.tcl flow/gds.py flow/corners.tcl flow/backend.mk \

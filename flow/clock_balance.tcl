@@ -5,55 +5,7 @@
 # Runs after the tree builder, in the session of clock_trunk.tcl, whose taps
 # and trunk it reads
 
-proc balance_repeater {inst} {
-    return [regexp {__(clkbuf|buf|clkinv|inv|clkdlybuf|dlygate)} [[$inst getMaster] getName]]
-}
-
-proc balance_gate {inst} {
-    return [regexp {__sdlclkp_} [[$inst getMaster] getName]]
-}
-
-# Register and SRAM clock pins behind a cell, through buffers and gate copies
-proc balance_sinks {inst} {
-    set front {}
-    foreach out [$inst getITerms] {
-        if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
-            lappend front [$out getNet]
-        }
-    }
-    set pins {}
-    while {[llength $front]} {
-        set next {}
-        foreach net $front {
-            foreach iterm [$net getITerms] {
-                if {[$iterm getIoType] ne "INPUT"} {
-                    continue
-                }
-                set load [$iterm getInst]
-                if {[balance_repeater $load] || [balance_gate $load]} {
-                    foreach out [$load getITerms] {
-                        if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
-                            lappend next [$out getNet]
-                        }
-                    }
-                } else {
-                    lappend pins [get_pins [$load getName]/[[$iterm getMTerm] getName]]
-                }
-            }
-        }
-        set front $next
-    }
-    return $pins
-}
-
-# Mean of early and late arrival of the clock's rising edge at ss
-proc balance_arrival {pin} {
-    with_output_to_variable text {report_arrival -scene ss -digits 4 $pin}
-    if {![regexp "\\($::clock_name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-        error "clock_balance: no arrival of $::clock_name at [get_full_name $pin]"
-    }
-    return [expr {($early + $late) / 2}]
-}
+source flow/clock_branches.tcl
 
 set tap_cells [lmap item $taps {lindex $item 2}]
 
@@ -100,34 +52,14 @@ puts "clock_balance: $removed builder root buffers behind [llength $tap_cells] t
 # ungated branch next to the stop gate, is a branch here. A branch whose
 # sinks are reached CLOCK_DELAY_STEP or more before those of the latest
 # branch, on the mean, gets a delay cell in front of it, about 0.17 ns at
-# ss. Few cells are wanted: behind a long trunk, the stage from the root
-# through a delay cell took up to 0.77 ns once routed, and taps balanced
-# closely at this stage ended up to 0.5 ns apart.
-set branches [lmap tap $tap_cells {$tap findITerm A}]
-foreach iterm [[[$stop_gate findITerm CLK] getNet] getITerms] {
-    set load [$iterm getInst]
-    if {[$iterm getIoType] eq "INPUT" && $load ne $stop_gate && [balance_repeater $load]} {
-        lappend branches $iterm
-    }
-}
+# ss. The step is coarse because the trunks are only estimated here. The
+# ECO stage evens the taps out again on the routed clock nets.
+set branch_sinks [balance_branches $tap_cells $stop_gate]
 
-set branch_sinks {}
-foreach iterm $branches {
-    set pins [balance_sinks [$iterm getInst]]
-    if {[llength $pins]} {
-        dict set branch_sinks $iterm $pins
-    }
-}
-
-set delay_master [$trunk_db findMaster $::env(CLOCK_DELAY_CELL)]
 set delays 0
 for {set round 1} {$round <= $::env(CLOCK_DELAY_ROUNDS)} {incr round} {
     estimate_parasitics -placement
-    set means {}
-    dict for {iterm pins} $branch_sinks {
-        set times [lmap pin $pins {balance_arrival $pin}]
-        dict set means $iterm [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    }
+    set means  [balance_means $clock_name $branch_sinks]
     set sorted [lsort -real [dict values $means]]
     set aim    [lindex $sorted end]
 
@@ -136,24 +68,7 @@ for {set round 1} {$round <= $::env(CLOCK_DELAY_ROUNDS)} {incr round} {
         if {$aim - $mean < $::env(CLOCK_DELAY_STEP)} {
             continue
         }
-        set load  [$iterm getInst]
-        set feed  [$iterm getNet]
-        set fixed [list [$load isDoNotTouch] [$feed isDoNotTouch]]
-        set cell  [odb::dbInst_create $trunk_block $delay_master ${clock_name}_delay_$delays]
-        set net   [odb::dbNet_create $trunk_block ${clock_name}_delay_net_$delays]
-        $net setSigType CLOCK
-        $load setDoNotTouch 0
-        $feed setDoNotTouch 0
-        $iterm disconnect
-        $iterm connect $net
-        [$cell findITerm A] connect $feed
-        [$cell findITerm X] connect $net
-        $load setDoNotTouch [lindex $fixed 0]
-        $feed setDoNotTouch [lindex $fixed 1]
-        set box [$load getBBox]
-        $cell setLocation [$box xMin] [$box yMax]
-        $cell setPlacementStatus PLACED
-        lappend trunk_cells $cell
+        lappend trunk_cells [balance_delay $iterm ${clock_name}_delay_$delays]
         incr added
         incr delays
     }

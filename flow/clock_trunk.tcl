@@ -4,15 +4,18 @@
 
 # The tree builder placed its upper branch buffers where its clustering put
 # them, so insertion moved with the netlist and the placement. The stop gate
-# here drives a few trunk roots beside it, each root drives a trunk wire to
-# the taps of its part of the core, and each tap stands at the centroid of
-# the loads of one unit or part of a unit. The builder then builds only below
-# the taps, and clock_balance.tcl evens out the taps after it.
+# here drives a few trunk roots beside it, each root drives a repeated trunk
+# to the taps of its part of the core, and each tap stands at the centroid
+# of the loads of one unit or part of a unit. The builder then builds only
+# below the taps, clock_balance.tcl evens out the taps after it, and the ECO
+# stage evens them out again on the routed clock nets.
 
 set trunk_block  [ord::get_db_block]
 set trunk_db     [ord::get_db]
 set trunk_dbu    [$trunk_block getDefUnits]
 set trunk_master [$trunk_db findMaster $::env(CLOCK_TAP_BUFFER)]
+
+source flow/clock_branches.tcl
 
 proc trunk_centroid {points} {
     set sum_x 0
@@ -24,37 +27,48 @@ proc trunk_centroid {points} {
     return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
 }
 
-# Halving across the longer side until each part has at most the given count
-proc trunk_halves {points most} {
-    if {[llength $points] <= $most} {
-        return [list $points]
-    }
+# Halving across the longer side until each part has at most the given
+# count, and where a span is given, a half-perimeter of at most the span
+proc trunk_halves {points most {span -1}} {
     set xs   [lmap point $points {lindex $point 0}]
     set ys   [lmap point $points {lindex $point 1}]
     set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $points] <= $most && ($span < 0 || $wide + $tall <= $span)} {
+        return [list $points]
+    }
     set sorted [lsort -integer -index [expr {$wide >= $tall ? 0 : 1}] $points]
     set half   [expr {[llength $sorted] / 2}]
-    return [concat [trunk_halves [lrange $sorted 0 [expr {$half - 1}]] $most] \
-                   [trunk_halves [lrange $sorted $half end] $most]]
+    return [concat [trunk_halves [lrange $sorted 0 [expr {$half - 1}]] $most $span] \
+                   [trunk_halves [lrange $sorted $half end] $most $span]]
+}
+
+# Point at a distance along the path from start to end that runs first
+# upright, or first across where upright is 0
+proc trunk_point {start end distance upright} {
+    lassign $start x0 y0
+    lassign $end   x1 y1
+    set dx [expr {$x1 - $x0}]
+    set dy [expr {$y1 - $y0}]
+    if {$upright} {
+        if {$distance <= abs($dy)} {
+            return [list $x0 [expr {$y0 + ($dy < 0 ? -$distance : $distance)}]]
+        }
+        set rest [expr {min($distance - abs($dy), abs($dx))}]
+        return [list [expr {$x0 + ($dx < 0 ? -$rest : $rest)}] $y1]
+    }
+    if {$distance <= abs($dx)} {
+        return [list [expr {$x0 + ($dx < 0 ? -$distance : $distance)}] $y0]
+    }
+    set rest [expr {min($distance - abs($dx), abs($dy))}]
+    return [list $x1 [expr {$y0 + ($dy < 0 ? -$rest : $rest)}]]
 }
 
 # ============================================================================
 # Stop gate and its loads
 # ============================================================================
 
-set trunk_clock [lindex [get_property [get_clocks $::env(CLOCK_UPPER)] sources] 0]
-set port_net    [[$trunk_block findBTerm [get_full_name $trunk_clock]] getNet]
-set stop_gates  {}
-foreach iterm [$port_net getITerms] {
-    if {[regexp {__sdlclkp_} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-        lappend stop_gates [$iterm getInst]
-    }
-}
-if {[llength $stop_gates] != 1} {
-    error "clock_trunk: $::env(CLOCK_UPPER) reaches [llength $stop_gates] clock gates at its port, not one"
-}
-set stop_gate [lindex $stop_gates 0]
+lassign [upper_stop_gate $::env(CLOCK_UPPER)] port_net stop_gate
 set stop_net  [[$stop_gate findITerm GCLK] getNet]
 
 # Registers, SRAM gates and group gate copies, by unit (the first level of
@@ -140,36 +154,82 @@ dict for {name points} $tap_loads {
 # Trunk
 # ============================================================================
 
-# Neighbouring taps share a root, at most CLOCK_ROOT_TAPS on each. The roots
-# stand in a column beside the stop gate, so that the stop gate drives little
-# wire and every trunk starts at the same place. Roots shared by the taps of
-# one unit were tried. They gave the stop gate 11 roots instead of 8 and
-# 0.09 and 0.22 ns more skew on the two placements.
+# Neighbouring taps share a trunk, at most CLOCK_ROOT_TAPS of them within
+# CLOCK_ROOT_SPAN of half-perimeter. Each trunk starts at a root in a column
+# beside the stop gate, so that the stop gate drives little wire, and runs
+# first away from the die edge that the stop gate sits on, then across, to
+# the centroid of its taps. Repeaters split it into equal segments. Every
+# trunk gets the same number of them, enough to keep the longest segment
+# under CLOCK_REPEATER_SPAN, so that all taps sit the same number of stages
+# from the stop gate. A root with no repeater drove up to 0.52 pF of trunk
+# with a slew of 0.78 ns at its far end, and the placement estimate missed
+# such trunks by up to 0.6 ns once routed.
 create_ndr -name clock_trunk -width *2 -spacing *2
 
-set gate_box    [$stop_gate getBBox]
+set gate_box  [$stop_gate getBBox]
+set die       [$trunk_block getDieArea]
+set gate_x    [$gate_box xCenter]
+set gate_y    [$gate_box yCenter]
+set upright   [expr {min($gate_y - [$die yMin], [$die yMax] - $gate_y)
+                     < min($gate_x - [$die xMin], [$die xMax] - $gate_x)}]
+set groups    [trunk_halves $taps $::env(CLOCK_ROOT_TAPS) [expr {$::env(CLOCK_ROOT_SPAN) * $trunk_dbu}]]
+set span      [expr {$::env(CLOCK_REPEATER_SPAN) * $trunk_dbu}]
+set repeaters 0
+set index     0
+set starts    {}
+foreach group $groups {
+    set start [list [expr {[$gate_box xMin] + ($index % 2) * [$trunk_master getWidth]}] \
+                   [expr {[$gate_box yMin] - (1 + $index / 2) * [$trunk_master getHeight]}]]
+    set end   [trunk_centroid $group]
+    set length [expr {abs([lindex $end 0] - [lindex $start 0]) + abs([lindex $end 1] - [lindex $start 1])}]
+    set repeaters [expr {max($repeaters, int(ceil(double($length) / $span)) - 1)}]
+    lappend starts $start
+    incr index
+}
+
 set trunk_cells {}
 set trunk_nets  [list $stop_net]
 set index 0
-foreach part [trunk_halves $taps $::env(CLOCK_ROOT_TAPS)] {
+foreach group $groups start $starts {
     set root [odb::dbInst_create $trunk_block $trunk_master ${clock_name}_root_$index]
     set net  [odb::dbNet_create $trunk_block ${clock_name}_trunk_$index]
     $net setSigType CLOCK
     [$root findITerm A] connect $stop_net
     [$root findITerm X] connect $net
-    foreach item $part {
-        [[lindex $item 2] findITerm A] connect $net
-        lappend trunk_cells [lindex $item 2]
-    }
-    $root setLocation [expr {[$gate_box xMin] + ($index % 2) * [$trunk_master getWidth]}] \
-        [expr {[$gate_box yMin] - (1 + $index / 2) * [$trunk_master getHeight]}]
+    $root setLocation {*}$start
     $root setPlacementStatus PLACED
     lappend trunk_cells $root
     lappend trunk_nets $net
-    assign_ndr -ndr clock_trunk -net [$net getName]
+
+    set end    [trunk_centroid $group]
+    set length [expr {abs([lindex $end 0] - [lindex $start 0]) + abs([lindex $end 1] - [lindex $start 1])}]
+    for {set step 1} {$step <= $repeaters} {incr step} {
+        set repeater [odb::dbInst_create $trunk_block $trunk_master ${clock_name}_repeater_${index}_$step]
+        set next     [odb::dbNet_create $trunk_block ${clock_name}_trunk_${index}_$step]
+        $next setSigType CLOCK
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm X] connect $next
+        lassign [trunk_point $start $end [expr {$length * $step / ($repeaters + 1)}] $upright] x y
+        $repeater setLocation [expr {$x - [$trunk_master getWidth] / 2}] [expr {$y - [$trunk_master getHeight] / 2}]
+        $repeater setPlacementStatus PLACED
+        lappend trunk_cells $repeater
+        lappend trunk_nets $next
+        set net $next
+    }
+
+    foreach item $group {
+        [[lindex $item 2] findITerm A] connect $net
+        lappend trunk_cells [lindex $item 2]
+    }
+    puts [format "clock_trunk: trunk %2d, %d taps, %6.1f um to %7.1f %7.1f" $index [llength $group] \
+              [expr {$length / double($trunk_dbu)}] \
+              [expr {[lindex $end 0] / double($trunk_dbu)}] [expr {[lindex $end 1] / double($trunk_dbu)}]]
     incr index
 }
-puts "clock_trunk: $clock_name stop gate [$stop_gate getName] drives $index roots and [llength $taps] taps"
+foreach net [lrange $trunk_nets 1 end] {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+puts "clock_trunk: $clock_name stop gate [$stop_gate getName] drives $index roots, $repeaters repeaters a trunk and [llength $taps] taps"
 
 # The trunk stays as built while the tree builder runs below the taps
 detailed_placement

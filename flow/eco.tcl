@@ -62,6 +62,13 @@ foreach inst [$block getInsts] {
 # ============================================================================
 
 global_route -start_incremental
+
+# Upper dsp_clk tree evened out on the routed clock nets
+set routed_delays 0
+if {$::env(CLOCK_UPPER) ne ""} {
+    source flow/clock_balance_routed.tcl
+}
+
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN)
@@ -125,8 +132,9 @@ show routed $before
 show eco    $after
 puts "eco: $markers router violations"
 
-# The repaired database goes on only if it is better and clean
-if {$markers == 0 && [dict get $after worst] > [dict get $before worst] + 0.001} {
+# The repaired database goes on only if it is clean, and better or with the
+# clock taps evened out
+if {$markers == 0 && ($routed_delays > 0 || [dict get $after worst] > [dict get $before worst] + 0.001)} {
     write_db  $::env(FLOW_DIR)/eco.odb
     write_def $::env(FLOW_DIR)/eco.def
     puts "eco: repaired database kept"
