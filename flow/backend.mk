@@ -29,11 +29,14 @@ export CTS_GATE_SPAN         := 60
 # CLOCK_ROOT_SPAN um of half-perimeter share a trunk, repeated every
 # CLOCK_REPEATER_SPAN um at most. At the clock tree stage a tap
 # CLOCK_DELAY_STEP ns or more before the latest tap gets a delay cell, in at
-# most CLOCK_DELAY_ROUNDS rounds. At the ECO stage a tap CLOCK_ROUTED_STEP ns
-# or more early gets a delay cell for every CLOCK_DELAY_TIME ns.
-# Off in release 1.5: on the release placement the balanced taps ended 0.69
-# to 0.88 ns apart once routed (runs/clock_upper.rst, section 5), over the
-# 0.6 ns skew limit, so the builder builds the whole tree. dsp_clk turns it on.
+# most CLOCK_DELAY_ROUNDS rounds. At the ECO stage the branches two levels
+# below the taps are aimed at the mean below which CLOCK_ROUTED_SHARE of the
+# sinks lie, and one CLOCK_ROUTED_STEP ns or more early gets a delay cell for
+# every CLOCK_DELAY_TIME ns.
+# Off by default. With repeated trunks and the ECO balance it met the clock
+# limits on both placements that were run (Run clock_upper, section 6), but
+# on the release placement the builder's whole tree had less skew and more
+# setup slack, so the builder builds the whole tree. dsp_clk turns it on.
 export CLOCK_UPPER           :=
 export CLOCK_TAP_BUFFER      := sky130_fd_sc_hd__clkbuf_16
 export CLOCK_TAP_LOADS       := 400
@@ -41,12 +44,13 @@ export CLOCK_TAP_MIN         := 60
 export CLOCK_TAP_REACH       := 400
 export CLOCK_ROOT_TAPS       := 3
 export CLOCK_ROOT_SPAN       := 700
-export CLOCK_REPEATER_SPAN   := 800
+export CLOCK_REPEATER_SPAN   := 1200
 export CLOCK_DELAY_CELL      := sky130_fd_sc_hd__clkbuf_2
 export CLOCK_DELAY_STEP      := 0.2
 export CLOCK_DELAY_ROUNDS    := 5
 export CLOCK_ROUTED_STEP     := 0.1
-export CLOCK_DELAY_TIME      := 0.18
+export CLOCK_DELAY_TIME      := 0.25
+export CLOCK_ROUTED_SHARE    := 0.99
 export PORT_BUFFER           := sky130_fd_sc_hd__buf_4
 export SRAM_TIE_OFFSET       := 12
 export RESET_SOURCES         := u_adc_control.u_pin_reset u_dsp_control.u_pin_reset \

@@ -12,95 +12,143 @@ set balance_block [ord::get_db_block]
 set clock_name    [get_name [get_clocks $::env(CLOCK_UPPER)]]
 lassign [upper_stop_gate $::env(CLOCK_UPPER)] port_net stop_gate
 
-set tap_cells {}
-foreach inst [$balance_block getInsts] {
-    if {[string match ${clock_name}_tap_* [$inst getName]]} {
-        lappend tap_cells $inst
-    }
-}
-
-# Delay cells that bring a mean nearest to the aim without passing it by
-# more than a third of a cell
-proc routed_count {aim mean} {
-    if {$aim - $mean < $::env(CLOCK_ROUTED_STEP)} {
-        return 0
-    }
-    return [expr {int(floor(($aim - $mean) / $::env(CLOCK_DELAY_TIME) + 0.3))}]
-}
-
 # ============================================================================
-# Branches below the taps
+# Branches
 # ============================================================================
 
-# The builder mixes one and two buffer stages below a tap, and a part of a
-# tap one stage short came out 0.3 ns early. Each load on a tap's output
-# net is therefore a branch of its own here, and each buffer of the ungated
-# branch next to the stop gate too.
-set tap_branches {}
-foreach tap $tap_cells {
-    foreach iterm [[[$tap findITerm X] getNet] getITerms] {
-        if {[$iterm getIoType] ne "INPUT"} {
+# The builder mixes one and two buffer stages below a tap, and parts of a
+# tap one stage short came out 0.3 ns early. The branches here are therefore
+# the loads two levels below each tap: the loads of the tap's net, and those
+# of each buffer on it. Gate copies, registers and deeper buffers end a
+# branch, and so does each buffer of the ungated branch next to the stop
+# gate.
+set children {}
+set sinks    {}
+set tops     {}
+
+proc routed_loads {inst} {
+    set loads {}
+    foreach out [$inst getITerms] {
+        if {[$out getIoType] ne "OUTPUT" || [$out getNet] eq "NULL"} {
             continue
         }
-        set load [$iterm getInst]
-        if {[balance_repeater $load] || [balance_gate $load]} {
-            set pins [balance_sinks $load]
-        } else {
-            set pins [list [get_pins [$load getName]/[[$iterm getMTerm] getName]]]
+        foreach iterm [[$out getNet] getITerms] {
+            if {[$iterm getIoType] eq "INPUT"} {
+                lappend loads $iterm
+            }
         }
-        if {[llength $pins]} {
-            dict set tap_branches $tap $iterm $pins
+    }
+    return $loads
+}
+
+proc routed_sinks {iterm} {
+    set load [$iterm getInst]
+    if {[balance_repeater $load] || [balance_gate $load]} {
+        return [balance_sinks $load]
+    }
+    return [list [get_pins [$load getName]/[[$iterm getMTerm] getName]]]
+}
+
+foreach inst [$balance_block getInsts] {
+    if {![string match ${clock_name}_tap_* [$inst getName]]} {
+        continue
+    }
+    set tap [$inst findITerm A]
+    lappend tops $tap
+    foreach first [routed_loads $inst] {
+        dict lappend children $tap $first
+        if {![balance_repeater [$first getInst]]} {
+            dict set sinks $first [routed_sinks $first]
+            continue
+        }
+        foreach second [routed_loads [$first getInst]] {
+            dict lappend children $first $second
+            dict set sinks $second [routed_sinks $second]
         }
     }
 }
-set free_branches [balance_branches {} $stop_gate]
+dict for {iterm pins} [balance_branches {} $stop_gate] {
+    lappend tops $iterm
+    dict set sinks $iterm $pins
+}
 
 set means {}
-dict for {tap branches} $tap_branches {
-    dict set means $tap [balance_means $clock_name $branches]
+dict for {iterm pins} $sinks {
+    if {[llength $pins]} {
+        dict set means $iterm [list [tcl::mathop::+ {*}[lmap pin $pins {balance_arrival $clock_name $pin}]] [llength $pins]]
+    }
 }
-set free_means [balance_means $clock_name $free_branches]
-set all_means  [concat {*}[lmap tap [dict keys $means] {dict values [dict get $means $tap]}] \
-                    [dict values $free_means]]
-set sorted     [lsort -real $all_means]
-set aim        [lindex $sorted end]
+
+# The aim is the branch mean below which CLOCK_ROUTED_SHARE of the sinks lie,
+# so that a few late branches do not lift the whole tree
+set total 0
+set ranked {}
+dict for {iterm figures} $means {
+    lassign $figures sum count
+    dict set means $iterm [expr {$sum / $count}]
+    lappend ranked [list [expr {$sum / $count}] $count]
+    incr total $count
+}
+set ranked [lsort -real -index 0 $ranked]
+set passed 0
+foreach item $ranked {
+    incr passed [lindex $item 1]
+    set aim [lindex $item 0]
+    if {$passed >= $::env(CLOCK_ROUTED_SHARE) * $total} {
+        break
+    }
+}
 
 # ============================================================================
 # Delay cells
 # ============================================================================
 
-# A tap gets the cells that bring its latest branch to the aim, and each of
-# its branches the cells that bring it the rest of the way. The placement
-# estimate of the clock tree stage missed the routed trunks, so this is the
-# balance that counts.
+# From the tap down, each input gets the delay cells that bring its latest
+# branch nearest to the aim, at CLOCK_DELAY_TIME a cell, without passing it by
+# more than a third of a cell. The placement estimate of the clock tree stage
+# missed the routed trunks, so this is the balance that counts.
+proc routed_latest {iterm} {
+    if {[dict exists $::means $iterm]} {
+        return [dict get $::means $iterm]
+    }
+    set latest -1e9
+    if {[dict exists $::children $iterm]} {
+        foreach child [dict get $::children $iterm] {
+            set latest [expr {max($latest, [routed_latest $child])}]
+        }
+    }
+    return $latest
+}
+
+proc routed_even {iterm offset} {
+    set latest [routed_latest $iterm]
+    if {$latest < -1e8} {
+        return
+    }
+    set count 0
+    if {$::aim - $latest - $offset >= $::env(CLOCK_ROUTED_STEP)} {
+        set count [expr {int(floor(($::aim - $latest - $offset) / $::env(CLOCK_DELAY_TIME) + 0.3))}]
+    }
+    for {set index 0} {$index < $count} {incr index} {
+        [balance_delay $iterm ${::clock_name}_routed_delay_${::routed_delays}] setDoNotTouch 1
+        incr ::routed_delays
+    }
+    set offset [expr {$offset + $count * $::env(CLOCK_DELAY_TIME)}]
+    if {[dict exists $::means $iterm]} {
+        lappend ::expected [expr {[dict get $::means $iterm] + $offset}]
+        return
+    }
+    foreach child [dict get $::children $iterm] {
+        routed_even $child $offset
+    }
+}
+
 set routed_delays 0
 set expected      {}
-dict for {tap branches} $means {
-    set latest [tcl::mathfunc::max {*}[dict values $branches]]
-    set count  [routed_count $aim $latest]
-    for {set index 0} {$index < $count} {incr index} {
-        [balance_delay [$tap findITerm A] ${clock_name}_routed_delay_$routed_delays] setDoNotTouch 1
-        incr routed_delays
-    }
-    dict for {iterm mean} $branches {
-        set mean  [expr {$mean + $count * $::env(CLOCK_DELAY_TIME)}]
-        set extra [routed_count $aim $mean]
-        for {set index 0} {$index < $extra} {incr index} {
-            [balance_delay $iterm ${clock_name}_routed_delay_$routed_delays] setDoNotTouch 1
-            incr routed_delays
-        }
-        lappend expected [expr {$mean + $extra * $::env(CLOCK_DELAY_TIME)}]
-    }
-}
-dict for {iterm mean} $free_means {
-    set count [routed_count $aim $mean]
-    for {set index 0} {$index < $count} {incr index} {
-        [balance_delay $iterm ${clock_name}_routed_delay_$routed_delays] setDoNotTouch 1
-        incr routed_delays
-    }
-    lappend expected [expr {$mean + $count * $::env(CLOCK_DELAY_TIME)}]
+foreach top $tops {
+    routed_even $top 0.0
 }
 set expected [lsort -real $expected]
-puts [format "clock_balance_routed: %d branches below %d taps, means %.3f to %.3f ns, %d delay cells, expected %.3f to %.3f ns" \
-          [llength $all_means] [dict size $means] [lindex $sorted 0] $aim $routed_delays \
+puts [format "clock_balance_routed: %d branches, means %.3f to %.3f ns, aim %.3f, %d delay cells, expected %.3f to %.3f ns" \
+          [dict size $means] [lindex [lindex $ranked 0] 0] [lindex [lindex $ranked end] 0] $aim $routed_delays \
           [lindex $expected 0] [lindex $expected end]]
