@@ -207,12 +207,137 @@ it off (``CLOCK_UPPER`` empty in ``flow/backend.mk``) and keeps the builder's wh
 tree that holds on every placement needs repeaters on the trunks and a balance measured on
 routed clock nets.
 
-6. Not checked
+6. Repeated trunks and routed balance
+=====================================
+
+The upper tree now holds on both placements that were run. Three changes were made to the
+scripts of section 1.
+
+* Neighbouring taps share a trunk only within 700 um of half-perimeter
+  (``CLOCK_ROOT_SPAN``), three at most, which gave 11 trunks on the release placement and
+  13 on the second. Each trunk still starts at a root in the column beside the stop gate.
+  It runs first away from the die edge that the stop gate sits on and then across, to the
+  centroid of its taps, and clkbuf_16 repeaters split it into equal segments. Every trunk
+  carries the same number of repeaters, so that all taps are the same number of stages from
+  the stop gate. The number follows from the longest trunk and ``CLOCK_REPEATER_SPAN``
+  (1,200 um), and came to one on both placements.
+* The balance of the clock tree stage is unchanged. It still runs on placement estimates,
+  with a step of 0.2 ns, and only brings the taps roughly together.
+* The ECO stage balances the tree again on the extracted parasitics of the routed database
+  (``flow/clock_balance_routed.tcl``). The branches are the loads two levels below each tap
+  (the loads of the tap's net, and those of each buffer on it) and the buffers of the
+  ungated branch. The aim is the branch mean below which 99% of the sinks lie
+  (``CLOCK_ROUTED_SHARE``), so that a few late branches do not lift the whole tree. From the
+  tap down, each input gets the clkbuf_2 delay cells that bring its latest branch nearest to
+  the aim, at 0.25 ns a cell (``CLOCK_DELAY_TIME``) and not more than a third of a cell
+  past it. The cells are added in the ECO session before repair, so they are legalized and
+  routed with the repair cells. The ECO result is kept whenever it is free of router
+  violations and has delay cells, even where its worst slack is not better.
+
+The ECO balance works below the taps because the builder mixes one and two buffer stages
+under a tap. On the first version (v1 below), with the taps alone balanced at the ECO stage,
+the tap means lay within 0.23 ns of each other, but parts of a tap one stage short arrived
+0.35 ns before the rest of the tap (``u_equalizer_7``: 3.80 ns against 4.15 ns on the mean
+at ss). The delay cells of v2 took 0.15 to 0.33 ns at ss, 0.26 ns on the mean, so that with
+0.18 ns a cell its latest sinks came 0.14 ns later than the balance expected.
+
+6.1 Results
+-----------
+
+Each version was run from the clock tree stage through final timing with
+``CLOCK_UPPER=dsp_clk``. The release placement is the place DEF of release 1.5 (MD5
+ebe1ccc2), the second placement a new placement of the same netlist with ``PLACE_SEED=2``
+(MD5 aead3153). Insertion and skew come from ``scripts/check_clocks.tcl`` on the hand-off
+parasitics, setup and hold from ``logs/final_timing.log`` (func_110, setup at ss, hold at
+ff), and the buffer count from ``scripts/clock_levels.tcl``. The versions are:
+
+* v1: 15 trunks within 500 um, two repeaters a trunk, taps alone balanced at the ECO stage
+  at 0.2 ns a cell, aim at the latest tap;
+* v2: 11 trunks within 700 um, two repeaters a trunk, each load of a tap's net balanced at
+  the ECO stage at 0.18 ns a cell, aim at the latest branch;
+* v3 (kept): as v2 with one repeater a trunk and the ECO balance described above.
+
+The following table gives the figures on the release placement, beside the builder's whole
+tree of release 1.5 on the same placement.
+
+=====================================  ==============  ==============  ==============  ==============
+Figure, release placement              Builder         v1              v2              v3
+=====================================  ==============  ==============  ==============  ==============
+dsp_clk insertion / skew, ss (ns)      4.072 / 0.261   4.609 / 0.620   4.417 / 0.586   4.096 / 0.429
+dsp_clk insertion / skew, ff (ns)      1.484 / 0.108   1.620 / 0.206   1.570 / 0.208   1.446 / 0.147
+Setup WNS func_110, ss (ns)            0.351           0.294           0.327           0.317
+Hold WNS func_110, ff (ns)             0.070           0.096           0.096           0.096
+Delay cells, clock tree / ECO stage    none            11 / 21         20 / 62         17 / 288
+Clock check                            pass            FAIL            pass            pass
+=====================================  ==============  ==============  ==============  ==============
+
+The following table gives the figures on the second placement, where the builder's whole
+tree was run from the clock tree stage with the same scripts and ``CLOCK_UPPER`` empty.
+
+=====================================  ==============  ==============  ==============
+Figure, PLACE_SEED=2                   Builder         v2              v3
+=====================================  ==============  ==============  ==============
+dsp_clk insertion / skew, ss (ns)      4.192 / 0.325   4.425 / 0.359   4.103 / 0.404
+dsp_clk insertion / skew, ff (ns)      1.504 / 0.111   1.582 / 0.141   1.470 / 0.146
+Setup WNS func_110, ss (ns)            0.358           0.321           0.348
+Hold WNS func_110, ff (ns)             0.083           0.085           0.084
+Delay cells, clock tree / ECO stage    none            8 / 74          10 / 148
+Clock check                            pass            pass            pass
+=====================================  ==============  ==============  ==============
+
+The lines below are those of v3, on the release placement and then on the second.
+
+.. code-block:: text
+
+   clock_trunk: dsp_clk stop gate u_dsp_control.u_gate.u_cell drives 11 roots, 1 repeaters a trunk and 22 taps
+   clock_balance: round 1, 23 branches, means 2.581 to 3.596 ns, aim 3.596, 12 delay cells
+   clock_balance_routed: 1394 branches, means 3.195 to 3.800 ns, aim 3.780, 288 delay cells, expected 3.606 to 3.855 ns
+   dsp_clk  ss      11866     4.096   4.500   0.429   0.600         0  0.000   0.300  pass
+   final: func_110 ss setup WNS 0.317 TNS 0.00, hold WNS 0.368 TNS 0.00
+   final: func_110 ff setup WNS 2.991 TNS 0.00, hold WNS 0.096 TNS 0.00
+
+   clock_balance_routed: 1346 branches, means 3.364 to 3.874 ns, aim 3.846, 148 delay cells, expected 3.671 to 3.920 ns
+   dsp_clk  ss      11866     4.103   4.500   0.404   0.600         0  0.000   0.300  pass
+   final: func_110 ss setup WNS 0.348 TNS 0.00, hold WNS 0.415 TNS 0.00
+   final: func_110 ff setup WNS 3.009 TNS 0.00, hold WNS 0.084 TNS 0.00
+
+With v3 the insertion is 4.10 ns on both placements, inside the 4.5 ns limit but above the
+aim of 4.0 ns, and the skew is 0.43 and 0.40 ns against the limit of 0.6 ns. On the release
+placement the stages above the taps took 0.32 ns from the port to the stop gate at ss,
+0.62 ns through the stop gate with 11 roots on its output, 0.44 to 0.60 ns through a root
+and 0.34 to 0.62 ns through a repeater with its segment. The tap and the tree below it took
+1.2 to 1.7 ns. On v1 the stop gate drove 15 roots and took 0.74 ns. On the estimate of the
+clock tree stage, one repeater a trunk in place of two brought the latest tap 0.21 ns
+earlier (3.586 against 3.792 ns), although the taps fed straight from a repeater then see
+a slew of 0.37 to 0.50 ns at ss.
+
+Against the builder's tree on the release placement, v3 has 0.024 ns more insertion, 0.168
+ns more skew and 0.034 ns less func_110 setup slack, and 1,544 dsp_clk clock buffers and
+delay cells against 806. Hold at ff is 0.026 ns better. On the second placement v3 has 0.089
+ns less insertion, 0.079 ns more skew, 0.010 ns less setup slack and 0.001 ns more hold
+slack, with 1,348 clock buffers and delay cells against 849. The designed tree thus meets
+the limits on both placements but gains nothing in timing, so the default stays with the
+builder (``CLOCK_UPPER`` empty), and ``CLOCK_UPPER=dsp_clk`` selects the designed tree.
+
+7. Not checked
 ==============
 
-No sign-off run was made on a layout with the designed tree, so the clock slew limit at tt
-(150 ps), the router and antenna checks of sign-off and the power were not checked on it. The skew margin of 0.06 to
-0.14 ns is smaller than that of the stock tree. Setup is 0.03 ns lower on the medium-effort
-build, and a grouping of roots that keeps the paths of the worst units under one root, which
-would win back CRPR credit, was not found within the skew limit. The slack of the path from ``test_mode`` to ``sym_valid`` moved between 0.28 and 2.0 ns
-over the trials with the placement of its repair buffers, and is not a clock figure.
+The clocks check of sign-off (``--only clocks``, 110 MHz configuration) passed on the v3
+layout of the release placement, 13 of 13 items, with a clock-pin slew of 120.5 ps at tt
+against the limit of 150 ps. It was not run on the second placement. The other checks of
+sign-off, among them routing, antenna, electrical and power, were not run on a layout with
+the designed tree. The ECO stage of every run in section 6 reported no router violations.
+The skew margin of v3 (0.17 and 0.20 ns) is smaller than that of the builder's tree (0.34
+and 0.28 ns), and only two placements were run, both of the high-effort netlist. The medium-
+effort build of section 3 and the CRPR credit were not run again. The ECO balance assumes
+0.25 ns a delay cell and is not measured again after the cells are routed, so its error
+grows with the number of cells in a chain. Each run from the clock tree stage rerouted 870
+to 1,290 nets at the ECO stage, against 383 with the builder's tree on the release
+placement.
+
+The earlier versions of sections 3 to 5 were not checked at sign-off either. Their setup was
+0.03 ns lower than with the stock tree on the medium-effort build, and a grouping of roots
+that keeps the paths of the worst units under one root, which would win back CRPR credit,
+was not found within the skew limit. The slack of the path from ``test_mode`` to
+``sym_valid`` moved between 0.28 and 2.0 ns over the trials with the placement of its repair
+buffers, and is not a clock figure.

@@ -56,3 +56,9 @@ clock_upper_release_3,final,110 MHz flow (release placement with 3 taps a root),
 clock_upper_release_2,final,110 MHz flow (release placement with 2 taps a root),,,0.414,0.00,0.081,,,,clock_upper.rst
 clock_upper_release_1,final,110 MHz flow (release placement with 1 tap a root),,,0.303,0.00,0.096,,,,clock_upper.rst
 rtl_110_timing_recovery,final,timing recovery trial on the 110 MHz flow,89889,,0.340,0.00,0.093,,,,release_1_5.rst
+clock_upper_repeated_v1,final,110 MHz flow (release placement with repeated trunks and taps balanced when routed),,,0.294,0.00,0.096,,,,clock_upper.rst
+clock_upper_repeated_v2,final,110 MHz flow (release placement with two repeaters a trunk),,,0.327,0.00,0.096,,,,clock_upper.rst
+clock_upper_repeated_v3,final,110 MHz flow (release placement with one repeater a trunk),,,0.317,0.00,0.096,,,,clock_upper.rst
+clock_upper_repeated_v2_seed2,final,110 MHz flow (PLACE_SEED=2 with two repeaters a trunk),,,0.321,0.00,0.085,,,,clock_upper.rst
+clock_upper_repeated_v3_seed2,final,110 MHz flow (PLACE_SEED=2 with one repeater a trunk),,,0.348,0.00,0.084,,,,clock_upper.rst
+clock_upper_builder_seed2,final,110 MHz flow (PLACE_SEED=2 with the builder's whole tree),,,0.358,0.00,0.083,,,,clock_upper.rst
