@@ -328,11 +328,11 @@ against the limit of 150 ps. It was not run on the second placement. The other c
 sign-off, among them routing, antenna, electrical and power, were not run on a layout with
 the designed tree. The ECO stage of every run in section 6 reported no router violations.
 The skew margin of v3 (0.17 and 0.20 ns) is smaller than that of the builder's tree (0.34
-and 0.28 ns), and only two placements were run, both of the high-effort netlist. The medium-
-effort build of section 3 and the CRPR credit were not run again. The ECO balance assumes
-0.25 ns a delay cell and is not measured again after the cells are routed, so its error
-grows with the number of cells in a chain. Each run from the clock tree stage rerouted 870
-to 1,290 nets at the ECO stage, against 383 with the builder's tree on the release
+and 0.28 ns), and only two placements were run, both of the high-effort netlist. The
+medium-effort build of section 3 and the CRPR credit were not run again. The ECO balance
+assumes 0.25 ns a delay cell and is not measured again after the cells are routed, so its
+error grows with the number of cells in a chain. Each run from the clock tree stage rerouted
+870 to 1,290 nets at the ECO stage, against 383 with the builder's tree on the release
 placement.
 
 The earlier versions of sections 3 to 5 were not checked at sign-off either. Their setup was
