@@ -696,3 +696,10 @@ gives 87,750 synthesized cells, +0.297 ns of setup and +0.084 ns of hold slack, 
 dsp_clk insertion with 0.358 ns of skew, 231.8 mW on the workload, an 18.9 mV (1.05%) worst
 drop and 4.27 m of signal wire (*Run release_1_4: stop state change in the RTL, full flow*,
 section 3).
+
+Release 1.5, the same RTL laid out at dsp_clk 9.091 ns and signed off in both grades of
+section 2.2, gives 91,040 synthesized cells, +0.492 ns of setup slack in the 100 MHz grade
+and +0.484 ns in the 110 MHz grade, +0.066 ns of hold, 4.072 ns of dsp_clk insertion with
+0.261 ns of skew, 232.7 mW on the workload at 100 MHz and 247.2 mW on the workload at
+110 MHz, a 21.2 mV (1.18%) worst drop at 110 MHz and 4.42 m of signal wire (*Release 1.5:
+one layout at 100 and at 110 MHz*, section 5).
