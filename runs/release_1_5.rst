@@ -55,7 +55,7 @@ Step                                                                Time        
 ``make handoff-read``                                               6 min 10 s      pass
 ``signoff run signoff/heze_demod.toml --release -j 7``              55 min 16 s     SIGNOFF PASS, 30
 ``signoff run signoff/heze_demod_110.toml -j 8 --record``           44 min 19 s      SIGNOFF PASS, 29
-``signoff run signoff/heze_demod_110.toml --release -j 8``          running         not yet known
+``signoff run signoff/heze_demod_110.toml --release -j 8``          42 min 13 s     SIGNOFF PASS, 30
 ==================================================================  ==============  ==========================
 
 Two steps of ``make signoff`` did not pass, and neither was a fault of the layout.
@@ -100,6 +100,8 @@ report, and passed.
    pass setup +0.000 ns, hold +0.000 ns  func_110 ss read back against the flow's final report
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS heze_demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS heze_demod_110: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The routed DEF of the clone equals that of the working build of the same commit byte for
 byte (MD5 14f94eee), from which the path groups, the clock figures and the layout picture
@@ -263,7 +265,7 @@ figures are the same for both, and are given once.
 Figure                                   Release 1.4             1.5, 100 MHz grade      1.5, 110 MHz grade
 =======================================  ======================  ======================  ======================
 Sign-off verdict, whole run              PASS, 29                PASS, 29                PASS, 29
-Sign-off verdict, ``--release``          PASS, 30                PASS, 30 (record 17)    running
+Sign-off verdict, ``--release``          PASS, 30                PASS, 30 (record 17)    PASS, 30 (record 17)
 dsp_clk period                           10.000 ns               10.000 ns               9.091 ns
 Setup slack, worst of both modes, ss     +0.297 ns               +0.492 ns               +0.484 ns
 Worst path                               test_mode to sym_valid  test_mode to sym_valid  angle1 to b_phase

@@ -25,7 +25,7 @@ east end, and the pass-through channel between them.
 | 1.2.1 | abee5c7 | SIGNOFF PASS | Routed netlist proved equal to its RTL (`runs/release_1_2_1.rst`) |
 | 1.3 | 39e4bb3 | Not signed off: equiv listed | Stop state kept through `presetn`, as an ECO on the 1.2.1 database (`runs/release_1_3.rst`) |
 | 1.4 | 582bdff | SIGNOFF PASS | The 1.3 change in the RTL, built by the full flow; bench for a 110 MHz dsp_clk (`runs/release_1_4.rst`) |
-| 1.5 | 2a7e336 | SIGNOFF PASS, both grades (110 MHz release run in progress) | The same RTL closed at dsp_clk 110 MHz; one layout signed off in the 100 and 110 MHz grades (`runs/release_1_5.rst`) |
+| 1.5 | 2a7e336 | SIGNOFF PASS, both grades | The same RTL closed at dsp_clk 110 MHz; one layout signed off in the 100 and 110 MHz grades (`runs/release_1_5.rst`) |
 
 Each release is rebuilt from its own commit: a clone checked out there gives it with
 `make signoff`. Release 1.3's ECO scripts (`eco/`, `signoff/heze_demod_eco.toml`,
@@ -59,10 +59,8 @@ layout, clock, bench and proof figures hold for both.
 
 Release 1.5 closes the 110 MHz grade with the RTL of release 1.4. In a clean clone of
 2a7e336 the sign-off command gives SIGNOFF PASS for both grades, 29 checks each, in both modes
-at every corner, and the release run of the 100 MHz grade gives SIGNOFF PASS (30 checks,
-record 17 of 17). The release run of the 110 MHz grade was started on the same build and had
-not ended when this was written; its verdict goes into `runs/release_1_5.rst`, section 2. The
-project's own scripts pass 10 of 10 on that build, the route check with its fix of c8a1683
+at every corner, and the release run of each grade gives SIGNOFF PASS (30 checks, record
+17 of 17). The project's own scripts pass 10 of 10 on that build, the route check with its fix of c8a1683
 (the script of 2a7e336 still counted the four slack lines of one grade). The hand-off
 read-back passes for func, func_110 and scan_shift at both corners, and `tb/pending` is
 empty. CI passed 16 steps with none failed in 28 min 58 s from a fresh clone of 1226636 with
