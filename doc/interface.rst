@@ -165,7 +165,8 @@ write changes nothing, except a ``STOP_REQ`` write that meets the fall of ``pres
 - The address is not in the register map, or ``paddr[1:0]`` is not 0.
 - The transfer writes a read-only register.
 - The setup phase falls while the pclk domain is in reset, that is while ``presetn`` is low
-  or during the two pclk cycles of its synchronized release.
+  or during the two pclk cycles of its synchronized release, so the first setup phase served
+  is the one that ends on the third pclk edge after ``presetn`` rises.
 
 Reserved bits of a register read as 0 and ignore writes. Reads have no side effects.
 
@@ -192,7 +193,9 @@ The registers are listed in the table below. Offsets are byte addresses.
      - ``FRAME_CFG``
      - RW
      - 0x0000_0004
-     - [4:0] MODCOD (4, QPSK 1/2), [8] short frame (0)
+     - [4:0] MODCOD (4, QPSK 1/2), [8] short frame (0). MODCOD 0 and 29 to 31, and short
+       frames of MODCODs 11, 17, 23 and 28, have no PL frame and must not be programmed. The
+       output is then free.
    * - 0x008
      - ``SCRAMBLE``
      - RW
@@ -223,7 +226,9 @@ The registers are listed in the table below. Offsets are byte addresses.
      - ``SYNC_THRESHOLD``
      - RW
      - 0x0000_2000
-     - [15:0] header correlator threshold
+     - [15:0] header correlator threshold. The reset value suits an input radius of 160 LSB.
+       The power of a header and of the data between headers grows with the fourth power of
+       the input radius, so the threshold is scaled with it.
    * - 0x020
      - ``CFG_RELOAD``
      - RW
@@ -264,12 +269,14 @@ The registers are listed in the table below. Offsets are byte addresses.
      - ``FREQ_EST``
      - RO
      - 0x0000_0000
-     - [15:0] carrier frequency estimate, signed
+     - [15:0] frequency of the carrier loop, signed, Rs / 65,536 per LSB, positive for a
+       carrier above nominal
    * - 0x054
      - ``TIMING_ERROR``
      - RO
      - 0x0000_0000
-     - [15:0] timing loop error
+     - [15:0] timing loop integrator, signed (*Heze-DEMOD timing recovery (unit)*, section
+       5.3). It carries the loop's jitter, so a rate estimate averages several captures.
 
 4.1 Configuration registers
 ---------------------------
@@ -304,6 +311,9 @@ headers.
      - 0x0000_0C06
      - 6, 12
 
+To start with gains narrower than the reset values, write the configuration while
+``dsp_rst_n`` is low, so that the dsp domain loads it at its release (section 4.2).
+
 4.2 Configuration reload
 ------------------------
 
@@ -312,7 +322,8 @@ configuration register on the pclk side and passes it to the dsp domain by a fou
 request and acknowledge. The copy is held from the request until the acknowledge, so the dsp
 domain loads one consistent set. ``CFG_RELOAD[0]`` reads 1 from the write until the
 acknowledge has fallen again. With dsp_clk running, the dsp copy is loaded within 2 pclk and
-4 dsp_clk cycles of the write, and the bit clears within 8 pclk and 8 dsp_clk cycles of it.
+4 dsp_clk cycles of the write, and the bit clears within 8 pclk cycles plus 8 dsp_clk cycles
+of the write.
 
 A reload is also requested without a write in three cases:
 
@@ -335,7 +346,7 @@ mode and the four counts) in one dsp_clk cycle, and passes it to pclk by a four-
 and acknowledge. ``SNAPSHOT[0]`` reads 1 until the acknowledge has fallen. The registers from
 ``STATUS`` to ``TIMING_ERROR`` change only when a capture completes, all together, and read
 the last capture in between. They read 0 after ``presetn`` until the first capture. With
-dsp_clk running a capture completes within 8 pclk and 8 dsp_clk cycles of the write.
+dsp_clk running a capture completes within 8 pclk cycles plus 8 dsp_clk cycles of the write.
 
 4.4 Clock stop requests
 -----------------------

@@ -917,8 +917,8 @@ in each phase of a stop and of a restart of each domain: as the request pin rise
 it with dsp stopped and with every domain running in traffic. Both tests pulse ``presetn``
 together with each domain's pin, stopped and running, and end with a power-up reset, in which
 every pin falls and rises in random order while every domain is stopped on request. The first
-transfer after every ``presetn`` has its setup phase on the third pclk edge after the release,
-the first that takes one.
+transfer after every ``presetn`` has its setup phase on the third pclk edge after ``presetn``
+rises, the first that takes one.
 
 The acceptance test also writes one domain's ``STOP_REQ`` bit, to 1 while the domain runs and
 to 0 while it is stopped, with ``presetn`` falling at a random point of each of the five pclk
