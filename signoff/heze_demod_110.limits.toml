@@ -142,6 +142,18 @@ name      = "stop_ack*"
 modes     = ["func"]
 output_ns = [0.0, 8.0]
 
+# Scan shift: the chain ends against the test clock, 40% of its 40 ns period as on the
+# north edge, so that hold from scan_in to each chain's first flop is timed
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["scan_shift"]
+input_ns  = [0.0, 16.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["scan_shift"]
+output_ns = [0.0, 16.0]
+
 # Throughput of the sustained workload, PL symbols in Msym/s
 [[goal]]
 figure = "bench_msym_per_s"
