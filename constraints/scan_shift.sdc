@@ -48,17 +48,44 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1r
 # Ports
 # ============================================================================
 
-set inputs [get_ports {adc_data* sym_ready bbf_in* paddr* psel penable pwrite pwdata* scan_in*}]
+set inputs [get_ports {adc_data* sym_ready bbf_in* paddr* psel penable pwrite pwdata*}]
+set outputs [get_ports {sym_data* sym_first sym_valid bbf_out* prdata* pready pslverr stop_ack*}]
 
-# The specification gives no port budget in shift, so every data port,
-# scan_in and scan_out among them, is bounded instead. 9.0 ns is the longest
-# bound that the limits allow and leaves the tester most of the 40 ns period.
+# The data ports carry no budget in shift, so they are only bounded. 9.0 ns is
+# the longest bound that the limits allow and leaves the tester most of the
+# 40 ns period.
 set_max_delay 9.0 -from $inputs
-set_max_delay 9.0 -to [all_outputs]
-# Without a budget the ports have no hold relation to the tester
+set_max_delay 9.0 -to $outputs
+# Without a budget the data ports have no hold relation to the tester
 set_false_path -hold -from $inputs
-# Outputs have no hold relation either
-set_false_path -hold -to [all_outputs]
+set_false_path -hold -to $outputs
+
+# ============================================================================
+# Scan ports
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# Each chain head and tail is timed against the clock of its own chain, with
+# 40% of the test period as budget, as on the north edge. Chain 0 is the
+# adc_clk chain, chains 1 to 13 are dsp_clk, 14 is dec_clk and 15 is pclk
+# (*Heze-DEMOD block specification*, section 7).
+foreach {clock first last} {
+    adc_clk  0  0
+    dsp_clk  1 13
+    dec_clk 14 14
+    pclk    15 15
+} {
+    set outside [at_mean_arrival $clock]
+    for {set chain $first} {$chain <= $last} {incr chain} {
+        set scan_in  [get_ports [format {scan_in[%d]} $chain]]
+        set scan_out [get_ports [format {scan_out[%d]} $chain]]
+        set_input_delay  {*}$outside -max 16.0 $scan_in
+        set_input_delay  {*}$outside -min 0.0  $scan_in
+        set_output_delay {*}$outside -max 16.0 $scan_out
+        set_output_delay {*}$outside -min 0.0  $scan_out
+    }
+}
 
 # ============================================================================
 # Slew limit

@@ -532,8 +532,11 @@ halfway between the feeding edges, which leaves 32 mV of the block's share unuse
 ======
 
 Every flop is a scan flop except the first stage of each synchronizer. There are 16 chains,
-shared among the domains in proportion to their flops with at least one each. No chain crosses
-a domain or ends on a synchronizer's first stage. Chains are stitched by placement after the
+shared among the domains in proportion to their flops with at least one each: chain 0 is
+adc_clk, chains 1 to 13 are dsp_clk, chain 14 is dec_clk and chain 15 is pclk. No chain crosses
+a domain or ends on a synchronizer's first stage. In shift, ``scan_in`` and ``scan_out`` of each
+chain are timed against the clock of that chain with a budget of 0.0 ns for hold and 16.0 ns
+for setup, 40% of the test clock period, counted from the mean clock arrival at the registers. Chains are stitched by placement after the
 first global placement and are at most 1,600 flops long. ``scan_en`` has its own buffer tree.
 The scan ports stand in the RTL from the start, with ``scan_out`` tied low until the chains
 are stitched.

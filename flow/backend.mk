@@ -103,7 +103,7 @@ handoff: final $(HANDOFF)/heze_demod.gds $(HANDOFF)/heze_demod.lef \
 # Content signatures
 # ============================================================================
 
-$(FLOW_DIR)/sig/cts: flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/clock_branches.tcl flow/padding.tcl $(NPC_CELLS) flow/reset_trees.tcl flow/corners.tcl flow/backend.mk $(SDC_FUNC) $(FLOW_DIR)/place.odb FORCE
+$(FLOW_DIR)/sig/cts: flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/clock_branches.tcl flow/padding.tcl $(NPC_CELLS) flow/reset_trees.tcl flow/corners.tcl flow/backend.mk $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_DIR)/place.odb FORCE
 	$(sign)
 
 $(FLOW_DIR)/sig/route: flow/route.tcl flow/padding.tcl $(NPC_CELLS) flow/corners.tcl flow/backend.mk $(SDC_FUNC) $(FLOW_DIR)/cts.odb FORCE
@@ -112,7 +112,7 @@ $(FLOW_DIR)/sig/route: flow/route.tcl flow/padding.tcl $(NPC_CELLS) flow/corners
 $(FLOW_DIR)/sig/eco: flow/eco.tcl flow/clock_balance_routed.tcl flow/clock_branches.tcl flow/padding.tcl $(NPC_CELLS) flow/corners.tcl flow/backend.mk $(SDC_FUNC) $(FLOW_DIR)/route.odb FORCE
 	$(sign)
 
-$(FLOW_DIR)/sig/final: flow/final.tcl flow/export.tcl flow/export_grade.tcl flow/gds.py flow/corners.tcl flow/backend.mk \
+$(FLOW_DIR)/sig/final: flow/final.tcl flow/export.tcl flow/export_mode.tcl flow/gds.py flow/corners.tcl flow/backend.mk \
                        $(SDC_FUNC) $(SDC_FUNC_100) $(SDC_SHIFT) $(FLOW_DIR)/eco.odb FORCE
 	$(sign)
 
@@ -144,7 +144,10 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/sig/eco
 $(FINAL)/heze_demod.odb $(FINAL)/heze_demod.gds &: $(FLOW_DIR)/sig/final
 	$(PNR_RUN) flow/final.tcl > $(LOG_DIR)/final.log 2>&1 || (tail -20 $(LOG_DIR)/final.log; exit 1)
 	$(EXPORT_RUN) flow/export.tcl > $(LOG_DIR)/export.log 2>&1 || (tail -20 $(LOG_DIR)/export.log; exit 1)
-	$(EXPORT_RUN) flow/export_grade.tcl > $(LOG_DIR)/export_grade.log 2>&1 || (tail -20 $(LOG_DIR)/export_grade.log; exit 1)
+	EXPORT_SDC=$(SDC_FUNC) EXPORT_NAME=func_110 \
+	    $(EXPORT_RUN) flow/export_mode.tcl > $(LOG_DIR)/export_func_110.log 2>&1 || (tail -20 $(LOG_DIR)/export_func_110.log; exit 1)
+	EXPORT_SDC=$(SDC_SHIFT) EXPORT_NAME=scan_shift \
+	    $(EXPORT_RUN) flow/export_mode.tcl > $(LOG_DIR)/export_scan_shift.log 2>&1 || (tail -20 $(LOG_DIR)/export_scan_shift.log; exit 1)
 	klayout -zz -r flow/gds.py -rd def_file=$(FINAL)/heze_demod.def -rd out_file=$(FINAL)/heze_demod.gds \
 	    -rd tech_file=$(GDS_TECH) -rd lef_files="$(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF))" \
 	    -rd gds_files="$(GDS_CELLS)" > $(LOG_DIR)/gds.log 2>&1 || (tail -20 $(LOG_DIR)/gds.log; exit 1)

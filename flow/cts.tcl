@@ -491,5 +491,39 @@ report_checks -path_delay min -group_path_count 5 -sort_by_slack -corner ss > $r
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report/cts_drv.rpt
 report_check_types -recovery -removal -violators > $report/cts_reset.rpt
 
+# ============================================================================
+# Scan ports in shift
+# ============================================================================
+
+# scan_in and scan_out are timed against their chains' clocks in shift mode
+# only. The timer keeps one mode's constraints, so the functional ones are
+# dropped here and the stages after this one read them again.
+set_mode scan_shift
+read_sdc $::env(SDC_SHIFT)
+estimate_parasitics -placement
+
+proc scan_port_hold {label} {
+    foreach corner {ss ff} {
+        set worst {}
+        foreach path [concat [find_timing_paths -path_delay min -corner $corner -from [get_ports scan_in*] -group_path_count 1000] \
+                             [find_timing_paths -path_delay min -corner $corner -to [get_ports scan_out*] -group_path_count 1000]] {
+            lappend worst [get_property $path slack]
+        }
+        if {[llength $worst] != 32} {
+            error "cts: [llength $worst] scan port paths timed in shift at $corner, not 32"
+        }
+        puts [format "cts: scan ports %-6s hold WNS %.3f at %s" $label [tcl::mathfunc::min {*}$worst] $corner]
+    }
+}
+
+scan_port_hold before
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement
+estimate_parasitics -placement
+scan_port_hold after
+report_checks -path_delay min -from [get_ports scan_in*] -group_path_count 16 -format end -corner ff > $report/cts_scan_ports.rpt
+report_checks -path_delay min -to [get_ports scan_out*] -group_path_count 16 -format end -corner ff >> $report/cts_scan_ports.rpt
+
 write_db  $::env(FLOW_DIR)/cts.odb
 write_def $::env(FLOW_DIR)/cts.def

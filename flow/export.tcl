@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# export.tcl  Final database and stand-alone constraints of both modes
+# export.tcl  Final database and 100 MHz functional constraints
 # ----------------------------------------------------------------------------
 
 set_thread_count $::env(PNR_THREADS)
@@ -22,7 +22,7 @@ read_def $::env(FLOW_DIR)/final/heze_demod.def
 write_db $::env(FLOW_DIR)/final/heze_demod.odb
 
 # ============================================================================
-# Constraints of both modes
+# Constraints of the 100 MHz grade
 # ============================================================================
 
 # The port budgets source installed procedures that pick each budget's
@@ -38,6 +38,3 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC_100)
 write_sdc -no_timestamp $handoff/heze_demod_func.sdc
 
-read_sdc -mode scan_shift $::env(SDC_SHIFT)
-set_mode scan_shift
-write_sdc -no_timestamp $handoff/heze_demod_scan_shift.sdc

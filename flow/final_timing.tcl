@@ -62,3 +62,29 @@ puts [format "final: %s %s gate enables %d, setup WNS %.3f, hold WNS %.3f" $mode
           [llength $gate_pins] [dict get $worst max] [dict get $worst min]]
 report_checks -path_delay max -to $gate_pins -group_path_count 5 -sort_by_slack > ${report}_gates.rpt
 report_checks -path_delay min -to $gate_pins -group_path_count 5 -sort_by_slack >> ${report}_gates.rpt
+
+# ============================================================================
+# Scan ports
+# ============================================================================
+
+# Each chain's scan_in and scan_out against the clock of the chain
+if {$mode eq "scan_shift"} {
+    set ports [dict create]
+    foreach delay {max min} {
+        # A search frees the paths of the one before, so each is read at once
+        foreach ends {{-from scan_in*} {-to scan_out*}} {
+            lassign $ends side pattern
+            foreach path [find_timing_paths $side [get_ports $pattern] -path_delay $delay \
+                              -group_path_count 100 -endpoint_path_count 1] {
+                dict lappend ports $delay [get_property $path slack]
+            }
+        }
+        if {![dict exists $ports $delay] || [llength [dict get $ports $delay]] != 32} {
+            error "final: scan ports have not 32 $delay paths"
+        }
+    }
+    puts [format "final: %s %s scan ports 32, setup WNS %.3f, hold WNS %.3f" $mode $corner \
+              [tcl::mathfunc::min {*}[dict get $ports max]] [tcl::mathfunc::min {*}[dict get $ports min]]]
+    report_checks -path_delay min -from [get_ports scan_in*] -group_path_count 16 -format end > ${report}_scan_ports.rpt
+    report_checks -path_delay min -to [get_ports scan_out*] -group_path_count 16 -format end >> ${report}_scan_ports.rpt
+}

@@ -1,9 +1,9 @@
 # ----------------------------------------------------------------------------
-# export_grade.tcl  Stand-alone constraints of the 110 MHz grade
+# export_mode.tcl  Stand-alone constraints of one mode or grade
 # ----------------------------------------------------------------------------
 
-# A session of its own, because the timer keeps the port budgets of the first
-# functional SDC that it reads and cannot replace them in a second mode
+# A session for each SDC, because the timer keeps the port budgets of the
+# first SDC that it reads and cannot replace them in a second mode
 set_thread_count $::env(PNR_THREADS)
 define_corners ss ff
 read_liberty -corner ss $::env(SLOW_LIB)
@@ -18,5 +18,5 @@ foreach corner {ss ff} {
 }
 
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-write_sdc -no_timestamp $handoff/heze_demod_func_110.sdc
+read_sdc $::env(EXPORT_SDC)
+write_sdc -no_timestamp $handoff/heze_demod_$::env(EXPORT_NAME).sdc
