@@ -77,6 +77,11 @@ if {$mode eq "scan_shift"} {
             foreach path [find_timing_paths $side [get_ports $pattern] -path_delay $delay \
                               -group_path_count 100 -endpoint_path_count 1] {
                 dict lappend ports $delay [get_property $path slack]
+                if {$side eq "-from"} {
+                    set start [lindex [get_property $path points] 0]
+                    dict lappend ports reference_$delay [expr {[get_property $start arrival] \
+                                                               - ($delay eq "max" ? 16.0 : 0.0)}]
+                }
             }
         }
         if {![dict exists $ports $delay] || [llength [dict get $ports $delay]] != 32} {
@@ -85,6 +90,11 @@ if {$mode eq "scan_shift"} {
     }
     puts [format "final: %s %s scan ports 32, setup WNS %.3f, hold WNS %.3f" $mode $corner \
               [tcl::mathfunc::min {*}[dict get $ports max]] [tcl::mathfunc::min {*}[dict get $ports min]]]
+    # The budgets count from each chain's reference register, whose clock
+    # arrival after the test clock edge at the pins spans this range
+    set reference [concat [dict get $ports reference_min] [dict get $ports reference_max]]
+    puts [format "final: %s %s scan port reference arrival %.3f to %.3f ns" $mode $corner \
+              [tcl::mathfunc::min {*}$reference] [tcl::mathfunc::max {*}$reference]]
     report_checks -path_delay min -from [get_ports scan_in*] -group_path_count 16 -format end > ${report}_scan_ports.rpt
     report_checks -path_delay min -to [get_ports scan_out*] -group_path_count 16 -format end >> ${report}_scan_ports.rpt
 }
