@@ -202,6 +202,14 @@ with the clock domain and the number of flops of each.
 
 ``make scan-sim`` shifts a pattern through every chain of the routed netlist.
 
+Each chain's ``scan_in`` and ``scan_out`` are timed against the clock of that chain, counted
+from the clock's mean arrival at the chain's registers, with 0.0 ns for hold and 16.0 ns for
+setup. That arrival lies SCAN_REF_FF_MIN to SCAN_REF_FF_MAX ns after the rising test clock edge at the clock pins
+at ff and SCAN_REF_SS_MIN to SCAN_REF_SS_MAX ns at ss (SCAN_RUN). A tester must therefore change
+``scan_in`` between SCAN_IN_FROM ns and SCAN_IN_TO ns after a rising edge, and strobe ``scan_out``
+between SCAN_OUT_FROM ns and SCAN_OUT_TO ns after the rising edge that shifted the bit out. A
+``scan_in`` that changes on the rising edge itself can be taken one cycle early.
+
 6 Power
 =======
 
