@@ -679,8 +679,21 @@ module heze_demod_tb;
         end
         sb_cuts++;
         sb_lost_words += found - sb_pointer;
-        if (!sb_drops_allowed && found - sb_pointer > CUT_LIMIT) begin
-          fail($sformatf("%0d words lost at a cut, at most %0d may be", found - sb_pointer, CUT_LIMIT));
+
+        // A dec event ends the frame in flight and resumes at a frame start.
+        // Only a frame start among the words lost in the crossing is skipped.
+        if (!sb_drops_allowed) begin
+          if (!is_frame_start(found)) begin
+            fail($sformatf("the link resumed inside a frame, at word %0d, after a cut at word %0d", found,
+                           sb_pointer));
+          end
+          for (int q = sb_pointer + CUT_LIMIT; q < found; q++) begin
+            if (is_frame_start(q)) begin
+              fail($sformatf("frame start at word %0d skipped after a cut at word %0d, beyond the %0d words of the crossing",
+                             q, sb_pointer, CUT_LIMIT));
+              break;
+            end
+          end
         end
         sb_dropped_frames += affected;
         $display("CUT %0.1f ns: %0d words skipped at word %0d, %0d frames touched",
@@ -993,6 +1006,26 @@ module heze_demod_tb;
     dec_rst_n = 1'b1;
   endtask
 
+  // Frame starts of the expected stream from the next word on
+  function automatic int frames_left();
+    int count;
+    count = 0;
+    for (int q = sb_pointer; q < expected_count; q++) begin
+      if (is_frame_start(q)) count++;
+    end
+    return count;
+  endfunction
+
+  // A dec event ends the frame in flight, so a cyclic case is played again
+  // from reset before its expected stream runs out
+  task automatic replay_if_short(input int frames, input int words);
+    if (frames_left() >= frames) return;
+    $display("REPLAY %0.1f ns: %0d frame starts left in case %s", now_ns(), frames_left(), case_name);
+    reset_domains();
+    begin_case(case_name, 1'b1);
+    wait_words(words, 300.0, $sformatf("%s played again", case_name));
+  endtask
+
   task automatic run_case(input string name, input real limit_us);
     begin_case(name, 1'b0);
     drain_case(limit_us);
@@ -1183,6 +1216,7 @@ module heze_demod_tb;
 
     // dec resets over every phase of a symbol FIFO transfer
     for (int phase = 0; phase < 16; phase++) begin
+      replay_if_short(3, 200);
       sb_event(1'b0);
       @(posedge dsp_clk);
       #(phase * dsp_period_ns / 4.0);
@@ -1495,7 +1529,10 @@ module heze_demod_tb;
       for (int delay = 0; delay < 12; delay++) begin
         int cuts_before;
         bit stopped_seen;
-        if (domain == 2) sb_event(1'b0);
+        if (domain == 2) begin
+          replay_if_short(3, 300);
+          sb_event(1'b0);
+        end
         cuts_before  = sb_cuts;
         stopped_seen = 1'b0;
         apb_write(REG_STOP_REQ, 32'h1 << domain);
@@ -1536,6 +1573,140 @@ module heze_demod_tb;
     stimulus_halt = 1'b1;
     wait (!stimulus_running);
     sb_active = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Frames cut by a dec stop or reset
+  // ==========================================================================
+
+  // Words taken at the link while an event is watched
+  bit          cut_watch = 1'b0;
+  logic [32:0] cut_words [$];
+
+  always @(posedge dec_clk) begin
+    if (cut_watch && sym_valid === 1'b1 && sym_ready) cut_words.push_back({sym_first, sym_data});
+  end
+
+  // Frames are counted from the case's first frame start
+  task automatic wait_case_frame(input int frame);
+    real start;
+    start = now_ns();
+    while (sb_first_time.size() < frame + 1) begin
+      @(posedge pclk);
+      if (now_ns() - start > 300000.0) begin
+        fail($sformatf("frame %0d of case %s did not start within 300 us", frame, case_name));
+        return;
+      end
+    end
+  endtask
+
+  // sym_ready falls once the link has taken the given words of the frame in
+  // flight. The monitor may take one more word on the next edge.
+  task automatic stall_at_word(input int word);
+    while (sb_frame_length < word) @(negedge dec_clk);
+    ready_mode = READY_LOW;
+    repeat (4) @(posedge dec_clk);
+  endtask
+
+  // A dec stop, or dec_rst_n low for its minimum length, with sym_ready low.
+  // sym_ready rises 1 us later, and a stop ends after that. The word held
+  // through a stop is taken first, and the next word taken must start a frame.
+  task automatic dec_cut(input bit pin_reset, input string what);
+    logic [32:0] held;
+    int          cycles;
+    int          cuts_before;
+    int          lost_before;
+    int          resumed;
+    if (sym_valid !== 1'b1) fail($sformatf("%s: no word offered with sym_ready low", what));
+    held        = {sym_first, sym_data};
+    cuts_before = sb_cuts;
+    lost_before = sb_lost_words;
+    cut_words.delete();
+    cut_watch = 1'b1;
+    sb_event(1'b0);
+    if (pin_reset) begin
+      pulse_reset(2, DEC_RESET_MIN);
+      #(1000.0);
+      ready_mode = READY_ALWAYS;
+    end else begin
+      stop_domain(2, cycles);
+      #(1000.0);
+      ready_mode = READY_ALWAYS;
+      restart_domain(2);
+    end
+    wait_words(RESYNC_WORDS + 2, 200.0, $sformatf("%s: words after the event", what));
+    cut_watch = 1'b0;
+
+    resumed = pin_reset ? 0 : 1;
+    if (!pin_reset && (cut_words.size() == 0 || cut_words[0] !== held)) begin
+      fail($sformatf("%s: the word offered before the stop was not the first taken after it", what));
+    end
+    if (cut_words.size() <= resumed || !cut_words[resumed][32]) begin
+      fail($sformatf("%s: the link resumed without sym_first (%09h)", what,
+                     cut_words.size() > resumed ? cut_words[resumed] : 33'h0));
+    end
+    if (sb_cuts != cuts_before + 1) fail($sformatf("%s: no cut at the link", what));
+    $display("dec_cuts: %s, %0d words skipped", what, sb_lost_words - lost_before);
+  endtask
+
+  // The tail of frame 0 and the head of frame 1 wait in the symbol FIFO
+  task automatic cut_at_frame_end(input bit pin_reset);
+    int words;
+    int left;
+    words = frame_data_symbols(0) / 2;
+    wait_case_frame(0);
+    left = 1 + random_below(7);
+    stall_at_word(words - left - 1);
+    $display("dec_cuts: sym_ready low with %0d words of frame 0 left", words - sb_frame_length);
+    #(2500.0 * 1000.0 / case_symbol_rate);
+    dec_cut(pin_reset, pin_reset ? "dec reset at a frame end" : "dec stop at a frame end");
+  endtask
+
+  // Sixteen words of one frame wait in the symbol FIFO
+  task automatic cut_in_frame(input int frame, input bit pin_reset);
+    int words;
+    words = frame_data_symbols(frame) / 2;
+    wait_case_frame(frame);
+    stall_at_word(200 + random_below(words - 400));
+    #(1000.0 + random_below(3000));
+    dec_cut(pin_reset, pin_reset ? "dec reset in a frame" : "dec stop in a frame");
+  endtask
+
+  // Every word of the case after the last cut reaches the link
+  task automatic finish_cut_case();
+    real start;
+    wait (stimulus_done);
+    start = now_ns();
+    while (sb_mode != MODE_FREE && sb_pointer < expected_count && now_ns() - start < 300000.0) begin
+      @(posedge pclk);
+    end
+    #(4000.0);
+    sb_flush();
+    if (sb_mode == MODE_FREE || sb_pointer != expected_count) begin
+      fail($sformatf("case %s: the link ended at word %0d of %0d", case_name, sb_pointer, expected_count));
+    end
+    snapshot();
+    apb_expect(REG_DROP_COUNT, 32'h0, 32'hFFFF);
+    $display("CASE %s done: %0d words, %0d frame starts, %0d cuts", case_name, sb_case_words,
+             sb_first_time.size(), sb_cuts);
+    sb_active = 1'b0;
+  endtask
+
+  // short_8psk_clean: a stall from the last words of frame 0 into frame 1,
+  // then a dec stop, and again with a dec reset; then stalls of 1 to 4 us in
+  // frames 0 and 1, the first followed by a stop and the second by a reset
+  task automatic test_dec_cuts();
+    ready_mode = READY_ALWAYS;
+    for (int variant = 0; variant < 2; variant++) begin
+      begin_case("short_8psk_clean", 1'b0);
+      cut_at_frame_end(variant == 1);
+      finish_cut_case();
+      reset_domains();
+    end
+    begin_case("short_8psk_clean", 1'b0);
+    cut_in_frame(0, 1'b0);
+    cut_in_frame(1, 1'b1);
+    finish_cut_case();
   endtask
 
   // ==========================================================================
@@ -1585,7 +1756,8 @@ module heze_demod_tb;
       "min_resets":    test_min_resets();
       "presetn":       test_presetn();
       "stops":         test_stops();
-      "stop_cancel":   test_stop_cancel();
+      "stop_cancel":   begin test_stop_cancel(); reset_domains(); test_dec_cuts(); end
+      "dec_cuts":      test_dec_cuts();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 
