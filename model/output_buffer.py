@@ -41,15 +41,23 @@ class OutputBuffer:
         self.stage1 = None
         self.stage2 = None
         self.queue = []
+        self.resume = False
+
+    def discard(self):
+        """After a clear of the symbol FIFO, the queue head is popped without
+        a push until a frame start reaches it."""
+        return self.resume and bool(self.queue) and not self.queue[0] >> 32
 
     def outputs(self):
         """Port values ahead of the next edge: (push, push_data, status_dropped)."""
-        push = len(self.queue) > 0
+        push = len(self.queue) > 0 and not self.discard()
         data = self.queue[0] if push else 0
         return push, data, self.dropped
 
-    def step(self, in_valid, in_data, in_first, push_ready):
+    def step(self, in_valid, in_data, in_first, push_ready, push_clear=False):
         push, push_data, dropped = self.outputs()
+        discard = self.discard()
+        head_first = bool(self.queue) and bool(self.queue[0] >> 32)
 
         # admission
         used = (self.alloc_ptr - self.read_ptr) % (2 * DEPTH)
@@ -77,8 +85,12 @@ class OutputBuffer:
             new_stage1 = (int(read_first) << 32) | word
             if read_first:
                 self.starts.pop(0)
-        if push and push_ready:
+        if (push and push_ready) or discard:
             self.queue.pop(0)
+        if push_clear:
+            self.resume = True
+        elif head_first:
+            self.resume = False
         if self.stage2 is not None:
             self.queue.append(self.stage2)
         self.stage2 = self.stage1
@@ -124,10 +136,11 @@ class OutputBuffer:
 
         return push, push_data, dropped
 
-    def run(self, symbols, ready, resets=None):
+    def run(self, symbols, ready, resets=None, clears=None):
         """symbols: per cycle None or (data, first); ready: per cycle 0 or 1;
-        resets: per cycle 1 where rst_n is low. Returns the per-cycle port
-        values (None in a reset cycle) and the words the link accepted."""
+        resets: per cycle 1 where rst_n is low; clears: per cycle 1 where the
+        symbol FIFO write side is cleared. Returns the per-cycle port values
+        (None in a reset cycle) and the words the link accepted."""
         trace = []
         words = []
         for cycle, symbol in enumerate(symbols):
@@ -137,7 +150,8 @@ class OutputBuffer:
                 continue
             valid = symbol is not None
             data, first = symbol if valid else (0, False)
-            push, push_data, dropped = self.step(valid, data, first, ready[cycle])
+            clear = bool(clears and clears[cycle])
+            push, push_data, dropped = self.step(valid, data, first, ready[cycle], clear)
             trace.append((push, push_data, dropped))
             if push and ready[cycle]:
                 words.append(push_data)

@@ -406,6 +406,7 @@ module heze_demod #(
     .push           (symbol_push_valid),
     .push_data      (symbol_push_data),
     .push_ready     (symbol_push_ready),
+    .push_clear     (dsp_clear[1]),
     .status_dropped (ob_status_dropped)
   );
 

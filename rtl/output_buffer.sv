@@ -12,6 +12,7 @@ module output_buffer (
   output logic        push,
   output logic [32:0] push_data,
   input  logic        push_ready,
+  input  logic        push_clear,
   output logic [15:0] status_dropped
 );
 
@@ -253,6 +254,10 @@ module output_buffer (
     stage2_first <= stage1_first;
   end
 
+  logic        queue_valid;
+  logic [32:0] queue_data;
+  logic        queue_ready;
+
   ob_queue u_queue (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -260,9 +265,34 @@ module output_buffer (
     .in_valid  (stage2_valid),
     .in_data   ({stage2_first, capture_rdata[stage2_macro]}),
     .count     (queue_count),
-    .out_valid (push),
-    .out_data  (push_data),
-    .out_ready (push_ready)
+    .out_valid (queue_valid),
+    .out_data  (queue_data),
+    .out_ready (queue_ready)
   );
+
+  // --------------------------------------------------------------------------
+  // Resume after a symbol FIFO clear
+  // --------------------------------------------------------------------------
+  // A clear of the FIFO write side loses the words in the crossing, so the
+  // rest of the frame being sent is popped from the queue without a push and
+  // the link resumes at the next frame start.
+  logic resume;
+  logic discard;
+
+  // Synchronous reset, as in the queue, because this flag gates push
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resume <= 1'b0;
+    end else if (push_clear) begin
+      resume <= 1'b1;
+    end else if (queue_valid && queue_data[32]) begin
+      resume <= 1'b0;
+    end
+  end
+
+  assign discard     = resume && !queue_data[32];
+  assign push        = queue_valid && !discard;
+  assign push_data   = queue_data;
+  assign queue_ready = push_ready || discard;
 
 endmodule

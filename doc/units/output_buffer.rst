@@ -35,6 +35,8 @@ The unit contains the parts listed in the table below.
      - Reads, one capture flop per macro, first-of-frame tag
    * - ``ob_queue``
      - Four words ahead of the symbol FIFO push
+   * - Resume
+     - Discards the rest of a frame at the queue head after a symbol FIFO clear
 
 2 Ports
 =======
@@ -73,6 +75,10 @@ The ports are listed in the table below. All are on ``clk``.
      - in
      - 1
      - The symbol FIFO takes the word offered
+   * - ``push_clear``
+     - in
+     - 1
+     - The symbol FIFO write side is cleared (``dsp_clear[1]``)
    * - ``status_dropped``
      - out
      - 16
@@ -153,6 +159,22 @@ pushed into ``ob_start_fifo``, and a read whose address equals the head entry ca
 and pops it. The shortest frame (256APSK, short) has 1,013 words, so the buffer holds at most
 three frame starts in service and four entries leave room.
 
+6.1 Resume after a clear
+------------------------
+
+A clear of the symbol FIFO write side (``push_clear``, at a dec stop or reset) loses the words
+in the crossing, so the frame in flight must end there. The clear sets the resume flag. While
+it is set, a queue head without the first flag is popped without ``push``, one word a cycle
+whether or not ``push_ready`` is high, and a head with the first flag clears it and is pushed
+as usual. The words still in the macros and those yet to arrive pass through the queue in
+order, so the rest of the frame is discarded and pushing resumes at the next frame start. A
+frame start already at the head when the clear comes is kept, so that frame is sent whole.
+``status_dropped`` does not count the discarded frame.
+
+The symbol FIFO's write side is frozen from before the clear until after it, so no word is
+pushed in a cycle with ``push_clear`` high. The flag adds one flop and a gate on ``push`` behind
+the queue's read multiplexer.
+
 7 Admission and drops
 =====================
 
@@ -188,10 +210,10 @@ buffer drains after a stall at one word per cycle.
 =======
 
 The pointers, counts and flags are on the asynchronous ``rst_n``. The queue's pointers and
-count, which drive ``push``, take ``rst_n`` synchronously, so an asynchronous assertion cannot
-change ``push`` in the middle of a cycle of the symbol FIFO write side. The data flops (held
-symbol, holding register, start addresses, capture flops and queue words) have no reset, since
-each is written before a valid flag or pointer selects it.
+count and the resume flag, which drive ``push``, take ``rst_n`` synchronously, so an
+asynchronous assertion cannot change ``push`` in the middle of a cycle of the symbol FIFO write
+side. The data flops (held symbol, holding register, start addresses, capture flops and queue
+words) have no reset, since each is written before a valid flag or pointer selects it.
 
 10 Verification
 ===============
@@ -201,7 +223,8 @@ drops depend on the cycles in which ``push_ready`` is low, so the model steps on
 with the input symbol and the ready level of that cycle. The generator
 ``tests/cases/gen_unit_output_buffer.py`` writes the stimulus and the expected ``push``,
 ``push_data`` and ``status_dropped`` of every cycle, and also checks the model's words against
-a frame-by-frame reference that knows no cycles. The testbench
+a frame-by-frame reference that knows no cycles and that the first word pushed after each clear
+carries the first flag. The testbench
 ``tests/unit/output_buffer_tb.sv`` compares every cycle except those with ``rst_n`` low, which
 it drives on the falling edge. The cases are listed in the table below.
 
@@ -221,6 +244,11 @@ it drives on the falling edge. The cases are listed in the table below.
      - Frame-start FIFO full, three frames dropped whole
    * - Frame of 1,001 symbols, then frames of 7, 1,200 and 1,600
      - Odd cut frames, packing restart at each frame start
+   * - Clear with ``push_ready`` low, 100 symbols into a frame, with the previous frame's
+       tail still buffered
+     - Tail discarded at the queue head, the frame in progress sent whole
+   * - Clear about 800 symbols into a frame of 2,000 symbols arriving at 0.8 a cycle
+     - Rest of the frame discarded as it arrives, the next frame whole
    * - ``rst_n`` low for 3 cycles in a frame with words buffered, then 200 symbols and two
        frames
      - Reset in mid-traffic, restart at the next frame start
@@ -235,15 +263,17 @@ simulator in two-state and four-state runs.
    * - Figure
      - Value
    * - Cycles run
-     - 34,822
+     - 42,633
    * - Words pushed and taken
-     - 14,645
+     - 17,440
    * - Frames seen at the output
-     - 22
+     - 26
    * - Frames dropped
      - 4
+   * - Words discarded after a clear
+     - 758
    * - Cycles with a write held back by a read
-     - 618
+     - 813
    * - Highest queue fill
      - 4
 

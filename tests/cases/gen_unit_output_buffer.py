@@ -21,9 +21,11 @@ class Stimulus:
         self.symbols = []
         self.ready = []
         self.resets = []
+        self.clears = []
 
     def pad(self):
         self.resets += [0] * (len(self.symbols) - len(self.resets))
+        self.clears += [0] * (len(self.symbols) - len(self.clears))
 
     def reset(self, cycles):
         """Hold rst_n low, in mid-traffic when frames surround it."""
@@ -51,6 +53,15 @@ class Stimulus:
     def stall(self, cycles):
         """Force push_ready low over the last cycles written and ahead."""
         self.ready[-cycles:] = [0] * cycles
+
+    def clear(self, back, cycles=4, guard=6):
+        """Clear the symbol FIFO write side from back cycles before the last
+        cycle written, with push_ready low around the clear, as the frozen
+        FIFO side holds it."""
+        self.pad()
+        start = len(self.symbols) - back
+        self.ready[start - guard:start + cycles + guard] = [0] * (cycles + 2 * guard)
+        self.clears[start:start + cycles] = [1] * cycles
 
 
 def build():
@@ -86,6 +97,18 @@ def build():
     stim.frame(7, rate=0.5, ready_prob=1.0)
     stim.frame(1200, rate=1.0, ready_prob=0.9)
     stim.frame(1600, rate=0.6, ready_prob=0.5)
+
+    # symbol FIFO cleared with the tail of a frame and the head of the next
+    # buffered: the tail is discarded and the next frame is pushed whole
+    stim.frame(2400, rate=1.0, ready_prob=0.4)
+    stim.frame(1800, rate=1.0, ready_prob=0.9)
+    stim.clear(1700)
+
+    # cleared in mid-frame: the rest of the frame is discarded as it arrives
+    stim.frame(2000, rate=0.8, ready_prob=0.9)
+    stim.clear(1500)
+    stim.frame(1000, rate=1.0, ready_prob=0.9)
+    stim.idle(100)
 
     # domain reset in mid-frame with words buffered, then whole frames
     stim.frame(3000, rate=1.0, ready_prob=0.3)
@@ -145,10 +168,37 @@ def check_order(symbols, words):
         raise SystemExit(f"{len(words) - position} words left unmatched")
 
 
+def check_clears(stim, trace):
+    """After each clear the first word pushed carries the first flag. Returns
+    the words discarded, which must not be 0."""
+    previous = 0
+    for cycle, clear in enumerate(stim.clears):
+        if clear and not previous:
+            pushed = [entry[1] for entry in trace[cycle + 1:] if entry is not None and entry[0]]
+            if not pushed or not pushed[0] >> 32:
+                raise SystemExit(f"cycle {cycle}: a clear is not followed by a frame start")
+        previous = clear
+
+    discarded = 0
+    model = OutputBuffer()
+    for cycle, symbol in enumerate(stim.symbols):
+        if stim.resets[cycle]:
+            model.reset()
+            continue
+        discarded += int(model.discard())
+        valid = symbol is not None
+        data, first = symbol if valid else (0, False)
+        model.step(valid, data, first, stim.ready[cycle], bool(stim.clears[cycle]))
+    if discarded == 0:
+        raise SystemExit("no word was discarded after a clear")
+    return discarded
+
+
 def main():
     stim = build()
     model = OutputBuffer()
-    trace, words = model.run(stim.symbols, stim.ready, stim.resets)
+    trace, words = model.run(stim.symbols, stim.ready, stim.resets, stim.clears)
+    discarded = check_clears(stim, trace)
 
     # each stretch between resets is checked on its own, since a reset cuts
     # the frame in flight
@@ -163,11 +213,11 @@ def main():
     os.makedirs(OUT_DIR, exist_ok=True)
     with open(os.path.join(OUT_DIR, "stimulus.hex"), "w") as f:
         f.write(HEADER)
-        for symbol, ready, held in zip(stim.symbols, stim.ready, stim.resets):
+        for symbol, ready, held, clear in zip(stim.symbols, stim.ready, stim.resets, stim.clears):
             valid = symbol is not None
             data, first = symbol if valid else (0, False)
-            value = (held << 19) | (ready << 18) | (int(first) << 17) | (int(valid) << 16) | data
-            f.write(f"{value:05x}\n")
+            value = (clear << 20) | (held << 19) | (ready << 18) | (int(first) << 17) | (int(valid) << 16) | data
+            f.write(f"{value:06x}\n")
     with open(os.path.join(OUT_DIR, "expected.hex"), "w") as f:
         f.write(HEADER)
         for entry in trace:
@@ -183,7 +233,7 @@ def main():
 
     firsts = sum(1 for w in words if w >> 32)
     print(f"cycles {len(trace)} words {len(words)} frames_out {firsts} "
-          f"dropped before reset {dropped_before_reset}")
+          f"dropped before reset {dropped_before_reset} discarded after clears {discarded}")
 
 
 if __name__ == "__main__":

@@ -16,9 +16,10 @@ module tb;
   logic        push;
   logic [32:0] push_data;
   logic        push_ready;
+  logic        push_clear;
   logic [15:0] status_dropped;
 
-  logic [19:0] stimulus [MAX_CYCLES];
+  logic [20:0] stimulus [MAX_CYCLES];
   logic [50:0] expected [MAX_CYCLES];
   logic [31:0] cycles   [1];
 
@@ -29,6 +30,7 @@ module tb;
   int queue_high;
   int dropped_high;
   int resets;
+  int discarded;
 
   always #5 clk = ~clk;
 
@@ -43,6 +45,7 @@ module tb;
     .push           (push),
     .push_data      (push_data),
     .push_ready     (push_ready),
+    .push_clear     (push_clear),
     .status_dropped (status_dropped)
   );
 
@@ -53,6 +56,9 @@ module tb;
     end
     if (rst_n && dut.queue_count > 3'(queue_high)) begin
       queue_high = int'(dut.queue_count);
+    end
+    if (rst_n && dut.queue_valid && dut.discard) begin
+      discarded++;
     end
   end
 
@@ -70,17 +76,19 @@ module tb;
     queue_high = 0;
     dropped_high = 0;
     resets = 0;
+    discarded = 0;
 
     in_valid   = 1'b0;
     in_data    = 16'd0;
     in_first   = 1'b0;
     push_ready = 1'b0;
+    push_clear = 1'b0;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
 
     // Drive on the falling edge, check ahead of the rising edge
     for (int cycle = 0; cycle < int'(cycles[0]); cycle++) begin
-      {hold_reset, push_ready, in_first, in_valid, in_data} = stimulus[cycle];
+      {push_clear, hold_reset, push_ready, in_first, in_valid, in_data} = stimulus[cycle];
       rst_n = !hold_reset;
       resets += int'(hold_reset);
       #1;
@@ -107,14 +115,18 @@ module tb;
       @(negedge clk);
     end
 
-    $display("FIGURE cycles %0d words %0d frames %0d dropped %0d write_waits %0d queue_high %0d reset_cycles %0d",
-             cycles[0], words, frames, dropped_high, conflicts, queue_high, resets);
+    $display("FIGURE cycles %0d words %0d frames %0d dropped %0d write_waits %0d queue_high %0d reset_cycles %0d discarded %0d",
+             cycles[0], words, frames, dropped_high, conflicts, queue_high, resets, discarded);
     if (conflicts == 0) begin
       $display("no write waited on a read in its macro");
       errors++;
     end
     if (dropped_high == 0) begin
       $display("no frame was dropped");
+      errors++;
+    end
+    if (discarded == 0) begin
+      $display("no word was discarded after a clear");
       errors++;
     end
     if (errors == 0) begin
