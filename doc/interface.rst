@@ -429,9 +429,12 @@ rules:
   that starts while four frame starts are already held. That needs frames shorter than about
   680 words, which no DVB-S2 or DVB-S2X frame is.
 - The next frame that starts with room is sent whole, from its first word.
+- A dec stop or reset ends the frame in flight as a leading part, and the link resumes at a
+  frame start (section 5.3). ``DROP_COUNT`` does not count such a frame.
 
-A frame is therefore sent whole, sent as a leading part ending where the buffer filled, or
-not at all. The decoder tells a cut frame by a ``sym_first`` that comes early.
+A frame is therefore sent whole, sent as a leading part ending where the buffer filled or
+where a dec stop or reset cut it, or not at all. The decoder tells a cut frame by a
+``sym_first`` that comes early.
 
 5.3 Link across resets and stops
 --------------------------------
@@ -439,10 +442,19 @@ not at all. The decoder tells a cut frame by a ``sym_first`` that comes early.
 The link output register is on the ungated dec_clk and outside the dec stop reset. A word
 offered when a stop begins stays offered until the decoder takes it, and no new word is
 offered until the domain runs again. ``dec_rst_n`` low withdraws ``sym_valid`` at once, and
-the word offered is lost. A reset or stop of dsp_clk loses the words held in the output buffer
-and in the crossing, never duplicates one, and after it the link resumes at a frame start.
-The words in flight at each event are specified in *Heze-DEMOD clocking, resets and clock
-stop*, section 6.
+the word offered is lost.
+
+A completed dec stop or a dec reset clears the symbol FIFO, and its words are lost. The output
+buffer then discards the rest of the frame in flight and pushes again from the next frame
+start that it holds or receives. The link therefore ends that frame as a leading part and
+resumes with ``sym_first`` at a frame start. If the first word of the next frame was among the
+words lost, that frame is dropped whole. The frame in flight is cut even when the FIFO was
+empty, unless the next word in the output buffer starts a frame. A stop request cleared before
+the FIFO is cleared loses nothing.
+
+A reset or stop of dsp_clk loses the words held in the output buffer and in the crossing, and
+after it the link resumes at a frame start. No event duplicates a word. The words in flight at
+each event are specified in *Heze-DEMOD clocking, resets and clock stop*, section 6.
 
 6 Pass-through bus
 ==================

@@ -557,8 +557,11 @@ given in the table below.
        and the words in the symbol FIFO. A word already offered on the link stays offered.
        The adc side drops samples until the dsp release.
    * - ``dec_rst_n``
-     - The words in the symbol FIFO and the word offered on the link. The output buffer
-       holds its words, and drops frames if it fills, until the dec release.
+     - The words in the symbol FIFO and the word offered on the link. Once the FIFO's write
+       side is cleared, the output buffer discards the rest of the frame in flight, holds its
+       other words, and drops frames if it fills, until the dec release. The link then
+       resumes at a frame start (*Heze-DEMOD interface specification*, section 5.3). A dec
+       stop loses the same words except the word offered, which stays offered.
    * - ``presetn``
      - No data. From release 1.3 the stop requests are kept, so a stopped domain stays stopped
        (section 4.1).
