@@ -160,9 +160,10 @@ in any order.
      - 40.0 ns with all four low, before any pin is released
      - 2 pclk cycles after the first pin rises
 
-A reset of one domain alone is allowed in traffic and loses only the words in flight. The
-derivation of the lengths and the words lost are given in *Heze-DEMOD clocking, resets and
-clock stop*, sections 6 and 7.
+A reset of one domain alone is allowed in traffic and loses only the words in flight. After a
+dec or dsp reset the link resumes at a frame start, so the frame in flight ends as a leading
+part (*Heze-DEMOD interface specification*, section 5.3). The derivation of the lengths and
+the words lost are given in *Heze-DEMOD clocking, resets and clock stop*, sections 6 and 7.
 
 From release 1.3 the clock stop state is reset only while all four pins are low together. At
 power-on every pin must be low, with pclk running, for the overlap in the table above before
@@ -201,14 +202,6 @@ with the clock domain and the number of flops of each.
 .. include:: generated/scan_chains.rst
 
 ``make scan-sim`` shifts a pattern through every chain of the routed netlist.
-
-Each chain's ``scan_in`` and ``scan_out`` are timed against the clock of that chain, counted
-from the clock's mean arrival at the chain's registers, with 0.0 ns for hold and 16.0 ns for
-setup. That arrival lies SCAN_REF_FF_MIN to SCAN_REF_FF_MAX ns after the rising test clock edge at the clock pins
-at ff and SCAN_REF_SS_MIN to SCAN_REF_SS_MAX ns at ss (SCAN_RUN). A tester must therefore change
-``scan_in`` between SCAN_IN_FROM ns and SCAN_IN_TO ns after a rising edge, and strobe ``scan_out``
-between SCAN_OUT_FROM ns and SCAN_OUT_TO ns after the rising edge that shifted the bit out. A
-``scan_in`` that changes on the rising edge itself can be taken one cycle early.
 
 6 Power
 =======
