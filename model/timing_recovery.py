@@ -5,12 +5,12 @@
 FRACTION_BITS = 24
 FRACTION_MASK = (1 << FRACTION_BITS) - 1
 MU_BITS = 8
-STEP_MIN = 1 << FRACTION_BITS
-STEP_MAX = (2 << FRACTION_BITS) - 1
+STEP_MIN = 3 << (FRACTION_BITS - 2)
+STEP_MAX = (9 << (FRACTION_BITS - 2)) - 1
 INTEGRATOR_LIMIT = 1 << 19
 ERROR_PRESHIFT = 10
 ONE_SIXTH = 2731
-WINDOW = 6
+WINDOW = 7
 LOOP_LATENCY = 11
 OUTPUT_LATENCY = 5
 STATUS_LAG = 4
@@ -122,9 +122,16 @@ class TimingRecovery:
             error = gardner(on_previous, on, mid)
             on_previous = on
             widened = error << ERROR_PRESHIFT
+            proportional = proportionals[-1] if proportionals else 0
+            step_sum = self.step + integrator + proportional
             proportionals.append(widened >> self.kp)
-            integrator = saturate(integrator + round_shift(widened, self.ki),
-                                  -INTEGRATOR_LIMIT, INTEGRATOR_LIMIT - 1)
+
+            # No integration further into a clamped step
+            if not ((step_sum < STEP_MIN and error < 0)
+                    or (step_sum > STEP_MAX and error > 0)):
+                integrator = saturate(
+                    integrator + round_shift(widened, self.ki),
+                    -INTEGRATOR_LIMIT, INTEGRATOR_LIMIT - 1)
             integrators.append(integrator)
 
             base += advance

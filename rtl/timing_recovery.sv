@@ -17,7 +17,7 @@ module timing_recovery (
 );
 
   logic               issue;
-  logic [24:0]        step;
+  logic [25:0]        step;
   logic [79:0]        mid_window;
   logic [79:0]        on_window;
   logic [7:0]         mid_mu;

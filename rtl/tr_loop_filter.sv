@@ -10,12 +10,12 @@ module tr_loop_filter (
   input  logic [31:0]        cfg_step,
   input  logic [3:0]         cfg_kp,
   input  logic [4:0]         cfg_ki,
-  output logic [24:0]        step,
+  output logic [25:0]        step,
   output logic signed [19:0] integrator
 );
 
-  localparam logic signed [33:0] STEP_MIN = 34'sh100_0000;
-  localparam logic signed [33:0] STEP_MAX = 34'sh1FF_FFFF;
+  localparam logic signed [33:0] STEP_MIN = 34'sh0C0_0000;
+  localparam logic signed [33:0] STEP_MAX = 34'sh23F_FFFF;
   localparam logic signed [33:0] INTEGRATOR_MAX = 34'sh7_FFFF;
   localparam logic signed [33:0] INTEGRATOR_MIN = -34'sh8_0000;
 
@@ -26,7 +26,9 @@ module tr_loop_filter (
   logic signed [19:0] integrator_next;
   logic signed [31:0] proportional;
   logic signed [33:0] step_sum;
-  logic [24:0]        step_next;
+  logic               step_low;
+  logic               step_high;
+  logic [25:0]        step_next;
   logic               loop_valid;
 
   // Error scaled by 2^10 ahead of the gain shifts
@@ -40,8 +42,12 @@ module tr_loop_filter (
   assign integrator_sum     = 34'(integrator) + 34'(integral_halves >>> 1)
                               + 34'(integral_halves[0]);
 
+  // The integrator holds while the step is clamped on the side that its
+  // update would push further, so the clamp cannot wind it up.
   always_comb begin
-    if (integrator_sum > INTEGRATOR_MAX) begin
+    if ((step_low && error < 0) || (step_high && error > 0)) begin
+      integrator_next = integrator;
+    end else if (integrator_sum > INTEGRATOR_MAX) begin
       integrator_next = INTEGRATOR_MAX[19:0];
     end else if (integrator_sum < INTEGRATOR_MIN) begin
       integrator_next = INTEGRATOR_MIN[19:0];
@@ -67,16 +73,18 @@ module tr_loop_filter (
     end
   end
 
-  // Stage 11: step for the next issue, clamped to 1.0 up to 2.0 samples
-  assign step_sum = $signed({2'b00, cfg_step}) + 34'(integrator) + 34'(proportional);
+  // Stage 11: step for the next issue, clamped to 0.75 up to 2.25 samples
+  assign step_sum  = $signed({2'b00, cfg_step}) + 34'(integrator) + 34'(proportional);
+  assign step_low  = (step_sum < STEP_MIN);
+  assign step_high = (step_sum > STEP_MAX);
 
   always_comb begin
-    if (step_sum < STEP_MIN) begin
-      step_next = STEP_MIN[24:0];
-    end else if (step_sum > STEP_MAX) begin
-      step_next = STEP_MAX[24:0];
+    if (step_low) begin
+      step_next = STEP_MIN[25:0];
+    end else if (step_high) begin
+      step_next = STEP_MAX[25:0];
     end else begin
-      step_next = step_sum[24:0];
+      step_next = step_sum[25:0];
     end
   end
 
@@ -84,7 +92,7 @@ module tr_loop_filter (
   // so that the first issue after reset already uses the programmed rate.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step <= 25'h130_0000;
+      step <= 26'h130_0000;
     end else if (enable || !loop_valid) begin
       step <= step_next;
     end

@@ -8,7 +8,7 @@ module tr_window (
   input  logic        in_valid,
   input  logic [39:0] in_data,
   output logic        in_ready,
-  input  logic [24:0] step,
+  input  logic [25:0] step,
   output logic        issue,
   output logic [79:0] mid_window,
   output logic [79:0] on_window,
@@ -16,8 +16,8 @@ module tr_window (
   output logic [7:0]  on_mu
 );
 
-  localparam int SLOTS = 8;
-  localparam int NEEDED = 6;
+  localparam int SLOTS = 10;
+  localparam int NEEDED = 7;
 
   logic [19:0] slot [SLOTS];
   logic [19:0] slot_next [SLOTS];
@@ -32,8 +32,8 @@ module tr_window (
 
   // NCO
   assign issue         = (count >= 4'(NEEDED));
-  assign on_point      = {2'b00, mu} + {1'b0, step};
-  assign advance_point = {3'b000, mu} + {1'b0, step, 1'b0};
+  assign on_point      = {2'b00, mu} + step;
+  assign advance_point = {3'b000, mu} + {step, 1'b0};
   assign advance       = advance_point[26:24];
 
   // Window fill
@@ -44,12 +44,10 @@ module tr_window (
   always_comb begin
     for (int index = 0; index < SLOTS; index++) begin
       slot_next[index] = slot[index];
-      if (issue) begin
-        case (advance)
-          3'd2:    slot_next[index] = slot[(index + 2) % SLOTS];
-          3'd3:    slot_next[index] = slot[(index + 3) % SLOTS];
-          default: slot_next[index] = slot[(index + 4) % SLOTS];
-        endcase
+      for (int shift = 1; shift <= 5; shift++) begin
+        if (issue && advance == 3'(shift) && index + shift < SLOTS) begin
+          slot_next[index] = slot[index + shift];
+        end
       end
       if (pop && keep == 4'(index)) begin
         slot_next[index] = in_data[19:0];
@@ -60,14 +58,15 @@ module tr_window (
     end
   end
 
-  // Control state
+  // Control state. Below a step of 1.0 an issue can free a single slot, so
+  // in_ready falls while the window is full.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_ready <= 1'b0;
       count    <= 4'd0;
       mu       <= 24'd0;
     end else begin
-      in_ready <= 1'b1;
+      in_ready <= (count_next < 4'(SLOTS));
       count    <= count_next;
       if (issue) begin
         mu <= advance_point[23:0];
@@ -95,11 +94,12 @@ module tr_window (
   // Interpolator inputs
   always_ff @(posedge clk_issue) begin
     mid_window <= {slot[3], slot[2], slot[1], slot[0]};
-    if (on_point[24]) begin
-      on_window <= {slot[4], slot[3], slot[2], slot[1]};
-    end else begin
-      on_window <= {slot[5], slot[4], slot[3], slot[2]};
-    end
+    case (on_point[25:24])
+      2'd0:    on_window <= {slot[3], slot[2], slot[1], slot[0]};
+      2'd1:    on_window <= {slot[4], slot[3], slot[2], slot[1]};
+      2'd2:    on_window <= {slot[5], slot[4], slot[3], slot[2]};
+      default: on_window <= {slot[6], slot[5], slot[4], slot[3]};
+    endcase
     mid_mu <= mu[23:16];
     on_mu  <= on_point[23:16];
   end

@@ -16,8 +16,8 @@ oscillator (NCO) places both interpolants, two cubic Lagrange interpolators in F
 compute them, a Gardner detector measures the timing error, and a PI loop filter corrects the
 NCO step. Every register of the symbol path and of the loop advances only when a symbol is
 issued, so the output sequence is a function of the input sample sequence and the
-configuration alone. The unit stalls when it has too few samples and never holds back its
-input.
+configuration alone. The unit stalls when it has too few samples and holds back its input
+only while its window is full.
 
 The unit contains the parts listed in the table below.
 
@@ -28,7 +28,7 @@ The unit contains the parts listed in the table below.
    * - Part
      - Function
    * - ``u_window`` (``tr_window``)
-     - Eight-sample window, NCO, issue decision, interpolator inputs
+     - Ten-sample window, NCO, issue decision, interpolator inputs
    * - ``u_farrow_mid``, ``u_farrow_on`` (``tr_farrow``)
      - Cubic Lagrange interpolation of I and Q, five register stages
    * - ``u_gardner`` (``tr_gardner``)
@@ -93,36 +93,42 @@ The ports are listed in the table below. All are on ``clk``.
 3.1 Window
 ----------
 
-The window holds up to eight samples in arrival order. Slot 0 holds sample x[b-1], where b is
+The window holds up to ten samples in arrival order. Slot 0 holds sample x[b-1], where b is
 the base sample of the next symbol. A popped word appends its two samples behind the samples
-already held. The unit issues a symbol in every cycle in which the window holds at least six
-samples, and the issue removes the advance a (2, 3 or 4 samples) from the front. Because every
-issue frees at least two slots, the count never exceeds eight, and ``in_ready`` is 1 in every
-cycle from the first cycle after reset.
+already held. The unit issues a symbol in every cycle in which the window holds at least seven
+samples, and the issue removes the advance a (1 to 5 samples) from the front. ``in_ready`` is 1
+in every cycle in which the window holds at most nine samples, so the count never exceeds ten.
+An advance of one sample occurs only at a step below 1.0, and only then can the window fill
+while words arrive in consecutive cycles. The three slots above the seven that an issue needs
+absorb the one-sample jitter of the advance at a step near 1.0, so the unit keeps up with one
+word per cycle.
 
 3.2 NCO
 -------
 
 The NCO holds the fractional position μ of the mid interpolant in 24 bits and the step s in
-Q1.24. At each issue it computes both fractional intervals and the advance in the same cycle.
+Q2.24. At each issue it computes both fractional intervals and the advance in the same cycle.
 
    on-time point:  μ + s,   offset d = ⌊μ + s⌋,   μ\ :sub:`on` = frac(μ + s)
 
    next symbol:    a = ⌊μ + 2s⌋,   μ ← frac(μ + 2s)
 
 The mid interpolant lies between x[b] and x[b+1] at μ, so it uses slots 0 to 3. The on-time
-interpolant lies between x[b+d] and x[b+d+1] at μ\ :sub:`on`, so it uses slots 1 to 4 for d = 1
-and slots 2 to 5 for d = 2. The interpolators take the top 8 bits of μ and μ\ :sub:`on`. After
-reset μ is 0 and the first symbol is placed at x[1].
+interpolant lies between x[b+d] and x[b+d+1] at μ\ :sub:`on`, so it uses slots d to d + 3, with
+d from 0 to 3. The interpolators take the top 8 bits of μ and μ\ :sub:`on`. After reset μ is 0
+and the first symbol is placed at x[1].
 
 The step is
 
-   s = clamp(``cfg_step`` + I + P,  1.0,  2.0 - 2\ :sup:`-24`)
+   s = clamp(``cfg_step`` + I + P,  0.75,  2.25 - 2\ :sup:`-24`)
 
-with the integrator I and the proportional term P of section 5. The clamp keeps d at 1 or 2
-and a at 2 to 4, which the window supports. ``cfg_step`` values from 1.0 to 2.0 cover symbol
-rates from 95 Msym/s down to 47.5 Msym/s at 190 Msps. The reset value 32'h0130_0000 (1.1875)
-gives 80 Msym/s.
+with the integrator I and the proportional term P of section 5. The clamp keeps d at 0 to 3
+and a at 1 to 5, which the window supports. ``cfg_step`` values from 1.0 to 2.0 cover symbol
+rates from 95 Msym/s down to 47.5 Msym/s at 190 Msps. The loop must move the step to both
+sides of the rate on air in every symbol, because P alone swings it by about 1.3% rms with
+peaks near 7% at the reset gains. The clamp therefore leaves a quarter of a sample on either
+side of the range, which holds these swings and the integrator range of ±2\ :sup:`-5`. The
+reset value 32'h0130_0000 (1.1875) gives 80 Msym/s.
 
 4 Interpolator
 ==============
@@ -189,7 +195,10 @@ The filter acts once per symbol.
    I\ :sub:`k` = clamp(I\ :sub:`k-1` + (((e\ :sub:`k` << 10) + h) >> ``cfg_ki``),  -2\ :sup:`19`,  2\ :sup:`19` - 1)
 
 with h = 2\ :sup:`ki-1` for ``cfg_ki`` of 1 and more and h = 0 at 0, so the integral step is
-rounded to nearest. A floor shift would add a mean of -0.5 LSB a symbol, which a narrow loop can
+rounded to nearest. The integrator holds, I\ :sub:`k` = I\ :sub:`k-1`, when the sum
+``cfg_step`` + I\ :sub:`k-1` + P\ :sub:`k-1` lies below the clamp of section 3.2 and e\ :sub:`k`
+is negative, or above it and e\ :sub:`k` is positive, so that a clamped step cannot wind up
+the integrator. A floor shift would add a mean of -0.5 LSB a symbol, which a narrow loop can
 only cancel with a mean error of 2\ :sup:`ki-11`. At ``cfg_ki`` 22 that lies beyond the peak of
 the detector S-curve, and the integrator runs away. The sum is formed in 34 bits, so no bit of
 the error is lost before the rounding at any shift up to 31.
@@ -336,16 +345,17 @@ when the next five are issued. The step register follows ``cfg_step`` on every c
 first error reaches the filter, so the first eleven symbols after reset use the programmed step.
 Later changes of ``cfg_step``, ``cfg_kp`` and ``cfg_ki`` take effect at the next issue.
 
-The output rate is bounded by the input, one word of two samples per cycle, so it is 2 / (2s)
-symbols per cycle, which is 0.842 at s = 1.1875 and 1.0 at s = 1.0. At 190 Msps and 80 Msym/s
-the unit pops 0.95 words and issues 0.8 symbols per cycle on average.
+The output rate is bounded by the input, one word of two samples per cycle, and by one issue
+per cycle, so it is min(1, 1 / s) symbols per cycle, which is 0.842 at s = 1.1875 and 1.0 at
+s = 1.0 and below. At 190 Msps and 80 Msym/s the unit pops 0.95 words and issues 0.8 symbols
+per cycle on average.
 
 7 Reset
 =======
 
 The window count, μ, ``in_ready``, the stage valid bits, ``out_valid``, the previous on-time
 interpolant, P, I and the step are on the asynchronous ``rst_n``. The step resets to
-25'h130_0000. The sample slots, the interpolator and detector stages have no reset. A stage is
+26'h130_0000. The sample slots, the interpolator and detector stages have no reset. A stage is
 read only when its valid bit is set, so no unwritten register reaches an output or the loop.
 ``in_ready`` is 0 during reset and rises in the first cycle after it.
 
@@ -479,8 +489,12 @@ fails on a wrong symbol count and on an unknown ``in_ready``, ``out_valid`` or
 is cut by a reset at word 2,345 while ``in_valid`` is high. The symbols before the cut are
 checked, ``in_ready`` must be 0 in the reset, and the next case must match from its start.
 Words in the first half of each case arrive back to back, and the testbench measures the
-output rate there. In the second half 30% of the words follow 1 to 5 idle cycles. The cases
-are listed in the table below.
+output rate there. In the second half 30% of the words follow 1 to 5 idle cycles. In the
+fastest and slowest cases the rate on air equals the programmed step, and the testbench also
+requires the mean of ``status_error`` over the second half of the symbols to lie within ±256.
+The two clamp cases drive the step past both limits of the clamp with a wide proportional path,
+so that the integrator holds and, at one word per cycle, ``in_ready`` falls. The cases are
+listed in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -520,7 +534,7 @@ are listed in the table below.
      - +200
      - 20
      - 7, 14
-     - 0.999 (no gaps)
+     - 1.000 (no gaps)
    * - narrow
      - 80
      - 32'h0130_0000
@@ -528,11 +542,39 @@ are listed in the table below.
      - -2.35
      - 11, 22
      - 0.842
+   * - fastest
+     - 95.00
+     - 32'h0100_01F7
+     - 0
+     - 20
+     - 6, 12
+     - 1.000 (no gaps)
+   * - slowest
+     - 47.52
+     - 32'h01FF_CCC4
+     - 0
+     - 20
+     - 6, 12
+     - 0.500
+   * - clamp_low
+     - 95.00
+     - 32'h0100_01F7
+     - 0
+     - 20
+     - 3, 8
+     - 0.983 (no gaps)
+   * - clamp_high
+     - 47.52
+     - 32'h01FF_CCC4
+     - 0
+     - 20
+     - 3, 8
+     - 0.499
 
-Every case matches bit for bit, 26,774 output symbols in all, in Verilator and in the
+Every case matches bit for bit, 41,740 output symbols in all, in Verilator and in the
 four-state simulator (see ``tools/``). The synthesized netlist of section 10 passes the same
-testbench with the kit's cell models in both simulators. A corrupted expected line makes the
-testbench report ``BENCH FAIL``. The testbench is run from the repository root with
+testbench with the kit's cell models in the four-state simulator. A corrupted expected line
+makes the testbench report ``BENCH FAIL``. The testbench is run from the repository root with
 ``verilator --binary --timing -f tests/unit/timing_recovery.f --top-module tb``, and the run
 takes under 1 s in either simulator.
 
@@ -550,12 +592,12 @@ netlist equal to the RTL, with registers matched freely.
    * - Figure
      - Value
    * - Cells
-     - 14,005
+     - 12,006
    * - Registers
-     - 1,381
+     - 1,428
    * - Worst slack at 9 ns
-     - +0.002 ns
+     - +0.006 ns
    * - Latest path
-     - Window sample register to the coefficient c\ :sub:`1` of the on-time interpolator
+     - u\ :sub:`2` register to u\ :sub:`3` of the mid interpolator
    * - Share of area
-     - Interpolators 73%, window 13%, detector 8%, loop filter 6%
+     - Interpolators 70%, window 17%, detector 7%, loop filter 6%

@@ -36,7 +36,25 @@ CASES = {
                     symbol_rate=SAMPLE_RATE / 2.0),
     "narrow":  dict(words=8000, ppm=40.0, delay=0.31, esn0=-2.35,
                     step=0x0130_0000, kp=11, ki=22, seed=5, gaps=True),
+    "fastest": dict(words=6000, ppm=0.0, delay=0.45, esn0=20.0,
+                    step=0x0100_01F7, kp=6, ki=12, seed=6, gaps=False,
+                    symbol_rate=SAMPLE_RATE / 2.0 / (0x0100_01F7 / 2 ** 24),
+                    status_limit=256),
+    "slowest": dict(words=6000, ppm=0.0, delay=0.72, esn0=20.0,
+                    step=0x01FF_CCC4, kp=6, ki=12, seed=7, gaps=True,
+                    symbol_rate=SAMPLE_RATE / 2.0 / (0x01FF_CCC4 / 2 ** 24),
+                    status_limit=256),
+    "clamp_low":  dict(words=4000, ppm=0.0, delay=0.45, esn0=20.0,
+                       step=0x0100_01F7, kp=3, ki=8, seed=8, gaps=False,
+                       symbol_rate=SAMPLE_RATE / 2.0 / (0x0100_01F7 / 2 ** 24)),
+    "clamp_high": dict(words=4000, ppm=0.0, delay=0.45, esn0=20.0,
+                       step=0x01FF_CCC4, kp=3, ki=8, seed=8, gaps=True,
+                       symbol_rate=SAMPLE_RATE / 2.0 / (0x01FF_CCC4 / 2 ** 24)),
 }
+
+# The fastest and slowest cases run at the ends of the documented step range
+# with the rate on air equal to the step. The clamp cases swing the step past
+# the clamp with a wide proportional path, so that the integrator holds.
 
 
 def rrc(t, rolloff):
@@ -127,7 +145,7 @@ def write_case(name, spec, folder):
     with open(case / "config.hex", "w") as handle:
         handle.write(HEADER + "\n")
         for value in (spec["step"], spec["kp"], spec["ki"], len(words),
-                      emitted, half):
+                      emitted, half, spec.get("status_limit", 0)):
             handle.write(f"{value:08x}\n")
     with open(case / "input.hex", "w") as handle:
         handle.write(HEADER + "\n")

@@ -21,7 +21,7 @@ module tb;
   logic [39:0] out_data;
   logic [15:0] status_error;
 
-  logic [31:0] config_words [6];
+  logic [31:0] config_words [7];
   logic [47:0] stimulus [MAX_WORDS];
   logic [55:0] expected [MAX_WORDS];
 
@@ -31,6 +31,8 @@ module tb;
   int busy_cycles;
   int busy_symbols;
   bit in_busy_half;
+  longint status_total;
+  int status_count;
 
   always #5 clk = ~clk;
 
@@ -64,6 +66,10 @@ module tb;
         end
         case_errors++;
       end
+      if (received >= int'(config_words[4]) / 2) begin
+        status_total += longint'($signed(status_error));
+        status_count++;
+      end
       received++;
     end
     if (rst_n && in_busy_half) begin
@@ -84,8 +90,10 @@ module tb;
     busy_cycles = 0;
     busy_symbols = 0;
     in_busy_half = 1'b0;
+    status_total = 0;
+    status_count = 0;
 
-    for (int index = 0; index < 6; index++) begin
+    for (int index = 0; index < 7; index++) begin
       config_words[index] = 32'd0;
     end
     $readmemh({CASES, "/", name, "/config.hex"}, config_words);
@@ -151,6 +159,17 @@ module tb;
       $display("%s: %0d symbols, model %0d", name, received, config_words[4]);
       case_errors++;
     end
+
+    // Mean loop integrator over the second half, where the case gives a limit
+    if (cut == 0 && config_words[6] != 32'd0) begin
+      real mean;
+      mean = status_count == 0 ? 0.0 : real'(status_total) / real'(status_count);
+      $display("%s: status_error mean %0.1f over %0d symbols", name, mean, status_count);
+      if (status_count == 0 || mean > real'(config_words[6]) || mean < -real'(config_words[6])) begin
+        $display("%s: status_error mean %0.1f beyond %0d", name, mean, config_words[6]);
+        case_errors++;
+      end
+    end
     $display("FIGURE %s symbols %0d errors %0d symbols_per_cycle %0.3f", name, received, case_errors,
              busy_cycles == 0 ? 0.0 : real'(busy_symbols) / real'(busy_cycles));
     errors += case_errors;
@@ -168,6 +187,10 @@ module tb;
     run_case("slow");
     run_case("full");
     run_case("narrow");
+    run_case("fastest");
+    run_case("slowest");
+    run_case("clamp_low");
+    run_case("clamp_high");
     if (errors == 0) begin
       $display("BENCH PASS timing_recovery");
     end else begin
