@@ -111,7 +111,9 @@
       "+test=min_resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=presetn +seed=1",
       "+test=stops +seed=1",
-      "+test=stop_cancel +seed=1"
+      "+test=stop_cancel +seed=1",
+      "+test=step_range +seed=1",
+      "+test=step_range_110 +seed=1 +period_ns=9.091"
     ]
   },
   "spec": "doc/specification.rst",

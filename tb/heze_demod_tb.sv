@@ -1539,6 +1539,60 @@ module heze_demod_tb;
   endtask
 
   // ==========================================================================
+  // Ends of the SYMBOL_STEP range
+  // ==========================================================================
+
+  // TIMING_ERROR is read every 2 us from the first frame start of a case to the
+  // end of its stimulus. The rate on air equals the programmed step, so the
+  // mean must lie near 0. A loop held at a step limit reads thousands.
+  localparam real STEP_RANGE_READ_NS    = 2000.0;
+  localparam int  STEP_RANGE_MEAN_LIMIT = 512;
+
+  task automatic test_step_range();
+    string names [$];
+    names = '{"range_95_8psk", "range_94_9_8psk", "range_47_5_8psk"};
+    ready_mode    = READY_RANDOM;
+    ready_percent = 70;
+    foreach (names[k]) begin
+      logic [31:0] data;
+      int          frames_before;
+      int          reads;
+      longint      total;
+      real         mean;
+      begin_case(names[k], 1'b0);
+      frames_before = sb_frames;
+      reads = 0;
+      total = 0;
+      wait (sb_frames > frames_before || stimulus_done);
+      while (!stimulus_done) begin
+        snapshot();
+        apb_read(REG_TIMING_ERROR, data);
+        total += longint'($signed(data[15:0]));
+        reads++;
+        #(STEP_RANGE_READ_NS);
+      end
+      drain_case(400.0);
+      mean = reads == 0 ? 0.0 : real'(total) / reads;
+      $display("TIMING_ERROR %s: mean %0.1f over %0d reads", names[k], mean, reads);
+      if (reads < 10 || mean > STEP_RANGE_MEAN_LIMIT || mean < -STEP_RANGE_MEAN_LIMIT) begin
+        fail($sformatf("case %s: TIMING_ERROR mean %0.1f over %0d reads, limit %0d", names[k], mean,
+                       reads, STEP_RANGE_MEAN_LIMIT));
+      end
+      reset_domains();
+    end
+    stimulus_halt = 1'b1;
+    wait (!stimulus_running);
+    sb_active = 1'b0;
+  endtask
+
+  task automatic test_step_range_110();
+    if (dsp_period_ns < 9.0 || dsp_period_ns > 9.182) begin
+      fail($sformatf("dsp_clk period %0.3f ns, this run needs 9.091 ns", dsp_period_ns));
+    end
+    test_step_range();
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
   initial begin
@@ -1586,6 +1640,8 @@ module heze_demod_tb;
       "presetn":       test_presetn();
       "stops":         test_stops();
       "stop_cancel":   test_stop_cancel();
+      "step_range":    test_step_range();
+      "step_range_110": test_step_range_110();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 

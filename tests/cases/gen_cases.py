@@ -110,7 +110,17 @@ CASES = {
                                reload_after=2),
     "jump_32apsk":        case(27, True, 4, freq_hz=230e3, code=22, cma_len=1024, seed=92, cr_kf=6,
                                jump=(1, 61)),
+    "range_95_8psk":      case(13, True, 3, symbol_rate=94.997152e6, ppm=0.0, freq_hz=-260e3, code=20,
+                               seed=101, esn0_db=14.0),
+    "range_94_9_8psk":    case(13, True, 3, symbol_rate=94.9e6, ppm=0.0, freq_hz=-260e3, code=20,
+                               seed=102, esn0_db=14.0),
+    "range_47_5_8psk":    case(13, True, 3, symbol_rate=47.518574e6, ppm=0.0, freq_hz=-260e3, code=20,
+                               seed=103, esn0_db=14.0),
 }
+
+# Ends of the SYMBOL_STEP range. The two outer cases program 0x0100_01F7 and
+# 0x01FF_CCC4, and the rate on air equals the programmed step, so the loop
+# must swing the step to both sides of 1.0 and of 2.0.
 
 # Header jump. jump = (frame, symbols) sends that many random data symbols
 # ahead of the frame, so every later header comes late by as many symbols.
