@@ -11,7 +11,7 @@ mkdir -p "$out"
 
 # Steps in order; each is a make target
 all_steps=(constraints units-verilator units-fourstate acceptance acceptance-fault xcheck
-           bench bench-110 bench-fault flow route-check clock-check floorplan-check early scan-sim equivalence)
+           bench bench-110 bench-repairs bench-fault flow route-check clock-check floorplan-check early scan-sim equivalence)
 steps=("$@")
 [ ${#steps[@]} -eq 0 ] && steps=("${all_steps[@]}")
 

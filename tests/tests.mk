@@ -6,7 +6,7 @@ SIGNOFF_CONFIG     := signoff/heze_demod.toml
 SIGNOFF_CONFIG_110 := signoff/heze_demod_110.toml
 
 .PHONY: ci test ci-units-verilator ci-units-fourstate ci-acceptance ci-acceptance-fault \
-        ci-xcheck ci-bench ci-bench-110 ci-bench-fault ci-flow ci-route-check ci-clock-check ci-floorplan-check \
+        ci-xcheck ci-bench ci-bench-110 ci-bench-repairs ci-bench-fault ci-flow ci-route-check ci-clock-check ci-floorplan-check \
         ci-early ci-constraints
 
 # The README's test command
@@ -38,6 +38,14 @@ ci-acceptance-fault:
 	  then echo "$$fault: passes, not caught"; status=1; \
 	  else echo "$$fault: caught, $$(grep -c '^ERROR' build/ci/fault_$$fault.log) errors shown"; fi; \
 	done; exit $$status
+
+# Runs of the top-level bench beyond the twelve that sign-off allows, one for
+# each functional repair at the ports
+BENCH_REPAIRS := "+test=dec_cuts +seed=1" \
+                 "+test=step_range +seed=1" "+test=step_range_110 +seed=1 +period_ns=9.091"
+
+ci-bench-repairs:
+	tests/run_bench.sh $(BENCH_REPAIRS)
 
 # The surviving sign-off mutants must make the bench's stops run fail
 BENCH_FAULTS := mutant06_dsp_ack_wait mutant27_adc_ack_sync
