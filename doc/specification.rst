@@ -332,12 +332,16 @@ rotation, and the equalizer output is multiplied by j^-R before the output buffe
 3.2 Absolute phase
 ------------------
 
-CMA leaves the absolute phase of the taps free. Pilot symbols and the SOF part of each header
-are known, so the equalizer uses them as LMS decisions in both phases of adaptation. Before
-the switch from CMA to decision-directed LMS, the phase of the output is measured on the
-known symbols. At the switch it is removed by a rotator on the FIR output, whose conjugate
-also turns the decisions back for the error. This acts as one rotation of every tap without a
-multiplier per tap. The details are in *Heze-DEMOD equalizer (unit)*.
+CMA leaves the absolute phase of the taps free, and decision-directed LMS can settle one
+symmetry step of the constellation off while the carrier loop is in coarse mode or after it
+re-acquires. Pilot symbols and the SOF part of each header are known, so the equalizer uses
+them as LMS decisions in both phases of adaptation, and it measures the phase of the output
+on every such block. A rotator on the FIR output removes the measured phase, and its
+conjugate also turns the decisions back for the error. This acts as a rotation of every tap
+without a multiplier per tap. In CMA mode the rotator follows each block. In
+decision-directed mode it changes only by half the smallest slip of the constellation or
+more, so a slip is undone at the next known block for every CMA length. The details are in
+*Heze-DEMOD equalizer (unit)*.
 
 3.3 Pilot phase interpolation
 -----------------------------

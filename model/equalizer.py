@@ -22,10 +22,12 @@ ERROR_LIMIT = 511
 DIFF_LIMIT = 8191
 CMA_SHIFT = 12
 REF = 45                    # (1+j)/sqrt2 at radius 64
-PHASE_LEAK = 6
 ROTATOR_UNIT = 256
 PHASE_BITS = 20
-PHASE_MARGIN = 16           # known symbols this close to the switch are not measured
+ANGLE_STEPS = 64            # rotator angles, 5.625 degrees apart
+ROTATOR_LOAD = 7            # FIR step after a known block to the advance that loads its angle
+Z_ROTATOR = 2               # FIR step m is rotated by the angle after advance m + 2
+ERROR_ROTATOR = 6           # and its decision taken back by the angle after advance m + 6
 
 LMS_LATENCY = 10            # error of FIR step m first in the taps of step m+10
 OUTPUT_LATENCY = 5          # FIR step to output register, in symbols
@@ -48,6 +50,29 @@ TAN_33 = 171
 SECTOR_TAN = [round(256 * math.tan(math.radians((k - 0.5) * 45.0 / 8))) for k in range(1, 9)]
 SECTOR_VECTOR = [(round(ROTATOR_UNIT * math.cos(math.radians(k * 45.0 / 8))),
                   round(ROTATOR_UNIT * math.sin(math.radians(k * 45.0 / 8)))) for k in range(9)]
+
+
+def angle_rotator(angle):
+    """Conjugate unit vector at radius 256 of angle steps of 5.625 degrees."""
+    within = angle & 15
+    if within <= 8:
+        vector = SECTOR_VECTOR[within]
+    else:
+        vector = SECTOR_VECTOR[16 - within][::-1]
+    vector = unfold(vector, angle >> 4, False)
+    return (vector[0], -vector[1])
+
+
+def slip_threshold(modcod):
+    """Smallest angle change, in steps, that a DD measurement loads: half
+    the rotation that maps the constellation onto itself."""
+    if modcod < 12:
+        return 8
+    if modcod < 18:
+        return 4
+    if modcod < 24:
+        return 3
+    return 2
 
 CLASS_NONE = 0
 CLASS_DATA = 1
@@ -222,10 +247,14 @@ class Equalizer:
         self.symbol_count = 0
         self.dd = False
         self.phase = (0, 0)
-        self.rotator = (ROTATOR_UNIT, 0)
+        self.step_count = 0
+        self.known_last = False
+        self.angle = 0
+        self.angles = [(0, 0)]
+        self.loads = []
         self.pending = []
         delay = self.centre // 2
-        self.tags = [dict(cls=CLASS_NONE, kind=3, rot=0, first=0, ref=(0, 0), dd=False, measure=False)] * delay
+        self.tags = [dict(cls=CLASS_NONE, kind=3, rot=0, first=0, ref=(0, 0), dd=False)] * delay
 
     # input tagging
     def _tag(self, kind, rot, first):
@@ -244,11 +273,10 @@ class Equalizer:
         else:
             cls = CLASS_NONE
         dd = self.symbol_count >= self.cma_len
-        measure = self.symbol_count + PHASE_MARGIN < self.cma_len
         if kind != 3 and self.symbol_count < 0xFFFF:
             self.symbol_count += 1
         self.header_count = min(self.header_count + 1, 127) if kind == 0 else 0
-        return dict(cls=cls, kind=kind, rot=rot, first=first, ref=ref, dd=dd, measure=measure)
+        return dict(cls=cls, kind=kind, rot=rot, first=first, ref=ref, dd=dd)
 
     def _fir(self):
         acc_i = 0
@@ -262,7 +290,7 @@ class Equalizer:
 
     def _error(self, y, z, tag):
         cls = tag["cls"]
-        ui, uq = self.rotator if tag["dd"] else (ROTATOR_UNIT, 0)
+        ui, uq = self._rotator(self.step_count + ERROR_ROTATOR) if tag["dd"] else (ROTATOR_UNIT, 0)
         if cls == CLASS_KNOWN:
             target = tag["ref"]
         else:
@@ -280,28 +308,47 @@ class Equalizer:
     def _rotate_output(self, y, tag):
         if not tag["dd"]:
             return y
-        ui, uq = self.rotator
+        ui, uq = self._rotator(self.step_count + Z_ROTATOR)
         return (saturate((y[0] * ui - y[1] * uq) >> ACC_SHIFT, Y_LIMIT),
                 saturate((y[0] * uq + y[1] * ui) >> ACC_SHIFT, Y_LIMIT))
 
     def _track_phase(self, y, tag):
-        if tag["cls"] != CLASS_KNOWN or not tag["measure"]:
-            return
-        si = 1 if tag["ref"][0] > 0 else -1
-        sq = 1 if tag["ref"][1] > 0 else -1
-        vi = y[0] * si + y[1] * sq
-        vq = y[1] * si - y[0] * sq
-        pi, pq = self.phase
-        pi = wrap(pi - (pi >> PHASE_LEAK) + vi, PHASE_BITS)
-        pq = wrap(pq - (pq >> PHASE_LEAK) + vq, PHASE_BITS)
-        self.phase = (pi, pq)
+        """Sum of y conj(sign(d)) over each block of known symbols. The block
+        end schedules the load of its angle, which a DD symbol takes only as
+        a slip of at least the constellation's threshold."""
+        known = tag["cls"] == CLASS_KNOWN
+        if known:
+            si = 1 if tag["ref"][0] > 0 else -1
+            sq = 1 if tag["ref"][1] > 0 else -1
+            vi = y[0] * si + y[1] * sq
+            vq = y[1] * si - y[0] * sq
+            pi, pq = self.phase if self.known_last else (0, 0)
+            self.phase = (wrap(pi + vi, PHASE_BITS), wrap(pq + vq, PHASE_BITS))
+        elif self.known_last:
+            self.loads.append((self.step_count + ROTATOR_LOAD, self._phase_angle(), tag["dd"]))
+        self.known_last = known
 
-    def _phase_rotator(self):
-        """Unit vector at radius 256 that removes the measured phase."""
+    def _phase_angle(self):
+        """Angle of the measured phase in 5.625 degree steps."""
         quadrant, mirror, a, b = fold(self.phase)
         sector = sum(256 * b > t * a for t in SECTOR_TAN)
-        vector = unfold(SECTOR_VECTOR[sector], quadrant, mirror)
-        return (vector[0], -vector[1])
+        return (16 * quadrant + (16 - sector if mirror else sector)) % ANGLE_STEPS
+
+    def _rotator(self, advance):
+        """Rotator after the given advance, loads applied in order."""
+        while self.loads and self.loads[0][0] <= advance:
+            when, angle, dd = self.loads.pop(0)
+            change = (angle - self.angle) % ANGLE_STEPS
+            threshold = slip_threshold(self.modcod)
+            if not dd or threshold <= change <= ANGLE_STEPS - threshold:
+                self.angle = angle
+                self.angles.append((when, angle))
+        angle = 0
+        for when, value in self.angles:
+            if when <= advance:
+                angle = value
+        del self.angles[:-4]
+        return angle_rotator(angle)
 
     def _update(self, entry):
         tag, error, mu, line = entry
@@ -325,15 +372,14 @@ class Equalizer:
                    (to_signed(word >> 16, 8), to_signed(word >> 24, 8))]
         self.line = [samples[1], samples[0]] + self.line[:-2]
         y = self._fir()
-        if tag["dd"] and not self.dd:
-            self.rotator = self._phase_rotator()
-            self.dd = True
+        self.dd = self.dd or tag["dd"]
         z = self._rotate_output(y, tag)
         self._track_phase(y, tag)
         error, mu = self._error(y, z, tag)
         self.pending.append((tag, error, mu, list(self.line)))
         if len(self.pending) == LMS_LATENCY:
             self._update(self.pending.pop(0))
+        self.step_count += 1
         return z, tag, error
 
     def run(self, symbols):

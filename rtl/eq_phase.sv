@@ -6,6 +6,8 @@ module eq_phase (
   input  logic               rst_n,
   input  logic               advance,
   input  logic               measure,
+  input  logic               dd,
+  input  logic [4:0]         cfg_modcod,
   input  logic               ref_negative_real,
   input  logic               ref_negative_imag,
   input  logic signed [10:0] y_real,
@@ -15,15 +17,19 @@ module eq_phase (
 );
 
   // --------------------------------------------------------------------------
-  // Leaky sum of y times the conjugate reference sign
+  // Sum of y times the conjugate reference sign over one known block
   // --------------------------------------------------------------------------
 
   logic signed [19:0] sum_real;
   logic signed [19:0] sum_imag;
+  logic signed [19:0] base_real;
+  logic signed [19:0] base_imag;
   logic signed [19:0] term_real;
   logic signed [19:0] term_imag;
   logic signed [19:0] y_real_signed;
   logic signed [19:0] y_imag_signed;
+  logic               known_last;
+  logic               block_end;
 
   assign y_real_signed = ref_negative_real ? -20'(y_real) : 20'(y_real);
   assign y_imag_signed = ref_negative_imag ? -20'(y_imag) : 20'(y_imag);
@@ -34,13 +40,21 @@ module eq_phase (
               - (ref_negative_imag ? -20'(y_real) : 20'(y_real));
   end
 
+  assign base_real = known_last ? sum_real : 20'sd0;
+  assign base_imag = known_last ? sum_imag : 20'sd0;
+  assign block_end = known_last && !measure;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_real <= '0;
-      sum_imag <= '0;
-    end else if (advance && measure) begin
-      sum_real <= sum_real - (sum_real >>> 6) + term_real;
-      sum_imag <= sum_imag - (sum_imag >>> 6) + term_imag;
+      sum_real   <= '0;
+      sum_imag   <= '0;
+      known_last <= 1'b0;
+    end else if (advance) begin
+      known_last <= measure;
+      if (measure) begin
+        sum_real <= base_real + term_real;
+        sum_imag <= base_imag + term_imag;
+      end
     end
   end
 
@@ -85,18 +99,21 @@ module eq_phase (
   logic        mirror;
   logic [19:0] a_fold;
   logic [19:0] b_fold;
+  logic        done_fold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      quadrant <= '0;
-      mirror   <= 1'b0;
-      a_fold   <= '0;
-      b_fold   <= '0;
+      quadrant  <= '0;
+      mirror    <= 1'b0;
+      a_fold    <= '0;
+      b_fold    <= '0;
+      done_fold <= 1'b0;
     end else if (advance) begin
-      quadrant <= quadrant_next;
-      mirror   <= v_next > u_next;
-      a_fold   <= (v_next > u_next) ? v_next[19:0] : u_next[19:0];
-      b_fold   <= (v_next > u_next) ? u_next[19:0] : v_next[19:0];
+      done_fold <= block_end;
+      quadrant  <= quadrant_next;
+      mirror    <= v_next > u_next;
+      a_fold    <= (v_next > u_next) ? v_next[19:0] : u_next[19:0];
+      b_fold    <= (v_next > u_next) ? u_next[19:0] : v_next[19:0];
     end
   end
 
@@ -128,13 +145,16 @@ module eq_phase (
   logic [1:0] quadrant_sector;
   logic       mirror_sector;
   logic [3:0] sector;
+  logic       done_sector;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       quadrant_sector <= '0;
       mirror_sector   <= 1'b0;
       sector          <= '0;
+      done_sector     <= 1'b0;
     end else if (advance) begin
+      done_sector     <= done_fold;
       quadrant_sector <= quadrant;
       mirror_sector   <= mirror;
       sector          <= sector_next;
@@ -142,14 +162,67 @@ module eq_phase (
   end
 
   // --------------------------------------------------------------------------
+  // Angle in 64 steps, loaded at the end of each known block
+  // --------------------------------------------------------------------------
+
+  logic [5:0] candidate;
+  logic       done_angle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidate  <= '0;
+      done_angle <= 1'b0;
+    end else if (advance) begin
+      candidate  <= {quadrant_sector, 4'd0} + (mirror_sector ? 6'd16 - 6'(sector) : 6'(sector));
+      done_angle <= done_sector;
+    end
+  end
+
+  // In DD mode a new angle is taken only as a slip of at least half the
+  // constellation's smallest one. Smaller changes are left to LMS, so that
+  // noise on the measurement does not turn the output.
+  logic [5:0] threshold;
+  logic [5:0] change;
+  logic       slip;
+  logic [5:0] angle;
+
+  always_comb begin
+    if (cfg_modcod < 5'd12) begin
+      threshold = 6'd8;
+    end else if (cfg_modcod < 5'd18) begin
+      threshold = 6'd4;
+    end else if (cfg_modcod < 5'd24) begin
+      threshold = 6'd3;
+    end else begin
+      threshold = 6'd2;
+    end
+  end
+
+  assign change = candidate - angle;
+  assign slip   = change >= threshold && change <= 6'd0 - threshold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      angle <= '0;
+    end else if (advance && done_angle && (!dd || slip)) begin
+      angle <= candidate;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Conjugate unit vector at radius 256
   // --------------------------------------------------------------------------
 
+  logic [3:0]        fraction;
+  logic [3:0]        vector_sector;
   logic signed [9:0] vector_cos;
   logic signed [9:0] vector_sin;
 
+  assign fraction      = angle[3:0];
+  assign vector_sector = (fraction > 4'd8) ? 4'd0 - fraction : fraction;
+
   always_comb begin
-    case (sector)
+    case (vector_sector)
       4'd0:    {vector_cos, vector_sin} = {10'sd256, 10'sd0};
       4'd1:    {vector_cos, vector_sin} = {10'sd255, 10'sd25};
       4'd2:    {vector_cos, vector_sin} = {10'sd251, 10'sd50};
@@ -168,9 +241,9 @@ module eq_phase (
   logic signed [9:0] unfold_imag;
 
   always_comb begin
-    swap_u = mirror_sector ? vector_sin : vector_cos;
-    swap_v = mirror_sector ? vector_cos : vector_sin;
-    case (quadrant_sector)
+    swap_u = (fraction > 4'd8) ? vector_sin : vector_cos;
+    swap_v = (fraction > 4'd8) ? vector_cos : vector_sin;
+    case (angle[5:4])
       2'd1: begin
         unfold_real = -swap_v;
         unfold_imag = swap_u;
@@ -190,14 +263,7 @@ module eq_phase (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rotator_real <= 10'sd256;
-      rotator_imag <= 10'sd0;
-    end else if (advance) begin
-      rotator_real <= unfold_real;
-      rotator_imag <= -unfold_imag;
-    end
-  end
+  assign rotator_real = unfold_real;
+  assign rotator_imag = -unfold_imag;
 
 endmodule

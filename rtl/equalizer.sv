@@ -46,7 +46,6 @@ module equalizer #(
 
   // SOF 18D2E82 with its first symbol in bit 0
   localparam logic [31:0] SOF_BITS       = 32'h0105_D2C6;
-  localparam int          PHASE_MARGIN   = 16;
   localparam logic signed [7:0] REF      = 8'sd45;
 
   typedef struct packed {
@@ -56,7 +55,6 @@ module equalizer #(
     logic [1:0] rot;
     logic       first;
     logic       dd;
-    logic       measure;
   } tag_t;
 
   // --------------------------------------------------------------------------
@@ -88,7 +86,6 @@ module equalizer #(
     tag_in.rot               = in_rot;
     tag_in.first             = in_first;
     tag_in.dd                = symbol_count >= cfg_cma_len;
-    tag_in.measure           = 17'(symbol_count) + 17'(PHASE_MARGIN) < 17'(cfg_cma_len);
     case (in_kind)
       KIND_PILOT: begin
         tag_in.kind_class        = CLASS_KNOWN;
@@ -277,7 +274,9 @@ module equalizer #(
     .clk               (clk),
     .rst_n             (rst_n),
     .advance           (in_valid),
-    .measure           (tag_rotate.kind_class == CLASS_KNOWN && tag_rotate.measure),
+    .measure           (tag_rotate.kind_class == CLASS_KNOWN),
+    .dd                (tags[TAG_DELAY + 6].dd),
+    .cfg_modcod        (cfg_modcod),
     .ref_negative_real (tag_rotate.ref_negative_real),
     .ref_negative_imag (tag_rotate.ref_negative_imag),
     .y_real            (y_fir_real),
@@ -286,7 +285,7 @@ module equalizer #(
     .rotator_imag      (rotator_imag)
   );
 
-  // Rotator picked a stage early; it is constant by the time DD symbols arrive
+  // Rotator picked a stage early
   logic signed [9:0]  rotate_real;
   logic signed [9:0]  rotate_imag;
   logic signed [20:0] rotated_real;

@@ -37,7 +37,7 @@ The unit contains the parts listed in the table below.
    * - FIR sum
      - Groups of four taps, then the group sum, clamp to 11 bits
    * - ``eq_phase``
-     - Phase measured on known symbols, rotator vector
+     - Phase measured on each block of known symbols, rotator angle and vector
    * - Rotator
      - Output multiplied by the rotator vector in DD mode
    * - ``eq_slicer`` with ``eq_constellation``
@@ -144,9 +144,12 @@ at every internal point after the FIR.
    * - Output symbol
      - 8 + 8
      - z times j^-rot, clamped to plus or minus 127
+   * - Phase sum
+     - 20 + 20
+     - Sum of y conj(sign(d)) over one known block, wraps
    * - Rotator
      - 10 + 10
-     - Unit 256, 5.625 degree steps
+     - Unit 256, 64 angles 5.625 degrees apart
    * - abs(z)^2
      - 21
      - Unsigned
@@ -339,25 +342,64 @@ symbol and changes on one symbol boundary. ``status_dd`` is set when the first D
 reaches stage 8 and is cleared only by ``rst_n``. The mode returns to CMA after a reset only.
 
 CMA is blind to phase, and the data-aided updates on known symbols pull the phase back too
-slowly (about 15 degrees left of 17 after 4,096 QPSK symbols at a shift of 9). The phase of
-the output is therefore measured and removed once, at the switch. During CMA, each known
-symbol adds y conj(sign(d)) to a complex sum that leaks 1/64 per known symbol. Known symbols
-within 16 counts of the switch are left out, so the sum is settled before the first DD symbol
-reaches stage 4. The angle of the sum is rounded to a multiple of 5.625 degrees, and the
-rotator is the conjugate unit vector of that angle, at radius 256. An empty sum gives 0 degrees.
+slowly (about 15 degrees left of 17 after 4,096 QPSK symbols at a shift of 9). DD LMS can
+also settle one symmetry step of the constellation away from the right points, where every
+decision agrees with the data. This happens while the carrier loop is in coarse mode, where
+each segment carries a phase ramp, and after a re-acquisition, where a segment starts without
+a phase. The phase of the output is therefore measured on every block of known symbols (the
+26 SOF symbols of a header or a pilot block), in both modes. Each known symbol adds
+y conj(sign(d)) to a complex sum, which restarts at the first symbol of a block. After the
+last symbol of the block, the angle of the sum is rounded to one of 64 steps of 5.625 degrees.
 
-DD symbols are multiplied by the rotator after the FIR (stage 4), and their decisions are
-taken back by its conjugate in the error (stage 8). This has the effect of rotating every tap
-once at the switch, without a multiplier per tap. The taps keep adapting in the frame of y, so
-the residual of up to 2.8 degrees is removed by LMS. The rotator covers any angle, so a
-quarter-turn error left by CMA is removed as well.
+The rotator takes every new angle while the first symbol after the block is in CMA mode. In
+DD mode it takes an angle only if it differs from the present one by at least the threshold of
+the table below, which is half the smallest slip of the constellation. A slip is thus undone
+at the next known block in one step, while measurement noise of a few degrees leaves the
+rotator alone and LMS removes the residual of up to 2.8 degrees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Constellation
+     - MODCOD
+     - Smallest slip (degrees)
+     - Threshold (steps)
+   * - QPSK
+     - 0 to 11
+     - 90
+     - 8
+   * - 8PSK
+     - 12 to 17
+     - 45
+     - 4
+   * - 16APSK
+     - 18 to 23
+     - 30
+     - 3
+   * - 32APSK
+     - 24 to 31
+     - 22.5
+     - 2
+
+The rotator is the conjugate unit vector of the angle at radius 256, and it starts at
+0 degrees. The sum of a block is complete when its first non-known symbol reaches stage 4.
+The angle is folded, sectored and formed in the next three stages and loaded when the seventh
+symbol after that FIR step is accepted, under the mode of the first non-known symbol.
+
+DD symbols are multiplied by the rotator after the FIR (stage 4, with the rotator taken as
+the symbol enters stage 3), and their decisions are taken back by its conjugate in the error
+(stage 8, with the rotator taken as the symbol enters stage 7). This has the effect of rotating every tap whenever the angle changes,
+without a multiplier per tap, and the taps keep adapting in the frame of y. The few symbols
+between stages 3 and 7 when the angle changes are taken back by the new angle, and the model
+does the same.
 
 7 Reset
 =======
 
 The taps reset to 1.0 on the centre tap and 0 elsewhere. The delay line, the counters, the
-symbol tags, the phase sum and rotator, ``out_valid``, ``out_first``, ``out_data`` and
-``status_dd`` are on the asynchronous ``rst_n``. The FIR, slicer and error registers have no
+symbol tags, the phase sum, the angle registers, ``out_valid``, ``out_first``, ``out_data``
+and ``status_dd`` are on the asynchronous ``rst_n``. The FIR, slicer and error registers have no
 reset. Until the first symbols after reset reach them, the tags beside them are of class
 None, so they update no tap and give no output.
 
@@ -519,7 +561,7 @@ symbols, and the last column is the angle removed by the rotator.
      - -8.2
      - -20.1
      - 16,192
-     - 11.3
+     - 11.25
    * - 4
      - 1.75
      - 20
@@ -533,9 +575,9 @@ symbols, and the last column is the angle removed by the rotator.
      - 24
      - -7.3
      - -7.2
-     - -23.9
+     - -23.8
      - 16,192
-     - 16.8
+     - 11.25
    * - 19
      - 0.30
      - 24
@@ -543,7 +585,7 @@ symbols, and the last column is the angle removed by the rotator.
      - -7.4
      - -23.4
      - 12,142
-     - 16.8
+     - 16.875
    * - 25
      - 0.30
      - 28
@@ -551,7 +593,7 @@ symbols, and the last column is the angle removed by the rotator.
      - -7.4
      - -25.7
      - 12,952
-     - 16.8
+     - 16.875
    * - 25
      - 1.75
      - 28

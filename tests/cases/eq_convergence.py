@@ -14,7 +14,7 @@ sys.path.insert(0, HERE)
 sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 
 import dvbs2
-from equalizer import Equalizer, to_signed
+from equalizer import ANGLE_STEPS, Equalizer, to_signed
 from gen_unit_equalizer import INPUT_RMS, build_stream
 
 RUNS = [
@@ -49,7 +49,7 @@ def main():
             equalized.append(complex(to_signed(value, 8), to_signed(value >> 8, 8)) / 64.0 - clean)
         print("%-7d %-6.2f %-6.1f %-9.1f %-9.1f %-9.1f %-9d %.1f" % (
             modcod, phase, snr, mse_db(raw[-2000:]), mse_db(equalized[:500]), mse_db(equalized[-2000:]),
-            len(equalized), math.degrees(math.atan2(-model.rotator[1], model.rotator[0]))))
+            len(equalized), ((model.angle + ANGLE_STEPS // 2) % ANGLE_STEPS - ANGLE_STEPS // 2) * 360.0 / ANGLE_STEPS))
 
 
 if __name__ == "__main__":
