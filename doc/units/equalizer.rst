@@ -477,10 +477,26 @@ the table below.
      - 3, 2
      - 300
      - 0.3
+   * - slip_psk8
+     - 14
+     - 0.2 at 0.7 rad
+     - 1.2
+     - 24
+     - 10, 9
+     - 1,024
+     - 0.2
+   * - slip_qpsk
+     - 5
+     - 0.2
+     - -0.6
+     - 20
+     - 10, 9
+     - 0
+     - 0.2
 
-The results are given in the table below. Each case has 40 symbols of kind 3 ahead of the
-frame, and MODCODs 0 and 31 are sent as MODCOD 1 and 28. Both simulators print BENCH PASS, and
-each run takes under a second.
+The results are given in the table below. Each case has 40 symbols of kind 3 ahead of its
+frame (two frames in slip_psk8), and MODCODs 0 and 31 are sent as MODCOD 1 and 28. Both
+simulators print BENCH PASS, and each run takes under a second.
 
 .. list-table::
    :header-rows: 1
@@ -520,18 +536,30 @@ each run takes under a second.
      - 8,410
      - 8,092
      - 0
-     - 9.0, 9.2
+     - 9.2, 9.1
+   * - slip_psk8
+     - 11,236
+     - 10,792
+     - 0
+     - -0.4, -24.4
+   * - slip_qpsk
+     - 8,410
+     - 8,092
+     - 0
+     - -6.5, -20.5
 
 The apsk32 case starts a quarter turn off and is still converging at its end. It covers the
 rotator at 90 degrees, not the final error. The last two cases cover paths, not convergence.
-dd_start runs in DD mode from the first symbol with an empty phase sum (rotator at 0 degrees)
-and MODCOD 31 read as 32APSK 9/10. large_steps saturates the error on most symbols and drives
-the taps to the edge of their range, where they wrap.
+dd_start runs in DD mode from the first symbol with the rotator at 0 degrees and MODCOD 31
+read as 32APSK 9/10. large_steps saturates the error on most symbols and drives the taps to
+the edge of their range, where they wrap. In slip_psk8 (from symbol 3,000) and slip_qpsk (from
+symbol 4,000) the channel turns by one symmetry step (45 and -90 degrees) in DD mode, and LMS
+follows it onto the adjacent points. The generator fails unless each of the last 1,000
+decisions of the model is the symbol sent, and the rotator must take the slip at the next
+known block for that.
 
 The same bench also passed, outside the regression, with vectors generated for 4, 5 and 16
-taps, with a random two-state start of every register of the unit, and on the synthesized
-12-tap netlist with the kit's cell models in a four-state run. The equivalence checker proved
-that netlist equal to the RTL, with registers matched freely after reset.
+taps, and with a random two-state start of every register of the unit.
 
 8.1 Convergence
 ---------------
@@ -540,7 +568,7 @@ that netlist equal to the RTL, with registers matched freely after reset.
 shifts (10 and 9) and a CMA length of 4,096. It is not part of the regression. The results
 are given in the table below. Raw is the MSE of the on-time input sample scaled to unit power,
 the other two columns are the MSE of the output over its first 500 and last 2,000 data
-symbols, and the last column is the angle removed by the rotator.
+symbols, and the last column is the angle of the rotator at the end.
 
 .. list-table::
    :header-rows: 1

@@ -143,6 +143,8 @@ module equalizer_tb;
     run_case("apsk32");
     run_case("dd_start");
     run_case("large_steps");
+    run_case("slip_psk8");
+    run_case("slip_qpsk");
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
