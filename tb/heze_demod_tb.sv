@@ -1538,6 +1538,29 @@ module heze_demod_tb;
     sb_active = 1'b0;
   endtask
 
+  // Equalizer acquisition at a random carrier phase, first with the
+  // configuration written while the dsp domain is held in reset, then after a
+  // dsp reset of the minimum length. Both cases share one configuration.
+  task automatic test_acquire();
+    ready_mode = READY_ALWAYS;
+    dsp_rst_n = 1'b0;
+    load_case("acquire_32apsk_a");
+    write_case_config(1'b0);
+    dsp_rst_n = 1'b1;
+    begin_case("acquire_32apsk_a", 1'b0, 1'b0);
+    drain_case(400.0);
+
+    stimulus_halt = 1'b1;
+    wait (!stimulus_running);
+    adc_rst_n = 1'b0;
+    fork
+      pulse_reset(1, DSP_RESET_MIN);
+      pulse_reset(2, DEC_RESET_MIN);
+    join
+    begin_case("acquire_32apsk_b", 1'b0, 1'b0);
+    drain_case(400.0);
+  endtask
+
   // ==========================================================================
   // Main sequence
   // ==========================================================================
@@ -1580,6 +1603,9 @@ module heze_demod_tb;
       end
       "fullrate":      begin names = '{"fullrate_8psk"}; test_frames(names); end
       "offsets":       begin names = '{"offset_qpsk_low", "offset_32apsk_high", "jump_32apsk"}; test_frames(names); end
+      "acquire":       test_acquire();
+      "relock":        begin names = '{"relock_8psk", "relock_32apsk"}; test_frames(names); end
+      "cma_lengths":   begin names = '{"cma_8psk_1024", "cma_8psk_1400"}; test_frames(names); end
       "stall":         test_stalls();
       "resets":        test_resets();
       "min_resets":    test_min_resets();

@@ -14,8 +14,8 @@
                 frame-type reload adds the adc word at which the reload is
                 written, the FRAME_CFG value, PL and data symbols a frame of
                 the second type, and the frames sent before it; a case with a
-                header jump adds, after those five, the frames that the model
-                ends short
+                header jump or a signal loss adds, after those five, the frames
+                that the model ends short or loses
 
 Usage: gen_cases.py [CASE ...]   (all cases without arguments)
 """
@@ -68,14 +68,14 @@ REG_EQ_GAIN = 0x018
 # ----------------------------------------------------------------------------
 def case(modcod, short, frames, symbol_rate=80e6, sample_rate=SAMPLE_RATE, freq_hz=300e3, echo=(0.2, 1.0, 0.8),
          delay=0.31, ppm=40.0, code=0, cma_len=None, seed=1, lead=600, esn0_db=None,
-         cr_kf=None, lock=False, reload_after=None, jump=None):
+         cr_kf=None, lock=False, reload_after=None, jump=None, phase=0.4, gap=None, mer_min=None):
     if esn0_db is None:
         esn0_db = ESN0_DB[modcod]
     return dict(modcod=modcod, short=short, frames=frames, symbol_rate=symbol_rate,
                 sample_rate=sample_rate,
                 freq_hz=freq_hz, echo=echo, delay=delay, ppm=ppm, code=code,
                 cma_len=cma_len, seed=seed, lead=lead, esn0_db=esn0_db, cr_kf=cr_kf, lock=lock,
-                reload_after=reload_after, jump=jump)
+                reload_after=reload_after, jump=jump, phase=phase, gap=gap, mer_min=mer_min)
 
 
 CASES = {
@@ -110,7 +110,29 @@ CASES = {
                                reload_after=2),
     "jump_32apsk":        case(27, True, 4, freq_hz=230e3, code=22, cma_len=1024, seed=92, cr_kf=6,
                                jump=(1, 61)),
+    "acquire_32apsk_a":   case(25, True, 6, freq_hz=0.0, seed=11, esn0_db=30.0, cr_kf=2, phase=3.27,
+                               mer_min=20.0),
+    "acquire_32apsk_b":   case(25, True, 6, freq_hz=0.0, seed=12, esn0_db=30.0, cr_kf=2, phase=3.27,
+                               mer_min=20.0),
+    "relock_8psk":        case(13, True, 9, freq_hz=0.0, seed=2, esn0_db=30.0, cr_kf=2, phase=3.27,
+                               gap=(3, 2.5), mer_min=20.0),
+    "relock_32apsk":      case(25, True, 12, freq_hz=0.0, seed=7, esn0_db=30.0, cr_kf=2, phase=3.27,
+                               gap=(3, 2.5), mer_min=20.0),
+    "cma_8psk_1024":      case(13, True, 6, freq_hz=0.0, cma_len=1024, seed=1, esn0_db=30.0, cr_kf=2,
+                               phase=5.01, mer_min=20.0),
+    "cma_8psk_1400":      case(15, True, 6, freq_hz=0.0, cma_len=1400, seed=6, esn0_db=30.0, cr_kf=2,
+                               phase=2.1779, mer_min=20.0),
 }
+
+# Settled phase. Cases with mer_min start at a random carrier phase with no
+# frequency offset and a short coarse frequency loop, so the equalizer meets
+# coarse segments in its acquisition, and the generator fails unless the last
+# whole frame reaches that MER against the frame sent.
+
+# Signal loss. gap = (frame, lengths) turns the converter samples to zero from
+# GAP_OFFSET symbols into that frame for that many frame lengths, so that frame
+# synchronization misses three headers and locks again.
+GAP_OFFSET = 700
 
 # Header jump. jump = (frame, symbols) sends that many random data symbols
 # ahead of the frame, so every later header comes late by as many symbols.
@@ -202,11 +224,16 @@ def channel(spec, symbols, rng_np):
     signal = shape(symbols, times)
     gain, lag, phase = spec["echo"]
     signal = signal + gain * np.exp(1j * phase) * shape(symbols, times - lag)
-    signal = signal * np.exp(2j * np.pi * spec["freq_hz"] * n / spec["sample_rate"] + 0.4j)
+    signal = signal * np.exp(2j * np.pi * spec["freq_hz"] * n / spec["sample_rate"] + 1j * spec["phase"])
     esn0 = 10.0 ** (spec["esn0_db"] / 10.0)
     sigma = math.sqrt(samples_per_symbol / esn0 / 2.0)
     noise = sigma * (rng_np.standard_normal(count) + 1j * rng_np.standard_normal(count))
     values = (signal + noise) * AMPLITUDE
+    if spec["gap"] is not None:
+        frame, lengths = spec["gap"]
+        length = dvbs2.frame_length(spec["modcod"], spec["short"])
+        start = int((spec["lead"] + frame * length + GAP_OFFSET) * samples_per_symbol)
+        values[start:start + int(lengths * length * samples_per_symbol)] = 0.0
     i_part = np.clip(np.round(values.real), -FULL_SCALE - 1, FULL_SCALE).astype(int)
     q_part = np.clip(np.round(values.imag), -FULL_SCALE - 1, FULL_SCALE).astype(int)
     return i_part, q_part
@@ -291,8 +318,8 @@ def signed8(value):
 
 
 def frame_mer(link, frames, spec):
-    """MER in dB of the last whole link frame against the frame sent in the
-    same place, with points at radius 64; None without a whole frame."""
+    """MER in dB of the last whole link frame against the sent frame that it
+    matches best, with points at radius 64; None without a whole frame."""
     data = dvbs2.slot_count(spec["modcod"], frame_types(spec)[-1]) * dvbs2.SLOT_LENGTH
     received = []
     for word in link:
@@ -303,12 +330,14 @@ def frame_mer(link, frames, spec):
                 received[-1].append(complex(signed8((word >> shift) & 0xFF),
                                             signed8((word >> (shift + 8)) & 0xFF)))
     points = np.array(dvbs2.constellation(min(spec["modcod"], 28))) * 64.0
-    whole = [k for k, frame in enumerate(received) if len(frame) == data and k < len(frames)]
+    whole = [frame for frame in received if len(frame) == data]
     if not whole:
         return None
-    last = whole[-1]
-    sent = points[[entry[3] for entry in frames[last] if entry[1] == dvbs2.KIND_DATA]]
-    error = np.array(received[last]) - sent
+    last = np.array(whole[-1])
+    sent = [points[[entry[3] for entry in frame if entry[1] == dvbs2.KIND_DATA]] for frame in frames]
+    sent = max((symbols for symbols in sent if len(symbols) == data),
+               key=lambda symbols: abs(np.vdot(symbols, last)))
+    error = last - sent
     return round(10.0 * math.log10(np.mean(np.abs(sent) ** 2) / np.mean(np.abs(error) ** 2)), 1)
 
 
@@ -322,6 +351,17 @@ def short_frames(link, data):
         if lengths:
             lengths[-1] += 1
     return sum(1 for length in lengths[:-1] if 2 * length != data)
+
+
+def whole_frames(link, data):
+    """Frames at the link that hold data symbols, the last one included."""
+    lengths = []
+    for word in link:
+        if word >> 32:
+            lengths.append(0)
+        if lengths:
+            lengths[-1] += 1
+    return sum(1 for length in lengths if 2 * length == data)
 
 
 # ----------------------------------------------------------------------------
@@ -365,15 +405,20 @@ def generate(name, spec):
                  spec["reload_after"]]
     if spec["jump"] is not None:
         meta += [0] * (18 - len(meta)) + [short_frames(link, data)]
+    if spec["gap"] is not None:
+        meta += [0] * (18 - len(meta)) + [spec["frames"] - whole_frames(link, data)]
     write_hex(os.path.join(folder, "meta.hex"), meta, 8)
     firsts = sum(1 for word in link if word >> 32)
     clipped = np.mean((np.abs(i_part) > FULL_SCALE - 1) | (np.abs(q_part) > FULL_SCALE - 1))
     headers = [k for k, entry in enumerate(trace["framed"]) if entry["hdr_end"]]
     lengths = [dvbs2.frame_length(spec["modcod"], short) for short in types]
     spacing = [b - a - length for a, b, length in zip(headers, headers[1:], lengths)]
+    mer = frame_mer(link, frames, spec)
     print("%-20s %6d adc words %6d link words %2d frames, clipped %.4f, header spacing error %s, "
           "MER of the last whole frame %s"
-          % (name, len(words), len(link), firsts, clipped, spacing, frame_mer(link, frames, spec)))
+          % (name, len(words), len(link), firsts, clipped, spacing, mer))
+    if spec["mer_min"] is not None and (mer is None or mer < spec["mer_min"]):
+        raise SystemExit("%s: MER of the last whole frame %s dB, below %.1f dB" % (name, mer, spec["mer_min"]))
     return len(link)
 
 
