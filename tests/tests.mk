@@ -42,6 +42,7 @@ ci-acceptance-fault:
 # Runs of the top-level bench beyond the twelve that sign-off allows, one for
 # each functional repair at the ports
 BENCH_REPAIRS := "+test=dec_cuts +seed=1" \
+                 "+test=acquire +seed=1" "+test=relock +seed=1" "+test=cma_lengths +seed=1" \
                  "+test=step_range +seed=1" "+test=step_range_110 +seed=1 +period_ns=9.091"
 
 ci-bench-repairs:

@@ -37,7 +37,7 @@ The unit contains the parts listed in the table below.
    * - FIR sum
      - Groups of four taps, then the group sum, clamp to 11 bits
    * - ``eq_phase``
-     - Phase measured on known symbols, rotator vector
+     - Phase measured on each block of known symbols, rotator angle and vector
    * - Rotator
      - Output multiplied by the rotator vector in DD mode
    * - ``eq_slicer`` with ``eq_constellation``
@@ -144,9 +144,12 @@ at every internal point after the FIR.
    * - Output symbol
      - 8 + 8
      - z times j^-rot, clamped to plus or minus 127
+   * - Phase sum
+     - 20 + 20
+     - Sum of y conj(sign(d)) over one known block, wraps
    * - Rotator
      - 10 + 10
-     - Unit 256, 5.625 degree steps
+     - Unit 256, 64 angles 5.625 degrees apart
    * - abs(z)^2
      - 21
      - Unsigned
@@ -339,25 +342,64 @@ symbol and changes on one symbol boundary. ``status_dd`` is set when the first D
 reaches stage 8 and is cleared only by ``rst_n``. The mode returns to CMA after a reset only.
 
 CMA is blind to phase, and the data-aided updates on known symbols pull the phase back too
-slowly (about 15 degrees left of 17 after 4,096 QPSK symbols at a shift of 9). The phase of
-the output is therefore measured and removed once, at the switch. During CMA, each known
-symbol adds y conj(sign(d)) to a complex sum that leaks 1/64 per known symbol. Known symbols
-within 16 counts of the switch are left out, so the sum is settled before the first DD symbol
-reaches stage 4. The angle of the sum is rounded to a multiple of 5.625 degrees, and the
-rotator is the conjugate unit vector of that angle, at radius 256. An empty sum gives 0 degrees.
+slowly (about 15 degrees left of 17 after 4,096 QPSK symbols at a shift of 9). DD LMS can
+also settle one symmetry step of the constellation away from the right points, where every
+decision agrees with the data. This happens while the carrier loop is in coarse mode, where
+each segment carries a phase ramp, and after a re-acquisition, where a segment starts without
+a phase. The phase of the output is therefore measured on every block of known symbols (the
+26 SOF symbols of a header or a pilot block), in both modes. Each known symbol adds
+y conj(sign(d)) to a complex sum, which restarts at the first symbol of a block. After the
+last symbol of the block, the angle of the sum is rounded to one of 64 steps of 5.625 degrees.
 
-DD symbols are multiplied by the rotator after the FIR (stage 4), and their decisions are
-taken back by its conjugate in the error (stage 8). This has the effect of rotating every tap
-once at the switch, without a multiplier per tap. The taps keep adapting in the frame of y, so
-the residual of up to 2.8 degrees is removed by LMS. The rotator covers any angle, so a
-quarter-turn error left by CMA is removed as well.
+The rotator takes every new angle while the first symbol after the block is in CMA mode. In
+DD mode it takes an angle only if it differs from the present one by at least the threshold of
+the table below, which is half the smallest slip of the constellation. A slip is thus undone
+at the next known block in one step, while measurement noise of a few degrees leaves the
+rotator alone and LMS removes the residual of up to 2.8 degrees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Constellation
+     - MODCOD
+     - Smallest slip (degrees)
+     - Threshold (steps)
+   * - QPSK
+     - 0 to 11
+     - 90
+     - 8
+   * - 8PSK
+     - 12 to 17
+     - 45
+     - 4
+   * - 16APSK
+     - 18 to 23
+     - 30
+     - 3
+   * - 32APSK
+     - 24 to 31
+     - 22.5
+     - 2
+
+The rotator is the conjugate unit vector of the angle at radius 256, and it starts at
+0 degrees. The sum of a block is complete when its first non-known symbol reaches stage 4.
+The angle is folded, sectored and formed in the next three stages and loaded when the seventh
+symbol after that FIR step is accepted, under the mode of the first non-known symbol.
+
+DD symbols are multiplied by the rotator after the FIR (stage 4, with the rotator taken as
+the symbol enters stage 3), and their decisions are taken back by its conjugate in the error
+(stage 8, with the rotator taken as the symbol enters stage 7). This has the effect of rotating every tap whenever the angle changes,
+without a multiplier per tap, and the taps keep adapting in the frame of y. The few symbols
+between stages 3 and 7 when the angle changes are taken back by the new angle, and the model
+does the same.
 
 7 Reset
 =======
 
 The taps reset to 1.0 on the centre tap and 0 elsewhere. The delay line, the counters, the
-symbol tags, the phase sum and rotator, ``out_valid``, ``out_first``, ``out_data`` and
-``status_dd`` are on the asynchronous ``rst_n``. The FIR, slicer and error registers have no
+symbol tags, the phase sum, the angle registers, ``out_valid``, ``out_first``, ``out_data``
+and ``status_dd`` are on the asynchronous ``rst_n``. The FIR, slicer and error registers have no
 reset. Until the first symbols after reset reach them, the tags beside them are of class
 None, so they update no tap and give no output.
 
@@ -435,10 +477,26 @@ the table below.
      - 3, 2
      - 300
      - 0.3
+   * - slip_psk8
+     - 14
+     - 0.2 at 0.7 rad
+     - 1.2
+     - 24
+     - 10, 9
+     - 1,024
+     - 0.2
+   * - slip_qpsk
+     - 5
+     - 0.2
+     - -0.6
+     - 20
+     - 10, 9
+     - 0
+     - 0.2
 
-The results are given in the table below. Each case has 40 symbols of kind 3 ahead of the
-frame, and MODCODs 0 and 31 are sent as MODCOD 1 and 28. Both simulators print BENCH PASS, and
-each run takes under a second.
+The results are given in the table below. Each case has 40 symbols of kind 3 ahead of its
+frame (two frames in slip_psk8), and MODCODs 0 and 31 are sent as MODCOD 1 and 28. Both
+simulators print BENCH PASS, and each run takes under a second.
 
 .. list-table::
    :header-rows: 1
@@ -478,18 +536,30 @@ each run takes under a second.
      - 8,410
      - 8,092
      - 0
-     - 9.0, 9.2
+     - 9.2, 9.1
+   * - slip_psk8
+     - 11,236
+     - 10,792
+     - 0
+     - -0.4, -24.4
+   * - slip_qpsk
+     - 8,410
+     - 8,092
+     - 0
+     - -6.5, -20.5
 
 The apsk32 case starts a quarter turn off and is still converging at its end. It covers the
 rotator at 90 degrees, not the final error. The last two cases cover paths, not convergence.
-dd_start runs in DD mode from the first symbol with an empty phase sum (rotator at 0 degrees)
-and MODCOD 31 read as 32APSK 9/10. large_steps saturates the error on most symbols and drives
-the taps to the edge of their range, where they wrap.
+dd_start runs in DD mode from the first symbol with the rotator at 0 degrees and MODCOD 31
+read as 32APSK 9/10. large_steps saturates the error on most symbols and drives the taps to
+the edge of their range, where they wrap. In slip_psk8 (from symbol 3,000) and slip_qpsk (from
+symbol 4,000) the channel turns by one symmetry step (45 and -90 degrees) in DD mode, and LMS
+follows it onto the adjacent points. The generator fails unless each of the last 1,000
+decisions of the model is the symbol sent, and the rotator must take the slip at the next
+known block for that.
 
 The same bench also passed, outside the regression, with vectors generated for 4, 5 and 16
-taps, with a random two-state start of every register of the unit, and on the synthesized
-12-tap netlist with the kit's cell models in a four-state run. The equivalence checker proved
-that netlist equal to the RTL, with registers matched freely after reset.
+taps, and with a random two-state start of every register of the unit.
 
 8.1 Convergence
 ---------------
@@ -498,7 +568,7 @@ that netlist equal to the RTL, with registers matched freely after reset.
 shifts (10 and 9) and a CMA length of 4,096. It is not part of the regression. The results
 are given in the table below. Raw is the MSE of the on-time input sample scaled to unit power,
 the other two columns are the MSE of the output over its first 500 and last 2,000 data
-symbols, and the last column is the angle removed by the rotator.
+symbols, and the last column is the angle of the rotator at the end.
 
 .. list-table::
    :header-rows: 1
@@ -519,7 +589,7 @@ symbols, and the last column is the angle removed by the rotator.
      - -8.2
      - -20.1
      - 16,192
-     - 11.3
+     - 11.25
    * - 4
      - 1.75
      - 20
@@ -533,9 +603,9 @@ symbols, and the last column is the angle removed by the rotator.
      - 24
      - -7.3
      - -7.2
-     - -23.9
+     - -23.8
      - 16,192
-     - 16.8
+     - 11.25
    * - 19
      - 0.30
      - 24
@@ -543,7 +613,7 @@ symbols, and the last column is the angle removed by the rotator.
      - -7.4
      - -23.4
      - 12,142
-     - 16.8
+     - 16.875
    * - 25
      - 0.30
      - 28
@@ -551,7 +621,7 @@ symbols, and the last column is the angle removed by the rotator.
      - -7.4
      - -25.7
      - 12,952
-     - 16.8
+     - 16.875
    * - 25
      - 1.75
      - 28
