@@ -28,6 +28,12 @@ MODE_IDLE = 0
 MODE_COARSE = 1
 MODE_FINE = 2
 
+# A header estimate this far from the loop (LSB of FREQ_EST) restarts it
+ESTIMATE_FAR = 6144
+
+# Header lag average (2^-16 turn over 45 symbols) that ends fine mode
+DRIFT_LIMIT = 1024
+
 # round(255 sin(2 pi r / 512)), r = 0 .. 128
 SINE = [
     0, 3, 6, 9, 13, 16, 19, 22, 25, 28, 31, 34, 37, 41, 44, 47,
@@ -177,6 +183,10 @@ class CarrierRecovery:
         self.nco = 0
         self.coarse_count = 0
         self.gear = 0
+        self.drift = 0
+        self.frame_config = (modcod, short)
+        self.estimate_new = False
+        self.config_pending = False
 
         # write stream, indexed by symbol number
         self.words = []
@@ -214,7 +224,8 @@ class CarrierRecovery:
         self.trace = []
 
     def configure(self, modcod, short):
-        """A reload of MODCOD and frame type, which set the header pattern."""
+        """A reload of MODCOD and frame type, which set the header pattern. A
+        new pair restarts the loop from the next header estimate."""
         self.modcod = modcod
         self.short = short
         self.header_bits = dvbs2.header_pattern(modcod, short)
@@ -239,30 +250,57 @@ class CarrierRecovery:
         self.tags.append((kind, rot, index & 0x7F, hdr_end))
         self.nco = (self.nco + self.freq) & 0xFFFFFF
 
-        freq_next = self.freq
-        mode_next = self.mode
-
         # estimation path runs PIPE_DEPTH symbols behind the input
         consumed = index_now - PIPE_DEPTH
         start_sequencer = False
         abort = False
+        confirmed = False
         if consumed >= 0:
-            start_sequencer, abort = self._consume(consumed)
+            start_sequencer, abort, confirmed = self._consume(consumed)
 
         # sequencer steps on the registered state
+        finish = None
         if self.step and not abort:
-            freq_next, mode_next = self._sequence(index_now, freq_next, mode_next)
+            finish = self._sequence(index_now)
         if abort:
             self.step = 0
         if start_sequencer and not abort:
             self.step = 1
 
-        # coarse start
-        if freq_valid and self.mode == MODE_IDLE:
-            freq_next = signed(freq_in, 16) << 8
+        # frequency loop, in the priority of the RTL
+        config_change = (self.modcod, self.short) != self.frame_config
+        self.frame_config = (self.modcod, self.short)
+        estimate = signed(freq_in, 16)
+        error = signed(estimate - (self.freq >> 8), 16)
+        estimate_far = (confirmed and self.estimate_new and self.mode != MODE_IDLE
+                        and not -ESTIMATE_FAR <= error < ESTIMATE_FAR)
+        freq_next = self.freq
+        mode_next = self.mode
+        start = freq_valid and (self.mode == MODE_IDLE or self.config_pending)
+        if start or estimate_far:
+            freq_next = estimate << 8
             mode_next = MODE_COARSE
             self.coarse_count = 0
             self.gear = 0
+        elif finish is not None:
+            freq_next, mode_next = self._loop(finish)
+        if config_change:
+            self.config_pending = True
+        elif start:
+            self.config_pending = False
+
+        # header lag average, fine mode only
+        if self.mode != MODE_FINE:
+            self.drift = 0
+        elif finish is not None and finish["header"]:
+            shift = self.gear - 1
+            self.drift = signed(self.drift + (finish["theta"] >> shift) - (self.drift >> shift), 16)
+
+        # an estimate waits for its own header end to reach the estimator
+        if freq_valid:
+            self.estimate_new = True
+        elif consumed >= 0 and self.tags[consumed][3]:
+            self.estimate_new = False
 
         self.freq = signed(freq_next, 24)
         self.mode = mode_next
@@ -276,6 +314,7 @@ class CarrierRecovery:
 
         header_complete = kind == KIND_HEADER and index == 89 and self.header_count == 89
         reacquire = hdr_end and not header_complete
+        confirmed = bool(hdr_end) and header_complete
 
         # quarter-turn removal of the known symbol
         if kind == KIND_PILOT:
@@ -342,9 +381,9 @@ class CarrierRecovery:
             self.capture = self.capture[1:] + [rot]
             self.gold_count += 1
 
-        return start_sequencer, abort
+        return start_sequencer, abort, confirmed
 
-    def _sequence(self, index_now, freq_next, mode_next):
+    def _sequence(self, index_now):
         step = self.step
         if step == 16:
             self.angle1 = cordic_angle(*self.acc1)
@@ -354,7 +393,7 @@ class CarrierRecovery:
             self.b_phase = (self.angle1 + (self.theta >> 1) - 8192) & 0xFFFF
         if step < SEQ_LAST:
             self.step = step + 1
-            return freq_next, mode_next
+            return None
 
         # finish: phase step across the segment
         delta = signed(self.b_phase - self.a_phase, 16)
@@ -380,23 +419,10 @@ class CarrierRecovery:
             self.records.append(Record(self.a_start, self.b_length, self.a_kind, phase, rate,
                                        list(self.seed), index_now))
 
-        # frequency loop
-        # the coarse gain falls as 1/n up to 2^-kf, so early blocks are averaged
-        if self.mode == MODE_COARSE and self.b_kind == KIND_PILOT and self.b_valid:
-            freq_next = self.freq + ((self.theta * 14) >> self.gear)
-            count = self.coarse_count + 1
-            if count & self.coarse_count == 0 and self.gear < self.kf:
-                self.gear += 1
-            self.coarse_count = count
-            if count >= (2 << self.kf):
-                mode_next = MODE_FINE
-        elif (self.mode == MODE_COARSE and self.b_kind == KIND_HEADER and self.b_valid
-              and self.gear >= 3):
-            theta = self.theta
-            freq_next = self.freq + (((theta << 2) + (theta << 1) - (theta >> 2) - (theta >> 4))
-                                     >> (self.gear - 2))
-        elif self.mode == MODE_FINE and self.a_valid and self.b_valid and length_ok:
-            freq_next = self.freq + (slope >> self.kp)
+        finish = dict(pilot=self.b_kind == KIND_PILOT and self.b_valid,
+                      header=self.b_kind == KIND_HEADER and self.b_valid and self.gear >= 3,
+                      fine=self.a_valid and self.b_valid and length_ok,
+                      theta=self.theta, slope=slope)
 
         self.trace.append((index_now, self.b_kind, self.b_phase if self.b_valid else None,
                            self.theta, slope, self.freq, self.mode, interpolate))
@@ -407,6 +433,32 @@ class CarrierRecovery:
         self.a_phase = self.b_phase
         self.a_valid = self.b_valid
         self.step = 0
+        return finish
+
+    def _loop(self, finish):
+        """Frequency loop at the end of a block. The coarse gain falls as 1/n
+        up to 2^-kf, so early blocks are averaged. Fine mode ends when the
+        header lag average leaves the fine range."""
+        freq_next = self.freq
+        mode_next = self.mode
+        theta = finish["theta"]
+        if self.mode == MODE_COARSE and finish["pilot"]:
+            freq_next = self.freq + ((theta * 14) >> self.gear)
+            count = self.coarse_count + 1
+            if count & self.coarse_count == 0 and self.gear < self.kf:
+                self.gear += 1
+            self.coarse_count = count
+            if count >= (2 << self.kf):
+                mode_next = MODE_FINE
+        elif self.mode == MODE_COARSE and finish["header"]:
+            freq_next = self.freq + (((theta << 2) + (theta << 1) - (theta >> 2) - (theta >> 4))
+                                     >> (self.gear - 2))
+        elif self.mode == MODE_FINE and not -DRIFT_LIMIT <= self.drift < DRIFT_LIMIT:
+            mode_next = MODE_COARSE
+            self.coarse_count = 0
+            self.gear = 0
+        elif self.mode == MODE_FINE and finish["fine"]:
+            freq_next = self.freq + (finish["slope"] >> self.kp)
         return freq_next, mode_next
 
     # ------------------------------------------------------------------------

@@ -114,6 +114,8 @@ module carrier_recovery (
     .sym_i_on      (sym_i_on),
     .sym_q_on      (sym_q_on),
     .header_bits   (header_bits),
+    .cfg_modcod    (cfg_modcod),
+    .cfg_short     (cfg_short),
     .cfg_kf        (cfg_kf),
     .cfg_kp        (cfg_kp),
     .freq          (freq),

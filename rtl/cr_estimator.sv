@@ -17,6 +17,8 @@ module cr_estimator (
   input  logic signed [7:0]  sym_i_on,
   input  logic signed [7:0]  sym_q_on,
   input  logic [89:0]        header_bits,
+  input  logic [4:0]         cfg_modcod,
+  input  logic               cfg_short,
   input  logic [3:0]         cfg_kf,
   input  logic [3:0]         cfg_kp,
   output logic signed [23:0] freq,
@@ -52,6 +54,10 @@ module cr_estimator (
   localparam logic [10:0] LENGTH_MIN   = 11'd126;
   localparam logic [10:0] LENGTH_LIMIT = 11'd1600;
 
+  // Top five bits of an estimate error inside +-6,144
+  localparam logic signed [4:0] ERROR_HIGH = 5'sd2;
+  localparam logic signed [4:0] ERROR_LOW  = -5'sd3;
+
   logic consume;
   assign consume = advance && sym_valid;
 
@@ -64,6 +70,7 @@ module cr_estimator (
   logic [6:0]        header_count;
   logic [5:0]        pilot_count;
   logic              header_complete;
+  logic              confirmed;
   logic              reacquire;
   logic              block_first;
   logic              block_second;
@@ -79,6 +86,7 @@ module cr_estimator (
   assign known           = is_header || is_pilot;
   assign header_complete = is_header && sym_index == 7'd89 && header_count == 7'd89;
   assign reacquire       = sym_hdr_end && !header_complete;
+  assign confirmed       = consume && sym_hdr_end && header_complete;
 
   always_comb begin
     if (is_pilot) begin
@@ -210,6 +218,18 @@ module cr_estimator (
   logic        coarse_pilot;
   logic        coarse_header;
   logic        fine_update;
+  logic        header_lag;
+  logic        config_change;
+  logic        config_pending;
+  logic        start;
+  logic        estimate_new;
+  logic        estimate_far;
+  logic        restart;
+  logic        drift_far;
+  logic [4:0]  frame_modcod;
+  logic        frame_short;
+  logic [3:0]  drift_shift;
+  logic [15:0] estimate_error;
 
   logic [15:0]        angle;
   logic [15:0]        angle1;
@@ -226,6 +246,8 @@ module cr_estimator (
   logic signed [19:0] theta_header;
   logic [15:0]        delta_magnitude;
   logic signed [24:0] quotient_signed;
+  logic signed [15:0] drift;
+  logic signed [16:0] drift_step;
 
   assign abort         = sym_valid && reacquire;
   assign finish        = step == STEP_LAST && !abort;
@@ -236,6 +258,21 @@ module cr_estimator (
   assign coarse_header = mode == MODE_COARSE && b_header && b_valid && gear >= 4'd3;
   assign header_gear   = gear - 4'd2;
   assign fine_update   = mode == MODE_FINE && a_valid && b_valid && length_ok;
+  assign header_lag    = b_header && b_valid && gear >= 4'd3;
+  assign drift_shift   = gear - 4'd1;
+  assign drift_far     = drift[15:10] != {6{drift[15]}};
+
+  // --------------------------------------------------------------------------
+  // Restart conditions
+  // --------------------------------------------------------------------------
+  // A new MODCOD or frame type restarts the loop from the next estimate. Any
+  // other estimate is weighed only once its own header end arrives at the
+  // predicted place.
+  assign config_change  = cfg_modcod != frame_modcod || cfg_short != frame_short;
+  assign start          = start_valid && (mode == MODE_IDLE || config_pending);
+  assign estimate_error = start_freq - freq[23:8];
+  assign estimate_far   = $signed(estimate_error[15:11]) > ERROR_HIGH || $signed(estimate_error[15:11]) < ERROR_LOW;
+  assign restart        = confirmed && estimate_new && mode != MODE_IDLE && estimate_far;
 
   cr_cordic u_cordic (
     .clk     (clk),
@@ -352,25 +389,31 @@ module cr_estimator (
     product          <= slope * $signed(a_header ? 8'sd89 : 8'sd35);
     coarse_increment <= b_header ? 24'(theta_header >>> header_gear) : 24'(theta_pilot >>> gear);
     fine_increment   <= 24'(slope >>> cfg_kp);
+    drift_step       <= 17'(theta >>> drift_shift) - 17'(drift >>> drift_shift);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      a_exists      <= 1'b0;
-      a_start       <= 12'd0;
-      a_header      <= 1'b1;
-      a_phase       <= 16'd0;
-      a_valid       <= 1'b0;
-      b_start       <= 12'd0;
-      b_header      <= 1'b1;
-      b_valid       <= 1'b0;
-      b_length      <= 11'd0;
-      segment_count <= 11'd0;
-      step          <= 6'd0;
-      mode          <= MODE_IDLE;
-      coarse_count  <= 18'd0;
-      gear          <= 4'd0;
-      freq          <= 24'sd0;
+      a_exists       <= 1'b0;
+      a_start        <= 12'd0;
+      a_header       <= 1'b1;
+      a_phase        <= 16'd0;
+      a_valid        <= 1'b0;
+      b_start        <= 12'd0;
+      b_header       <= 1'b1;
+      b_valid        <= 1'b0;
+      b_length       <= 11'd0;
+      segment_count  <= 11'd0;
+      step           <= 6'd0;
+      mode           <= MODE_IDLE;
+      coarse_count   <= 18'd0;
+      gear           <= 4'd0;
+      freq           <= 24'sd0;
+      drift          <= 16'sd0;
+      estimate_new   <= 1'b0;
+      config_pending <= 1'b0;
+      frame_modcod   <= 5'd4;
+      frame_short    <= 1'b0;
     end else if (advance) begin
 
       // Segment bookkeeping on the consumed symbol
@@ -413,7 +456,9 @@ module cr_estimator (
       end
 
       // Frequency loop
-      if (mode == MODE_IDLE && start_valid) begin
+      frame_modcod <= cfg_modcod;
+      frame_short  <= cfg_short;
+      if (start || restart) begin
         freq         <= $signed({start_freq, 8'd0});
         mode         <= MODE_COARSE;
         coarse_count <= 18'd0;
@@ -429,8 +474,33 @@ module cr_estimator (
         end
       end else if (finish && coarse_header) begin
         freq <= freq + coarse_increment;
+      end else if (finish && mode == MODE_FINE && drift_far) begin
+        mode         <= MODE_COARSE;
+        coarse_count <= 18'd0;
+        gear         <= 4'd0;
       end else if (finish && fine_update) begin
         freq <= freq + fine_increment;
+      end
+
+      // Header lag average, fine mode only
+      if (mode != MODE_FINE) begin
+        drift <= 16'sd0;
+      end else if (finish && header_lag) begin
+        drift <= drift + 16'(drift_step);
+      end
+
+      // Restart after a new MODCOD or frame type
+      if (config_change) begin
+        config_pending <= 1'b1;
+      end else if (start) begin
+        config_pending <= 1'b0;
+      end
+
+      // Estimate held until its header end
+      if (start_valid) begin
+        estimate_new <= 1'b1;
+      end else if (sym_valid && sym_hdr_end) begin
+        estimate_new <= 1'b0;
       end
     end
   end
