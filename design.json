@@ -111,7 +111,10 @@
       "+test=min_resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=presetn +seed=1",
       "+test=stops +seed=1",
-      "+test=stop_cancel +seed=1"
+      "+test=stop_cancel +seed=1",
+      "+test=carrier_step +seed=1",
+      "+test=carrier_false_header +seed=1",
+      "+test=carrier_switch +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

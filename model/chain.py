@@ -45,12 +45,12 @@ def timing(words, config, status):
     return symbols[:kept]
 
 
-def framing(symbols, config, status, reload):
+def framing(symbols, config, status, reloads):
     model = frame_sync.FrameSync(config["modcod"], config["short"], config["fs_threshold"])
     out = []
     for number, word in enumerate(symbols):
-        if reload is not None and number == reload[0]:
-            model.configure(config["modcod"], reload[1])
+        if number in reloads:
+            model.configure(*reloads[number])
         result = model.push(word)
         if result is not None:
             out.append(result)
@@ -59,24 +59,24 @@ def framing(symbols, config, status, reload):
     return out
 
 
-def tagging(framed, config, reload):
+def tagging(framed, config, reloads):
     model = pl_descrambler.PlDescrambler(config["modcod"], config["short"], config["gold_n"])
     out = []
     for number, entry in enumerate(framed):
-        if reload is not None and number == reload[0] - frame_sync.OUT_DELAY:
-            model.configure(config["modcod"], reload[1])
+        if number + frame_sync.OUT_DELAY in reloads:
+            model.configure(*reloads[number + frame_sync.OUT_DELAY])
         result = model.push(entry["data"], entry["hdr_end"], entry["freq"], entry["freq_valid"])
         if result is not None:
             out.append(result)
     return out
 
 
-def carrier(tagged, config, status, reload):
+def carrier(tagged, config, status, reloads):
     model = carrier_recovery.CarrierRecovery(config["modcod"], config["short"],
                                              config["cr_kf"], config["cr_kp"])
     for number, entry in enumerate(tagged):
-        if reload is not None and number == reload[0] - frame_sync.OUT_DELAY:
-            model.configure(config["modcod"], reload[1])
+        if number + frame_sync.OUT_DELAY in reloads:
+            model.configure(*reloads[number + frame_sync.OUT_DELAY])
         model.push(entry["data"], entry["kind"], entry["rot"], entry["index"],
                    entry["hdr_end"], entry["freq"], entry["freq_valid"])
     status["freq"], status["freq_lock"] = model.status()
@@ -105,18 +105,27 @@ def run(words, config=None, taps=EQ_TAPS, trace=None, reload=None):
     """Link words for the ADC words, from reset. trace, if given, receives
     each unit's output and the status that the block shows at the end.
 
-    reload, if given, is (symbol, short): a reload of the frame type alone.
-    frame_sync takes it before its input symbol number symbol, and the tagger
-    and the carrier recovery before the symbol that they take in the same
-    cycle, OUT_DELAY symbols earlier. The equalizer does not use the frame
-    type. The reload must fall where no decision depends on its exact symbol."""
+    reload, if given, is (symbol, short): a reload of the frame type alone,
+    or a list of (symbol, modcod, short): reloads of MODCOD and frame type
+    among MODCODs that share a slicer table. frame_sync takes a reload before
+    its input symbol number symbol, and the tagger and the carrier recovery
+    before the symbol that they take in the same cycle, OUT_DELAY symbols
+    earlier. The equalizer uses neither the frame type nor the code rate of
+    a PSK MODCOD. A reload must fall where no decision depends on its exact
+    symbol."""
     if config is None:
         config = default_config()
+    if reload is None:
+        reloads = {}
+    elif isinstance(reload, tuple):
+        reloads = {reload[0]: (config["modcod"], reload[1])}
+    else:
+        reloads = {symbol: (modcod, short) for symbol, modcod, short in reload}
     status = {}
     symbols = timing(words, config, status)
-    framed = framing(symbols, config, status, reload)
-    tagged = tagging(framed, config, reload)
-    recovered = carrier(tagged, config, status, reload)
+    framed = framing(symbols, config, status, reloads)
+    tagged = tagging(framed, config, reloads)
+    recovered = carrier(tagged, config, status, reloads)
     soft = equalize(recovered, config, taps, status)
     link = buffer(soft)
     if trace is not None:

@@ -51,8 +51,8 @@ module heze_demod_tb;
   // ==========================================================================
   // Case storage
   // ==========================================================================
-  localparam int STIMULUS_MAX = 131072;
-  localparam int EXPECTED_MAX = 65536;
+  localparam int STIMULUS_MAX = 262144;
+  localparam int EXPECTED_MAX = 131072;
   localparam int WRITES_MAX   = 16;
 
   // ==========================================================================
@@ -1539,6 +1539,92 @@ module heze_demod_tb;
   endtask
 
   // ==========================================================================
+  // Carrier loop re-acquisition
+  // ==========================================================================
+  // Cases with a carrier step, false headers first or MODCOD switches. The
+  // loop must be locked before each event, show STATUS[1] at 0 after it, and
+  // end locked within the fine range of the offset on air.
+  localparam int  CARRIER_FINE_LSB = 22;
+  localparam real CARRIER_FALL_US  = 600.0;
+  localparam real CARRIER_POLL_NS  = 2000.0;
+
+  bit carrier_events_done;
+
+  task automatic carrier_expect_fall(input string event_name);
+    logic [31:0] data;
+    real         start;
+    start = now_ns();
+    forever begin
+      snapshot();
+      apb_read(REG_STATUS, data);
+      if (!data[1]) begin
+        $display("CARRIER %0.1f ns: STATUS 0x%08h after %s", now_ns(), data, event_name);
+        return;
+      end
+      if (now_ns() - start > CARRIER_FALL_US * 1000.0) begin
+        fail($sformatf("case %s: STATUS[1] still 1 %0.0f us after %s", case_name, CARRIER_FALL_US,
+                       event_name));
+        return;
+      end
+      #(CARRIER_POLL_NS);
+    end
+  endtask
+
+  // New FRAME_CFG with the case's SCRAMBLE and gains, then a reload
+  task automatic carrier_switch(input int word, input logic [31:0] frame_cfg);
+    wait (stimulus_running && stimulus_index >= word);
+    snapshot();
+    apb_expect(REG_STATUS, 32'h2, 32'h2);
+    apb_write(REG_FRAME_CFG, frame_cfg);
+    for (int k = 0; k < write_count; k++) begin
+      if (case_writes[k][43:32] != REG_FRAME_CFG) apb_write(case_writes[k][43:32], case_writes[k][31:0]);
+    end
+    apb_write(REG_CFG_RELOAD, 32'h1);
+    wait_reload_done();
+    $display("SWITCH %0.1f ns: FRAME_CFG 0x%08h from adc word %0d", now_ns(), frame_cfg, word);
+  endtask
+
+  task automatic carrier_events();
+    if (case_meta[22] != 0) begin
+      wait (stimulus_running && stimulus_index >= case_meta[22]);
+      snapshot();
+      apb_expect(REG_STATUS, 32'h2, 32'h2);
+      carrier_expect_fall("the carrier step");
+    end
+    for (int k = 0; k < case_meta[23]; k++) begin
+      carrier_switch(case_meta[24 + 2 * k], case_meta[25 + 2 * k]);
+      carrier_expect_fall($sformatf("switch %0d", k + 1));
+    end
+    carrier_events_done = 1'b1;
+  endtask
+
+  task automatic test_carrier(input string name);
+    logic [31:0] data;
+    int          error;
+    ready_mode          = READY_RANDOM;
+    ready_percent       = 70;
+    carrier_events_done = 1'b0;
+    begin_case(name, 1'b0);
+    if (case_meta[20] != 1) fail($sformatf("case %s has no carrier targets", name));
+    fork
+      carrier_events();
+    join_none
+    wait (carrier_events_done);
+    drain_case(400.0);
+    snapshot();
+    apb_expect(REG_STATUS, 32'h2, 32'h2);
+    apb_read(REG_FREQ_EST, data);
+    error = int'($signed(data[15:0])) - int'($signed(case_meta[21][15:0]));
+    $display("CARRIER %s: FREQ_EST %0d, offset on air %0d", name, $signed(data[15:0]),
+             $signed(case_meta[21][15:0]));
+    if (error > CARRIER_FINE_LSB || error < -CARRIER_FINE_LSB) begin
+      fail($sformatf("case %s: FREQ_EST %0d is %0d from the offset on air", name, $signed(data[15:0]),
+                     error));
+    end
+    reset_domains();
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
   initial begin
@@ -1552,7 +1638,7 @@ module heze_demod_tb;
     seeded = 1'b1;
     $display("heze_demod_tb: test %s, seed %0d", test_name, seed);
 
-    watchdog_us = test_name == "resets" ? 3000.0 : 2000.0;
+    watchdog_us = (test_name == "resets" || test_name == "carrier_switch") ? 3000.0 : 2000.0;
     fork
       begin
         #(watchdog_us * 1000.0);
@@ -1586,6 +1672,9 @@ module heze_demod_tb;
       "presetn":       test_presetn();
       "stops":         test_stops();
       "stop_cancel":   test_stop_cancel();
+      "carrier_step":         test_carrier("step_8psk");
+      "carrier_false_header": test_carrier("false_header_8psk");
+      "carrier_switch":       test_carrier("switch_8psk");
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 

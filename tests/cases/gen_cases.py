@@ -15,7 +15,12 @@
                 written, the FRAME_CFG value, PL and data symbols a frame of
                 the second type, and the frames sent before it; a case with a
                 header jump adds, after those five, the frames that the model
-                ends short
+                ends short; a case with a carrier step, an input radius of its
+                own or MODCOD switches adds from word 20 on: 1, the carrier
+                offset at the end in FREQ_EST LSB, the adc word of the step,
+                the number of switches, and the adc word and FRAME_CFG value
+                of each switch, with the frames that the model ends short at
+                word 18
 
 Usage: gen_cases.py [CASE ...]   (all cases without arguments)
 """
@@ -68,14 +73,15 @@ REG_EQ_GAIN = 0x018
 # ----------------------------------------------------------------------------
 def case(modcod, short, frames, symbol_rate=80e6, sample_rate=SAMPLE_RATE, freq_hz=300e3, echo=(0.2, 1.0, 0.8),
          delay=0.31, ppm=40.0, code=0, cma_len=None, seed=1, lead=600, esn0_db=None,
-         cr_kf=None, lock=False, reload_after=None, jump=None):
+         cr_kf=None, lock=False, reload_after=None, jump=None, step=None, radius=AMPLITUDE,
+         switches=None):
     if esn0_db is None:
         esn0_db = ESN0_DB[modcod]
     return dict(modcod=modcod, short=short, frames=frames, symbol_rate=symbol_rate,
                 sample_rate=sample_rate,
                 freq_hz=freq_hz, echo=echo, delay=delay, ppm=ppm, code=code,
                 cma_len=cma_len, seed=seed, lead=lead, esn0_db=esn0_db, cr_kf=cr_kf, lock=lock,
-                reload_after=reload_after, jump=jump)
+                reload_after=reload_after, jump=jump, step=step, radius=radius, switches=switches)
 
 
 CASES = {
@@ -110,7 +116,24 @@ CASES = {
                                reload_after=2),
     "jump_32apsk":        case(27, True, 4, freq_hz=230e3, code=22, cma_len=1024, seed=92, cr_kf=6,
                                jump=(1, 61)),
+    "step_8psk":          case(13, True, 18, freq_hz=150e3, code=7, seed=5, esn0_db=14.0, cr_kf=3,
+                               lock=True, step=(8, 40e3)),
+    "false_header_8psk":  case(13, True, 14, freq_hz=0.0, echo=(0.1, 1.0, 0.8), code=7, seed=9,
+                               esn0_db=16.0, cr_kf=3, lock=True, radius=240.0),
+    "switch_8psk":        case(13, True, 24, freq_hz=150e3, code=7, seed=7, esn0_db=14.0, cr_kf=3,
+                               lock=True, switches=[(8, 14), (16, 12)]),
 }
+
+# Carrier step. step = (frame, hz) moves the carrier by hz, phase continuous,
+# STEP_OFFSET symbols into that frame.
+STEP_OFFSET = 2000
+
+# MODCOD switches. switches = [(frame, modcod), ...] sends that MODCOD from
+# the frame on, among MODCODs of one slicer table, and the block is reloaded
+# SWITCH_OFFSET symbols after the first header of each new MODCOD. Anywhere in
+# SWITCH_OFFSET +- RELOAD_SPAN the link words are the same, which the
+# generator checks.
+SWITCH_OFFSET = 600
 
 # Header jump. jump = (frame, symbols) sends that many random data symbols
 # ahead of the frame, so every later header comes late by as many symbols.
@@ -149,14 +172,35 @@ def frame_types(spec):
             for k in range(spec["frames"] + 1)]
 
 
+def frame_modcods(spec):
+    """MODCOD of every frame sent, the trailing one included."""
+    modcods = [spec["modcod"]] * (spec["frames"] + 1)
+    for frame, modcod in spec["switches"] or []:
+        modcods[frame:] = [modcod] * (len(modcods) - frame)
+    return modcods
+
+
+def frame_start(spec, frame):
+    """Symbol number of the first header symbol of a frame."""
+    return spec["lead"] + sum(dvbs2.frame_length(modcod, short)
+                              for modcod, short in zip(frame_modcods(spec)[:frame], frame_types(spec)))
+
+
+def adc_word(spec, symbol):
+    """adc word that carries a symbol number of the sent stream."""
+    samples_per_symbol = spec["sample_rate"] / spec["symbol_rate"]
+    sample = (symbol - spec["delay"]) * samples_per_symbol / (1.0 + spec["ppm"] * 1e-6)
+    return int(sample) // 2
+
+
 def symbol_stream(spec, rng):
     """Lead-in data, whole frames, then the next header and one segment."""
     modcod = spec["modcod"]
     points = dvbs2.constellation(min(modcod, 28))
     symbols = [points[rng.randrange(len(points))] for _ in range(spec["lead"])]
     frames = []
-    for short in frame_types(spec):
-        frames.append(build_frame(modcod, short, spec["code"], rng))
+    for frame_modcod, short in zip(frame_modcods(spec), frame_types(spec)):
+        frames.append(build_frame(frame_modcod, short, spec["code"], rng))
     jump_frame, jump_symbols = spec["jump"] or (None, 0)
     for number, frame in enumerate(frames[:-1]):
         if number == jump_frame:
@@ -202,11 +246,17 @@ def channel(spec, symbols, rng_np):
     signal = shape(symbols, times)
     gain, lag, phase = spec["echo"]
     signal = signal + gain * np.exp(1j * phase) * shape(symbols, times - lag)
-    signal = signal * np.exp(2j * np.pi * spec["freq_hz"] * n / spec["sample_rate"] + 0.4j)
+    if spec["step"] is None:
+        signal = signal * np.exp(2j * np.pi * spec["freq_hz"] * n / spec["sample_rate"] + 0.4j)
+    else:
+        frame, step_hz = spec["step"]
+        moved = np.maximum(0, n - np.searchsorted(times, frame_start(spec, frame) + STEP_OFFSET))
+        cycles = (spec["freq_hz"] * n + step_hz * moved) / spec["sample_rate"]
+        signal = signal * np.exp(2j * np.pi * cycles + 0.4j)
     esn0 = 10.0 ** (spec["esn0_db"] / 10.0)
     sigma = math.sqrt(samples_per_symbol / esn0 / 2.0)
     noise = sigma * (rng_np.standard_normal(count) + 1j * rng_np.standard_normal(count))
-    values = (signal + noise) * AMPLITUDE
+    values = (signal + noise) * spec["radius"]
     i_part = np.clip(np.round(values.real), -FULL_SCALE - 1, FULL_SCALE).astype(int)
     q_part = np.clip(np.round(values.imag), -FULL_SCALE - 1, FULL_SCALE).astype(int)
     return i_part, q_part
@@ -267,9 +317,29 @@ def reload_point(spec):
     return symbol, int(sample) // 2
 
 
+def switch_points(spec):
+    """Symbol number, adc word and MODCOD of each switch's reload."""
+    points = []
+    for frame, modcod in spec["switches"] or []:
+        symbol = frame_start(spec, frame) + dvbs2.HEADER_LENGTH - 1 + SWITCH_OFFSET
+        points.append((symbol, adc_word(spec, symbol), modcod))
+    return points
+
+
 def chain_with_reload(words, config, spec, trace):
     """Link words with the case's reload, the same with it moved by
     RELOAD_SPAN either way."""
+    if spec["switches"] is not None:
+        points = switch_points(spec)
+        link = chain.run(words, config, trace=trace,
+                         reload=[(symbol, modcod, spec["short"]) for symbol, _, modcod in points])
+        for shift in (-RELOAD_SPAN, RELOAD_SPAN):
+            other = {}
+            moved = [(symbol + shift, modcod, spec["short"]) for symbol, _, modcod in points]
+            if chain.run(words, config, trace=other, reload=moved) != link \
+                    or other["status"] != trace["status"]:
+                raise SystemExit("switch reloads moved by %d symbols change the link words" % shift)
+        return link
     if spec["reload_after"] is None:
         return chain.run(words, config, trace=trace)
     symbol, _ = reload_point(spec)
@@ -365,6 +435,15 @@ def generate(name, spec):
                  spec["reload_after"]]
     if spec["jump"] is not None:
         meta += [0] * (18 - len(meta)) + [short_frames(link, data)]
+    if spec["step"] is not None or spec["switches"] is not None or spec["radius"] != AMPLITUDE:
+        final_hz = spec["freq_hz"] + (spec["step"][1] if spec["step"] else 0.0)
+        offset = int(round(final_hz / spec["symbol_rate"] * 65536.0))
+        step_word = adc_word(spec, frame_start(spec, spec["step"][0]) + STEP_OFFSET) if spec["step"] else 0
+        points = switch_points(spec)
+        meta += [0] * (18 - len(meta)) + [short_frames(link, data), 0]
+        meta += [1, offset & 0xFFFFFFFF, step_word, len(points)]
+        for _, word, modcod in points:
+            meta += [word, (modcod & 0x1F) | (int(spec["short"]) << 8)]
     write_hex(os.path.join(folder, "meta.hex"), meta, 8)
     firsts = sum(1 for word in link if word >> 32)
     clipped = np.mean((np.abs(i_part) > FULL_SCALE - 1) | (np.abs(q_part) > FULL_SCALE - 1))
