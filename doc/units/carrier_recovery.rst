@@ -89,7 +89,7 @@ The ports are listed in the table below. All are on ``clk``.
    * - ``cfg_modcod``, ``cfg_short``
      - in
      - 5, 1
-     - Programmed MODCOD and frame type, for the header pattern
+     - Programmed MODCOD and frame type, for the header pattern and the loop restart
    * - ``cfg_kf``, ``cfg_kp``
      - in
      - 4, 4
@@ -189,8 +189,9 @@ arrives as kind 3, so it has no phase.
 ================
 
 The loop has three modes. It starts idle with frequency 0, and the first ``in_freq_valid``
-loads ``in_freq`` (times 2^8) and enters coarse mode. Later coarse values are not used, since
-the pilot estimates are more accurate.
+loads ``in_freq`` (times 2^8) and enters coarse mode. Later estimates of the frame
+synchronizer restart the loop only in the cases of section 6.1, since the pilot estimates
+are more accurate.
 
 In coarse mode every pilot block adds ``(14 theta) >> g`` to the frequency. The factor 14
 approximates 256/18 (lag of 18 symbols, 1.6% low). The gear ``g`` starts at 0 and rises by
@@ -202,10 +203,9 @@ updates.
 
 In fine mode each pair of consecutive references with known phases adds ``s >> cfg_kp``,
 where ``s`` is the segment slope of section 7. The slope is unambiguous while the residual
-stays within Rs/2,952 (27.1 kHz at 80 Msym/s), which the coarse mode must reach first. Fine
-mode is left only by reset.
+stays within Rs/2,952 (27.1 kHz at 80 Msym/s), which the coarse mode must reach first.
 
-The acquisition time is ``2^(cfg_kf + 1)`` pilot blocks from the first header, plus the
+The acquisition time is ``2^(cfg_kf + 1)`` pilot blocks from the first header or restart, plus the
 65-symbol processing of the last one. For the register default ``cfg_kf = 6`` that is 128
 pilot blocks, which is 5.8 normal QPSK frames (2.4 ms at 80 Msym/s), 16 normal 32APSK frames
 or 25.6 short QPSK frames. ``cfg_kf`` must be chosen for the lowest Es/N0 in use, because the
@@ -268,6 +268,56 @@ noise, so the inner APSK rings raise the measured figure above it.
 
    Phase error of the output per 1,476 symbols. Before lock each segment takes its leading
    reference's phase alone.
+
+6.1 Restart
+-----------
+
+The loop finds the carrier again without a reset whenever one of the conditions in the
+table below holds. They are checked on every accepted symbol, in the order of the table,
+and each one clears the coarse count and the gear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 20 28
+
+   * - Condition
+     - Frequency
+     - Mode afterwards
+   * - ``in_freq_valid`` while idle, or the first one after a change of ``cfg_modcod`` or
+       ``cfg_short``
+     - ``in_freq``
+     - Coarse
+   * - Estimate of a predicted header 6,144 or more from ``status_freq``
+     - ``in_freq``
+     - Coarse
+   * - Header lag average of 1,024 or more in fine mode, at a block end
+     - Kept
+     - Coarse
+
+A new MODCOD or frame type restarts the loop because its headers and pilots may have been
+misplaced while the old ones were programmed. The restart waits for the next estimate, so
+the exact cycle of the reload does not matter.
+
+An estimate is weighed against the loop only when its own header end reaches the estimator
+and completes a header that the tagger predicted. Estimates of headers taken in search,
+false ones included, are therefore never used once the loop runs, and a loop started on a
+false header is restarted by the first header that the frame synchronizer verifies. The
+bound of 6,144 (3Rs/32, 7.5 MHz at 80 Msym/s) is 4.3 standard deviations of the estimate at
+the lowest Es/N0 (frame synchronizer document, section 4) and below Rs/9, the smallest
+frequency error that no reference phase of a PL frame can see.
+
+In fine mode every header with a known phase also updates the average ``d`` of its lag
+angle,
+
+   ``d`` ← ``d`` + (``theta`` >> (``cfg_kf`` - 1)) - (``d`` >> (``cfg_kf`` - 1)),
+
+which is cleared in the other modes. The 45-symbol lag of a header is unambiguous up to
+Rs/90, so ``d`` sees a residual beyond the fine range that the segment slopes alias, after a
+carrier step or when fine mode settles on a false slope near a multiple of Rs/1,476. A
+magnitude of 1,024 (a residual of Rs/2,880) or more ends fine mode at the next block end,
+which makes no frequency update. The average runs from ``cfg_kf = 3`` up, the gear at which
+headers enter the coarse loop. ``status_freq_lock`` is 0 from each restart until fine mode
+is reached again.
 
 7 Segment records
 =================
@@ -462,6 +512,10 @@ under a second.
      - Low symbol rate
    * - ``+case=reacquire``
      - Header end at an unpredicted place
+
+The restart conditions of section 6.1 are tested at the top level by the runs
+``carrier_step``, ``carrier_false_header`` and ``carrier_switch`` (*Heze-DEMOD top-level
+testbench*, section 3), which the unit vectors above do not reach.
 
 The synthesized netlist, simulated from an unknown start with the PDK's cell models and
 ``+define+NETLIST`` (which drops the two internal probes, so ``+min_holds`` is not used),
