@@ -482,13 +482,22 @@ the symbol tagger and the frame synchronizer. The cases are listed in the table 
      - 10 dB
      - 2, 2
      - 49,920, 46,872
+   * - ``step``
+     - 8PSK 2/3 short, 16 frames, carrier step of +150 kHz at symbol 38,000
+     - +150 kHz
+     - 14 dB
+     - 3, 4
+     - 90,268, 88,452
 
 Each case locks within its stream. In ``reacquire`` the tagger keeps counting across the
 removed symbols, so its header and pilots are misplaced until the next header end restarts
-it, which exercises section 10. The testbench takes ``+case=``, ``+gap=`` (percent of
+it, which exercises section 10. In ``step`` the carrier moves, phase continuous, once the
+loop is in fine mode, and the header lag average of section 6.1 ends fine mode at the next
+header. The testbench takes ``+case=``, ``+gap=`` (percent of
 idle input cycles, 30 by default), ``+rate=`` (one symbol every N cycles), ``+hold_at=``
 and ``+hold_length=`` (input held idle from that symbol, 1,300 cycles by default) and
-``+min_holds=`` (reader cycles held by a write that the run must reach). The runs are given
+``+min_holds=`` (reader cycles held by a write that the run must reach) and ``+min_unlocks=``
+(falls of ``status_freq_lock`` that the run must reach). The runs are given
 in the table below, and each passes in Verilator and in the project's simulator in well
 under a second.
 
@@ -512,10 +521,12 @@ under a second.
      - Low symbol rate
    * - ``+case=reacquire``
      - Header end at an unpredicted place
+   * - ``+case=step +min_unlocks=1``
+     - Fine mode left after a carrier step, and locked again
 
-The restart conditions of section 6.1 are tested at the top level by the runs
-``carrier_step``, ``carrier_false_header`` and ``carrier_switch`` (*Heze-DEMOD top-level
-testbench*, section 3), which the unit vectors above do not reach.
+The restarts of section 6.1 after a far estimate and after a new MODCOD, and a carrier step
+through the whole chain, are tested at the top level by the runs ``carrier_false_header``,
+``carrier_switch`` and ``carrier_step`` (*Heze-DEMOD top-level testbench*, section 3).
 
 The synthesized netlist, simulated from an unknown start with the PDK's cell models and
 ``+define+NETLIST`` (which drops the two internal probes, so ``+min_holds`` is not used),

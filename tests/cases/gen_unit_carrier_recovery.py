@@ -36,10 +36,11 @@ def raised_cosine(t):
     return np.where(np.abs(edge) < 1e-9, limit, shaped)
 
 
-def channel(symbols, offset_hz, esn0_db, phase_noise, rng):
+def channel(symbols, offset_hz, esn0_db, phase_noise, rng, step=None):
     """On-time and mid samples with carrier offset, Wiener phase noise and AWGN.
 
     phase_noise is the standard deviation of the phase step per symbol in radians.
+    step = (symbol, hz) moves the carrier by hz from that symbol on, phase continuous.
     """
     s = np.asarray(symbols, dtype=complex)
     count = len(s)
@@ -57,6 +58,10 @@ def channel(symbols, offset_hz, esn0_db, phase_noise, rng):
     time_on = np.arange(count, dtype=float)
     phase_on = 2.0 * np.pi * cycles * time_on + wander[1::2]
     phase_mid = 2.0 * np.pi * cycles * (time_on - 0.5) + wander[0::2]
+    if step is not None:
+        step_cycles = step[1] / SYMBOL_RATE
+        phase_on += 2.0 * np.pi * step_cycles * np.maximum(0.0, time_on - step[0])
+        phase_mid += 2.0 * np.pi * step_cycles * np.maximum(0.0, time_on - 0.5 - step[0])
     sigma = 10.0 ** (-esn0_db / 20.0) / np.sqrt(2.0)
     on = s * np.exp(1j * phase_on)
     mid = mid * np.exp(1j * phase_mid)
@@ -80,7 +85,7 @@ def pack10(on, mid):
 
 
 def build_stream(modcod, short, frames, offset_hz, esn0_db, phase_noise, freq_error_hz,
-                 seed, lead=700, code=0, cut=None):
+                 seed, lead=700, code=0, cut=None, step=None):
     """Input tuples for the model, the sent symbols and the carrier phase.
 
     The stream starts inside a frame. The tagger marks every symbol unknown
@@ -106,7 +111,7 @@ def build_stream(modcod, short, frames, offset_hz, esn0_db, phase_noise, freq_er
     if cut is not None:
         del clean[cut[0]:cut[0] + cut[1]]
         del indices[cut[0]:cut[0] + cut[1]]
-    on, mid, phase = channel(clean, offset_hz, esn0_db, phase_noise, rng)
+    on, mid, phase = channel(clean, offset_hz, esn0_db, phase_noise, rng, step)
 
     cycles = offset_hz / SYMBOL_RATE
     tuples = []
@@ -140,6 +145,12 @@ CASES = {
     "normal_32apsk": (28, False, 3, -300e3, 16.0, 0.001, 30e3, 3, 3, 12),
     "short_8psk":    (13, True, 3, 250e3, 11.0, 0.002, 20e3, 2, 2, 23),
     "reacquire":     (4, True, 6, -350e3, 10.0, 0.002, 20e3, 2, 2, 14),
+    "step":          (13, True, 16, 150e3, 14.0, 0.001, 20e3, 3, 4, 15),
+}
+
+# carrier steps of a case, (symbol, Hz)
+STEPS = {
+    "step": (38000, 150e3),
 }
 
 # symbols removed from a case's received stream, (first, count)
@@ -151,7 +162,7 @@ CUTS = {
 def write_case(name):
     modcod, short, frames, offset, esn0, noise, error, kf, kp, seed = CASES[name]
     tuples, _, _ = build_stream(modcod, short, frames, offset, esn0, noise, error, seed,
-                                   cut=CUTS.get(name))
+                                   cut=CUTS.get(name), step=STEPS.get(name))
     model, out = carrier_recovery.run(tuples, modcod, short, kf, kp)
     freq, lock = model.status()
     os.makedirs(OUTPUT_DIR, exist_ok=True)

@@ -5,8 +5,8 @@
 
 module tb;
 
-  localparam int    MAX_IN  = 65536;
-  localparam int    MAX_OUT = 65536;
+  localparam int    MAX_IN  = 131072;
+  localparam int    MAX_OUT = 131072;
   localparam string CASES   = "tests/cases/unit/carrier_recovery/";
 
   logic        clk = 1'b0;
@@ -50,6 +50,9 @@ module tb;
   int    distance;
   int    distance_min;
   int    distance_max;
+  int    unlocks;
+  int    min_unlocks;
+  logic  lock_last;
 
   always #5 clk = ~clk;
 
@@ -99,6 +102,14 @@ module tb;
     end
   end
 
+  // Falls of the frequency lock
+  always @(posedge clk) begin
+    if (rst_n && lock_last && !status_freq_lock) begin
+      unlocks++;
+    end
+    lock_last = status_freq_lock;
+  end
+
   // Reader held by a write into its macro, and ring distance. A netlist has
   // no such nets, so NETLIST leaves both counts at their start values.
 `ifndef NETLIST
@@ -145,6 +156,7 @@ module tb;
     if (!$value$plusargs("hold_at=%d", hold_at)) hold_at = -1;
     if (!$value$plusargs("hold_length=%d", hold_length)) hold_length = 1300;
     if (!$value$plusargs("min_holds=%d", min_holds)) min_holds = 0;
+    if (!$value$plusargs("min_unlocks=%d", min_unlocks)) min_unlocks = 0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
 
@@ -160,6 +172,8 @@ module tb;
     errors       = 0;
     received     = 0;
     holds        = 0;
+    unlocks      = 0;
+    lock_last    = 1'b0;
     cycles       = 0;
     distance_min = 3072;
     distance_max = 0;
@@ -205,6 +219,10 @@ module tb;
     if (status_freq !== config_words[6][15:0] || status_freq_lock !== config_words[7][0]) begin
       $display("status freq %h lock %b, model %h %b", status_freq, status_freq_lock,
                config_words[6][15:0], config_words[7][0]);
+      errors++;
+    end
+    if (unlocks < min_unlocks) begin
+      $display("frequency lock fell %0d times, at least %0d expected", unlocks, min_unlocks);
       errors++;
     end
     if (holds < min_holds) begin
