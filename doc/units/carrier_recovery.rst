@@ -300,11 +300,11 @@ the exact cycle of the reload does not matter.
 
 An estimate is weighed against the loop only when its own header end reaches the estimator
 and completes a header that the tagger predicted. Estimates of headers taken in search,
-false ones included, are therefore never used once the loop runs, and a loop started on a
-false header is restarted by the first header that the frame synchronizer verifies. The
-bound of 6,144 (3Rs/32, 7.5 MHz at 80 Msym/s) is 4.3 standard deviations of the estimate at
-the lowest Es/N0 (frame synchronizer document, section 4) and below Rs/9, the smallest
-frequency error that no reference phase of a PL frame can see.
+false ones included, are therefore never weighed against a running loop, and a loop started
+on a false header is restarted by the first header that the frame synchronizer verifies.
+The bound of 6,144 (3Rs/32, 7.5 MHz at 80 Msym/s) is 4.3 standard deviations of the
+estimate at the lowest Es/N0 (*Heze-DEMOD frame synchronizer (unit)*, section 4) and below
+Rs/9, the smallest frequency error that no reference phase of a PL frame can see.
 
 In fine mode every header with a known phase also updates the average ``d`` of its lag
 angle,
