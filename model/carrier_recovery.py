@@ -294,7 +294,7 @@ class CarrierRecovery:
             self.drift = 0
         elif finish is not None and finish["header"]:
             shift = self.gear - 1
-            self.drift = signed(self.drift + (finish["theta"] >> shift) - (self.drift >> shift), 16)
+            self.drift = signed(self.drift + ((finish["theta"] - self.drift) >> shift), 16)
 
         # an estimate waits for its own header end to reach the estimator
         if freq_valid:

@@ -247,7 +247,8 @@ module cr_estimator (
   logic [15:0]        delta_magnitude;
   logic signed [24:0] quotient_signed;
   logic signed [15:0] drift;
-  logic signed [16:0] drift_step;
+  logic signed [16:0] drift_error;
+  logic signed [15:0] drift_step;
 
   assign abort         = sym_valid && reacquire;
   assign finish        = step == STEP_LAST && !abort;
@@ -360,8 +361,10 @@ module cr_estimator (
     theta <= $signed(angle - angle1);
   end
 
+  // The average only moves at a finish, so it is stable from here to the last step
   always_ff @(posedge clk_phase) begin
-    b_phase <= angle1 + 16'(theta >>> 1) - 16'd8192;
+    b_phase     <= angle1 + 16'(theta >>> 1) - 16'd8192;
+    drift_error <= 17'(theta) - 17'(drift);
   end
 
   always_ff @(posedge clk_delta) begin
@@ -389,7 +392,7 @@ module cr_estimator (
     product          <= slope * $signed(a_header ? 8'sd89 : 8'sd35);
     coarse_increment <= b_header ? 24'(theta_header >>> header_gear) : 24'(theta_pilot >>> gear);
     fine_increment   <= 24'(slope >>> cfg_kp);
-    drift_step       <= 17'(theta >>> drift_shift) - 17'(drift >>> drift_shift);
+    drift_step       <= 16'(drift_error >>> drift_shift);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -486,7 +489,7 @@ module cr_estimator (
       if (mode != MODE_FINE) begin
         drift <= 16'sd0;
       end else if (finish && header_lag) begin
-        drift <= drift + 16'(drift_step);
+        drift <= drift + drift_step;
       end
 
       // Restart after a new MODCOD or frame type

@@ -309,7 +309,7 @@ Rs/9, the smallest frequency error that no reference phase of a PL frame can see
 In fine mode every header with a known phase also updates the average ``d`` of its lag
 angle,
 
-   ``d`` ← ``d`` + (``theta`` >> (``cfg_kf`` - 1)) - (``d`` >> (``cfg_kf`` - 1)),
+   ``d`` ← ``d`` + ((``theta`` - ``d``) >> (``cfg_kf`` - 1)),
 
 which is cleared in the other modes. The 45-symbol lag of a header is unambiguous up to
 Rs/90, so ``d`` sees a residual beyond the fine range that the segment slopes alias, after a
