@@ -236,7 +236,9 @@ at 9.091 ns, and both grades are judged on that layout.
 ===========
 
 Data flows west to east. Every dsp_clk unit accepts one PL symbol (two T/2 samples) per
-cycle, so the chain has no back-pressure between the sample FIFO and the output buffer. At
+cycle, so the chain has no back-pressure between timing recovery and the output buffer. Timing
+recovery holds the sample FIFO's read only when its sample window is full, which a step below
+1.0 can cause (*Heze-DEMOD timing recovery (unit)*, section 3.1). At
 80 Msym/s the chain is busy in 80% of the dsp_clk cycles. At 190 Msps the converter delivers
 1.9 samples per dsp_clk cycle on average, so the sample path is two samples wide.
 
