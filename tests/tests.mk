@@ -142,6 +142,6 @@ signoff: final handoff
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/heze_demod; \
 	  status=$$?; \
 	  signoff run $(SIGNOFF_CONFIG_110) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/heze_demod_110 || status=1; \
-	  tests/ci.sh acceptance acceptance-fault xcheck bench-fault route-check clock-check floorplan-check \
+	  tests/ci.sh acceptance acceptance-fault xcheck bench-repairs bench-fault route-check clock-check floorplan-check \
 	    scan-sim equivalence equivalence-fault || status=1; \
 	  exit $$status
