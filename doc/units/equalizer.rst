@@ -641,7 +641,10 @@ unchanged by it (-20.3 dB).
 
 The unit was synthesized alone for the slow corner (ss, 1.60 V, 100 C) with a 9.0 ns clock and
 2 ns port delays. The results are given in the table below. Timing is an estimate before
-placement.
+placement. The table holds the figures of the RTL before the phase was measured on every known
+block. At 12 taps and medium effort, the unit with that measurement gave 43,671 cells, 3,540
+registers and 364,749 um2, against 44,103, 3,551 and 364,262 um2 for the RTL before it with
+the same settings.
 
 .. list-table::
    :header-rows: 1
