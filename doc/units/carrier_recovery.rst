@@ -488,12 +488,19 @@ the symbol tagger and the frame synchronizer. The cases are listed in the table 
      - 14 dB
      - 3, 4
      - 90,268, 88,452
+   * - ``far_start``
+     - 8PSK 2/3 short, 8 frames, first header estimate -21,400
+     - +150 kHz
+     - 14 dB
+     - 3, 4
+     - 45,484, 43,668
 
 Each case locks within its stream. In ``reacquire`` the tagger keeps counting across the
 removed symbols, so its header and pilots are misplaced until the next header end restarts
 it, which exercises section 10. In ``step`` the carrier moves, phase continuous, once the
 loop is in fine mode, and the header lag average of section 6.1 ends fine mode at the next
-header. The testbench takes ``+case=``, ``+gap=`` (percent of
+header. In ``far_start`` the loop starts from a false header's estimate, and the next verified
+header, 6,144 LSB or more away, restarts it. The testbench takes ``+case=``, ``+gap=`` (percent of
 idle input cycles, 30 by default), ``+rate=`` (one symbol every N cycles), ``+hold_at=``
 and ``+hold_length=`` (input held idle from that symbol, 1,300 cycles by default) and
 ``+min_holds=`` (reader cycles held by a write that the run must reach) and ``+min_unlocks=``
@@ -523,6 +530,8 @@ under a second.
      - Header end at an unpredicted place
    * - ``+case=step +min_unlocks=1``
      - Fine mode left after a carrier step, and locked again
+   * - ``+case=far_start``
+     - Restart from a verified header far from a false start, with random gaps
 
 The restarts of section 6.1 after a far estimate and after a new MODCOD, and a carrier step
 through the whole chain, are tested at the top level by the runs ``carrier_false_header``,

@@ -85,7 +85,7 @@ def pack10(on, mid):
 
 
 def build_stream(modcod, short, frames, offset_hz, esn0_db, phase_noise, freq_error_hz,
-                 seed, lead=700, code=0, cut=None, step=None):
+                 seed, lead=700, code=0, cut=None, step=None, false_start=None):
     """Input tuples for the model, the sent symbols and the carrier phase.
 
     The stream starts inside a frame. The tagger marks every symbol unknown
@@ -129,6 +129,8 @@ def build_stream(modcod, short, frames, offset_hz, esn0_db, phase_noise, freq_er
         if hdr_end:
             estimate = cycles + rng.standard_normal() * freq_error_hz / SYMBOL_RATE
             freq_value = int(np.clip(np.round(estimate * 65536), -32768, 32767)) & 0xFFFF
+            if false_start is not None and position is None:
+                freq_value = false_start & 0xFFFF
             position = dvbs2.HEADER_LENGTH
         data = pack10(on[n], mid[n])
         tuples.append((data, kind, rot, index & 0xFFFF, int(hdr_end), freq_value, int(hdr_end)))
@@ -146,6 +148,13 @@ CASES = {
     "short_8psk":    (13, True, 3, 250e3, 11.0, 0.002, 20e3, 2, 2, 23),
     "reacquire":     (4, True, 6, -350e3, 10.0, 0.002, 20e3, 2, 2, 14),
     "step":          (13, True, 16, 150e3, 14.0, 0.001, 20e3, 3, 4, 15),
+    "far_start":     (13, True, 8, 150e3, 14.0, 0.001, 20e3, 3, 4, 16),
+}
+
+# first header estimate of a case in place of the true one, as a false header
+# gives it; the loop starts from it and must restart on the next verified one
+FALSE_STARTS = {
+    "far_start": -21400,
 }
 
 # carrier steps of a case, (symbol, Hz)
@@ -162,7 +171,8 @@ CUTS = {
 def write_case(name):
     modcod, short, frames, offset, esn0, noise, error, kf, kp, seed = CASES[name]
     tuples, _, _ = build_stream(modcod, short, frames, offset, esn0, noise, error, seed,
-                                   cut=CUTS.get(name), step=STEPS.get(name))
+                                   cut=CUTS.get(name), step=STEPS.get(name),
+                                   false_start=FALSE_STARTS.get(name))
     model, out = carrier_recovery.run(tuples, modcod, short, kf, kp)
     freq, lock = model.status()
     os.makedirs(OUTPUT_DIR, exist_ok=True)
