@@ -1,19 +1,19 @@
 name,figure,value
 heze_demod,bench_msym_per_s,80.01
 heze_demod,bench_msym_per_s_110,88
-heze_demod,cell_area_um2,1.19337e+06
+heze_demod,cell_area_um2,1.21237e+06
 heze_demod,core_area_um2,7.09013e+06
 heze_demod,die_area_um2,7.33643e+06
-heze_demod,excepted_endpoints,39194
+heze_demod,excepted_endpoints,39506
 heze_demod,exceptions,17
-heze_demod,hold_slack_ns,0.06596
+heze_demod,hold_slack_ns,0.057255
 heze_demod,max_delays_ns,29
 heze_demod,period_ns,10
-heze_demod,power_mw,232.697
-heze_demod,setup_slack_ns,0.491991
-heze_demod,synth_cells,91040
-heze_demod,timed_endpoints,77225
-heze_demod,wire_length_um,4.42045e+06
+heze_demod,power_mw,234.601
+heze_demod,setup_slack_ns,0.663545
+heze_demod,synth_cells,90178
+heze_demod,timed_endpoints,77810
+heze_demod,wire_length_um,4.44346e+06
 heze_demod_110,bench_msym_per_s,80.01
 heze_demod_110,bench_msym_per_s_110,88
 heze_demod_110,cell_area_um2,1.19337e+06

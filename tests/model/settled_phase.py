@@ -1,0 +1,128 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# settled_phase.py  Settled decisions of the chain model at random phases
+# ----------------------------------------------------------------------------
+"""Usage: tests/model/settled_phase.py [SCENARIO ...]   (all without arguments)
+
+Runs the bit-exact chain model on short frames at 12 random carrier phases and
+two noise seeds per scenario, with no frequency offset, CARRIER_GAIN 0x0000_0402
+and EQ_GAIN at its reset value, and fails a run whose last two whole frames at
+the link have an MER below the scenario's floor against the frames sent. Exits 1
+if any run fails.
+"""
+import math
+import os
+import random
+import sys
+from multiprocessing import Pool
+
+import numpy as np
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+sys.path.insert(0, os.path.join(ROOT, "tests", "cases"))
+
+import chain  # noqa: E402
+import dvbs2  # noqa: E402
+import gen_cases  # noqa: E402
+
+PHASE_SOURCE = random.Random(2026)
+PHASES = [PHASE_SOURCE.uniform(0.0, 2.0 * math.pi) for _ in range(12)]
+SEEDS = (1, 2)
+GAPS = (2.0, 2.5, 3.0, 3.5)
+
+
+# ----------------------------------------------------------------------------
+# Scenarios: name -> (MER floor in dB, case arguments for a phase index and seed)
+# ----------------------------------------------------------------------------
+def first_acquisition(index, seed):
+    return dict(modcod=14, short=True, frames=10, freq_hz=0.0, seed=seed, esn0_db=14.0,
+                cr_kf=2, phase=PHASES[index])
+
+
+def late_start(index, seed):
+    lead = 600 + random.Random(seed * 100 + index).randrange(0, 3000)
+    return dict(modcod=14, short=True, frames=16, freq_hz=0.0, seed=seed, esn0_db=14.0,
+                cr_kf=2, phase=PHASES[index], lead=lead)
+
+
+def signal_gap(index, seed):
+    return dict(modcod=14, short=True, frames=13, freq_hz=0.0, seed=seed, esn0_db=14.0,
+                cr_kf=2, phase=PHASES[index], gap=(3, GAPS[index % 4]))
+
+
+SCENARIOS = {
+    "8psk_34_14db_first": (10.0, first_acquisition),
+    "8psk_34_14db_late_start": (10.0, late_start),
+    "8psk_34_14db_gap": (10.0, signal_gap),
+}
+
+
+# ----------------------------------------------------------------------------
+# One run
+# ----------------------------------------------------------------------------
+def frame_mers(spec):
+    rng = random.Random(spec["seed"])
+    rng_np = np.random.default_rng(spec["seed"])
+    symbols, frames = gen_cases.symbol_stream(spec, rng)
+    i_part, q_part = gen_cases.channel(spec, symbols, rng_np)
+    words = gen_cases.pack_words(i_part, q_part)
+    _, config = gen_cases.register_writes(spec)
+    trace = {}
+    link = chain.run(words, config, trace=trace)
+
+    # Link words split into frames at sym_first
+    data = dvbs2.slot_count(spec["modcod"], spec["short"]) * dvbs2.SLOT_LENGTH
+    received = []
+    for word in link:
+        if word >> 32:
+            received.append([])
+        if received:
+            for shift in (0, 16):
+                received[-1].append(complex(gen_cases.signed8((word >> shift) & 0xFF),
+                                            gen_cases.signed8((word >> (shift + 8)) & 0xFF)))
+
+    # Each whole frame against the sent frame it matches best
+    points = np.array(dvbs2.constellation(min(spec["modcod"], 28))) * 64.0
+    sent = [points[[entry[3] for entry in frame if entry[1] == dvbs2.KIND_DATA]] for frame in frames]
+    sent = [frame for frame in sent if len(frame) == data]
+    mers = []
+    for frame in received:
+        if len(frame) != data:
+            continue
+        values = np.array(frame)
+        best = max(sent, key=lambda candidate: abs(np.vdot(candidate, values)))
+        error = values - best
+        mers.append(10.0 * math.log10(np.mean(np.abs(best) ** 2) / np.mean(np.abs(error) ** 2)))
+    freq = trace["status"]["freq"]
+    return mers, freq - 65536 if freq >= 32768 else freq
+
+
+def job(item):
+    name, index, seed = item
+    floor, arguments = SCENARIOS[name]
+    mers, freq = frame_mers(gen_cases.case(**arguments(index, seed)))
+    failed = len(mers) < 2 or min(mers[-2:]) < floor
+    return name, index, seed, failed, mers[-2:], freq
+
+
+def main(argv):
+    names = argv[1:] or list(SCENARIOS)
+    items = [(name, index, seed) for name in names for seed in SEEDS for index in range(len(PHASES))]
+    with Pool(2) as pool:
+        results = pool.map(job, items, chunksize=1)
+    status = 0
+    for name in names:
+        runs = [result for result in results if result[0] == name]
+        failed = [result for result in runs if result[3]]
+        print("%-26s %2d of %2d runs fail" % (name, len(failed), len(runs)))
+        for _, index, seed, _, mers, freq in failed:
+            print("    phase %d seed %d: last MER %s dB, FREQ_EST %d"
+                  % (index, seed, ", ".join("%.1f" % mer for mer in mers), freq))
+        status |= bool(failed)
+    print("SETTLED PHASE %s" % ("FAIL" if status else "PASS"))
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))
