@@ -65,3 +65,4 @@ clock_upper_builder_seed2,final,110 MHz flow (PLACE_SEED=2 with the builder's wh
 release_1_5,signoff,release 1.5 (100 MHz grade),91040,,0.492,0.00,0.066,,0,,release_1_5.rst
 release_1_5_110,signoff,release 1.5 (110 MHz grade),91040,,0.484,0.00,0.066,,0,,release_1_5.rst
 release_1_6,signoff,release 1.6 (100 MHz grade),90178,58,0.664,0.00,0.057,,0,,release_1_6.rst
+release_1_6_110,signoff,release 1.6 (110 MHz grade),90178,58,0.534,0.00,0.057,,0,,release_1_6.rst

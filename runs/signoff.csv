@@ -16,16 +16,16 @@ heze_demod,timed_endpoints,77810
 heze_demod,wire_length_um,4.44346e+06
 heze_demod_110,bench_msym_per_s,80.01
 heze_demod_110,bench_msym_per_s_110,88
-heze_demod_110,cell_area_um2,1.19337e+06
+heze_demod_110,cell_area_um2,1.21237e+06
 heze_demod_110,core_area_um2,7.09013e+06
 heze_demod_110,die_area_um2,7.33643e+06
-heze_demod_110,excepted_endpoints,39194
+heze_demod_110,excepted_endpoints,39506
 heze_demod_110,exceptions,17
-heze_demod_110,hold_slack_ns,0.06596
+heze_demod_110,hold_slack_ns,0.057255
 heze_demod_110,max_delays_ns,29
 heze_demod_110,period_ns,9.091
-heze_demod_110,power_mw,247.24
-heze_demod_110,setup_slack_ns,0.483748
-heze_demod_110,synth_cells,91040
-heze_demod_110,timed_endpoints,77225
-heze_demod_110,wire_length_um,4.42045e+06
+heze_demod_110,power_mw,249.252
+heze_demod_110,setup_slack_ns,0.533772
+heze_demod_110,synth_cells,90178
+heze_demod_110,timed_endpoints,77810
+heze_demod_110,wire_length_um,4.44346e+06
