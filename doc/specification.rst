@@ -712,3 +712,10 @@ and +0.484 ns in the 110 MHz grade, +0.066 ns of hold, 4.072 ns of dsp_clk inser
 0.261 ns of skew, 232.7 mW on the workload at 100 MHz and 247.2 mW on the workload at
 110 MHz, a 21.2 mV (1.18%) worst drop at 110 MHz and 4.42 m of signal wire (*Release 1.5:
 one layout at 100 and at 110 MHz*, section 5).
+
+Release 1.6, with the repairs at the ports and the scan port budgets, gives 90,178
+synthesized cells, +0.664 ns of setup slack in the 100 MHz grade and +0.534 ns in the 110 MHz
+grade, +0.057 ns of hold, 4.017 ns of dsp_clk insertion with 0.355 ns of skew, 234.6 mW on the
+workload at 100 MHz and 249.3 mW on the workload at 110 MHz, a 21.4 mV (1.19%) worst drop at
+110 MHz and 4.44 m of signal wire (*Release 1.6: repairs at the ports, scan port timing*,
+section 3).

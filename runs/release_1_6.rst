@@ -75,20 +75,35 @@ are those of 781e362. The table below gives each step with its time and result.
 Step                                                                Time            Result
 ==================================================================  ==============  ==========================
 ``make handoff``, RTL to hand-off views                             about 12 min    built
-``signoff run signoff/heze_demod.toml -j 8 --record``               about 47 min     SIGNOFF PASS, 29
-``signoff run signoff/heze_demod_110.toml -j 8 --record``           RUN110_TIME     RUN110_RESULT
-Own scripts (``tests/ci.sh``, the steps of ``make signoff``)        OWN_TIME        OWN_RESULT
-``tests/model/settled_phase.py``                                    about 25 min    18 of 72 runs fail
+``signoff run signoff/heze_demod.toml -j 8 --record``               about 44 min    SIGNOFF PASS, 29
+``signoff run signoff/heze_demod_110.toml -j 8 --record``           about 50 min    SIGNOFF PASS, 29
+Own scripts (``tests/ci.sh``, the steps of ``make signoff``)        about 9 min     11 of 11 pass
+``make handoff-read``                                               about 7 min     pass
+``tests/model/settled_phase.py``                                    about 6 min     11 of 72 runs fail
 ==================================================================  ==============  ==========================
 
 .. code-block:: text
 
    SIGNOFF PASS heze_demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-   RUN110_LINE
-OWN_LINES
+   SIGNOFF PASS heze_demod_110: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   acceptance         PASS    19 s
+   acceptance-fault   PASS   112 s
+   xcheck             PASS     1 s
+   bench-repairs      PASS   126 s
+   bench-fault        PASS   135 s
+   route-check        PASS     5 s
+   clock-check        PASS    11 s
+   floorplan-check    PASS     1 s
+   scan-sim           PASS     3 s
+   equivalence        PASS    57 s
+   equivalence-fault  PASS   183 s
+   ci: 11 passed, 0 failed
 
-The own scripts ran beside the sign-off run of the 110 MHz grade, one sign-off run at a time.
-No ``--release`` run was made of this layout.
+The own scripts and the read-back ran beside the sign-off run of the 110 MHz grade, one
+sign-off run at a time. The own proof of the routed netlist ended both jobs with exit 0 (51 s
+and 5 s), and its planted fault ended the layout job with exit 1. The read-back compared the
+slack of all six modes and corners with the flow's final report and passed. No
+``--release`` run was made of this layout.
 
 3. Figures of both grades
 =========================
@@ -96,7 +111,27 @@ No ``--release`` run was made of this layout.
 The figures of both grades against release 1.5 are given in the table below. Clock figures
 are those of the project's clock script on the same layout.
 
-FIGURE_TABLE
+==========================================  =====================  =====================
+Figure                                      100 MHz grade (1.5)    110 MHz grade (1.5)
+==========================================  =====================  =====================
+Synthesized cells                           90,178 (91,040)        the same
+Setup slack, ss                             +0.664 (+0.492) ns     +0.534 (+0.484) ns
+Hold slack, ff                              +0.057 (+0.066) ns     +0.057 (+0.066) ns
+Scan port hold, ff                          +0.317 ns (untimed)    the same
+dsp_clk insertion / skew, ss                4.017 / 0.355 ns       the same
+                                            (4.072 / 0.261 ns)
+adc_clk, dec_clk, pclk insertion, ss        2.218, 2.484, 1.346    the same
+                                            (2.382, 2.202, 1.229)
+Power on the workload, tt                   234.6 (232.7) mW       249.3 (247.2) mW
+Clock power                                 37.0 (37.3) mW         40.3 (40.5) mW
+Worst static drop                           19.8 mV, 1.10%         21.4 mV, 1.19%
+                                            (19.5 mV, 1.08%)       (21.2 mV, 1.18%)
+Signal wire                                 4.44 (4.42) m          the same
+Coverage, lines / branches                  99.7 / 99.7%           the same
+                                            (100 / 100%)
+Mutants, all / control                      29 of 30, 16 of 20     the same
+                                            (28 of 30, 17 of 20)
+==========================================  =====================  =====================
 
 Synthesis gives 862 cells fewer than for release 1.5. Unit synthesis runs of the mends gave
 the equalizer 11 registers fewer, timing recovery 41 more and carrier recovery about 56 more,
@@ -123,11 +158,18 @@ span of the reference registers' clock arrival after the test clock edge at the 
    final: scan_shift ff scan ports 32, setup WNS 21.051, hold WNS 0.317
    final: scan_shift ff scan port reference arrival 0.455 to 1.382 ns
 
-The clock tree stage found the scan ports' hold at +0.666 ns (ss) and +0.062 ns (ff) on the
-placement estimates of the 1.5 layout, above the 0.05 ns margin, so its repair in shift mode
-added nothing there. The integration notes, section 5, give the tester's times from the
-arrival span. On the layout of release 1.5 with the new constraints, sign-off's slack check
-passed 42 of 42 items with scan port hold +0.262 ns at ff.
+On this layout the clock tree stage found the scan ports' hold at -0.010 ns at ff on the
+placement estimates, and its repair in shift mode took it to +0.092 ns (+0.750 ns at ss).
+
+.. code-block:: text
+
+   cts: scan ports before hold WNS -0.010 at ff
+   cts: scan ports after  hold WNS 0.092 at ff
+
+On the layout of release 1.5 the same stage found +0.062 ns at ff and added nothing. With the
+new constraints on that layout, sign-off's slack check passed 42 of 42 items and the final
+timing gave scan port hold +0.262 ns at ff. The integration notes, section 5, give the
+tester's times from the arrival span above.
 
 5. Settled decisions at 14 dB with a frequency loop shift of 2
 ==============================================================
@@ -135,8 +177,8 @@ passed 42 of 42 items with scan port hold +0.262 ns at ff.
 ``tests/model/settled_phase.py`` runs the chain model on 8PSK 3/4 short frames at Es/N0 14 dB,
 no frequency offset, ``CARRIER_GAIN`` 0x0000_0402 and ``EQ_GAIN`` at its reset value, at 12
 random carrier phases and two noise seeds. A run fails if either of its last two whole frames
-has an MER below 10 dB against the frames sent. It fails on this release, and it is in neither
-CI nor ``make signoff`` because it takes about 25 minutes.
+has an MER below 10 dB against the frames sent. It fails on this release, so it is a listed
+miss, kept out of CI and ``make signoff``, which it would stop.
 
 .. code-block:: text
 
@@ -148,14 +190,16 @@ CI nor ``make signoff`` because it takes about 25 minutes.
        phase 1 seed 2: last MER -3.0, -3.0 dB, FREQ_EST 43
    SETTLED PHASE FAIL
 
-No failing run is one symmetry step off. Every one has ``STATUS`` 0x7 with the carrier loop in
-fine mode at a false lock near +-Rs / 1,476 (44.4 LSB), or once at -447 LSB. At this shift the
-coarse loop ends on 8 pilot blocks with a gain of 1/4, and its frequency at the switch to fine
-mode spreads by about 15 LSB, so 12 of 96 acquisitions land outside the fine range of
-+-Rs / 2,952 (22 LSB). The header lag average that ends a false fine lock acts only at a shift
-of 3 or more. The same model runs pass at 30 dB: 0 of 120 runs with 2 to 3.5 frame lengths of
-zero samples over QPSK 1/2, 8PSK 2/3, 8PSK 3/4, 16APSK 2/3 and 32APSK 3/4, and 0 of 96 clean
-8PSK runs with CMA lengths of 700, 1,024, 1,200 and 1,400.
+No failing run is one symmetry step off. Each ends with ``STATUS`` 0x7 and the carrier loop in
+fine mode at a false lock near +-Rs / 1,476 (44.4 LSB), or, in two first acquisitions, near
+-446 LSB. The figures below come from a sweep of the same model with its own scripts, which
+are not kept in the tree. At this shift the coarse loop ends on 8 pilot blocks with a gain of
+1/4, and its frequency at the switch to fine mode spread by about 15 LSB, so 12 of 96
+acquisitions landed outside the fine range of +-Rs / 2,952 (22 LSB). The header lag average
+that ends a false fine lock acts only at a shift of 3 or more. The same sweep passed at 30 dB:
+0 of 120 runs with 2 to 3.5 frame lengths of zero samples over QPSK 1/2, 8PSK 2/3, 8PSK 3/4,
+16APSK 2/3 and 32APSK 3/4, and 0 of 96 clean 8PSK runs with CMA lengths of 700, 1,024, 1,200
+and 1,400.
 
 Two mends of the exit were tried in the model and dropped. A header lag average at every
 shift ended fine mode in a correctly locked run, because the header lag carries a bias of
@@ -175,7 +219,11 @@ follow the shift, with an exit that works at every shift.
 * A dec stop or reset cuts the frame in flight even when the symbol FIFO was empty, unless the
   next word in the output buffer starts a frame.
 * The bench's cut rule allows at most 17 lost words, and a ``dec_rst_n`` with a full FIFO may
-  lose one or two more. No run met it.
+  lose one or two more, which would fail a run falsely. No run met it.
 * Timing recovery may now hold the sample FIFO's read when its window is full. No run showed
   it with a word waiting.
-* No ``--release`` run was made, and the hand-off read-back was not run on this layout.
+* No ``--release`` run was made of this layout.
+* The uncovered restart branch and window arm of section 3 are reached only by the repair
+  runs and the unit tests, which sign-off's coverage does not count.
+* The RTL of the four mends has no equivalence proof against release 1.5, since the function
+  changed; the routed netlist is proved against the RTL of 1.6.

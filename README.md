@@ -10,9 +10,9 @@ decoder's 136-bit baseband-frame bus across the die. Four asynchronous clocks (a
 scan shift) are signed off. One layout serves two grades: dsp_clk at 100 MHz (80 Msym/s) and
 at 110 MHz (88 Msym/s).
 
-<img src="doc/layout.png" alt="Routed heze_demod, release 1.5" width="480">
+<img src="doc/layout.png" alt="Routed heze_demod, release 1.6" width="480">
 
-The routed block of release 1.5: ring macros in two rows, the output-buffer column at the
+The routed block of release 1.6: ring macros in two rows, the output-buffer column at the
 east end, and the pass-through channel between them.
 
 ## Releases
@@ -26,68 +26,90 @@ east end, and the pass-through channel between them.
 | 1.3 | 39e4bb3 | Not signed off: equiv listed | Stop state kept through `presetn`, as an ECO on the 1.2.1 database (`runs/release_1_3.rst`) |
 | 1.4 | 582bdff | SIGNOFF PASS | The 1.3 change in the RTL, built by the full flow; bench for a 110 MHz dsp_clk (`runs/release_1_4.rst`) |
 | 1.5 | 2a7e336 | SIGNOFF PASS, both grades | The same RTL closed at dsp_clk 110 MHz; one layout signed off in the 100 and 110 MHz grades (`runs/release_1_5.rst`) |
+| 1.6 | 781e362 | SIGNOFF PASS, both grades | Repairs at the ports (frames at dec events, equalizer phase, timing loop range, carrier re-acquisition) and scan port timing, in one new layout (`runs/release_1_6.rst`) |
 
 Each release is rebuilt from its own commit: a clone checked out there gives it with
-`make signoff`. Release 1.3's ECO scripts (`eco/`, `signoff/heze_demod_eco.toml`,
-`make eco-flow`) are in its commits only.
+`make signoff`. Release 1.3's ECO scripts and sign-off configuration are kept under `eco/` as
+its record, outside the build and CI; they run in a checkout of 39e4bb3.
 
 ## Targets and results
 
-Figures of release 1.5 from the sign-off runs of both grades in a clean clone of 2a7e336
-(`runs/release_1_5.rst`, `runs/signoff.csv`), clock figures from the project's clock script
-on the same layout, with release 1.4 in parentheses. Both grades judge one layout, so the
+Figures of release 1.6 from the sign-off runs of both grades on the build of 781e362
+(`runs/release_1_6.rst`, `runs/signoff.csv`), clock figures from the project's clock script
+on the same layout, with release 1.5 in parentheses. Both grades judge one layout, so the
 layout, clock, bench and proof figures hold for both.
 
-| Target | Limit | 100 MHz grade (1.4) | 110 MHz grade |
+| Target | Limit | 100 MHz grade (1.5) | 110 MHz grade (1.5) |
 |---|---|---|---|
-| Synthesized cells | 90,000 planned, 180,000 ceiling | 91,040 (87,750) | the same |
-| Setup slack, ss, 5% OCV, both modes | at least 0 | +0.492 ns (+0.297 ns) | +0.484 ns |
-| Hold slack, ss and ff, both modes | at least 0 | +0.066 ns (+0.084 ns) | +0.066 ns |
-| dsp_clk insertion / skew at ss | 4.5 / 0.6 ns | 4.072 / 0.261 ns (4.349 / 0.358 ns) | the same |
-| adc_clk, dec_clk, pclk insertion at ss | 3.5 ns | 2.382, 2.202, 1.229 ns (2.005, 1.998, 1.482 ns) | the same |
-| Static IR drop, each rail | 3% (54 mV) | 1.08%, 19.5 mV (1.05%, 18.9 mV) | 1.18%, 21.2 mV |
-| Power, typical corner, workload run | at most 252.7 mW (100 MHz) | 232.7 mW (231.8 mW) | 247.2 mW on `workload_110`, no bar |
-| Throughput, workload | 79.8 / 87.8 Msym/s | 80.01 Msym/s (80.01) | 88.00 Msym/s |
+| Synthesized cells | 90,000 planned, 180,000 ceiling | 90,178 (91,040) | the same |
+| Setup slack, ss, 5% OCV, both modes | at least 0 | +0.664 ns (+0.492 ns) | +0.534 ns (+0.484 ns) |
+| Hold slack, ss and ff, both modes | at least 0 | +0.057 ns (+0.066 ns) | +0.057 ns (+0.066 ns) |
+| Scan port hold in shift, ff and ss | at least 0 | +0.317 / +1.077 ns (not timed) | the same |
+| dsp_clk insertion / skew at ss | 4.5 / 0.6 ns | 4.017 / 0.355 ns (4.072 / 0.261 ns) | the same |
+| adc_clk, dec_clk, pclk insertion at ss | 3.5 ns | 2.218, 2.484, 1.346 ns (2.382, 2.202, 1.229 ns) | the same |
+| Static IR drop, each rail | 3% (54 mV) | 1.10%, 19.8 mV (1.08%, 19.5 mV) | 1.19%, 21.4 mV (1.18%, 21.2 mV) |
+| Power, typical corner, workload run | at most 252.7 mW (100 MHz) | 234.6 mW (232.7 mW) | 249.3 mW on `workload_110`, no bar (247.2 mW) |
+| Throughput, workload | 79.8 / 87.8 Msym/s | 80.01 Msym/s (80.01) | 88.00 Msym/s (88.00) |
 | Bench runs on RTL, synthesized and final netlists | all pass | 12 of 12, gatesim 24 of 24 (the same) | the same |
-| Coverage of lines / branches | 90% | 100% / 100% (the same) | the same |
-| Mutants caught, all modules / control | 85% / 70% | 93.3% / 85% (the same) | the same |
+| Repair runs of the bench (CI) | all pass | 9 of 9 (none) | the same |
+| Coverage of lines / branches | 90% | 99.7% / 99.7% (100% / 100%) | the same |
+| Mutants caught, all modules / control | 85% / 70% | 96.7% / 80% (93.3% / 85%) | the same |
 | Router DRC, antennas, KLayout DRC, LVS | clean | clean (clean) | clean |
 | Equivalence: sign-off command, own two-job proof, its planted fault | proved, proved, caught | as asked (as asked) | the same |
 | Scan shift, all 16 chains; acceptance test and its 9 seeded faults | pass | pass (pass) | the same |
 
 ## Closed and open
 
-Release 1.5 closes the 110 MHz grade with the RTL of release 1.4. In a clean clone of
-2a7e336 the sign-off command gives SIGNOFF PASS for both grades, 29 checks each, in both modes
-at every corner, and the release run of each grade gives SIGNOFF PASS (30 checks, record
-17 of 17). The project's own scripts pass 10 of 10 on that build, the route check with its fix of c8a1683
-(the script of 2a7e336 still counted the four slack lines of one grade). The hand-off
-read-back passes for func, func_110 and scan_shift at both corners, and `tb/pending` is
-empty. CI passed 16 steps with none failed in 28 min 58 s from a fresh clone of 1226636 with
-an empty HOME, and its routed DEF equals the release's (MD5 14f94eee). The later commits
-change records and documents, and add the designed dsp_clk tree to the flow, off by default,
-where the flow still gives the release DEF.
+Release 1.6 mends four faults seen at the ports and times the scan ports in scan shift, in one
+new layout built by the full flow from the RTL of 781e362.
+
+- A dec stop or `dec_rst_n` now ends the frame in flight as a leading part, and the link
+  resumes with `sym_first` at a frame start (interface specification, sections 5.2 and 5.3).
+- The equalizer measures its absolute phase on every SOF and pilot block, so decision-directed
+  LMS no longer stays one symmetry step off, after a first acquisition or a re-acquisition and
+  for every CMA length.
+- The timing loop clamps its step to 0.75 to 2.25 samples and holds its integrator against
+  the clamp, so every rate from 95 down to 47.5 Msym/s is tracked.
+- The carrier frequency loop restarts after a new MODCOD or frame type, a far verified header
+  estimate, or a header lag average that leaves the fine range, and `STATUS[1]` reads 0 until
+  it locks again.
+- `scan_in` and `scan_out` are timed against their chains' clocks at the locked budgets, the
+  flow repairs their hold in shift, and the integration notes give the tester's times.
+
+On the build of 781e362 the sign-off command gives SIGNOFF PASS for both grades, 29 checks
+each, in both modes at every corner (records renewed). The project's own scripts pass 11 of
+11, the bench's nine repair runs among them. The hand-off read-back passes for func, func_110 and scan_shift at both corners, and `tb/pending` is empty. CI_LINE Later commits change records,
+documents and tests only.
 
 ### Open
 
 Each item is given in full, with its figures, in the record named.
 
-- The release layout has the builder's dsp_clk tree, 4.072 ns of insertion, above the aim
-  of 4.0 ns and resting on its clustering. The first designed upper tree missed the 0.6 ns
-  skew limit on the release placement (0.685 to 0.878 ns). Its later version, with repeated
-  trunks and a balance on the routed parasitics, met the limits on two placements (4.096 /
-  0.429 and 4.103 / 0.404 ns) but gained no timing, has only the clock check of sign-off
-  behind it, and is off by default (`CLOCK_UPPER`; `runs/clock_upper.rst`, sections 5 to 7).
-- No RTL change was needed to close the 110 MHz grade. Three RTL trials are kept as patches;
-  the equalizer's error change and the copies of two trials were not proved against the 1.4
-  RTL (`runs/release_1_5.rst`, section 3.3).
-- The sign-off command's rtl check proves the final netlist against the RTL for all but
-  2,858 of 40,723 compare points, which rest on 20,000 random cycles; the project's
-  two-job proof covers them (`runs/release_1_5.rst`).
+- At a frequency loop shift of 2 (`CARRIER_GAIN` 0x0000_0402) and Es/N0 14 dB, 8PSK 3/4 ends
+  with the carrier loop false-locked near Rs / 1,476 in 2 of 24 first acquisitions, 4 of 24
+  late starts and 5 of 24 re-acquisitions after a signal gap, in the model
+  (`tests/model/settled_phase.py`, which fails and is not in CI; `runs/release_1_6.rst`,
+  section 5). No run is left one constellation step off, and clean streams pass.
+- The carrier switch case does not reproduce the residual of 272 LSB after a MODCOD switch;
+  its run fails on the RTL of release 1.5 only on `STATUS[1]`. The exit's bound of 1,024 lies
+  about 2.5 standard deviations above the header lag bias of an echo at 14 dB.
+- A dec stop or reset cuts the frame in flight even when nothing was lost, unless the next
+  word starts a frame. Timing recovery may hold the sample FIFO's read when its window is
+  full, which no run showed with a word waiting.
+- No `--release` run was made of release 1.6.
+- The release layout has the builder's dsp_clk tree, 4.017 ns of insertion at ss, above the
+  aim of 4.0 ns and resting on its clustering. The designed upper tree stays off by default
+  (`CLOCK_UPPER`; `runs/clock_upper.rst`, sections 5 to 7).
+- Three RTL trials of release 1.5 are kept as patches; the equalizer's error change and the
+  copies of two trials were not proved against the 1.4 RTL (`runs/release_1_5.rst`,
+  section 3.3).
+- The sign-off command's rtl check rests on random cycles for the compare points it cannot
+  prove; the project's two-job proof covers them (`runs/release_1_5.rst`).
 - `make equivalence-release` (the 1.2 synthesized netlist against 1.1's) leaves the 20 LMS
   error bits undecided, so it is in neither CI nor `make signoff` (`runs/equivalence_1_2_1.rst`).
-- Five mutants survive, each argued unreachable from the ports, and ten coverage points are
-  excluded with written reasons (`tb/README.rst`, sections 7 and 8).
+- Mutants 95, 96 and 103 of the 1.6 draw survive, each argued unreachable from the ports, and
+  survivors 14 and 101 are caught only by the carrier unit case `far_start`; coverage points
+  are excluded with written reasons (`tb/README.rst`, sections 7 and 8).
 - Five clock-controller faults and mutants show only as an early `stop_ack` or at internal
   probes; mutant 27 only with dsp_clk at 5 MHz (`doc/units/clocking.rst`, section 11.1).
 - Every SRAM figure (timing, power, IR drop) rests on the macros' typical-only views; the
@@ -98,6 +120,9 @@ Each item is given in full, with its figures, in the record named.
   port paths, which no dsp_clk register launches or captures (`doc/integration.rst`).
 - In `jump_32apsk` the model ends one frame short, and the bench allows that count of short
   frames for that case alone (`runs/bench_110.rst`).
+- The short cases of the bench end inside acquisition: the MER of their last whole frame is
+  below 0 dB in the generator's report, so their link words test bit-exactness, not settled
+  decisions.
 - Layout rows of `runs/runs.csv` from before release 1.1 lack some figures.
 
 ## Building and testing
@@ -110,7 +135,7 @@ goes to `build/`.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test command (`tests/ci.sh`): the generated constraints, unit tests, acceptance test and its faults, four-state check, sign-off lock, design, bench, coverage and mutants, the 110 MHz grade's lock, design and bench, the flow through routing with its checks, early sign-off of both grades, scan shift and the routed netlist's proof; ends with a passed/failed count |
+| `make test` | The CI test command (`tests/ci.sh`): the generated constraints, unit tests, acceptance test and its faults, four-state check, sign-off lock, design, bench, coverage and mutants, the 110 MHz grade's lock, design and bench, the bench's repair runs, the flow through routing with its checks, early sign-off of both grades, scan shift and the routed netlist's proof; ends with a passed/failed count |
 | `make final`, `make handoff` | RTL to the routed database and GDS (`build/flow/final/`); GDS, LEF, netlists, SPEF, Liberty and SDC (`build/flow/handoff/`) |
 | `make signoff` | The build, the whole sign-off run of each grade and the project's own scripts (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make handoff-read` | Reads every hand-off view back with the open tools |
