@@ -207,7 +207,14 @@ shift ended fine mode in a correctly locked run, because the header lag carries 
 made the gap runs worse (7 of 24). A mend would need a coarse dwell or gain that does not
 follow the shift, with an exit that works at every shift.
 
-6. Open items and what was not checked
+6. CI
+=====
+
+``.ci/run`` on a fresh clone of 1ac75c2 with an empty HOME passed 17 steps with none failed in
+29 min 28 s, the repair runs among them (``bench-repairs``, 170 s). Its routed DEF equals
+that of the signed-off build byte for byte (MD5 dbfa3d4a).
+
+7. Open items and what was not checked
 ======================================
 
 * The miss of section 5: at a frequency loop shift of 2 and 14 dB, 2 to 5 of 24 runs end
