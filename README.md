@@ -77,9 +77,11 @@ new layout built by the full flow from the RTL of 781e362.
   flow repairs their hold in shift, and the integration notes give the tester's times.
 
 On the build of 781e362 the sign-off command gives SIGNOFF PASS for both grades, 29 checks
-each, in both modes at every corner (records renewed). The project's own scripts pass 11 of
-11, the bench's nine repair runs among them. The hand-off read-back passes for func, func_110 and scan_shift at both corners, and `tb/pending` is empty. CI passed 17 steps with none failed in 29 min 28 s from a fresh clone of 1ac75c2 with an empty HOME, and its routed DEF equals the signed-off build's (MD5 dbfa3d4a). Later commits change records,
-documents and tests only.
+each, in both modes at every corner (records renewed). The project's own scripts pass 11 of 11,
+the bench's nine repair runs among them. The hand-off read-back passes for func, func_110 and
+scan_shift at both corners, and `tb/pending` is empty. CI passed 17 steps with none failed in
+29 min 28 s from a fresh clone of 1ac75c2 with an empty HOME, and its routed DEF equals the
+signed-off build's (MD5 dbfa3d4a). Later commits change records, documents and tests only.
 
 ### Open
 
