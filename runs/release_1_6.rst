@@ -79,6 +79,8 @@ Step                                                                Time        
 ``signoff run signoff/heze_demod_110.toml -j 8 --record``           about 50 min    SIGNOFF PASS, 29
 Own scripts (``tests/ci.sh``, the steps of ``make signoff``)        about 9 min     11 of 11 pass
 ``make handoff-read``                                               about 7 min     pass
+``signoff run signoff/heze_demod.toml --release -j 8``              about 50 min    SIGNOFF PASS, 30
+``signoff run signoff/heze_demod_110.toml --release -j 8``          about 59 min    SIGNOFF PASS, 30
 ``tests/model/settled_phase.py``                                    about 6 min     11 of 72 runs fail
 ==================================================================  ==============  ==========================
 
@@ -86,6 +88,10 @@ Own scripts (``tests/ci.sh``, the steps of ``make signoff``)        about 9 min 
 
    SIGNOFF PASS heze_demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS heze_demod_110: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS heze_demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS heze_demod_110: 30 passed; not applicable: frozen, rebuilt, levels, faults
    acceptance         PASS    19 s
    acceptance-fault   PASS   112 s
    xcheck             PASS     1 s
@@ -102,8 +108,8 @@ Own scripts (``tests/ci.sh``, the steps of ``make signoff``)        about 9 min 
 The own scripts and the read-back ran beside the sign-off run of the 110 MHz grade, one
 sign-off run at a time. The own proof of the routed netlist ended both jobs with exit 0 (51 s
 and 5 s), and its planted fault ended the layout job with exit 1. The read-back compared the
-slack of all six modes and corners with the flow's final report and passed. No
-``--release`` run was made of this layout.
+slack of all six modes and corners with the flow's final report and passed. The release runs
+of both grades followed the CI run of section 6, one after the other, alone on the machine.
 
 3. Figures of both grades
 =========================
@@ -229,7 +235,6 @@ that of the signed-off build byte for byte (MD5 dbfa3d4a).
   lose one or two more, which would fail a run falsely. No run met it.
 * Timing recovery may now hold the sample FIFO's read when its window is full. No run showed
   it with a word waiting.
-* No ``--release`` run was made of this layout.
 * The uncovered restart branch and window arm of section 3 are reached only by the repair
   runs and the unit tests, which sign-off's coverage does not count.
 * The RTL of the four mends has no equivalence proof against release 1.5, since the function

@@ -26,7 +26,7 @@ east end, and the pass-through channel between them.
 | 1.3 | 39e4bb3 | Not signed off: equiv listed | Stop state kept through `presetn`, as an ECO on the 1.2.1 database (`runs/release_1_3.rst`) |
 | 1.4 | 582bdff | SIGNOFF PASS | The 1.3 change in the RTL, built by the full flow; bench for a 110 MHz dsp_clk (`runs/release_1_4.rst`) |
 | 1.5 | 2a7e336 | SIGNOFF PASS, both grades | The same RTL closed at dsp_clk 110 MHz; one layout signed off in the 100 and 110 MHz grades (`runs/release_1_5.rst`) |
-| 1.6 | 781e362 | SIGNOFF PASS, both grades | Repairs at the ports (frames at dec events, equalizer phase, timing loop range, carrier re-acquisition) and scan port timing, in one new layout (`runs/release_1_6.rst`) |
+| 1.6 | 781e362 | SIGNOFF PASS, both grades, release runs too | Repairs at the ports (frames at dec events, equalizer phase, timing loop range, carrier re-acquisition) and scan port timing, in one new layout (`runs/release_1_6.rst`) |
 
 Each release is rebuilt from its own commit: a clone checked out there gives it with
 `make signoff`. Release 1.3's ECO scripts and sign-off configuration are kept under `eco/` as
@@ -77,11 +77,12 @@ new layout built by the full flow from the RTL of 781e362.
   flow repairs their hold in shift, and the integration notes give the tester's times.
 
 On the build of 781e362 the sign-off command gives SIGNOFF PASS for both grades, 29 checks
-each, in both modes at every corner (records renewed). The project's own scripts pass 11 of 11,
-the bench's nine repair runs among them. The hand-off read-back passes for func, func_110 and
-scan_shift at both corners, and `tb/pending` is empty. CI passed 17 steps with none failed in
-29 min 28 s from a fresh clone of 1ac75c2 with an empty HOME, and its routed DEF equals the
-signed-off build's (MD5 dbfa3d4a). Later commits change records, documents and tests only.
+each, in both modes at every corner (records renewed), and the release run of each grade gives
+SIGNOFF PASS (30 checks, record 17 of 17). The project's own scripts pass 11 of 11, the bench's
+nine repair runs among them. The hand-off read-back passes for func, func_110 and scan_shift at
+both corners, and `tb/pending` is empty. CI passed 17 steps with none failed in 29 min 28 s
+from a fresh clone of 1ac75c2 with an empty HOME, and its routed DEF equals the signed-off
+build's (MD5 dbfa3d4a). Later commits change records, documents and tests only.
 
 ### Open
 
@@ -98,7 +99,6 @@ Each item is given in full, with its figures, in the record named.
 - A dec stop or reset cuts the frame in flight even when nothing was lost, unless the next
   word starts a frame. Timing recovery may hold the sample FIFO's read when its window is
   full, which no run showed with a word waiting.
-- No `--release` run was made of release 1.6.
 - The release layout has the builder's dsp_clk tree, 4.017 ns of insertion at ss, above the
   aim of 4.0 ns and resting on its clustering. The designed upper tree stays off by default
   (`CLOCK_UPPER`; `runs/clock_upper.rst`, sections 5 to 7).
