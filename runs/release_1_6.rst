@@ -235,7 +235,7 @@ that of the signed-off build byte for byte (MD5 dbfa3d4a).
   lose one or two more, which would fail a run falsely. No run met it.
 * Timing recovery may now hold the sample FIFO's read when its window is full. No run showed
   it with a word waiting.
-* The uncovered restart branch and window arm of section 3 are reached only by the repair
-  runs and the unit tests, which sign-off's coverage does not count.
+* The uncovered restart branch and window arm of section 3 are not reached by sign-off's
+  twelve runs; whether the repair runs or unit tests reach them was not measured.
 * The RTL of the four mends has no equivalence proof against release 1.5, since the function
   changed; the routed netlist is proved against the RTL of 1.6.
