@@ -34,6 +34,16 @@ ESTIMATE_FAR = 6144
 # Header lag average (2^-16 turn over 45 symbols) that ends fine mode
 DRIFT_LIMIT = 1024
 
+# Alias check of fine mode: the pilot lags of at least 2^(kf + ALIAS_EXTRA)
+# blocks, in frames whose next header is verified, are clipped and averaged,
+# and the mean
+# in whole lags of Rs/1,476 over 18 symbols, rounded, moves the loop by as
+# many steps of Rs/1,476
+ALIAS_EXTRA = 5
+ALIAS_CLIP = 4095       # a lag is clipped to +-ALIAS_CLIP before it is summed
+ALIAS_RECIPROCAL = 82   # 2^16 / (65,536 * 18 / 1,476), 2^16 / 799.3
+ALIAS_STEP = 11367      # 2^24 / 1,476
+
 # round(255 sin(2 pi r / 512)), r = 0 .. 128
 SINE = [
     0, 3, 6, 9, 13, 16, 19, 22, 25, 28, 31, 34, 37, 41, 44, 47,
@@ -184,6 +194,11 @@ class CarrierRecovery:
         self.coarse_count = 0
         self.gear = 0
         self.drift = 0
+        self.alias_sum = 0
+        self.alias_count = 0
+        self.frame_sum = 0
+        self.frame_count = 0
+        self.alias_turns = 0
         self.frame_config = (modcod, short)
         self.estimate_new = False
         self.config_pending = False
@@ -255,8 +270,9 @@ class CarrierRecovery:
         start_sequencer = False
         abort = False
         confirmed = False
+        frame_end = False
         if consumed >= 0:
-            start_sequencer, abort, confirmed = self._consume(consumed)
+            start_sequencer, abort, confirmed, frame_end = self._consume(consumed)
 
         # sequencer steps on the registered state
         finish = None
@@ -295,6 +311,27 @@ class CarrierRecovery:
         elif finish is not None and finish["header"]:
             shift = self.gear - 1
             self.drift = signed(self.drift + ((finish["theta"] - self.drift) >> shift), 16)
+
+        # pilot lags of the alias check, fine mode only: a frame's lags join
+        # the window when its next header is verified, and are dropped when
+        # that header is missed or a header ends elsewhere; the window
+        # restarts after each check
+        if self.mode != MODE_FINE or (finish is not None and self._alias_full()):
+            self.alias_sum = 0
+            self.alias_count = 0
+            self.frame_sum = 0
+            self.frame_count = 0
+        else:
+            if confirmed:
+                self.alias_sum += self.frame_sum
+                self.alias_count += self.frame_count
+            if frame_end or abort:
+                self.frame_sum = 0
+                self.frame_count = 0
+            elif finish is not None and finish["pilot"]:
+                clipped = max(-ALIAS_CLIP, min(ALIAS_CLIP, finish["theta"]))
+                self.frame_sum = signed(self.frame_sum + clipped, 24)
+                self.frame_count = (self.frame_count + 1) & 0xFF
 
         # an estimate waits for its own header end to reach the estimator
         if freq_valid:
@@ -381,7 +418,7 @@ class CarrierRecovery:
             self.capture = self.capture[1:] + [rot]
             self.gold_count += 1
 
-        return start_sequencer, abort, confirmed
+        return start_sequencer, abort, confirmed, header_complete
 
     def _sequence(self, index_now):
         step = self.step
@@ -391,6 +428,8 @@ class CarrierRecovery:
             angle2 = cordic_angle(*self.acc2)
             self.theta = signed(angle2 - self.angle1, 16)
             self.b_phase = (self.angle1 + (self.theta >> 1) - 8192) & 0xFFFF
+        if step == 32:
+            self.alias_turns = self._alias_turns()
         if step < SEQ_LAST:
             self.step = step + 1
             return None
@@ -435,6 +474,15 @@ class CarrierRecovery:
         self.step = 0
         return finish
 
+    def _alias_full(self):
+        return self.alias_count >= (1 << (self.kf + ALIAS_EXTRA))
+
+    def _alias_turns(self):
+        """Whole steps of Rs/1,476 in the window's mean pilot lag, rounded."""
+        shift = self.kf + ALIAS_EXTRA
+        mean = signed((self.alias_sum + (1 << (shift - 1))) >> shift, 17)
+        return signed(signed(mean * ALIAS_RECIPROCAL + (1 << 15), 24) >> 16, 7)
+
     def _loop(self, finish):
         """Frequency loop at the end of a block. The coarse gain falls as 1/n
         up to 2^-kf, so early blocks are averaged. Fine mode ends when the
@@ -457,6 +505,8 @@ class CarrierRecovery:
             mode_next = MODE_COARSE
             self.coarse_count = 0
             self.gear = 0
+        elif self.mode == MODE_FINE and self._alias_full() and self.alias_turns != 0:
+            freq_next = self.freq + signed(self.alias_turns * ALIAS_STEP, 24)
         elif self.mode == MODE_FINE and finish["fine"]:
             freq_next = self.freq + (finish["slope"] >> self.kp)
         return freq_next, mode_next

@@ -249,6 +249,18 @@ module cr_estimator (
   logic signed [15:0] drift;
   logic signed [16:0] drift_error;
   logic signed [15:0] drift_step;
+  logic signed [36:0] alias_sum;
+  logic [20:0]        alias_count;
+  logic signed [23:0] frame_sum;
+  logic [7:0]         frame_count;
+  logic               frame_end;
+  logic [4:0]         alias_shift;
+  logic               alias_full;
+  logic signed [36:0] alias_mean;
+  logic signed [12:0] alias_lag;
+  logic signed [23:0] alias_scaled;
+  logic signed [6:0]  alias_turns;
+  logic signed [23:0] alias_jump;
 
   assign abort         = sym_valid && reacquire;
   assign finish        = step == STEP_LAST && !abort;
@@ -262,6 +274,18 @@ module cr_estimator (
   assign header_lag    = b_header && b_valid && gear >= 4'd3;
   assign drift_shift   = gear - 4'd1;
   assign drift_far     = drift[15:10] != {6{drift[15]}};
+
+  // Alias check: the pilot lags of at least 2^(cfg_kf + 5) blocks in fine
+  // mode, in frames whose next header is verified, are clipped to +-4,095 and
+  // summed, and their rounded mean in whole lags of Rs/1,476 over 18 symbols
+  // (799.3, reciprocal 82 / 2^16) moves the loop by as many steps of
+  // 2^24 / 1,476
+  assign frame_end     = consume && header_complete;
+  assign alias_lag     = (theta > 16'sd4095) ? 13'sd4095 : (theta < -16'sd4095) ? -13'sd4095 : 13'(theta);
+  assign alias_shift   = 5'(cfg_kf) + 5'd5;
+  assign alias_full    = alias_count >= (21'd1 << alias_shift);
+  assign alias_mean    = (alias_sum + (37'sd1 <<< (alias_shift - 5'd1))) >>> alias_shift;
+  assign alias_scaled  = 24'($signed(alias_mean[16:0])) * 24'sd82 + 24'sd32768;
 
   // --------------------------------------------------------------------------
   // Restart conditions
@@ -365,6 +389,7 @@ module cr_estimator (
   always_ff @(posedge clk_phase) begin
     b_phase     <= angle1 + 16'(theta >>> 1) - 16'd8192;
     drift_error <= 17'(theta) - 17'(drift);
+    alias_turns <= 7'(alias_scaled >>> 16);
   end
 
   always_ff @(posedge clk_delta) begin
@@ -393,6 +418,7 @@ module cr_estimator (
     coarse_increment <= b_header ? 24'(theta_header >>> header_gear) : 24'(theta_pilot >>> gear);
     fine_increment   <= 24'(slope >>> cfg_kp);
     drift_step       <= 16'(drift_error >>> drift_shift);
+    alias_jump       <= 24'(alias_turns) * 24'sd11367;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -413,6 +439,10 @@ module cr_estimator (
       gear           <= 4'd0;
       freq           <= 24'sd0;
       drift          <= 16'sd0;
+      alias_sum      <= 37'sd0;
+      alias_count    <= 21'd0;
+      frame_sum      <= 24'sd0;
+      frame_count    <= 8'd0;
       estimate_new   <= 1'b0;
       config_pending <= 1'b0;
       frame_modcod   <= 5'd4;
@@ -481,6 +511,8 @@ module cr_estimator (
         mode         <= MODE_COARSE;
         coarse_count <= 18'd0;
         gear         <= 4'd0;
+      end else if (finish && mode == MODE_FINE && alias_full && alias_turns != 7'sd0) begin
+        freq <= freq + alias_jump;
       end else if (finish && fine_update) begin
         freq <= freq + fine_increment;
       end
@@ -490,6 +522,29 @@ module cr_estimator (
         drift <= 16'sd0;
       end else if (finish && header_lag) begin
         drift <= drift + drift_step;
+      end
+
+      // Pilot lags of the alias check, fine mode only: a frame's lags join
+      // the window when its next header is verified, and are dropped when
+      // that header is missed or a header ends elsewhere; the window restarts
+      // after each check
+      if (mode != MODE_FINE || (finish && alias_full)) begin
+        alias_sum   <= 37'sd0;
+        alias_count <= 21'd0;
+        frame_sum   <= 24'sd0;
+        frame_count <= 8'd0;
+      end else begin
+        if (confirmed) begin
+          alias_sum   <= alias_sum + 37'(frame_sum);
+          alias_count <= alias_count + 21'(frame_count);
+        end
+        if (frame_end || abort) begin
+          frame_sum   <= 24'sd0;
+          frame_count <= 8'd0;
+        end else if (finish && !b_header && b_valid) begin
+          frame_sum   <= frame_sum + 24'(alias_lag);
+          frame_count <= frame_count + 8'd1;
+        end
       end
 
       // Restart after a new MODCOD or frame type

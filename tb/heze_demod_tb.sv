@@ -51,8 +51,8 @@ module heze_demod_tb;
   // ==========================================================================
   // Case storage
   // ==========================================================================
-  localparam int STIMULUS_MAX = 262144;
-  localparam int EXPECTED_MAX = 131072;
+  localparam int STIMULUS_MAX = 524288;
+  localparam int EXPECTED_MAX = 262144;
   localparam int WRITES_MAX   = 16;
 
   // ==========================================================================
@@ -1791,12 +1791,15 @@ module heze_demod_tb;
   // ==========================================================================
   // Cases with a carrier step, false headers first or MODCOD switches. The
   // loop must be locked before each event, show STATUS[1] at 0 after it, and
-  // end locked within the fine range of the offset on air.
+  // end locked within the fine range of the offset on air. A step of one
+  // alias of the fine range (carrier_alias) is corrected in fine mode, so
+  // STATUS[1] must not fall there.
   localparam int  CARRIER_FINE_LSB = 22;
   localparam real CARRIER_FALL_US  = 600.0;
   localparam real CARRIER_POLL_NS  = 2000.0;
 
   bit carrier_events_done;
+  bit carrier_step_falls;
 
   task automatic carrier_expect_fall(input string event_name);
     logic [31:0] data;
@@ -1837,7 +1840,7 @@ module heze_demod_tb;
       wait (stimulus_running && stimulus_index >= case_meta[22]);
       snapshot();
       apb_expect(REG_STATUS, 32'h2, 32'h2);
-      carrier_expect_fall("the carrier step");
+      if (carrier_step_falls) carrier_expect_fall("the carrier step");
     end
     for (int k = 0; k < case_meta[23]; k++) begin
       carrier_switch(case_meta[24 + 2 * k], case_meta[25 + 2 * k]);
@@ -1846,9 +1849,10 @@ module heze_demod_tb;
     carrier_events_done = 1'b1;
   endtask
 
-  task automatic test_carrier(input string name);
+  task automatic test_carrier(input string name, input bit step_falls = 1'b1);
     logic [31:0] data;
     int          error;
+    carrier_step_falls  = step_falls;
     ready_mode          = READY_RANDOM;
     ready_percent       = 70;
     carrier_events_done = 1'b0;
@@ -1886,7 +1890,8 @@ module heze_demod_tb;
     seeded = 1'b1;
     $display("heze_demod_tb: test %s, seed %0d", test_name, seed);
 
-    watchdog_us = (test_name == "resets" || test_name == "carrier_switch") ? 3000.0 : 2000.0;
+    watchdog_us = (test_name == "carrier_alias") ? 5000.0 :
+                  (test_name == "resets" || test_name == "carrier_switch") ? 3000.0 : 2000.0;
     fork
       begin
         #(watchdog_us * 1000.0);
@@ -1929,6 +1934,7 @@ module heze_demod_tb;
       "carrier_step":         test_carrier("step_8psk");
       "carrier_false_header": test_carrier("false_header_8psk");
       "carrier_switch":       test_carrier("switch_8psk");
+      "carrier_alias":        test_carrier("alias_8psk", 1'b0);
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -45,7 +45,7 @@ BENCH_REPAIRS := "+test=dec_cuts +seed=1" \
                  "+test=acquire +seed=1" "+test=relock +seed=1" "+test=cma_lengths +seed=1" \
                  "+test=step_range +seed=1" "+test=step_range_110 +seed=1 +period_ns=9.091" \
                  "+test=carrier_step +seed=1" "+test=carrier_false_header +seed=1" \
-                 "+test=carrier_switch +seed=1"
+                 "+test=carrier_switch +seed=1" "+test=carrier_alias +seed=1"
 
 ci-bench-repairs:
 	tests/run_bench.sh $(BENCH_REPAIRS)

@@ -93,7 +93,8 @@ The ports are listed in the table below. All are on ``clk``.
    * - ``cfg_kf``, ``cfg_kp``
      - in
      - 4, 4
-     - Coarse gain limit and fine gain, right shifts (section 6)
+     - Coarse gain limit and fine gain, right shifts (section 6); ``cfg_kf`` also sets the
+       window of the alias check (section 6.2)
    * - ``test_mode``
      - in
      - 1
@@ -209,7 +210,10 @@ The acquisition time is ``2^(cfg_kf + 1)`` pilot blocks from the first header or
 65-symbol processing of the last one. For the register default ``cfg_kf = 6`` that is 128
 pilot blocks, which is 5.8 normal QPSK frames (2.4 ms at 80 Msym/s), 16 normal 32APSK frames
 or 25.6 short QPSK frames. ``cfg_kf`` must be chosen for the lowest Es/N0 in use, because the
-coarse residual at the switch falls as the square root of the number of blocks.
+coarse residual at the switch falls as the square root of the number of blocks. Where the
+residual at the switch still lies beyond Rs/2,952, fine mode settles near a multiple of
+Rs/1,476, and the alias check of section 6.2 moves the loop onto the carrier after at least
+2^(``cfg_kf`` + 5) more pilot blocks.
 
 The model runs below start from a 500 kHz offset with Wiener phase noise of 0.002 rad per
 symbol on normal frames. They are made by ``tests/cases/cr_acquisition.py``, and the table
@@ -318,6 +322,38 @@ magnitude of 1,024 (a residual of Rs/2,880) or more ends fine mode at the next b
 which makes no frequency update. The average runs from ``cfg_kf = 3`` up, the gear at which
 headers enter the coarse loop. ``status_freq_lock`` is 0 from each restart until fine mode
 is reached again.
+
+6.2 Alias check
+---------------
+
+A pilot block's lag ``theta`` is unambiguous up to Rs/36, while the segment slopes of fine mode
+repeat every Rs/1,476. A loop that enters fine mode more than Rs/2,952 from the carrier
+therefore settles near a multiple of Rs/1,476 away from it, with every segment interpolated
+by the wrong slope. The headers' lag average of section 6.1 sees this only from ``cfg_kf = 3``
+up, and an echo biases a header's lag, since the header pattern and its intersymbol
+interference are fixed; the pilots are scrambled, so their lags carry no such bias.
+
+In fine mode the estimator therefore also sums ``theta`` of the pilot blocks with a known
+phase. The blocks of a frame are held apart and join the sum when the frame's next header
+ends where the tagger predicted it and the frame synchronizer verified it. They are dropped
+when that header is not verified, or when a header ends where none was predicted, so blocks
+that a timing slip or a misplaced frame makes meaningless do not count. Once the sum holds
+``2^(cfg_kf + 5)`` blocks or more, the next block end takes the rounded mean ``m`` and the
+nearest whole number
+
+   ``n`` = round(``m`` / 799.3), computed as (``m`` x 82 + 2^15) >> 16,
+
+where 799.3 is the lag of Rs/1,476 over 18 symbols. If ``n`` is not 0 the frequency moves by
+``n`` x 11,367 (2^24 / 1,476), in place of that block's fine update, and the sum restarts in
+any case. Fine mode, ``status_freq_lock`` and the segment records go on unchanged, since the
+move leaves the residual within the fine range, where the next slopes take it to the carrier.
+
+The window scales with ``cfg_kf``, so that it suits the Es/N0 that ``cfg_kf`` is chosen for.
+At the carrier the mean has a spread of ``sigma`` / 2^((``cfg_kf`` + 5) / 2) for a block
+spread ``sigma``, against the decision point of 400: 75 for the 850 of 8PSK 3/4 at 14 dB with
+the top-level cases' echo and ``cfg_kf = 2`` (5.3 standard deviations). A loop one step off
+moves after about 128 pilot blocks at ``cfg_kf = 2`` (43 short 8PSK frames, 3.0 ms at
+80 Msym/s), and one two or more steps off in one move. The sum is cleared in the other modes.
 
 7 Segment records
 =================
@@ -494,19 +530,32 @@ the symbol tagger and the frame synchronizer. The cases are listed in the table 
      - 14 dB
      - 3, 4
      - 45,484, 43,668
+   * - ``alias_step``
+     - 8PSK 2/3 short, 52 frames, carrier step of Rs/1,476 + 3 kHz at symbol 30,000
+     - +100 kHz
+     - 16 dB
+     - 2, 4
+     - 291,796, 289,980
 
 Each case locks within its stream. In ``reacquire`` the tagger keeps counting across the
 removed symbols, so its header and pilots are misplaced until the next header end restarts
 it, which exercises section 10. In ``step`` the carrier moves, phase continuous, once the
 loop is in fine mode, and the header lag average of section 6.1 ends fine mode at the next
 header. In ``far_start`` the loop starts from a false header's estimate, and the next verified
-header, 6,144 LSB or more away, restarts it. The testbench takes ``+case=``, ``+gap=`` (percent of
+header, 6,144 LSB or more away, restarts it. In ``alias_step`` the carrier moves, phase
+continuous, by Rs/1,476 and 3 kHz once the loop is in fine mode at ``cfg_kf = 2``, where no
+header lag average runs; fine mode follows the 3 kHz and settles one step of Rs/1,476 off,
+and the alias check of section 6.2 moves it onto the carrier (``status_freq`` 128, 128.8 on
+air). The testbench takes ``+case=``, ``+gap=`` (percent of
 idle input cycles, 30 by default), ``+rate=`` (one symbol every N cycles), ``+hold_at=``
 and ``+hold_length=`` (input held idle from that symbol, 1,300 cycles by default) and
 ``+min_holds=`` (reader cycles held by a write that the run must reach) and ``+min_unlocks=``
-(falls of ``status_freq_lock`` that the run must reach). The runs are given
-in the table below, and each passes in Verilator and in the project's simulator in well
-under a second.
+(falls of ``status_freq_lock`` that the run must reach), and ``+freq_expect=`` with
+``+freq_tol=`` (the carrier on air and the distance from it that the final ``status_freq``
+may have). The runs are given in the table below. ``tests/run_units.sh`` runs them all in
+Verilator (``tests/unit/carrier_recovery.runs`` lists all but the first), each in about a second
+of wall time or less on this machine, ``alias_step`` the longest; the four-state
+simulator of ``make ci-units-fourstate`` runs the first.
 
 .. list-table::
    :header-rows: 1
@@ -532,14 +581,19 @@ under a second.
      - Fine mode left after a carrier step, and locked again
    * - ``+case=far_start``
      - Restart from a verified header far from a false start, with random gaps
+   * - ``+case=alias_step +freq_expect=129 +freq_tol=3``
+     - Fine mode one step of Rs/1,476 off after a carrier step, moved back by the alias check
 
 The restarts of section 6.1 after a far estimate and after a new MODCOD, and a carrier step
 through the whole chain, are tested at the top level by the runs ``carrier_false_header``,
 ``carrier_switch`` and ``carrier_step`` (*Heze-DEMOD top-level testbench*, section 3).
 
-The synthesized netlist, simulated from an unknown start with the PDK's cell models and
-``+define+NETLIST`` (which drops the two internal probes, so ``+min_holds`` is not used),
-passes the first, third, fifth and last runs bit for bit.
+A synthesized netlist of an earlier version of the unit, before the restarts of section 6.1
+and the alias check of section 6.2, simulated from an unknown start with the PDK's cell
+models and ``+define+NETLIST`` (which drops the two internal probes, so ``+min_holds`` is not
+used), passed the first, third and fifth runs and ``reacquire`` bit for bit. The present
+unit's netlist has not been simulated so; the block's routed netlist is proven equivalent to
+the RTL instead.
 
 12 Synthesis
 ============

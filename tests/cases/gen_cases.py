@@ -141,6 +141,8 @@ CASES = {
                                esn0_db=16.0, cr_kf=3, lock=True, radius=240.0),
     "switch_8psk":        case(13, True, 24, freq_hz=150e3, code=7, seed=7, esn0_db=14.0, cr_kf=3,
                                lock=True, switches=[(8, 14), (16, 12)]),
+    "alias_8psk":         case(13, True, 52, freq_hz=150e3, code=7, seed=13, esn0_db=14.0, cr_kf=2,
+                               lock=True, step=(8, 80e6 / 1476.0 + 3e3)),
 }
 
 # Ends of the SYMBOL_STEP range. The two outer cases program 0x0100_01F7 and

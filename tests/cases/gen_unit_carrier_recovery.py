@@ -149,6 +149,7 @@ CASES = {
     "reacquire":     (4, True, 6, -350e3, 10.0, 0.002, 20e3, 2, 2, 14),
     "step":          (13, True, 16, 150e3, 14.0, 0.001, 20e3, 3, 4, 15),
     "far_start":     (13, True, 8, 150e3, 14.0, 0.001, 20e3, 3, 4, 16),
+    "alias_step":    (13, True, 52, 100e3, 16.0, 0.001, 20e3, 2, 4, 17),
 }
 
 # first header estimate of a case in place of the true one, as a false header
@@ -160,6 +161,8 @@ FALSE_STARTS = {
 # carrier steps of a case, (symbol, Hz)
 STEPS = {
     "step": (38000, 150e3),
+    # Rs/1,476 and 3 kHz: fine mode follows the 3 kHz and aliases the rest
+    "alias_step": (30000, SYMBOL_RATE / 1476.0 + 3e3),
 }
 
 # symbols removed from a case's received stream, (first, count)

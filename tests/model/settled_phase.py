@@ -9,6 +9,13 @@ two noise seeds per scenario, with no frequency offset, CARRIER_GAIN 0x0000_0402
 and EQ_GAIN at its reset value, and fails a run whose last two whole frames at
 the link have an MER below the scenario's floor against the frames sent. Exits 1
 if any run fails.
+
+The runs are 50 to 56 frames long, so that a loop whose fine mode starts one
+step of Rs/1,476 off is moved by the alias check (2^(2 + 5) pilot blocks of
+fine mode, about 43 frames) before the last two. For a failed run the header
+ends whose spacing is not one frame length are listed, which is where a symbol
+was lost or repeated ahead of the frame synchronizer. SETTLED_JOBS sets the
+number of processes (4 by default).
 """
 import math
 import os
@@ -36,18 +43,18 @@ GAPS = (2.0, 2.5, 3.0, 3.5)
 # Scenarios: name -> (MER floor in dB, case arguments for a phase index and seed)
 # ----------------------------------------------------------------------------
 def first_acquisition(index, seed):
-    return dict(modcod=14, short=True, frames=10, freq_hz=0.0, seed=seed, esn0_db=14.0,
+    return dict(modcod=14, short=True, frames=50, freq_hz=0.0, seed=seed, esn0_db=14.0,
                 cr_kf=2, phase=PHASES[index])
 
 
 def late_start(index, seed):
     lead = 600 + random.Random(seed * 100 + index).randrange(0, 3000)
-    return dict(modcod=14, short=True, frames=16, freq_hz=0.0, seed=seed, esn0_db=14.0,
+    return dict(modcod=14, short=True, frames=52, freq_hz=0.0, seed=seed, esn0_db=14.0,
                 cr_kf=2, phase=PHASES[index], lead=lead)
 
 
 def signal_gap(index, seed):
-    return dict(modcod=14, short=True, frames=13, freq_hz=0.0, seed=seed, esn0_db=14.0,
+    return dict(modcod=14, short=True, frames=56, freq_hz=0.0, seed=seed, esn0_db=14.0,
                 cr_kf=2, phase=PHASES[index], gap=(3, GAPS[index % 4]))
 
 
@@ -95,30 +102,34 @@ def frame_mers(spec):
         error = values - best
         mers.append(10.0 * math.log10(np.mean(np.abs(best) ** 2) / np.mean(np.abs(error) ** 2)))
     freq = trace["status"]["freq"]
-    return mers, freq - 65536 if freq >= 32768 else freq
+    length = dvbs2.frame_length(spec["modcod"], spec["short"])
+    headers = [k for k, entry in enumerate(trace["framed"]) if entry["hdr_end"]]
+    spacing = [b for a, b in zip(headers, headers[1:]) if (b - a) % length]
+    return mers, freq - 65536 if freq >= 32768 else freq, spacing
 
 
 def job(item):
     name, index, seed = item
     floor, arguments = SCENARIOS[name]
-    mers, freq = frame_mers(gen_cases.case(**arguments(index, seed)))
+    mers, freq, spacing = frame_mers(gen_cases.case(**arguments(index, seed)))
     failed = len(mers) < 2 or min(mers[-2:]) < floor
-    return name, index, seed, failed, mers[-2:], freq
+    return name, index, seed, failed, mers[-2:], freq, spacing
 
 
 def main(argv):
     names = argv[1:] or list(SCENARIOS)
     items = [(name, index, seed) for name in names for seed in SEEDS for index in range(len(PHASES))]
-    with Pool(2) as pool:
+    with Pool(int(os.environ.get("SETTLED_JOBS", "4"))) as pool:
         results = pool.map(job, items, chunksize=1)
     status = 0
     for name in names:
         runs = [result for result in results if result[0] == name]
         failed = [result for result in runs if result[3]]
         print("%-26s %2d of %2d runs fail" % (name, len(failed), len(runs)))
-        for _, index, seed, _, mers, freq in failed:
-            print("    phase %d seed %d: last MER %s dB, FREQ_EST %d"
-                  % (index, seed, ", ".join("%.1f" % mer for mer in mers), freq))
+        for _, index, seed, _, mers, freq, spacing in failed:
+            print("    phase %d seed %d: last MER %s dB, FREQ_EST %d, header spacing off at %s"
+                  % (index, seed, ", ".join("%.1f" % mer for mer in mers), freq,
+                     ", ".join(str(end) for end in spacing) or "none"))
         status |= bool(failed)
     print("SETTLED PHASE %s" % ("FAIL" if status else "PASS"))
     return status

@@ -5,8 +5,8 @@
 
 module tb;
 
-  localparam int    MAX_IN  = 131072;
-  localparam int    MAX_OUT = 131072;
+  localparam int    MAX_IN  = 524288;
+  localparam int    MAX_OUT = 524288;
   localparam string CASES   = "tests/cases/unit/carrier_recovery/";
 
   logic        clk = 1'b0;
@@ -52,6 +52,9 @@ module tb;
   int    distance_max;
   int    unlocks;
   int    min_unlocks;
+  int    freq_expect;
+  int    freq_tol;
+  int    freq_signed;
   logic  lock_last;
 
   always #5 clk = ~clk;
@@ -158,6 +161,8 @@ module tb;
     if (!$value$plusargs("min_holds=%d", min_holds)) min_holds = 0;
     if (!$value$plusargs("min_unlocks=%d", min_unlocks)) min_unlocks = 0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("freq_expect=%d", freq_expect)) freq_expect = 0;
+    if (!$value$plusargs("freq_tol=%d", freq_tol)) freq_tol = -1;
     void'($urandom(seed));
 
     $readmemh({CASES, case_name, "_cfg.hex"}, config_words);
@@ -219,6 +224,12 @@ module tb;
     if (status_freq !== config_words[6][15:0] || status_freq_lock !== config_words[7][0]) begin
       $display("status freq %h lock %b, model %h %b", status_freq, status_freq_lock,
                config_words[6][15:0], config_words[7][0]);
+      errors++;
+    end
+    // The carrier on air, where the case gives it
+    freq_signed = int'($signed(status_freq));
+    if (freq_tol >= 0 && (freq_signed < freq_expect - freq_tol || freq_signed > freq_expect + freq_tol)) begin
+      $display("status freq %0d, carrier on air %0d +- %0d", freq_signed, freq_expect, freq_tol);
       errors++;
     end
     if (unlocks < min_unlocks) begin
