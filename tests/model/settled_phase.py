@@ -13,9 +13,11 @@ if any run fails.
 The runs are 50 to 56 frames long, so that a loop whose fine mode starts one
 step of Rs/1,476 off is moved by the alias check (2^(2 + 5) pilot blocks of
 fine mode, about 43 frames) before the last two. For a failed run the header
-ends whose spacing is not one frame length are listed, which is where a symbol
-was lost or repeated ahead of the frame synchronizer. SETTLED_JOBS sets the
-number of processes (4 by default).
+ends whose spacing is not a whole number of frames are listed, and the timing
+slips in the last three frame lengths of the stream: symbols at which the
+timing loop's strobe moved a whole symbol against the sender's grid (the grid
+of 2.375 samples less the case's sampling offset, taken from symbol 5,000 on).
+SETTLED_JOBS sets the number of processes (4 by default).
 """
 import math
 import os
@@ -32,6 +34,7 @@ sys.path.insert(0, os.path.join(ROOT, "tests", "cases"))
 import chain  # noqa: E402
 import dvbs2  # noqa: E402
 import gen_cases  # noqa: E402
+import timing_recovery  # noqa: E402
 
 PHASE_SOURCE = random.Random(2026)
 PHASES = [PHASE_SOURCE.uniform(0.0, 2.0 * math.pi) for _ in range(12)]
@@ -108,12 +111,33 @@ def frame_mers(spec):
     return mers, freq - 65536 if freq >= 32768 else freq, spacing
 
 
+def late_slips(spec):
+    """Timing loop slips in the last three frame lengths of a case's stream."""
+    rng = random.Random(spec["seed"])
+    rng_np = np.random.default_rng(spec["seed"])
+    symbols, _ = gen_cases.symbol_stream(spec, rng)
+    i_part, q_part = gen_cases.channel(spec, symbols, rng_np)
+    words = gen_cases.pack_words(i_part, q_part)
+    _, config = gen_cases.register_writes(spec)
+    model = timing_recovery.TimingRecovery(config["step"], config["tr_kp"], config["tr_ki"])
+    model.run(words)
+    strobes = np.array(model.strobes)
+    period = spec["sample_rate"] / spec["symbol_rate"] / (1.0 + spec["ppm"] * 1e-6)
+    offset = (strobes - np.arange(len(strobes)) * period) / period
+    whole = np.round(offset - offset[5000])
+    moved = np.nonzero(np.diff(whole))[0] + 1
+    start = len(strobes) - 3 * dvbs2.frame_length(spec["modcod"], spec["short"])
+    return [int(symbol) for symbol in moved if symbol >= start]
+
+
 def job(item):
     name, index, seed = item
     floor, arguments = SCENARIOS[name]
-    mers, freq, spacing = frame_mers(gen_cases.case(**arguments(index, seed)))
+    spec = gen_cases.case(**arguments(index, seed))
+    mers, freq, spacing = frame_mers(spec)
     failed = len(mers) < 2 or min(mers[-2:]) < floor
-    return name, index, seed, failed, mers[-2:], freq, spacing
+    slips = late_slips(spec) if failed else []
+    return name, index, seed, failed, mers[-2:], freq, spacing, slips
 
 
 def main(argv):
@@ -126,10 +150,12 @@ def main(argv):
         runs = [result for result in results if result[0] == name]
         failed = [result for result in runs if result[3]]
         print("%-26s %2d of %2d runs fail" % (name, len(failed), len(runs)))
-        for _, index, seed, _, mers, freq, spacing in failed:
-            print("    phase %d seed %d: last MER %s dB, FREQ_EST %d, header spacing off at %s"
+        for _, index, seed, _, mers, freq, spacing, slips in failed:
+            print("    phase %d seed %d: last MER %s dB, FREQ_EST %d, header spacing off at %s,"
+                  " timing slips in the last three frames at %s"
                   % (index, seed, ", ".join("%.1f" % mer for mer in mers), freq,
-                     ", ".join(str(end) for end in spacing) or "none"))
+                     ", ".join(str(end) for end in spacing) or "none",
+                     ", ".join(str(symbol) for symbol in slips) or "none"))
         status |= bool(failed)
     print("SETTLED PHASE %s" % ("FAIL" if status else "PASS"))
     return status
