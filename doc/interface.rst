@@ -215,7 +215,10 @@ The registers are listed in the table below. Offsets are byte addresses.
      - ``CARRIER_GAIN``
      - RW
      - 0x0000_0406
-     - [3:0] frequency loop shift (6), [11:8] phase shift (4)
+     - [3:0] frequency loop shift (6), [11:8] phase shift (4). The frequency loop shift
+       sets the coarse acquisition, 2^(shift + 1) pilot blocks, and the window of the alias
+       check in frequency lock, 2^(shift + 5) pilot blocks (*Heze-DEMOD carrier recovery
+       (unit)*, sections 6 and 6.2)
    * - 0x018
      - ``EQ_GAIN``
      - RW

@@ -722,3 +722,9 @@ grade, +0.057 ns of hold, 4.017 ns of dsp_clk insertion with 0.355 ns of skew, 2
 workload at 100 MHz and 249.3 mW on the workload at 110 MHz, a 21.4 mV (1.19%) worst drop at
 110 MHz and 4.44 m of signal wire (*Release 1.6: repairs at the ports, scan port timing*,
 section 3).
+
+Release 1.7, with the alias check of the carrier loop, gives 92,480 synthesized cells,
++0.727 ns of setup slack in the 100 MHz grade and +0.583 ns in the 110 MHz grade, +0.083 ns of
+hold, 4.047 ns of dsp_clk insertion with 0.242 ns of skew, 236.4 mW on the workload at 100 MHz
+and 251.2 mW on the workload at 110 MHz, a 21.2 mV (1.18%) worst drop at 110 MHz and 4.47 m
+of signal wire (*Release 1.7: carrier loop alias check*, section 3).

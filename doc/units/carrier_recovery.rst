@@ -603,4 +603,7 @@ delays gave 12,702 cells, 1,984 of them registers, and met the clock with 0.05 n
 by the synthesis estimate, which trades spare time for area (a build for speed was
 estimated at 2.3 ns to spare). The latest path runs from the reader's selected word through
 a multiplier of the read rotator. The SRAM timing rests on a typical-only view and is an
-estimate.
+estimate. That unit synthesis predates the restarts of section 6.1 and the alias check of
+section 6.2 and was not run again. In the block's synthesis of release 1.7 the latest path by
+the synthesis estimate runs from ``theta`` to the alias check's frame sum, and the routed
+block meets both grades (*Release 1.7: carrier loop alias check*, section 3).

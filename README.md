@@ -10,9 +10,9 @@ decoder's 136-bit baseband-frame bus across the die. Four asynchronous clocks (a
 scan shift) are signed off. One layout serves two grades: dsp_clk at 100 MHz (80 Msym/s) and
 at 110 MHz (88 Msym/s).
 
-<img src="doc/layout.png" alt="Routed heze_demod, release 1.6" width="480">
+<img src="doc/layout.png" alt="Routed heze_demod, release 1.7" width="480">
 
-The routed block of release 1.6: ring macros in two rows, the output-buffer column at the
+The routed block of release 1.7: ring macros in two rows, the output-buffer column at the
 east end, and the pass-through channel between them.
 
 ## Releases
@@ -27,6 +27,7 @@ east end, and the pass-through channel between them.
 | 1.4 | 582bdff | SIGNOFF PASS | The 1.3 change in the RTL, built by the full flow; bench for a 110 MHz dsp_clk (`runs/release_1_4.rst`) |
 | 1.5 | 2a7e336 | SIGNOFF PASS, both grades | The same RTL closed at dsp_clk 110 MHz; one layout signed off in the 100 and 110 MHz grades (`runs/release_1_5.rst`) |
 | 1.6 | 781e362 | SIGNOFF PASS, both grades, release runs too | Repairs at the ports (frames at dec events, equalizer phase, timing loop range, carrier re-acquisition) and scan port timing, in one new layout (`runs/release_1_6.rst`) |
+| 1.7 | 5d88c9c | SIGNOFF PASS, both grades | Carrier loop alias check: a fine mode that started beside the carrier is moved onto it at every frequency loop shift, in a new layout (`runs/release_1_7.rst`) |
 
 Each release is rebuilt from its own commit: a clone checked out there gives it with
 `make signoff`. Release 1.3's ECO scripts and sign-off configuration are kept under `eco/` as
@@ -34,34 +35,34 @@ its record, outside the build and CI; they run in a checkout of 39e4bb3.
 
 ## Targets and results
 
-Figures of release 1.6 from the sign-off runs of both grades on the build of 781e362
-(`runs/release_1_6.rst`, `runs/signoff.csv`), clock figures from the project's clock script
-on the same layout, with release 1.5 in parentheses. Both grades judge one layout, so the
+Figures of release 1.7 from the sign-off runs of both grades on the build of 5d88c9c
+(`runs/release_1_7.rst`, `runs/signoff.csv`), clock figures from the project's clock script
+on the same layout, with release 1.6 in parentheses. Both grades judge one layout, so the
 layout, clock, bench and proof figures hold for both.
 
-| Target | Limit | 100 MHz grade (1.5) | 110 MHz grade (1.5) |
+| Target | Limit | 100 MHz grade (1.6) | 110 MHz grade (1.6) |
 |---|---|---|---|
-| Synthesized cells | 90,000 planned, 180,000 ceiling | 90,178 (91,040) | the same |
-| Setup slack, ss, 5% OCV, both modes | at least 0 | +0.664 ns (+0.492 ns) | +0.534 ns (+0.484 ns) |
-| Hold slack, ss and ff, both modes | at least 0 | +0.057 ns (+0.066 ns) | +0.057 ns (+0.066 ns) |
-| Scan port hold in shift, ff and ss | at least 0 | +0.317 / +1.077 ns (not timed) | the same |
-| dsp_clk insertion / skew at ss | 4.5 / 0.6 ns | 4.017 / 0.355 ns (4.072 / 0.261 ns) | the same |
-| adc_clk, dec_clk, pclk insertion at ss | 3.5 ns | 2.218, 2.484, 1.346 ns (2.382, 2.202, 1.229 ns) | the same |
-| Static IR drop, each rail | 3% (54 mV) | 1.10%, 19.8 mV (1.08%, 19.5 mV) | 1.19%, 21.4 mV (1.18%, 21.2 mV) |
-| Power, typical corner, workload run | at most 252.7 mW (100 MHz) | 234.6 mW (232.7 mW) | 249.3 mW on `workload_110`, no bar (247.2 mW) |
+| Synthesized cells | 90,000 planned, 180,000 ceiling | 92,480 (90,178) | the same |
+| Setup slack, ss, 5% OCV, both modes | at least 0 | +0.727 ns (+0.664 ns) | +0.583 ns (+0.534 ns) |
+| Hold slack, ss and ff, both modes | at least 0 | +0.083 ns (+0.057 ns) | +0.083 ns (+0.057 ns) |
+| Scan port hold in shift, ff and ss | at least 0 | +0.223 / +0.719 ns (+0.317 / +1.077 ns) | the same |
+| dsp_clk insertion / skew at ss | 4.5 / 0.6 ns | 4.047 / 0.242 ns (4.017 / 0.355 ns) | the same |
+| adc_clk, dec_clk, pclk insertion at ss | 3.5 ns | 2.360, 2.345, 1.304 ns (2.218, 2.484, 1.346 ns) | the same |
+| Static IR drop, each rail | 3% (54 mV) | 1.09%, 19.6 mV (1.10%, 19.8 mV) | 1.18%, 21.2 mV (1.19%, 21.4 mV) |
+| Power, typical corner, workload run | at most 252.7 mW (100 MHz) | 236.4 mW (234.6 mW) | 251.2 mW on `workload_110`, no bar (249.3 mW) |
 | Throughput, workload | 79.8 / 87.8 Msym/s | 80.01 Msym/s (80.01) | 88.00 Msym/s (88.00) |
 | Bench runs on RTL, synthesized and final netlists | all pass | 12 of 12, gatesim 24 of 24 (the same) | the same |
-| Repair runs of the bench (CI) | all pass | 9 of 9 (none) | the same |
-| Coverage of lines / branches | 90% | 99.7% / 99.7% (100% / 100%) | the same |
-| Mutants caught, all modules / control | 85% / 70% | 96.7% / 80% (93.3% / 85%) | the same |
+| Repair runs of the bench (CI) | all pass | 10 of 10 (9 of 9) | the same |
+| Coverage of lines / branches | 90% | 99.6% / 99.6% (99.7% / 99.7%) | the same |
+| Mutants caught, all modules / control | 85% / 70% | 96.7% / 80% (the same) | the same |
 | Router DRC, antennas, KLayout DRC, LVS | clean | clean (clean) | clean |
 | Equivalence: sign-off command, own two-job proof, its planted fault | proved, proved, caught | as asked (as asked) | the same |
 | Scan shift, all 16 chains; acceptance test and its 9 seeded faults | pass | pass (pass) | the same |
 
 ## Closed and open
 
-Release 1.6 mends four faults seen at the ports and times the scan ports in scan shift, in one
-new layout built by the full flow from the RTL of 781e362.
+Release 1.7 adds the carrier loop's alias check to the repairs of release 1.6, in one new
+layout built by the full flow from the RTL of 5d88c9c. The block now does the following.
 
 - A dec stop or `dec_rst_n` now ends the frame in flight as a leading part, and the link
   resumes with `sym_first` at a frame start (interface specification, sections 5.2 and 5.3).
@@ -73,33 +74,41 @@ new layout built by the full flow from the RTL of 781e362.
 - The carrier frequency loop restarts after a new MODCOD or frame type, a far verified header
   estimate, or a header lag average that leaves the fine range, and `STATUS[1]` reads 0 until
   it locks again.
+- A carrier loop whose fine mode settled one or more steps of Rs / 1,476 beside the carrier
+  is moved onto it by the alias check, at every frequency loop shift, after `2^(shift + 5)`
+  pilot blocks of fine mode (*Heze-DEMOD carrier recovery (unit)*, section 6.2). At a shift of
+  2 and 14 dB, 8PSK 3/4 no longer ends false-locked in the model's 72 settled-decision runs.
 - `scan_in` and `scan_out` are timed against their chains' clocks at the locked budgets, the
   flow repairs their hold in shift, and the integration notes give the tester's times.
 
-On the build of 781e362 the sign-off command gives SIGNOFF PASS for both grades, 29 checks
-each, in both modes at every corner (records renewed), and the release run of each grade gives
-SIGNOFF PASS (30 checks, record 17 of 17). The project's own scripts pass 11 of 11, the bench's
-nine repair runs among them. The hand-off read-back passes for func, func_110 and scan_shift at
-both corners, and `tb/pending` is empty. CI passed 17 steps with none failed in 29 min 28 s
-from a fresh clone of 1ac75c2 with an empty HOME, and its routed DEF equals the signed-off
-build's (MD5 dbfa3d4a). Later commits change records, documents and tests only.
+On the build of 5d88c9c the sign-off command gives SIGNOFF PASS for both grades, 29 checks
+each, in both modes at every corner (records renewed); no release run was made on this build.
+The project's own scripts pass 11 of 11, the bench's ten repair runs among them. The hand-off
+read-back passes for func, func_110 and scan_shift at both corners, and `tb/pending` is empty.
+CI had not run on this release when this was written. Later commits change records, documents
+and tests only.
 
 ### Open
 
 Each item is given in full, with its figures, in the record named.
 
-- At a frequency loop shift of 2 (`CARRIER_GAIN` 0x0000_0402) and Es/N0 14 dB, 8PSK 3/4 ends
-  with the carrier loop false-locked near Rs / 1,476 in 2 of 24 first acquisitions, 4 of 24
-  late starts and 5 of 24 re-acquisitions after a signal gap, in the model
-  (`tests/model/settled_phase.py`, which fails and is not in CI; `runs/release_1_6.rst`,
-  section 5). No run is left one constellation step off, and clean streams pass.
+- At Es/N0 14 dB with the cases' echo and 40 ppm, the timing loop at the gains of the table
+  for 7 dB and more slips now and then (twice in 294,574 symbols of one model run), and each
+  slip leaves about two frames wrong. `tests/model/settled_phase.py` (8PSK 3/4, frequency loop
+  shift 2) therefore still fails 3 of its 72 runs, each on a slip in its last frame with the
+  carrier loop and the equalizer on the carrier; it is not in CI (`runs/release_1_7.rst`,
+  section 5).
+- The alias check acts only after `2^(shift + 5)` pilot blocks of fine mode (3.0 ms of short
+  8PSK frames at 80 Msym/s at a shift of 2), clips each lag to five steps, so a loop further
+  off needs two windows or more, and trusts a frame whose next header is verified
+  (`runs/release_1_7.rst`, section 7).
 - The carrier switch case does not reproduce the residual of 272 LSB after a MODCOD switch;
   its run fails on the RTL of release 1.5 only on `STATUS[1]`. The exit's bound of 1,024 lies
   about 2.5 standard deviations above the header lag bias of an echo at 14 dB.
 - A dec stop or reset cuts the frame in flight even when nothing was lost, unless the next
   word starts a frame. Timing recovery may hold the sample FIFO's read when its window is
   full, which no run showed with a word waiting.
-- The release layout has the builder's dsp_clk tree, 4.017 ns of insertion at ss, above the
+- The release layout has the builder's dsp_clk tree, 4.047 ns of insertion at ss, above the
   aim of 4.0 ns and resting on its clustering. The designed upper tree stays off by default
   (`CLOCK_UPPER`; `runs/clock_upper.rst`, sections 5 to 7).
 - Three RTL trials of release 1.5 are kept as patches; the equalizer's error change and the
@@ -109,9 +118,14 @@ Each item is given in full, with its figures, in the record named.
   prove; the project's two-job proof covers them (`runs/release_1_5.rst`).
 - `make equivalence-release` (the 1.2 synthesized netlist against 1.1's) leaves the 20 LMS
   error bits undecided, so it is in neither CI nor `make signoff` (`runs/equivalence_1_2_1.rst`).
-- Mutants 95, 96 and 103 of the 1.6 draw survive, each argued unreachable from the ports, and
-  survivors 14 and 101 are caught only by the carrier unit case `far_start`; coverage points
-  are excluded with written reasons (`tb/README.rst`, sections 7 and 8).
+- Mutants 95, 96 and 103 of the draw (the same in 1.6 and 1.7) survive, each argued
+  unreachable from the ports, and survivors 14 and 101 are caught only by the carrier unit
+  case `far_start`; coverage points are excluded with written reasons, and the three branches
+  that sign-off's runs leave are answered by probes of other runs, but for one window arm
+  (`tb/README.rst`, sections 7 and 8).
+- The abstract's pins keep their edge regions but move within them with each new layout, so
+  a top placed against the LEF of release 1.6 must take the new one
+  (`doc/generated/pin_list.rst`).
 - Five clock-controller faults and mutants show only as an early `stop_ack` or at internal
   probes; mutant 27 only with dsp_clk at 5 MHz (`doc/units/clocking.rst`, section 11.1).
 - Every SRAM figure (timing, power, IR drop) rests on the macros' typical-only views; the
