@@ -334,12 +334,14 @@ up, and an echo biases a header's lag, since the header pattern and its intersym
 interference are fixed; the pilots are scrambled, so their lags carry no such bias.
 
 In fine mode the estimator therefore also sums ``theta`` of the pilot blocks with a known
-phase. The blocks of a frame are held apart and join the sum when the frame's next header
+phase, each clipped to +-4,095 (5.1 lags of Rs/1,476). The blocks of a frame are held apart and join the sum when the frame's next header
 ends where the tagger predicted it and the frame synchronizer verified it. They are dropped
 when that header is not verified, or when a header ends where none was predicted, so blocks
-that a timing slip or a misplaced frame makes meaningless do not count. Once the sum holds
-``2^(cfg_kf + 5)`` blocks or more, the next block end takes the rounded mean ``m`` and the
-nearest whole number
+that a timing slip or a misplaced frame makes meaningless do not count, and the clip bounds
+what a spoiled frame whose next header is still verified can add. Once the sum holds
+``2^(cfg_kf + 5)`` blocks or more, the next block end takes ``m``, the sum divided by
+``2^(cfg_kf + 5)`` and rounded (a window closed by a frame's blocks may hold a few more, which
+raises ``m`` by that fraction), and the nearest whole number
 
    ``n`` = round(``m`` / 799.3), computed as (``m`` x 82 + 2^15) >> 16,
 
@@ -350,10 +352,12 @@ move leaves the residual within the fine range, where the next slopes take it to
 
 The window scales with ``cfg_kf``, so that it suits the Es/N0 that ``cfg_kf`` is chosen for.
 At the carrier the mean has a spread of ``sigma`` / 2^((``cfg_kf`` + 5) / 2) for a block
-spread ``sigma``, against the decision point of 400: 75 for the 850 of 8PSK 3/4 at 14 dB with
-the top-level cases' echo and ``cfg_kf = 2`` (5.3 standard deviations). A loop one step off
-moves after about 128 pilot blocks at ``cfg_kf = 2`` (43 short 8PSK frames, 3.0 ms at
-80 Msym/s), and one two or more steps off in one move. The sum is cleared in the other modes.
+spread ``sigma``, against the decision point of 400: 75 for the spread of about 850 that a
+model run of 8PSK 3/4 at 14 dB with the top-level cases' echo showed in lock, at
+``cfg_kf = 2`` (5.3 standard deviations). A loop one step off moves after about 128 pilot
+blocks at ``cfg_kf = 2`` (43 short 8PSK frames, 3.0 ms at 80 Msym/s), and one up to five
+steps off in one move; the clip makes a loop further off take two windows or more. The sum is
+cleared in the other modes.
 
 7 Segment records
 =================
