@@ -26,10 +26,10 @@ rounded mean in whole lags of Rs / 1,476 over 18 symbols moves the loop by as ma
 with the shift, which is chosen for the lowest Es/N0 in use, so that the mean at the carrier
 stays more than five standard deviations from the decision point at 14 dB and a shift of 2
 (*Heze-DEMOD carrier recovery (unit)*, section 6.2). The frame gating and the clip were added
-after a first form of the check, tried in the model, moved correctly locked runs one or two
-steps away on pilot lags that timing slips had made meaningless. The gating drops a frame
-whose next header is missed; in one run a frame with spoiled lags kept its next header, and
-the clip bounds what such a frame adds (section 5).
+after a first form of the check, tried in the model, moved two runs to the wrong step, one of
+them a run on the carrier whose pilot lags timing slips had spoiled. The gating drops a frame
+whose next header is missed; in that run one frame with spoiled lags kept its next header,
+and the clip bounds what such a frame adds (section 5).
 
 The model carries the same check bit for bit. No existing case completes a window, so every
 case's data written again by ``tests/cases/gen_cases.py`` and the unit generators equals the
@@ -45,7 +45,7 @@ committed data.
    * - Unit case ``alias_step`` (``+freq_expect=129 +freq_tol=3``)
      - 8PSK 2/3 short frames at 16 dB and a shift of 2; the carrier steps by Rs / 1,476 +
        3 kHz, phase continuous, once the loop is in fine mode
-     - ``status_freq`` 81 against 128, for 128.8 on air; 34,991 errors against none
+     - ``status_freq`` 81 against 128, for 128.8 on air; 32,365 errors against none
    * - Top-level run ``carrier_alias`` (``alias_8psk``, 52 frames, 14 dB)
      - The same step through the whole chain, ``FREQ_EST`` within 22 of the offset on air at
        the end, ``STATUS[1]`` 1 at the step
@@ -54,9 +54,9 @@ committed data.
      - Last two whole frames at 10 dB MER or more, 72 runs
      - See section 5
 
-The unit's documentation listed ten runs, of which the CI script ran four;
-``tests/unit/carrier_recovery.runs`` now holds the other six as well, and all ten pass in
-Verilator, the first in the four-state simulator too. ``carrier_alias`` joins the repair runs
+The unit's documentation listed nine runs, of which the CI script ran four;
+``tests/unit/carrier_recovery.runs`` now holds the five others and ``alias_step``, and all ten
+pass in Verilator, the first also in the four-state simulator. ``carrier_alias`` joins the repair runs
 of the bench (``make ci-bench-repairs``), since sign-off's bench takes twelve runs.
 
 2. Runs
@@ -137,8 +137,8 @@ routed block meets both grades with more setup slack than release 1.6, and hold 
 of 4.0 ns (4.017 ns on release 1.6). Coverage reaches 1,863 of 1,870 lines and 749 of 752
 branches. The alias check's move is the one new branch that sign-off's twelve runs do not
 reach, beside the two of release 1.6; a probe shows it taken by the unit case ``alias_step``
-and the repair run ``carrier_alias`` (``tb/README.rst``, section 8). The mutant draw gives the same survivors as release 1.6 (14,
-95, 96, 101 and 103), none in the alias check.
+and the repair run ``carrier_alias`` (``tb/README.rst``, section 8). The mutant draw gives the
+same survivors as release 1.6 (14, 95, 96, 101 and 103), none in the alias check.
 
 The abstract's pins keep the edge regions that the floorplan gives them, but the pin placer
 ordered them anew for this netlist, so their positions differ from release 1.6; the generated
@@ -204,14 +204,22 @@ The test therefore still fails, and stays a listed miss out of CI and ``make sig
 it shows now is the timing loop's slips, not a carrier loop or equalizer left off.
 
 In the model the first form of the alias check (no frame gating, no clip) gave 0 of 24, 2 of
-24 and 3 of 24 failures; both late-start failures were moves on pilot lags that timing slips
-had spoiled. With the frame gating alone it gave 0, 1 and 3, the late-start failure being the
-move of section 1, and with the clip as well 0, 0 and 3.
+24 and 3 of 24 failures. In both late-start failures the check moved the loop to the wrong
+step: at phase 9, seed 1 a loop on the carrier moved one step off, on pilot lags that the
+timing slips above had spoiled, and at phase 6, seed 2 a loop one step off moved two steps,
+which was not traced further. With the frame gating alone the runs gave 0, 1 and 3, the
+late-start failure being phase 9, seed 1, where one spoiled frame kept its next header; with
+the clip as well they gave 0, 0 and 3.
 
 6. CI
 =====
 
-CI had not run on this release when this record was written.
+``.ci/run`` on a fresh clone of 92ed1ba with an empty HOME passed 17 steps with none failed in
+29 min 3 s, the ten repair runs among them (``bench-repairs``, 228 s). Its routed DEF equals
+that of the signed-off build byte for byte (MD5 8e95a77c). A first attempt, started with the
+environment cleared as well as HOME, stopped in the flow's GDS step, which reads the layout
+tool's technology file through the machine's ``FLOW_HOME``; that attempt was ended and is not
+counted.
 
 7. Open items and what was not checked
 ======================================
@@ -225,8 +233,8 @@ CI had not run on this release when this record was written.
   false lock near -446 LSB of release 1.6 came from a lag of -28,308 in coarse mode, where no
   gating or clip acts.
 * The check trusts a frame whose next header is verified. A timing excursion that spoils a
-  frame's pilots but keeps its next header, as in section 1, still adds at most 3 clipped lags
-  per short frame to a window of 128.
+  frame's pilots but keeps its next header, as in section 5, still adds its clipped lags (3 a
+  short 8PSK frame) to a window of 128.
 * The header lag average still biases the coarse loop from a shift of 3 up with an echo
   (about +350 to +600 LSB on 45 symbols in the cases' channel), and its exit bound of 1,024
   lies about 2.5 standard deviations above that bias at a shift of 3 and 14 dB.

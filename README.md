@@ -85,8 +85,9 @@ On the build of 5d88c9c the sign-off command gives SIGNOFF PASS for both grades,
 each, in both modes at every corner (records renewed); no release run was made on this build.
 The project's own scripts pass 11 of 11, the bench's ten repair runs among them. The hand-off
 read-back passes for func, func_110 and scan_shift at both corners, and `tb/pending` is empty.
-CI had not run on this release when this was written. Later commits change records, documents
-and tests only.
+CI passed 17 steps with none failed in 29 min 3 s from a fresh clone of 92ed1ba with an empty
+HOME, and its routed DEF equals the signed-off build's (MD5 8e95a77c). Later commits change
+records, documents and tests only.
 
 ### Open
 
