@@ -96,9 +96,9 @@ Each item is given in full, with its figures, in the record named.
 - At Es/N0 14 dB with the cases' echo and 40 ppm, the timing loop at the gains of the table
   for 7 dB and more slips now and then (twice in 294,574 symbols of one model run), and each
   slip leaves about two frames wrong. `tests/model/settled_phase.py` (8PSK 3/4, frequency loop
-  shift 2) therefore still fails 3 of its 72 runs, each on a slip in its last frame with the
-  carrier loop and the equalizer on the carrier; it is not in CI (`runs/release_1_7.rst`,
-  section 5).
+  shift 2) therefore still fails 3 of its 72 runs, each on a slip in its last frame, with the
+  carrier loop on the carrier and the frame before at 13.1 dB; it is not in CI
+  (`runs/release_1_7.rst`, section 5).
 - The alias check acts only after `2^(shift + 5)` pilot blocks of fine mode (3.0 ms of short
   8PSK frames at 80 Msym/s at a shift of 2), clips each lag to five steps, so a loop further
   off needs two windows or more, and trusts a frame whose next header is verified
