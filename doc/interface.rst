@@ -257,7 +257,10 @@ The registers are listed in the table below. Offsets are byte addresses.
      - ``STATUS``
      - RO
      - 0x0000_0000
-     - [0] frame lock, [1] frequency lock, [2] equalizer in decision-directed mode
+     - [0] frame lock, [1] frequency lock, [2] equalizer in decision-directed mode. Bit 1
+       is 1 from the carrier loop's fine mode on, which may start whole steps of Rs / 1,476
+       beside the carrier until the alias check moves it (*Heze-DEMOD carrier recovery
+       (unit)*, section 6.2)
    * - 0x048
      - ``FRAME_COUNT``
      - RO
