@@ -75,12 +75,15 @@ Step                                                                Time        
 Own scripts (``tests/ci.sh``, the steps of ``make signoff``)        about 16 min    11 of 11 pass
 ``make handoff-read``                                               about 5 min     pass
 ``tests/model/settled_phase.py`` (6 processes)                      about 12 min    3 of 72 runs fail       
+``signoff run signoff/heze_demod.toml --release -j 8``              about 51 min    SIGNOFF PASS, 30        
 ==================================================================  ==============  ==========================
 
 .. code-block:: text
 
    SIGNOFF PASS heze_demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS heze_demod_110: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS heze_demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
    acceptance         PASS    29 s
    acceptance-fault   PASS   148 s
    xcheck             PASS     1 s
@@ -97,7 +100,9 @@ Own scripts (``tests/ci.sh``, the steps of ``make signoff``)        about 16 min
 The own scripts and the read-back ran beside the sign-off run of the 100 MHz grade, one
 sign-off run at a time. The own proof of the routed netlist ended both jobs with exit 0 (58 s
 and 5 s), and its planted fault ended the layout job with exit 1. The read-back compared the
-slack of all six modes and corners with the flow's final report and passed.
+slack of all six modes and corners with the flow's final report and passed. The release run
+of the 100 MHz grade followed the CI run of section 6, alone on the machine, and its record
+check found all 17 figures within the bounds of the renewed ``runs/signoff.csv``.
 
 3. Figures of both grades
 =========================
@@ -241,5 +246,6 @@ counted.
 * The carrier recovery unit's netlist was not simulated; the routed block netlist is proved
   equivalent to the RTL.
 * The ``tr_window`` default arm is still reached by no run that was probed.
-* No release run (``--release``) was made on this build; the record check of sign-off was
-  therefore not run against the renewed ``runs/signoff.csv``.
+* No release run (``--release``) of the 110 MHz grade was made on this build, so its record
+  check was not run against the renewed ``runs/signoff.csv``; the grade's own run passed 29
+  checks.

@@ -27,7 +27,7 @@ east end, and the pass-through channel between them.
 | 1.4 | 582bdff | SIGNOFF PASS | The 1.3 change in the RTL, built by the full flow; bench for a 110 MHz dsp_clk (`runs/release_1_4.rst`) |
 | 1.5 | 2a7e336 | SIGNOFF PASS, both grades | The same RTL closed at dsp_clk 110 MHz; one layout signed off in the 100 and 110 MHz grades (`runs/release_1_5.rst`) |
 | 1.6 | 781e362 | SIGNOFF PASS, both grades, release runs too | Repairs at the ports (frames at dec events, equalizer phase, timing loop range, carrier re-acquisition) and scan port timing, in one new layout (`runs/release_1_6.rst`) |
-| 1.7 | 5d88c9c | SIGNOFF PASS, both grades | Carrier loop alias check: a fine mode that started beside the carrier is moved onto it at every frequency loop shift, in a new layout (`runs/release_1_7.rst`) |
+| 1.7 | 5d88c9c | SIGNOFF PASS, both grades, release run at 100 MHz | Carrier loop alias check: a fine mode that started beside the carrier is moved onto it at every frequency loop shift, in a new layout (`runs/release_1_7.rst`) |
 
 Each release is rebuilt from its own commit: a clone checked out there gives it with
 `make signoff`. Release 1.3's ECO scripts and sign-off configuration are kept under `eco/` as
@@ -82,7 +82,9 @@ layout built by the full flow from the RTL of 5d88c9c. The block now does the fo
   flow repairs their hold in shift, and the integration notes give the tester's times.
 
 On the build of 5d88c9c the sign-off command gives SIGNOFF PASS for both grades, 29 checks
-each, in both modes at every corner (records renewed); no release run was made on this build.
+each, in both modes at every corner (records renewed), and the release run of the 100 MHz
+grade gives SIGNOFF PASS (30 checks, record 17 of 17); the 110 MHz grade's release run was
+not made.
 The project's own scripts pass 11 of 11, the bench's ten repair runs among them. The hand-off
 read-back passes for func, func_110 and scan_shift at both corners, and `tb/pending` is empty.
 CI passed 17 steps with none failed in 29 min 3 s from a fresh clone of 92ed1ba with an empty
