@@ -44,7 +44,8 @@ rising edge of their clock.
      - 40
      - adc_clk
      - Two complex samples ``{q1, i1, q0, i0}``, 10-bit two's complement each. Sample 0
-       (bits 19:0) is the earlier.
+       (bits 19:0) is the earlier. After a converter overload (samples at full scale) the
+       output is free until a dsp reset.
    * - ``dsp_clk``
      - in
      - 1

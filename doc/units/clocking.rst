@@ -470,7 +470,9 @@ request pin.
 
 Every FIFO of D is empty at the release. A FIFO of D accepts its first word at most 10 of D's
 cycles after the release in the tests below, against a limit of 32, when the peers and (for
-dec) the adc domain run and D is not asked to stop again.
+dec) the adc domain run and D is not asked to stop again. For dec, the symbol FIFO takes its
+first word when the output buffer reaches the next frame start (*Heze-DEMOD interface
+specification*, section 5.3).
 
 5.2 Requests that meet
 ----------------------
