@@ -31,6 +31,15 @@ MODE_FINE = 2
 # A header estimate this far from the loop (LSB of FREQ_EST) restarts it
 ESTIMATE_FAR = 6144
 
+# Estimate average: the mean of 2^max(kf >> 1, 1) weighed header estimates
+# this far from the loop (LSB of FREQ_EST) restarts it from the mean
+AVERAGE_FAR = 2048
+
+# Pilot lag average of fine mode, with shift kf + PILOT_EXTRA on lags clipped
+# to +-ALIAS_CLIP: this magnitude (2^-16 turn over 18 symbols) ends fine mode
+PILOT_EXTRA = 2
+PILOT_LIMIT = 512
+
 # Header lag average (2^-16 turn over 45 symbols) that ends fine mode
 DRIFT_LIMIT = 1024
 
@@ -194,6 +203,13 @@ class CarrierRecovery:
         self.coarse_count = 0
         self.gear = 0
         self.drift = 0
+        self.pilot_average = 0
+        self.pilot_frame = 0
+        self.pilot_error = 0
+        self.estimate_sum = 0
+        self.estimate_count = 0
+        self.estimate_mean = 0
+        self.estimate_check = False
         self.alias_sum = 0
         self.alias_count = 0
         self.frame_sum = 0
@@ -288,13 +304,18 @@ class CarrierRecovery:
         self.frame_config = (self.modcod, self.short)
         estimate = signed(freq_in, 16)
         error = signed(estimate - (self.freq >> 8), 16)
-        estimate_far = (confirmed and self.estimate_new and self.mode != MODE_IDLE
-                        and not -ESTIMATE_FAR <= error < ESTIMATE_FAR)
+        weighed = confirmed and self.estimate_new and self.mode != MODE_IDLE
+        estimate_far = weighed and not -ESTIMATE_FAR <= error < ESTIMATE_FAR
+        # the mean of a full window is weighed one symbol after its last header
+        average_error = signed(self.estimate_mean - (self.freq >> 8), 16)
+        average_far = (self.estimate_check and self.mode != MODE_IDLE
+                       and not -AVERAGE_FAR <= average_error < AVERAGE_FAR)
+        self.estimate_check = False
         freq_next = self.freq
         mode_next = self.mode
         start = freq_valid and (self.mode == MODE_IDLE or self.config_pending)
-        if start or estimate_far:
-            freq_next = estimate << 8
+        if start or estimate_far or average_far:
+            freq_next = (estimate if start or estimate_far else self.estimate_mean) << 8
             mode_next = MODE_COARSE
             self.coarse_count = 0
             self.gear = 0
@@ -304,6 +325,38 @@ class CarrierRecovery:
             self.config_pending = True
         elif start:
             self.config_pending = False
+
+        # estimate average over a window of weighed header estimates, cleared
+        # by every reload of the frequency
+        window = max(self.kf >> 1, 1)
+        if self.mode == MODE_IDLE or start or estimate_far or average_far:
+            self.estimate_sum = 0
+            self.estimate_count = 0
+        elif weighed and self.estimate_count + 1 == 1 << window:
+            total = self.estimate_sum + estimate
+            self.estimate_mean = signed((total + (1 << (window - 1))) >> window, 16)
+            self.estimate_check = True
+            self.estimate_sum = 0
+            self.estimate_count = 0
+        elif weighed:
+            self.estimate_sum += estimate
+            self.estimate_count += 1
+
+        # pilot lag average, fine mode only: it runs ahead on a frame's
+        # blocks, is kept when the frame's next header is verified and falls
+        # back when that header is missed or a header ends elsewhere
+        if self.mode != MODE_FINE:
+            self.pilot_average = 0
+            self.pilot_frame = 0
+        else:
+            if confirmed:
+                self.pilot_average = self.pilot_frame
+            if frame_end or abort:
+                if not confirmed:
+                    self.pilot_frame = self.pilot_average
+            elif finish is not None and finish["pilot"]:
+                step = self.pilot_error >> (self.kf + PILOT_EXTRA)
+                self.pilot_frame = signed(self.pilot_frame + step, 13)
 
         # header lag average, fine mode only
         if self.mode != MODE_FINE:
@@ -430,6 +483,8 @@ class CarrierRecovery:
             self.b_phase = (self.angle1 + (self.theta >> 1) - 8192) & 0xFFFF
         if step == 32:
             self.alias_turns = self._alias_turns()
+            clipped = max(-ALIAS_CLIP, min(ALIAS_CLIP, self.theta))
+            self.pilot_error = signed(clipped - self.pilot_frame, 14)
         if step < SEQ_LAST:
             self.step = step + 1
             return None
@@ -501,7 +556,8 @@ class CarrierRecovery:
         elif self.mode == MODE_COARSE and finish["header"]:
             freq_next = self.freq + (((theta << 2) + (theta << 1) - (theta >> 2) - (theta >> 4))
                                      >> (self.gear - 2))
-        elif self.mode == MODE_FINE and not -DRIFT_LIMIT <= self.drift < DRIFT_LIMIT:
+        elif self.mode == MODE_FINE and (not -DRIFT_LIMIT <= self.drift < DRIFT_LIMIT
+                                         or not -PILOT_LIMIT <= self.pilot_average < PILOT_LIMIT):
             mode_next = MODE_COARSE
             self.coarse_count = 0
             self.gear = 0

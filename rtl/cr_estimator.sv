@@ -261,6 +261,24 @@ module cr_estimator (
   logic signed [23:0] alias_scaled;
   logic signed [6:0]  alias_turns;
   logic signed [23:0] alias_jump;
+  logic signed [12:0] pilot_average;
+  logic signed [12:0] pilot_frame;
+  logic signed [13:0] pilot_error;
+  logic signed [12:0] pilot_step;
+  logic [4:0]         pilot_shift;
+  logic               pilot_far;
+  logic               weighed;
+  logic [2:0]         window_shift;
+  logic               window_last;
+  logic signed [22:0] estimate_sum;
+  logic [6:0]         estimate_count;
+  logic signed [23:0] estimate_total;
+  logic signed [23:0] estimate_rounded;
+  logic signed [15:0] estimate_mean;
+  logic               estimate_check;
+  logic [15:0]        average_error;
+  logic               average_far;
+  logic               reload;
 
   assign abort         = sym_valid && reacquire;
   assign finish        = step == STEP_LAST && !abort;
@@ -287,6 +305,13 @@ module cr_estimator (
   assign alias_mean    = (alias_sum + (37'sd1 <<< (alias_shift - 5'd1))) >>> alias_shift;
   assign alias_scaled  = 24'($signed(alias_mean[16:0])) * 24'sd82 + 24'sd32768;
 
+  // Pilot lag average of fine mode: the lags, clipped as above, are averaged
+  // with shift cfg_kf + 2, running ahead on a frame's blocks; the frame's
+  // result is kept when its next header is verified and dropped otherwise. A
+  // kept average of 512 or more (a residual of Rs/2,304) ends fine mode.
+  assign pilot_shift   = 5'(cfg_kf) + 5'd2;
+  assign pilot_far     = pilot_average[12:9] != {4{pilot_average[12]}};
+
   // --------------------------------------------------------------------------
   // Restart conditions
   // --------------------------------------------------------------------------
@@ -297,7 +322,21 @@ module cr_estimator (
   assign start          = start_valid && (mode == MODE_IDLE || config_pending);
   assign estimate_error = start_freq - freq[23:8];
   assign estimate_far   = $signed(estimate_error[15:11]) > ERROR_HIGH || $signed(estimate_error[15:11]) < ERROR_LOW;
-  assign restart        = confirmed && estimate_new && mode != MODE_IDLE && estimate_far;
+  assign weighed        = confirmed && estimate_new && mode != MODE_IDLE;
+  assign restart        = weighed && estimate_far;
+
+  // Estimate average: the estimates of 2^max(cfg_kf / 2, 1) weighed headers
+  // are averaged, and a mean 2,048 or more from the loop (Rs/32, beyond the
+  // pilot lags' unambiguous Rs/36) restarts it from the mean one symbol later.
+  // Every reload of the frequency clears the window.
+  assign window_shift     = (cfg_kf[3:1] == 3'd0) ? 3'd1 : cfg_kf[3:1];
+  assign window_last      = 8'(estimate_count) + 8'd1 == (8'd1 << window_shift);
+  assign estimate_total   = 24'(estimate_sum) + 24'($signed(start_freq));
+  assign estimate_rounded = (estimate_total + (24'sd1 <<< (window_shift - 3'd1))) >>> window_shift;
+  assign average_error    = estimate_mean - freq[23:8];
+  assign average_far      = estimate_check && mode != MODE_IDLE
+                            && average_error[15:11] != {5{average_error[15]}};
+  assign reload           = start || restart || average_far;
 
   cr_cordic u_cordic (
     .clk     (clk),
@@ -390,6 +429,7 @@ module cr_estimator (
     b_phase     <= angle1 + 16'(theta >>> 1) - 16'd8192;
     drift_error <= 17'(theta) - 17'(drift);
     alias_turns <= 7'(alias_scaled >>> 16);
+    pilot_error <= 14'(alias_lag) - 14'(pilot_frame);
   end
 
   always_ff @(posedge clk_delta) begin
@@ -419,6 +459,7 @@ module cr_estimator (
     fine_increment   <= 24'(slope >>> cfg_kp);
     drift_step       <= 16'(drift_error >>> drift_shift);
     alias_jump       <= 24'(alias_turns) * 24'sd11367;
+    pilot_step       <= 13'(pilot_error >>> pilot_shift);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -443,6 +484,12 @@ module cr_estimator (
       alias_count    <= 21'd0;
       frame_sum      <= 24'sd0;
       frame_count    <= 8'd0;
+      pilot_average  <= 13'sd0;
+      pilot_frame    <= 13'sd0;
+      estimate_sum   <= 23'sd0;
+      estimate_count <= 7'd0;
+      estimate_mean  <= 16'sd0;
+      estimate_check <= 1'b0;
       estimate_new   <= 1'b0;
       config_pending <= 1'b0;
       frame_modcod   <= 5'd4;
@@ -491,8 +538,8 @@ module cr_estimator (
       // Frequency loop
       frame_modcod <= cfg_modcod;
       frame_short  <= cfg_short;
-      if (start || restart) begin
-        freq         <= $signed({start_freq, 8'd0});
+      if (reload) begin
+        freq         <= (start || restart) ? $signed({start_freq, 8'd0}) : $signed({estimate_mean, 8'd0});
         mode         <= MODE_COARSE;
         coarse_count <= 18'd0;
         gear         <= 4'd0;
@@ -507,7 +554,7 @@ module cr_estimator (
         end
       end else if (finish && coarse_header) begin
         freq <= freq + coarse_increment;
-      end else if (finish && mode == MODE_FINE && drift_far) begin
+      end else if (finish && mode == MODE_FINE && (drift_far || pilot_far)) begin
         mode         <= MODE_COARSE;
         coarse_count <= 18'd0;
         gear         <= 4'd0;
@@ -515,6 +562,37 @@ module cr_estimator (
         freq <= freq + alias_jump;
       end else if (finish && fine_update) begin
         freq <= freq + fine_increment;
+      end
+
+      // Estimate average window
+      if (mode == MODE_IDLE || reload) begin
+        estimate_sum   <= 23'sd0;
+        estimate_count <= 7'd0;
+      end else if (weighed && window_last) begin
+        estimate_mean  <= estimate_rounded[15:0];
+        estimate_sum   <= 23'sd0;
+        estimate_count <= 7'd0;
+      end else if (weighed) begin
+        estimate_sum   <= estimate_total[22:0];
+        estimate_count <= estimate_count + 7'd1;
+      end
+      estimate_check <= mode != MODE_IDLE && !reload && weighed && window_last;
+
+      // Pilot lag average, fine mode only
+      if (mode != MODE_FINE) begin
+        pilot_average <= 13'sd0;
+        pilot_frame   <= 13'sd0;
+      end else begin
+        if (confirmed) begin
+          pilot_average <= pilot_frame;
+        end
+        if (frame_end || abort) begin
+          if (!confirmed) begin
+            pilot_frame <= pilot_average;
+          end
+        end else if (finish && !b_header && b_valid) begin
+          pilot_frame <= pilot_frame + pilot_step;
+        end
       end
 
       // Header lag average, fine mode only

@@ -116,6 +116,7 @@ def build_stream(modcod, short, frames, offset_hz, esn0_db, phase_noise, freq_er
     cycles = offset_hz / SYMBOL_RATE
     tuples = []
     position = None
+    held = 0
     for n in range(len(clean)):
         hdr_end = n >= lead and indices[n] == 89
         if position is None:
@@ -125,12 +126,14 @@ def build_stream(modcod, short, frames, offset_hz, esn0_db, phase_noise, freq_er
             rot = gold[position - dvbs2.HEADER_LENGTH] if kind != dvbs2.KIND_HEADER else 0
             index = position
             position = (position + 1) % len(layout)
-        freq_value = 0
+        # the tagger holds the last estimate between header ends
+        freq_value = held
         if hdr_end:
             estimate = cycles + rng.standard_normal() * freq_error_hz / SYMBOL_RATE
             freq_value = int(np.clip(np.round(estimate * 65536), -32768, 32767)) & 0xFFFF
             if false_start is not None and position is None:
                 freq_value = false_start & 0xFFFF
+            held = freq_value
             position = dvbs2.HEADER_LENGTH
         data = pack10(on[n], mid[n])
         tuples.append((data, kind, rot, index & 0xFFFF, int(hdr_end), freq_value, int(hdr_end)))
@@ -150,6 +153,9 @@ CASES = {
     "step":          (13, True, 16, 150e3, 14.0, 0.001, 20e3, 3, 4, 15),
     "far_start":     (13, True, 8, 150e3, 14.0, 0.001, 20e3, 3, 4, 16),
     "alias_step":    (13, True, 52, 100e3, 16.0, 0.001, 20e3, 2, 4, 17),
+    "gap_coarse":    (13, True, 30, 0.0, 30.0, 0.0005, 20e3, 3, 4, 100),
+    "gap_shift2":    (13, True, 30, 0.0, 30.0, 0.0005, 20e3, 2, 4, 102),
+    "step_shift2":   (13, True, 24, 0.0, 30.0, 0.0005, 20e3, 2, 4, 1),
 }
 
 # first header estimate of a case in place of the true one, as a false header
@@ -163,11 +169,19 @@ STEPS = {
     "step": (38000, 150e3),
     # Rs/1,476 and 3 kHz: fine mode follows the 3 kHz and aliases the rest
     "alias_step": (30000, SYMBOL_RATE / 1476.0 + 3e3),
+    # a step of -123 kHz in fine mode at kf 2, where the header lag average
+    # does not run: the slopes alias it to two steps of Rs/1,476
+    "step_shift2": (60000, -123e3),
 }
 
 # symbols removed from a case's received stream, (first, count)
 CUTS = {
     "reacquire": (30000, 1000),
+    # converter gaps in coarse mode: the block across the gap gives a lag that
+    # throws the loop beyond Rs/36 (kf 3, to about -4,050 without the estimate
+    # average) or a few steps of Rs/1,476 off (kf 2, 737 LSB)
+    "gap_coarse": (1500, 80),
+    "gap_shift2": (13400, 160),
 }
 
 
