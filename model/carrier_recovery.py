@@ -36,22 +36,15 @@ ESTIMATE_FAR = 6144
 AVERAGE_FAR = 2048
 
 # Pilot lag average of fine mode, with shift kf + PILOT_EXTRA on lags clipped
-# to +-ALIAS_CLIP: this magnitude (2^-16 turn over 18 symbols) ends fine mode
+# to +-PILOT_CLIP (5.1 lags of Rs/1,476 over 18 symbols): this magnitude
+# (2^-16 turn over 18 symbols) ends fine mode
 PILOT_EXTRA = 2
+PILOT_CLIP = 4095
 PILOT_LIMIT = 512
 
 # Header lag average (2^-16 turn over 45 symbols) that ends fine mode
 DRIFT_LIMIT = 1024
 
-# Alias check of fine mode: the pilot lags of at least 2^(kf + ALIAS_EXTRA)
-# blocks, in frames whose next header is verified, are clipped and averaged,
-# and the mean
-# in whole lags of Rs/1,476 over 18 symbols, rounded, moves the loop by as
-# many steps of Rs/1,476
-ALIAS_EXTRA = 5
-ALIAS_CLIP = 4095       # a lag is clipped to +-ALIAS_CLIP before it is summed
-ALIAS_RECIPROCAL = 82   # 2^16 / (65,536 * 18 / 1,476), 2^16 / 799.3
-ALIAS_STEP = 11367      # 2^24 / 1,476
 
 # round(255 sin(2 pi r / 512)), r = 0 .. 128
 SINE = [
@@ -210,11 +203,6 @@ class CarrierRecovery:
         self.estimate_count = 0
         self.estimate_mean = 0
         self.estimate_check = False
-        self.alias_sum = 0
-        self.alias_count = 0
-        self.frame_sum = 0
-        self.frame_count = 0
-        self.alias_turns = 0
         self.frame_config = (modcod, short)
         self.estimate_new = False
         self.config_pending = False
@@ -365,27 +353,6 @@ class CarrierRecovery:
             shift = self.gear - 1
             self.drift = signed(self.drift + ((finish["theta"] - self.drift) >> shift), 16)
 
-        # pilot lags of the alias check, fine mode only: a frame's lags join
-        # the window when its next header is verified, and are dropped when
-        # that header is missed or a header ends elsewhere; the window
-        # restarts after each check
-        if self.mode != MODE_FINE or (finish is not None and self._alias_full()):
-            self.alias_sum = 0
-            self.alias_count = 0
-            self.frame_sum = 0
-            self.frame_count = 0
-        else:
-            if confirmed:
-                self.alias_sum += self.frame_sum
-                self.alias_count += self.frame_count
-            if frame_end or abort:
-                self.frame_sum = 0
-                self.frame_count = 0
-            elif finish is not None and finish["pilot"]:
-                clipped = max(-ALIAS_CLIP, min(ALIAS_CLIP, finish["theta"]))
-                self.frame_sum = signed(self.frame_sum + clipped, 24)
-                self.frame_count = (self.frame_count + 1) & 0xFF
-
         # an estimate waits for its own header end to reach the estimator
         if freq_valid:
             self.estimate_new = True
@@ -482,8 +449,7 @@ class CarrierRecovery:
             self.theta = signed(angle2 - self.angle1, 16)
             self.b_phase = (self.angle1 + (self.theta >> 1) - 8192) & 0xFFFF
         if step == 32:
-            self.alias_turns = self._alias_turns()
-            clipped = max(-ALIAS_CLIP, min(ALIAS_CLIP, self.theta))
+            clipped = max(-PILOT_CLIP, min(PILOT_CLIP, self.theta))
             self.pilot_error = signed(clipped - self.pilot_frame, 14)
         if step < SEQ_LAST:
             self.step = step + 1
@@ -529,19 +495,10 @@ class CarrierRecovery:
         self.step = 0
         return finish
 
-    def _alias_full(self):
-        return self.alias_count >= (1 << (self.kf + ALIAS_EXTRA))
-
-    def _alias_turns(self):
-        """Whole steps of Rs/1,476 in the window's mean pilot lag, rounded."""
-        shift = self.kf + ALIAS_EXTRA
-        mean = signed((self.alias_sum + (1 << (shift - 1))) >> shift, 17)
-        return signed(signed(mean * ALIAS_RECIPROCAL + (1 << 15), 24) >> 16, 7)
-
     def _loop(self, finish):
         """Frequency loop at the end of a block. The coarse gain falls as 1/n
         up to 2^-kf, so early blocks are averaged. Fine mode ends when the
-        header lag average leaves the fine range."""
+        header lag average or the pilot lag average leaves the fine range."""
         freq_next = self.freq
         mode_next = self.mode
         theta = finish["theta"]
@@ -561,8 +518,6 @@ class CarrierRecovery:
             mode_next = MODE_COARSE
             self.coarse_count = 0
             self.gear = 0
-        elif self.mode == MODE_FINE and self._alias_full() and self.alias_turns != 0:
-            freq_next = self.freq + signed(self.alias_turns * ALIAS_STEP, 24)
         elif self.mode == MODE_FINE and finish["fine"]:
             freq_next = self.freq + (finish["slope"] >> self.kp)
         return freq_next, mode_next

@@ -249,18 +249,8 @@ module cr_estimator (
   logic signed [15:0] drift;
   logic signed [16:0] drift_error;
   logic signed [15:0] drift_step;
-  logic signed [36:0] alias_sum;
-  logic [20:0]        alias_count;
-  logic signed [23:0] frame_sum;
-  logic [7:0]         frame_count;
   logic               frame_end;
-  logic [4:0]         alias_shift;
-  logic               alias_full;
-  logic signed [36:0] alias_mean;
-  logic signed [12:0] alias_lag;
-  logic signed [23:0] alias_scaled;
-  logic signed [6:0]  alias_turns;
-  logic signed [23:0] alias_jump;
+  logic signed [12:0] pilot_lag;
   logic signed [12:0] pilot_average;
   logic signed [12:0] pilot_frame;
   logic signed [13:0] pilot_error;
@@ -293,22 +283,14 @@ module cr_estimator (
   assign drift_shift   = gear - 4'd1;
   assign drift_far     = drift[15:10] != {6{drift[15]}};
 
-  // Alias check: the pilot lags of at least 2^(cfg_kf + 5) blocks in fine
-  // mode, in frames whose next header is verified, are clipped to +-4,095 and
-  // summed, and their rounded mean in whole lags of Rs/1,476 over 18 symbols
-  // (799.3, reciprocal 82 / 2^16) moves the loop by as many steps of
-  // 2^24 / 1,476
+  // Pilot lag average of fine mode: the lags, clipped to +-4,095 (5.1 lags of
+  // Rs/1,476 over 18 symbols), are averaged with shift cfg_kf + 2, running
+  // ahead on a frame's blocks; the frame's result is kept when its next
+  // header is verified and dropped when that header is missed or a header
+  // ends elsewhere. A kept average of 512 or more (a residual of Rs/2,304)
+  // ends fine mode.
   assign frame_end     = consume && header_complete;
-  assign alias_lag     = (theta > 16'sd4095) ? 13'sd4095 : (theta < -16'sd4095) ? -13'sd4095 : 13'(theta);
-  assign alias_shift   = 5'(cfg_kf) + 5'd5;
-  assign alias_full    = alias_count >= (21'd1 << alias_shift);
-  assign alias_mean    = (alias_sum + (37'sd1 <<< (alias_shift - 5'd1))) >>> alias_shift;
-  assign alias_scaled  = 24'($signed(alias_mean[16:0])) * 24'sd82 + 24'sd32768;
-
-  // Pilot lag average of fine mode: the lags, clipped as above, are averaged
-  // with shift cfg_kf + 2, running ahead on a frame's blocks; the frame's
-  // result is kept when its next header is verified and dropped otherwise. A
-  // kept average of 512 or more (a residual of Rs/2,304) ends fine mode.
+  assign pilot_lag     = (theta > 16'sd4095) ? 13'sd4095 : (theta < -16'sd4095) ? -13'sd4095 : 13'(theta);
   assign pilot_shift   = 5'(cfg_kf) + 5'd2;
   assign pilot_far     = pilot_average[12:9] != {4{pilot_average[12]}};
 
@@ -428,8 +410,7 @@ module cr_estimator (
   always_ff @(posedge clk_phase) begin
     b_phase     <= angle1 + 16'(theta >>> 1) - 16'd8192;
     drift_error <= 17'(theta) - 17'(drift);
-    alias_turns <= 7'(alias_scaled >>> 16);
-    pilot_error <= 14'(alias_lag) - 14'(pilot_frame);
+    pilot_error <= 14'(pilot_lag) - 14'(pilot_frame);
   end
 
   always_ff @(posedge clk_delta) begin
@@ -458,7 +439,6 @@ module cr_estimator (
     coarse_increment <= b_header ? 24'(theta_header >>> header_gear) : 24'(theta_pilot >>> gear);
     fine_increment   <= 24'(slope >>> cfg_kp);
     drift_step       <= 16'(drift_error >>> drift_shift);
-    alias_jump       <= 24'(alias_turns) * 24'sd11367;
     pilot_step       <= 13'(pilot_error >>> pilot_shift);
   end
 
@@ -480,10 +460,6 @@ module cr_estimator (
       gear           <= 4'd0;
       freq           <= 24'sd0;
       drift          <= 16'sd0;
-      alias_sum      <= 37'sd0;
-      alias_count    <= 21'd0;
-      frame_sum      <= 24'sd0;
-      frame_count    <= 8'd0;
       pilot_average  <= 13'sd0;
       pilot_frame    <= 13'sd0;
       estimate_sum   <= 23'sd0;
@@ -558,8 +534,6 @@ module cr_estimator (
         mode         <= MODE_COARSE;
         coarse_count <= 18'd0;
         gear         <= 4'd0;
-      end else if (finish && mode == MODE_FINE && alias_full && alias_turns != 7'sd0) begin
-        freq <= freq + alias_jump;
       end else if (finish && fine_update) begin
         freq <= freq + fine_increment;
       end
@@ -600,29 +574,6 @@ module cr_estimator (
         drift <= 16'sd0;
       end else if (finish && header_lag) begin
         drift <= drift + drift_step;
-      end
-
-      // Pilot lags of the alias check, fine mode only: a frame's lags join
-      // the window when its next header is verified, and are dropped when
-      // that header is missed or a header ends elsewhere; the window restarts
-      // after each check
-      if (mode != MODE_FINE || (finish && alias_full)) begin
-        alias_sum   <= 37'sd0;
-        alias_count <= 21'd0;
-        frame_sum   <= 24'sd0;
-        frame_count <= 8'd0;
-      end else begin
-        if (confirmed) begin
-          alias_sum   <= alias_sum + 37'(frame_sum);
-          alias_count <= alias_count + 21'(frame_count);
-        end
-        if (frame_end || abort) begin
-          frame_sum   <= 24'sd0;
-          frame_count <= 8'd0;
-        end else if (finish && !b_header && b_valid) begin
-          frame_sum   <= frame_sum + 24'(alias_lag);
-          frame_count <= frame_count + 8'd1;
-        end
       end
 
       // Restart after a new MODCOD or frame type

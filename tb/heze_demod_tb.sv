@@ -1792,14 +1792,13 @@ module heze_demod_tb;
   // Cases with a carrier step, false headers first or MODCOD switches. The
   // loop must be locked before each event, show STATUS[1] at 0 after it, and
   // end locked within the fine range of the offset on air. A step of one
-  // alias of the fine range (carrier_alias) is corrected in fine mode, so
-  // STATUS[1] must not fall there.
+  // alias of the fine range (carrier_alias), which the slopes of fine mode
+  // cannot see, must also make STATUS[1] fall.
   localparam int  CARRIER_FINE_LSB = 22;
   localparam real CARRIER_FALL_US  = 600.0;
   localparam real CARRIER_POLL_NS  = 2000.0;
 
   bit carrier_events_done;
-  bit carrier_step_falls;
 
   task automatic carrier_expect_fall(input string event_name);
     logic [31:0] data;
@@ -1840,7 +1839,7 @@ module heze_demod_tb;
       wait (stimulus_running && stimulus_index >= case_meta[22]);
       snapshot();
       apb_expect(REG_STATUS, 32'h2, 32'h2);
-      if (carrier_step_falls) carrier_expect_fall("the carrier step");
+      carrier_expect_fall("the carrier step");
     end
     for (int k = 0; k < case_meta[23]; k++) begin
       carrier_switch(case_meta[24 + 2 * k], case_meta[25 + 2 * k]);
@@ -1849,10 +1848,9 @@ module heze_demod_tb;
     carrier_events_done = 1'b1;
   endtask
 
-  task automatic test_carrier(input string name, input bit step_falls = 1'b1);
+  task automatic test_carrier(input string name);
     logic [31:0] data;
     int          error;
-    carrier_step_falls  = step_falls;
     ready_mode          = READY_RANDOM;
     ready_percent       = 70;
     carrier_events_done = 1'b0;
@@ -1934,7 +1932,7 @@ module heze_demod_tb;
       "carrier_step":         test_carrier("step_8psk");
       "carrier_false_header": test_carrier("false_header_8psk");
       "carrier_switch":       test_carrier("switch_8psk");
-      "carrier_alias":        test_carrier("alias_8psk", 1'b0);
+      "carrier_alias":        test_carrier("alias_8psk");
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 
