@@ -217,9 +217,10 @@ The registers are listed in the table below. Offsets are byte addresses.
      - RW
      - 0x0000_0406
      - [3:0] frequency loop shift (6), [11:8] phase shift (4). The frequency loop shift
-       sets the coarse acquisition, 2^(shift + 1) pilot blocks, and the window of the alias
-       check in frequency lock, 2^(shift + 5) pilot blocks (*Heze-DEMOD carrier recovery
-       (unit)*, sections 6 and 6.2)
+       sets the coarse acquisition, 2^(shift + 1) pilot blocks, the window of the estimate
+       average, 2^max(floor(shift / 2), 1) headers, and in frequency lock the shift of the
+       pilot lag average, shift + 2, and the window of the alias check, 2^(shift + 5) pilot
+       blocks (*Heze-DEMOD carrier recovery (unit)*, sections 6, 6.1 and 6.2)
    * - 0x018
      - ``EQ_GAIN``
      - RW
@@ -259,9 +260,10 @@ The registers are listed in the table below. Offsets are byte addresses.
      - RO
      - 0x0000_0000
      - [0] frame lock, [1] frequency lock, [2] equalizer in decision-directed mode. Bit 1
-       is 1 from the carrier loop's fine mode on, which may start whole steps of Rs / 1,476
-       beside the carrier until the alias check moves it (*Heze-DEMOD carrier recovery
-       (unit)*, section 6.2)
+       is 1 in the carrier loop's fine mode. A loop that its pilot lags show a whole step of
+       Rs / 1,476 or more beside the carrier, or its header estimates Rs / 32 or more,
+       restarts, and bit 1 reads 0 until fine mode is reached again (*Heze-DEMOD carrier
+       recovery (unit)*, section 6.1)
    * - 0x048
      - ``FRAME_COUNT``
      - RO

@@ -353,10 +353,12 @@ pilot blocks is unambiguous only while the residual frequency is within ±Rs / (
 ±Rs / 2,952, which is ±27.1 kHz at 80 Msym/s. The header estimate alone is far wider than
 that at low Es/N0, so a frequency loop over header and pilot blocks runs first, and phase
 interpolation across a segment is enabled only once the loop holds the residual inside that
-range. A loop that still enters that mode outside the range settles near a multiple of
-Rs / 1,476 from the carrier; the lags within pilot blocks, unambiguous up to Rs / 36, show it,
-and an alias check on their average moves the loop by whole steps of Rs / 1,476. The
-acquisition time and the check are stated in *Heze-DEMOD carrier recovery (unit)*.
+range. A loop that still enters that mode outside the range, or that a carrier step puts
+there, settles near a multiple of Rs / 1,476 from the carrier; the lags within pilot blocks,
+unambiguous up to Rs / 36, show it, and their average ends that mode and restarts the loop.
+A loop beyond Rs / 36, where the pilot lags alias too, is restarted from the average of the
+frame synchronizer's header estimates. The acquisition time and the restarts are stated in
+*Heze-DEMOD carrier recovery (unit)*.
 
 4 Memories
 ==========

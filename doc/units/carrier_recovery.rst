@@ -94,7 +94,8 @@ The ports are listed in the table below. All are on ``clk``.
      - in
      - 4, 4
      - Coarse gain limit and fine gain, right shifts (section 6); ``cfg_kf`` also sets the
-       window of the alias check (section 6.2)
+       window of the estimate average (section 6.1) and the shift of the pilot lag average
+       (section 6.2)
    * - ``test_mode``
      - in
      - 1
@@ -212,8 +213,8 @@ pilot blocks, which is 5.8 normal QPSK frames (2.4 ms at 80 Msym/s), 16 normal 3
 or 25.6 short QPSK frames. ``cfg_kf`` must be chosen for the lowest Es/N0 in use, because the
 coarse residual at the switch falls as the square root of the number of blocks. Where the
 residual at the switch still lies beyond Rs/2,952, fine mode settles near a multiple of
-Rs/1,476, and the alias check of section 6.2 moves the loop onto the carrier after at least
-2^(``cfg_kf`` + 5) more pilot blocks.
+Rs/1,476, and the pilot lag average of section 6.2 ends it once the loop is a whole step or
+more off; a loop beyond Rs/36 is restarted by the estimate average of section 6.1.
 
 The model runs below start from a 500 kHz offset with Wiener phase noise of 0.002 rad per
 symbol on normal frames. They are made by ``tests/cases/cr_acquisition.py``, and the table
@@ -294,7 +295,14 @@ and each one clears the coarse count and the gear.
    * - Estimate of a predicted header 6,144 or more from ``status_freq``
      - ``in_freq``
      - Coarse
+   * - Estimate average 2,048 or more from ``status_freq``, one symbol after the header
+       that fills its window
+     - The average
+     - Coarse
    * - Header lag average of 1,024 or more in fine mode, at a block end
+     - Kept
+     - Coarse
+   * - Pilot lag average of 512 or more in fine mode, at a block end (section 6.2)
      - Kept
      - Coarse
 
@@ -310,6 +318,20 @@ The bound of 6,144 (3Rs/32, 7.5 MHz at 80 Msym/s) is 4.3 standard deviations of 
 estimate at the lowest Es/N0 (*Heze-DEMOD frame synchronizer (unit)*, section 4) and below
 Rs/9, the smallest frequency error that no reference phase of a PL frame can see.
 
+A loop error beyond Rs/36 (1,820 LSB) aliases in every pilot lag and beyond Rs/90 in every
+header lag, so coarse mode settles near a multiple of Rs/18 (3,641 LSB) that no reference
+phase sees. A pilot block across a converter gap gives an arbitrary lag, and at gear 0 one
+coarse update moves the loop by up to Rs/36, so a gap early in the acquisition can leave the
+loop there. Every weighed estimate that does not restart the loop therefore also joins the
+window of the estimate average, in coarse and in fine mode. When the window holds
+2^max(floor(``cfg_kf`` / 2), 1) estimates (2 up to ``cfg_kf = 3``, 8 at the reset value 6),
+their rounded mean is compared with ``status_freq`` at the next symbol and the window starts
+again. A mean 2,048 or more away (Rs/32, between Rs/36 and Rs/18) restarts the loop from the
+mean. Every reload of the frequency clears the window. The window grows with ``cfg_kf``, as the
+estimates' spread grows with the noise that ``cfg_kf`` is chosen for: the spread of 664 LSB at
+1 dB in the frame synchronizer's table gives a mean with a spread of 166 in the window of 16
+that ``cfg_kf = 8`` sets, 12 standard deviations below the bound.
+
 In fine mode every header with a known phase also updates the average ``d`` of its lag
 angle,
 
@@ -320,44 +342,54 @@ Rs/90, so ``d`` sees a residual beyond the fine range that the segment slopes al
 carrier step or when fine mode settles on a false slope near a multiple of Rs/1,476. A
 magnitude of 1,024 (a residual of Rs/2,880) or more ends fine mode at the next block end,
 which makes no frequency update. The average runs from ``cfg_kf = 3`` up, the gear at which
-headers enter the coarse loop. ``status_freq_lock`` is 0 from each restart until fine mode
-is reached again.
+headers enter the coarse loop.
 
-6.2 Alias check
----------------
+``status_freq_lock`` is 0 from each restart until fine mode is reached again.
+
+6.2 Pilot lag average
+---------------------
 
 A pilot block's lag ``theta`` is unambiguous up to Rs/36, while the segment slopes of fine mode
-repeat every Rs/1,476. A loop that enters fine mode more than Rs/2,952 from the carrier
-therefore settles near a multiple of Rs/1,476 away from it, with every segment interpolated
-by the wrong slope. The headers' lag average of section 6.1 sees this only from ``cfg_kf = 3``
-up, and an echo biases a header's lag, since the header pattern and its intersymbol
-interference are fixed; the pilots are scrambled, so their lags carry no such bias.
+repeat every Rs/1,476. A loop that enters fine mode more than Rs/2,952 from the carrier, or that
+a carrier step puts there, therefore settles near a multiple of Rs/1,476 away from it, with
+every segment interpolated by the wrong slope. The header lag average of section 6.1 sees this
+only from ``cfg_kf = 3`` up, and an echo biases a header's lag, since the header pattern and
+its intersymbol interference are fixed; the pilots are scrambled, so their lags carry no such
+bias.
 
-In fine mode the estimator therefore also sums ``theta`` of the pilot blocks with a known
-phase, each clipped to +-4,095 (5.1 lags of Rs/1,476). The blocks of a frame are held apart and join the sum when the frame's next header
-ends where the tagger predicted it and the frame synchronizer verified it. They are dropped
-when that header is not verified, or when a header ends where none was predicted, so blocks
-that a timing slip or a misplaced frame makes meaningless do not count, and the clip bounds
-what a spoiled frame whose next header is still verified can add. Once the sum holds
-``2^(cfg_kf + 5)`` blocks or more, the next block end takes ``m``, the sum divided by
-``2^(cfg_kf + 5)`` and rounded (a window closed by a frame's blocks may hold a few more, which
-raises ``m`` by that fraction), and the nearest whole number
+At every ``cfg_kf``, each pilot block with a known phase in fine mode therefore also updates
+the pilot lag average ``p`` of its lag angle, clipped to +-4,095 (5.1 lags of Rs/1,476),
 
-   ``n`` = round(``m`` / 799.3), computed as (``m`` x 82 + 2^15) >> 16,
+   ``p`` ← ``p`` + ((``theta`` - ``p``) >> (``cfg_kf`` + 2)),
 
-where 799.3 is the lag of Rs/1,476 over 18 symbols. If ``n`` is not 0 the frequency moves by
-``n`` x 11,367 (2^24 / 1,476), in place of that block's fine update, and the sum restarts in
-any case. Fine mode, ``status_freq_lock`` and the segment records go on unchanged, since the
-move leaves the residual within the fine range, where the next slopes take it to the carrier.
+which is cleared in the other modes. The average runs ahead on the blocks of a frame. It is
+kept when the frame's next header ends where the tagger predicted it and the frame
+synchronizer verified it, and falls back to the kept value when that header is not verified or
+a header ends where none was predicted, so blocks that a converter gap, a timing slip or a
+misplaced frame makes meaningless do not count. A kept magnitude of 512 (a residual of
+Rs/2,304) or more ends fine mode at the next block end, as the header lag average does. A loop
+one step of Rs/1,476 off gives a mean lag of 799, so the average ends fine mode on a loop a
+whole step or more beside the carrier, and coarse mode, whose pilot lags are unambiguous up to
+Rs/36, takes the loop to the carrier. The shift grows with ``cfg_kf``, so that the average
+suits the Es/N0 that ``cfg_kf`` is chosen for: at the block spread that lets coarse mode reach
+the fine range in 2^(``cfg_kf`` + 1) blocks with three standard deviations to spare, about
+133 x 2^((``cfg_kf`` + 1) / 2), the kept average has a spread of about 66, and the bound of 512
+lies 7.7 standard deviations above it. A block spread of 850, which a model run of 8PSK 3/4 at
+14 dB with the top-level cases' echo showed in lock, is beyond what ``cfg_kf = 2`` is meant
+for; there the spread is about 153 and the bound 3.3 standard deviations away.
 
-The window scales with ``cfg_kf``, so that it suits the Es/N0 that ``cfg_kf`` is chosen for.
-At the carrier the mean has a spread of ``sigma`` / 2^((``cfg_kf`` + 5) / 2) for a block
-spread ``sigma``, against the decision point of 400: 75 for the spread of about 850 that a
-model run of 8PSK 3/4 at 14 dB with the top-level cases' echo showed in lock, at
-``cfg_kf = 2`` (5.3 standard deviations). A loop one step off moves after about 128 pilot
-blocks at ``cfg_kf = 2`` (43 short 8PSK frames, 3.0 ms at 80 Msym/s), and one up to five
-steps off in one move; the clip makes a loop further off take two windows or more. The sum is
-cleared in the other modes.
+``tests/model/carrier_events.py`` runs the model on 8PSK 2/3 short frames at 30 dB. With 80
+to 240 symbols cut at nine points spread over the coarse acquisition, 81 runs at each of
+``cfg_kf`` = 2, 3, 4 and 6, every run ends in fine mode on the carrier; in 65, 26, 25 and 6 of
+them fine mode ended once beside the carrier and the loop locked again. At ``cfg_kf = 6`` the
+cuts of 80 and 240 symbols at symbol 1,500 (gear 0) of data seed 100 left the acquisition 853
+LSB off, beyond Rs/90, where from gear 3 on the aliased header lags held the pilot lags'
+pull in balance; the header lag average ended fine mode 9,720 symbols later, and the second
+acquisition, which starts at gear 0, found the carrier, a second acquisition time in all. After carrier steps of +-40 to +-250 kHz in fine mode at
+``cfg_kf = 2`` (QPSK 1/2 and 8PSK 2/3 short frames), fine mode ended 9,290 to 42,770 symbols
+after the step and the loop was on the carrier 22,088 to 55,568 symbols after it. The latest
+are the steps of about one step of Rs/1,476, which fine mode first follows part of the way, so
+that the mean lag grows only as the loop leaves the carrier.
 
 7 Segment records
 =================
@@ -540,6 +572,24 @@ the symbol tagger and the frame synchronizer. The cases are listed in the table 
      - 16 dB
      - 2, 4
      - 291,796, 289,980
+   * - ``gap_coarse``
+     - 8PSK 2/3 short, 30 frames, 80 symbols removed at symbol 1,500
+     - 0
+     - 30 dB
+     - 3, 4
+     - 168,560, 165,708
+   * - ``gap_shift2``
+     - 8PSK 2/3 short, 30 frames, 160 symbols removed at symbol 13,400
+     - 0
+     - 30 dB
+     - 2, 4
+     - 168,480, 165,708
+   * - ``step_shift2``
+     - 8PSK 2/3 short, 24 frames, carrier step of -123 kHz at symbol 60,000
+     - 0
+     - 30 dB
+     - 2, 4
+     - 135,052, 133,236
 
 Each case locks within its stream. In ``reacquire`` the tagger keeps counting across the
 removed symbols, so its header and pilots are misplaced until the next header end restarts
@@ -549,8 +599,15 @@ header. In ``far_start`` the loop starts from a false header's estimate, and the
 header, 6,144 LSB or more away, restarts it. In ``alias_step`` the carrier moves, phase
 continuous, by Rs/1,476 and 3 kHz once the loop is in fine mode at ``cfg_kf = 2``, where no
 header lag average runs; fine mode follows the 3 kHz and settles one step of Rs/1,476 off,
-and the alias check of section 6.2 moves it onto the carrier (``status_freq`` 128, 128.8 on
-air). The testbench takes ``+case=``, ``+gap=`` (percent of
+and the pilot lag average of section 6.2 ends fine mode, after which coarse mode takes the
+loop onto the carrier (``status_freq`` 128, 128.8 on air). In ``gap_coarse`` the cut falls in
+the first pilot blocks of coarse mode at gear 0; the block across it throws the loop beyond
+Rs/36, and the estimate average of section 6.1 restarts it (without that average, coarse mode
+settles at ``status_freq`` -4,046 and fine mode ends and starts again without end). In
+``gap_shift2`` the cut in coarse mode at ``cfg_kf = 2`` leaves fine mode 732 LSB off, and in
+``step_shift2`` a carrier step of -123 kHz in fine mode at ``cfg_kf = 2`` leaves it two steps of
+Rs/1,476 off; in both the pilot lag average ends fine mode. The unit's RTL of release 1.7
+ends these three cases at ``status_freq`` -4,046, 737 and -7, with frequency lock 1. The testbench takes ``+case=``, ``+gap=`` (percent of
 idle input cycles, 30 by default), ``+rate=`` (one symbol every N cycles), ``+hold_at=``
 and ``+hold_length=`` (input held idle from that symbol, 1,300 cycles by default) and
 ``+min_holds=`` (reader cycles held by a write that the run must reach) and ``+min_unlocks=``
@@ -585,15 +642,25 @@ simulator of ``make ci-units-fourstate`` runs the first.
      - Fine mode left after a carrier step, and locked again
    * - ``+case=far_start``
      - Restart from a verified header far from a false start, with random gaps
-   * - ``+case=alias_step +freq_expect=129 +freq_tol=3``
-     - Fine mode one step of Rs/1,476 off after a carrier step, moved back by the alias check
+   * - ``+case=alias_step +freq_expect=129 +freq_tol=3 +min_unlocks=1``
+     - Fine mode one step of Rs/1,476 off after a carrier step, ended by the pilot lag average
+   * - ``+case=gap_coarse +freq_expect=0 +freq_tol=3``
+     - Converter gap at gear 0 at ``cfg_kf = 3``, loop beyond Rs/36 restarted by the estimate
+       average
+   * - ``+case=gap_shift2 +freq_expect=0 +freq_tol=3``
+     - Converter gap in coarse mode at ``cfg_kf = 2``, fine mode beside the carrier ended by
+       the pilot lag average
+   * - ``+case=step_shift2 +freq_expect=-101 +freq_tol=3 +min_unlocks=1``
+     - Carrier step of two steps of Rs/1,476 in fine mode at ``cfg_kf = 2``, fine mode ended
+       by the pilot lag average
 
-The restarts of section 6.1 after a far estimate and after a new MODCOD, and a carrier step
-through the whole chain, are tested at the top level by the runs ``carrier_false_header``,
-``carrier_switch`` and ``carrier_step`` (*Heze-DEMOD top-level testbench*, section 3).
+The restarts of section 6.1 after a far estimate and after a new MODCOD, a carrier step and a
+carrier step of one step of Rs/1,476 through the whole chain are tested at the top level by
+the runs ``carrier_false_header``, ``carrier_switch``, ``carrier_step`` and ``carrier_alias``
+(*Heze-DEMOD top-level testbench*, section 3).
 
 A synthesized netlist of an earlier version of the unit, before the restarts of section 6.1
-and the alias check of section 6.2, simulated from an unknown start with the PDK's cell
+and the averages of sections 6.1 and 6.2, simulated from an unknown start with the PDK's cell
 models and ``+define+NETLIST`` (which drops the two internal probes, so ``+min_holds`` is not
 used), passed the first, third and fifth runs and ``reacquire`` bit for bit. The present
 unit's netlist has not been simulated so; the block's routed netlist is proven equivalent to
@@ -607,7 +674,7 @@ delays gave 12,702 cells, 1,984 of them registers, and met the clock with 0.05 n
 by the synthesis estimate, which trades spare time for area (a build for speed was
 estimated at 2.3 ns to spare). The latest path runs from the reader's selected word through
 a multiplier of the read rotator. The SRAM timing rests on a typical-only view and is an
-estimate. That unit synthesis predates the restarts of section 6.1 and the alias check of
-section 6.2 and was not run again. In the block's synthesis of release 1.7 the latest path by
-the synthesis estimate runs from ``theta`` to the alias check's frame sum, and the routed
-block meets both grades (*Release 1.7: carrier loop alias check*, section 3).
+estimate. That unit synthesis predates the restarts of section 6.1 and the pilot lag average
+of section 6.2 and was not run again. In the block's synthesis of release 1.8 the latest path
+by the synthesis estimate lies in the timing recovery's interpolator, outside this unit, and
+the routed block meets both grades (*Release 1.8: carrier loop re-acquisition*, section 3).

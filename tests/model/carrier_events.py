@@ -12,10 +12,11 @@ by 20 kHz, at 80 Msym/s, phase shift 4.
 gaps:  no carrier offset; 80, 160 or 240 symbols are cut from the received
        stream at nine points spread evenly over the coarse acquisition (from
        symbol 1,500 on), three data seeds, frequency loop shifts 2, 3, 4 and
-       6, 30 frames and at shift 6 30 more than the acquisition's 43. The
-       tagger keeps counting across the cut until the next header end. A run
-       fails unless it ends in fine mode within 30 LSB of FREQ_EST of the
-       carrier.
+       6, 30 frames and at shift 6 30 more than two acquisitions' 85, since a
+       gap can leave the first acquisition beside the carrier. The tagger keeps
+       counting across the cut until the next header end. A run fails unless
+       it ends in fine mode within 30 LSB of FREQ_EST of the carrier; the runs
+       are counted by the number of times fine mode ended in them.
 steps: QPSK 1/2 and 8PSK 2/3 short frames, no offset, locked at shift 2, the
        carrier steps at symbol 60,000 by -250 to +250 kHz, phase continuous,
        40 frames. A run fails unless it ends in fine mode within 10 LSB of the
@@ -55,11 +56,13 @@ def run(modcod, frames, kf, seed, cut=None, step=None):
 
 def gap_run(job):
     kf, start, length, seed = job
-    frames = 30 if kf <= 4 else 30 + (2 << kf) // 3
+    frames = 30 if kf <= 4 else 30 + 2 * ((2 << kf) // 3)
     model = run(13, frames, kf, seed, cut=(start, length))
     freq = model.freq >> 8
     ok = model.mode == carrier_recovery.MODE_FINE and abs(freq) <= 30
-    return job, freq, model.mode, ok
+    ends = sum(1 for before, after in zip(model.trace, model.trace[1:])
+               if before[6] == carrier_recovery.MODE_FINE and after[6] != carrier_recovery.MODE_FINE)
+    return job, freq, model.mode, ok, ends
 
 
 def step_run(job):
@@ -94,14 +97,19 @@ def gaps(pool):
                     jobs.append((kf, start, length, seed))
     failed = 0
     counts = {}
-    for job, freq, mode, ok in pool.map(gap_run, jobs):
+    ends_seen = {}
+    for job, freq, mode, ok, ends in pool.map(gap_run, jobs):
         total, bad = counts.get(job[0], (0, 0))
         counts[job[0]] = (total + 1, bad + (0 if ok else 1))
+        histogram = ends_seen.setdefault(job[0], {})
+        histogram[ends] = histogram.get(ends, 0) + 1
         if not ok:
             failed += 1
             print("gap FAIL shift %d cut %d+%d seed %d: FREQ_EST %d mode %d" % (job + (freq, mode)))
     for kf in GAP_SHIFTS:
-        print("gaps shift %d: %d of %d runs fail" % (kf, counts[kf][1], counts[kf][0]))
+        print("gaps shift %d: %d of %d runs fail; runs by ends of fine mode: %s"
+              % (kf, counts[kf][1], counts[kf][0],
+                 ", ".join("%d: %d" % item for item in sorted(ends_seen[kf].items()))))
     return failed
 
 

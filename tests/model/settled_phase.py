@@ -10,9 +10,9 @@ and EQ_GAIN at its reset value, and fails a run whose last two whole frames at
 the link have an MER below the scenario's floor against the frames sent. Exits 1
 if any run fails.
 
-The runs are 50 to 56 frames long, so that a loop whose fine mode starts one
-step of Rs/1,476 off is moved by the alias check (2^(2 + 5) pilot blocks of
-fine mode, about 43 frames) before the last two. For a failed run the header
+The runs are 50 to 56 frames long, which leaves a loop whose fine mode starts
+a step of Rs/1,476 off the time to leave fine mode on the pilot lag average
+and lock again before the last two. For a failed run the header
 ends whose spacing is not a whole number of frames are listed, and the timing
 slips in the last three frame lengths of the stream: symbols at which the
 timing loop's strobe moved a whole symbol against the sender's grid (the grid
