@@ -33,11 +33,12 @@ export CTS_GATE_SPAN         := 60
 # below the taps are aimed at the mean below which CLOCK_ROUTED_SHARE of the
 # sinks lie, and one CLOCK_ROUTED_STEP ns or more early gets a delay cell for
 # every CLOCK_DELAY_TIME ns.
-# Off by default. With repeated trunks and the ECO balance it met the clock
-# limits on both placements that were run (Run clock_upper, section 6), but
-# on the release placement the builder's whole tree had less skew and more
-# setup slack, so the builder builds the whole tree. dsp_clk turns it on.
-export CLOCK_UPPER           :=
+# On for dsp_clk. With repeated trunks and the ECO balance it met the clock
+# limits on every placement that was run (Run clock_upper, section 6), while
+# the insertion of the builder's whole tree moves with the netlist and has
+# passed the 4.5 ns limit (Release 1.8: carrier loop re-acquisition, section
+# 2). Empty leaves the whole tree to the builder.
+export CLOCK_UPPER           := dsp_clk
 export CLOCK_TAP_BUFFER      := sky130_fd_sc_hd__clkbuf_16
 export CLOCK_TAP_LOADS       := 400
 export CLOCK_TAP_MIN         := 60
