@@ -509,7 +509,12 @@ Each stopping domain's ``clock_control`` sits at its clock's entry. The dsp_clk 
 on the north edge above the middle of the gap between ring macros 1 and 2, which lies over
 the centroid of the dsp_clk loads, so the tree drops through the gap into the core. The pin
 placer had put it above ring macro 2 for the release 1.4 netlist, and the tree round that
-macro reached 5.462 ns of insertion at ss against the 4.5 ns limit. The dec_clk tree is rooted
+macro reached 5.462 ns of insertion at ss against the 4.5 ns limit. Below the stop gate the
+flow builds the upper dsp_clk tree itself, trunks to 22 taps placed at the centroids of their
+loads with delay cells that balance them, and the builder builds the tree below each tap
+(*Run clock_upper: upper tree of dsp_clk*), because the insertion of the builder's whole tree
+moved with the netlist and reached 4.930 ns at ss on the netlist of release 1.8. The dec_clk
+tree is rooted
 at the channel's mid-height, with an ungated branch to both ``bbf_passthrough`` stages and a
 gated branch to the rest. A dec gate in the north strip would give 3.6 to 4.4 ns of insertion
 at ss against the 3.5 ns limit.
