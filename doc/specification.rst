@@ -735,3 +735,10 @@ Release 1.7, with the alias check of the carrier loop, gives 92,480 synthesized 
 hold, 4.047 ns of dsp_clk insertion with 0.242 ns of skew, 236.4 mW on the workload at 100 MHz
 and 251.2 mW on the workload at 110 MHz, a 21.2 mV (1.18%) worst drop at 110 MHz and 4.47 m
 of signal wire (*Release 1.7: carrier loop alias check*, section 3).
+
+Release 1.8, with the carrier loop's estimate and pilot lag averages and the designed upper
+dsp_clk tree, gives 91,107 synthesized cells, +0.216 ns of setup slack in both grades (a port
+path; the worst dsp_clk path has +1.17 ns at 100 MHz and +0.29 ns at 110 MHz), +0.089 ns of
+hold, 4.066 ns of dsp_clk insertion with 0.536 ns of skew, 237.4 mW on the workload at
+100 MHz and 252.5 mW on the workload at 110 MHz, a 21.5 mV (1.19%) worst drop at 110 MHz and
+4.40 m of signal wire (*Release 1.8: carrier loop re-acquisition*, section 3).

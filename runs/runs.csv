@@ -68,3 +68,5 @@ release_1_6,signoff,release 1.6 (100 MHz grade),90178,58,0.664,0.00,0.057,,0,,re
 release_1_6_110,signoff,release 1.6 (110 MHz grade),90178,58,0.534,0.00,0.057,,0,,release_1_6.rst
 release_1_7,signoff,release 1.7 (100 MHz grade),92480,58,0.727,0.00,0.083,,0,,release_1_7.rst
 release_1_7_110,signoff,release 1.7 (110 MHz grade),92480,58,0.583,0.00,0.083,,0,,release_1_7.rst
+release_1_8,signoff,release 1.8 (100 MHz grade),91107,58,0.216,0.00,0.089,,0,,release_1_8.rst
+release_1_8_110,signoff,release 1.8 (110 MHz grade),91107,58,0.216,0.00,0.089,,0,,release_1_8.rst

@@ -385,8 +385,9 @@ them fine mode ended once beside the carrier and the loop locked again. At ``cfg
 cuts of 80 and 240 symbols at symbol 1,500 (gear 0) of data seed 100 left the acquisition 853
 LSB off, beyond Rs/90, where from gear 3 on the aliased header lags held the pilot lags'
 pull in balance; the header lag average ended fine mode 9,720 symbols later, and the second
-acquisition, which starts at gear 0, found the carrier, a second acquisition time in all. After carrier steps of +-40 to +-250 kHz in fine mode at
-``cfg_kf = 2`` (QPSK 1/2 and 8PSK 2/3 short frames), fine mode ended 9,290 to 42,770 symbols
+acquisition, which starts at gear 0, found the carrier, a second acquisition time in all.
+After carrier steps of +-40 to +-250 kHz in fine mode at ``cfg_kf = 2`` (QPSK 1/2 and 8PSK
+2/3 short frames), fine mode ended 9,290 to 42,770 symbols
 after the step and the loop was on the carrier 22,088 to 55,568 symbols after it. The latest
 are the steps of about one step of Rs/1,476, which fine mode first follows part of the way, so
 that the mean lag grows only as the loop leaves the carrier.
@@ -602,13 +603,13 @@ header lag average runs; fine mode follows the 3 kHz and settles one step of Rs/
 and the pilot lag average of section 6.2 ends fine mode, after which coarse mode takes the
 loop onto the carrier (``status_freq`` 128, 128.8 on air). In ``gap_coarse`` the cut falls in
 the first pilot blocks of coarse mode at gear 0; the block across it throws the loop beyond
-Rs/36, and the estimate average of section 6.1 restarts it (without that average, coarse mode
-settles at ``status_freq`` -4,046 and fine mode ends and starts again without end). In
-``gap_shift2`` the cut in coarse mode at ``cfg_kf = 2`` leaves fine mode 732 LSB off, and in
-``step_shift2`` a carrier step of -123 kHz in fine mode at ``cfg_kf = 2`` leaves it two steps of
-Rs/1,476 off; in both the pilot lag average ends fine mode. The unit's RTL of release 1.7
-ends these three cases at ``status_freq`` -4,046, 737 and -7, with frequency lock 1. The testbench takes ``+case=``, ``+gap=`` (percent of
-idle input cycles, 30 by default), ``+rate=`` (one symbol every N cycles), ``+hold_at=``
+Rs/36, and the estimate average of section 6.1 restarts it. In ``gap_shift2`` the cut in
+coarse mode at ``cfg_kf = 2`` leaves fine mode 732 LSB off, and in ``step_shift2`` a carrier
+step of -123 kHz in fine mode at ``cfg_kf = 2`` leaves it two steps of Rs/1,476 off; in both
+the pilot lag average ends fine mode. The unit's RTL of release 1.7 ends these three cases at
+``status_freq`` -4,046, 737 and -7, with frequency lock 1. The testbench takes ``+case=``,
+``+gap=`` (percent of idle input cycles, 30 by default), ``+rate=`` (one symbol every N
+cycles), ``+hold_at=``
 and ``+hold_length=`` (input held idle from that symbol, 1,300 cycles by default) and
 ``+min_holds=`` (reader cycles held by a write that the run must reach) and ``+min_unlocks=``
 (falls of ``status_freq_lock`` that the run must reach), and ``+freq_expect=`` with

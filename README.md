@@ -10,9 +10,9 @@ decoder's 136-bit baseband-frame bus across the die. Four asynchronous clocks (a
 scan shift) are signed off. One layout serves two grades: dsp_clk at 100 MHz (80 Msym/s) and
 at 110 MHz (88 Msym/s).
 
-<img src="doc/layout.png" alt="Routed heze_demod, release 1.7" width="480">
+<img src="doc/layout.png" alt="Routed heze_demod, release 1.8" width="480">
 
-The routed block of release 1.7: ring macros in two rows, the output-buffer column at the
+The routed block of release 1.8: ring macros in two rows, the output-buffer column at the
 east end, and the pass-through channel between them.
 
 ## Releases
@@ -28,6 +28,7 @@ east end, and the pass-through channel between them.
 | 1.5 | 2a7e336 | SIGNOFF PASS, both grades | The same RTL closed at dsp_clk 110 MHz; one layout signed off in the 100 and 110 MHz grades (`runs/release_1_5.rst`) |
 | 1.6 | 781e362 | SIGNOFF PASS, both grades, release runs too | Repairs at the ports (frames at dec events, equalizer phase, timing loop range, carrier re-acquisition) and scan port timing, in one new layout (`runs/release_1_6.rst`) |
 | 1.7 | 5d88c9c | SIGNOFF PASS, both grades, release run at 100 MHz | Carrier loop alias check: a fine mode that started beside the carrier is moved onto it at every frequency loop shift, in a new layout (`runs/release_1_7.rst`) |
+| 1.8 | 3150ad6 | SIGNOFF PASS, both grades, release run at 100 MHz | Carrier loop re-acquisition: an estimate average and a pilot lag average restart a loop left beside the carrier by a converter stop, a carrier step or an acquisition, at every frequency loop shift, with `STATUS[1]` at 0 until it locks again; the alias check is removed; the designed upper dsp_clk tree is on; one new layout (`runs/release_1_8.rst`) |
 
 Each release is rebuilt from its own commit: a clone checked out there gives it with
 `make signoff`. Release 1.3's ECO scripts and sign-off configuration are kept under `eco/` as
@@ -35,34 +36,40 @@ its record, outside the build and CI; they run in a checkout of 39e4bb3.
 
 ## Targets and results
 
-Figures of release 1.7 from the sign-off runs of both grades on the build of 5d88c9c
-(`runs/release_1_7.rst`, `runs/signoff.csv`), clock figures from the project's clock script
-on the same layout, with release 1.6 in parentheses. Both grades judge one layout, so the
+Figures of release 1.8 from the sign-off runs of both grades on the build of 3150ad6
+(`runs/release_1_8.rst`, `runs/signoff.csv`), clock figures from the project's clock script
+on the same layout, with release 1.7 in parentheses. Both grades judge one layout, so the
 layout, clock, bench and proof figures hold for both.
 
-| Target | Limit | 100 MHz grade (1.6) | 110 MHz grade (1.6) |
+| Target | Limit | 100 MHz grade (1.7) | 110 MHz grade (1.7) |
 |---|---|---|---|
-| Synthesized cells | 90,000 planned, 180,000 ceiling | 92,480 (90,178) | the same |
-| Setup slack, ss, 5% OCV, both modes | at least 0 | +0.727 ns (+0.664 ns) | +0.583 ns (+0.534 ns) |
-| Hold slack, ss and ff, both modes | at least 0 | +0.083 ns (+0.057 ns) | +0.083 ns (+0.057 ns) |
-| Scan port hold in shift, ff and ss | at least 0 | +0.223 / +0.719 ns (+0.317 / +1.077 ns) | the same |
-| dsp_clk insertion / skew at ss | 4.5 / 0.6 ns | 4.047 / 0.242 ns (4.017 / 0.355 ns) | the same |
-| adc_clk, dec_clk, pclk insertion at ss | 3.5 ns | 2.360, 2.345, 1.304 ns (2.218, 2.484, 1.346 ns) | the same |
-| Static IR drop, each rail | 3% (54 mV) | 1.09%, 19.6 mV (1.10%, 19.8 mV) | 1.18%, 21.2 mV (1.19%, 21.4 mV) |
-| Power, typical corner, workload run | at most 252.7 mW (100 MHz) | 236.4 mW (234.6 mW) | 251.2 mW on `workload_110`, no bar (249.3 mW) |
+| Synthesized cells | 90,000 planned, 180,000 ceiling | 91,107 (92,480) | the same |
+| Setup slack, ss, 5% OCV, both modes | at least 0 | +0.216 ns (+0.727 ns) | +0.216 ns (+0.583 ns) |
+| Hold slack, ss and ff, both modes | at least 0 | +0.089 ns (+0.083 ns) | +0.089 ns (+0.083 ns) |
+| Scan port hold in shift, ff and ss | at least 0 | +0.285 / +0.970 ns (+0.223 / +0.719 ns) | the same |
+| dsp_clk insertion / skew at ss | 4.5 / 0.6 ns | 4.066 / 0.536 ns (4.047 / 0.242 ns) | the same |
+| adc_clk, dec_clk, pclk insertion at ss | 3.5 ns | 2.207, 2.499, 1.241 ns (2.360, 2.345, 1.304 ns) | the same |
+| Static IR drop, each rail | 3% (54 mV) | 1.10%, 19.8 mV (1.09%, 19.6 mV) | 1.19%, 21.5 mV (1.18%, 21.2 mV) |
+| Power, typical corner, workload run | at most 252.7 mW (100 MHz) | 237.4 mW (236.4 mW) | 252.5 mW on `workload_110`, no bar (251.2 mW) |
 | Throughput, workload | 79.8 / 87.8 Msym/s | 80.01 Msym/s (80.01) | 88.00 Msym/s (88.00) |
 | Bench runs on RTL, synthesized and final netlists | all pass | 12 of 12, gatesim 24 of 24 (the same) | the same |
-| Repair runs of the bench (CI) | all pass | 10 of 10 (9 of 9) | the same |
-| Coverage of lines / branches | 90% | 99.6% / 99.6% (99.7% / 99.7%) | the same |
+| Repair runs of the bench (CI) | all pass | 10 of 10 (10 of 10) | the same |
+| Coverage of lines / branches | 90% | 99.6% / 99.5% (99.6% / 99.6%) | the same |
 | Mutants caught, all modules / control | 85% / 70% | 96.7% / 80% (the same) | the same |
 | Router DRC, antennas, KLayout DRC, LVS | clean | clean (clean) | clean |
 | Equivalence: sign-off command, own two-job proof, its planted fault | proved, proved, caught | as asked (as asked) | the same |
 | Scan shift, all 16 chains; acceptance test and its 9 seeded faults | pass | pass (pass) | the same |
 
+The setup slack of both grades is that of the port path from `test_mode` to `sym_valid`; the
+worst dsp_clk path has +1.17 ns at 100 MHz and +0.29 ns at 110 MHz in the flow's final
+timing.
+
 ## Closed and open
 
-Release 1.7 adds the carrier loop's alias check to the repairs of release 1.6, in one new
-layout built by the full flow from the RTL of 5d88c9c. The block now does the following.
+Release 1.8 makes the carrier loop find the carrier again after a converter stop, a carrier
+step or an acquisition that ends beside it, at every frequency loop shift, in one new layout
+built by the full flow at 3150ad6 (the RTL of 7f5ad08, with the designed upper dsp_clk tree).
+The block now does the following.
 
 - A dec stop or `dec_rst_n` now ends the frame in flight as a leading part, and the link
   resumes with `sym_first` at a frame start (interface specification, sections 5.2 and 5.3).
@@ -72,24 +79,24 @@ layout built by the full flow from the RTL of 5d88c9c. The block now does the fo
 - The timing loop clamps its step to 0.75 to 2.25 samples and holds its integrator against
   the clamp, so every rate from 95 down to 47.5 Msym/s is tracked.
 - The carrier frequency loop restarts after a new MODCOD or frame type, a far verified header
-  estimate, or a header lag average that leaves the fine range, and `STATUS[1]` reads 0 until
-  it locks again.
-- A carrier loop whose fine mode settled one or more steps of Rs / 1,476 beside the carrier
-  is moved onto it by the alias check, at every frequency loop shift, after `2^(shift + 5)`
-  pilot blocks of fine mode (*Heze-DEMOD carrier recovery (unit)*, section 6.2). At a shift of
-  2 and 14 dB, 8PSK 3/4 no longer ends false-locked in the model's 72 settled-decision runs.
+  estimate, a mean of verified header estimates Rs / 32 or more from it (which a converter
+  gap early in the acquisition can cause), or, in fine mode, a header lag average or a pilot
+  lag average that shows it beside the carrier, and `STATUS[1]` reads 0 until it locks again
+  (*Heze-DEMOD carrier recovery (unit)*, sections 6.1 and 6.2). The pilot lag average runs at
+  every frequency loop shift, so a loop left a step or more of Rs / 1,476 off by a carrier
+  step or an acquisition leaves fine mode; it replaces the alias check of release 1.7.
 - `scan_in` and `scan_out` are timed against their chains' clocks at the locked budgets, the
   flow repairs their hold in shift, and the integration notes give the tester's times.
 
-On the build of 5d88c9c the sign-off command gives SIGNOFF PASS for both grades, 29 checks
+On the build of 3150ad6 the sign-off command gives SIGNOFF PASS for both grades, 29 checks
 each, in both modes at every corner (records renewed), and the release run of the 100 MHz
 grade gives SIGNOFF PASS (30 checks, record 17 of 17); the 110 MHz grade's release run was
 not made.
 The project's own scripts pass 11 of 11, the bench's ten repair runs among them. The hand-off
 read-back passes for func, func_110 and scan_shift at both corners, and `tb/pending` is empty.
-CI passed 17 steps with none failed in 29 min 3 s from a fresh clone of 92ed1ba with an empty
-HOME, and its routed DEF equals the signed-off build's (MD5 8e95a77c). Later commits change
-records, documents and tests only.
+CI passed 17 steps with none failed in 30 min 36 s from a fresh clone of 24be8a3 with an empty
+HOME, and its routed DEF equals the signed-off build's (MD5 2c8238cd). Later commits change
+records, documents and tool log excerpts only.
 
 ### Open
 
@@ -100,20 +107,30 @@ Each item is given in full, with its figures, in the record named.
   slip leaves about two frames wrong. `tests/model/settled_phase.py` (8PSK 3/4, frequency loop
   shift 2) therefore still fails 3 of its 72 runs, each on a slip in its last frame, with the
   carrier loop on the carrier and the frame before at 13.1 dB; it is not in CI
-  (`runs/release_1_7.rst`, section 5).
-- The alias check acts only after `2^(shift + 5)` pilot blocks of fine mode (3.0 ms of short
-  8PSK frames at 80 Msym/s at a shift of 2), clips each lag to five steps, so a loop further
-  off needs two windows or more, and trusts a frame whose next header is verified
-  (`runs/release_1_7.rst`, section 7).
+  (`runs/release_1_8.rst`, section 5).
+- A loop a whole step of Rs / 1,476 off leaves fine mode only once the pilot lag average
+  passes 512, after about `2^(shift + 2)` pilot blocks (42,770 symbols after a step of -40 kHz
+  at shift 2 in the model). At the block spread of 8PSK 3/4 at 14 dB with the cases' echo at
+  shift 2, the bound lies 3.3 standard deviations of the average away, so fine mode may end
+  on noise there now and then. A converter gap at gear 0 can leave coarse mode at a point
+  beyond Rs / 90 where aliased header lags balance the pilot lags, which costs a second
+  acquisition. Both averages trust frames and estimates of verified headers
+  (`runs/release_1_8.rst`, section 7).
+- The port-level sequence of a dsp reset followed by a converter stop in coarse mode is run
+  as symbol cuts in the carrier unit's cases and in `tests/model/carrier_events.py` (not in
+  CI), not at the top level, where the chain model cannot place the sample FIFO's clear
+  (`runs/release_1_8.rst`, section 1).
 - The carrier switch case does not reproduce the residual of 272 LSB after a MODCOD switch;
   its run fails on the RTL of release 1.5 only on `STATUS[1]`. The exit's bound of 1,024 lies
   about 2.5 standard deviations above the header lag bias of an echo at 14 dB.
 - A dec stop or reset cuts the frame in flight even when nothing was lost, unless the next
   word starts a frame. Timing recovery may hold the sample FIFO's read when its window is
   full, which no run showed with a word waiting.
-- The release layout has the builder's dsp_clk tree, 4.047 ns of insertion at ss, above the
-  aim of 4.0 ns and resting on its clustering. The designed upper tree stays off by default
-  (`CLOCK_UPPER`; `runs/clock_upper.rst`, sections 5 to 7).
+- The release layout has the designed upper dsp_clk tree (`CLOCK_UPPER`), 4.066 ns of
+  insertion at ss, above the aim of 4.0 ns, and 0.536 ns of skew, 0.064 ns inside the limit;
+  the builder's whole tree gave 4.930 ns on the same placement. The designed tree's other
+  sign-off checks pass on this layout, but it has been run on three placements only
+  (`runs/release_1_8.rst`, section 2; `runs/clock_upper.rst`, section 7).
 - Three RTL trials of release 1.5 are kept as patches; the equalizer's error change and the
   copies of two trials were not proved against the 1.4 RTL (`runs/release_1_5.rst`,
   section 3.3).
@@ -121,13 +138,15 @@ Each item is given in full, with its figures, in the record named.
   prove; the project's two-job proof covers them (`runs/release_1_5.rst`).
 - `make equivalence-release` (the 1.2 synthesized netlist against 1.1's) leaves the 20 LMS
   error bits undecided, so it is in neither CI nor `make signoff` (`runs/equivalence_1_2_1.rst`).
-- Mutants 95, 96 and 103 of the draw (the same in 1.6 and 1.7) survive, each argued
-  unreachable from the ports, and survivors 14 and 101 are caught only by the carrier unit
-  case `far_start`; coverage points are excluded with written reasons, and the three branches
-  that sign-off's runs leave are answered by probes of other runs, but for one window arm
-  (`tb/README.rst`, sections 7 and 8).
+- Mutants 95, 96 and 103 of the draw (the same in 1.6 to 1.8) survive, each argued
+  unreachable from the ports; survivor 101 is caught only by the carrier unit case
+  `far_start`, and survivor 14 (new in 1.8, in the pilot lag average) only by the unit cases
+  `alias_step` and `gap_shift2` and the repair run `carrier_alias`; coverage points are
+  excluded with written reasons, and the four branches that sign-off's runs leave are
+  answered by probes of the carrier unit's runs, but for one window arm (`tb/README.rst`,
+  sections 7 and 8).
 - The abstract's pins keep their edge regions but move within them with each new layout, so
-  a top placed against the LEF of release 1.6 must take the new one
+  a top placed against the LEF of an earlier release must take the new one
   (`doc/generated/pin_list.rst`).
 - Five clock-controller faults and mutants show only as an early `stop_ack` or at internal
   probes; mutant 27 only with dsp_clk at 5 MHz (`doc/units/clocking.rst`, section 11.1).
