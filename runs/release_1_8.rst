@@ -17,9 +17,9 @@ beside the carrier. Release 1.7 did not, at shifts 2 and 3.
 Cause. A pilot block that spans a converter gap gives an arbitrary lag, and at gears 0 to 2
 one coarse update, ``(14 theta) >> g``, moves the loop by up to Rs/36. A loop error beyond
 Rs/36 (1,820 LSB of ``FREQ_EST``) aliases in every pilot lag of 18 symbols, and beyond Rs/90
-in every header lag of 45 symbols, so coarse mode settles near a multiple of Rs/18 (about
-3,300 to 4,150 LSB at shift 3 in the reports that led to this release) and the header lag
-average and the alias check see a wrong residual. The frame synchronizer's header estimate,
+in every header lag of 45 symbols, so coarse mode settles near a multiple of Rs/18 (-4,046 LSB
+in the unit case ``gap_coarse`` at shift 3 on the release 1.7 RTL) and the header lag average
+and the alias check see a wrong residual. The frame synchronizer's header estimate,
 the one unambiguous measure there, restarted the loop only 6,144 LSB or more from it, and the
 restart on the header lag average kept the frequency, so coarse mode went back to the same
 point without end. Below shift 3 the header lag average does not run, and the alias check of
@@ -84,8 +84,8 @@ The tests added or changed are given in the table below.
 The unit stream of ``tests/cases/gen_unit_carrier_recovery.py`` now holds the last header
 estimate between header ends, as the tagger does; the existing unit cases give the same
 results. Of the top-level cases only ``alias_8psk`` has new link words. All 13 unit runs pass
-in Verilator. The issue's own sequence at the ports (a dsp reset, then a converter stop inside
-coarse mode) is not run at the top level: a converter stop clears the sample FIFO at a cycle
+in Verilator. The sequence at the ports of a minimum dsp reset followed by a converter stop
+inside coarse mode is not run at the top level: a converter stop clears the sample FIFO at a cycle
 that the cadence-free chain model cannot place, so the bench could not compare the link words
 bit for bit there; the unit cases cut the stream at the symbol level instead.
 
@@ -278,7 +278,7 @@ renewed records and the generated tables; the flow's inputs there are those of 3
 7. Open items and what was not checked
 ======================================
 
-* The issue's port-level sequence (a minimum dsp reset, then an adc stop of 1 to 3 us inside
+* The port-level sequence of a minimum dsp reset followed by an adc stop of 1 to 3 us inside
   coarse mode) is not run at the top level; the unit cases and the model cut the stream at the
   symbol level (section 1).
 * A loop a whole step of Rs/1,476 off leaves fine mode only when the pilot lag average passes
