@@ -219,8 +219,8 @@ The registers are listed in the table below. Offsets are byte addresses.
      - [3:0] frequency loop shift (6), [11:8] phase shift (4). The frequency loop shift
        sets the coarse acquisition, 2^(shift + 1) pilot blocks, the window of the estimate
        average, 2^max(floor(shift / 2), 1) headers, and in frequency lock the shift of the
-       pilot lag average, shift + 2, and the window of the alias check, 2^(shift + 5) pilot
-       blocks (*Heze-DEMOD carrier recovery (unit)*, sections 6, 6.1 and 6.2)
+       pilot lag average, shift + 2 (*Heze-DEMOD carrier recovery (unit)*, sections 6, 6.1
+       and 6.2). Section 4.1 gives the least shift for each Es/N0
    * - 0x018
      - ``EQ_GAIN``
      - RW
@@ -294,31 +294,50 @@ The registers from ``FRAME_CFG`` to ``SYNC_THRESHOLD`` read back what was last w
 They do not act on the dsp domain until a reload copies them there. The dsp domain works from
 its own copy, which holds the reset values while the dsp domain is in reset.
 
-The timing loop gains in ``TIMING_GAIN`` depend on the Es/N0 of the MODCOD in use. Software
-should write the values of the table below with ``FRAME_CFG``, before the reload that starts a
-MODCOD. The reset gains are too wide below 7 dB, where the timing loop slips symbols between
-headers.
+The timing loop gains in ``TIMING_GAIN`` and the frequency loop shift in
+``CARRIER_GAIN[3:0]`` depend on the Es/N0 of the MODCOD in use. Software should write the
+values of the table below with ``FRAME_CFG``, ``TIMING_GAIN`` and ``CARRIER_GAIN`` together,
+before the reload that starts a MODCOD. The reset gains are too wide below 7 dB, where the
+timing loop slips symbols between headers. The frequency loop shift must suit the lowest
+Es/N0 in use (*Heze-DEMOD carrier recovery (unit)*, section 6); the table gives the least
+shift for the row's lowest Es/N0, and a larger one is allowed at the cost of a longer
+acquisition, 2^(shift + 1) pilot blocks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 22 18
+   :widths: 16 30 18 14 22
 
    * - Es/N0 (dB)
      - MODCOD at their threshold
      - ``TIMING_GAIN``
      - kp, ki
+     - ``CARRIER_GAIN[3:0]``, least
    * - below 1
      - 1 to 3
      - 0x0000_160B
      - 11, 22
+     - 9
    * - 1 to 7
      - 4 to 13
      - 0x0000_0E07
      - 7, 14
+     - 8
    * - 7 and more
      - 14 to 28
      - 0x0000_0C06
      - 6, 12
+     - 5
+
+The shifts come from the bound of carrier recovery section 6.2: coarse mode reaches the fine
+range with three standard deviations to spare while a pilot block's lag spread,
+1 / sqrt(18 Es/N0) rad, is at most about 133 x 2^((shift + 1) / 2) in units of 2^-16 of a
+cycle. At -2.35 dB (MODCOD 1) that asks for a shift of 8.2 or more, at 1 dB (MODCOD 4) 7.1,
+and at 7.9 dB (MODCOD 14, the lowest of its row) 4.8. At 7.0 dB the bound asks for 5.1, so
+shift 5 holds 2.9 standard deviations there. The reset shift, 6, holds the bound from
+4.3 dB up. A shift too small for the noise can leave the
+loop in fine mode beside the carrier until the pilot lag average restarts it (carrier
+recovery section 6.2). The model runs of carrier recovery section 6 lock with shift 8 at
+1 dB (QPSK 1/2) and shift 5 at 9 dB (8PSK 3/4).
 
 To start with gains narrower than the reset values, write the configuration while
 ``dsp_rst_n`` is low, so that the dsp domain loads it at its release (section 4.2).

@@ -606,8 +606,7 @@ the first pilot blocks of coarse mode at gear 0; the block across it throws the 
 Rs/36, and the estimate average of section 6.1 restarts it. In ``gap_shift2`` the cut in
 coarse mode at ``cfg_kf = 2`` leaves fine mode 732 LSB off, and in ``step_shift2`` a carrier
 step of -123 kHz in fine mode at ``cfg_kf = 2`` leaves it two steps of Rs/1,476 off; in both
-the pilot lag average ends fine mode. The unit's RTL of release 1.7 ends these three cases at
-``status_freq`` -4,046, 737 and -7, with frequency lock 1. The testbench takes ``+case=``,
+the pilot lag average ends fine mode. The testbench takes ``+case=``,
 ``+gap=`` (percent of idle input cycles, 30 by default), ``+rate=`` (one symbol every N
 cycles), ``+hold_at=``
 and ``+hold_length=`` (input held idle from that symbol, 1,300 cycles by default) and
