@@ -231,6 +231,7 @@ class CarrierRecovery:
         self.b_start = 0
         self.b_kind = KIND_HEADER
         self.b_valid = False
+        self.b_detected = False
         self.b_length = 0
         self.b_phase = 0
 
@@ -292,7 +293,7 @@ class CarrierRecovery:
         self.frame_config = (self.modcod, self.short)
         estimate = signed(freq_in, 16)
         error = signed(estimate - (self.freq >> 8), 16)
-        weighed = confirmed and self.estimate_new and self.mode != MODE_IDLE
+        weighed = confirmed and self.mode != MODE_IDLE
         estimate_far = weighed and not -ESTIMATE_FAR <= error < ESTIMATE_FAR
         # the mean of a full window is weighed one symbol after its last header
         average_error = signed(self.estimate_mean - (self.freq >> 8), 16)
@@ -331,8 +332,9 @@ class CarrierRecovery:
             self.estimate_count += 1
 
         # pilot lag average, fine mode only: it runs ahead on a frame's
-        # blocks, is kept when the frame's next header is verified and falls
-        # back when that header is missed or a header ends elsewhere
+        # blocks, is kept when the frame's next header is detected and falls
+        # back when that header end is a flywheel one, is missed or a header
+        # ends elsewhere
         if self.mode != MODE_FINE:
             self.pilot_average = 0
             self.pilot_frame = 0
@@ -371,7 +373,9 @@ class CarrierRecovery:
 
         header_complete = kind == KIND_HEADER and index == 89 and self.header_count == 89
         reacquire = hdr_end and not header_complete
-        confirmed = bool(hdr_end) and header_complete
+        # a header end with an estimate is a detected one, not a flywheel one
+        detected = bool(hdr_end) and header_complete and self.estimate_new
+        confirmed = detected
 
         # quarter-turn removal of the known symbol
         if kind == KIND_PILOT:
@@ -420,6 +424,7 @@ class CarrierRecovery:
         if not reacquire and known and last:
             start_sequencer = True
             self.b_valid = kind == KIND_PILOT or header_complete
+            self.b_detected = detected
 
         # counters
         if kind == KIND_HEADER:
@@ -480,7 +485,8 @@ class CarrierRecovery:
                                        list(self.seed), index_now))
 
         finish = dict(pilot=self.b_kind == KIND_PILOT and self.b_valid,
-                      header=self.b_kind == KIND_HEADER and self.b_valid and self.gear >= 3,
+                      header=(self.b_kind == KIND_HEADER and self.b_valid and self.b_detected
+                              and self.gear >= 3),
                       fine=self.a_valid and self.b_valid and length_ok,
                       theta=self.theta, slope=slope)
 

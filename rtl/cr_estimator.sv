@@ -70,6 +70,7 @@ module cr_estimator (
   logic [6:0]        header_count;
   logic [5:0]        pilot_count;
   logic              header_complete;
+  logic              detected;
   logic              confirmed;
   logic              reacquire;
   logic              block_first;
@@ -86,7 +87,10 @@ module cr_estimator (
   assign known           = is_header || is_pilot;
   assign header_complete = is_header && sym_index == 7'd89 && header_count == 7'd89;
   assign reacquire       = sym_hdr_end && !header_complete;
-  assign confirmed       = consume && sym_hdr_end && header_complete;
+  // A header end that came with an estimate is one that the frame
+  // synchronizer detected; a flywheel header end has none.
+  assign detected        = sym_hdr_end && header_complete && estimate_new;
+  assign confirmed       = consume && detected;
 
   always_comb begin
     if (is_pilot) begin
@@ -203,6 +207,7 @@ module cr_estimator (
   logic [11:0] b_start;
   logic        b_header;
   logic        b_valid;
+  logic        b_detected;
   logic [10:0] b_length;
   logic [10:0] segment_count;
   logic [5:0]  step;
@@ -276,19 +281,21 @@ module cr_estimator (
   assign interpolate   = mode == MODE_FINE && a_valid && b_valid;
   assign coarse_next   = coarse_count + 18'd1;
   assign coarse_pilot  = mode == MODE_COARSE && !b_header && b_valid;
-  assign coarse_header = mode == MODE_COARSE && b_header && b_valid && gear >= 4'd3;
+  // Header lags drive the coarse update from gear 3 and the header lag
+  // average only from headers that the frame synchronizer detected.
+  assign coarse_header = mode == MODE_COARSE && b_header && b_valid && b_detected && gear >= 4'd3;
   assign header_gear   = gear - 4'd2;
   assign fine_update   = mode == MODE_FINE && a_valid && b_valid && length_ok;
-  assign header_lag    = b_header && b_valid && gear >= 4'd3;
+  assign header_lag    = b_header && b_valid && b_detected && gear >= 4'd3;
   assign drift_shift   = gear - 4'd1;
   assign drift_far     = drift[15:10] != {6{drift[15]}};
 
   // Pilot lag average of fine mode: the lags, clipped to +-4,095 (5.1 lags of
   // Rs/1,476 over 18 symbols), are averaged with shift cfg_kf + 2, running
   // ahead on a frame's blocks; the frame's result is kept when its next
-  // header is verified and dropped when that header is missed or a header
-  // ends elsewhere. A kept average of 512 or more (a residual of Rs/2,304)
-  // ends fine mode.
+  // header is detected at the predicted place and dropped when that header
+  // end is a flywheel one, is missed or a header ends elsewhere. A kept
+  // average of 512 or more (a residual of Rs/2,304) ends fine mode.
   assign frame_end     = consume && header_complete;
   assign pilot_lag     = (theta > 16'sd4095) ? 13'sd4095 : (theta < -16'sd4095) ? -13'sd4095 : 13'(theta);
   assign pilot_shift   = 5'(cfg_kf) + 5'd2;
@@ -304,7 +311,7 @@ module cr_estimator (
   assign start          = start_valid && (mode == MODE_IDLE || config_pending);
   assign estimate_error = start_freq - freq[23:8];
   assign estimate_far   = $signed(estimate_error[15:11]) > ERROR_HIGH || $signed(estimate_error[15:11]) < ERROR_LOW;
-  assign weighed        = confirmed && estimate_new && mode != MODE_IDLE;
+  assign weighed        = confirmed && mode != MODE_IDLE;
   assign restart        = weighed && estimate_far;
 
   // Estimate average: the estimates of 2^max(cfg_kf / 2, 1) weighed headers
@@ -452,6 +459,7 @@ module cr_estimator (
       b_start        <= 12'd0;
       b_header       <= 1'b1;
       b_valid        <= 1'b0;
+      b_detected     <= 1'b0;
       b_length       <= 11'd0;
       segment_count  <= 11'd0;
       step           <= 6'd0;
@@ -488,7 +496,8 @@ module cr_estimator (
         segment_count <= (segment_count == 11'd2047) ? 11'd2047 : segment_count + 11'd1;
       end
       if (sym_valid && !reacquire && known && block_last) begin
-        b_valid <= is_pilot || header_complete;
+        b_valid    <= is_pilot || header_complete;
+        b_detected <= detected;
       end
 
       // Sequencer
@@ -569,7 +578,7 @@ module cr_estimator (
         end
       end
 
-      // Header lag average, fine mode only
+      // Header lag average, fine mode only, on detected headers
       if (mode != MODE_FINE) begin
         drift <= 16'sd0;
       end else if (finish && header_lag) begin

@@ -81,7 +81,9 @@ The ports are listed in the table below. All are on ``clk``.
    * - ``in_hdr_end``
      - in
      - 1
-     - Last header symbol of a detected frame
+     - Last symbol of a header that the frame synchronizer detected or predicted. A detected
+       header's end follows its ``in_freq_valid``; a predicted one (a flywheel header end
+       after a miss) comes without an estimate
    * - ``in_freq``, ``in_freq_valid``
      - in
      - 16, 1
@@ -198,7 +200,8 @@ are more accurate.
 In coarse mode every pilot block adds ``(14 theta) >> g`` to the frequency. The factor 14
 approximates 256/18 (lag of 18 symbols, 1.6% low). The gear ``g`` starts at 0 and rises by
 one each time the count of coarse updates reaches a power of two, up to ``cfg_kf``, so early
-blocks are averaged about as a running mean. Once ``g`` is 3 or more, a header adds
+blocks are averaged about as a running mean. Once ``g`` is 3 or more, a header that the
+frame synchronizer detected (its header end came with an estimate) adds
 ``(5.6875 theta) >> (g - 2)`` (256/45 for its 45-symbol lag), a larger share because its
 estimate is four times less noisy. The loop enters fine mode after ``2^(cfg_kf + 1)`` pilot
 updates.
@@ -332,12 +335,15 @@ estimates' spread grows with the noise that ``cfg_kf`` is chosen for: the spread
 1 dB in the frame synchronizer's table gives a mean with a spread of 166 in the window of 16
 that ``cfg_kf = 8`` sets, 12 standard deviations below the bound.
 
-In fine mode every header with a known phase also updates the average ``d`` of its lag
-angle,
+In fine mode every header with a known phase that the frame synchronizer detected also
+updates the average ``d`` of its lag angle,
 
    ``d`` ← ``d`` + ((``theta`` - ``d``) >> (``cfg_kf`` - 1)),
 
-which is cleared in the other modes. The 45-symbol lag of a header is unambiguous up to
+which is cleared in the other modes. A flywheel header end, and a header that the tagger
+predicted with no header end, are placed only by the frame count, which a converter gap
+leaves stale, so their lags count in neither the coarse update nor ``d``. The 45-symbol lag
+of a header is unambiguous up to
 Rs/90, so ``d`` sees a residual beyond the fine range that the segment slopes alias, after a
 carrier step or when fine mode settles on a false slope near a multiple of Rs/1,476. A
 magnitude of 1,024 (a residual of Rs/2,880) or more ends fine mode at the next block end,
@@ -364,9 +370,12 @@ the pilot lag average ``p`` of its lag angle, clipped to +-4,095 (5.1 lags of Rs
 
 which is cleared in the other modes. The average runs ahead on the blocks of a frame. It is
 kept when the frame's next header ends where the tagger predicted it and the frame
-synchronizer verified it, and falls back to the kept value when that header is not verified or
-a header ends where none was predicted, so blocks that a converter gap, a timing slip or a
-misplaced frame makes meaningless do not count. A kept magnitude of 512 (a residual of
+synchronizer detected it there (its header end came with an estimate), and falls back to the
+kept value when that header end is a flywheel one, when the header is missed, or when a header
+ends where none was predicted, so blocks that a converter gap, a timing slip or a misplaced
+frame makes meaningless do not count. After a converter stop in service the synchronizer's
+grid and the tagger's are stale until the header is found again (*Heze-DEMOD frame
+synchronizer (unit)*, section 4), and the blocks on that grid count in neither average. A kept magnitude of 512 (a residual of
 Rs/2,304) or more ends fine mode at the next block end, as the header lag average does. A loop
 one step of Rs/1,476 off gives a mean lag of 799, so the average ends fine mode on a loop a
 whole step or more beside the carrier, and coarse mode, whose pilot lags are unambiguous up to
@@ -391,6 +400,10 @@ After carrier steps of +-40 to +-250 kHz in fine mode at ``cfg_kf = 2`` (QPSK 1/
 after the step and the loop was on the carrier 22,088 to 55,568 symbols after it. The latest
 are the steps of about one step of Rs/1,476, which fine mode first follows part of the way, so
 that the mean lag grows only as the loop leaves the carrier.
+With four converter stops in service of 800 to 960 symbols each, seven frames apart once the
+loop is in fine mode, and the header ends that the frame synchronizer's states give after them
+(ten runs at each of ``cfg_kf`` = 2, 3, 4 and 6), fine mode never ended and every run ended
+within 1 LSB of the carrier.
 
 7 Segment records
 =================
@@ -591,6 +604,19 @@ the symbol tagger and the frame synchronizer. The cases are listed in the table 
      - 30 dB
      - 2, 4
      - 135,052, 133,236
+   * - ``stop_shift2``
+     - 8PSK 2/3 short, 40 frames, scrambling code 7,919, four converter stops in fine mode
+       from frame 8, seven frames apart
+     - 0
+     - 30 dB
+     - 2, 4
+     - 221,057, 218,340
+   * - ``stop_shift3``
+     - As ``stop_shift2``, scrambling code 15,838, stops from frame 11
+     - 0
+     - 30 dB
+     - 3, 4
+     - 221,057, 218,340
 
 Each case locks within its stream. In ``reacquire`` the tagger keeps counting across the
 removed symbols, so its header and pilots are misplaced until the next header end restarts
@@ -606,12 +632,18 @@ the first pilot blocks of coarse mode at gear 0; the block across it throws the 
 Rs/36, and the estimate average of section 6.1 restarts it. In ``gap_shift2`` the cut in
 coarse mode at ``cfg_kf = 2`` leaves fine mode 732 LSB off, and in ``step_shift2`` a carrier
 step of -123 kHz in fine mode at ``cfg_kf = 2`` leaves it two steps of Rs/1,476 off; in both
-the pilot lag average ends fine mode. The testbench takes ``+case=``,
+the pilot lag average ends fine mode. In ``stop_shift2`` and ``stop_shift3`` the loop is on
+the carrier in fine mode when each converter stop cuts 800 to 960 symbols, 130 to 300 symbols
+after the end of a header or of one of the frame's first two pilot blocks; the header ends then
+follow the frame synchronizer's states, two flywheel header ends without an estimate on the
+stale grid and a search after the third miss, so the blocks and headers that the tagger places
+on that grid must count in neither lag average, and fine mode must not end. The testbench takes ``+case=``,
 ``+gap=`` (percent of idle input cycles, 30 by default), ``+rate=`` (one symbol every N
 cycles), ``+hold_at=``
 and ``+hold_length=`` (input held idle from that symbol, 1,300 cycles by default) and
 ``+min_holds=`` (reader cycles held by a write that the run must reach) and ``+min_unlocks=``
-(falls of ``status_freq_lock`` that the run must reach), and ``+freq_expect=`` with
+(falls of ``status_freq_lock`` that the run must reach) and ``+max_unlocks=`` (falls that it
+may not exceed), and ``+freq_expect=`` with
 ``+freq_tol=`` (the carrier on air and the distance from it that the final ``status_freq``
 may have). The runs are given in the table below. ``tests/run_units.sh`` runs them all in
 Verilator (``tests/unit/carrier_recovery.runs`` lists all but the first), each in about a second
@@ -653,6 +685,11 @@ simulator of ``make ci-units-fourstate`` runs the first.
    * - ``+case=step_shift2 +freq_expect=-101 +freq_tol=3 +min_unlocks=1``
      - Carrier step of two steps of Rs/1,476 in fine mode at ``cfg_kf = 2``, fine mode ended
        by the pilot lag average
+   * - ``+case=stop_shift2 +freq_expect=0 +freq_tol=1 +max_unlocks=0``
+     - Four converter stops in service at ``cfg_kf = 2``, fine mode kept through the flywheel
+       header ends
+   * - ``+case=stop_shift3 +freq_expect=0 +freq_tol=1 +max_unlocks=0``
+     - Four converter stops in service at ``cfg_kf = 3``, where the header lag average runs
 
 The restarts of section 6.1 after a far estimate and after a new MODCOD, a carrier step and a
 carrier step of one step of Rs/1,476 through the whole chain are tested at the top level by

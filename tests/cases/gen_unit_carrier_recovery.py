@@ -85,13 +85,19 @@ def pack10(on, mid):
 
 
 def build_stream(modcod, short, frames, offset_hz, esn0_db, phase_noise, freq_error_hz,
-                 seed, lead=700, code=0, cut=None, step=None, false_start=None):
+                 seed, lead=700, code=0, cut=None, step=None, false_start=None, stops=None):
     """Input tuples for the model, the sent symbols and the carrier phase.
 
     The stream starts inside a frame. The tagger marks every symbol unknown
     until the first header end, then counts frames from each header end it
     sees, predicting headers in between. cut = (symbol, count) removes symbols
-    from the received stream, so the count runs wrong until the next header.
+    from the received stream, so the count runs wrong until the next header,
+    which is found at once. stops = [(symbol, count), ...] removes symbols in
+    service: header ends then come from the frame synchronizer's states
+    (frame synchronizer unit, section 4), which flywheel over two missed
+    predicted ends on the stale grid, without an estimate, and search again
+    after the third; the symbol of a header end is tagged as the header's
+    last symbol, as the tagger does.
     """
     rng_data = random.Random(seed)
     rng = np.random.default_rng(seed)
@@ -111,15 +117,47 @@ def build_stream(modcod, short, frames, offset_hz, esn0_db, phase_noise, freq_er
     if cut is not None:
         del clean[cut[0]:cut[0] + cut[1]]
         del indices[cut[0]:cut[0] + cut[1]]
+    for first, count in sorted(stops or [], reverse=True):
+        del clean[first:first + count]
+        del indices[first:first + count]
     on, mid, phase = channel(clean, offset_hz, esn0_db, phase_noise, rng, step)
 
     cycles = offset_hz / SYMBOL_RATE
     tuples = []
     position = None
     held = 0
+    searching = True
+    since = 0
+    misses = 0
     for n in range(len(clean)):
         hdr_end = n >= lead and indices[n] == 89
-        if position is None:
+        detected = hdr_end
+        if stops is not None:
+            # SEARCH takes the first true header end; LOCK looks only at the
+            # predicted end and flywheels over two misses
+            since += 1
+            if searching:
+                hdr_end = detected
+                searching = not detected
+            elif since == len(layout):
+                if detected:
+                    misses = 0
+                elif misses < 2:
+                    hdr_end = True
+                    misses += 1
+                else:
+                    hdr_end = False
+                    searching = True
+                    misses = 0
+            else:
+                hdr_end = detected = False
+            if hdr_end:
+                since = 0
+        if stops is not None and hdr_end:
+            kind, rot, index = dvbs2.KIND_HEADER, 0, 89
+            if position is not None:
+                position = (position + 1) % len(layout)
+        elif position is None:
             kind, rot, index = dvbs2.KIND_UNKNOWN, 0, 0
         else:
             kind = layout[position]
@@ -128,7 +166,9 @@ def build_stream(modcod, short, frames, offset_hz, esn0_db, phase_noise, freq_er
             position = (position + 1) % len(layout)
         # the tagger holds the last estimate between header ends
         freq_value = held
-        if hdr_end:
+        if hdr_end and not detected:
+            position = dvbs2.HEADER_LENGTH
+        elif hdr_end:
             estimate = cycles + rng.standard_normal() * freq_error_hz / SYMBOL_RATE
             freq_value = int(np.clip(np.round(estimate * 65536), -32768, 32767)) & 0xFFFF
             if false_start is not None and position is None:
@@ -136,8 +176,26 @@ def build_stream(modcod, short, frames, offset_hz, esn0_db, phase_noise, freq_er
             held = freq_value
             position = dvbs2.HEADER_LENGTH
         data = pack10(on[n], mid[n])
-        tuples.append((data, kind, rot, index & 0xFFFF, int(hdr_end), freq_value, int(hdr_end)))
+        tuples.append((data, kind, rot, index & 0xFFFF, int(hdr_end), freq_value, int(detected)))
     return tuples, clean, phase
+
+
+def service_stops(modcod, short, first_frame, count, every, seed, lead=700):
+    """Converter stops in service, as (symbol, count) of the stream sent: one
+    every `every` frames from frame `first_frame`, starting 130 to 300 symbols
+    after the end of the frame's header or of one of its first two pilot
+    blocks, and 800 to 960 symbols long (1,000 to 1,200 dsp_clk cycles at
+    100 MHz with 80 Msym/s on air)."""
+    rng = random.Random(seed)
+    layout = dvbs2.frame_layout(modcod, short)
+    ends = [k for k in range(len(layout) - 1)
+            if layout[k] != layout[k + 1] and layout[k] != dvbs2.KIND_DATA][:3]
+    stops = []
+    for number in range(count):
+        frame_start = lead + (first_frame + number * every - 1) * len(layout)
+        end = rng.choice(ends)
+        stops.append((frame_start + end + rng.randint(130, 300), rng.randint(800, 960)))
+    return stops
 
 
 # ----------------------------------------------------------------------------
@@ -156,6 +214,14 @@ CASES = {
     "gap_coarse":    (13, True, 30, 0.0, 30.0, 0.0005, 20e3, 3, 4, 100),
     "gap_shift2":    (13, True, 30, 0.0, 30.0, 0.0005, 20e3, 2, 4, 102),
     "step_shift2":   (13, True, 24, 0.0, 30.0, 0.0005, 20e3, 2, 4, 1),
+    "stop_shift2":   (13, True, 40, 0.0, 30.0, 0.0005, 20e3, 2, 4, 1),
+    "stop_shift3":   (13, True, 40, 0.0, 30.0, 0.0005, 20e3, 3, 4, 1),
+}
+
+# scrambling code of a case, where it is not code 0
+CODES = {
+    "stop_shift2": 7919,
+    "stop_shift3": 15838,
 }
 
 # first header estimate of a case in place of the true one, as a false header
@@ -185,11 +251,26 @@ CUTS = {
 }
 
 
+# converter stops in service, (first frame, stops, frames apart): four stops
+# seven frames apart once the loop is in fine mode (2^(kf + 1) + 4 pilot
+# blocks and three frames); header ends then follow the synchronizer's
+# flywheel on the stale grid until it finds the header again
+SERVICE_STOPS = {
+    "stop_shift2": (8, 4, 7),
+    "stop_shift3": (11, 4, 7),
+}
+
+
 def write_case(name):
     modcod, short, frames, offset, esn0, noise, error, kf, kp, seed = CASES[name]
+    stops = None
+    if name in SERVICE_STOPS:
+        first, count, every = SERVICE_STOPS[name]
+        stops = service_stops(modcod, short, first, count, every, seed)
     tuples, _, _ = build_stream(modcod, short, frames, offset, esn0, noise, error, seed,
-                                   cut=CUTS.get(name), step=STEPS.get(name),
-                                   false_start=FALSE_STARTS.get(name))
+                                   code=CODES.get(name, 0), cut=CUTS.get(name),
+                                   step=STEPS.get(name), false_start=FALSE_STARTS.get(name),
+                                   stops=stops)
     model, out = carrier_recovery.run(tuples, modcod, short, kf, kp)
     freq, lock = model.status()
     os.makedirs(OUTPUT_DIR, exist_ok=True)

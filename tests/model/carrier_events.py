@@ -2,7 +2,7 @@
 # ----------------------------------------------------------------------------
 # carrier_events.py  Carrier loop after converter gaps and carrier steps
 # ----------------------------------------------------------------------------
-"""Usage: tests/model/carrier_events.py [gaps|steps ...]   (both without arguments)
+"""Usage: tests/model/carrier_events.py [gaps|steps|stops ...]   (all without arguments)
 
 Runs the bit-exact carrier recovery model on the unit's stream
 (tests/cases/gen_unit_carrier_recovery.py): 8PSK 2/3 short frames (MODCOD 13)
@@ -23,6 +23,15 @@ steps: QPSK 1/2 and 8PSK 2/3 short frames, no offset, locked at shift 2, the
        carrier; the symbols from the step to the end of fine mode and to the
        first block from which the loop stays in fine mode within 10 LSB are
        printed.
+stops: converter stops in service at frequency loop shifts 2, 3, 4 and 6, ten
+       data seeds and scrambling codes each: once the loop is in fine mode
+       (2^(kf + 1) + 4 pilot blocks and three frames), four stops seven frames
+       apart, each 130 to 300 symbols after the end of a header or of one of
+       the frame's first two pilot blocks and 800 to 960 symbols long. Header
+       ends then follow the frame synchronizer's states (two flywheel header
+       ends on the stale grid, search after the third miss). A run fails if
+       fine mode ends after it was first reached, or if the run does not end
+       in fine mode within 1 LSB of FREQ_EST of the carrier.
 
 CARRIER_JOBS sets the number of processes (4 by default). Exits 1 if any run
 fails.
@@ -45,9 +54,13 @@ GAP_LENGTHS = (80, 160, 240)
 STEP_SIZES = (-250e3, -129e3, -123e3, -60e3, -40e3, 40e3, 77e3, 129e3, 180e3, 250e3)
 
 
-def run(modcod, frames, kf, seed, cut=None, step=None):
+STOP_SHIFTS = (2, 3, 4, 6)
+STOP_SEEDS = range(1, 11)
+
+
+def run(modcod, frames, kf, seed, cut=None, step=None, code=0, stops=None):
     tuples, _, _ = unit.build_stream(modcod, True, frames, 0.0, 30.0, 0.0005, 20e3, seed,
-                                     cut=cut, step=step)
+                                     code=code, cut=cut, step=step, stops=stops)
     model = carrier_recovery.CarrierRecovery(modcod, True, kf, 4)
     for values in tuples:
         model.push(*values)
@@ -85,6 +98,32 @@ def step_run(job):
     freq = model.freq >> 8
     ok = model.mode == carrier_recovery.MODE_FINE and abs(freq - target) <= 10
     return job, target, freq, left, settled, ok
+
+
+def stop_run(job):
+    kf, seed = job
+    first = ((2 << kf) + 4 + 2) // 3 + 4
+    stops = unit.service_stops(13, True, first, 4, 7, seed)
+    model = run(13, first + 32, kf, seed, code=(seed * 7919) % 262144, stops=stops)
+    modes = [entry[6] for entry in model.trace]
+    locked = modes.index(carrier_recovery.MODE_FINE) if carrier_recovery.MODE_FINE in modes else None
+    ends = 0 if locked is None else sum(
+        1 for before, after in zip(modes[locked:], modes[locked + 1:])
+        if before == carrier_recovery.MODE_FINE and after != carrier_recovery.MODE_FINE)
+    freq = model.freq >> 8
+    ok = locked is not None and ends == 0 and model.mode == carrier_recovery.MODE_FINE and abs(freq) <= 1
+    return job, stops, freq, ends, ok
+
+
+def stops(pool):
+    jobs = [(kf, seed) for kf in STOP_SHIFTS for seed in STOP_SEEDS]
+    failed = 0
+    for job, cuts, freq, ends, ok in pool.map(stop_run, jobs):
+        print("stops shift %d seed %2d (first %d+%d): FREQ_EST %d, fine mode ended %d times%s"
+              % (job + cuts[0] + (freq, ends, "" if ok else "  FAIL")))
+        failed += 0 if ok else 1
+    print("stops: %d of %d runs fail" % (failed, len(jobs)))
+    return failed
 
 
 def gaps(pool):
@@ -126,12 +165,12 @@ def steps(pool):
 
 
 def main():
-    chosen = sys.argv[1:] or ["gaps", "steps"]
+    chosen = sys.argv[1:] or ["gaps", "steps", "stops"]
     jobs = int(os.environ.get("CARRIER_JOBS", "4"))
     failed = 0
     with Pool(jobs) as pool:
         for name in chosen:
-            failed += {"gaps": gaps, "steps": steps}[name](pool)
+            failed += {"gaps": gaps, "steps": steps, "stops": stops}[name](pool)
     print("carrier_events: %s" % ("PASS" if failed == 0 else "FAIL, %d runs" % failed))
     return 1 if failed else 0
 

@@ -52,6 +52,7 @@ module tb;
   int    distance_max;
   int    unlocks;
   int    min_unlocks;
+  int    max_unlocks;
   int    freq_expect;
   int    freq_tol;
   int    freq_signed;
@@ -160,6 +161,7 @@ module tb;
     if (!$value$plusargs("hold_length=%d", hold_length)) hold_length = 1300;
     if (!$value$plusargs("min_holds=%d", min_holds)) min_holds = 0;
     if (!$value$plusargs("min_unlocks=%d", min_unlocks)) min_unlocks = 0;
+    if (!$value$plusargs("max_unlocks=%d", max_unlocks)) max_unlocks = -1;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("freq_expect=%d", freq_expect)) freq_expect = 0;
     if (!$value$plusargs("freq_tol=%d", freq_tol)) freq_tol = -1;
@@ -234,6 +236,10 @@ module tb;
     end
     if (unlocks < min_unlocks) begin
       $display("frequency lock fell %0d times, at least %0d expected", unlocks, min_unlocks);
+      errors++;
+    end
+    if (max_unlocks >= 0 && unlocks > max_unlocks) begin
+      $display("frequency lock fell %0d times, at most %0d expected", unlocks, max_unlocks);
       errors++;
     end
     if (holds < min_holds) begin
