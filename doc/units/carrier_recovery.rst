@@ -617,6 +617,13 @@ the symbol tagger and the frame synchronizer. The cases are listed in the table 
      - 30 dB
      - 3, 4
      - 221,057, 218,340
+   * - ``stop_false``
+     - 8PSK 2/3 short, 48 frames, scrambling code 23,757, four converter stops in fine mode
+       from frame 8, nine frames apart, a false candidate in each search after a stop
+     - 0
+     - 30 dB
+     - 2, 4
+     - 265,760, 257,220
 
 Each case locks within its stream. In ``reacquire`` the tagger keeps counting across the
 removed symbols, so its header and pilots are misplaced until the next header end restarts
@@ -637,7 +644,10 @@ the carrier in fine mode when each converter stop cuts 800 to 960 symbols, 130 t
 after the end of a header or of one of the frame's first two pilot blocks; the header ends then
 follow the frame synchronizer's states, two flywheel header ends without an estimate on the
 stale grid and a search after the third miss, so the blocks and headers that the tagger places
-on that grid must count in neither lag average, and fine mode must not end. The testbench takes ``+case=``,
+on that grid must count in neither lag average, and fine mode must not end. In ``stop_false``
+each search after a stop first takes a false candidate 600 symbols in, whose header end brings
+an estimate drawn from +-20,000, and verifies it over three frame lengths, with two flywheel
+header ends on its grid, before the true header is found. The testbench takes ``+case=``,
 ``+gap=`` (percent of idle input cycles, 30 by default), ``+rate=`` (one symbol every N
 cycles), ``+hold_at=``
 and ``+hold_length=`` (input held idle from that symbol, 1,300 cycles by default) and
@@ -690,6 +700,9 @@ simulator of ``make ci-units-fourstate`` runs the first.
        header ends
    * - ``+case=stop_shift3 +freq_expect=0 +freq_tol=1 +max_unlocks=0``
      - Four converter stops in service at ``cfg_kf = 3``, where the header lag average runs
+   * - ``+case=stop_false +freq_expect=0 +freq_tol=1 +max_unlocks=0``
+     - Four converter stops in service at ``cfg_kf = 2``, each followed by a false candidate
+       under verification
 
 The restarts of section 6.1 after a far estimate and after a new MODCOD, a carrier step and a
 carrier step of one step of Rs/1,476 through the whole chain are tested at the top level by

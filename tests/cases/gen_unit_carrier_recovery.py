@@ -85,7 +85,8 @@ def pack10(on, mid):
 
 
 def build_stream(modcod, short, frames, offset_hz, esn0_db, phase_noise, freq_error_hz,
-                 seed, lead=700, code=0, cut=None, step=None, false_start=None, stops=None):
+                 seed, lead=700, code=0, cut=None, step=None, false_start=None, stops=None,
+                 false_candidates=False):
     """Input tuples for the model, the sent symbols and the carrier phase.
 
     The stream starts inside a frame. The tagger marks every symbol unknown
@@ -97,7 +98,10 @@ def build_stream(modcod, short, frames, offset_hz, esn0_db, phase_noise, freq_er
     (frame synchronizer unit, section 4), which flywheel over two missed
     predicted ends on the stale grid, without an estimate, and search again
     after the third; the symbol of a header end is tagged as the header's
-    last symbol, as the tagger does.
+    last symbol, as the tagger does. With false_candidates, each search after
+    the first takes a false peak 600 symbols in, with an estimate drawn from
+    +-20,000, and verifies it over three frame lengths (two flywheel header
+    ends on the false grid) before it searches again.
     """
     rng_data = random.Random(seed)
     rng = np.random.default_rng(seed)
@@ -129,6 +133,9 @@ def build_stream(modcod, short, frames, offset_hz, esn0_db, phase_noise, freq_er
     searching = True
     since = 0
     misses = 0
+    false_next = False
+    false_end = False
+    verifying = False
     for n in range(len(clean)):
         hdr_end = n >= lead and indices[n] == 89
         detected = hdr_end
@@ -136,7 +143,11 @@ def build_stream(modcod, short, frames, offset_hz, esn0_db, phase_noise, freq_er
             # SEARCH takes the first true header end; LOCK looks only at the
             # predicted end and flywheels over two misses
             since += 1
-            if searching:
+            false_end = False
+            if searching and false_next and since == 600 and not detected:
+                hdr_end = detected = false_end = True
+                searching = false_next = False
+            elif searching:
                 hdr_end = detected
                 searching = not detected
             elif since == len(layout):
@@ -147,12 +158,16 @@ def build_stream(modcod, short, frames, offset_hz, esn0_db, phase_noise, freq_er
                     misses += 1
                 else:
                     hdr_end = False
+                    # a false candidate follows a lost lock, not a failed one
+                    false_next = false_candidates and not verifying
                     searching = True
                     misses = 0
+                    since = 0
             else:
                 hdr_end = detected = False
             if hdr_end:
                 since = 0
+                verifying = false_end or (verifying and not detected)
         if stops is not None and hdr_end:
             kind, rot, index = dvbs2.KIND_HEADER, 0, 89
             if position is not None:
@@ -171,6 +186,8 @@ def build_stream(modcod, short, frames, offset_hz, esn0_db, phase_noise, freq_er
         elif hdr_end:
             estimate = cycles + rng.standard_normal() * freq_error_hz / SYMBOL_RATE
             freq_value = int(np.clip(np.round(estimate * 65536), -32768, 32767)) & 0xFFFF
+            if false_end:
+                freq_value = rng_data.randint(-20000, 20000) & 0xFFFF
             if false_start is not None and position is None:
                 freq_value = false_start & 0xFFFF
             held = freq_value
@@ -216,12 +233,14 @@ CASES = {
     "step_shift2":   (13, True, 24, 0.0, 30.0, 0.0005, 20e3, 2, 4, 1),
     "stop_shift2":   (13, True, 40, 0.0, 30.0, 0.0005, 20e3, 2, 4, 1),
     "stop_shift3":   (13, True, 40, 0.0, 30.0, 0.0005, 20e3, 3, 4, 1),
+    "stop_false":    (13, True, 48, 0.0, 30.0, 0.0005, 20e3, 2, 4, 3),
 }
 
 # scrambling code of a case, where it is not code 0
 CODES = {
     "stop_shift2": 7919,
     "stop_shift3": 15838,
+    "stop_false": 23757,
 }
 
 # first header estimate of a case in place of the true one, as a false header
@@ -258,7 +277,11 @@ CUTS = {
 SERVICE_STOPS = {
     "stop_shift2": (8, 4, 7),
     "stop_shift3": (11, 4, 7),
+    "stop_false": (8, 4, 9),
 }
+
+# cases whose searches after a lost lock first take a false candidate
+FALSE_CANDIDATES = {"stop_false"}
 
 
 def write_case(name):
@@ -270,7 +293,7 @@ def write_case(name):
     tuples, _, _ = build_stream(modcod, short, frames, offset, esn0, noise, error, seed,
                                    code=CODES.get(name, 0), cut=CUTS.get(name),
                                    step=STEPS.get(name), false_start=FALSE_STARTS.get(name),
-                                   stops=stops)
+                                   stops=stops, false_candidates=name in FALSE_CANDIDATES)
     model, out = carrier_recovery.run(tuples, modcod, short, kf, kp)
     freq, lock = model.status()
     os.makedirs(OUTPUT_DIR, exist_ok=True)

@@ -29,9 +29,12 @@ stops: converter stops in service at frequency loop shifts 2, 3, 4 and 6, ten
        apart, each 130 to 300 symbols after the end of a header or of one of
        the frame's first two pilot blocks and 800 to 960 symbols long. Header
        ends then follow the frame synchronizer's states (two flywheel header
-       ends on the stale grid, search after the third miss). A run fails if
-       fine mode ends after it was first reached, or if the run does not end
-       in fine mode within 1 LSB of FREQ_EST of the carrier.
+       ends on the stale grid, search after the third miss). The same runs
+       are made again with stops nine frames apart and a false candidate
+       taken 600 symbols into each search after a stop (two flywheel header
+       ends on its grid before the search resumes). A run fails if fine mode
+       ends after it was first reached, or if the run does not end in fine
+       mode within 1 LSB of FREQ_EST of the carrier.
 
 CARRIER_JOBS sets the number of processes (4 by default). Exits 1 if any run
 fails.
@@ -58,9 +61,10 @@ STOP_SHIFTS = (2, 3, 4, 6)
 STOP_SEEDS = range(1, 11)
 
 
-def run(modcod, frames, kf, seed, cut=None, step=None, code=0, stops=None):
+def run(modcod, frames, kf, seed, cut=None, step=None, code=0, stops=None, false=False):
     tuples, _, _ = unit.build_stream(modcod, True, frames, 0.0, 30.0, 0.0005, 20e3, seed,
-                                     code=code, cut=cut, step=step, stops=stops)
+                                     code=code, cut=cut, step=step, stops=stops,
+                                     false_candidates=false)
     model = carrier_recovery.CarrierRecovery(modcod, True, kf, 4)
     for values in tuples:
         model.push(*values)
@@ -101,10 +105,12 @@ def step_run(job):
 
 
 def stop_run(job):
-    kf, seed = job
+    kf, seed, false = job
     first = ((2 << kf) + 4 + 2) // 3 + 4
-    stops = unit.service_stops(13, True, first, 4, 7, seed)
-    model = run(13, first + 32, kf, seed, code=(seed * 7919) % 262144, stops=stops)
+    every = 9 if false else 7
+    stops = unit.service_stops(13, True, first, 4, every, seed)
+    model = run(13, first + 4 * every + 4, kf, seed, code=(seed * 7919) % 262144, stops=stops,
+                false=false)
     modes = [entry[6] for entry in model.trace]
     locked = modes.index(carrier_recovery.MODE_FINE) if carrier_recovery.MODE_FINE in modes else None
     ends = 0 if locked is None else sum(
@@ -116,11 +122,12 @@ def stop_run(job):
 
 
 def stops(pool):
-    jobs = [(kf, seed) for kf in STOP_SHIFTS for seed in STOP_SEEDS]
+    jobs = [(kf, seed, false) for false in (False, True) for kf in STOP_SHIFTS for seed in STOP_SEEDS]
     failed = 0
     for job, cuts, freq, ends, ok in pool.map(stop_run, jobs):
-        print("stops shift %d seed %2d (first %d+%d): FREQ_EST %d, fine mode ended %d times%s"
-              % (job + cuts[0] + (freq, ends, "" if ok else "  FAIL")))
+        print("stops shift %d seed %2d%s (first %d+%d): FREQ_EST %d, fine mode ended %d times%s"
+              % (job[:2] + (" false candidates" if job[2] else "",) + cuts[0]
+                 + (freq, ends, "" if ok else "  FAIL")))
         failed += 0 if ok else 1
     print("stops: %d of %d runs fail" % (failed, len(jobs)))
     return failed
