@@ -69,8 +69,12 @@ if {$::env(CLOCK_UPPER) ne ""} {
     source flow/clock_balance_routed.tcl
 }
 
+# Setup is repaired by sizing alone: a new buffer's wires are only estimated
+# here and are routed later around the wires in place, which can lose more
+# than the estimate gained, while sizing keeps the wires where they are
+# (Release 1.9: carrier loop through converter stops, section 2).
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffering
 repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN)
 
 # Hold repair keeps no slew margin, so a hold buffer on a long net can end
