@@ -18,6 +18,10 @@ SYNTH_RUN     = $(SYNTH) $(SYNTH_SCRIPT)
 PNR          := laypnr
 PNR_RUN       = $(PNR) -exit
 
+# Settings of the layout tool's own that the clock tree, routing and ECO
+# stages source once the database is read
+export PNR_SETTINGS := tools/pnr_settings.tcl
+
 # ============================================================================
 # Simulation and equivalence
 # ============================================================================
