@@ -45,6 +45,9 @@ export CLOCK_TAP_MIN         := 60
 export CLOCK_TAP_REACH       := 400
 export CLOCK_ROOT_TAPS       := 3
 export CLOCK_ROOT_SPAN       := 700
+# Roots on the stop gate at most: each root's input adds 7.5 fF, and the
+# sdlclkp_4 stays under the 0.5 ns slew limit at ss up to about 12 of them
+export CLOCK_ROOTS_MOST      := 10
 export CLOCK_REPEATER_SPAN   := 1200
 export CLOCK_DELAY_CELL      := sky130_fd_sc_hd__clkbuf_2
 export CLOCK_DELAY_STEP      := 0.2
@@ -107,10 +110,10 @@ handoff: final $(HANDOFF)/heze_demod.gds $(HANDOFF)/heze_demod.lef \
 $(FLOW_DIR)/sig/cts: flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/clock_branches.tcl flow/padding.tcl $(NPC_CELLS) flow/reset_trees.tcl flow/corners.tcl flow/backend.mk $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_DIR)/place.odb FORCE
 	$(sign)
 
-$(FLOW_DIR)/sig/route: flow/route.tcl flow/padding.tcl $(NPC_CELLS) flow/corners.tcl flow/backend.mk $(SDC_FUNC) $(FLOW_DIR)/cts.odb FORCE
+$(FLOW_DIR)/sig/route: flow/route.tcl $(PNR_SETTINGS) flow/padding.tcl $(NPC_CELLS) flow/corners.tcl flow/backend.mk $(SDC_FUNC) $(FLOW_DIR)/cts.odb FORCE
 	$(sign)
 
-$(FLOW_DIR)/sig/eco: flow/eco.tcl flow/clock_balance_routed.tcl flow/clock_branches.tcl flow/padding.tcl $(NPC_CELLS) flow/corners.tcl flow/backend.mk $(SDC_FUNC) $(FLOW_DIR)/route.odb FORCE
+$(FLOW_DIR)/sig/eco: flow/eco.tcl $(PNR_SETTINGS) flow/clock_balance_routed.tcl flow/clock_branches.tcl flow/padding.tcl $(NPC_CELLS) flow/corners.tcl flow/backend.mk $(SDC_FUNC) $(FLOW_DIR)/route.odb FORCE
 	$(sign)
 
 $(FLOW_DIR)/sig/final: flow/final.tcl flow/export.tcl flow/export_mode.tcl flow/gds.py flow/corners.tcl flow/backend.mk \

@@ -79,6 +79,19 @@ dict for {iterm pins} $sinks {
     }
 }
 
+# Skew at ss over the clock's rising-edge registers and the SRAM clock pins
+# that it reaches, as the project's clock check measures it
+set skew_times [lmap pin [all_registers -rise_clock [get_clocks $clock_name] -edge_triggered -clock_pins] {
+    balance_arrival $clock_name $pin
+}]
+foreach inst [$balance_block getInsts] {
+    if {[[$inst getMaster] isBlock]
+        && ![catch {balance_arrival $clock_name [get_pins [$inst getName]/clk0]} time]} {
+        lappend skew_times $time
+    }
+}
+set routed_skew [expr {[tcl::mathfunc::max {*}$skew_times] - [tcl::mathfunc::min {*}$skew_times]}]
+
 # The aim is the branch mean below which CLOCK_ROUTED_SHARE of the sinks lie,
 # so that a few late branches do not lift the whole tree
 set total 0
@@ -143,12 +156,18 @@ proc routed_even {iterm offset} {
     }
 }
 
+# Each delay cell moves setup slack between the units before and after it,
+# so the taps are evened out only where the routed tree misses the skew limit
 set routed_delays 0
 set expected      {}
-foreach top $tops {
-    routed_even $top 0.0
+if {$routed_skew > $::env(CLOCK_SKEW_MAX)} {
+    foreach top $tops {
+        routed_even $top 0.0
+    }
+} else {
+    set expected [dict values $means]
 }
 set expected [lsort -real $expected]
-puts [format "clock_balance_routed: %d branches, means %.3f to %.3f ns, aim %.3f, %d delay cells, expected %.3f to %.3f ns" \
-          [dict size $means] [lindex [lindex $ranked 0] 0] [lindex [lindex $ranked end] 0] $aim $routed_delays \
+puts [format "clock_balance_routed: skew %.3f ns (limit %.3f), %d branches, means %.3f to %.3f ns, aim %.3f, %d delay cells, expected %.3f to %.3f ns" \
+          $routed_skew $::env(CLOCK_SKEW_MAX) [dict size $means] [lindex [lindex $ranked 0] 0] [lindex [lindex $ranked end] 0] $aim $routed_delays \
           [lindex $expected 0] [lindex $expected end]]

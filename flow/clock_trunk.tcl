@@ -163,7 +163,9 @@ dict for {name points} $tap_loads {
 # under CLOCK_REPEATER_SPAN, so that all taps sit the same number of stages
 # from the stop gate. A root with no repeater drove up to 0.52 pF of trunk
 # with a slew of 0.78 ns at its far end, and the placement estimate missed
-# such trunks by up to 0.6 ns once routed.
+# such trunks by up to 0.6 ns once routed. The roots load the stop gate with
+# their inputs alone, so their count is held to CLOCK_ROOTS_MOST where the
+# taps allow: while they make more groups, the span grows by a quarter.
 create_ndr -name clock_trunk -width *2 -spacing *2
 
 set gate_box  [$stop_gate getBBox]
@@ -172,7 +174,13 @@ set gate_x    [$gate_box xCenter]
 set gate_y    [$gate_box yCenter]
 set upright   [expr {min($gate_y - [$die yMin], [$die yMax] - $gate_y)
                      < min($gate_x - [$die xMin], [$die xMax] - $gate_x)}]
-set groups    [trunk_halves $taps $::env(CLOCK_ROOT_TAPS) [expr {$::env(CLOCK_ROOT_SPAN) * $trunk_dbu}]]
+set root_span [expr {$::env(CLOCK_ROOT_SPAN) * $trunk_dbu}]
+set groups    [trunk_halves $taps $::env(CLOCK_ROOT_TAPS) $root_span]
+# Sixteen rounds take the span past the die, where the tap count alone splits
+for {set round 0} {$round < 16 && [llength $groups] > $::env(CLOCK_ROOTS_MOST)} {incr round} {
+    set root_span [expr {$root_span * 5 / 4}]
+    set groups    [trunk_halves $taps $::env(CLOCK_ROOT_TAPS) $root_span]
+}
 set span      [expr {$::env(CLOCK_REPEATER_SPAN) * $trunk_dbu}]
 set repeaters 0
 set index     0
@@ -229,7 +237,8 @@ foreach group $groups start $starts {
 foreach net [lrange $trunk_nets 1 end] {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
-puts "clock_trunk: $clock_name stop gate [$stop_gate getName] drives $index roots, $repeaters repeaters a trunk and [llength $taps] taps"
+puts [format "clock_trunk: %s stop gate %s drives %d roots (span %.0f um), %d repeaters a trunk and %d taps" \
+          $clock_name [$stop_gate getName] $index [expr {$root_span / double($trunk_dbu)}] $repeaters [llength $taps]]
 
 # The trunk stays as built while the tree builder runs below the taps
 detailed_placement

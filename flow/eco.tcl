@@ -4,6 +4,11 @@
 
 source flow/corners.tcl
 read_db $::env(FLOW_DIR)/route.odb
+
+# Settings of the layout tool's own, where the tool set gives them
+if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
+    source $::env(PNR_SETTINGS)
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 
@@ -136,9 +141,13 @@ show routed $before
 show eco    $after
 puts "eco: $markers router violations"
 
-# The repaired database goes on only if it is clean, and better or with the
-# clock taps evened out
-if {$markers == 0 && ($routed_delays > 0 || [dict get $after worst] > [dict get $before worst] + 0.001)} {
+# The repaired database goes on only if it is clean, and either has the clock
+# taps evened out or mends a routed database that misses setup or hold: the
+# wires that it routes again are only estimated in its repair, so it loses
+# setup slack that a routed database in hand has
+if {$markers == 0 && ($routed_delays > 0
+                      || ([dict get $before worst] < 0
+                          && [dict get $after worst] > [dict get $before worst] + 0.001))} {
     write_db  $::env(FLOW_DIR)/eco.odb
     write_def $::env(FLOW_DIR)/eco.def
     puts "eco: repaired database kept"

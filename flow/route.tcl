@@ -4,6 +4,11 @@
 
 source flow/corners.tcl
 read_db $::env(FLOW_DIR)/cts.odb
+
+# Settings of the layout tool's own, where the tool set gives them
+if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
+    source $::env(PNR_SETTINGS)
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 
