@@ -205,10 +205,10 @@ with the clock domain and the number of flops of each.
 
 Each chain's ``scan_in`` and ``scan_out`` are timed against the clock of that chain, counted
 from the clock's mean arrival at the chain's registers, with 0.0 ns for hold and 16.0 ns for
-setup. On the routed block that arrival lies 0.415 to 1.362 ns after the rising test clock
-edge at the clock pins at ff and 1.106 to 3.819 ns at ss (*Release 1.8: carrier loop
-re-acquisition*, section 4). A tester must therefore change ``scan_in`` between 3.9 ns and
-16.4 ns after a rising edge, and strobe ``scan_out`` between 27.9 ns and 40.4 ns after the
+setup. On the routed block that arrival lies 0.445 to 1.332 ns after the rising test clock
+edge at the clock pins at ff and 1.193 to 3.723 ns at ss (*Release 1.9: carrier loop through
+converter stops*, section 4). A tester must therefore change ``scan_in`` between 3.8 ns and
+16.4 ns after a rising edge, and strobe ``scan_out`` between 27.8 ns and 40.4 ns after the
 rising edge that shifted the bit out. A ``scan_in`` that changes on the rising edge itself can be taken one cycle early.
 
 6 Power

@@ -742,3 +742,10 @@ path; the worst dsp_clk path has +1.17 ns at 100 MHz and +0.29 ns at 110 MHz), +
 hold, 4.066 ns of dsp_clk insertion with 0.536 ns of skew, 237.4 mW on the workload at
 100 MHz and 252.5 mW on the workload at 110 MHz, a 21.5 mV (1.19%) worst drop at 110 MHz and
 4.40 m of signal wire (*Release 1.8: carrier loop re-acquisition*, section 3).
+
+Release 1.9, with the carrier loop's averages held to detected headers, gives 91,507
+synthesized cells, +0.463 ns of setup slack in the 100 MHz grade (a port path; the worst
+dsp_clk path has +1.12 ns) and +0.443 ns in the 110 MHz grade, +0.044 ns of hold, 4.071 ns of
+dsp_clk insertion with 0.577 ns of skew, 245.2 mW on the workload at 100 MHz and 261.1 mW on
+the workload at 110 MHz, a 22.5 mV (1.25%) worst drop at 110 MHz and 4.64 m of signal wire
+(*Release 1.9: carrier loop through converter stops*, section 3).

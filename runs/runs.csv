@@ -70,3 +70,5 @@ release_1_7,signoff,release 1.7 (100 MHz grade),92480,58,0.727,0.00,0.083,,0,,re
 release_1_7_110,signoff,release 1.7 (110 MHz grade),92480,58,0.583,0.00,0.083,,0,,release_1_7.rst
 release_1_8,signoff,release 1.8 (100 MHz grade),91107,58,0.216,0.00,0.089,,0,,release_1_8.rst
 release_1_8_110,signoff,release 1.8 (110 MHz grade),91107,58,0.216,0.00,0.089,,0,,release_1_8.rst
+release_1_9,signoff,release 1.9 (100 MHz grade),91507,59,0.463,0.00,0.044,,0,,release_1_9.rst
+release_1_9_110,signoff,release 1.9 (110 MHz grade),91507,59,0.443,0.00,0.044,,0,,release_1_9.rst

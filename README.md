@@ -10,9 +10,9 @@ decoder's 136-bit baseband-frame bus across the die. Four asynchronous clocks (a
 scan shift) are signed off. One layout serves two grades: dsp_clk at 100 MHz (80 Msym/s) and
 at 110 MHz (88 Msym/s).
 
-<img src="doc/layout.png" alt="Routed heze_demod, release 1.8" width="480">
+<img src="doc/layout.png" alt="Routed heze_demod, release 1.9" width="480">
 
-The routed block of release 1.8: ring macros in two rows, the output-buffer column at the
+The routed block of release 1.9: ring macros in two rows, the output-buffer column at the
 east end, and the pass-through channel between them.
 
 ## Releases
@@ -29,6 +29,7 @@ east end, and the pass-through channel between them.
 | 1.6 | 781e362 | SIGNOFF PASS, both grades, release runs too | Repairs at the ports (frames at dec events, equalizer phase, timing loop range, carrier re-acquisition) and scan port timing, in one new layout (`runs/release_1_6.rst`) |
 | 1.7 | 5d88c9c | SIGNOFF PASS, both grades, release run at 100 MHz | Carrier loop alias check: a fine mode that started beside the carrier is moved onto it at every frequency loop shift, in a new layout (`runs/release_1_7.rst`) |
 | 1.8 | 3150ad6 | SIGNOFF PASS, both grades, release run at 100 MHz | Carrier loop re-acquisition: an estimate average and a pilot lag average restart a loop left beside the carrier by a converter stop, a carrier step or an acquisition, at every frequency loop shift, with `STATUS[1]` at 0 until it locks again; the alias check is removed; the designed upper dsp_clk tree is on; one new layout (`runs/release_1_8.rst`) |
+| 1.9 | 5a9c475 | SIGNOFF PASS, both grades | Carrier loop through converter stops: lags of headers and pilot blocks that the frame synchronizer only predicted count in neither lag average nor in the coarse header update, so a loop on the carrier stays in fine mode through a stop in service; at most 10 trunk roots on the dsp_clk stop gate; the routed clock balance only where the skew limit is missed; one new layout (`runs/release_1_9.rst`) |
 
 Each release is rebuilt from its own commit: a clone checked out there gives it with
 `make signoff`. Release 1.3's ECO scripts and sign-off configuration are kept under `eco/` as
@@ -36,40 +37,42 @@ its record, outside the build and CI; they run in a checkout of 39e4bb3.
 
 ## Targets and results
 
-Figures of release 1.8 from the sign-off runs of both grades on the build of 3150ad6
-(`runs/release_1_8.rst`, `runs/signoff.csv`), clock figures from the project's clock script
-on the same layout, with release 1.7 in parentheses. Both grades judge one layout, so the
+Figures of release 1.9 from the sign-off runs of both grades on the build of 5a9c475
+(`runs/release_1_9.rst`, `runs/signoff.csv`), clock figures from the project's clock script
+on the same layout, with release 1.8 in parentheses. Both grades judge one layout, so the
 layout, clock, bench and proof figures hold for both.
 
-| Target | Limit | 100 MHz grade (1.7) | 110 MHz grade (1.7) |
+| Target | Limit | 100 MHz grade (1.8) | 110 MHz grade (1.8) |
 |---|---|---|---|
-| Synthesized cells | 90,000 planned, 180,000 ceiling | 91,107 (92,480) | the same |
-| Setup slack, ss, 5% OCV, both modes | at least 0 | +0.216 ns (+0.727 ns) | +0.216 ns (+0.583 ns) |
-| Hold slack, ss and ff, both modes | at least 0 | +0.089 ns (+0.083 ns) | +0.089 ns (+0.083 ns) |
-| Scan port hold in shift, ff and ss | at least 0 | +0.285 / +0.970 ns (+0.223 / +0.719 ns) | the same |
-| dsp_clk insertion / skew at ss | 4.5 / 0.6 ns | 4.066 / 0.536 ns (4.047 / 0.242 ns) | the same |
-| adc_clk, dec_clk, pclk insertion at ss | 3.5 ns | 2.207, 2.499, 1.241 ns (2.360, 2.345, 1.304 ns) | the same |
-| Static IR drop, each rail | 3% (54 mV) | 1.10%, 19.8 mV (1.09%, 19.6 mV) | 1.19%, 21.5 mV (1.18%, 21.2 mV) |
-| Power, typical corner, workload run | at most 252.7 mW (100 MHz) | 237.4 mW (236.4 mW) | 252.5 mW on `workload_110`, no bar (251.2 mW) |
+| Synthesized cells | 90,000 planned, 180,000 ceiling | 91,507 (91,107) | the same |
+| Setup slack, ss, 5% OCV, both modes | at least 0 | +0.463 ns (+0.216 ns) | +0.443 ns (+0.216 ns) |
+| Hold slack, ss and ff, both modes | at least 0 | +0.044 ns (+0.089 ns) | +0.044 ns (+0.089 ns) |
+| Scan port hold in shift, ff and ss | at least 0 | +0.191 / +0.676 ns (+0.285 / +0.970 ns) | the same |
+| dsp_clk insertion / skew at ss | 4.5 / 0.6 ns | 4.071 / 0.577 ns (4.066 / 0.536 ns) | the same |
+| adc_clk, dec_clk, pclk insertion at ss | 3.5 ns | 2.177, 2.027, 1.342 ns (2.207, 2.499, 1.241 ns) | the same |
+| Static IR drop, each rail | 3% (54 mV) | 1.15%, 20.7 mV (1.10%, 19.8 mV) | 1.25%, 22.5 mV (1.19%, 21.5 mV) |
+| Power, typical corner, workload run | at most 252.7 mW (100 MHz) | 245.2 mW (237.4 mW) | 261.1 mW on `workload_110`, no bar (252.5 mW) |
 | Throughput, workload | 79.8 / 87.8 Msym/s | 80.01 Msym/s (80.01) | 88.00 Msym/s (88.00) |
 | Bench runs on RTL, synthesized and final netlists | all pass | 12 of 12, gatesim 24 of 24 (the same) | the same |
 | Repair runs of the bench (CI) | all pass | 10 of 10 (10 of 10) | the same |
-| Coverage of lines / branches | 90% | 99.6% / 99.5% (99.6% / 99.6%) | the same |
-| Mutants caught, all modules / control | 85% / 70% | 96.7% / 80% (the same) | the same |
+| Coverage of lines / branches | 90% | 99.6% / 99.5% (99.6% / 99.5%) | the same |
+| Mutants caught, all modules / control | 85% / 70% | 96.7% / 85% (96.7% / 80%) | the same |
 | Router DRC, antennas, KLayout DRC, LVS | clean | clean (clean) | clean |
 | Equivalence: sign-off command, own two-job proof, its planted fault | proved, proved, caught | as asked (as asked) | the same |
 | Scan shift, all 16 chains; acceptance test and its 9 seeded faults | pass | pass (pass) | the same |
 
-The setup slack of both grades is that of the port path from `test_mode` to `sym_valid`; the
-worst dsp_clk path has +1.17 ns at 100 MHz and +0.29 ns at 110 MHz in the flow's final
-timing.
+The setup slack of the 100 MHz grade is that of the port path from `test_mode` to
+`sym_valid` (its worst dsp_clk path has +1.12 ns in the flow's final timing); that of the
+110 MHz grade is a dsp_clk path in the equalizer (+0.24 ns in the flow's final timing, whose
+timer takes the same layout more strictly). Power rises by 7.7 mW, nearly all in combinational
+cells (82.8 against 73.8 mW), since the routing stage's repair now upsizes more cells for
+speed (cell area 1.283 against 1.204 mm2; `runs/release_1_9.rst`, section 3).
 
 ## Closed and open
 
-Release 1.8 makes the carrier loop find the carrier again after a converter stop, a carrier
-step or an acquisition that ends beside it, at every frequency loop shift, in one new layout
-built by the full flow at 3150ad6 (the RTL of 7f5ad08, with the designed upper dsp_clk tree).
-The block now does the following.
+Release 1.9 keeps the carrier loop in fine mode on the carrier through a converter stop in
+service, in one new layout built by the full flow at 5a9c475 (the RTL of 78fec67). The block
+now does the following.
 
 - A dec stop or `dec_rst_n` now ends the frame in flight as a leading part, and the link
   resumes with `sym_first` at a frame start (interface specification, sections 5.2 and 5.3).
@@ -85,18 +88,19 @@ The block now does the following.
   (*Heze-DEMOD carrier recovery (unit)*, sections 6.1 and 6.2). The pilot lag average runs at
   every frequency loop shift, so a loop left a step or more of Rs / 1,476 off by a carrier
   step or an acquisition leaves fine mode; it replaces the alias check of release 1.7.
+- The lag averages, the estimate average and the coarse header update take only headers that
+  the frame synchronizer detected, not the flywheel header ends that it predicts after a
+  miss, so the stale grid after a converter stop in service moves none of them and the loop
+  stays in fine mode (*Heze-DEMOD carrier recovery (unit)*, sections 6, 6.1 and 6.2).
 - `scan_in` and `scan_out` are timed against their chains' clocks at the locked budgets, the
   flow repairs their hold in shift, and the integration notes give the tester's times.
 
-On the build of 3150ad6 the sign-off command gives SIGNOFF PASS for both grades, 29 checks
-each, in both modes at every corner (records renewed), and the release run of the 100 MHz
-grade gives SIGNOFF PASS (30 checks, record 17 of 17); the 110 MHz grade's release run was
-not made.
-The project's own scripts pass 11 of 11, the bench's ten repair runs among them. The hand-off
-read-back passes for func, func_110 and scan_shift at both corners, and `tb/pending` is empty.
-CI passed 17 steps with none failed in 30 min 36 s from a fresh clone of 24be8a3 with an empty
-HOME, and its routed DEF equals the signed-off build's (MD5 2c8238cd). Later commits change
-records, documents and tool log excerpts only.
+On the build of 5a9c475 the sign-off command gives SIGNOFF PASS for both grades, 29 checks
+each, in both modes at every corner (records renewed); no release run (`--release`) was made
+for either grade. The project's own scripts pass 11 of 11, the bench's ten repair runs among
+them. The hand-off read-back passes for func, func_110 and scan_shift at both corners, and
+`tb/pending` is empty. CI from a fresh clone had not been run when these lines were written (section 6 of the record). Later commits change records, documents and tool log
+excerpts only.
 
 ### Open
 
@@ -114,23 +118,36 @@ Each item is given in full, with its figures, in the record named.
   shift 2, the bound lies 3.3 standard deviations of the average away, so fine mode may end
   on noise there now and then. A converter gap at gear 0 can leave coarse mode at a point
   beyond Rs / 90 where aliased header lags balance the pilot lags, which costs a second
-  acquisition. Both averages trust frames and estimates of verified headers
+  acquisition. Both averages trust frames and estimates of detected headers
   (`runs/release_1_8.rst`, section 7).
-- The port-level sequence of a dsp reset followed by a converter stop in coarse mode is run
-  as symbol cuts in the carrier unit's cases and in `tests/model/carrier_events.py` (not in
-  CI), not at the top level, where the chain model cannot place the sample FIFO's clear
-  (`runs/release_1_8.rst`, section 1).
+- The port-level sequences of a dsp reset followed by a converter stop in coarse mode, and of
+  converter stops in service with the loop locked, are run as symbol cuts in the carrier
+  unit's cases and in `tests/model/carrier_events.py` (not in CI), not at the top level, where
+  the chain model cannot place the sample FIFO's clear (`runs/release_1_8.rst`, section 1;
+  `runs/release_1_9.rst`, section 1).
+- Fine mode's segment slopes still update the loop on the stale or false grid after a
+  converter stop. With a false candidate under verification after each of four stops, fine
+  mode never ended in the model, but one traced run moved `FREQ_EST` by up to 6 LSB (inside
+  the fine range of 22 LSB), and 5 of the 40 such runs of `tests/model/carrier_events.py
+  stops` end 2 or 3 LSB off, over the script's bound of 1 LSB; they stay in as listed misses
+  (`runs/release_1_9.rst`, section 5).
 - The carrier switch case does not reproduce the residual of 272 LSB after a MODCOD switch;
   its run fails on the RTL of release 1.5 only on `STATUS[1]`. The exit's bound of 1,024 lies
   about 2.5 standard deviations above the header lag bias of an echo at 14 dB.
 - A dec stop or reset cuts the frame in flight even when nothing was lost, unless the next
   word starts a frame. Timing recovery may hold the sample FIFO's read when its window is
   full, which no run showed with a word waiting.
-- The release layout has the designed upper dsp_clk tree (`CLOCK_UPPER`), 4.066 ns of
-  insertion at ss, above the aim of 4.0 ns, and 0.536 ns of skew, 0.064 ns inside the limit;
-  the builder's whole tree gave 4.930 ns on the same placement. The designed tree's other
-  sign-off checks pass on this layout, but it has been run on three placements only
-  (`runs/release_1_8.rst`, section 2; `runs/clock_upper.rst`, section 7).
+- The release layout has the designed upper dsp_clk tree (`CLOCK_UPPER`) with 10 trunk roots
+  and no routed balance, since the routed tree met the skew limit: 4.071 ns of insertion at
+  ss, above the aim of 4.0 ns, and 0.577 ns of skew, 0.023 ns inside the limit. On this
+  netlist the routed balance's delay cells and the repair after them cost up to 0.33 ns of
+  setup slack at 110 MHz once routed, so a layout whose routed tree misses the skew limit
+  may miss setup after the balance (`runs/release_1_9.rst`, section 2;
+  `runs/clock_upper.rst`, section 7).
+- The margins of the 110 MHz grade rest on the layout tool's price of speed in the routing
+  stage's repair (`tools/README.rst`, section 3), which also raises the workload power of the
+  100 MHz grade by 7.7 mW to 245.2 mW, 7.5 mW under its bar (`runs/release_1_9.rst`,
+  section 3).
 - Three RTL trials of release 1.5 are kept as patches; the equalizer's error change and the
   copies of two trials were not proved against the 1.4 RTL (`runs/release_1_5.rst`,
   section 3.3).
@@ -138,13 +155,13 @@ Each item is given in full, with its figures, in the record named.
   prove; the project's two-job proof covers them (`runs/release_1_5.rst`).
 - `make equivalence-release` (the 1.2 synthesized netlist against 1.1's) leaves the 20 LMS
   error bits undecided, so it is in neither CI nor `make signoff` (`runs/equivalence_1_2_1.rst`).
-- Mutants 95, 96 and 103 of the draw (the same in 1.6 to 1.8) survive, each argued
-  unreachable from the ports; survivor 101 is caught only by the carrier unit case
-  `far_start`, and survivor 14 (new in 1.8, in the pilot lag average) only by the unit cases
-  `alias_step` and `gap_shift2` and the repair run `carrier_alias`; coverage points are
+- Mutants 96, 97 and 103 of the draw of release 1.9 (95, 96 and 103 in 1.6 to 1.8) survive,
+  each argued unreachable from the ports; survivor 14 (in the pilot lag average) is caught
+  only by the carrier unit cases `alias_step`, `gap_shift2` and the three stop cases and by
+  the repair run `carrier_alias`, which sign-off's mutant run does not use; coverage points are
   excluded with written reasons, and the four branches that sign-off's runs leave are
-  answered by probes of the carrier unit's runs, but for one window arm (`tb/README.rst`,
-  sections 7 and 8).
+  answered by probes of the carrier unit's runs on the RTL of release 1.8, not repeated on
+  1.9, but for one window arm (`tb/README.rst`, sections 7 and 8).
 - The abstract's pins keep their edge regions but move within them with each new layout, so
   a top placed against the LEF of an earlier release must take the new one
   (`doc/generated/pin_list.rst`).
