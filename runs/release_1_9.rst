@@ -282,7 +282,21 @@ runs fail, the same three (phases 8, 10 and 11 of noise seed 2, each on timing s
 6. CI
 =====
 
-CI from a fresh clone had not been run when this record was written.
+``.ci/run`` on a fresh clone of 41615ec with an empty HOME passed 17 steps with none failed in
+38 min 5 s, the ten repair runs among them (``bench-repairs``, 284 s) and the unit runs with
+the three new carrier cases (``units-verilator``, 95 s). Its final DEF equals that of the
+signed-off build byte for byte (MD5 c2de9e49). The clone was at the commit that holds the
+renewed records and the generated tables; the flow's inputs there are those of 5a9c475.
+
+.. code-block:: text
+
+   units-verilator    PASS    95 s
+   bench-repairs      PASS   284 s
+   flow               PASS   980 s
+   early              PASS   342 s
+   equivalence        PASS    61 s
+   bench              PASS  2285 s
+   ci: 17 passed, 0 failed
 
 7. Open items and what was not checked
 ======================================
