@@ -16,6 +16,8 @@ export SDC_SHIFT     := constraints/scan_shift.sdc
 export RTL_FILES     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export SRAM_LIB      := $(FLOW_DIR)/views/$(notdir $(SRAM_KIT_LIB))
 export SRAM_LEF      := $(FLOW_DIR)/views/$(notdir $(SRAM_KIT_LEF))
+# Every stage reads the cell LEF copy, whose antenna diode has no gate area
+export CELL_LEF      := $(FLOW_DIR)/views/$(notdir $(CELL_KIT_LEF))
 export NPC_CELLS     := $(FLOW_DIR)/views/npc_cells.txt
 export SYNTH_DIR     := $(FLOW_DIR)/synth
 export SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
@@ -27,7 +29,7 @@ LOG_DIR := $(FLOW_DIR)/logs
 
 all: place
 
-views:     $(SRAM_LIB) $(SRAM_LEF) $(NPC_CELLS)
+views:     $(SRAM_LIB) $(SRAM_LEF) $(CELL_LEF) $(NPC_CELLS)
 synth:     $(SYNTH_NETLIST)
 floorplan: $(FLOW_DIR)/floorplan.odb
 scan:      $(FLOW_DIR)/scan.odb
@@ -53,15 +55,18 @@ FORCE:
 $(FLOW_DIR)/sig/views: flow/sram_views.tcl flow/settings.mk FORCE
 	$(sign)
 
+$(FLOW_DIR)/sig/cell_views: flow/cell_views.tcl flow/settings.mk FORCE
+	$(sign)
+
 $(FLOW_DIR)/sig/npc_cells: flow/npc_cells.py $(CELL_GDS) FORCE
 	$(sign)
 
 $(FLOW_DIR)/sig/synth: $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk flow/settings.mk \
-                       $(SRAM_LIB) $(SRAM_LEF) FORCE
+                       $(SRAM_LIB) $(SRAM_LEF) $(CELL_LEF) FORCE
 	$(sign)
 
 $(FLOW_DIR)/sig/floorplan: flow/floorplan.tcl flow/libraries.tcl flow/settings.mk $(SDC_FUNC) \
-                           $(SYNTH_NETLIST) FORCE
+                           $(CELL_LEF) $(SYNTH_NETLIST) FORCE
 	$(sign)
 
 $(FLOW_DIR)/sig/scan: flow/scan_swap.tcl flow/libraries.tcl flow/settings.mk $(FLOW_DIR)/floorplan.odb FORCE
@@ -80,6 +85,9 @@ $(FLOW_DIR)/sig/place: flow/place.tcl flow/libraries.tcl flow/padding.tcl flow/s
 
 $(SRAM_LIB) $(SRAM_LEF) &: $(FLOW_DIR)/sig/views
 	tclsh flow/sram_views.tcl $(SRAM_KIT_LIB) $(SRAM_KIT_LEF) $(FLOW_DIR)/views
+
+$(CELL_LEF): $(FLOW_DIR)/sig/cell_views
+	tclsh flow/cell_views.tcl $(CELL_KIT_LEF) $(FLOW_DIR)/views
 
 $(NPC_CELLS): $(FLOW_DIR)/sig/npc_cells
 	@mkdir -p $(@D)
