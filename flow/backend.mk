@@ -73,6 +73,9 @@ export HOLD_MARGIN           := 0.05
 # Routing
 export ROUTE_ADJUSTMENT      := met1 0.45 met2 0.35 met3 0.2 met4 0.15
 export DIODE_CELL            := sky130_fd_sc_hd__diode_2
+# Antenna repair keeps 30% below the rule on global routes and 10% on
+# detailed routes (flow/antenna_margin.tcl)
+export ROUTED_ANTENNA_MARGIN := 10
 export ROUTE_WNS_FLOOR       := -0.3
 export ROUTE_ITERATIONS      := 64
 
@@ -110,10 +113,10 @@ handoff: final $(HANDOFF)/heze_demod.gds $(HANDOFF)/heze_demod.lef \
 $(FLOW_DIR)/sig/cts: flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/clock_branches.tcl flow/padding.tcl $(NPC_CELLS) flow/reset_trees.tcl flow/corners.tcl flow/backend.mk $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_DIR)/place.odb FORCE
 	$(sign)
 
-$(FLOW_DIR)/sig/route: flow/route.tcl $(PNR_SETTINGS) flow/padding.tcl $(NPC_CELLS) flow/corners.tcl flow/backend.mk $(SDC_FUNC) $(FLOW_DIR)/cts.odb FORCE
+$(FLOW_DIR)/sig/route: flow/route.tcl flow/antenna_margin.tcl $(PNR_SETTINGS) flow/padding.tcl $(NPC_CELLS) flow/corners.tcl flow/backend.mk $(SDC_FUNC) $(FLOW_DIR)/cts.odb FORCE
 	$(sign)
 
-$(FLOW_DIR)/sig/eco: flow/eco.tcl $(PNR_SETTINGS) flow/clock_balance_routed.tcl flow/clock_branches.tcl flow/padding.tcl $(NPC_CELLS) flow/corners.tcl flow/backend.mk $(SDC_FUNC) $(FLOW_DIR)/route.odb FORCE
+$(FLOW_DIR)/sig/eco: flow/eco.tcl flow/antenna_margin.tcl $(PNR_SETTINGS) flow/clock_balance_routed.tcl flow/clock_branches.tcl flow/padding.tcl $(NPC_CELLS) flow/corners.tcl flow/backend.mk $(SDC_FUNC) $(FLOW_DIR)/route.odb FORCE
 	$(sign)
 
 $(FLOW_DIR)/sig/final: flow/final.tcl flow/export.tcl flow/export_mode.tcl flow/gds.py flow/corners.tcl flow/backend.mk \

@@ -128,6 +128,8 @@ puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
 
 detailed_route -output_drc $report/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+source flow/antenna_margin.tcl
+keep_antenna_margin $report/eco_drc.rpt
 check_antennas -report_file $report/eco_antenna.rpt
 set markers [detailed_route_num_drvs]
 

@@ -87,6 +87,8 @@ if {$worst < $::env(ROUTE_WNS_FLOOR)} {
 # ============================================================================
 
 detailed_route -output_drc $report/route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+source flow/antenna_margin.tcl
+keep_antenna_margin $report/route_drc.rpt
 check_antennas -report_file $report/route_antenna.rpt
 
 write_db  $::env(FLOW_DIR)/route.odb
