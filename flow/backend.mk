@@ -27,8 +27,9 @@ export CTS_GATE_SPAN         := 60
 # loads over CLOCK_TAP_REACH um from their unit's nearest tap go to the
 # nearest tap, and up to CLOCK_ROOT_TAPS neighbouring taps within
 # CLOCK_ROOT_SPAN um of half-perimeter share a trunk, repeated every
-# CLOCK_REPEATER_SPAN um at most. At the clock tree stage a tap
-# CLOCK_DELAY_STEP ns or more before the latest tap gets a delay cell, in at
+# CLOCK_REPEATER_SPAN um at most, the branches to the taps counted. At the
+# clock tree stage a tap CLOCK_DELAY_STEP ns or more before the latest tap
+# gets a delay cell, in at
 # most CLOCK_DELAY_ROUNDS rounds. At the ECO stage the branches two levels
 # below the taps are aimed at the mean below which CLOCK_ROUTED_SHARE of the
 # sinks lie, and one CLOCK_ROUTED_STEP ns or more early gets a delay cell for
@@ -48,7 +49,7 @@ export CLOCK_ROOT_SPAN       := 700
 # Roots on the stop gate at most: each root's input adds 7.5 fF, and the
 # sdlclkp_4 stays under the 0.5 ns slew limit at ss up to about 12 of them
 export CLOCK_ROOTS_MOST      := 10
-export CLOCK_REPEATER_SPAN   := 1200
+export CLOCK_REPEATER_SPAN   := 1400
 export CLOCK_DELAY_CELL      := sky130_fd_sc_hd__clkbuf_2
 export CLOCK_DELAY_STEP      := 0.2
 export CLOCK_DELAY_ROUNDS    := 5

@@ -27,6 +27,17 @@ proc trunk_centroid {points} {
     return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
 }
 
+# Wire from a group's centroid out to its taps, taken as the sum of their
+# distances from it: an upper bound of the branches that the router draws
+proc trunk_branches {points} {
+    lassign [trunk_centroid $points] x y
+    set sum 0
+    foreach point $points {
+        incr sum [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+    }
+    return $sum
+}
+
 # Halving across the longer side until each part has at most the given
 # count, and where a span is given, a half-perimeter of at most the span
 proc trunk_halves {points most {span -1}} {
@@ -158,10 +169,12 @@ dict for {name points} $tap_loads {
 # CLOCK_ROOT_SPAN of half-perimeter. Each trunk starts at a root in a column
 # beside the stop gate, so that the stop gate drives little wire, and runs
 # first away from the die edge that the stop gate sits on, then across, to
-# the centroid of its taps. Repeaters split it into equal segments. Every
-# trunk gets the same number of them, enough to keep the longest segment
-# under CLOCK_REPEATER_SPAN, so that all taps sit the same number of stages
-# from the stop gate. A root with no repeater drove up to 0.52 pF of trunk
+# the centroid of its taps. Repeaters split its wire into equal segments,
+# the branches from the centroid to the taps counted in the last one, so a
+# repeater stands nearer the taps the farther apart they lie (at most at the
+# centroid). Every trunk gets the same number of them, enough to keep the
+# longest segment with its branches under CLOCK_REPEATER_SPAN, so that all
+# taps sit the same number of stages from the stop gate. A root with no repeater drove up to 0.52 pF of trunk
 # with a slew of 0.78 ns at its far end, and the placement estimate missed
 # such trunks by up to 0.6 ns once routed. The roots load the stop gate with
 # their inputs alone, so their count is held to CLOCK_ROOTS_MOST where the
@@ -190,7 +203,8 @@ foreach group $groups {
                    [expr {[$gate_box yMin] - (1 + $index / 2) * [$trunk_master getHeight]}]]
     set end   [trunk_centroid $group]
     set length [expr {abs([lindex $end 0] - [lindex $start 0]) + abs([lindex $end 1] - [lindex $start 1])}]
-    set repeaters [expr {max($repeaters, int(ceil(double($length) / $span)) - 1)}]
+    set wire   [expr {$length + [trunk_branches $group]}]
+    set repeaters [expr {max($repeaters, int(ceil(double($wire) / $span)) - 1)}]
     lappend starts $start
     incr index
 }
@@ -209,15 +223,17 @@ foreach group $groups start $starts {
     lappend trunk_cells $root
     lappend trunk_nets $net
 
-    set end    [trunk_centroid $group]
-    set length [expr {abs([lindex $end 0] - [lindex $start 0]) + abs([lindex $end 1] - [lindex $start 1])}]
+    set end      [trunk_centroid $group]
+    set length   [expr {abs([lindex $end 0] - [lindex $start 0]) + abs([lindex $end 1] - [lindex $start 1])}]
+    set branches [trunk_branches $group]
+    set segment  [expr {double($length + $branches) / ($repeaters + 1)}]
     for {set step 1} {$step <= $repeaters} {incr step} {
         set repeater [odb::dbInst_create $trunk_block $trunk_master ${clock_name}_repeater_${index}_$step]
         set next     [odb::dbNet_create $trunk_block ${clock_name}_trunk_${index}_$step]
         $next setSigType CLOCK
         [$repeater findITerm A] connect $net
         [$repeater findITerm X] connect $next
-        lassign [trunk_point $start $end [expr {$length * $step / ($repeaters + 1)}] $upright] x y
+        lassign [trunk_point $start $end [expr {min(round($segment * $step), $length)}] $upright] x y
         $repeater setLocation [expr {$x - [$trunk_master getWidth] / 2}] [expr {$y - [$trunk_master getHeight] / 2}]
         $repeater setPlacementStatus PLACED
         lappend trunk_cells $repeater
@@ -229,9 +245,10 @@ foreach group $groups start $starts {
         [[lindex $item 2] findITerm A] connect $net
         lappend trunk_cells [lindex $item 2]
     }
-    puts [format "clock_trunk: trunk %2d, %d taps, %6.1f um to %7.1f %7.1f" $index [llength $group] \
-              [expr {$length / double($trunk_dbu)}] \
-              [expr {[lindex $end 0] / double($trunk_dbu)}] [expr {[lindex $end 1] / double($trunk_dbu)}]]
+    puts [format "clock_trunk: trunk %2d, %d taps, %6.1f um to %7.1f %7.1f, %6.1f um of branches, segments of %6.1f um" \
+              $index [llength $group] [expr {$length / double($trunk_dbu)}] \
+              [expr {[lindex $end 0] / double($trunk_dbu)}] [expr {[lindex $end 1] / double($trunk_dbu)}] \
+              [expr {$branches / double($trunk_dbu)}] [expr {$segment / $trunk_dbu}]]
     incr index
 }
 foreach net [lrange $trunk_nets 1 end] {
