@@ -71,9 +71,11 @@ the outline. The routed block keeps every other net at least that far from the p
 opening hides no metal of another net. On met5 the abstract holds the supply pins at the strap
 ends (section 6) and an obstruction along the rest of each strap, and the space between the
 straps is open. Each signal pin carries the gate area (``ANTENNAGATEAREA``) and the diffusion
-area (``ANTENNADIFFAREA``) that its net reaches inside the block, summed from the kit's cell
-views of every cell pin on the net. An input's gate area is that of its port buffer, and its
-diffusion area is that of an antenna diode where the flow placed one. An output's diffusion
+area (``ANTENNADIFFAREA``) that its net reaches inside the block, summed over every cell pin
+on the net from the cell LEF that the flow reads: the kit's, with no gate area on the antenna
+diode's pin, which has no gate (the kit's LEF gives it one equal to its diffusion area). An
+input's gate area is that of its port buffer, and its diffusion area is that of an antenna
+diode where the flow placed one. An output's diffusion
 area is that of its driver. The abstract gives no partial metal areas. The block's own wire from
 each pin inward passed the block's antenna check, but a chip check that reads the abstract
 does not add it to the chip's wire on the same net. ``make
@@ -205,10 +207,10 @@ with the clock domain and the number of flops of each.
 
 Each chain's ``scan_in`` and ``scan_out`` are timed against the clock of that chain, counted
 from the clock's mean arrival at the chain's registers, with 0.0 ns for hold and 16.0 ns for
-setup. On the routed block that arrival lies 0.445 to 1.332 ns after the rising test clock
-edge at the clock pins at ff and 1.193 to 3.723 ns at ss (*Release 1.9: carrier loop through
-converter stops*, section 4). A tester must therefore change ``scan_in`` between 3.8 ns and
-16.4 ns after a rising edge, and strobe ``scan_out`` between 27.8 ns and 40.4 ns after the
+setup. On the routed block that arrival lies 0.440 to 1.360 ns after the rising test clock
+edge at the clock pins at ff and 1.179 to 3.801 ns at ss (*Release 1.10: antenna ratios on the
+true gate areas*, section 4). A tester must therefore change ``scan_in`` between 3.9 ns and
+16.4 ns after a rising edge, and strobe ``scan_out`` between 27.9 ns and 40.4 ns after the
 rising edge that shifted the bit out. A ``scan_in`` that changes on the rising edge itself can be taken one cycle early.
 
 6 Power

@@ -749,3 +749,11 @@ dsp_clk path has +1.12 ns) and +0.443 ns in the 110 MHz grade, +0.044 ns of hold
 dsp_clk insertion with 0.577 ns of skew, 245.2 mW on the workload at 100 MHz and 261.1 mW on
 the workload at 110 MHz, a 22.5 mV (1.25%) worst drop at 110 MHz and 4.64 m of signal wire
 (*Release 1.9: carrier loop through converter stops*, section 3).
+
+Release 1.10, the RTL of release 1.9 laid out with antenna repair and checks on the true gate
+areas and with the trunk repeaters placed with their branches counted, gives 91,507
+synthesized cells, +0.515 ns of setup slack in the 100 MHz grade (a port path; the worst
+dsp_clk path has +1.293 ns) and +0.411 ns in the 110 MHz grade, +0.039 ns of hold, 4.047 ns
+of dsp_clk insertion with 0.439 ns of skew, 238.9 mW on the workload at 100 MHz and 254.3 mW
+on the workload at 110 MHz, a 21.7 mV (1.20%) worst drop at 110 MHz and 4.60 m of signal wire
+(*Release 1.10: antenna ratios on the true gate areas*, section 3).

@@ -72,3 +72,5 @@ release_1_8,signoff,release 1.8 (100 MHz grade),91107,58,0.216,0.00,0.089,,0,,re
 release_1_8_110,signoff,release 1.8 (110 MHz grade),91107,58,0.216,0.00,0.089,,0,,release_1_8.rst
 release_1_9,signoff,release 1.9 (100 MHz grade),91507,59,0.463,0.00,0.044,,0,,release_1_9.rst
 release_1_9_110,signoff,release 1.9 (110 MHz grade),91507,59,0.443,0.00,0.044,,0,,release_1_9.rst
+release_1_10,signoff,release 1.10 (100 MHz grade),91507,58,0.515,0.00,0.039,,0,,release_1_10.rst
+release_1_10_110,signoff,release 1.10 (110 MHz grade),91507,58,0.411,0.00,0.039,,0,,release_1_10.rst

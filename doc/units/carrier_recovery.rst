@@ -725,6 +725,6 @@ by the synthesis estimate, which trades spare time for area (a build for speed w
 estimated at 2.3 ns to spare). The latest path runs from the reader's selected word through
 a multiplier of the read rotator. The SRAM timing rests on a typical-only view and is an
 estimate. That unit synthesis predates the restarts of section 6.1 and the pilot lag average
-of section 6.2 and was not run again. The routed block of release 1.9 meets both grades, its
-latest dsp_clk paths lying in the equalizer, outside this unit
-(*Release 1.9: carrier loop through converter stops*, section 3).
+of section 6.2 and was not run again. The routed block of release 1.10 meets both grades, its
+latest dsp_clk paths lying in timing recovery, outside this unit
+(*Release 1.10: antenna ratios on the true gate areas*, section 3).

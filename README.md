@@ -10,9 +10,9 @@ decoder's 136-bit baseband-frame bus across the die. Four asynchronous clocks (a
 scan shift) are signed off. One layout serves two grades: dsp_clk at 100 MHz (80 Msym/s) and
 at 110 MHz (88 Msym/s).
 
-<img src="doc/layout.png" alt="Routed heze_demod, release 1.9" width="480">
+<img src="doc/layout.png" alt="Routed heze_demod, release 1.10" width="480">
 
-The routed block of release 1.9: ring macros in two rows, the output-buffer column at the
+The routed block of release 1.10: ring macros in two rows, the output-buffer column at the
 east end, and the pass-through channel between them.
 
 ## Releases
@@ -30,6 +30,7 @@ east end, and the pass-through channel between them.
 | 1.7 | 5d88c9c | SIGNOFF PASS, both grades, release run at 100 MHz | Carrier loop alias check: a fine mode that started beside the carrier is moved onto it at every frequency loop shift, in a new layout (`runs/release_1_7.rst`) |
 | 1.8 | 3150ad6 | SIGNOFF PASS, both grades, release run at 100 MHz | Carrier loop re-acquisition: an estimate average and a pilot lag average restart a loop left beside the carrier by a converter stop, a carrier step or an acquisition, at every frequency loop shift, with `STATUS[1]` at 0 until it locks again; the alias check is removed; the designed upper dsp_clk tree is on; one new layout (`runs/release_1_8.rst`) |
 | 1.9 | 5a9c475 | SIGNOFF PASS, both grades | Carrier loop through converter stops: lags of headers and pilot blocks that the frame synchronizer only predicted count in neither lag average nor in the coarse header update, so a loop on the carrier stays in fine mode through a stop in service; at most 10 trunk roots on the dsp_clk stop gate; the routed clock balance only where the skew limit is missed; one new layout (`runs/release_1_9.rst`) |
+| 1.10 | 02be01a | SIGNOFF PASS, both grades | Antenna ratios on the true gate areas: the flow's repair and the sign-off check read a copy of the cell LEF without the antenna diode's gate area, and the repair keeps 10% below the rule on detailed routes; trunk repeaters placed with the branches to their taps counted; the RTL of 1.9; one new layout (`runs/release_1_10.rst`) |
 
 Each release is rebuilt from its own commit: a clone checked out there gives it with
 `make signoff`. Release 1.3's ECO scripts and sign-off configuration are kept under `eco/` as
@@ -37,42 +38,44 @@ its record, outside the build and CI; they run in a checkout of 39e4bb3.
 
 ## Targets and results
 
-Figures of release 1.9 from the sign-off runs of both grades on the build of 5a9c475
-(`runs/release_1_9.rst`, `runs/signoff.csv`), clock figures from the project's clock script
-on the same layout, with release 1.8 in parentheses. Both grades judge one layout, so the
+Figures of release 1.10 from the sign-off runs of both grades on the build of 02be01a
+(`runs/release_1_10.rst`, `runs/signoff.csv`), clock figures from the project's clock script
+on the same layout, with release 1.9 in parentheses. Both grades judge one layout, so the
 layout, clock, bench and proof figures hold for both.
 
-| Target | Limit | 100 MHz grade (1.8) | 110 MHz grade (1.8) |
+| Target | Limit | 100 MHz grade (1.9) | 110 MHz grade (1.9) |
 |---|---|---|---|
-| Synthesized cells | 90,000 planned, 180,000 ceiling | 91,507 (91,107) | the same |
-| Setup slack, ss, 5% OCV, both modes | at least 0 | +0.463 ns (+0.216 ns) | +0.443 ns (+0.216 ns) |
-| Hold slack, ss and ff, both modes | at least 0 | +0.044 ns (+0.089 ns) | +0.044 ns (+0.089 ns) |
-| Scan port hold in shift, ff and ss | at least 0 | +0.191 / +0.676 ns (+0.285 / +0.970 ns) | the same |
-| dsp_clk insertion / skew at ss | 4.5 / 0.6 ns | 4.071 / 0.577 ns (4.066 / 0.536 ns) | the same |
-| adc_clk, dec_clk, pclk insertion at ss | 3.5 ns | 2.177, 2.027, 1.342 ns (2.207, 2.499, 1.241 ns) | the same |
-| Static IR drop, each rail | 3% (54 mV) | 1.15%, 20.7 mV (1.10%, 19.8 mV) | 1.25%, 22.5 mV (1.19%, 21.5 mV) |
-| Power, typical corner, workload run | at most 252.7 mW (100 MHz) | 245.2 mW (237.4 mW) | 261.1 mW on `workload_110`, no bar (252.5 mW) |
+| Synthesized cells | 90,000 planned, 180,000 ceiling | 91,507 (91,507) | the same |
+| Setup slack, ss, 5% OCV, both modes | at least 0 | +0.515 ns (+0.463 ns) | +0.411 ns (+0.443 ns) |
+| Hold slack, ss and ff, both modes | at least 0 | +0.039 ns (+0.044 ns) | +0.039 ns (+0.044 ns) |
+| Scan port hold in shift, ff and ss | at least 0 | +0.297 / +1.032 ns (+0.191 / +0.676 ns) | the same |
+| dsp_clk insertion / skew at ss | 4.5 / 0.6 ns | 4.047 / 0.439 ns (4.071 / 0.577 ns) | the same |
+| adc_clk, dec_clk, pclk insertion at ss | 3.5 ns | 2.184, 2.041, 1.325 ns (2.177, 2.027, 1.342 ns) | the same |
+| Static IR drop, each rail | 3% (54 mV) | 1.11%, 20.0 mV (1.15%, 20.7 mV) | 1.20%, 21.7 mV (1.25%, 22.5 mV) |
+| Power, typical corner, workload run | at most 252.7 mW (100 MHz) | 238.9 mW (245.2 mW) | 254.3 mW on `workload_110`, no bar (261.1 mW) |
 | Throughput, workload | 79.8 / 87.8 Msym/s | 80.01 Msym/s (80.01) | 88.00 Msym/s (88.00) |
 | Bench runs on RTL, synthesized and final netlists | all pass | 12 of 12, gatesim 24 of 24 (the same) | the same |
 | Repair runs of the bench (CI) | all pass | 10 of 10 (10 of 10) | the same |
 | Coverage of lines / branches | 90% | 99.6% / 99.5% (99.6% / 99.5%) | the same |
-| Mutants caught, all modules / control | 85% / 70% | 96.7% / 85% (96.7% / 80%) | the same |
+| Mutants caught, all modules / control | 85% / 70% | 96.7% / 85% (96.7% / 85%) | the same |
 | Router DRC, antennas, KLayout DRC, LVS | clean | clean (clean) | clean |
 | Equivalence: sign-off command, own two-job proof, its planted fault | proved, proved, caught | as asked (as asked) | the same |
 | Scan shift, all 16 chains; acceptance test and its 9 seeded faults | pass | pass (pass) | the same |
 
 The setup slack of the 100 MHz grade is that of the port path from `test_mode` to
-`sym_valid` (its worst dsp_clk path has +1.12 ns in the flow's final timing); that of the
-110 MHz grade is a dsp_clk path in the equalizer (+0.24 ns in the flow's final timing, whose
-timer takes the same layout more strictly). Power rises by 7.7 mW, nearly all in combinational
-cells (82.8 against 73.8 mW), since the routing stage's repair now upsizes more cells for
-speed (cell area 1.283 against 1.204 mm2; `runs/release_1_9.rst`, section 3).
+`sym_valid` (its worst dsp_clk path has +1.293 ns); that of the 110 MHz grade is a dsp_clk path in timing
+recovery, from `u_config_shadow.dsp_step[21]` to the loop filter's `integrator[8]`.
+Power falls by 6.3 mW, nearly all in combinational cells (77.1 against 82.8 mW): the routing
+stage's setup repair resized 18,295 cells on this layout against 35,561 on release 1.9's, and
+the cell area is 1.226 against 1.283 mm2 (`runs/release_1_10.rst`, section 3). The antenna
+check of both grades reads the routed database, whose cell views are the flow's LEF copies
+(`runs/release_1_10.rst`, section 1).
 
 ## Closed and open
 
-Release 1.9 keeps the carrier loop in fine mode on the carrier through a converter stop in
-service, in one new layout built by the full flow at 5a9c475 (the RTL of 78fec67). The block
-now does the following.
+Release 1.10 lays out the RTL of release 1.9 (78fec67) again, in one new layout built by the
+full flow at 02be01a, so that antenna repair and the sign-off command's antenna check take the
+true gate area of every net. The block now does the following.
 
 - A dec stop or `dec_rst_n` now ends the frame in flight as a leading part, and the link
   resumes with `sym_first` at a frame start (interface specification, sections 5.2 and 5.3).
@@ -94,14 +97,20 @@ now does the following.
   stays in fine mode (*Heze-DEMOD carrier recovery (unit)*, sections 6, 6.1 and 6.2).
 - `scan_in` and `scan_out` are timed against their chains' clocks at the locked budgets, the
   flow repairs their hold in shift, and the integration notes give the tester's times.
+- The flow's antenna repair and the sign-off command's antenna check read a copy of the kit's
+  cell LEF in which the antenna diode's pin has no gate area (the kit's LEF gives it one equal
+  to its diffusion area, which hid nets over the rule behind one diode), and the repair keeps
+  10% below the rule on detailed routes as well as 30% on global routes. Trunk repeaters of
+  the dsp_clk tree count the branches to their taps in the last segment
+  (`runs/release_1_10.rst`, section 1).
 
-On the build of 5a9c475 the sign-off command gives SIGNOFF PASS for both grades, 29 checks
+On the build of 02be01a the sign-off command gives SIGNOFF PASS for both grades, 29 checks
 each, in both modes at every corner (records renewed); no release run (`--release`) was made
 for either grade. The project's own scripts pass 11 of 11, the bench's ten repair runs among
 them. The hand-off read-back passes for func, func_110 and scan_shift at both corners, and
-`tb/pending` is empty. CI passed 17 steps with none failed in 38 min 5 s from a fresh clone
-of 41615ec with an empty HOME, and its final DEF equals the signed-off build's (MD5
-c2de9e49). Later commits change records, documents and tool log excerpts only.
+`tb/pending` is empty. CI from a fresh clone had not been run when these lines were
+written (section 5 of the record). Later commits change records, documents
+and tool log excerpts only.
 
 ### Open
 
@@ -139,16 +148,30 @@ Each item is given in full, with its figures, in the record named.
   word starts a frame. Timing recovery may hold the sample FIFO's read when its window is
   full, which no run showed with a word waiting.
 - The release layout has the designed upper dsp_clk tree (`CLOCK_UPPER`) with 10 trunk roots
-  and no routed balance, since the routed tree met the skew limit: 4.071 ns of insertion at
-  ss, above the aim of 4.0 ns, and 0.577 ns of skew, 0.023 ns inside the limit. On this
-  netlist the routed balance's delay cells and the repair after them cost up to 0.33 ns of
-  setup slack at 110 MHz once routed, so a layout whose routed tree misses the skew limit
-  may miss setup after the balance (`runs/release_1_9.rst`, section 2;
-  `runs/clock_upper.rst`, section 7).
+  and no routed balance, since the routed tree met the skew limit: 4.047 ns of insertion at
+  ss, above the aim of 4.0 ns, and 0.439 ns of skew. On the netlist of release 1.9 the routed
+  balance's delay cells and the repair after them cost up to 0.33 ns of setup slack at
+  110 MHz once routed, so a layout whose routed tree misses the skew limit may miss setup
+  after the balance (`runs/release_1_9.rst`, section 2; `runs/clock_upper.rst`, section 7).
+  The trunk repeaters are placed on an estimate of the branches' wire (the sum of the taps'
+  distances from their centroid), not on the routed wire (`runs/release_1_10.rst`,
+  section 1).
+- The project runs no antenna check on the drawn GDS. The sign-off command's antenna check
+  and the flow's repair take the gate and diffusion areas of the LEF copies (the kit's cell
+  LEF without the antenna diode's gate area, and 0.06 um2 on each SRAM input) and the routed
+  wires; on the two nets that a check on the GDS of release 1.9 found over the rule, they read
+  0.6% and 1.9% under that check. The flow keeps 10% below the rule on detailed routes, but
+  the last detailed route left one net at 96.1% of the rule (`runs/release_1_10.rst`,
+  section 2). The SRAM nets are judged on that 0.06 um2, not on the macros' own gates.
+- Tie cells of SRAM pins on a macro edge along the core's edge lie 406 to 424 um from the pin,
+  and each `scan_in` port keeps the buffer that placement put behind it as its port buffer,
+  up to 644 um from the pin (`scan_in[0]`); the antenna repair covers those nets
+  (`runs/release_1_10.rst`, section 6).
 - The margins of the 110 MHz grade rest on the layout tool's price of speed in the routing
-  stage's repair (`tools/README.rst`, section 3), which also raises the workload power of the
-  100 MHz grade by 7.7 mW to 245.2 mW, 7.5 mW under its bar (`runs/release_1_9.rst`,
-  section 3).
+  stage's repair (`tools/README.rst`, section 3), which raised the workload power of the
+  100 MHz grade by 7.7 mW in release 1.9 (`runs/release_1_9.rst`, section 3); on the layout
+  of release 1.10 the same repair resized half as many cells, and that power is 238.9 mW,
+  13.8 mW under its bar (`runs/release_1_10.rst`, section 3).
 - Three RTL trials of release 1.5 are kept as patches; the equalizer's error change and the
   copies of two trials were not proved against the 1.4 RTL (`runs/release_1_5.rst`,
   section 3.3).
@@ -156,13 +179,13 @@ Each item is given in full, with its figures, in the record named.
   prove; the project's two-job proof covers them (`runs/release_1_5.rst`).
 - `make equivalence-release` (the 1.2 synthesized netlist against 1.1's) leaves the 20 LMS
   error bits undecided, so it is in neither CI nor `make signoff` (`runs/equivalence_1_2_1.rst`).
-- Mutants 96, 97 and 103 of the draw of release 1.9 (95, 96 and 103 in 1.6 to 1.8) survive,
+- Mutants 96, 97 and 103 of the draws of releases 1.9 and 1.10 (95, 96 and 103 in 1.6 to 1.8) survive,
   each argued unreachable from the ports; survivor 14 (in the pilot lag average) is caught
   only by the carrier unit cases `alias_step`, `gap_shift2` and the three stop cases and by
   the repair run `carrier_alias`, which sign-off's mutant run does not use; coverage points are
   excluded with written reasons, and the four branches that sign-off's runs leave are
   answered by probes of the carrier unit's runs on the RTL of release 1.8, not repeated on
-  1.9, but for one window arm (`tb/README.rst`, sections 7 and 8).
+  1.9 (the RTL of 1.10), but for one window arm (`tb/README.rst`, sections 7 and 8).
 - The abstract's pins keep their edge regions but move within them with each new layout, so
   a top placed against the LEF of an earlier release must take the new one
   (`doc/generated/pin_list.rst`).
