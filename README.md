@@ -108,9 +108,9 @@ On the build of 02be01a the sign-off command gives SIGNOFF PASS for both grades,
 each, in both modes at every corner (records renewed); no release run (`--release`) was made
 for either grade. The project's own scripts pass 11 of 11, the bench's ten repair runs among
 them. The hand-off read-back passes for func, func_110 and scan_shift at both corners, and
-`tb/pending` is empty. CI from a fresh clone had not been run when these lines were
-written (section 5 of the record). Later commits change records, documents
-and tool log excerpts only.
+`tb/pending` is empty. CI passed 17 steps with none failed in 35 min 43 s from a fresh clone
+of 0fdd8f7 with an empty HOME, and its final DEF equals the signed-off build's (MD5
+47776207). Later commits change records, documents and tool log excerpts only.
 
 ### Open
 
