@@ -273,13 +273,13 @@ span of the reference registers' clock arrival after the test clock edge at the 
 
 .. code-block:: text
 
-   final: scan_shift ss scan ports 32, setup WNS 18.433, hold WNS 0.680
-   final: scan_shift ss scan port reference arrival 1.186 to 3.724 ns
-   final: scan_shift ff scan ports 32, setup WNS 21.295, hold WNS 0.195
-   final: scan_shift ff scan port reference arrival 0.442 to 1.333 ns
+   final: scan_shift ss scan ports 32, setup WNS 18.572, hold WNS 1.032
+   final: scan_shift ss scan port reference arrival 1.179 to 3.801 ns
+   final: scan_shift ff scan ports 32, setup WNS 21.352, hold WNS 0.297
+   final: scan_shift ff scan port reference arrival 0.440 to 1.360 ns
 
-The tester's times of the integration notes, section 5, are unchanged: ``scan_in`` changes
-3.8 to 16.4 ns after a rising edge and ``scan_out`` is strobed 27.8 to 40.4 ns after it.
+The tester's times of the integration notes, section 5, follow from these spans: ``scan_in``
+changes 3.9 to 16.4 ns after a rising edge and ``scan_out`` is strobed 27.9 to 40.4 ns after it.
 
 5. CI
 =====
